@@ -1,0 +1,39 @@
+# rse_port: one port partition, hardened once and placed four times
+
+kind = "block"
+kit = "asap7"
+cells = 140000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 0.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["func"]
+period_ns = 1.505
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "tx_clk"
+modes = ["func"]
+period_ns = 1.505
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
