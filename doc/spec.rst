@@ -1,0 +1,621 @@
+cacomistle-rse specification
+============================
+
+cacomistle-rse is the ring reduce-scatter engine of a training accelerator's scale-up link
+controller. It has four identical port partitions (``rse_port``, instances ``u_port0`` to
+``u_port3`` from west to east) and a top level (``rse_top``). Each partition takes one ring's
+upstream link, adds the local shard and the stored residual to every incoming element,
+requantizes the sum to MXFP8 and sends it downstream on four transmit lanes. The top holds the
+48 SRAMs, the fill and drain channels to the on-die network, the reset and test control, and the
+wiring between them. The kit is ASAP7. Sign-off is at SS (0.63 V, 100 C) and FF, with TT for
+power and IR drop.
+
+The ports, registers, packets and the outcome of every collision are given in the Interface
+specification. The protocol models have a chapter of their own, and the review findings are kept
+in the Design review table.
+
+Sizing
+------
+
+The sizing parameter is ``LANES``, the number of reduction lanes in a partition. It can be 8 or
+16, because those are the values in the accepted range that divide both the 16-element staging
+word and the 32-element block. The design is built with ``LANES`` = 16.
+
+.. list-table:: Main parameters
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Where it is derived
+   * - ``LANES``
+     - 16
+     - this section
+   * - Elastic buffer depth
+     - 8 words per lane, no write-side full check
+     - Elastic buffer depth
+   * - Receive queue ``C``
+     - 12 flits, which is also the upstream credit count
+     - Receive queue and credits
+   * - Transmit buffer
+     - 8 flits
+     - Transmit buffer
+   * - Staging prefetch queue
+     - 16 words of 512 bits
+     - Staging prefetch
+   * - Drain credit pool
+     - 16 words of 256 bits
+     - Drain credits
+   * - Alignment period
+     - 63 flit slots (127 words)
+     - Link framing
+
+At 16 lanes a partition reduces 16 elements per core cycle, or 22.56 G elements/s, against the
+link's 21.25 G elements/s. At 8 lanes it would run at half line rate behind the link credits.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Logic it clocks
+   * - ``core_clk``
+     - 709 ps (1.41 GHz)
+     - chip PLL, top north edge
+     - reduction, queues, buffers, interfaces
+   * - ``rx_clk_0`` to ``rx_clk_3`` (top: ``pN_rx_clk_L``)
+     - 1505 ps (664.06 MHz)
+     - recovered per lane
+     - one lane's capture and the write side of its elastic buffer
+   * - ``tx_clk`` (top: ``pN_tx_clk``)
+     - 1505 ps
+     - transmit PLL
+     - read side of the transmit buffer and the four transmit lanes
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every flop, in mode ``shift`` only
+
+Every receive and transmit clock is asynchronous to ``core_clk`` and to the others. There are two
+modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, and a clock
+multiplexer (``rse_clock_mux``) at the root of every domain selects ``scan_clk``. There is no
+capture mode.
+
+Every reset is active low and is applied synchronously, because no ASAP7 scan flop has an
+asynchronous reset. ``core_rst_n`` enters the top on the north edge, is synchronized there by
+two flops, and is pipelined by two more flops (and the port 3 pipeline stages) to the
+partitions, which register it once more. ``pN_rx_rst_n`` (one pin for the four receive lanes) and
+``pN_tx_rst_n`` pass through the top to their partition, which synchronizes each of them with one
+two-flop chain for every domain that it clears.
+
+Every Gray-pointer FIFO (``rse_gray_fifo``) resets as one unit. Each side's reset is synchronized
+into the other side, both pointers clear, and neither side takes a word until it has seen the
+other side leave reset.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+     - Seen by the rest of the design
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - all core logic: queues, counters, descriptors, credits, prefetch queue; the top's buffers
+     - every FIFO closes; the transmit lanes send idle words and then an alignment word;
+       ``rx_credit[1]`` is 0; ``fill_ready`` and ``drain_valid`` are 0
+   * - ``rx_rst_n``
+     - 32 ``rx_clk`` cycles
+     - the four lanes, their elastic buffers, the deskew, the receive queue
+     - ``rx_credit[1]`` is 0 until the deskew has locked again with an empty queue; a job that
+       loses flits ends with a sequence error
+   * - ``tx_rst_n``
+     - 32 ``tx_clk`` cycles
+     - the transmit side and the transmit buffer
+     - flits that reach the buffer while it is closed are dropped and counted in
+       ``TX_DROPPED``; their credits and slots are given back; the first word after the reset is
+       an alignment word
+
+The minimum lengths cover the pipeline flush and two synchronizer stages each way. The core
+pipeline is 19 stages, or 13.5 ns. A crossing into a 1505 ps domain and back takes at most
+2 x (2 x 1505 + 500) ps, about 7 ns. So 64 core cycles (45.4 ns) clears the core with more than
+16 cycles of the slowest clock (24.1 ns). A receive or transmit reset of 32 of its cycles
+(48.2 ns) covers its own side and the two core cycles that carry it into the core.
+
+No port accepts a transfer while the logic behind it is in reset. The fill channel shows
+``fill_ready`` = 0, the configuration bus shows ``cfg_ready`` = 0, and a partition ignores
+``stage_valid``, ``drain_credit`` and ``cfg_valid`` while its core is in reset.
+
+Link restart
+~~~~~~~~~~~~
+
+A receive reset or a core reset empties the receive queue, so the upstream engine's credit
+count no longer matches. The credit return therefore carries a ready bit. ``rx_credit[1]`` is 1
+only while the receive path is out of reset, the deskew is locked, and the queue has been empty
+at least once since the last reset. The upstream engine issues no flit that needs a transmit
+credit while its synchronized ``tx_credit[1]`` is 0, and reloads its credit count to ``C`` on the
+rising edge of that bit. Flits that were in flight during the restart are lost, and the
+downstream engine's sequence check ends the job with an error.
+
+Data flow of one port
+---------------------
+
+Flit format
+~~~~~~~~~~~
+
+A flit is 640 bits. Bit 0 is the least significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - type: 1 is a data flit, any other value is an idle flit and is dropped by the receiver
+   * - [7:4]
+     - 0
+   * - [23:8]
+     - job number
+   * - [39:24]
+     - flit index within the job, 0 for the first flit
+   * - [79:40]
+     - user header (40 bits, from the descriptor)
+   * - [335:80]
+     - block 0 elements, element *j* (E4M3) at [80 + 8\ *j* +: 8]
+   * - [343:336]
+     - block 0 scale (E8M0)
+   * - [599:344]
+     - block 1 elements, element *j* at [344 + 8\ *j* +: 8]
+   * - [607:600]
+     - block 1 scale
+   * - [639:608]
+     - CRC-32 of bits [607:0]
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial value 0xFFFFFFFF,
+final inversion) of the 76 bytes *b*\ [*k*] = flit[8\ *k* + 7 : 8\ *k*], taken in order of *k*. The
+CRC of an all-zero header and payload is 0xE038A199.
+
+Link framing
+~~~~~~~~~~~~
+
+Each lane delivers one 80-bit word per ``rx_clk`` cycle. Lane *L* carries word 0 = flit[160\ *L* +: 80]
+and then word 1 = flit[160\ *L* + 80 +: 80], and all four lanes carry the two words of one flit in
+the same two word slots. A flit slot with nothing to send carries an idle flit of zeros.
+
+The alignment word is 80'hC3C3_5A5A_A5A5_3C3C_0F0F. The transmitter sends it on all four lanes in
+one word slot, then 63 flit slots (126 words), and repeats. It also sends one first after a
+transmit or core reset. While the transmit side is in reset or its FIFO is closed, it sends zero
+words. Line rate with framing is therefore 64 x 63 elements every 127 words, or 21.08 G
+elements/s.
+
+The receiver starts in search mode. It drops words on each lane until the lane's head is the
+alignment word. When all four heads are alignment words it pops them together and locks. Locked,
+it pops one word from every lane at once, and two pops make a flit. After 63 flit slots all four
+heads must be alignment words, which are popped, and the period restarts. If they are not, the
+receiver counts an alignment error (``ALIGN_ERRORS``) and returns to search mode, keeping the word.
+Only data flits enter the receive queue.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+The pins are captured on the falling edge of ``rx_clk_L`` straight into the entry of the lane's
+elastic buffer, and the write pointer advances on that edge. The core reads the four buffers in
+lockstep, so the earliest lane holds the skew plus the words that arrive while the latest lane's
+pointer reaches the core. That pointer takes at most 500 ps of flight, up to one core cycle of
+phase and two synchronizer stages, 2627 ps in all, during which 1.75 more words arrive.
+
+.. list-table:: Occupancy of the earliest lane
+   :header-rows: 1
+
+   * - Skew (words)
+     - Skew words held
+     - Words in the crossing
+     - Word being written
+     - Occupancy of 8
+   * - 0
+     - 0
+     - 2
+     - 1
+     - 3
+   * - 3
+     - 3
+     - 2
+     - 1
+     - 6
+   * - 5
+     - 5
+     - 2
+     - 1
+     - 8
+
+A write-side full check would see the read pointer only after it had crossed back, about three
+receive cycles late, and would report 8 of 8 at three words of skew and drop a word. The buffer
+is therefore 8 words deep with no full check. A skew of four or five words still fits, but is
+beyond the tolerance. It shows as an alignment error once the period check fails.
+
+Receive queue and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive queue checks the CRC of each data flit and holds up to ``C`` flits. A credit returns
+upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the queue. ``C`` is
+sized for the credit round trip at line rate, one flit every 3010 ps.
+
+.. list-table:: Credit round trip
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - credit toggle through the upstream synchronizer and edge detect (3 cycles)
+     - 2.1 ns
+   * - upstream issue decision
+     - 0.7 ns
+   * - upstream pipeline from issue to the transmit buffer (15 cycles)
+     - 10.6 ns
+   * - transmit pointer crossing and load
+     - 3.8 ns
+   * - two words on the lanes
+     - 3.0 ns
+   * - outside the two engines (SerDes, channel, credit wires), allowed
+     - 10.0 ns
+   * - capture, elastic buffer and deskew
+     - 3.5 ns
+   * - queue, CRC and issue (3 cycles)
+     - 2.1 ns
+   * - total
+     - 35.8 ns
+
+The loop holds 35.8 / 3.01 = 11.9 flits, so ``C`` is 12. The outside round trip that the queue
+covers is 10 ns. A longer outside loop lowers the link's throughput in proportion.
+
+Issue
+~~~~~
+
+A flit issues once the resources of its hop are present. Once issued it never stalls, so the
+path from the flit register to the transmit buffer is a fixed pipeline.
+
+.. list-table:: Issue rule by hop
+   :header-rows: 1
+
+   * - Hop
+     - Incoming flit
+     - Staging words
+     - Drain credits
+     - Transmit credit and slot
+     - Credit returned upstream
+   * - first
+     - none (the incoming operand is zero)
+     - 4
+     - 4
+     - 1 and 1, and downstream ready
+     - none
+   * - middle
+     - head of the receive queue
+     - 4
+     - 4
+     - 1 and 1, and downstream ready
+     - 1
+   * - last
+     - head of the receive queue
+     - 4
+     - 4
+     - none (nothing is transmitted)
+     - 1
+
+Issue also needs ``CONTROL[0]`` = 1. A staging word that carries the first-word flag needs a
+pending descriptor, which becomes active when that flit issues.
+
+A first-hop job (one ring step) must originate at most ``C`` - 1 = 11 flits. Otherwise every
+engine of a ring can originate at once, every receive queue fills, and each middle hop waits for
+a downstream credit that only a waiting engine can return. With ``C`` - 1 flits a free entry
+always remains somewhere in the ring. The rule is for software, and the port does not enforce it.
+The protocol models show both cases.
+
+Sequence check and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a middle or last hop issues, the head flit must be a data flit whose job number is the
+active job's and whose flit index equals the number of flits of the job issued so far.
+
+On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The mismatching flit
+and every later flit of the same job number are discarded with their credits returned, and the
+job's remaining staging words are discarded up to the next first-word flag. The partition then
+emits one drain word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. The next job starts
+with the next pending descriptor.
+
+A flit whose CRC failed keeps its position, because its header cannot be trusted. It is taken as
+the expected index, issues, uses its staging words and drain credits and returns its credit.
+Both of its incoming scales are replaced by 255, so its outgoing blocks carry scale 0xFF and
+elements 0x7F, its residuals are 0x7FC0, and ``CRC_ERRORS`` counts once. The error so reaches
+the last hop.
+
+Stage table
+~~~~~~~~~~~
+
+The flit register is loaded on the core edge that pops word 1 of all four lanes. Its edge is
+cycle 0.
+
+.. list-table:: Stage table at ``LANES`` = 16
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - flit register (deskew)
+   * - 1 to 2
+     - receive queue entry and CRC check
+   * - 3
+     - issue register; ``rx_credit[0]`` toggles; group 0 enters the lanes
+   * - 4 to 6
+     - groups 1 to 3 enter the lanes
+   * - 7 to 15
+     - decode, two FP32 additions, block maximum, scale, requantization (the quantized group 3
+       leaves at cycle 15 at the latest)
+   * - 16 to 18
+     - flit assembly, CRC-32 in two stages, transmit buffer write (cycle 18 at the latest)
+
+The table totals at most 19 stages against the budget of 20 cycles from the flit register to the
+transmit buffer. The residual path leaves the lanes later and goes to the drain output, which is
+not on the link's latency path.
+
+Latency as measured
+~~~~~~~~~~~~~~~~~~~
+
+The testbench measures latency at the pins and uses two fixed spans of the design.
+
+* ``rx_credit[0]`` toggles exactly 3 core cycles after the flit register is loaded, for a flit
+  that issues without waiting.
+* The transmit side loads word 0 of a flit into the lane output registers on ``tx_clk`` edge
+  *e* + 2, where *e* is the edge on which its first synchronizer stage captured the write pointer,
+  or later if a flit slot is still being sent.
+
+The receive latency is the number of core cycles from the first ``core_clk`` edge after the
+falling ``rx_clk`` edge that captures the last lane's word 1, to the edge that toggles
+``rx_credit[0]``, less 3. Its budget is 8 cycles. From the last word at the pins it is at most
+about 3.5 ns, or 5 core cycles (the falling-edge capture, 500 ps of pointer flight, one core
+cycle of phase, the second synchronizer stage and the read).
+
+The flit latency is the fixed depth from the flit register to the transmit buffer write. For
+each flit that meets no contention, the testbench takes the last core edge before the ``tx_clk``
+edge two before the one that shows word 0, less the flit register's edge. Each such figure is an
+upper bound of the fixed depth, and the smallest over a run is reported. Its budget is 20 cycles.
+
+Reduction
+~~~~~~~~~
+
+A flit is fed to the lanes in four groups in consecutive cycles. Group *g* is block *g*/2, and
+lane *l* takes element 16 (*g* mod 2) + *l*. Staging word *g* of a flit (512 bits) holds the shard
+of lane *l* at [16\ *l* +: 16] and its residual at [256 + 16\ *l* +: 16]. Drain word *g* (256 bits)
+holds lane *l*'s residual, or its result on the last hop, at [16\ *l* +: 16]. With ``LANES`` = 8
+there are eight groups, and lane *l* takes element 8 (*g* mod 4) + *l* of block *g*/4.
+
+The numerics follow the OCP Microscaling Formats (MX) Specification v1.0 for E4M3 (bias 7, no
+infinity, NaN = S.1111.111, largest normal 448, subnormals 0.mmm x 2^-6) and E8M0 (2^(e-127), and
+255 is NaN). Every FP32 operation rounds to nearest even and flushes to zero: an input or result
+below 2^-126 in magnitude becomes zero of the same sign. A subnormal BF16 operand is taken as
+zero. NaN results are 0x7FC00000 (FP32) and 0x7FC0 (BF16).
+
+For element *e* of a block with incoming scale *X*, shard *h* and residual *r*, a lane computes:
+
+1. Decode. *x* = value(*e*) x 2^(*X* - 127) in FP32. *X* = 255 or a NaN element gives NaN. The
+   value exceeds FP32 when the element's unbiased exponent plus *X* - 127 is 128 or more, and
+   then *x* is an infinity of the element's sign. An element of 448 (1.75 x 2^8) overflows from
+   *X* - 127 = 120 upward. A value below 2^-126 becomes zero. On the first hop *x* is +0.
+2. Sum. *s* = fp32(fp32(*x* + *h*) + *r*). Infinity minus infinity is NaN.
+3. Block maximum. *m* is the largest \|*s*\| over the block's 32 elements. If any *s* of the block is
+   NaN or infinite the block is bad: its new scale is 0xFF, every element is 0x7F, and every
+   residual (or result) is 0x7FC0.
+4. Scale. If *m* is zero the scale is 0x00 and every element is a zero with the sign of its *s*.
+   Otherwise *E* = floor(log2 *m*) - 8 and the new scale is clamp(*E* + 127, 0, 254).
+5. Requantization. *v* = *s* x 2^-(scale - 127) exactly. The E4M3 step at \|*v*\| is
+   2^(max(floor(log2 \|*v*\|), -6) - 3). With *t* = floor(\|*v*\| / step) and *f* the eight bits of the
+   remainder just below the step, truncated, the magnitude rounds up to *t* + 1 when *f* plus the
+   lane's random byte is 256 or more. A result above 448 saturates to 448. The sign is that of *s*.
+6. Residual. *d* = value(*q*) x 2^(scale - 127) in FP32 with flush to zero, and the residual is
+   bf16(fp32(*s* - *d*)), both rounded to nearest even. On the last hop the lane emits bf16(*s*)
+   instead, and nothing is transmitted.
+
+The new scale is known only when both groups of a block have been summed, so each lane holds its
+sums until ``rse_block_scale`` returns the scale, registered and duplicated to every group of
+lanes.
+
+Stochastic rounding
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has its own 32-bit Galois LFSR, shifting right with taps 0x80200003
+(x^32 + x^22 + x^2 + x + 1). Its random byte is bits [7:0] of the current state, and the state
+steps once for every element that the lane requantizes, so four times per flit at 16 lanes (block
+0, then block 1). When a job becomes active, lane *l* is seeded with seed XOR (0x9E3779B9 x
+(*l* + 1)) mod 2^32, or with 1 if that is zero.
+
+Transmit
+~~~~~~~~
+
+The transmit side assembles the new flit with a header from the active descriptor (type 1, job
+number, flit index, user header) and a new CRC-32, and writes it into the transmit buffer, a Gray
+FIFO of 8 flits from ``core_clk`` to ``tx_clk``. It sends each flit as two words on every lane,
+and inserts alignment words and idle flits by the framing rules above.
+
+Transmit buffer
+~~~~~~~~~~~~~~~
+
+A transmit slot is taken at issue and freed when the core sees the transmit side's read pointer
+pass it. That loop is the pipeline from issue to the buffer (15 cycles, 10.6 ns), the write
+pointer's crossing into ``tx_clk`` (3.5 ns), the pop (1.5 ns), the read pointer's crossing back
+(1.9 ns) and the compare (0.7 ns), 18.2 ns in all, or 6.05 flit times. Eight slots keep line rate
+with two slots of margin. With four, the port would carry one flit every 4.6 ns, 66% of line rate.
+
+The transmit credit count is 0 after reset, is loaded to ``C`` on the rising edge of the
+synchronized ``tx_credit[1]``, grows by one on each toggle of the synchronized ``tx_credit[0]``,
+and shrinks by one at each issue that transmits.
+
+Staging prefetch
+~~~~~~~~~~~~~~~~
+
+``stage_req`` asks the top for the next 512-bit staging word, which returns in order on
+``stage_valid``, ``stage_first`` and ``stage_data``. The prefetch queue holds words that are
+requested or held, at most 16. The east port's round trip sets the depth.
+
+.. list-table:: Staging round trip of ``u_port3``
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - request register in the partition
+     - 1
+   * - two pipeline stages under the notch
+     - 2
+   * - buffer input register
+     - 1
+   * - SRAM read (address register to data)
+     - 1
+   * - buffer output register
+     - 1
+   * - two pipeline stages under the notch
+     - 2
+   * - partition input register and queue write
+     - 2
+   * - total
+     - 10
+
+At line rate a port uses 4 words every 4.25 cycles (0.94 words a cycle), so 10 words are in
+flight and 4 more must be held for the next issue. The queue is 16 words deep, which keeps the
+SRAM wires off the flit's latency path.
+
+Drain credits
+~~~~~~~~~~~~~
+
+Residuals, or results on the last hop, leave the partition as 256-bit words on ``drain_valid``
+and ``drain_data``, one word per group. A partition sends a word only while it holds a drain
+credit, and issue reserves 4 credits for each flit. The top grants a credit by a one-cycle pulse
+on ``drain_credit`` only against a free, unreserved word slot in a drain set that the reduction
+side owns. The loop from a drain word to its returned credit is about 8 cycles at the east port,
+so 8 words are in flight and 4 more are reserved by the next issue. The pool is 16 credits.
+
+Configuration and descriptors
+-----------------------------
+
+A register bus from the top's buffer reaches each partition. It carries job descriptors and
+reads the status and error counters. Configuration arrives as packets on the fill channel.
+
+A descriptor holds the job number, the length in flits, the hop (first, middle or last), the
+rounding seed and the 40-bit user header. A write to the descriptor register pushes it into a
+queue of two pending descriptors. A descriptor is bound to the staging set that holds its job's
+first word, because that word carries the first-word flag, and it becomes active when that job's
+first flit issues. A descriptor that arrives while the previous job still runs therefore changes
+nothing until its own first flit. The fill channel needs at most 16 beats per 256-word set for
+packet headers and descriptors, since 256 words must arrive in 272 core cycles at line rate.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is planned at 70,000 cells of about 0.155 um2, grown 15% by scan, the clock tree
+and repair, at 66% utilization and an aspect ratio of 1.2. That gives about 18,900 um2, or
+151 x 126 um. The first synthesis corrects these figures, and the run records keep each step.
+
+The south edge carries the link pins, the receive lanes west and the transmit lanes east, with
+each lane's clock pin in the middle of its data pins. Each receive lane's capture, elastic
+buffer and both synchronizer banks sit in a small region beside its pins, so every Gray bus stays
+within a few tens of um. The north edge carries the staging, drain, configuration, clock, reset
+and scan pins. The prefetch queue and drain output sit under the north pins, the reduction lanes
+fill the middle in two rows around ``rse_block_scale``, and the flit assembly and transmit buffer
+sit in the south-east above the transmit pins. Signal pins are on M5 (north and south) and M4
+(east and west), and the supply pins on M6. The partition routes on M1 to M6.
+
+Top
+~~~
+
+The top is an L-shape with a bounding box of about 712 x 395 um (1.8:1). The link management
+microcontroller holds the north-east notch, 35% of the width and 45% of the height (about
+249 x 178 um). The four partitions sit in a row along the south edge with 10 um channels,
+``u_port0`` flush with the west edge and ``u_port3`` under the notch. The SRAM field lies west of
+the notch above the partitions, about 461 um wide and 170 um tall. It has four port groups from
+west to east in port order, each of two rows of six upright SRAMs (16.72 x 84 um, 1,404 um2) in
+mirrored pairs whose pin edges face a 4 um pin channel.
+
+Port 3's group sits at the east end, against the notch. Its 768 bits of staging and drain traffic
+run about 230 um to ``u_port3`` through two pipeline stages each way, placed in the free area
+under the notch, which at about 81 um is too low for an upright SRAM. The fill and drain pins are
+on the north edge west of the notch, each port's above its own group, and the buffer's interface
+registers sit in the 89 um strip between those pins and the field. ``core_clk`` enters at the
+middle of that edge. Every top channel is at most 12 um wide. The top routes on M1 to M7 and
+crosses the partitions on M7 only.
+
+Clock trees
+-----------
+
+``core_clk`` has at most 650 ps of insertion delay to every register and SRAM clock pin, both
+levels together, with at most 60 ps of skew inside a partition and 120 ps across levels. The plan
+is about 300 ps at the top to the four partition clock pins, balanced against the partition's own
+tree of about 250 ps, with the SRAMs on the register tree rather than on a macro tree. Each
+receive lane and the transmit domain has its own small tree from its partition pin, at most
+380 ps with 60 ps of skew. Clock wires use M5 and M6 with a non-default rule.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Uncertainty
+     - setup 25 ps on ``core_clk`` and 40 ps on the receive and transmit clocks; hold 8 ps
+   * - Derates
+     - 5% early and late on cells and nets; 10% on the SRAM, whose Liberty is a single view
+   * - Receive data
+     - changes 80 to 600 ps after ``rx_clk`` at the pin; captured on the falling edge
+   * - Transmit data
+     - 680 ps output delay to ``tx_clk`` at the pin, 40 ps hold
+   * - Fill and drain
+     - 300 ps input and 320 ps output delay to ``core_clk``, from the mean clock arrival
+   * - Partition core ports
+     - 350 ps input and output delay inside the partition, from the mean clock arrival
+   * - Gray buses
+     - at most 500 ps from launch to the first synchronizer, at most 100 ps spread per bus, at SS
+       and FF
+   * - Crossings and asynchronous inputs
+     - ``set_max_delay`` of 500 ps with ``set_false_path -hold``
+   * - Core stage logic
+     - about 480 ps inside a partition, about 380 ps on a path between levels
+   * - Threshold voltage
+     - LVT and RVT by default, SLVT at most 25% of cells
+
+The partition's core port budgets follow from the top's. A path between levels has a register on
+both sides and no logic at the boundary. The period of 709 ps, less 25 ps of uncertainty, 120 ps
+of skew across levels and about 90 ps of clock-to-output and setup, leaves about 470 ps of wire,
+so each side may take a 350 ps external delay for its own half and stay within budget.
+
+Receive data is captured on the falling edge. With 150 ps of receive tree insertion, the setup
+slack is about 210 ps and the hold slack about 670 ps.
+
+Power, test and flow
+--------------------
+
+The partition grid has M1 rails and M5 and M6 straps, with its supply pins on M6. The top adds
+M7 straps over the partitions, joins each SRAM's M4 supply pins with M5 straps, and takes its
+supply pins on M7. Static IR drop is at most 3% per rail in total, shared out as 1% inside a
+partition and 2% at the top, with 5 mW per SRAM.
+
+Every flop is a scan flop, stitched by location into chains that stay in one clock domain,
+falling-edge flops first in their chain, and no chain ends on a synchronizer's first stage.
+
+.. list-table:: Scan chains of a partition
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+   * - 0 to 2
+     - ``core_clk``
+   * - 3 to 6
+     - ``rx_clk_0`` to ``rx_clk_3`` (falling-edge capture flops first)
+   * - 7
+     - ``tx_clk``
+
+The top has 34 scan inputs and outputs. Chain 8\ *N* + *k* is chain *k* of ``u_portN``, and
+chains 32 and 33 are the top's own.
