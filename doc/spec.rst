@@ -137,8 +137,14 @@ count no longer matches. The credit return therefore carries a ready bit. ``rx_c
 only while the receive path is out of reset, the deskew is locked, and the queue has been empty
 at least once since the last reset. The upstream engine issues no flit that needs a transmit
 credit while its synchronized ``tx_credit[1]`` is 0, and reloads its credit count to ``C`` on the
-rising edge of that bit. Flits that were in flight during the restart are lost, and the
-downstream engine's sequence check ends the job with an error.
+rising edge of that bit. Flits that reach its transmit buffer while the bit is 0 are dropped
+and counted in ``TX_DROPPED``, with their credits and slots given back, so no flit issued before the
+restart can arrive after it. The flits already in the transmit buffer drain within about 24 ns
+at line rate, after a pipeline flush of about 10.6 ns, and the minimum receive reset of 48 ns
+covers both. The protocol model of the ring found this case: without the drop, a flit issued
+before the restart arrived after the credits had been reloaded, and C + 1 flits met C queue
+entries. Flits that were lost in the restart make the downstream engine's sequence check end the
+job with an error.
 
 Data flow of one port
 ---------------------
@@ -319,11 +325,13 @@ Sequence check and errors
 Before a middle or last hop issues, the head flit must be a data flit whose job number is the
 active job's and whose flit index equals the number of flits of the job issued so far.
 
-On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The mismatching flit
-and every later flit of the same job number are discarded with their credits returned, and the
-job's remaining staging words are discarded up to the next first-word flag. The partition then
-emits one drain word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. The next job starts
-with the next pending descriptor.
+On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The job's remaining
+staging words are discarded up to the next first-word flag, and the partition emits one drain
+word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. A head flit with the errored job's
+number, and every later one, is discarded with its credit returned. A head flit of another job
+stays in the queue and is checked against the next job, which starts with the next pending
+descriptor. A job whose last flits were lost ends in this way when the next flit of another job
+arrives. If none arrives, only a core reset ends it.
 
 A flit whose CRC failed keeps its position, because its header cannot be trusted. It is taken as
 the expected index, issues, uses its staging words and drain credits and returns its credit.
