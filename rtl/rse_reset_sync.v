@@ -11,6 +11,7 @@ module rse_reset_sync (
 
     rse_sync #(.WIDTH(1)) u_sync (
         .clk (clk),
+        .rst_n (1'b1),
         .d   (rst_in_n),
         .q   (rst_sync_n)
     );

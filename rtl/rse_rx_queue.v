@@ -1,0 +1,172 @@
+// Receive queue with CRC check
+
+module rse_rx_queue #(
+    parameter C = 12
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         flit_valid,
+    input  wire [639:0] flit_data,
+
+    output wire         head_valid,
+    output wire [607:0] head_flit,
+    output wire         head_crc_ok,
+    input  wire         pop,
+    output wire [3:0]   count,
+
+    input  wire         ready_in,
+    output reg  [1:0]   rx_credit
+);
+
+    localparam PAYLOAD_BITS = 608;
+    localparam SLICES = 16;
+    localparam SLICE_BITS = PAYLOAD_BITS / SLICES;
+
+    reg  [3:0]  write_index;
+    reg  [C-1:0] read_select;
+    reg  [3:0]  fill;
+    reg  [3:0]  checked;
+    reg         check_pending;
+    reg  [3:0]  check_index;
+    reg  [32*SLICES-1:0] crc_partial;
+    reg  [C-1:0]   crc_ok_bits;
+
+    wire [32*SLICES-1:0] slice_crc;
+    wire [C*PAYLOAD_BITS-1:0] storage;
+    wire [31:0] crc_residue;
+    reg  [PAYLOAD_BITS-1:0] head_mux;
+    reg                     head_ok_mux;
+    reg  [31:0]             residue_sum;
+    integer                 select_index;
+
+    // Accept data flits while there is room
+    // Idle flits and any other type are dropped here. Credits keep the queue from overflowing,
+    // and a flit beyond them is dropped rather than overwrite the head.
+    wire push = flit_valid && flit_data[3:0] == 4'd1 && fill != C;
+    wire pop_accept = pop && head_valid;
+
+    // Compute the CRC in two stages
+    // The first stage folds each slice of the payload, with the received CRC added to the
+    // first slice, so the second stage only checks that the sum is zero.
+    genvar slice;
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
+            rse_crc32 #(
+                .DATA_BITS(PAYLOAD_BITS),
+                .FIRST_BIT(slice * SLICE_BITS),
+                .LAST_BIT (slice * SLICE_BITS + SLICE_BITS - 1),
+                .WITH_INIT(slice == 0)
+            ) u_crc (
+                .data(flit_data[PAYLOAD_BITS-1:0]),
+                .crc (slice_crc[32*slice +: 32])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (push) begin
+            crc_partial <= slice_crc ^ {{32*(SLICES-1){1'b0}}, flit_data[639:608]};
+        end
+    end
+
+    always @* begin
+        residue_sum = 32'd0;
+        for (select_index = 0; select_index < SLICES; select_index = select_index + 1)
+            residue_sum = residue_sum ^ crc_partial[32*select_index +: 32];
+    end
+
+    assign crc_residue = residue_sum;
+
+    // Record the check result one cycle after the entry
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_pending <= 1'b0;
+            check_index <= 4'd0;
+        end else begin
+            check_pending <= push;
+            check_index <= write_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (check_pending) begin
+            crc_ok_bits[check_index] <= ~|crc_residue;
+        end
+    end
+
+    // Store entries behind per-entry clock gates
+    genvar entry;
+    generate
+        for (entry = 0; entry < C; entry = entry + 1) begin : g_entry
+            wire                    entry_clock;
+            reg  [PAYLOAD_BITS-1:0] entry_data;
+
+            rse_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (push && write_index == entry),
+                .test_enable(scan_en),
+                .gclk       (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                entry_data <= flit_data[PAYLOAD_BITS-1:0];
+            end
+
+            assign storage[entry*PAYLOAD_BITS +: PAYLOAD_BITS] = entry_data;
+        end
+    endgenerate
+
+    // Step the pointers and counts
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_index <= 4'd0;
+            read_select <= {{C-1{1'b0}}, 1'b1};
+            fill <= 4'd0;
+            checked <= 4'd0;
+        end else begin
+            if (push) begin
+                write_index <= (write_index == C - 1) ? 4'd0 : write_index + 1'b1;
+            end
+            if (pop_accept) begin
+                read_select <= {read_select[C-2:0], read_select[C-1]};
+            end
+            fill <= fill + push - pop_accept;
+            checked <= checked + check_pending - pop_accept;
+        end
+    end
+
+    // Select the head with a one-hot pointer
+    // The AND-OR form keeps the head a few gates from the pointer, because the issue decides on
+    // it in the same cycle.
+    always @* begin
+        head_mux = {PAYLOAD_BITS{1'b0}};
+        head_ok_mux = 1'b0;
+        for (select_index = 0; select_index < C; select_index = select_index + 1) begin
+            head_mux = head_mux | ({PAYLOAD_BITS{read_select[select_index]}} & storage[select_index*PAYLOAD_BITS +: PAYLOAD_BITS]);
+            head_ok_mux = head_ok_mux | (read_select[select_index] & crc_ok_bits[select_index]);
+        end
+    end
+
+    // Present the head once its check is done
+    assign head_valid = checked != 4'd0;
+    assign head_flit = head_mux;
+    assign head_crc_ok = head_ok_mux;
+    assign count = fill;
+
+    // Return credits upstream
+    // Ready rises only with an empty queue, because the sender reloads a full set of credits
+    // on its rising edge.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rx_credit <= 2'b00;
+        end else begin
+            if (pop_accept) begin
+                rx_credit[0] <= ~rx_credit[0];
+            end
+            rx_credit[1] <= ready_in && (rx_credit[1] || fill == 4'd0);
+        end
+    end
+
+endmodule
