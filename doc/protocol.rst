@@ -2,14 +2,15 @@ Protocol models
 ===============
 
 The credit loop of the ring, the staging and drain set hand-over and the descriptor binding are checked
-in a Murphi model before their RTL is written. You run it with ``make model`` (outside CI). The model
-checker is the Debian package rumur, and its generated C is compiled with ``gcc -O2 -mcx16``. A second
-target, ``make model-counterexample``, runs the same model with a ring step that is one flit too long and
-passes only when the checker reports the expected deadlock. Output goes to ``build/model/``.
+in two Murphi models before their RTL is written. The message model holds a ring of engines and the
+messages between them. The pipeline model holds the issue logic of one port cycle by cycle, with its
+queues, counters and the fixed pipeline behind it. You run both with ``make model`` (outside CI), or one
+of them with ``make model-ring-messages`` or ``make model-issue-pipeline``. The model checker is the
+Debian package rumur, and its generated C is compiled with ``gcc -O2 -mcx16``. A target fails when the
+checker reports an error, when its summary is missing, or when it runs past five minutes.
 
-The model of the issue pipeline (one port, cycle by cycle) is not written yet. The rules in `Decisions`_
-that concern the issue logic come from the message model and from reading the specification, and they
-are not model-checked.
+``make model-counterexample`` runs three variants, each made from a model by one edit, and passes only
+when the checker reports the expected error. Output goes to ``build/model/``.
 
 Message model
 -------------
@@ -123,9 +124,13 @@ Writing and running the model settled the following rules, which the RTL and the
    ready, was reset, and left reset before its upstream had seen either change. The upstream then took
    the first rise (credits C), issued one flit, took the fall, and took the second rise, reloading C credits
    while its flit was still on the link. That is C + 1 flits against C queue entries. The minimum rx reset
-   length of 32 rx cycles (48 ns) must therefore be checked against the upstream flush: up to C flits
-   behind the transmit buffer (about 36 ns at one flit per 3010 ps) plus the issue pipeline (19 core
-   cycles, 13.5 ns) and the ready synchronizers. This derivation is still open.
+   length of 32 rx cycles (48 ns) must therefore be checked against the upstream flush. The fault is
+   closed by two rules together. The upstream engine drops every flit that reaches its transmit buffer
+   while its synchronized downstream ready is 0, and gives back the flit's credit and slot. The minimum
+   receive reset of 32 receive cycles (48 ns) is longer than the upstream pipeline flush (15 core
+   cycles, about 10.6 ns) plus the draining of its 8-flit transmit buffer (about 24 ns at line rate), so
+   every flit that left the upstream engine before the restart arrives during the reset and is dropped.
+   The pipeline model checks the upstream half of this rule (see `Pipeline model`_).
 
 3. A credit toggle that reaches the upstream engine while its synchronized ready is 0 is ignored. The
    reload to C on the next rising edge of ready replaces it.
@@ -156,17 +161,181 @@ Open points
 * An rx reset in the middle of a job ends that job with a sequence error at the reset engine. The
   engine downstream of it then waits for the rest of the job. If a later job follows on the same link,
   its first flit ends the waiting job with a sequence error. If none follows (the end of a ring step), the
-  waiting job never ends, and the specification gives no way out short of a core reset. The model has a
-  switch for this case (``RESET_IN_JOB``), and with ``STRICT_END`` false it accepts an engine left
-  waiting on such a job as a final state. That run was cut because it did not finish in 10 minutes, so
-  the passing run resets a receive path only while its link and queue are empty.
+  waiting job never ends, and only a core reset ends it. This is a stated limitation of the design.
+  The message model has a switch for this case (``RESET_IN_JOB``), and with ``STRICT_END`` false it
+  accepts an engine left waiting on such a job as a final state. That run was cut because it did not
+  finish in 10 minutes, so the passing run resets a receive path only while its link and queue are
+  empty. The pipeline model covers the waiting job (see `Pipeline model`_).
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
   not settled.
-* Left out of the model: the four staging words and four drain credits of a flit, CRC failures, tx
-  resets, core resets, the transmit buffer slots, the issue pipeline latency, staging latency, lane
-  deskew and alignment errors.
+* Left out of the message model: the four staging words and four drain credits of a flit, CRC
+  failures, tx resets, core resets, the transmit buffer slots, the issue pipeline latency, staging
+  latency, lane deskew and alignment errors. The pipeline model covers CRC failures, tx resets, the
+  transmit buffer slots and the pipeline latency for one port.
+
+Pipeline model
+--------------
+
+``protocol/issue_pipeline.m`` holds the issue logic of one port, one core cycle per step of its
+``core cycle`` rule. In each cycle the issue decision is taken on the counts held at the start of the
+cycle, then the pipeline after issue moves by one stage. Its last stage writes the transmit buffer and
+the drain output. Every other rule is the environment, which fires in any order between core cycles.
+
+The model holds:
+
+* the receive queue of C entries, each with the flit's job number, flit index and CRC result
+* the prefetch queue of staging words, each with its job number, word index and first-word flag
+* the two pending descriptors (job number and hop), the active descriptor and its issue count
+* the discard state after a sequence error and the number of the job that ended with it
+* the tx credits, the free transmit buffer slots and the drain credits held
+* the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
+  transmitted, whether it is the job's last) or the error drain word of a job
+* the transmit buffer, its open or closed state (tx reset) and the synchronized downstream ready
+
+The environment writes descriptors in job order, returns staging words in order, delivers upstream
+flits against rx credits (sometimes losing one or failing its CRC), grants drain credits, reads the
+transmit buffer, returns tx credits, resets the transmit side once and drops downstream ready once. Three
+jobs of two flits run in each start state, and the 27 start states give every order of first, middle
+and last hops. The upstream stream carries the flits of the middle-hop and last-hop jobs only.
+
+Sizes
+~~~~~
+
+=============================  ============  ===================================
+Item                           Model         Design
+=============================  ============  ===================================
+Receive queue, C               2             12
+Transmit buffer slots          2             8
+Staging words a flit           1             4
+Prefetch queue                 2 words       16 words
+Drain credits a flit           1             4
+Drain credit pool              2             16
+Pipeline from issue to buffer  3 stages      15 cycles
+Jobs a run                     3             any
+Flits a job                    2             1 to 65535
+Lost flits a run               at most 1     any
+CRC failures a run             at most 1     any
+tx resets a run                at most 1     any
+Ready drops a run              at most 1     any
+=============================  ============  ===================================
+
+One staging word and one drain credit stand for the four of each that a flit takes, because the port
+takes and gives them four at a time.
+
+What it checks
+~~~~~~~~~~~~~~
+
+Ownership and conservation, as invariants in every state:
+
+* free transmit slots, transmitting flits in the pipeline and flits in the transmit buffer add up to
+  the slot count, also across the tx reset and the flits dropped while ready is low
+* while ready is 1, the tx credits, the transmitting flits in the pipeline, the transmit buffer and the
+  flits held downstream add up to exactly C, and they never exceed C
+* the drain credit pool at the top, the credits held by the port, the drain words in the pipeline and
+  the drain words at the top add up to the pool size
+* the rx credits held upstream and the receive queue add up to C
+* an idle descriptor, discard number or pipeline stage holds no value
+
+Data, at every issue: the staging word at the head of the prefetch queue carries the active job and
+its issue count, the first-word flag is set exactly on the job's first word, the descriptor activated
+by that word is the one written for its job, and a head flit whose CRC passed carries the same job and
+index. A CRC-failed flit is taken at the expected index, and when it really belongs elsewhere both jobs
+are marked as damaged.
+
+Order: drain words leave in job order and in index order within a job, a job ends with the drain word
+of its last flit or with one error word, and the transmit buffer sends flits in issue order (with gaps
+for dropped flits). A sequence error is allowed only on a damaged job.
+
+Stalls: a flit that reaches the end of the pipeline finds a free transmit slot and a drain credit,
+because both are reserved at issue. Otherwise the model stops with "issued flit stalls".
+
+Progress: the checker runs with stuttering deadlock detection, because an idle core cycle repeats the
+state. A state from which every rule leads back to the same state is an error unless every job has
+ended, or the stated limitation holds (the job at the head has lost flits, the upstream stream has
+ended and the receive queue is empty). Apart from idle cycles, every rule uses up a bounded supply, so
+every run ends in such a state and the check amounts to deadlock freedom under any fair environment.
+A rumur liveness property was tried first. The state space was explored in 109 s, but the liveness
+proof did not finish within the five-minute limit (about 10.7 million of 13.5 million states still
+open), so it was replaced by this check.
+
+Results
+~~~~~~~
+
+=================================  ====================================  ==========  ===========================
+Run                                Configuration                         States      Result
+=================================  ====================================  ==========  ===========================
+``make model-issue-pipeline``      as above                              13,861,363  no error, 100 to 135 s
+``early_ready`` (counterexample)   ready rises before the flush          37,899      tx credit conservation
+                                                                                     fails, 1 s
+``strict_end`` (counterexample)    a job that lost flits is not an       3,977,875   deadlock, 31 s
+                                   accepted end state
+``no_restore`` (bad input)         dropped flits give back no slot or    87,813      slot conservation fails,
+                                   credit                                            ``make model`` exits 2
+=================================  ====================================  ==========  ===========================
+
+All runs used four threads, so the count of states explored before an error varies a little from run
+to run (87,813 and 92,958 were seen for the bad input). You run the bad input with
+``make model PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy with
+``RESTORE_DROPPED`` set to false. The message model passed first, then the pipeline target failed and
+``make`` stopped with exit status 2.
+
+The ``early_ready`` trace is seven rules long. A first-hop flit issues, ready falls while the flit is
+in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached the transmit
+buffer. The flit then counts against C on top of the reloaded credits. This is the upstream half of the
+reset fault that the message model found, and it is why the downstream reset must outlast the flush.
+
+The ``strict_end`` trace ends with a middle-hop job whose first flit failed its CRC and whose second
+flit was lost, followed by two first-hop jobs. The middle-hop job waits for a flit that never comes, and
+the first-hop jobs behind it never start. That is the stated limitation.
+
+The first run stopped with "sequence error on a job that lost no flit". Job 0 (last hop) lost its
+second flit, and the first flit of job 1 arrived with a failed CRC. Job 0 took it as its missing flit,
+and the second flit of job 1 then failed the sequence check of job 1. The design behaves as specified
+(a CRC-failed header is not trusted), so the check in the model was widened: a CRC-failed flit taken
+out of place also damages the job that owns it.
+
+Decisions
+~~~~~~~~~
+
+These rules were settled for the issue logic, in addition to those of the message model.
+
+1. Downstream ready low stalls the issue of every hop that transmits. A flit that reaches the transmit
+   buffer while ready is low, or while the transmit side is in reset, is dropped and counted in
+   ``TX_DROPPED``, and its tx credit and slot are given back. Credits given back while ready is low are
+   overwritten by the reload to C at the next rise.
+2. A tx reset flushes the flits held in the transmit buffer. Their slots and tx credits are given back
+   and they are counted in ``TX_DROPPED`` like the flits dropped at the buffer input, because they never
+   reached the downstream engine.
+3. Flits already in the transmit buffer when ready falls are still sent. The downstream receive path,
+   which is in reset, drops them, so the buffer's draining time counts in the minimum receive reset.
+4. On a sequence error the job ends with an error. Its remaining staging words are discarded up to the
+   next first-word flag, every head flit with the errored job's number is discarded with its rx credit
+   returned, and a flit of another job stays at the head for the next job.
+5. A CRC-failed flit keeps its position and is taken as the expected index. It is never discarded as a
+   flit of an errored job, because its job number is not trusted. It ends the discarding and is taken by
+   the next job.
+6. The error drain word takes one drain credit and goes through the same fixed pipeline as the drain
+   words of the job's issued flits, so the drain output stays in order. A sequence error waits for that
+   credit as an issue would.
+7. The issue decision uses the counts held at the start of the cycle. A credit or slot given back by a
+   drop at the end of the pipeline can be used from the next cycle on.
+8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
+   same cycle. No flit issues in that cycle.
+9. A downstream engine whose job lost its last flits ends that job with an error when the next flit of
+   another job arrives. If none arrives, only a core reset ends the job. This is a stated limitation.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The pipeline model leaves out the core reset, the rx reset of its own port (the message model has it),
+the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
+pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
+synchronizers (the message model keeps their order). Staging requests and their latency, the
+requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
+user header are not modelled. Every job has two flits, and a run has at most one lost flit, one CRC
+failure, one tx reset and one drop of ready.
 
 Testbench cases
 ---------------
@@ -190,4 +359,23 @@ Case                     Stimulus                                   Expected out
                          low for 100 cycles with issue enabled      STATUS shows 12 tx credits after the
                          and a first-hop job pending, then raise    rise, and the job completes.
                          it.
+``ready_drop_flush``     On a first-hop port in mid-job, hold       No flit issues while ready is low.
+                         ``tx_credit[1]`` low for 64 core cycles    ``TX_DROPPED`` counts the flits that
+                         while flits are in the pipeline, then      reached the buffer, STATUS shows 8 free
+                         raise it.                                  tx slots and then 12 tx credits after
+                                                                    the rise, and the job goes on.
+``tx_reset_mid_job``     Assert ``tx_rst_n`` for its minimum        Flits held in the buffer and flits that
+                         length while the transmit buffer holds     reach it in reset are counted in
+                         flits, with ready high.                    ``TX_DROPPED``. Free slots return to 8,
+                                                                    tx credits are given back, and an
+                                                                    alignment word leaves first.
+``seq_error_next_job``   Middle-hop job of 2 flits whose second     The job ends with one drain word with
+                         flit is lost, then a job of another        drain_end and drain_error, SEQ_ERRORS
+                         number with its descriptor and staging.    is 1, and the next job completes with
+                                                                    its own first flit.
+``lost_last_flit``       As above, with no job after it.            The job stays active (STATUS [2]) and
+                                                                    no drain_end leaves until a core reset.
+``crc_next_to_loss``     Lose the last flit of a job and fail the   The CRC-failed flit is taken as the
+                         CRC of the next job's first flit.          missing flit (scales 0xFF), and the
+                                                                    next job ends with a sequence error.
 =======================  =========================================  ==========================================

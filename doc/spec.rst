@@ -115,9 +115,9 @@ other side leave reset.
    * - ``tx_rst_n``
      - 32 ``tx_clk`` cycles
      - the transmit side and the transmit buffer
-     - flits that reach the buffer while it is closed are dropped and counted in
-       ``TX_DROPPED``; their credits and slots are given back; the first word after the reset is
-       an alignment word
+     - the flits held in the buffer, and those that reach it while it is closed, are dropped and
+       counted in ``TX_DROPPED``; their credits and slots are given back; the first word after
+       the reset is an alignment word
 
 The minimum lengths cover the pipeline flush and two synchronizer stages each way. The core
 pipeline is 19 stages, or 13.5 ns. A crossing into a 1505 ps domain and back takes at most

@@ -1,0 +1,675 @@
+-- Issue pipeline model
+
+const
+  C: 2;
+  TXB: 2;
+  PFQ: 2;
+  DCR: 2;
+  PIPE: 3;
+  JOBS: 3;
+  LENGTH: 2;
+  LOSSES: 1;
+  CRC_FAULTS: 1;
+  TX_RESETS: 1;
+  READY_DROPS: 1;
+  FLUSH_BEFORE_READY: true;
+  RESTORE_DROPPED: true;
+
+type
+  JobNumber: 0..JOBS-1;
+  JobPosition: 0..JOBS;
+  Index: 0..LENGTH-1;
+  IssueCount: 0..LENGTH;
+  Sequence: 0..JOBS*LENGTH;
+  Hop: enum { FirstHop, MiddleHop, LastHop };
+
+  RxEntry: record
+    job: JobNumber;
+    index: Index;
+    crc_ok: boolean;
+  end;
+
+  StageWord: record
+    job: JobNumber;
+    index: Index;
+    first: boolean;
+  end;
+
+  Descriptor: record
+    job: JobNumber;
+    hop: Hop;
+  end;
+
+  StageKind: enum { Empty, FlitStage, ErrorStage };
+  PipeStage: record
+    kind: StageKind;
+    job: JobNumber;
+    index: Index;
+    transmit: boolean;
+    last: boolean;
+  end;
+
+  TxEntry: record
+    job: JobNumber;
+    index: Index;
+  end;
+
+var
+  -- job plan, fixed per start state
+  plan: array [JobNumber] of Hop;
+
+  -- environment positions and fault budgets
+  descriptors_written: JobPosition;
+  stage_job: JobPosition;
+  stage_index: Index;
+  upstream_job: JobPosition;
+  upstream_index: Index;
+  upstream_credits: 0..C;
+  losses_left: 0..LOSSES;
+  crc_faults_left: 0..CRC_FAULTS;
+  tx_resets_left: 0..TX_RESETS;
+  ready_drops_left: 0..READY_DROPS;
+  damaged: array [JobNumber] of boolean;
+
+  -- receive queue
+  queue: array [0..C-1] of RxEntry;
+  queue_count: 0..C;
+
+  -- prefetch queue
+  prefetch: array [0..PFQ-1] of StageWord;
+  prefetch_count: 0..PFQ;
+
+  -- descriptors
+  pending: array [0..1] of Descriptor;
+  pending_count: 0..2;
+  active: boolean;
+  active_descriptor: Descriptor;
+  issued: IssueCount;
+  discarding: boolean;
+  discard_job: JobNumber;
+
+  -- credits and slots
+  tx_credits: 0..C;
+  tx_slots: 0..TXB;
+  drain_credits: 0..DCR;
+
+  -- pipeline after issue and transmit buffer
+  pipe: array [0..PIPE-1] of PipeStage;
+  tx_buffer: array [0..TXB-1] of TxEntry;
+  tx_buffer_count: 0..TXB;
+  tx_open: boolean;
+  ready: boolean;
+
+  -- downstream engine and top
+  downstream_held: 0..C;
+  drain_pool: 0..DCR;
+  drain_at_top: 0..DCR;
+
+  -- checkers
+  drain_job: JobPosition;
+  drain_index: Index;
+  sent_floor: Sequence;
+  end_marker: boolean;
+
+-- Count pipeline stages that hold a transmitting flit
+function pipe_transmits(): 0..PIPE;
+var n: 0..PIPE;
+begin
+  n := 0;
+  for s: 0..PIPE-1 do
+    if pipe[s].kind = FlitStage then
+      if pipe[s].transmit then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Count pipeline stages that carry a drain word
+function pipe_drains(): 0..PIPE;
+var n: 0..PIPE;
+begin
+  n := 0;
+  for s: 0..PIPE-1 do
+    if pipe[s].kind != Empty then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure clear_stage(var stage: PipeStage);
+begin
+  stage.kind := Empty;
+  undefine stage.job;
+  undefine stage.index;
+  undefine stage.transmit;
+  undefine stage.last;
+end;
+
+procedure pop_queue();
+begin
+  for i: 0..C-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+
+  -- return one rx credit
+  if upstream_credits = C then
+    error "rx credit returned beyond C";
+  end;
+  upstream_credits := upstream_credits + 1;
+end;
+
+procedure pop_prefetch();
+begin
+  for i: 0..PFQ-2 do
+    if i + 1 < prefetch_count then
+      prefetch[i] := prefetch[i + 1];
+    end;
+  end;
+  prefetch_count := prefetch_count - 1;
+  undefine prefetch[prefetch_count];
+end;
+
+procedure pop_pending();
+begin
+  if pending_count = 2 then
+    pending[0] := pending[1];
+  end;
+  pending_count := pending_count - 1;
+  undefine pending[pending_count];
+end;
+
+procedure end_job();
+begin
+  active := false;
+  undefine active_descriptor;
+  issued := 0;
+end;
+
+-- Move the upstream stream to its next flit, skipping first-hop jobs
+procedure advance_upstream();
+begin
+  if upstream_index = LENGTH - 1 then
+    upstream_index := 0;
+    upstream_job := upstream_job + 1;
+    while upstream_job < JOBS & plan[upstream_job] = FirstHop do
+      upstream_job := upstream_job + 1;
+    end;
+  else
+    upstream_index := upstream_index + 1;
+  end;
+end;
+
+-- Check the drain stream for job order, index order and its end
+procedure check_drain(stage: PipeStage);
+begin
+  if drain_job = JOBS then
+    error "drain word after the last job";
+  end;
+  if stage.job != drain_job then
+    error "drain word of another job";
+  end;
+  if stage.kind = ErrorStage then
+    drain_job := drain_job + 1;
+    drain_index := 0;
+  else
+    if stage.index != drain_index then
+      error "drain words out of order";
+    end;
+    if stage.last then
+      drain_job := drain_job + 1;
+      drain_index := 0;
+    else
+      drain_index := drain_index + 1;
+    end;
+  end;
+end;
+
+-- Last pipeline stage: transmit buffer write and drain word
+procedure retire(stage: PipeStage);
+begin
+  if stage.kind = FlitStage & stage.transmit then
+    if !tx_open | !ready then
+      -- Drop the flit and give back its slot and credit.
+      if RESTORE_DROPPED then
+        if tx_slots = TXB | tx_credits = C then
+          error "dropped flit restores beyond the pool";
+        end;
+        tx_slots := tx_slots + 1;
+        tx_credits := tx_credits + 1;
+      end;
+    else
+      if tx_buffer_count = TXB then
+        error "issued flit stalls at a full transmit buffer";
+      end;
+      tx_buffer[tx_buffer_count].job := stage.job;
+      tx_buffer[tx_buffer_count].index := stage.index;
+      tx_buffer_count := tx_buffer_count + 1;
+    end;
+  end;
+
+  if stage.kind != Empty then
+    if drain_at_top = DCR then
+      error "issued flit stalls at the drain output";
+    end;
+    drain_at_top := drain_at_top + 1;
+    check_drain(stage);
+  end;
+end;
+
+-- Issue decision of one core cycle; the result enters stage 0
+procedure decide(var entering: PipeStage);
+var descriptor: Descriptor;
+    activating: boolean;
+    takes_flit: boolean;
+    transmits: boolean;
+    busy: boolean;
+begin
+  clear_stage(entering);
+  busy := false;
+
+  -- discard flits of the job that ended with an error
+  if discarding & queue_count > 0 then
+    if queue[0].crc_ok & queue[0].job = discard_job then
+      pop_queue();
+      busy := true;
+    else
+      discarding := false;
+      undefine discard_job;
+    end;
+  end;
+
+  -- skip staging words of an ended job
+  if !active & prefetch_count > 0 then
+    if !prefetch[0].first then
+      pop_prefetch();
+      busy := true;
+    end;
+  end;
+
+  -- pick the descriptor for this cycle
+  activating := false;
+  if busy then
+  elsif active then
+    descriptor := active_descriptor;
+  elsif prefetch_count > 0 & pending_count > 0 then
+    descriptor := pending[0];
+    activating := true;
+  else
+    busy := true;
+  end;
+
+  if !busy then
+    takes_flit := descriptor.hop != FirstHop;
+    transmits := descriptor.hop != LastHop;
+
+    -- check the head flit against the job
+    if takes_flit & queue_count = 0 then
+      busy := true;
+    elsif takes_flit & queue[0].crc_ok
+          & (queue[0].job != descriptor.job | queue[0].index != issued) then
+      if drain_credits > 0 then
+        if !damaged[descriptor.job] then
+          error "sequence error on a job that lost no flit";
+        end;
+        if activating then
+          if prefetch[0].job != descriptor.job then
+            error "descriptor bound to another job's first word";
+          end;
+          pop_pending();
+          pop_prefetch();
+        end;
+        discarding := true;
+        discard_job := descriptor.job;
+        if queue[0].job = descriptor.job then
+          pop_queue();
+        end;
+        drain_credits := drain_credits - 1;
+        entering.kind := ErrorStage;
+        entering.job := descriptor.job;
+        end_job();
+      end;
+      busy := true;
+    end;
+  end;
+
+  -- issue by the hop rule
+  if !busy & prefetch_count > 0 & drain_credits > 0
+     & (!transmits | (ready & tx_credits > 0 & tx_slots > 0)) then
+    if activating then
+      if prefetch[0].job != descriptor.job then
+        error "descriptor bound to another job's first word";
+      end;
+      active_descriptor := descriptor;
+      active := true;
+      issued := 0;
+      pop_pending();
+    end;
+
+    -- pair the flit with its staging word
+    if active_descriptor.job != descriptor.job then
+      error "active descriptor is not the job's own";
+    end;
+    if prefetch[0].job != descriptor.job | prefetch[0].index != issued then
+      error "flit reduced with another flit's staging word";
+    end;
+    if prefetch[0].first != (issued = 0) then
+      error "first-word flag out of place";
+    end;
+    pop_prefetch();
+
+    -- take the incoming flit
+    if takes_flit then
+      if queue[0].job != descriptor.job | queue[0].index != issued then
+        if queue[0].crc_ok then
+          error "flit issued against another job's position";
+        end;
+        -- A CRC-failed flit taken out of place damages the job that owns it.
+        damaged[descriptor.job] := true;
+        damaged[queue[0].job] := true;
+      end;
+      pop_queue();
+    end;
+
+    -- reserve credits and slot
+    drain_credits := drain_credits - 1;
+    if transmits then
+      tx_credits := tx_credits - 1;
+      tx_slots := tx_slots - 1;
+    end;
+
+    entering.kind := FlitStage;
+    entering.job := descriptor.job;
+    entering.index := issued;
+    entering.transmit := transmits;
+    entering.last := issued + 1 = LENGTH;
+
+    issued := issued + 1;
+    if issued = LENGTH then
+      end_job();
+    end;
+  end;
+end;
+
+-- Quiescent end, or the stated limitation: a job that lost flits waits for a flit of another job
+function finished(): boolean;
+begin
+  if pipe_drains() != 0 | tx_buffer_count != 0 then
+    return false;
+  end;
+  if drain_job = JOBS then
+    return true;
+  end;
+  return upstream_job = JOBS & queue_count = 0 & plan[drain_job] != FirstHop
+    & damaged[drain_job];
+end;
+
+ruleset hop0: Hop; hop1: Hop; hop2: Hop do
+  startstate
+  begin
+    plan[0] := hop0;
+    plan[1] := hop1;
+    plan[2] := hop2;
+
+    descriptors_written := 0;
+    stage_job := 0;
+    stage_index := 0;
+    upstream_job := 0;
+    upstream_index := 0;
+    while upstream_job < JOBS & plan[upstream_job] = FirstHop do
+      upstream_job := upstream_job + 1;
+    end;
+    upstream_credits := C;
+    losses_left := LOSSES;
+    crc_faults_left := CRC_FAULTS;
+    tx_resets_left := TX_RESETS;
+    ready_drops_left := READY_DROPS;
+    for j: JobNumber do
+      damaged[j] := false;
+    end;
+
+    undefine queue;
+    queue_count := 0;
+    undefine prefetch;
+    prefetch_count := 0;
+    undefine pending;
+    pending_count := 0;
+    active := false;
+    undefine active_descriptor;
+    issued := 0;
+    discarding := false;
+    undefine discard_job;
+
+    tx_credits := 0;
+    tx_slots := TXB;
+    drain_credits := 0;
+
+    for s: 0..PIPE-1 do
+      clear_stage(pipe[s]);
+    end;
+    undefine tx_buffer;
+    tx_buffer_count := 0;
+    tx_open := true;
+    ready := false;
+
+    downstream_held := 0;
+    drain_pool := DCR;
+    drain_at_top := 0;
+
+    drain_job := 0;
+    drain_index := 0;
+    sent_floor := 0;
+    end_marker := false;
+  end;
+end;
+
+-- Core cycle: issue decision, then the pipeline shifts by one stage
+rule "core cycle"
+  true
+==>
+var entering: PipeStage;
+    leaving: PipeStage;
+begin
+  decide(entering);
+  leaving := pipe[PIPE-1];
+  for s := PIPE-1 to 1 by -1 do
+    pipe[s] := pipe[s - 1];
+  end;
+  pipe[0] := entering;
+  retire(leaving);
+end;
+
+-- The checker runs with stuttering deadlock detection, because idle core cycles repeat the state.
+-- Toggle a marker in every accepted end state so that only a real deadlock stutters.
+rule "finished"
+  finished()
+==>
+begin
+  end_marker := !end_marker;
+end;
+
+-- Configuration: descriptors in job order
+rule "descriptor written"
+  descriptors_written < JOBS & pending_count < 2
+==>
+begin
+  pending[pending_count].job := descriptors_written;
+  pending[pending_count].hop := plan[descriptors_written];
+  pending_count := pending_count + 1;
+  descriptors_written := descriptors_written + 1;
+end;
+
+-- Staging words in order, latency left out
+rule "staging word"
+  stage_job < JOBS & prefetch_count < PFQ
+==>
+begin
+  prefetch[prefetch_count].job := stage_job;
+  prefetch[prefetch_count].index := stage_index;
+  prefetch[prefetch_count].first := stage_index = 0;
+  prefetch_count := prefetch_count + 1;
+  if stage_index = LENGTH - 1 then
+    stage_index := 0;
+    stage_job := stage_job + 1;
+  else
+    stage_index := stage_index + 1;
+  end;
+end;
+
+-- Upstream flits against rx credits
+ruleset crc_ok: boolean do
+  rule "flit arrives"
+    upstream_job < JOBS & upstream_credits > 0 & (crc_ok | crc_faults_left > 0)
+  ==>
+  begin
+    if queue_count = C then
+      error "flit arrives at a full receive queue";
+    end;
+    queue[queue_count].job := upstream_job;
+    queue[queue_count].index := upstream_index;
+    queue[queue_count].crc_ok := crc_ok;
+    queue_count := queue_count + 1;
+    upstream_credits := upstream_credits - 1;
+    if !crc_ok then
+      crc_faults_left := crc_faults_left - 1;
+    end;
+    advance_upstream();
+  end;
+end;
+
+rule "flit lost upstream"
+  upstream_job < JOBS & losses_left > 0
+==>
+begin
+  damaged[upstream_job] := true;
+  losses_left := losses_left - 1;
+  advance_upstream();
+end;
+
+-- Drain credits from the top
+rule "drain credit granted"
+  drain_pool > 0 & drain_credits < DCR
+==>
+begin
+  drain_pool := drain_pool - 1;
+  drain_credits := drain_credits + 1;
+end;
+
+rule "drain word leaves the top"
+  drain_at_top > 0
+==>
+begin
+  drain_at_top := drain_at_top - 1;
+  drain_pool := drain_pool + 1;
+end;
+
+-- Transmit side reads the buffer
+rule "flit sent"
+  tx_open & tx_buffer_count > 0
+==>
+var sequence: Sequence;
+begin
+  sequence := tx_buffer[0].job * LENGTH + tx_buffer[0].index;
+  if sequence < sent_floor then
+    error "flits sent out of order";
+  end;
+  sent_floor := sequence + 1;
+  for i: 0..TXB-2 do
+    if i + 1 < tx_buffer_count then
+      tx_buffer[i] := tx_buffer[i + 1];
+    end;
+  end;
+  tx_buffer_count := tx_buffer_count - 1;
+  undefine tx_buffer[tx_buffer_count];
+  tx_slots := tx_slots + 1;
+
+  -- A downstream receive path in reset drops the flit.
+  if ready then
+    if downstream_held = C then
+      error "more than C flits beyond the transmit buffer";
+    end;
+    downstream_held := downstream_held + 1;
+  end;
+end;
+
+-- Downstream pops a flit and returns its credit
+rule "tx credit returned"
+  ready & downstream_held > 0
+==>
+begin
+  downstream_held := downstream_held - 1;
+  if tx_credits = C then
+    error "tx credit returned beyond C";
+  end;
+  tx_credits := tx_credits + 1;
+end;
+
+-- Link restart: downstream ready falls with its receive path reset
+rule "downstream ready falls"
+  ready & ready_drops_left > 0
+==>
+begin
+  ready := false;
+  downstream_held := 0;
+  ready_drops_left := ready_drops_left - 1;
+end;
+
+-- The downstream reset outlasts the flush of the pipeline and transmit buffer.
+rule "downstream ready rises"
+  !ready & (!FLUSH_BEFORE_READY | (pipe_transmits() = 0 & tx_buffer_count = 0))
+==>
+begin
+  ready := true;
+  tx_credits := C;
+end;
+
+-- Transmit side reset flushes the buffer
+rule "tx reset"
+  tx_open & tx_resets_left > 0
+==>
+begin
+  tx_open := false;
+  tx_resets_left := tx_resets_left - 1;
+  if RESTORE_DROPPED then
+    tx_slots := tx_slots + tx_buffer_count;
+    tx_credits := tx_credits + tx_buffer_count;
+  end;
+  undefine tx_buffer;
+  tx_buffer_count := 0;
+end;
+
+rule "tx reset ends"
+  !tx_open
+==>
+begin
+  tx_open := true;
+end;
+
+invariant "transmit slots are conserved"
+  tx_slots + pipe_transmits() + tx_buffer_count = TXB;
+
+invariant "tx credits are conserved while ready"
+  !ready | tx_credits + pipe_transmits() + tx_buffer_count + downstream_held = C;
+
+invariant "tx credits never exceed C"
+  tx_credits + pipe_transmits() + tx_buffer_count + downstream_held <= C;
+
+invariant "drain credits are conserved"
+  drain_pool + drain_credits + pipe_drains() + drain_at_top = DCR;
+
+invariant "rx credits are conserved"
+  upstream_credits + queue_count = C;
+
+invariant "idle fields are undefined"
+  (active | isundefined(active_descriptor.job))
+  & (discarding | isundefined(discard_job))
+  & forall s: 0..PIPE-1 do
+      pipe[s].kind != Empty | isundefined(pipe[s].job)
+    end;
+
