@@ -1,0 +1,1540 @@
+// Top-level testbench of rse_top
+
+`timescale 1ps / 1ps
+
+module rse_top_tb;
+
+`include "rse_numerics.svh"
+
+  localparam int PORTS = 4;
+  localparam int CREDITS = 12;
+  localparam int WORDS_PER_PERIOD = 127;
+  localparam int LINK_HIGH = 752;
+  localparam int LINK_LOW = 753;
+  localparam int LINK_PERIOD = LINK_HIGH + LINK_LOW;
+  localparam int LEAD = 4;
+  localparam int RING = 1024;
+  localparam int HISTORY = 16384;
+  localparam int DRIVE_DELAY = 300;
+  localparam logic [63:0] ID_VALUE = 64'h5253_4500_0000_0010;
+
+  localparam int HOP_FIRST = 0;
+  localparam int HOP_MIDDLE = 1;
+  localparam int HOP_LAST = 2;
+
+  localparam logic [3:0] ADDR_ID = 4'h0;
+  localparam logic [3:0] ADDR_CONTROL = 4'h1;
+  localparam logic [3:0] ADDR_STATUS = 4'h2;
+  localparam logic [3:0] ADDR_CRC_ERRORS = 4'h3;
+  localparam logic [3:0] ADDR_ALIGN_ERRORS = 4'h4;
+  localparam logic [3:0] ADDR_SEQ_ERRORS = 4'h5;
+  localparam logic [3:0] ADDR_TX_DROPPED = 4'h6;
+  localparam logic [3:0] ADDR_JOBS_DONE = 4'h7;
+  localparam logic [3:0] ADDR_FLITS_ISSUED = 4'h8;
+  localparam logic [3:0] ADDR_DESCRIPTOR = 4'hF;
+
+  typedef struct packed {
+    logic [639:0] flit;
+    logic         lenient;
+    logic [15:0]  job;
+  } tx_expect_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         last;
+    logic         error;
+    logic         lenient;
+    logic [15:0]  job;
+  } drain_expect_t;
+
+  // Run settings
+  bit verbose;
+  string test_name;
+  int core_period;
+  int core_high;
+  int seed;
+  bit ring_mode;
+  int failures;
+
+  // Pins
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [33:0] scan_in;
+  wire [33:0] scan_out;
+
+  logic rx_clk_gen [PORTS][4];
+  logic [79:0] rx_data_gen [PORTS][4];
+  wire rx_clk_pin [PORTS][4];
+  wire [79:0] rx_data_pin [PORTS][4];
+  logic rx_rst_n [PORTS];
+  logic tx_clk [PORTS];
+  wire [79:0] tx_data [PORTS][4];
+  logic tx_rst_n [PORTS];
+  wire [1:0] rx_credit [PORTS];
+  logic [1:0] tx_credit_gen [PORTS];
+  wire [1:0] tx_credit_pin [PORTS];
+  logic fill_valid [PORTS];
+  logic [511:0] fill_data [PORTS];
+  wire fill_ready [PORTS];
+  wire drain_valid [PORTS];
+  wire [255:0] drain_data [PORTS];
+  logic drain_ready [PORTS];
+
+  // Loop the ports into a ring when asked: port N tx feeds port N+1 rx
+  for (genvar p = 0; p < PORTS; p++) begin : g_ring
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign rx_clk_pin[p][l] = ring_mode ? tx_clk[(p + PORTS - 1) % PORTS] : rx_clk_gen[p][l];
+      assign rx_data_pin[p][l] = ring_mode ? tx_data[(p + PORTS - 1) % PORTS][l] : rx_data_gen[p][l];
+    end
+    assign tx_credit_pin[p] = ring_mode ? rx_credit[(p + 1) % PORTS] : tx_credit_gen[p];
+  end
+
+`define RSE_PORT_PINS(N) \
+    .p``N``_rx_clk_0(rx_clk_pin[N][0]), \
+    .p``N``_rx_clk_1(rx_clk_pin[N][1]), \
+    .p``N``_rx_clk_2(rx_clk_pin[N][2]), \
+    .p``N``_rx_clk_3(rx_clk_pin[N][3]), \
+    .p``N``_rx_data_0(rx_data_pin[N][0]), \
+    .p``N``_rx_data_1(rx_data_pin[N][1]), \
+    .p``N``_rx_data_2(rx_data_pin[N][2]), \
+    .p``N``_rx_data_3(rx_data_pin[N][3]), \
+    .p``N``_rx_rst_n(rx_rst_n[N]), \
+    .p``N``_tx_clk(tx_clk[N]), \
+    .p``N``_tx_data_0(tx_data[N][0]), \
+    .p``N``_tx_data_1(tx_data[N][1]), \
+    .p``N``_tx_data_2(tx_data[N][2]), \
+    .p``N``_tx_data_3(tx_data[N][3]), \
+    .p``N``_tx_rst_n(tx_rst_n[N]), \
+    .p``N``_rx_credit(rx_credit[N]), \
+    .p``N``_tx_credit(tx_credit_pin[N]), \
+    .p``N``_fill_valid(fill_valid[N]), \
+    .p``N``_fill_data(fill_data[N]), \
+    .p``N``_fill_ready(fill_ready[N]), \
+    .p``N``_drain_valid(drain_valid[N]), \
+    .p``N``_drain_data(drain_data[N]), \
+    .p``N``_drain_ready(drain_ready[N])
+
+  rse_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    `RSE_PORT_PINS(0),
+    `RSE_PORT_PINS(1),
+    `RSE_PORT_PINS(2),
+    `RSE_PORT_PINS(3)
+  );
+
+`undef RSE_PORT_PINS
+
+  // Failure reporting
+  int rx_latency_max;
+  int rx_latency_count;
+  int flit_latency_min;
+  int flit_latency_count;
+
+  task automatic finish_run();
+    if (rx_latency_count > 0) $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    if (flit_latency_count > 0) $display("FIGURE flit_latency_cycles %0d", flit_latency_min);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+      $error("%0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("[%0t] ERROR: %s", $time, message);
+    if (failures >= 20) finish_run();
+  endtask
+
+  // Core clock
+  initial begin
+    core_clk = 0;
+    wait (core_high > 0);
+    forever begin
+      #(core_high) core_clk = 1;
+      #(core_period - core_high) core_clk = 0;
+    end
+  end
+
+  // Receive lane clocks, a few ppm apart on alternate lanes. Every port uses the same four lane
+  // phases to keep the number of distinct event times, and with it the run time, down.
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_clock
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      initial begin
+        int cycle;
+        rx_clk_gen[p][l] = 0;
+        #(1 + 331 * l + 53 * (l % 3));
+        cycle = 0;
+        forever begin
+          rx_clk_gen[p][l] = 1;
+          #(LINK_HIGH);
+          rx_clk_gen[p][l] = 0;
+          #(LINK_LOW);
+          cycle++;
+          if (cycle % 200 == 199 && l % 2 == 1) #1;
+        end
+      end
+    end
+  end
+
+  // Transmit clocks, in phase for the same reason
+  for (genvar p = 0; p < PORTS; p++) begin : g_tx_clock
+    initial begin
+      tx_clk[p] = 0;
+      #(211);
+      forever begin
+        tx_clk[p] = 1;
+        #(LINK_HIGH);
+        tx_clk[p] = 0;
+        #(LINK_LOW);
+      end
+    end
+  end
+
+  // Core edge history for the latency figures
+  int core_edges;
+  longint core_time [HISTORY];
+
+  function automatic int last_core_edge_before(input longint limit);
+    int index;
+    index = core_edges - 1;
+    while (index > 0 && core_time[index % HISTORY] >= limit) index--;
+    return index;
+  endfunction
+
+  function automatic int first_core_edge_after(input longint limit, input int from);
+    int index;
+    index = from;
+    while (index > 0 && core_time[(index - 1) % HISTORY] > limit) index--;
+    return index;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Upstream link models
+  // ------------------------------------------------------------------
+  logic [639:0] up_queue [PORTS][$];
+  int up_queue_index [PORTS][$];
+  logic [79:0] up_words [PORTS][4][RING];
+  int up_word_seq [PORTS][RING];
+  int up_word_count [PORTS];
+  int up_credits [PORTS];
+  logic [1:0] up_sync1 [PORTS];
+  logic [1:0] up_sync2 [PORTS];
+  bit up_ready [PORTS];
+  bit up_enable [PORTS];
+  bit up_break_align [PORTS][4];
+  int up_sent [PORTS];
+  int up_skew [PORTS][4];
+  int up_spacing [PORTS];
+  int up_idle_slots [PORTS];
+  int up_flit_job_index [PORTS][$];
+
+  // Receive latency bookkeeping, by DATA flit number since the last restart
+  longint capture_time [PORTS][$];
+  int capture_lanes [PORTS][$];
+  bit latency_ok [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_upstream
+    logic [639:0] current;
+    int slot_word;
+    always @(posedge rx_clk_gen[p][0]) begin
+      int position;
+      int index;
+      index = up_word_count[p] % RING;
+      position = up_word_count[p] % WORDS_PER_PERIOD;
+      up_word_seq[p][index] = -1;
+      if (position == 0) begin
+        for (int l = 0; l < 4; l++) begin
+          up_words[p][l][index] = up_break_align[p][l] ? 80'd0 : ALIGN_WORD;
+          up_break_align[p][l] = 0;
+        end
+      end else begin
+        slot_word = (position - 1) % 2;
+        if (slot_word == 0) begin
+          current = '0;
+          up_idle_slots[p]++;
+          if (up_enable[p] && up_ready[p] && up_credits[p] > 0 && up_queue[p].size() > 0
+              && up_idle_slots[p] > up_spacing[p]) begin
+            up_idle_slots[p] = 0;
+            current = up_queue[p].pop_front();
+            up_flit_job_index[p].push_back(up_queue_index[p].pop_front());
+            up_credits[p]--;
+            capture_time[p].push_back(0);
+            capture_lanes[p].push_back(0);
+            up_sent[p]++;
+          end
+        end
+        for (int l = 0; l < 4; l++) up_words[p][l][index] = current[160 * l + 80 * slot_word +: 80];
+        if (slot_word == 1 && current[3:0] == 4'h1) up_word_seq[p][index] = capture_time[p].size() - 1;
+      end
+      up_word_count[p]++;
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      int count;
+      always @(posedge rx_clk_gen[p][l]) begin
+        int index;
+        logic [79:0] word;
+        longint edge_time;
+        word = '0;
+        edge_time = $time;
+        index = count - LEAD - up_skew[p][l];
+        if (index >= 0) begin
+          word = up_words[p][l][index % RING];
+          if (up_word_seq[p][index % RING] >= 0 && up_word_seq[p][index % RING] < capture_time[p].size()) begin
+            if (capture_time[p][up_word_seq[p][index % RING]] < edge_time + LINK_HIGH)
+              capture_time[p][up_word_seq[p][index % RING]] = edge_time + LINK_HIGH;
+            capture_lanes[p][up_word_seq[p][index % RING]]++;
+          end
+        end
+        count++;
+        #(DRIVE_DELAY);
+        rx_data_gen[p][l] = word;
+      end
+    end
+  end
+
+  // Clear the upstream's own state after a reset that ends the link
+  task automatic upstream_flush(input int p);
+    up_queue[p].delete();
+    up_queue_index[p].delete();
+    up_flit_job_index[p].delete();
+    capture_time[p].delete();
+    capture_lanes[p].delete();
+    latency_ok[p] = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credit toggles seen at rx_credit[0], with the core edge that made each
+  // ------------------------------------------------------------------
+  int toggle_edge [PORTS][$];
+  logic [1:0] credit_seen [PORTS];
+  // The values seen at edge n were made by edge n - 1
+  always @(posedge core_clk) begin
+    int flit;
+    int edge_index;
+    int start;
+    int latency;
+    logic [1:0] synced;
+    core_time[core_edges % HISTORY] = $time;
+    core_edges++;
+    edge_index = core_edges - 2;
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_credit[p][0] !== credit_seen[p][0]) begin
+        toggle_edge[p].push_back(edge_index);
+        flit = toggle_edge[p].size() - 1;
+        if (latency_ok[p] && flit < capture_time[p].size() && capture_lanes[p][flit] == 4
+            && up_flit_job_index[p][flit] >= 2
+            && (flit == 0 || core_time[toggle_edge[p][flit - 1] % HISTORY] < capture_time[p][flit])) begin
+          start = first_core_edge_after(capture_time[p][flit], edge_index);
+          latency = edge_index - start - 3;
+          if (verbose) $display("[%0t] p%0d flit %0d captured at %0t, core edge %0d, toggle edge %0d, rx latency %0d",
+                                $time, p, flit, capture_time[p][flit], start, edge_index, latency);
+          rx_latency_count++;
+          if (latency > rx_latency_max) rx_latency_max = latency;
+        end
+      end
+      credit_seen[p] = rx_credit[p];
+
+      // Upstream credit count: synchronized toggles and ready, as the sending engine keeps it
+      synced = up_sync1[p];
+      if (synced[1] && !up_sync2[p][1]) up_credits[p] = CREDITS;
+      if (up_sync2[p][1] && synced[0] != up_sync2[p][0]) up_credits[p]++;
+      up_sync2[p] = synced;
+      up_sync1[p] = rx_credit[p];
+      up_ready[p] = synced[1];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Downstream receivers: deskew, check and return credits
+  // ------------------------------------------------------------------
+  tx_expect_t exp_tx [PORTS][$];
+  bit quiet [PORTS];
+  int tx_reset_window [PORTS];
+  logic [79:0] down_lane_queue [PORTS][4][$];
+  int down_lane_edge [PORTS][4][$];
+  bit down_found [PORTS][4];
+  bit down_locked [PORTS];
+  int down_position [PORTS];
+  logic [79:0] down_word0 [PORTS][4];
+  int down_word0_edge [PORTS];
+  int down_received [PORTS];
+  int down_returned [PORTS];
+  int down_outstanding [PORTS];
+  int down_skipped [PORTS];
+  int down_credit_hold [PORTS];
+  int down_credit_delay [PORTS];
+  longint down_credit_due [PORTS][$];
+  int tx_edges [PORTS];
+  longint tx_time [PORTS][HISTORY];
+  bit check_flit_latency [PORTS];
+
+  task automatic down_restart(input int p);
+    for (int l = 0; l < 4; l++) begin
+      down_lane_queue[p][l].delete();
+      down_lane_edge[p][l].delete();
+      down_found[p][l] = 0;
+    end
+    down_locked[p] = 0;
+    down_position[p] = 0;
+  endtask
+
+  task automatic receive_flit(input int p, input logic [639:0] flit, input int edge_word0);
+    tx_expect_t front;
+    int issue;
+    int bound;
+    if (flit == '0 || quiet[p]) return;
+
+    // A flit cut short by a transmit reset is not a flit
+    if (tx_reset_window[p] > 0 && flit[639:608] != flit_crc(flit)) return;
+    if (flit[639:608] != flit_crc(flit)) fail($sformatf("port %0d tx flit with a bad CRC-32, header %h", p, flit[79:0]));
+    while (exp_tx[p].size() > 0 && exp_tx[p][0].flit != flit && exp_tx[p][0].lenient) begin
+      void'(exp_tx[p].pop_front());
+      down_skipped[p]++;
+    end
+    if (exp_tx[p].size() == 0) begin
+      fail($sformatf("port %0d sent an unexpected flit, header %h", p, flit[79:0]));
+    end else begin
+      front = exp_tx[p].pop_front();
+      if (front.flit != flit) begin
+        bound = 0;
+        while (flit[bound] == front.flit[bound]) bound++;
+        fail($sformatf("port %0d tx flit differs from bit %0d: header %h (expected %h), block scales %h %h (expected %h %h)",
+                       p, bound, flit[79:0], front.flit[79:0], flit[343:336], flit[607:600],
+                       front.flit[343:336], front.flit[607:600]));
+      end
+    end
+
+    // Bound the depth from the flit register to the transmit buffer
+    issue = down_received[p];
+    if (check_flit_latency[p] && issue >= 0 && issue < toggle_edge[p].size() && edge_word0 >= 3) begin
+      bound = last_core_edge_before(tx_time[p][(edge_word0 - 2) % HISTORY]) - (toggle_edge[p][issue] - 3);
+      flit_latency_count++;
+      if (bound < flit_latency_min) flit_latency_min = bound;
+    end
+    down_received[p]++;
+    down_outstanding[p]++;
+    if (!ring_mode) down_credit_due[p].push_back($time + down_credit_delay[p]);
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_downstream
+    always @(posedge tx_clk[p]) begin
+      logic [79:0] word [4];
+      logic [639:0] flit;
+      bit all_align;
+      bit ready;
+      int word_edge;
+      tx_time[p][tx_edges[p] % HISTORY] = $time;
+      tx_edges[p]++;
+
+      // Search again once the port's transmit reset has had time to act
+      if (tx_reset_window[p] > 0) begin
+        tx_reset_window[p]--;
+        if (tx_reset_window[p] == 0) down_restart(p);
+      end
+
+      // Sample the words loaded at the previous edge
+      for (int l = 0; l < 4; l++) begin
+        word[l] = tx_data[p][l];
+        if (!down_found[p][l]) begin
+          if (word[l] == ALIGN_WORD) down_found[p][l] = 1;
+        end else begin
+          down_lane_queue[p][l].push_back(word[l]);
+          down_lane_edge[p][l].push_back(tx_edges[p] - 2);
+        end
+      end
+      if (!down_locked[p]) begin
+        if (down_found[p][0] && down_found[p][1] && down_found[p][2] && down_found[p][3]) begin
+          down_locked[p] = 1;
+          down_position[p] = 0;
+        end
+      end
+
+      // Pop one word per lane once every lane is aligned
+      ready = down_locked[p];
+      for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() == 0) ready = 0;
+      if (ready) begin
+        for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() > 4) fail($sformatf("port %0d tx lane %0d skew over 3 words", p, l));
+        all_align = 1;
+        for (int l = 0; l < 4; l++) begin
+          word[l] = down_lane_queue[p][l].pop_front();
+          if (l == 0) word_edge = down_lane_edge[p][l].pop_front();
+          else void'(down_lane_edge[p][l].pop_front());
+          if (word[l] != ALIGN_WORD) all_align = 0;
+        end
+        if (down_position[p] == WORDS_PER_PERIOD - 1) begin
+          // A core reset restarts the alignment period, so search again without a failure then
+          if (!all_align) begin
+            if (!quiet[p]) fail($sformatf("port %0d tx alignment word missing after %0d words", p, down_position[p]));
+            down_restart(p);
+          end
+          down_position[p] = 0;
+        end else begin
+          if (down_position[p] % 2 == 0) begin
+            for (int l = 0; l < 4; l++) down_word0[p][l] = word[l];
+            down_word0_edge[p] = word_edge;
+            down_position[p]++;
+          end else begin
+            for (int l = 0; l < 4; l++) begin
+              flit[160 * l +: 80] = down_word0[p][l];
+              flit[160 * l + 80 +: 80] = word[l];
+            end
+            down_position[p]++;
+            receive_flit(p, flit, down_word0_edge[p]);
+          end
+        end
+      end
+    end
+
+    // Downstream ready follows the receiver's lock, as a receiving port's does. A restart
+    // forgets the credits still owed, because the port reloads its count when ready rises.
+    always @(posedge tx_clk[p]) begin
+      if (!ring_mode) begin
+        if (!down_locked[p] && tx_credit_gen[p][1]) begin
+          tx_credit_gen[p][1] <= 0;
+          down_credit_due[p].delete();
+        end else if (down_locked[p] && !tx_credit_gen[p][1]) begin
+          tx_credit_gen[p][1] <= 1;
+          down_outstanding[p] = 0;
+        end
+      end
+
+      // Return credits once each is due
+      if (!ring_mode && tx_credit_gen[p][1] && down_credit_hold[p] == 0 && down_credit_due[p].size() > 0
+          && down_credit_due[p][0] <= $time) begin
+        void'(down_credit_due[p].pop_front());
+        tx_credit_gen[p][0] <= ~tx_credit_gen[p][0];
+        down_returned[p]++;
+        down_outstanding[p]--;
+      end
+      if (!ring_mode && down_outstanding[p] > CREDITS)
+        fail($sformatf("port %0d sent more flits than its %0d credits", p, CREDITS));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Fill channel drivers
+  // ------------------------------------------------------------------
+  logic [511:0] fill_queue [PORTS][$];
+  int fill_gap [PORTS];
+  bit fill_hold [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_fill
+    always @(posedge core_clk) begin
+      if (fill_valid[p] && fill_ready[p] === 1'b1) begin
+        void'(fill_queue[p].pop_front());
+        fill_valid[p] <= 0;
+        if (fill_queue[p].size() > 0 && !fill_hold[p] && $urandom_range(99) >= fill_gap[p]) begin
+          fill_valid[p] <= 1;
+          fill_data[p] <= fill_queue[p][0];
+        end
+      end else if (!fill_valid[p] && fill_queue[p].size() > 0 && !fill_hold[p] && $urandom_range(99) >= fill_gap[p]) begin
+        fill_valid[p] <= 1;
+        fill_data[p] <= fill_queue[p][0];
+      end
+    end
+  end
+
+  function automatic logic [511:0] cfg_write_beat(input logic [3:0] address, input logic [127:0] value);
+    /*verilator no_inline_task*/
+    logic [511:0] beat;
+    beat = '0;
+    beat[3:0] = 4'h2;
+    beat[11:8] = address;
+    beat[255:128] = value;
+    return beat;
+  endfunction
+
+  function automatic logic [511:0] cfg_read_beat(input logic [3:0] address);
+    /*verilator no_inline_task*/
+    logic [511:0] beat;
+    beat = '0;
+    beat[3:0] = 4'h3;
+    beat[11:8] = address;
+    return beat;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Drain channel receivers
+  // ------------------------------------------------------------------
+  drain_expect_t exp_drain [PORTS][$];
+  logic [63:0] read_data [PORTS][$];
+  logic [3:0] read_addr [PORTS][$];
+  int drain_remaining [PORTS];
+  bit drain_end_flag [PORTS];
+  bit drain_error_flag [PORTS];
+  int drain_words [PORTS];
+  int drain_error_jobs [PORTS];
+  int drain_stall [PORTS];
+  longint drain_word_time [PORTS][$];
+
+  task automatic drain_restart(input int p);
+    drain_remaining[p] = 0;
+  endtask
+
+  task automatic receive_drain_word(input int p, input logic [255:0] data, input bit last_of_packet);
+    drain_expect_t front;
+    logic [15:0] job;
+    if (quiet[p]) return;
+    drain_word_time[p].push_back($time);
+    drain_words[p]++;
+    if (exp_drain[p].size() == 0) begin
+      fail($sformatf("port %0d unexpected drain word %h", p, data[63:0]));
+      return;
+    end
+    front = exp_drain[p][0];
+    if (front.data == data && front.last == (last_of_packet && drain_end_flag[p])
+        && (!front.last || front.error == drain_error_flag[p])
+        && !(front.last && !last_of_packet)) begin
+      void'(exp_drain[p].pop_front());
+      return;
+    end
+    if (front.lenient && data == '0 && last_of_packet && drain_end_flag[p] && drain_error_flag[p]) begin
+      job = front.job;
+      while (exp_drain[p].size() > 0 && exp_drain[p][0].job == job) void'(exp_drain[p].pop_front());
+      drain_error_jobs[p]++;
+      return;
+    end
+    fail($sformatf("port %0d drain word %0d differs: got %h end %0d error %0d, expected %h end %0d error %0d (job %h)",
+                   p, drain_words[p] - 1, data[63:0], last_of_packet && drain_end_flag[p], drain_error_flag[p],
+                   front.data[63:0], front.last, front.error, front.job));
+    void'(exp_drain[p].pop_front());
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_drain
+    always @(posedge core_clk) begin
+      if (drain_valid[p] === 1'b1 && drain_ready[p]) begin
+        if (drain_remaining[p] == 0) begin
+          case (drain_data[p][3:0])
+            4'h1: begin
+              drain_remaining[p] = int'(drain_data[p][11:4]) + 1;
+              drain_end_flag[p] = drain_data[p][16];
+              drain_error_flag[p] = drain_data[p][17];
+            end
+            4'h2: begin
+              read_addr[p].push_back(drain_data[p][11:8]);
+              read_data[p].push_back(drain_data[p][191:128]);
+            end
+            default: if (!quiet[p]) fail($sformatf("port %0d drain beat of unknown type %h", p, drain_data[p][3:0]));
+          endcase
+        end else begin
+          drain_remaining[p]--;
+          receive_drain_word(p, drain_data[p], drain_remaining[p] == 0);
+        end
+      end
+      drain_ready[p] <= ($urandom_range(99) >= drain_stall[p]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Job planning: stimulus and expected results
+  // ------------------------------------------------------------------
+  typedef struct {
+    int hop;
+    int length;
+    logic [15:0] id;
+    logic [31:0] seed;
+    logic [39:0] user;
+    int crc_error_at [$];
+    int bad_index_at;
+    int bad_id_at;
+    int error_at;
+    bit lenient;
+    int numerics;
+  } job_t;
+
+  function automatic logic [15:0] random_bf16(input int mode);
+    /*verilator no_inline_task*/
+    logic [7:0] exponent;
+    case (mode)
+      1: begin
+        case ($urandom_range(9))
+          0: return 16'h7FC0;
+          1: return 16'h7F80;
+          2: return 16'h0001;
+          3: return 16'h8000;
+          4: return 16'h7F7F;
+          5: return 16'h0080;
+          default: ;
+        endcase
+      end
+      2: return 16'h0000;
+      default: ;
+    endcase
+    if ($urandom_range(15) == 0) return 16'h0000;
+    exponent = 8'(127 + $urandom_range(20) - 10);
+    return {1'($urandom_range(1)), exponent, 7'($urandom_range(127))};
+  endfunction
+
+  function automatic logic [511:0] random_stage(input int mode);
+    /*verilator no_inline_task*/
+    logic [511:0] word;
+    for (int j = 0; j < 32; j++) word[16 * j +: 16] = random_bf16(mode);
+    return word;
+  endfunction
+
+  function automatic logic [7:0] random_element();
+    /*verilator no_inline_task*/
+    logic [7:0] code;
+    code = 8'($urandom_range(255));
+    if (code[6:0] == 7'h7F) code = 8'h7E;
+    return code;
+  endfunction
+
+  // Build an incoming flit; numerics modes give the extreme blocks
+  function automatic logic [639:0] incoming_flit(input job_t job, input int index);
+    /*verilator no_inline_task*/
+    logic [639:0] flit;
+    logic [7:0] scale;
+    int mode;
+    flit = '0;
+    flit[79:0] = make_header(job.id, index[15:0], 40'h12_3456_789A ^ {24'd0, job.id});
+    for (int block = 0; block < 2; block++) begin
+      scale = 8'(127 + $urandom_range(12) - 6);
+      for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = random_element();
+      mode = job.numerics ? (index * 2 + block) % 12 : 99;
+      case (mode)
+        0, 1, 2, 3, 4, 5, 6, 7, 8: begin
+          // 448 at 2^119 to 2^127
+          scale = 8'(246 + mode);
+          for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 3 == 0) ? 8'h7E : random_element() & 8'hBF;
+        end
+        9: scale = 8'hFF;
+        10: begin
+          for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 2) ? 8'h80 : 8'h00;
+        end
+        11: begin
+          scale = 8'($urandom_range(8));
+          flit[80 + 264 * block + 8 * 5 +: 8] = 8'h7F;
+          if (index % 4 == 3) flit[80 + 264 * block + 8 * 5 +: 8] = 8'h01;
+        end
+        default: ;
+      endcase
+      flit[80 + 264 * block + 256 +: 8] = scale;
+    end
+    return with_crc(flit);
+  endfunction
+
+  function automatic logic [511:0] stage_for(input job_t job, input int index, input int group);
+    /*verilator no_inline_task*/
+    int mode;
+    if (!job.numerics) return random_stage(0);
+    mode = (index + group) % 5;
+    if (mode == 0) return random_stage(1);
+    if (mode == 1 || index % 12 == 10) return random_stage(2);
+    return random_stage(0);
+  endfunction
+
+  function automatic logic [127:0] descriptor(input job_t job);
+    /*verilator no_inline_task*/
+    logic [127:0] value;
+    value = '0;
+    value[15:0] = job.id;
+    value[31:16] = job.length[15:0];
+    value[33:32] = job.hop[1:0];
+    value[71:40] = job.seed;
+    value[111:72] = job.user;
+    return value;
+  endfunction
+
+  // Fill beats of a job: its descriptor, then its staging packets
+  task automatic push_fill(input int p, input job_t job, input logic [511:0] stage_words[$]);
+    logic [511:0] header;
+    int offset;
+    int count;
+    fill_queue[p].push_back(cfg_write_beat(ADDR_DESCRIPTOR, descriptor(job)));
+    offset = 0;
+    while (offset < stage_words.size()) begin
+      count = stage_words.size() - offset;
+      if (count > 256) count = 256;
+      header = '0;
+      header[3:0] = 4'h1;
+      header[11:4] = 8'(count - 1);
+      header[16] = (offset == 0);
+      fill_queue[p].push_back(header);
+      for (int k = 0; k < count; k++) fill_queue[p].push_back(stage_words[offset + k]);
+      offset += count;
+    end
+  endtask
+
+  // Plan one job on port p; in_flits holds the incoming flits of a middle or last hop
+  task automatic plan_job(input int p, input job_t job, input logic [639:0] in_flits[$],
+                          output logic [639:0] out_flits[$]);
+    logic [511:0] stage_words[$];
+    logic [511:0] stage[4];
+    logic [31:0] lfsr[16];
+    logic [639:0] in_flit;
+    logic [639:0] out_flit;
+    logic [255:0] drain[4];
+    drain_expect_t word;
+    tx_expect_t sent;
+    bit ended;
+    out_flits.delete();
+    for (int l = 0; l < 16; l++) lfsr[l] = lfsr_seed(job.seed, l);
+    ended = 0;
+    for (int index = 0; index < job.length; index++) begin
+      for (int g = 0; g < 4; g++) begin
+        stage[g] = stage_for(job, index, g);
+        stage_words.push_back(stage[g]);
+      end
+      if (ended) continue;
+      in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
+      if (job.error_at == index) begin
+        word = '{data: '0, last: 1, error: 1, lenient: 0, job: job.id};
+        exp_drain[p].push_back(word);
+        ended = 1;
+        continue;
+      end
+      reduce_flit(in_flit, stage, job.hop, lfsr, make_header(job.id, index[15:0], job.user), out_flit, drain);
+      for (int g = 0; g < 4; g++) begin
+        word = '{data: drain[g], last: (index == job.length - 1 && g == 3), error: 0, lenient: job.lenient, job: job.id};
+        exp_drain[p].push_back(word);
+      end
+      if (job.hop != HOP_LAST) begin
+        out_flits.push_back(out_flit);
+        sent = '{flit: out_flit, lenient: job.lenient, job: job.id};
+        exp_tx[p].push_back(sent);
+      end
+    end
+    push_fill(p, job, stage_words);
+  endtask
+
+  // Plan a job with incoming flits from the upstream model
+  int job_serial [PORTS];
+  task automatic model_job(input int p, input job_t job);
+    logic [639:0] in_flits[$];
+    logic [639:0] out_flits[$];
+    logic [639:0] flit;
+    for (int index = 0; index < job.length; index++) begin
+      if (job.hop == HOP_FIRST) break;
+      flit = incoming_flit(job, index);
+      if (index == job.bad_index_at) flit[39:24] = flit[39:24] + 16'd1;
+      if (index == job.bad_id_at) flit[23:8] = flit[23:8] ^ 16'h4000;
+      if (index == job.bad_index_at || index == job.bad_id_at) flit = with_crc(flit);
+      foreach (job.crc_error_at[k]) if (job.crc_error_at[k] == index) flit[90 + 7 * index] = ~flit[90 + 7 * index];
+      in_flits.push_back(flit);
+      up_queue[p].push_back(flit);
+      up_queue_index[p].push_back(index);
+    end
+    plan_job(p, job, in_flits, out_flits);
+  endtask
+
+  function automatic job_t new_job(input int p, input int hop, input int length);
+    job_t job;
+    job.hop = hop;
+    job.length = length;
+    job.id = 16'(16'h1000 * (p + 1) + job_serial[p]);
+    job.seed = $urandom();
+    job.user = {$urandom(), 8'(p)};
+    job.bad_index_at = -1;
+    job.bad_id_at = -1;
+    job.error_at = -1;
+    job.lenient = 0;
+    job.numerics = 0;
+    job_serial[p]++;
+    return job;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register access through the fill and drain channels
+  // ------------------------------------------------------------------
+  task automatic cfg_write(input int p, input logic [3:0] address, input logic [127:0] value);
+    fill_queue[p].push_back(cfg_write_beat(address, value));
+  endtask
+
+  task automatic cfg_read(input int p, input logic [3:0] address, output logic [63:0] value);
+    int waited;
+    fill_queue[p].push_back(cfg_read_beat(address));
+    waited = 0;
+    while (read_data[p].size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("port %0d register read of address %h timed out", p, address));
+        value = '0;
+        return;
+      end
+    end
+    value = read_data[p].pop_front();
+    if (read_addr[p].pop_front() != address) fail($sformatf("port %0d read response for the wrong address", p));
+  endtask
+
+  task automatic expect_register(input int p, input logic [3:0] address, input logic [63:0] mask,
+                                 input logic [63:0] value, input string name);
+    logic [63:0] got;
+    cfg_read(p, address, got);
+    if ((got & mask) != (value & mask))
+      fail($sformatf("port %0d %s reads %h, expected %h (mask %h)", p, name, got, value, mask));
+    else
+      $display("  port %0d %s = 0x%0h", p, name, got & mask);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(input int limit_ns, input string what);
+    longint deadline;
+    bit busy;
+    deadline = $time + longint'(limit_ns) * 1000;
+    do begin
+      wait_core(16);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (exp_drain[p].size() > 0 || fill_queue[p].size() > 0) busy = 1;
+        for (int k = 0; k < exp_tx[p].size(); k++) if (!exp_tx[p][k].lenient) busy = 1;
+      end
+    end while (busy && $time < deadline);
+    if (busy) begin
+      for (int p = 0; p < PORTS; p++)
+        $display("  port %0d: %0d drain words and %0d flits outstanding, %0d fill beats left, %0d upstream flits left",
+                 p, exp_drain[p].size(), exp_tx[p].size(), fill_queue[p].size(), up_queue[p].size());
+      fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while (exp_tx[p].size() > 0 && exp_tx[p][0].lenient) begin
+        void'(exp_tx[p].pop_front());
+        down_skipped[p]++;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(input int p, input int limit_ns);
+    longint deadline;
+    deadline = $time + longint'(limit_ns) * 1000;
+    while (rx_credit[p][1] !== 1'b1 && $time < deadline) wait_core(4);
+    if (rx_credit[p][1] !== 1'b1) fail($sformatf("port %0d receive path not ready after %0d ns", p, limit_ns));
+  endtask
+
+  task automatic clear_scoreboard();
+    for (int p = 0; p < PORTS; p++) begin
+      exp_tx[p].delete();
+      exp_drain[p].delete();
+      fill_queue[p].delete();
+      down_credit_due[p].delete();
+      read_data[p].delete();
+      read_addr[p].delete();
+      drain_restart(p);
+      upstream_flush(p);
+      down_received[p] = 0;
+      down_returned[p] = 0;
+    end
+  endtask
+
+  // Reset every domain, then bring the links up
+  task automatic bring_up();
+    core_rst_n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 0;
+      tx_rst_n[p] = 0;
+      tx_credit_gen[p] = 2'b00;
+    end
+    #(LINK_PERIOD * 40);
+    wait_core(80);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1;
+      tx_rst_n[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
+    for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+    for (int p = 0; p < PORTS; p++) begin
+      toggle_edge[p].delete();
+      credit_seen[p] = rx_credit[p];
+    end
+    $display("[%0t] links up", $time);
+  endtask
+
+  task automatic check_counters(input int p, input int crc, input int align, input int sequence_errors);
+    expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'(crc), "CRC_ERRORS");
+    if (align >= 0) expect_register(p, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'(align), "ALIGN_ERRORS");
+    expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'(sequence_errors), "SEQ_ERRORS");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+  task automatic test_workload();
+    job_t job;
+    int length;
+    real rate;
+    real lowest;
+    int first;
+    int last;
+    length = 192;
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(p, HOP_MIDDLE, length);
+      model_job(p, job);
+      latency_ok[p] = 1;
+      check_flit_latency[p] = 1;
+      up_enable[p] = 1;
+    end
+    $display("[%0t] workload: middle hop, %0d flits on every port", $time, length);
+    wait_idle(4 * length + 4000, "workload");
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      first = drain_word_time[p].size() / 4;
+      last = drain_word_time[p].size() * 7 / 8;
+      if (last <= first) begin
+        fail($sformatf("port %0d drained too few words to measure", p));
+        continue;
+      end
+      rate = real'((last - first) * 16) / real'(drain_word_time[p][last] - drain_word_time[p][first]) * 1000.0;
+      $display("  port %0d: %0.2f G elements/s", p, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, 0, 0, 0);
+      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+      expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(length), "FLITS_ISSUED");
+    end
+    $display("FIGURE gelem_per_s %0.2f", lowest);
+    $display("FIGURE lanes 16");
+  endtask
+
+  // Four jobs in a ring: each starts at one port and ends three ports on
+  task automatic test_hops();
+    job_t jobs [4][4];
+    logic [639:0] carried[$];
+    logic [639:0] out_flits[$];
+    logic [639:0] none[$];
+    int origin;
+    int length;
+    int hop;
+    logic [31:0] seed_value;
+    logic [39:0] user_value;
+    for (int round = 0; round < 2; round++) begin
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        length = (round == 0) ? 4 + 2 * chunk : 11 - chunk;
+        seed_value = $urandom();
+        user_value = {$urandom(), 8'(chunk)};
+        for (int step = 0; step < 4; step++) begin
+          origin = (chunk + step) % PORTS;
+          hop = (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE);
+          jobs[chunk][origin] = new_job(origin, hop, length);
+          jobs[chunk][origin].id = 16'(16'h0A00 + 16 * round + chunk);
+          jobs[chunk][origin].seed = seed_value ^ step;
+          jobs[chunk][origin].user = user_value;
+        end
+      end
+
+      // Work out expectations along the ring, then fill each port in its own job order
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        carried.delete();
+        for (int step = 0; step < 4; step++) begin
+          origin = (chunk + step) % PORTS;
+          plan_job(origin, jobs[chunk][origin], carried, out_flits);
+          carried = out_flits;
+        end
+      end
+      $display("[%0t] hops: round %0d, four jobs around the ring", $time, round);
+      wait_idle(20000, "ring jobs");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, 0, 0, 0);
+      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd8, "JOBS_DONE");
+    end
+  endtask
+
+  task automatic test_skew();
+    job_t job;
+    int skews [PORTS][4] = '{'{0, 0, 0, 4}, '{1, 0, 0, 1}, '{0, 2, 1, 2}, '{0, 1, 2, 3}};
+    logic [63:0] value;
+
+    // Apply the skews with the receive paths in reset
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 0;
+    #(LINK_PERIOD * 40);
+    for (int p = 0; p < PORTS; p++) for (int l = 0; l < 4; l++) up_skew[p][l] = skews[p][l];
+    #(LINK_PERIOD * 8);
+    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
+    for (int p = 1; p < PORTS; p++) wait_ready(p, 2000);
+    $display("[%0t] skew: lanes up to 1, 2 and 3 words apart on ports 1 to 3", $time);
+    for (int p = 1; p < PORTS; p++) begin
+      job = new_job(p, HOP_MIDDLE, 48);
+      model_job(p, job);
+      up_spacing[p] = 7;
+      latency_ok[p] = 1;
+      check_flit_latency[p] = 1;
+      up_enable[p] = 1;
+    end
+    wait_idle(8000, "skewed jobs");
+    for (int p = 1; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+    // Four words of skew must show as alignment errors
+    cfg_read(0, ADDR_ALIGN_ERRORS, value);
+    $display("  port 0 ALIGN_ERRORS = %0d with 4 words of skew", value[31:0]);
+    if (value[31:0] == 0) fail("port 0 counted no alignment error at 4 words of skew");
+
+    // Recover port 0 at zero skew
+    rx_rst_n[0] = 0;
+    #(LINK_PERIOD * 40);
+    for (int l = 0; l < 4; l++) up_skew[0][l] = 0;
+    #(LINK_PERIOD * 8);
+    rx_rst_n[0] = 1;
+    wait_ready(0, 2000);
+    job = new_job(0, HOP_MIDDLE, 24);
+    model_job(0, job);
+    up_enable[0] = 1;
+    wait_idle(6000, "port 0 after skew");
+    check_counters(0, 0, -1, 0);
+  endtask
+
+  task automatic test_errors();
+    job_t job;
+    logic [63:0] count_before;
+    logic [63:0] count_after;
+
+    // CRC errors keep their place and give NaN blocks
+    job = new_job(0, HOP_MIDDLE, 16);
+    job.crc_error_at = '{3, 7, 8};
+    model_job(0, job);
+
+    // A skipped flit index ends the job with an error
+    job = new_job(1, HOP_MIDDLE, 16);
+    job.bad_index_at = 5;
+    job.error_at = 5;
+    model_job(1, job);
+    model_job(1, new_job(1, HOP_MIDDLE, 8));
+
+    // A foreign job number ends the job with an error
+    job = new_job(2, HOP_LAST, 12);
+    job.bad_id_at = 4;
+    job.error_at = 4;
+    model_job(2, job);
+    model_job(2, new_job(2, HOP_MIDDLE, 8));
+
+    // CRC error on a last hop
+    job = new_job(3, HOP_LAST, 10);
+    job.crc_error_at = '{0, 9};
+    model_job(3, job);
+    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+    $display("[%0t] errors: CRC errors, a skipped index and a foreign job number", $time);
+    wait_idle(8000, "error jobs");
+    check_counters(0, 3, 0, 0);
+    check_counters(1, 0, 0, 1);
+    check_counters(2, 0, 0, 1);
+    check_counters(3, 2, 0, 0);
+    if (drain_error_jobs[1] + drain_error_jobs[2] != 0) fail("an exact error job was taken as lenient");
+
+    // Lost alignment on an idle link is counted and the link comes back
+    cfg_read(3, ADDR_ALIGN_ERRORS, count_before);
+    wait (up_word_count[3] % WORDS_PER_PERIOD == 60);
+    up_break_align[3][2] = 1;
+    $display("[%0t] errors: alignment word lost on port 3 lane 2", $time);
+    #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
+    wait_ready(3, 2000);
+    cfg_read(3, ADDR_ALIGN_ERRORS, count_after);
+    if (count_after[31:0] != count_before[31:0] + 1) fail($sformatf("port 3 ALIGN_ERRORS went from %0d to %0d, expected one more", count_before[31:0], count_after[31:0]));
+    else $display("  port 3 ALIGN_ERRORS = %0d", count_after[31:0]);
+    model_job(3, new_job(3, HOP_MIDDLE, 12));
+    wait_idle(6000, "job after lost alignment");
+    check_counters(3, 2, 1, 0);
+  endtask
+
+  task automatic test_backpressure();
+    job_t job;
+    int flits;
+    for (int p = 0; p < PORTS; p++) begin
+      fill_gap[p] = 30 + 10 * p;
+      drain_stall[p] = 20 + 15 * p;
+      down_credit_delay[p] = 100000 * (p + 1);
+    end
+    model_job(0, new_job(0, HOP_FIRST, 11));
+    model_job(0, new_job(0, HOP_MIDDLE, 40));
+    model_job(1, new_job(1, HOP_MIDDLE, 60));
+    model_job(2, new_job(2, HOP_LAST, 60));
+    model_job(3, new_job(3, HOP_MIDDLE, 24));
+    model_job(3, new_job(3, HOP_LAST, 24));
+
+    // Hold port 1's credits: it may send no more than its credits
+    down_credit_hold[1] = 1;
+    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+    $display("[%0t] backpressure: fill gaps, drain stalls, slow and held credits", $time);
+    do begin
+      flits = down_outstanding[1];
+      #(LINK_PERIOD * 400);
+    end while (down_outstanding[1] != flits);
+    $display("  port 1 sent %0d flits with its credits held", flits);
+    if (flits > CREDITS) fail($sformatf("port 1 sent %0d flits on %0d credits", flits, CREDITS));
+    if (flits < CREDITS) fail($sformatf("port 1 sent only %0d flits on %0d credits", flits, CREDITS));
+    down_credit_hold[1] = 0;
+
+    // Stop the fill channel for a while
+    fill_hold[2] = 1;
+    #(LINK_PERIOD * 100);
+    fill_hold[2] = 0;
+    wait_idle(30000, "backpressure jobs");
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, 0, 0, 0);
+      fill_gap[p] = 0;
+      drain_stall[p] = 0;
+      down_credit_delay[p] = 0;
+    end
+  endtask
+
+  // STATUS with the link locked, downstream ready, 12 tx credits and 8 free slots
+  function automatic logic [63:0] status_value(input int active, input int pending, input int occupancy,
+                                               input int drain_credits);
+    /*verilator no_inline_task*/
+    return 64'h3 | (64'(active) << 2) | (64'(pending) << 3) | (64'd12 << 8) | (64'd8 << 16)
+           | (64'(occupancy) << 24) | (64'(drain_credits) << 32);
+  endfunction
+
+  task automatic test_config();
+    job_t job;
+    logic [63:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(p, ADDR_ID, '1, ID_VALUE, "ID");
+      cfg_write(p, ADDR_ID, 128'h1234);
+      expect_register(p, ADDR_ID, '1, ID_VALUE, "ID after a write");
+      expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL");
+      cfg_write(p, ADDR_CONTROL, 128'h0);
+      expect_register(p, ADDR_CONTROL, 64'h3, 64'h0, "CONTROL cleared");
+      for (int address = 9; address < 15; address++)
+        expect_register(p, 4'(address), '1, 64'h0, $sformatf("unused address %0h", address));
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS idle");
+    end
+
+    // Descriptors wait while issue is disabled; flits wait in the receive queue
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(p, HOP_MIDDLE, 20);
+      model_job(p, job);
+      up_enable[p] = 1;
+    end
+    #(LINK_PERIOD * 200);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(p, ADDR_STATUS, 64'hFF00_001F, status_value(0, 1, 12, 0), "STATUS with issue off");
+      expect_register(p, ADDR_FLITS_ISSUED, '1, 64'h0, "FLITS_ISSUED");
+      cfg_write(p, ADDR_CONTROL, 128'h1);
+    end
+    wait_idle(10000, "jobs after enabling issue");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(p, ADDR_JOBS_DONE, '1, 64'd1, "JOBS_DONE");
+      expect_register(p, ADDR_FLITS_ISSUED, '1, 64'd20, "FLITS_ISSUED");
+      expect_register(p, ADDR_TX_DROPPED, '1, 64'd0, "TX_DROPPED");
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS after the job");
+    end
+
+    // Error counters clear on CONTROL[1]
+    job = new_job(0, HOP_MIDDLE, 4);
+    job.crc_error_at = '{1};
+    model_job(0, job);
+    wait_idle(4000, "job with a CRC error");
+    check_counters(0, 1, 0, 0);
+    cfg_write(0, ADDR_CONTROL, 128'h3);
+    expect_register(0, ADDR_CRC_ERRORS, '1, 64'd0, "CRC_ERRORS after clearing");
+    expect_register(0, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL after clearing");
+    model_job(0, new_job(0, HOP_MIDDLE, 4));
+    wait_idle(4000, "job after clearing");
+  endtask
+
+  task automatic test_numerics();
+    job_t job;
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(p, (p == 3) ? HOP_LAST : ((p == 0) ? HOP_FIRST : HOP_MIDDLE), (p == 0) ? 11 : 36);
+      job.numerics = 1;
+      model_job(p, job);
+      latency_ok[p] = (p == 1 || p == 2);
+      check_flit_latency[p] = (p == 1 || p == 2);
+      up_spacing[p] = 7;
+      up_enable[p] = 1;
+    end
+    $display("[%0t] numerics: 448 at 2^119 to 2^127, NaN scales, zero blocks, tiny scales, special shards", $time);
+    wait_idle(8000, "numerics jobs");
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+  endtask
+
+  // One reset of one port's receive or transmit side in mid-job
+  task automatic link_reset(input int p, input bit transmit, input int offset);
+    int cycles;
+    cycles = 32;
+    if (transmit) begin
+      @(posedge tx_clk[p]);
+      #(offset);
+      tx_rst_n[p] = 0;
+      tx_reset_window[p] = 4;
+      repeat (cycles) @(posedge tx_clk[p]);
+      #(offset);
+      tx_rst_n[p] = 1;
+    end else begin
+      @(posedge rx_clk_gen[p][0]);
+      #(offset);
+      rx_rst_n[p] = 0;
+      repeat (cycles) @(posedge rx_clk_gen[p][0]);
+      #(offset);
+      rx_rst_n[p] = 1;
+    end
+  endtask
+
+  task automatic reset_round(input int round);
+    job_t job;
+    logic [63:0] dropped;
+    logic [63:0] count_before [PORTS];
+    logic [63:0] status_before [PORTS];
+    logic [63:0] status;
+    bit transmit;
+    int sent_before;
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_read(p, ADDR_TX_DROPPED, count_before[p]);
+      cfg_read(p, ADDR_STATUS, status_before[p]);
+      job = new_job(p, HOP_MIDDLE, 40);
+      transmit = ((p + round) % 2 == 1);
+      job.lenient = 1;
+      model_job(p, job);
+      model_job(p, new_job(p, HOP_MIDDLE, 6));
+      up_enable[p] = 1;
+    end
+    $display("[%0t] resets: round %0d, receive and transmit resets in mid-job", $time, round);
+    sent_before = up_sent[0];
+    wait (up_sent[0] > sent_before + 8);
+    #(LINK_PERIOD * 30);
+    // Sixteen assertion phases across the link clock period over four rounds
+    fork
+      link_reset(0, round % 2 == 1, (100 + 380 * round) % LINK_PERIOD);
+      link_reset(1, round % 2 == 0, (300 + 380 * round) % LINK_PERIOD);
+      link_reset(2, round % 2 == 1, (500 + 380 * round) % LINK_PERIOD);
+      link_reset(3, round % 2 == 0, (700 + 380 * round) % LINK_PERIOD);
+    join
+    wait_idle(20000, "jobs after link resets");
+    for (int p = 0; p < PORTS; p++) begin
+      transmit = ((p + round) % 2 == 1);
+      cfg_read(p, ADDR_TX_DROPPED, dropped);
+      $display("  port %0d %s reset: %0d flits not seen downstream, TX_DROPPED %0d -> %0d, %0d error jobs",
+               p, transmit ? "transmit" : "receive", down_skipped[p], count_before[p][31:0], dropped[31:0], drain_error_jobs[p]);
+      if (transmit && dropped[31:0] - count_before[p][31:0] > down_skipped[p])
+        fail($sformatf("port %0d counted more dropped flits than were missing", p));
+      if (transmit && dropped[31:0] == count_before[p][31:0])
+        fail($sformatf("port %0d dropped no flit in a transmit reset in mid-job", p));
+      if (!transmit && drain_error_jobs[p] != 1)
+        fail($sformatf("port %0d job across a receive reset did not end with an error", p));
+      down_skipped[p] = 0;
+      drain_error_jobs[p] = 0;
+
+      // Every credit and slot must be back once the link is idle
+      cfg_read(p, ADDR_STATUS, status);
+      $display("  port %0d tx credits %0d -> %0d, free tx slots %0d -> %0d", p, status_before[p][15:8], status[15:8],
+               status_before[p][23:16], status[23:16]);
+      if (status[23:8] != status_before[p][23:8])
+        fail($sformatf("port %0d tx credits or slots not restored after a %s reset", p, transmit ? "transmit" : "receive"));
+    end
+  endtask
+
+  task automatic test_resets();
+    job_t job;
+    longint start;
+    for (int round = 0; round < 4; round++) reset_round(round);
+
+    // Core reset in mid-traffic at its minimum length, then an access in the first cycle after
+    for (int p = 0; p < PORTS; p++) begin
+      model_job(p, new_job(p, HOP_MIDDLE, 40));
+      up_enable[p] = 1;
+    end
+    #(LINK_PERIOD * 60);
+    $display("[%0t] resets: core reset in mid-traffic", $time);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    clear_scoreboard();
+    for (int p = 0; p < PORTS; p++) begin
+      quiet[p] = 1;
+      fill_valid[p] = 0;
+      down_restart(p);
+    end
+    repeat (8) @(negedge core_clk);
+    repeat (56) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        if (fill_ready[p] !== 1'b0 || drain_valid[p] !== 1'b0) fail($sformatf("port %0d fill or drain active in core reset", p));
+    end
+    core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      fill_valid[p] = 1;
+      fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
+      fill_queue[p].push_back(fill_data[p]);
+    end
+    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+    for (int p = 0; p < PORTS; p++) begin
+      quiet[p] = 0;
+      drain_restart(p);
+      model_job(p, new_job(p, HOP_MIDDLE, 8));
+      up_enable[p] = 1;
+    end
+    wait_idle(6000, "jobs after the core reset");
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+    // Every reset together at its minimum length
+    $display("[%0t] resets: all resets together", $time);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 0;
+      tx_rst_n[p] = 0;
+      quiet[p] = 1;
+      fill_valid[p] = 0;
+      down_restart(p);
+    end
+    clear_scoreboard();
+    start = $time;
+    fork
+      begin
+        repeat (64) @(negedge core_clk);
+        core_rst_n = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          fill_valid[p] = 1;
+          fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
+          fill_queue[p].push_back(fill_data[p]);
+        end
+      end
+      begin
+        repeat (32) @(posedge rx_clk_gen[1][0]);
+        for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
+      end
+      begin
+        repeat (32) @(posedge tx_clk[2]);
+        for (int p = 0; p < PORTS; p++) tx_rst_n[p] = 1;
+      end
+    join
+    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+    for (int p = 0; p < PORTS; p++) begin
+      quiet[p] = 0;
+      drain_restart(p);
+      job = new_job(p, (p == 2) ? HOP_FIRST : HOP_MIDDLE, 8);
+      model_job(p, job);
+      up_enable[p] = 1;
+    end
+    wait_idle(6000, "jobs after all resets");
+    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+  endtask
+
+  task automatic test_xcheck();
+    core_rst_n = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 0;
+      tx_rst_n[p] = 0;
+    end
+    #(LINK_PERIOD * 40);
+    wait_core(80);
+    core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_rst_n[p] = 1;
+      tx_rst_n[p] = 1;
+    end
+    wait_core(40);
+    $display("[%0t] xcheck: control outputs after reset", $time);
+    repeat (200) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if ($isunknown(fill_ready[p])) fail($sformatf("port %0d fill_ready unknown", p));
+        if ($isunknown(drain_valid[p])) fail($sformatf("port %0d drain_valid unknown", p));
+        if ($isunknown(rx_credit[p])) fail($sformatf("port %0d rx_credit unknown", p));
+        for (int l = 0; l < 4; l++) if ($isunknown(tx_data[p][l])) fail($sformatf("port %0d tx_data_%0d unknown", p, l));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+  initial begin
+    real period_ns;
+    failures = 0;
+    rx_latency_max = -1000;
+    flit_latency_min = 1000;
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      fill_valid[p] = 0;
+      fill_data[p] = '0;
+      drain_ready[p] = 1;
+      tx_credit_gen[p] = 2'b00;
+      rx_rst_n[p] = 0;
+      tx_rst_n[p] = 0;
+      for (int l = 0; l < 4; l++) rx_data_gen[p][l] = '0;
+    end
+    core_rst_n = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    core_period = $rtoi(period_ns * 1000.0 + 0.5);
+    if (core_period < 2) core_period = 709;
+    core_high = core_period / 2;
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    ring_mode = (test_name == "hops");
+    $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
+
+    if (test_name == "xcheck") begin
+      test_xcheck();
+    end else begin
+      bring_up();
+      case (test_name)
+        "workload": test_workload();
+        "hops": test_hops();
+        "skew": test_skew();
+        "errors": test_errors();
+        "backpressure": test_backpressure();
+        "config": test_config();
+        "numerics": test_numerics();
+        "resets": test_resets();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // Nothing may be left over
+      wait_idle(2000, "final drain");
+      for (int p = 0; p < PORTS; p++) begin
+        if (exp_tx[p].size() != 0) fail($sformatf("port %0d: %0d expected flits never sent", p, exp_tx[p].size()));
+        if (exp_drain[p].size() != 0) fail($sformatf("port %0d: %0d expected drain words never drained", p, exp_drain[p].size()));
+      end
+    end
+
+    finish_run();
+  end
+
+  // Port activity of port 0, printed with +verbose
+  always @(posedge core_clk) begin
+    if (verbose) begin
+      if (fill_valid[0] && fill_ready[0] === 1'b1) $display("[%0t] p0 fill beat %h", $time, fill_data[0][31:0]);
+      if (drain_valid[0] === 1'b1 && drain_ready[0]) $display("[%0t] p0 drain beat %h", $time, drain_data[0][31:0]);
+      if (rx_credit[0] !== credit_seen[0]) $display("[%0t] p0 rx_credit %b", $time, rx_credit[0]);
+    end
+  end
+  initial begin
+    forever begin
+      #(200000);
+      if (verbose)
+        $display("[%0t] p0 upstream %0d queued %0d credits, rx ready %b, %0d fill beats left, %0d flits and %0d drain words received, %0d toggles",
+                 $time, up_queue[0].size(), up_credits[0], rx_credit[0][1], fill_queue[0].size(), down_received[0],
+                 drain_words[0], toggle_edge[0].size());
+    end
+  end
+  always @(posedge tx_clk[0]) begin
+    if (verbose && tx_data[0][0] != 0) $display("[%0t] p0 tx words %h %h %h %h", $time, tx_data[0][0], tx_data[0][1], tx_data[0][2], tx_data[0][3]);
+  end
+
+  // Watchdog
+  initial begin
+    #(64'd80_000_000);
+    $display("ERROR: watchdog, the run did not end within 80 us");
+    $display("BENCH FAIL (watchdog)");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
