@@ -1,0 +1,317 @@
+// Flit issue and group feed
+
+module rse_issue #(
+    parameter LANES = 16,
+    parameter C = 12,
+    parameter TAG_W = 2,
+    parameter IDX_W = (LANES == 16) ? 2 : 3
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                issue_enable,
+
+    input  wire                head_valid,
+    input  wire [607:0]        head_flit,
+    input  wire                head_crc_ok,
+    output wire                rx_pop,
+    input  wire [3:0]          rxq_count,
+    input  wire                rx_path_up,
+    input  wire                rx_locked,
+    output reg                 rx_ready,
+
+    input  wire [4:0]          pf_count,
+    input  wire [511:0]        pf_word,
+    input  wire                pf_first,
+    output wire                pf_pop,
+
+    input  wire                desc_valid,
+    input  wire [15:0]         desc_job_id,
+    input  wire [15:0]         desc_length,
+    input  wire [1:0]          desc_hop,
+    input  wire [31:0]         desc_seed,
+    input  wire [39:0]         desc_user,
+    output reg                 desc_pop,
+
+    input  wire [4:0]          drain_credits,
+    input  wire                drain_idle,
+    output reg                 drain_reserve,
+    output reg                 drain_error_word,
+
+    input  wire [3:0]          tx_slots,
+    input  wire                tx_ready_sync,
+    input  wire                tx_toggle_sync,
+    input  wire                tx_restore,
+    output reg  [7:0]          tx_credits,
+    output reg                 hdr_valid,
+    output reg  [79:0]         hdr_data,
+
+    output reg                 grp_valid,
+    output reg  [IDX_W-1:0]    grp_index,
+    output reg  [LANES*8-1:0]  grp_elems,
+    output reg  [7:0]          grp_scale,
+    output reg  [LANES*32-1:0] grp_stage,
+    output reg                 grp_first_hop,
+    output reg                 grp_last_hop,
+    output reg                 grp_reseed,
+    output reg  [31:0]         grp_seed,
+    output reg  [TAG_W-1:0]    grp_tag,
+
+    output reg                 job_active,
+    output reg                 crc_error,
+    output reg                 seq_error,
+    output reg                 job_done,
+    output reg                 flit_issued
+);
+
+    localparam GROUPS = 64 / LANES;
+    localparam GROUPS_PER_BLOCK = 32 / LANES;
+    localparam WORD_GROUPS = 16 / LANES;
+    localparam GROUP_W = LANES * 8;
+
+    // Job state
+    reg [15:0] job_id;
+    reg [15:0] job_length;
+    reg [15:0] job_count;
+    reg [1:0]  job_hop;
+    reg [39:0] job_user;
+    reg        error_mode;
+    reg        error_word_pending;
+    reg [IDX_W-1:0] phase;
+    reg        cooldown;
+
+    // Take the context from the next descriptor when the head word starts a job
+    wire        starting = (pf_count != 5'd0) && pf_first;
+    wire [1:0]  context_hop = starting ? desc_hop : job_hop;
+    wire [15:0] context_job = starting ? desc_job_id : job_id;
+    wire [15:0] context_index = starting ? 16'd0 : job_count;
+    wire [39:0] context_user = starting ? desc_user : job_user;
+    wire        first_hop = (context_hop == 2'd0);
+    wire        last_hop = context_hop[1];
+    wire        needs_flit = !first_hop;
+    wire        error_word_go = error_word_pending && drain_idle && (drain_credits != 5'd0);
+    wire        transmits = !last_hop;
+    wire        new_last_flit = (desc_length == 16'd1);
+    wire [15:0] job_count_next = job_count + 16'd1;
+    wire        job_last_flit = (job_count_next == job_length);
+    wire        last_flit = starting ? new_last_flit : job_last_flit;
+
+    // Check the head flit against both contexts; starting picks one last
+    wire [3:0]  head_type = head_flit[3:0];
+    wire [15:0] head_job = head_flit[23:8];
+    wire [15:0] head_index = head_flit[39:24];
+    wire        head_is_data = (head_type == 4'd1);
+    wire        new_match = head_is_data && (head_job == desc_job_id) && (head_index == 16'd0);
+    wire        job_match = head_is_data && (head_job == job_id) && (head_index == job_count);
+    wire        new_first_hop = (desc_hop == 2'd0);
+    wire        job_first_hop = (job_hop == 2'd0);
+
+    // Discard what is left of a job that ended with a sequence error
+    wire        stale_flit = error_mode && head_valid && (head_job == job_id);
+    wire        idle_phase = (phase == {IDX_W{1'b0}});
+    wire        discard_flit = idle_phase && !cooldown && stale_flit;
+    wire        discard_word = error_mode && (pf_count != 5'd0) && !pf_first;
+
+    // Issue rule by hop
+    wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
+    wire        new_flit_ok = head_valid && (!head_crc_ok || new_match) && (desc_hop[1] || tx_room);
+    wire        job_flit_ok = head_valid && (!head_crc_ok || job_match) && (job_hop[1] || tx_room);
+    wire        new_go = desc_valid && (new_first_hop ? tx_room : new_flit_ok);
+    wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
+    wire        new_miss = desc_valid && !new_first_hop && head_valid && head_crc_ok && !new_match;
+    wire        job_miss = job_active && !job_first_hop && head_valid && head_crc_ok && !job_match;
+    wire        can_decide = idle_phase && !cooldown && !error_word_pending && issue_enable && !stale_flit;
+    wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
+    wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
+    wire        mismatch = can_decide && (starting ? new_miss : job_miss);
+
+    // Pop the receive queue, the staging words and the descriptor
+    wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
+    wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
+
+    assign rx_pop = (issue && needs_flit) || mismatch || discard_flit;
+    assign pf_pop = ((issue || !idle_phase) && word_end) || (mismatch && starting) || discard_word;
+
+    // Advance the feed phase. Hold off a cycle after each pop, so that the
+    // queue head is fresh and rx_credit toggles stay two cycles apart for the
+    // upstream synchronizer.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            phase <= {IDX_W{1'b0}};
+            cooldown <= 1'b0;
+        end else begin
+            if (issue || !idle_phase)
+                phase <= (feed_group == GROUPS - 1) ? {IDX_W{1'b0}} : feed_group + 1'b1;
+            cooldown <= rx_pop || error_word_go;
+        end
+    end
+
+    // Hold the issued flit for the later groups
+    reg [607:80] hold_flit;
+    reg          hold_crc_ok;
+
+    always @(posedge clk) begin
+        if (idle_phase) begin
+            hold_flit <= head_flit[607:80];
+            hold_crc_ok <= head_crc_ok;
+        end
+    end
+
+    wire [GROUPS*GROUP_W-1:0] hold_groups;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+            localparam OFFSET = 80 + 264 * (g / GROUPS_PER_BLOCK) + GROUP_W * (g % GROUPS_PER_BLOCK);
+            assign hold_groups[g*GROUP_W +: GROUP_W] = hold_flit[OFFSET +: GROUP_W];
+        end
+    endgenerate
+
+    // Feed one group per cycle
+    wire [7:0] hold_scale = (phase >= GROUPS_PER_BLOCK) ? hold_flit[607:600] : hold_flit[343:336];
+    wire [LANES*32-1:0] stage_select;
+
+    generate
+        if (WORD_GROUPS == 1) begin : g_full_word
+            assign stage_select = pf_word;
+        end else begin : g_half_word
+            assign stage_select = feed_group[0] ? {pf_word[511:384], pf_word[255:128]} : {pf_word[383:256], pf_word[127:0]};
+        end
+    endgenerate
+
+    // A first hop feeds whatever the queue head holds; grp_first_hop makes the
+    // lanes take zero instead, which keeps the hop off this wide load
+    always @(posedge clk) begin
+        if (idle_phase) begin
+            grp_elems <= head_flit[80 +: GROUP_W];
+            grp_scale <= head_crc_ok ? head_flit[343:336] : 8'hFF;
+        end else begin
+            grp_elems <= hold_groups[phase*GROUP_W +: GROUP_W];
+            grp_scale <= hold_crc_ok ? hold_scale : 8'hFF;
+        end
+        grp_stage <= stage_select;
+        grp_seed <= desc_seed;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grp_valid <= 1'b0;
+            grp_index <= {IDX_W{1'b0}};
+            grp_reseed <= 1'b0;
+            grp_first_hop <= 1'b0;
+            grp_last_hop <= 1'b0;
+            grp_tag <= {TAG_W{1'b0}};
+        end else begin
+            grp_valid <= issue || !idle_phase;
+            grp_index <= feed_group;
+            grp_reseed <= issue && starting;
+            if (issue) begin
+                grp_first_hop <= first_hop;
+                grp_last_hop <= last_hop;
+                grp_tag <= {last_flit, transmits};
+            end
+        end
+    end
+
+    // Update the job at issue and on a sequence error
+    always @(posedge clk) begin
+        if ((issue || mismatch) && starting) begin
+            job_id <= desc_job_id;
+            job_length <= desc_length;
+            job_hop <= desc_hop;
+            job_user <= desc_user;
+        end
+        if (issue)
+            job_count <= starting ? 16'd1 : job_count_next;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            job_active <= 1'b0;
+            error_mode <= 1'b0;
+            error_word_pending <= 1'b0;
+        end else begin
+            if (issue) begin
+                job_active <= !last_flit;
+                error_mode <= 1'b0;
+            end else if (mismatch) begin
+                job_active <= 1'b0;
+                error_mode <= 1'b1;
+            end
+            if (mismatch)
+                error_word_pending <= 1'b1;
+            else if (error_word_go)
+                error_word_pending <= 1'b0;
+        end
+    end
+
+    // Reserve drain credits, pop the descriptor and write the outgoing header.
+    // The descriptor pops a cycle late; the next decision waits at least that
+    // long after an issue or a sequence error.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drain_reserve <= 1'b0;
+            desc_pop <= 1'b0;
+            drain_error_word <= 1'b0;
+            hdr_valid <= 1'b0;
+        end else begin
+            drain_reserve <= issue;
+            desc_pop <= (issue || mismatch) && starting;
+            drain_error_word <= error_word_go;
+            hdr_valid <= issue && transmits;
+        end
+    end
+
+    always @(posedge clk) begin
+        hdr_data <= {context_user, context_index, context_job, 4'h0, 4'h1};
+    end
+
+    // Count downstream credits; reload on the rising edge of downstream ready
+    reg  tx_ready_seen;
+    reg  tx_toggle_seen;
+    wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
+    wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
+    wire tx_take = issue && transmits;
+
+    wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event} + {7'd0, tx_restore};
+    wire [7:0] credits_spent = credits_gained - 8'd1;
+    wire [7:0] credits_loaded = C;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tx_ready_seen <= 1'b0;
+            tx_toggle_seen <= 1'b0;
+            tx_credits <= 8'd0;
+        end else begin
+            tx_ready_seen <= tx_ready_sync;
+            tx_toggle_seen <= tx_toggle_sync;
+            if (tx_ready_rise)
+                tx_credits <= tx_take ? credits_loaded - 8'd1 : credits_loaded;
+            else
+                tx_credits <= tx_take ? credits_spent : credits_gained;
+        end
+    end
+
+    // Raise receive ready only with an empty queue
+    always @(posedge clk) begin
+        if (!rst_n)
+            rx_ready <= 1'b0;
+        else
+            rx_ready <= rx_path_up && rx_locked && (rx_ready || (rxq_count == 4'd0));
+    end
+
+    // Events
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            crc_error <= 1'b0;
+            seq_error <= 1'b0;
+            job_done <= 1'b0;
+            flit_issued <= 1'b0;
+        end else begin
+            crc_error <= rx_pop && !head_crc_ok;
+            seq_error <= mismatch;
+            job_done <= (issue && last_flit) || mismatch;
+            flit_issued <= issue;
+        end
+    end
+
+endmodule
