@@ -1,0 +1,133 @@
+# rse_top flow settings
+
+# Read a path or a value from the environment, with a default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Paths
+# Paths stay relative to the project root, where make runs the flow.
+
+set build_dir [setting BUILD_DIR build/rse_top]
+set constraints_dir [setting CONSTRAINTS_DIR constraints]
+set platform_dir [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
+file mkdir $build_dir
+
+set netlist [setting TOP_NETLIST [file join $build_dir synth.v]]
+set partition_views [setting PARTITION_VIEWS build/rse_port/abstract]
+set partition_lef [file join $partition_views rse_port.lef]
+set partition_lib_ss [file join $partition_views rse_port_ss.lib]
+set func_sdc [file join $constraints_dir rse_top.func.sdc]
+
+set thread_count [setting FLOW_THREADS 4]
+
+# Kit views
+
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs [list \
+    [file join $platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef] \
+    [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef]]
+set sram_master fakeram_256x128
+set sram_lef [file join $platform_dir lef $sram_master.lef]
+set sram_lib [file join $lib_dir $sram_master.lib]
+
+# Read the slow corner, macros last
+set slow_libs {}
+foreach vt {RVT LVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                   SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend slow_libs [file join $lib_dir asap7sc7p5t_[format $group $vt]]
+    }
+}
+lappend slow_libs $sram_lib $partition_lib_ss
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* DHLx* DLLx*}
+
+# Floorplan: outline
+# The die is 1.8:1, as wide as the partition row and its east margin, in
+# whole sites and rows. The notch takes the north-east 35% of the width and
+# 45% of the height.
+
+set die_aspect 1.8
+set notch_width_share 0.35
+set notch_height_share 0.45
+
+# Floorplan: partition row
+# The partition row sits 16 rows above the south edge. The strip under it
+# holds the link port buffers and gives the link pins room to turn into the
+# partition pins.
+
+set partition_master rse_port
+set partition_south_margin [expr {16 * 0.270}]
+set partition_channel 10.08
+set partition_east_margin 21.6
+
+# Floorplan: SRAM field
+# Each port group holds two rows of three mirrored pairs. The left SRAM of a
+# pair is flipped (MY) so that both pin edges face the pin channel. The field
+# stands against the notch with port 3's group at its east end, and leaves
+# the strip west of port 0's group to standard cells.
+
+set sram_pin_channel 4.0
+set sram_pair_gap 0.0
+set sram_row_gap 2.0
+set field_partition_gap 8.0
+set field_notch_gap 2.0
+set sram_group_gap 8.64
+set min_strip_height 60.0
+set field_blockage [setting FIELD_BLOCKAGE soft]
+set group_slots {
+    {stage_set0_sram0 stage_set0_sram1 stage_set0_sram2 stage_set0_sram3 drain_set0_sram0 drain_set0_sram1}
+    {stage_set1_sram0 stage_set1_sram1 stage_set1_sram2 stage_set1_sram3 drain_set1_sram0 drain_set1_sram1}
+}
+
+# Floorplan: port 3 pipeline region
+# The region fills the free area under the notch, clear of u_port3's north
+# pins and of the notch by one margin.
+
+set pipeline_pattern {^u_pipe3_}
+set pipeline_margin 2.16
+
+# Floorplan: rows and taps
+
+set tap_distance 25
+set macro_row_halo_x 0.216
+set macro_row_halo_y 0.270
+
+# Floorplan: pins
+# Signal pins stay on M5 on the north and south edges, two tracks apart,
+# because the M7 supply straps run out to the die edge.
+
+set pin_ver_layers {M5}
+set pin_hor_layers {M4}
+set pin_min_distance 2
+set control_pin_span 16.0
+
+# Power grid
+# M1 and M2 rails follow the rows. M5 and M6 straps cover the standard cell
+# area, M7 straps run over everything and carry the supply pins.
+
+set rail_width 0.018
+set supply_pin_layer M7
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5}
+set m7_strap {-width 0.544 -spacing 0.448 -pitch 21.6 -offset 4.0}
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Placement
+# Repair estimates wires by plain Steiner trees. The default model takes the
+# SRAM field and the partitions as closed to wires of one direction and leads
+# repair buffers round them through the partition channels, which crowded the
+# channel mouths and added buffer chains of up to 1.5 ns.
+
+set routing_layers M2-M7
+set estimate_model [setting ESTIMATE_MODEL openroad]
+set place_density 0.60
+set place_seed 1

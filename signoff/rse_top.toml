@@ -1,0 +1,122 @@
+include = "signoff/rse_top.limits.toml"
+design = "designs/rse_top.json"
+
+[vars]
+partition = "build/rse_port/abstract"
+
+[files]
+synth = "build/rse_top/synth.v"
+def = "build/rse_top/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_top.shift.sdc"]
+
+# Ports that the locked budgets leave open, as the constraints set them
+# The shift mode holds the functional ports at the tester, 1 ns from the mean
+# scan clock arrival.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "p*_rx_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.02]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.02]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_rx_data_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_clk*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "core_clk"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_fill_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_drain_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_tx_data_*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_rx_credit*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[macro]]
+name = "rse_port"
+lef = "$partition/rse_port.lef"
+lib = { slow = "$partition/rse_port_ss.lib", typical = "$partition/rse_port_tt.lib", fast = "$partition/rse_port_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own two chains are stitched after global placement, and the partitions' chains pass straight through"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["core_rst_n",
+        "p0_rx_rst_n", "p0_tx_rst_n", "p0_tx_credit",
+        "p1_rx_rst_n", "p1_tx_rst_n", "p1_tx_credit",
+        "p2_rx_rst_n", "p2_tx_rst_n", "p2_tx_credit",
+        "p3_rx_rst_n", "p3_tx_rst_n", "p3_tx_credit"]
+reason = "the resets and the downstream credit bits come from outside with no clock; the core reset enters rse_reset_sync at the top, the others pass straight to the partitions' synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n",
+        "p0_rx_rst_n", "p0_tx_rst_n", "p0_tx_credit",
+        "p1_rx_rst_n", "p1_tx_rst_n", "p1_tx_credit",
+        "p2_rx_rst_n", "p2_tx_rst_n", "p2_tx_credit",
+        "p3_rx_rst_n", "p3_tx_rst_n", "p3_tx_credit"]
+reason = "in shift every flop takes its scan input, so the synchronizer stages are shifted through their scan muxes and hold no crossing"
