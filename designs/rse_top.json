@@ -213,7 +213,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rse_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rse_port"
   ],
   "platform": "asap7",
   "flow": {

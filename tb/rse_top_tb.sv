@@ -376,6 +376,7 @@ module rse_top_tb;
   int down_skipped [PORTS];
   int down_credit_hold [PORTS];
   int down_credit_delay [PORTS];
+  bit down_ready_hold [PORTS];
   longint down_credit_due [PORTS][$];
   int tx_edges [PORTS];
   longint tx_time [PORTS][HISTORY];
@@ -426,7 +427,8 @@ module rse_top_tb;
     end
     down_received[p]++;
     down_outstanding[p]++;
-    if (!ring_mode) down_credit_due[p].push_back($time + down_credit_delay[p]);
+    // A receiver that is not ready drops the flit and owes no credit for it
+    if (!ring_mode && tx_credit_gen[p][1]) down_credit_due[p].push_back($time + down_credit_delay[p]);
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : g_downstream
@@ -502,10 +504,10 @@ module rse_top_tb;
     // forgets the credits still owed, because the port reloads its count when ready rises.
     always @(posedge tx_clk[p]) begin
       if (!ring_mode) begin
-        if (!down_locked[p] && tx_credit_gen[p][1]) begin
+        if ((!down_locked[p] || down_ready_hold[p]) && tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 0;
           down_credit_due[p].delete();
-        end else if (down_locked[p] && !tx_credit_gen[p][1]) begin
+        end else if (down_locked[p] && !down_ready_hold[p] && !tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 1;
           down_outstanding[p] = 0;
         end
@@ -1448,6 +1450,383 @@ module rse_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cases from the protocol models
+  // ------------------------------------------------------------------
+  // Reset the core domain alone at its minimum length and bring every link back
+  task automatic core_reset_all();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    clear_scoreboard();
+    for (int p = 0; p < PORTS; p++) begin
+      quiet[p] = 1;
+      fill_valid[p] = 0;
+      down_restart(p);
+    end
+    repeat (64) @(negedge core_clk);
+    core_rst_n = 1;
+    for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
+    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+    for (int p = 0; p < PORTS; p++) begin
+      quiet[p] = 0;
+      drain_restart(p);
+      toggle_edge[p].delete();
+      credit_seen[p] = rx_credit[p];
+    end
+    $display("[%0t] core reset done, links up", $time);
+  endtask
+
+  function automatic int status_byte(input logic [63:0] status, input int low);
+    /*verilator no_inline_task*/
+    return int'(status[low +: 8]);
+  endfunction
+
+  task automatic read_counter(input int p, input logic [3:0] address, output int value);
+    logic [63:0] data;
+    cfg_read(p, address, data);
+    value = int'(data[31:0]);
+  endtask
+
+  // One ring step on every port: its own first hop, then the middle hop of the job from the port
+  // upstream and the last hop of the job from two ports upstream
+  int ring_round;
+  task automatic plan_ring_steps(input int length);
+    job_t job;
+    logic [639:0] carried [PORTS][$];
+    logic [639:0] out_flits[$];
+    logic [31:0] seed_value [PORTS];
+    logic [39:0] user_value [PORTS];
+    int port;
+    for (int origin = 0; origin < PORTS; origin++) begin
+      seed_value[origin] = $urandom();
+      user_value[origin] = {$urandom(), 8'(origin)};
+    end
+    for (int step = 0; step < 3; step++) begin
+      for (int origin = 0; origin < PORTS; origin++) begin
+        port = (origin + step) % PORTS;
+        job = new_job(port, step, length);
+        job.id = 16'(16'h0B00 + 16 * ring_round + origin);
+        job.seed = seed_value[origin] ^ step;
+        job.user = user_value[origin];
+        plan_job(port, job, carried[origin], out_flits);
+        carried[origin] = out_flits;
+      end
+    end
+    ring_round++;
+  endtask
+
+  // One job from port 0 through ports 1 and 2 to its last hop on port 3
+  task automatic plan_ring_chain(input int length, input bit lenient);
+    job_t job;
+    logic [639:0] carried[$];
+    logic [639:0] out_flits[$];
+    logic [31:0] seed_value;
+    logic [39:0] user_value;
+    seed_value = $urandom();
+    user_value = {$urandom(), 8'hC0};
+    for (int step = 0; step < PORTS; step++) begin
+      job = new_job(step, (step == 0) ? HOP_FIRST : ((step == PORTS - 1) ? HOP_LAST : HOP_MIDDLE), length);
+      job.id = 16'(16'h0C00 + ring_round);
+      job.seed = seed_value ^ step;
+      job.user = user_value;
+      job.lenient = lenient;
+      plan_job(step, job, carried, out_flits);
+      carried = out_flits;
+    end
+    ring_round++;
+  endtask
+
+  task automatic test_ring();
+    logic [63:0] status;
+    int progress;
+    int last_progress;
+    int still;
+    int waited;
+    int count;
+    int sent_before;
+    int dropped_before;
+    int dropped;
+    int most_credits;
+    int most_queued;
+    bit polling;
+
+    // Steps of C - 1 flits complete
+    $display("[%0t] ring: first, middle and last hops of 11 flits on every port", $time);
+    plan_ring_steps(CREDITS - 1);
+    wait_idle(20000, "ring steps of 11 flits");
+    for (int p = 0; p < PORTS; p++) begin
+      check_counters(p, 0, 0, 0);
+      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+    end
+
+    // Steps of C flits stall the whole ring, which the progress watchdog must see
+    $display("[%0t] ring: first, middle and last hops of 12 flits on every port", $time);
+    plan_ring_steps(CREDITS);
+    last_progress = -1;
+    still = 0;
+    waited = 0;
+    while (still < 2000 && waited < 40000) begin
+      wait_core(100);
+      waited += 100;
+      progress = 0;
+      for (int p = 0; p < PORTS; p++) progress += drain_words[p] + down_received[p];
+      if (progress == last_progress) still += 100;
+      else still = 0;
+      last_progress = progress;
+    end
+    if (still < 2000) begin
+      fail("ring steps of 12 flits kept making progress");
+    end else begin
+      $display("[%0t] ring: expected stall, no progress for %0d core cycles", $time, still);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_read(p, ADDR_STATUS, status);
+        $display("  port %0d STATUS %h: %0d tx credits, %0d flits queued, %0d drain words left", p, status,
+                 status_byte(status, 8), status_byte(status, 24), exp_drain[p].size());
+        if (status_byte(status, 8) != 0) fail($sformatf("port %0d holds %0d tx credits in the stall", p, status_byte(status, 8)));
+        if (status_byte(status, 24) != CREDITS) fail($sformatf("port %0d queues %0d flits in the stall", p, status_byte(status, 24)));
+        count = 2 * 4 * CREDITS;
+        if (exp_drain[p].size() != count)
+          fail($sformatf("port %0d drained %0d middle-hop or last-hop words", p, count - exp_drain[p].size()));
+      end
+    end
+
+    // Clear the stall with a core reset
+    core_reset_all();
+    for (int p = 0; p < PORTS; p++)
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS after the core reset");
+
+    // Reset port 1's receive path while port 0 sends it a job at line rate
+    for (int p = 0; p < PORTS; p++) drain_error_jobs[p] = 0;
+    down_skipped[0] = 0;
+    read_counter(0, ADDR_TX_DROPPED, dropped_before);
+    $display("[%0t] ring: receive reset on port 1 during a job from port 0", $time);
+    sent_before = down_received[0];
+    plan_ring_chain(CREDITS - 1, 1);
+    most_credits = 0;
+    most_queued = 0;
+    polling = 1;
+    fork
+      begin
+        wait (down_received[0] >= sent_before + 3);
+        link_reset(1, 0, 0);
+        wait_ready(1, 3000);
+        plan_ring_chain(CREDITS - 1, 0);
+        waited = 0;
+        while (waited < 20000 && (exp_drain[0].size() + exp_drain[1].size() + exp_drain[2].size() + exp_drain[3].size()) > 0) begin
+          wait_core(16);
+          waited += 16;
+        end
+        polling = 0;
+      end
+      begin
+        while (polling) begin
+          cfg_read(0, ADDR_STATUS, status);
+          if (status_byte(status, 8) > most_credits) most_credits = status_byte(status, 8);
+          cfg_read(1, ADDR_STATUS, status);
+          if (status_byte(status, 24) > most_queued) most_queued = status_byte(status, 24);
+        end
+      end
+    join
+    wait_idle(10000, "jobs after the receive reset");
+    read_counter(0, ADDR_TX_DROPPED, dropped);
+    $display("  port 0 tx credits at most %0d, port 1 receive queue at most %0d", most_credits, most_queued);
+    $display("  port 0 TX_DROPPED %0d -> %0d, %0d flits not sent; error jobs on ports 1 to 3: %0d %0d %0d",
+             dropped_before, dropped, down_skipped[0], drain_error_jobs[1], drain_error_jobs[2], drain_error_jobs[3]);
+    if (most_credits > CREDITS) fail($sformatf("port 0 STATUS showed %0d tx credits", most_credits));
+    if (most_queued > CREDITS) fail($sformatf("port 1 STATUS showed %0d flits queued", most_queued));
+    if (drain_error_jobs[1] != 1) fail("the job on port 1 across its receive reset did not end with drain_error");
+    if (dropped - dropped_before != down_skipped[0])
+      fail($sformatf("port 0 counted %0d dropped flits, but %0d were not sent", dropped - dropped_before, down_skipped[0]));
+    expect_register(1, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS");
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_read(p, ADDR_STATUS, status);
+      if (status_byte(status, 8) != CREDITS || status_byte(status, 16) != 8 || status_byte(status, 24) != 0)
+        fail($sformatf("port %0d STATUS %h after the receive reset: credits, slots or queue not restored", p, status));
+    end
+  endtask
+
+  // Send a job that loses its last flit, with or without a job after it
+  task automatic model_lost_last(input int p, input job_t lossy, input bit next, input job_t following,
+                                 input bit crc_on_next);
+    logic [639:0] lossy_flits[$];
+    logic [639:0] next_flits[$];
+    logic [639:0] out_flits[$];
+    for (int index = 0; index < lossy.length; index++) lossy_flits.push_back(incoming_flit(lossy, index));
+    if (next) for (int index = 0; index < following.length; index++) next_flits.push_back(incoming_flit(following, index));
+    if (next && crc_on_next) next_flits[0][90] = ~next_flits[0][90];
+    for (int index = 0; index < lossy.length - 1; index++) begin
+      up_queue[p].push_back(lossy_flits[index]);
+      up_queue_index[p].push_back(index);
+    end
+    foreach (next_flits[index]) begin
+      up_queue[p].push_back(next_flits[index]);
+      up_queue_index[p].push_back(index);
+    end
+
+    // A flit whose CRC failed is taken as the missing one, so the next job misses its first flit
+    if (next && crc_on_next) begin
+      lossy_flits[lossy.length - 1] = next_flits[0];
+      following.error_at = 0;
+    end else begin
+      lossy.error_at = lossy.length - 1;
+    end
+    plan_job(p, lossy, lossy_flits, out_flits);
+    if (next && crc_on_next)
+      $display("  port %0d expects the missing flit with block scales %h %h", p,
+               out_flits[lossy.length - 1][343:336], out_flits[lossy.length - 1][607:600]);
+    if (next) plan_job(p, following, next_flits, out_flits);
+  endtask
+
+  task automatic test_sequence();
+    job_t none;
+    int words_before;
+
+    // Port 0: lost last flit, then another job
+    model_lost_last(0, new_job(0, HOP_MIDDLE, 2), 1, new_job(0, HOP_MIDDLE, 6), 0);
+
+    // Port 1: lost last flit, and the next job's first flit fails its CRC
+    model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
+    model_job(1, new_job(1, HOP_MIDDLE, 5));
+
+    // Port 2: lost last flit and nothing after it, so none of its drain words can leave
+    none = new_job(2, HOP_MIDDLE, 1);
+    model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
+    exp_drain[2].delete();
+    words_before = drain_words[2];
+
+    // Port 3: the same loss on a last hop, then another job
+    model_lost_last(3, new_job(3, HOP_LAST, 3), 1, new_job(3, HOP_LAST, 4), 0);
+
+    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+    $display("[%0t] sequence: lost last flits, with and without a next job, and a CRC error next to a loss", $time);
+    wait_idle(8000, "jobs with lost flits");
+    check_counters(0, 0, 0, 1);
+    expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+    check_counters(1, 1, 0, 1);
+    expect_register(1, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+    check_counters(3, 0, 0, 1);
+    expect_register(3, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+
+    // The job that lost its last flit waits until a core reset
+    wait_core(2000);
+    check_counters(2, 0, 0, 0);
+    expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd0, "JOBS_DONE while waiting");
+    expect_register(2, ADDR_STATUS, 64'h4, 64'h4, "STATUS job active while waiting");
+    if (drain_words[2] != words_before) fail($sformatf("port 2 drained %0d words of a job that cannot end", drain_words[2] - words_before));
+    core_reset_all();
+    expect_register(2, ADDR_STATUS, 64'h1F, 64'h3, "STATUS after the core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      model_job(p, new_job(p, HOP_MIDDLE, 4));
+      up_enable[p] = 1;
+    end
+    wait_idle(6000, "jobs after the core reset");
+    expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE after the core reset");
+  endtask
+
+  // Watch that the first word after a transmit reset is an alignment word on every lane
+  task automatic expect_align_first(input int p);
+    int edges;
+    bit seen;
+    wait (tx_rst_n[p] === 1'b0);
+    wait (tx_rst_n[p] === 1'b1);
+    edges = 0;
+    seen = 0;
+    while (!seen && edges < 400) begin
+      @(posedge tx_clk[p]);
+      edges++;
+      for (int l = 0; l < 4; l++) if (tx_data[p][l] != '0) seen = 1;
+      if (seen) begin
+        for (int l = 0; l < 4; l++)
+          if (tx_data[p][l] != ALIGN_WORD)
+            fail($sformatf("port %0d lane %0d sent %h first after its transmit reset", p, l, tx_data[p][l]));
+        $display("[%0t] port %0d sent an alignment word first, %0d tx cycles after its transmit reset", $time, p, edges);
+      end
+    end
+    if (!seen) fail($sformatf("port %0d sent nothing after its transmit reset", p));
+  endtask
+
+  task automatic test_link();
+    job_t job;
+    logic [63:0] status;
+    int issued;
+    int issued_later;
+    int dropped_before [PORTS];
+    int dropped;
+    int sent_before;
+    int slack;
+    int words_before;
+    longint start;
+
+    // Link start: downstream ready stays low after the core reset
+    down_ready_hold[0] = 1;
+    core_reset_all();
+    words_before = drain_words[0];
+    model_job(0, new_job(0, HOP_FIRST, 11));
+    wait (fill_queue[0].size() == 0);
+    wait_core(100);
+    $display("[%0t] link: first-hop job pending on port 0 with downstream ready low", $time);
+    expect_register(0, ADDR_STATUS, 64'hFF1E, 64'h8, "STATUS with ready low");
+    expect_register(0, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED with ready low");
+    if (down_received[0] != 0 || drain_words[0] != words_before) fail("port 0 issued a flit while downstream ready was low");
+    down_ready_hold[0] = 0;
+    wait_idle(6000, "job after the link start");
+    expect_register(0, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the link start");
+    expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+    expect_register(0, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED");
+
+    // Ready drop on port 1 and transmit reset on port 2, each in a first-hop job
+    for (int p = 1; p < 3; p++) begin
+      read_counter(p, ADDR_TX_DROPPED, dropped_before[p]);
+      down_skipped[p] = 0;
+      job = new_job(p, HOP_FIRST, 40);
+      job.lenient = 1;
+      model_job(p, job);
+      model_job(p, new_job(p, HOP_FIRST, 6));
+    end
+    fork
+      begin
+        sent_before = down_received[1];
+        wait (down_received[1] >= sent_before + 10);
+        $display("[%0t] link: downstream ready of port 1 low in mid-job", $time);
+        start = $time;
+        down_ready_hold[1] = 1;
+        wait_core(40);
+        read_counter(1, ADDR_FLITS_ISSUED, issued);
+        while ($time < start + 64 * core_period) wait_core(1);
+        cfg_read(1, ADDR_STATUS, status);
+        read_counter(1, ADDR_FLITS_ISSUED, issued_later);
+        $display("  port 1 held ready low for %0d core cycles: STATUS %h, FLITS_ISSUED %0d then %0d", ($time - start) / core_period,
+                 status, issued, issued_later);
+        if (issued_later != issued) fail("port 1 issued flits while downstream ready was low");
+        if (status[1] !== 1'b0 || status_byte(status, 16) != 8) fail("port 1 STATUS shows ready or busy tx slots during the drop");
+        down_ready_hold[1] = 0;
+      end
+      begin
+        sent_before = down_received[2];
+        wait (down_received[2] >= sent_before + 10);
+        cfg_read(2, ADDR_STATUS, status);
+        $display("[%0t] link: transmit reset on port 2 with %0d free tx slots", $time, status_byte(status, 16));
+        if (status_byte(status, 16) >= 8) fail("port 2 transmit buffer empty before its reset");
+        fork
+          expect_align_first(2);
+          link_reset(2, 1, 0);
+        join
+      end
+    join
+    wait_idle(10000, "jobs after the ready drop and the transmit reset");
+    for (int p = 1; p < 3; p++) begin
+      read_counter(p, ADDR_TX_DROPPED, dropped);
+      $display("  port %0d TX_DROPPED %0d -> %0d, %0d flits not seen downstream", p, dropped_before[p], dropped, down_skipped[p]);
+      if (dropped == dropped_before[p]) fail($sformatf("port %0d dropped no flit", p));
+      // A flit cut short on the lanes by the transmit reset had left the buffer, so it is not counted
+      slack = (p == 2) ? 1 : 0;
+      if (dropped - dropped_before[p] > down_skipped[p] || dropped - dropped_before[p] < down_skipped[p] - slack)
+        fail($sformatf("port %0d counted %0d dropped flits for %0d flits not seen", p, dropped - dropped_before[p], down_skipped[p]));
+      expect_register(p, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the drops");
+      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
@@ -1477,7 +1856,7 @@ module rse_top_tb;
     core_high = core_period / 2;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    ring_mode = (test_name == "hops");
+    ring_mode = (test_name == "hops" || test_name == "ring");
     $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
 
     if (test_name == "xcheck") begin
@@ -1493,6 +1872,9 @@ module rse_top_tb;
         "config": test_config();
         "numerics": test_numerics();
         "resets": test_resets();
+        "ring": test_ring();
+        "link": test_link();
+        "sequence": test_sequence();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
