@@ -5,7 +5,7 @@ SIM_TOP := rse_top_tb
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_PERIOD := +period_ns=0.709
-SIM_RUNS := workload hops resets skew errors backpressure config numerics xcheck
+SIM_RUNS := workload hops resets skew errors backpressure config numerics xcheck ring link sequence
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Cell models for the cells that the RTL instantiates, read in place
