@@ -39,7 +39,7 @@ module rse_buffer #(
     localparam TYPE_CFG_READ  = 4'd3;
     localparam TYPE_DRAIN     = 4'd1;
     localparam TYPE_READ_RESP = 4'd2;
-    localparam DCR            = 16;
+    localparam DCR            = 30;
     localparam SEG_DEPTH      = 32;
     localparam OUT_DEPTH      = 3;
     // The gap covers the round trip from cfg_valid to the port's updated
@@ -397,10 +397,13 @@ module rse_buffer #(
     end
 
     // Grant drain credits
+    // A free other set takes the words beyond the current one, so credits run on across the
+    // set boundary. It stays free until the current set hands over, because only that
+    // handover claims it.
 
     wire credit_grant = rst_q_n
                       & (credit_count < DCR)
-                      & ({4'd0, credit_count} + write_count < 9'd256)
+                      & (other_free | ({4'd0, credit_count} + write_count < 9'd256))
                       & ({1'b0, credit_count} + seg_count + 6'd2 <= SEG_DEPTH);
 
     always @(posedge clk) begin

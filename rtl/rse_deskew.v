@@ -13,6 +13,7 @@ module rse_deskew #(
 
     output reg          flit_valid,
     output reg  [639:0] flit_data,
+    output wire [319:0] flit_word0,
     output reg          locked,
     output reg          align_error
 );
@@ -73,6 +74,9 @@ module rse_deskew #(
             first_words <= lane_head;
         end
     end
+
+    // Word 0 of every lane, held from its pop until the next flit's
+    assign flit_word0 = first_words;
 
     genvar lane;
     generate

@@ -218,9 +218,11 @@ module rse_gray_fifo #(
 
     // Step the read side handshake
     // Leaving the closed state waits for a cleared write pointer, so no stale entry is read.
+    // A reset keeps the pointer for one more cycle after the side closes, so that the writer
+    // sees the close before the pointer moves and can count what was left unread.
     always @(posedge rd_clk) begin
         if (!rd_rst_n) begin
-            read_ready <= 1'b0;
+            read_ready <= read_live;
             read_live <= 1'b0;
         end else if (read_live) begin
             if (!write_alive_seen) begin

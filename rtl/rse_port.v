@@ -176,6 +176,7 @@ module rse_port #(
     // Deskew into the flit register
     wire         flit_valid;
     wire [639:0] flit_data;
+    wire [319:0] flit_word0;
     wire         rx_locked;
     wire         align_error;
 
@@ -188,6 +189,7 @@ module rse_port #(
         .lane_pop   (lane_pop),
         .flit_valid (flit_valid),
         .flit_data  (flit_data),
+        .flit_word0 (flit_word0),
         .locked     (rx_locked),
         .align_error(align_error)
     );
@@ -206,6 +208,7 @@ module rse_port #(
         .scan_en    (scan_en),
         .flit_valid (flit_valid),
         .flit_data  (flit_data),
+        .flit_word0 (flit_word0),
         .head_valid (head_valid),
         .head_flit  (head_flit),
         .head_crc_ok(head_crc_ok),
@@ -450,6 +453,7 @@ module rse_port #(
         .q_elems   (q_elems),
         .q_scale   (q_scale),
         .q_tag     (q_tag),
+        .down_ready(tx_credit_sync[1]),
         .tx_slots  (tx_slots),
         .tx_restore(tx_restore),
         .tx_dropped(tx_dropped),

@@ -9,6 +9,7 @@ module rse_rx_queue #(
 
     input  wire         flit_valid,
     input  wire [639:0] flit_data,
+    input  wire [319:0] flit_word0,
 
     output wire         head_valid,
     output wire [607:0] head_flit,
@@ -22,7 +23,7 @@ module rse_rx_queue #(
 
     localparam PAYLOAD_BITS = 608;
     localparam SLICES = 16;
-    localparam SLICE_BITS = PAYLOAD_BITS / SLICES;
+    localparam WORD0_SLICES = 8;
 
     reg  [3:0]  write_index;
     reg  [C-1:0] read_select;
@@ -34,6 +35,9 @@ module rse_rx_queue #(
     reg  [C-1:0]   crc_ok_bits;
 
     wire [32*SLICES-1:0] slice_crc;
+    wire [32*WORD0_SLICES-1:0] word0_slice_crc;
+    reg  [32*WORD0_SLICES-1:0] word0_crc;
+    wire [PAYLOAD_BITS-1:0] word0_payload;
     wire [C*PAYLOAD_BITS-1:0] storage;
     wire [31:0] crc_residue;
     reg  [PAYLOAD_BITS-1:0] head_mux;
@@ -47,29 +51,78 @@ module rse_rx_queue #(
     wire push = flit_valid && flit_data[3:0] == 4'd1 && fill != C;
     wire pop_accept = pop && head_valid;
 
-    // Compute the CRC in two stages
-    // The first stage folds each slice of the payload, with the received CRC added to the
-    // first slice, so the second stage only checks that the sum is zero.
+    // Fold word 0 of the four lanes a cycle ahead
+    // The deskew holds word 0 from its pop until the next flit's word 0, which comes at least
+    // one cycle after the flit register loads, so a free-running register of its slice CRCs
+    // is valid in the cycle after flit_valid rises. This keeps the word-0 bits off the flit
+    // register's CRC trees. The CRC is linear, so slice CRCs of disjoint bits XOR together.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_word0_place
+            assign word0_payload[160*lane +: 80] = flit_word0[80*lane +: 80];
+            if (lane < 3) begin : g_gap
+                assign word0_payload[160*lane+80 +: 80] = 80'd0;
+            end else begin : g_tail
+                assign word0_payload[PAYLOAD_BITS-1:560] = 48'd0;
+            end
+        end
+    endgenerate
+
     genvar slice;
     generate
-        for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
+        for (slice = 0; slice < WORD0_SLICES; slice = slice + 1) begin : g_word0_slice
             rse_crc32 #(
                 .DATA_BITS(PAYLOAD_BITS),
-                .FIRST_BIT(slice * SLICE_BITS),
-                .LAST_BIT (slice * SLICE_BITS + SLICE_BITS - 1),
+                .FIRST_BIT(160 * (slice / 2) + 40 * (slice % 2)),
+                .LAST_BIT (160 * (slice / 2) + 40 * (slice % 2) + 39),
                 .WITH_INIT(slice == 0)
             ) u_crc (
-                .data(flit_data[PAYLOAD_BITS-1:0]),
-                .crc (slice_crc[32*slice +: 32])
+                .data(word0_payload),
+                .crc (word0_slice_crc[32*slice +: 32])
             );
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (push) begin
-            crc_partial <= slice_crc ^ {{32*(SLICES-1){1'b0}}, flit_data[639:608]};
-        end
+        word0_crc <= word0_slice_crc;
     end
+
+    // Fold word 1 and finish the first stage
+    // Lanes 0 to 2 give four slices of 20 bits each and lane 3 four of 12. Each slice takes
+    // one word-0 fragment or the received CRC, so the second stage only checks that the sum
+    // is zero.
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
+            localparam FIRST = (slice < 12) ? 160 * (slice / 4) + 80 + 20 * (slice % 4) : 560 + 12 * (slice - 12);
+            localparam WIDTH = (slice < 12) ? 20 : 12;
+
+            wire [31:0] extra;
+
+            rse_crc32 #(
+                .DATA_BITS(PAYLOAD_BITS),
+                .FIRST_BIT(FIRST),
+                .LAST_BIT (FIRST + WIDTH - 1),
+                .WITH_INIT(0)
+            ) u_crc (
+                .data(flit_data[PAYLOAD_BITS-1:0]),
+                .crc (slice_crc[32*slice +: 32])
+            );
+
+            if (slice < WORD0_SLICES) begin : g_fragment
+                assign extra = word0_crc[32*slice +: 32];
+            end else if (slice == SLICES - 1) begin : g_received
+                assign extra = flit_data[639:608];
+            end else begin : g_none
+                assign extra = 32'd0;
+            end
+
+            always @(posedge clk) begin
+                if (push) begin
+                    crc_partial[32*slice +: 32] <= slice_crc[32*slice +: 32] ^ extra;
+                end
+            end
+        end
+    endgenerate
 
     always @* begin
         residue_sum = 32'd0;

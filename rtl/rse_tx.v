@@ -19,6 +19,7 @@ module rse_tx #(
     input  wire [7:0]         q_scale,
     input  wire [TAG_W-1:0]   q_tag,
 
+    input  wire               down_ready,
     output reg  [3:0]         tx_slots,
     output reg                tx_restore,
     output reg                tx_dropped,
@@ -210,22 +211,43 @@ module rse_tx #(
         .scan_en        (scan_en)
     );
 
-    // Drop a flit that meets a closed buffer and give back its credit and slot
-    wire write_lost = write_pending && !(write_open && !write_full);
+    // Drop a flit that meets a closed buffer or a downstream that is not ready
+    wire write_lost = write_pending && !(write_open && !write_full && down_ready);
+
+    // Count the flits that a transmit reset flushes from the buffer. The tx side
+    // holds its read pointer for two cycles after it closes, so the level seen in
+    // the cycle that the close arrives counts exactly the flits never sent.
+    reg  write_open_seen;
+    wire write_closing = write_open_seen && !write_open;
+    wire [PTR_BITS-1:0] flushed = write_closing ? write_level : {PTR_BITS{1'b0}};
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            write_open_seen <= 1'b0;
+        else
+            write_open_seen <= write_open;
+    end
+
+    // Give back one credit and slot per cycle for each lost flit and count it
+    reg  [3:0] lost_pending;
+    wire [3:0] lost_total = lost_pending + flushed + {3'd0, write_lost};
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
+            lost_pending <= 4'd0;
             tx_restore <= 1'b0;
             tx_dropped <= 1'b0;
         end else begin
-            tx_restore <= write_lost;
-            tx_dropped <= write_lost;
+            lost_pending <= lost_total - {3'd0, lost_total != 4'd0};
+            tx_restore <= lost_total != 4'd0;
+            tx_dropped <= lost_total != 4'd0;
         end
     end
 
     // Count free slots: flits between issue and the buffer, plus flits the
-    // core has not yet seen read
-    reg [3:0] in_flight;
+    // core has not yet seen read. A closed buffer holds nothing.
+    reg  [3:0]          in_flight;
+    wire [PTR_BITS-1:0] held = write_open ? write_level : {PTR_BITS{1'b0}};
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -233,7 +255,7 @@ module rse_tx #(
             tx_slots <= 4'd0;
         end else begin
             in_flight <= in_flight + {3'd0, hdr_valid} - {3'd0, write_pending};
-            tx_slots <= TXB - in_flight - write_level;
+            tx_slots <= TXB - in_flight - held;
         end
     end
 
@@ -244,7 +266,9 @@ module rse_tx #(
     wire flit_word0 = word_slot[0];
     wire flit_word1 = !word_slot[0] && (word_slot != 7'd0);
 
-    assign read_en = sending && flit_word1;
+    // Stop reading in the first cycle of a reset, so that the flit whose second
+    // word is cut off stays in the buffer and is counted as flushed
+    assign read_en = sending && flit_word1 && tx_rst_n;
 
     always @(posedge tx_clk) begin
         if (!read_open) begin
@@ -261,7 +285,7 @@ module rse_tx #(
 
     // Load the lane words
     always @(posedge tx_clk) begin
-        if (!read_open) begin
+        if (!read_open || !tx_rst_n) begin
             tx_data_0 <= 80'd0;
             tx_data_1 <= 80'd0;
             tx_data_2 <= 80'd0;
