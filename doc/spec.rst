@@ -43,7 +43,7 @@ word and the 32-element block. The design is built with ``LANES`` = 16.
      - 16 words of 512 bits
      - Staging prefetch
    * - Drain credit pool
-     - 16 words of 256 bits
+     - 30 words of 256 bits
      - Drain credits
    * - Alignment period
      - 63 flit slots (127 words)
@@ -239,8 +239,8 @@ phase and two synchronizer stages, 2627 ps in all, during which 1.75 more words 
 
 A write-side full check would see the read pointer only after it had crossed back, about three
 receive cycles late, and would report 8 of 8 at three words of skew and drop a word. The buffer
-is therefore 8 words deep with no full check. A skew of four or five words still fits, but is
-beyond the tolerance. It shows as an alignment error once the period check fails.
+is therefore 8 words deep with no full check. Skew beyond three words is an alignment error and
+must be counted in ``ALIGN_ERRORS``, although four or five words still fit in the buffer.
 
 Receive queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,9 +488,12 @@ requested or held, at most 16. The east port's round trip sets the depth.
    * - total
      - 10
 
-At line rate a port uses 4 words every 4.25 cycles (0.94 words a cycle), so 10 words are in
-flight and 4 more must be held for the next issue. The queue is 16 words deep, which keeps the
-SRAM wires off the flit's latency path.
+A word requested at cycle 0 can be used by issue at cycle 8 (request register, the top's input
+register, the read, two SRAM cycles, ``stage_valid``, the partition's input register and the
+count), and a popped slot is back two cycles later. Word *k* of a flit therefore holds its slot
+for 10 + *k* cycles, 14 + *k* at port 3, or 11.5 and 15.5 on average. At 0.934 words a cycle that
+is 10.7 and 14.5 words, so 16 words keep line rate at every port and keep the SRAM wires off the
+flit's latency path.
 
 Drain credits
 ~~~~~~~~~~~~~
@@ -499,8 +502,33 @@ Residuals, or results on the last hop, leave the partition as 256-bit words on `
 and ``drain_data``, one word per group. A partition sends a word only while it holds a drain
 credit, and issue reserves 4 credits for each flit. The top grants a credit by a one-cycle pulse
 on ``drain_credit`` only against a free, unreserved word slot in a drain set that the reduction
-side owns. The loop from a drain word to its returned credit is about 8 cycles at the east port,
-so 8 words are in flight and 4 more are reserved by the next issue. The pool is 16 credits.
+side owns, or in the other set once it is free.
+
+.. list-table:: Drain credit loop of word *k* of a flit
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - grant, ``drain_credit`` register, partition input register, credit counter
+     - 3
+   * - issue and the feed of group *k*
+     - 1 + *k*
+   * - residual latency of the lanes
+     - 16
+   * - ``drain_valid`` register and the top's input register, slot count
+     - 3
+   * - total for word *k*
+     - 23 + *k*
+
+The loop averages 24.5 cycles, and about 1.5 more are spent waiting for a flit's fourth credit,
+so about 26 cycles. Port 3's two pipeline stages each way make it about 30. At 0.934 words a
+cycle (line rate with alignment words) the pool must hold 0.934 x 26 = 24.3 credits at ports 0
+to 2 and 28 at port 3. The pool is 30 credits, which lets port 3 catch up after a stall.
+
+The two drain sets set a floor of their own. The next set is free about 258 cycles after the
+previous hand-over (a header and 256 reads), and its first word can arrive one credit loop
+later. Every 256 words therefore take at least about 283 cycles at ports 0 to 2 and 287 at port
+3, against 274 at line rate. The workload run measures this loss (see the run records).
 
 Configuration and descriptors
 -----------------------------

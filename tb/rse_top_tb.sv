@@ -8,6 +8,7 @@ module rse_top_tb;
 
   localparam int PORTS = 4;
   localparam int CREDITS = 12;
+  localparam int DRAIN_POOL = 30;
   localparam int WORDS_PER_PERIOD = 127;
   localparam int LINK_HIGH = 752;
   localparam int LINK_LOW = 753;
@@ -1210,7 +1211,7 @@ module rse_top_tb;
       expect_register(p, ADDR_CONTROL, 64'h3, 64'h0, "CONTROL cleared");
       for (int address = 9; address < 15; address++)
         expect_register(p, 4'(address), '1, 64'h0, $sformatf("unused address %0h", address));
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS idle");
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS idle");
     end
 
     // Descriptors wait while issue is disabled; flits wait in the receive queue
@@ -1230,7 +1231,7 @@ module rse_top_tb;
       expect_register(p, ADDR_JOBS_DONE, '1, 64'd1, "JOBS_DONE");
       expect_register(p, ADDR_FLITS_ISSUED, '1, 64'd20, "FLITS_ISSUED");
       expect_register(p, ADDR_TX_DROPPED, '1, 64'd0, "TX_DROPPED");
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS after the job");
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the job");
     end
 
     // Error counters clear on CONTROL[1]
@@ -1592,7 +1593,7 @@ module rse_top_tb;
     // Clear the stall with a core reset
     core_reset_all();
     for (int p = 0; p < PORTS; p++)
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, 16), "STATUS after the core reset");
+      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the core reset");
 
     // Reset port 1's receive path while port 0 sends it a job at line rate
     for (int p = 0; p < PORTS; p++) drain_error_jobs[p] = 0;
