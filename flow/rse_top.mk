@@ -26,7 +26,6 @@ $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl tools/fl
 $(TOP)/synth.v: $(TOP)/stamps/synth
 	@echo "synthesis: rse_top"
 	@$(call synthesize,rse_top,$@,$(TOP)/synth,constraints/rse_top.func.sdc,$(TOP_RTL),rse_port,$(TOP_MACRO_LIBS),)
-	@grep -E 'FLOW-040' $(TOP)/synth/synth.log || true
 
 # Place-and-route stages
 # Each stage reads the checkpoint of the one before and writes its own.
