@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/equiv.mk
 -include protocol/model.mk
 
 # Levels
@@ -38,13 +39,13 @@ PORT_FLOW := flow/rse_port
 PORT_SDC := constraints/rse_port.func.sdc constraints/rse_port.shift.sdc
 PORT_KEPT := rse_lane rse_block_scale rse_rx_lane rse_deskew rse_rx_queue rse_tx rse_prefetch rse_drain_out
 
-.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-abstract port-early
+.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-abstract port-early port-check
 port-synth: $(PORT)/synth.v
 port-floorplan: $(PORT)/floorplan.odb
 port-scan: $(PORT)/scan.odb
 port-pdn: $(PORT)/pdn.odb
 port-place: $(PORT)/place.odb
-port-abstract: $(PORT)/abstract/rse_port.lef $(PORT)/abstract/rse_port_ss.lib $(PORT)/abstract/rse_port_ff.lib
+port-abstract: $(PORT)/abstract/rse_port.lef $(PORT)/abstract/rse_port_ss.lib $(PORT)/abstract/rse_port_tt.lib $(PORT)/abstract/rse_port_ff.lib
 
 # Synthesis
 $(PORT)/stamps/synth: STAMP_TEXT = $(TOOL_VERSIONS) $(SYNTH_VT) $(SYNTH_EFFORT) $(PORT_KEPT)
@@ -94,8 +95,15 @@ $(PORT)/abstract/rse_port_$(1).lib: $(PORT)/stamps/abstract_$(1)
 	@echo "abstract: rse_port $(1)"
 	@$$(call pnr_script,$(PORT_FLOW)/abstract.tcl,$(PORT),$(PORT)/abstract_$(1).log,ABSTRACT_CORNER=$(1))
 endef
-$(foreach corner,ss ff,$(eval $(call port_abstract,$(corner))))
+$(foreach corner,ss tt ff,$(eval $(call port_abstract,$(corner))))
 $(PORT)/abstract/rse_port.lef: $(PORT)/abstract/rse_port_ss.lib
+
+# Floorplan and scan targets on the placed partition
+port-check: $(PORT)/place.odb scripts/floorplan_check.tcl
+	@echo "check: rse_port floorplan and scan"
+	@env CHECK_DESIGN=$(PORT)/place.odb CHECK_LEVEL=partition CHECK_MAX_CHAIN=13000 \
+		$(PNR_TOOL) -threads 1 -no_splash -exit scripts/floorplan_check.tcl > $(PORT)/floorplan_check.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|SKIP|FLOORPLAN)' $(PORT)/floorplan_check.log; exit $$status
 
 # Constraints and taps on a placed level
 $(addsuffix -early,$(LEVELS)): %-early: %-place
@@ -122,9 +130,26 @@ bench: sim
 endif
 
 # Continuous integration
+# Each sign-off run gets its own folder, since a run empties its folder
+# first. An item that fails must stand in signoff/pending, and signoff
+# then closes with SIGNOFF OPEN and exit 0.
+CI := build/ci
 ci:
-	$(foreach level,$(LEVELS),signoff run signoff/$(LEVEL_$(level)).toml --only lock,design,bench &&) true
-	$(MAKE) place
-	$(MAKE) early
+	@echo "ci: reference model"
+	python3 -m pytest -q tests
+	@echo "ci: sign-off of the sources and the bench"
+	signoff run signoff/rse_port.toml --only lock,design,bench --out $(CI)/rse_port_function -j 4
+	signoff run signoff/rse_top.toml --only lock,design,bench --out $(CI)/rse_top_function -j 4
+	@echo "ci: flow at full size"
+	$(MAKE) port-place port-abstract port-check
+	$(MAKE) top-place
+	python3 scripts/slack_gate.py rse_port build/rse_port/place.log
+	python3 scripts/slack_gate.py rse_top build/rse_top/place.log
+	@echo "ci: equivalence of the placed netlists"
+	$(MAKE) equiv
+	@echo "ci: constraints and taps on the placed levels"
+	signoff run signoff/rse_port.toml --early build/rse_port/place.def --out $(CI)/rse_port_early -j 4
+	signoff run signoff/rse_top.toml --early build/rse_top/place.def --out $(CI)/rse_top_early -j 4
+	@echo "ci: done"
 
 FORCE:

@@ -5,10 +5,11 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set constraints $::env(CONSTRAINTS_DIR)
 
-# Kit views of the slow and fast corners
+# Kit views of the slow, typical and fast corners
 set corner_libs(ss) {}
+set corner_libs(tt) {}
 set corner_libs(ff) {}
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     set tag [string toupper $corner]
     foreach vt {RVT LVT} {
         foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
