@@ -64,7 +64,7 @@ if {[llength $kit_cells]} {
     set_dont_touch $kit_cells
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $reports stages]
 
 # Write the netlist and reports
 report_results > [file join $reports results.txt]
