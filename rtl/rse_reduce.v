@@ -96,7 +96,8 @@ module rse_reduce #(
             seed_slot[seed_write] <= grp_seed;
     end
 
-    wire [31:0] quant_seed = seed_slot[seed_read];
+    // Select the slot by value, so that no read can pass the end of the array
+    wire [31:0] quant_seed = (seed_read == 2'd2) ? seed_slot[2] : ((seed_read == 2'd1) ? seed_slot[1] : seed_slot[0]);
 
     // Lanes
     wire [LANES*8-1:0] sum_exps;
