@@ -41,12 +41,16 @@ module rse_buffer #(
     localparam TYPE_READ_RESP = 4'd2;
     localparam DCR            = 30;
     localparam SEG_DEPTH      = 32;
-    localparam OUT_DEPTH      = 3;
+    localparam OUT_DEPTH      = 5;
+    localparam COPIES         = 8;
+    localparam STAGE_SLICE    = 512 / COPIES;
+    localparam DRAIN_SLICE    = 256 / COPIES;
     // The gap covers the round trip from cfg_valid to the port's updated
     // cfg_ready, so that an access is sent only against a current ready.
     localparam CFG_GAP        = 12 + 2 * PIPE_STAGES;
 
     integer set;
+    genvar  slice;
 
     // Reset register
 
@@ -178,7 +182,9 @@ module rse_buffer #(
 
     // Staging read side
 
-    wire stage_read = stage_full[read_set] & (req_count != 6'd0);
+    // Read on the cycle that a request lands, so that the SRAM data register
+    // does not lengthen the staging loop, which port 3 has no word to spare for.
+    wire stage_read = stage_full[read_set] & ((req_count != 6'd0) | stage_req_q);
     wire stage_read_done = stage_read & (read_addr == stage_count[read_set]);
 
     // Next fill state for the ready decision
@@ -283,24 +289,29 @@ module rse_buffer #(
 
     // Return staging words
 
-    reg stage_p1_valid;
-    reg stage_p1_first;
-    reg stage_p1_set;
-    reg stage_p2_valid;
-    reg stage_p2_first;
-    reg stage_p2_set;
+    reg                            stage_p1_valid;
+    reg                            stage_p1_first;
+    reg                            stage_p1_set;
+    reg                            stage_p2_valid;
+    reg                            stage_p2_first;
+    (* keep *) reg [COPIES-1:0]    stage_p2_set;
+    reg                            stage_p3_valid;
+    reg                            stage_p3_first;
+    wire [511:0]                   stage_p3_data;
 
     always @(posedge clk) begin
         if (!rst_q_n) begin
             stage_p1_valid <= 1'b0;
             stage_p2_valid <= 1'b0;
+            stage_p3_valid <= 1'b0;
             stage_valid <= 1'b0;
             stage_first <= 1'b0;
         end else begin
             stage_p1_valid <= stage_read;
             stage_p2_valid <= stage_p1_valid;
-            stage_valid <= stage_p2_valid;
-            stage_first <= stage_p2_valid & stage_p2_first;
+            stage_p3_valid <= stage_p2_valid;
+            stage_valid <= stage_p3_valid;
+            stage_first <= stage_p3_valid & stage_p3_first;
         end
     end
 
@@ -308,9 +319,31 @@ module rse_buffer #(
         stage_p1_first <= stage_flag[read_set] & (read_addr == 8'd0);
         stage_p1_set <= read_set;
         stage_p2_first <= stage_p1_first;
-        stage_p2_set <= stage_p1_set;
-        stage_data <= stage_p2_set ? stage_rdata[1] : stage_rdata[0];
+        stage_p2_set <= {COPIES{stage_p1_set}};
+        stage_p3_first <= stage_p2_first;
+        stage_data <= stage_p3_data;
     end
+
+    // Select the set beside the SRAMs
+    // Each copy of the set select drives one slice of the read mux, and the
+    // mux register sits at the SRAMs, so that only a register-to-register
+    // wire crosses the SRAM field (to the port-3 pipeline in particular).
+
+    generate
+        for (slice = 0; slice < COPIES; slice = slice + 1) begin : g_stage_mux
+            reg [STAGE_SLICE-1:0] read_word;
+
+            always @(posedge clk) begin
+                if (stage_p2_set[slice]) begin
+                    read_word <= stage_rdata[1][slice*STAGE_SLICE +: STAGE_SLICE];
+                end else begin
+                    read_word <= stage_rdata[0][slice*STAGE_SLICE +: STAGE_SLICE];
+                end
+            end
+
+            assign stage_p3_data[slice*STAGE_SLICE +: STAGE_SLICE] = read_word;
+        end
+    endgenerate
 
     // Forward configuration accesses
 
@@ -460,24 +493,33 @@ module rse_buffer #(
     wire        head_ready = (seg_count != 6'd0) & drain_owned[head_set];
 
     // Output queue space, counting the beats in the read pipeline
+    // The queue learns from registered copies that the channel register took
+    // its head, one cycle late. Five entries cover the three read stages and
+    // that lag at one beat a cycle.
 
-    reg                 out_p1_valid;
-    reg                 out_p1_data;
-    reg                 out_p1_set;
-    reg [1:0]           out_p1_type;
-    reg [9:0]           out_p1_field;
-    reg                 out_p2_valid;
-    reg                 out_p2_data;
-    reg                 out_p2_set;
-    reg [1:0]           out_p2_type;
-    reg [9:0]           out_p2_field;
-    reg                 out_valid   [0:OUT_DEPTH-1];
-    reg [255:0]         out_word    [0:OUT_DEPTH-1];
+    reg                         out_p1_valid;
+    reg                         out_p1_data;
+    reg                         out_p1_set;
+    reg [1:0]                   out_p1_type;
+    reg [9:0]                   out_p1_field;
+    reg                         out_p2_valid;
+    (* keep *) reg [COPIES-1:0] out_p2_data;
+    (* keep *) reg [COPIES-1:0] out_p2_set;
+    reg [1:0]                   out_p2_type;
+    reg [9:0]                   out_p2_field;
+    reg                         out_p3_valid;
+    wire [255:0]                out_p3_word;
+    reg [OUT_DEPTH-1:0]         out_valid;
+    (* keep *) reg [COPIES-1:0] out_ready_q;
+    (* keep *) reg [COPIES-1:0] out_open_q;
+    (* keep *) reg [COPIES-1:0] out_offered_q;
 
-    wire       out_pop = drain_out_valid & drain_out_ready;
-    wire [2:0] out_used = {2'd0, out_valid[0]} + {2'd0, out_valid[1]} + {2'd0, out_valid[2]}
-                        + {2'd0, out_p1_valid} + {2'd0, out_p2_valid};
-    wire       out_space = (out_used - {2'd0, out_pop}) < OUT_DEPTH;
+    wire [COPIES-1:0] out_taken = (out_ready_q | out_open_q) & out_offered_q;
+    wire              out_pop = out_taken[0];
+    wire [3:0]        out_used = {3'd0, out_valid[0]} + {3'd0, out_valid[1]} + {3'd0, out_valid[2]}
+                               + {3'd0, out_valid[3]} + {3'd0, out_valid[4]}
+                               + {3'd0, out_p1_valid} + {3'd0, out_p2_valid} + {3'd0, out_p3_valid};
+    wire              out_space = (out_used - {3'd0, out_pop}) < OUT_DEPTH;
 
     wire send_resp = (drain_state == DRAIN_IDLE) & resp_valid & out_space;
     wire send_header = (drain_state == DRAIN_IDLE) & ~resp_valid & head_ready & ~head_marker & out_space;
@@ -581,9 +623,11 @@ module rse_buffer #(
         if (!rst_q_n) begin
             out_p1_valid <= 1'b0;
             out_p2_valid <= 1'b0;
+            out_p3_valid <= 1'b0;
         end else begin
             out_p1_valid <= send_resp | send_header | send_word;
             out_p2_valid <= out_p1_valid;
+            out_p3_valid <= out_p2_valid;
         end
     end
 
@@ -597,71 +641,120 @@ module rse_buffer #(
             out_p1_type <= 2'd1;
             out_p1_field <= {head_error, head_end, head_last - drain_read_addr};
         end
-        out_p2_data <= out_p1_data;
-        out_p2_set <= out_p1_set;
+        out_p2_data <= {COPIES{out_p1_data}};
+        out_p2_set <= {COPIES{out_p1_set}};
         out_p2_type <= out_p1_type;
         out_p2_field <= out_p1_field;
     end
 
-    // Form the arriving beat
+    // Form the header beats
 
-    reg [255:0] arrive_word;
+    reg [255:0] header_word;
 
     always @(*) begin
-        arrive_word = 256'd0;
-        if (out_p2_data) begin
-            arrive_word = out_p2_set ? drain_rdata[1] : drain_rdata[0];
-        end else if (out_p2_type == 2'd2) begin
-            arrive_word[3:0] = TYPE_READ_RESP;
-            arrive_word[11:8] = out_p2_field[3:0];
-            arrive_word[191:128] = resp_data;
+        header_word = 256'd0;
+        if (out_p2_type == 2'd2) begin
+            header_word[3:0] = TYPE_READ_RESP;
+            header_word[11:8] = out_p2_field[3:0];
+            header_word[191:128] = resp_data;
         end else begin
-            arrive_word[3:0] = TYPE_DRAIN;
-            arrive_word[11:4] = out_p2_field[7:0];
-            arrive_word[16] = out_p2_field[8];
-            arrive_word[17] = out_p2_field[9];
+            header_word[3:0] = TYPE_DRAIN;
+            header_word[11:4] = out_p2_field[7:0];
+            header_word[16] = out_p2_field[8];
+            header_word[17] = out_p2_field[9];
         end
     end
 
-    // Output queue, with the channel register as its head
+    // Register the arriving beat beside the SRAMs
 
-    wire shift_valid_1 = out_pop ? out_valid[2] : out_valid[1];
-    wire shift_valid_0 = out_pop ? out_valid[1] : out_valid[0];
-    wire fill_slot_0 = out_p2_valid & ~shift_valid_0;
-    wire fill_slot_1 = out_p2_valid & shift_valid_0 & ~shift_valid_1;
-    wire fill_slot_2 = out_p2_valid & shift_valid_0 & shift_valid_1;
+    generate
+        for (slice = 0; slice < COPIES; slice = slice + 1) begin : g_drain_mux
+            reg [DRAIN_SLICE-1:0] read_word;
+
+            always @(posedge clk) begin
+                if (!out_p2_data[slice]) begin
+                    read_word <= header_word[slice*DRAIN_SLICE +: DRAIN_SLICE];
+                end else if (out_p2_set[slice]) begin
+                    read_word <= drain_rdata[1][slice*DRAIN_SLICE +: DRAIN_SLICE];
+                end else begin
+                    read_word <= drain_rdata[0][slice*DRAIN_SLICE +: DRAIN_SLICE];
+                end
+            end
+
+            assign out_p3_word[slice*DRAIN_SLICE +: DRAIN_SLICE] = read_word;
+        end
+    endgenerate
+
+    // Queue the beats
+    // While out_taken is set, entry 0 still holds the beat that the channel
+    // register took at the last edge, so entry 1 is offered and every entry
+    // shifts down one.
+
+    wire [OUT_DEPTH-1:0] shifted_valid = out_pop ? (out_valid >> 1) : out_valid;
+    wire [OUT_DEPTH-1:0] fill_slot = {OUT_DEPTH{out_p3_valid}} & ~shifted_valid & {shifted_valid[OUT_DEPTH-2:0], 1'b1};
+    wire                 offer_valid = out_pop ? out_valid[1] : out_valid[0];
+    wire [255:0]         offer_word;
 
     always @(posedge clk) begin
         if (!rst_q_n) begin
-            out_valid[0] <= 1'b0;
-            out_valid[1] <= 1'b0;
-            out_valid[2] <= 1'b0;
+            out_valid <= {OUT_DEPTH{1'b0}};
         end else begin
-            out_valid[0] <= shift_valid_0 | fill_slot_0;
-            out_valid[1] <= shift_valid_1 | fill_slot_1;
-            out_valid[2] <= (~out_pop & out_valid[2]) | fill_slot_2;
+            out_valid <= shifted_valid | fill_slot;
+        end
+    end
+
+    generate
+        for (slice = 0; slice < COPIES; slice = slice + 1) begin : g_out_queue
+            reg [DRAIN_SLICE-1:0] word [0:OUT_DEPTH-1];
+            integer               index;
+
+            // Steer this slice by its own copy of the taken flag
+            wire [OUT_DEPTH-1:0] slice_valid = out_taken[slice] ? (out_valid >> 1) : out_valid;
+            wire [OUT_DEPTH-1:0] slice_fill = {OUT_DEPTH{out_p3_valid}} & ~slice_valid & {slice_valid[OUT_DEPTH-2:0], 1'b1};
+
+            always @(posedge clk) begin
+                for (index = 0; index < OUT_DEPTH - 1; index = index + 1) begin
+                    if (slice_fill[index]) begin
+                        word[index] <= out_p3_word[slice*DRAIN_SLICE +: DRAIN_SLICE];
+                    end else if (out_taken[slice]) begin
+                        word[index] <= word[index+1];
+                    end
+                end
+                if (slice_fill[OUT_DEPTH-1]) begin
+                    word[OUT_DEPTH-1] <= out_p3_word[slice*DRAIN_SLICE +: DRAIN_SLICE];
+                end
+            end
+
+            assign offer_word[slice*DRAIN_SLICE +: DRAIN_SLICE] = out_taken[slice] ? word[1] : word[0];
+        end
+    endgenerate
+
+    // Load the channel register
+    // The channel's ready drives only the load enable of this register,
+    // which a valid and ready channel at one beat a cycle cannot avoid. All
+    // other logic takes ready from the copies registered at the pin.
+
+    wire out_load = drain_out_ready | ~drain_out_valid;
+
+    always @(posedge clk) begin
+        out_ready_q <= {COPIES{drain_out_ready}};
+        if (!rst_q_n) begin
+            drain_out_valid <= 1'b0;
+            out_open_q <= {COPIES{1'b0}};
+            out_offered_q <= {COPIES{1'b0}};
+        end else begin
+            if (out_load) begin
+                drain_out_valid <= offer_valid;
+            end
+            out_open_q <= {COPIES{~drain_out_valid}};
+            out_offered_q <= {COPIES{offer_valid}};
         end
     end
 
     always @(posedge clk) begin
-        if (fill_slot_0) begin
-            out_word[0] <= arrive_word;
-        end else if (out_pop) begin
-            out_word[0] <= out_word[1];
+        if (out_load) begin
+            drain_out_data <= offer_word;
         end
-        if (fill_slot_1) begin
-            out_word[1] <= arrive_word;
-        end else if (out_pop) begin
-            out_word[1] <= out_word[2];
-        end
-        if (fill_slot_2) begin
-            out_word[2] <= arrive_word;
-        end
-    end
-
-    always @(*) begin
-        drain_out_valid = out_valid[0];
-        drain_out_data = out_word[0];
     end
 
 endmodule
