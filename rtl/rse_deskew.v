@@ -1,7 +1,8 @@
 // Lane deskew and flit assembly
 
 module rse_deskew #(
-    parameter ALIGN_PERIOD = 63
+    parameter ALIGN_PERIOD = 63,
+    parameter SKEW_CYCLES = 9
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,12 +22,23 @@ module rse_deskew #(
     reg  [5:0]   slot;
     reg          second_word;
     reg  [319:0] first_words;
+    reg  [3:0]   wait_cycles;
+    reg          skew_quiet;
 
     wire all_valid = &lane_valid;
     wire all_align = &lane_align;
     wire align_due = (slot == ALIGN_PERIOD) && !second_word;
     wire align_pass = all_valid && all_align;
     wire align_fail = all_valid && !all_align;
+
+    // Time the search from the first lane's alignment word to the last
+    // A lock needs every lane's alignment word within SKEW_CYCLES - 1 core cycles of the first.
+    // Nine cycles (6381 ps, 4.24 words) end the wait, long before the leading lane's eight
+    // entries overrun, so skew of eight words or more is counted too.
+    wire any_held = |(lane_valid & lane_align);
+    wire skew_late = (wait_cycles == SKEW_CYCLES);
+    wire skew_timeout = any_held && !align_pass && (wait_cycles == SKEW_CYCLES - 1);
+    wire lock_go = align_pass && !skew_late;
 
     // Pop the lanes
     // In search each lane drops words up to its alignment word, then all four pop it together.
@@ -36,20 +48,36 @@ module rse_deskew #(
                       align_due  ? {4{align_pass}} :
                                    {4{all_valid}};
 
+    // Count the search wait
+    // A late set of alignment words is popped without a lock, so the search goes on at the
+    // next period. The time-out right after a failed check is not counted, because that
+    // check has already counted the error for this period.
+    always @(posedge clk) begin
+        if (!rst_n || locked || !any_held)
+            wait_cycles <= 4'd0;
+        else if (!skew_late)
+            wait_cycles <= wait_cycles + 4'd1;
+    end
+
     // Track the lock and the flit slots
     always @(posedge clk) begin
         if (!rst_n) begin
             locked <= 1'b0;
             align_error <= 1'b0;
+            skew_quiet <= 1'b0;
             slot <= 6'd0;
             second_word <= 1'b0;
         end else begin
             align_error <= 1'b0;
             if (!locked) begin
-                if (align_pass) begin
+                if (lock_go) begin
                     locked <= 1'b1;
+                    skew_quiet <= 1'b0;
                     slot <= 6'd0;
                     second_word <= 1'b0;
+                end else if (skew_timeout) begin
+                    align_error <= !skew_quiet;
+                    skew_quiet <= 1'b0;
                 end
             end else if (align_due) begin
                 if (align_pass) begin
@@ -57,6 +85,7 @@ module rse_deskew #(
                 end else if (align_fail) begin
                     locked <= 1'b0;
                     align_error <= 1'b1;
+                    skew_quiet <= 1'b1;
                 end
             end else if (all_valid) begin
                 second_word <= ~second_word;

@@ -128,7 +128,11 @@ module rse_issue #(
     wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
     wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
 
-    assign rx_pop = (issue && needs_flit) || mismatch || discard_flit;
+    // Keep the first flit of another job at the head for the next job's check. A
+    // flit from the middle of another job can start no job, so it is discarded.
+    wire        mismatch_drop = mismatch && ((head_job == context_job) || (head_index != 16'd0));
+
+    assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
     assign pf_pop = ((issue || !idle_phase) && word_end) || (mismatch && starting) || discard_word;
 
     // Advance the feed phase. Hold off a cycle after each pop, so that the

@@ -178,6 +178,9 @@ module rse_tx #(
     wire [639:0] flit = {crc_joined, body, header};
 
     // Transmit buffer
+    // A flit that meets a downstream that is not ready is kept out of the buffer, so that
+    // every flit counted as dropped is one that is never sent.
+    wire                write_accept = write_pending && down_ready;
     wire                write_full;
     wire                write_open;
     wire [PTR_BITS-1:0] write_level;
@@ -194,7 +197,7 @@ module rse_tx #(
     ) u_buffer (
         .wr_clk         (core_clk),
         .wr_rst_n       (core_rst_n),
-        .wr_en          (write_pending),
+        .wr_en          (write_accept),
         .wr_data        (flit),
         .wr_full        (write_full),
         .wr_open        (write_open),
