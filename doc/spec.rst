@@ -239,8 +239,12 @@ phase and two synchronizer stages, 2627 ps in all, during which 1.75 more words 
 
 A write-side full check would see the read pointer only after it had crossed back, about three
 receive cycles late, and would report 8 of 8 at three words of skew and drop a word. The buffer
-is therefore 8 words deep with no full check. Skew beyond three words is an alignment error and
-must be counted in ``ALIGN_ERRORS``, although four or five words still fit in the buffer.
+is therefore 8 words deep with no full check. Skew beyond three words is an alignment error. In
+search mode the deskew counts core cycles from the first lane whose head is the alignment word,
+locks only if every lane's alignment word is there within 8 cycles (5,672 ps, 3.77 words), and
+counts an error in ``ALIGN_ERRORS`` at 9 cycles (6,381 ps, 4.24 words), then searches again at
+the next period. A skew of exactly four words lies in that band and can lock. If either lane's
+synchronizer resolves a cycle late, the band widens to 3.30 to 4.71 words.
 
 Receive queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,9 +332,9 @@ active job's and whose flit index equals the number of flits of the job issued s
 On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The job's remaining
 staging words are discarded up to the next first-word flag, and the partition emits one drain
 word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. A head flit with the errored job's
-number, and every later one, is discarded with its credit returned. A head flit of another job
-stays in the queue and is checked against the next job, which starts with the next pending
-descriptor. A job whose last flits were lost ends in this way when the next flit of another job
+number or with a flit index other than 0, and every later one, is discarded with its credit
+returned. A head flit of another job with index 0 stays in the queue and is checked against the
+next job, which starts with the next pending descriptor. A job whose last flits were lost ends in this way when the next flit of another job
 arrives. If none arrives, only a core reset ends it.
 
 A flit whose CRC failed keeps its position, because its header cannot be trusted. It is taken as
