@@ -255,7 +255,7 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0x2
      - ``STATUS``
      - read
-     - [0] receive locked; [1] downstream ready; [2] job active; [4:3] pending descriptors;
+     - [0] receive locked; [1] downstream ready; [2] job active; [5:3] pending descriptors;
        [15:8] transmit credits; [23:16] free transmit slots; [31:24] receive queue
        occupancy; [39:32] drain credits held
    * - 0x3
@@ -285,7 +285,7 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0xF
      - ``DESCRIPTOR``
      - write
-     - a 128-bit write pushes one descriptor; ``cfg_ready`` is 0 while two are pending
+     - a 128-bit write pushes one descriptor; ``cfg_ready`` is 0 while four are pending
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -390,7 +390,8 @@ Requests that meet on one resource have these outcomes.
   owns, so a drain word always has a place to be written.
 * A ``CFG_READ`` while a drain packet is being sent waits until the packet's last beat is taken.
   A drain set that is ready while a read response waits is sent after the response.
-* A ``CFG_WRITE`` to ``DESCRIPTOR`` while two descriptors are pending waits with ``fill_ready`` = 0.
+* A ``CFG_WRITE`` to ``DESCRIPTOR`` while four descriptors are pending waits with ``fill_ready`` = 0,
+  and so does every configuration access behind it, reads included.
   A write to ``CONTROL`` during a job takes effect on the next cycle. Clearing ``CONTROL[0]`` stops
   new issues and lets issued flits finish.
 * A descriptor that arrives while an earlier job runs waits as pending, and becomes active when

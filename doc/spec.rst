@@ -542,7 +542,7 @@ reads the status and error counters. Configuration arrives as packets on the fil
 
 A descriptor holds the job number, the length in flits, the hop (first, middle or last), the
 rounding seed and the 40-bit user header. A write to the descriptor register pushes it into a
-queue of two pending descriptors. A descriptor is bound to the staging set that holds its job's
+queue of four pending descriptors. A descriptor is bound to the staging set that holds its job's
 first word, because that word carries the first-word flag, and it becomes active when that job's
 first flit issues. A descriptor that arrives while the previous job still runs therefore changes
 nothing until its own first flit. The fill channel needs at most 16 beats per 256-word set for

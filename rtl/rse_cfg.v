@@ -76,41 +76,35 @@ module rse_cfg #(
     wire desc_push = write_taken && (bus_addr == ADDR_DESCRIPTOR);
 
     // Pending descriptor FIFO
-    reg [DESC_W-1:0] desc_entry_0;
-    reg [DESC_W-1:0] desc_entry_1;
-    reg              desc_wr_ptr;
-    reg              desc_rd_ptr;
-    reg [1:0]        desc_count;
+    reg [DESC_W-1:0] desc_entry [0:3];
+    reg [1:0]        desc_wr_ptr;
+    reg [1:0]        desc_rd_ptr;
+    reg [2:0]        desc_count;
 
     wire [15:0] push_length = (bus_wdata[31:16] == 16'd0) ? 16'd1 : bus_wdata[31:16];
     wire [1:0]  push_hop = (bus_wdata[33:32] == 2'd3) ? 2'd2 : bus_wdata[33:32];
     wire [DESC_W-1:0] push_desc = {bus_wdata[111:72], bus_wdata[71:40], push_hop, push_length, bus_wdata[15:0]};
 
     always @(posedge clk) begin
-        if (desc_push && !desc_wr_ptr)
-            desc_entry_0 <= push_desc;
-        if (desc_push && desc_wr_ptr)
-            desc_entry_1 <= push_desc;
+        if (desc_push)
+            desc_entry[desc_wr_ptr] <= push_desc;
     end
-
-    wire [1:0] desc_count_filled = desc_count + {1'b0, desc_push};
-    wire [1:0] desc_count_drained = desc_count + {1'b0, desc_push} - 2'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            desc_wr_ptr <= 1'b0;
-            desc_rd_ptr <= 1'b0;
-            desc_count <= 2'd0;
+            desc_wr_ptr <= 2'd0;
+            desc_rd_ptr <= 2'd0;
+            desc_count <= 3'd0;
         end else begin
-            desc_wr_ptr <= desc_wr_ptr ^ desc_push;
-            desc_rd_ptr <= desc_rd_ptr ^ desc_pop;
-            desc_count <= desc_pop ? desc_count_drained : desc_count_filled;
+            desc_wr_ptr <= desc_wr_ptr + {1'b0, desc_push};
+            desc_rd_ptr <= desc_rd_ptr + {1'b0, desc_pop};
+            desc_count <= desc_count + {2'b0, desc_push} - {2'b0, desc_pop};
         end
     end
 
-    wire [DESC_W-1:0] desc_head = desc_rd_ptr ? desc_entry_1 : desc_entry_0;
+    wire [DESC_W-1:0] desc_head = desc_entry[desc_rd_ptr];
 
-    assign desc_valid = (desc_count != 2'd0);
+    assign desc_valid = (desc_count != 3'd0);
     assign desc_job_id = desc_head[15:0];
     assign desc_length = desc_head[31:16];
     assign desc_hop = desc_head[33:32];
@@ -120,13 +114,13 @@ module rse_cfg #(
     // Hold ready low unless the FIFO has room for the write being registered,
     // one more that may be taken now, and the next. An access taken at the pin
     // reaches the FIFO two cycles later, so the count alone is too late.
-    wire [2:0] desc_claims = {1'b0, desc_count} + {2'b00, desc_push} + {2'b00, cfg_ready};
+    wire [2:0] desc_claims = desc_count + {2'b00, desc_push} + {2'b00, cfg_ready};
 
     always @(posedge clk) begin
         if (!rst_n)
             cfg_ready <= 1'b0;
         else
-            cfg_ready <= (desc_claims <= 3'd1);
+            cfg_ready <= (desc_claims <= 3'd4);
     end
 
     // Control register
@@ -166,7 +160,7 @@ module rse_cfg #(
 
     // Select read data
     wire [63:0] status = {24'd0, 3'd0, drain_credits, 4'd0, rxq_count, 4'd0, tx_slots,
-                          tx_credits, 3'd0, desc_count, job_active, down_ready, rx_locked};
+                          tx_credits, 2'd0, desc_count, job_active, down_ready, rx_locked};
     reg  [63:0] read_select;
     reg         read_stage;
 
