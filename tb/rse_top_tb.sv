@@ -400,8 +400,8 @@ module rse_top_tb;
     if (flit == '0 || quiet[p]) return;
 
     // A flit cut short by a transmit reset is not a flit
-    if (tx_reset_window[p] > 0 && flit[639:608] != flit_crc(flit)) return;
-    if (flit[639:608] != flit_crc(flit)) fail($sformatf("port %0d tx flit with a bad CRC-32, header %h", p, flit[79:0]));
+    if (tx_reset_window[p] > 0 && flit[639:608] != rse_numerics::flit_crc(flit)) return;
+    if (flit[639:608] != rse_numerics::flit_crc(flit)) fail($sformatf("port %0d tx flit with a bad CRC-32, header %h", p, flit[79:0]));
     while (exp_tx[p].size() > 0 && exp_tx[p][0].flit != flit && exp_tx[p][0].lenient) begin
       void'(exp_tx[p].pop_front());
       down_skipped[p]++;
@@ -551,7 +551,6 @@ module rse_top_tb;
   end
 
   function automatic logic [511:0] cfg_write_beat(input logic [3:0] address, input logic [127:0] value);
-    /*verilator no_inline_task*/
     logic [511:0] beat;
     beat = '0;
     beat[3:0] = 4'h2;
@@ -561,7 +560,6 @@ module rse_top_tb;
   endfunction
 
   function automatic logic [511:0] cfg_read_beat(input logic [3:0] address);
-    /*verilator no_inline_task*/
     logic [511:0] beat;
     beat = '0;
     beat[3:0] = 4'h3;
@@ -658,1174 +656,1179 @@ module rse_top_tb;
     int numerics;
   } job_t;
 
-  function automatic logic [15:0] random_bf16(input int mode);
-    /*verilator no_inline_task*/
-    logic [7:0] exponent;
-    case (mode)
-      1: begin
-        case ($urandom_range(9))
-          0: return 16'h7FC0;
-          1: return 16'h7F80;
-          2: return 16'h0001;
-          3: return 16'h8000;
-          4: return 16'h7F7F;
-          5: return 16'h0080;
-          default: ;
-        endcase
-      end
-      2: return 16'h0000;
-      default: ;
-    endcase
-    if ($urandom_range(15) == 0) return 16'h0000;
-    exponent = 8'(127 + $urandom_range(20) - 10);
-    return {1'($urandom_range(1)), exponent, 7'($urandom_range(127))};
-  endfunction
+  // Stimulus generators, kept in a class so that they are compiled once
+  class bench_stimulus;
 
-  function automatic logic [511:0] random_stage(input int mode);
-    /*verilator no_inline_task*/
-    logic [511:0] word;
-    for (int j = 0; j < 32; j++) word[16 * j +: 16] = random_bf16(mode);
-    return word;
-  endfunction
-
-  function automatic logic [7:0] random_element();
-    /*verilator no_inline_task*/
-    logic [7:0] code;
-    code = 8'($urandom_range(255));
-    if (code[6:0] == 7'h7F) code = 8'h7E;
-    return code;
-  endfunction
-
-  // Build an incoming flit; numerics modes give the extreme blocks
-  function automatic logic [639:0] incoming_flit(input job_t job, input int index);
-    /*verilator no_inline_task*/
-    logic [639:0] flit;
-    logic [7:0] scale;
-    int mode;
-    flit = '0;
-    flit[79:0] = make_header(job.id, index[15:0], 40'h12_3456_789A ^ {24'd0, job.id});
-    for (int block = 0; block < 2; block++) begin
-      scale = 8'(127 + $urandom_range(12) - 6);
-      for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = random_element();
-      mode = job.numerics ? (index * 2 + block) % 12 : 99;
+    static function logic [15:0] random_bf16(input int mode);
+      logic [7:0] exponent;
       case (mode)
-        0, 1, 2, 3, 4, 5, 6, 7, 8: begin
-          // 448 at 2^119 to 2^127
-          scale = 8'(246 + mode);
-          for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 3 == 0) ? 8'h7E : random_element() & 8'hBF;
+        1: begin
+          case ($urandom_range(9))
+            0: return 16'h7FC0;
+            1: return 16'h7F80;
+            2: return 16'h0001;
+            3: return 16'h8000;
+            4: return 16'h7F7F;
+            5: return 16'h0080;
+            default: ;
+          endcase
         end
-        9: scale = 8'hFF;
-        10: begin
-          for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 2) ? 8'h80 : 8'h00;
-        end
-        11: begin
-          scale = 8'($urandom_range(8));
-          flit[80 + 264 * block + 8 * 5 +: 8] = 8'h7F;
-          if (index % 4 == 3) flit[80 + 264 * block + 8 * 5 +: 8] = 8'h01;
-        end
+        2: return 16'h0000;
         default: ;
       endcase
-      flit[80 + 264 * block + 256 +: 8] = scale;
-    end
-    return with_crc(flit);
-  endfunction
+      if ($urandom_range(15) == 0) return 16'h0000;
+      exponent = 8'(127 + $urandom_range(20) - 10);
+      return {1'($urandom_range(1)), exponent, 7'($urandom_range(127))};
+    endfunction
 
-  function automatic logic [511:0] stage_for(input job_t job, input int index, input int group);
-    /*verilator no_inline_task*/
-    int mode;
-    if (!job.numerics) return random_stage(0);
-    mode = (index + group) % 5;
-    if (mode == 0) return random_stage(1);
-    if (mode == 1 || index % 12 == 10) return random_stage(2);
-    return random_stage(0);
-  endfunction
+    static function logic [511:0] random_stage(input int mode);
+      logic [511:0] word;
+      for (int j = 0; j < 32; j++) word[16 * j +: 16] = random_bf16(mode);
+      return word;
+    endfunction
 
-  function automatic logic [127:0] descriptor(input job_t job);
-    /*verilator no_inline_task*/
-    logic [127:0] value;
-    value = '0;
-    value[15:0] = job.id;
-    value[31:16] = job.length[15:0];
-    value[33:32] = job.hop[1:0];
-    value[71:40] = job.seed;
-    value[111:72] = job.user;
-    return value;
-  endfunction
+    static function logic [7:0] random_element();
+      logic [7:0] code;
+      code = 8'($urandom_range(255));
+      if (code[6:0] == 7'h7F) code = 8'h7E;
+      return code;
+    endfunction
 
-  // Fill beats of a job: its descriptor, then its staging packets
-  task automatic push_fill(input int p, input job_t job, input logic [511:0] stage_words[$]);
-    logic [511:0] header;
-    int offset;
-    int count;
-    fill_queue[p].push_back(cfg_write_beat(ADDR_DESCRIPTOR, descriptor(job)));
-    offset = 0;
-    while (offset < stage_words.size()) begin
-      count = stage_words.size() - offset;
-      if (count > 256) count = 256;
-      header = '0;
-      header[3:0] = 4'h1;
-      header[11:4] = 8'(count - 1);
-      header[16] = (offset == 0);
-      fill_queue[p].push_back(header);
-      for (int k = 0; k < count; k++) fill_queue[p].push_back(stage_words[offset + k]);
-      offset += count;
-    end
-  endtask
-
-  // Plan one job on port p; in_flits holds the incoming flits of a middle or last hop
-  task automatic plan_job(input int p, input job_t job, input logic [639:0] in_flits[$],
-                          output logic [639:0] out_flits[$]);
-    logic [511:0] stage_words[$];
-    logic [511:0] stage[4];
-    logic [31:0] lfsr[16];
-    logic [639:0] in_flit;
-    logic [639:0] out_flit;
-    logic [255:0] drain[4];
-    drain_expect_t word;
-    tx_expect_t sent;
-    bit ended;
-    out_flits.delete();
-    for (int l = 0; l < 16; l++) lfsr[l] = lfsr_seed(job.seed, l);
-    ended = 0;
-    for (int index = 0; index < job.length; index++) begin
-      for (int g = 0; g < 4; g++) begin
-        stage[g] = stage_for(job, index, g);
-        stage_words.push_back(stage[g]);
+    // Build an incoming flit; numerics modes give the extreme blocks
+    static function logic [639:0] incoming_flit(input job_t job, input int index);
+      logic [639:0] flit;
+      logic [7:0] scale;
+      int mode;
+      flit = '0;
+      flit[79:0] = rse_numerics::make_header(job.id, index[15:0], 40'h12_3456_789A ^ {24'd0, job.id});
+      for (int block = 0; block < 2; block++) begin
+        scale = 8'(127 + $urandom_range(12) - 6);
+        for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = random_element();
+        mode = job.numerics ? (index * 2 + block) % 12 : 99;
+        case (mode)
+          0, 1, 2, 3, 4, 5, 6, 7, 8: begin
+            // 448 at 2^119 to 2^127
+            scale = 8'(246 + mode);
+            for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 3 == 0) ? 8'h7E : random_element() & 8'hBF;
+          end
+          9: scale = 8'hFF;
+          10: begin
+            for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = (j % 2) ? 8'h80 : 8'h00;
+          end
+          11: begin
+            scale = 8'($urandom_range(8));
+            flit[80 + 264 * block + 8 * 5 +: 8] = 8'h7F;
+            if (index % 4 == 3) flit[80 + 264 * block + 8 * 5 +: 8] = 8'h01;
+          end
+          default: ;
+        endcase
+        flit[80 + 264 * block + 256 +: 8] = scale;
       end
-      if (ended) continue;
-      in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
-      if (job.error_at == index) begin
-        word = '{data: '0, last: 1, error: 1, lenient: 0, job: job.id};
-        exp_drain[p].push_back(word);
-        ended = 1;
-        continue;
-      end
-      reduce_flit(in_flit, stage, job.hop, lfsr, make_header(job.id, index[15:0], job.user), out_flit, drain);
-      for (int g = 0; g < 4; g++) begin
-        word = '{data: drain[g], last: (index == job.length - 1 && g == 3), error: 0, lenient: job.lenient, job: job.id};
-        exp_drain[p].push_back(word);
-      end
-      if (job.hop != HOP_LAST) begin
-        out_flits.push_back(out_flit);
-        sent = '{flit: out_flit, lenient: job.lenient, job: job.id};
-        exp_tx[p].push_back(sent);
-      end
-    end
-    push_fill(p, job, stage_words);
-  endtask
+      return rse_numerics::with_crc(flit);
+    endfunction
 
-  // Plan a job with incoming flits from the upstream model
+    static function logic [511:0] stage_for(input job_t job, input int index, input int group);
+      int mode;
+      if (!job.numerics) return random_stage(0);
+      mode = (index + group) % 5;
+      if (mode == 0) return random_stage(1);
+      if (mode == 1 || index % 12 == 10) return random_stage(2);
+      return random_stage(0);
+    endfunction
+
+    static function logic [127:0] descriptor(input job_t job);
+      logic [127:0] value;
+      value = '0;
+      value[15:0] = job.id;
+      value[31:16] = job.length[15:0];
+      value[33:32] = job.hop[1:0];
+      value[71:40] = job.seed;
+      value[111:72] = job.user;
+      return value;
+    endfunction
+
+  endclass
+
   int job_serial [PORTS];
-  task automatic model_job(input int p, input job_t job);
-    logic [639:0] in_flits[$];
-    logic [639:0] out_flits[$];
-    logic [639:0] flit;
-    for (int index = 0; index < job.length; index++) begin
-      if (job.hop == HOP_FIRST) break;
-      flit = incoming_flit(job, index);
-      if (index == job.bad_index_at) flit[39:24] = flit[39:24] + 16'd1;
-      if (index == job.bad_id_at) flit[23:8] = flit[23:8] ^ 16'h4000;
-      if (index == job.bad_index_at || index == job.bad_id_at) flit = with_crc(flit);
-      foreach (job.crc_error_at[k]) if (job.crc_error_at[k] == index) flit[90 + 7 * index] = ~flit[90 + 7 * index];
-      in_flits.push_back(flit);
-      up_queue[p].push_back(flit);
-      up_queue_index[p].push_back(index);
-    end
-    plan_job(p, job, in_flits, out_flits);
-  endtask
-
-  function automatic job_t new_job(input int p, input int hop, input int length);
-    job_t job;
-    job.hop = hop;
-    job.length = length;
-    job.id = 16'(16'h1000 * (p + 1) + job_serial[p]);
-    job.seed = $urandom();
-    job.user = {$urandom(), 8'(p)};
-    job.bad_index_at = -1;
-    job.bad_id_at = -1;
-    job.error_at = -1;
-    job.lenient = 0;
-    job.numerics = 0;
-    job_serial[p]++;
-    return job;
-  endfunction
-
-  // ------------------------------------------------------------------
-  // Register access through the fill and drain channels
-  // ------------------------------------------------------------------
-  task automatic cfg_write(input int p, input logic [3:0] address, input logic [127:0] value);
-    fill_queue[p].push_back(cfg_write_beat(address, value));
-  endtask
-
-  task automatic cfg_read(input int p, input logic [3:0] address, output logic [63:0] value);
-    int waited;
-    fill_queue[p].push_back(cfg_read_beat(address));
-    waited = 0;
-    while (read_data[p].size() == 0) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > 20000) begin
-        fail($sformatf("port %0d register read of address %h timed out", p, address));
-        value = '0;
-        return;
-      end
-    end
-    value = read_data[p].pop_front();
-    if (read_addr[p].pop_front() != address) fail($sformatf("port %0d read response for the wrong address", p));
-  endtask
-
-  task automatic expect_register(input int p, input logic [3:0] address, input logic [63:0] mask,
-                                 input logic [63:0] value, input string name);
-    logic [63:0] got;
-    cfg_read(p, address, got);
-    if ((got & mask) != (value & mask))
-      fail($sformatf("port %0d %s reads %h, expected %h (mask %h)", p, name, got, value, mask));
-    else
-      $display("  port %0d %s = 0x%0h", p, name, got & mask);
-  endtask
-
-  // ------------------------------------------------------------------
-  // Run control
-  // ------------------------------------------------------------------
-  task automatic wait_core(input int cycles);
-    repeat (cycles) @(posedge core_clk);
-  endtask
-
-  task automatic wait_idle(input int limit_ns, input string what);
-    longint deadline;
-    bit busy;
-    deadline = $time + longint'(limit_ns) * 1000;
-    do begin
-      wait_core(16);
-      busy = 0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (exp_drain[p].size() > 0 || fill_queue[p].size() > 0) busy = 1;
-        for (int k = 0; k < exp_tx[p].size(); k++) if (!exp_tx[p][k].lenient) busy = 1;
-      end
-    end while (busy && $time < deadline);
-    if (busy) begin
-      for (int p = 0; p < PORTS; p++)
-        $display("  port %0d: %0d drain words and %0d flits outstanding, %0d fill beats left, %0d upstream flits left",
-                 p, exp_drain[p].size(), exp_tx[p].size(), fill_queue[p].size(), up_queue[p].size());
-      fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      while (exp_tx[p].size() > 0 && exp_tx[p][0].lenient) begin
-        void'(exp_tx[p].pop_front());
-        down_skipped[p]++;
-      end
-    end
-  endtask
-
-  task automatic wait_ready(input int p, input int limit_ns);
-    longint deadline;
-    deadline = $time + longint'(limit_ns) * 1000;
-    while (rx_credit[p][1] !== 1'b1 && $time < deadline) wait_core(4);
-    if (rx_credit[p][1] !== 1'b1) fail($sformatf("port %0d receive path not ready after %0d ns", p, limit_ns));
-  endtask
-
-  task automatic clear_scoreboard();
-    for (int p = 0; p < PORTS; p++) begin
-      exp_tx[p].delete();
-      exp_drain[p].delete();
-      fill_queue[p].delete();
-      down_credit_due[p].delete();
-      read_data[p].delete();
-      read_addr[p].delete();
-      drain_restart(p);
-      upstream_flush(p);
-      down_received[p] = 0;
-      down_returned[p] = 0;
-    end
-  endtask
-
-  // Reset every domain, then bring the links up
-  task automatic bring_up();
-    core_rst_n = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 0;
-      tx_rst_n[p] = 0;
-      tx_credit_gen[p] = 2'b00;
-    end
-    #(LINK_PERIOD * 40);
-    wait_core(80);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 1;
-      tx_rst_n[p] = 1;
-    end
-    for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
-    for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
-    for (int p = 0; p < PORTS; p++) begin
-      toggle_edge[p].delete();
-      credit_seen[p] = rx_credit[p];
-    end
-    $display("[%0t] links up", $time);
-  endtask
-
-  task automatic check_counters(input int p, input int crc, input int align, input int sequence_errors);
-    expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'(crc), "CRC_ERRORS");
-    if (align >= 0) expect_register(p, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'(align), "ALIGN_ERRORS");
-    expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'(sequence_errors), "SEQ_ERRORS");
-  endtask
-
-  // ------------------------------------------------------------------
-  // Tests
-  // ------------------------------------------------------------------
-  task automatic test_workload();
-    job_t job;
-    int length;
-    real rate;
-    real lowest;
-    int first;
-    int last;
-    length = 192;
-    for (int p = 0; p < PORTS; p++) begin
-      job = new_job(p, HOP_MIDDLE, length);
-      model_job(p, job);
-      latency_ok[p] = 1;
-      check_flit_latency[p] = 1;
-      up_enable[p] = 1;
-    end
-    $display("[%0t] workload: middle hop, %0d flits on every port", $time, length);
-    wait_idle(4 * length + 4000, "workload");
-    lowest = 1.0e9;
-    for (int p = 0; p < PORTS; p++) begin
-      first = drain_word_time[p].size() / 4;
-      last = drain_word_time[p].size() * 7 / 8;
-      if (last <= first) begin
-        fail($sformatf("port %0d drained too few words to measure", p));
-        continue;
-      end
-      rate = real'((last - first) * 16) / real'(drain_word_time[p][last] - drain_word_time[p][first]) * 1000.0;
-      $display("  port %0d: %0.2f G elements/s", p, rate);
-      if (rate < lowest) lowest = rate;
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p, 0, 0, 0);
-      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
-      expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(length), "FLITS_ISSUED");
-    end
-    $display("FIGURE gelem_per_s %0.2f", lowest);
-    $display("FIGURE lanes 16");
-  endtask
-
-  // Four jobs in a ring: each starts at one port and ends three ports on
-  task automatic test_hops();
-    job_t jobs [4][4];
-    logic [639:0] carried[$];
-    logic [639:0] out_flits[$];
-    logic [639:0] none[$];
-    int origin;
-    int length;
-    int hop;
-    logic [31:0] seed_value;
-    logic [39:0] user_value;
-    for (int round = 0; round < 2; round++) begin
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        length = (round == 0) ? 4 + 2 * chunk : 11 - chunk;
-        seed_value = $urandom();
-        user_value = {$urandom(), 8'(chunk)};
-        for (int step = 0; step < 4; step++) begin
-          origin = (chunk + step) % PORTS;
-          hop = (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE);
-          jobs[chunk][origin] = new_job(origin, hop, length);
-          jobs[chunk][origin].id = 16'(16'h0A00 + 16 * round + chunk);
-          jobs[chunk][origin].seed = seed_value ^ step;
-          jobs[chunk][origin].user = user_value;
-        end
-      end
-
-      // Work out expectations along the ring, then fill each port in its own job order
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        carried.delete();
-        for (int step = 0; step < 4; step++) begin
-          origin = (chunk + step) % PORTS;
-          plan_job(origin, jobs[chunk][origin], carried, out_flits);
-          carried = out_flits;
-        end
-      end
-      $display("[%0t] hops: round %0d, four jobs around the ring", $time, round);
-      wait_idle(20000, "ring jobs");
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p, 0, 0, 0);
-      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd8, "JOBS_DONE");
-    end
-  endtask
-
-  task automatic test_skew();
-    job_t job;
-    int skews [PORTS][4] = '{'{0, 0, 0, 4}, '{1, 0, 0, 1}, '{0, 2, 1, 2}, '{0, 1, 2, 3}};
-    logic [63:0] value;
-
-    // Apply the skews with the receive paths in reset
-    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 0;
-    #(LINK_PERIOD * 40);
-    for (int p = 0; p < PORTS; p++) for (int l = 0; l < 4; l++) up_skew[p][l] = skews[p][l];
-    #(LINK_PERIOD * 8);
-    for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
-    for (int p = 1; p < PORTS; p++) wait_ready(p, 2000);
-    $display("[%0t] skew: lanes up to 1, 2 and 3 words apart on ports 1 to 3", $time);
-    for (int p = 1; p < PORTS; p++) begin
-      job = new_job(p, HOP_MIDDLE, 48);
-      model_job(p, job);
-      up_spacing[p] = 7;
-      latency_ok[p] = 1;
-      check_flit_latency[p] = 1;
-      up_enable[p] = 1;
-    end
-    wait_idle(8000, "skewed jobs");
-    for (int p = 1; p < PORTS; p++) check_counters(p, 0, 0, 0);
-
-    // Four words of skew must show as alignment errors
-    cfg_read(0, ADDR_ALIGN_ERRORS, value);
-    $display("  port 0 ALIGN_ERRORS = %0d with 4 words of skew", value[31:0]);
-    if (value[31:0] == 0) fail("port 0 counted no alignment error at 4 words of skew");
-
-    // Recover port 0 at zero skew
-    rx_rst_n[0] = 0;
-    #(LINK_PERIOD * 40);
-    for (int l = 0; l < 4; l++) up_skew[0][l] = 0;
-    #(LINK_PERIOD * 8);
-    rx_rst_n[0] = 1;
-    wait_ready(0, 2000);
-    job = new_job(0, HOP_MIDDLE, 24);
-    model_job(0, job);
-    up_enable[0] = 1;
-    wait_idle(6000, "port 0 after skew");
-    check_counters(0, 0, -1, 0);
-  endtask
-
-  task automatic test_errors();
-    job_t job;
-    logic [63:0] count_before;
-    logic [63:0] count_after;
-
-    // CRC errors keep their place and give NaN blocks
-    job = new_job(0, HOP_MIDDLE, 16);
-    job.crc_error_at = '{3, 7, 8};
-    model_job(0, job);
-
-    // A skipped flit index ends the job with an error
-    job = new_job(1, HOP_MIDDLE, 16);
-    job.bad_index_at = 5;
-    job.error_at = 5;
-    model_job(1, job);
-    model_job(1, new_job(1, HOP_MIDDLE, 8));
-
-    // A foreign job number ends the job with an error
-    job = new_job(2, HOP_LAST, 12);
-    job.bad_id_at = 4;
-    job.error_at = 4;
-    model_job(2, job);
-    model_job(2, new_job(2, HOP_MIDDLE, 8));
-
-    // CRC error on a last hop
-    job = new_job(3, HOP_LAST, 10);
-    job.crc_error_at = '{0, 9};
-    model_job(3, job);
-    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
-    $display("[%0t] errors: CRC errors, a skipped index and a foreign job number", $time);
-    wait_idle(8000, "error jobs");
-    check_counters(0, 3, 0, 0);
-    check_counters(1, 0, 0, 1);
-    check_counters(2, 0, 0, 1);
-    check_counters(3, 2, 0, 0);
-    if (drain_error_jobs[1] + drain_error_jobs[2] != 0) fail("an exact error job was taken as lenient");
-
-    // Lost alignment on an idle link is counted and the link comes back
-    cfg_read(3, ADDR_ALIGN_ERRORS, count_before);
-    wait (up_word_count[3] % WORDS_PER_PERIOD == 60);
-    up_break_align[3][2] = 1;
-    $display("[%0t] errors: alignment word lost on port 3 lane 2", $time);
-    #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
-    wait_ready(3, 2000);
-    cfg_read(3, ADDR_ALIGN_ERRORS, count_after);
-    if (count_after[31:0] != count_before[31:0] + 1) fail($sformatf("port 3 ALIGN_ERRORS went from %0d to %0d, expected one more", count_before[31:0], count_after[31:0]));
-    else $display("  port 3 ALIGN_ERRORS = %0d", count_after[31:0]);
-    model_job(3, new_job(3, HOP_MIDDLE, 12));
-    wait_idle(6000, "job after lost alignment");
-    check_counters(3, 2, 1, 0);
-  endtask
-
-  task automatic test_backpressure();
-    job_t job;
-    int flits;
-    for (int p = 0; p < PORTS; p++) begin
-      fill_gap[p] = 30 + 10 * p;
-      drain_stall[p] = 20 + 15 * p;
-      down_credit_delay[p] = 100000 * (p + 1);
-    end
-    model_job(0, new_job(0, HOP_FIRST, 11));
-    model_job(0, new_job(0, HOP_MIDDLE, 40));
-    model_job(1, new_job(1, HOP_MIDDLE, 60));
-    model_job(2, new_job(2, HOP_LAST, 60));
-    model_job(3, new_job(3, HOP_MIDDLE, 24));
-    model_job(3, new_job(3, HOP_LAST, 24));
-
-    // Hold port 1's credits: it may send no more than its credits
-    down_credit_hold[1] = 1;
-    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
-    $display("[%0t] backpressure: fill gaps, drain stalls, slow and held credits", $time);
-    do begin
-      flits = down_outstanding[1];
-      #(LINK_PERIOD * 400);
-    end while (down_outstanding[1] != flits);
-    $display("  port 1 sent %0d flits with its credits held", flits);
-    if (flits > CREDITS) fail($sformatf("port 1 sent %0d flits on %0d credits", flits, CREDITS));
-    if (flits < CREDITS) fail($sformatf("port 1 sent only %0d flits on %0d credits", flits, CREDITS));
-    down_credit_hold[1] = 0;
-
-    // Stop the fill channel for a while
-    fill_hold[2] = 1;
-    #(LINK_PERIOD * 100);
-    fill_hold[2] = 0;
-    wait_idle(30000, "backpressure jobs");
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p, 0, 0, 0);
-      fill_gap[p] = 0;
-      drain_stall[p] = 0;
-      down_credit_delay[p] = 0;
-    end
-  endtask
-
-  // STATUS with the link locked, downstream ready, 12 tx credits and 8 free slots
-  function automatic logic [63:0] status_value(input int active, input int pending, input int occupancy,
-                                               input int drain_credits);
-    /*verilator no_inline_task*/
-    return 64'h3 | (64'(active) << 2) | (64'(pending) << 3) | (64'd12 << 8) | (64'd8 << 16)
-           | (64'(occupancy) << 24) | (64'(drain_credits) << 32);
-  endfunction
-
-  task automatic test_config();
-    job_t job;
-    logic [63:0] value;
-    for (int p = 0; p < PORTS; p++) begin
-      expect_register(p, ADDR_ID, '1, ID_VALUE, "ID");
-      cfg_write(p, ADDR_ID, 128'h1234);
-      expect_register(p, ADDR_ID, '1, ID_VALUE, "ID after a write");
-      expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL");
-      cfg_write(p, ADDR_CONTROL, 128'h0);
-      expect_register(p, ADDR_CONTROL, 64'h3, 64'h0, "CONTROL cleared");
-      for (int address = 9; address < 15; address++)
-        expect_register(p, 4'(address), '1, 64'h0, $sformatf("unused address %0h", address));
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS idle");
-    end
-
-    // Descriptors wait while issue is disabled; flits wait in the receive queue
-    for (int p = 0; p < PORTS; p++) begin
-      job = new_job(p, HOP_MIDDLE, 20);
-      model_job(p, job);
-      up_enable[p] = 1;
-    end
-    #(LINK_PERIOD * 200);
-    for (int p = 0; p < PORTS; p++) begin
-      expect_register(p, ADDR_STATUS, 64'hFF00_001F, status_value(0, 1, 12, 0), "STATUS with issue off");
-      expect_register(p, ADDR_FLITS_ISSUED, '1, 64'h0, "FLITS_ISSUED");
-      cfg_write(p, ADDR_CONTROL, 128'h1);
-    end
-    wait_idle(10000, "jobs after enabling issue");
-    for (int p = 0; p < PORTS; p++) begin
-      expect_register(p, ADDR_JOBS_DONE, '1, 64'd1, "JOBS_DONE");
-      expect_register(p, ADDR_FLITS_ISSUED, '1, 64'd20, "FLITS_ISSUED");
-      expect_register(p, ADDR_TX_DROPPED, '1, 64'd0, "TX_DROPPED");
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the job");
-    end
-
-    // Error counters clear on CONTROL[1]
-    job = new_job(0, HOP_MIDDLE, 4);
-    job.crc_error_at = '{1};
-    model_job(0, job);
-    wait_idle(4000, "job with a CRC error");
-    check_counters(0, 1, 0, 0);
-    cfg_write(0, ADDR_CONTROL, 128'h3);
-    expect_register(0, ADDR_CRC_ERRORS, '1, 64'd0, "CRC_ERRORS after clearing");
-    expect_register(0, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL after clearing");
-    model_job(0, new_job(0, HOP_MIDDLE, 4));
-    wait_idle(4000, "job after clearing");
-  endtask
-
-  task automatic test_numerics();
-    job_t job;
-    for (int p = 0; p < PORTS; p++) begin
-      job = new_job(p, (p == 3) ? HOP_LAST : ((p == 0) ? HOP_FIRST : HOP_MIDDLE), (p == 0) ? 11 : 36);
-      job.numerics = 1;
-      model_job(p, job);
-      latency_ok[p] = (p == 1 || p == 2);
-      check_flit_latency[p] = (p == 1 || p == 2);
-      up_spacing[p] = 7;
-      up_enable[p] = 1;
-    end
-    $display("[%0t] numerics: 448 at 2^119 to 2^127, NaN scales, zero blocks, tiny scales, special shards", $time);
-    wait_idle(8000, "numerics jobs");
-    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
-  endtask
-
-  // One reset of one port's receive or transmit side in mid-job
-  task automatic link_reset(input int p, input bit transmit, input int offset);
-    int cycles;
-    cycles = 32;
-    if (transmit) begin
-      @(posedge tx_clk[p]);
-      #(offset);
-      tx_rst_n[p] = 0;
-      tx_reset_window[p] = 4;
-      repeat (cycles) @(posedge tx_clk[p]);
-      #(offset);
-      tx_rst_n[p] = 1;
-    end else begin
-      @(posedge rx_clk_gen[p][0]);
-      #(offset);
-      rx_rst_n[p] = 0;
-      repeat (cycles) @(posedge rx_clk_gen[p][0]);
-      #(offset);
-      rx_rst_n[p] = 1;
-    end
-  endtask
-
-  task automatic reset_round(input int round);
-    job_t job;
-    logic [63:0] dropped;
-    logic [63:0] count_before [PORTS];
-    logic [63:0] status_before [PORTS];
-    logic [63:0] status;
-    bit transmit;
-    int sent_before;
-    for (int p = 0; p < PORTS; p++) begin
-      cfg_read(p, ADDR_TX_DROPPED, count_before[p]);
-      cfg_read(p, ADDR_STATUS, status_before[p]);
-      job = new_job(p, HOP_MIDDLE, 40);
-      transmit = ((p + round) % 2 == 1);
-      job.lenient = 1;
-      model_job(p, job);
-      model_job(p, new_job(p, HOP_MIDDLE, 6));
-      up_enable[p] = 1;
-    end
-    $display("[%0t] resets: round %0d, receive and transmit resets in mid-job", $time, round);
-    sent_before = up_sent[0];
-    wait (up_sent[0] > sent_before + 8);
-    #(LINK_PERIOD * 30);
-    // Sixteen assertion phases across the link clock period over four rounds
-    fork
-      link_reset(0, round % 2 == 1, (100 + 380 * round) % LINK_PERIOD);
-      link_reset(1, round % 2 == 0, (300 + 380 * round) % LINK_PERIOD);
-      link_reset(2, round % 2 == 1, (500 + 380 * round) % LINK_PERIOD);
-      link_reset(3, round % 2 == 0, (700 + 380 * round) % LINK_PERIOD);
-    join
-    wait_idle(20000, "jobs after link resets");
-    for (int p = 0; p < PORTS; p++) begin
-      transmit = ((p + round) % 2 == 1);
-      cfg_read(p, ADDR_TX_DROPPED, dropped);
-      $display("  port %0d %s reset: %0d flits not seen downstream, TX_DROPPED %0d -> %0d, %0d error jobs",
-               p, transmit ? "transmit" : "receive", down_skipped[p], count_before[p][31:0], dropped[31:0], drain_error_jobs[p]);
-      if (transmit && dropped[31:0] - count_before[p][31:0] > down_skipped[p])
-        fail($sformatf("port %0d counted more dropped flits than were missing", p));
-      if (transmit && dropped[31:0] == count_before[p][31:0])
-        fail($sformatf("port %0d dropped no flit in a transmit reset in mid-job", p));
-      if (!transmit && drain_error_jobs[p] != 1)
-        fail($sformatf("port %0d job across a receive reset did not end with an error", p));
-      down_skipped[p] = 0;
-      drain_error_jobs[p] = 0;
-
-      // Every credit and slot must be back once the link is idle
-      cfg_read(p, ADDR_STATUS, status);
-      $display("  port %0d tx credits %0d -> %0d, free tx slots %0d -> %0d", p, status_before[p][15:8], status[15:8],
-               status_before[p][23:16], status[23:16]);
-      if (status[23:8] != status_before[p][23:8])
-        fail($sformatf("port %0d tx credits or slots not restored after a %s reset", p, transmit ? "transmit" : "receive"));
-    end
-  endtask
-
-  task automatic test_resets();
-    job_t job;
-    longint start;
-    for (int round = 0; round < 4; round++) reset_round(round);
-
-    // Core reset in mid-traffic at its minimum length, then an access in the first cycle after
-    for (int p = 0; p < PORTS; p++) begin
-      model_job(p, new_job(p, HOP_MIDDLE, 40));
-      up_enable[p] = 1;
-    end
-    #(LINK_PERIOD * 60);
-    $display("[%0t] resets: core reset in mid-traffic", $time);
-    @(negedge core_clk);
-    core_rst_n = 0;
-    clear_scoreboard();
-    for (int p = 0; p < PORTS; p++) begin
-      quiet[p] = 1;
-      fill_valid[p] = 0;
-      down_restart(p);
-    end
-    repeat (8) @(negedge core_clk);
-    repeat (56) begin
-      @(negedge core_clk);
-      for (int p = 0; p < PORTS; p++)
-        if (fill_ready[p] !== 1'b0 || drain_valid[p] !== 1'b0) fail($sformatf("port %0d fill or drain active in core reset", p));
-    end
-    core_rst_n = 1;
-    for (int p = 0; p < PORTS; p++) begin
-      fill_valid[p] = 1;
-      fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
-      fill_queue[p].push_back(fill_data[p]);
-    end
-    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
-    for (int p = 0; p < PORTS; p++) begin
-      quiet[p] = 0;
-      drain_restart(p);
-      model_job(p, new_job(p, HOP_MIDDLE, 8));
-      up_enable[p] = 1;
-    end
-    wait_idle(6000, "jobs after the core reset");
-    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
-
-    // Every reset together at its minimum length
-    $display("[%0t] resets: all resets together", $time);
-    @(negedge core_clk);
-    core_rst_n = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 0;
-      tx_rst_n[p] = 0;
-      quiet[p] = 1;
-      fill_valid[p] = 0;
-      down_restart(p);
-    end
-    clear_scoreboard();
-    start = $time;
-    fork
-      begin
-        repeat (64) @(negedge core_clk);
-        core_rst_n = 1;
-        for (int p = 0; p < PORTS; p++) begin
-          fill_valid[p] = 1;
-          fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
-          fill_queue[p].push_back(fill_data[p]);
-        end
-      end
-      begin
-        repeat (32) @(posedge rx_clk_gen[1][0]);
-        for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
-      end
-      begin
-        repeat (32) @(posedge tx_clk[2]);
-        for (int p = 0; p < PORTS; p++) tx_rst_n[p] = 1;
-      end
-    join
-    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
-    for (int p = 0; p < PORTS; p++) begin
-      quiet[p] = 0;
-      drain_restart(p);
-      job = new_job(p, (p == 2) ? HOP_FIRST : HOP_MIDDLE, 8);
-      model_job(p, job);
-      up_enable[p] = 1;
-    end
-    wait_idle(6000, "jobs after all resets");
-    for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
-  endtask
-
-  task automatic test_xcheck();
-    core_rst_n = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 0;
-      tx_rst_n[p] = 0;
-    end
-    #(LINK_PERIOD * 40);
-    wait_core(80);
-    core_rst_n = 1;
-    for (int p = 0; p < PORTS; p++) begin
-      rx_rst_n[p] = 1;
-      tx_rst_n[p] = 1;
-    end
-    wait_core(40);
-    $display("[%0t] xcheck: control outputs after reset", $time);
-    repeat (200) begin
-      @(negedge core_clk);
-      for (int p = 0; p < PORTS; p++) begin
-        if ($isunknown(fill_ready[p])) fail($sformatf("port %0d fill_ready unknown", p));
-        if ($isunknown(drain_valid[p])) fail($sformatf("port %0d drain_valid unknown", p));
-        if ($isunknown(rx_credit[p])) fail($sformatf("port %0d rx_credit unknown", p));
-        for (int l = 0; l < 4; l++) if ($isunknown(tx_data[p][l])) fail($sformatf("port %0d tx_data_%0d unknown", p, l));
-      end
-    end
-  endtask
-
-  // ------------------------------------------------------------------
-  // Cases from the protocol models
-  // ------------------------------------------------------------------
-  // Reset the core domain alone at its minimum length and bring every link back
-  task automatic core_reset_all();
-    @(negedge core_clk);
-    core_rst_n = 0;
-    clear_scoreboard();
-    for (int p = 0; p < PORTS; p++) begin
-      quiet[p] = 1;
-      fill_valid[p] = 0;
-      down_restart(p);
-    end
-    repeat (64) @(negedge core_clk);
-    core_rst_n = 1;
-    for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
-    for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
-    for (int p = 0; p < PORTS; p++) begin
-      quiet[p] = 0;
-      drain_restart(p);
-      toggle_edge[p].delete();
-      credit_seen[p] = rx_credit[p];
-    end
-    $display("[%0t] core reset done, links up", $time);
-  endtask
-
-  function automatic int status_byte(input logic [63:0] status, input int low);
-    /*verilator no_inline_task*/
-    return int'(status[low +: 8]);
-  endfunction
-
-  task automatic read_counter(input int p, input logic [3:0] address, output int value);
-    logic [63:0] data;
-    cfg_read(p, address, data);
-    value = int'(data[31:0]);
-  endtask
-
-  // One ring step on every port: its own first hop, then the middle hop of the job from the port
-  // upstream and the last hop of the job from two ports upstream
   int ring_round;
-  task automatic plan_ring_steps(input int length);
-    job_t job;
-    logic [639:0] carried [PORTS][$];
-    logic [639:0] out_flits[$];
-    logic [31:0] seed_value [PORTS];
-    logic [39:0] user_value [PORTS];
-    int port;
-    for (int origin = 0; origin < PORTS; origin++) begin
-      seed_value[origin] = $urandom();
-      user_value[origin] = {$urandom(), 8'(origin)};
-    end
-    for (int step = 0; step < 3; step++) begin
-      for (int origin = 0; origin < PORTS; origin++) begin
-        port = (origin + step) % PORTS;
-        job = new_job(port, step, length);
-        job.id = 16'(16'h0B00 + 16 * ring_round + origin);
-        job.seed = seed_value[origin] ^ step;
-        job.user = user_value[origin];
-        plan_job(port, job, carried[origin], out_flits);
-        carried[origin] = out_flits;
+
+  // Job planning, register access and tests, kept in a class so that every task is compiled
+  // once instead of inlined at each call
+  class bench_sequence;
+
+    // Fill beats of a job: its descriptor, then its staging packets
+    static task push_fill(input int p, input job_t job, input logic [511:0] stage_words[$]);
+      logic [511:0] header;
+      int offset;
+      int count;
+      fill_queue[p].push_back(cfg_write_beat(ADDR_DESCRIPTOR, bench_stimulus::descriptor(job)));
+      offset = 0;
+      while (offset < stage_words.size()) begin
+        count = stage_words.size() - offset;
+        if (count > 256) count = 256;
+        header = '0;
+        header[3:0] = 4'h1;
+        header[11:4] = 8'(count - 1);
+        header[16] = (offset == 0);
+        fill_queue[p].push_back(header);
+        for (int k = 0; k < count; k++) fill_queue[p].push_back(stage_words[offset + k]);
+        offset += count;
       end
-    end
-    ring_round++;
-  endtask
+    endtask
 
-  // One job from port 0 through ports 1 and 2 to its last hop on port 3
-  task automatic plan_ring_chain(input int length, input bit lenient);
-    job_t job;
-    logic [639:0] carried[$];
-    logic [639:0] out_flits[$];
-    logic [31:0] seed_value;
-    logic [39:0] user_value;
-    seed_value = $urandom();
-    user_value = {$urandom(), 8'hC0};
-    for (int step = 0; step < PORTS; step++) begin
-      job = new_job(step, (step == 0) ? HOP_FIRST : ((step == PORTS - 1) ? HOP_LAST : HOP_MIDDLE), length);
-      job.id = 16'(16'h0C00 + ring_round);
-      job.seed = seed_value ^ step;
-      job.user = user_value;
-      job.lenient = lenient;
-      plan_job(step, job, carried, out_flits);
-      carried = out_flits;
-    end
-    ring_round++;
-  endtask
+    // Plan one job on port p; in_flits holds the incoming flits of a middle or last hop
+    static task plan_job(input int p, input job_t job, input logic [639:0] in_flits[$],
+                            output logic [639:0] out_flits[$]);
+      logic [511:0] stage_words[$];
+      logic [511:0] stage[4];
+      logic [31:0] lfsr[16];
+      logic [639:0] in_flit;
+      logic [639:0] out_flit;
+      logic [255:0] drain[4];
+      drain_expect_t word;
+      tx_expect_t sent;
+      bit ended;
+      out_flits.delete();
+      for (int l = 0; l < 16; l++) lfsr[l] = rse_numerics::lfsr_seed(job.seed, l);
+      ended = 0;
+      for (int index = 0; index < job.length; index++) begin
+        for (int g = 0; g < 4; g++) begin
+          stage[g] = bench_stimulus::stage_for(job, index, g);
+          stage_words.push_back(stage[g]);
+        end
+        if (ended) continue;
+        in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
+        if (job.error_at == index) begin
+          word = '{data: '0, last: 1, error: 1, lenient: 0, job: job.id};
+          exp_drain[p].push_back(word);
+          ended = 1;
+          continue;
+        end
+        rse_numerics::reduce_flit(in_flit, stage, job.hop, lfsr, rse_numerics::make_header(job.id, index[15:0], job.user),
+                                  out_flit, drain);
+        for (int g = 0; g < 4; g++) begin
+          word = '{data: drain[g], last: (index == job.length - 1 && g == 3), error: 0, lenient: job.lenient, job: job.id};
+          exp_drain[p].push_back(word);
+        end
+        if (job.hop != HOP_LAST) begin
+          out_flits.push_back(out_flit);
+          sent = '{flit: out_flit, lenient: job.lenient, job: job.id};
+          exp_tx[p].push_back(sent);
+        end
+      end
+      push_fill(p, job, stage_words);
+    endtask
 
-  task automatic test_ring();
-    logic [63:0] status;
-    int progress;
-    int last_progress;
-    int still;
-    int waited;
-    int count;
-    int sent_before;
-    int dropped_before;
-    int dropped;
-    int most_credits;
-    int most_queued;
-    bit polling;
+    // Plan a job with incoming flits from the upstream model
+    static task model_job(input int p, input job_t job);
+      logic [639:0] in_flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] flit;
+      for (int index = 0; index < job.length; index++) begin
+        if (job.hop == HOP_FIRST) break;
+        flit = bench_stimulus::incoming_flit(job, index);
+        if (index == job.bad_index_at) flit[39:24] = flit[39:24] + 16'd1;
+        if (index == job.bad_id_at) flit[23:8] = flit[23:8] ^ 16'h4000;
+        if (index == job.bad_index_at || index == job.bad_id_at) flit = rse_numerics::with_crc(flit);
+        foreach (job.crc_error_at[k]) if (job.crc_error_at[k] == index) flit[90 + 7 * index] = ~flit[90 + 7 * index];
+        in_flits.push_back(flit);
+        up_queue[p].push_back(flit);
+        up_queue_index[p].push_back(index);
+      end
+      plan_job(p, job, in_flits, out_flits);
+    endtask
 
-    // Steps of C - 1 flits complete
-    $display("[%0t] ring: first, middle and last hops of 11 flits on every port", $time);
-    plan_ring_steps(CREDITS - 1);
-    wait_idle(20000, "ring steps of 11 flits");
-    for (int p = 0; p < PORTS; p++) begin
-      check_counters(p, 0, 0, 0);
-      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
-    end
+    static function job_t new_job(input int p, input int hop, input int length);
+      job_t job;
+      job.hop = hop;
+      job.length = length;
+      job.id = 16'(16'h1000 * (p + 1) + job_serial[p]);
+      job.seed = $urandom();
+      job.user = {$urandom(), 8'(p)};
+      job.bad_index_at = -1;
+      job.bad_id_at = -1;
+      job.error_at = -1;
+      job.lenient = 0;
+      job.numerics = 0;
+      job_serial[p]++;
+      return job;
+    endfunction
 
-    // Steps of C flits stall the whole ring, which the progress watchdog must see
-    $display("[%0t] ring: first, middle and last hops of 12 flits on every port", $time);
-    plan_ring_steps(CREDITS);
-    last_progress = -1;
-    still = 0;
-    waited = 0;
-    while (still < 2000 && waited < 40000) begin
-      wait_core(100);
-      waited += 100;
-      progress = 0;
-      for (int p = 0; p < PORTS; p++) progress += drain_words[p] + down_received[p];
-      if (progress == last_progress) still += 100;
-      else still = 0;
-      last_progress = progress;
-    end
-    if (still < 2000) begin
-      fail("ring steps of 12 flits kept making progress");
-    end else begin
-      $display("[%0t] ring: expected stall, no progress for %0d core cycles", $time, still);
+    // ------------------------------------------------------------------
+    // Register access through the fill and drain channels
+    // ------------------------------------------------------------------
+    static task cfg_write(input int p, input logic [3:0] address, input logic [127:0] value);
+      fill_queue[p].push_back(cfg_write_beat(address, value));
+    endtask
+
+    static task cfg_read(input int p, input logic [3:0] address, output logic [63:0] value);
+      int waited;
+      fill_queue[p].push_back(cfg_read_beat(address));
+      waited = 0;
+      while (read_data[p].size() == 0) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("port %0d register read of address %h timed out", p, address));
+          value = '0;
+          return;
+        end
+      end
+      value = read_data[p].pop_front();
+      if (read_addr[p].pop_front() != address) fail($sformatf("port %0d read response for the wrong address", p));
+    endtask
+
+    static task expect_register(input int p, input logic [3:0] address, input logic [63:0] mask,
+                                   input logic [63:0] value, input string name);
+      logic [63:0] got;
+      cfg_read(p, address, got);
+      if ((got & mask) != (value & mask))
+        fail($sformatf("port %0d %s reads %h, expected %h (mask %h)", p, name, got, value, mask));
+      else
+        $display("  port %0d %s = 0x%0h", p, name, got & mask);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run control
+    // ------------------------------------------------------------------
+    static task wait_core(input int cycles);
+      repeat (cycles) @(posedge core_clk);
+    endtask
+
+    static task wait_idle(input int limit_ns, input string what);
+      longint deadline;
+      bit busy;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(16);
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (exp_drain[p].size() > 0 || fill_queue[p].size() > 0) busy = 1;
+          for (int k = 0; k < exp_tx[p].size(); k++) if (!exp_tx[p][k].lenient) busy = 1;
+        end
+      end while (busy && $time < deadline);
+      if (busy) begin
+        for (int p = 0; p < PORTS; p++)
+          $display("  port %0d: %0d drain words and %0d flits outstanding, %0d fill beats left, %0d upstream flits left",
+                   p, exp_drain[p].size(), exp_tx[p].size(), fill_queue[p].size(), up_queue[p].size());
+        fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        while (exp_tx[p].size() > 0 && exp_tx[p][0].lenient) begin
+          void'(exp_tx[p].pop_front());
+          down_skipped[p]++;
+        end
+      end
+    endtask
+
+    static task wait_ready(input int p, input int limit_ns);
+      longint deadline;
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (rx_credit[p][1] !== 1'b1 && $time < deadline) wait_core(4);
+      if (rx_credit[p][1] !== 1'b1) fail($sformatf("port %0d receive path not ready after %0d ns", p, limit_ns));
+    endtask
+
+    static task clear_scoreboard();
+      for (int p = 0; p < PORTS; p++) begin
+        exp_tx[p].delete();
+        exp_drain[p].delete();
+        fill_queue[p].delete();
+        down_credit_due[p].delete();
+        read_data[p].delete();
+        read_addr[p].delete();
+        drain_restart(p);
+        upstream_flush(p);
+        down_received[p] = 0;
+        down_returned[p] = 0;
+      end
+    endtask
+
+    // Reset every domain, then bring the links up
+    static task bring_up();
+      core_rst_n = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 0;
+        tx_rst_n[p] = 0;
+        tx_credit_gen[p] = 2'b00;
+      end
+      #(LINK_PERIOD * 40);
+      wait_core(80);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 1;
+        tx_rst_n[p] = 1;
+      end
+      for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+      for (int p = 0; p < PORTS; p++) begin
+        toggle_edge[p].delete();
+        credit_seen[p] = rx_credit[p];
+      end
+      $display("[%0t] links up", $time);
+    endtask
+
+    static task check_counters(input int p, input int crc, input int align, input int sequence_errors);
+      expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'(crc), "CRC_ERRORS");
+      if (align >= 0) expect_register(p, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'(align), "ALIGN_ERRORS");
+      expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'(sequence_errors), "SEQ_ERRORS");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------
+    static task test_workload();
+      job_t job;
+      int length;
+      real rate;
+      real lowest;
+      int first;
+      int last;
+      length = 192;
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, length);
+        model_job(p, job);
+        latency_ok[p] = 1;
+        check_flit_latency[p] = 1;
+        up_enable[p] = 1;
+      end
+      $display("[%0t] workload: middle hop, %0d flits on every port", $time, length);
+      wait_idle(4 * length + 4000, "workload");
+      lowest = 1.0e9;
+      for (int p = 0; p < PORTS; p++) begin
+        first = drain_word_time[p].size() / 4;
+        last = drain_word_time[p].size() * 7 / 8;
+        if (last <= first) begin
+          fail($sformatf("port %0d drained too few words to measure", p));
+          continue;
+        end
+        rate = real'((last - first) * 16) / real'(drain_word_time[p][last] - drain_word_time[p][first]) * 1000.0;
+        $display("  port %0d: %0.2f G elements/s", p, rate);
+        if (rate < lowest) lowest = rate;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(length), "FLITS_ISSUED");
+      end
+      $display("FIGURE gelem_per_s %0.2f", lowest);
+      $display("FIGURE lanes 16");
+    endtask
+
+    // Four jobs in a ring: each starts at one port and ends three ports on
+    static task test_hops();
+      job_t jobs [4][4];
+      logic [639:0] carried[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] none[$];
+      int origin;
+      int length;
+      int hop;
+      logic [31:0] seed_value;
+      logic [39:0] user_value;
+      for (int round = 0; round < 2; round++) begin
+        for (int chunk = 0; chunk < 4; chunk++) begin
+          length = (round == 0) ? 4 + 2 * chunk : 11 - chunk;
+          seed_value = $urandom();
+          user_value = {$urandom(), 8'(chunk)};
+          for (int step = 0; step < 4; step++) begin
+            origin = (chunk + step) % PORTS;
+            hop = (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE);
+            jobs[chunk][origin] = new_job(origin, hop, length);
+            jobs[chunk][origin].id = 16'(16'h0A00 + 16 * round + chunk);
+            jobs[chunk][origin].seed = seed_value ^ step;
+            jobs[chunk][origin].user = user_value;
+          end
+        end
+
+        // Work out expectations along the ring, then fill each port in its own job order
+        for (int chunk = 0; chunk < 4; chunk++) begin
+          carried.delete();
+          for (int step = 0; step < 4; step++) begin
+            origin = (chunk + step) % PORTS;
+            plan_job(origin, jobs[chunk][origin], carried, out_flits);
+            carried = out_flits;
+          end
+        end
+        $display("[%0t] hops: round %0d, four jobs around the ring", $time, round);
+        wait_idle(20000, "ring jobs");
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd8, "JOBS_DONE");
+      end
+    endtask
+
+    static task test_skew();
+      job_t job;
+      int skews [PORTS][4] = '{'{0, 0, 0, 4}, '{1, 0, 0, 1}, '{0, 2, 1, 2}, '{0, 1, 2, 3}};
+      logic [63:0] value;
+
+      // Apply the skews with the receive paths in reset
+      for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 0;
+      #(LINK_PERIOD * 40);
+      for (int p = 0; p < PORTS; p++) for (int l = 0; l < 4; l++) up_skew[p][l] = skews[p][l];
+      #(LINK_PERIOD * 8);
+      for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
+      for (int p = 1; p < PORTS; p++) wait_ready(p, 2000);
+      $display("[%0t] skew: lanes up to 1, 2 and 3 words apart on ports 1 to 3", $time);
+      for (int p = 1; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 48);
+        model_job(p, job);
+        up_spacing[p] = 7;
+        latency_ok[p] = 1;
+        check_flit_latency[p] = 1;
+        up_enable[p] = 1;
+      end
+      wait_idle(8000, "skewed jobs");
+      for (int p = 1; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+      // Four words of skew must show as alignment errors
+      cfg_read(0, ADDR_ALIGN_ERRORS, value);
+      $display("  port 0 ALIGN_ERRORS = %0d with 4 words of skew", value[31:0]);
+      if (value[31:0] == 0) fail("port 0 counted no alignment error at 4 words of skew");
+
+      // Recover port 0 at zero skew
+      rx_rst_n[0] = 0;
+      #(LINK_PERIOD * 40);
+      for (int l = 0; l < 4; l++) up_skew[0][l] = 0;
+      #(LINK_PERIOD * 8);
+      rx_rst_n[0] = 1;
+      wait_ready(0, 2000);
+      job = new_job(0, HOP_MIDDLE, 24);
+      model_job(0, job);
+      up_enable[0] = 1;
+      wait_idle(6000, "port 0 after skew");
+      check_counters(0, 0, -1, 0);
+    endtask
+
+    static task test_errors();
+      job_t job;
+      logic [63:0] count_before;
+      logic [63:0] count_after;
+
+      // CRC errors keep their place and give NaN blocks
+      job = new_job(0, HOP_MIDDLE, 16);
+      job.crc_error_at = '{3, 7, 8};
+      model_job(0, job);
+
+      // A skipped flit index ends the job with an error
+      job = new_job(1, HOP_MIDDLE, 16);
+      job.bad_index_at = 5;
+      job.error_at = 5;
+      model_job(1, job);
+      model_job(1, new_job(1, HOP_MIDDLE, 8));
+
+      // A foreign job number ends the job with an error
+      job = new_job(2, HOP_LAST, 12);
+      job.bad_id_at = 4;
+      job.error_at = 4;
+      model_job(2, job);
+      model_job(2, new_job(2, HOP_MIDDLE, 8));
+
+      // CRC error on a last hop
+      job = new_job(3, HOP_LAST, 10);
+      job.crc_error_at = '{0, 9};
+      model_job(3, job);
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] errors: CRC errors, a skipped index and a foreign job number", $time);
+      wait_idle(8000, "error jobs");
+      check_counters(0, 3, 0, 0);
+      check_counters(1, 0, 0, 1);
+      check_counters(2, 0, 0, 1);
+      check_counters(3, 2, 0, 0);
+      if (drain_error_jobs[1] + drain_error_jobs[2] != 0) fail("an exact error job was taken as lenient");
+
+      // Lost alignment on an idle link is counted and the link comes back
+      cfg_read(3, ADDR_ALIGN_ERRORS, count_before);
+      wait (up_word_count[3] % WORDS_PER_PERIOD == 60);
+      up_break_align[3][2] = 1;
+      $display("[%0t] errors: alignment word lost on port 3 lane 2", $time);
+      #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
+      wait_ready(3, 2000);
+      cfg_read(3, ADDR_ALIGN_ERRORS, count_after);
+      if (count_after[31:0] != count_before[31:0] + 1) fail($sformatf("port 3 ALIGN_ERRORS went from %0d to %0d, expected one more", count_before[31:0], count_after[31:0]));
+      else $display("  port 3 ALIGN_ERRORS = %0d", count_after[31:0]);
+      model_job(3, new_job(3, HOP_MIDDLE, 12));
+      wait_idle(6000, "job after lost alignment");
+      check_counters(3, 2, 1, 0);
+    endtask
+
+    static task test_backpressure();
+      job_t job;
+      int flits;
+      for (int p = 0; p < PORTS; p++) begin
+        fill_gap[p] = 30 + 10 * p;
+        drain_stall[p] = 20 + 15 * p;
+        down_credit_delay[p] = 100000 * (p + 1);
+      end
+      model_job(0, new_job(0, HOP_FIRST, 11));
+      model_job(0, new_job(0, HOP_MIDDLE, 40));
+      model_job(1, new_job(1, HOP_MIDDLE, 60));
+      model_job(2, new_job(2, HOP_LAST, 60));
+      model_job(3, new_job(3, HOP_MIDDLE, 24));
+      model_job(3, new_job(3, HOP_LAST, 24));
+
+      // Hold port 1's credits: it may send no more than its credits
+      down_credit_hold[1] = 1;
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] backpressure: fill gaps, drain stalls, slow and held credits", $time);
+      do begin
+        flits = down_outstanding[1];
+        #(LINK_PERIOD * 400);
+      end while (down_outstanding[1] != flits);
+      $display("  port 1 sent %0d flits with its credits held", flits);
+      if (flits > CREDITS) fail($sformatf("port 1 sent %0d flits on %0d credits", flits, CREDITS));
+      if (flits < CREDITS) fail($sformatf("port 1 sent only %0d flits on %0d credits", flits, CREDITS));
+      down_credit_hold[1] = 0;
+
+      // Stop the fill channel for a while
+      fill_hold[2] = 1;
+      #(LINK_PERIOD * 100);
+      fill_hold[2] = 0;
+      wait_idle(30000, "backpressure jobs");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        fill_gap[p] = 0;
+        drain_stall[p] = 0;
+        down_credit_delay[p] = 0;
+      end
+    endtask
+
+    // STATUS with the link locked, downstream ready, 12 tx credits and 8 free slots
+    static function logic [63:0] status_value(input int active, input int pending, input int occupancy,
+                                                 input int drain_credits);
+      return 64'h3 | (64'(active) << 2) | (64'(pending) << 3) | (64'd12 << 8) | (64'd8 << 16)
+             | (64'(occupancy) << 24) | (64'(drain_credits) << 32);
+    endfunction
+
+    static task test_config();
+      job_t job;
+      logic [63:0] value;
+      for (int p = 0; p < PORTS; p++) begin
+        expect_register(p, ADDR_ID, '1, ID_VALUE, "ID");
+        cfg_write(p, ADDR_ID, 128'h1234);
+        expect_register(p, ADDR_ID, '1, ID_VALUE, "ID after a write");
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL");
+        cfg_write(p, ADDR_CONTROL, 128'h0);
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h0, "CONTROL cleared");
+        for (int address = 9; address < 15; address++)
+          expect_register(p, 4'(address), '1, 64'h0, $sformatf("unused address %0h", address));
+        expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS idle");
+      end
+
+      // Descriptors wait while issue is disabled; flits wait in the receive queue
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 20);
+        model_job(p, job);
+        up_enable[p] = 1;
+      end
+      #(LINK_PERIOD * 200);
+      for (int p = 0; p < PORTS; p++) begin
+        expect_register(p, ADDR_STATUS, 64'hFF00_001F, status_value(0, 1, 12, 0), "STATUS with issue off");
+        expect_register(p, ADDR_FLITS_ISSUED, '1, 64'h0, "FLITS_ISSUED");
+        cfg_write(p, ADDR_CONTROL, 128'h1);
+      end
+      wait_idle(10000, "jobs after enabling issue");
+      for (int p = 0; p < PORTS; p++) begin
+        expect_register(p, ADDR_JOBS_DONE, '1, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, '1, 64'd20, "FLITS_ISSUED");
+        expect_register(p, ADDR_TX_DROPPED, '1, 64'd0, "TX_DROPPED");
+        expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the job");
+      end
+
+      // Error counters clear on CONTROL[1]
+      job = new_job(0, HOP_MIDDLE, 4);
+      job.crc_error_at = '{1};
+      model_job(0, job);
+      wait_idle(4000, "job with a CRC error");
+      check_counters(0, 1, 0, 0);
+      cfg_write(0, ADDR_CONTROL, 128'h3);
+      expect_register(0, ADDR_CRC_ERRORS, '1, 64'd0, "CRC_ERRORS after clearing");
+      expect_register(0, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL after clearing");
+      model_job(0, new_job(0, HOP_MIDDLE, 4));
+      wait_idle(4000, "job after clearing");
+    endtask
+
+    static task test_numerics();
+      job_t job;
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, (p == 3) ? HOP_LAST : ((p == 0) ? HOP_FIRST : HOP_MIDDLE), (p == 0) ? 11 : 36);
+        job.numerics = 1;
+        model_job(p, job);
+        latency_ok[p] = (p == 1 || p == 2);
+        check_flit_latency[p] = (p == 1 || p == 2);
+        up_spacing[p] = 7;
+        up_enable[p] = 1;
+      end
+      $display("[%0t] numerics: 448 at 2^119 to 2^127, NaN scales, zero blocks, tiny scales, special shards", $time);
+      wait_idle(8000, "numerics jobs");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+    endtask
+
+    // One reset of one port's receive or transmit side in mid-job
+    static task link_reset(input int p, input bit transmit, input int offset);
+      int cycles;
+      cycles = 32;
+      if (transmit) begin
+        @(posedge tx_clk[p]);
+        #(offset);
+        tx_rst_n[p] = 0;
+        tx_reset_window[p] = 4;
+        repeat (cycles) @(posedge tx_clk[p]);
+        #(offset);
+        tx_rst_n[p] = 1;
+      end else begin
+        @(posedge rx_clk_gen[p][0]);
+        #(offset);
+        rx_rst_n[p] = 0;
+        repeat (cycles) @(posedge rx_clk_gen[p][0]);
+        #(offset);
+        rx_rst_n[p] = 1;
+      end
+    endtask
+
+    static task reset_round(input int round);
+      job_t job;
+      logic [63:0] dropped;
+      logic [63:0] count_before [PORTS];
+      logic [63:0] status_before [PORTS];
+      logic [63:0] status;
+      bit transmit;
+      int sent_before;
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_read(p, ADDR_TX_DROPPED, count_before[p]);
+        cfg_read(p, ADDR_STATUS, status_before[p]);
+        job = new_job(p, HOP_MIDDLE, 40);
+        transmit = ((p + round) % 2 == 1);
+        job.lenient = 1;
+        model_job(p, job);
+        model_job(p, new_job(p, HOP_MIDDLE, 6));
+        up_enable[p] = 1;
+      end
+      $display("[%0t] resets: round %0d, receive and transmit resets in mid-job", $time, round);
+      sent_before = up_sent[0];
+      wait (up_sent[0] > sent_before + 8);
+      #(LINK_PERIOD * 30);
+      // Sixteen assertion phases across the link clock period over four rounds
+      fork
+        link_reset(0, round % 2 == 1, (100 + 380 * round) % LINK_PERIOD);
+        link_reset(1, round % 2 == 0, (300 + 380 * round) % LINK_PERIOD);
+        link_reset(2, round % 2 == 1, (500 + 380 * round) % LINK_PERIOD);
+        link_reset(3, round % 2 == 0, (700 + 380 * round) % LINK_PERIOD);
+      join
+      wait_idle(20000, "jobs after link resets");
+      for (int p = 0; p < PORTS; p++) begin
+        transmit = ((p + round) % 2 == 1);
+        cfg_read(p, ADDR_TX_DROPPED, dropped);
+        $display("  port %0d %s reset: %0d flits not seen downstream, TX_DROPPED %0d -> %0d, %0d error jobs",
+                 p, transmit ? "transmit" : "receive", down_skipped[p], count_before[p][31:0], dropped[31:0], drain_error_jobs[p]);
+        if (transmit && dropped[31:0] - count_before[p][31:0] > down_skipped[p])
+          fail($sformatf("port %0d counted more dropped flits than were missing", p));
+        if (transmit && dropped[31:0] == count_before[p][31:0])
+          fail($sformatf("port %0d dropped no flit in a transmit reset in mid-job", p));
+        if (!transmit && drain_error_jobs[p] != 1)
+          fail($sformatf("port %0d job across a receive reset did not end with an error", p));
+        down_skipped[p] = 0;
+        drain_error_jobs[p] = 0;
+
+        // Every credit and slot must be back once the link is idle
+        cfg_read(p, ADDR_STATUS, status);
+        $display("  port %0d tx credits %0d -> %0d, free tx slots %0d -> %0d", p, status_before[p][15:8], status[15:8],
+                 status_before[p][23:16], status[23:16]);
+        if (status[23:8] != status_before[p][23:8])
+          fail($sformatf("port %0d tx credits or slots not restored after a %s reset", p, transmit ? "transmit" : "receive"));
+      end
+    endtask
+
+    static task test_resets();
+      job_t job;
+      longint start;
+      for (int round = 0; round < 4; round++) reset_round(round);
+
+      // Core reset in mid-traffic at its minimum length, then an access in the first cycle after
+      for (int p = 0; p < PORTS; p++) begin
+        model_job(p, new_job(p, HOP_MIDDLE, 40));
+        up_enable[p] = 1;
+      end
+      #(LINK_PERIOD * 60);
+      $display("[%0t] resets: core reset in mid-traffic", $time);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      clear_scoreboard();
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 1;
+        fill_valid[p] = 0;
+        down_restart(p);
+      end
+      repeat (8) @(negedge core_clk);
+      repeat (56) begin
+        @(negedge core_clk);
+        for (int p = 0; p < PORTS; p++)
+          if (fill_ready[p] !== 1'b0 || drain_valid[p] !== 1'b0) fail($sformatf("port %0d fill or drain active in core reset", p));
+      end
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        fill_valid[p] = 1;
+        fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
+        fill_queue[p].push_back(fill_data[p]);
+      end
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        drain_restart(p);
+        model_job(p, new_job(p, HOP_MIDDLE, 8));
+        up_enable[p] = 1;
+      end
+      wait_idle(6000, "jobs after the core reset");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+      // Every reset together at its minimum length
+      $display("[%0t] resets: all resets together", $time);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 0;
+        tx_rst_n[p] = 0;
+        quiet[p] = 1;
+        fill_valid[p] = 0;
+        down_restart(p);
+      end
+      clear_scoreboard();
+      start = $time;
+      fork
+        begin
+          repeat (64) @(negedge core_clk);
+          core_rst_n = 1;
+          for (int p = 0; p < PORTS; p++) begin
+            fill_valid[p] = 1;
+            fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
+            fill_queue[p].push_back(fill_data[p]);
+          end
+        end
+        begin
+          repeat (32) @(posedge rx_clk_gen[1][0]);
+          for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 1;
+        end
+        begin
+          repeat (32) @(posedge tx_clk[2]);
+          for (int p = 0; p < PORTS; p++) tx_rst_n[p] = 1;
+        end
+      join
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        drain_restart(p);
+        job = new_job(p, (p == 2) ? HOP_FIRST : HOP_MIDDLE, 8);
+        model_job(p, job);
+        up_enable[p] = 1;
+      end
+      wait_idle(6000, "jobs after all resets");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+    endtask
+
+    static task test_xcheck();
+      core_rst_n = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 0;
+        tx_rst_n[p] = 0;
+      end
+      #(LINK_PERIOD * 40);
+      wait_core(80);
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        rx_rst_n[p] = 1;
+        tx_rst_n[p] = 1;
+      end
+      wait_core(40);
+      $display("[%0t] xcheck: control outputs after reset", $time);
+      repeat (200) begin
+        @(negedge core_clk);
+        for (int p = 0; p < PORTS; p++) begin
+          if ($isunknown(fill_ready[p])) fail($sformatf("port %0d fill_ready unknown", p));
+          if ($isunknown(drain_valid[p])) fail($sformatf("port %0d drain_valid unknown", p));
+          if ($isunknown(rx_credit[p])) fail($sformatf("port %0d rx_credit unknown", p));
+          for (int l = 0; l < 4; l++) if ($isunknown(tx_data[p][l])) fail($sformatf("port %0d tx_data_%0d unknown", p, l));
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Cases from the protocol models
+    // ------------------------------------------------------------------
+    // Reset the core domain alone at its minimum length and bring every link back
+    static task core_reset_all();
+      @(negedge core_clk);
+      core_rst_n = 0;
+      clear_scoreboard();
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 1;
+        fill_valid[p] = 0;
+        down_restart(p);
+      end
+      repeat (64) @(negedge core_clk);
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        drain_restart(p);
+        toggle_edge[p].delete();
+        credit_seen[p] = rx_credit[p];
+      end
+      $display("[%0t] core reset done, links up", $time);
+    endtask
+
+    static function int status_byte(input logic [63:0] status, input int low);
+      return int'(status[low +: 8]);
+    endfunction
+
+    static task read_counter(input int p, input logic [3:0] address, output int value);
+      logic [63:0] data;
+      cfg_read(p, address, data);
+      value = int'(data[31:0]);
+    endtask
+
+    // One ring step on every port: its own first hop, then the middle hop of the job from the port
+    // upstream and the last hop of the job from two ports upstream
+    static task plan_ring_steps(input int length);
+      job_t job;
+      logic [639:0] carried [PORTS][$];
+      logic [639:0] out_flits[$];
+      logic [31:0] seed_value [PORTS];
+      logic [39:0] user_value [PORTS];
+      int port;
+      for (int origin = 0; origin < PORTS; origin++) begin
+        seed_value[origin] = $urandom();
+        user_value[origin] = {$urandom(), 8'(origin)};
+      end
+      for (int step = 0; step < 3; step++) begin
+        for (int origin = 0; origin < PORTS; origin++) begin
+          port = (origin + step) % PORTS;
+          job = new_job(port, step, length);
+          job.id = 16'(16'h0B00 + 16 * ring_round + origin);
+          job.seed = seed_value[origin] ^ step;
+          job.user = user_value[origin];
+          plan_job(port, job, carried[origin], out_flits);
+          carried[origin] = out_flits;
+        end
+      end
+      ring_round++;
+    endtask
+
+    // One job from port 0 through ports 1 and 2 to its last hop on port 3
+    static task plan_ring_chain(input int length, input bit lenient);
+      job_t job;
+      logic [639:0] carried[$];
+      logic [639:0] out_flits[$];
+      logic [31:0] seed_value;
+      logic [39:0] user_value;
+      seed_value = $urandom();
+      user_value = {$urandom(), 8'hC0};
+      for (int step = 0; step < PORTS; step++) begin
+        job = new_job(step, (step == 0) ? HOP_FIRST : ((step == PORTS - 1) ? HOP_LAST : HOP_MIDDLE), length);
+        job.id = 16'(16'h0C00 + ring_round);
+        job.seed = seed_value ^ step;
+        job.user = user_value;
+        job.lenient = lenient;
+        plan_job(step, job, carried, out_flits);
+        carried = out_flits;
+      end
+      ring_round++;
+    endtask
+
+    static task test_ring();
+      logic [63:0] status;
+      int progress;
+      int last_progress;
+      int still;
+      int waited;
+      int count;
+      int sent_before;
+      int dropped_before;
+      int dropped;
+      int most_credits;
+      int most_queued;
+      bit polling;
+
+      // Steps of C - 1 flits complete
+      $display("[%0t] ring: first, middle and last hops of 11 flits on every port", $time);
+      plan_ring_steps(CREDITS - 1);
+      wait_idle(20000, "ring steps of 11 flits");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+      end
+
+      // Steps of C flits stall the whole ring, which the progress watchdog must see
+      $display("[%0t] ring: first, middle and last hops of 12 flits on every port", $time);
+      plan_ring_steps(CREDITS);
+      last_progress = -1;
+      still = 0;
+      waited = 0;
+      while (still < 2000 && waited < 40000) begin
+        wait_core(100);
+        waited += 100;
+        progress = 0;
+        for (int p = 0; p < PORTS; p++) progress += drain_words[p] + down_received[p];
+        if (progress == last_progress) still += 100;
+        else still = 0;
+        last_progress = progress;
+      end
+      if (still < 2000) begin
+        fail("ring steps of 12 flits kept making progress");
+      end else begin
+        $display("[%0t] ring: expected stall, no progress for %0d core cycles", $time, still);
+        for (int p = 0; p < PORTS; p++) begin
+          cfg_read(p, ADDR_STATUS, status);
+          $display("  port %0d STATUS %h: %0d tx credits, %0d flits queued, %0d drain words left", p, status,
+                   status_byte(status, 8), status_byte(status, 24), exp_drain[p].size());
+          if (status_byte(status, 8) != 0) fail($sformatf("port %0d holds %0d tx credits in the stall", p, status_byte(status, 8)));
+          if (status_byte(status, 24) != CREDITS) fail($sformatf("port %0d queues %0d flits in the stall", p, status_byte(status, 24)));
+          count = 2 * 4 * CREDITS;
+          if (exp_drain[p].size() != count)
+            fail($sformatf("port %0d drained %0d middle-hop or last-hop words", p, count - exp_drain[p].size()));
+        end
+      end
+
+      // Clear the stall with a core reset
+      core_reset_all();
+      for (int p = 0; p < PORTS; p++)
+        expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the core reset");
+
+      // Reset port 1's receive path while port 0 sends it a job at line rate
+      for (int p = 0; p < PORTS; p++) drain_error_jobs[p] = 0;
+      down_skipped[0] = 0;
+      read_counter(0, ADDR_TX_DROPPED, dropped_before);
+      $display("[%0t] ring: receive reset on port 1 during a job from port 0", $time);
+      sent_before = down_received[0];
+      plan_ring_chain(CREDITS - 1, 1);
+      most_credits = 0;
+      most_queued = 0;
+      polling = 1;
+      fork
+        begin
+          wait (down_received[0] >= sent_before + 3);
+          link_reset(1, 0, 0);
+          wait_ready(1, 3000);
+          plan_ring_chain(CREDITS - 1, 0);
+          waited = 0;
+          while (waited < 20000 && (exp_drain[0].size() + exp_drain[1].size() + exp_drain[2].size() + exp_drain[3].size()) > 0) begin
+            wait_core(16);
+            waited += 16;
+          end
+          polling = 0;
+        end
+        begin
+          while (polling) begin
+            cfg_read(0, ADDR_STATUS, status);
+            if (status_byte(status, 8) > most_credits) most_credits = status_byte(status, 8);
+            cfg_read(1, ADDR_STATUS, status);
+            if (status_byte(status, 24) > most_queued) most_queued = status_byte(status, 24);
+          end
+        end
+      join
+      wait_idle(10000, "jobs after the receive reset");
+      read_counter(0, ADDR_TX_DROPPED, dropped);
+      $display("  port 0 tx credits at most %0d, port 1 receive queue at most %0d", most_credits, most_queued);
+      $display("  port 0 TX_DROPPED %0d -> %0d, %0d flits not sent; error jobs on ports 1 to 3: %0d %0d %0d",
+               dropped_before, dropped, down_skipped[0], drain_error_jobs[1], drain_error_jobs[2], drain_error_jobs[3]);
+      if (most_credits > CREDITS) fail($sformatf("port 0 STATUS showed %0d tx credits", most_credits));
+      if (most_queued > CREDITS) fail($sformatf("port 1 STATUS showed %0d flits queued", most_queued));
+      if (drain_error_jobs[1] != 1) fail("the job on port 1 across its receive reset did not end with drain_error");
+      if (dropped - dropped_before != down_skipped[0])
+        fail($sformatf("port 0 counted %0d dropped flits, but %0d were not sent", dropped - dropped_before, down_skipped[0]));
+      expect_register(1, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS");
       for (int p = 0; p < PORTS; p++) begin
         cfg_read(p, ADDR_STATUS, status);
-        $display("  port %0d STATUS %h: %0d tx credits, %0d flits queued, %0d drain words left", p, status,
-                 status_byte(status, 8), status_byte(status, 24), exp_drain[p].size());
-        if (status_byte(status, 8) != 0) fail($sformatf("port %0d holds %0d tx credits in the stall", p, status_byte(status, 8)));
-        if (status_byte(status, 24) != CREDITS) fail($sformatf("port %0d queues %0d flits in the stall", p, status_byte(status, 24)));
-        count = 2 * 4 * CREDITS;
-        if (exp_drain[p].size() != count)
-          fail($sformatf("port %0d drained %0d middle-hop or last-hop words", p, count - exp_drain[p].size()));
+        if (status_byte(status, 8) != CREDITS || status_byte(status, 16) != 8 || status_byte(status, 24) != 0)
+          fail($sformatf("port %0d STATUS %h after the receive reset: credits, slots or queue not restored", p, status));
       end
-    end
+    endtask
 
-    // Clear the stall with a core reset
-    core_reset_all();
-    for (int p = 0; p < PORTS; p++)
-      expect_register(p, ADDR_STATUS, 64'hFF_FFFF_FF1F, status_value(0, 0, 0, DRAIN_POOL), "STATUS after the core reset");
+    // Send a job that loses its last flit, with or without a job after it
+    static task model_lost_last(input int p, input job_t lossy, input bit next, input job_t following,
+                                   input bit crc_on_next);
+      logic [639:0] lossy_flits[$];
+      logic [639:0] next_flits[$];
+      logic [639:0] out_flits[$];
+      for (int index = 0; index < lossy.length; index++) lossy_flits.push_back(bench_stimulus::incoming_flit(lossy, index));
+      if (next) for (int index = 0; index < following.length; index++) next_flits.push_back(bench_stimulus::incoming_flit(following, index));
+      if (next && crc_on_next) next_flits[0][90] = ~next_flits[0][90];
+      for (int index = 0; index < lossy.length - 1; index++) begin
+        up_queue[p].push_back(lossy_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      foreach (next_flits[index]) begin
+        up_queue[p].push_back(next_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
 
-    // Reset port 1's receive path while port 0 sends it a job at line rate
-    for (int p = 0; p < PORTS; p++) drain_error_jobs[p] = 0;
-    down_skipped[0] = 0;
-    read_counter(0, ADDR_TX_DROPPED, dropped_before);
-    $display("[%0t] ring: receive reset on port 1 during a job from port 0", $time);
-    sent_before = down_received[0];
-    plan_ring_chain(CREDITS - 1, 1);
-    most_credits = 0;
-    most_queued = 0;
-    polling = 1;
-    fork
-      begin
-        wait (down_received[0] >= sent_before + 3);
-        link_reset(1, 0, 0);
-        wait_ready(1, 3000);
-        plan_ring_chain(CREDITS - 1, 0);
-        waited = 0;
-        while (waited < 20000 && (exp_drain[0].size() + exp_drain[1].size() + exp_drain[2].size() + exp_drain[3].size()) > 0) begin
-          wait_core(16);
-          waited += 16;
+      // A flit whose CRC failed is taken as the missing one, so the next job misses its first flit
+      if (next && crc_on_next) begin
+        lossy_flits[lossy.length - 1] = next_flits[0];
+        following.error_at = 0;
+      end else begin
+        lossy.error_at = lossy.length - 1;
+      end
+      plan_job(p, lossy, lossy_flits, out_flits);
+      if (next && crc_on_next)
+        $display("  port %0d expects the missing flit with block scales %h %h", p,
+                 out_flits[lossy.length - 1][343:336], out_flits[lossy.length - 1][607:600]);
+      if (next) plan_job(p, following, next_flits, out_flits);
+    endtask
+
+    static task test_sequence();
+      job_t none;
+      int words_before;
+
+      // Port 0: lost last flit, then another job
+      model_lost_last(0, new_job(0, HOP_MIDDLE, 2), 1, new_job(0, HOP_MIDDLE, 6), 0);
+
+      // Port 1: lost last flit, and the next job's first flit fails its CRC
+      model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
+      model_job(1, new_job(1, HOP_MIDDLE, 5));
+
+      // Port 2: lost last flit and nothing after it, so none of its drain words can leave
+      none = new_job(2, HOP_MIDDLE, 1);
+      model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
+      exp_drain[2].delete();
+      words_before = drain_words[2];
+
+      // Port 3: the same loss on a last hop, then another job
+      model_lost_last(3, new_job(3, HOP_LAST, 3), 1, new_job(3, HOP_LAST, 4), 0);
+
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] sequence: lost last flits, with and without a next job, and a CRC error next to a loss", $time);
+      wait_idle(8000, "jobs with lost flits");
+      check_counters(0, 0, 0, 1);
+      expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+      check_counters(1, 1, 0, 1);
+      expect_register(1, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+      check_counters(3, 0, 0, 1);
+      expect_register(3, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+
+      // The job that lost its last flit waits until a core reset
+      wait_core(2000);
+      check_counters(2, 0, 0, 0);
+      expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd0, "JOBS_DONE while waiting");
+      expect_register(2, ADDR_STATUS, 64'h4, 64'h4, "STATUS job active while waiting");
+      if (drain_words[2] != words_before) fail($sformatf("port 2 drained %0d words of a job that cannot end", drain_words[2] - words_before));
+      core_reset_all();
+      expect_register(2, ADDR_STATUS, 64'h1F, 64'h3, "STATUS after the core reset");
+      for (int p = 0; p < PORTS; p++) begin
+        model_job(p, new_job(p, HOP_MIDDLE, 4));
+        up_enable[p] = 1;
+      end
+      wait_idle(6000, "jobs after the core reset");
+      expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE after the core reset");
+    endtask
+
+    // Watch that the first word after a transmit reset is an alignment word on every lane
+    static task expect_align_first(input int p);
+      int edges;
+      bit seen;
+      wait (tx_rst_n[p] === 1'b0);
+      wait (tx_rst_n[p] === 1'b1);
+      edges = 0;
+      seen = 0;
+      while (!seen && edges < 400) begin
+        @(posedge tx_clk[p]);
+        edges++;
+        for (int l = 0; l < 4; l++) if (tx_data[p][l] != '0) seen = 1;
+        if (seen) begin
+          for (int l = 0; l < 4; l++)
+            if (tx_data[p][l] != ALIGN_WORD)
+              fail($sformatf("port %0d lane %0d sent %h first after its transmit reset", p, l, tx_data[p][l]));
+          $display("[%0t] port %0d sent an alignment word first, %0d tx cycles after its transmit reset", $time, p, edges);
         end
-        polling = 0;
       end
-      begin
-        while (polling) begin
-          cfg_read(0, ADDR_STATUS, status);
-          if (status_byte(status, 8) > most_credits) most_credits = status_byte(status, 8);
+      if (!seen) fail($sformatf("port %0d sent nothing after its transmit reset", p));
+    endtask
+
+    static task test_link();
+      job_t job;
+      logic [63:0] status;
+      int issued;
+      int issued_later;
+      int dropped_before [PORTS];
+      int dropped;
+      int sent_before;
+      int slack;
+      int words_before;
+      longint start;
+
+      // Link start: downstream ready stays low after the core reset
+      down_ready_hold[0] = 1;
+      core_reset_all();
+      words_before = drain_words[0];
+      model_job(0, new_job(0, HOP_FIRST, 11));
+      wait (fill_queue[0].size() == 0);
+      wait_core(100);
+      $display("[%0t] link: first-hop job pending on port 0 with downstream ready low", $time);
+      expect_register(0, ADDR_STATUS, 64'hFF1E, 64'h8, "STATUS with ready low");
+      expect_register(0, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED with ready low");
+      if (down_received[0] != 0 || drain_words[0] != words_before) fail("port 0 issued a flit while downstream ready was low");
+      down_ready_hold[0] = 0;
+      wait_idle(6000, "job after the link start");
+      expect_register(0, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the link start");
+      expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+      expect_register(0, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED");
+
+      // Ready drop on port 1 and transmit reset on port 2, each in a first-hop job
+      for (int p = 1; p < 3; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped_before[p]);
+        down_skipped[p] = 0;
+        job = new_job(p, HOP_FIRST, 40);
+        job.lenient = 1;
+        model_job(p, job);
+        model_job(p, new_job(p, HOP_FIRST, 6));
+      end
+      fork
+        begin
+          sent_before = down_received[1];
+          wait (down_received[1] >= sent_before + 10);
+          $display("[%0t] link: downstream ready of port 1 low in mid-job", $time);
+          start = $time;
+          down_ready_hold[1] = 1;
+          wait_core(40);
+          read_counter(1, ADDR_FLITS_ISSUED, issued);
+          while ($time < start + 64 * core_period) wait_core(1);
           cfg_read(1, ADDR_STATUS, status);
-          if (status_byte(status, 24) > most_queued) most_queued = status_byte(status, 24);
+          read_counter(1, ADDR_FLITS_ISSUED, issued_later);
+          $display("  port 1 held ready low for %0d core cycles: STATUS %h, FLITS_ISSUED %0d then %0d", ($time - start) / core_period,
+                   status, issued, issued_later);
+          if (issued_later != issued) fail("port 1 issued flits while downstream ready was low");
+          if (status[1] !== 1'b0 || status_byte(status, 16) != 8) fail("port 1 STATUS shows ready or busy tx slots during the drop");
+          down_ready_hold[1] = 0;
         end
+        begin
+          sent_before = down_received[2];
+          wait (down_received[2] >= sent_before + 10);
+          cfg_read(2, ADDR_STATUS, status);
+          $display("[%0t] link: transmit reset on port 2 with %0d free tx slots", $time, status_byte(status, 16));
+          if (status_byte(status, 16) >= 8) fail("port 2 transmit buffer empty before its reset");
+          fork
+            expect_align_first(2);
+            link_reset(2, 1, 0);
+          join
+        end
+      join
+      wait_idle(10000, "jobs after the ready drop and the transmit reset");
+      for (int p = 1; p < 3; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped);
+        $display("  port %0d TX_DROPPED %0d -> %0d, %0d flits not seen downstream", p, dropped_before[p], dropped, down_skipped[p]);
+        if (dropped == dropped_before[p]) fail($sformatf("port %0d dropped no flit", p));
+        // A flit cut short on the lanes by the transmit reset had left the buffer, so it is not counted
+        slack = (p == 2) ? 1 : 0;
+        if (dropped - dropped_before[p] > down_skipped[p] || dropped - dropped_before[p] < down_skipped[p] - slack)
+          fail($sformatf("port %0d counted %0d dropped flits for %0d flits not seen", p, dropped - dropped_before[p], down_skipped[p]));
+        expect_register(p, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the drops");
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
       end
-    join
-    wait_idle(10000, "jobs after the receive reset");
-    read_counter(0, ADDR_TX_DROPPED, dropped);
-    $display("  port 0 tx credits at most %0d, port 1 receive queue at most %0d", most_credits, most_queued);
-    $display("  port 0 TX_DROPPED %0d -> %0d, %0d flits not sent; error jobs on ports 1 to 3: %0d %0d %0d",
-             dropped_before, dropped, down_skipped[0], drain_error_jobs[1], drain_error_jobs[2], drain_error_jobs[3]);
-    if (most_credits > CREDITS) fail($sformatf("port 0 STATUS showed %0d tx credits", most_credits));
-    if (most_queued > CREDITS) fail($sformatf("port 1 STATUS showed %0d flits queued", most_queued));
-    if (drain_error_jobs[1] != 1) fail("the job on port 1 across its receive reset did not end with drain_error");
-    if (dropped - dropped_before != down_skipped[0])
-      fail($sformatf("port 0 counted %0d dropped flits, but %0d were not sent", dropped - dropped_before, down_skipped[0]));
-    expect_register(1, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS");
-    for (int p = 0; p < PORTS; p++) begin
-      cfg_read(p, ADDR_STATUS, status);
-      if (status_byte(status, 8) != CREDITS || status_byte(status, 16) != 8 || status_byte(status, 24) != 0)
-        fail($sformatf("port %0d STATUS %h after the receive reset: credits, slots or queue not restored", p, status));
-    end
-  endtask
+    endtask
 
-  // Send a job that loses its last flit, with or without a job after it
-  task automatic model_lost_last(input int p, input job_t lossy, input bit next, input job_t following,
-                                 input bit crc_on_next);
-    logic [639:0] lossy_flits[$];
-    logic [639:0] next_flits[$];
-    logic [639:0] out_flits[$];
-    for (int index = 0; index < lossy.length; index++) lossy_flits.push_back(incoming_flit(lossy, index));
-    if (next) for (int index = 0; index < following.length; index++) next_flits.push_back(incoming_flit(following, index));
-    if (next && crc_on_next) next_flits[0][90] = ~next_flits[0][90];
-    for (int index = 0; index < lossy.length - 1; index++) begin
-      up_queue[p].push_back(lossy_flits[index]);
-      up_queue_index[p].push_back(index);
-    end
-    foreach (next_flits[index]) begin
-      up_queue[p].push_back(next_flits[index]);
-      up_queue_index[p].push_back(index);
-    end
-
-    // A flit whose CRC failed is taken as the missing one, so the next job misses its first flit
-    if (next && crc_on_next) begin
-      lossy_flits[lossy.length - 1] = next_flits[0];
-      following.error_at = 0;
-    end else begin
-      lossy.error_at = lossy.length - 1;
-    end
-    plan_job(p, lossy, lossy_flits, out_flits);
-    if (next && crc_on_next)
-      $display("  port %0d expects the missing flit with block scales %h %h", p,
-               out_flits[lossy.length - 1][343:336], out_flits[lossy.length - 1][607:600]);
-    if (next) plan_job(p, following, next_flits, out_flits);
-  endtask
-
-  task automatic test_sequence();
-    job_t none;
-    int words_before;
-
-    // Port 0: lost last flit, then another job
-    model_lost_last(0, new_job(0, HOP_MIDDLE, 2), 1, new_job(0, HOP_MIDDLE, 6), 0);
-
-    // Port 1: lost last flit, and the next job's first flit fails its CRC
-    model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
-    model_job(1, new_job(1, HOP_MIDDLE, 5));
-
-    // Port 2: lost last flit and nothing after it, so none of its drain words can leave
-    none = new_job(2, HOP_MIDDLE, 1);
-    model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
-    exp_drain[2].delete();
-    words_before = drain_words[2];
-
-    // Port 3: the same loss on a last hop, then another job
-    model_lost_last(3, new_job(3, HOP_LAST, 3), 1, new_job(3, HOP_LAST, 4), 0);
-
-    for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
-    $display("[%0t] sequence: lost last flits, with and without a next job, and a CRC error next to a loss", $time);
-    wait_idle(8000, "jobs with lost flits");
-    check_counters(0, 0, 0, 1);
-    expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
-    check_counters(1, 1, 0, 1);
-    expect_register(1, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
-    check_counters(3, 0, 0, 1);
-    expect_register(3, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
-
-    // The job that lost its last flit waits until a core reset
-    wait_core(2000);
-    check_counters(2, 0, 0, 0);
-    expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd0, "JOBS_DONE while waiting");
-    expect_register(2, ADDR_STATUS, 64'h4, 64'h4, "STATUS job active while waiting");
-    if (drain_words[2] != words_before) fail($sformatf("port 2 drained %0d words of a job that cannot end", drain_words[2] - words_before));
-    core_reset_all();
-    expect_register(2, ADDR_STATUS, 64'h1F, 64'h3, "STATUS after the core reset");
-    for (int p = 0; p < PORTS; p++) begin
-      model_job(p, new_job(p, HOP_MIDDLE, 4));
-      up_enable[p] = 1;
-    end
-    wait_idle(6000, "jobs after the core reset");
-    expect_register(2, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE after the core reset");
-  endtask
-
-  // Watch that the first word after a transmit reset is an alignment word on every lane
-  task automatic expect_align_first(input int p);
-    int edges;
-    bit seen;
-    wait (tx_rst_n[p] === 1'b0);
-    wait (tx_rst_n[p] === 1'b1);
-    edges = 0;
-    seen = 0;
-    while (!seen && edges < 400) begin
-      @(posedge tx_clk[p]);
-      edges++;
-      for (int l = 0; l < 4; l++) if (tx_data[p][l] != '0) seen = 1;
-      if (seen) begin
-        for (int l = 0; l < 4; l++)
-          if (tx_data[p][l] != ALIGN_WORD)
-            fail($sformatf("port %0d lane %0d sent %h first after its transmit reset", p, l, tx_data[p][l]));
-        $display("[%0t] port %0d sent an alignment word first, %0d tx cycles after its transmit reset", $time, p, edges);
-      end
-    end
-    if (!seen) fail($sformatf("port %0d sent nothing after its transmit reset", p));
-  endtask
-
-  task automatic test_link();
-    job_t job;
-    logic [63:0] status;
-    int issued;
-    int issued_later;
-    int dropped_before [PORTS];
-    int dropped;
-    int sent_before;
-    int slack;
-    int words_before;
-    longint start;
-
-    // Link start: downstream ready stays low after the core reset
-    down_ready_hold[0] = 1;
-    core_reset_all();
-    words_before = drain_words[0];
-    model_job(0, new_job(0, HOP_FIRST, 11));
-    wait (fill_queue[0].size() == 0);
-    wait_core(100);
-    $display("[%0t] link: first-hop job pending on port 0 with downstream ready low", $time);
-    expect_register(0, ADDR_STATUS, 64'hFF1E, 64'h8, "STATUS with ready low");
-    expect_register(0, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED with ready low");
-    if (down_received[0] != 0 || drain_words[0] != words_before) fail("port 0 issued a flit while downstream ready was low");
-    down_ready_hold[0] = 0;
-    wait_idle(6000, "job after the link start");
-    expect_register(0, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the link start");
-    expect_register(0, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
-    expect_register(0, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED");
-
-    // Ready drop on port 1 and transmit reset on port 2, each in a first-hop job
-    for (int p = 1; p < 3; p++) begin
-      read_counter(p, ADDR_TX_DROPPED, dropped_before[p]);
-      down_skipped[p] = 0;
-      job = new_job(p, HOP_FIRST, 40);
-      job.lenient = 1;
-      model_job(p, job);
-      model_job(p, new_job(p, HOP_FIRST, 6));
-    end
-    fork
-      begin
-        sent_before = down_received[1];
-        wait (down_received[1] >= sent_before + 10);
-        $display("[%0t] link: downstream ready of port 1 low in mid-job", $time);
-        start = $time;
-        down_ready_hold[1] = 1;
-        wait_core(40);
-        read_counter(1, ADDR_FLITS_ISSUED, issued);
-        while ($time < start + 64 * core_period) wait_core(1);
-        cfg_read(1, ADDR_STATUS, status);
-        read_counter(1, ADDR_FLITS_ISSUED, issued_later);
-        $display("  port 1 held ready low for %0d core cycles: STATUS %h, FLITS_ISSUED %0d then %0d", ($time - start) / core_period,
-                 status, issued, issued_later);
-        if (issued_later != issued) fail("port 1 issued flits while downstream ready was low");
-        if (status[1] !== 1'b0 || status_byte(status, 16) != 8) fail("port 1 STATUS shows ready or busy tx slots during the drop");
-        down_ready_hold[1] = 0;
-      end
-      begin
-        sent_before = down_received[2];
-        wait (down_received[2] >= sent_before + 10);
-        cfg_read(2, ADDR_STATUS, status);
-        $display("[%0t] link: transmit reset on port 2 with %0d free tx slots", $time, status_byte(status, 16));
-        if (status_byte(status, 16) >= 8) fail("port 2 transmit buffer empty before its reset");
-        fork
-          expect_align_first(2);
-          link_reset(2, 1, 0);
-        join
-      end
-    join
-    wait_idle(10000, "jobs after the ready drop and the transmit reset");
-    for (int p = 1; p < 3; p++) begin
-      read_counter(p, ADDR_TX_DROPPED, dropped);
-      $display("  port %0d TX_DROPPED %0d -> %0d, %0d flits not seen downstream", p, dropped_before[p], dropped, down_skipped[p]);
-      if (dropped == dropped_before[p]) fail($sformatf("port %0d dropped no flit", p));
-      // A flit cut short on the lanes by the transmit reset had left the buffer, so it is not counted
-      slack = (p == 2) ? 1 : 0;
-      if (dropped - dropped_before[p] > down_skipped[p] || dropped - dropped_before[p] < down_skipped[p] - slack)
-        fail($sformatf("port %0d counted %0d dropped flits for %0d flits not seen", p, dropped - dropped_before[p], down_skipped[p]));
-      expect_register(p, ADDR_STATUS, 64'hFF_FF06, 64'h08_0C02, "STATUS after the drops");
-      expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
-    end
-  endtask
+  endclass
 
   // ------------------------------------------------------------------
   // Main sequence
@@ -1861,26 +1864,26 @@ module rse_top_tb;
     $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
 
     if (test_name == "xcheck") begin
-      test_xcheck();
+      bench_sequence::test_xcheck();
     end else begin
-      bring_up();
+      bench_sequence::bring_up();
       case (test_name)
-        "workload": test_workload();
-        "hops": test_hops();
-        "skew": test_skew();
-        "errors": test_errors();
-        "backpressure": test_backpressure();
-        "config": test_config();
-        "numerics": test_numerics();
-        "resets": test_resets();
-        "ring": test_ring();
-        "link": test_link();
-        "sequence": test_sequence();
+        "workload": bench_sequence::test_workload();
+        "hops": bench_sequence::test_hops();
+        "skew": bench_sequence::test_skew();
+        "errors": bench_sequence::test_errors();
+        "backpressure": bench_sequence::test_backpressure();
+        "config": bench_sequence::test_config();
+        "numerics": bench_sequence::test_numerics();
+        "resets": bench_sequence::test_resets();
+        "ring": bench_sequence::test_ring();
+        "link": bench_sequence::test_link();
+        "sequence": bench_sequence::test_sequence();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
       // Nothing may be left over
-      wait_idle(2000, "final drain");
+      bench_sequence::wait_idle(2000, "final drain");
       for (int p = 0; p < PORTS; p++) begin
         if (exp_tx[p].size() != 0) fail($sformatf("port %0d: %0d expected flits never sent", p, exp_tx[p].size()));
         if (exp_drain[p].size() != 0) fail($sformatf("port %0d: %0d expected drain words never drained", p, exp_drain[p].size()));
