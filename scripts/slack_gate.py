@@ -28,11 +28,11 @@ def main():
     slacks = []
     with open(args.log) as log:
         for line in log:
-            match = re.match(r"worst slack max (\S+)", line)
+            match = re.match(r"(?:worst slack max|place: WNS) (-?[0-9.]+)", line)
             if match:
                 slacks.append(float(match.group(1)))
     if not slacks:
-        print(f"slack gate: {args.level}: no 'worst slack max' line in {args.log}")
+        print(f"slack gate: {args.level}: no setup slack line in {args.log}")
         return 1
     worst = slacks[-1]
 

@@ -989,7 +989,9 @@ module rse_top_tb;
         job = new_job(p, HOP_MIDDLE, length);
         model_job(p, job);
         latency_ok[p] = 1;
-        check_flit_latency[p] = 1;
+        // Leave the flit latency to the spaced runs: at line rate every flit waits behind
+        // another in the transmit buffer, so none of these is uncontended.
+        check_flit_latency[p] = 0;
         up_enable[p] = 1;
       end
       $display("[%0t] workload: middle hop, %0d flits on every port", $time, length);
