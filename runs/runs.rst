@@ -1,0 +1,100 @@
+Run table
+=========
+
+Each row is one run of the flow or the bench that decided something. Timing is at SS with 5%
+derates and the specification's uncertainty. Placement timing uses estimated parasitics and ideal
+clocks. No run has reached the clock tree, so hold, overflow and DRC counts are not yet measured.
+The records beside this file give the cause and fix of each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - lanes, first
+     - lanes alone
+     - synthesis
+     - about -160 (reached 870 ps)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 51,945
+     - 001
+   * - lanes, rebuilt
+     - lanes alone
+     - synthesis
+     - +7 at a 640 ps target
+     - 0
+     - not run
+     - not run
+     - not run
+     - 55,490
+     - 001
+   * - partition, first
+     - ``rse_port``
+     - placement
+     - -0.38
+     - -0.38
+     - not run
+     - not run
+     - not run
+     - 117,880
+     - 003
+   * - partition, fixes
+     - ``rse_port``
+     - placement
+     - +7.26
+     - 0
+     - not run
+     - not run
+     - not run
+     - 120,147
+     - 003
+   * - top, first
+     - ``rse_top``
+     - placement
+     - -789.8
+     - -362,418
+     - not run
+     - crowded (137% peak)
+     - not run
+     - 49,953
+     - 003
+   * - top, SRAM-side registers
+     - ``rse_top``
+     - placement
+     - -258.0
+     - -51,088
+     - not run
+     - not likely to route
+     - not run
+     - 69,751
+     - 003
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Lowest port (G elements/s)
+     - Ratio to 21.25
+     - Flit latency (cycles)
+     - Record
+   * - drain pool of 16
+     - 11.31
+     - 0.532
+     - 19
+     - 002
+   * - drain pool of 30
+     - 20.63
+     - 0.971
+     - 19
+     - 002

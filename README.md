@@ -1,0 +1,52 @@
+# cacomistle-rse
+
+cacomistle-rse is the ring reduce-scatter engine of a scale-up link controller, built in ASAP7
+for 1.41 GHz at SS (0.63 V, 100 C). Four port partitions (`rse_port`, placed four times) each
+take one ring's upstream link of four 80-bit lanes, add the local BF16 shard and the stored
+residual to every incoming MXFP8 element in FP32, requantize with stochastic rounding and send
+the result downstream. The top (`rse_top`) holds the 48 SRAMs, the fill and drain channels and
+the test control. The specification is in `doc/`, starting with `doc/spec.rst`.
+
+![Placed partition, cells coloured by unit](doc/rse_port_placed.png)
+
+The picture shows the placed partition (216.3 x 180.6 um): receive lanes and queue (blue) in
+the south-west beside the link pins, the sixteen reduction lanes (red) across the middle, the
+transmit side (orange and green) in the south-east, and the staging prefetch queue (green) under
+the north pins.
+
+## Status
+
+The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS
+and a full sign-off run have not been done. Every open item stands in `signoff/pending`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Partition setup slack at placement, SS, 709 ps | no worse than -35 ps | +7.26 ps | run record 003 |
+| Top setup slack at placement, SS, 709 ps | no worse than -35 ps | -258 to -730 ps, **open** | run record 003 |
+| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` |
+| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` |
+| Utilization | 66% partition, 62% top | 62.9%, 61.3% of the L | floorplan check |
+| Channels | at most 12 um | 10.26 um | floorplan check |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis settings |
+| Cells | about 70,000 per partition, 25,000 at the top | 120,147 and about 70,000, **over** | record 003 |
+| `core_clk` insertion and skew | 650 ps, 60 ps, 120 ps across levels | not measured (no clock tree yet) | |
+| Receive and transmit clock trees | 380 ps, 60 ps | not measured | |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | bounded at 500 ps by the SDC; report not built | |
+| Static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
+| Routing layers | M1 to M6 partition, M1 to M7 top | held by the floorplan check; no routing yet | |
+
+## Using it
+
+The test command, which CI runs, is `make ci`. It needs the machine's installed tools: the
+sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools
+named in `tools/README.rst`, OpenROAD, Yosys and Verilator, and Python 3 with pytest.
+
+| Command | What it does |
+|---|---|
+| `make ci` | model tests, sign-off of the sources and bench at both levels, the flow through placement, floorplan and scan check, slack gate, equivalence of the placed netlists, early sign-off |
+| `make port-place`, `make top-place` | the flow of one level through placement |
+| `make sim` | every bench run in both simulators |
+| `make model` | the two Murphi protocol models (outside CI) |
+
+Make `build/` a link to a folder of your own before a long run; CI starts from an empty tree.
