@@ -8,10 +8,6 @@ import sys
 import zlib
 
 UNIT_COLOURS = [
-    ("u_port", (150, 200, 230)),
-    ("u_macro", (230, 220, 120)),
-    ("u_stage_set", (230, 220, 120)),
-    ("u_drain_set", (210, 190, 90)),
     ("u_pipe3", (250, 140, 60)),
     ("u_buf", (120, 200, 120)),
     ("g_rx", (60, 120, 230)),
@@ -24,6 +20,8 @@ UNIT_COLOURS = [
     ("u_cfg", (170, 110, 200)),
     ("u_issue", (200, 120, 200)),
 ]
+SRAM = (230, 220, 120)
+PARTITION = (150, 200, 230)
 OTHER = (150, 150, 150)
 FILLER = (40, 40, 40)
 
@@ -45,8 +43,13 @@ def read_sizes(lef_files):
 def colour_of(name, master):
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         return FILLER
+    if master.startswith("fakeram"):
+        return SRAM
+    if master == "rse_port":
+        return PARTITION
+    unit = re.split(r"[./]", name, maxsplit=1)[0]
     for prefix, colour in UNIT_COLOURS:
-        if prefix in name:
+        if unit.startswith(prefix):
             return colour
     return OTHER
 

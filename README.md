@@ -9,10 +9,12 @@ the test control. The specification is in `doc/`, starting with `doc/spec.rst`.
 
 ![Placed partition, cells coloured by unit](doc/rse_port_placed.png)
 
-The picture shows the placed partition (216.3 x 180.6 um): receive lanes and queue (blue) in
-the south-west beside the link pins, the sixteen reduction lanes (red) across the middle, the
-transmit side (orange and green) in the south-east, and the staging prefetch queue (green) under
-the north pins.
+The picture is the placed partition (216.1 x 180.6 um), drawn by `scripts/placement_picture.py`
+from `build/rse_port/place.def`: receive lanes (dark blue) along the south-west edge beside
+their pins, the receive queue and deskew (light blue) above them, the sixteen reduction lanes
+(red) across the middle, the transmit side (orange) in the south-east above its pins, the staging
+prefetch queue (green) under the north pins, and issue and configuration (purple). The north-east
+corner is still empty.
 
 ## Status
 
