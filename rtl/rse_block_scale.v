@@ -28,20 +28,24 @@ module rse_block_scale #(
     endfunction
 
     // Reduce the group to a pair of exponents
-    reg [16*LANES-1:0] heap;
-    reg                group_bad;
-    integer            node;
+    // Node n of the heap holds the larger of nodes 2n and 2n + 1, and the
+    // lanes' exponents are its leaves, so nodes 2 and 3 are the last pair.
+    wire [16*LANES-1:0] heap;
+    wire [LANES-1:0]    lane_bad;
+    wire                group_bad = |lane_bad;
 
-    always @* begin
-        heap = {16*LANES{1'b0}};
-        heap[16*LANES-1:8*LANES] = in_exp;
-        for (node = LANES - 1; node >= 2; node = node - 1)
-            heap[8*node +: 8] = max8(heap[16*node +: 8], heap[16*node+8 +: 8]);
-        group_bad = 1'b0;
-        for (node = 0; node < LANES; node = node + 1)
-            if (in_exp[8*node +: 8] == 8'hFF)
-                group_bad = 1'b1;
-    end
+    assign heap[16*LANES-1:8*LANES] = in_exp;
+    assign heap[15:0] = 16'd0;
+
+    genvar node;
+    generate
+        for (node = 2; node < LANES; node = node + 1) begin : g_heap
+            assign heap[8*node +: 8] = max8(heap[16*node +: 8], heap[16*node+8 +: 8]);
+        end
+        for (node = 0; node < LANES; node = node + 1) begin : g_bad
+            assign lane_bad[node] = (in_exp[8*node +: 8] == 8'hFF);
+        end
+    endgenerate
 
     wire [IDX_W-1:0] position = in_index % GROUPS_PER_BLOCK;
 
