@@ -107,3 +107,12 @@ for {set chain 0} {$chain < 34} {incr chain} {
     set_output_delay {*}$outside -max 20 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Scan outputs in functional mode
+# A scan output carries no function while scan_en is 0, and the tester
+# samples it only in shift, where the shift constraints time it against
+# scan_clk. The chain ends leave the partitions on their north edges, about
+# 200 um of wire from these pins, so the setup check moves to the next edge.
+set_multicycle_path -setup 2 -to [get_ports scan_out[*]]
+# Keep the hold check of the scan outputs on the launch edge.
+set_multicycle_path -hold 1 -to [get_ports scan_out[*]]

@@ -73,8 +73,11 @@ set partition_east_margin 21.6
 # pair is flipped (MY) so that both pin edges face the pin channel. The field
 # stands against the notch with port 3's group at its east end, and leaves
 # the strip west of port 0's group to standard cells.
+# The pin channels are 8 um wide. At 4 um the wires of the SRAM-side
+# registers crowded the field's south edge and the partition channel mouths
+# below it, and global routing left over 600 tracks short.
 
-set sram_pin_channel 4.0
+set sram_pin_channel 8.0
 set sram_pair_gap 0.0
 set sram_row_gap 2.0
 set field_partition_gap 8.0
