@@ -554,9 +554,14 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is planned at 70,000 cells of about 0.155 um2, grown 15% by scan, the clock tree
-and repair, at 66% utilization and an aspect ratio of 1.2. That gives about 18,900 um2, or
-151 x 126 um. The first synthesis corrects these figures, and the run records keep each step.
+The plan put the partition at 70,000 cells of about 0.155 um2, grown 15% by scan, the clock tree
+and repair, at 66% utilization and an aspect ratio of 1.2, or 151 x 126 um. The first synthesis
+at 16 lanes gave about 120,000 cells and 20,300 um2, because each lane takes about 3,400 cells
+and ASAP7's scan flops have only an inverted output. Scan and repair then grew the area by 24%.
+The outline is therefore sized from the synthesized area, 20,300 x 1.24 / 0.66 = 38,100 um2 at
+1.2:1, or 216 x 181 um. Eight lanes would save about 27,000 cells but lengthen the stage table
+to 25 cycles (eight groups, the last 7 cycles behind, and a quantized latency of 13), past the
+budget of 20, so the partition keeps 16 lanes. The run records keep each step.
 
 The south edge carries the link pins, the receive lanes west and the transmit lanes east, with
 each lane's clock pin in the middle of its data pins. Each receive lane's capture, elastic
@@ -570,19 +575,22 @@ sit in the south-east above the transmit pins. Signal pins are on M5 (north and 
 Top
 ~~~
 
-The top is an L-shape with a bounding box of about 712 x 395 um (1.8:1). The link management
-microcontroller holds the north-east notch, 35% of the width and 45% of the height (about
-249 x 178 um). The four partitions sit in a row along the south edge with 10 um channels,
-``u_port0`` flush with the west edge and ``u_port3`` under the notch. The SRAM field lies west of
-the notch above the partitions, about 461 um wide and 170 um tall. It has four port groups from
-west to east in port order, each of two rows of six upright SRAMs (16.72 x 84 um, 1,404 um2) in
-mirrored pairs whose pin edges face a 4 um pin channel.
+The top is an L-shape with a 1.8:1 bounding box. The link management microcontroller holds the
+north-east notch, 35% of the width and 45% of the height. The four partitions sit in a row along
+the south edge with 10 um channels, ``u_port0`` flush with the west edge and ``u_port3`` under
+the notch, so the partition row sets the width. With the measured partition of 216 um the box is
+about 917 x 509 um and the notch 321 x 229 um, where the plan had 712 x 395 um. The SRAM field
+lies west of the notch above the partitions, about 524 um wide and 170 um tall. It has four port
+groups from west to east in port order, each of two rows of six upright SRAMs (16.72 x 84 um,
+1,404 um2) in mirrored pairs whose pin edges face an 8 um pin channel. The plan's 4 um channel
+left global routing 619 tracks short at the field's south edge, where the buffers' SRAM-side
+registers and their wires gather.
 
 Port 3's group sits at the east end, against the notch. Its 768 bits of staging and drain traffic
-run about 230 um to ``u_port3`` through two pipeline stages each way, placed in the free area
-under the notch, which at about 81 um is too low for an upright SRAM. The fill and drain pins are
-on the north edge west of the notch, each port's above its own group, and the buffer's interface
-registers sit in the 89 um strip between those pins and the field. ``core_clk`` enters at the
+run to ``u_port3`` through two pipeline stages each way, placed in the free area under the notch.
+The fill and drain pins are on the north edge west of the notch, each port's above its own group,
+and the buffer's interface registers sit in the strip between those pins and the field (about
+140 um at the corrected size). ``core_clk`` enters at the
 middle of that edge. Every top channel is at most 12 um wide. The top routes on M1 to M7 and
 crosses the partitions on M7 only.
 
