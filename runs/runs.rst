@@ -79,6 +79,16 @@ The records beside this file give the cause and fix of each step.
      - not run
      - 69,751
      - 003
+   * - top, 8 um pin channels
+     - ``rse_top``
+     - global route
+     - -533.1
+     - -67,738
+     - not run
+     - 22 edges, 139% peak
+     - not run
+     - 69,751
+     - 004
 
 .. list-table:: Bench runs
    :header-rows: 1
