@@ -14,7 +14,10 @@ from `build/rse_port/place.def`: receive lanes (dark blue) along the south-west 
 their pins, the receive queue and deskew (light blue) above them, the sixteen reduction lanes
 (red) across the middle, the transmit side (orange) in the south-east above its pins, the staging
 prefetch queue (green) under the north pins, and issue and configuration (purple). The north-east
-corner is still empty.
+corner is still empty. The top's placement, drawn the same way from the CI flow's
+`build/rse_top/place.def`, is `doc/rse_top_placed.png`: the four partitions (light blue) along
+the south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch, the buffers' logic
+(green and grey) in the strip above them, and port 3's pipeline (orange) under the notch.
 
 ## Status
 
