@@ -239,7 +239,9 @@ phase and two synchronizer stages, 2627 ps in all, during which 1.75 more words 
 
 A write-side full check would see the read pointer only after it had crossed back, about three
 receive cycles late, and would report 8 of 8 at three words of skew and drop a word. The buffer
-is therefore 8 words deep with no full check. Skew beyond three words is an alignment error. In
+is therefore 8 words deep with no full check. With no full check, no read pointer crosses back
+into a lane's clock, so a port has six Gray pointer buses, not the ten first counted: the four
+lanes' write pointers and the transmit buffer's write and read pointers. Skew beyond three words is an alignment error. In
 search mode the deskew counts core cycles from the first lane whose head is the alignment word,
 locks only if every lane's alignment word is there within 8 cycles (5,672 ps, 3.77 words), and
 counts an error in ``ALIGN_ERRORS`` at 9 cycles (6,381 ps, 4.24 words), then searches again at

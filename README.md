@@ -26,18 +26,18 @@ and a full sign-off run have not been done. Every open item stands in `signoff/p
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup slack at placement, SS, 709 ps | no worse than -35 ps | +7.26 ps | run record 003 |
-| Top setup slack at placement, SS, 709 ps | no worse than -35 ps | -258 to -730 ps, **open** | run record 003 |
+| Partition setup slack at placement, SS, 709 ps | no worse than -35 ps | +8.67 ps | CI flow, record 003 |
+| Top setup slack at placement, SS, 709 ps | no worse than -35 ps | -421.8 ps (-258 to -730 from run to run), **open** | CI flow, records 003 and 004 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` |
 | Utilization | 66% partition, 62% top | 62.9%, 61.3% of the L | floorplan check |
 | Channels | at most 12 um | 10.26 um | floorplan check |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis settings |
-| Cells | about 70,000 per partition, 25,000 at the top | 120,147 and about 70,000, **over** | record 003 |
+| Cells | about 70,000 per partition, 25,000 at the top | 120,532 and about 70,000, **over** | CI flow, record 003 |
 | `core_clk` insertion and skew | 650 ps, 60 ps, 120 ps across levels | not measured (no clock tree yet) | |
 | Receive and transmit clock trees | 380 ps, 60 ps | not measured | |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | bounded at 500 ps by the SDC; report not built | |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | bounded at 500 ps by the SDC; report not built; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not measured | |
 | Routing layers | M1 to M6 partition, M1 to M7 top | held by the floorplan check; no routing yet | |
 
