@@ -169,3 +169,9 @@ The specification's own review and the protocol models added these cases.
      - protocol model of the issue pipeline (its ``strict_end`` configuration); bench run
        ``test=sequence``
 
+   * - P5
+     - The plan counts ten Gray buses per port, four of them the lanes' read pointers, but a lane
+       buffer with no write-side full check (R5) has no read pointer to send back.
+     - low
+     - None: a port has six Gray buses, and the bus report is to cover those six.
+     - the Gray-bus report, not built yet
