@@ -26,7 +26,8 @@ partition, in the middle of their lane's data pins. They are asynchronous to ``c
 each other, and the block needs no relation between them.
 
 In mode ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) every domain runs on ``scan_clk`` at up to
-100 MHz. Hold ``scan_mode`` and ``scan_en`` at 0 in function.
+100 MHz. Hold ``scan_mode`` and ``scan_en`` at 0 in function. The ``scan_out`` pins carry no function
+then and are timed on the next edge, so do not sample them outside mode ``shift``.
 
 Resets
 ------
