@@ -138,8 +138,8 @@ ci:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
 	@echo "ci: sign-off of the sources and the bench"
-	signoff run signoff/rse_port.toml --only lock,design,bench --out $(CI)/rse_port_function -j 4
-	signoff run signoff/rse_top.toml --only lock,design,bench --out $(CI)/rse_top_function -j 4
+	signoff run signoff/rse_port.toml --only lock,design,bench,mutants --out $(CI)/rse_port_function -j 4
+	signoff run signoff/rse_top.toml --only lock,design,bench,mutants --out $(CI)/rse_top_function -j 4
 	@echo "ci: flow at full size"
 	$(MAKE) port-place port-abstract port-check
 	$(MAKE) top-place

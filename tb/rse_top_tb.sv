@@ -579,6 +579,7 @@ module rse_top_tb;
   int drain_words [PORTS];
   int drain_error_jobs [PORTS];
   int drain_stall [PORTS];
+  bit drain_hold [PORTS];
   longint drain_word_time [PORTS][$];
 
   task automatic drain_restart(input int p);
@@ -635,7 +636,7 @@ module rse_top_tb;
           receive_drain_word(p, drain_data[p], drain_remaining[p] == 0);
         end
       end
-      drain_ready[p] <= ($urandom_range(99) >= drain_stall[p]);
+      drain_ready[p] <= ($urandom_range(99) >= drain_stall[p]) && !drain_hold[p];
     end
   end
 
@@ -705,6 +706,7 @@ module rse_top_tb;
         scale = 8'(127 + $urandom_range(12) - 6);
         for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = random_element();
         mode = job.numerics ? (index * 2 + block) % 12 : 99;
+        if (job.numerics == 2) mode = 12;
         case (mode)
           0, 1, 2, 3, 4, 5, 6, 7, 8: begin
             // 448 at 2^119 to 2^127
@@ -720,6 +722,12 @@ module rse_top_tb;
             flit[80 + 264 * block + 8 * 5 +: 8] = 8'h7F;
             if (index % 4 == 3) flit[80 + 264 * block + 8 * 5 +: 8] = 8'h01;
           end
+          12: begin
+            // 448 at 2^123 overflows to an infinity of either sign
+            scale = 8'd250;
+            for (int j = 0; j < 32; j++)
+              flit[80 + 264 * block + 8 * j +: 8] = ((j + index) % 2 == 0) ? {1'($urandom_range(1)), 7'h7E} : random_element() & 8'hBF;
+          end
           default: ;
         endcase
         flit[80 + 264 * block + 256 +: 8] = scale;
@@ -727,9 +735,34 @@ module rse_top_tb;
       return rse_numerics::with_crc(flit);
     endfunction
 
+    // Shard and residual infinities, every sign pair on every lane within eight flits
+    static function logic [511:0] infinity_stage(input int index, input int group);
+      logic [511:0] word;
+      logic [15:0] shard;
+      logic [15:0] residual;
+      int pattern;
+      for (int l = 0; l < 16; l++) begin
+        pattern = (l + 3 * index + group) % 8;
+        shard = random_bf16(0);
+        residual = random_bf16(0);
+        if (pattern < 4) begin
+          shard = pattern[0] ? 16'hFF80 : 16'h7F80;
+          residual = pattern[1] ? 16'hFF80 : 16'h7F80;
+        end else if (pattern < 6) begin
+          residual = pattern[0] ? 16'hFF80 : 16'h7F80;
+        end else if (pattern == 6) begin
+          shard = index[0] ? 16'hFF80 : 16'h7F80;
+        end
+        word[16 * l +: 16] = shard;
+        word[256 + 16 * l +: 16] = residual;
+      end
+      return word;
+    endfunction
+
     static function logic [511:0] stage_for(input job_t job, input int index, input int group);
       int mode;
       if (!job.numerics) return random_stage(0);
+      if (job.numerics == 2) return infinity_stage(index, group);
       mode = (index + group) % 5;
       if (mode == 0) return random_stage(1);
       if (mode == 1 || index % 12 == 10) return random_stage(2);
@@ -1106,6 +1139,7 @@ module rse_top_tb;
 
     static task test_errors();
       job_t job;
+      int before_align [PORTS];
       logic [63:0] count_before;
       logic [63:0] count_after;
 
@@ -1141,16 +1175,26 @@ module rse_top_tb;
       check_counters(3, 2, 0, 0);
       if (drain_error_jobs[1] + drain_error_jobs[2] != 0) fail("an exact error job was taken as lenient");
 
-      // Lost alignment on an idle link is counted and the link comes back
-      cfg_read(3, ADDR_ALIGN_ERRORS, count_before);
-      wait (up_word_count[3] % WORDS_PER_PERIOD == 60);
-      up_break_align[3][2] = 1;
-      $display("[%0t] errors: alignment word lost on port 3 lane 2", $time);
+      // Lost alignment on an idle link counts exactly one error and the link comes back. The
+      // search that follows times out on the lanes still holding their alignment words, and
+      // that time-out must not count a second error.
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_read(p, ADDR_ALIGN_ERRORS, count_before);
+        before_align[p] = count_before[31:0];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait (up_word_count[p] % WORDS_PER_PERIOD == 60);
+        up_break_align[p][(p + 2) % 4] = 1;
+      end
+      $display("[%0t] errors: alignment word lost on one lane of every port", $time);
       #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
-      wait_ready(3, 2000);
-      cfg_read(3, ADDR_ALIGN_ERRORS, count_after);
-      if (count_after[31:0] != count_before[31:0] + 1) fail($sformatf("port 3 ALIGN_ERRORS went from %0d to %0d, expected one more", count_before[31:0], count_after[31:0]));
-      else $display("  port 3 ALIGN_ERRORS = %0d", count_after[31:0]);
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_read(p, ADDR_ALIGN_ERRORS, count_after);
+        if (count_after[31:0] != before_align[p] + 1)
+          fail($sformatf("port %0d ALIGN_ERRORS went from %0d to %0d, expected one more", p, before_align[p], count_after[31:0]));
+        else $display("  port %0d ALIGN_ERRORS = %0d", p, count_after[31:0]);
+      end
       model_job(3, new_job(3, HOP_MIDDLE, 12));
       wait_idle(6000, "job after lost alignment");
       check_counters(3, 2, 1, 0);
@@ -1159,6 +1203,7 @@ module rse_top_tb;
     static task test_backpressure();
       job_t job;
       int flits;
+      int words_before [PORTS];
       for (int p = 0; p < PORTS; p++) begin
         fill_gap[p] = 30 + 10 * p;
         drain_stall[p] = 20 + 15 * p;
@@ -1194,6 +1239,26 @@ module rse_top_tb;
         fill_gap[p] = 0;
         drain_stall[p] = 0;
         down_credit_delay[p] = 0;
+      end
+
+      // Hold the drain channel while short jobs fill both drain sets, then drain slowly. A set
+      // released while the other is filling must leave the other alone.
+      for (int p = 0; p < PORTS; p++) begin
+        drain_hold[p] = 1;
+        words_before[p] = drain_words[p];
+        for (int k = 0; k < 5; k++) model_job(p, new_job(p, HOP_FIRST, 2));
+      end
+      $display("[%0t] backpressure: drain held while short jobs fill both drain sets", $time);
+      wait_core(1500);
+      for (int p = 0; p < PORTS; p++) begin
+        if (drain_words[p] != words_before[p]) fail($sformatf("port %0d drained words while its channel was held", p));
+        drain_stall[p] = 70;
+        drain_hold[p] = 0;
+      end
+      wait_idle(20000, "short jobs after the drain hold");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        drain_stall[p] = 0;
       end
     endtask
 
@@ -1265,6 +1330,16 @@ module rse_top_tb;
       end
       $display("[%0t] numerics: 448 at 2^119 to 2^127, NaN scales, zero blocks, tiny scales, special shards", $time);
       wait_idle(8000, "numerics jobs");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+      // Add infinities of both signs on last hops
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_LAST, 8);
+        job.numerics = 2;
+        model_job(p, job);
+      end
+      $display("[%0t] numerics: infinities of both signs from elements, shards and residuals on last hops", $time);
+      wait_idle(8000, "infinity jobs");
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
     endtask
 
