@@ -21,8 +21,24 @@ the south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch, the b
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS
-and a full sign-off run have not been done. Every open item stands in `signoff/pending`.
+The design is **not signed off**: no run of `signoff` has given SIGNOFF PASS at any level. Both
+levels are placed at full size. Clock trees, routing, GDS, the hand-off views and a full sign-off
+run have not been done, so the targets of those stages have no figure yet. Every open item stands
+in `signoff/pending`.
+
+Closed so far, in the CI run of commit 2004c8c (the flow figures below come from that run, the
+bench figures from the same commit's bench):
+
+* sign-off of the sources and the bench (`--only lock,design,bench,mutants`) at both levels,
+  with all twelve bench runs passing and the mutant bars met (the top: 26 of 30 and 18 of 20);
+* the floorplan and scan check on both placed levels;
+* the equivalence of both placed netlists with the RTL, scan held off;
+* the early sign-off (constraints and taps) of the partition, and of the top with one listed item
+  (the partition has no shift-mode timing view yet);
+* both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
+
+Open: the top's placed timing and routability, the throughput goal at port 3, the cell count
+against the plan, and everything from the clock tree on.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,9 +65,13 @@ named in `tools/README.rst`, OpenROAD, Yosys and Verilator, and Python 3 with py
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, sign-off of the sources and bench at both levels, the flow through placement, floorplan and scan check, slack gate, equivalence of the placed netlists, early sign-off |
+| `make ci` | model tests, sign-off of the sources, bench and mutants at both levels, the flow through placement, floorplan and scan check, slack gate, equivalence of the placed netlists, early sign-off (about 100 minutes on 4 threads a tool) |
 | `make port-place`, `make top-place` | the flow of one level through placement |
 | `make sim` | every bench run in both simulators |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 Make `build/` a link to a folder of your own before a long run; CI starts from an empty tree.
+The design's description, outlines and budgets are in `doc/spec.rst`, the ports, registers and
+packets in `doc/interface.rst`, the chip team's notes in `doc/integration.rst`, the review
+findings in `doc/design_review.rst`, the protocol models in `doc/protocol.rst`, and the runs in
+`runs/`. Which tool runs each step is in `tools/README.rst`.
