@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no
-part in it and who worked concrete cases through it. A second set of cases came from a later
-reading of the plan and the requirements. Every finding below held for the plan and was fixed in
+The plan was reviewed against the requirements before design work began, by working concrete
+cases through it. A second set of cases came from a later reading of the plan and the
+requirements. Every finding below held for the plan and was fixed in
 the plan or in this specification. No requirement was eased. The last column names the test or
 run that covers the finding. Where that test has not yet run, or has run and failed, the row says
 so.
