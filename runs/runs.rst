@@ -89,6 +89,26 @@ The records beside this file give the cause and fix of each step.
      - not run
      - 69,751
      - 004
+   * - CI run of 2004c8c, partition
+     - ``rse_port``
+     - placement
+     - +8.67
+     - 0
+     - not run
+     - not run
+     - not run
+     - 120,532
+     - 006
+   * - CI run of 2004c8c, top
+     - ``rse_top``
+     - placement
+     - -421.8
+     - -51,591
+     - not run
+     - not run
+     - not run
+     - about 70,000
+     - 006
 
 .. list-table:: Bench runs
    :header-rows: 1

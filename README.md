@@ -47,8 +47,8 @@ against the plan, and everything from the clock tree on.
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` |
-| Utilization | 66% partition, 62% top | 62.9%, 61.3% of the L | floorplan check |
-| Channels | at most 12 um | 10.26 um | floorplan check |
+| Utilization | 66% partition, 62% top | 63.0%, 61.1% of the L | floorplan check in CI |
+| Channels | at most 12 um | 10.15 um | floorplan check in CI |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis settings |
 | Cells | about 70,000 per partition, 25,000 at the top | 120,532 and about 70,000, **over** | CI flow, record 003 |
 | `core_clk` insertion and skew | 650 ps, 60 ps, 120 ps across levels | not measured (no clock tree yet) | |
