@@ -26,7 +26,10 @@ runs it, with the build inside the clone.
    * - equivalence of the placed netlists
      - both proved (the top in 18 s, the partition in about a minute)
    * - early sign-off
-     - see the CI log of the landing; the partition passed every item in the run before
+     - partition: SIGNOFF PARTIAL with every item passed; top: SIGNOFF PARTIAL with one listed
+       item (the partition's 24 functional clock pins have no clock in mode shift)
+   * - whole run
+     - exit 0 in 61 minutes 42 s
 
 The mutant check left survivors that the bench cannot reach from the ports by its reading of the
 RTL: at the top, a flit-register load one cycle early that gives the same flit, a reset that a

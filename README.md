@@ -65,7 +65,7 @@ named in `tools/README.rst`, OpenROAD, Yosys and Verilator, and Python 3 with py
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, sign-off of the sources, bench and mutants at both levels, the flow through placement, floorplan and scan check, slack gate, equivalence of the placed netlists, early sign-off (about 100 minutes on 4 threads a tool) |
+| `make ci` | model tests, sign-off of the sources, bench and mutants at both levels, the flow through placement, floorplan and scan check, slack gate, equivalence of the placed netlists, early sign-off (about 62 minutes on 4 threads a tool) |
 | `make port-place`, `make top-place` | the flow of one level through placement |
 | `make sim` | every bench run in both simulators |
 | `make model` | the two Murphi protocol models (outside CI) |
