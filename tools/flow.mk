@@ -3,6 +3,7 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -29,8 +30,8 @@ synthesize = mkdir -p $(3) && env \
 	|| { tail -20 $(3)/synth.log; exit 1; }
 
 # Run one place-and-route script
-# $(call pnr_script,SCRIPT,BUILD_DIR,LOG,EXTRA_ENV)
+# $(call pnr_script,SCRIPT,BUILD_DIR,LOG,EXTRA_ENV[,THREADS])
 pnr_script = env PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(2)' CONSTRAINTS_DIR=constraints $(4) \
-	$(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit -log $(3) $(1) > /dev/null 2>&1 \
+	$(PNR_TOOL) -threads $(or $(5),$(FLOW_THREADS)) -no_splash -exit -log $(3) $(1) > /dev/null 2>&1 \
 	&& { grep -E '^[a-z_]+: ' $(3) || true; } \
 	|| { grep -E '^(Error|\[ERROR)' $(3) | tail -20; tail -5 $(3); exit 1; }
