@@ -39,12 +39,17 @@ PORT_FLOW := flow/rse_port
 PORT_SDC := constraints/rse_port.func.sdc constraints/rse_port.shift.sdc
 PORT_KEPT := rse_lane rse_block_scale rse_rx_lane rse_deskew rse_rx_queue rse_tx rse_prefetch rse_drain_out
 
-.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-abstract port-early port-check
+.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-cts port-grt port-route port-eco port-final port-abstract port-early port-check
 port-synth: $(PORT)/synth.v
 port-floorplan: $(PORT)/floorplan.odb
 port-scan: $(PORT)/scan.odb
 port-pdn: $(PORT)/pdn.odb
 port-place: $(PORT)/place.odb
+port-cts: $(PORT)/cts.odb
+port-grt: $(PORT)/grt.odb
+port-route: $(PORT)/route.odb
+port-eco: $(PORT)/eco.odb
+port-final: $(PORT)/final.odb
 port-abstract: $(PORT)/abstract/rse_port.lef $(PORT)/abstract/rse_port_ss.lib $(PORT)/abstract/rse_port_tt.lib $(PORT)/abstract/rse_port_ff.lib
 
 # Synthesis
@@ -57,19 +62,36 @@ $(PORT)/synth.v: $(PORT)/stamps/synth
 
 # Place-and-route stages
 # Each stage reads the checkpoint of the one before and writes its own.
-PORT_STAGES := floorplan scan pdn global_place place
+PORT_STAGES := floorplan scan pdn global_place place cts grt route eco final
 PORT_SCRIPT_floorplan := floorplan.tcl
 PORT_SCRIPT_scan := scan.tcl
 PORT_SCRIPT_pdn := pdn.tcl
 PORT_SCRIPT_global_place := place.tcl
 PORT_SCRIPT_place := stitch.tcl
+PORT_SCRIPT_cts := cts.tcl
+PORT_SCRIPT_grt := grt.tcl
+PORT_SCRIPT_route := route.tcl
+PORT_SCRIPT_eco := eco.tcl
+PORT_SCRIPT_final := final.tcl
 PORT_INPUT_floorplan := $(PORT)/synth.v
 PORT_INPUT_scan := $(PORT)/floorplan.odb
 PORT_INPUT_pdn := $(PORT)/scan.odb
 PORT_INPUT_global_place := $(PORT)/pdn.odb
 PORT_INPUT_place := $(PORT)/global_place.odb
+PORT_INPUT_cts := $(PORT)/place.odb $(PORT)/flow.sdc
+PORT_INPUT_grt := $(PORT)/cts.odb $(PORT)/flow.sdc
+PORT_INPUT_route := $(PORT)/grt.odb $(PORT)/flow.sdc
+PORT_INPUT_eco := $(PORT)/route.odb $(PORT)/flow.sdc
+PORT_INPUT_final := $(PORT)/eco.odb $(PORT)/flow.sdc
 
-$(PORT)/stamps/%: STAMP_TEXT = $(TOOL_VERSIONS) $(FLOW_THREADS)
+# The clock tree and the routing stages run on ROUTE_THREADS, the others on
+# FLOW_THREADS; the count enters the stamp, since results follow it.
+PORT_THREADS_cts = $(ROUTE_THREADS)
+PORT_THREADS_grt = $(ROUTE_THREADS)
+PORT_THREADS_route = $(ROUTE_THREADS)
+PORT_THREADS_eco = $(ROUTE_THREADS)
+PORT_THREADS_final = $(ROUTE_THREADS)
+$(PORT)/stamps/%: STAMP_TEXT = $(TOOL_VERSIONS) $(or $(PORT_THREADS_$*),$(FLOW_THREADS))
 $(PORT)/stamps/%: FORCE
 	$(STAMP)
 
@@ -77,20 +99,33 @@ define port_stage
 $(PORT)/stamps/$(1): $$(PORT_INPUT_$(1)) $(PORT_FLOW)/$$(PORT_SCRIPT_$(1)) $(PORT_FLOW)/settings.tcl $(PORT_SDC) tools/flow.mk
 $(PORT)/$(1).odb $(PORT)/$(1).def &: $(PORT)/stamps/$(1)
 	@echo "layout: rse_port $(1)"
-	@$$(call pnr_script,$(PORT_FLOW)/$$(PORT_SCRIPT_$(1)),$(PORT),$(PORT)/$(1).log)
+	@$$(call pnr_script,$(PORT_FLOW)/$$(PORT_SCRIPT_$(1)),$(PORT),$(PORT)/$(1).log,,$$(PORT_THREADS_$(1)))
 endef
 $(foreach stage,$(PORT_STAGES),$(eval $(call port_stage,$(stage))))
 
-# Placed abstract
-# Each corner's timing view is written in a session of its own, from an SDC
-# without set_driving_cell. With both corners loaded the fast view takes the
-# slow clock-to-output, and the driving cell's delay would enter every arc.
-$(PORT)/abstract/rse_port.func.sdc: constraints/rse_port.func.sdc
+# The flow's constraints
+# From the clock tree on, the flow reads the mode-func SDC with scan_en left
+# free, so that repair also meets hold on the scan paths.
+$(PORT)/flow.sdc: constraints/rse_port.func.sdc
 	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+	grep -v 'set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+	@! cmp -s $< $@ || { echo "flow.sdc: no scan_en case analysis found in $<"; exit 1; }
+
+# Partition views
+# Each corner's timing view is written from the routed partition in a session
+# of its own, since with several corners loaded the fast view takes the slow
+# clock-to-output. Its SDC drops set_driving_cell, whose delay would enter
+# every arc, and the case analysis on the scan controls, and adds scan_clk,
+# so that one view holds the arcs of both modes: the top picks them by the
+# clocks that each of its modes defines.
+$(PORT)/abstract/rse_port.view.sdc: constraints/rse_port.func.sdc constraints/rse_port.shift.sdc
+	@mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/rse_port.func.sdc > $@
+	grep -e 'create_clock -name scan_clk' -e 'get_clocks scan_clk\]$$' constraints/rse_port.shift.sdc >> $@
+	@grep -q 'create_clock -name scan_clk' $@ || { echo "view SDC: no scan_clk"; exit 1; }
 
 define port_abstract
-$(PORT)/stamps/abstract_$(1): $(PORT)/place.odb $(PORT)/abstract/rse_port.func.sdc $(PORT_FLOW)/abstract.tcl $(PORT_FLOW)/settings.tcl
+$(PORT)/stamps/abstract_$(1): $(PORT)/final.odb $(PORT)/abstract/rse_port.view.sdc $(PORT_FLOW)/abstract.tcl $(PORT_FLOW)/settings.tcl
 $(PORT)/abstract/rse_port_$(1).lib: $(PORT)/stamps/abstract_$(1)
 	@echo "abstract: rse_port $(1)"
 	@$$(call pnr_script,$(PORT_FLOW)/abstract.tcl,$(PORT),$(PORT)/abstract_$(1).log,ABSTRACT_CORNER=$(1))
@@ -104,6 +139,18 @@ port-check: $(PORT)/place.odb scripts/floorplan_check.tcl
 	@env CHECK_DESIGN=$(PORT)/place.odb CHECK_LEVEL=partition CHECK_MAX_CHAIN=13000 \
 		$(PNR_TOOL) -threads 1 -no_splash -exit scripts/floorplan_check.tcl > $(PORT)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP|FLOORPLAN)' $(PORT)/floorplan_check.log; exit $$status
+
+# Supply feed points for static IR drop
+# The generated files are committed, since sign-off reads them.
+.PHONY: power-sources
+power-sources: $(PORT)/pdn.odb $(TOP)/pdn.odb scripts/power_sources.tcl
+	@rm -f $(TOP)/m7_straps.tcl
+	@for level in top port; do \
+		env POWER_LEVEL=$$level POWER_DB=build/rse_$$level/pdn.odb POWER_SOURCES=signoff/rse_$$level.power.toml \
+			TOP_STRAPS=$(TOP)/m7_straps.tcl $(PNR_TOOL) -threads 1 -no_splash -exit scripts/power_sources.tcl \
+			> build/rse_$$level/power_sources.log 2>&1 || { tail -3 build/rse_$$level/power_sources.log; exit 1; }; \
+		grep '^power sources' build/rse_$$level/power_sources.log; \
+	done
 
 # Constraints and taps on a placed level
 $(addsuffix -early,$(LEVELS)): %-early: %-place
@@ -137,19 +184,31 @@ CI := build/ci
 ci:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
-	@echo "ci: sign-off of the sources and the bench"
-	signoff run signoff/rse_port.toml --only lock,design,bench,mutants --out $(CI)/rse_port_function -j 4
-	signoff run signoff/rse_top.toml --only lock,design,bench,mutants --out $(CI)/rse_top_function -j 4
-	@echo "ci: flow at full size"
-	$(MAKE) port-place port-abstract port-check
-	$(MAKE) top-place
-	python3 scripts/slack_gate.py rse_port build/rse_port/place.log
-	python3 scripts/slack_gate.py rse_top build/rse_top/place.log
-	@echo "ci: equivalence of the placed netlists"
+	@echo "ci: sign-off of the sources, the bench and its coverage"
+	signoff run signoff/rse_port.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_port_function -j 4
+	signoff run signoff/rse_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_top_function -j 4
+	@echo "ci: flow at full size to the routed layouts"
+	$(MAKE) port-final port-abstract port-check
+	$(MAKE) top-final top-check
+	python3 scripts/layout_gate.py rse_port build/rse_port/final.log --drc build/rse_port/final_drc.rpt
+	python3 scripts/layout_gate.py rse_top build/rse_top/final.log --drc build/rse_top/final_drc.rpt
+	@echo "ci: equivalence of the routed netlists"
 	$(MAKE) equiv
 	@echo "ci: constraints and taps on the placed levels"
 	signoff run signoff/rse_port.toml --early build/rse_port/place.def --out $(CI)/rse_port_early -j 4
 	signoff run signoff/rse_top.toml --early build/rse_top/place.def --out $(CI)/rse_top_early -j 4
 	@echo "ci: done"
+
+# Full sign-off
+# Every level is built from its sources to GDS, the partition's run comes
+# before the top's, and the project's own checks follow. One run at a time,
+# since a run takes most of the memory.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) port-final port-abstract port-check top-final top-check
+	signoff run signoff/rse_port.toml --out $(SIGNOFF_OUT)/rse_port -j 4
+	signoff run signoff/rse_top.toml --out $(SIGNOFF_OUT)/rse_top -j 4
+	$(MAKE) $(SIGNOFF_CHECKS)
 
 FORCE:

@@ -1,9 +1,10 @@
-include = "signoff/rse_port.limits.toml"
+include = ["signoff/rse_port.limits.toml", "signoff/rse_port.power.toml"]
 design = "designs/rse_port.json"
 
 [files]
 synth = "build/rse_port/synth.v"
-def = "build/rse_port/place.def"
+def = "build/rse_port/final.def"
+gds = "build/rse_port/final.gds"
 
 [[mode]]
 name = "func"

@@ -79,3 +79,60 @@ set clock_layers M4-M6
 set scan_chains 8
 set port_buffer BUFx4_ASAP7_75t_R
 set sync_first_pattern {*.stage1\[*}
+
+# Read the kit's views of the slow and the fast corner together
+# Clock tree, timing repair and routing judge setup at the slow corner and
+# hold at the fast one in one session.
+set repair_corners {ss ff}
+proc read_repair_libraries {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    define_corners {*}$::repair_corners
+    foreach corner $::repair_corners {
+        foreach lib $::corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Load a checkpoint for repair at both corners
+# The flow's SDC is the mode-func SDC with scan_en left free, so that the
+# scan paths between neighbouring flops get their hold repair as well.
+# Behind a built tree the port budgets count from the mean arrival at the
+# registers, so the SDC is read with clock_tree_built set and the clocks
+# propagated.
+proc read_repair_stage {stage {tree_built 1}} {
+    read_repair_libraries
+    read_db [file join $::build $stage.odb]
+    set ::clock_tree_built $tree_built
+    read_sdc [file join $::build flow.sdc]
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# Clock tree
+# The tree is built on M4 to M6, with the wire values of M5 for its
+# estimate, from large LVT buffers.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 45
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_margin 10
+set setup_margin 5
+
+# Routing
+# Fillers
+# Rows take the implant of the cells beside each gap, so both flavours are
+# listed.
+set filler_cells {}
+foreach vt {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set gds_files [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]

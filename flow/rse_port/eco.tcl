@@ -1,0 +1,32 @@
+# rse_port timing repair on the routed layout
+# Rounds of repair on extracted parasitics, each routed again in detail and
+# kept only where it gains.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_repair_stage route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $platform/rcx_patterns.rules
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 0]
+
+# Time the repaired layout
+extract_parasitics -ext_model_file $rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set opens [check_wiring]
+puts "eco: $opens wiring faults"
+
+save_stage eco

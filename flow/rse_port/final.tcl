@@ -1,0 +1,32 @@
+# rse_port final layout: fillers, checks, netlist, parasitics and GDS
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_repair_stage eco
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Fillers and decaps in every gap of the rows, on the supply nets
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Router checks on the finished layout
+detailed_route -check_only -output_drc [file join $build final_drc.rpt]
+set opens [check_wiring]
+puts "final: $opens wiring faults"
+
+# Database and DEF first: extraction drops the router's patches
+save_stage final
+write_verilog [file join $build final.v]
+
+# Parasitics and timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file join $build final.spef]
+read_spef [file join $build final.spef]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# GDS of the partition with the kit's cell layouts
+write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files [file join $build final.gds]
+puts "final: GDS written"

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Layout gate for CI: slack, router violations and wiring faults."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = []
+    with open(path) as pending:
+        for line in pending:
+            words = line.split()
+            if words and not line.startswith("#"):
+                keys.append(words[0])
+    return keys
+
+
+def listed(level, item, keys):
+    return [key for key in keys if fnmatch.fnmatchcase(f"{level}:{item}", key)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("log", help="log of the stage that reports the final slack and wiring")
+    parser.add_argument("--drc", help="router violation report of the same stage")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    keys = pending_keys(args.pending)
+    failures = 0
+
+    # Read the last slack of each kind and the wiring faults
+    with open(args.log) as log:
+        text = log.read()
+    figures = {}
+    for kind, pattern in (("setup", r"^worst slack max (-?[0-9.]+)"),
+                          ("hold", r"^worst slack min (-?[0-9.]+)"),
+                          ("wiring", r"^[a-z]+: ([0-9]+) wiring faults")):
+        found = re.findall(pattern, text, re.MULTILINE)
+        if not found:
+            print(f"layout gate: {args.level}: no {kind} line in {args.log}")
+            return 1
+        figures[kind] = float(found[-1])
+
+    # Negative slack must stand in the open items
+    for kind in ("setup", "hold"):
+        slack = figures[kind]
+        rows = listed(args.level, f"slack:{kind}/func/ss", keys) + listed(args.level, f"slack:{kind}/func/ff", keys)
+        if slack >= 0:
+            print(f"layout gate: {args.level}: {kind} WNS {slack} ps, met")
+        elif rows:
+            print(f"layout gate: {args.level}: {kind} WNS {slack} ps, listed as {rows[0]}")
+        else:
+            print(f"layout gate: {args.level}: {kind} WNS {slack} ps, not listed in {args.pending}")
+            failures += 1
+
+    # Router violations and wiring faults
+    if figures["wiring"]:
+        print(f"layout gate: {args.level}: {int(figures['wiring'])} wiring faults")
+        failures += 1
+    else:
+        print(f"layout gate: {args.level}: no wiring faults")
+    if args.drc:
+        try:
+            with open(args.drc) as report:
+                violations = sum(1 for line in report if line.startswith("violation type"))
+        except OSError as error:
+            print(f"layout gate: {args.level}: {error}")
+            return 1
+        if violations:
+            print(f"layout gate: {args.level}: {violations} router violations in {args.drc}")
+            failures += 1
+        else:
+            print(f"layout gate: {args.level}: no router violations")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
