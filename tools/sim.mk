@@ -14,8 +14,7 @@ SIM_CELL_MODELS := \
   $(SIM_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-SIM_SOURCES := $(sort $(wildcard rtl/*.v)) tb/fakeram_256x128.v $(SIM_CELL_MODELS) \
-  $(sort $(wildcard tb/*.sv))
+SIM_SOURCES := $(sort $(wildcard rtl/*.v)) tb/fakeram_256x128.v $(SIM_CELL_MODELS) tb/rse_top_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
 
 .PHONY: sim sim-verilator sim-poppy sim-xcheck
@@ -68,3 +67,87 @@ sim-xcheck: $(SIM_BUILD)/files.f
 	  +test=xcheck $(SIM_PERIOD) > $(SIM_BUILD)/poppy/xcheck.log 2>&1; \
 	status=$$?; tail -5 $(SIM_BUILD)/poppy/xcheck.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/xcheck.log
+
+# Scan shift simulation of each level
+# The netlists default to the routed ones. For a placed level, name
+# $(SCAN_BUILD)/rse_port_place.v and $(SCAN_BUILD)/rse_top_place.v, which are
+# written from the placed databases.
+SCAN_BUILD ?= build/scansim
+SCAN_NETLIST_port ?= build/rse_port/final.v
+SCAN_NETLIST_top ?= build/rse_top/final.v
+SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_BENCH := tb/scan_shift_tb.sv
+SCAN_MACROS := tb/fakeram_256x128.v
+SCAN_BAD_CHAIN ?= 3
+SCAN_BAD_POSITION ?= 300
+
+.PHONY: scan-sim scan-sim-port scan-sim-top scan-sim-bad scan-force
+
+scan-sim: scan-sim-port scan-sim-top
+
+# Write a placed netlist from the database as it stands
+# The database is not a prerequisite, so that this never starts the flow.
+$(SCAN_BUILD)/%_place.v: scan-force
+	@mkdir -p $(SCAN_BUILD)
+	@test -f build/$*/place.odb || { echo "FAIL scan: build/$*/place.odb is missing"; exit 1; }
+	@echo "scan: writing $@ from build/$*/place.odb"
+	@env NETLIST_DB=build/$*/place.odb NETLIST_OUT=$@ $(PNR_TOOL) -threads 1 -no_splash -exit -log $@.log \
+	  scripts/write_netlist.tcl > /dev/null 2>&1 || { tail -5 $@.log; echo "FAIL scan: no netlist $@"; exit 1; }
+
+scan-force:
+
+# Trace the chains, then shift every chain in the simulator
+# $(call scan_run,NAME,TRACE_ARGUMENTS)
+# The simulation runs even where the trace failed, for the chains that did
+# trace, and the target then fails on the trace.
+scan_run = \
+	dir=$(SCAN_BUILD)/$(1); rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	python3 scripts/scan_chains.py trace --models $(SCAN_CELLS) --bench $(SCAN_BENCH) --out $$dir $(2) \
+	  2>&1 | tee $$dir/trace.log; \
+	trace_status=$${PIPESTATUS[0]}; \
+	if [ ! -f $$dir/files.f ]; then echo "FAIL $(1): the trace wrote no testbench"; exit 1; fi; \
+	echo "scan: $(1): simulating ($$(( $$(date +%s) - start )) s so far)"; \
+	poppy sim -f $$dir/files.f -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $$dir/cache 2>&1 \
+	  | tee $$dir/sim.log | grep --line-buffered -E '^(scan|pass|FAIL|SCAN)'; \
+	sim_status=$${PIPESTATUS[0]}; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$sim_status -ne 0 ] || ! grep -q '^SCAN PASS' $$dir/sim.log || grep -q '^FAIL' $$dir/sim.log; then \
+	  [ $$sim_status -eq 0 ] || echo "simulator exit $$sim_status"; \
+	  echo "FAIL $(1): scan shift simulation ($$seconds s)"; exit 1; \
+	fi; \
+	if [ $$trace_status -ne 0 ]; then echo "FAIL $(1): scan trace ($$seconds s)"; exit 1; fi; \
+	echo "PASS $(1): scan shift simulation ($$seconds s)"
+
+scan-sim-port: $(filter $(SCAN_BUILD)/%,$(SCAN_NETLIST_port))
+	@$(call scan_run,port,--level port --port $(SCAN_NETLIST_port))
+
+scan-sim-top: $(filter $(SCAN_BUILD)/%,$(SCAN_NETLIST_port) $(SCAN_NETLIST_top))
+	@$(call scan_run,top,--level top --port $(SCAN_NETLIST_port) --top $(SCAN_NETLIST_top) \
+	  $(addprefix --macro ,$(SCAN_MACROS)))
+
+# Broken chain, which both checks must catch
+# One scan input of a copy of the partition's netlist is moved to the net two
+# flops back. The trace of the copy must fail on that chain, and the copy,
+# simulated against the chains of the good netlist, must fail on that chain
+# alone.
+scan-sim-bad: $(filter $(SCAN_BUILD)/%,$(SCAN_NETLIST_port))
+	@dir=$(SCAN_BUILD)/bad; rm -rf $$dir; mkdir -p $$dir; broken=$$dir/rse_port_broken.v; \
+	python3 scripts/scan_chains.py break --netlist $(SCAN_NETLIST_port) --models $(SCAN_CELLS) \
+	  --chain $(SCAN_BAD_CHAIN) --position $(SCAN_BAD_POSITION) --out $$broken || exit 1; \
+	echo "scan: bad: tracing the broken netlist"; \
+	python3 scripts/scan_chains.py trace --level port --port $$broken --models $(SCAN_CELLS) \
+	  --bench $(SCAN_BENCH) --out $$dir/trace > $$dir/trace.log 2>&1; \
+	trace_status=$$?; \
+	grep '^FAIL' $$dir/trace.log; \
+	if [ $$trace_status -eq 0 ] || ! grep -q '^FAIL rse_port chain $(SCAN_BAD_CHAIN):' $$dir/trace.log; then \
+	  echo "FAIL bad: the trace did not report chain $(SCAN_BAD_CHAIN) broken"; exit 1; fi; \
+	echo "scan: bad: simulating the broken netlist against the good chains"; \
+	( $(call scan_run,bad/sim,--level port --port $(SCAN_NETLIST_port) --simulate $$broken) ) > $$dir/sim_run.log 2>&1; \
+	sim_status=$$?; \
+	grep -E '^(FAIL|SCAN)' $$dir/sim/sim.log; \
+	others=$$(grep -E '^FAIL chain' $$dir/sim/sim.log | grep -v '^FAIL chain $(SCAN_BAD_CHAIN):'); \
+	if [ $$sim_status -eq 0 ] || ! grep -q '^FAIL chain $(SCAN_BAD_CHAIN):' $$dir/sim/sim.log \
+	  || ! grep -q '^SCAN FAIL' $$dir/sim/sim.log || [ -n "$$others" ]; then \
+	  echo "FAIL bad: the simulation did not report chain $(SCAN_BAD_CHAIN) alone"; exit 1; fi; \
+	echo "PASS bad: the broken chain $(SCAN_BAD_CHAIN) failed the trace and the simulation"
