@@ -63,7 +63,7 @@ module rse_top_tb;
   logic scan_clk;
   logic scan_mode;
   logic scan_en;
-  logic [33:0] scan_in;
+  logic [33:0] scan_in = '0;
   wire [33:0] scan_out;
 
   logic rx_clk_gen [PORTS][4];
@@ -157,6 +157,23 @@ module rse_top_tb;
     $display("[%0t] ERROR: %s", $time, message);
     if (failures >= 20) finish_run();
   endtask
+
+  // Test controls in function
+  // The func-mode constraints give scan_out a multicycle because the scan outputs carry no
+  // function while scan_en is 0. Check that scan_mode, scan_en and scan_clk stay 0 throughout
+  // every run, so that every result checked here was made with the scan path off, and drive
+  // scan_in with a changing pattern that must change no result. This does not check scan_out
+  // itself (tied to 0 in the RTL, the last flop of a chain in the netlist) or any timing.
+  always @(posedge core_clk) begin
+    if (scan_mode !== 1'b0 || scan_en !== 1'b0 || scan_clk !== 1'b0)
+      fail($sformatf("test controls left function: scan_mode %b scan_en %b scan_clk %b", scan_mode, scan_en, scan_clk));
+    scan_in <= {scan_in[32:0], scan_in[33] ^ scan_in[26] ^ 1'b1};
+  end
+
+  always @(scan_mode or scan_en or scan_clk) begin
+    if ($time > 0 && (scan_mode !== 1'b0 || scan_en !== 1'b0 || scan_clk !== 1'b0))
+      fail($sformatf("test controls changed at %0t: scan_mode %b scan_en %b scan_clk %b", $time, scan_mode, scan_en, scan_clk));
+  end
 
   // Core clock
   initial begin
@@ -645,6 +662,7 @@ module rse_top_tb;
   // ------------------------------------------------------------------
   typedef struct {
     int hop;
+    bit hop_code_three;
     int length;
     logic [15:0] id;
     logic [31:0] seed;
@@ -774,7 +792,7 @@ module rse_top_tb;
       value = '0;
       value[15:0] = job.id;
       value[31:16] = job.length[15:0];
-      value[33:32] = job.hop[1:0];
+      value[33:32] = job.hop_code_three ? 2'd3 : job.hop[1:0];
       value[71:40] = job.seed;
       value[111:72] = job.user;
       return value;
@@ -874,6 +892,7 @@ module rse_top_tb;
     static function job_t new_job(input int p, input int hop, input int length);
       job_t job;
       job.hop = hop;
+      job.hop_code_three = 0;
       job.length = length;
       job.id = 16'(16'h1000 * (p + 1) + job_serial[p]);
       job.seed = $urandom();
@@ -1341,6 +1360,28 @@ module rse_top_tb;
       $display("[%0t] numerics: infinities of both signs from elements, shards and residuals on last hops", $time);
       wait_idle(8000, "infinity jobs");
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+
+      // Seed lane p of port p to a mixed seed of zero on a first hop, whose rounding is seen downstream
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_FIRST, 11);
+        job.seed = 32'h9E37_79B9 * (p + 1);
+        model_job(p, job);
+      end
+      $display("[%0t] numerics: one lane per port starts its LFSR from the fallback state", $time);
+      wait_idle(8000, "fallback seed jobs");
+
+      // Give last hops as hop code 3
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_LAST, 4);
+        job.hop_code_three = 1;
+        model_job(p, job);
+      end
+      $display("[%0t] numerics: hop code 3 taken as a last hop", $time);
+      wait_idle(8000, "hop code 3 jobs");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
+      end
     endtask
 
     // One reset of one port's receive or transmit side in mid-job
@@ -1918,7 +1959,6 @@ module rse_top_tb;
     scan_clk = 0;
     scan_mode = 0;
     scan_en = 0;
-    scan_in = '0;
     for (int p = 0; p < PORTS; p++) begin
       fill_valid[p] = 0;
       fill_data[p] = '0;
