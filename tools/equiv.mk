@@ -26,10 +26,9 @@ EQUIV_EMPTY :=
 EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 EQUIV_COMMA := ,
 
-# Last database of each level
-# These move to the routed databases once routing is in the flow.
-EQUIV_DB_port ?= build/rse_port/place.odb
-EQUIV_DB_top ?= build/rse_top/place.odb
+# Routed database of each level
+EQUIV_DB_port ?= build/rse_port/final.odb
+EQUIV_DB_top ?= build/rse_top/final.odb
 
 # Synthesis stages of each level
 # The RTL leaves values open (x, and a read past the end of an array), and
