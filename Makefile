@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .PHONY: FORCE synth floorplan place early model bench ci
 
 include tools/flow.mk
+include tools/reports.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include protocol/model.mk
@@ -210,5 +211,8 @@ signoff:
 	signoff run signoff/rse_port.toml --out $(SIGNOFF_OUT)/rse_port -j 4
 	signoff run signoff/rse_top.toml --out $(SIGNOFF_OUT)/rse_top -j 4
 	$(MAKE) $(SIGNOFF_CHECKS)
+
+# The project's own checks on the routed levels
+SIGNOFF_CHECKS := scan-sim equiv reports
 
 FORCE:

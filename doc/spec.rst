@@ -660,12 +660,24 @@ falling-edge flops first in their chain, and no chain ends on a synchronizer's f
 
    * - Chain
      - Domain
+     - Flops
    * - 0 to 2
      - ``core_clk``
+     - 12,749 each
    * - 3 to 6
-     - ``rx_clk_0`` to ``rx_clk_3`` (falling-edge capture flops first)
+     - ``rx_clk_0`` to ``rx_clk_3`` (652 falling-edge capture flops first)
+     - 654 each
    * - 7
      - ``tx_clk``
+     - 350
 
 The top has 34 scan inputs and outputs. Chain 8\ *N* + *k* is chain *k* of ``u_portN``, and
-chains 32 and 33 are the top's own.
+chains 32 and 33 are the top's own, 11,542 flops each. The longest chain is 12,749 flops, so
+one load or unload takes 127.5 us at the 10 ns scan clock. The floorplan and scan check holds
+the chain count and the longest chain, and ``make scan-sim`` shifts a pattern through every
+chain of each level's routed netlist.
+
+Static IR drop is judged with the supply fed where it really enters. The chip's bumps feed the
+top's M7 straps, each rail's bumps on a 50 um grid with VSS half a pitch east of VDD. The top's
+M7 straps feed a partition where they cross its M6 straps, through the M6 to M7 vias of the top's
+grid. ``make power-sources`` writes both sets of feed points for sign-off.

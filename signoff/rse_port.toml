@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[34]", "cfg_wdata[35]", "cfg_wdata[36]", "cfg_wdata[37]", "cfg_wdata[38]", "cfg_wdata[39]", "cfg_wdata[112]", "cfg_wdata[113]", "cfg_wdata[114]", "cfg_wdata[115]", "cfg_wdata[116]", "cfg_wdata[117]", "cfg_wdata[118]", "cfg_wdata[119]", "cfg_wdata[120]", "cfg_wdata[121]", "cfg_wdata[122]", "cfg_wdata[123]", "cfg_wdata[124]", "cfg_wdata[125]", "cfg_wdata[126]", "cfg_wdata[127]"]
+reason = "descriptor bits [39:34] and [127:112] are reserved and written as zero (specification, Registers), so the partition reads none of them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rx_rst_n", "tx_rst_n", "tx_credit"]
@@ -58,3 +63,20 @@ output_ns = [0.0, 2.0]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_rx[*].u_rx_lane.u_buffer.read_live", "g_rx[*].u_rx_lane.u_buffer.write_alive", "g_rx[*].u_rx_lane.u_buffer.write_gray",
+        "u_tx.u_buffer.read_gray", "u_tx.u_buffer.read_live", "u_tx.u_buffer.write_alive", "u_tx.u_buffer.write_gray"]
+reason = "the Gray pointers and the live flags of the elastic buffers and the transmit buffer, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx.u_buffer.g_entry[*].entry_data"]
+to = ["u_tx.tx_data_*"]
+reason = "transmit buffer words, read only behind the synchronized write pointer, so a word is stable for two tx clocks before it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_rx[*].u_rx_lane.u_buffer.g_entry[*].entry_data"]
+reason = "elastic buffer words, read only behind the synchronized write pointer, so a word is stable for two core clocks before it is read"

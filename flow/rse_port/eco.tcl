@@ -16,6 +16,36 @@ report_tns
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 0]
 
+# Route again the nets that check_wiring faults
+# The router counts a wire that closes a loop as no violation, but the
+# wiring check does. Such nets lose their wires and are routed anew.
+proc faulty_nets {} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^[A-Z][a-z ]+ (\S+) M[0-9]} $text] {
+        lappend nets $name
+    }
+    return [lsort -unique $nets]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [faulty_nets]
+    if {![llength $nets]} break
+    puts "eco: round $round, [llength $nets] nets routed again: [join $nets]"
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -or_seed $round
+}
+
 # Time the repaired layout
 extract_parasitics -ext_model_file $rules -for_timing
 report_worst_slack -max

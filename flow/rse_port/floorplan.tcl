@@ -8,9 +8,9 @@ link_design $design
 read_sdc [file join $constraints $design.func.sdc]
 
 # Size the core from the netlist
-# The scan flops and placement repair added 18% to the synthesized area on
-# the first placement, and the clock trees and hold repair add more, so the
-# core is sized for 24% of growth and still ends at 66%.
+# Scan flops, repair, the clock trees and hold repair added 28% to the
+# synthesized area on the first routed partition, so the core is sized for
+# 29% of growth and ends just under 66%.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {

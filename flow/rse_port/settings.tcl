@@ -54,7 +54,7 @@ proc save_stage {stage} {
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.66
-set growth 1.24
+set growth 1.29
 set aspect 1.2
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -125,7 +125,6 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 set setup_margin 5
 
-# Routing
 # Fillers
 # Rows take the implant of the cells beside each gap, so both flavours are
 # listed.
