@@ -3,8 +3,9 @@ Run table
 
 Each row is one run of the flow or the bench that decided something. Timing is at SS with 5%
 derates and the specification's uncertainty. Placement timing uses estimated parasitics and ideal
-clocks. No run has reached the clock tree, so hold, overflow and DRC counts are not yet measured.
-The records beside this file give the cause and fix of each step.
+clocks. From the clock tree on, hold is at FF; clock-tree and global-route timing use estimated
+parasitics, ECO and final timing extracted ones. The records beside this file give the cause and
+fix of each step.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,26 @@ The records beside this file give the cause and fix of each step.
      - not run
      - about 70,000
      - 006
+   * - partition, routed
+     - ``rse_port``
+     - final (GDS)
+     - +10.85
+     - 0
+     - +10.08
+     - 0
+     - 0
+     - 120,532 synthesized; 68.0% utilization
+     - 007
+   * - partition, sized for growth
+     - ``rse_port``
+     - final (GDS)
+     - +7.43
+     - 0
+     - +9.52
+     - 0
+     - 0
+     - 120,532 synthesized; 64.5% utilization
+     - 007
 
 .. list-table:: Bench runs
    :header-rows: 1
