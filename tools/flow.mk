@@ -30,8 +30,10 @@ synthesize = mkdir -p $(3) && env \
 	|| { tail -20 $(3)/synth.log; exit 1; }
 
 # Run one place-and-route script
+# The layout scripts keep to OpenROAD's commands, and source the router's own
+# commands from tools/pnr_hooks.tcl, which is an input of every stage.
 # $(call pnr_script,SCRIPT,BUILD_DIR,LOG,EXTRA_ENV[,THREADS])
-pnr_script = env PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(2)' CONSTRAINTS_DIR=constraints $(4) \
+pnr_script = env PLATFORM_DIR='$(PLATFORM_DIR)' BUILD_DIR='$(2)' CONSTRAINTS_DIR=constraints PNR_HOOKS=tools/pnr_hooks.tcl $(4) \
 	$(PNR_TOOL) -threads $(or $(5),$(FLOW_THREADS)) -no_splash -exit -log $(3) $(1) > /dev/null 2>&1 \
-	&& { grep -E '^[a-z_]+: ' $(3) || true; } \
-	|| { grep -E '^(Error|\[ERROR)' $(3) | tail -20; tail -5 $(3); exit 1; }
+	&& { grep -a -E '^[a-z_]+: ' $(3) || true; } \
+	|| { grep -a -E '^(Error|\[ERROR)' $(3) | tail -20; tail -5 $(3); exit 1; }

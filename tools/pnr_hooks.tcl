@@ -1,0 +1,48 @@
+# Router hooks for the layout scripts
+
+# Nets whose wiring the router's own check faults (loops, opens, dead ends)
+proc route_faulty_nets {} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^[A-Z][a-z ]+ (\S+) M[0-9]} $text] {
+        lappend nets $name
+    }
+    return [lsort -unique $nets]
+}
+
+# Count of wiring faults
+proc route_wiring_faults {} {
+    return [check_wiring]
+}
+
+# Router violations of the layout as it stands, written to a report
+proc route_check {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# Repair on extracted parasitics, each round routed again and kept only where it gains
+proc route_repair_timing {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 0]
+}
+
+# GDS of the design with the layouts of its cells
+proc route_write_gds {technology cell_gds output {allow_empty {}}} {
+    set options [list -tech $technology -cells $cell_gds]
+    if {$allow_empty ne ""} {
+        lappend options -allow_empty $allow_empty
+    }
+    write_gds {*}$options $output
+}
+
+# Clock trees from every clock source, with a bound on skew
+proc route_clock_trees {root_buffer buffers max_skew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew
+}
+
+# Extraction handed straight to the timer
+proc route_extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
