@@ -97,7 +97,7 @@ $(PORT)/stamps/%: FORCE
 	$(STAMP)
 
 define port_stage
-$(PORT)/stamps/$(1): $$(PORT_INPUT_$(1)) $(PORT_FLOW)/$$(PORT_SCRIPT_$(1)) $(PORT_FLOW)/settings.tcl $(PORT_SDC) tools/flow.mk
+$(PORT)/stamps/$(1): $$(PORT_INPUT_$(1)) $(PORT_FLOW)/$$(PORT_SCRIPT_$(1)) $(PORT_FLOW)/settings.tcl $(PORT_SDC) tools/flow.mk tools/pnr_hooks.tcl
 $(PORT)/$(1).odb $(PORT)/$(1).def &: $(PORT)/stamps/$(1)
 	@echo "layout: rse_port $(1)"
 	@$$(call pnr_script,$(PORT_FLOW)/$$(PORT_SCRIPT_$(1)),$(PORT),$(PORT)/$(1).log,,$$(PORT_THREADS_$(1)))

@@ -65,9 +65,13 @@ def main():
     if args.drc:
         try:
             with open(args.drc) as report:
-                violations = sum(1 for line in report if line.startswith("violation type"))
+                lines = [line for line in report if line.strip()]
         except OSError as error:
             print(f"layout gate: {args.level}: {error}")
+            return 1
+        violations = sum(1 for line in lines if line.startswith("violation type"))
+        if lines and not violations:
+            print(f"layout gate: {args.level}: {args.drc} holds lines but no violation this gate can read")
             return 1
         if violations:
             print(f"layout gate: {args.level}: {violations} router violations in {args.drc}")

@@ -11,7 +11,7 @@ set_wire_rc -signal -layer M3
 # One tree for each clock, from the root mux at its pin: core_clk from the
 # north edge, each rx_clk_L and tx_clk from the south edge. The skew bound
 # leaves 15 ps of the 60 ps limit for routing.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+route_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 set_propagated_clock [all_clocks]
 
 # Read the constraints again with the tree built

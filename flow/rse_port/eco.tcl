@@ -8,31 +8,19 @@ read_repair_stage route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $rules -for_timing
+route_extract_for_timing $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 0]
+route_repair_timing $setup_margin $hold_margin $rules
 
 # Route again the nets that check_wiring faults
 # The router counts a wire that closes a loop as no violation, but the
 # wiring check does. Such nets lose their wires and are routed anew.
-proc faulty_nets {} {
-    sta::redirect_string_begin
-    check_wiring -verbose
-    set text [sta::redirect_string_end]
-    set nets {}
-    foreach {line name} [regexp -all -inline -line {^[A-Z][a-z ]+ (\S+) M[0-9]} $text] {
-        lappend nets $name
-    }
-    return [lsort -unique $nets]
-}
-
 set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
-    set nets [faulty_nets]
+    set nets [route_faulty_nets]
     if {![llength $nets]} break
     puts "eco: round $round, [llength $nets] nets routed again: [join $nets]"
     global_route -start_incremental
@@ -47,7 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Time the repaired layout
-extract_parasitics -ext_model_file $rules -for_timing
+route_extract_for_timing $rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -56,7 +44,6 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-set opens [check_wiring]
-puts "eco: $opens wiring faults"
+puts "eco: [route_wiring_faults] wiring faults"
 
 save_stage eco

@@ -11,9 +11,8 @@ global_connect
 check_placement
 
 # Router checks on the finished layout
-detailed_route -check_only -output_drc [file join $build final_drc.rpt]
-set opens [check_wiring]
-puts "final: $opens wiring faults"
+route_check [file join $build final_drc.rpt]
+puts "final: [route_wiring_faults] wiring faults"
 
 # Database and DEF first: extraction drops the router's patches
 save_stage final
@@ -28,5 +27,5 @@ report_worst_slack -min
 report_tns
 
 # GDS of the partition with the kit's cell layouts
-write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files [file join $build final.gds]
+route_write_gds $platform/KLayout/asap7.lyt $gds_files [file join $build final.gds]
 puts "final: GDS written"

@@ -12,7 +12,6 @@ read_guides [file join $build grt.guide]
 detailed_route -output_drc [file join $build route_drc.rpt] -or_seed 0 -verbose 1
 
 # Check the wires
-set opens [check_wiring]
-puts "route: $opens wiring faults"
+puts "route: [route_wiring_faults] wiring faults"
 
 save_stage route

@@ -4,6 +4,7 @@ set design rse_port
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set constraints $::env(CONSTRAINTS_DIR)
+source $::env(PNR_HOOKS)
 
 # Kit views of the slow, typical and fast corners
 set corner_libs(ss) {}
