@@ -1,4 +1,4 @@
-include = "signoff/rse_top.limits.toml"
+include = ["signoff/rse_top.limits.toml", "signoff/rse_top.power.toml"]
 design = "designs/rse_top.json"
 
 [vars]
@@ -6,7 +6,8 @@ partition = "build/rse_port/abstract"
 
 [files]
 synth = "build/rse_top/synth.v"
-def = "build/rse_top/place.def"
+def = "build/rse_top/final.def"
+gds = "build/rse_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -93,6 +94,7 @@ model = ["tb/fakeram_256x128.v"]
 [[macro]]
 name = "rse_port"
 lef = "$partition/rse_port.lef"
+gds = "build/rse_port/final.gds"
 lib = { slow = "$partition/rse_port_ss.lib", typical = "$partition/rse_port_tt.lib", fast = "$partition/rse_port_ff.lib" }
 
 [[inserted]]

@@ -221,6 +221,17 @@ proc trim_rows {box} {
 }
 trim_rows [list $notch_x0 [expr {$notch_y0 - $row_height}] $die_width $die_height]
 
+# Trim rows out of the channels between partitions
+# The partitions close M1 to M6, so a cell in a channel reaches its fan-in
+# and fan-out only along the channel. Global placement filled the channels
+# with repair buffers and SRAM-side registers, and global routing overflowed
+# there. The channels are left to wires.
+
+for {set port 0} {$port < 3} {incr port} {
+    trim_rows [list [expr {$partition_x($port) + $partition_width}] $partition_south_margin \
+        $partition_x([expr {$port + 1}]) $partition_top]
+}
+
 # Keep global placement out of the SRAM field
 # The soft blockage leaves the pin channels to legalization and repair, whose
 # buffers the SRAM inputs need for hold. A hard one would also shut out the

@@ -11,7 +11,7 @@ foreach lef $cell_lefs {
 }
 read_lef $sram_lef
 read_lef $partition_lef
-read_db [file join $build_dir floorplan.odb]
+read_db [file join $build_dir scan.odb]
 
 # Connect the supplies
 

@@ -1,23 +1,11 @@
-# rse_top placement
+# rse_top global placement
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 # Read the grid
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
-}
-read_lef $sram_lef
-read_lef $partition_lef
-foreach lib $slow_libs {
-    read_liberty $lib
-}
-read_db [file join $build_dir pdn.odb]
-read_sdc $func_sdc
-source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
+read_stage pdn
 set_routing_layers -signal $routing_layers
 set_estimate_model $estimate_model
 
@@ -31,32 +19,46 @@ foreach port {scan_mode scan_en} {
 }
 
 # Place the top's own cells
+# scan_en reaches every scan flop, and repair builds its tree only with
+# -case_ports, because the port is held by case analysis in this mode.
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Return the clock mux to the core_clk pin
+# The pin's net also reaches the four partition clock pins, and global
+# placement drew the mux about 320 um south toward them, so that the whole
+# register tree started there. Legalization below finds it a site.
+set block [ord::get_db_block]
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set mux_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set mux_y [expr {[$clock_pin yMin] - 2 * [$block getDefUnits]}]
+set mux_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_clock_mux.* [$inst getName]]} {
+        $inst setLocation $mux_x $mux_y
+        incr mux_cells
+    }
+}
+if {$mux_cells == 0} {
+    error "global_place: no clock mux cells"
+}
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 improve_placement -random_seed $place_seed
 
 # Repair again the slews that legalization stretched
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
 # Report the placed design
 
-set reports [file join $build_dir reports]
-file mkdir $reports
 estimate_parasitics -placement
 report_design_area
-puts [format "place: WNS %.1f ps, TNS %.1f ps at the slow corner" [worst_slack -max] [total_negative_slack -max]]
-report_checks -path_delay max -group_path_count 10 -format end > [file join $reports place_endpoints.rpt]
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [file join $reports place_paths.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
-check_routability -report_file [file join $reports place_congestion.rpt]
+puts [format "global_place: WNS %.1f ps, TNS %.1f ps at the slow corner" [worst_slack -max] [total_negative_slack -max]]
 
 # Save the placement
 
-write_db [file join $build_dir place.odb]
-write_def [file join $build_dir place.def]
+save_stage global_place

@@ -12,6 +12,7 @@ proc setting {name default} {
 # Paths stay relative to the project root, where make runs the flow.
 
 set build_dir [setting BUILD_DIR build/rse_top]
+source $::env(PNR_HOOKS)
 set constraints_dir [setting CONSTRAINTS_DIR constraints]
 set platform_dir [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
 file mkdir $build_dir
@@ -76,11 +77,17 @@ set partition_east_margin 21.6
 # The pin channels are 8 um wide. At 4 um the wires of the SRAM-side
 # registers crowded the field's south edge and the partition channel mouths
 # below it, and global routing left over 600 tracks short.
+# The strip between the partition row and the field is the only way for
+# horizontal wires over the partitions, and carries the nets from groups 1
+# and 2 to the north pins of u_port1 and u_port2, which lie up to 200 um east
+# of their groups. The gap is asked at 11 um, which the SRAM grid rounds to
+# just under the 12 um channel limit. At 8 um (9.7 um as placed) global
+# routing ended with 248 gcell edges one track short there.
 
 set sram_pin_channel 8.0
 set sram_pair_gap 0.0
 set sram_row_gap 2.0
-set field_partition_gap 8.0
+set field_partition_gap 11.0
 set field_notch_gap 2.0
 set sram_group_gap 8.64
 set min_strip_height 60.0
@@ -134,3 +141,105 @@ set routing_layers M2-M7
 set estimate_model [setting ESTIMATE_MODEL openroad]
 set place_density 0.60
 set place_seed 1
+
+# Kit views of the slow and the fast corner
+# The SRAM has one typical view, which serves both corners. The partition
+# has a view of its own for each corner.
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach vt {RVT LVT} {
+        foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib] {
+            lappend corner_libs($corner) [file join $lib_dir asap7sc7p5t_$group]
+        }
+    }
+    lappend corner_libs($corner) $sram_lib [file join $partition_views rse_port_$corner.lib]
+}
+set flow_sdc [file join $build_dir flow.sdc]
+
+# Read the views of the kit, the SRAM and the partition
+proc read_views {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    read_lef $::sram_lef
+    read_lef $::partition_lef
+}
+
+# Load a checkpoint at the slow corner
+proc read_stage {stage} {
+    read_views
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    read_db [file join $::build_dir $stage.odb]
+    read_sdc $::func_sdc
+    source [file join $::platform_dir setRC.tcl]
+    set_dont_use $::dont_use_cells
+}
+
+# Load a checkpoint for repair at both corners
+# Setup is judged at the slow corner and hold at the fast one. The flow's SDC
+# is the mode-func SDC with scan_en left free, so that the scan paths get
+# their hold repair too. Behind a built tree the channel budgets count from
+# the mean arrival at the registers, so the SDC is read with
+# clock_tree_built set and the clocks propagated.
+proc read_repair_stage {stage {tree_built 1}} {
+    read_views
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib $::corner_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db [file join $::build_dir $stage.odb]
+    set ::clock_tree_built $tree_built
+    read_sdc $::flow_sdc
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source [file join $::platform_dir setRC.tcl]
+    set_dont_use $::dont_use_cells
+}
+
+# Save a stage as database and DEF
+proc save_stage {stage} {
+    write_db [file join $::build_dir $stage.odb]
+    write_def [file join $::build_dir $stage.def]
+}
+
+# Scan
+# The top's own flops form chains 32 and 33, both in the core domain.
+set scan_chains {32 33}
+set scan_port_buffer BUFx4_ASAP7_75t_R
+set sync_first_pattern {*.stage1}
+set scan_row_band 5.4
+
+# Clock tree
+# The tree is built on M4 to M7 from large LVT buffers, with the wire values
+# of M5 for its estimate. The SRAM clock pins leave the tree builder's macro
+# tree and hang on the nearest leaf of the register tree. Delay buffers in
+# front of the partition clock pins bring the partitions' own trees to
+# within the allowance of the top's registers.
+set clock_layers M4-M7
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set partition_delay_buffer BUFx4f_ASAP7_75t_L
+set partition_allowance 20
+set setup_margin 5
+set hold_margin 15
+
+# Routing
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set partition_gds [setting PARTITION_GDS build/rse_port/final.gds]
+set gds_files [list \
+    [file join $platform_dir gds asap7sc7p5t_28_R_220121a.gds] \
+    [file join $platform_dir gds asap7sc7p5t_28_L_220121a.gds] \
+    $partition_gds]
+set gds_empty_cells {^fakeram_256x128$}
+

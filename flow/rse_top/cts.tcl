@@ -1,0 +1,211 @@
+# rse_top clock tree and timing repair at both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_repair_stage place 0
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+# Report the insertion delay and skew of core_clk across both levels
+# The partition's view adds its own tree to the latency at its clock pin.
+proc report_tree {} {
+    foreach corner {ss ff} {
+        report_clock_latency -clock core_clk -include_internal_latency -corner $corner
+    }
+    report_clock_skew -clock core_clk -include_internal_latency
+}
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the SRAMs on a macro tree of their own with the
+# partitions, clocked well before the registers beside them. They join the
+# register tree once it is built.
+set sram_clock_net {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm $sram_clock_pin]
+    dict set sram_clock_net [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+}
+puts "cts: [dict size $sram_clock_net] SRAM clock pins taken off the tree"
+
+# Give each link clock a buffer at its partition pin
+# A link clock reaches one partition pin and nothing else at the top, and
+# the tree builder leaves so small a clock without a tree.
+set link_buffers 0
+foreach port_net [get_nets {p*_rx_clk_* p*_tx_clk}] {
+    set name [get_full_name $port_net]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -buffer_name ${name}_root -net_name ${name}_tree
+    incr link_buffers
+}
+puts "cts: $link_buffers link clock buffers"
+
+# Build the trees
+# core_clk runs from its north pin to the top's registers behind the clock
+# mux and to the four partition pins. The partitions are balanced below.
+route_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer of its own at its clock pin, driven from the input
+# of the buffer that feeds the nearest leaf, so that the leaf keeps its load.
+# Fed from the leaf's own input, the SRAMs were clocked 40 to 120 ps after
+# the registers beside them, which their read paths and their input hold
+# paid for. The pin takes 25 fF, which a leaf-sized buffer drives too
+# slowly over the width of the pin channel.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "cts: no leaf buffers on the register tree"
+}
+set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set hung 0
+dict for {name old_net} $sram_clock_net {
+    set sram [$block findInst $name]
+    set pin [$sram findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set feed [[$best findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr hung
+}
+puts "cts: $hung SRAMs hung on the register tree"
+detailed_placement
+
+# Balance the partitions against the top's registers
+# The tree builder balances each partition pin with its own tree only
+# roughly. Delay buffers go in front of a partition clock pin until its
+# registers come no earlier than the mean of the top's registers, less the
+# allowance. The partition's view gives the
+# delay of its own tree against the slew at its pin, for its earliest and
+# latest register.
+proc table_value {text start type slew} {
+    set at [string first "timing_type : $type;" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template values]} {
+        error "cts: no $type on core_clk in the partition view"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}]
+    if {![regexp $pattern $text -> index]} {
+        error "cts: no template $template in the partition view"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    if {[llength $index] == 1} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}]
+}
+set file [open $partition_lib_ss]
+set partition_view [read $file]
+close $file
+set core_clk_pin [string first {pin("core_clk")} $partition_view]
+if {$core_clk_pin < 0} {
+    error "cts: no core_clk pin in $partition_lib_ss"
+}
+proc partition_latency {port} {
+    set pin [get_pins u_port$port/core_clk]
+    set slew [get_property $pin slew_max_rise]
+    set inside [expr {([table_value $::partition_view $::core_clk_pin min_clock_tree_path $slew] \
+        + [table_value $::partition_view $::core_clk_pin max_clock_tree_path $slew]) / 2.0}]
+    return [expr {[get_property $pin arrival_max_rise] + $inside}]
+}
+set sampled_clock_pins {}
+set index 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+    if {[incr index] % 97 == 0} {
+        lappend sampled_clock_pins $pin
+    }
+}
+proc register_latency {} {
+    set total 0.0
+    foreach pin $::sampled_clock_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $::sampled_clock_pins]}]
+}
+estimate_parasitics -placement
+set target [expr {[register_latency] - $partition_allowance}]
+foreach port {0 1 2 3} {
+    set before [partition_latency $port]
+    set added 0
+    while {[partition_latency $port] < $target && $added < 40} {
+        set pin [[$block findInst u_port$port] findITerm core_clk]
+        lassign [$pin getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins u_port$port/core_clk] \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]] \
+            -buffer_name u_port${port}_clock_delay -net_name u_port${port}_clock_delay]
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "cts: u_port%d registers at %.1f ps, %.1f ps after %d delay buffers, against %.1f ps at the top's registers" \
+        $port $before [partition_latency $port] $added [expr {$target + $partition_allowance}]]
+}
+detailed_placement
+
+# Read the constraints again with the tree built
+# The channel budgets then count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_tree
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Time the tree
+estimate_parasitics -placement
+report_tree
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+
+save_stage cts

@@ -1,0 +1,39 @@
+# rse_top final layout: fillers, checks, netlist, parasitics and GDS
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_repair_stage shift
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Fillers and decaps in every gap of the rows, on the supply nets
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Router checks on the finished layout
+route_check [file join $build_dir final_drc.rpt]
+puts "final: [route_wiring_faults] wiring faults"
+
+# Database and DEF first: extraction drops the router's patches
+save_stage final
+write_verilog [file join $build_dir final.v]
+
+# Parasitics and timing
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
+foreach corner {ss ff} {
+    report_clock_latency -clock core_clk -include_internal_latency -corner $corner
+}
+report_clock_skew -clock core_clk -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# GDS of the top with the kit's cell layouts and the partition's own
+# The SRAM is an abstract with no layout in the kit, so its cell stays empty.
+if {![file exists $partition_gds]} {
+    error "final: no partition GDS at $partition_gds"
+}
+route_write_gds [file join $platform_dir KLayout asap7.lyt] $gds_files [file join $build_dir final.gds] $gds_empty_cells
+puts "final: GDS written"
