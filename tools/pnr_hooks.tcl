@@ -38,8 +38,11 @@ proc route_write_gds {technology cell_gds output {allow_empty {}}} {
 }
 
 # Clock trees from every clock source, with a bound on skew
+# The root clock muxes are not copied. Copies split scan_clk over nets that
+# the flow buffers as data, which left up to 250 ps between the copies'
+# branches in mode shift and broke hold on the scan paths.
 proc route_clock_trees {root_buffer buffers max_skew} {
-    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -no_gate_clones
 }
 
 # Extraction handed straight to the timer
