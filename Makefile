@@ -40,7 +40,7 @@ PORT_FLOW := flow/rse_port
 PORT_SDC := constraints/rse_port.func.sdc constraints/rse_port.shift.sdc
 PORT_KEPT := rse_lane rse_block_scale rse_rx_lane rse_deskew rse_rx_queue rse_tx rse_prefetch rse_drain_out
 
-.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-cts port-grt port-route port-eco port-final port-abstract port-early port-check
+.PHONY: port-synth port-floorplan port-scan port-pdn port-place port-cts port-grt port-route port-eco port-shift port-final port-abstract port-early port-check
 port-synth: $(PORT)/synth.v
 port-floorplan: $(PORT)/floorplan.odb
 port-scan: $(PORT)/scan.odb
@@ -50,6 +50,7 @@ port-cts: $(PORT)/cts.odb
 port-grt: $(PORT)/grt.odb
 port-route: $(PORT)/route.odb
 port-eco: $(PORT)/eco.odb
+port-shift: $(PORT)/shift.odb
 port-final: $(PORT)/final.odb
 port-abstract: $(PORT)/abstract/rse_port.lef $(PORT)/abstract/rse_port_ss.lib $(PORT)/abstract/rse_port_tt.lib $(PORT)/abstract/rse_port_ff.lib
 
@@ -63,7 +64,7 @@ $(PORT)/synth.v: $(PORT)/stamps/synth
 
 # Place-and-route stages
 # Each stage reads the checkpoint of the one before and writes its own.
-PORT_STAGES := floorplan scan pdn global_place place cts grt route eco final
+PORT_STAGES := floorplan scan pdn global_place place cts grt route eco shift final
 PORT_SCRIPT_floorplan := floorplan.tcl
 PORT_SCRIPT_scan := scan.tcl
 PORT_SCRIPT_pdn := pdn.tcl
@@ -73,6 +74,7 @@ PORT_SCRIPT_cts := cts.tcl
 PORT_SCRIPT_grt := grt.tcl
 PORT_SCRIPT_route := route.tcl
 PORT_SCRIPT_eco := eco.tcl
+PORT_SCRIPT_shift := shift.tcl
 PORT_SCRIPT_final := final.tcl
 PORT_INPUT_floorplan := $(PORT)/synth.v
 PORT_INPUT_scan := $(PORT)/floorplan.odb
@@ -83,7 +85,8 @@ PORT_INPUT_cts := $(PORT)/place.odb $(PORT)/flow.sdc
 PORT_INPUT_grt := $(PORT)/cts.odb $(PORT)/flow.sdc
 PORT_INPUT_route := $(PORT)/grt.odb $(PORT)/flow.sdc
 PORT_INPUT_eco := $(PORT)/route.odb $(PORT)/flow.sdc
-PORT_INPUT_final := $(PORT)/eco.odb $(PORT)/flow.sdc
+PORT_INPUT_shift := $(PORT)/eco.odb
+PORT_INPUT_final := $(PORT)/shift.odb $(PORT)/flow.sdc
 
 # The clock tree and the routing stages run on ROUTE_THREADS, the others on
 # FLOW_THREADS; the count enters the stamp, since results follow it.
@@ -91,6 +94,7 @@ PORT_THREADS_cts = $(ROUTE_THREADS)
 PORT_THREADS_grt = $(ROUTE_THREADS)
 PORT_THREADS_route = $(ROUTE_THREADS)
 PORT_THREADS_eco = $(ROUTE_THREADS)
+PORT_THREADS_shift = $(ROUTE_THREADS)
 PORT_THREADS_final = $(ROUTE_THREADS)
 $(PORT)/stamps/%: STAMP_TEXT = $(TOOL_VERSIONS) $(or $(PORT_THREADS_$*),$(FLOW_THREADS))
 $(PORT)/stamps/%: FORCE

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_repair_stage eco
+read_repair_stage shift
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fillers and decaps in every gap of the rows, on the supply nets
