@@ -186,23 +186,32 @@ endif
 # first. An item that fails must stand in signoff/pending, and signoff
 # then closes with SIGNOFF OPEN and exit 0.
 CI := build/ci
+.PHONY: ci ci-function ci-layout
 ci:
 	@echo "ci: reference model"
 	python3 -m pytest -q tests
+	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
+	@echo "ci: done"
+
+# The sources, the bench and its coverage, beside the layout
+ci-function:
 	@echo "ci: sign-off of the sources, the bench and its coverage"
-	signoff run signoff/rse_port.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_port_function -j 4
-	signoff run signoff/rse_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_top_function -j 4
+	signoff run signoff/rse_port.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_port_function -j 3
+	signoff run signoff/rse_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_top_function -j 3
+
+# The flow at full size to the routed layouts, with its gates
+ci-layout:
 	@echo "ci: flow at full size to the routed layouts"
-	$(MAKE) port-final port-abstract port-check
-	$(MAKE) top-final top-check
+	$(MAKE) port-final
+	$(MAKE) -j 3 port-abstract
+	$(MAKE) port-check top-final top-check
 	python3 scripts/layout_gate.py rse_port build/rse_port/final.log --drc build/rse_port/final_drc.rpt
 	python3 scripts/layout_gate.py rse_top build/rse_top/final.log --drc build/rse_top/final_drc.rpt
 	@echo "ci: equivalence of the routed netlists"
 	$(MAKE) equiv
 	@echo "ci: constraints and taps on the placed levels"
-	signoff run signoff/rse_port.toml --early build/rse_port/place.def --out $(CI)/rse_port_early -j 4
-	signoff run signoff/rse_top.toml --early build/rse_top/place.def --out $(CI)/rse_top_early -j 4
-	@echo "ci: done"
+	signoff run signoff/rse_port.toml --early build/rse_port/place.def --out $(CI)/rse_port_early -j 3
+	signoff run signoff/rse_top.toml --early build/rse_top/place.def --out $(CI)/rse_top_early -j 3
 
 # Full sign-off
 # Every level is built from its sources to GDS, the partition's run comes
