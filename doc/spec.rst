@@ -559,9 +559,10 @@ Partition
 The plan put the partition at 70,000 cells of about 0.155 um2, grown 15% by scan, the clock tree
 and repair, at 66% utilization and an aspect ratio of 1.2, or 151 x 126 um. The first synthesis
 at 16 lanes gave about 120,000 cells and 20,300 um2, because each lane takes about 3,400 cells
-and ASAP7's scan flops have only an inverted output. Scan and repair then grew the area by 24%.
-The outline is therefore sized from the synthesized area, 20,300 x 1.24 / 0.66 = 38,100 um2 at
-1.2:1, or 216 x 181 um. Eight lanes would save about 27,000 cells but lengthen the stage table
+and ASAP7's scan flops have only an inverted output. Scan, repair, the clock trees and hold
+repair then grew the area by 28% on the first routed partition. The outline is therefore sized
+from the synthesized area, 20,399 x 1.29 / 0.66 = 39,870 um2 at 1.2:1, or 221 x 185 um, and the
+routed partition uses 64.5% of it. Eight lanes would save about 27,000 cells but lengthen the stage table
 to 25 cycles (eight groups, the last 7 cycles behind, and a quantized latency of 13), past the
 budget of 20, so the partition keeps 16 lanes. The run records keep each step.
 
@@ -604,7 +605,15 @@ levels together, with at most 60 ps of skew inside a partition and 120 ps across
 is about 300 ps at the top to the four partition clock pins, balanced against the partition's own
 tree of about 250 ps, with the SRAMs on the register tree rather than on a macro tree. Each
 receive lane and the transmit domain has its own small tree from its partition pin, at most
-380 ps with 60 ps of skew. Clock wires use M5 and M6 with a non-default rule.
+380 ps with 60 ps of skew. Clock wires use M4 to M6 in the partition (M4 to M7 at the top), and
+the tree builder puts a non-default rule on the upper levels.
+
+Each tree starts at its root clock mux, which is not copied. Copies of a mux split ``scan_clk``
+over nets that the flow buffers as data, and left up to 250 ps between their branches in mode
+shift. In the routed partition the clock tree stage measured ``core_clk`` at 320 to 337 ps from
+the pin with 17 ps of skew, the receive trees at 155 to 183 ps and the transmit tree at 122 to
+126 ps, each with under 7 ps of skew (estimated wires, SS). ``make reports`` measures the routed
+trees at SS and FF, flat across both levels.
 
 Timing budgets
 --------------
