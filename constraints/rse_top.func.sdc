@@ -116,3 +116,12 @@ for {set chain 0} {$chain < 34} {incr chain} {
 set_multicycle_path -setup 2 -to [get_ports scan_out[*]]
 # Keep the hold check of the scan outputs on the launch edge.
 set_multicycle_path -hold 1 -to [get_ports scan_out[*]]
+
+# Scan inputs of the flops in functional mode
+# scan_en is 0 in this mode, so every scan flop captures D and no path into
+# an SI pin is ever captured. The kit's scan flops time SI against the clock
+# whatever scan_en is, and the top's two chains hop between units up to a
+# die width apart. The shift constraints time these paths at scan_clk, and
+# the testbench checks that scan_en and scan_mode stay 0 in every
+# functional run.
+set_false_path -to [get_pins */SI]

@@ -104,3 +104,39 @@ top-check: $(TOP)/place.odb scripts/floorplan_check.tcl
 	@env CHECK_DESIGN=$(TOP)/place.odb CHECK_LEVEL=top CHECK_MAX_CHAIN=12000 \
 		$(PNR_TOOL) -threads 1 -no_splash -exit scripts/floorplan_check.tcl > $(TOP)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP|FLOORPLAN)' $(TOP)/floorplan_check.log; exit $$status
+
+# Hand-off views of the top
+# The timing views are written as the partition's are: one corner a
+# session, from an SDC without set_driving_cell or the scan controls' case
+# analysis, with scan_clk added, so that one view holds both modes' arcs.
+$(TOP)/views/rse_top.view.sdc: constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
+	@mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/rse_top.func.sdc > $@
+	grep -e 'create_clock -name scan_clk' -e 'get_clocks scan_clk\]$$' constraints/rse_top.shift.sdc >> $@
+	@grep -q 'create_clock -name scan_clk' $@ || { echo "view SDC: no scan_clk"; exit 1; }
+
+define top_abstract
+$(TOP)/stamps/abstract_$(1): $(TOP)/final.odb $(TOP)/views/rse_top.view.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/settings.tcl $(TOP_REPAIR_VIEWS) $(TOP_PARTITION)/rse_port_tt.lib
+$(TOP)/views/rse_top_$(1).lib: $(TOP)/stamps/abstract_$(1)
+	@echo "abstract: rse_top $(1)"
+	@$$(call pnr_script,$(TOP_FLOW)/abstract.tcl,$(TOP),$(TOP)/abstract_$(1).log,ABSTRACT_CORNER=$(1))
+endef
+$(foreach corner,ss tt ff,$(eval $(call top_abstract,$(corner))))
+$(TOP)/views/rse_top.lef: $(TOP)/views/rse_top_ss.lib
+
+# Hand-off views of both levels in one folder
+VIEWS := build/views
+VIEWS_PARTITION := build/rse_port
+.PHONY: views
+views: $(VIEWS_PARTITION)/abstract/rse_port.lef $(foreach corner,ss tt ff,$(VIEWS_PARTITION)/abstract/rse_port_$(corner).lib $(TOP)/views/rse_top_$(corner).lib) $(TOP)/views/rse_top.lef
+	@mkdir -p $(VIEWS)
+	cp $(VIEWS_PARTITION)/final.gds $(VIEWS)/rse_port.gds
+	cp $(VIEWS_PARTITION)/final.v $(VIEWS)/rse_port.v
+	cp $(VIEWS_PARTITION)/final.spef $(VIEWS)/rse_port.spef
+	cp $(VIEWS_PARTITION)/abstract/rse_port.lef $(VIEWS_PARTITION)/abstract/rse_port_ss.lib $(VIEWS_PARTITION)/abstract/rse_port_tt.lib $(VIEWS_PARTITION)/abstract/rse_port_ff.lib $(VIEWS)/
+	cp $(TOP)/final.gds $(VIEWS)/rse_top.gds
+	cp $(TOP)/final.v $(VIEWS)/rse_top.v
+	cp $(TOP)/final.spef $(VIEWS)/rse_top.spef
+	cp $(TOP)/views/rse_top.lef $(TOP)/views/rse_top_ss.lib $(TOP)/views/rse_top_tt.lib $(TOP)/views/rse_top_ff.lib $(VIEWS)/
+	cp constraints/rse_top.func.sdc constraints/rse_top.shift.sdc $(VIEWS)/
+	@ls $(VIEWS)

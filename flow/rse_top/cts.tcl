@@ -44,6 +44,14 @@ puts "cts: $link_buffers link clock buffers"
 # Build the trees
 # core_clk runs from its north pin to the top's registers behind the clock
 # mux and to the four partition pins. The partitions are balanced below.
+# Lock the clock mux beside the core_clk pin
+# Left free, the tree builder moved the mux to the middle of its loads and
+# spent about 270 ps of wire before it.
+foreach inst [$block getInsts] {
+    if {[string match u_clock_mux.* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 route_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 set_propagated_clock [all_clocks]
 
