@@ -119,15 +119,15 @@ $(PORT)/flow.sdc: constraints/rse_port.func.sdc
 # Partition views
 # Each corner's timing view is written from the routed partition in a session
 # of its own, since with several corners loaded the fast view takes the slow
-# clock-to-output. Its SDC drops set_driving_cell, whose delay would enter
-# every arc, and the case analysis on the scan controls, and adds scan_clk,
-# so that one view holds the arcs of both modes: the top picks them by the
-# clocks that each of its modes defines.
-$(PORT)/abstract/rse_port.view.sdc: constraints/rse_port.func.sdc constraints/rse_port.shift.sdc
+# clock-to-output. Its SDC is the mode-func SDC without set_driving_cell,
+# whose delay would enter every arc. Sign-off takes one view a corner for the
+# whole top, so the view is of mode func. A view that also held scan_clk's
+# arcs left, in an early run of the top, the partitions' scan_clk pins
+# without a clock in mode func and their functional clock pins without one
+# in mode shift.
+$(PORT)/abstract/rse_port.view.sdc: constraints/rse_port.func.sdc
 	@mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_case_analysis constraints/rse_port.func.sdc > $@
-	grep -e 'create_clock -name scan_clk' -e 'get_clocks scan_clk\]$$' constraints/rse_port.shift.sdc >> $@
-	@grep -q 'create_clock -name scan_clk' $@ || { echo "view SDC: no scan_clk"; exit 1; }
+	grep -v set_driving_cell $< > $@
 
 define port_abstract
 $(PORT)/stamps/abstract_$(1): $(PORT)/final.odb $(PORT)/abstract/rse_port.view.sdc $(PORT_FLOW)/abstract.tcl $(PORT_FLOW)/settings.tcl

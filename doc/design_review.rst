@@ -37,7 +37,8 @@ so.
        SS on all 320 bits.
      - high
      - Capture on the falling edge of ``rx_clk_L``, about 210 ps setup and 670 ps hold slack.
-     - sign-off timing of the receive ports at SS and FF: not run yet (no routed layout)
+     - full sign-off run of the routed partition: setup and hold of the receive ports pass at
+       SS, TT and FF in mode func (record 008)
    * - R4
      - A reset of one side of a Gray FIFO in mid-traffic lets the core see a false "not full"
        and the transmit side resend old flits with valid CRCs.
@@ -77,16 +78,17 @@ so.
      - medium
      - 480 ps per stage inside a partition, 380 ps across levels, boundary paths registered on
        both sides.
-     - placed timing at SS: the partition meets it (+7.26 ps); the top does not yet and is
-       listed open
+     - full sign-off run of the routed partition: setup and hold met in mode func at every
+       corner (record 008); the top misses setup and is listed open (record 009)
    * - R10
      - The planned 140 x 117 um partition is at 66% before scan, tree and repair; the SRAM field
        does not fit west of the notch.
      - high
      - Partition about 151 x 126 um, top about 712 x 395 um, corrected after the first
        synthesis.
-     - floorplan check at both levels: passes on the corrected outlines (partition 216 x 181 um,
-       top 917 x 509 um), which the measured cell count forced
+     - floorplan check at both levels: passes on the corrected outlines (partition 221 x 185 um,
+       top 935 x 519 um), which the measured cell count forced; layout figures of the routed
+       partition: 64.5% utilization (record 007)
    * - R11
      - An E4M3 element of 448 at a large scale overflows FP32; NaN scales and elements have no
        rule.

@@ -581,19 +581,21 @@ Top
 The top is an L-shape with a 1.8:1 bounding box. The link management microcontroller holds the
 north-east notch, 35% of the width and 45% of the height. The four partitions sit in a row along
 the south edge with 10 um channels, ``u_port0`` flush with the west edge and ``u_port3`` under
-the notch, so the partition row sets the width. With the measured partition of 216 um the box is
-about 917 x 509 um and the notch 321 x 229 um, where the plan had 712 x 395 um. The SRAM field
+the notch, so the partition row sets the width. With the measured partition of 221 um the box is
+935.6 x 519.8 um and the notch 327.5 x 233.8 um, where the plan had 712 x 395 um. The SRAM field
 lies west of the notch above the partitions, about 524 um wide and 170 um tall. It has four port
 groups from west to east in port order, each of two rows of six upright SRAMs (16.72 x 84 um,
 1,404 um2) in mirrored pairs whose pin edges face an 8 um pin channel. The plan's 4 um channel
 left global routing 619 tracks short at the field's south edge, where the buffers' SRAM-side
-registers and their wires gather.
+registers and their wires gather. The channels between the partitions hold no rows, since cells
+placed there had no way out over the partitions, and the field stands 11.88 um above the
+partition row, the only horizontal route across the partitions below M7.
 
 Port 3's group sits at the east end, against the notch. Its 768 bits of staging and drain traffic
 run to ``u_port3`` through two pipeline stages each way, placed in the free area under the notch.
 The fill and drain pins are on the north edge west of the notch, each port's above its own group,
 and the buffer's interface registers sit in the strip between those pins and the field (about
-140 um at the corrected size). ``core_clk`` enters at the
+148 um at the corrected size). ``core_clk`` enters at the
 middle of that edge. Every top channel is at most 12 um wide. The top routes on M1 to M7 and
 crosses the partitions on M7 only.
 

@@ -107,13 +107,10 @@ top-check: $(TOP)/place.odb scripts/floorplan_check.tcl
 
 # Hand-off views of the top
 # The timing views are written as the partition's are: one corner a
-# session, from an SDC without set_driving_cell or the scan controls' case
-# analysis, with scan_clk added, so that one view holds both modes' arcs.
-$(TOP)/views/rse_top.view.sdc: constraints/rse_top.func.sdc constraints/rse_top.shift.sdc
+# session, of mode func, from an SDC without set_driving_cell.
+$(TOP)/views/rse_top.view.sdc: constraints/rse_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_case_analysis constraints/rse_top.func.sdc > $@
-	grep -e 'create_clock -name scan_clk' -e 'get_clocks scan_clk\]$$' constraints/rse_top.shift.sdc >> $@
-	@grep -q 'create_clock -name scan_clk' $@ || { echo "view SDC: no scan_clk"; exit 1; }
+	grep -v set_driving_cell $< > $@
 
 define top_abstract
 $(TOP)/stamps/abstract_$(1): $(TOP)/final.odb $(TOP)/views/rse_top.view.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/settings.tcl $(TOP_REPAIR_VIEWS) $(TOP_PARTITION)/rse_port_tt.lib

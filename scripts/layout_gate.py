@@ -73,8 +73,11 @@ def main():
         if lines and not violations:
             print(f"layout gate: {args.level}: {args.drc} holds lines but no violation this gate can read")
             return 1
-        if violations:
-            print(f"layout gate: {args.level}: {violations} router violations in {args.drc}")
+        rows = listed(args.level, "routing:rules/any", keys)
+        if violations and rows:
+            print(f"layout gate: {args.level}: {violations} router violations in {args.drc}, listed as {rows[0]}")
+        elif violations:
+            print(f"layout gate: {args.level}: {violations} router violations in {args.drc}, not listed in {args.pending}")
             failures += 1
         else:
             print(f"layout gate: {args.level}: no router violations")
