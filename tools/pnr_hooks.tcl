@@ -23,9 +23,9 @@ proc route_check {report} {
 }
 
 # Repair on extracted parasitics, each round routed again and kept only where it gains
-proc route_repair_timing {setup_margin hold_margin rules} {
+proc route_repair_timing {setup_margin hold_margin rules {route_args {}}} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 0]
+        -extract_args [list -ext_model_file $rules] -route_args [concat [list -or_seed 0] $route_args]
 }
 
 # GDS of the design with the layouts of its cells
