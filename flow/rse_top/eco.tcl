@@ -13,7 +13,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-route_repair_timing $setup_margin $hold_margin $rules
+route_repair_timing $setup_margin $hold_margin $rules [list -droute_end_iter $route_iterations]
 
 # Route again the nets that the wiring check faults
 set block [ord::get_db_block]
@@ -29,7 +29,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -or_seed $round
+    detailed_route -or_seed $round -droute_end_iter $route_iterations
 }
 
 # Time the repaired layout

@@ -243,3 +243,5 @@ set gds_files [list \
     $partition_gds]
 set gds_empty_cells {^fakeram_256x128$}
 
+# Detailed routing
+set route_iterations 20

@@ -28,7 +28,7 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 10 -format end
 
 # Repair hold, routed again where cells were added
-route_repair_timing 0 $hold_margin $rules
+route_repair_timing 0 $hold_margin $rules [list -droute_end_iter $route_iterations]
 
 route_extract_for_timing $rules
 report_worst_slack -max
