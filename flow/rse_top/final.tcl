@@ -6,7 +6,15 @@ read_repair_stage shift
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Fillers and decaps in every gap of the rows, on the supply nets
-filler_placement $filler_cells
+# Rows take the implant of the cells beside each gap, so both flavours are
+# listed.
+set fillers {}
+foreach vt {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
