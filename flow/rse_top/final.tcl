@@ -27,7 +27,9 @@ save_stage final
 write_verilog [file join $build_dir final.v]
 
 # Parasitics and timing
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# The top's route still leaves shorts, which would stop a plain extraction.
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_final_hooks.tcl]
+route_extract_with_faults [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
 foreach corner {ss ff} {
