@@ -52,6 +52,20 @@ func constraints make paths into SI pins false, with the reason and the testbenc
    * - SI paths false in func, mux locked
      - -171.1 ps, -26.0 ns
      - -315.1 ps, -12.3 ps, 19 edges
+   * - same scripts in the CI run of commit 5626553
+     - -159.5 ps, -32.0 ns
+     - -285.5 ps, +14.6 ps (before repair -521.9 ps)
+
+In the CI run of commit 5626553 (build of a fresh clone) the top then reached GDS. Detailed
+routing stopped after its 20 iterations with 3,467 violations, about half of them shorts on M6,
+and 55 wiring faults; the ECO stage's rounds ended at setup -206.6 ps and hold +4.64 ps and
+routed the faulted nets again (0 wiring faults). The shift-mode stage left hold in mode shift at
+-63.5 ps at FF. The final stage first stopped twice: the top listed only RVT fillers (DPL-0050),
+and extraction refused the layout's 480 shorts (RCX-0577). With both mended (commits 847b109 and
+3902d22, the run resumed from the final stage), the routed top has setup -208.2 ps (TNS
+-43.7 ns) at SS, hold +4.72 ps at FF, 3,787 router violations and no wiring fault, and its GDS,
+with the partitions' GDS merged, was written. ``core_clk`` reached the top's registers 401 to
+757 ps after its pin at the clock tree stage. No sign-off run has timed the routed top.
 
 What is left
 ------------
@@ -63,3 +77,13 @@ and bottom edges of their region under the notch. Moving the partition's staging
 to the west end of its north edge would shorten the first, but it moves the partition's own
 prefetch region and was not tried. ``repair_design`` on the global routes stopped with an
 internal error of the router and is left out of the global-route stage.
+
+Partition view in mode shift
+----------------------------
+
+For one run the partition's timing views held the arcs of both modes (written without the case
+analysis on the scan controls and with ``scan_clk`` added). The early sign-off of the top then
+failed in mode func as well: the partitions' ``scan_clk`` pins had no clock and ``scan_clk`` no
+input delay, while in mode shift the 24 functional clock pins still had none. Sign-off takes one
+view a corner for a hardened block, so the views are of mode func again, and the top's mode
+shift stays open; the flat timing script times mode shift across both levels instead.

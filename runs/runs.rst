@@ -130,6 +130,26 @@ fix of each step.
      - 0
      - 120,532 synthesized; 64.5% utilization
      - 007
+   * - partition, full sign-off
+     - ``rse_port``
+     - final (GDS), sign-off
+     - met at SS, TT, FF in both modes
+     - 0
+     - met
+     - 0
+     - 0
+     - 120,532 synthesized; 64.5% utilization
+     - 008
+   * - top, routed in the CI run of 5626553
+     - ``rse_top``
+     - final (GDS)
+     - -208.2
+     - -43,737
+     - +4.72 (func), -63.5 (shift)
+     - 19 edges at global route
+     - 3,787
+     - 69,686 synthesized; 61.1% of the L
+     - 009
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -149,3 +169,10 @@ fix of each step.
      - 0.971
      - 19
      - 002
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 38f5973, the last commit that changed ``rtl/``; every run above from
+record 007 on used it. From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit and in a run record.
