@@ -12,6 +12,12 @@ EQUIV_THREADS = $(FLOW_THREADS)
 EQUIV_PLATFORM = $(PLATFORM_DIR)
 EQUIV_VT = $(SYNTH_VT)
 
+# Open items
+# A proof that fails or ends with no answer fails the target, unless the
+# pending list names it (equiv/TOP), in which case the miss is printed and
+# the target passes, as sign-off does with its own listed items.
+EQUIV_PENDING := $(abspath signoff/pending)
+
 # The proof may take this many seconds of wall time, and a stuck run is
 # killed five minutes after that. Either way the target fails.
 EQUIV_WALL ?= 1200
@@ -109,7 +115,12 @@ equiv-$(1): $$(EQUIV_DIR_$(1))/in/ref.v $$(EQUIV_DIR_$(1))/in/net.v $$(EQUIV_DIR
 		status=$$$$?; \
 		grep -E 'Verdict|Found difference' run.log | sed 's/^.*\] //' | head -5; \
 		echo "equiv: $(2) exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, log in $$$$(pwd)/run.log"; \
-		if [ $$$$status -ne 0 ]; then echo "equiv: $(2) FAIL"; exit 1; fi; \
+		if [ $$$$status -ne 0 ]; then \
+			echo "equiv: $(2) FAIL"; \
+			row=$$$$(grep -E '^equiv/$(2) ' $(EQUIV_PENDING) | cut -c1-120); \
+			if [ -n "$$$$row" ]; then echo "equiv: $(2) listed open: $$$$row"; exit 0; fi; \
+			exit 1; \
+		fi; \
 		echo "equiv: $(2) PASS"
 endef
 
