@@ -87,3 +87,13 @@ failed in mode func as well: the partitions' ``scan_clk`` pins had no clock and 
 input delay, while in mode shift the 24 functional clock pins still had none. Sign-off takes one
 view a corner for a hardened block, so the views are of mode func again, and the top's mode
 shift stays open; the flat timing script times mode shift across both levels instead.
+
+Equivalence of the routed top
+-----------------------------
+
+In the same CI run the proof of the routed top's netlist against the RTL ended with no answer
+(budget exhausted after 1,043 s, no relation found between the registers). The synthesis stages
+that guide the proof were left out, since they name the partition as a module defined nowhere,
+and the top's repairs had rebuilt over 5,000 logic cones. The placed top of commit 2004c8c had
+been proved in 18 s. The miss stands in ``signoff/pending`` as ``equiv/rse_top``, and the
+equivalence target prints it and passes only while it is listed.

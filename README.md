@@ -44,7 +44,8 @@ Closed:
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
 Open: in the partition's sign-off run, one pin 0.4 ps over its slew limit and the gate-level
-simulation, which fails on both netlists for a cause not yet found (record 008); the top's timing (setup and the `core_clk` insertion delay), the top's router violations and its hold in mode shift, the throughput goal
+simulation, which fails on both netlists for a cause not yet found (record 008); the top's timing (setup and the `core_clk` insertion delay), the top's router violations and its hold in mode shift, the equivalence of the routed top
+(ended with no answer), the throughput goal
 at port 3, the cell count against the plan, the partition's timing view in mode shift at the
 top, and a sign-off run of the routed top, which has not been made.
 
