@@ -92,7 +92,7 @@ $$(EQUIV_DIR_$(1))/in/stages/ladder.txt: $$(EQUIV_DB_$(1))
 		|| { echo "equiv: $(2) has no synthesis stages in $$(EQUIV_STAGES_$(1))"; exit 1; }
 	@rm -rf $$(@D) && mkdir -p $$(@D) && cp -r $$(EQUIV_STAGES_$(1))/. $$(@D)/
 
-$$(EQUIV_DIR_$(1))/job.yaml: tools/equiv.yaml.in tools/equiv.mk
+$$(EQUIV_DIR_$(1))/job.yaml: tools/equiv.yaml.in tools/equiv.mk FORCE
 	@mkdir -p $$(@D)
 	@sed -e 's|@TOP@|$(2)|' \
 		-e "s|@LIBS@|$$(subst $$(EQUIV_SPACE),$$(EQUIV_COMMA) ,$$(foreach lib,$$(EQUIV_LIBS_$(1)),'$$(lib)'))|" \
