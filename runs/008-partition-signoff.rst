@@ -46,8 +46,15 @@ Second run
        every start, reports drain beats of unknown type from its first drain words (``port 0
        drain beat of unknown type 9`` at 354 ns)
 
+The run ended SIGNOFF FAIL after 3 h 17 min, with drc (3 of 3) and mutants passing as well.
+Besides electrical and gatesim, five checks failed without a verdict on the design: the audit
+session of the timing group (mode func, SS) had not finished after 60 minutes, so clocks, sdc,
+constrained and exceptions ended with a time-out, and record found no row for the partition in
+``runs/signoff.csv``, which only a run with ``--record`` writes. All seven stand in
+``signoff/pending``.
+
 The gate-level failure is not understood yet. The bench passes on the RTL, and both netlists
 are proved equal to the RTL with the scan controls held at 0, so the next step is to compare
-the first drain word of a gate-level run with the RTL run cycle by cycle. The checks that had
-not reported when this record was written (drc, clocks, mutants and the rest) are in the run's
-own report, ``build/signoff/rse_port/report.json``, once it ends; they are not claimed here.
+the first drain word of a gate-level run with the RTL run cycle by cycle. The timing audit needs
+a larger ``patience``; the mean-arrival helper of the constraints, which looks up one arrival a
+register behind a built tree, is the likely cost.

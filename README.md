@@ -32,9 +32,9 @@ named in each row; the run records are in `runs/`. Every open item stands in
 Closed:
 
 * the routed partition: no router violation and no wiring fault, setup and hold met in the flow
-  at SS and FF on extracted parasitics, and in its full sign-off run all 30 slack items in both
-  modes at SS, TT and FF, with lvs, grid, ir, power, routing, crossings, equivalence, bench and
-  coverage passing (record 008);
+  at SS and FF on extracted parasitics, and in its full sign-off run (SIGNOFF FAIL, 20 checks
+  passed) all 30 slack items in both modes at SS, TT and FF, with drc, lvs, grid, ir, power,
+  routing, crossings, equivalence, structure, bench, coverage and mutants passing (record 008);
 * sign-off of the sources, the bench, its coverage (100% of lines and 99.6% of branches) and the
   mutants at both levels, with all twelve bench runs passing;
 * the equivalence of the routed partition with the RTL, and the scan shift simulation through
@@ -43,8 +43,10 @@ Closed:
   partition (64.5% utilization, no SLVT cells, M1 to M6);
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
-Open: in the partition's sign-off run, one pin 0.4 ps over its slew limit and the gate-level
-simulation, which fails on both netlists for a cause not yet found (record 008); the top's timing (setup and the `core_clk` insertion delay), the top's router violations and its hold in mode shift, the equivalence of the routed top
+Open: in the partition's sign-off run, one pin 0.4 ps over its slew limit, the gate-level
+simulation, which fails on both netlists for a cause not yet found, the clocks, sdc,
+constrained and exceptions checks, whose timing audit timed out after 60 minutes, and the run
+record (record 008); the top's timing (setup and the `core_clk` insertion delay), the top's router violations and its hold in mode shift, the equivalence of the routed top
 (ended with no answer), the throughput goal
 at port 3, the cell count against the plan, the partition's timing view in mode shift at the
 top, and a sign-off run of the routed top, which has not been made.
