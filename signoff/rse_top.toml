@@ -1,4 +1,7 @@
 include = ["signoff/rse_top.limits.toml", "signoff/rse_top.power.toml"]
+# Tool sessions may take up to four times their usual time-out: the timing
+# audit of the routed design ran past the usual 60 minutes.
+patience = 4
 design = "designs/rse_top.json"
 
 [vars]
