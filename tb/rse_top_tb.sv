@@ -49,40 +49,40 @@ module rse_top_tb;
   } drain_expect_t;
 
   // Run settings
-  bit verbose;
+  bit verbose = 0;
   string test_name;
-  int core_period;
-  int core_high;
-  int seed;
-  bit ring_mode;
-  int failures;
+  int core_period = 0;
+  int core_high = 0;
+  int seed = 0;
+  bit ring_mode = 0;
+  int failures = 0;
 
   // Pins
-  logic core_clk;
-  logic core_rst_n;
-  logic scan_clk;
-  logic scan_mode;
-  logic scan_en;
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
   logic [33:0] scan_in = '0;
   wire [33:0] scan_out;
 
-  logic rx_clk_gen [PORTS][4];
-  logic [79:0] rx_data_gen [PORTS][4];
+  logic rx_clk_gen [PORTS][4] = '{default: '{default: 0}};
+  logic [79:0] rx_data_gen [PORTS][4] = '{default: '{default: 0}};
   wire rx_clk_pin [PORTS][4];
   wire [79:0] rx_data_pin [PORTS][4];
-  logic rx_rst_n [PORTS];
-  logic tx_clk [PORTS];
+  logic rx_rst_n [PORTS] = '{default: 0};
+  logic tx_clk [PORTS] = '{default: 0};
   wire [79:0] tx_data [PORTS][4];
-  logic tx_rst_n [PORTS];
+  logic tx_rst_n [PORTS] = '{default: 0};
   wire [1:0] rx_credit [PORTS];
-  logic [1:0] tx_credit_gen [PORTS];
+  logic [1:0] tx_credit_gen [PORTS] = '{default: 0};
   wire [1:0] tx_credit_pin [PORTS];
-  logic fill_valid [PORTS];
-  logic [511:0] fill_data [PORTS];
+  logic fill_valid [PORTS] = '{default: 0};
+  logic [511:0] fill_data [PORTS] = '{default: 0};
   wire fill_ready [PORTS];
   wire drain_valid [PORTS];
   wire [255:0] drain_data [PORTS];
-  logic drain_ready [PORTS];
+  logic drain_ready [PORTS] = '{default: 0};
 
   // Loop the ports into a ring when asked: port N tx feeds port N+1 rx
   for (genvar p = 0; p < PORTS; p++) begin : g_ring
@@ -135,10 +135,10 @@ module rse_top_tb;
 `undef RSE_PORT_PINS
 
   // Failure reporting
-  int rx_latency_max;
-  int rx_latency_count;
-  int flit_latency_min;
-  int flit_latency_count;
+  int rx_latency_max = 0;
+  int rx_latency_count = 0;
+  int flit_latency_min = 0;
+  int flit_latency_count = 0;
 
   task automatic finish_run();
     if (rx_latency_count > 0) $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
@@ -221,8 +221,8 @@ module rse_top_tb;
   end
 
   // Core edge history for the latency figures
-  int core_edges;
-  longint core_time [HISTORY];
+  int core_edges = 0;
+  longint core_time [HISTORY] = '{default: 0};
 
   function automatic int last_core_edge_before(input longint limit);
     int index;
@@ -243,25 +243,25 @@ module rse_top_tb;
   // ------------------------------------------------------------------
   logic [639:0] up_queue [PORTS][$];
   int up_queue_index [PORTS][$];
-  logic [79:0] up_words [PORTS][4][RING];
-  int up_word_seq [PORTS][RING];
-  int up_word_count [PORTS];
-  int up_credits [PORTS];
-  logic [1:0] up_sync1 [PORTS];
-  logic [1:0] up_sync2 [PORTS];
-  bit up_ready [PORTS];
-  bit up_enable [PORTS];
-  bit up_break_align [PORTS][4];
-  int up_sent [PORTS];
-  int up_skew [PORTS][4];
-  int up_spacing [PORTS];
-  int up_idle_slots [PORTS];
+  logic [79:0] up_words [PORTS][4][RING] = '{default: '{default: '{default: 0}}};
+  int up_word_seq [PORTS][RING] = '{default: '{default: 0}};
+  int up_word_count [PORTS] = '{default: 0};
+  int up_credits [PORTS] = '{default: 0};
+  logic [1:0] up_sync1 [PORTS] = '{default: 0};
+  logic [1:0] up_sync2 [PORTS] = '{default: 0};
+  bit up_ready [PORTS] = '{default: 0};
+  bit up_enable [PORTS] = '{default: 0};
+  bit up_break_align [PORTS][4] = '{default: '{default: 0}};
+  int up_sent [PORTS] = '{default: 0};
+  int up_skew [PORTS][4] = '{default: '{default: 0}};
+  int up_spacing [PORTS] = '{default: 0};
+  int up_idle_slots [PORTS] = '{default: 0};
   int up_flit_job_index [PORTS][$];
 
   // Receive latency bookkeeping, by DATA flit number since the last restart
   longint capture_time [PORTS][$];
   int capture_lanes [PORTS][$];
-  bit latency_ok [PORTS];
+  bit latency_ok [PORTS] = '{default: 0};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_upstream
     logic [639:0] current;
@@ -337,7 +337,7 @@ module rse_top_tb;
   // Credit toggles seen at rx_credit[0], with the core edge that made each
   // ------------------------------------------------------------------
   int toggle_edge [PORTS][$];
-  logic [1:0] credit_seen [PORTS];
+  logic [1:0] credit_seen [PORTS] = '{default: 0};
   // The values seen at edge n were made by edge n - 1
   always @(posedge core_clk) begin
     int flit;
@@ -379,26 +379,26 @@ module rse_top_tb;
   // Downstream receivers: deskew, check and return credits
   // ------------------------------------------------------------------
   tx_expect_t exp_tx [PORTS][$];
-  bit quiet [PORTS];
-  int tx_reset_window [PORTS];
+  bit quiet [PORTS] = '{default: 1};
+  int tx_reset_window [PORTS] = '{default: 0};
   logic [79:0] down_lane_queue [PORTS][4][$];
   int down_lane_edge [PORTS][4][$];
-  bit down_found [PORTS][4];
-  bit down_locked [PORTS];
-  int down_position [PORTS];
-  logic [79:0] down_word0 [PORTS][4];
-  int down_word0_edge [PORTS];
-  int down_received [PORTS];
-  int down_returned [PORTS];
-  int down_outstanding [PORTS];
-  int down_skipped [PORTS];
-  int down_credit_hold [PORTS];
-  int down_credit_delay [PORTS];
-  bit down_ready_hold [PORTS];
+  bit down_found [PORTS][4] = '{default: '{default: 0}};
+  bit down_locked [PORTS] = '{default: 0};
+  int down_position [PORTS] = '{default: 0};
+  logic [79:0] down_word0 [PORTS][4] = '{default: '{default: 0}};
+  int down_word0_edge [PORTS] = '{default: 0};
+  int down_received [PORTS] = '{default: 0};
+  int down_returned [PORTS] = '{default: 0};
+  int down_outstanding [PORTS] = '{default: 0};
+  int down_skipped [PORTS] = '{default: 0};
+  int down_credit_hold [PORTS] = '{default: 0};
+  int down_credit_delay [PORTS] = '{default: 0};
+  bit down_ready_hold [PORTS] = '{default: 0};
   longint down_credit_due [PORTS][$];
-  int tx_edges [PORTS];
-  longint tx_time [PORTS][HISTORY];
-  bit check_flit_latency [PORTS];
+  int tx_edges [PORTS] = '{default: 0};
+  longint tx_time [PORTS][HISTORY] = '{default: '{default: 0}};
+  bit check_flit_latency [PORTS] = '{default: 0};
 
   task automatic down_restart(input int p);
     for (int l = 0; l < 4; l++) begin
@@ -548,8 +548,8 @@ module rse_top_tb;
   // Fill channel drivers
   // ------------------------------------------------------------------
   logic [511:0] fill_queue [PORTS][$];
-  int fill_gap [PORTS];
-  bit fill_hold [PORTS];
+  int fill_gap [PORTS] = '{default: 0};
+  bit fill_hold [PORTS] = '{default: 0};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_fill
     always @(posedge core_clk) begin
@@ -590,13 +590,13 @@ module rse_top_tb;
   drain_expect_t exp_drain [PORTS][$];
   logic [63:0] read_data [PORTS][$];
   logic [3:0] read_addr [PORTS][$];
-  int drain_remaining [PORTS];
-  bit drain_end_flag [PORTS];
-  bit drain_error_flag [PORTS];
-  int drain_words [PORTS];
-  int drain_error_jobs [PORTS];
-  int drain_stall [PORTS];
-  bit drain_hold [PORTS];
+  int drain_remaining [PORTS] = '{default: 0};
+  bit drain_end_flag [PORTS] = '{default: 0};
+  bit drain_error_flag [PORTS] = '{default: 0};
+  int drain_words [PORTS] = '{default: 0};
+  int drain_error_jobs [PORTS] = '{default: 0};
+  int drain_stall [PORTS] = '{default: 0};
+  bit drain_hold [PORTS] = '{default: 0};
   longint drain_word_time [PORTS][$];
 
   task automatic drain_restart(input int p);
@@ -800,8 +800,8 @@ module rse_top_tb;
 
   endclass
 
-  int job_serial [PORTS];
-  int ring_round;
+  int job_serial [PORTS] = '{default: 0};
+  int ring_round = 0;
 
   // Job planning, register access and tests, kept in a class so that every task is compiled
   // once instead of inlined at each call
@@ -1007,6 +1007,15 @@ module rse_top_tb;
       wait_core(80);
       @(negedge core_clk);
       core_rst_n = 1;
+      // The outputs are checked from here on: before the first edges of the
+      // reset they hold whatever state the registers started in, so the
+      // downstream receivers search for alignment again and the drain
+      // monitors wait for a new header.
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        down_restart(p);
+        drain_restart(p);
+      end
       for (int p = 0; p < PORTS; p++) begin
         rx_rst_n[p] = 1;
         tx_rst_n[p] = 1;
