@@ -99,7 +99,9 @@ dict for {name old_net} $sram_clock_net {
             set feed [[[$iterm getInst] findITerm A] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock"]
+    # The buffer and its net take different names: a netlist may not give an
+    # instance and a wire one name.
+    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
