@@ -87,10 +87,18 @@ $$(EQUIV_DIR_$(1))/in/net.v: $$(EQUIV_DB_$(1)) tools/equiv_netlist.tcl
 		&& grep -E '^equiv: ' $$(EQUIV_DIR_$(1))/netlist.log \
 		|| { grep -E '^(Error|\[ERROR)' $$(EQUIV_DIR_$(1))/netlist.log | tail -20; exit 1; }
 
-$$(EQUIV_DIR_$(1))/in/stages/ladder.txt: $$(EQUIV_DB_$(1))
+# The stages name a boxed module (the partition, at the top) without
+# defining it, and the checker then reads none of them: each stage gets the
+# declarations of the boxes that came with the reference.
+$$(EQUIV_DIR_$(1))/in/stages/ladder.txt: $$(EQUIV_DB_$(1)) $$(EQUIV_DIR_$(1))/in/ref.v
 	@test -f $$(EQUIV_STAGES_$(1))/ladder.txt \
 		|| { echo "equiv: $(2) has no synthesis stages in $$(EQUIV_STAGES_$(1))"; exit 1; }
 	@rm -rf $$(@D) && mkdir -p $$(@D) && cp -r $$(EQUIV_STAGES_$(1))/. $$(@D)/
+	@if [ -n "$$(EQUIV_BOXES_$(1))" ]; then \
+		test -s $$(EQUIV_DIR_$(1))/in/ref.v.boxes \
+			|| { echo "equiv: $(2) reference has no box declarations"; exit 1; }; \
+		for stage in $$(@D)/*.v; do cat $$(EQUIV_DIR_$(1))/in/ref.v.boxes >> $$$$stage; done; \
+	fi
 
 $$(EQUIV_DIR_$(1))/job.yaml: tools/equiv.yaml.in tools/equiv.mk FORCE
 	@mkdir -p $$(@D)
