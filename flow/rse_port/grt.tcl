@@ -14,11 +14,8 @@ report_worst_slack -min
 report_tns
 
 # Repair on the global routes, then route the changed nets again
-# Slews are repaired to 10% under their limits: the scan clock's input net
-# read 320.4 ps against 320 ps in sign-off's extraction of the routed
-# partition (record 008), where the global routes had read it under.
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
