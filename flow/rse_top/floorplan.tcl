@@ -297,25 +297,9 @@ set_io_pin_constraint -pin_names $control_pins \
 
 place_pin -pin_name core_clk -layer M5 -location [list $north_mid [expr {$die_height - 0.1}]] -force_to_die_boundary
 
-# The core grid's M5 straps run to the north and south die edges, where a pin
-# on M5 over a strap shorts it: the routed top had 79 such shorts and 104
-# spacing faults (record 010). Each strap pair and a clearance on either side
-# is kept free of pins on those edges.
-set strap_width [dict get $m5_strap -width]
-set strap_pair [expr {2 * $strap_width + [dict get $m5_strap -spacing]}]
-set strap_clearance 0.2
-set strap_exclusions {}
-for {set x [dict get $m5_strap -offset]} {$x < $die_width} {set x [expr {$x + [dict get $m5_strap -pitch]}]} {
-    set x0 [format %.3f [expr {max(0.0, $x - $strap_clearance)}]]
-    set x1 [format %.3f [expr {min($die_width, $x + $strap_pair + $strap_clearance)}]]
-    lappend strap_exclusions -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
-}
-puts "floorplan: [expr {[llength $strap_exclusions] / 4}] M5 strap pairs kept free of pins on the north and south edges"
-
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
     -min_distance $pin_min_distance -min_distance_in_tracks \
-    -exclude top:[format %.3f $notch_x0]-[format %.3f $die_width] -exclude right:[format %.3f $notch_y0]-[format %.3f $die_height] \
-    {*}$strap_exclusions
+    -exclude top:[format %.3f $notch_x0]-[format %.3f $die_width] -exclude right:[format %.3f $notch_y0]-[format %.3f $die_height]
 
 # Save the floorplan
 
