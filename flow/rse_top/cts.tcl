@@ -99,9 +99,7 @@ dict for {name old_net} $sram_clock_net {
             set feed [[[$iterm getInst] findITerm A] getNet]
         }
     }
-    # The buffer and its net take different names: a netlist may not give an
-    # instance and a wire one name.
-    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
+    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed

@@ -37,14 +37,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Join the SRAM supply pins
 # M5 straps over each SRAM cross all of its M4 supply pins, and meet the
-# core's M6 straps above. The core grid's own vias join those M6 straps to
-# M7: a second set from this grid stood beside them and broke the V6 cut
-# spacing 2,368 times in the routed top (record 010).
+# core's M6 straps above.
 
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Join the partition supply pins
 # The partitions carry their supplies on M6, and the core's M7 straps cross
