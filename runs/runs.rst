@@ -150,6 +150,56 @@ fix of each step.
      - 3,787
      - 69,686 synthesized; 61.1% of the L
      - 009
+   * - partition, slews repaired 10% under their limits (withdrawn)
+     - ``rse_port``
+     - final (GDS)
+     - +15.88
+     - 0
+     - +10.06
+     - 0
+     - 0
+     - 120,532 synthesized
+     - 010
+   * - top on that partition's views
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -463.7 at the clock tree
+     - -630,196
+     - +0.78
+     - failed, 316% over port 0's north edge
+     - not run
+     - 69,686 synthesized
+     - 010
+   * - top, port 3's pipeline in two regions (by hand)
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -174.8 at the clock tree
+     - -54,543
+     - +15.00
+     - failed, 16 gcell edges short, 145%
+     - not run
+     - 69,686 synthesized
+     - 010
+   * - top, commit 6045635 (grid and buffer names mended, withdrawn)
+     - ``rse_top``
+     - ECO; shift-mode stage not finished
+     - -286.3 (ECO)
+     - -70,419
+     - -8.21 (func, ECO), -82.8 (shift, before its repair)
+     - passed; 138% at its tightest before repair
+     - 1,972 after detailed routing
+     - 69,686 synthesized
+     - 011
+   * - partition, sign-off with the mended bench (not ended)
+     - ``rse_port``
+     - final (GDS), sign-off
+     - met at SS, TT, FF in both modes (30 of 30)
+     - 0
+     - met
+     - 0
+     - 0
+     - 120,532 synthesized; 64.5% utilization
+     - 011
 
 .. list-table:: Bench runs
    :header-rows: 1

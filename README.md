@@ -23,40 +23,48 @@ and grey) in the strip above them, and port 3's pipeline (orange) under the notc
 
 The design is **not signed off**: only SIGNOFF PASS from the sign-off command `signoff` signs a
 level off, and no run has given it at any level. Both levels are routed at full size to GDS.
-The flow figures below come from the CI run of commit 5626553 (resumed at the top's final stage
-after commits 847b109 and 3902d22), the partition's sign-off figures from its full run on the
-layout of commit 8757b09, which the later commits leave unchanged, and the others from the runs
-named in each row; the run records are in `runs/`. Every open item stands in
-`signoff/pending`.
+The partition's figures come from its full sign-off run of record 008 and the run of record 011
+on the same layout (commit 6045635, which the later commits leave unchanged; that run had not
+ended, waiting on its timing audit); the top's flow figures from the CI run of commit 5626553
+(record 009), whose flow the top has again from commit cbf7add on; the others from the runs
+named in each row. The run records are in `runs/`. Every open item stands in `signoff/pending`.
 
 Closed:
 
 * the routed partition: no router violation and no wiring fault, setup and hold met in the flow
-  at SS and FF on extracted parasitics, and in its full sign-off run (SIGNOFF FAIL, 20 checks
-  passed) all 30 slack items in both modes at SS, TT and FF, with drc, lvs, grid, ir, power,
-  routing, crossings, equivalence, structure, bench, coverage and mutants passing (record 008);
-* sign-off of the sources, the bench, its coverage (100% of lines and 99.6% of branches) and the
-  mutants at both levels, with all twelve bench runs passing;
-* the equivalence of the routed partition with the RTL, and the scan shift simulation through
-  all eight chains of a routed partition (the first of record 007) and all 34 of the placed top;
+  at SS and FF on extracted parasitics, and in its sign-off runs all 30 slack items in both
+  modes at SS, TT and FF, with drc, lvs, grid, ir, power, routing, equivalence, structure,
+  crossings, bench, coverage and mutants passing (record 008; the unfinished run of record 011
+  passed slack, lvs, grid, equivalence, structure, crossings, bench and coverage again);
+* the cause of the gate-level failures: the bench kept state without initial values and judged
+  outputs before the first reset had acted, which failed every netlist and the RTL alike (record
+  010); it now starts from a known state, all 12 tests pass on the RTL from three random seeds
+  and from all ones, and the 46 gate-level runs of record 011 pass (no verdict yet: that run had
+  not ended);
+* sign-off of the sources, the bench, its coverage and the mutants at both levels (the top's in
+  its own run of record 011), with all bench runs passing;
+* the equivalence of the routed partition with the RTL, and of the routed top of the CI run
+  with its RTL once the partition's box is declared in the synthesis stages (record 010);
 * the floorplan and scan check on both placed levels, and the layout figures of the routed
   partition (64.5% utilization, no SLVT cells, M1 to M6);
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
-Open: in the partition's sign-off run, one pin 0.4 ps over its slew limit, the gate-level
-simulation, which fails on both netlists for a cause not yet found, the clocks, sdc,
-constrained and exceptions checks, whose timing audit timed out after 60 minutes, and the run
-record (record 008); the top's timing (setup and the `core_clk` insertion delay), the top's router violations and its hold in mode shift, the equivalence of the routed top
-(ended with no answer), the throughput goal
-at port 3, the cell count against the plan, the partition's timing view in mode shift at the
-top, and a sign-off run of the routed top, which has not been made.
+Open: the partition's one pin 0.4 ps over its slew limit (a fix swung the top's placement and
+was withdrawn, record 010); the partition's timing audit (clocks, sdc, constrained,
+exceptions), its gate-level verdict and its run record, which wait on a run that ends; the top's
+netlist, which sign-off can't read while each SRAM clock buffer bears its net's name, and its
+SRAM grid's V6 faults (both mended in record 011 and withdrawn for the ECO's wiring faults); the
+top's timing (setup, the `core_clk` insertion delay, hold in mode
+shift), its router violations, and a top placement that holds against small changes of its
+inputs (record 010); the throughput goal at port 3; the cell count against the plan; the
+partition's timing view in mode shift at the top; and a full sign-off run of the routed top (record 011).
 
 RTL freeze is declared at commit 38f5973, the last change to `rtl/`: from here an RTL change
 needs a reason from a report, a review or a failing test (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off of the partition, record 008 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off of the partition, records 008 and 011 |
 | Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 007 |
 | Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's scan_clk input), **open** | full sign-off of the partition, record 008 |
 | Top setup slack at SS, 709 ps | met | -208.2 ps (TNS -43.7 ns), **open** | routed top of the CI run of 5626553, flow extraction, record 009 |
