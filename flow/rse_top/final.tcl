@@ -22,6 +22,29 @@ check_placement
 route_check [file join $build_dir final_drc.rpt]
 puts "final: [route_wiring_faults] wiring faults"
 
+# Instances named after a net
+# The clock tree stage names each SRAM clock buffer after the net that it
+# drives. A Verilog module cannot hold an instance and a net of one name, so
+# sign-off could not read the netlist. The instances are renamed here, after
+# routing, so that the layout itself stays as routed.
+set final_block [ord::get_db_block]
+set renamed 0
+foreach inst [$final_block getInsts] {
+    set name [$inst getName]
+    if {[$final_block findNet $name] eq "NULL"} {
+        continue
+    }
+    set new_name "${name}_buffer"
+    if {[$final_block findInst $new_name] ne "NULL" || [$final_block findNet $new_name] ne "NULL"} {
+        error "final: cannot rename $name, since $new_name is taken"
+    }
+    if {![$inst rename $new_name]} {
+        error "final: renaming $name failed"
+    }
+    incr renamed
+}
+puts "final: $renamed instances renamed apart from their nets"
+
 # Database and DEF first: extraction drops the router's patches
 save_stage final
 write_verilog [file join $build_dir final.v]
