@@ -188,10 +188,10 @@ endif
 CI := build/ci
 .PHONY: ci ci-function ci-layout
 ci:
-	@echo "ci: reference model"
+	@echo "ci: reference model ($$(date -u +%T))"
 	python3 -m pytest -q tests
 	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
-	@echo "ci: done"
+	@echo "ci: done ($$(date -u +%T))"
 
 # The sources, the bench and its coverage, beside the layout
 ci-function:
@@ -200,17 +200,41 @@ ci-function:
 	signoff run signoff/rse_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/rse_top_function -j 3
 
 # The flow at full size to the routed layouts, with its gates
+# Each level's early sign-off run judges its placed layout, and runs beside
+# the stages that follow placement, as does the partition's proof beside the
+# top's flow. Three jobs at most at a time: the routing stages take eight
+# threads, and each sign-off run three.
+.PHONY: ci-port-early ci-after-port-place ci-top-early ci-after-top-place ci-equiv-port
 ci-layout:
-	@echo "ci: flow at full size to the routed layouts"
+	@echo "ci: flow at full size to the routed layouts ($$(date -u +%T))"
+	$(MAKE) port-place
+	$(MAKE) -j 2 --output-sync=line ci-port-early ci-after-port-place
+	@echo "ci: layout done ($$(date -u +%T))"
+
+ci-after-port-place:
 	$(MAKE) port-final
 	$(MAKE) -j 3 port-abstract
-	$(MAKE) port-check top-final top-check
+	$(MAKE) port-check top-place
+	$(MAKE) -j 3 --output-sync=line ci-top-early ci-after-top-place ci-equiv-port
+
+ci-after-top-place:
+	$(MAKE) top-final
+	@echo "ci: top routed ($$(date -u +%T))"
 	python3 scripts/layout_gate.py rse_port build/rse_port/final.log --drc build/rse_port/final_drc.rpt
 	python3 scripts/layout_gate.py rse_top build/rse_top/final.log --drc build/rse_top/final_drc.rpt
-	@echo "ci: equivalence of the routed netlists"
-	$(MAKE) equiv
-	@echo "ci: constraints and taps on the placed levels"
+	@echo "ci: equivalence of the routed top"
+	$(MAKE) equiv-top
+
+ci-equiv-port:
+	@echo "ci: equivalence of the routed partition ($$(date -u +%T))"
+	$(MAKE) equiv-port
+
+ci-port-early:
+	@echo "ci: constraints and taps on the placed partition ($$(date -u +%T))"
 	signoff run signoff/rse_port.toml --early build/rse_port/place.def --out $(CI)/rse_port_early -j 3
+
+ci-top-early:
+	@echo "ci: constraints and taps on the placed top ($$(date -u +%T))"
 	signoff run signoff/rse_top.toml --early build/rse_top/place.def --out $(CI)/rse_top_early -j 3
 
 # Full sign-off

@@ -1,7 +1,9 @@
 include = ["signoff/rse_top.limits.toml", "signoff/rse_top.power.toml"]
-# Tool sessions may take up to four times their usual time-out: the timing
-# audit of the routed design ran past the usual 60 minutes.
-patience = 4
+# Tool sessions may take up to eight times their usual time-out. The timing
+# audit of the routed partition searches from each port on its own, about
+# 3.6 s a search, and was still running after 2 h 40 min with about four
+# fifths of its searches done (record 011).
+patience = 8
 design = "designs/rse_top.json"
 
 [vars]
