@@ -16,7 +16,7 @@ TOP_REPAIR_VIEWS := $(TOP_VIEWS) $(TOP_PARTITION)/rse_port_ff.lib
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TOP_PARTITION)/rse_port_ss.lib
 TOP_PARTITION_GDS := build/rse_port/final.gds
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-shift top-final top-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-shift top-patch top-final top-check
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
@@ -27,6 +27,7 @@ top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-shift: $(TOP)/shift.odb
+top-patch: $(TOP)/patch.odb
 top-final: $(TOP)/final.odb
 
 # Synthesis
@@ -40,8 +41,9 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 # Place-and-route stages
 # Each stage reads the checkpoint of the one before and writes its own. The
 # flops become scan flops after the floorplan, and are stitched into chains
-# 32 and 33 after global placement.
-TOP_STAGES := floorplan scan pdn global_place place cts grt route eco shift final
+# 32 and 33 after global placement. The patch stage mends the supply grid's
+# faults on the routed layout.
+TOP_STAGES := floorplan scan pdn global_place place cts grt route eco shift patch final
 TOP_SCRIPT_floorplan := floorplan.tcl
 TOP_SCRIPT_scan := scan.tcl
 TOP_SCRIPT_pdn := pdn.tcl
@@ -52,6 +54,7 @@ TOP_SCRIPT_grt := grt.tcl
 TOP_SCRIPT_route := route.tcl
 TOP_SCRIPT_eco := eco.tcl
 TOP_SCRIPT_shift := shift.tcl
+TOP_SCRIPT_patch := patch.tcl
 TOP_SCRIPT_final := final.tcl
 TOP_INPUT_floorplan := $(TOP)/synth.v $(TOP_VIEWS)
 TOP_INPUT_scan := $(TOP)/floorplan.odb $(TOP_VIEWS)
@@ -63,7 +66,8 @@ TOP_INPUT_grt := $(TOP)/cts.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
 TOP_INPUT_route := $(TOP)/grt.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
 TOP_INPUT_eco := $(TOP)/route.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
 TOP_INPUT_shift := $(TOP)/eco.odb $(TOP_REPAIR_VIEWS)
-TOP_INPUT_final := tools/pnr_final_hooks.tcl $(TOP)/shift.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS) $(TOP_PARTITION_GDS)
+TOP_INPUT_patch := $(TOP)/shift.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
+TOP_INPUT_final := tools/pnr_final_hooks.tcl $(TOP)/patch.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS) $(TOP_PARTITION_GDS)
 
 # The clock tree and the routing stages run on ROUTE_THREADS, the others on
 # FLOW_THREADS; the count enters the stamp, since results follow it.

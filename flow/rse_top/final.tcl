@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_repair_stage shift
+read_repair_stage patch
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Fillers and decaps in every gap of the rows, on the supply nets
