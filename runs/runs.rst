@@ -201,6 +201,27 @@ fix of each step.
      - 120,532 synthesized; 64.5% utilization
      - 011
 
+   * - top, CI run with the supply patch
+     - ``rse_top``
+     - final (GDS); flat timing of both levels
+     - -208.2 (flow), -208.17 (flat, SS)
+     - -43,738 (flow)
+     - +4.72 (func, flow); -1,956.5 (shift, flat, SS)
+     - passed
+     - 1,214 after the patch stage (3,787 before it)
+     - 69,686 synthesized; 61.5% of the L
+     - 012
+   * - partition, sign-off with patience 8 (not ended at the record)
+     - ``rse_port``
+     - final (GDS), sign-off
+     - met at SS, TT, FF in both modes (30 of 30)
+     - 0
+     - met
+     - 0
+     - 0
+     - 120,532 synthesized; 64.5% utilization
+     - 012
+
 .. list-table:: Bench runs
    :header-rows: 1
 

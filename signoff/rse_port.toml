@@ -1,8 +1,7 @@
 include = ["signoff/rse_port.limits.toml", "signoff/rse_port.power.toml"]
 # Tool sessions may take up to eight times their usual time-out. The timing
 # audit of the routed partition searches from each port on its own, about
-# 3.6 s a search, and was still running after 2 h 40 min with about four
-# fifths of its searches done (record 011).
+# 2.7 s a port at SS (record 012), and so runs for hours.
 patience = 8
 design = "designs/rse_port.json"
 
