@@ -109,20 +109,17 @@ reason = "the top's own two chains are stitched after global placement, and the 
 
 [[crossing]]
 scheme = "synchroniser"
-modes = ["func"]
-from = ["core_rst_n",
-        "p0_rx_rst_n", "p0_tx_rst_n", "p0_tx_credit",
-        "p1_rx_rst_n", "p1_tx_rst_n", "p1_tx_credit",
-        "p2_rx_rst_n", "p2_tx_rst_n", "p2_tx_credit",
-        "p3_rx_rst_n", "p3_tx_rst_n", "p3_tx_credit"]
-reason = "the resets and the downstream credit bits come from outside with no clock; the core reset enters rse_reset_sync at the top, the others pass straight to the partitions' synchronizers"
+from = ["core_rst_n"]
+reason = "the core reset comes from outside with no clock and enters rse_reset_sync at the top"
 
+# The link resets and the credit bits pass straight to a partition's pins.
+# Their synchronizers lie inside rse_port, whose own sign-off run judges them
+# (its crossings check passes); sign-off does not look inside a hardened
+# block, so at the top they are listed on their reason alone.
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n",
-        "p0_rx_rst_n", "p0_tx_rst_n", "p0_tx_credit",
+from = ["p0_rx_rst_n", "p0_tx_rst_n", "p0_tx_credit",
         "p1_rx_rst_n", "p1_tx_rst_n", "p1_tx_credit",
         "p2_rx_rst_n", "p2_tx_rst_n", "p2_tx_credit",
         "p3_rx_rst_n", "p3_tx_rst_n", "p3_tx_credit"]
-reason = "in shift every flop takes its scan input, so the synchronizer stages are shifted through their scan muxes and hold no crossing"
+reason = "link resets and downstream credit bits with no clock, wired straight to rse_port's rx_rst_n, tx_rst_n and tx_credit pins, which enter the partition's two-flop synchronizers"
