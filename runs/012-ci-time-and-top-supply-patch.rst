@@ -144,3 +144,74 @@ On a clone at commit c68a6b2 whose top files are those of the hand-run patch and
   stopped by the out-of-memory killer at about 01:30, beside the partition's run;
 * a second run of the layout and timing checks was stopped the same way at about 02:30, its
   main process at 25 GB, while it read the timing sessions;
+* a third run, of the layout checks without timing (``--only
+  lock,crossings,placement,macros,grid,routing,power,ir,lvs,goals,levels -j 2``, from 02:31):
+
+  ::
+
+      PASS  placement    4 of 4 items passed, 639 s
+      FAIL  crossings    2 of 4 items passed, 2524 s
+              fail synchroniser/core_rst_n: p0_rx_rst_n reaches u_port0.rx_rst_n, which is no
+              flip-flop, ... and 13 more
+              fail other/core_rst_n: ... matches no crossing that an earlier entry has not taken
+      PASS  grid         7 of 7 items passed, 2579 s
+      PASS  power        23 of 23 items passed, 2975 s
+      PASS  macros       11 of 11 items passed, 3220 s
+      FAIL  ir           0 of 2 items passed, 4730 s
+              fail drop/VDD: 13.436 % (at most 2), 94.1 mV at clkbuf_leaf_348__030533_ (607.23, 340.47)
+              error drop/VSS: power.sources: ['M7', 449.04, 25.0] lies on no wire of VSS
+      FAIL  lvs          6 of 7 items passed, 6034 s
+              fail shorts: 178 shorts: net13616 to net41769 to net61010, ... and 173 more
+
+  The routing check had not ended when this record was written (04:20): it is not judged here.
+  The 178 shorts are signal shorts of the kind the router leaves among its 1,214 violations; the
+  VDD drop is the first measure of the top's grid, and the VSS feed point that lies on no wire
+  shows that the generated feed points need checking against the routed top;
+* crossings failed on the configuration, not the design: the link resets and credit bits pass
+  straight to the partitions' pins, whose synchronizers the partition's run judges, and the
+  shift-mode entry matched nothing, since sign-off does not search a scan shift mode. With those
+  inputs listed as scheme other with their reason and the shift entry gone (commit ec6b813), a run
+  of ``--only lock,crossings`` passed: ``PASS crossings 4 of 4 items passed, 553 s``.
+
+Not run at the top: drc (the deck takes most of a run at a top), gatesim, and the timing groups
+(slack, corners, parasitics, electrical, clocks, sdc, constrained, exceptions): the run that read
+the timing sessions needed more memory than the machine had beside the partition's run, and the
+timing audit would take about 8.6 hours a mode (a 'tool:' row). The flow's extraction and the own
+flat timing and clock reports stand in for the timing figures.
+
+Own reports on both levels
+--------------------------
+
+``make reports`` on the CI clone after its run (commit 875c6d6, both levels final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Result
+   * - clock trees, func, SS
+     - FAIL: ``core_clk`` 744.9 ps to every register and SRAM clock pin (limit 650), 152.2 ps of
+       skew across the levels (limit 120); 23.1 ps within each partition; link clocks 157.9 to
+       193.9 ps from the partition pin, at most 9.0 ps of skew
+   * - clock trees, func, FF; shift, SS and FF
+     - PASS (FF: 484.2 ps and 117.3 ps); in mode shift ``scan_clk`` has no limit, and reaches
+       the top's registers 550.3 to 780.9 ps and the partitions' 1,141 to 2,963 ps after its pin
+       at SS
+   * - flat timing, func
+     - SS: setup -208.17 ps (TNS -56.1 ns), hold +4.57 ps; FF: setup +96.46 ps, hold +0.45 ps
+   * - flat timing, shift
+     - SS: setup +229.31 ps, hold -1,956.5 ps (TNS -3,206.5 ns); FF: setup +364.38 ps, hold
+       -931.25 ps. The worst paths run from the top's port-3 pipeline registers into
+       ``u_port3``, whose registers the scan clock reaches 2.2 ns after the launching ones
+   * - Gray buses
+     - PASS: six buses a port, at most 218.6 ps a bit and 48.6 ps of spread at SS, 98.3 ps and
+       20.3 ps at FF
+   * - layout figures
+     - PASS: partition 64.5% utilization, top 61.5% of the L, widest channel 11.88 um, no SLVT
+       cell, M1 to M6 and M1 to M7
+
+The shift-mode hold miss is new in these figures. Its likely cause, read from the flow and not
+yet tested: the flow times the top with the partition's views of mode func, which carry no
+``scan_clk`` arcs, so the top's clock tree treats the partitions' ``scan_clk`` pins as plain
+loads and does not balance them against the top's registers. The own flat timing is the only
+run that times mode shift across the levels.

@@ -39,9 +39,9 @@ Closed:
   (sign-off gatesim, record 012);
 * sign-off of the sources, the bench, its coverage and the mutants at both levels, in the CI run
   of record 012;
-* the routed top: lock, size, structure, equivalence and rtl pass in sign-off now that its SRAM
-  clock buffers no longer bear their nets' names (record 012), and CI proves the routed top equal
-  to its RTL;
+* the routed top in sign-off: lock, size, structure, equivalence and rtl pass now that its SRAM
+  clock buffers no longer bear their nets' names, and placement, macros, grid, power and
+  crossings pass too, while lvs finds 178 signal shorts and ir a VDD drop of 13.4% (record 012); CI proves the routed top equal to its RTL;
 * the top's supply faults: the patch stage removes the SRAM grid's V6 faults and the M5 shorts at
   the die edges, which cut the top's router violations from 3,787 to 1,214 (record 012);
 * the Gray-bus report on the final files of both levels, the floorplan and scan check on both
@@ -51,12 +51,13 @@ Closed:
 Open: the top's setup at SS (-208.2 ps) and its hold in mode shift, which flat timing across
 both levels misses by up to 1,956.5 ps, since scan_clk reaches the partitions' registers 1.1 to
 3.0 ns after its pin; `core_clk` at 744.9 ps against 650 ps with 152.2 ps of skew across the
-levels at SS; the top's 1,214 router violations; a top placement that holds against small
+levels at SS; the top's static IR drop (VDD 13.4% against 2% in its first ir run, VSS not judged); the top's 1,214 router violations and the 178 shorts that lvs traces from them; a top placement that holds against small
 changes of its inputs (record 010); the partition's one pin 0.4 ps over its slew limit (record
 010); the partition's timing audit (clocks, sdc, constrained, exceptions) and its run record,
 whose run had not ended at the time of record 012; the top's timing audit, which sign-off cannot
 finish in useful time at 5,767 ports (a 'tool:' row: the early run and the own flat timing and
-clock reports stand in); the top's drc and gate-level runs, not run yet; the throughput goal at
+clock reports stand in); the top's drc, gate-level runs and sign-off timing groups, not run yet
+(the timing run needed more memory than the machine had beside the partition's run); the throughput goal at
 port 3; the cell count against the plan; and the partition's timing view in mode shift at the
 top.
 
@@ -81,7 +82,7 @@ needs a reason from a report, a review or a failing test (run table, `runs/runs.
 | `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 744.9 ps to every register and SRAM clock pin of both levels and 152.2 ps across levels, **open**; 23.1 ps in each partition; at FF 484.2 ps and 117.3 ps | `make reports` (clock trees), record 012 |
 | Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 012 |
 | Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 012 |
-| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top not measured | full sign-off of the partition, record 008 |
+| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top VDD 13.4% (94.1 mV), **open**, and VSS not judged (one listed feed point lies on no VSS wire) | sign-off ir, records 008 and 012 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 012 |
 | Line and branch coverage | 90% each | 100% and 99.6% (461 of 463 branches) | sign-off coverage check |
 | Scan chains | one domain each, falling-edge first | 8 in the partition (longest 12,749), 34 at the top (own two of 11,542); every chain shifts in simulation | floorplan and scan check, `make scan-sim` |
