@@ -187,6 +187,178 @@ foreach port {0 1 2 3} {
 }
 detailed_placement
 
+# Give scan_clk a tree of its own to the partitions
+# The partitions' views are of mode func, where their scan_clk pins reach no
+# register, so placement took the scan_clk net for data and left chains of 20
+# to 40 small buffers on it. In mode shift the partitions' registers were then
+# clocked 1.1 to 3.0 ns after the pin, and the top's 0.55 to 0.78 ns (flat
+# timing, record 012). Those buffers go. scan_clk then runs through a copy of
+# the core_clk tree's branches to the four partition pins and to the top's
+# clock mux, each copied buffer of the same cell beside its original, so that
+# each partition's scan_clk pin follows the top's mux as its core_clk pin does.
+# Delay buffers then even out what the lighter copy leaves, and the copy is
+# kept from repair.
+proc is_buffer {inst} {
+    string match {BUF*} [[$inst getMaster] getName]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+# The buffers from a port's net to a pin, from the port side
+proc tree_path {pin port} {
+    set path {}
+    set net [$pin getNet]
+    while {[set port_term [$net getBTerms]] eq "" || [[lindex $port_term 0] getName] ne $port} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            error "cts: [$pin getName] is not reached from $port through buffers"
+        }
+        set path [linsert $path 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $path
+}
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set mux [$block findInst u_clock_mux.u_mux]
+set scan_leaves {}
+set old_buffers {}
+set waiting [list $scan_port_net]
+while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend old_buffers $inst
+            lappend waiting [[$inst findITerm Y] getNet]
+        } else {
+            lappend scan_leaves $iterm
+        }
+    }
+}
+set scan_leaf_names [lsort [lmap iterm $scan_leaves { $iterm getName }]]
+set expected [lsort {u_clock_mux.u_mux/B1 u_port0/scan_clk u_port1/scan_clk u_port2/scan_clk u_port3/scan_clk}]
+if {$scan_leaf_names ne $expected} {
+    error "cts: scan_clk reaches $scan_leaf_names, not $expected"
+}
+foreach iterm $scan_leaves {
+    $iterm disconnect
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts: [llength $old_buffers] buffers taken off scan_clk"
+
+# Copy the core_clk branches, the mux's first
+set copies {}
+set scan_tree_cells {}
+set scan_tree_nets {}
+set scan_pin_of {}
+foreach {leaf core_pin} {u_clock_mux.u_mux/B1 A1 u_port0/scan_clk core_clk u_port1/scan_clk core_clk
+                         u_port2/scan_clk core_clk u_port3/scan_clk core_clk} {
+    lassign [split $leaf /] leaf_inst leaf_pin
+    set inst [$block findInst $leaf_inst]
+    set parent $scan_port_net
+    foreach original [tree_path [$inst findITerm $core_pin] core_clk] {
+        set name [$original getName]
+        if {![dict exists $copies $name]} {
+            set copy [odb::dbInst_create $block [$original getMaster] "scan_clk_tree_[dict size $copies]"]
+            lassign [$original getLocation] x y
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $parent
+            set net [odb::dbNet_create $block "scan_clk_tree_[dict size $copies]_out"]
+            $net setSigType CLOCK
+            [$copy findITerm Y] connect $net
+            dict set copies $name $copy
+            lappend scan_tree_cells $copy
+            lappend scan_tree_nets $net
+        }
+        set parent [[[dict get $copies $name] findITerm Y] getNet]
+    }
+    [$inst findITerm $leaf_pin] connect $parent
+}
+$scan_port_net setSigType CLOCK
+puts "cts: scan_clk tree of [dict size $copies] buffers copied from core_clk"
+detailed_placement
+
+# Even out the copy against core_clk
+# Each partition's scan_clk pin is to follow the mux's scan input by as much
+# as its core_clk pin follows the mux's core_clk input. A clock on scan_clk
+# for the measurement only is taken off again.
+create_clock -name scan_clk_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk_probe]
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+proc scan_lag {port} {
+    expr {([arrival u_port$port/core_clk] - [arrival u_clock_mux.u_mux/A1])
+        - ([arrival u_port$port/scan_clk] - [arrival u_clock_mux.u_mux/B1])}
+}
+proc add_scan_delay {pin x y} {
+    insert_buffer -buffer_cell $::partition_delay_buffer -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]] \
+        -buffer_name scan_clk_delay -net_name scan_clk_delay
+    estimate_parasitics -placement
+}
+# A delay buffer moves a lag by about 15 ps, and scan_clk runs at 10 ns, so a
+# partition may lag or lead core_clk's arrangement by up to 15 ps (the
+# tolerance below). The mux's scan input is delayed
+# first, until no partition leads; then each partition that lags by more than
+# the tolerance is delayed, one buffer at a time.
+set scan_clock_tolerance 15
+estimate_parasitics -placement
+set scan_delays 0
+lassign [$mux getLocation] mux_x mux_y
+while {[tcl::mathfunc::min {*}[lmap port {0 1 2 3} { scan_lag $port }]] < -$scan_clock_tolerance} {
+    if {[incr scan_delays] > 20} {
+        error "cts: the scan_clk tree leads core_clk after 20 delay buffers at the mux"
+    }
+    add_scan_delay u_clock_mux.u_mux/B1 $mux_x $mux_y
+}
+foreach port {0 1 2 3} {
+    lassign [[[$block findInst u_port$port] findITerm scan_clk] getAvgXY] found pin_x pin_y
+    set added 0
+    while {[scan_lag $port] > $scan_clock_tolerance} {
+        if {[incr added] > 20} {
+            error "cts: u_port$port's scan_clk pin lags after 20 delay buffers"
+        }
+        add_scan_delay u_port$port/scan_clk $pin_x $pin_y
+    }
+    incr scan_delays $added
+}
+foreach port {0 1 2 3} {
+    puts [format "cts: u_port%d scan_clk pin %.1f ps, core_clk pin %.1f ps after the mux input, at the slow corner" $port \
+        [expr {[arrival u_port$port/scan_clk] - [arrival u_clock_mux.u_mux/B1]}] \
+        [expr {[arrival u_port$port/core_clk] - [arrival u_clock_mux.u_mux/A1]}]]
+}
+puts "cts: $scan_delays scan_clk delay buffers"
+delete_clock [get_clocks scan_clk_probe]
+
+# Keep the scan_clk tree from repair, which takes it for data in mode func
+set held 0
+set waiting [list $scan_port_net]
+while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    $net setDoNotTouch 1
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+        [$iterm getInst] setDoNotTouch 1
+        incr held
+        lappend waiting [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+puts "cts: $held scan_clk tree buffers held from repair"
+detailed_placement
+
 # Read the constraints again with the tree built
 # The channel budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1
