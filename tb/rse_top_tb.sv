@@ -633,8 +633,10 @@ module rse_top_tb;
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : g_drain
+    // Beats are judged only once the core reset has acted: before that the
+    // outputs hold whatever the registers started in, read responses too.
     always @(posedge core_clk) begin
-      if (drain_valid[p] === 1'b1 && drain_ready[p]) begin
+      if (drain_valid[p] === 1'b1 && drain_ready[p] && !quiet[p]) begin
         if (drain_remaining[p] == 0) begin
           case (drain_data[p][3:0])
             4'h1: begin
@@ -646,7 +648,7 @@ module rse_top_tb;
               read_addr[p].push_back(drain_data[p][11:8]);
               read_data[p].push_back(drain_data[p][191:128]);
             end
-            default: if (!quiet[p]) fail($sformatf("port %0d drain beat of unknown type %h", p, drain_data[p][3:0]));
+            default: fail($sformatf("port %0d drain beat of unknown type %h", p, drain_data[p][3:0]));
           endcase
         end else begin
           drain_remaining[p]--;
