@@ -612,7 +612,12 @@ the tree builder puts a non-default rule on the upper levels.
 
 Each tree starts at its root clock mux, which is not copied. Copies of a mux split ``scan_clk``
 over nets that the flow buffers as data, and left up to 250 ps between their branches in mode
-shift. In the routed partition the clock tree stage measured ``core_clk`` at 320 to 337 ps from
+shift. At the top, ``scan_clk`` reaches the four partitions' ``scan_clk`` pins and the top's own
+clock mux through a copy of ``core_clk``'s branches to those pins, each copied buffer of the same
+cell beside its original, and delay buffers even out what the copy leaves, so that in mode shift
+each partition's registers follow the top's as they do in mode func. The partitions' timing
+views are of mode func, where their ``scan_clk`` pins reach no register, so the flow holds these
+nets from repair. In the routed partition the clock tree stage measured ``core_clk`` at 320 to 337 ps from
 the pin with 17 ps of skew, the receive trees at 155 to 183 ps and the transmit tree at 122 to
 126 ps, each with under 7 ps of skew (estimated wires, SS). ``make reports`` measures the routed
 trees at SS and FF, flat across both levels.

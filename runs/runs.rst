@@ -221,6 +221,26 @@ fix of each step.
      - 0
      - 120,532 synthesized; 64.5% utilization
      - 012
+   * - top, scan_clk tree from the clock tree stage on (commit 7ac4c48)
+     - ``rse_top``
+     - final (GDS); flat timing of both levels; sign-off layout, gatesim and timing checks
+     - -306.77 (flow and flat, SS)
+     - -37,905 (flow)
+     - +2.53 (func, flow); -171.55 (shift, flat, SS)
+     - 1 edge left at the end
+     - 464 after the patch stage
+     - 69,686 synthesized; 61.5% of the L
+     - 013
+   * - top, grid trial with 5.4 um straps (branch, not merged)
+     - ``rse_top``
+     - global route, failed twice
+     - -25.0 (placement, second trial)
+     - -729.7 (placement)
+     - not read
+     - 157 edges (straps tight everywhere), 22 (thinned below the field)
+     - not run
+     - 69,686 synthesized
+     - 013
 
 .. list-table:: Bench runs
    :header-rows: 1

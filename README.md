@@ -23,10 +23,10 @@ and grey) in the strip above them, and port 3's pipeline (orange) under the notc
 
 The design is **not signed off**: only SIGNOFF PASS from the sign-off command `signoff` signs a
 level off, and no run has given it at any level. Both levels are routed at full size to GDS.
-The figures below come from commit 875c6d6 (record 012), where both levels' layouts are the ones
-that CI builds: the partition's is that of records 007 and 008, and the top's that of the CI
-run of record 009 with the supply patch of record 012. Sources are named in each row; the run
-records are in `runs/`. Every open item stands in `signoff/pending`.
+The partition's figures come from its layout of records 007 and 008, which CI builds unchanged.
+The top's come from commit 7ac4c48 (record 013): the CI layout's placement, with the later
+stages run again once the clock tree stage gave `scan_clk` a tree of its own. Sources are named
+in each row; the run records are in `runs/`. Every open item stands in `signoff/pending`.
 
 Closed:
 
@@ -34,31 +34,33 @@ Closed:
   at SS and FF on extracted parasitics; in its sign-off runs all 30 slack items in both modes at
   SS, TT and FF, and drc, lvs, grid, ir, power, routing, equivalence, rtl, structure, crossings,
   gatesim, bench, coverage and mutants pass (records 008 and 012);
-* the gate-level runs: with the bench starting from a known state (record 010), the bench passes
-  on the partition's synthesized and final netlists from three random starts and from all ones
-  (sign-off gatesim, record 012);
+* the gate-level runs of both levels: the bench passes on each level's synthesized and final
+  netlists from three random starts and from all ones (sign-off gatesim, records 012 and 013),
+  now that the top bench ignores drain beats until the core reset has acted;
 * sign-off of the sources, the bench, its coverage and the mutants at both levels, in the CI run
   of record 012;
-* the routed top in sign-off: lock, size, structure, equivalence and rtl pass now that its SRAM
-  clock buffers no longer bear their nets' names, and placement, macros, grid, power and
-  crossings pass too, while lvs finds 178 signal shorts and ir a VDD drop of 13.4% (record 012); CI proves the routed top equal to its RTL;
-* the top's supply faults: the patch stage removes the SRAM grid's V6 faults and the M5 shorts at
-  the die edges, which cut the top's router violations from 3,787 to 1,214 (record 012);
+* the routed top in sign-off: lock, size, structure, equivalence, rtl and crossings (record 012),
+  placement, macros, grid, power, gatesim, parasitics and corners (record 013); CI proves the routed top equal to its
+  RTL;
 * the Gray-bus report on the final files of both levels, the floorplan and scan check on both
   placed levels, and the layout figures of both routed levels;
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
-Open: the top's setup at SS (-208.2 ps) and its hold in mode shift, which flat timing across
-both levels misses by up to 1,956.5 ps, since scan_clk reaches the partitions' registers 1.1 to
-3.0 ns after its pin; `core_clk` at 744.9 ps against 650 ps with 152.2 ps of skew across the
-levels at SS; the top's static IR drop (VDD 13.4% against 2% in its first ir run, VSS not judged); the top's 1,214 router violations and the 178 shorts that lvs traces from them; a top placement that holds against small
-changes of its inputs (record 010); the partition's one pin 0.4 ps over its slew limit (record
-010); the partition's timing audit (clocks, sdc, constrained, exceptions) and its run record,
-whose run had not ended at the time of record 012; the top's timing audit, which sign-off cannot
-finish in useful time at 5,767 ports (a 'tool:' row: the early run and the own flat timing and
-clock reports stand in); the top's drc, gate-level runs and sign-off timing groups, not run yet
-(the timing run needed more memory than the machine had beside the partition's run); the throughput goal at
-port 3; the cell count against the plan; and the partition's timing view in mode shift at the
+Open: the top's setup at SS (-306.77 ps; sign-off -304.35 ps); its hold, which sign-off misses by
+0.7 ps at one input in mode func and by 57.5 ps on the top's own scan paths in mode shift, and which flat timing across both
+levels misses by up to 171.55 ps at SS in mode shift (1,956.5 ps before `scan_clk` got its own tree at the top),
+since inside the partition `scan_clk` has no tree from its pin to the root muxes; `core_clk` at
+746.1 ps against 650 ps with 152.9 ps of skew across the levels at SS; the top's static IR drop
+(13.4% on VDD and 11.4% on VSS against 2%), which a tighter grid tried in record 013 did not
+cure; 77 pins of the top over their slew limits, worst the partitions' `scan_mode` pins at
+up to 4.8 ns, since one buffer drives that net across the die; the top's 464 router violations and the 96 shorts that lvs traces from them; a top
+placement that holds against small changes of its inputs (record 010); the partition's one pin
+0.4 ps over its slew limit (record 013 gives its cause); the partition's timing audit (clocks,
+sdc, constrained, exceptions) and its run record, whose run had not ended at the time of record
+012; the top's timing audit, which sign-off cannot finish in useful time at 5,767 ports (a
+'tool:' row, measured again in record 013: the early run and the own flat timing and clock
+reports stand in); the top's drc and its routing check, not run to the end; the throughput goal
+at port 3; the cell count against the plan; and the partition's timing view in mode shift at the
 top.
 
 RTL freeze is declared at commit 38f5973, the last change to `rtl/`: from here an RTL change
@@ -68,22 +70,23 @@ needs a reason from a report, a review or a failing test (run table, `runs/runs.
 |---|---|---|---|
 | Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off runs of the partition, records 008 and 012 |
 | Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 007 |
-| Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's scan_clk input), **open** | full sign-off of the partition, record 008 |
-| Top setup slack at SS, 709 ps | met | -208.2 ps (TNS -43.7 ns) in the flow, -208.17 ps in flat timing of both levels, **open** | final stage and `make reports` on the CI layout, record 012 |
-| Top hold slack | met | mode func: +4.72 ps in the flow, +0.45 ps at FF and +4.57 ps at SS in flat timing; mode shift: -1,956.5 ps at SS and -931.3 ps at FF in flat timing (scan_clk into the partitions), **open** | final stage and `make reports`, record 012 |
-| Top router violations | none | 1,214 after the supply patch (3,787 before it), all but 36 on signal wires; 0 wiring faults, **open** | top final stage on the CI layout, record 012 |
+| Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's select input), **open** | full sign-off of the partition, record 008; cause in record 013 |
+| Top setup slack at SS, 709 ps | met | -306.77 ps (TNS -37.9 ns) in the flow and in flat timing of both levels, -304.35 ps in sign-off (669 endpoints), **open** | final stage, `make reports` and sign-off slack, record 013 |
+| Top hold slack | met | mode func: +2.53 ps in the flow, +2.14 ps at FF and +12.43 ps at SS in flat timing; mode shift: -171.55 ps at SS and -72.24 ps at FF in flat timing; sign-off: -0.7 ps at one endpoint (func, FF) and -57.5 ps (shift, SS), **open** | final stage, `make reports` and sign-off slack, record 013 |
+| Top slew, capacitance, fanout | Liberty's limits | 77 pins over at SS (44 at FF), worst the partitions' `scan_mode` pins at 4.77 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 013 |
+| Top router violations | none | 464 after the supply patch, 3 of them beside a supply; 0 wiring faults, **open** | top final stage, record 013 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` (RTL) |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL) |
-| Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 012 |
-| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 012 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 012 |
+| Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 013 |
+| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 013 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 013 |
 | Cells | about 70,000 per partition, 25,000 at the top | 120,532 and 69,686 synthesized, **over** | synthesis, record 003 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 744.9 ps to every register and SRAM clock pin of both levels and 152.2 ps across levels, **open**; 23.1 ps in each partition; at FF 484.2 ps and 117.3 ps | `make reports` (clock trees), record 012 |
-| Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 012 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 012 |
-| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top VDD 13.4% (94.1 mV), **open**, and VSS not judged (one listed feed point lies on no VSS wire) | sign-off ir, records 008 and 012 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 012 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 746.1 ps to every register and SRAM clock pin of both levels and 152.9 ps across levels, **open**; 23.1 ps in each partition; at FF 455.2 ps and 86.8 ps | `make reports` (clock trees), record 013 |
+| Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 013 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 013 |
+| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV), **open** | sign-off ir, records 008 and 013 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 013 |
 | Line and branch coverage | 90% each | 100% and 99.6% (461 of 463 branches) | sign-off coverage check |
 | Scan chains | one domain each, falling-edge first | 8 in the partition (longest 12,749), 34 at the top (own two of 11,542); every chain shifts in simulation | floorplan and scan check, `make scan-sim` |
 
