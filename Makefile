@@ -84,7 +84,7 @@ PORT_INPUT_place := $(PORT)/global_place.odb
 PORT_INPUT_cts := $(PORT)/place.odb $(PORT)/flow.sdc
 PORT_INPUT_grt := $(PORT)/cts.odb $(PORT)/flow.sdc
 PORT_INPUT_route := $(PORT)/grt.odb $(PORT)/flow.sdc
-PORT_INPUT_eco := $(PORT)/route.odb $(PORT)/flow.sdc
+PORT_INPUT_eco := $(PORT)/route.odb $(PORT)/flow.sdc tools/pnr_loops.tcl flow/common/wire_loops.tcl
 PORT_INPUT_shift := $(PORT)/eco.odb
 PORT_INPUT_final := $(PORT)/shift.odb $(PORT)/flow.sdc
 

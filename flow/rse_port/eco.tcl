@@ -34,6 +34,18 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -or_seed $round
 }
 
+# Take out the vias that close a loop through a pin's own metal
+# With the select inverters beside their muxes, three such loops on two clock
+# nets came back in every round above (ICGx8DC clock pins, which have M1 and
+# M2 shapes joined inside the cell).
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_loops.tcl]
+source [file join [file dirname [info script]] .. common wire_loops.tcl]
+foreach loop [route_wiring_loops] {
+    lassign $loop name layer x y
+    set removed [remove_loop_via $name V[string range $layer 1 end] $x $y]
+    puts "eco: loop of $name on $layer at ($x, $y): $removed via removed"
+}
+
 # Time the repaired layout
 route_extract_for_timing $rules
 report_worst_slack -max
