@@ -14,33 +14,6 @@ set_wire_rc -signal -layer M3
 route_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Put each root mux's select inverter beside its mux
-# The tree builder moves a root mux to the middle of its loads, while the
-# inverter that drives the mux's select input stays by the scan_mode pin. In
-# record 008 the core clock mux's inverter drove about 140 um of wire, and the
-# select input was 0.4 ps over its slew limit; repair leaves the net alone,
-# since scan_mode is held by case analysis in both modes. The mux's other
-# select input hangs on scan_mode itself, so that net already reaches the
-# mux. Legalization below finds the inverter a site.
-set block [ord::get_db_block]
-set select_inverters 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match *u_select_inv $name]} continue
-    set mux [$block findInst "[string range $name 0 end-12]u_mux"]
-    if {$mux eq "NULL"} {
-        error "cts: no mux beside $name"
-    }
-    lassign [$mux getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr select_inverters
-}
-if {$select_inverters == 0} {
-    error "cts: no clock mux select inverters"
-}
-puts "cts: $select_inverters select inverters moved beside their muxes"
-
 # Read the constraints again with the tree built
 # The port budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1
