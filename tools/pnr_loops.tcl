@@ -11,3 +11,22 @@ proc route_wiring_loops {} {
     }
     return $loops
 }
+
+# The wiring check's faults by kind, as a dict of kind (Loop, Open, DeadEnd
+# and the like) to count. Every fault line is read; a count that differs from
+# the check's own total stops the caller.
+proc route_wiring_fault_kinds {} {
+    sta::redirect_string_begin
+    set total [check_wiring -verbose]
+    set text [sta::redirect_string_end]
+    set kinds {}
+    set read 0
+    foreach {line kind} [regexp -all -inline -line {^([A-Z][A-Za-z]*) \S+ M[0-9]+ \(} $text] {
+        dict incr kinds $kind
+        incr read
+    }
+    if {$read != $total} {
+        error "route_wiring_fault_kinds: read $read fault lines of the check's $total"
+    }
+    return $kinds
+}
