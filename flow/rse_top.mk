@@ -67,7 +67,7 @@ TOP_INPUT_route := $(TOP)/grt.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
 TOP_INPUT_eco := $(TOP)/route.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
 TOP_INPUT_shift := $(TOP)/eco.odb $(TOP_REPAIR_VIEWS)
 TOP_INPUT_patch := $(TOP)/shift.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS)
-TOP_INPUT_final := tools/pnr_final_hooks.tcl $(TOP)/patch.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS) $(TOP_PARTITION_GDS)
+TOP_INPUT_final := tools/pnr_final_hooks.tcl tools/pnr_loops.tcl $(TOP)/patch.odb $(TOP)/flow.sdc $(TOP_REPAIR_VIEWS) $(TOP_PARTITION_GDS)
 
 # The clock tree and the routing stages run on ROUTE_THREADS, the others on
 # FLOW_THREADS; the count enters the stamp, since results follow it.

@@ -57,11 +57,30 @@ def main():
             failures += 1
 
     # Router violations and wiring faults
-    if figures["wiring"]:
-        print(f"layout gate: {args.level}: {int(figures['wiring'])} wiring faults")
-        failures += 1
-    else:
+    # Loops alone, each a second path between points of one net, pass where
+    # the open items list them; any other fault fails. The kinds come from
+    # the stage's own line, and a fault count without it fails.
+    wiring = int(figures["wiring"])
+    kinds = {}
+    found = re.findall(r"^[a-z]+: wiring faults by kind:(.*)$", text, re.MULTILINE)
+    if found:
+        for part in filter(None, (part.strip() for part in found[-1].split(","))):
+            match = re.fullmatch(r"([A-Za-z]+) ([0-9]+)", part)
+            if not match:
+                print(f"layout gate: {args.level}: unreadable wiring fault kind '{part}' in {args.log}")
+                return 1
+            kinds[match.group(1)] = int(match.group(2))
+    rows = listed(args.level, "routing:wiring/loops", keys)
+    if not wiring:
         print(f"layout gate: {args.level}: no wiring faults")
+    elif not found or sum(kinds.values()) != wiring:
+        print(f"layout gate: {args.level}: {wiring} wiring faults, not told by kind in {args.log}")
+        failures += 1
+    elif set(kinds) == {"Loop"} and rows:
+        print(f"layout gate: {args.level}: {wiring} wiring faults, all loops, listed as {rows[0]}")
+    else:
+        print(f"layout gate: {args.level}: {wiring} wiring faults ({found[-1].strip()}), not listed as loops alone in {args.pending}")
+        failures += 1
     if args.drc:
         try:
             with open(args.drc) as report:

@@ -21,6 +21,9 @@ check_placement
 # Router checks on the finished layout
 route_check [file join $build_dir final_drc.rpt]
 puts "final: [route_wiring_faults] wiring faults"
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_loops.tcl]
+set fault_kinds [route_wiring_fault_kinds]
+puts "final: wiring faults by kind:[join [lmap {kind count} $fault_kinds { format { %s %d} $kind $count }] ,]"
 
 # Instances named after a net
 # The clock tree stage names each SRAM clock buffer after the net that it
