@@ -242,6 +242,58 @@ fix of each step.
      - 69,686 synthesized
      - 013
 
+   * - partition, select inverters beside their muxes (commit b902cdc, taken back)
+     - ``rse_port``
+     - final and views
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0, and 0 wiring faults after the loop-via step
+     - 120,532 synthesized
+     - 014
+   * - top on that partition's views
+     - ``rse_top``
+     - global route, failed
+     - -854.9 (global placement), -239.1 (placement)
+     - -663,046 (global placement)
+     - not read
+     - about 2,450 edges
+     - not run
+     - not read
+     - 014
+   * - top, scan_mode repair and scan-hop hold repair in the clock tree stage (trial, taken back)
+     - ``rse_top``
+     - final (GDS); flat timing and clock reports
+     - -249.24 (flow, SS)
+     - -38,319 (flow)
+     - +5.41 (func, flow); +5.32 (shift, flow); -174.16 (shift, flat, SS)
+     - 2 edges left at the end
+     - 4,809 after the patch stage; 4 loops
+     - 69,612 (synthesis log, FLOW-040)
+     - 014
+
+   * - top, committed flow with 4 threads from the clock tree on (work tree)
+     - ``rse_top``
+     - detailed route
+     - -159.94 (clock tree stage)
+     - not read
+     - +9.35 (clock tree stage)
+     - not read
+     - 3,062 at the route stage (about 2,400 of them V6, mended later)
+     - 69,612 (synthesis log, FLOW-040)
+     - 014
+   * - top, a repair pass on scan_mode alone in the clock tree stage, which inserted no buffer (work tree)
+     - ``rse_top``
+     - detailed route
+     - -187.66 (clock tree stage)
+     - not read
+     - +14.97 (clock tree stage)
+     - not read
+     - 4,177 at the route stage; 46 wiring faults
+     - 69,612 (synthesis log, FLOW-040)
+     - 014
+
 .. list-table:: Bench runs
    :header-rows: 1
 

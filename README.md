@@ -25,8 +25,13 @@ The design is **not signed off**: only SIGNOFF PASS from the sign-off command `s
 level off, and no run has given it at any level. Both levels are routed at full size to GDS.
 The partition's figures come from its layout of records 007 and 008, which CI builds unchanged.
 The top's come from commit 7ac4c48 (record 013): the CI layout's placement, with the later
-stages run again once the clock tree stage gave `scan_clk` a tree of its own. Sources are named
-in each row; the run records are in `runs/`. Every open item stands in `signoff/pending`.
+stages run again once the clock tree stage gave `scan_clk` a tree of its own. Record 014 built
+both levels again from their sources on a new machine and reproduced that top placement to the
+last digit; its two trials, a partition with its clock mux select inverters beside their muxes
+and a top with `scan_mode` buffered and the top's scan hops repaired for hold before routing,
+were taken back (the first swung the top's placement into a failed global route, the second
+brought 4,809 router violations), so no figure below comes from them. Sources are named in each
+row; the run records are in `runs/`. Every open item stands in `signoff/pending`.
 
 Closed:
 
@@ -55,7 +60,7 @@ since inside the partition `scan_clk` has no tree from its pin to the root muxes
 cure; 77 pins of the top over their slew limits, worst the partitions' `scan_mode` pins at
 up to 4.8 ns, since one buffer drives that net across the die; the top's 464 router violations and the 96 shorts that lvs traces from them; a top
 placement that holds against small changes of its inputs (record 010); the partition's one pin
-0.4 ps over its slew limit (record 013 gives its cause); the partition's timing audit (clocks,
+0.4 ps over its slew limit (record 013 gives its cause, record 014 a fix that the top's placement did not take); the partition's timing audit (clocks,
 sdc, constrained, exceptions) and its run record, whose run had not ended at the time of record
 012; the top's timing audit, which sign-off cannot finish in useful time at 5,767 ports (a
 'tool:' row, measured again in record 013: the early run and the own flat timing and clock
