@@ -214,7 +214,27 @@ level's routing (commit 62de828); in the committed top layout there is none.
 Partition timing audit
 ----------------------
 
-The run had not ended when this record was written.
+``signoff run signoff/rse_port.toml --only clocks,sdc,constrained,exceptions -j 2`` on the
+partition of record 007 (commit 18f3722's build), beside the top's flow and the work trees above:
+13,606 s in all; the audit of mode func wrote its rows from 13:12 to 15:11 and that of mode
+shift from 15:11 to 16:51, about 2.2 s a row. Every item on the design passes:
+
+* clocks, 25 of 25: the trees in both modes; port skew at SS, TT and FF, at most 10.1 ps on
+  ``core_clk`` against 35.45 ps, 4.8 ps on the link clocks against 75.25 ps, and 73.4 ps on
+  ``scan_clk`` against 500 ps; clock slew at most 34.2 ps against 60 ps;
+* sdc, 28 of 28: every entry holds at three corners in both modes, every period equals its
+  target, and no tighter limit binds nothing;
+* constrained, 19 of 19 (four inputs, ``rx_rst_n``, ``tx_rst_n`` and the two ``tx_credit``
+  bits, are timed by ``set_max_delay`` alone, as their crossings intend);
+* exceptions, 3 of 3: each of the 12 exceptions has a reason and matches a path.
+
+Each check failed only on its row in ``signoff/pending`` (``nothing fails under the pending row``),
+so the rows ``rse_port:clocks``, ``sdc``, ``constrained`` and ``exceptions`` are gone. The
+partition's run record stays open: no full run with ``--record`` has ended, and with the
+partition's electrical row open such a run would not give SIGNOFF PASS.
+
+For the top's 'tool:' rows this is the measure again: at about 2 h a mode for 1,612 searched
+ports, the top's 5,767 would take about 7 h a mode.
 
 The top's function sign-off
 ---------------------------

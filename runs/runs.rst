@@ -294,6 +294,17 @@ fix of each step.
      - 69,612 (synthesis log, FLOW-040)
      - 014
 
+   * - partition, timing audit alone (sign-off clocks, sdc, constrained, exceptions)
+     - ``rse_port``
+     - sign-off audit of the layout of record 007
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 120,532 synthesized
+     - 014
+
 .. list-table:: Bench runs
    :header-rows: 1
 

@@ -38,7 +38,8 @@ Closed:
 * the routed partition: no router violation and no wiring fault, setup and hold met in the flow
   at SS and FF on extracted parasitics; in its sign-off runs all 30 slack items in both modes at
   SS, TT and FF, and drc, lvs, grid, ir, power, routing, equivalence, rtl, structure, crossings,
-  gatesim, bench, coverage and mutants pass (records 008 and 012);
+  gatesim, bench, coverage and mutants pass (records 008 and 012), and its timing audit, clocks,
+  sdc, constrained and exceptions, in both modes (record 014);
 * the gate-level runs of both levels: the bench passes on each level's synthesized and final
   netlists from three random starts and from all ones (sign-off gatesim, records 012 and 013),
   now that the top bench ignores drain beats until the core reset has acted;
@@ -60,11 +61,10 @@ since inside the partition `scan_clk` has no tree from its pin to the root muxes
 cure; 77 pins of the top over their slew limits, worst the partitions' `scan_mode` pins at
 up to 4.8 ns, since one buffer drives that net across the die; the top's 464 router violations and the 96 shorts that lvs traces from them; a top
 placement that holds against small changes of its inputs (record 010); the partition's one pin
-0.4 ps over its slew limit (record 013 gives its cause, record 014 a fix that the top's placement did not take); the partition's timing audit (clocks,
-sdc, constrained, exceptions) and its run record, whose run had not ended at the time of record
-012; the top's timing audit, which sign-off cannot finish in useful time at 5,767 ports (a
-'tool:' row, measured again in record 013: the early run and the own flat timing and clock
-reports stand in); the top's drc and its routing check, not run to the end; the throughput goal
+0.4 ps over its slew limit (record 013 gives its cause, record 014 a fix that the top's placement did not take); the partition's run record, since no
+full run with `--record` has ended (record 014's was stopped by the machine's memory); the top's timing audit, which sign-off cannot finish in useful time at 5,767 ports (a
+'tool:' row, measured again in records 013 and 014, where the partition's audit alone took about
+2 h a mode: the early run and the own flat timing and clock reports stand in); the top's drc and its routing check, not run to the end; the throughput goal
 at port 3; the cell count against the plan; and the partition's timing view in mode shift at the
 top.
 
