@@ -75,7 +75,7 @@ needs a reason from a report, a review or a failing test (run table, `runs/runs.
 |---|---|---|---|
 | Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off runs of the partition, records 008 and 012 |
 | Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 007 |
-| Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's select input), **open** | full sign-off of the partition, record 008; cause in record 013 |
+| Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's select input), **open** | full sign-off of the partition, record 008; cause in record 013; a fix in record 014 that the top could not take |
 | Top setup slack at SS, 709 ps | met | -306.77 ps (TNS -37.9 ns) in the flow and in flat timing of both levels, -304.35 ps in sign-off (669 endpoints), **open** | final stage, `make reports` and sign-off slack, record 013 |
 | Top hold slack | met | mode func: +2.53 ps in the flow, +2.14 ps at FF and +12.43 ps at SS in flat timing; mode shift: -171.55 ps at SS and -72.24 ps at FF in flat timing; sign-off: -0.7 ps at one endpoint (func, FF) and -57.5 ps (shift, SS), **open** | final stage, `make reports` and sign-off slack, record 013 |
 | Top slew, capacitance, fanout | Liberty's limits | 77 pins over at SS (44 at FF), worst the partitions' `scan_mode` pins at 4.77 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 013 |
