@@ -15,6 +15,49 @@ report_tns
 
 route_repair_timing $setup_margin $hold_margin $rules
 
+# Buffer a clock mux's select input where its inverter lies far from the mux
+# The clock tree stage moves each root mux among its loads, while the mux's
+# select inverter stays by the scan_mode pin. In record 008 the core clock
+# mux's inverter drove about 140 um of wire and its select input was 0.4 ps
+# over its slew limit at SS; repair leaves that net alone, since scan_mode is
+# held by case analysis in both modes. A buffer beside the inverter now drives
+# the wire. The inverter and the scan_mode net stay as they are, so the timing
+# views' pins do not change. Moving the inverter in the clock tree stage
+# instead changed the whole layout after it (record 014).
+set block [ord::get_db_block]
+set select_nets {}
+foreach inst [lsort [lmap i [$block getInsts] {$i getName}]] {
+    if {![string match *u_select_inv $inst]} continue
+    set inverter [$block findInst $inst]
+    set mux [$block findInst "[string range $inst 0 end-12]u_mux"]
+    if {$mux eq "NULL"} {
+        error "eco: no mux beside $inst"
+    }
+    lassign [$inverter getLocation] x y
+    lassign [$mux getLocation] mx my
+    set distance [expr {(abs($x - $mx) + abs($y - $my)) / 1000.0}]
+    if {$distance <= $select_buffer_distance} continue
+    set net [[$inverter findITerm Y] getNet]
+    set name [$net getName]
+    set buffer [insert_buffer -buffer_cell $select_buffer_cell -net [get_nets $name] \
+        -location [list [expr {$x / 1000.0 + 0.5}] [expr {$y / 1000.0}]] \
+        -buffer_name "[string range $inst 0 end-12]select_buf" -net_name "[string range $inst 0 end-12]select"]
+    lappend select_nets $name [[[$inverter findITerm Y] getNet] getName]
+    puts "eco: $inst lies $distance um from its mux: [get_full_name $buffer] buffers it"
+}
+if {[llength $select_nets]} {
+    detailed_placement
+    global_route -start_incremental
+    foreach name [lsort -unique $select_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -or_seed 0
+}
+
 # Route again the nets that check_wiring faults
 # The router counts a wire that closes a loop as no violation, but the
 # wiring check does. Such nets lose their wires and are routed anew.

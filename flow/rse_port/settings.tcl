@@ -126,6 +126,13 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 set setup_margin 5
 
+# Clock mux select inputs
+# The ECO stage buffers a select inverter that lies farther than this from
+# its mux (um); the core clock mux's lay 141.9 um away in record 008, the
+# others 8 to 45 um.
+set select_buffer_distance 60
+set select_buffer_cell BUFx4_ASAP7_75t_R
+
 # Fillers
 # Rows take the implant of the cells beside each gap, so both flavours are
 # listed.
