@@ -1,6 +1,7 @@
 # rse_top global placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_repair.tcl]
 set_thread_count $thread_count
 
 # Read the grid
@@ -19,8 +20,8 @@ foreach port {scan_mode scan_en} {
 }
 
 # Place the top's own cells
-# scan_en reaches every scan flop, and repair builds its tree only with
-# -case_ports, because the port is held by case analysis in this mode.
+# scan_en reaches every scan flop, and repair builds its tree only where it
+# also buffers ports held by case analysis, as the port is in this mode.
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -43,13 +44,13 @@ if {$mux_cells == 0} {
     error "global_place: no clock mux cells"
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 improve_placement -random_seed $place_seed
 
 # Repair again the slews that legalization stretched
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # rse_top scan stitching and placement repair
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_repair.tcl]
 set_thread_count $thread_count
 
 read_stage global_place
@@ -176,7 +177,7 @@ if {$stitched != [llength $flops]} {
 
 # Repair the chain hops and the scan_en tree with the rest
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
