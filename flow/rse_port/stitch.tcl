@@ -1,6 +1,7 @@
 # rse_port scan stitching and detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname $::env(PNR_HOOKS)] pnr_repair.tcl]
 
 read_stage global_place
 set block [ord::get_db_block]
@@ -170,13 +171,14 @@ if {$stitched != $flops} {
 # Buffer the ports and repair the nets
 # buffer_ports leaves out the scan controls, which are held by case analysis
 # in both modes, so they get their port buffers here. scan_en reaches every
-# flop, and repair builds its tree only with -case_ports.
+# flop, and repair builds its tree only where it also buffers ports held by
+# case analysis.
 estimate_parasitics -placement
 buffer_ports
 foreach port {scan_en scan_mode} {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup
 detailed_placement
 check_placement
