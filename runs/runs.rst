@@ -305,6 +305,67 @@ fix of each step.
      - 120,532 synthesized
      - 014
 
+   * - partition, select input buffered in the ECO stage (commit 0333de5)
+     - ``rse_port``
+     - final and views
+     - +13.44 (final stage)
+     - 0
+     - +10.08 (final stage)
+     - not read
+     - 0, and 0 wiring faults
+     - 120,532 synthesized
+     - 015
+   * - partition, full sign-off run with ``--record`` (commit f63db16)
+     - ``rse_port``
+     - sign-off: SIGNOFF PASS
+     - +20.3 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - not read
+     - drc and routing pass
+     - 120,532 synthesized
+     - 015
+   * - top on the partition's new views
+     - ``rse_top``
+     - final (GDS); flat timing and clock reports
+     - -390.98 (final stage); -391.04 (flat, SS)
+     - -265,516 (final stage)
+     - +14.02 (func, FF, final stage); -34.24 (func, flat, SS); -231.79 (shift, flat, SS)
+     - 16 edges after the first pass, 2 at the end
+     - 5,038 after the patch stage; 6 loops
+     - 69,615 (synthesis log, FLOW-040)
+     - 015
+   * - top, rows trimmed out of the strip between partitions and field (work tree)
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -1,415.4 (global placement)
+     - -705,937 (global placement)
+     - not read
+     - failed: 1,467 nets over 1,177 tracks at the notch
+     - not run
+     - 69,615
+     - 015
+   * - top, scan swap keeping placement groups (work tree)
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -907.5 (global placement), -149.7 (placement), -433.09 (clock tree stage)
+     - -330,159 (clock tree stage)
+     - not read
+     - about 1,045 edges; 971 nets over 892 tracks at the notch
+     - not run
+     - 69,615
+     - 015
+   * - top on a partition with its north pins at 0.144 um (work trees)
+     - ``rse_port``, ``rse_top``
+     - partition final; top global route, failed (GRT-0116)
+     - partition +12.75 (final stage); top -1,276.2 (global placement), -589.22 (clock tree stage)
+     - top -826,655 (clock tree stage)
+     - partition +10.08 (final stage)
+     - top 115,889 edges after the first pass, 65,357 at the end
+     - partition 0 wiring faults; top not run
+     - 69,629 at the top (synthesis log, FLOW-040)
+     - 015
+
 .. list-table:: Bench runs
    :header-rows: 1
 
