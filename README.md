@@ -17,83 +17,92 @@ prefetch queue (green) under the north pins, issue and configuration (purple), a
 (black), which fill most of the north-east corner. The routed top, drawn the same way from
 `build/rse_top/final.def`, is `doc/rse_top_routed.png`: the four partitions (light blue) along the
 south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch, the buffers' logic (green
-and grey) in the strip above them, and port 3's pipeline (orange) under the notch.
+and grey) in the strip above them, and port 3's pipeline (orange) along the field's south-east
+edge, not in its region under the notch (record 015).
 
 ## Status
 
-The design is **not signed off**: only SIGNOFF PASS from the sign-off command `signoff` signs a
-level off, and no run has given it at any level. Both levels are routed at full size to GDS.
-The partition's figures come from its layout of records 007 and 008, which CI builds unchanged.
-The top's come from commit 7ac4c48 (record 013): the CI layout's placement, with the later
-stages run again once the clock tree stage gave `scan_clk` a tree of its own. Record 014 built
-both levels again from their sources on a new machine and reproduced that top placement to the
-last digit; its two trials, a partition with its clock mux select inverters beside their muxes
-and a top with `scan_mode` buffered and the top's scan hops repaired for hold before routing,
-were taken back (the first swung the top's placement into a failed global route, the second
-brought 4,809 router violations), so no figure below comes from them. Sources are named in each
-row; the run records are in `runs/`. Every open item stands in `signoff/pending`.
+The partition `rse_port` is **signed off**: its full sign-off run with `--record` gave SIGNOFF
+PASS at commit f63db16 (record 015), and later commits left its layout and views unchanged to
+the last byte. The top is **not signed off**. Both levels are routed at full size to GDS. The
+partition's figures come from its layout of commit 0333de5 (record 015), which buffers the core
+clock mux's select input after routing and is otherwise the layout of record 007. The top was
+built again on that partition's timing views, and its figures come from that build (commit
+0333de5, whose top layout the later commits leave unchanged, record 015). The small change in the views moved every stage of the top, and this
+layout is worse than record 013's in setup, router violations, `core_clk` and flat hold; top
+figures that only sign-off gives are still those of record 013's layout, since sign-off has not
+run on this one, and the table says so. Sources are named in each row; the run records are in
+`runs/`. Every open item stands in `signoff/pending`.
 
 Closed:
 
-* the routed partition: no router violation and no wiring fault, setup and hold met in the flow
-  at SS and FF on extracted parasitics; in its sign-off runs all 30 slack items in both modes at
-  SS, TT and FF, and drc, lvs, grid, ir, power, routing, equivalence, rtl, structure, crossings,
-  gatesim, bench, coverage and mutants pass (records 008 and 012), and its timing audit, clocks,
-  sdc, constrained and exceptions, in both modes (record 014);
+* the partition: SIGNOFF PASS in its full run (record 015), with every slack item in both modes at
+  SS, TT and FF, electrical, clocks, sdc, constrained, exceptions, drc, lvs, grid, ir, power,
+  routing, equivalence, rtl, crossings, gatesim, bench, coverage and mutants, and its figures in
+  `runs/signoff.csv`; no router violation and no wiring fault;
 * the gate-level runs of both levels: the bench passes on each level's synthesized and final
   netlists from three random starts and from all ones (sign-off gatesim, records 012 and 013),
   now that the top bench ignores drain beats until the core reset has acted;
 * sign-off of the sources, the bench, its coverage and the mutants at both levels, in the CI run
   of record 012;
-* the routed top in sign-off: lock, size, structure, equivalence, rtl and crossings (record 012),
-  placement, macros, grid, power, gatesim, parasitics and corners (record 013); CI proves the routed top equal to its
-  RTL;
+* the top in sign-off, on record 012's and 013's layouts: lock, size, structure, equivalence,
+  rtl and crossings (record 012), placement, macros, grid, power, gatesim, parasitics and corners
+  (record 013); CI proves the routed top equal to its RTL;
 * the Gray-bus report on the final files of both levels, the floorplan and scan check on both
-  placed levels, and the layout figures of both routed levels;
+  placed levels, the scan shift simulation and the equivalence of both routed netlists, and the
+  layout figures of both routed levels (record 015);
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
-Open: the top's setup at SS (-306.77 ps; sign-off -304.35 ps); its hold, which sign-off misses by
-0.7 ps at one input in mode func and by 57.5 ps on the top's own scan paths in mode shift, and which flat timing across both
-levels misses by up to 171.55 ps at SS in mode shift (1,956.5 ps before `scan_clk` got its own tree at the top),
-since inside the partition `scan_clk` has no tree from its pin to the root muxes; `core_clk` at
-746.1 ps against 650 ps with 152.9 ps of skew across the levels at SS; the top's static IR drop
-(13.4% on VDD and 11.4% on VSS against 2%), which a tighter grid tried in record 013 did not
-cure; 77 pins of the top over their slew limits, worst the partitions' `scan_mode` pins at
-up to 4.8 ns, since one buffer drives that net across the die; the top's 464 router violations and the 96 shorts that lvs traces from them; a top
-placement that holds against small changes of its inputs (record 010); the partition's one pin
-0.4 ps over its slew limit (record 013 gives its cause, record 014 a fix that the top's placement did not take); the partition's run record, since no
-full run with `--record` has ended (record 014's was stopped by the machine's memory); the top's timing audit, which sign-off cannot finish in useful time at 5,767 ports (a
-'tool:' row, measured again in records 013 and 014, where the partition's audit alone took about
-2 h a mode: the early run and the own flat timing and clock reports stand in); the top's drc and its routing check, not run to the end; the throughput goal
-at port 3; the cell count against the plan; and the partition's timing view in mode shift at the
-top.
+Open, at the top: setup at SS (-390.98 ps, TNS -265.5 ns; sign-off read -304.35 ps on record
+013's layout); hold, which flat timing across both levels misses by 34.24 ps at SS in mode func
+and by 231.79 ps at SS in mode shift, the latter mostly because inside the partition `scan_clk`
+has no tree from its pin to the root muxes; `core_clk` at 930.3 ps against 650 ps, with 154.1 ps of skew across the
+levels at SS; 5,038 router violations and 6 routing loops, nearly all at the west half of
+`u_port1`'s north pins (record 013's draw had 464, and lvs traced 96 shorts from them); the
+static IR drop (13.4% on VDD and 11.4% on VSS against 2% on record 013's layout, with the same
+grid); 77 pins over their slew limits in sign-off on record 013's layout; port 3's pipeline
+region under the notch, which holds none of its flops after the scan swap (record 015); a top
+placement that holds against small changes of its inputs (records 010, 014 and 015); the top's
+timing audit, which sign-off cannot finish in useful time at 5,767 ports (a 'tool:' row,
+measured again in records 013 and 014, where the partition's audit alone took about 2 h a mode:
+the early run and the own flat timing and clock reports stand in); the top's drc and its routing
+check, not run to the end; the throughput goal at port 3; the cell count against the plan; and
+the partition's timing view in mode shift at the top.
+
+The top's crowding has one cause that record 015 traces: each partition brings 996 pins out on
+95.5 um of its 220.9 um north edge, under an 11.9 um strip that about 34,000 cells fill to half
+its area, and each buffer places the two registers of a crossing side by side, so the whole
+distance falls on the hops to the partition and SRAM pins. Three trials in record 015 (rows
+taken out of that strip, the pipeline region kept through the scan swap, the partition's north
+pins spread over 143 um) each failed global routing at the top, so the floorplan, the register
+regions and the partition's pins have to change together.
 
 RTL freeze is declared at commit 38f5973, the last change to `rtl/`: from here an RTL change
 needs a reason from a report, a review or a failing test (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off runs of the partition, records 008 and 012 |
-| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 007 |
-| Partition slew, capacitance, fanout | Liberty's limits | one pin 0.4 ps over (320.4 ps, the core clock mux's select input), **open** | full sign-off of the partition, record 008; cause in record 013; a fix in record 014 that the top could not take |
-| Top setup slack at SS, 709 ps | met | -306.77 ps (TNS -37.9 ns) in the flow and in flat timing of both levels, -304.35 ps in sign-off (669 endpoints), **open** | final stage, `make reports` and sign-off slack, record 013 |
-| Top hold slack | met | mode func: +2.53 ps in the flow, +2.14 ps at FF and +12.43 ps at SS in flat timing; mode shift: -171.55 ps at SS and -72.24 ps at FF in flat timing; sign-off: -0.7 ps at one endpoint (func, FF) and -57.5 ps (shift, SS), **open** | final stage, `make reports` and sign-off slack, record 013 |
-| Top slew, capacitance, fanout | Liberty's limits | 77 pins over at SS (44 at FF), worst the partitions' `scan_mode` pins at 4.77 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 013 |
-| Top router violations | none | 464 after the supply patch, 3 of them beside a supply; 0 wiring faults, **open** | top final stage, record 013 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off run of the partition, record 015 |
+| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 015 |
+| Partition slew, capacitance, fanout | Liberty's limits | met (the core clock mux's select input, 320.4 ps in record 008, now buffered) | full sign-off run of the partition, record 015 |
+| Top setup slack at SS, 709 ps | met | -390.98 ps (TNS -265.5 ns) in the flow, -391.04 ps in flat timing of both levels, **open**; sign-off read -304.35 ps on record 013's layout | final stage and `make reports`, record 015; sign-off slack, record 013 |
+| Top hold slack | met | mode func: +14.02 ps at FF in the flow, +0.51 ps at FF and -34.24 ps at SS in flat timing; mode shift: -231.79 ps at SS and -84.57 ps at FF in flat timing, **open**; sign-off on record 013's layout: -0.7 ps (func, FF) and -57.5 ps (shift, SS) | final stage and `make reports`, record 015; sign-off slack, record 013 |
+| Top slew, capacitance, fanout | Liberty's limits | on record 013's layout 77 pins over at SS (44 at FF), worst the partitions' `scan_mode` pins at 4.77 ns against 0.32 ns; capacitance met, **open**; not run on record 015's layout | sign-off electrical, record 013 |
+| Top router violations | none | 5,038 after the supply patch, 4,936 of them at the west half of `u_port1`'s north pins; 6 routing loops, **open** | top final stage, record 015 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` (RTL) |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL) |
-| Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 013 |
-| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 013 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 013 |
-| Cells | about 70,000 per partition, 25,000 at the top | 120,532 and 69,686 synthesized, **over** | synthesis, record 003 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 746.1 ps to every register and SRAM clock pin of both levels and 152.9 ps across levels, **open**; 23.1 ps in each partition; at FF 455.2 ps and 86.8 ps | `make reports` (clock trees), record 013 |
-| Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 013 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 013 |
-| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV), **open** | sign-off ir, records 008 and 013 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 013 |
+| Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 015 |
+| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 015 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 015 |
+| Cells | about 70,000 per partition, 25,000 at the top | 120,532 and 69,615 synthesized, **over** | synthesis, records 003 and 015 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 930.3 ps to every register and SRAM clock pin of both levels and 154.1 ps across levels, **open**; 23.1 ps in each partition; at FF 567.1 ps and 82.7 ps | `make reports` (clock trees), record 015 |
+| Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 015 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 015 |
+| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV) on record 013's layout, **open**; a grid study estimates 10.8% and 9.4% for the best grid that still routes | sign-off ir, records 015 and 013; study, record 015 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 015 |
 | Line and branch coverage | 90% each | 100% and 99.6% (461 of 463 branches) | sign-off coverage check |
-| Scan chains | one domain each, falling-edge first | 8 in the partition (longest 12,749), 34 at the top (own two of 11,542); every chain shifts in simulation | floorplan and scan check, `make scan-sim` |
+| Scan chains | one domain each, falling-edge first | 8 in the partition (longest 12,749), 34 at the top (own two of 11,542); every chain shifts in simulation | floorplan and scan check, `make scan-sim`, record 015 |
 
 ## Using it
 
