@@ -138,8 +138,26 @@ figures):
 
 The link clock trees (at most 193.9 ps and 9.0 ps), the Gray buses (at most 218.6 ps a bit and
 48.6 ps a bus at SS), utilization (61.5% of the L, 64.5% in the partition), channels (at most
-11.88 um), layers and the SLVT share (0%) are as in record 013. Sign-off was not run on this top
-layout, so its sign-off figures in ``signoff/pending`` are still those of record 013's layout.
+11.88 um), layers and the SLVT share (0%) are as in record 013. ``make scan-sim`` and ``make
+equiv`` pass on both routed netlists.
+
+Sign-off's timing checks on this top (``--only corners,parasitics,slack,electrical -j 4``,
+1,236 s) fail on the listed items and on one that no row held, the output budget:
+
+::
+
+    fail output_setup/func/SS: -0.11136 ns (at least 0), u_buf0.drain_out_data[155]$_DFFE_PP_/QN to p0_drain_data[155]; 30 of 2354 endpoints miss, by 1.67 ns in all
+    fail setup/func/SS: -0.40982 ns (at least 0), u_port2/drain_data[86] to u_buf2.drain_data_q[86]$_DFF_P_/D; 3952 of 33548 endpoints miss, by 234.3 ns in all
+    fail setup/func/TT: -0.072073 ns (at least 0), u_port2/drain_data[86] to u_buf2.drain_data_q[86]$_DFF_P_/D; 38 of 33548 endpoints miss, by 0.6034 ns in all
+    fail hold/shift/SS: -0.053172 ns (at least 0), u_pipe3_drain.g_regs.pipe_q[1][8]$_DFF_P_/QN to u_pipe3_drain.g_regs.pipe_q[1][20]$_DFF_P_/SI; 16 of 51499 endpoints miss, by 0.3676 ns in all
+    fail slew/func/SS: 64 pins over; worst u_port3/scan_mode 4.672 ns (at most 0.3197), u_port2/scan_mode 4.445 ns (at most 0.3197)
+    SIGNOFF FAIL rse_top (not signed off): 2 passed; failed: slack; open: electrical
+
+Hold in mode func now passes in sign-off (record 013's layout missed by 0.747 ps at one input).
+The output budgets count from the mean ``core_clk`` arrival at the top's registers, and this
+layout's register tree spreads from 677.1 to 898.7 ps at SS, so 30 drain ports miss; that item
+is now listed as ``rse_top:slack:output_setup``. The top's IR drop and lvs were not run on this
+layout, so their figures stay those of record 013.
 
 Why the top moves
 -----------------
@@ -211,9 +229,9 @@ flow.
 Open after this record
 ----------------------
 
-* The top's layout is worse than record 013's draw in setup, router violations, ``core_clk``
-  and flat hold, and its figures in the README and ``signoff/pending`` are now this layout's
-  (the sign-off figures stay record 013's until sign-off runs on it).
+* The top's layout is worse than record 013's draw in setup, router violations and
+  ``core_clk``, and its figures in the README and ``signoff/pending`` are now this layout's,
+  except IR drop and lvs, which were not run on it.
 * The partitions' north pins are packed at 0.096 um on 95.5 um of the 220.9 um edge. Spreading
   them alone made the top's placement far worse; a spread that the top's floorplan, register
   regions and global routing are built for together is still to be found, and it is a partition

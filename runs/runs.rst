@@ -328,9 +328,9 @@ fix of each step.
    * - top on the partition's new views
      - ``rse_top``
      - final (GDS); flat timing and clock reports
-     - -390.98 (final stage); -391.04 (flat, SS)
-     - -265,516 (final stage)
-     - +14.02 (func, FF, final stage); -34.24 (func, flat, SS); -231.79 (shift, flat, SS)
+     - -390.98 (final stage); -391.04 (flat, SS); -409.82 (sign-off, SS)
+     - -265,516 (final stage); -234,300 (sign-off, SS)
+     - +14.02 (func, FF, final stage); -34.24 (func, flat, SS); -231.79 (shift, flat, SS); func met and -68.53 (shift, FF) in sign-off
      - 16 edges after the first pass, 2 at the end
      - 5,038 after the patch stage; 6 loops
      - 69,615 (synthesis log, FLOW-040)

@@ -29,9 +29,9 @@ partition's figures come from its layout of commit 0333de5 (record 015), which b
 clock mux's select input after routing and is otherwise the layout of record 007. The top was
 built again on that partition's timing views, and its figures come from that build (commit
 0333de5, whose top layout the later commits leave unchanged, record 015). The small change in the views moved every stage of the top, and this
-layout is worse than record 013's in setup, router violations, `core_clk` and flat hold; top
-figures that only sign-off gives are still those of record 013's layout, since sign-off has not
-run on this one, and the table says so. Sources are named in each row; the run records are in
+layout is worse than record 013's in setup, router violations and `core_clk`. Sign-off's timing
+checks (corners, parasitics, slack, electrical) were run on it; its other top figures (IR drop,
+lvs) are still those of record 013's layout, and the table says so. Sources are named in each row; the run records are in
 `runs/`. Every open item stands in `signoff/pending`.
 
 Closed:
@@ -53,14 +53,16 @@ Closed:
   layout figures of both routed levels (record 015);
 * both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
 
-Open, at the top: setup at SS (-390.98 ps, TNS -265.5 ns; sign-off read -304.35 ps on record
-013's layout); hold, which flat timing across both levels misses by 34.24 ps at SS in mode func
+Open, at the top: setup at SS (-409.82 ps in sign-off, 3,952 endpoints; -390.98 ps in the
+flow), and the output budget at 30 drain ports (-111.36 ps); hold, which sign-off misses by
+68.53 ps on scan hops of port 3's drain pipeline in mode shift, and which flat timing across both levels misses by 34.24 ps at SS in mode func
 and by 231.79 ps at SS in mode shift, the latter mostly because inside the partition `scan_clk`
 has no tree from its pin to the root muxes; `core_clk` at 930.3 ps against 650 ps, with 154.1 ps of skew across the
 levels at SS; 5,038 router violations and 6 routing loops, nearly all at the west half of
 `u_port1`'s north pins (record 013's draw had 464, and lvs traced 96 shorts from them); the
 static IR drop (13.4% on VDD and 11.4% on VSS against 2% on record 013's layout, with the same
-grid); 77 pins over their slew limits in sign-off on record 013's layout; port 3's pipeline
+grid); 64 pins over their slew limits in sign-off, worst the partitions' `scan_mode` pins at up
+to 4.67 ns; port 3's pipeline
 region under the notch, which holds none of its flops after the scan swap (record 015); a top
 placement that holds against small changes of its inputs (records 010, 014 and 015); the top's
 timing audit, which sign-off cannot finish in useful time at 5,767 ports (a 'tool:' row,
@@ -85,9 +87,9 @@ needs a reason from a report, a review or a failing test (run table, `runs/runs.
 | Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off run of the partition, record 015 |
 | Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 015 |
 | Partition slew, capacitance, fanout | Liberty's limits | met (the core clock mux's select input, 320.4 ps in record 008, now buffered) | full sign-off run of the partition, record 015 |
-| Top setup slack at SS, 709 ps | met | -390.98 ps (TNS -265.5 ns) in the flow, -391.04 ps in flat timing of both levels, **open**; sign-off read -304.35 ps on record 013's layout | final stage and `make reports`, record 015; sign-off slack, record 013 |
-| Top hold slack | met | mode func: +14.02 ps at FF in the flow, +0.51 ps at FF and -34.24 ps at SS in flat timing; mode shift: -231.79 ps at SS and -84.57 ps at FF in flat timing, **open**; sign-off on record 013's layout: -0.7 ps (func, FF) and -57.5 ps (shift, SS) | final stage and `make reports`, record 015; sign-off slack, record 013 |
-| Top slew, capacitance, fanout | Liberty's limits | on record 013's layout 77 pins over at SS (44 at FF), worst the partitions' `scan_mode` pins at 4.77 ns against 0.32 ns; capacitance met, **open**; not run on record 015's layout | sign-off electrical, record 013 |
+| Top setup slack at SS, 709 ps | met | -409.82 ps in sign-off (3,952 endpoints, TNS -234.3 ns), -72.07 ps at TT; -390.98 ps in the flow and -391.04 ps in flat timing of both levels; output budget missed by 111.36 ps at 30 drain ports, **open** | sign-off slack, final stage and `make reports`, record 015 |
+| Top hold slack | met | sign-off: met in mode func, -53.17 ps at SS and -68.53 ps at FF in mode shift (port 3's drain pipeline scan hops); flat timing: -34.24 ps at SS and +0.51 ps at FF in mode func, -231.79 ps at SS and -84.57 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 015 |
+| Top slew, capacitance, fanout | Liberty's limits | 64 pins over at SS (18 at FF), worst the partitions' `scan_mode` pins at 4.67 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 015 |
 | Top router violations | none | 5,038 after the supply patch, 4,936 of them at the west half of `u_port1`'s north pins; 6 routing loops, **open** | top final stage, record 015 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` (RTL) |
