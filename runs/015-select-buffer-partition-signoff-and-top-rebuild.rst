@@ -226,6 +226,19 @@ figures; the grid was drawn again on the placed database without placing again, 
 sign-off, detailed routing nor the V6 spacing rule was run on it. No grid change went into the
 flow.
 
+The top's timing audit, tried again
+-----------------------------------
+
+The top's 'tool:' rows say that sign-off's timing audit cannot finish on the routed top in useful
+time, an estimate from the partition's 2.2 s a port. ``signoff run signoff/rse_top.toml --only
+sdc -j 2`` on this layout measured it directly: the mode-func audit session started at 22:40 and
+had searched 5,724 ports before the exceptions by 23:28, about 0.5 s a port, with the rate
+rising from 50 to 190 ports a minute through the port list. The run was stopped there for the
+session's end, as the search after the exceptions began, so it gave no verdict. In the
+partition's run above, the search after the exceptions took about seven times the first (about
+80 and 12 minutes in mode func), which puts the top at about 6 h a mode. The rows stay until a
+full run of the top, in a session of its own with the machine to itself, ends.
+
 Open after this record
 ----------------------
 

@@ -65,9 +65,9 @@ grid); 64 pins over their slew limits in sign-off, worst the partitions' `scan_m
 to 4.67 ns; port 3's pipeline
 region under the notch, which holds none of its flops after the scan swap (record 015); a top
 placement that holds against small changes of its inputs (records 010, 014 and 015); the top's
-timing audit, which sign-off cannot finish in useful time at 5,767 ports (a 'tool:' row,
-measured again in records 013 and 014, where the partition's audit alone took about 2 h a mode:
-the early run and the own flat timing and clock reports stand in); the top's drc and its routing
+timing audit, not yet run to the end at 5,767 ports (a 'tool:' row; record 015 measured the
+top's first search at about 48 minutes in mode func, which puts a mode at about 6 h, so it needs
+a session of its own; the early run and the own flat timing and clock reports stand in); the top's drc and its routing
 check, not run to the end; the throughput goal at port 3; the cell count against the plan; and
 the partition's timing view in mode shift at the top.
 
