@@ -26,7 +26,7 @@ The partition `rse_port` is **signed off**: its full sign-off run with `--record
 PASS at commit f63db16 (record 015), and later commits left its layout and views unchanged to
 the last byte. The top is **not signed off**. Both levels are routed at full size to GDS. The
 partition's figures come from its layout of commit 0333de5 (record 015), which buffers the core
-clock mux's select input after routing and is otherwise the layout of record 007. The top was
+clock mux's select input after routing and up to routing is the layout of record 007. The top was
 built again on that partition's timing views, and its figures come from that build (commit
 0333de5, whose top layout the later commits leave unchanged, record 015). The small change in the views moved every stage of the top, and this
 layout is worse than record 013's in setup, router violations and `core_clk`. Sign-off's timing
