@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 25000
 
 [limits]
 ir_drop_pct = 2.0
