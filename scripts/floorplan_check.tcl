@@ -554,6 +554,7 @@ proc clock_root {iterm} {
 set stitched 0
 set chain_lengths {}
 set chain_faults {}
+set sync_faults {}
 for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -614,6 +615,13 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     }
     set falling [llength [lsearch -all [lmap flop $flops {[$flop getMaster] getName}] SDFL*]]
     puts "check: chain $chain, [llength $flops] flops ($falling falling-edge)[expr {$through ne "" ? " through $through" : ""}], clock [join $roots {, }]"
+    # Pair every synchronizer first stage with its second stage
+    set keys [lmap flop $flops {regsub {\$[^.]*$} [string map {\\ {}} [$flop getName]] {}}]
+    foreach key $keys next_key [lrange $keys 1 end] {
+        if {[regexp {^(.*\.)stage1(\[[0-9]+\])?$} $key -> prefix index] && $next_key ne "${prefix}stage2$index"} {
+            lappend sync_faults "chain $chain has $key followed by [expr {$next_key eq "" ? "the chain's end" : $next_key}]"
+        }
+    }
     set rising_seen 0
     foreach flop $flops {
         set master_name [[$flop getMaster] getName]
@@ -640,6 +648,8 @@ if {$scan_stage eq "unstitched"} {
         item [expr {$longest <= $::env(CHECK_MAX_CHAIN)}] scan-longest "longest chain $longest flops (limit $::env(CHECK_MAX_CHAIN))"
     }
 }
+item [expr {[llength $sync_faults] == 0}] scan-sync \
+    "[llength $sync_faults] synchronizer first stages not followed by their second stage[expr {[llength $sync_faults] ? " ([join [lrange $sync_faults 0 4] {; }])" : ""}]"
 item [expr {[llength $chain_faults] == 0}] scan-order \
     "[llength $chain_faults] faults in partition pins, clock domain and edge order[expr {[llength $chain_faults] ? " ([join [lrange $chain_faults 0 4] {; }])" : ""}]"
 

@@ -79,7 +79,6 @@ set clock_layers M4-M6
 # Scan
 set scan_chains 8
 set port_buffer BUFx4_ASAP7_75t_R
-set sync_first_pattern {*.stage1\[*}
 
 # Read the kit's views of the slow and the fast corner together
 # Clock tree, timing repair and routing judge setup at the slow corner and

@@ -45,9 +45,9 @@ proc register_key {name} {
 # Pair each synchronizer's first stage with its second
 set stage_two {}
 foreach inst [$block getInsts] {
-    if {[string match $sync_first_pattern [register_key [$inst getName]]]} {
-        set key [register_key [$inst getName]]
-        dict set stage_two $key [string map {.stage1[ .stage2[} $key]
+    set key [register_key [$inst getName]]
+    if {[regexp {^(.*\.)stage1(\[[0-9]+\])?$} $key -> prefix index]} {
+        dict set stage_two $key "${prefix}stage2$index"
     }
 }
 # Find the domain of every scan flop
