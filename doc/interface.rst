@@ -216,7 +216,7 @@ Partition (``rse_port``)
      - out
      - 1, 64
      - ``core_clk``
-     - read data, two cycles after the read is taken
+     - read data, on the second ``core_clk`` edge after the edge that takes the read
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - in
      - 1 each
@@ -284,7 +284,7 @@ addresses read as 0. The counters are 32 bits wide and saturate.
      - flits issued
    * - 0xF
      - ``DESCRIPTOR``
-     - write
+     - write (reads 0)
      - a 128-bit write pushes one descriptor; ``cfg_ready`` is 0 while four are pending
 
 .. list-table:: Descriptor fields
@@ -395,5 +395,5 @@ Requests that meet on one resource have these outcomes.
   A write to ``CONTROL`` during a job takes effect on the next cycle. Clearing ``CONTROL[0]`` stops
   new issues and lets issued flits finish.
 * A descriptor that arrives while an earlier job runs waits as pending, and becomes active when
-  the flit that carries its job's first staging word issues. The order of a descriptor and its
-  staging packet on the fill channel is free.
+  the flit that carries its job's first staging word issues. A descriptor must go on the fill
+  channel before its job's first ``STAGE`` packet.

@@ -387,9 +387,12 @@ The testbench measures latency at the pins and uses two fixed spans of the desig
 
 The receive latency is the number of core cycles from the first ``core_clk`` edge after the
 falling ``rx_clk`` edge that captures the last lane's word 1, to the edge that toggles
-``rx_credit[0]``, less 3. Its budget is 8 cycles. From the last word at the pins it is at most
-about 3.5 ns, or 5 core cycles (the falling-edge capture, 500 ps of pointer flight, one core
-cycle of phase, the second synchronizer stage and the read).
+``rx_credit[0]``, less 3. It therefore counts the second synchronizer stage and the read. The
+span before the count starts (the falling-edge capture, 500 ps of pointer flight and up to one
+core cycle of phase) is about 2.1 ns, or 3 cycles, which the simulation does not show. The
+latency from the last word at the pins is the measured figure plus 3 cycles, and the credit
+round trip above budgets it at 3.5 ns (capture, elastic buffer and deskew), or 5 core cycles,
+against the requirement's 8.
 
 The flit latency is the fixed depth from the flit register to the transmit buffer write. For
 each flit that meets no contention, the testbench takes the last core edge before the ``tx_clk``
@@ -399,11 +402,15 @@ upper bound of the fixed depth, and the smallest over a run is reported. Its bud
 Reduction
 ~~~~~~~~~
 
-A flit is fed to the lanes in four groups in consecutive cycles. Group *g* is block *g*/2, and
-lane *l* takes element 16 (*g* mod 2) + *l*. Staging word *g* of a flit (512 bits) holds the shard
-of lane *l* at [16\ *l* +: 16] and its residual at [256 + 16\ *l* +: 16]. Drain word *g* (256 bits)
-holds lane *l*'s residual, or its result on the last hop, at [16\ *l* +: 16]. With ``LANES`` = 8
-there are eight groups, and lane *l* takes element 8 (*g* mod 4) + *l* of block *g*/4.
+Element *e* of a flit, for *e* from 0 to 63, is element *e* mod 32 of block *e*/32. At any
+``LANES``, staging word *k* and drain word *k* of a flit hold its elements 16\ *k* to
+16\ *k* + 15. Staging word *k* (512 bits) holds the shard of element 16\ *k* + *i* at
+[16\ *i* +: 16] and its residual at [256 + 16\ *i* +: 16]. Drain word *k* (256 bits) holds that
+element's residual, or its result on the last hop, at [16\ *i* +: 16].
+
+A flit is fed to the lanes in groups in consecutive cycles, and lane *l* of group *g* takes
+element ``LANES`` x *g* + *l*. At 16 lanes there are four groups and group *k* is word *k*. At
+8 lanes there are eight groups, and groups 2\ *k* and 2\ *k* + 1 share word *k*.
 
 The numerics follow the OCP Microscaling Formats (MX) Specification v1.0 for E4M3 (bias 7, no
 infinity, NaN = S.1111.111, largest normal 448, subnormals 0.mmm x 2^-6) and E8M0 (2^(e-127), and
@@ -439,9 +446,10 @@ Stochastic rounding
 ~~~~~~~~~~~~~~~~~~~
 
 Each lane has its own 32-bit Galois LFSR, shifting right with taps 0x80200003
-(x^32 + x^22 + x^2 + x + 1). Its random byte is bits [7:0] of the current state, and the state
-steps once for every element that the lane requantizes, so four times per flit at 16 lanes (block
-0, then block 1). When a job becomes active, lane *l* is seeded with seed XOR (0x9E3779B9 x
+(x^32 + x^22 + x^2 + x + 1). Each element that the lane requantizes takes bits [7:0] of the
+current state as its random byte, and the state then steps once. The first element after seeding
+therefore takes the seed's own byte. The state steps four times per flit at 16 lanes (block 0,
+then block 1). When a job becomes active, lane *l* is seeded with seed XOR (0x9E3779B9 x
 (*l* + 1)) mod 2^32, or with 1 if that is zero.
 
 Transmit

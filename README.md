@@ -92,7 +92,7 @@ needs a reason from a report, a review or a failing test (run table, `runs/runs.
 | Top slew, capacitance, fanout | Liberty's limits | 64 pins over at SS (18 at FF), worst the partitions' `scan_mode` pins at 4.67 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 015 |
 | Top router violations | none | 5,038 after the supply patch, 4,936 of them at the west half of `u_port1`'s north pins; 6 routing loops, **open** | top final stage, record 015 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
-| Receive latency, pins to flit register | at most 8 cycles | 2 cycles | bench `test=skew`, `test=numerics` (RTL) |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL) |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL) |
 | Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 015 |
 | Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 015 |
