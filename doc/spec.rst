@@ -104,20 +104,22 @@ other side leave reset.
      - Seen by the rest of the design
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - all core logic: queues, counters, descriptors, credits, prefetch queue; the top's buffers
-     - every FIFO closes; the transmit lanes send idle words and then an alignment word;
-       ``rx_credit[1]`` is 0; ``fill_ready`` and ``drain_valid`` are 0
+     - all core logic: queues, counters, descriptors, the transmit credit count, the prefetch
+       queue; the top's buffers
+     - every FIFO closes; both bits of ``rx_credit`` are 0; ``fill_ready`` and ``drain_valid``
+       are 0; the transmit lanes restart the link (Link framing)
    * - ``rx_rst_n``
      - 32 ``rx_clk`` cycles
      - the four lanes, their elastic buffers, the deskew, the receive queue
-     - ``rx_credit[1]`` is 0 until the deskew has locked again with an empty queue; a job that
-       loses flits ends with a sequence error
+     - both bits of ``rx_credit`` are 0 until the deskew has locked again; the active job ends
+       with an error (Link restart)
    * - ``tx_rst_n``
      - 32 ``tx_clk`` cycles
      - the transmit side and the transmit buffer
-     - the flits held in the buffer, and those that reach it while it is closed, are dropped and
-       counted in ``TX_DROPPED``; their credits and slots are given back; the first word after
-       the reset is an alignment word
+     - the flits held in the buffer, a flit cut after its first word, and the flits that reach
+       the buffer while it is closed are dropped and counted in ``TX_DROPPED``, and their slots
+       are given back; the transmit credit count is 0 until the downstream has restarted
+       (Transmit buffer); the transmit lanes restart the link (Link framing)
 
 The minimum lengths cover the pipeline flush and two synchronizer stages each way. The core
 pipeline is 19 stages, or 13.5 ns. A crossing into a 1505 ps domain and back takes at most
@@ -132,19 +134,41 @@ No port accepts a transfer while the logic behind it is in reset. The fill chann
 Link restart
 ~~~~~~~~~~~~
 
-A receive reset or a core reset empties the receive queue, so the upstream engine's credit
-count no longer matches. The credit return therefore carries a ready bit. ``rx_credit[1]`` is 1
-only while the receive path is out of reset, the deskew is locked, and the queue has been empty
-at least once since the last reset. The upstream engine issues no flit that needs a transmit
-credit while its synchronized ``tx_credit[1]`` is 0, and reloads its credit count to ``C`` on the
-rising edge of that bit. Flits that reach its transmit buffer while the bit is 0 are dropped
-and counted in ``TX_DROPPED``, with their credits and slots given back, so no flit issued before the
-restart can arrive after it. The flits already in the transmit buffer drain within about 24 ns
-at line rate, after a pipeline flush of about 10.6 ns, and the minimum receive reset of 48 ns
-covers both. The protocol model of the ring found this case: without the drop, a flit issued
-before the restart arrived after the credits had been reloaded, and C + 1 flits met C queue
-entries. Flits that were lost in the restart make the downstream engine's sequence check end the
-job with an error.
+A link restart is a receive reset, a core reset, or a failed alignment check while locked (a
+lost lock). Each one empties the receive queue, so the upstream engine's credit count no longer
+matches, and the credit return therefore carries a ready bit. ``rx_credit[1]`` is 1 while the
+receive path and the core are out of reset and the deskew is locked.
+
+At a lost lock the receive queue is emptied at once, with no credit toggle for the flits that it
+held, and ``rx_credit[1]`` falls. It rises again once the deskew has locked again, when the queue
+is empty. A receive or core reset clears both bits of ``rx_credit``, so bit 0 may change with no
+flit leaving, and a flit that leaves the queue in the reset's first cycle returns no toggle. The
+upstream engine ignores toggles while its synchronized ``tx_credit[1]`` is 0.
+
+The upstream engine issues no flit that needs a transmit credit while its synchronized
+``tx_credit[1]`` is 0, and reloads its credit count to ``C`` on the rising edge of that bit.
+Flits that reach its transmit buffer while the bit is 0 are dropped and counted in
+``TX_DROPPED``, and their slots are given back, so no flit issued before the restart can arrive
+after it. The flits already in the transmit buffer drain within about 24 ns at line rate, after a
+pipeline flush of about 10.6 ns. The minimum receive reset of 48 ns covers both. After a lost
+lock the receiver drops every word until the next alignment word, which on a running link comes
+one period (191 ns) later. Without the drop a flit issued before the restart can arrive after the credits have been
+reloaded, and C + 1 flits then meet C queue entries.
+
+A transmit or core reset of the upstream engine restarts the link too. Its transmitter sends a
+whole alignment period of zero words (Link framing), so the downstream engine loses its lock.
+The upstream engine's credit count stays at 0 until it has seen the downstream engine's ready
+at 0 and rising again (Transmit buffer).
+
+At a link restart, an active middle- or last-hop job (one whose first flit has issued and whose
+last has not) ends with an error as on a sequence mismatch (Sequence check and errors). A job
+that had not started is checked as usual against the flits that arrive later. A reset of one
+domain (transmit, receive or core) of one engine in a ring therefore needs no core reset
+elsewhere, a ring of four engines finishes its steps, and only the jobs that lost flits or were
+active at a restart end with an error. The one exception is the last job on a link. A job that
+its upstream engine ended early waits for the next flit on that link (Sequence check and
+errors), so if the restart hits the last job that a link carries, the downstream engine's job
+waits until a core reset.
 
 Data flow of one port
 ---------------------
@@ -192,17 +216,22 @@ and then word 1 = flit[160\ *L* + 80 +: 80], and all four lanes carry the two wo
 the same two word slots. A flit slot with nothing to send carries an idle flit of zeros.
 
 The alignment word is 80'hC3C3_5A5A_A5A5_3C3C_0F0F. The transmitter sends it on all four lanes in
-one word slot, then 63 flit slots (126 words), and repeats. It also sends one first after a
-transmit or core reset. While the transmit side is in reset or its FIFO is closed, it sends zero
-words. Line rate with framing is therefore 64 x 63 elements every 127 words, or 21.08 G
-elements/s.
+one word slot, then 63 flit slots (126 words), and repeats. Line rate with framing is therefore
+64 x 63 elements every 127 words, or 21.08 G elements/s. While the transmit side is in reset or
+its FIFO is closed, it sends zero words.
+
+After a transmit or core reset, once the transmit buffer is open again, the transmitter sends
+zero words for one whole alignment period (127 word slots), then its first alignment word, and
+then the normal period. A locked downstream receiver therefore always meets a zero word at its
+own alignment slot, fails its check and searches again. It never takes flits in the new framing
+while it is locked to the old.
 
 The receiver starts in search mode. It drops words on each lane until the lane's head is the
 alignment word. When all four heads are alignment words it pops them together and locks. Locked,
 it pops one word from every lane at once, and two pops make a flit. After 63 flit slots all four
 heads must be alignment words, which are popped, and the period restarts. If they are not, the
-receiver counts an alignment error (``ALIGN_ERRORS``) and returns to search mode, keeping the word.
-Only data flits enter the receive queue.
+receiver has lost its lock. It counts an alignment error, restarts the link (Link restart) and
+returns to search mode, keeping the word. Only data flits enter the receive queue.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -241,19 +270,33 @@ A write-side full check would see the read pointer only after it had crossed bac
 receive cycles late, and would report 8 of 8 at three words of skew and drop a word. The buffer
 is therefore 8 words deep with no full check. With no full check, no read pointer crosses back
 into a lane's clock, so a port has six Gray pointer buses, not the ten first counted: the four
-lanes' write pointers and the transmit buffer's write and read pointers. Skew beyond three words is an alignment error. In
-search mode the deskew counts core cycles from the first lane whose head is the alignment word,
-locks only if every lane's alignment word is there within 8 cycles (5,672 ps, 3.77 words), and
-counts an error in ``ALIGN_ERRORS`` at 9 cycles (6,381 ps, 4.24 words), then searches again at
-the next period. A skew of exactly four words lies in that band and can lock. If either lane's
+lanes' write pointers and the transmit buffer's write and read pointers. Skew beyond three
+words is an alignment error.
+
+Each lane compares its word with the alignment word in ``rx_clk`` as the word is captured, and
+stores the one-bit result with the word in the buffer entry. The core reads the flag through the
+head multiplexer, qualified by the lane's head being valid behind the synchronized write
+pointer, and compares no buffer entry in ``core_clk``. The entries are read only by the
+deskew's flit word registers and by the registers that the head's flag reaches.
+
+In search mode a lane whose head is the alignment word waits for the others. The deskew counts
+core cycles from the first such lane, and locks only if every lane's alignment word is there
+within 8 cycles (5,672 ps, 3.77 words). At 9 cycles (6,381 ps, 4.24 words) the search times out,
+the held alignment words are dropped and the search goes on, so no lane's buffer is overrun in
+search. A skew of exactly four words lies in that band and can lock. If either lane's
 synchronizer resolves a cycle late, the band widens to 3.30 to 4.71 words.
+
+``ALIGN_ERRORS`` counts the failed alignment checks while locked and the search time-outs. A
+time-out right after a failed check is not counted, because that check has already counted the
+period.
 
 Receive queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receive queue checks the CRC of each data flit and holds up to ``C`` flits. A credit returns
-upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the queue. ``C`` is
-sized for the credit round trip at line rate, one flit every 3010 ps.
+upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the queue, issued or
+discarded. The flits emptied at a link restart return no toggle. ``C`` is sized for the credit
+round trip at line rate, one flit every 3010 ps.
 
 .. list-table:: Credit round trip
    :header-rows: 1
@@ -333,17 +376,28 @@ active job's and whose flit index equals the number of flits of the job issued s
 
 On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The job's remaining
 staging words are discarded up to the next first-word flag, and the partition emits one drain
-word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. A head flit with the errored job's
-number or with a flit index other than 0, and every later one, is discarded with its credit
-returned. A head flit of another job with index 0 stays in the queue and is checked against the
-next job, which starts with the next pending descriptor. A job whose last flits were lost ends in this way when the next flit of another job
-arrives. If none arrives, only a core reset ends it.
+word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. The next job starts with the next
+pending descriptor.
 
-A flit whose CRC failed keeps its position, because its header cannot be trusted. It is taken as
-the expected index, issues, uses its staging words and drain credits and returns its credit.
-Both of its incoming scales are replaced by 255, so its outgoing blocks carry scale 0xFF and
-elements 0x7F, its residuals are 0x7FC0, and ``CRC_ERRORS`` counts once. The error so reaches
-the last hop.
+The head flit that failed the check is discarded, with its credit returned, if it carries the
+errored job's number or a flit index other than 0. A head flit of another job with index 0 stays
+at the head for the next job's check. After it, every head flit whose CRC passed and that carries
+the errored job's number is discarded with its credit returned, at any hop and in any cycle,
+until another flit reaches the head. The errored job's number is held apart from the active
+job's, so the next job's start does not change it, and a first-hop issue, which reads no flit,
+does not end the discarding.
+
+A flit whose CRC failed keeps its position, because its header cannot be trusted. It is never
+discarded as a flit of the errored job. It ends the discarding, and is taken as the expected
+index of the job that it meets. It issues, uses its staging words and drain credits and returns
+its credit. Both of its incoming scales are replaced by 255, so its outgoing blocks carry scale
+0xFF and elements 0x7F, its residuals are 0x7FC0, and ``CRC_ERRORS`` counts once. The error so
+reaches the last hop.
+
+A job that is active at a link restart ends there with an error, in the same way. A job that
+waits for a flit that never comes, because its upstream engine ended the job early or lost all of
+it, is ended by the next flit to arrive, or by a link restart while it is active. If neither
+comes, only a core reset ends it.
 
 Stage table
 ~~~~~~~~~~~
@@ -469,9 +523,16 @@ pointer's crossing into ``tx_clk`` (3.5 ns), the pop (1.5 ns), the read pointer'
 (1.9 ns) and the compare (0.7 ns), 18.2 ns in all, or 6.05 flit times. Eight slots keep line rate
 with two slots of margin. With four, the port would carry one flit every 4.6 ns, 66% of line rate.
 
-The transmit credit count is 0 after reset, is loaded to ``C`` on the rising edge of the
-synchronized ``tx_credit[1]``, grows by one on each toggle of the synchronized ``tx_credit[0]``,
-and shrinks by one at each issue that transmits.
+The transmit credit count is loaded to ``C`` on the rising edge of the synchronized
+``tx_credit[1]``, grows by one on each toggle of the synchronized ``tx_credit[0]`` while
+``tx_credit[1]`` is 1, and shrinks by one at each issue that transmits. A flit dropped at the
+transmit buffer gives back its slot but not its credit.
+
+A core reset, and a transmit reset (seen in the core when the transmit buffer closes), clear the
+count to 0. No flit that needs a transmit credit then issues until the synchronized
+``tx_credit[1]`` has been seen at 0 and rises again, and only that rise loads the count to ``C``.
+A transmit reset therefore stalls every transmitting issue (first and middle hops) until the
+downstream engine has restarted, while last-hop issue goes on.
 
 Staging prefetch
 ~~~~~~~~~~~~~~~~
@@ -544,6 +605,10 @@ previous hand-over (a header and 256 reads), and its first word can arrive one c
 later. Every 256 words therefore take at least about 283 cycles at ports 0 to 2 and 287 at port
 3, against 274 at line rate. The workload run measures this loss (see the run records).
 
+A drain set passes to the drain channel when it holds 256 words or when its last word has
+``drain_end``, and never closes in the middle of a job for any other reason. Every ``DRAIN``
+packet therefore holds 256 words or ends with a job's last word, and the words leave in order.
+
 Configuration and descriptors
 -----------------------------
 
@@ -552,11 +617,29 @@ reads the status and error counters. Configuration arrives as packets on the fil
 
 A descriptor holds the job number, the length in flits, the hop (first, middle or last), the
 rounding seed and the 40-bit user header. A write to the descriptor register pushes it into a
-queue of four pending descriptors. A descriptor is bound to the staging set that holds its job's
-first word, because that word carries the first-word flag, and it becomes active when that job's
-first flit issues. A descriptor that arrives while the previous job still runs therefore changes
-nothing until its own first flit. The fill channel needs at most 16 beats per 256-word set for
-packet headers and descriptors, since 256 words must arrive in 272 core cycles at line rate.
+queue of at most four pending descriptors. A descriptor is bound to the staging set that holds
+its job's first word, because that word carries the first-word flag, and it becomes active when
+that job's first flit issues. A descriptor that arrives while the previous job still runs
+therefore changes nothing until its own first flit. The fill channel needs at most 16 beats per
+256-word set for packet headers and descriptors, since 256 words must arrive in 272 core cycles
+at line rate.
+
+A write to ``CONTROL`` takes effect on the next cycle, for both of its bits. Bit 1 clears
+``CRC_ERRORS``, ``ALIGN_ERRORS``, ``SEQ_ERRORS`` and ``TX_DROPPED`` then, so a read taken in the
+cycle after the write returns 0 unless a new event has been counted in between.
+
+A ``DESCRIPTOR`` write offered while four descriptors are pending is held, with ``cfg_ready`` at
+0, until a job starts and pops a descriptor, and is then taken. No descriptor is lost or
+overwritten, and each job runs with its own. Reads and ``CONTROL`` writes are taken while four
+are pending. Because ``cfg_ready`` is a register and cannot see the address of an access before
+it takes it, it may fall for one cycle after each access taken near the limit, and then decide
+on the access being offered. At the top the configuration beats arrive in order on the fill
+channel, so a held ``DESCRIPTOR`` write holds back every beat behind it.
+
+With issue disabled (``CONTROL[0]`` = 0) no staging set is read and no job starts. A
+``DESCRIPTOR`` write with four pending, or a third ``STAGE`` packet, then waits until a core reset
+and holds back every beat behind it, the enabling ``CONTROL`` write included. You must therefore
+enable issue before you write a fifth descriptor or a third ``STAGE`` packet.
 
 Floorplan
 ---------
@@ -677,7 +760,9 @@ supply pins on M7. Static IR drop is at most 3% per rail in total, shared out as
 partition and 2% at the top, with 5 mW per SRAM.
 
 Every flop is a scan flop, stitched by location into chains that stay in one clock domain,
-falling-edge flops first in their chain, and no chain ends on a synchronizer's first stage.
+falling-edge flops first in their chain. A synchronizer's second stage follows its first stage at
+once in the chain, for bussed first stages (``stage1[n]``) and one-bit ones (``stage1``) alike,
+so no chain ends on a first stage and a first stage feeds no other flop.
 
 .. list-table:: Scan chains of a partition
    :header-rows: 1
