@@ -34,9 +34,12 @@ Resets
 
 Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles with the clock running, and each
 ``pN_rx_rst_n`` and ``pN_tx_rst_n`` for at least 32 cycles of its own clock. The resets can be
-applied in any order and alone. A receive or core reset restarts the link to the upstream engine
-through the ready bit of the credit return, so the upstream engine must implement the link
-restart (stop while ready is 0, reload ``C`` = 12 credits when it rises).
+applied in any order and alone, and a reset of one domain of one engine needs no reset
+elsewhere in the ring. A receive or core reset, or a lost lock, restarts the link to the upstream
+engine through the ready bit of the credit return. The upstream engine must therefore stop while
+ready is 0, ignore credit toggles then, and reload ``C`` = 12 credits when ready rises. After a
+transmit or core reset the port sends a whole alignment period of zero words, so a downstream
+engine built as the specification's receiver loses its lock and restarts the link.
 
 Link and credits
 ----------------
@@ -46,7 +49,9 @@ downstream engine's ``rx_credit`` to ``pN_tx_credit``. The receive queue covers 
 credit round trip of 10 ns at line rate. A longer loop lowers throughput in proportion.
 
 Software must cut every first-hop job into ring steps of at most 11 flits (``C`` - 1), or a ring
-of three or more engines can deadlock.
+of three or more engines can deadlock. It must write each descriptor before its job's first
+``STAGE`` packet, and set ``CONTROL[0]`` before it writes a fifth descriptor or a third ``STAGE``
+packet, because either one otherwise holds back every fill beat behind it until a core reset.
 
 Fill and drain
 --------------

@@ -66,7 +66,8 @@ Top level (``rse_top``)
      - 2
      - ``core_clk``
      - south
-     - [0] toggles once per credit returned upstream; [1] receive path ready
+     - [0] toggles once per credit returned upstream; [1] receive path ready; both 0 in a
+       receive or core reset
    * - ``pN_tx_clk``
      - in
      - 1
@@ -160,7 +161,7 @@ Partition (``rse_port``)
      - out
      - 2
      - ``core_clk``
-     - [0] credit toggle, [1] ready
+     - [0] credit toggle, [1] ready; both 0 in a receive or core reset
    * - ``tx_clk``
      - in
      - 1
@@ -211,7 +212,8 @@ Partition (``rse_port``)
      - out
      - 1
      - ``core_clk``
-     - the access is taken when valid and ready are both 1
+     - the access is taken when valid and ready are both 1; 0 for a ``DESCRIPTOR`` write while
+       four descriptors are pending, and for one cycle after an access taken near that limit
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 64
@@ -235,7 +237,10 @@ Registers
 ---------
 
 Every register is 64 bits wide when read. Writes to read-only registers are ignored, and unused
-addresses read as 0. The counters are 32 bits wide and saturate.
+addresses read as 0. The counters are 32 bits wide and saturate. A read is answered on
+``cfg_rvalid`` in order and sees every write taken before it. A write to ``CONTROL`` takes effect
+on the next cycle, for both bits, so a read of an error counter taken in the cycle after a write
+of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +256,8 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0x1
      - ``CONTROL``
      - read, write
-     - [0] issue enable, 0 after reset; [1] write 1 to clear the error counters (reads 0)
+     - [0] issue enable, 0 after reset; [1] write 1 to clear ``CRC_ERRORS``,
+       ``ALIGN_ERRORS``, ``SEQ_ERRORS`` and ``TX_DROPPED`` (reads 0)
    * - 0x2
      - ``STATUS``
      - read
@@ -265,7 +271,8 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0x4
      - ``ALIGN_ERRORS``
      - read
-     - missing alignment words while locked
+     - failed alignment checks while locked, and search time-outs except one right after a
+       failed check
    * - 0x5
      - ``SEQ_ERRORS``
      - read
@@ -273,7 +280,8 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0x6
      - ``TX_DROPPED``
      - read
-     - flits dropped at a closed transmit buffer
+     - flits dropped at the transmit buffer while it is closed or ``tx_credit[1]`` is 0, flits
+       flushed from it by a transmit reset, and a flit cut by the reset after its first word
    * - 0x7
      - ``JOBS_DONE``
      - read
@@ -285,7 +293,9 @@ addresses read as 0. The counters are 32 bits wide and saturate.
    * - 0xF
      - ``DESCRIPTOR``
      - write (reads 0)
-     - a 128-bit write pushes one descriptor; ``cfg_ready`` is 0 while four are pending
+     - a 128-bit write pushes one descriptor; at most four are pending, and a write offered
+       while four are pending is held with ``cfg_ready`` at 0 until a job starts, while reads
+       and ``CONTROL`` writes are still taken
 
 .. list-table:: Descriptor fields
    :header-rows: 1
@@ -351,7 +361,8 @@ The first beat of a packet is its header, and bits [3:0] of a header give its ty
      - [11:8] register address; [191:128] read data
      - none
 
-A ``READ_RESP`` is sent between drain packets, never inside one, and read responses leave in the
+Every ``DRAIN`` packet holds 256 words or ends with a job's last word ([16] = 1). A
+``READ_RESP`` is sent between drain packets, never inside one, and read responses leave in the
 order of their reads.
 
 Staging and drain sets
@@ -375,24 +386,29 @@ a time.
        ``stage_req`` and frees the set on the cycle after its last word is read.
    * - drain
      - free, then reduction, then drain channel, then free
-     - The reduction side's words are written into the current drain set. The set passes to the
-       drain channel when it holds 256 words or its last word has ``drain_end``, and the other
-       set, once free, takes the next words. The set is freed after its last beat is taken.
+     - The reduction side's words are written in order into the current drain set. The set
+       passes to the drain channel when it holds 256 words or its last word has ``drain_end``,
+       and never in the middle of a job for any other reason. The other set, once free, takes
+       the next words. The set is freed after its last beat is taken.
 
 Requests that meet on one resource have these outcomes.
 
 * A ``STAGE`` header while no staging set is free waits, with ``fill_ready`` = 0, until one is
   freed. The fill side never writes a set that the reduction side owns, and a read and a write of
-  one set in the same cycle cannot happen.
+  one set in the same cycle cannot happen. With ``CONTROL[0]`` = 0 no staging set is read, so a
+  third ``STAGE`` packet, or a ``DESCRIPTOR`` write with four pending, waits until a core reset
+  and holds back every beat behind it, the enabling ``CONTROL`` write included. You must enable
+  issue first.
 * Staging requests beyond the words of the set being read wait in order for the next set. They
   are served one word a cycle, in request order, across sets.
 * A drain credit is granted only against a free word slot in a drain set that the reduction side
   owns, so a drain word always has a place to be written.
 * A ``CFG_READ`` while a drain packet is being sent waits until the packet's last beat is taken.
   A drain set that is ready while a read response waits is sent after the response.
-* A ``CFG_WRITE`` to ``DESCRIPTOR`` while four descriptors are pending waits with ``fill_ready`` = 0,
-  and so does every configuration access behind it, reads included.
-  A write to ``CONTROL`` during a job takes effect on the next cycle. Clearing ``CONTROL[0]`` stops
+* A ``CFG_WRITE`` to ``DESCRIPTOR`` while four descriptors are pending waits until a job starts,
+  and the top takes no beat behind it (``fill_ready`` = 0) until then, whatever its type. The
+  partition still takes reads and ``CONTROL`` writes that reach it while four are pending.
+* A write to ``CONTROL`` during a job takes effect on the next cycle. Clearing ``CONTROL[0]`` stops
   new issues and lets issued flits finish.
 * A descriptor that arrives while an earlier job runs waits as pending, and becomes active when
   the flit that carries its job's first staging word issues. A descriptor must go on the fill
