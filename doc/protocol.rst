@@ -30,7 +30,7 @@ The model holds, per engine:
 * two staging sets, owned by the fill side or the reduction side, streamed in order into a prefetch
   queue of two words
 * the pending descriptors, the active job and its issue count
-* the receive queue of C entries and the receive path state (in reset or up) with its ready flag
+* the receive queue of C entries and the receive path state (restarting or up) with its ready flag
 * the transmit credit count and the synchronized downstream ready
 * two drain sets, owned by the reduction side or the drain channel, and the drain credits held
 * the link to the downstream engine (an ordered channel of flits) and the return path to the upstream
@@ -99,12 +99,12 @@ Results
 =================================  ==========================  ==========  ===================
 Run                                Configuration               States      Result
 =================================  ==========================  ==========  ===================
-``make model``                     ring step C - 1, one reset  3,461,400   no error, 61-65 s
-``make model-counterexample``      ring step C, no reset       1,304,464   deadlock, 26 s
+``make model``                     ring step C - 1, one reset  3,461,400   no error, 47 to 49 s
+``make model-counterexample``      ring step C, no reset       1,374,354   deadlock, 20 s
 =================================  ==========================  ==========  ===================
 
-Both ran on four threads, so the count of states explored before the deadlock varies a little from
-run to run (1,304,464 and 1,390,747 were seen). The counterexample is 48 rules long. It ends with every engine at its middle
+Both ran on three threads, so the count of states explored before the deadlock varies a little from
+run to run (1,304,464, 1,374,354 and 1,390,747 were seen). The counterexample is 48 rules long. It ends with every engine at its middle
 hop, its transmit credits at 0 and its downstream receive queue full (two flits), so no engine can issue
 and no credit can return.
 
@@ -133,7 +133,10 @@ Writing and running the model settled the following rules, which the RTL and the
    The pipeline model checks the upstream half of this rule (see `Pipeline model`_).
 
 3. A credit toggle that reaches the upstream engine while its synchronized ready is 0 is ignored. The
-   reload to C on the next rising edge of ready replaces it.
+   reload to C on the next rising edge of ready replaces it. A lost lock restarts the link in the same
+   way as a receive reset: the receive queue is emptied with no credit toggles, ready falls, and ready
+   rises again once the deskew has locked again, when the queue is empty. The model's restart stands
+   for both.
 
 4. Credit toggles and ready changes from one downstream engine reach the upstream engine in the order in
    which they were sent. Synchronize ``tx_credit[1:0]`` in one ``rse_sync`` so that a change of ready
@@ -145,10 +148,12 @@ Writing and running the model settled the following rules, which the RTL and the
    A descriptor written after its staging packet can deadlock the fill channel: the packet waits for a
    free set, the set frees only when its words are read, and the first flit needs the descriptor.
 
-6. On a sequence error, a head flit of another job is not discarded. It stays at the head and is checked
-   against the next job. Only flits of the job that ended with the error are discarded, in any cycle and
-   at any hop (also while a first-hop job runs), until a flit of another job reaches the head. If the
-   mismatching flit were always discarded, an upstream engine that ended a job early would make the
+6. On a sequence error, the head flit that failed the check is discarded if it carries the errored job's
+   number or a flit index other than 0. A head flit of another job with index 0 stays at the head and is
+   checked against the next job. After it, every head flit whose CRC passed and that carries the errored
+   job's number is discarded with its credit returned, in any cycle and at any hop (also while a
+   first-hop job runs), until another flit reaches the head. A CRC-failed flit ends the discarding. If
+   the mismatching flit were always discarded, an upstream engine that ended a job early would make the
    first flit of its next job fail on this engine too.
 
 7. ``rx_credit[0]`` toggles at most once every two core cycles, so that discards of several flits in a
@@ -158,22 +163,24 @@ Writing and running the model settled the following rules, which the RTL and the
 Open points
 -----------
 
-* An rx reset in the middle of a job ends that job with a sequence error at the reset engine. The
+* A link restart in the middle of a job ends that job with an error at the restarted engine. The
   engine downstream of it then waits for the rest of the job. If a later job follows on the same link,
-  its first flit ends the waiting job with a sequence error. If none follows (the end of a ring step), the
-  waiting job never ends, and only a core reset ends it. This is a stated limitation of the design.
+  its first flit ends the waiting job with a sequence error. If none follows (the last job that the
+  link carries), only a core reset ends the waiting job. This is a stated limitation of the design.
   The message model has a switch for this case (``RESET_IN_JOB``), and with ``STRICT_END`` false it
   accepts an engine left waiting on such a job as a final state. That run was cut because it did not
-  finish in 10 minutes, so the passing run resets a receive path only while its link and queue are
-  empty. The pipeline model covers the waiting job (see `Pipeline model`_).
+  finish in 10 minutes, so the passing run restarts a receive path only while its link and queue are
+  empty. Because a job of the model is a single flit, no job is active at a restart, and the model does
+  not show a job ended by one. The pipeline model covers the waiting job (see `Pipeline model`_).
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
   not settled.
 * Left out of the message model: the four staging words and four drain credits of a flit, CRC
   failures, tx resets, core resets, the transmit buffer slots, the issue pipeline latency, staging
-  latency, lane deskew and alignment errors. The pipeline model covers CRC failures, tx resets, the
-  transmit buffer slots and the pipeline latency for one port.
+  latency, lane deskew, framing and alignment errors (a lost lock is the model's restart). The pipeline
+  model covers CRC failures, tx resets, the transmit buffer slots and the pipeline latency for one
+  port.
 
 Pipeline model
 --------------
@@ -193,10 +200,14 @@ The model holds:
 * the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
   transmitted, whether it is the job's last) or the error drain word of a job
 * the transmit buffer, its open or closed state (tx reset) and the synchronized downstream ready
+* whether the tx credit count waits after a tx reset, whether it has seen ready low since, and whether
+  the downstream engine has still to lose its lock
 
 The environment writes descriptors in job order, returns staging words in order, delivers upstream
 flits against rx credits (sometimes losing one or failing its CRC), grants drain credits, reads the
-transmit buffer, returns tx credits, resets the transmit side once and drops downstream ready once. Three
+transmit buffer, returns tx credits, resets the transmit side once and drops downstream ready once. After
+the tx reset the downstream engine loses its lock (ready falls and its queue is emptied) before the
+transmit side sends another flit, which stands for the zero alignment period. Three
 jobs of two flits run in each start state, and the 27 start states give every order of first, middle
 and last hops. The upstream stream carries the flits of the middle-hop and last-hop jobs only.
 
@@ -231,8 +242,9 @@ Ownership and conservation, as invariants in every state:
 
 * free transmit slots, transmitting flits in the pipeline and flits in the transmit buffer add up to
   the slot count, also across the tx reset and the flits dropped while ready is low
-* while ready is 1, the tx credits, the transmitting flits in the pipeline, the transmit buffer and the
-  flits held downstream add up to exactly C, and they never exceed C
+* while ready is 1 and the count does not wait, the tx credits, the transmitting flits in the pipeline,
+  the transmit buffer and the flits held downstream add up to exactly C, and they never exceed C
+* while the count waits after a tx reset it is 0, and ready rises only after it has been seen low
 * the drain credit pool at the top, the credits held by the port, the drain words in the pipeline and
   the drain words at the top add up to the pool size
 * the rx credits held upstream and the receive queue add up to C
@@ -266,17 +278,17 @@ Results
 =================================  ====================================  ==========  ===========================
 Run                                Configuration                         States      Result
 =================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``      as above                              13,861,363  no error, 100 to 135 s
-``early_ready`` (counterexample)   ready rises before the flush          37,899      tx credit conservation
+``make model-issue-pipeline``      as above                              21,066,263  no error, 114 s
+``early_ready`` (counterexample)   ready rises before the flush          54,300      tx credit conservation
                                                                                      fails, 1 s
-``strict_end`` (counterexample)    a job that lost flits is not an       3,977,875   deadlock, 31 s
+``strict_end`` (counterexample)    a job that lost flits is not an       4,218,960   deadlock, 19 s
                                    accepted end state
-``no_restore`` (bad input)         dropped flits give back no slot or    87,813      slot conservation fails,
+``no_restore`` (bad input)         dropped flits give back no slot or    125,878     slot conservation fails,
                                    credit                                            ``make model`` exits 2
 =================================  ====================================  ==========  ===========================
 
-All runs used four threads, so the count of states explored before an error varies a little from run
-to run (87,813 and 92,958 were seen for the bad input). You run the bad input with
+All runs used three threads, so the count of states explored before an error varies a little from run
+to run. You run the bad input with
 ``make model PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy with
 ``RESTORE_DROPPED`` set to false. The message model passed first, then the pipeline target failed and
 ``make`` stopped with exit status 2.
@@ -305,14 +317,21 @@ These rules were settled for the issue logic, in addition to those of the messag
    buffer while ready is low, or while the transmit side is in reset, is dropped and counted in
    ``TX_DROPPED``, and its tx credit and slot are given back. Credits given back while ready is low are
    overwritten by the reload to C at the next rise.
-2. A tx reset flushes the flits held in the transmit buffer. Their slots and tx credits are given back
-   and they are counted in ``TX_DROPPED`` like the flits dropped at the buffer input, because they never
-   reached the downstream engine.
+2. A tx reset flushes the flits held in the transmit buffer. Their slots are given back and they are
+   counted in ``TX_DROPPED`` like the flits dropped at the buffer input. The reset clears the tx credit
+   count to 0, and the count loads to C only when ready has been seen low and rises again. Credits given
+   back for the flits flushed or dropped while the count waits are not counted, and every
+   transmitting issue stalls until the downstream engine has restarted. The transmitter sends a whole
+   alignment period of zero words after the reset, so a locked downstream engine always loses its lock.
 3. Flits already in the transmit buffer when ready falls are still sent. The downstream receive path,
-   which is in reset, drops them, so the buffer's draining time counts in the minimum receive reset.
-4. On a sequence error the job ends with an error. Its remaining staging words are discarded up to the
-   next first-word flag, every head flit with the errored job's number is discarded with its rx credit
-   returned, and a flit of another job stays at the head for the next job.
+   which is in reset or searching, drops them, so the buffer's draining time counts in the minimum
+   receive reset.
+4. On a sequence error the job ends with an error, and its remaining staging words are discarded up to
+   the next first-word flag. The discards follow decision 6 of the message model: the failed head if it
+   carries the errored job's number or a flit index other than 0, then every head flit whose CRC passed
+   and that carries that number, with its rx credit returned, until another flit reaches the head. The
+   errored job's number is kept apart from the active job, and a first-hop issue does not end the
+   discarding.
 5. A CRC-failed flit keeps its position and is taken as the expected index. It is never discarded as a
    flit of an errored job, because its job number is not trusted. It ends the discarding and is taken by
    the next job.
@@ -323,13 +342,15 @@ These rules were settled for the issue logic, in addition to those of the messag
    drop at the end of the pipeline can be used from the next cycle on.
 8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
    same cycle. No flit issues in that cycle.
-9. A downstream engine whose job lost its last flits ends that job with an error when the next flit of
-   another job arrives. If none arrives, only a core reset ends the job. This is a stated limitation.
+9. A job whose last flits never arrive ends with an error at a link restart of its own engine while it
+   is active, or when the next flit of another job arrives. If neither comes, only a core reset ends the
+   job. This is a stated limitation.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The pipeline model leaves out the core reset, the rx reset of its own port (the message model has it),
+The pipeline model leaves out the core reset, the link restart of its own port and the job that it ends
+(the message model has the restart),
 the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
 pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
 synchronizers (the message model keeps their order). Staging requests and their latency, the
@@ -367,8 +388,9 @@ Case                     Stimulus                                   Expected out
 ``tx_reset_mid_job``     Assert ``tx_rst_n`` for its minimum        Flits held in the buffer and flits that
                          length while the transmit buffer holds     reach it in reset are counted in
                          flits, with ready high.                    ``TX_DROPPED``. Free slots return to 8,
-                                                                    tx credits are given back, and an
-                                                                    alignment word leaves first.
+                                                                    tx credits are 0 until ready has been
+                                                                    low and rises, and a period of zero
+                                                                    words precedes the alignment word.
 ``seq_error_next_job``   Middle-hop job of 2 flits whose second     The job ends with one drain word with
                          flit is lost, then a job of another        drain_end and drain_error, SEQ_ERRORS
                          number with its descriptor and staging.    is 1, and the next job completes with

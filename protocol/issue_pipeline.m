@@ -99,6 +99,9 @@ var
   tx_buffer_count: 0..TXB;
   tx_open: boolean;
   ready: boolean;
+  tx_wait: boolean;
+  low_seen: boolean;
+  restart_due: boolean;
 
   -- downstream engine and top
   downstream_held: 0..C;
@@ -236,13 +239,16 @@ procedure retire(stage: PipeStage);
 begin
   if stage.kind = FlitStage & stage.transmit then
     if !tx_open | !ready then
-      -- Drop the flit and give back its slot and credit.
+      -- Drop the flit and give back its slot, and its credit unless the count waits
+      -- after a tx reset.
       if RESTORE_DROPPED then
-        if tx_slots = TXB | tx_credits = C then
+        if tx_slots = TXB | (!tx_wait & tx_credits = C) then
           error "dropped flit restores beyond the pool";
         end;
         tx_slots := tx_slots + 1;
-        tx_credits := tx_credits + 1;
+        if !tx_wait then
+          tx_credits := tx_credits + 1;
+        end;
       end;
     else
       if tx_buffer_count = TXB then
@@ -327,7 +333,7 @@ begin
         end;
         discarding := true;
         discard_job := descriptor.job;
-        if queue[0].job = descriptor.job then
+        if queue[0].job = descriptor.job | queue[0].index != 0 then
           pop_queue();
         end;
         drain_credits := drain_credits - 1;
@@ -457,6 +463,9 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     tx_buffer_count := 0;
     tx_open := true;
     ready := false;
+    tx_wait := false;
+    low_seen := false;
+    restart_due := false;
 
     downstream_held := 0;
     drain_pool := DCR;
@@ -569,9 +578,10 @@ begin
   drain_pool := drain_pool + 1;
 end;
 
--- Transmit side reads the buffer
+-- Transmit side reads the buffer; after a tx reset it sends zero words until the
+-- downstream engine has lost its lock
 rule "flit sent"
-  tx_open & tx_buffer_count > 0
+  tx_open & tx_buffer_count > 0 & !restart_due
 ==>
 var sequence: Sequence;
 begin
@@ -598,38 +608,52 @@ begin
   end;
 end;
 
--- Downstream pops a flit and returns its credit
+-- Downstream pops a flit and returns its credit; not counted while the count waits
 rule "tx credit returned"
   ready & downstream_held > 0
 ==>
 begin
   downstream_held := downstream_held - 1;
-  if tx_credits = C then
-    error "tx credit returned beyond C";
+  if !tx_wait then
+    if tx_credits = C then
+      error "tx credit returned beyond C";
+    end;
+    tx_credits := tx_credits + 1;
   end;
-  tx_credits := tx_credits + 1;
 end;
 
--- Link restart: downstream ready falls with its receive path reset
+-- Link restart: downstream ready falls at its receive reset or lost lock, and its
+-- queue is emptied with no credit toggles
 rule "downstream ready falls"
-  ready & ready_drops_left > 0
+  ready & (ready_drops_left > 0 | restart_due)
 ==>
 begin
   ready := false;
   downstream_held := 0;
-  ready_drops_left := ready_drops_left - 1;
+  if restart_due then
+    restart_due := false;
+  else
+    ready_drops_left := ready_drops_left - 1;
+  end;
+  low_seen := tx_wait;
 end;
 
--- The downstream reset outlasts the flush of the pipeline and transmit buffer.
+-- The downstream restart outlasts the flush of the pipeline and transmit buffer.
 rule "downstream ready rises"
   !ready & (!FLUSH_BEFORE_READY | (pipe_transmits() = 0 & tx_buffer_count = 0))
 ==>
 begin
+  if tx_wait & !low_seen then
+    error "ready rises before the waiting count has seen it low";
+  end;
   ready := true;
   tx_credits := C;
+  tx_wait := false;
+  low_seen := false;
 end;
 
--- Transmit side reset flushes the buffer
+-- Transmit side reset flushes the buffer and clears the credit count, which then
+-- waits for ready to be seen low and rise again
 rule "tx reset"
   tx_open & tx_resets_left > 0
 ==>
@@ -638,10 +662,13 @@ begin
   tx_resets_left := tx_resets_left - 1;
   if RESTORE_DROPPED then
     tx_slots := tx_slots + tx_buffer_count;
-    tx_credits := tx_credits + tx_buffer_count;
   end;
   undefine tx_buffer;
   tx_buffer_count := 0;
+  tx_credits := 0;
+  tx_wait := true;
+  low_seen := !ready;
+  restart_due := ready;
 end;
 
 rule "tx reset ends"
@@ -655,7 +682,10 @@ invariant "transmit slots are conserved"
   tx_slots + pipe_transmits() + tx_buffer_count = TXB;
 
 invariant "tx credits are conserved while ready"
-  !ready | tx_credits + pipe_transmits() + tx_buffer_count + downstream_held = C;
+  !ready | tx_wait | tx_credits + pipe_transmits() + tx_buffer_count + downstream_held = C;
+
+invariant "no tx credit while the count waits for ready"
+  !tx_wait | tx_credits = 0;
 
 invariant "tx credits never exceed C"
   tx_credits + pipe_transmits() + tx_buffer_count + downstream_held <= C;

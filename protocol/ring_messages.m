@@ -451,16 +451,20 @@ ruleset e: Engine do
     undefine back[e].events[back[e].count];
   end;
 
-  -- Receive path: ready rises with an empty queue
+  -- Receive path: ready rises once it is up and locked again
   rule "ready rises"
-    engine[e].rx = RxUp & !engine[e].ready & engine[e].queue_count = 0
+    engine[e].rx = RxUp & !engine[e].ready
   ==>
   begin
+    if engine[e].queue_count != 0 then
+      error "ready rises with flits queued";
+    end;
     engine[e].ready := true;
     send_up(e, ReadyRise);
   end;
 
-  -- Receive path reset, once in the run
+  -- Link restart (a receive reset or a lost lock), once in the run: the queue is
+  -- emptied with no credit toggles and ready falls
   rule "rx reset"
     resets_left > 0 & engine[e].rx = RxUp & engine[e].ready
     & (RESET_IN_JOB | (engine[e].queue_count = 0 & wire[upstream(e)].count = 0))
@@ -604,7 +608,7 @@ ruleset e: Engine do
     end;
     engine[e].discarding := true;
     engine[e].discard_job := job;
-    if engine[e].queue[0].job = job then
+    if engine[e].queue[0].job = job | engine[e].queue[0].index != 0 then
       pop_queue(e);
     end;
     engine[e].drain_credits := engine[e].drain_credits - 1;
