@@ -149,11 +149,11 @@ The upstream engine issues no flit that needs a transmit credit while its synchr
 ``tx_credit[1]`` is 0, and reloads its credit count to ``C`` on the rising edge of that bit.
 Flits that reach its transmit buffer while the bit is 0 are dropped and counted in
 ``TX_DROPPED``, and their slots and credits are given back, so no flit issued before the restart
-can arrive after it. The flits already in the transmit buffer drain within about 24 ns at line rate, after a
-pipeline flush of about 10.6 ns. The minimum receive reset of 48 ns covers both. After a lost
-lock the receiver drops every word until the next alignment word, which on a running link comes
-one period (191 ns) later. Without the drop a flit issued before the restart can arrive after the credits have been
-reloaded, and C + 1 flits then meet C queue entries.
+can arrive after it. Without the drop, such a flit could arrive after the credits had been
+reloaded, and C + 1 flits would then meet C queue entries. The flits already in the transmit
+buffer drain within about 24 ns at line rate, after a pipeline flush of about 10.6 ns. The
+minimum receive reset of 48 ns covers both. After a lost lock the receiver drops every word until
+the next alignment word, which on a running link comes one period (191 ns) later.
 
 A transmit or core reset of the upstream engine restarts the link too. Its transmitter sends a
 whole alignment period of zero words (Link framing), so the downstream engine loses its lock.
@@ -531,8 +531,9 @@ transmit buffer gives back its slot and its credit.
 A core reset, and a transmit reset (seen in the core when the transmit buffer closes), clear the
 count to 0. No flit that needs a transmit credit then issues until the synchronized
 ``tx_credit[1]`` has been seen at 0 and rises again, and only that rise loads the count to ``C``.
-Credits given back for flits dropped or flushed in the meantime are not counted. A transmit reset therefore stalls every transmitting issue (first and middle hops) until the
-downstream engine has restarted, while last-hop issue goes on.
+Credits given back for flits dropped or flushed in the meantime are not counted. A transmit
+reset therefore stalls every transmitting issue (first and middle hops) until the downstream
+engine has restarted, while last-hop issue goes on.
 
 Staging prefetch
 ~~~~~~~~~~~~~~~~
