@@ -74,7 +74,9 @@ module rse_issue #(
     reg [15:0] job_count;
     reg [1:0]  job_hop;
     reg [39:0] job_user;
+    reg [15:0] error_job;
     reg        error_mode;
+    reg        skip_words;
     reg        error_word_pending;
     reg [IDX_W-1:0] phase;
     reg        cooldown;
@@ -105,11 +107,14 @@ module rse_issue #(
     wire        new_first_hop = (desc_hop == 2'd0);
     wire        job_first_hop = (job_hop == 2'd0);
 
-    // Discard what is left of a job that ended with a sequence error
-    wire        stale_flit = error_mode && head_valid && (head_job == job_id);
+    // Discard what is left of a job that ended with an error
+    // The discard runs in every phase, also while a first-hop job issues. A flit whose CRC
+    // failed has no trusted job number, so it is never taken as the errored job's.
+    wire        head_errored = head_crc_ok && (head_job == error_job);
+    wire        stale_flit = error_mode && head_valid && head_errored;
     wire        idle_phase = (phase == {IDX_W{1'b0}});
-    wire        discard_flit = idle_phase && !cooldown && stale_flit;
-    wire        discard_word = error_mode && (pf_count != 5'd0) && !pf_first;
+    wire        discard_flit = !cooldown && stale_flit;
+    wire        discard_word = skip_words && (pf_count != 5'd0) && !pf_first;
 
     // Issue rule by hop
     wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
@@ -231,20 +236,38 @@ module rse_issue #(
     always @(posedge clk) begin
         if (!rst_n) begin
             job_active <= 1'b0;
-            error_mode <= 1'b0;
             error_word_pending <= 1'b0;
         end else begin
-            if (issue) begin
+            if (issue)
                 job_active <= !last_flit;
-                error_mode <= 1'b0;
-            end else if (mismatch) begin
+            else if (mismatch)
                 job_active <= 1'b0;
-                error_mode <= 1'b1;
-            end
             if (mismatch)
                 error_word_pending <= 1'b1;
             else if (error_word_go)
                 error_word_pending <= 1'b0;
+        end
+    end
+
+    // Keep the errored job's number until a flit of another job reaches the head
+    always @(posedge clk) begin
+        if (mismatch)
+            error_job <= context_job;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            error_mode <= 1'b0;
+            skip_words <= 1'b0;
+        end else begin
+            if (mismatch)
+                error_mode <= 1'b1;
+            else if (head_valid && !head_errored)
+                error_mode <= 1'b0;
+            if (mismatch)
+                skip_words <= 1'b1;
+            else if ((pf_count != 5'd0) && pf_first)
+                skip_words <= 1'b0;
         end
     end
 
