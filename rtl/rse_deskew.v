@@ -16,6 +16,7 @@ module rse_deskew #(
     output reg  [639:0] flit_data,
     output wire [319:0] flit_word0,
     output reg          locked,
+    output reg          lock_lost,
     output reg          align_error
 );
 
@@ -63,11 +64,13 @@ module rse_deskew #(
     always @(posedge clk) begin
         if (!rst_n) begin
             locked <= 1'b0;
+            lock_lost <= 1'b0;
             align_error <= 1'b0;
             skew_quiet <= 1'b0;
             slot <= 6'd0;
             second_word <= 1'b0;
         end else begin
+            lock_lost <= 1'b0;
             align_error <= 1'b0;
             if (!locked) begin
                 if (lock_go) begin
@@ -84,6 +87,7 @@ module rse_deskew #(
                     slot <= 6'd0;
                 end else if (align_fail) begin
                     locked <= 1'b0;
+                    lock_lost <= 1'b1;
                     align_error <= 1'b1;
                     skew_quiet <= 1'b1;
                 end

@@ -17,6 +17,7 @@ module rse_issue #(
     input  wire [3:0]          rxq_count,
     input  wire                rx_path_up,
     input  wire                rx_locked,
+    input  wire                rx_lock_lost,
     output reg                 rx_ready,
 
     input  wire [4:0]          pf_count,
@@ -38,6 +39,7 @@ module rse_issue #(
     output reg                 drain_error_word,
 
     input  wire [3:0]          tx_slots,
+    input  wire                tx_open,
     input  wire                tx_ready_sync,
     input  wire                tx_toggle_sync,
     input  wire                tx_restore,
@@ -80,6 +82,8 @@ module rse_issue #(
     reg        error_word_pending;
     reg [IDX_W-1:0] phase;
     reg        cooldown;
+    reg        restart_pending;
+    reg        rx_up_seen;
 
     // Take the context from the next descriptor when the head word starts a job
     wire        starting = (pf_count != 5'd0) && pf_first;
@@ -129,6 +133,13 @@ module rse_issue #(
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
     wire        mismatch = can_decide && (starting ? new_miss : job_miss);
 
+    // End the active job at a link restart, as on a sequence error. A restart that comes
+    // mid-flit waits for the next decision cycle, which the cooldown keeps free of issue.
+    wire        restart_event = rx_lock_lost || (rx_up_seen && !rx_path_up);
+    wire        restart_now = restart_pending && idle_phase;
+    wire        restart_error = restart_now && job_active && !job_first_hop;
+    wire        job_error = mismatch || restart_error;
+
     // Pop the receive queue, the staging words and the descriptor
     wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
     wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
@@ -150,7 +161,17 @@ module rse_issue #(
         end else begin
             if (issue || !idle_phase)
                 phase <= (feed_group == GROUPS - 1) ? {IDX_W{1'b0}} : feed_group + 1'b1;
-            cooldown <= rx_pop || error_word_go;
+            cooldown <= rx_pop || error_word_go || restart_event || (restart_pending && !idle_phase);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            restart_pending <= 1'b0;
+            rx_up_seen <= 1'b0;
+        end else begin
+            restart_pending <= restart_event || (restart_pending && !restart_now);
+            rx_up_seen <= rx_path_up;
         end
     end
 
@@ -240,9 +261,9 @@ module rse_issue #(
         end else begin
             if (issue)
                 job_active <= !last_flit;
-            else if (mismatch)
+            else if (job_error)
                 job_active <= 1'b0;
-            if (mismatch)
+            if (job_error)
                 error_word_pending <= 1'b1;
             else if (error_word_go)
                 error_word_pending <= 1'b0;
@@ -253,6 +274,8 @@ module rse_issue #(
     always @(posedge clk) begin
         if (mismatch)
             error_job <= context_job;
+        else if (restart_error)
+            error_job <= job_id;
     end
 
     always @(posedge clk) begin
@@ -260,11 +283,11 @@ module rse_issue #(
             error_mode <= 1'b0;
             skip_words <= 1'b0;
         end else begin
-            if (mismatch)
+            if (job_error)
                 error_mode <= 1'b1;
             else if (head_valid && !head_errored)
                 error_mode <= 1'b0;
-            if (mismatch)
+            if (job_error)
                 skip_words <= 1'b1;
             else if ((pf_count != 5'd0) && pf_first)
                 skip_words <= 1'b0;
@@ -293,24 +316,33 @@ module rse_issue #(
     end
 
     // Count downstream credits; reload on the rising edge of downstream ready
+    // A transmit or core reset clears the count and holds it at 0, ignoring toggles and
+    // restores, until ready has been seen low and rises again. The credit synchronizer is not
+    // reset, so a downstream that has not yet restarted still shows ready, and taking that as
+    // a rise would count flits against a queue that is not empty.
     reg  tx_ready_seen;
     reg  tx_toggle_seen;
+    reg  credit_hold;
     wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
     wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
     wire tx_take = issue && transmits;
+    wire credit_clear_n = rst_n && tx_open;
 
-    wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event} + {7'd0, tx_restore};
+    wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event && !credit_hold} + {7'd0, tx_restore && !credit_hold};
     wire [7:0] credits_spent = credits_gained - 8'd1;
     wire [7:0] credits_loaded = C;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            tx_ready_seen <= 1'b0;
+        if (!credit_clear_n) begin
+            tx_ready_seen <= 1'b1;
             tx_toggle_seen <= 1'b0;
+            credit_hold <= 1'b1;
             tx_credits <= 8'd0;
         end else begin
             tx_ready_seen <= tx_ready_sync;
             tx_toggle_seen <= tx_toggle_sync;
+            if (tx_ready_rise)
+                credit_hold <= 1'b0;
             if (tx_ready_rise)
                 tx_credits <= tx_take ? credits_loaded - 8'd1 : credits_loaded;
             else
@@ -335,8 +367,8 @@ module rse_issue #(
             flit_issued <= 1'b0;
         end else begin
             crc_error <= rx_pop && !head_crc_ok;
-            seq_error <= mismatch;
-            job_done <= (issue && last_flit) || mismatch;
+            seq_error <= job_error;
+            job_done <= (issue && last_flit) || job_error;
             flit_issued <= issue;
         end
     end

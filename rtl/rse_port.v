@@ -178,6 +178,7 @@ module rse_port #(
     wire [639:0] flit_data;
     wire [319:0] flit_word0;
     wire         rx_locked;
+    wire         rx_lock_lost;
     wire         align_error;
 
     rse_deskew u_deskew (
@@ -191,6 +192,7 @@ module rse_port #(
         .flit_data  (flit_data),
         .flit_word0 (flit_word0),
         .locked     (rx_locked),
+        .lock_lost  (rx_lock_lost),
         .align_error(align_error)
     );
 
@@ -214,6 +216,7 @@ module rse_port #(
         .head_crc_ok(head_crc_ok),
         .pop        (rx_pop),
         .count      (rxq_count),
+        .flush      (rx_lock_lost),
         .ready_in   (rx_ready),
         .rx_credit  (rx_credit)
     );
@@ -304,6 +307,7 @@ module rse_port #(
     wire                drain_reserve;
     wire                drain_error_word;
     wire                tx_restore;
+    wire                tx_open;
     wire                hdr_valid;
     wire [79:0]         hdr_data;
     wire                grp_valid;
@@ -333,6 +337,7 @@ module rse_port #(
         .rxq_count       (rxq_count),
         .rx_path_up      (rx_path_rst_n),
         .rx_locked       (rx_locked),
+        .rx_lock_lost    (rx_lock_lost),
         .rx_ready        (rx_ready),
         .pf_count        (pf_count),
         .pf_word         (pf_word),
@@ -350,6 +355,7 @@ module rse_port #(
         .drain_reserve   (drain_reserve),
         .drain_error_word(drain_error_word),
         .tx_slots        (tx_slots),
+        .tx_open         (tx_open),
         .tx_ready_sync   (tx_credit_sync[1]),
         .tx_toggle_sync  (tx_credit_sync[0]),
         .tx_restore      (tx_restore),
@@ -454,6 +460,7 @@ module rse_port #(
         .q_scale   (q_scale),
         .q_tag     (q_tag),
         .down_ready(tx_credit_sync[1]),
+        .tx_open   (tx_open),
         .tx_slots  (tx_slots),
         .tx_restore(tx_restore),
         .tx_dropped(tx_dropped),

@@ -17,6 +17,7 @@ module rse_rx_queue #(
     input  wire         pop,
     output wire [3:0]   count,
 
+    input  wire         flush,
     input  wire         ready_in,
     output reg  [1:0]   rx_credit
 );
@@ -134,7 +135,7 @@ module rse_rx_queue #(
 
     // Record the check result one cycle after the entry
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || flush) begin
             check_pending <= 1'b0;
             check_index <= 4'd0;
         end else begin
@@ -172,8 +173,10 @@ module rse_rx_queue #(
     endgenerate
 
     // Step the pointers and counts
+    // A lost lock empties the queue at once. Its flits return no credit, because the upstream
+    // reloads its whole count when ready rises again.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || flush) begin
             write_index <= 4'd0;
             read_select <= {{C-1{1'b0}}, 1'b1};
             fill <= 4'd0;
@@ -215,10 +218,10 @@ module rse_rx_queue #(
         if (!rst_n) begin
             rx_credit <= 2'b00;
         end else begin
-            if (pop_accept) begin
+            if (pop_accept && !flush) begin
                 rx_credit[0] <= ~rx_credit[0];
             end
-            rx_credit[1] <= ready_in && (rx_credit[1] || fill == 4'd0);
+            rx_credit[1] <= ready_in && !flush && (rx_credit[1] || fill == 4'd0);
         end
     end
 

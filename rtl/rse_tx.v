@@ -20,6 +20,7 @@ module rse_tx #(
     input  wire [TAG_W-1:0]   q_tag,
 
     input  wire               down_ready,
+    output wire               tx_open,
     output reg  [3:0]         tx_slots,
     output reg                tx_restore,
     output reg                tx_dropped,
@@ -217,6 +218,8 @@ module rse_tx #(
     // Drop a flit that meets a closed buffer or a downstream that is not ready
     wire write_lost = write_pending && !(write_open && !write_full && down_ready);
 
+    assign tx_open = write_open;
+
     // Count the flits that a transmit reset flushes from the buffer. The tx side
     // holds its read pointer for two cycles after it closes, so the level seen in
     // the cycle that the close arrives counts exactly the flits never sent.
@@ -263,11 +266,16 @@ module rse_tx #(
     end
 
     // Send ALIGN, then 63 flit slots of two words each
+    // Each time the buffer opens, a whole period of zero words goes out before the first ALIGN.
+    // A downstream still locked to the old framing then meets a zero word at its own alignment
+    // slot and searches again, and never takes a flit framed by the new period.
     reg [6:0] word_slot;
     reg       sending;
+    reg       restarting;
 
     wire flit_word0 = word_slot[0];
     wire flit_word1 = !word_slot[0] && (word_slot != 7'd0);
+    wire period_end = (word_slot == LAST_WORD_SLOT);
 
     // Stop reading in the first cycle of a reset, so that the flit whose second
     // word is cut off stays in the buffer and is counted as flushed
@@ -277,10 +285,13 @@ module rse_tx #(
         if (!read_open) begin
             word_slot <= 7'd0;
             sending <= 1'b0;
+            restarting <= 1'b1;
         end else begin
-            word_slot <= (word_slot == LAST_WORD_SLOT) ? 7'd0 : word_slot + 7'd1;
+            word_slot <= period_end ? 7'd0 : word_slot + 7'd1;
+            if (period_end)
+                restarting <= 1'b0;
             if (flit_word0)
-                sending <= !read_empty;
+                sending <= !read_empty && !restarting;
             else
                 sending <= 1'b0;
         end
@@ -288,7 +299,7 @@ module rse_tx #(
 
     // Load the lane words
     always @(posedge tx_clk) begin
-        if (!read_open || !tx_rst_n) begin
+        if (!read_open || !tx_rst_n || restarting) begin
             tx_data_0 <= 80'd0;
             tx_data_1 <= 80'd0;
             tx_data_2 <= 80'd0;
