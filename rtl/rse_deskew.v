@@ -34,29 +34,27 @@ module rse_deskew #(
 
     // Time the search from the first lane's alignment word to the last
     // A lock needs every lane's alignment word within SKEW_CYCLES - 1 core cycles of the first.
-    // Nine cycles (6381 ps, 4.24 words) end the wait, long before the leading lane's eight
-    // entries overrun, so skew of eight words or more is counted too.
+    // Nine cycles (6381 ps, 4.24 words) end the wait and drop the alignment words held, long
+    // before the leading lane's eight entries overrun, as the buffers have no full check.
     wire any_held = |(lane_valid & lane_align);
-    wire skew_late = (wait_cycles == SKEW_CYCLES);
     wire skew_timeout = any_held && !align_pass && (wait_cycles == SKEW_CYCLES - 1);
-    wire lock_go = align_pass && !skew_late;
+    wire lock_go = align_pass;
 
     // Pop the lanes
-    // In search each lane drops words up to its alignment word, then all four pop it together.
-    // When locked all four pop together, and a failed alignment check pops nothing, so the word
-    // that failed is searched again.
-    assign lane_pop = !locked    ? ((lane_valid & ~lane_align) | {4{align_pass}}) :
+    // In search each lane drops words up to its alignment word, then all four pop it together,
+    // or drop it at the time-out. When locked all four pop together, and a failed alignment
+    // check pops nothing, so the word that failed is searched again.
+    assign lane_pop = !locked    ? ((lane_valid & ~lane_align) | {4{align_pass || skew_timeout}}) :
                       align_due  ? {4{align_pass}} :
                                    {4{all_valid}};
 
     // Count the search wait
-    // A late set of alignment words is popped without a lock, so the search goes on at the
-    // next period. The time-out right after a failed check is not counted, because that
-    // check has already counted the error for this period.
+    // The time-out right after a failed check is not counted, because that check has already
+    // counted the error for this period.
     always @(posedge clk) begin
-        if (!rst_n || locked || !any_held)
+        if (!rst_n || locked || !any_held || skew_timeout)
             wait_cycles <= 4'd0;
-        else if (!skew_late)
+        else
             wait_cycles <= wait_cycles + 4'd1;
     end
 

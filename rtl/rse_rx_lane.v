@@ -19,16 +19,17 @@ module rse_rx_lane #(
 
     localparam [79:0] ALIGN = 80'hC3C3_5A5A_A5A5_3C3C_0F0F;
 
-    wire              head_empty;
-    wire [DEPTH*80-1:0] entries;
-    wire [$clog2(DEPTH)-1:0] head_index;
-    wire [DEPTH-1:0]  entry_align;
+    wire        head_empty;
+    wire [80:0] head_entry;
 
-    // Capture words straight into the elastic buffer
-    // rx_rst_n must already be synchronous to rx_clk. The buffer has no full check, so a lane
-    // far ahead of the others overruns it and the next alignment check fails.
+    // Capture words straight into the elastic buffer, each with its alignment flag
+    // rx_rst_n must already be synchronous to rx_clk. The compare sits in front of the
+    // falling-edge capture, so the flag crosses with its word behind the write pointer and the
+    // core never compares an entry that may be changing.
+    wire [80:0] capture = {rx_data == ALIGN, rx_data};
+
     rse_gray_fifo #(
-        .WIDTH     (80),
+        .WIDTH     (81),
         .DEPTH     (DEPTH),
         .FULL_CHECK(0),
         .WR_NEGEDGE(1)
@@ -36,7 +37,7 @@ module rse_rx_lane #(
         .wr_clk         (rx_clk),
         .wr_rst_n       (rx_rst_n),
         .wr_en          (1'b1),
-        .wr_data        (rx_data),
+        .wr_data        (capture),
         .wr_full        (),
         .wr_open        (),
         .wr_level       (),
@@ -44,26 +45,17 @@ module rse_rx_lane #(
         .rd_clk         (core_clk),
         .rd_rst_n       (core_rst_n),
         .rd_en          (pop),
-        .rd_data        (head),
+        .rd_data        (head_entry),
         .rd_empty       (head_empty),
         .rd_open        (),
-        .rd_entries     (entries),
-        .rd_index       (head_index),
+        .rd_entries     (),
+        .rd_index       (),
         .scan_en        (scan_en)
     );
 
+    // Read the flag only behind the synchronized write pointer
     assign head_valid = ~head_empty;
-
-    // Compare every entry with the alignment word
-    // An entry is stable for two core cycles before the pointer shows it, so the compare sits
-    // off the pop path and only a one-bit mux follows the read pointer.
-    genvar entry;
-    generate
-        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_align
-            assign entry_align[entry] = entries[80*entry +: 80] == ALIGN;
-        end
-    endgenerate
-
-    assign head_align = entry_align[head_index];
+    assign head = head_entry[79:0];
+    assign head_align = head_valid && head_entry[80];
 
 endmodule
