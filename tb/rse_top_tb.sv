@@ -805,6 +805,12 @@ module rse_top_tb;
   int job_serial [PORTS] = '{default: 0};
   int ring_round = 0;
 
+  // Fill beats planned ahead and offered by a run in its own order
+  logic [511:0] planned_descriptor [PORTS][5];
+  logic [511:0] planned_stage [PORTS][$];
+  int planned_start [PORTS][6];
+  bit held_read [PORTS] = '{default: 0};
+
   // Job planning, register access and tests, kept in a class so that every task is compiled
   // once instead of inlined at each call
   class bench_sequence;
@@ -1957,6 +1963,139 @@ module rse_top_tb;
       end
     endtask
 
+    // ------------------------------------------------------------------
+    // Descriptor queue
+    // ------------------------------------------------------------------
+    static task wait_fill_empty(input int p);
+      while (fill_queue[p].size() > 0) @(negedge core_clk);
+    endtask
+
+    // Queue the staging packets of planned jobs, from first up to last
+    static task push_planned_stage(input int p, input int first, input int last);
+      for (int i = planned_start[p][first]; i < planned_start[p][last]; i++) fill_queue[p].push_back(planned_stage[p][i]);
+    endtask
+
+    // Take a response that a run's own read beat asked for
+    static task take_read(input int p, input logic [3:0] address, input int limit, output logic [63:0] value,
+                             output bit found);
+      int waited;
+      waited = 0;
+      while (read_data[p].size() == 0 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      found = (read_data[p].size() > 0);
+      value = '0;
+      if (!found) return;
+      value = read_data[p].pop_front();
+      if (read_addr[p].pop_front() != address) fail($sformatf("port %0d read response for the wrong address", p));
+    endtask
+
+    static task expect_pending(input int p, input logic [63:0] status, input int most, input string when);
+      int pending;
+      pending = int'(status[5:3]);
+      $display("  port %0d STATUS %h %s: %0d pending, job active %0d", p, status, when, pending, status[2]);
+      if (pending > most) fail($sformatf("port %0d STATUS[5:3] reads %0d %s, at most %0d allowed", p, pending, when, most));
+    endtask
+
+    // Offer the fifth descriptor, with a read behind it, once four are pending. With no delay the
+    // fourth is followed by reads and a CONTROL write first.
+    static task offer_fifth(input int p, input int delay);
+      logic [63:0] value;
+      int queued;
+      int waited;
+      bit found;
+      wait_fill_empty(p);
+      if (delay > 0) begin
+        wait_core(delay);
+      end else begin
+        expect_register(p, ADDR_STATUS, 64'h3C, 64'h20, "STATUS with four pending");
+        cfg_write(p, ADDR_CONTROL, 128'h1);
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL written with four pending");
+        wait_fill_empty(p);
+      end
+      @(negedge core_clk);
+      fill_queue[p].push_back(planned_descriptor[p][4]);
+      fill_queue[p].push_back(cfg_read_beat(ADDR_STATUS));
+      push_planned_stage(p, 2, 5);
+      queued = fill_queue[p].size();
+      if (delay > 0) $display("[%0t] descriptors: port %0d offers its fifth descriptor %0d cycles after the fourth", $time, p, delay);
+      else $display("[%0t] descriptors: port %0d offers its fifth descriptor right behind the reads", $time, p);
+
+      // The fifth may sit in the top's own slot, but no beat behind it may be taken
+      waited = 0;
+      while (waited < 400 && fill_queue[p].size() >= queued - 1) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      held_read[p] = (fill_queue[p].size() >= queued - 1);
+      if (held_read[p]) begin
+        $display("  port %0d held the fifth descriptor and the read behind it for 400 cycles", p);
+      end else begin
+        fail($sformatf("port %0d took the beat behind its fifth descriptor %0d cycles after offering it, with four pending",
+                       p, waited));
+        take_read(p, ADDR_STATUS, 200, value, found);
+        if (found) expect_pending(p, value, 4, "read behind the fifth descriptor");
+      end
+    endtask
+
+    // Five jobs per port: the first is a middle hop whose flits are held upstream
+    static task test_descriptors();
+      job_t job;
+      int hops [5] = '{HOP_MIDDLE, HOP_FIRST, HOP_LAST, HOP_MIDDLE, HOP_FIRST};
+      int lengths [5] = '{3, 2, 2, 2, 3};
+      logic [63:0] value;
+      bit found;
+
+      // Plan the jobs and split their beats
+      for (int p = 0; p < PORTS; p++) wait_fill_empty(p);
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        planned_stage[p].delete();
+        for (int k = 0; k < 5; k++) begin
+          job = new_job(p, hops[k], lengths[k]);
+          model_job(p, job);
+          planned_descriptor[p][k] = fill_queue[p].pop_front();
+          planned_start[p][k] = planned_stage[p].size();
+          while (fill_queue[p].size() > 0) planned_stage[p].push_back(fill_queue[p].pop_front());
+        end
+        planned_start[p][5] = planned_stage[p].size();
+      end
+
+      // Four descriptors and two staging packets
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          fill_queue[p].push_back(planned_descriptor[p][k]);
+          if (k < 2) push_planned_stage(p, k, k + 1);
+        end
+      end
+      $display("[%0t] descriptors: four pending on every port, first job waiting for its flits", $time);
+
+      // Offer the fifth at once on ports 0 and 2, and 60 cycles after the fourth on ports 1 and 3
+      fork
+        offer_fifth(0, 0);
+        offer_fifth(1, 60);
+        offer_fifth(2, 0);
+        offer_fifth(3, 60);
+      join
+
+      // Release the first job's flits; the fifth descriptor and the read behind it follow
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] descriptors: upstream flits released", $time);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!held_read[p]) continue;
+        take_read(p, ADDR_STATUS, 4000, value, found);
+        if (!found) fail($sformatf("port %0d read behind the fifth descriptor never returned", p));
+        else expect_pending(p, value, 4, "after the first job started");
+      end
+      wait_idle(8000, "five jobs per port");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd5, "JOBS_DONE");
+        expect_register(p, ADDR_STATUS, 64'h3C, 64'h0, "STATUS pending after the jobs");
+      end
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2007,6 +2146,7 @@ module rse_top_tb;
         "ring": bench_sequence::test_ring();
         "link": bench_sequence::test_link();
         "sequence": bench_sequence::test_sequence();
+        "descriptors": bench_sequence::test_descriptors();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
