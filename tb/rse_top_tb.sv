@@ -811,6 +811,10 @@ module rse_top_tb;
   int planned_start [PORTS][6];
   bit held_read [PORTS] = '{default: 0};
 
+  // Upstream flits held back by a run until it releases them
+  logic [639:0] late_flits [PORTS][$];
+  int late_index [PORTS][$];
+
   // Job planning, register access and tests, kept in a class so that every task is compiled
   // once instead of inlined at each call
   class bench_sequence;
@@ -1964,7 +1968,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Descriptor queue
+    // Descriptor queue and discards
     // ------------------------------------------------------------------
     static task wait_fill_empty(input int p);
       while (fill_queue[p].size() > 0) @(negedge core_clk);
@@ -2096,6 +2100,152 @@ module rse_top_tb;
       end
     endtask
 
+    // Middle-hop jobs J, K and L: J#0 is lost and J#2 fails its CRC, so K takes J#2 as its
+    // flit 0 and then fails its own check on K#0
+    static task plan_crc_after_error(input int p);
+      job_t first_job;
+      job_t second_job;
+      job_t third_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] third_flits[$];
+      logic [639:0] taken[$];
+      logic [639:0] out_flits[$];
+      first_job = new_job(p, HOP_MIDDLE, 3);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      third_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      for (int index = 0; index < 2; index++) third_flits.push_back(bench_stimulus::incoming_flit(third_job, index));
+
+      // Flip one element bit of J#2, leaving its header intact
+      first_flits[2][90] = ~first_flits[2][90];
+
+      // Send J#1, J#2, K#0, K#1, L#0, L#1
+      up_queue[p].push_back(first_flits[1]);
+      up_queue[p].push_back(first_flits[2]);
+      up_queue_index[p].push_back(1);
+      up_queue_index[p].push_back(2);
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(third_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+
+      first_job.error_at = 0;
+      second_job.error_at = 1;
+      taken.push_back(first_flits[2]);
+      taken.push_back(second_flits[1]);
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, taken, out_flits);
+      plan_job(p, third_job, third_flits, out_flits);
+    endtask
+
+    // Middle-hop job J of 8 flits that loses J#2, a first-hop job F of 40 and a middle-hop job M.
+    // J#4 to J#7 and M's flits are held back for the run to release.
+    static task plan_late_stale(input int p);
+      job_t errored_job;
+      job_t first_hop_job;
+      job_t next_job;
+      logic [639:0] errored_flits[$];
+      logic [639:0] next_flits[$];
+      logic [639:0] none[$];
+      logic [639:0] out_flits[$];
+      errored_job = new_job(p, HOP_MIDDLE, 8);
+      first_hop_job = new_job(p, HOP_FIRST, 40);
+      next_job = new_job(p, HOP_MIDDLE, 6);
+      for (int index = 0; index < 8; index++) errored_flits.push_back(bench_stimulus::incoming_flit(errored_job, index));
+      for (int index = 0; index < 6; index++) next_flits.push_back(bench_stimulus::incoming_flit(next_job, index));
+      foreach (errored_flits[index]) begin
+        if (index == 2) continue;
+        if (index < 4) begin
+          up_queue[p].push_back(errored_flits[index]);
+          up_queue_index[p].push_back(index);
+        end else begin
+          late_flits[p].push_back(errored_flits[index]);
+          late_index[p].push_back(index);
+        end
+      end
+      errored_job.error_at = 2;
+      plan_job(p, errored_job, errored_flits, out_flits);
+      plan_job(p, first_hop_job, none, out_flits);
+      plan_job(p, next_job, next_flits, out_flits);
+      foreach (next_flits[index]) begin
+        late_flits[p].push_back(next_flits[index]);
+        late_index[p].push_back(index);
+      end
+    endtask
+
+    // Move held flits to the upstream queue
+    static task release_late(input int p, input int count);
+      repeat (count) begin
+        up_queue[p].push_back(late_flits[p].pop_front());
+        up_queue_index[p].push_back(late_index[p].pop_front());
+      end
+    endtask
+
+    // Send J#4 to J#7 once F has sent 10 flits
+    static task release_during_first_hop(input int p);
+      longint sent_time;
+      int sent_before;
+      int received_before;
+      sent_before = up_sent[p];
+      received_before = down_received[p];
+      wait (up_sent[p] >= sent_before + 3);
+      sent_time = $time;
+      wait (down_received[p] >= received_before + 2 + 10);
+      $display("[%0t] discards: port %0d sends J#4 to J#7 %0d ns after J#3, while F runs", $time, p, ($time - sent_time) / 1000);
+      release_late(p, 4);
+    endtask
+
+    static task test_discards();
+      logic [63:0] status;
+      int toggles_before [PORTS];
+      int expected_toggles;
+      for (int p = 0; p < PORTS; p++) toggles_before[p] = toggle_edge[p].size();
+      plan_crc_after_error(0);
+      plan_crc_after_error(2);
+      plan_late_stale(1);
+      plan_late_stale(3);
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] discards: CRC-failed flit after a sequence error on ports 0 and 2, late flits of an errored job on ports 1 and 3", $time);
+
+      // Release the rest of J while F runs, then let the queue settle before M's flits
+      fork
+        release_during_first_hop(1);
+        release_during_first_hop(3);
+      join
+      wait_core(600);
+      for (int p = 1; p < PORTS; p += 2) begin
+        cfg_read(p, ADDR_STATUS, status);
+        $display("  port %0d after F: receive queue %0d, %0d credit toggles", p, status_byte(status, 24),
+                 toggle_edge[p].size() - toggles_before[p]);
+        if (status_byte(status, 24) != 0) fail($sformatf("port %0d receive queue holds %0d flits of the errored job", p, status_byte(status, 24)));
+        if (toggle_edge[p].size() - toggles_before[p] != 7)
+          fail($sformatf("port %0d returned %0d credits for the 7 flits of the errored job", p, toggle_edge[p].size() - toggles_before[p]));
+        release_late(p, 6);
+      end
+      wait_idle(8000, "jobs after the discards");
+
+      // Every flit that left returned its credit
+      for (int p = 0; p < PORTS; p++) begin
+        expected_toggles = (p % 2 == 0) ? 6 : 13;
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, toggle_edge[p].size() - toggles_before[p], up_credits[p]);
+        if (toggle_edge[p].size() - toggles_before[p] != expected_toggles)
+          fail($sformatf("port %0d returned %0d credits for %0d flits", p, toggle_edge[p].size() - toggles_before[p], expected_toggles));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        expect_register(p, ADDR_STATUS, 64'hFF00_0000, 64'h0, "STATUS receive queue");
+      end
+      check_counters(0, 1, 0, 2);
+      check_counters(2, 1, 0, 2);
+      check_counters(1, 0, 0, 1);
+      check_counters(3, 0, 0, 1);
+      for (int p = 0; p < PORTS; p++) expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2147,6 +2297,7 @@ module rse_top_tb;
         "link": bench_sequence::test_link();
         "sequence": bench_sequence::test_sequence();
         "descriptors": bench_sequence::test_descriptors();
+        "discards": bench_sequence::test_discards();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
