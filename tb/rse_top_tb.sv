@@ -632,6 +632,19 @@ module rse_top_tb;
     void'(exp_drain[p].pop_front());
   endtask
 
+  // DRAIN packet sizes, logged and held to the packet rule where a run asks
+  bit packet_rule [PORTS] = '{default: 0};
+  int packet_sizes [PORTS][$];
+  bit packet_ends [PORTS][$];
+
+  task automatic note_packet(input int p, input int words, input bit job_end);
+    if (!packet_rule[p]) return;
+    packet_sizes[p].push_back(words);
+    packet_ends[p].push_back(job_end);
+    if (words != 256 && !job_end)
+      fail($sformatf("port %0d DRAIN packet of %0d words does not end a job", p, words));
+  endtask
+
   for (genvar p = 0; p < PORTS; p++) begin : g_drain
     // Beats are judged only once the core reset has acted: before that the
     // outputs hold whatever the registers started in, read responses too.
@@ -643,6 +656,7 @@ module rse_top_tb;
               drain_remaining[p] = int'(drain_data[p][11:4]) + 1;
               drain_end_flag[p] = drain_data[p][16];
               drain_error_flag[p] = drain_data[p][17];
+              note_packet(p, drain_remaining[p], drain_data[p][16]);
             end
             4'h2: begin
               read_addr[p].push_back(drain_data[p][11:8]);
@@ -1968,7 +1982,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Descriptor queue and discards
+    // Descriptor queue, discards and drain packets
     // ------------------------------------------------------------------
     static task wait_fill_empty(input int p);
       while (fill_queue[p].size() > 0) @(negedge core_clk);
@@ -2246,6 +2260,47 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
     endtask
 
+    static task test_packets();
+      int lengths [3] = '{12, 9, 12};
+      int mix_hops [9] = '{HOP_FIRST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST, HOP_MIDDLE, HOP_LAST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST};
+      int mix_lengths [9] = '{66, 12, 9, 70, 30, 20, 5, 64, 3};
+      int full;
+      int k;
+
+      // Three first-hop jobs back to back on port 0
+      for (int p = 0; p < PORTS; p++) packet_rule[p] = 1;
+      for (int j = 0; j < 3; j++) model_job(0, new_job(0, HOP_FIRST, lengths[j]));
+      $display("[%0t] packets: first-hop jobs of 12, 9 and 12 flits on port 0", $time);
+      wait_idle(6000, "three first-hop jobs");
+      for (int i = 0; i < packet_sizes[0].size(); i++) $display("  port 0 DRAIN packet %0d: %0d words, end %0d", i, packet_sizes[0][i], packet_ends[0][i]);
+      if (packet_sizes[0].size() != 3) fail($sformatf("port 0 sent %0d DRAIN packets for three jobs", packet_sizes[0].size()));
+      for (int j = 0; j < 3 && j < packet_sizes[0].size(); j++)
+        if (packet_sizes[0][j] != 4 * lengths[j] || !packet_ends[0][j])
+          fail($sformatf("port 0 DRAIN packet %0d holds %0d words with end %0d, expected %0d with end 1", j,
+                         packet_sizes[0][j], packet_ends[0][j], 4 * lengths[j]));
+
+      // A mix on every port, whose long jobs end just after a set fills
+      for (int p = 0; p < PORTS; p++) begin
+        packet_sizes[p].delete();
+        packet_ends[p].delete();
+        drain_stall[p] = 10 * p;
+        for (int j = 0; j < 9; j++) begin
+          k = (j + p) % 9;
+          model_job(p, new_job(p, mix_hops[k], mix_lengths[k]));
+        end
+        up_enable[p] = 1;
+      end
+      $display("[%0t] packets: nine jobs of 3 to 70 flits on every port", $time);
+      wait_idle(20000, "job mix");
+      for (int p = 0; p < PORTS; p++) begin
+        full = 0;
+        for (int i = 0; i < packet_sizes[p].size(); i++) if (packet_sizes[p][i] == 256) full++;
+        $display("  port %0d: %0d DRAIN packets, %0d of 256 words", p, packet_sizes[p].size(), full);
+        drain_stall[p] = 0;
+        check_counters(p, 0, 0, 0);
+      end
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2298,6 +2353,7 @@ module rse_top_tb;
         "sequence": bench_sequence::test_sequence();
         "descriptors": bench_sequence::test_descriptors();
         "discards": bench_sequence::test_discards();
+        "packets": bench_sequence::test_packets();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
