@@ -1982,7 +1982,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Descriptor queue, discards and drain packets
+    // Descriptor queue, discards, drain packets and counter clear
     // ------------------------------------------------------------------
     static task wait_fill_empty(input int p);
       while (fill_queue[p].size() > 0) @(negedge core_clk);
@@ -2301,6 +2301,88 @@ module rse_top_tb;
       end
     endtask
 
+    static task test_counters();
+      job_t job;
+      int sent_before [PORTS];
+      int flits_before [PORTS];
+      int jobs_before [PORTS];
+      int count;
+
+      // Count a CRC error and a sequence error on every port
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 6);
+        job.crc_error_at = '{2};
+        model_job(p, job);
+        job = new_job(p, HOP_MIDDLE, 6);
+        job.bad_index_at = 3;
+        job.error_at = 3;
+        model_job(p, job);
+        up_enable[p] = 1;
+      end
+      $display("[%0t] counters: a CRC error and a sequence error on every port", $time);
+      wait_idle(6000, "jobs with errors");
+
+      // Drop downstream ready in a first-hop job, so that flits are dropped at the buffer
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_FIRST, 40);
+        job.lenient = 1;
+        model_job(p, job);
+        model_job(p, new_job(p, HOP_FIRST, 6));
+        sent_before[p] = down_received[p];
+      end
+      for (int p = 0; p < PORTS; p++) wait (down_received[p] >= sent_before[p] + 10);
+      $display("[%0t] counters: downstream ready low for 64 cycles on every port", $time);
+      for (int p = 0; p < PORTS; p++) down_ready_hold[p] = 1;
+      wait_core(64);
+      for (int p = 0; p < PORTS; p++) down_ready_hold[p] = 0;
+      wait_idle(10000, "jobs after the ready drop");
+
+      // Lose one alignment word on an idle link
+      for (int p = 0; p < PORTS; p++) begin
+        wait (up_word_count[p] % WORDS_PER_PERIOD == 60);
+        up_break_align[p][(p + 1) % 4] = 1;
+      end
+      $display("[%0t] counters: alignment word lost on one lane of every port", $time);
+      #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+
+      // Every cleared counter holds an event
+      for (int p = 0; p < PORTS; p++) begin
+        expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'd1, "CRC_ERRORS");
+        expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS");
+        read_counter(p, ADDR_ALIGN_ERRORS, count);
+        $display("  port %0d ALIGN_ERRORS = %0d", p, count);
+        if (count == 0) fail($sformatf("port %0d counted no alignment error", p));
+        read_counter(p, ADDR_TX_DROPPED, count);
+        $display("  port %0d TX_DROPPED = %0d", p, count);
+        if (count == 0) fail($sformatf("port %0d dropped no flit with downstream ready low", p));
+        read_counter(p, ADDR_JOBS_DONE, jobs_before[p]);
+        read_counter(p, ADDR_FLITS_ISSUED, flits_before[p]);
+      end
+
+      // Clear, with the read right behind the write on the fill channel
+      $display("[%0t] counters: CONTROL write of 3, then the counters", $time);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_write(p, ADDR_CONTROL, 128'h3);
+        expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'd0, "CRC_ERRORS after clearing");
+        expect_register(p, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'd0, "ALIGN_ERRORS after clearing");
+        expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd0, "SEQ_ERRORS after clearing");
+        expect_register(p, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED after clearing");
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL after clearing");
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_before[p]), "JOBS_DONE kept");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(flits_before[p]), "FLITS_ISSUED kept");
+      end
+
+      // Count again from zero
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 4);
+        job.crc_error_at = '{1};
+        model_job(p, job);
+      end
+      wait_idle(4000, "jobs after clearing");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 1, 0, 0);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2354,6 +2436,7 @@ module rse_top_tb;
         "descriptors": bench_sequence::test_descriptors();
         "discards": bench_sequence::test_discards();
         "packets": bench_sequence::test_packets();
+        "counters": bench_sequence::test_counters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
