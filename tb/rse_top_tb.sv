@@ -632,6 +632,19 @@ module rse_top_tb;
     void'(exp_drain[p].pop_front());
   endtask
 
+  // DRAIN packet sizes, logged and held to the packet rule where a run asks
+  bit packet_rule [PORTS] = '{default: 0};
+  int packet_sizes [PORTS][$];
+  bit packet_ends [PORTS][$];
+
+  task automatic note_packet(input int p, input int words, input bit job_end);
+    if (!packet_rule[p]) return;
+    packet_sizes[p].push_back(words);
+    packet_ends[p].push_back(job_end);
+    if (words != 256 && !job_end)
+      fail($sformatf("port %0d DRAIN packet of %0d words does not end a job", p, words));
+  endtask
+
   for (genvar p = 0; p < PORTS; p++) begin : g_drain
     // Beats are judged only once the core reset has acted: before that the
     // outputs hold whatever the registers started in, read responses too.
@@ -643,6 +656,7 @@ module rse_top_tb;
               drain_remaining[p] = int'(drain_data[p][11:4]) + 1;
               drain_end_flag[p] = drain_data[p][16];
               drain_error_flag[p] = drain_data[p][17];
+              note_packet(p, drain_remaining[p], drain_data[p][16]);
             end
             4'h2: begin
               read_addr[p].push_back(drain_data[p][11:8]);
@@ -804,6 +818,16 @@ module rse_top_tb;
 
   int job_serial [PORTS] = '{default: 0};
   int ring_round = 0;
+
+  // Fill beats planned ahead and offered by a run in its own order
+  logic [511:0] planned_descriptor [PORTS][5];
+  logic [511:0] planned_stage [PORTS][$];
+  int planned_start [PORTS][6];
+  bit held_read [PORTS] = '{default: 0};
+
+  // Upstream flits held back by a run until it releases them
+  logic [639:0] late_flits [PORTS][$];
+  int late_index [PORTS][$];
 
   // Job planning, register access and tests, kept in a class so that every task is compiled
   // once instead of inlined at each call
@@ -1957,6 +1981,408 @@ module rse_top_tb;
       end
     endtask
 
+    // ------------------------------------------------------------------
+    // Descriptor queue, discards, drain packets and counter clear
+    // ------------------------------------------------------------------
+    static task wait_fill_empty(input int p);
+      while (fill_queue[p].size() > 0) @(negedge core_clk);
+    endtask
+
+    // Queue the staging packets of planned jobs, from first up to last
+    static task push_planned_stage(input int p, input int first, input int last);
+      for (int i = planned_start[p][first]; i < planned_start[p][last]; i++) fill_queue[p].push_back(planned_stage[p][i]);
+    endtask
+
+    // Take a response that a run's own read beat asked for
+    static task take_read(input int p, input logic [3:0] address, input int limit, output logic [63:0] value,
+                             output bit found);
+      int waited;
+      waited = 0;
+      while (read_data[p].size() == 0 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      found = (read_data[p].size() > 0);
+      value = '0;
+      if (!found) return;
+      value = read_data[p].pop_front();
+      if (read_addr[p].pop_front() != address) fail($sformatf("port %0d read response for the wrong address", p));
+    endtask
+
+    static task expect_pending(input int p, input logic [63:0] status, input int most, input string when);
+      int pending;
+      pending = int'(status[5:3]);
+      $display("  port %0d STATUS %h %s: %0d pending, job active %0d", p, status, when, pending, status[2]);
+      if (pending > most) fail($sformatf("port %0d STATUS[5:3] reads %0d %s, at most %0d allowed", p, pending, when, most));
+    endtask
+
+    // Offer the fifth descriptor, with a read behind it, once four are pending. With no delay the
+    // fourth is followed by reads and a CONTROL write first.
+    static task offer_fifth(input int p, input int delay);
+      logic [63:0] value;
+      int queued;
+      int waited;
+      bit found;
+      wait_fill_empty(p);
+      if (delay > 0) begin
+        wait_core(delay);
+      end else begin
+        expect_register(p, ADDR_STATUS, 64'h3C, 64'h20, "STATUS with four pending");
+        cfg_write(p, ADDR_CONTROL, 128'h1);
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL written with four pending");
+        wait_fill_empty(p);
+      end
+      @(negedge core_clk);
+      fill_queue[p].push_back(planned_descriptor[p][4]);
+      fill_queue[p].push_back(cfg_read_beat(ADDR_STATUS));
+      push_planned_stage(p, 2, 5);
+      queued = fill_queue[p].size();
+      if (delay > 0) $display("[%0t] descriptors: port %0d offers its fifth descriptor %0d cycles after the fourth", $time, p, delay);
+      else $display("[%0t] descriptors: port %0d offers its fifth descriptor right behind the reads", $time, p);
+
+      // The fifth may sit in the top's own slot, but no beat behind it may be taken
+      waited = 0;
+      while (waited < 400 && fill_queue[p].size() >= queued - 1) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      held_read[p] = (fill_queue[p].size() >= queued - 1);
+      if (held_read[p]) begin
+        $display("  port %0d held the fifth descriptor and the read behind it for 400 cycles", p);
+      end else begin
+        fail($sformatf("port %0d took the beat behind its fifth descriptor %0d cycles after offering it, with four pending",
+                       p, waited));
+        take_read(p, ADDR_STATUS, 200, value, found);
+        if (found) expect_pending(p, value, 4, "read behind the fifth descriptor");
+      end
+    endtask
+
+    // Five jobs per port: the first is a middle hop whose flits are held upstream
+    static task test_descriptors();
+      job_t job;
+      int hops [5] = '{HOP_MIDDLE, HOP_FIRST, HOP_LAST, HOP_MIDDLE, HOP_FIRST};
+      int lengths [5] = '{3, 2, 2, 2, 3};
+      logic [63:0] value;
+      bit found;
+
+      // Plan the jobs and split their beats
+      for (int p = 0; p < PORTS; p++) wait_fill_empty(p);
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        planned_stage[p].delete();
+        for (int k = 0; k < 5; k++) begin
+          job = new_job(p, hops[k], lengths[k]);
+          model_job(p, job);
+          planned_descriptor[p][k] = fill_queue[p].pop_front();
+          planned_start[p][k] = planned_stage[p].size();
+          while (fill_queue[p].size() > 0) planned_stage[p].push_back(fill_queue[p].pop_front());
+        end
+        planned_start[p][5] = planned_stage[p].size();
+      end
+
+      // Four descriptors and two staging packets
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          fill_queue[p].push_back(planned_descriptor[p][k]);
+          if (k < 2) push_planned_stage(p, k, k + 1);
+        end
+      end
+      $display("[%0t] descriptors: four pending on every port, first job waiting for its flits", $time);
+
+      // Offer the fifth at once on ports 0 and 2, and 60 cycles after the fourth on ports 1 and 3
+      fork
+        offer_fifth(0, 0);
+        offer_fifth(1, 60);
+        offer_fifth(2, 0);
+        offer_fifth(3, 60);
+      join
+
+      // Release the first job's flits; the fifth descriptor and the read behind it follow
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] descriptors: upstream flits released", $time);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!held_read[p]) continue;
+        take_read(p, ADDR_STATUS, 4000, value, found);
+        if (!found) fail($sformatf("port %0d read behind the fifth descriptor never returned", p));
+        else expect_pending(p, value, 4, "after the first job started");
+      end
+      wait_idle(8000, "five jobs per port");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd5, "JOBS_DONE");
+        expect_register(p, ADDR_STATUS, 64'h3C, 64'h0, "STATUS pending after the jobs");
+      end
+    endtask
+
+    // Middle-hop jobs J, K and L: J#0 is lost and J#2 fails its CRC, so K takes J#2 as its
+    // flit 0 and then fails its own check on K#0
+    static task plan_crc_after_error(input int p);
+      job_t first_job;
+      job_t second_job;
+      job_t third_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] third_flits[$];
+      logic [639:0] taken[$];
+      logic [639:0] out_flits[$];
+      first_job = new_job(p, HOP_MIDDLE, 3);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      third_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      for (int index = 0; index < 2; index++) third_flits.push_back(bench_stimulus::incoming_flit(third_job, index));
+
+      // Flip one element bit of J#2, leaving its header intact
+      first_flits[2][90] = ~first_flits[2][90];
+
+      // Send J#1, J#2, K#0, K#1, L#0, L#1
+      up_queue[p].push_back(first_flits[1]);
+      up_queue[p].push_back(first_flits[2]);
+      up_queue_index[p].push_back(1);
+      up_queue_index[p].push_back(2);
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(third_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+
+      first_job.error_at = 0;
+      second_job.error_at = 1;
+      taken.push_back(first_flits[2]);
+      taken.push_back(second_flits[1]);
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, taken, out_flits);
+      plan_job(p, third_job, third_flits, out_flits);
+    endtask
+
+    // Middle-hop job J of 8 flits that loses J#2, a first-hop job F of 40 and a middle-hop job M.
+    // J#4 to J#7 and M's flits are held back for the run to release.
+    static task plan_late_stale(input int p);
+      job_t errored_job;
+      job_t first_hop_job;
+      job_t next_job;
+      logic [639:0] errored_flits[$];
+      logic [639:0] next_flits[$];
+      logic [639:0] none[$];
+      logic [639:0] out_flits[$];
+      errored_job = new_job(p, HOP_MIDDLE, 8);
+      first_hop_job = new_job(p, HOP_FIRST, 40);
+      next_job = new_job(p, HOP_MIDDLE, 6);
+      for (int index = 0; index < 8; index++) errored_flits.push_back(bench_stimulus::incoming_flit(errored_job, index));
+      for (int index = 0; index < 6; index++) next_flits.push_back(bench_stimulus::incoming_flit(next_job, index));
+      foreach (errored_flits[index]) begin
+        if (index == 2) continue;
+        if (index < 4) begin
+          up_queue[p].push_back(errored_flits[index]);
+          up_queue_index[p].push_back(index);
+        end else begin
+          late_flits[p].push_back(errored_flits[index]);
+          late_index[p].push_back(index);
+        end
+      end
+      errored_job.error_at = 2;
+      plan_job(p, errored_job, errored_flits, out_flits);
+      plan_job(p, first_hop_job, none, out_flits);
+      plan_job(p, next_job, next_flits, out_flits);
+      foreach (next_flits[index]) begin
+        late_flits[p].push_back(next_flits[index]);
+        late_index[p].push_back(index);
+      end
+    endtask
+
+    // Move held flits to the upstream queue
+    static task release_late(input int p, input int count);
+      repeat (count) begin
+        up_queue[p].push_back(late_flits[p].pop_front());
+        up_queue_index[p].push_back(late_index[p].pop_front());
+      end
+    endtask
+
+    // Send J#4 to J#7 once F has sent 10 flits
+    static task release_during_first_hop(input int p);
+      longint sent_time;
+      int sent_before;
+      int received_before;
+      sent_before = up_sent[p];
+      received_before = down_received[p];
+      wait (up_sent[p] >= sent_before + 3);
+      sent_time = $time;
+      wait (down_received[p] >= received_before + 2 + 10);
+      $display("[%0t] discards: port %0d sends J#4 to J#7 %0d ns after J#3, while F runs", $time, p, ($time - sent_time) / 1000);
+      release_late(p, 4);
+    endtask
+
+    static task test_discards();
+      logic [63:0] status;
+      int toggles_before [PORTS];
+      int expected_toggles;
+      for (int p = 0; p < PORTS; p++) toggles_before[p] = toggle_edge[p].size();
+      plan_crc_after_error(0);
+      plan_crc_after_error(2);
+      plan_late_stale(1);
+      plan_late_stale(3);
+      for (int p = 0; p < PORTS; p++) up_enable[p] = 1;
+      $display("[%0t] discards: CRC-failed flit after a sequence error on ports 0 and 2, late flits of an errored job on ports 1 and 3", $time);
+
+      // Release the rest of J while F runs, then let the queue settle before M's flits
+      fork
+        release_during_first_hop(1);
+        release_during_first_hop(3);
+      join
+      wait_core(600);
+      for (int p = 1; p < PORTS; p += 2) begin
+        cfg_read(p, ADDR_STATUS, status);
+        $display("  port %0d after F: receive queue %0d, %0d credit toggles", p, status_byte(status, 24),
+                 toggle_edge[p].size() - toggles_before[p]);
+        if (status_byte(status, 24) != 0) fail($sformatf("port %0d receive queue holds %0d flits of the errored job", p, status_byte(status, 24)));
+        if (toggle_edge[p].size() - toggles_before[p] != 7)
+          fail($sformatf("port %0d returned %0d credits for the 7 flits of the errored job", p, toggle_edge[p].size() - toggles_before[p]));
+        release_late(p, 6);
+      end
+      wait_idle(8000, "jobs after the discards");
+
+      // Every flit that left returned its credit
+      for (int p = 0; p < PORTS; p++) begin
+        expected_toggles = (p % 2 == 0) ? 6 : 13;
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, toggle_edge[p].size() - toggles_before[p], up_credits[p]);
+        if (toggle_edge[p].size() - toggles_before[p] != expected_toggles)
+          fail($sformatf("port %0d returned %0d credits for %0d flits", p, toggle_edge[p].size() - toggles_before[p], expected_toggles));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        expect_register(p, ADDR_STATUS, 64'hFF00_0000, 64'h0, "STATUS receive queue");
+      end
+      check_counters(0, 1, 0, 2);
+      check_counters(2, 1, 0, 2);
+      check_counters(1, 0, 0, 1);
+      check_counters(3, 0, 0, 1);
+      for (int p = 0; p < PORTS; p++) expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+    endtask
+
+    static task test_packets();
+      int lengths [3] = '{12, 9, 12};
+      int mix_hops [9] = '{HOP_FIRST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST, HOP_MIDDLE, HOP_LAST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST};
+      int mix_lengths [9] = '{66, 12, 9, 70, 30, 20, 5, 64, 3};
+      int full;
+      int k;
+
+      // Three first-hop jobs back to back on port 0
+      for (int p = 0; p < PORTS; p++) packet_rule[p] = 1;
+      for (int j = 0; j < 3; j++) model_job(0, new_job(0, HOP_FIRST, lengths[j]));
+      $display("[%0t] packets: first-hop jobs of 12, 9 and 12 flits on port 0", $time);
+      wait_idle(6000, "three first-hop jobs");
+      for (int i = 0; i < packet_sizes[0].size(); i++) $display("  port 0 DRAIN packet %0d: %0d words, end %0d", i, packet_sizes[0][i], packet_ends[0][i]);
+      if (packet_sizes[0].size() != 3) fail($sformatf("port 0 sent %0d DRAIN packets for three jobs", packet_sizes[0].size()));
+      for (int j = 0; j < 3 && j < packet_sizes[0].size(); j++)
+        if (packet_sizes[0][j] != 4 * lengths[j] || !packet_ends[0][j])
+          fail($sformatf("port 0 DRAIN packet %0d holds %0d words with end %0d, expected %0d with end 1", j,
+                         packet_sizes[0][j], packet_ends[0][j], 4 * lengths[j]));
+
+      // A mix on every port, whose long jobs end just after a set fills
+      for (int p = 0; p < PORTS; p++) begin
+        packet_sizes[p].delete();
+        packet_ends[p].delete();
+        drain_stall[p] = 10 * p;
+        for (int j = 0; j < 9; j++) begin
+          k = (j + p) % 9;
+          model_job(p, new_job(p, mix_hops[k], mix_lengths[k]));
+        end
+        up_enable[p] = 1;
+      end
+      $display("[%0t] packets: nine jobs of 3 to 70 flits on every port", $time);
+      wait_idle(20000, "job mix");
+      for (int p = 0; p < PORTS; p++) begin
+        full = 0;
+        for (int i = 0; i < packet_sizes[p].size(); i++) if (packet_sizes[p][i] == 256) full++;
+        $display("  port %0d: %0d DRAIN packets, %0d of 256 words", p, packet_sizes[p].size(), full);
+        drain_stall[p] = 0;
+        check_counters(p, 0, 0, 0);
+      end
+    endtask
+
+    static task test_counters();
+      job_t job;
+      int sent_before [PORTS];
+      int flits_before [PORTS];
+      int jobs_before [PORTS];
+      int count;
+
+      // Count a CRC error and a sequence error on every port
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 6);
+        job.crc_error_at = '{2};
+        model_job(p, job);
+        job = new_job(p, HOP_MIDDLE, 6);
+        job.bad_index_at = 3;
+        job.error_at = 3;
+        model_job(p, job);
+        up_enable[p] = 1;
+      end
+      $display("[%0t] counters: a CRC error and a sequence error on every port", $time);
+      wait_idle(6000, "jobs with errors");
+
+      // Drop downstream ready in a first-hop job, so that flits are dropped at the buffer
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_FIRST, 40);
+        job.lenient = 1;
+        model_job(p, job);
+        model_job(p, new_job(p, HOP_FIRST, 6));
+        sent_before[p] = down_received[p];
+      end
+      for (int p = 0; p < PORTS; p++) wait (down_received[p] >= sent_before[p] + 10);
+      $display("[%0t] counters: downstream ready low for 64 cycles on every port", $time);
+      for (int p = 0; p < PORTS; p++) down_ready_hold[p] = 1;
+      wait_core(64);
+      for (int p = 0; p < PORTS; p++) down_ready_hold[p] = 0;
+      wait_idle(10000, "jobs after the ready drop");
+
+      // Lose one alignment word on an idle link
+      for (int p = 0; p < PORTS; p++) begin
+        wait (up_word_count[p] % WORDS_PER_PERIOD == 60);
+        up_break_align[p][(p + 1) % 4] = 1;
+      end
+      $display("[%0t] counters: alignment word lost on one lane of every port", $time);
+      #(LINK_PERIOD * WORDS_PER_PERIOD * 2);
+      for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+
+      // Every cleared counter holds an event
+      for (int p = 0; p < PORTS; p++) begin
+        expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'd1, "CRC_ERRORS");
+        expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS");
+        read_counter(p, ADDR_ALIGN_ERRORS, count);
+        $display("  port %0d ALIGN_ERRORS = %0d", p, count);
+        if (count == 0) fail($sformatf("port %0d counted no alignment error", p));
+        read_counter(p, ADDR_TX_DROPPED, count);
+        $display("  port %0d TX_DROPPED = %0d", p, count);
+        if (count == 0) fail($sformatf("port %0d dropped no flit with downstream ready low", p));
+        read_counter(p, ADDR_JOBS_DONE, jobs_before[p]);
+        read_counter(p, ADDR_FLITS_ISSUED, flits_before[p]);
+      end
+
+      // Clear, with the read right behind the write on the fill channel
+      $display("[%0t] counters: CONTROL write of 3, then the counters", $time);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_write(p, ADDR_CONTROL, 128'h3);
+        expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'd0, "CRC_ERRORS after clearing");
+        expect_register(p, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'd0, "ALIGN_ERRORS after clearing");
+        expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd0, "SEQ_ERRORS after clearing");
+        expect_register(p, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED after clearing");
+        expect_register(p, ADDR_CONTROL, 64'h3, 64'h1, "CONTROL after clearing");
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_before[p]), "JOBS_DONE kept");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(flits_before[p]), "FLITS_ISSUED kept");
+      end
+
+      // Count again from zero
+      for (int p = 0; p < PORTS; p++) begin
+        job = new_job(p, HOP_MIDDLE, 4);
+        job.crc_error_at = '{1};
+        model_job(p, job);
+      end
+      wait_idle(4000, "jobs after clearing");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 1, 0, 0);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2007,6 +2433,10 @@ module rse_top_tb;
         "ring": bench_sequence::test_ring();
         "link": bench_sequence::test_link();
         "sequence": bench_sequence::test_sequence();
+        "descriptors": bench_sequence::test_descriptors();
+        "discards": bench_sequence::test_discards();
+        "packets": bench_sequence::test_packets();
+        "counters": bench_sequence::test_counters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
