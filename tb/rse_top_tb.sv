@@ -84,11 +84,15 @@ module rse_top_tb;
   wire [255:0] drain_data [PORTS];
   logic drain_ready [PORTS] = '{default: 0};
 
+  // Bits flipped on the link after each port's transmit lanes
+  logic [79:0] wire_flip [PORTS][4] = '{default: '{default: '0}};
+
   // Loop the ports into a ring when asked: port N tx feeds port N+1 rx
   for (genvar p = 0; p < PORTS; p++) begin : g_ring
     for (genvar l = 0; l < 4; l++) begin : g_lane
       assign rx_clk_pin[p][l] = ring_mode ? tx_clk[(p + PORTS - 1) % PORTS] : rx_clk_gen[p][l];
-      assign rx_data_pin[p][l] = ring_mode ? tx_data[(p + PORTS - 1) % PORTS][l] : rx_data_gen[p][l];
+      assign rx_data_pin[p][l] = ring_mode ? tx_data[(p + PORTS - 1) % PORTS][l] ^ wire_flip[(p + PORTS - 1) % PORTS][l]
+                                           : rx_data_gen[p][l];
     end
     assign tx_credit_pin[p] = ring_mode ? rx_credit[(p + 1) % PORTS] : tx_credit_gen[p];
   end
@@ -376,22 +380,34 @@ module rse_top_tb;
   end
 
   // ------------------------------------------------------------------
-  // Downstream receivers: deskew, check and return credits
+  // Downstream receivers: search, lock, check and return credits
   // ------------------------------------------------------------------
+  // Each port's downstream is built as the link framing asks of any receiver. It knows the
+  // port only through the words on its lanes: it searches, locks, checks the alignment word
+  // at its own period boundary and nowhere else, and holds a queue of C flits whose credits
+  // go back upstream as flits leave.
+  localparam int SEARCH_WORDS = 3;
+
   tx_expect_t exp_tx [PORTS][$];
   bit quiet [PORTS] = '{default: 1};
-  int tx_reset_window [PORTS] = '{default: 0};
   logic [79:0] down_lane_queue [PORTS][4][$];
-  int down_lane_edge [PORTS][4][$];
-  bit down_found [PORTS][4] = '{default: '{default: 0}};
+  int down_lane_edge [PORTS][$];
   bit down_locked [PORTS] = '{default: 0};
   int down_position [PORTS] = '{default: 0};
+  int down_search_wait [PORTS] = '{default: 0};
+  bit down_after_check [PORTS] = '{default: 0};
+  int down_align_errors [PORTS] = '{default: 0};
+  int down_locks [PORTS] = '{default: 0};
   logic [79:0] down_word0 [PORTS][4] = '{default: '{default: 0}};
   int down_word0_edge [PORTS] = '{default: 0};
   int down_received [PORTS] = '{default: 0};
   int down_returned [PORTS] = '{default: 0};
   int down_outstanding [PORTS] = '{default: 0};
+  int down_most_queued [PORTS] = '{default: 0};
+  int down_flushed [PORTS] = '{default: 0};
   int down_skipped [PORTS] = '{default: 0};
+  int down_cut [PORTS] = '{default: 0};
+  logic [15:0] down_taken_job [PORTS][$];
   int down_credit_hold [PORTS] = '{default: 0};
   int down_credit_delay [PORTS] = '{default: 0};
   bit down_ready_hold [PORTS] = '{default: 0};
@@ -400,40 +416,89 @@ module rse_top_tb;
   longint tx_time [PORTS][HISTORY] = '{default: '{default: 0}};
   bit check_flit_latency [PORTS] = '{default: 0};
 
-  task automatic down_restart(input int p);
-    for (int l = 0; l < 4; l++) begin
-      down_lane_queue[p][l].delete();
-      down_lane_edge[p][l].delete();
-      down_found[p][l] = 0;
-    end
-    down_locked[p] = 0;
-    down_position[p] = 0;
+  // Empty the receive queue at a lost lock, with no credit for the flits it held
+  task automatic down_flush(input int p);
+    down_flushed[p] += down_credit_due[p].size();
+    down_credit_due[p].delete();
+    down_outstanding[p] = 0;
   endtask
+
+  function automatic bit down_first_word_matches(input logic [639:0] flit, input logic [639:0] sent);
+    for (int l = 0; l < 4; l++) begin
+      if (flit[160 * l +: 80] !== sent[160 * l +: 80]) return 0;
+      if (flit[160 * l + 80 +: 80] !== 80'd0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // The flit that a job sends when it takes a flit whose CRC failed in place of this one
+  function automatic logic [639:0] down_nan_flit(input logic [639:0] flit);
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = 8'h7F;
+      flit[80 + 264 * block + 256 +: 8] = 8'hFF;
+    end
+    return rse_numerics::with_crc(flit);
+  endfunction
 
   task automatic receive_flit(input int p, input logic [639:0] flit, input int edge_word0);
     tx_expect_t front;
     int issue;
     int bound;
-    if (flit == '0 || quiet[p]) return;
+    int found;
+    bit crc_ok;
+    bit cut;
 
-    // A flit cut short by a transmit reset is not a flit
-    if (tx_reset_window[p] > 0 && flit[639:608] != rse_numerics::flit_crc(flit)) return;
-    if (flit[639:608] != rse_numerics::flit_crc(flit)) fail($sformatf("port %0d tx flit with a bad CRC-32, header %h", p, flit[79:0]));
-    while (exp_tx[p].size() > 0 && exp_tx[p][0].flit != flit && exp_tx[p][0].lenient) begin
-      void'(exp_tx[p].pop_front());
-      down_skipped[p]++;
+    // Take data flits only, and accept no other non-zero slot
+    if (flit[3:0] !== 4'h1) begin
+      if (flit !== '0) fail($sformatf("port %0d misframed flit slot taken by its downstream: words %h %h on lane 0", p,
+                                      flit[79:0], flit[159:80]));
+      return;
     end
-    if (exp_tx[p].size() == 0) begin
-      fail($sformatf("port %0d sent an unexpected flit, header %h", p, flit[79:0]));
+
+    // Find the flit among those expected: lenient ones ahead of it may have been dropped, and
+    // one cut by a transmit reset arrives as its first words followed by zeros
+    crc_ok = (flit[639:608] === rse_numerics::flit_crc(flit));
+    found = -1;
+    cut = 0;
+    for (int k = 0; k < exp_tx[p].size(); k++) begin
+      if (exp_tx[p][k].flit === flit) begin
+        found = k;
+        break;
+      end
+      if (!crc_ok && exp_tx[p][k].lenient && down_first_word_matches(flit, exp_tx[p][k].flit)) begin
+        found = k;
+        cut = 1;
+        break;
+      end
+      if (crc_ok && exp_tx[p][k].lenient && flit === down_nan_flit(exp_tx[p][k].flit)) begin
+        found = k;
+        break;
+      end
+      if (!exp_tx[p][k].lenient) break;
+    end
+    if (found >= 0) begin
+      repeat (found) begin
+        void'(exp_tx[p].pop_front());
+        down_skipped[p]++;
+      end
+      front = exp_tx[p].pop_front();
+      down_taken_job[p].push_back(front.job);
+      if (cut) begin
+        down_skipped[p]++;
+        down_cut[p]++;
+      end
+    end else if (exp_tx[p].size() == 0) begin
+      fail($sformatf("port %0d sent an unexpected flit, header %h, CRC-32 %s", p, flit[79:0], crc_ok ? "good" : "bad"));
+    end else if (!crc_ok) begin
+      fail($sformatf("port %0d misframed flit taken by its downstream: header %h, CRC-32 bad, expected header %h", p,
+                     flit[79:0], exp_tx[p][0].flit[79:0]));
     end else begin
       front = exp_tx[p].pop_front();
-      if (front.flit != flit) begin
-        bound = 0;
-        while (flit[bound] == front.flit[bound]) bound++;
-        fail($sformatf("port %0d tx flit differs from bit %0d: header %h (expected %h), block scales %h %h (expected %h %h)",
-                       p, bound, flit[79:0], front.flit[79:0], flit[343:336], flit[607:600],
-                       front.flit[343:336], front.flit[607:600]));
-      end
+      bound = 0;
+      while (flit[bound] == front.flit[bound]) bound++;
+      fail($sformatf("port %0d tx flit differs from bit %0d: header %h (expected %h), block scales %h %h (expected %h %h)",
+                     p, bound, flit[79:0], front.flit[79:0], flit[343:336], flit[607:600],
+                     front.flit[343:336], front.flit[607:600]));
     end
 
     // Bound the depth from the flit register to the transmit buffer
@@ -444,9 +509,52 @@ module rse_top_tb;
       if (bound < flit_latency_min) flit_latency_min = bound;
     end
     down_received[p]++;
-    down_outstanding[p]++;
-    // A receiver that is not ready drops the flit and owes no credit for it
-    if (!ring_mode && tx_credit_gen[p][1]) down_credit_due[p].push_back($time + down_credit_delay[p]);
+
+    // Queue the flit while ready is shown, and fail on a flit with no free entry
+    if (!ring_mode && tx_credit_gen[p][1]) begin
+      if (down_credit_due[p].size() >= CREDITS)
+        fail($sformatf("port %0d sent a flit to a full receive queue of %0d entries, header %h", p, CREDITS, flit[79:0]));
+      else
+        down_credit_due[p].push_back($time + down_credit_delay[p]);
+      down_outstanding[p] = down_credit_due[p].size();
+      if (down_outstanding[p] > down_most_queued[p]) down_most_queued[p] = down_outstanding[p];
+    end
+  endtask
+
+  // Search: drop words up to the alignment word on each lane, lock when all four heads hold
+  // it, and drop held alignment words whose partners are more than three words late
+  task automatic down_search(input int p);
+    int held;
+    held = 0;
+    for (int l = 0; l < 4; l++) begin
+      while (down_lane_queue[p][l].size() > 0 && down_lane_queue[p][l][0] !== ALIGN_WORD) begin
+        void'(down_lane_queue[p][l].pop_front());
+        if (l == 0) void'(down_lane_edge[p].pop_front());
+      end
+      if (down_lane_queue[p][l].size() > 0) held++;
+    end
+    if (held == 4) begin
+      for (int l = 0; l < 4; l++) void'(down_lane_queue[p][l].pop_front());
+      void'(down_lane_edge[p].pop_front());
+      down_locked[p] = 1;
+      down_locks[p]++;
+      down_position[p] = 0;
+      down_search_wait[p] = 0;
+      down_after_check[p] = 0;
+    end else if (held > 0) begin
+      down_search_wait[p]++;
+      if (down_search_wait[p] > SEARCH_WORDS) begin
+        for (int l = 0; l < 4; l++) begin
+          if (down_lane_queue[p][l].size() > 0) begin
+            void'(down_lane_queue[p][l].pop_front());
+            if (l == 0) void'(down_lane_edge[p].pop_front());
+          end
+        end
+        if (!down_after_check[p]) down_align_errors[p]++;
+        down_after_check[p] = 0;
+        down_search_wait[p] = 0;
+      end
+    end
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : g_downstream
@@ -459,88 +567,65 @@ module rse_top_tb;
       tx_time[p][tx_edges[p] % HISTORY] = $time;
       tx_edges[p]++;
 
-      // Search again once the port's transmit reset has had time to act
-      if (tx_reset_window[p] > 0) begin
-        tx_reset_window[p]--;
-        if (tx_reset_window[p] == 0) down_restart(p);
-      end
+      // Sample the words loaded at the previous edge, as they reach the downstream
+      for (int l = 0; l < 4; l++) down_lane_queue[p][l].push_back(tx_data[p][l] ^ wire_flip[p][l]);
+      down_lane_edge[p].push_back(tx_edges[p] - 2);
 
-      // Sample the words loaded at the previous edge
-      for (int l = 0; l < 4; l++) begin
-        word[l] = tx_data[p][l];
-        if (!down_found[p][l]) begin
-          if (word[l] == ALIGN_WORD) down_found[p][l] = 1;
-        end else begin
-          down_lane_queue[p][l].push_back(word[l]);
-          down_lane_edge[p][l].push_back(tx_edges[p] - 2);
-        end
-      end
       if (!down_locked[p]) begin
-        if (down_found[p][0] && down_found[p][1] && down_found[p][2] && down_found[p][3]) begin
-          down_locked[p] = 1;
-          down_position[p] = 0;
-        end
-      end
-
-      // Pop one word per lane once every lane is aligned
-      ready = down_locked[p];
-      for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() == 0) ready = 0;
-      if (ready) begin
-        for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() > 4) fail($sformatf("port %0d tx lane %0d skew over 3 words", p, l));
+        down_search(p);
+      end else if (down_position[p] == WORDS_PER_PERIOD - 1) begin
+        // Check the alignment word at the period boundary, and keep the word if it fails
         all_align = 1;
-        for (int l = 0; l < 4; l++) begin
-          word[l] = down_lane_queue[p][l].pop_front();
-          if (l == 0) word_edge = down_lane_edge[p][l].pop_front();
-          else void'(down_lane_edge[p][l].pop_front());
-          if (word[l] != ALIGN_WORD) all_align = 0;
-        end
-        if (down_position[p] == WORDS_PER_PERIOD - 1) begin
-          // A core reset restarts the alignment period, so search again without a failure then
-          if (!all_align) begin
-            if (!quiet[p]) fail($sformatf("port %0d tx alignment word missing after %0d words", p, down_position[p]));
-            down_restart(p);
-          end
+        for (int l = 0; l < 4; l++) if (down_lane_queue[p][l][0] !== ALIGN_WORD) all_align = 0;
+        if (all_align) begin
+          for (int l = 0; l < 4; l++) void'(down_lane_queue[p][l].pop_front());
+          void'(down_lane_edge[p].pop_front());
           down_position[p] = 0;
         end else begin
-          if (down_position[p] % 2 == 0) begin
-            for (int l = 0; l < 4; l++) down_word0[p][l] = word[l];
-            down_word0_edge[p] = word_edge;
-            down_position[p]++;
-          end else begin
-            for (int l = 0; l < 4; l++) begin
-              flit[160 * l +: 80] = down_word0[p][l];
-              flit[160 * l + 80 +: 80] = word[l];
-            end
-            down_position[p]++;
-            receive_flit(p, flit, down_word0_edge[p]);
+          down_align_errors[p]++;
+          down_locked[p] = 0;
+          down_after_check[p] = 1;
+          down_search_wait[p] = 0;
+          if (!ring_mode) down_flush(p);
+          if (verbose) $display("[%0t] port %0d downstream lost its lock, %0d flits flushed", $time, p, down_flushed[p]);
+          down_search(p);
+        end
+      end else begin
+        // Pop one word per lane; two make a flit
+        for (int l = 0; l < 4; l++) word[l] = down_lane_queue[p][l].pop_front();
+        word_edge = down_lane_edge[p].pop_front();
+        down_position[p]++;
+        if (down_position[p] % 2 == 1) begin
+          for (int l = 0; l < 4; l++) down_word0[p][l] = word[l];
+          down_word0_edge[p] = word_edge;
+        end else begin
+          for (int l = 0; l < 4; l++) begin
+            flit[160 * l +: 80] = down_word0[p][l];
+            flit[160 * l + 80 +: 80] = word[l];
           end
+          receive_flit(p, flit, down_word0_edge[p]);
         end
       end
-    end
 
-    // Downstream ready follows the receiver's lock, as a receiving port's does. A restart
-    // forgets the credits still owed, because the port reloads its count when ready rises.
-    always @(posedge tx_clk[p]) begin
+      // Show ready while locked; a fall empties the queue and forgets the credits it owed
       if (!ring_mode) begin
-        if ((!down_locked[p] || down_ready_hold[p]) && tx_credit_gen[p][1]) begin
+        ready = down_locked[p] && !down_ready_hold[p];
+        if (!ready && tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 0;
-          down_credit_due[p].delete();
-        end else if (down_locked[p] && !down_ready_hold[p] && !tx_credit_gen[p][1]) begin
+          down_flush(p);
+        end else if (ready && !tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 1;
-          down_outstanding[p] = 0;
+        end
+
+        // Let one flit leave the queue once it is due, and return its credit
+        if (ready && tx_credit_gen[p][1] && down_credit_hold[p] == 0 && down_credit_due[p].size() > 0
+            && down_credit_due[p][0] <= $time) begin
+          void'(down_credit_due[p].pop_front());
+          tx_credit_gen[p][0] <= ~tx_credit_gen[p][0];
+          down_returned[p]++;
+          down_outstanding[p] = down_credit_due[p].size();
         end
       end
-
-      // Return credits once each is due
-      if (!ring_mode && tx_credit_gen[p][1] && down_credit_hold[p] == 0 && down_credit_due[p].size() > 0
-          && down_credit_due[p][0] <= $time) begin
-        void'(down_credit_due[p].pop_front());
-        tx_credit_gen[p][0] <= ~tx_credit_gen[p][0];
-        down_returned[p]++;
-        down_outstanding[p]--;
-      end
-      if (!ring_mode && down_outstanding[p] > CREDITS)
-        fail($sformatf("port %0d sent more flits than its %0d credits", p, CREDITS));
     end
   end
 
@@ -595,6 +680,7 @@ module rse_top_tb;
   bit drain_error_flag [PORTS] = '{default: 0};
   int drain_words [PORTS] = '{default: 0};
   int drain_error_jobs [PORTS] = '{default: 0};
+  logic [15:0] drain_error_ids [PORTS][$];
   int drain_stall [PORTS] = '{default: 0};
   bit drain_hold [PORTS] = '{default: 0};
   longint drain_word_time [PORTS][$];
@@ -620,10 +706,17 @@ module rse_top_tb;
       void'(exp_drain[p].pop_front());
       return;
     end
+    // A job that may lose flits can also take a flit cut on the link, whose CRC failed
+    if (front.lenient && data == {16{16'h7FC0}} && front.last == (last_of_packet && drain_end_flag[p])
+        && !(front.last && !last_of_packet)) begin
+      void'(exp_drain[p].pop_front());
+      return;
+    end
     if (front.lenient && data == '0 && last_of_packet && drain_end_flag[p] && drain_error_flag[p]) begin
       job = front.job;
       while (exp_drain[p].size() > 0 && exp_drain[p][0].job == job) void'(exp_drain[p].pop_front());
       drain_error_jobs[p]++;
+      drain_error_ids[p].push_back(job);
       return;
     end
     fail($sformatf("port %0d drain word %0d differs: got %h end %0d error %0d, expected %h end %0d error %0d (job %h)",
@@ -984,10 +1077,9 @@ module rse_top_tb;
 
     static task clear_scoreboard();
       for (int p = 0; p < PORTS; p++) begin
-        exp_tx[p].delete();
+        foreach (exp_tx[p][k]) exp_tx[p][k].lenient = 1;
         exp_drain[p].delete();
         fill_queue[p].delete();
-        down_credit_due[p].delete();
         read_data[p].delete();
         read_addr[p].delete();
         drain_restart(p);
@@ -1015,7 +1107,6 @@ module rse_top_tb;
       // monitors wait for a new header.
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
-        down_restart(p);
         drain_restart(p);
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -1403,7 +1494,6 @@ module rse_top_tb;
         @(posedge tx_clk[p]);
         #(offset);
         tx_rst_n[p] = 0;
-        tx_reset_window[p] = 4;
         repeat (cycles) @(posedge tx_clk[p]);
         #(offset);
         tx_rst_n[p] = 1;
@@ -1488,7 +1578,6 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       repeat (8) @(negedge core_clk);
       repeat (56) begin
@@ -1521,7 +1610,6 @@ module rse_top_tb;
         tx_rst_n[p] = 0;
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       clear_scoreboard();
       start = $time;
@@ -1585,20 +1673,37 @@ module rse_top_tb;
     // ------------------------------------------------------------------
     // Cases from the protocol models
     // ------------------------------------------------------------------
+    // Wait until every downstream has lost its lock on the restarted link and locked again
+    static task wait_down_relock(input int locks_before [PORTS], input int limit_ns);
+      longint deadline;
+      bit waiting;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(4);
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) if (down_locks[p] == locks_before[p] || !down_locked[p]) waiting = 1;
+      end while (waiting && $time < deadline);
+      for (int p = 0; p < PORTS; p++)
+        if (down_locks[p] == locks_before[p] || !down_locked[p])
+          fail($sformatf("port %0d downstream did not lock again within %0d ns of the restart", p, limit_ns));
+    endtask
+
     // Reset the core domain alone at its minimum length and bring every link back
     static task core_reset_all();
+      int locks_before [PORTS];
+      for (int p = 0; p < PORTS; p++) locks_before[p] = down_locks[p];
       @(negedge core_clk);
       core_rst_n = 0;
       clear_scoreboard();
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       repeat (64) @(negedge core_clk);
       core_rst_n = 1;
       for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
       for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      wait_down_relock(locks_before, 3000);
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
