@@ -2062,6 +2062,170 @@ module rse_top_tb;
       end
     endtask
 
+
+    // ------------------------------------------------------------------
+    // Link restarts seen by the downstream's own framing
+    // ------------------------------------------------------------------
+    // Wait for the next alignment word on a port's lanes, as they leave the port
+    static task wait_align_sent(input int p);
+      int edges;
+      edges = 0;
+      do begin
+        @(posedge tx_clk[p]);
+        #(10);
+        edges++;
+      end while (tx_data[p][0] !== ALIGN_WORD && edges < 4 * WORDS_PER_PERIOD);
+      if (edges >= 4 * WORDS_PER_PERIOD) fail($sformatf("port %0d sent no alignment word in %0d words", p, edges));
+    endtask
+
+    // Hold a port's transmit reset low for a number of transmit cycles
+    static task hold_tx_reset(input int p, input int cycles);
+      tx_rst_n[p] = 0;
+      repeat (cycles) @(posedge tx_clk[p]);
+      #(400);
+      tx_rst_n[p] = 1;
+    endtask
+
+    // Wait until the downstream of port p has taken some flits
+    static task wait_taken(input int p, input int count, input int limit_ns, input string what);
+      longint deadline;
+      int start;
+      start = down_received[p];
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (down_received[p] < start + count && $time < deadline) wait_core(4);
+      if (down_received[p] < start + count)
+        fail($sformatf("port %0d: downstream took %0d of %0d flits %s within %0d ns", p, down_received[p] - start,
+                       count, what, limit_ns));
+    endtask
+
+    static task restart_transmit_port(input int p);
+      for (int k = 0; k < 8; k++) begin
+        wait_taken(p, 4, 3000, "after the last restart");
+        wait_align_sent(p);
+        hold_tx_reset(p, 34 + (k + 3 * p) % 8);
+        if (verbose) $display("[%0t] port %0d transmit reset %0d released", $time, p, k);
+      end
+      wait_taken(p, 4, 3000, "after the eighth restart");
+    endtask
+
+    // Eight transmit resets of 34 to 41 cycles in a long first-hop job, each just after an
+    // alignment word, so that the zero words miss the downstream's next alignment slot
+    static task restart_transmit();
+      job_t job;
+      int dropped_before [PORTS];
+      int dropped;
+      int skipped_before [PORTS];
+      int errors_before [PORTS];
+      int locks_before [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped_before[p]);
+        skipped_before[p] = down_skipped[p];
+        errors_before[p] = down_align_errors[p];
+        locks_before[p] = down_locks[p];
+        job = new_job(p, HOP_FIRST, 900);
+        job.lenient = 1;
+        model_job(p, job);
+      end
+      $display("[%0t] restart: eight transmit resets of 34 to 41 cycles in a first-hop job on every port", $time);
+      fork
+        restart_transmit_port(0);
+        restart_transmit_port(1);
+        restart_transmit_port(2);
+        restart_transmit_port(3);
+      join
+      wait_idle(20000, "first-hop jobs across transmit resets");
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped);
+        $display("  port %0d: TX_DROPPED %0d, %0d flits missing downstream (%0d cut), %0d lost locks, %0d flushed, queue at most %0d",
+                 p, dropped - dropped_before[p], down_skipped[p] - skipped_before[p], down_cut[p],
+                 down_align_errors[p] - errors_before[p], down_flushed[p], down_most_queued[p]);
+        if (dropped - dropped_before[p] != down_skipped[p] - skipped_before[p])
+          fail($sformatf("port %0d counted %0d dropped flits, but %0d did not reach its downstream whole", p,
+                         dropped - dropped_before[p], down_skipped[p] - skipped_before[p]));
+        if (down_align_errors[p] - errors_before[p] != 8 || down_locks[p] - locks_before[p] != 8)
+          fail($sformatf("port %0d downstream failed %0d alignment checks and locked %0d times over eight transmit resets",
+                         p, down_align_errors[p] - errors_before[p], down_locks[p] - locks_before[p]));
+      end
+    endtask
+
+    // A core reset while every downstream holds 2 to 10 flits of the port's last first-hop
+    // job, stalled but ready, with the next job written before the release
+    static task restart_core(input int cycles);
+      int held [PORTS];
+      int flushed_before [PORTS];
+      int errors_before [PORTS];
+      longint deadline;
+      bit waiting;
+      for (int p = 0; p < PORTS; p++) begin
+        held[p] = 2 + (3 * p + cycles) % 9;
+        down_credit_hold[p] = 1;
+        model_job(p, new_job(p, HOP_FIRST, held[p]));
+      end
+      wait_idle(6000, "first-hop jobs before the core reset");
+      for (int p = 0; p < PORTS; p++) begin
+        if (down_outstanding[p] != held[p] || tx_credit_gen[p][1] !== 1'b1)
+          fail($sformatf("port %0d downstream holds %0d flits, ready %b, before the core reset", p, down_outstanding[p],
+                         tx_credit_gen[p][1]));
+        flushed_before[p] = down_flushed[p];
+        errors_before[p] = down_align_errors[p];
+      end
+      $display("[%0t] restart: core reset of %0d cycles with %0d %0d %0d %0d flits held downstream", $time, cycles,
+               held[0], held[1], held[2], held[3]);
+
+      @(negedge core_clk);
+      core_rst_n = 0;
+      clear_scoreboard();
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 1;
+        fill_valid[p] = 0;
+      end
+      repeat (cycles / 2) @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_write(p, ADDR_CONTROL, 128'h1);
+        model_job(p, new_job(p, HOP_FIRST, CREDITS - 1));
+      end
+      repeat (cycles - cycles / 2) @(negedge core_clk);
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        drain_restart(p);
+      end
+
+      // The new jobs fit the downstream queues only if the held flits were given up
+      deadline = $time + 4000 * 1000;
+      do begin
+        wait_core(8);
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) if (down_outstanding[p] < CREDITS - 1) waiting = 1;
+      end while (waiting && $time < deadline);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("  port %0d downstream: %0d flits flushed, %0d queued, %0d lost locks", p, down_flushed[p] - flushed_before[p],
+                 down_outstanding[p], down_align_errors[p] - errors_before[p]);
+        if (down_outstanding[p] != CREDITS - 1)
+          fail($sformatf("port %0d downstream queued %0d flits of the job after the core reset", p, down_outstanding[p]));
+        if (down_flushed[p] - flushed_before[p] != held[p])
+          fail($sformatf("port %0d downstream gave up %0d of its %0d held flits at the restart", p,
+                         down_flushed[p] - flushed_before[p], held[p]));
+        down_credit_hold[p] = 0;
+      end
+      wait_idle(6000, "jobs after the core reset");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, -1, 0);
+    endtask
+
+    static task test_restart();
+      restart_transmit();
+      restart_core(64);
+      restart_core(94);
+
+      // Later jobs are clean
+      for (int p = 0; p < PORTS; p++) model_job(p, new_job(p, HOP_FIRST, CREDITS - 1));
+      wait_idle(6000, "jobs after the restarts");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, -1, 0);
+        expect_register(p, ADDR_STATUS, 64'hFF_FF02, 64'h08_0C02, "STATUS after the restarts");
+      end
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2112,6 +2276,7 @@ module rse_top_tb;
         "ring": bench_sequence::test_ring();
         "link": bench_sequence::test_link();
         "sequence": bench_sequence::test_sequence();
+        "restart": bench_sequence::test_restart();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
