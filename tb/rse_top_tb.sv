@@ -2226,6 +2226,164 @@ module rse_top_tb;
       end
     endtask
 
+    // ------------------------------------------------------------------
+    // Restarts in the ring
+    // ------------------------------------------------------------------
+    // One ring step on every port, as plan_ring_steps, with the jobs that cross the link from
+    // port damaged to the next port made lenient from that hop on, and their flits on that
+    // link too
+    static task plan_ring_lossy(input int length, input int damaged);
+      job_t job;
+      logic [639:0] carried [PORTS][$];
+      logic [639:0] out_flits[$];
+      logic [31:0] seed_value [PORTS];
+      logic [39:0] user_value [PORTS];
+      int port;
+      int crossing;
+      for (int origin = 0; origin < PORTS; origin++) begin
+        seed_value[origin] = $urandom();
+        user_value[origin] = {$urandom(), 8'(origin)};
+      end
+      for (int step = 0; step < 3; step++) begin
+        for (int origin = 0; origin < PORTS; origin++) begin
+          port = (origin + step) % PORTS;
+          crossing = (damaged - origin + 1 + PORTS) % PORTS;
+          job = new_job(port, step, length);
+          job.id = 16'(16'h0B00 + 16 * ring_round + origin);
+          job.seed = seed_value[origin] ^ step;
+          job.user = user_value[origin];
+          job.lenient = (damaged >= 0 && crossing >= 1 && crossing <= 2 && step >= crossing);
+          plan_job(port, job, carried[origin], out_flits);
+          carried[origin] = out_flits;
+          if (damaged >= 0 && crossing >= 1 && crossing <= 2 && step == crossing - 1)
+            foreach (exp_tx[port][k]) if (exp_tx[port][k].job == job.id) exp_tx[port][k].lenient = 1;
+        end
+      end
+      ring_round++;
+    endtask
+
+    // Wait until only lenient drain words are left, so that the next round never holds more
+    // than four descriptors on a port
+    static task wait_strict_done(input int limit_ns, input string what);
+      longint deadline;
+      bit busy;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(16);
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (fill_queue[p].size() > 0) busy = 1;
+          foreach (exp_drain[p][k]) if (!exp_drain[p][k].lenient) busy = 1;
+        end
+      end while (busy && $time < deadline);
+      if (busy) begin
+        for (int p = 0; p < PORTS; p++)
+          $display("  port %0d: %0d drain words and %0d flits outstanding, %0d fill beats left",
+                   p, exp_drain[p].size(), exp_tx[p].size(), fill_queue[p].size());
+        fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
+      end
+    endtask
+
+    // Flip one bit of one lane of the next alignment word that port p sends while the next
+    // port holds at least one of its flits, counted from its credit toggles
+    static task flip_align_bit(input int p, input int lane, input int position, input int taken_start,
+                               input int toggles_start, output logic [15:0] held_jobs[$]);
+      int held;
+      int edges;
+      edges = 0;
+      do begin
+        @(posedge tx_clk[p]);
+        #(10);
+        edges++;
+        held = (down_received[p] - taken_start) - (toggle_edge[(p + 1) % PORTS].size() - toggles_start);
+      end while ((tx_data[p][lane] !== ALIGN_WORD || held < 1) && edges < 8 * WORDS_PER_PERIOD);
+      if (edges >= 8 * WORDS_PER_PERIOD) fail($sformatf("port %0d sent no alignment word while port %0d held its flits", p, (p + 1) % PORTS));
+      held_jobs.delete();
+      for (int k = down_taken_job[p].size() - held; k < down_taken_job[p].size(); k++)
+        if (k >= 0 && !(down_taken_job[p][k] inside {held_jobs})) held_jobs.push_back(down_taken_job[p][k]);
+      wire_flip[p][lane][position] = 1'b1;
+      @(posedge tx_clk[p]);
+      #(10);
+      wire_flip[p][lane] = '0;
+      $display("[%0t] port %0d alignment word sent with bit %0d of lane %0d flipped, %0d of its flits held by port %0d",
+               $time, p, position, lane, held, (p + 1) % PORTS);
+    endtask
+
+    // Check that every step ended on every port, and that errors stayed on lenient jobs
+    static task check_ring_rounds(input int rounds, input int restarts);
+      int count;
+      int errors;
+      errors = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_JOBS_DONE, count);
+        $display("  port %0d: %0d jobs done, %0d ended with an error, %0d flits not seen downstream", p, count,
+                 drain_error_jobs[p], down_skipped[p]);
+        if (count != 3 * rounds) fail($sformatf("port %0d finished %0d of %0d jobs", p, count, 3 * rounds));
+        errors += drain_error_jobs[p];
+      end
+      expect_register(2, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'(restarts), "ALIGN_ERRORS");
+      if (errors == 0) fail("no job ended with an error after a link restart");
+    endtask
+
+    static task test_ringlock();
+      int taken_start;
+      int toggles_start;
+      logic [15:0] held_jobs[$];
+      $display("[%0t] ringlock: three steps of 11 flits, one bit of an alignment word from port 1 to port 2 flipped",
+               $time);
+      taken_start = down_received[1];
+      toggles_start = toggle_edge[2].size();
+
+      // Start the steps half a period before an alignment word, so that it meets port 2 busy
+      wait_align_sent(1);
+      repeat (60) @(posedge tx_clk[1]);
+      plan_ring_lossy(CREDITS - 1, 1);
+      flip_align_bit(1, 2, 37, taken_start, toggles_start, held_jobs);
+      wait_strict_done(20000, "ring steps across the lost lock");
+
+      // The next steps end any job that is still waiting for flits lost on the link
+      $display("[%0t] ringlock: three more steps", $time);
+      plan_ring_lossy(CREDITS - 1, -1);
+      wait_idle(20000, "ring steps after the lost lock");
+      check_ring_rounds(2, 1);
+
+      // The flits that port 2 held at its lost lock are gone, so their jobs end with an error there
+      foreach (held_jobs[k]) begin
+        if (!(held_jobs[k] inside {drain_error_ids[2]}))
+          fail($sformatf("job %h lost the flits that port 2 held at its lost lock, but did not end with an error there",
+                         held_jobs[k]));
+        else $display("  job %h ended with an error on port 2", held_jobs[k]);
+      end
+    endtask
+
+    static task test_ringreset();
+      int lengths [3] = '{140, 35, 40};
+      int taken_start;
+      int dropped_before;
+      int dropped;
+      foreach (lengths[k]) begin
+        $display("[%0t] ringreset: three steps of 11 flits, transmit reset of %0d cycles on port 1 in its middle hop",
+                 $time, lengths[k]);
+        taken_start = down_received[1];
+        read_counter(1, ADDR_TX_DROPPED, dropped_before);
+        plan_ring_lossy(CREDITS - 1, 1);
+        wait (down_received[1] >= taken_start + CREDITS - 1 + 3);
+        hold_tx_reset(1, lengths[k]);
+        wait_strict_done(20000, "ring steps across the transmit reset");
+
+        // Only flits issued before the reset can be dropped, and they hold at most C credits
+        read_counter(1, ADDR_TX_DROPPED, dropped);
+        $display("  port 1 dropped %0d flits in a transmit reset of %0d cycles", dropped - dropped_before, lengths[k]);
+        if (dropped - dropped_before > CREDITS)
+          fail($sformatf("port 1 dropped %0d flits in one transmit reset, more than its %0d credits", dropped - dropped_before,
+                         CREDITS));
+      end
+      $display("[%0t] ringreset: three more steps", $time);
+      plan_ring_lossy(CREDITS - 1, -1);
+      wait_idle(20000, "ring steps after the transmit resets");
+      check_ring_rounds(4, 3);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2257,7 +2415,7 @@ module rse_top_tb;
     core_high = core_period / 2;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    ring_mode = (test_name == "hops" || test_name == "ring");
+    ring_mode = (test_name == "hops" || test_name == "ring" || test_name == "ringlock" || test_name == "ringreset");
     $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
 
     if (test_name == "xcheck") begin
@@ -2277,6 +2435,8 @@ module rse_top_tb;
         "link": bench_sequence::test_link();
         "sequence": bench_sequence::test_sequence();
         "restart": bench_sequence::test_restart();
+        "ringlock": bench_sequence::test_ringlock();
+        "ringreset": bench_sequence::test_ringreset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
