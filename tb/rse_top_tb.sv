@@ -2384,6 +2384,100 @@ module rse_top_tb;
       check_ring_rounds(4, 3);
     endtask
 
+
+    // ------------------------------------------------------------------
+    // Search with one lane's alignment word missing
+    // ------------------------------------------------------------------
+    // Watch a port's receive ready and note the upstream word count at its rise and fall
+    static task watch_ready(input int p, input int limit_words, output int fall_count, output int rise_count);
+      int start;
+      start = up_word_count[p];
+      fall_count = -1;
+      rise_count = -1;
+      while (rise_count < 0 && up_word_count[p] < start + limit_words) begin
+        @(posedge core_clk);
+        if (rx_credit[p][1] === 1'b0 && fall_count < 0) fall_count = up_word_count[p];
+        if (rx_credit[p][1] === 1'b1 && fall_count >= 0) rise_count = up_word_count[p];
+      end
+    endtask
+
+    // Miss one lane's next alignment word, releasing the receive reset first if asked
+    static task search_break(input int p, input int lane, input bit release_reset, output int broken,
+                             output int fall_count, output int rise_count);
+      wait (up_word_count[p] % WORDS_PER_PERIOD == 20);
+      up_break_align[p][lane] = 1;
+      broken = up_word_count[p] + WORDS_PER_PERIOD - 20;
+      if (release_reset) rx_rst_n[p] = 1;
+      watch_ready(p, 4 * WORDS_PER_PERIOD, fall_count, rise_count);
+    endtask
+
+    // Lanes up to three words apart, and one lane's alignment word missing in the first
+    // period that the search meets, from a receive reset and from a failed check
+    static task test_search();
+      int skews [PORTS][4] = '{'{0, 1, 2, 3}, '{3, 0, 1, 2}, '{2, 3, 0, 1}, '{1, 2, 3, 0}};
+      int missing [PORTS] = '{3, 0, 1, 2};
+      int align_before [PORTS];
+      int align_after;
+      int fall_count [PORTS];
+      int rise_count [PORTS];
+      int broken [PORTS];
+      for (int p = 0; p < PORTS; p++) read_counter(p, ADDR_ALIGN_ERRORS, align_before[p]);
+
+      // Set the skews with the receive paths in reset
+      for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 0;
+      #(LINK_PERIOD * 40);
+      for (int p = 0; p < PORTS; p++) for (int l = 0; l < 4; l++) up_skew[p][l] = skews[p][l];
+      #(LINK_PERIOD * 8);
+
+      // Release each receive path just after an alignment word, with the next one missing on a lane
+      $display("[%0t] search: from a receive reset, one lane's alignment word missing, lanes up to 3 words apart", $time);
+      fork
+        search_break(0, missing[0], 1, broken[0], fall_count[0], rise_count[0]);
+        search_break(1, missing[1], 1, broken[1], fall_count[1], rise_count[1]);
+        search_break(2, missing[2], 1, broken[2], fall_count[2], rise_count[2]);
+        search_break(3, missing[3], 1, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 rise_count[p] - broken[p], align_before[p], align_after);
+        if (rise_count[p] < broken[p] + WORDS_PER_PERIOD || rise_count[p] > broken[p] + WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not at the next one", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for one search time-out", p, align_after - align_before[p]));
+        align_before[p] = align_after;
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+        up_enable[p] = 1;
+      end
+      wait_idle(6000, "jobs after the search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p], 0);
+
+      // Miss one lane's alignment word while locked: the failed check counts, the time-out after it does not
+      $display("[%0t] search: after a failed check, one lane's alignment word missing", $time);
+      fork
+        search_break(0, missing[0], 0, broken[0], fall_count[0], rise_count[0]);
+        search_break(1, missing[1], 0, broken[1], fall_count[1], rise_count[1]);
+        search_break(2, missing[2], 0, broken[2], fall_count[2], rise_count[2]);
+        search_break(3, missing[3], 0, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready fell %0d and rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 fall_count[p] - broken[p], rise_count[p] - broken[p], align_before[p], align_after);
+        if (fall_count[p] < broken[p] || fall_count[p] > broken[p] + 32)
+          fail($sformatf("port %0d dropped ready %0d words after the broken alignment word", p, fall_count[p] - broken[p]));
+        if (rise_count[p] < broken[p] + WORDS_PER_PERIOD || rise_count[p] > broken[p] + WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not at the next one", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for one failed check", p, align_after - align_before[p]));
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+      end
+      wait_idle(6000, "jobs after the second search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2437,6 +2531,7 @@ module rse_top_tb;
         "restart": bench_sequence::test_restart();
         "ringlock": bench_sequence::test_ringlock();
         "ringreset": bench_sequence::test_ringreset();
+        "search": bench_sequence::test_search();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
