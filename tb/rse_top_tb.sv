@@ -84,11 +84,15 @@ module rse_top_tb;
   wire [255:0] drain_data [PORTS];
   logic drain_ready [PORTS] = '{default: 0};
 
+  // Bits flipped on the link after each port's transmit lanes
+  logic [79:0] wire_flip [PORTS][4] = '{default: '{default: '0}};
+
   // Loop the ports into a ring when asked: port N tx feeds port N+1 rx
   for (genvar p = 0; p < PORTS; p++) begin : g_ring
     for (genvar l = 0; l < 4; l++) begin : g_lane
       assign rx_clk_pin[p][l] = ring_mode ? tx_clk[(p + PORTS - 1) % PORTS] : rx_clk_gen[p][l];
-      assign rx_data_pin[p][l] = ring_mode ? tx_data[(p + PORTS - 1) % PORTS][l] : rx_data_gen[p][l];
+      assign rx_data_pin[p][l] = ring_mode ? tx_data[(p + PORTS - 1) % PORTS][l] ^ wire_flip[(p + PORTS - 1) % PORTS][l]
+                                           : rx_data_gen[p][l];
     end
     assign tx_credit_pin[p] = ring_mode ? rx_credit[(p + 1) % PORTS] : tx_credit_gen[p];
   end
@@ -376,22 +380,34 @@ module rse_top_tb;
   end
 
   // ------------------------------------------------------------------
-  // Downstream receivers: deskew, check and return credits
+  // Downstream receivers: search, lock, check and return credits
   // ------------------------------------------------------------------
+  // Each port's downstream is built as the link framing asks of any receiver. It knows the
+  // port only through the words on its lanes: it searches, locks, checks the alignment word
+  // at its own period boundary and nowhere else, and holds a queue of C flits whose credits
+  // go back upstream as flits leave.
+  localparam int SEARCH_WORDS = 3;
+
   tx_expect_t exp_tx [PORTS][$];
   bit quiet [PORTS] = '{default: 1};
-  int tx_reset_window [PORTS] = '{default: 0};
   logic [79:0] down_lane_queue [PORTS][4][$];
-  int down_lane_edge [PORTS][4][$];
-  bit down_found [PORTS][4] = '{default: '{default: 0}};
+  int down_lane_edge [PORTS][$];
   bit down_locked [PORTS] = '{default: 0};
   int down_position [PORTS] = '{default: 0};
+  int down_search_wait [PORTS] = '{default: 0};
+  bit down_after_check [PORTS] = '{default: 0};
+  int down_align_errors [PORTS] = '{default: 0};
+  int down_locks [PORTS] = '{default: 0};
   logic [79:0] down_word0 [PORTS][4] = '{default: '{default: 0}};
   int down_word0_edge [PORTS] = '{default: 0};
   int down_received [PORTS] = '{default: 0};
   int down_returned [PORTS] = '{default: 0};
   int down_outstanding [PORTS] = '{default: 0};
+  int down_most_queued [PORTS] = '{default: 0};
+  int down_flushed [PORTS] = '{default: 0};
   int down_skipped [PORTS] = '{default: 0};
+  int down_cut [PORTS] = '{default: 0};
+  logic [15:0] down_taken_job [PORTS][$];
   int down_credit_hold [PORTS] = '{default: 0};
   int down_credit_delay [PORTS] = '{default: 0};
   bit down_ready_hold [PORTS] = '{default: 0};
@@ -400,40 +416,89 @@ module rse_top_tb;
   longint tx_time [PORTS][HISTORY] = '{default: '{default: 0}};
   bit check_flit_latency [PORTS] = '{default: 0};
 
-  task automatic down_restart(input int p);
-    for (int l = 0; l < 4; l++) begin
-      down_lane_queue[p][l].delete();
-      down_lane_edge[p][l].delete();
-      down_found[p][l] = 0;
-    end
-    down_locked[p] = 0;
-    down_position[p] = 0;
+  // Empty the receive queue at a lost lock, with no credit for the flits it held
+  task automatic down_flush(input int p);
+    down_flushed[p] += down_credit_due[p].size();
+    down_credit_due[p].delete();
+    down_outstanding[p] = 0;
   endtask
+
+  function automatic bit down_first_word_matches(input logic [639:0] flit, input logic [639:0] sent);
+    for (int l = 0; l < 4; l++) begin
+      if (flit[160 * l +: 80] !== sent[160 * l +: 80]) return 0;
+      if (flit[160 * l + 80 +: 80] !== 80'd0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // The flit that a job sends when it takes a flit whose CRC failed in place of this one
+  function automatic logic [639:0] down_nan_flit(input logic [639:0] flit);
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = 8'h7F;
+      flit[80 + 264 * block + 256 +: 8] = 8'hFF;
+    end
+    return rse_numerics::with_crc(flit);
+  endfunction
 
   task automatic receive_flit(input int p, input logic [639:0] flit, input int edge_word0);
     tx_expect_t front;
     int issue;
     int bound;
-    if (flit == '0 || quiet[p]) return;
+    int found;
+    bit crc_ok;
+    bit cut;
 
-    // A flit cut short by a transmit reset is not a flit
-    if (tx_reset_window[p] > 0 && flit[639:608] != rse_numerics::flit_crc(flit)) return;
-    if (flit[639:608] != rse_numerics::flit_crc(flit)) fail($sformatf("port %0d tx flit with a bad CRC-32, header %h", p, flit[79:0]));
-    while (exp_tx[p].size() > 0 && exp_tx[p][0].flit != flit && exp_tx[p][0].lenient) begin
-      void'(exp_tx[p].pop_front());
-      down_skipped[p]++;
+    // Take data flits only, and accept no other non-zero slot
+    if (flit[3:0] !== 4'h1) begin
+      if (flit !== '0) fail($sformatf("port %0d misframed flit slot taken by its downstream: words %h %h on lane 0", p,
+                                      flit[79:0], flit[159:80]));
+      return;
     end
-    if (exp_tx[p].size() == 0) begin
-      fail($sformatf("port %0d sent an unexpected flit, header %h", p, flit[79:0]));
+
+    // Find the flit among those expected: lenient ones ahead of it may have been dropped, and
+    // one cut by a transmit reset arrives as its first words followed by zeros
+    crc_ok = (flit[639:608] === rse_numerics::flit_crc(flit));
+    found = -1;
+    cut = 0;
+    for (int k = 0; k < exp_tx[p].size(); k++) begin
+      if (exp_tx[p][k].flit === flit) begin
+        found = k;
+        break;
+      end
+      if (!crc_ok && exp_tx[p][k].lenient && down_first_word_matches(flit, exp_tx[p][k].flit)) begin
+        found = k;
+        cut = 1;
+        break;
+      end
+      if (crc_ok && exp_tx[p][k].lenient && flit === down_nan_flit(exp_tx[p][k].flit)) begin
+        found = k;
+        break;
+      end
+      if (!exp_tx[p][k].lenient) break;
+    end
+    if (found >= 0) begin
+      repeat (found) begin
+        void'(exp_tx[p].pop_front());
+        down_skipped[p]++;
+      end
+      front = exp_tx[p].pop_front();
+      down_taken_job[p].push_back(front.job);
+      if (cut) begin
+        down_skipped[p]++;
+        down_cut[p]++;
+      end
+    end else if (exp_tx[p].size() == 0) begin
+      fail($sformatf("port %0d sent an unexpected flit, header %h, CRC-32 %s", p, flit[79:0], crc_ok ? "good" : "bad"));
+    end else if (!crc_ok) begin
+      fail($sformatf("port %0d misframed flit taken by its downstream: header %h, CRC-32 bad, expected header %h", p,
+                     flit[79:0], exp_tx[p][0].flit[79:0]));
     end else begin
       front = exp_tx[p].pop_front();
-      if (front.flit != flit) begin
-        bound = 0;
-        while (flit[bound] == front.flit[bound]) bound++;
-        fail($sformatf("port %0d tx flit differs from bit %0d: header %h (expected %h), block scales %h %h (expected %h %h)",
-                       p, bound, flit[79:0], front.flit[79:0], flit[343:336], flit[607:600],
-                       front.flit[343:336], front.flit[607:600]));
-      end
+      bound = 0;
+      while (flit[bound] == front.flit[bound]) bound++;
+      fail($sformatf("port %0d tx flit differs from bit %0d: header %h (expected %h), block scales %h %h (expected %h %h)",
+                     p, bound, flit[79:0], front.flit[79:0], flit[343:336], flit[607:600],
+                     front.flit[343:336], front.flit[607:600]));
     end
 
     // Bound the depth from the flit register to the transmit buffer
@@ -444,9 +509,52 @@ module rse_top_tb;
       if (bound < flit_latency_min) flit_latency_min = bound;
     end
     down_received[p]++;
-    down_outstanding[p]++;
-    // A receiver that is not ready drops the flit and owes no credit for it
-    if (!ring_mode && tx_credit_gen[p][1]) down_credit_due[p].push_back($time + down_credit_delay[p]);
+
+    // Queue the flit while ready is shown, and fail on a flit with no free entry
+    if (!ring_mode && tx_credit_gen[p][1]) begin
+      if (down_credit_due[p].size() >= CREDITS)
+        fail($sformatf("port %0d sent a flit to a full receive queue of %0d entries, header %h", p, CREDITS, flit[79:0]));
+      else
+        down_credit_due[p].push_back($time + down_credit_delay[p]);
+      down_outstanding[p] = down_credit_due[p].size();
+      if (down_outstanding[p] > down_most_queued[p]) down_most_queued[p] = down_outstanding[p];
+    end
+  endtask
+
+  // Search: drop words up to the alignment word on each lane, lock when all four heads hold
+  // it, and drop held alignment words whose partners are more than three words late
+  task automatic down_search(input int p);
+    int held;
+    held = 0;
+    for (int l = 0; l < 4; l++) begin
+      while (down_lane_queue[p][l].size() > 0 && down_lane_queue[p][l][0] !== ALIGN_WORD) begin
+        void'(down_lane_queue[p][l].pop_front());
+        if (l == 0) void'(down_lane_edge[p].pop_front());
+      end
+      if (down_lane_queue[p][l].size() > 0) held++;
+    end
+    if (held == 4) begin
+      for (int l = 0; l < 4; l++) void'(down_lane_queue[p][l].pop_front());
+      void'(down_lane_edge[p].pop_front());
+      down_locked[p] = 1;
+      down_locks[p]++;
+      down_position[p] = 0;
+      down_search_wait[p] = 0;
+      down_after_check[p] = 0;
+    end else if (held > 0) begin
+      down_search_wait[p]++;
+      if (down_search_wait[p] > SEARCH_WORDS) begin
+        for (int l = 0; l < 4; l++) begin
+          if (down_lane_queue[p][l].size() > 0) begin
+            void'(down_lane_queue[p][l].pop_front());
+            if (l == 0) void'(down_lane_edge[p].pop_front());
+          end
+        end
+        if (!down_after_check[p]) down_align_errors[p]++;
+        down_after_check[p] = 0;
+        down_search_wait[p] = 0;
+      end
+    end
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : g_downstream
@@ -459,88 +567,65 @@ module rse_top_tb;
       tx_time[p][tx_edges[p] % HISTORY] = $time;
       tx_edges[p]++;
 
-      // Search again once the port's transmit reset has had time to act
-      if (tx_reset_window[p] > 0) begin
-        tx_reset_window[p]--;
-        if (tx_reset_window[p] == 0) down_restart(p);
-      end
+      // Sample the words loaded at the previous edge, as they reach the downstream
+      for (int l = 0; l < 4; l++) down_lane_queue[p][l].push_back(tx_data[p][l] ^ wire_flip[p][l]);
+      down_lane_edge[p].push_back(tx_edges[p] - 2);
 
-      // Sample the words loaded at the previous edge
-      for (int l = 0; l < 4; l++) begin
-        word[l] = tx_data[p][l];
-        if (!down_found[p][l]) begin
-          if (word[l] == ALIGN_WORD) down_found[p][l] = 1;
-        end else begin
-          down_lane_queue[p][l].push_back(word[l]);
-          down_lane_edge[p][l].push_back(tx_edges[p] - 2);
-        end
-      end
       if (!down_locked[p]) begin
-        if (down_found[p][0] && down_found[p][1] && down_found[p][2] && down_found[p][3]) begin
-          down_locked[p] = 1;
-          down_position[p] = 0;
-        end
-      end
-
-      // Pop one word per lane once every lane is aligned
-      ready = down_locked[p];
-      for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() == 0) ready = 0;
-      if (ready) begin
-        for (int l = 0; l < 4; l++) if (down_lane_queue[p][l].size() > 4) fail($sformatf("port %0d tx lane %0d skew over 3 words", p, l));
+        down_search(p);
+      end else if (down_position[p] == WORDS_PER_PERIOD - 1) begin
+        // Check the alignment word at the period boundary, and keep the word if it fails
         all_align = 1;
-        for (int l = 0; l < 4; l++) begin
-          word[l] = down_lane_queue[p][l].pop_front();
-          if (l == 0) word_edge = down_lane_edge[p][l].pop_front();
-          else void'(down_lane_edge[p][l].pop_front());
-          if (word[l] != ALIGN_WORD) all_align = 0;
-        end
-        if (down_position[p] == WORDS_PER_PERIOD - 1) begin
-          // A core reset restarts the alignment period, so search again without a failure then
-          if (!all_align) begin
-            if (!quiet[p]) fail($sformatf("port %0d tx alignment word missing after %0d words", p, down_position[p]));
-            down_restart(p);
-          end
+        for (int l = 0; l < 4; l++) if (down_lane_queue[p][l][0] !== ALIGN_WORD) all_align = 0;
+        if (all_align) begin
+          for (int l = 0; l < 4; l++) void'(down_lane_queue[p][l].pop_front());
+          void'(down_lane_edge[p].pop_front());
           down_position[p] = 0;
         end else begin
-          if (down_position[p] % 2 == 0) begin
-            for (int l = 0; l < 4; l++) down_word0[p][l] = word[l];
-            down_word0_edge[p] = word_edge;
-            down_position[p]++;
-          end else begin
-            for (int l = 0; l < 4; l++) begin
-              flit[160 * l +: 80] = down_word0[p][l];
-              flit[160 * l + 80 +: 80] = word[l];
-            end
-            down_position[p]++;
-            receive_flit(p, flit, down_word0_edge[p]);
+          down_align_errors[p]++;
+          down_locked[p] = 0;
+          down_after_check[p] = 1;
+          down_search_wait[p] = 0;
+          if (!ring_mode) down_flush(p);
+          if (verbose) $display("[%0t] port %0d downstream lost its lock, %0d flits flushed", $time, p, down_flushed[p]);
+          down_search(p);
+        end
+      end else begin
+        // Pop one word per lane; two make a flit
+        for (int l = 0; l < 4; l++) word[l] = down_lane_queue[p][l].pop_front();
+        word_edge = down_lane_edge[p].pop_front();
+        down_position[p]++;
+        if (down_position[p] % 2 == 1) begin
+          for (int l = 0; l < 4; l++) down_word0[p][l] = word[l];
+          down_word0_edge[p] = word_edge;
+        end else begin
+          for (int l = 0; l < 4; l++) begin
+            flit[160 * l +: 80] = down_word0[p][l];
+            flit[160 * l + 80 +: 80] = word[l];
           end
+          receive_flit(p, flit, down_word0_edge[p]);
         end
       end
-    end
 
-    // Downstream ready follows the receiver's lock, as a receiving port's does. A restart
-    // forgets the credits still owed, because the port reloads its count when ready rises.
-    always @(posedge tx_clk[p]) begin
+      // Show ready while locked; a fall empties the queue and forgets the credits it owed
       if (!ring_mode) begin
-        if ((!down_locked[p] || down_ready_hold[p]) && tx_credit_gen[p][1]) begin
+        ready = down_locked[p] && !down_ready_hold[p];
+        if (!ready && tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 0;
-          down_credit_due[p].delete();
-        end else if (down_locked[p] && !down_ready_hold[p] && !tx_credit_gen[p][1]) begin
+          down_flush(p);
+        end else if (ready && !tx_credit_gen[p][1]) begin
           tx_credit_gen[p][1] <= 1;
-          down_outstanding[p] = 0;
+        end
+
+        // Let one flit leave the queue once it is due, and return its credit
+        if (ready && tx_credit_gen[p][1] && down_credit_hold[p] == 0 && down_credit_due[p].size() > 0
+            && down_credit_due[p][0] <= $time) begin
+          void'(down_credit_due[p].pop_front());
+          tx_credit_gen[p][0] <= ~tx_credit_gen[p][0];
+          down_returned[p]++;
+          down_outstanding[p] = down_credit_due[p].size();
         end
       end
-
-      // Return credits once each is due
-      if (!ring_mode && tx_credit_gen[p][1] && down_credit_hold[p] == 0 && down_credit_due[p].size() > 0
-          && down_credit_due[p][0] <= $time) begin
-        void'(down_credit_due[p].pop_front());
-        tx_credit_gen[p][0] <= ~tx_credit_gen[p][0];
-        down_returned[p]++;
-        down_outstanding[p]--;
-      end
-      if (!ring_mode && down_outstanding[p] > CREDITS)
-        fail($sformatf("port %0d sent more flits than its %0d credits", p, CREDITS));
     end
   end
 
@@ -595,6 +680,7 @@ module rse_top_tb;
   bit drain_error_flag [PORTS] = '{default: 0};
   int drain_words [PORTS] = '{default: 0};
   int drain_error_jobs [PORTS] = '{default: 0};
+  logic [15:0] drain_error_ids [PORTS][$];
   int drain_stall [PORTS] = '{default: 0};
   bit drain_hold [PORTS] = '{default: 0};
   longint drain_word_time [PORTS][$];
@@ -620,10 +706,17 @@ module rse_top_tb;
       void'(exp_drain[p].pop_front());
       return;
     end
+    // A job that may lose flits can also take a flit cut on the link, whose CRC failed
+    if (front.lenient && data == {16{16'h7FC0}} && front.last == (last_of_packet && drain_end_flag[p])
+        && !(front.last && !last_of_packet)) begin
+      void'(exp_drain[p].pop_front());
+      return;
+    end
     if (front.lenient && data == '0 && last_of_packet && drain_end_flag[p] && drain_error_flag[p]) begin
       job = front.job;
       while (exp_drain[p].size() > 0 && exp_drain[p][0].job == job) void'(exp_drain[p].pop_front());
       drain_error_jobs[p]++;
+      drain_error_ids[p].push_back(job);
       return;
     end
     fail($sformatf("port %0d drain word %0d differs: got %h end %0d error %0d, expected %h end %0d error %0d (job %h)",
@@ -1008,10 +1101,9 @@ module rse_top_tb;
 
     static task clear_scoreboard();
       for (int p = 0; p < PORTS; p++) begin
-        exp_tx[p].delete();
+        foreach (exp_tx[p][k]) exp_tx[p][k].lenient = 1;
         exp_drain[p].delete();
         fill_queue[p].delete();
-        down_credit_due[p].delete();
         read_data[p].delete();
         read_addr[p].delete();
         drain_restart(p);
@@ -1039,7 +1131,6 @@ module rse_top_tb;
       // monitors wait for a new header.
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
-        down_restart(p);
         drain_restart(p);
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -1427,7 +1518,6 @@ module rse_top_tb;
         @(posedge tx_clk[p]);
         #(offset);
         tx_rst_n[p] = 0;
-        tx_reset_window[p] = 4;
         repeat (cycles) @(posedge tx_clk[p]);
         #(offset);
         tx_rst_n[p] = 1;
@@ -1512,7 +1602,6 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       repeat (8) @(negedge core_clk);
       repeat (56) begin
@@ -1545,7 +1634,6 @@ module rse_top_tb;
         tx_rst_n[p] = 0;
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       clear_scoreboard();
       start = $time;
@@ -1609,20 +1697,37 @@ module rse_top_tb;
     // ------------------------------------------------------------------
     // Cases from the protocol models
     // ------------------------------------------------------------------
+    // Wait until every downstream has lost its lock on the restarted link and locked again
+    static task wait_down_relock(input int locks_before [PORTS], input int limit_ns);
+      longint deadline;
+      bit waiting;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(4);
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) if (down_locks[p] == locks_before[p] || !down_locked[p]) waiting = 1;
+      end while (waiting && $time < deadline);
+      for (int p = 0; p < PORTS; p++)
+        if (down_locks[p] == locks_before[p] || !down_locked[p])
+          fail($sformatf("port %0d downstream did not lock again within %0d ns of the restart", p, limit_ns));
+    endtask
+
     // Reset the core domain alone at its minimum length and bring every link back
     static task core_reset_all();
+      int locks_before [PORTS];
+      for (int p = 0; p < PORTS; p++) locks_before[p] = down_locks[p];
       @(negedge core_clk);
       core_rst_n = 0;
       clear_scoreboard();
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 1;
         fill_valid[p] = 0;
-        down_restart(p);
       end
       repeat (64) @(negedge core_clk);
       core_rst_n = 1;
       for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
       for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      wait_down_relock(locks_before, 3000);
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
@@ -2383,6 +2488,421 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) check_counters(p, 1, 0, 0);
     endtask
 
+    // ------------------------------------------------------------------
+    // Link restarts seen by the downstream's own framing
+    // ------------------------------------------------------------------
+    // Wait for the next alignment word on a port's lanes, as they leave the port
+    static task wait_align_sent(input int p);
+      int edges;
+      edges = 0;
+      do begin
+        @(posedge tx_clk[p]);
+        #(10);
+        edges++;
+      end while (tx_data[p][0] !== ALIGN_WORD && edges < 4 * WORDS_PER_PERIOD);
+      if (edges >= 4 * WORDS_PER_PERIOD) fail($sformatf("port %0d sent no alignment word in %0d words", p, edges));
+    endtask
+
+    // Hold a port's transmit reset low for a number of transmit cycles
+    static task hold_tx_reset(input int p, input int cycles);
+      tx_rst_n[p] = 0;
+      repeat (cycles) @(posedge tx_clk[p]);
+      #(400);
+      tx_rst_n[p] = 1;
+    endtask
+
+    // Wait until the downstream of port p has taken some flits
+    static task wait_taken(input int p, input int count, input int limit_ns, input string what);
+      longint deadline;
+      int start;
+      start = down_received[p];
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (down_received[p] < start + count && $time < deadline) wait_core(4);
+      if (down_received[p] < start + count)
+        fail($sformatf("port %0d: downstream took %0d of %0d flits %s within %0d ns", p, down_received[p] - start,
+                       count, what, limit_ns));
+    endtask
+
+    static task restart_transmit_port(input int p);
+      for (int k = 0; k < 8; k++) begin
+        wait_taken(p, 4, 3000, "after the last restart");
+        wait_align_sent(p);
+        hold_tx_reset(p, 34 + (k + 3 * p) % 8);
+        if (verbose) $display("[%0t] port %0d transmit reset %0d released", $time, p, k);
+      end
+      wait_taken(p, 4, 3000, "after the eighth restart");
+    endtask
+
+    // Eight transmit resets of 34 to 41 cycles in a long first-hop job, each just after an
+    // alignment word, so that the zero words miss the downstream's next alignment slot
+    static task restart_transmit();
+      job_t job;
+      int dropped_before [PORTS];
+      int dropped;
+      int skipped_before [PORTS];
+      int errors_before [PORTS];
+      int locks_before [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped_before[p]);
+        skipped_before[p] = down_skipped[p];
+        errors_before[p] = down_align_errors[p];
+        locks_before[p] = down_locks[p];
+        job = new_job(p, HOP_FIRST, 900);
+        job.lenient = 1;
+        model_job(p, job);
+      end
+      $display("[%0t] restart: eight transmit resets of 34 to 41 cycles in a first-hop job on every port", $time);
+      fork
+        restart_transmit_port(0);
+        restart_transmit_port(1);
+        restart_transmit_port(2);
+        restart_transmit_port(3);
+      join
+      wait_idle(20000, "first-hop jobs across transmit resets");
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_TX_DROPPED, dropped);
+        $display("  port %0d: TX_DROPPED %0d, %0d flits missing downstream (%0d cut), %0d lost locks, %0d flushed, queue at most %0d",
+                 p, dropped - dropped_before[p], down_skipped[p] - skipped_before[p], down_cut[p],
+                 down_align_errors[p] - errors_before[p], down_flushed[p], down_most_queued[p]);
+        if (dropped - dropped_before[p] != down_skipped[p] - skipped_before[p])
+          fail($sformatf("port %0d counted %0d dropped flits, but %0d did not reach its downstream whole", p,
+                         dropped - dropped_before[p], down_skipped[p] - skipped_before[p]));
+        if (down_align_errors[p] - errors_before[p] != 8 || down_locks[p] - locks_before[p] != 8)
+          fail($sformatf("port %0d downstream failed %0d alignment checks and locked %0d times over eight transmit resets",
+                         p, down_align_errors[p] - errors_before[p], down_locks[p] - locks_before[p]));
+      end
+    endtask
+
+    // A core reset while every downstream holds 2 to 10 flits of the port's last first-hop
+    // job, stalled but ready, with the next job written before the release
+    static task restart_core(input int cycles);
+      int held [PORTS];
+      int flushed_before [PORTS];
+      int errors_before [PORTS];
+      longint deadline;
+      bit waiting;
+      for (int p = 0; p < PORTS; p++) begin
+        held[p] = 2 + (3 * p + cycles) % 9;
+        down_credit_hold[p] = 1;
+        model_job(p, new_job(p, HOP_FIRST, held[p]));
+      end
+      wait_idle(6000, "first-hop jobs before the core reset");
+      for (int p = 0; p < PORTS; p++) begin
+        if (down_outstanding[p] != held[p] || tx_credit_gen[p][1] !== 1'b1)
+          fail($sformatf("port %0d downstream holds %0d flits, ready %b, before the core reset", p, down_outstanding[p],
+                         tx_credit_gen[p][1]));
+        flushed_before[p] = down_flushed[p];
+        errors_before[p] = down_align_errors[p];
+      end
+      $display("[%0t] restart: core reset of %0d cycles with %0d %0d %0d %0d flits held downstream", $time, cycles,
+               held[0], held[1], held[2], held[3]);
+
+      @(negedge core_clk);
+      core_rst_n = 0;
+      clear_scoreboard();
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 1;
+        fill_valid[p] = 0;
+      end
+      repeat (cycles / 2) @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        cfg_write(p, ADDR_CONTROL, 128'h1);
+        model_job(p, new_job(p, HOP_FIRST, CREDITS - 1));
+      end
+      repeat (cycles - cycles / 2) @(negedge core_clk);
+      core_rst_n = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        quiet[p] = 0;
+        drain_restart(p);
+      end
+
+      // The new jobs fit the downstream queues only if the held flits were given up
+      deadline = $time + 4000 * 1000;
+      do begin
+        wait_core(8);
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) if (down_outstanding[p] < CREDITS - 1) waiting = 1;
+      end while (waiting && $time < deadline);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("  port %0d downstream: %0d flits flushed, %0d queued, %0d lost locks", p, down_flushed[p] - flushed_before[p],
+                 down_outstanding[p], down_align_errors[p] - errors_before[p]);
+        if (down_outstanding[p] != CREDITS - 1)
+          fail($sformatf("port %0d downstream queued %0d flits of the job after the core reset", p, down_outstanding[p]));
+        if (down_flushed[p] - flushed_before[p] != held[p])
+          fail($sformatf("port %0d downstream gave up %0d of its %0d held flits at the restart", p,
+                         down_flushed[p] - flushed_before[p], held[p]));
+        down_credit_hold[p] = 0;
+      end
+      wait_idle(6000, "jobs after the core reset");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, -1, 0);
+    endtask
+
+    static task test_restart();
+      restart_transmit();
+      restart_core(64);
+      restart_core(94);
+
+      // Later jobs are clean
+      for (int p = 0; p < PORTS; p++) model_job(p, new_job(p, HOP_FIRST, CREDITS - 1));
+      wait_idle(6000, "jobs after the restarts");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, -1, 0);
+        expect_register(p, ADDR_STATUS, 64'hFF_FF02, 64'h08_0C02, "STATUS after the restarts");
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Restarts in the ring
+    // ------------------------------------------------------------------
+    // One ring step on every port, as plan_ring_steps, with the jobs that cross the link from
+    // port damaged to the next port made lenient from that hop on, and their flits on that
+    // link too
+    static task plan_ring_lossy(input int length, input int damaged);
+      job_t job;
+      logic [639:0] carried [PORTS][$];
+      logic [639:0] out_flits[$];
+      logic [31:0] seed_value [PORTS];
+      logic [39:0] user_value [PORTS];
+      int port;
+      int crossing;
+      for (int origin = 0; origin < PORTS; origin++) begin
+        seed_value[origin] = $urandom();
+        user_value[origin] = {$urandom(), 8'(origin)};
+      end
+      for (int step = 0; step < 3; step++) begin
+        for (int origin = 0; origin < PORTS; origin++) begin
+          port = (origin + step) % PORTS;
+          crossing = (damaged - origin + 1 + PORTS) % PORTS;
+          job = new_job(port, step, length);
+          job.id = 16'(16'h0B00 + 16 * ring_round + origin);
+          job.seed = seed_value[origin] ^ step;
+          job.user = user_value[origin];
+          job.lenient = (damaged >= 0 && crossing >= 1 && crossing <= 2 && step >= crossing);
+          plan_job(port, job, carried[origin], out_flits);
+          carried[origin] = out_flits;
+          if (damaged >= 0 && crossing >= 1 && crossing <= 2 && step == crossing - 1)
+            foreach (exp_tx[port][k]) if (exp_tx[port][k].job == job.id) exp_tx[port][k].lenient = 1;
+        end
+      end
+      ring_round++;
+    endtask
+
+    // Wait until only lenient drain words are left, so that the next round never holds more
+    // than four descriptors on a port
+    static task wait_strict_done(input int limit_ns, input string what);
+      longint deadline;
+      bit busy;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(16);
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (fill_queue[p].size() > 0) busy = 1;
+          foreach (exp_drain[p][k]) if (!exp_drain[p][k].lenient) busy = 1;
+        end
+      end while (busy && $time < deadline);
+      if (busy) begin
+        for (int p = 0; p < PORTS; p++)
+          $display("  port %0d: %0d drain words and %0d flits outstanding, %0d fill beats left",
+                   p, exp_drain[p].size(), exp_tx[p].size(), fill_queue[p].size());
+        fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
+      end
+    endtask
+
+    // Flip one bit of one lane of the next alignment word that port p sends while the next
+    // port holds at least one of its flits, counted from its credit toggles
+    static task flip_align_bit(input int p, input int lane, input int position, input int taken_start,
+                               input int toggles_start, output logic [15:0] held_jobs[$]);
+      int held;
+      int edges;
+      edges = 0;
+      do begin
+        @(posedge tx_clk[p]);
+        #(10);
+        edges++;
+        held = (down_received[p] - taken_start) - (toggle_edge[(p + 1) % PORTS].size() - toggles_start);
+      end while ((tx_data[p][lane] !== ALIGN_WORD || held < 1) && edges < 8 * WORDS_PER_PERIOD);
+      if (edges >= 8 * WORDS_PER_PERIOD) fail($sformatf("port %0d sent no alignment word while port %0d held its flits", p, (p + 1) % PORTS));
+      held_jobs.delete();
+      for (int k = down_taken_job[p].size() - held; k < down_taken_job[p].size(); k++)
+        if (k >= 0 && !(down_taken_job[p][k] inside {held_jobs})) held_jobs.push_back(down_taken_job[p][k]);
+      wire_flip[p][lane][position] = 1'b1;
+      @(posedge tx_clk[p]);
+      #(10);
+      wire_flip[p][lane] = '0;
+      $display("[%0t] port %0d alignment word sent with bit %0d of lane %0d flipped, %0d of its flits held by port %0d",
+               $time, p, position, lane, held, (p + 1) % PORTS);
+    endtask
+
+    // Check that every step ended on every port, and that errors stayed on lenient jobs
+    static task check_ring_rounds(input int rounds, input int restarts);
+      int count;
+      int errors;
+      errors = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_JOBS_DONE, count);
+        $display("  port %0d: %0d jobs done, %0d ended with an error, %0d flits not seen downstream", p, count,
+                 drain_error_jobs[p], down_skipped[p]);
+        if (count != 3 * rounds) fail($sformatf("port %0d finished %0d of %0d jobs", p, count, 3 * rounds));
+        errors += drain_error_jobs[p];
+      end
+      expect_register(2, ADDR_ALIGN_ERRORS, 64'hFFFF_FFFF, 64'(restarts), "ALIGN_ERRORS");
+      if (errors == 0) fail("no job ended with an error after a link restart");
+    endtask
+
+    static task test_ringlock();
+      int taken_start;
+      int toggles_start;
+      logic [15:0] held_jobs[$];
+      $display("[%0t] ringlock: three steps of 11 flits, one bit of an alignment word from port 1 to port 2 flipped",
+               $time);
+      taken_start = down_received[1];
+      toggles_start = toggle_edge[2].size();
+
+      // Start the steps half a period before an alignment word, so that it meets port 2 busy
+      wait_align_sent(1);
+      repeat (60) @(posedge tx_clk[1]);
+      plan_ring_lossy(CREDITS - 1, 1);
+      flip_align_bit(1, 2, 37, taken_start, toggles_start, held_jobs);
+      wait_strict_done(20000, "ring steps across the lost lock");
+
+      // The next steps end any job that is still waiting for flits lost on the link
+      $display("[%0t] ringlock: three more steps", $time);
+      plan_ring_lossy(CREDITS - 1, -1);
+      wait_idle(20000, "ring steps after the lost lock");
+      check_ring_rounds(2, 1);
+
+      // The flits that port 2 held at its lost lock are gone, so their jobs end with an error there
+      foreach (held_jobs[k]) begin
+        if (!(held_jobs[k] inside {drain_error_ids[2]}))
+          fail($sformatf("job %h lost the flits that port 2 held at its lost lock, but did not end with an error there",
+                         held_jobs[k]));
+        else $display("  job %h ended with an error on port 2", held_jobs[k]);
+      end
+    endtask
+
+    static task test_ringreset();
+      int lengths [3] = '{140, 35, 40};
+      int taken_start;
+      int dropped_before;
+      int dropped;
+      foreach (lengths[k]) begin
+        $display("[%0t] ringreset: three steps of 11 flits, transmit reset of %0d cycles on port 1 in its middle hop",
+                 $time, lengths[k]);
+        taken_start = down_received[1];
+        read_counter(1, ADDR_TX_DROPPED, dropped_before);
+        plan_ring_lossy(CREDITS - 1, 1);
+        wait (down_received[1] >= taken_start + CREDITS - 1 + 3);
+        hold_tx_reset(1, lengths[k]);
+        wait_strict_done(20000, "ring steps across the transmit reset");
+
+        // Only flits issued before the reset can be dropped, and they hold at most C credits
+        read_counter(1, ADDR_TX_DROPPED, dropped);
+        $display("  port 1 dropped %0d flits in a transmit reset of %0d cycles", dropped - dropped_before, lengths[k]);
+        if (dropped - dropped_before > CREDITS)
+          fail($sformatf("port 1 dropped %0d flits in one transmit reset, more than its %0d credits", dropped - dropped_before,
+                         CREDITS));
+      end
+      $display("[%0t] ringreset: three more steps", $time);
+      plan_ring_lossy(CREDITS - 1, -1);
+      wait_idle(20000, "ring steps after the transmit resets");
+      check_ring_rounds(4, 3);
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // Search with one lane's alignment word missing
+    // ------------------------------------------------------------------
+    // Watch a port's receive ready and note the upstream word count at its rise and fall
+    static task watch_ready(input int p, input int limit_words, output int fall_count, output int rise_count);
+      int start;
+      start = up_word_count[p];
+      fall_count = -1;
+      rise_count = -1;
+      while (rise_count < 0 && up_word_count[p] < start + limit_words) begin
+        @(posedge core_clk);
+        if (rx_credit[p][1] === 1'b0 && fall_count < 0) fall_count = up_word_count[p];
+        if (rx_credit[p][1] === 1'b1 && fall_count >= 0) rise_count = up_word_count[p];
+      end
+    endtask
+
+    // Miss one lane's next alignment word, releasing the receive reset first if asked
+    static task search_break(input int p, input int lane, input bit release_reset, output int broken,
+                             output int fall_count, output int rise_count);
+      wait (up_word_count[p] % WORDS_PER_PERIOD == 20);
+      up_break_align[p][lane] = 1;
+      broken = up_word_count[p] + WORDS_PER_PERIOD - 20;
+      if (release_reset) rx_rst_n[p] = 1;
+      watch_ready(p, 4 * WORDS_PER_PERIOD, fall_count, rise_count);
+    endtask
+
+    // Lanes up to three words apart, and one lane's alignment word missing in the first
+    // period that the search meets, from a receive reset and from a failed check
+    static task test_search();
+      int skews [PORTS][4] = '{'{0, 1, 2, 3}, '{3, 0, 1, 2}, '{2, 3, 0, 1}, '{1, 2, 3, 0}};
+      int missing [PORTS] = '{3, 0, 1, 2};
+      int align_before [PORTS];
+      int align_after;
+      int fall_count [PORTS];
+      int rise_count [PORTS];
+      int broken [PORTS];
+      for (int p = 0; p < PORTS; p++) read_counter(p, ADDR_ALIGN_ERRORS, align_before[p]);
+
+      // Set the skews with the receive paths in reset
+      for (int p = 0; p < PORTS; p++) rx_rst_n[p] = 0;
+      #(LINK_PERIOD * 40);
+      for (int p = 0; p < PORTS; p++) for (int l = 0; l < 4; l++) up_skew[p][l] = skews[p][l];
+      #(LINK_PERIOD * 8);
+
+      // Release each receive path just after an alignment word, with the next one missing on a lane
+      $display("[%0t] search: from a receive reset, one lane's alignment word missing, lanes up to 3 words apart", $time);
+      fork
+        search_break(0, missing[0], 1, broken[0], fall_count[0], rise_count[0]);
+        search_break(1, missing[1], 1, broken[1], fall_count[1], rise_count[1]);
+        search_break(2, missing[2], 1, broken[2], fall_count[2], rise_count[2]);
+        search_break(3, missing[3], 1, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 rise_count[p] - broken[p], align_before[p], align_after);
+        if (rise_count[p] < broken[p] + WORDS_PER_PERIOD || rise_count[p] > broken[p] + WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not at the next one", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for one search time-out", p, align_after - align_before[p]));
+        align_before[p] = align_after;
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+        up_enable[p] = 1;
+      end
+      wait_idle(6000, "jobs after the search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p], 0);
+
+      // Miss one lane's alignment word while locked: the failed check counts, the time-out after it does not
+      $display("[%0t] search: after a failed check, one lane's alignment word missing", $time);
+      fork
+        search_break(0, missing[0], 0, broken[0], fall_count[0], rise_count[0]);
+        search_break(1, missing[1], 0, broken[1], fall_count[1], rise_count[1]);
+        search_break(2, missing[2], 0, broken[2], fall_count[2], rise_count[2]);
+        search_break(3, missing[3], 0, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready fell %0d and rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 fall_count[p] - broken[p], rise_count[p] - broken[p], align_before[p], align_after);
+        if (fall_count[p] < broken[p] || fall_count[p] > broken[p] + 32)
+          fail($sformatf("port %0d dropped ready %0d words after the broken alignment word", p, fall_count[p] - broken[p]));
+        if (rise_count[p] < broken[p] + WORDS_PER_PERIOD || rise_count[p] > broken[p] + WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not at the next one", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for one failed check", p, align_after - align_before[p]));
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+      end
+      wait_idle(6000, "jobs after the second search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2414,7 +2934,7 @@ module rse_top_tb;
     core_high = core_period / 2;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    ring_mode = (test_name == "hops" || test_name == "ring");
+    ring_mode = (test_name == "hops" || test_name == "ring" || test_name == "ringlock" || test_name == "ringreset");
     $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
 
     if (test_name == "xcheck") begin
@@ -2437,6 +2957,10 @@ module rse_top_tb;
         "discards": bench_sequence::test_discards();
         "packets": bench_sequence::test_packets();
         "counters": bench_sequence::test_counters();
+        "restart": bench_sequence::test_restart();
+        "ringlock": bench_sequence::test_ringlock();
+        "ringreset": bench_sequence::test_ringreset();
+        "search": bench_sequence::test_search();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
