@@ -45,9 +45,8 @@ module rse_buffer #(
     localparam COPIES         = 8;
     localparam STAGE_SLICE    = 512 / COPIES;
     localparam DRAIN_SLICE    = 256 / COPIES;
-    // The gap covers the round trip from cfg_valid to the port's updated
-    // cfg_ready, so that an access is sent only against a current ready.
-    localparam CFG_GAP        = 12 + 2 * PIPE_STAGES;
+    // Cycles from cfg_valid to the registered cfg_ready that met it
+    localparam CFG_ROUND      = 1 + 2 * PIPE_STAGES;
 
     integer set;
     genvar  slice;
@@ -141,9 +140,10 @@ module rse_buffer #(
 
     reg         slot_valid;
     reg         slot_write;
+    reg         slot_descriptor;
     reg [3:0]   slot_addr;
     reg [127:0] slot_wdata;
-    reg [4:0]   cfg_gap;
+    reg [2:0]   cfg_wait;
     reg         read_pending;
     reg         resp_valid;
     reg [3:0]   resp_addr;
@@ -156,12 +156,19 @@ module rse_buffer #(
     reg beat_stage_header;
     reg beat_cfg;
 
+    // A DESCRIPTOR write in the slot holds every beat behind it until the
+    // port takes it, because the port holds a fifth descriptor until a job
+    // starts and the fill channel is in order.
+    wire fill_hold = slot_valid & slot_descriptor;
+
     always @(*) begin
         beat_data_word = 1'b0;
         beat_stage_header = 1'b0;
         beat_cfg = 1'b0;
         beat_take = 1'b0;
-        if (fill_in_packet) begin
+        if (fill_hold) begin
+            beat_take = 1'b0;
+        end else if (fill_in_packet) begin
             beat_data_word = 1'b1;
             beat_take = beat_valid & ~stage_full[fill_set];
         end else if (beat_type == TYPE_STAGE) begin
@@ -178,7 +185,14 @@ module rse_buffer #(
     wire fill_write = beat_take & beat_data_word;
     wire fill_done = fill_write & (fill_addr == fill_last);
     wire slot_load = beat_take & beat_cfg;
-    wire cfg_issue = slot_valid & cfg_ready_q & (cfg_gap == 5'd0) & ~read_pending & ~resp_valid;
+
+    // Offer the slot to the port and learn whether it was taken
+    // cfg_valid is a single cycle, and cfg_ready_q shows the port's ready in
+    // that cycle CFG_ROUND cycles later. An access that was not taken is
+    // offered again unchanged, which the port's ready decision relies on.
+    wire cfg_echo = (cfg_wait == 3'd1);
+    wire cfg_taken = cfg_echo & cfg_ready_q;
+    wire cfg_issue = slot_valid & ((cfg_wait == 3'd0) | (cfg_echo & ~cfg_ready_q)) & ~read_pending & ~resp_valid;
 
     // Staging read side
 
@@ -192,7 +206,7 @@ module rse_buffer #(
     wire in_packet_next = fill_in_packet ? ~fill_done : (beat_take & beat_stage_header);
     wire fill_set_next = fill_set ^ fill_done;
     wire stage_full_next = stage_full[fill_set_next] & ~(stage_read_done & (read_set == fill_set_next));
-    wire slot_next = slot_load | (slot_valid & ~cfg_issue);
+    wire slot_next = slot_load | (slot_valid & ~cfg_taken);
 
     // A fill beat can land while the previous one is decided, so ready is
     // raised only when any beat type would be taken in the next cycle.
@@ -351,21 +365,21 @@ module rse_buffer #(
         if (!rst_q_n) begin
             slot_valid <= 1'b0;
             cfg_valid <= 1'b0;
-            cfg_gap <= 5'd0;
+            cfg_wait <= 3'd0;
             read_pending <= 1'b0;
         end else begin
             if (slot_load) begin
                 slot_valid <= 1'b1;
-            end else if (cfg_issue) begin
+            end else if (cfg_taken) begin
                 slot_valid <= 1'b0;
             end
             cfg_valid <= cfg_issue;
             if (cfg_issue) begin
-                cfg_gap <= CFG_GAP[4:0];
-            end else if (cfg_gap != 5'd0) begin
-                cfg_gap <= cfg_gap - 5'd1;
+                cfg_wait <= CFG_ROUND[2:0] + 3'd1;
+            end else if (cfg_wait != 3'd0) begin
+                cfg_wait <= cfg_wait - 3'd1;
             end
-            if (cfg_issue & ~slot_write) begin
+            if (cfg_taken & ~slot_write) begin
                 read_pending <= 1'b1;
             end else if (cfg_rvalid_q) begin
                 read_pending <= 1'b0;
@@ -376,13 +390,14 @@ module rse_buffer #(
     always @(posedge clk) begin
         if (slot_load) begin
             slot_write <= (beat_type == TYPE_CFG_WRITE);
+            slot_descriptor <= (beat_type == TYPE_CFG_WRITE) & (beat_data[11:8] == 4'hF);
             slot_addr <= beat_data[11:8];
             slot_wdata <= beat_data[255:128];
         end
     end
 
-    // The slot is reloaded one cycle after an access at the earliest, so
-    // it can drive the bus fields while cfg_valid is high.
+    // The slot is reloaded only after the port has taken its access, so it
+    // can drive the bus fields at all times.
     assign cfg_write = slot_write;
     assign cfg_addr = slot_addr;
     assign cfg_wdata = slot_wdata;

@@ -111,16 +111,47 @@ module rse_cfg #(
     assign desc_seed = desc_head[65:34];
     assign desc_user = desc_head[105:66];
 
-    // Hold ready low unless the FIFO has room for the write being registered,
-    // one more that may be taken now, and the next. An access taken at the pin
-    // reaches the FIFO two cycles later, so the count alone is too late.
-    wire [2:0] desc_claims = desc_count + {2'b00, desc_push} + {2'b00, cfg_ready};
+    // Track the access being offered
+    // An access that is not taken is offered again unchanged, so one that is
+    // seen and not taken stays known until a take is seen.
+    reg  known;
+    reg  known_descriptor;
+    wire offer_seen = bus_valid && !bus_ready;
+    wire offer_known = offer_seen || (!taken && known);
+    wire offer_descriptor = offer_seen ? (bus_write && (bus_addr == ADDR_DESCRIPTOR)) : known_descriptor;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            known <= 1'b0;
+            known_descriptor <= 1'b0;
+        end else begin
+            known <= offer_known;
+            known_descriptor <= offer_descriptor;
+        end
+    end
+
+    // Count the descriptor slots that the next cycle may claim
+    // Ready cannot see the access that it meets, so an unknown access counts
+    // as a descriptor. With ready high, the access taken now and an unknown
+    // one behind it are both counted. With ready low, a known access claims
+    // only its own slot, so reads and CONTROL writes pass with four pending.
+    wire [2:0] desc_held = desc_count + {2'b00, desc_push};
+    reg  [1:0] desc_claims;
+
+    always @(*) begin
+        if (cfg_ready)
+            desc_claims = (offer_known && !offer_descriptor) ? 2'd1 : 2'd2;
+        else if (offer_known)
+            desc_claims = {1'b0, offer_descriptor};
+        else
+            desc_claims = 2'd2;
+    end
 
     always @(posedge clk) begin
         if (!rst_n)
             cfg_ready <= 1'b0;
         else
-            cfg_ready <= (desc_claims <= 3'd4);
+            cfg_ready <= ({1'b0, desc_held} + {2'b00, desc_claims}) <= 4'd4;
     end
 
     // Control register
