@@ -155,17 +155,16 @@ module rse_cfg #(
     end
 
     // Control register
-    reg clear_errors;
+    // The error counters clear on the same edge as issue_enable takes the
+    // write, so a read taken in the next cycle reads 0.
+    wire control_write = write_taken && (bus_addr == ADDR_CONTROL);
+    wire clear_errors = control_write && bus_wdata[1];
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             issue_enable <= 1'b0;
-            clear_errors <= 1'b0;
-        end else begin
-            clear_errors <= write_taken && (bus_addr == ADDR_CONTROL) && bus_wdata[1];
-            if (write_taken && (bus_addr == ADDR_CONTROL))
-                issue_enable <= bus_wdata[0];
-        end
+        else if (control_write)
+            issue_enable <= bus_wdata[0];
     end
 
     // Event counters, 32-bit saturating; the first four are error counters
