@@ -405,44 +405,35 @@ module rse_buffer #(
     // Drain set state
 
     reg       drain_owned   [0:1];
+    reg [7:0] set_last      [0:1];
     reg       write_set;
     reg [8:0] write_count;
     reg       write_closed;
-    reg       write_open;
+    reg [7:0] packet_count;
     reg [4:0] credit_count;
 
-    // Segment queue
+    // Packet queue
 
-    reg [12:0] seg_queue [0:SEG_DEPTH-1];
+    reg [9:0]  seg_queue [0:SEG_DEPTH-1];
     reg [4:0]  seg_head;
     reg [4:0]  seg_tail;
     reg [5:0]  seg_count;
 
-    // Close segments and hand drain sets over
+    // Close packets and hand drain sets over
+    // A packet closes on a job's last word or on its 256th word, wherever
+    // that falls in the sets. A set passes to the drain channel when it is
+    // full, or when it holds a closed packet and the other set is free. The
+    // packet still open then goes on in the other set, and the drain side
+    // reads it across the set boundary.
 
     wire other_free = ~drain_owned[~write_set];
     wire word_write = drain_valid_q;
-    wire word_close = word_write & (drain_end_q | (write_count == 9'd255) | (other_free & write_closed));
-    wire idle_handover = ~word_write & other_free & (write_closed | write_count[8]);
-    wire handover = (word_close & other_free) | idle_handover;
-    wire seg_push = word_close | idle_handover;
-    wire seg_empty_marker = idle_handover & ~write_open;
-
-    reg [12:0] seg_entry;
-
-    always @(*) begin
-        seg_entry = 13'd0;
-        seg_entry[0] = write_set;
-        if (word_close) begin
-            seg_entry[8:1] = write_count[7:0];
-            seg_entry[9] = drain_end_q;
-            seg_entry[10] = drain_error_q;
-        end else begin
-            seg_entry[8:1] = write_count[7:0] - 8'd1;
-        end
-        seg_entry[11] = handover;
-        seg_entry[12] = seg_empty_marker;
-    end
+    wire packet_close = word_write & (drain_end_q | (packet_count == 8'd255));
+    wire set_fills = word_write & (write_count == 9'd255);
+    wire handover = other_free & (write_closed | packet_close | set_fills | write_count[8]);
+    wire seg_push = packet_close;
+    wire [9:0] seg_entry = {drain_error_q, drain_end_q, packet_count};
+    wire [7:0] handover_last = word_write ? write_count[7:0] : (write_count[7:0] - 8'd1);
 
     // Grant drain credits
     // A free other set takes the words beyond the current one, so credits run on across the
@@ -471,18 +462,27 @@ module rse_buffer #(
             write_set <= 1'b0;
             write_count <= 9'd0;
             write_closed <= 1'b0;
-            write_open <= 1'b0;
+            packet_count <= 8'd0;
         end else begin
             if (handover) begin
                 write_set <= ~write_set;
                 write_count <= 9'd0;
                 write_closed <= 1'b0;
-                write_open <= 1'b0;
             end else if (word_write) begin
                 write_count <= write_count + 9'd1;
-                write_closed <= write_closed | word_close;
-                write_open <= ~word_close;
+                write_closed <= write_closed | packet_close;
             end
+            if (packet_close) begin
+                packet_count <= 8'd0;
+            end else if (word_write) begin
+                packet_count <= packet_count + 8'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (handover) begin
+            set_last[write_set] <= handover_last;
         end
     end
 
@@ -496,16 +496,16 @@ module rse_buffer #(
     localparam DRAIN_DATA = 1'b1;
 
     reg       drain_state;
+    reg       drain_read_set;
     reg [7:0] drain_read_addr;
+    reg [7:0] words_left;
 
-    wire [12:0] seg_head_entry = seg_queue[seg_head];
-    wire        head_set = seg_head_entry[0];
-    wire [7:0]  head_last = seg_head_entry[8:1];
-    wire        head_end = seg_head_entry[9];
-    wire        head_error = seg_head_entry[10];
-    wire        head_final = seg_head_entry[11];
-    wire        head_marker = seg_head_entry[12];
-    wire        head_ready = (seg_count != 6'd0) & drain_owned[head_set];
+    wire [9:0]  seg_head_entry = seg_queue[seg_head];
+    wire [7:0]  head_last = seg_head_entry[7:0];
+    wire        head_end = seg_head_entry[8];
+    wire        head_error = seg_head_entry[9];
+    wire        read_owned = drain_owned[drain_read_set];
+    wire        head_ready = (seg_count != 6'd0) & read_owned;
 
     // Output queue space, counting the beats in the read pipeline
     // The queue learns from registered copies that the channel register took
@@ -537,12 +537,10 @@ module rse_buffer #(
     wire              out_space = (out_used - {3'd0, out_pop}) < OUT_DEPTH;
 
     wire send_resp = (drain_state == DRAIN_IDLE) & resp_valid & out_space;
-    wire send_header = (drain_state == DRAIN_IDLE) & ~resp_valid & head_ready & ~head_marker & out_space;
-    wire skip_marker = (drain_state == DRAIN_IDLE) & ~resp_valid & head_ready & head_marker;
-    wire send_word = (drain_state == DRAIN_DATA) & out_space;
-    wire seg_done = send_word & (drain_read_addr == head_last);
-    wire seg_pop = seg_done | skip_marker;
-    wire set_release = seg_pop & head_final;
+    wire send_header = (drain_state == DRAIN_IDLE) & ~resp_valid & head_ready & out_space;
+    wire send_word = (drain_state == DRAIN_DATA) & read_owned & out_space;
+    wire seg_done = send_word & (words_left == 8'd0);
+    wire set_release = send_word & (drain_read_addr == set_last[drain_read_set]);
 
     always @(posedge clk) begin
         if (seg_push) begin
@@ -556,7 +554,9 @@ module rse_buffer #(
             seg_tail <= 5'd0;
             seg_count <= 6'd0;
             drain_state <= DRAIN_IDLE;
+            drain_read_set <= 1'b0;
             drain_read_addr <= 8'd0;
+            words_left <= 8'd0;
             for (set = 0; set < 2; set = set + 1) begin
                 drain_owned[set] <= 1'b0;
             end
@@ -564,16 +564,22 @@ module rse_buffer #(
             if (seg_push) begin
                 seg_tail <= seg_tail + 5'd1;
             end
-            if (seg_pop) begin
+            if (seg_done) begin
                 seg_head <= seg_head + 5'd1;
             end
-            seg_count <= seg_count + {5'd0, seg_push} - {5'd0, seg_pop};
+            seg_count <= seg_count + {5'd0, seg_push} - {5'd0, seg_done};
             if (send_header) begin
                 drain_state <= DRAIN_DATA;
             end else if (seg_done) begin
                 drain_state <= DRAIN_IDLE;
             end
+            if (send_header) begin
+                words_left <= head_last;
+            end else if (send_word) begin
+                words_left <= words_left - 8'd1;
+            end
             if (set_release) begin
+                drain_read_set <= ~drain_read_set;
                 drain_read_addr <= 8'd0;
             end else if (send_word) begin
                 drain_read_addr <= drain_read_addr + 8'd1;
@@ -581,7 +587,7 @@ module rse_buffer #(
             for (set = 0; set < 2; set = set + 1) begin
                 if (handover & (write_set == set[0])) begin
                     drain_owned[set] <= 1'b1;
-                end else if (set_release & (head_set == set[0])) begin
+                end else if (set_release & (drain_read_set == set[0])) begin
                     drain_owned[set] <= 1'b0;
                 end
             end
@@ -598,11 +604,11 @@ module rse_buffer #(
             end
         end else begin
             for (set = 0; set < 2; set = set + 1) begin
-                drain_ce[set] <= (word_write & (write_set == set[0])) | (send_word & (head_set == set[0]));
+                drain_ce[set] <= (word_write & (write_set == set[0])) | (send_word & (drain_read_set == set[0]));
                 drain_we[set] <= word_write & (write_set == set[0]);
                 if (word_write & (write_set == set[0])) begin
                     drain_addr[set] <= write_count[7:0];
-                end else if (send_word & (head_set == set[0])) begin
+                end else if (send_word & (drain_read_set == set[0])) begin
                     drain_addr[set] <= drain_read_addr;
                 end
             end
@@ -648,13 +654,13 @@ module rse_buffer #(
 
     always @(posedge clk) begin
         out_p1_data <= send_word;
-        out_p1_set <= head_set;
+        out_p1_set <= drain_read_set;
         if (send_resp) begin
             out_p1_type <= 2'd2;
             out_p1_field <= {6'd0, resp_addr};
         end else begin
             out_p1_type <= 2'd1;
-            out_p1_field <= {head_error, head_end, head_last - drain_read_addr};
+            out_p1_field <= {head_error, head_end, head_last};
         end
         out_p2_data <= {COPIES{out_p1_data}};
         out_p2_set <= {COPIES{out_p1_set}};
