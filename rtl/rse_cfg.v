@@ -155,19 +155,26 @@ module rse_cfg #(
     end
 
     // Control register
-    // The error counters clear on the same edge as issue_enable takes the
-    // write, so a read taken in the next cycle reads 0.
+    reg clear_errors;
+
     wire control_write = write_taken && (bus_addr == ADDR_CONTROL);
-    wire clear_errors = control_write && bus_wdata[1];
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             issue_enable <= 1'b0;
-        else if (control_write)
-            issue_enable <= bus_wdata[0];
+            clear_errors <= 1'b0;
+        end else begin
+            clear_errors <= control_write && bus_wdata[1];
+            if (control_write)
+                issue_enable <= bus_wdata[0];
+        end
     end
 
     // Event counters, 32-bit saturating; the first four are error counters
+    // An error counter clears from the registered flag and reads as 0 while
+    // the flag is set, so a read in the cycle after the write returns 0. The
+    // clear then reaches its 128 flops from a register, not from the decode
+    // of the bus.
     wire [5:0]   events = {flit_issued, job_done, tx_dropped, seq_error, align_error, crc_error};
     wire [191:0] counters;
 
@@ -178,13 +185,15 @@ module rse_cfg #(
             wire        clears = (k < 4) && clear_errors;
 
             always @(posedge clk) begin
-                if (!rst_n || clears)
+                if (!rst_n)
                     count <= 32'd0;
+                else if (clears)
+                    count <= {31'd0, events[k]};
                 else if (events[k] && (count != 32'hFFFF_FFFF))
                     count <= count + 32'd1;
             end
 
-            assign counters[32*k +: 32] = count;
+            assign counters[32*k +: 32] = clears ? 32'd0 : count;
         end
     endgenerate
 
