@@ -1,0 +1,967 @@
+// Partition testbench of the configuration bus
+
+`timescale 1ps / 1ps
+
+module rse_port_tb;
+
+`include "rse_numerics.svh"
+
+  localparam int CREDITS = 12;
+  localparam int DRAIN_POOL = 30;
+  localparam int PREFETCH = 16;
+  localparam int WORDS_PER_PERIOD = 127;
+  localparam int LINK_HIGH = 752;
+  localparam int LINK_LOW = 753;
+  localparam int LEAD = 4;
+  localparam int RING = 512;
+  localparam int DRIVE_DELAY = 300;
+  localparam int STAGE_LATENCY = 6;
+  localparam int DRAIN_LATENCY = 4;
+  localparam int CREDIT_DELAY = 8;
+
+  localparam int HOP_FIRST = 0;
+  localparam int HOP_MIDDLE = 1;
+
+  localparam logic [3:0] ADDR_CONTROL = 4'h1;
+  localparam logic [3:0] ADDR_STATUS = 4'h2;
+  localparam logic [3:0] ADDR_CRC_ERRORS = 4'h3;
+  localparam logic [3:0] ADDR_ALIGN_ERRORS = 4'h4;
+  localparam logic [3:0] ADDR_SEQ_ERRORS = 4'h5;
+  localparam logic [3:0] ADDR_TX_DROPPED = 4'h6;
+  localparam logic [3:0] ADDR_JOBS_DONE = 4'h7;
+  localparam logic [3:0] ADDR_DESCRIPTOR = 4'hF;
+
+  typedef struct packed {
+    logic         write;
+    logic [3:0]   address;
+    logic [127:0] data;
+    logic [31:0]  tag;
+  } access_t;
+
+  typedef struct packed {
+    logic [3:0]  address;
+    logic [31:0] edge_taken;
+    logic [31:0] tag;
+  } read_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         last;
+    logic         error;
+  } drain_expect_t;
+
+  typedef struct packed {
+    logic [639:0] flit;
+    logic         lenient;
+  } tx_expect_t;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic         first;
+  } stage_word_t;
+
+  typedef struct {
+    int hop;
+    int length;
+    logic [15:0] id;
+    logic [31:0] seed;
+    logic [39:0] user;
+    int crc_error_at;
+    int bad_index_at;
+    bit lenient;
+  } job_t;
+
+  // Run settings
+  string test_name;
+  int seed = 1;
+  int core_period = 709;
+  int failures = 0;
+  bit quiet = 1;
+
+  // Pins
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic rx_clk [4] = '{default: 0};
+  logic [79:0] rx_data [4] = '{default: 0};
+  logic rx_rst_n = 0;
+  wire [1:0] rx_credit;
+  logic tx_clk = 0;
+  wire [79:0] tx_data [4];
+  logic tx_rst_n = 0;
+  logic [1:0] tx_credit = 2'b00;
+  wire stage_req;
+  logic stage_valid = 0;
+  logic stage_first = 0;
+  logic [511:0] stage_data = '0;
+  wire drain_valid;
+  wire drain_end;
+  wire drain_error;
+  wire [255:0] drain_data;
+  logic drain_credit = 0;
+  logic cfg_valid = 0;
+  logic cfg_write = 0;
+  logic [3:0] cfg_addr = '0;
+  logic [127:0] cfg_wdata = '0;
+  wire cfg_ready;
+  wire cfg_rvalid;
+  wire [63:0] cfg_rdata;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  rse_port dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk_0(rx_clk[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_data_0(rx_data[0]),
+    .rx_data_1(rx_data[1]),
+    .rx_data_2(rx_data[2]),
+    .rx_data_3(rx_data[3]),
+    .rx_rst_n(rx_rst_n),
+    .rx_credit(rx_credit),
+    .tx_clk(tx_clk),
+    .tx_data_0(tx_data[0]),
+    .tx_data_1(tx_data[1]),
+    .tx_data_2(tx_data[2]),
+    .tx_data_3(tx_data[3]),
+    .tx_rst_n(tx_rst_n),
+    .tx_credit(tx_credit),
+    .stage_req(stage_req),
+    .stage_valid(stage_valid),
+    .stage_first(stage_first),
+    .stage_data(stage_data),
+    .drain_valid(drain_valid),
+    .drain_end(drain_end),
+    .drain_error(drain_error),
+    .drain_data(drain_data),
+    .drain_credit(drain_credit),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ready(cfg_ready),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rdata(cfg_rdata),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Result
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+      $error("%0d checks failed", failures);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("[%0t] ERROR: %s", $time, message);
+    if (failures >= 60) finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+  initial begin
+    #(100);
+    forever begin
+      core_clk = 1;
+      #(core_period / 2);
+      core_clk = 0;
+      #(core_period - core_period / 2);
+    end
+  end
+
+  // Lanes start at unrelated phases, and alternate lanes slip a picosecond every 200 cycles
+  for (genvar l = 0; l < 4; l++) begin : g_rx_clock
+    initial begin
+      int cycle;
+      #(17 + 347 * l + 61 * (l % 3));
+      cycle = 0;
+      forever begin
+        rx_clk[l] = 1;
+        #(LINK_HIGH);
+        rx_clk[l] = 0;
+        #(LINK_LOW);
+        cycle++;
+        if (cycle % 200 == 199 && l % 2 == 1) #1;
+      end
+    end
+  end
+
+  initial begin
+    #(523);
+    forever begin
+      tx_clk = 1;
+      #(LINK_HIGH);
+      tx_clk = 0;
+      #(LINK_LOW);
+    end
+  end
+
+  // Count edges on the falling edge, so that every block reads one value at a rising edge
+  int core_edge = 0;
+  always @(negedge core_clk) core_edge++;
+
+  // ------------------------------------------------------------------
+  // Upstream link: alignment words, then two words of a flit per slot
+  // ------------------------------------------------------------------
+  logic [639:0] up_queue [$];
+  logic [79:0] up_words [4][RING] = '{default: '{default: 0}};
+  int up_word_count = 0;
+  int up_credits = 0;
+  bit up_ready = 0;
+  bit up_break_align [4] = '{default: 0};
+  logic [639:0] up_current = '0;
+  logic [1:0] up_sync1 = 0;
+  logic [1:0] up_sync2 = 0;
+
+  always @(posedge rx_clk[0]) begin
+    int index;
+    int position;
+    int slot_word;
+    index = up_word_count % RING;
+    position = up_word_count % WORDS_PER_PERIOD;
+    if (position == 0) begin
+      for (int l = 0; l < 4; l++) begin
+        up_words[l][index] = up_break_align[l] ? 80'd0 : ALIGN_WORD;
+        up_break_align[l] = 0;
+      end
+    end else begin
+      slot_word = (position - 1) % 2;
+      if (slot_word == 0) begin
+        up_current = '0;
+        if (up_ready && up_credits > 0 && up_queue.size() > 0) begin
+          up_current = up_queue.pop_front();
+          up_credits--;
+        end
+      end
+      for (int l = 0; l < 4; l++) up_words[l][index] = up_current[160 * l + 80 * slot_word +: 80];
+    end
+    up_word_count++;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_rx_lane
+    int count = 0;
+    always @(posedge rx_clk[l]) begin
+      logic [79:0] word;
+      word = (count >= LEAD) ? up_words[l][(count - LEAD) % RING] : 80'd0;
+      count++;
+      #(DRIVE_DELAY);
+      rx_data[l] = word;
+    end
+  end
+
+  // Upstream credit count, kept as a sending engine keeps it
+  always @(posedge core_clk) begin
+    logic [1:0] synced;
+    synced = up_sync1;
+    if (synced[1] && !up_sync2[1]) up_credits = CREDITS;
+    if (up_sync2[1] && synced[1] && synced[0] != up_sync2[0]) up_credits++;
+    if (up_credits > CREDITS) fail($sformatf("receive path returned more than %0d credits", CREDITS));
+    up_sync2 = synced;
+    up_sync1 = quiet ? 2'b00 : {rx_credit[1] === 1'b1, rx_credit[0] === 1'b1};
+    up_ready = synced[1];
+  end
+
+  // ------------------------------------------------------------------
+  // Downstream receiver of the transmit lanes
+  // ------------------------------------------------------------------
+  tx_expect_t exp_tx [$];
+  bit down_locked = 0;
+  bit down_hold = 0;
+  int down_position = 0;
+  logic [79:0] down_word0 [4];
+  int down_received = 0;
+  int down_outstanding = 0;
+  int tx_edge = 0;
+  int down_credit_due [$];
+
+  task automatic receive_flit(input logic [639:0] flit);
+    int bit_index;
+    if (flit == '0) return;
+    if (flit[3:0] != 4'h1) begin
+      fail($sformatf("transmitted flit of type %h that is not an idle flit of zeros", flit[3:0]));
+      return;
+    end
+    if (flit[639:608] != rse_numerics::flit_crc(flit)) fail($sformatf("transmitted flit with a bad CRC-32, header %h", flit[79:0]));
+    while (exp_tx.size() > 0 && exp_tx[0].lenient && exp_tx[0].flit != flit) void'(exp_tx.pop_front());
+    if (exp_tx.size() == 0) begin
+      fail($sformatf("unexpected transmitted flit, header %h", flit[79:0]));
+    end else if (exp_tx[0].flit != flit) begin
+      bit_index = 0;
+      while (flit[bit_index] == exp_tx[0].flit[bit_index]) bit_index++;
+      fail($sformatf("transmitted flit differs from bit %0d: header %h (expected %h), scales %h %h (expected %h %h)",
+                     bit_index, flit[79:0], exp_tx[0].flit[79:0], flit[343:336], flit[607:600],
+                     exp_tx[0].flit[343:336], exp_tx[0].flit[607:600]));
+      void'(exp_tx.pop_front());
+    end else begin
+      $display("[%0t] transmitted job %h flit %0d", $time, flit[23:8], flit[39:24]);
+      void'(exp_tx.pop_front());
+    end
+    down_received++;
+
+    // A receiver that is not ready drops the flit and owes no credit for it
+    if (tx_credit[1]) begin
+      down_outstanding++;
+      if (down_outstanding > CREDITS) fail($sformatf("more than %0d flits in flight to the downstream receiver", CREDITS));
+      down_credit_due.push_back(tx_edge + CREDIT_DELAY);
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    logic [79:0] word [4];
+    logic [639:0] flit;
+    bit all_align;
+    tx_edge++;
+    all_align = 1;
+    for (int l = 0; l < 4; l++) begin
+      word[l] = tx_data[l];
+      if (word[l] !== ALIGN_WORD) all_align = 0;
+    end
+    if (quiet) begin
+      down_locked = 0;
+    end else if (!down_locked) begin
+      if (all_align) begin
+        down_locked = 1;
+        down_position = 0;
+        $display("[%0t] downstream receiver locked", $time);
+      end
+    end else begin
+      down_position++;
+      if (down_position == WORDS_PER_PERIOD) begin
+        down_position = 0;
+        if (!all_align) begin
+          fail("transmit alignment word missing at the end of a period");
+          down_locked = 0;
+        end
+      end else if (down_position % 2 == 1) begin
+        for (int l = 0; l < 4; l++) down_word0[l] = word[l];
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          flit[160 * l +: 80] = down_word0[l];
+          flit[160 * l + 80 +: 80] = word[l];
+        end
+        receive_flit(flit);
+      end
+    end
+
+    // Ready follows the lock; owed credits are forgotten when it falls
+    if (tx_credit[1] && (!down_locked || down_hold)) begin
+      tx_credit[1] <= 0;
+      down_credit_due.delete();
+      down_outstanding = 0;
+    end else if (!tx_credit[1] && down_locked && !down_hold) begin
+      tx_credit[1] <= 1;
+      down_outstanding = 0;
+    end else if (tx_credit[1] && down_credit_due.size() > 0 && down_credit_due[0] <= tx_edge) begin
+      void'(down_credit_due.pop_front());
+      tx_credit[0] <= ~tx_credit[0];
+      down_outstanding--;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Staging words, returned in request order
+  // ------------------------------------------------------------------
+  stage_word_t stage_queue [$];
+  int stage_due [$];
+  bit stage_open = 0;
+  int stage_returned = 0;
+
+  always @(posedge core_clk) begin
+    if (!quiet && stage_req === 1'b1) begin
+      stage_due.push_back(core_edge + STAGE_LATENCY);
+      if (stage_due.size() > PREFETCH) fail($sformatf("%0d staging words requested and not returned", stage_due.size()));
+    end
+    if (stage_open && stage_due.size() > 0 && stage_due[0] <= core_edge && stage_queue.size() > 0) begin
+      void'(stage_due.pop_front());
+      stage_valid <= 1;
+      stage_first <= stage_queue[0].first;
+      stage_data <= stage_queue[0].data;
+      void'(stage_queue.pop_front());
+      stage_returned++;
+    end else begin
+      stage_valid <= 0;
+      stage_first <= 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Drain credits and drain words
+  // ------------------------------------------------------------------
+  drain_expect_t exp_drain [$];
+  int drain_grant_due [$];
+  int drain_held = 0;
+  int drain_words = 0;
+
+  always @(posedge core_clk) begin
+    int element;
+    if (!quiet) begin
+      if ($isunknown(drain_valid)) fail("drain_valid unknown after reset");
+      if (drain_valid === 1'b1) begin
+        drain_words++;
+        drain_held--;
+        if (drain_held < 0) fail("drain word sent without a drain credit");
+        drain_grant_due.push_back(core_edge + DRAIN_LATENCY);
+        if (exp_drain.size() == 0) begin
+          fail($sformatf("unexpected drain word %h", drain_data[63:0]));
+        end else begin
+          if (exp_drain[0].data != drain_data || exp_drain[0].last != drain_end || exp_drain[0].error != drain_error) begin
+            element = 0;
+            while (element < 15 && drain_data[16 * element +: 16] == exp_drain[0].data[16 * element +: 16]) element++;
+            fail($sformatf("drain word %0d element %0d: %h end %b error %b, expected %h end %b error %b", drain_words - 1,
+                           element, drain_data[16 * element +: 16], drain_end, drain_error,
+                           exp_drain[0].data[16 * element +: 16], exp_drain[0].last, exp_drain[0].error));
+          end
+          void'(exp_drain.pop_front());
+        end
+      end
+    end
+    if (!quiet && drain_grant_due.size() > 0 && drain_grant_due[0] <= core_edge) begin
+      void'(drain_grant_due.pop_front());
+      drain_held++;
+      drain_credit <= 1;
+    end else begin
+      drain_credit <= 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Configuration bus: accesses offered in order, each held until taken
+  // ------------------------------------------------------------------
+  access_t cfg_queue [$];
+  read_t read_queue [$];
+  int offered_edge [int];
+  int taken_edge [int];
+  logic [63:0] read_value [int];
+  int next_tag = 0;
+  int descriptors_taken = 0;
+
+  always @(posedge core_clk) begin
+    read_t read;
+    if (!quiet && ($isunknown(cfg_ready) || $isunknown(cfg_rvalid))) fail("cfg_ready or cfg_rvalid unknown after reset");
+
+    // Take the access on the bus
+    if (cfg_valid && cfg_ready === 1'b1) begin
+      taken_edge[int'(cfg_queue[0].tag)] = core_edge;
+      if (!cfg_queue[0].write) read_queue.push_back('{address: cfg_queue[0].address, edge_taken: core_edge, tag: cfg_queue[0].tag});
+      if (cfg_queue[0].write && cfg_queue[0].address == ADDR_DESCRIPTOR) descriptors_taken++;
+      void'(cfg_queue.pop_front());
+    end
+
+    // Read data comes from the second edge after the edge that took the read
+    if (!quiet && cfg_rvalid === 1'b1) begin
+      if (read_queue.size() == 0) begin
+        fail("read data with no read outstanding");
+      end else begin
+        read = read_queue.pop_front();
+        if (core_edge - int'(read.edge_taken) != 3)
+          fail($sformatf("read of address %h answered on edge %0d after the edge that took it", read.address,
+                         core_edge - 1 - int'(read.edge_taken)));
+        read_value[int'(read.tag)] = cfg_rdata;
+      end
+    end
+
+    // Offer the next access
+    if (cfg_queue.size() > 0) begin
+      if (!offered_edge.exists(int'(cfg_queue[0].tag))) offered_edge[int'(cfg_queue[0].tag)] = core_edge + 1;
+      cfg_valid <= 1;
+      cfg_write <= cfg_queue[0].write;
+      cfg_addr <= cfg_queue[0].address;
+      cfg_wdata <= cfg_queue[0].data;
+    end else begin
+      cfg_valid <= 0;
+    end
+  end
+
+  function automatic int cfg_push(input bit write, input logic [3:0] address, input logic [127:0] value);
+    access_t access;
+    access.write = write;
+    access.address = address;
+    access.data = value;
+    access.tag = next_tag;
+    next_tag++;
+    cfg_queue.push_back(access);
+    return int'(access.tag);
+  endfunction
+
+  task automatic wait_taken(input int tag, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!taken_edge.exists(tag) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!taken_edge.exists(tag)) fail($sformatf("%s not taken within %0d cycles", what, limit));
+  endtask
+
+  // An access that is not a held descriptor write waits at most one cycle
+  task automatic check_prompt(input int tag, input string what);
+    int waited;
+    waited = taken_edge[tag] - offered_edge[tag];
+    if (waited > 1) fail($sformatf("%s waited %0d cycles with cfg_ready at 0", what, waited));
+    else $display("[%0t] descriptors: %s taken after %0d cycles", $time, what, waited);
+  endtask
+
+  task automatic wait_read(input int tag, input string what, output logic [63:0] value);
+    int waited;
+    waited = 0;
+    while (!read_value.exists(tag) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!read_value.exists(tag)) begin
+      fail($sformatf("read of %s not answered", what));
+      value = '0;
+    end else begin
+      value = read_value[tag];
+    end
+  endtask
+
+  task automatic cfg_write_register(input logic [3:0] address, input logic [127:0] value);
+    int tag;
+    tag = cfg_push(1, address, value);
+    wait_taken(tag, 2000, $sformatf("write of address %h", address));
+  endtask
+
+  task automatic cfg_read_register(input logic [3:0] address, output logic [63:0] value);
+    int tag;
+    tag = cfg_push(0, address, '0);
+    wait_read(tag, $sformatf("address %h", address), value);
+  endtask
+
+  // Read STATUS and check the pending descriptor count
+  task automatic read_status(output int pending);
+    logic [63:0] status;
+    cfg_read_register(ADDR_STATUS, status);
+    pending = int'(status[5:3]);
+    if (pending > 4) fail($sformatf("STATUS[5:3] reads %0d pending descriptors, more than 4", pending));
+  endtask
+
+  task automatic expect_register(input logic [3:0] address, input logic [63:0] value, input string name);
+    logic [63:0] got;
+    cfg_read_register(address, got);
+    if (got !== value) fail($sformatf("%s reads %0d, expected %0d", name, got, value));
+    else $display("[%0t]   %s = %0d", $time, name, got);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Jobs: stimulus and expected results
+  // ------------------------------------------------------------------
+  int job_serial = 0;
+
+  function automatic logic [15:0] random_bf16();
+    logic [7:0] exponent;
+    if ($urandom_range(15) == 0) return 16'h0000;
+    exponent = 8'(127 + $urandom_range(20) - 10);
+    return {1'($urandom_range(1)), exponent, 7'($urandom_range(127))};
+  endfunction
+
+  function automatic logic [511:0] random_stage();
+    logic [511:0] word;
+    for (int j = 0; j < 32; j++) word[16 * j +: 16] = random_bf16();
+    return word;
+  endfunction
+
+  function automatic logic [639:0] incoming_flit(input job_t job, input int index);
+    logic [639:0] flit;
+    logic [7:0] code;
+    flit = '0;
+    flit[79:0] = rse_numerics::make_header(job.id, index[15:0], 40'h5A_0F0F_1234 ^ {24'd0, job.id});
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 32; j++) begin
+        code = 8'($urandom_range(255));
+        if (code[6:0] == 7'h7F) code = 8'h7E;
+        flit[80 + 264 * block + 8 * j +: 8] = code;
+      end
+      flit[80 + 264 * block + 256 +: 8] = 8'(121 + $urandom_range(12));
+    end
+    return rse_numerics::with_crc(flit);
+  endfunction
+
+  function automatic logic [127:0] descriptor(input job_t job);
+    logic [127:0] value;
+    value = '0;
+    value[15:0] = job.id;
+    value[31:16] = job.length[15:0];
+    value[33:32] = job.hop[1:0];
+    value[71:40] = job.seed;
+    value[111:72] = job.user;
+    return value;
+  endfunction
+
+  function automatic job_t new_job(input int hop, input int length);
+    job_t job;
+    job.hop = hop;
+    job.length = length;
+    job.id = 16'(16'h0A00 + job_serial);
+    job.seed = $urandom();
+    job.user = {$urandom(), 8'(job_serial)};
+    job.crc_error_at = -1;
+    job.bad_index_at = -1;
+    job.lenient = 0;
+    job_serial++;
+    return job;
+  endfunction
+
+  // Queue a job's staging words, its incoming flits and its expected results
+  task automatic plan_job(input job_t job);
+    logic [511:0] stage[4];
+    logic [31:0] lfsr[16];
+    logic [639:0] in_flit;
+    logic [639:0] out_flit;
+    logic [255:0] drain[4];
+    for (int l = 0; l < 16; l++) lfsr[l] = rse_numerics::lfsr_seed(job.seed, l);
+    for (int index = 0; index < job.length; index++) begin
+      for (int g = 0; g < 4; g++) begin
+        stage[g] = random_stage();
+        stage_queue.push_back('{data: stage[g], first: index == 0 && g == 0});
+      end
+      in_flit = '0;
+      if (job.hop != HOP_FIRST) begin
+        in_flit = incoming_flit(job, index);
+        if (index == job.bad_index_at) in_flit = rse_numerics::with_crc({in_flit[639:40], in_flit[39:24] + 16'd1, in_flit[23:0]});
+        if (index == job.crc_error_at) in_flit[80 + 8 * 5 + 2] = ~in_flit[80 + 8 * 5 + 2];
+        up_queue.push_back(in_flit);
+      end
+
+      // A sequence mismatch ends the job with one error word
+      if (index == job.bad_index_at) begin
+        exp_drain.push_back('{data: '0, last: 1, error: 1});
+        break;
+      end
+      rse_numerics::reduce_flit(in_flit, stage, job.hop, lfsr, rse_numerics::make_header(job.id, index[15:0], job.user),
+                                out_flit, drain);
+      for (int g = 0; g < 4; g++) exp_drain.push_back('{data: drain[g], last: index == job.length - 1 && g == 3, error: 0});
+      exp_tx.push_back('{flit: out_flit, lenient: job.lenient});
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run control
+  // ------------------------------------------------------------------
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      wait_core(16);
+      waited += 16;
+      busy = exp_drain.size() > 0 || up_queue.size() > 0 || stage_queue.size() > 0;
+      foreach (exp_tx[k]) if (!exp_tx[k].lenient) busy = 1;
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("%s did not finish within %0d cycles: %0d drain words, %0d flits, %0d staging words, %0d upstream flits left",
+                     what, limit, exp_drain.size(), exp_tx.size(), stage_queue.size(), up_queue.size()));
+    end
+    exp_tx.delete();
+
+    // Let the last credits return before the next step
+    wait_core(40);
+  endtask
+
+  task automatic wait_link_ready(input int limit);
+    int waited;
+    waited = 0;
+    while ((rx_credit[1] !== 1'b1 || tx_credit[1] !== 1'b1) && waited < limit) begin
+      wait_core(4);
+      waited += 4;
+    end
+    if (rx_credit[1] !== 1'b1) fail($sformatf("receive path not ready %0d cycles after reset", limit));
+    if (tx_credit[1] !== 1'b1) fail($sformatf("downstream receiver not locked %0d cycles after reset", limit));
+  endtask
+
+  // Reset every domain for longer than its minimum, grant the drain pool and enable issue
+  task automatic bring_up();
+    core_rst_n = 0;
+    rx_rst_n = 0;
+    tx_rst_n = 0;
+    wait_core(100);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    rx_rst_n = 1;
+    tx_rst_n = 1;
+    quiet = 0;
+    stage_open = 1;
+    wait_core(4);
+    for (int k = 0; k < DRAIN_POOL; k++) drain_grant_due.push_back(core_edge + k);
+    cfg_write_register(ADDR_CONTROL, 128'h1);
+    wait_link_ready(1500);
+    $display("[%0t] links up, issue enabled", $time);
+  endtask
+
+  // ------------------------------------------------------------------
+  // descriptors: a fifth descriptor is held while four are pending
+  // ------------------------------------------------------------------
+  task automatic descriptor_round(input int round, input bit back_to_back, input bit fifth_after_start);
+    job_t jobs[5];
+    int tags[5];
+    int pending;
+    int tag;
+    int status_tag;
+    int words_before;
+    logic [63:0] value;
+    for (int k = 0; k < 5; k++) jobs[k] = new_job(HOP_FIRST, 2);
+    stage_open = 0;
+    for (int k = 0; k < 5; k++) plan_job(jobs[k]);
+    descriptors_taken = 0;
+
+    // Offer four, and the fifth either next or 60 cycles after the fourth
+    for (int k = 0; k < 4; k++) tags[k] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[k]));
+    if (back_to_back && !fifth_after_start) begin
+      tags[4] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[4]));
+      status_tag = cfg_push(0, ADDR_STATUS, '0);
+      $display("[%0t] descriptors: round %0d, five descriptor writes offered in five consecutive cycles", $time, round);
+    end
+    wait_taken(tags[3], 50, "fourth descriptor write");
+
+    if (!back_to_back) begin
+      $display("[%0t] descriptors: round %0d, four pending, then a read and a CONTROL write", $time, round);
+      tag = cfg_push(0, ADDR_STATUS, '0);
+      wait_read(tag, "STATUS", value);
+      check_prompt(tag, "STATUS read with four pending");
+      if (value[5:3] != 4) fail($sformatf("STATUS[5:3] reads %0d with four descriptors written and no job started", value[5:3]));
+      tag = cfg_push(1, ADDR_CONTROL, 128'h1);
+      wait_taken(tag, 50, "CONTROL write with four pending");
+      check_prompt(tag, "CONTROL write with four pending");
+      expect_register(ADDR_CONTROL, 64'h1, "CONTROL");
+      read_status(pending);
+      if (pending != 4) fail($sformatf("STATUS[5:3] reads %0d after the CONTROL write, expected 4", pending));
+      while (core_edge < taken_edge[tags[3]] + 60) @(posedge core_clk);
+      if (!fifth_after_start) begin
+        tags[4] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[4]));
+        status_tag = cfg_push(0, ADDR_STATUS, '0);
+        $display("[%0t] descriptors: round %0d, fifth descriptor write offered 60 cycles after the fourth", $time, round);
+      end
+    end
+
+    // With no staging word returned, no job can start, so the fifth and the read behind it must wait
+    if (!fifth_after_start) begin
+      wait_core(200);
+      if (descriptors_taken > 4) fail($sformatf("%0d descriptor writes taken with no job started", descriptors_taken));
+      else $display("[%0t] descriptors: %0d taken, the fifth held for 200 cycles", $time, descriptors_taken);
+      if (taken_edge.exists(status_tag)) fail("STATUS read behind the held descriptor write was taken first");
+    end
+    $display("[%0t] descriptors: staging words released", $time);
+    words_before = drain_words;
+    stage_open = 1;
+    if (fifth_after_start) begin
+      while (drain_words == words_before) @(posedge core_clk);
+      tags[4] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[4]));
+      status_tag = cfg_push(0, ADDR_STATUS, '0);
+      $display("[%0t] descriptors: fifth descriptor write offered after the first job started", $time);
+    end
+    wait_taken(tags[4], 600, "fifth descriptor write");
+
+    // The STATUS read behind the fifth write sees at most four pending
+    wait_read(status_tag, "STATUS", value);
+    $display("[%0t] descriptors: STATUS read behind the fifth write taken at edge %0d (fifth at %0d), %0d pending",
+             $time, taken_edge[status_tag], taken_edge[tags[4]], value[5:3]);
+    if (value[5:3] > 4) fail($sformatf("STATUS[5:3] reads %0d pending descriptors, more than 4", value[5:3]));
+
+    // Every job must run with its own descriptor
+    wait_idle(4000, $sformatf("descriptor round %0d", round));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d after every job ended", pending));
+  endtask
+
+  task automatic test_descriptors(input bit fifth_after_start);
+    descriptor_round(1, 1, fifth_after_start);
+    descriptor_round(2, 0, fifth_after_start);
+    expect_register(ADDR_JOBS_DONE, 64'd10, "JOBS_DONE");
+  endtask
+
+  // ------------------------------------------------------------------
+  // counters: CONTROL[1] clears the error counters on the next cycle
+  // ------------------------------------------------------------------
+  int expected_crc = 0;
+  int expected_sequence = 0;
+
+  // One lane's alignment word lost while locked
+  task automatic make_align_error();
+    int waited;
+    $display("[%0t] counters: alignment word lost on lane 2", $time);
+    up_break_align[2] = 1;
+    waited = 0;
+    while (rx_credit[1] === 1'b1 && waited < 800) begin
+      wait_core(1);
+      waited++;
+    end
+    if (rx_credit[1] === 1'b1) fail("receive path still ready after a lost alignment word");
+    wait_link_ready(1500);
+    wait_core(40);
+  endtask
+
+  // A middle-hop job whose first flit has one element bit flipped
+  task automatic make_crc_error();
+    job_t job;
+    $display("[%0t] counters: middle-hop job with a CRC error on its first flit", $time);
+    job = new_job(HOP_MIDDLE, 2);
+    job.crc_error_at = 0;
+    plan_job(job);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    expected_crc++;
+    wait_idle(3000, "CRC error job");
+  endtask
+
+  // A middle-hop job whose only flit arrives with index 1
+  task automatic make_sequence_error();
+    job_t job;
+    $display("[%0t] counters: middle-hop job whose flit 0 carries index 1", $time);
+    job = new_job(HOP_MIDDLE, 1);
+    job.bad_index_at = 0;
+    plan_job(job);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    expected_sequence++;
+    wait_idle(3000, "sequence error job");
+  endtask
+
+  // A first-hop job with the downstream ready low for a while in its middle
+  task automatic make_transmit_drop();
+    job_t job;
+    int words_before;
+    $display("[%0t] counters: first-hop job with downstream ready low after its first drain word", $time);
+    job = new_job(HOP_FIRST, 10);
+    job.lenient = 1;
+    words_before = drain_words;
+    plan_job(job);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    while (drain_words == words_before) @(posedge core_clk);
+    down_hold = 1;
+    wait_core(80);
+    down_hold = 0;
+    wait_idle(4000, "first-hop job with a ready drop");
+  endtask
+
+  task automatic read_counters(output logic [63:0] values[4]);
+    logic [3:0] addresses[4];
+    addresses = '{ADDR_CRC_ERRORS, ADDR_ALIGN_ERRORS, ADDR_SEQ_ERRORS, ADDR_TX_DROPPED};
+    for (int k = 0; k < 4; k++) cfg_read_register(addresses[k], values[k]);
+    $display("[%0t]   CRC_ERRORS %0d, ALIGN_ERRORS %0d, SEQ_ERRORS %0d, TX_DROPPED %0d", $time,
+             values[0], values[1], values[2], values[3]);
+  endtask
+
+  // Write 3 to CONTROL and read the counter in the cycle after, then the others
+  task automatic clear_and_read(input int first, input int gap);
+    logic [3:0] addresses[4];
+    string names[4];
+    int write_tag;
+    int read_tag;
+    int tags[4];
+    logic [63:0] value;
+    addresses = '{ADDR_CRC_ERRORS, ADDR_ALIGN_ERRORS, ADDR_SEQ_ERRORS, ADDR_TX_DROPPED};
+    names = '{"CRC_ERRORS", "ALIGN_ERRORS", "SEQ_ERRORS", "TX_DROPPED"};
+    write_tag = cfg_push(1, ADDR_CONTROL, 128'h3);
+    if (gap > 0) begin
+      wait_taken(write_tag, 50, "CONTROL write of 3");
+      wait_core(gap);
+    end
+    read_tag = cfg_push(0, addresses[first], '0);
+    wait_read(read_tag, names[first], value);
+    $display("[%0t] counters: CONTROL = 3 taken at edge %0d, %s read taken at edge %0d, reads %0d", $time,
+             taken_edge[write_tag], names[first], taken_edge[read_tag], value);
+    if (value !== 64'd0)
+      fail($sformatf("%s reads %0d in the read offered in the cycle after the CONTROL write of 3, expected 0",
+                     names[first], value));
+    for (int k = 0; k < 4; k++) begin
+      if (k == first) continue;
+      expect_register(addresses[k], 64'd0, names[k]);
+    end
+    expect_register(ADDR_CONTROL, 64'd1, "CONTROL");
+  endtask
+
+  task automatic test_counters(input int gap);
+    logic [63:0] values[4];
+    int jobs;
+    jobs = 0;
+
+    // Make every counter non-zero, then clear, reading CRC_ERRORS first
+    make_align_error();
+    make_crc_error();
+    make_sequence_error();
+    make_transmit_drop();
+    jobs += 3;
+    expect_register(ADDR_JOBS_DONE, 64'(jobs), "JOBS_DONE");
+    read_counters(values);
+    if (values[0] != 64'(expected_crc)) fail($sformatf("CRC_ERRORS reads %0d, expected %0d", values[0], expected_crc));
+    if (values[1] != 64'd1) fail($sformatf("ALIGN_ERRORS reads %0d after one lost alignment word, expected 1", values[1]));
+    if (values[2] != 64'(expected_sequence)) fail($sformatf("SEQ_ERRORS reads %0d, expected %0d", values[2], expected_sequence));
+    if (values[3] == 0) fail("TX_DROPPED reads 0 after a ready drop in mid-job");
+    clear_and_read(0, gap);
+
+    // Each other counter alone, read first after its clear
+    make_align_error();
+    read_counters(values);
+    if (values[1] != 64'd1) fail($sformatf("ALIGN_ERRORS reads %0d after one lost alignment word, expected 1", values[1]));
+    clear_and_read(1, gap);
+
+    expected_sequence = 0;
+    make_sequence_error();
+    jobs++;
+    read_counters(values);
+    if (values[2] != 64'(expected_sequence)) fail($sformatf("SEQ_ERRORS reads %0d, expected %0d", values[2], expected_sequence));
+    clear_and_read(2, gap);
+
+    make_transmit_drop();
+    jobs++;
+    read_counters(values);
+    if (values[3] == 0) fail("TX_DROPPED reads 0 after a ready drop in mid-job");
+    clear_and_read(3, gap);
+    expect_register(ADDR_JOBS_DONE, 64'(jobs), "JOBS_DONE");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+  initial begin
+    real period_ns;
+    int gap;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "descriptors";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    if (!$value$plusargs("read_gap=%d", gap)) gap = 0;
+    core_period = $rtoi(period_ns * 1000.0 + 0.5);
+    if (core_period < 2) core_period = 709;
+    void'($urandom(seed));
+    $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
+
+    bring_up();
+    case (test_name)
+      "descriptors": test_descriptors($test$plusargs("fifth_after_start"));
+      "counters": test_counters(gap);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may be left over
+    if (exp_drain.size() != 0) fail($sformatf("%0d expected drain words never drained", exp_drain.size()));
+    if (cfg_queue.size() != 0) fail($sformatf("%0d register accesses never taken", cfg_queue.size()));
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(64'd40_000_000);
+    $display("ERROR: watchdog, the run did not end within 40 us");
+    $display("BENCH FAIL (watchdog)");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
