@@ -1,4 +1,4 @@
-# Simulator commands for the top-level testbench
+# Simulator commands for the testbenches
 
 SIM_BUILD ?= build/sim
 SIM_TOP := rse_top_tb
@@ -17,9 +17,39 @@ SIM_CELL_MODELS := \
 SIM_SOURCES := $(sort $(wildcard rtl/*.v)) tb/fakeram_256x128.v $(SIM_CELL_MODELS) tb/rse_top_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
 
-.PHONY: sim sim-verilator sim-poppy sim-xcheck
+.PHONY: sim sim-verilator sim-poppy sim-xcheck sim-port-verilator sim-port-poppy
 
-sim: sim-verilator sim-poppy
+sim: sim-verilator sim-poppy sim-port-verilator sim-port-poppy
+
+# Run each test of a Verilator build and print its result and time
+# $(call verilator_runs,BINARY,LOG_FOLDER,RUNS)
+verilator_runs = \
+	failed=""; \
+	for run in $(3); do \
+	  start=$$(date +%s%N); \
+	  $(1) +test=$$run $(SIM_PERIOD) > $(2)/$$run.log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -1); \
+	  echo "verilator $$run: $${result:-no result} ($$milliseconds ms)"; \
+	  grep '^FIGURE' $(2)/$$run.log | sed 's/^/  /'; \
+	  if ! grep -q "^BENCH PASS" $(2)/$$run.log || grep -q "BENCH FAIL\|%Error" $(2)/$$run.log; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Compile and run each test in Poppy, four-state
+# $(call poppy_runs,FILE_LIST,TOP,LOG_FOLDER,RUNS)
+poppy_runs = \
+	failed=""; \
+	for run in $(4); do \
+	  poppy sim -f $(1) -nospecify --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(3)/cache \
+	    +test=$$run $(SIM_PERIOD) > $(3)/$$run.log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(3)/$$run.log | tail -1); \
+	  echo "poppy $$run: $${result:-no result} (exit $$status)"; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(3)/$$run.log; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 $(SIM_BUILD)/files.f: $(SIM_SOURCES) $(SIM_HEADERS)
 	mkdir -p $(SIM_BUILD)
@@ -33,32 +63,35 @@ $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_HEADERS)
 	  > $(SIM_BUILD)/verilator/build.log 2>&1 || (tail -40 $(SIM_BUILD)/verilator/build.log; exit 1)
 
 sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
-	@failed=""; \
-	for run in $(SIM_RUNS); do \
-	  start=$$(date +%s%N); \
-	  $(SIM_BUILD)/verilator/$(SIM_TOP) +test=$$run $(SIM_PERIOD) > $(SIM_BUILD)/verilator/$$run.log 2>&1; \
-	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/verilator/$$run.log | tail -1); \
-	  echo "verilator $$run: $${result:-no result} ($$milliseconds ms)"; \
-	  grep '^FIGURE' $(SIM_BUILD)/verilator/$$run.log | sed 's/^/  /'; \
-	  if ! grep -q "^BENCH PASS" $(SIM_BUILD)/verilator/$$run.log || grep -q "BENCH FAIL\|%Error" $(SIM_BUILD)/verilator/$$run.log; then failed="$$failed $$run"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@$(call verilator_runs,$(SIM_BUILD)/verilator/$(SIM_TOP),$(SIM_BUILD)/verilator,$(SIM_RUNS))
 
-# Poppy: four-state, compiled and run at once for each run
 sim-poppy: $(SIM_BUILD)/files.f
 	@mkdir -p $(SIM_BUILD)/poppy
-	@failed=""; \
-	for run in $(SIM_RUNS); do \
-	  poppy sim -f $(SIM_BUILD)/files.f -nospecify --timescale 1ns/1ps --top $(SIM_TOP) --seed $(SIM_SEED) \
-	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache \
-	    +test=$$run $(SIM_PERIOD) > $(SIM_BUILD)/poppy/$$run.log 2>&1; \
-	  status=$$?; \
-	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$$run.log | tail -1); \
-	  echo "poppy $$run: $${result:-no result} (exit $$status)"; \
-	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_BUILD)/poppy/$$run.log; then failed="$$failed $$run"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@$(call poppy_runs,$(SIM_BUILD)/files.f,$(SIM_TOP),$(SIM_BUILD)/poppy,$(SIM_RUNS))
+
+# Partition bench: rse_port alone, for the configuration bus at its own pins
+SIM_PORT_BUILD := $(SIM_BUILD)/port
+SIM_PORT_TOP := rse_port_tb
+SIM_PORT_RUNS := descriptors counters
+SIM_PORT_RTL := $(filter-out rtl/rse_top.v rtl/rse_buffer.v rtl/rse_sram.v rtl/rse_pipe.v rtl/rse_reset_sync.v,$(sort $(wildcard rtl/*.v)))
+SIM_PORT_SOURCES := $(SIM_PORT_RTL) $(SIM_CELL_MODELS) tb/rse_port_tb.sv
+
+$(SIM_PORT_BUILD)/files.f: $(SIM_PORT_SOURCES) $(SIM_HEADERS)
+	mkdir -p $(SIM_PORT_BUILD)
+	printf '%s\n' -Itb $(SIM_PORT_SOURCES) > $@
+
+$(SIM_PORT_BUILD)/verilator/$(SIM_PORT_TOP): $(SIM_PORT_SOURCES) $(SIM_HEADERS)
+	mkdir -p $(SIM_PORT_BUILD)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(SIM_PORT_TOP) -Itb -Mdir $(SIM_PORT_BUILD)/verilator -o $(SIM_PORT_TOP) $(SIM_PORT_SOURCES) \
+	  > $(SIM_PORT_BUILD)/verilator/build.log 2>&1 || (tail -40 $(SIM_PORT_BUILD)/verilator/build.log; exit 1)
+
+sim-port-verilator: $(SIM_PORT_BUILD)/verilator/$(SIM_PORT_TOP)
+	@$(call verilator_runs,$(SIM_PORT_BUILD)/verilator/$(SIM_PORT_TOP),$(SIM_PORT_BUILD)/verilator,$(SIM_PORT_RUNS))
+
+sim-port-poppy: $(SIM_PORT_BUILD)/files.f
+	@mkdir -p $(SIM_PORT_BUILD)/poppy
+	@$(call poppy_runs,$(SIM_PORT_BUILD)/files.f,$(SIM_PORT_TOP),$(SIM_PORT_BUILD)/poppy,$(SIM_PORT_RUNS))
 
 sim-xcheck: $(SIM_BUILD)/files.f
 	@mkdir -p $(SIM_BUILD)/poppy
