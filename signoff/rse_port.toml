@@ -10,6 +10,13 @@ synth = "build/rse_port/synth.v"
 def = "build/rse_port/final.def"
 gds = "build/rse_port/final.gds"
 
+[[extra_bench]]
+top = "rse_port_tb"
+files = ["tb/rse_port_tb.sv"]
+inc = ["tb"]
+timescale = "1ps/1ps"
+plusargs = ["+test=descriptors", "+test=counters"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_port.func.sdc"]
