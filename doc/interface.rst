@@ -213,7 +213,8 @@ Partition (``rse_port``)
      - 1
      - ``core_clk``
      - the access is taken when valid and ready are both 1; 0 for a ``DESCRIPTOR`` write while
-       four descriptors are pending, and for one cycle after an access taken near that limit
+       four descriptors are pending, and for up to two cycles after an access taken near that
+       limit
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 64

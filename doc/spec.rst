@@ -632,9 +632,9 @@ cycle after the write returns 0 unless a new event has been counted in between.
 A ``DESCRIPTOR`` write offered while four descriptors are pending is held, with ``cfg_ready`` at
 0, until a job starts and pops a descriptor, and is then taken. No descriptor is lost or
 overwritten, and each job runs with its own. Reads and ``CONTROL`` writes are taken while four
-are pending. Because ``cfg_ready`` is a register and cannot see the address of an access before
-it takes it, it may fall for one cycle after each access taken near the limit, and then decide
-on the access being offered. At the top the configuration beats arrive in order on the fill
+are pending. Because ``cfg_ready`` is a register and the partition registers the bus before it
+reads the address, ready may be 0 for up to two cycles after each access taken near the limit,
+while it decides on the access being offered. At the top the configuration beats arrive in order on the fill
 channel, so a held ``DESCRIPTOR`` write holds back every beat behind it.
 
 With issue disabled (``CONTROL[0]`` = 0) no staging set is read and no job starts. A

@@ -508,11 +508,11 @@ module rse_port_tb;
     if (!taken_edge.exists(tag)) fail($sformatf("%s not taken within %0d cycles", what, limit));
   endtask
 
-  // An access that is not a held descriptor write waits at most one cycle
+  // An access that is not a held descriptor write waits at most two cycles
   task automatic check_prompt(input int tag, input string what);
     int waited;
     waited = taken_edge[tag] - offered_edge[tag];
-    if (waited > 1) fail($sformatf("%s waited %0d cycles with cfg_ready at 0", what, waited));
+    if (waited > 2) fail($sformatf("%s waited %0d cycles with cfg_ready at 0", what, waited));
     else $display("[%0t] descriptors: %s taken after %0d cycles", $time, what, waited);
   endtask
 
