@@ -208,16 +208,27 @@ module rse_buffer #(
     wire stage_full_next = stage_full[fill_set_next] & ~(stage_read_done & (read_set == fill_set_next));
     wire slot_next = slot_load | (slot_valid & ~cfg_taken);
 
+    // Spot a DESCRIPTOR write as the channel takes it
+    // Ready drops for the cycle after every DESCRIPTOR beat, because the beat
+    // behind it would otherwise land before the slot shows the hold. The pin
+    // decode reads fill_open, a copy of fill_ready kept off the 512 beat
+    // register enables, to keep this input path short.
+    (* keep *) reg fill_open;
+    wire pin_descriptor = (fill_data[3:0] == TYPE_CFG_WRITE) & (fill_data[11:8] == 4'hF);
+    wire descriptor_taken = fill_valid & fill_open & ~in_packet_next & pin_descriptor;
+
     // A fill beat can land while the previous one is decided, so ready is
     // raised only when any beat type would be taken in the next cycle.
-    wire ready_next = ~(beat_valid & ~beat_take) & (in_packet_next ? ~stage_full_next : ~slot_next);
+    wire ready_next = ~(beat_valid & ~beat_take) & (in_packet_next ? ~stage_full_next : ~slot_next) & ~descriptor_taken;
 
     always @(posedge clk) begin
         if (!rst_q_n) begin
             fill_ready <= 1'b0;
+            fill_open <= 1'b0;
             beat_valid <= 1'b0;
         end else begin
             fill_ready <= ready_next;
+            fill_open <= ready_next;
             if (fill_ready) begin
                 beat_valid <= fill_valid;
             end else if (beat_take) begin
