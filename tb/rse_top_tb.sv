@@ -9,6 +9,9 @@ module rse_top_tb;
   localparam int PORTS = 4;
   localparam int CREDITS = 12;
   localparam int DRAIN_POOL = 30;
+  // Two synchronizer stages, the edge detect and the count register between the downstream's
+  // ready at the tx_credit pins and a loaded transmit credit count
+  localparam int CREDIT_LOAD_CYCLES = 4;
   localparam int WORDS_PER_PERIOD = 127;
   localparam int LINK_HIGH = 752;
   localparam int LINK_LOW = 753;
@@ -1113,8 +1116,54 @@ module rse_top_tb;
       end
     endtask
 
+    // Downstream ready as port p sees it on its tx_credit pins
+    static function bit downstream_ready(input int p);
+      if (ring_mode) return rx_credit[(p + 1) % PORTS][1] === 1'b1;
+      return tx_credit_gen[p][1] === 1'b1;
+    endfunction
+
+    // Wait until every link has restarted in both directions. After a transmit or core reset a
+    // port sends a whole alignment period of zero words first, so its downstream locks about
+    // 191 ns after the release and only then shows ready and lets the port load its credits.
+    // A downstream whose ready the run holds low is waited for up to its lock.
+    static task wait_links_up(input int locks_before [PORTS], input int limit_ns, input string what);
+      longint deadline;
+      bit waiting;
+      deadline = $time + longint'(limit_ns) * 1000;
+      do begin
+        wait_core(4);
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (rx_credit[p][1] !== 1'b1 || down_locks[p] == locks_before[p] || !down_locked[p]) waiting = 1;
+          if (!down_ready_hold[p] && !downstream_ready(p)) waiting = 1;
+        end
+      end while (waiting && $time < deadline);
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_credit[p][1] !== 1'b1)
+          fail($sformatf("port %0d receive path not ready within %0d ns of the %s", p, limit_ns, what));
+        if (down_locks[p] == locks_before[p] || !down_locked[p])
+          fail($sformatf("port %0d downstream did not lock again within %0d ns of the %s", p, limit_ns, what));
+        else if (!down_ready_hold[p] && !downstream_ready(p))
+          fail($sformatf("port %0d downstream not ready within %0d ns of the %s", p, limit_ns, what));
+      end
+
+      // Let the ready rise load the port's transmit credits
+      wait_core(CREDIT_LOAD_CYCLES);
+    endtask
+
+    // Drop the flits still expected from before a core reset. Once the downstream has locked
+    // again none of them can arrive, so each counts as not sent.
+    static task forget_old_flits();
+      for (int p = 0; p < PORTS; p++) begin
+        down_skipped[p] += exp_tx[p].size();
+        exp_tx[p].delete();
+      end
+    endtask
+
     // Reset every domain, then bring the links up
     static task bring_up();
+      int locks_before [PORTS];
+      for (int p = 0; p < PORTS; p++) locks_before[p] = down_locks[p];
       core_rst_n = 0;
       for (int p = 0; p < PORTS; p++) begin
         rx_rst_n[p] = 0;
@@ -1138,7 +1187,7 @@ module rse_top_tb;
         tx_rst_n[p] = 1;
       end
       for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
-      for (int p = 0; p < PORTS; p++) wait_ready(p, 2000);
+      wait_links_up(locks_before, 3000, "bring-up");
       for (int p = 0; p < PORTS; p++) begin
         toggle_edge[p].delete();
         credit_seen[p] = rx_credit[p];
@@ -1587,6 +1636,7 @@ module rse_top_tb;
     static task test_resets();
       job_t job;
       longint start;
+      int locks_before [PORTS];
       for (int round = 0; round < 4; round++) reset_round(round);
 
       // Core reset in mid-traffic at its minimum length, then an access in the first cycle after
@@ -1596,6 +1646,7 @@ module rse_top_tb;
       end
       #(LINK_PERIOD * 60);
       $display("[%0t] resets: core reset in mid-traffic", $time);
+      for (int p = 0; p < PORTS; p++) locks_before[p] = down_locks[p];
       @(negedge core_clk);
       core_rst_n = 0;
       clear_scoreboard();
@@ -1615,7 +1666,8 @@ module rse_top_tb;
         fill_data[p] = cfg_write_beat(ADDR_CONTROL, 128'h1);
         fill_queue[p].push_back(fill_data[p]);
       end
-      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      wait_links_up(locks_before, 3000, "core reset");
+      forget_old_flits();
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
@@ -1627,6 +1679,7 @@ module rse_top_tb;
 
       // Every reset together at its minimum length
       $display("[%0t] resets: all resets together", $time);
+      for (int p = 0; p < PORTS; p++) locks_before[p] = down_locks[p];
       @(negedge core_clk);
       core_rst_n = 0;
       for (int p = 0; p < PORTS; p++) begin
@@ -1656,7 +1709,8 @@ module rse_top_tb;
           for (int p = 0; p < PORTS; p++) tx_rst_n[p] = 1;
         end
       join
-      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
+      wait_links_up(locks_before, 3000, "resets");
+      forget_old_flits();
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
@@ -1697,21 +1751,6 @@ module rse_top_tb;
     // ------------------------------------------------------------------
     // Cases from the protocol models
     // ------------------------------------------------------------------
-    // Wait until every downstream has lost its lock on the restarted link and locked again
-    static task wait_down_relock(input int locks_before [PORTS], input int limit_ns);
-      longint deadline;
-      bit waiting;
-      deadline = $time + longint'(limit_ns) * 1000;
-      do begin
-        wait_core(4);
-        waiting = 0;
-        for (int p = 0; p < PORTS; p++) if (down_locks[p] == locks_before[p] || !down_locked[p]) waiting = 1;
-      end while (waiting && $time < deadline);
-      for (int p = 0; p < PORTS; p++)
-        if (down_locks[p] == locks_before[p] || !down_locked[p])
-          fail($sformatf("port %0d downstream did not lock again within %0d ns of the restart", p, limit_ns));
-    endtask
-
     // Reset the core domain alone at its minimum length and bring every link back
     static task core_reset_all();
       int locks_before [PORTS];
@@ -1726,8 +1765,8 @@ module rse_top_tb;
       repeat (64) @(negedge core_clk);
       core_rst_n = 1;
       for (int p = 0; p < PORTS; p++) cfg_write(p, ADDR_CONTROL, 128'h1);
-      for (int p = 0; p < PORTS; p++) wait_ready(p, 3000);
-      wait_down_relock(locks_before, 3000);
+      wait_links_up(locks_before, 3000, "core reset");
+      forget_old_flits();
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
