@@ -54,6 +54,9 @@ module rse_top_tb;
   // Run settings
   bit verbose = 0;
   string test_name;
+  string phase_name = "start";
+  int phase_failures = 0;
+  longint phase_start = 0;
   int core_period = 0;
   int core_high = 0;
   int seed = 0;
@@ -161,7 +164,8 @@ module rse_top_tb;
 
   task automatic fail(input string message);
     failures++;
-    $display("[%0t] ERROR: %s", $time, message);
+    phase_failures++;
+    $display("[%0t] ERROR in phase %s: %s", $time, phase_name, message);
     if (failures >= 20) finish_run();
   endtask
 
@@ -2942,6 +2946,94 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
     endtask
 
+    // ------------------------------------------------------------------
+    // Phases
+    // ------------------------------------------------------------------
+    // The scenarios that follow a standard run's own, each after a core reset
+    static task plan_phases(input string test, output string phases[$]);
+      phases = '{test};
+      case (test)
+        "resets": phases.push_back("restart");
+        "skew": phases.push_back("search");
+        "errors": phases.push_back("counters");
+        "backpressure": phases.push_back("packets");
+        "config": phases.push_back("descriptors");
+        "sequence": phases.push_back("discards");
+        "ring": begin
+          phases.push_back("ringlock");
+          phases.push_back("ringreset");
+        end
+        "workload", "hops", "numerics", "link": ;
+        default: begin
+          fail($sformatf("unknown test %s", test));
+          phases.delete();
+        end
+      endcase
+    endtask
+
+    // Return the bench's knobs to their start values and clear the tallies that runs read
+    static task restore_settings();
+      for (int p = 0; p < PORTS; p++) begin
+        up_enable[p] = 0;
+        up_spacing[p] = 0;
+        latency_ok[p] = 0;
+        check_flit_latency[p] = 0;
+        fill_gap[p] = 0;
+        fill_hold[p] = 0;
+        drain_stall[p] = 0;
+        drain_hold[p] = 0;
+        down_credit_delay[p] = 0;
+        down_credit_hold[p] = 0;
+        down_ready_hold[p] = 0;
+        packet_rule[p] = 0;
+        packet_sizes[p].delete();
+        packet_ends[p].delete();
+        drain_error_jobs[p] = 0;
+        drain_error_ids[p].delete();
+        down_skipped[p] = 0;
+        down_cut[p] = 0;
+        down_flushed[p] = 0;
+        down_most_queued[p] = 0;
+      end
+    endtask
+
+    static task run_phase(input string name);
+      phase_name = name;
+      phase_failures = 0;
+      phase_start = $time;
+      $display("[%0t] phase %s", $time, name);
+      case (name)
+        "workload": test_workload();
+        "hops": test_hops();
+        "skew": test_skew();
+        "errors": test_errors();
+        "backpressure": test_backpressure();
+        "config": test_config();
+        "numerics": test_numerics();
+        "resets": test_resets();
+        "ring": test_ring();
+        "link": test_link();
+        "sequence": test_sequence();
+        "descriptors": test_descriptors();
+        "discards": test_discards();
+        "packets": test_packets();
+        "counters": test_counters();
+        "restart": test_restart();
+        "ringlock": test_ringlock();
+        "ringreset": test_ringreset();
+        "search": test_search();
+        default: fail($sformatf("unknown phase %s", name));
+      endcase
+
+      // Nothing may be left over
+      wait_idle(2000, $sformatf("phase %s", name));
+      for (int p = 0; p < PORTS; p++) begin
+        if (exp_tx[p].size() != 0) fail($sformatf("port %0d: %0d expected flits never sent", p, exp_tx[p].size()));
+        if (exp_drain[p].size() != 0) fail($sformatf("port %0d: %0d expected drain words never drained", p, exp_drain[p].size()));
+      end
+      $display("[%0t] phase %s ended, %0d failures, %0d in all", $time, name, phase_failures, failures);
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2949,7 +3041,9 @@ module rse_top_tb;
   // ------------------------------------------------------------------
   initial begin
     real period_ns;
-    failures = 0;
+    string phases[$];
+    string only_phase;
+    bit found;
     rx_latency_max = -1000;
     flit_latency_min = 1000;
     scan_clk = 0;
@@ -2973,41 +3067,30 @@ module rse_top_tb;
     core_high = core_period / 2;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    ring_mode = (test_name == "hops" || test_name == "ring" || test_name == "ringlock" || test_name == "ringreset");
+    ring_mode = (test_name == "hops" || test_name == "ring");
     $display("[%0t] test %s, seed %0d, core period %0d ps", $time, test_name, seed, core_period);
 
     if (test_name == "xcheck") begin
+      phase_name = "xcheck";
       bench_sequence::test_xcheck();
     end else begin
+      // Run the test's phases in turn, or the one that +phase names
+      bench_sequence::plan_phases(test_name, phases);
+      if ($value$plusargs("phase=%s", only_phase)) begin
+        found = 0;
+        foreach (phases[k]) if (phases[k] == only_phase) found = 1;
+        if (!found) fail($sformatf("test %s has no phase %s", test_name, only_phase));
+        phases = '{only_phase};
+      end
+      phase_name = "bring-up";
       bench_sequence::bring_up();
-      case (test_name)
-        "workload": bench_sequence::test_workload();
-        "hops": bench_sequence::test_hops();
-        "skew": bench_sequence::test_skew();
-        "errors": bench_sequence::test_errors();
-        "backpressure": bench_sequence::test_backpressure();
-        "config": bench_sequence::test_config();
-        "numerics": bench_sequence::test_numerics();
-        "resets": bench_sequence::test_resets();
-        "ring": bench_sequence::test_ring();
-        "link": bench_sequence::test_link();
-        "sequence": bench_sequence::test_sequence();
-        "descriptors": bench_sequence::test_descriptors();
-        "discards": bench_sequence::test_discards();
-        "packets": bench_sequence::test_packets();
-        "counters": bench_sequence::test_counters();
-        "restart": bench_sequence::test_restart();
-        "ringlock": bench_sequence::test_ringlock();
-        "ringreset": bench_sequence::test_ringreset();
-        "search": bench_sequence::test_search();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
-
-      // Nothing may be left over
-      bench_sequence::wait_idle(2000, "final drain");
-      for (int p = 0; p < PORTS; p++) begin
-        if (exp_tx[p].size() != 0) fail($sformatf("port %0d: %0d expected flits never sent", p, exp_tx[p].size()));
-        if (exp_drain[p].size() != 0) fail($sformatf("port %0d: %0d expected drain words never drained", p, exp_drain[p].size()));
+      foreach (phases[k]) begin
+        if (k > 0) begin
+          phase_name = "core reset";
+          bench_sequence::restore_settings();
+          bench_sequence::core_reset_all();
+        end
+        bench_sequence::run_phase(phases[k]);
       end
     end
 
@@ -3035,13 +3118,17 @@ module rse_top_tb;
     if (verbose && tx_data[0][0] != 0) $display("[%0t] p0 tx words %h %h %h %h", $time, tx_data[0][0], tx_data[0][1], tx_data[0][2], tx_data[0][3]);
   end
 
-  // Watchdog
+  // Watchdog on each phase
   initial begin
-    #(64'd80_000_000);
-    $display("ERROR: watchdog, the run did not end within 80 us");
-    $display("BENCH FAIL (watchdog)");
-    $error("watchdog");
-    $finish;
+    forever begin
+      #(64'd1_000_000);
+      if ($time - phase_start > 64'd80_000_000) begin
+        $display("ERROR: watchdog, phase %s did not end within 80 us", phase_name);
+        $display("BENCH FAIL (watchdog)");
+        $error("watchdog");
+        $finish;
+      end
+    end
   end
 
 endmodule
