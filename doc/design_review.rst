@@ -46,10 +46,10 @@ so.
      - Every Gray FIFO resets as one unit, closed until both sides are out of reset; flits
        during a transmit reset dropped and counted, slots restored; the transmit credit count
        waits for the downstream's restart; minimum reset lengths.
-     - bench runs ``test=resets`` (each reset alone in mid-traffic at its minimum length across
+     - bench run ``test=resets`` (each reset alone in mid-traffic at its minimum length across
        the phases of the link clock, an access in the first cycle after a core reset, and all
-       resets together, against a downstream receiver built as the specification says) and
-       ``test=restart`` (transmit and core resets: the downstream's framing, and flits in flight
+       resets together, against a downstream receiver built as the specification says) and its
+       phase ``restart`` (transmit and core resets: the downstream's framing, and flits in flight
        never beyond its free entries)
    * - R5
      - With 3 words of skew and a late synchronizer on the slow lane, an 8-word elastic buffer
@@ -57,7 +57,7 @@ so.
      - medium
      - 8 words, no write-side full check; skew beyond three words is an alignment error, and a
        search time-out drops the held alignment words (specification, Elastic buffer depth).
-     - bench runs ``test=skew`` (3 and 4 words of skew) and ``test=search`` (search with one
+     - bench run ``test=skew`` (3 and 4 words of skew) and its phase ``search`` (search with one
        lane's alignment word missing, with an assertion that no elastic buffer is overrun)
    * - R6
      - The issue rule needed an incoming flit, so a first hop never issued, and a last hop took
@@ -79,7 +79,7 @@ so.
      - A descriptor is bound to the set that holds its job's first word and becomes active when
        that job's first flit issues.
      - protocol model of the issue pipeline; bench runs ``test=hops`` (back-to-back jobs) and
-       ``test=descriptors`` (each job runs with its own descriptor)
+       ``test=config``, phase ``descriptors`` (each job runs with its own descriptor)
    * - R9
      - A core stage budget of 590 ps left too little for clock-to-output, setup and derate.
      - medium
@@ -115,16 +115,16 @@ so.
      - high
      - Link restart: the credit return carries a ready bit; the upstream engine stops while it
        is low and reloads ``C`` credits when it rises.
-     - bench runs ``test=resets``, ``test=link`` and ``test=ringlock`` (a lost lock in a busy ring
-       of four, which must finish every step)
+     - bench runs ``test=resets``, ``test=link`` and ``test=ring``, phase ``ringlock`` (a lost
+       lock in a busy ring of four, which must finish every step)
    * - S3
      - The outcome of a CRC failure was not defined, and both natural readings give wrong
        results downstream.
      - medium
      - The flit keeps its position and is sent with NaN scales, so the error reaches the last
        hop; its residuals are NaN. It is never discarded as a flit of an errored job.
-     - bench runs ``test=errors`` and ``test=discards`` (a CRC-failed flit after a sequence error
-       ends the discarding and is taken by the next job); model cases
+     - bench runs ``test=errors`` and ``test=sequence``, phase ``discards`` (a CRC-failed flit
+       after a sequence error ends the discarding and is taken by the next job); model cases
    * - S4
      - Flits dropped in a transmit reset make the next engine add later flits to the wrong
        shard, with correct CRCs.
@@ -132,10 +132,11 @@ so.
      - Job number and flit index in the header, checked before issue; a mismatch ends the job
        with an error and the next job starts at its first flit. A transmit reset restarts the
        link, which ends the downstream's active job.
-     - bench runs ``test=discards`` (the errored job's later flits are discarded with their
-       credits, also during a first-hop job), ``test=restart`` (framing and flits in flight after
-       transmit and core resets) and ``test=ringreset`` (a transmit reset in a ring of four, which
-       must finish its steps with errors only on the jobs that lost flits)
+     - bench runs ``test=sequence``, phase ``discards`` (the errored job's later flits are
+       discarded with their credits, also during a first-hop job), ``test=resets``, phase
+       ``restart`` (framing and flits in flight after transmit and core resets) and
+       ``test=ring``, phase ``ringreset`` (a transmit reset in a ring of four, which must finish
+       its steps with errors only on the jobs that lost flits)
    * - S5
      - The FP32 overflow threshold of the plan was wrong by eight binades; at the wrong threshold
        the exponent field wraps and a huge value becomes a tiny one.
@@ -165,30 +166,30 @@ added these.
      - high
      - The upstream engine drops flits at its transmit buffer write while downstream ready is
        low; the minimum receive reset covers the flush of its buffer.
-     - protocol model of the ring; bench runs ``test=link``, ``test=resets`` and
-       ``test=restart`` (flits in flight never beyond the downstream's free entries)
+     - protocol model of the ring; bench runs ``test=link`` and ``test=resets``, the latter with
+       its phase ``restart`` (flits in flight never beyond the downstream's free entries)
    * - P2
      - Discarding the flit that shows a sequence error throws away the next job's first flit, so
        that job fails too.
      - medium
      - A head flit of another job with index 0 is kept for the next job.
-     - protocol model of the issue pipeline; bench runs ``test=sequence`` and
-       ``test=discards``
+     - protocol model of the issue pipeline; bench run ``test=sequence`` and its phase
+       ``discards``
    * - P3
      - With its descriptor queue full, the partition held ``cfg_ready`` low for every access, so
        a STATUS read waited behind descriptors of a stalled ring step.
      - medium
      - Descriptor queue of four entries; only a ``DESCRIPTOR`` write waits while four are
        pending, and reads and ``CONTROL`` writes are taken.
-     - bench runs ``test=ring`` and ``test=descriptors`` (reads and ``CONTROL`` writes taken
-       while four descriptors are pending)
+     - bench runs ``test=ring`` and ``test=config``, phase ``descriptors`` (reads and
+       ``CONTROL`` writes taken while four descriptors are pending)
    * - P4
      - A job whose last flits were lost waits for ever if no flit of another job arrives.
      - low
      - A link restart ends the active job with an error. A job that waits for a flit that never
        comes is ended only by a core reset, and the specification states the limit.
      - protocol model of the issue pipeline (its ``strict_end`` configuration); bench runs
-       ``test=sequence``, ``test=ringlock`` and ``test=ringreset``
+       ``test=sequence`` and ``test=ring``, phases ``ringlock`` and ``ringreset``
    * - P5
      - The plan counts ten Gray buses per port, four of them the lanes' read pointers, but a lane
        buffer with no write-side full check (R5) has no read pointer to send back.
@@ -201,33 +202,34 @@ added these.
      - high
      - A ``DESCRIPTOR`` write while four are pending is held with ``cfg_ready`` at 0 until a job
        starts; at the top no beat behind it is taken.
-     - bench run ``test=descriptors`` (five ``DESCRIPTOR`` writes in consecutive cycles, each
-       job with its own descriptor)
+     - bench run ``test=config``, phase ``descriptors`` (five ``DESCRIPTOR`` writes in
+       consecutive cycles, each job with its own descriptor)
    * - P7
      - A flit whose CRC failed after a sequence error is discarded as a flit of the errored job,
        and the next job runs on the flits of the one after it.
      - high
      - A CRC-failed flit ends the discarding and is taken by the next job.
-     - bench run ``test=discards``
+     - bench run ``test=sequence``, phase ``discards``
    * - P8
      - Flits of an errored job that arrive after a first-hop job has started stay in the receive
        queue, and the upstream loses their credits for good.
      - high
      - The errored job's number is held apart from the active job's, and its head flits are
        discarded in any cycle and at any hop until another flit reaches the head.
-     - bench run ``test=discards``
+     - bench run ``test=sequence``, phase ``discards``
    * - P9
      - A set that takes the next job's words while the other drain set is busy is cut in the
        middle of a job when the other set frees.
      - medium
      - A drain set closes only at 256 words or at a job's last word.
-     - bench run ``test=packets`` (every ``DRAIN`` packet holds 256 words or ends a job)
+     - bench run ``test=backpressure``, phase ``packets`` (every ``DRAIN`` packet holds 256
+       words or ends a job)
    * - P10
      - ``CONTROL[1]`` clears the error counters a cycle after ``CONTROL[0]`` takes the same write,
        so a read in the next cycle returns the old count.
      - low
      - Both bits take effect on the next cycle.
-     - bench run ``test=counters``
+     - bench run ``test=errors``, phase ``counters``
    * - P11
      - After a transmit or core reset the port sends flits right after its new alignment word
        to a downstream still locked to the old framing, and after a core reset it reloads C
@@ -235,21 +237,22 @@ added these.
      - high
      - A period of zero words after the reset makes the downstream lose its lock, and the
        credit count waits for ready to be seen low and rise.
-     - bench runs ``test=restart`` and ``test=resets``
+     - bench run ``test=resets`` and its phase ``restart``
    * - P12
      - After one lost lock in a busy ring, ready stays low while the queue holds a flit of a
        job that needs a credit from downstream, and the ring deadlocks.
      - high
      - A lost lock empties the receive queue, and ready rises once the deskew has locked again.
-     - bench run ``test=ringlock`` (a lost lock in a busy ring of four, which must finish every
-       step)
+     - bench run ``test=ring``, phase ``ringlock`` (a lost lock in a busy ring of four, which
+       must finish every step)
    * - P13
      - A transmit reset of one engine in a ring drops about 40 flits while the port keeps
        issuing, and the downstream job short of its last flits stops the ring.
      - high
      - A transmit reset stalls transmitting issue until the downstream has restarted, and the
        restart ends the downstream's active job with an error.
-     - bench run ``test=ringreset``; protocol model of the issue pipeline (tx reset)
+     - bench run ``test=ring``, phase ``ringreset``; protocol model of the issue pipeline (tx
+       reset)
    * - P14
      - The deskew compares buffer entries with the alignment word in ``core_clk``, and a lane
        that holds its alignment word while another's is missing is overrun in search, so an
@@ -257,7 +260,7 @@ added these.
      - high
      - The flag is compared at capture in ``rx_clk`` and stored with the word, a search
        time-out drops the held alignment words, and the crossing waiver names its destinations.
-     - bench run ``test=search``; sign-off crossing check
+     - bench run ``test=skew``, phase ``search``; sign-off crossing check
    * - P15
      - The partition's scan stitch pairs only bussed synchronizer first stages, so one-bit first
        stages can end a chain or feed another flop.
