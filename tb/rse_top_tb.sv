@@ -3079,8 +3079,11 @@ module rse_top_tb;
       if ($value$plusargs("phase=%s", only_phase)) begin
         found = 0;
         foreach (phases[k]) if (phases[k] == only_phase) found = 1;
-        if (!found) fail($sformatf("test %s has no phase %s", test_name, only_phase));
         phases = '{only_phase};
+        if (!found) begin
+          fail($sformatf("test %s has no phase %s", test_name, only_phase));
+          phases.delete();
+        end
       end
       phase_name = "bring-up";
       bench_sequence::bring_up();
