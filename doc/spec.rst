@@ -231,7 +231,9 @@ alignment word. When all four heads are alignment words it pops them together an
 it pops one word from every lane at once, and two pops make a flit. After 63 flit slots all four
 heads must be alignment words, which are popped, and the period restarts. If they are not, the
 receiver has lost its lock. It counts an alignment error, restarts the link (Link restart) and
-returns to search mode, keeping the word. Only data flits enter the receive queue.
+returns to search mode. The four words that failed are dropped, because the leading lane
+already holds the locked skew and would overrun its buffer while the other lanes wait for their
+next alignment word. Only data flits enter the receive queue.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~

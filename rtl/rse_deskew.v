@@ -42,11 +42,11 @@ module rse_deskew #(
 
     // Pop the lanes
     // In search each lane drops words up to its alignment word, then all four pop it together,
-    // or drop it at the time-out. When locked all four pop together, and a failed alignment
-    // check pops nothing, so the word that failed is searched again.
-    assign lane_pop = !locked    ? ((lane_valid & ~lane_align) | {4{align_pass || skew_timeout}}) :
-                      align_due  ? {4{align_pass}} :
-                                   {4{all_valid}};
+    // or drop it at the time-out. When locked all four pop together. A failed alignment check
+    // drops the four words too, because the leading lane already holds the locked skew and
+    // would overrun its buffer while the others searched for their next alignment word.
+    assign lane_pop = !locked ? ((lane_valid & ~lane_align) | {4{align_pass || skew_timeout}}) :
+                                {4{all_valid}};
 
     // Count the search wait
     // The time-out right after a failed check is not counted, because that check has already

@@ -238,6 +238,27 @@ module rse_gray_fifo #(
         end
     end
 
+    // Check that a buffer with no full check is never overrun
+    // The check reads the other side's pointer across the clocks, so it is an
+    // assertion for simulation only.
+    generate
+        if (!FULL_CHECK) begin : g_overrun_check
+            wire [PTR_BITS-1:0] unread = write_binary - read_binary;
+
+            if (WR_NEGEDGE) begin : g_falling
+                always @(negedge wr_clk) begin
+                    if (write_accept && write_engaged && read_ready)
+                        assert (unread < DEPTH) else $error("rse_gray_fifo: a word was written over an unread entry");
+                end
+            end else begin : g_rising
+                always @(posedge wr_clk) begin
+                    if (write_accept && write_engaged && read_ready)
+                        assert (unread < DEPTH) else $error("rse_gray_fifo: a word was written over an unread entry");
+                end
+            end
+        end
+    endgenerate
+
     // Advance or clear the read pointer
     always @(posedge rd_clk) begin
         if (!read_ready) begin

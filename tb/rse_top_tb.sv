@@ -581,7 +581,7 @@ module rse_top_tb;
       if (!down_locked[p]) begin
         down_search(p);
       end else if (down_position[p] == WORDS_PER_PERIOD - 1) begin
-        // Check the alignment word at the period boundary, and keep the word if it fails
+        // Check the alignment word at the period boundary, and drop the words if it fails
         all_align = 1;
         for (int l = 0; l < 4; l++) if (down_lane_queue[p][l][0] !== ALIGN_WORD) all_align = 0;
         if (all_align) begin
@@ -595,7 +595,8 @@ module rse_top_tb;
           down_search_wait[p] = 0;
           if (!ring_mode) down_flush(p);
           if (verbose) $display("[%0t] port %0d downstream lost its lock, %0d flits flushed", $time, p, down_flushed[p]);
-          down_search(p);
+          for (int l = 0; l < 4; l++) void'(down_lane_queue[p][l].pop_front());
+          void'(down_lane_edge[p].pop_front());
         end
       end else begin
         // Pop one word per lane; two make a flit
