@@ -36,7 +36,7 @@ set_dont_use {
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_rtl -top $top -language 1364-2005 {*}$::env(SYNTH_RTL)
+read_rtl -top $top -language 1800-2017 -ignore_assertions {*}$::env(SYNTH_RTL)
 
 # Keep every register as written
 # The rtl check pairs registers by name with the RTL, so none may be merged,
