@@ -259,8 +259,10 @@ added these.
        unsynchronized value reaches control registers.
      - high
      - The flag is compared at capture in ``rx_clk`` and stored with the word, a search
-       time-out drops the held alignment words, and the crossing waiver names its destinations.
-     - bench run ``test=skew``, phase ``search``; sign-off crossing check
+       time-out drops the held alignment words, a failed alignment check drops the words that
+       failed, and the crossing waiver names its destinations.
+     - bench run ``test=skew``, phase ``search``, with the lane buffer's assertion that no word
+       is written over an unread entry; sign-off crossing check
    * - P15
      - The partition's scan stitch pairs only bussed synchronizer first stages, so one-bit first
        stages can end a chain or feed another flop.
