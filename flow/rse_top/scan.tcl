@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 
 # Swap the top's flops for scan flops
 # The kit's scan flops have the same QN output and no reset, so the swap
-# keeps the function. Each new cell keeps the old name and location, which
-# the equivalence and crossing checks pair with the RTL.
+# keeps the function. Each new cell keeps the old name, location and
+# placement group, which the equivalence and crossing checks and the port 3
+# pipeline region rely on.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
     error "scan: no scan_en net"
@@ -35,8 +36,12 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_inst findITerm $pin] connect $net
