@@ -775,17 +775,17 @@ so no chain ends on a first stage and a first stage feeds no other flop.
      - Flops
    * - 0 to 2
      - ``core_clk``
-     - 12,749 each
+     - 12,757, 12,757 and 12,756
    * - 3 to 6
-     - ``rx_clk_0`` to ``rx_clk_3`` (652 falling-edge capture flops first)
-     - 654 each
+     - ``rx_clk_0`` to ``rx_clk_3`` (660 falling-edge capture flops first)
+     - 662 each
    * - 7
      - ``tx_clk``
-     - 350
+     - 351
 
 The top has 34 scan inputs and outputs. Chain 8\ *N* + *k* is chain *k* of ``u_portN``, and
-chains 32 and 33 are the top's own, 11,542 flops each. The longest chain is 12,749 flops, so
-one load or unload takes 127.5 us at the 10 ns scan clock. The floorplan and scan check holds
+chains 32 and 33 are the top's own, 11,414 flops each. The longest chain is 12,757 flops, so
+one load or unload takes 127.6 us at the 10 ns scan clock. The floorplan and scan check holds
 the chain count and the longest chain, and ``make scan-sim`` shifts a pattern through every
 chain of each level's routed netlist.
 
