@@ -45,6 +45,48 @@ foreach inst [lsort [lmap i [$block getInsts] {$i getName}]] {
     lappend select_nets $name [[[$inverter findITerm Y] getNet] getName]
     puts "eco: $inst lies $distance um from its mux: [get_full_name $buffer] buffers it"
 }
+# Buffer the far loads of the scan_mode nets
+# scan_mode enters by the north edge, and its nets reach the root muxes and
+# the repair buffers by the south lanes. Repair leaves these nets alone for
+# the same reason as the select inputs. In record 016 one port buffer drove
+# the core clock mux's B2 pin 100 um away and a repair buffer 164 um away,
+# 347.2 and 358.4 ps against 320 ps at SS. One buffer, halfway between the
+# driver and the far loads, now drives the loads that lie beyond the select
+# buffer distance.
+foreach name [lsort [lmap n [$block getNets] {$n getName}]] {
+    if {![string match scan_mode* $name]} continue
+    set net [$block findNet $name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] lx ly
+        if {(abs($lx - $x) + abs($ly - $y)) / 1000.0 <= $select_buffer_distance} continue
+        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set far_x [expr {$far_x + $lx}]
+        set far_y [expr {$far_y + $ly}]
+    }
+    if {![llength $far]} continue
+    set mid_x [expr {($x + $far_x / [llength $far]) / 2000.0}]
+    set mid_y [expr {($y + $far_y / [llength $far]) / 2000.0}]
+    set buffer [insert_buffer -buffer_cell $select_buffer_cell -load_pins [get_pins $far] \
+        -location [list $mid_x $mid_y] -buffer_name scan_mode_far -net_name scan_mode_far]
+    set far_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    lappend select_nets $name [$far_net getName]
+    puts "eco: $name drives [llength $far] loads beyond $select_buffer_distance um: [get_full_name $buffer] at ($mid_x, $mid_y) drives them"
+}
+
 if {[llength $select_nets]} {
     detailed_placement
     global_route -start_incremental
