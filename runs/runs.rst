@@ -365,6 +365,56 @@ fix of each step.
      - partition 0 wiring faults; top not run
      - 69,629 at the top (synthesis log, FLOW-040)
      - 015
+   * - partition, repaired ports (commit 30eacb6)
+     - ``rse_port``
+     - final
+     - +19.09
+     - 0
+     - +10.07
+     - 1,075 edges after the first pass, 1 at the end
+     - 0; 0 wiring faults
+     - 120,269
+     - 016
+   * - receive alignment flag written half a cycle after capture (work tree)
+     - ``rse_port``
+     - placement
+     - +10.44; receive groups +39.05 (-70.44 without it)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - 016
+   * - top, repaired ports, scan swap dropping placement groups
+     - ``rse_top``
+     - global route, failed (GRT-0232)
+     - -459.5 (global placement), -233.70 (clock tree stage)
+     - -178,318 (global placement)
+     - +0.75 (clock tree stage)
+     - 47 edges after the first pass; 22 at the end, at the SRAM field's south edge
+     - not run
+     - 68,524
+     - 016
+   * - top, on the partition's final views, scan swap dropping placement groups
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -1,053.3 (global placement), -594.52 (clock tree stage)
+     - -948,805 (global placement)
+     - +0.77 (clock tree stage)
+     - 27,918 edges, up to 417% near the notch corner
+     - not run
+     - 68,437
+     - 016
+   * - top, scan swap keeping placement groups (commit a4da908)
+     - ``rse_top``
+     - final
+     - -76.93 (final stage), -94.90 (global route stage)
+     - -10,086
+     - +12.07 (mode func); -48.28 in mode shift (shift stage)
+     - 1 edge after the first pass, 1 at the end
+     - 4,237 after the patch stage; 1 loop
+     - 68,437
+     - 016
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -384,10 +434,17 @@ fix of each step.
      - 0.971
      - 19
      - 002
+   * - repaired ports, drain packets closed only at a job's end or at 256 words
+     - 20.63
+     - 0.971
+     - 19
+     - 016
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 38f5973, the last commit that changed ``rtl/``; every run above from
-record 007 on used it. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit and in a run record.
+The RTL was frozen at commit 38f5973; the runs of records 007 to 015 used it. From there an RTL
+change needs a reason from a report, a review or a failing test, named in its commit and in a run
+record. The changes of record 016 (commits 552bef9, a450b89, 9498a4e, 8e6adaf, 3dcbd18, 615a70a,
+0b7309e, 790940e and 6b362e9) each have a bench phase or check that failed before them and passes
+after them, listed in that record.

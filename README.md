@@ -17,94 +17,94 @@ prefetch queue (green) under the north pins, issue and configuration (purple), a
 (black), which fill most of the north-east corner. The routed top, drawn the same way from
 `build/rse_top/final.def`, is `doc/rse_top_routed.png`: the four partitions (light blue) along the
 south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch, the buffers' logic (green
-and grey) in the strip above them, and port 3's pipeline (orange) along the field's south-east
-edge, not in its region under the notch (record 015).
+and grey) above the SRAM field, and port 3's pipeline (orange) in its region under the notch
+(record 016).
 
 ## Status
 
-The partition `rse_port` is **signed off**: its full sign-off run with `--record` gave SIGNOFF
-PASS at commit f63db16 (record 015), and later commits left its layout and views unchanged to
-the last byte. The top is **not signed off**. Both levels are routed at full size to GDS. The
-partition's figures come from its layout of commit 0333de5 (record 015), which buffers the core
-clock mux's select input after routing and up to routing is the layout of record 007. The top was
-built again on that partition's timing views, and its figures come from that build (commit
-0333de5, whose top layout the later commits leave unchanged, record 015). The small change in the views moved every stage of the top, and this
-layout is worse than record 013's in setup, router violations and `core_clk`. Sign-off's timing
-checks (corners, parasitics, slack, electrical) were run on it; its other top figures (IR drop,
-lvs) are still those of record 013's layout, and the table says so. Sources are named in each row; the run records are in
-`runs/`. Every open item stands in `signoff/pending`.
+Both levels were built again from commit 30eacb6 for the ten port faults of record 016 (a fifth
+descriptor written over a pending one, discards after a sequence error, DRAIN packets cut inside a
+job, the error counter clear, the link after transmit, core and receive resets and after a lost
+lock, the elastic buffers' alignment compare, and the partition's scan stitch). Each repair has a
+bench phase or check that fails on the RTL before it and passes after it (record 016). All figures
+below come from that build unless a row names another record. The run records are in `runs/`, and
+every open item stands in `signoff/pending`.
+
+The partition `rse_port` passes every sign-off check but one in its full run with `--record`
+(record 016): the size check, since the limits now plan 70,000 cells a partition and the
+partition synthesizes to 120,269. Its verdict is therefore SIGNOFF OPEN, and it is **not signed
+off**. The top `rse_top` is **not signed off**: sign-off's timing checks were run on its new
+layout, and its function checks (lock, design, bench, coverage, mutants) as CI runs them; its
+layout checks and its timing audit were not run on this layout.
 
 Closed:
 
-* the partition: SIGNOFF PASS in its full run (record 015), with every slack item in both modes at
-  SS, TT and FF, electrical, clocks, sdc, constrained, exceptions, drc, lvs, grid, ir, power,
-  routing, equivalence, rtl, crossings, gatesim, bench, coverage and mutants, and its figures in
-  `runs/signoff.csv`; no router violation and no wiring fault;
-* the gate-level runs of both levels: the bench passes on each level's synthesized and final
-  netlists from three random starts and from all ones (sign-off gatesim, records 012 and 013),
-  now that the top bench ignores drain beats until the core reset has acted;
-* sign-off of the sources, the bench, its coverage and the mutants at both levels, in the CI run
-  of record 012;
-* the top in sign-off, on record 012's and 013's layouts: lock, size, structure, equivalence,
-  rtl and crossings (record 012), placement, macros, grid, power, gatesim, parasitics and corners
-  (record 013); CI proves the routed top equal to its RTL;
-* the Gray-bus report on the final files of both levels, the floorplan and scan check on both
-  placed levels, the scan shift simulation and the equivalence of both routed netlists, and the
-  layout figures of both routed levels (record 015);
-* both Murphi protocol models (`make model`, outside CI) and the four-state run after reset.
+* the ten port faults, each with a failing test that now passes: the partition bench
+  (`tb/rse_port_tb.sv`, runs `descriptors` and `counters`) and the top bench's phases, twelve runs
+  in both simulators; the receive lanes' buffers assert that no word is written over an unread
+  entry;
+* the testbench's downstream receiver is the specification's receiver, with no notice of the
+  port's resets and no allowance while quiet, and a ring run holds a lost lock and transmit resets;
+* the partition in sign-off: setup and hold in both modes at SS, TT and FF (30 items), electrical,
+  drc, lvs, grid, ir, power, routing, crossings, equivalence, rtl, gatesim, bench (twelve runs and
+  the partition bench), coverage and mutants; no router violation and no wiring fault;
+* the top in sign-off: hold in mode func and the output budgets at every corner, setup at TT and
+  FF, capacitance; the top's global route ends with 1 overflowed edge, now that port 3's pipeline
+  flops keep their region through the scan swap;
+* the floorplan and scan check on both placed levels, with the new item that pairs every
+  synchronizer first stage with its second; the scan shift simulation and the equivalence of both
+  routed netlists; the Gray-bus report and the layout figures of both levels;
+* both Murphi protocol models, brought to the repaired restart and discard rules (`make model`,
+  outside CI).
 
-Open, at the top: setup at SS (-409.82 ps in sign-off, 3,952 endpoints; -390.98 ps in the
-flow), and the output budget at 30 drain ports (-111.36 ps); hold, which sign-off misses by
-68.53 ps on scan hops of port 3's drain pipeline in mode shift, and which flat timing across both levels misses by 34.24 ps at SS in mode func
-and by 231.79 ps at SS in mode shift, the latter mostly because inside the partition `scan_clk`
-has no tree from its pin to the root muxes; `core_clk` at 930.3 ps against 650 ps, with 154.1 ps of skew across the
-levels at SS; 5,038 router violations and 6 routing loops, nearly all at the west half of
-`u_port1`'s north pins (record 013's draw had 464, and lvs traced 96 shorts from them); the
-static IR drop (13.4% on VDD and 11.4% on VSS against 2% on record 013's layout, with the same
-grid); 64 pins over their slew limits in sign-off, worst the partitions' `scan_mode` pins at up
-to 4.67 ns; port 3's pipeline
-region under the notch, which holds none of its flops after the scan swap (record 015); a top
-placement that holds against small changes of its inputs (records 010, 014 and 015); the top's
-timing audit, not yet run to the end at 5,767 ports (a 'tool:' row; record 015 measured the
-top's first search at about 48 minutes in mode func, which puts a mode at about 6 h, so it needs
-a session of its own; the early run and the own flat timing and clock reports stand in); the top's drc and its routing
-check, not run to the end; the throughput goal at port 3; the cell count against the plan; and
-the partition's timing view in mode shift at the top.
+Open, at the top: setup at SS (-88.83 ps in sign-off, 1,504 endpoints; -76.93 ps in the flow and
+-131.77 ps in flat timing of both levels); hold in mode shift (-49.81 ps at FF in sign-off, on
+scan hops between the buffers' SRAM write-data registers), and in flat timing (-17.30 ps at FF in
+mode func, -142.70 ps at SS in mode shift); `core_clk` at 755.0 ps against 650 ps with 157.4 ps
+of skew across the levels at SS; 4,237 router violations and 1 routing loop, nearly all over the
+west halves of `u_port1`'s and `u_port2`'s north pins; 33 pins over their slew limits, worst the
+partitions' `scan_mode` pins; the static IR drop and lvs, last run on record 013's layout; the
+top's timing audit, a 'tool:' row, which needs a session of its own with the machine to itself;
+and the top's drc and routing checks, not run on this layout. At both levels: the cell count
+against the plan (the size check), and the throughput goal at port 3 (0.971 against 0.98). The
+mutant checks pass at both levels, but three new mutants survive that no run yet meets: bit 22
+of the receive lanes' alignment compare held at 0 (partition), a search time-out right after a
+failed check counted, and a first-hop job ended at a link restart (top), record 016.
 
 The top's crowding has one cause that record 015 traces: each partition brings 996 pins out on
-95.5 um of its 220.9 um north edge, under an 11.9 um strip that about 34,000 cells fill to half
-its area, and each buffer places the two registers of a crossing side by side, so the whole
-distance falls on the hops to the partition and SRAM pins. Three trials in record 015 (rows
-taken out of that strip, the pipeline region kept through the scan swap, the partition's north
-pins spread over 143 um) each failed global routing at the top, so the floorplan, the register
-regions and the partition's pins have to change together.
+95.5 um of its 220.9 um north edge, under an 11.9 um strip that also holds the buffers' registers
+and repair cells that face the partitions. The floorplan, the register regions and the
+partition's pins have to change together.
 
-RTL freeze is declared at commit 38f5973, the last change to `rtl/`: from here an RTL change
-needs a reason from a report, a review or a failing test (run table, `runs/runs.rst`).
+No ECO or patch script was retired by this build: the partition's select and `scan_mode` buffers
+and the top's supply patch all act on it, and all run in the flow and in CI.
+
+RTL freeze was declared at commit 38f5973. The RTL changes after it, in record 016, each have a
+failing test as their reason (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass | full sign-off run of the partition, record 015 |
-| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 015 |
-| Partition slew, capacitance, fanout | Liberty's limits | met (the core clock mux's select input, 320.4 ps in record 008, now buffered) | full sign-off run of the partition, record 015 |
-| Top setup slack at SS, 709 ps | met | -409.82 ps in sign-off (3,952 endpoints, TNS -234.3 ns), -72.07 ps at TT; -390.98 ps in the flow and -391.04 ps in flat timing of both levels; output budget missed by 111.36 ps at 30 drain ports, **open** | sign-off slack, final stage and `make reports`, record 015 |
-| Top hold slack | met | sign-off: met in mode func, -53.17 ps at SS and -68.53 ps at FF in mode shift (port 3's drain pipeline scan hops); flat timing: -34.24 ps at SS and +0.51 ps at FF in mode func, -231.79 ps at SS and -84.57 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 015 |
-| Top slew, capacitance, fanout | Liberty's limits | 64 pins over at SS (18 at FF), worst the partitions' `scan_mode` pins at 4.67 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 015 |
-| Top router violations | none | 5,038 after the supply patch, 4,936 of them at the west half of `u_port1`'s north pins; 6 routing loops, **open** | top final stage, record 015 |
-| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s), **open** | bench `test=workload`, record 002 |
-| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL) |
-| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL) |
-| Utilization | 66% partition, 62% top | 64.5% partition, 61.5% of the L at the top (both routed) | `make reports` (layout figures), record 015 |
-| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 015 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 015 |
-| Cells | about 70,000 per partition, 25,000 at the top | 120,532 and 69,615 synthesized, **over** | synthesis, records 003 and 015 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 930.3 ps to every register and SRAM clock pin of both levels and 154.1 ps across levels, **open**; 23.1 ps in each partition; at FF 567.1 ps and 82.7 ps | `make reports` (clock trees), record 015 |
-| Receive and transmit clock trees | 380 ps, 60 ps | 157.9 to 193.9 ps from the partition pin at SS, at most 9.0 ps of skew | `make reports` (clock trees), record 015 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 218.6 ps per bit and 48.6 ps spread at SS, 98.3 ps and 20.3 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 015 |
-| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV) on record 013's layout, **open**; a grid study estimates 10.8% and 9.4% for the best grid that still routes | sign-off ir, records 015 and 013; study, record 015 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 015 |
-| Line and branch coverage | 90% each | 100% and 99.6% (461 of 463 branches) | sign-off coverage check |
-| Scan chains | one domain each, falling-edge first | 8 in the partition (longest 12,749), 34 at the top (own two of 11,542); every chain shifts in simulation | floorplan and scan check, `make scan-sim`, record 015 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+29.3 ps setup, +8.9 ps hold in sign-off); +19.09 ps and +10.07 ps in the final stage | full sign-off run of the partition, record 016 |
+| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 016 |
+| Partition slew, capacitance, fanout | Liberty's limits | met, with the select and `scan_mode` buffers of the ECO stage | full sign-off run of the partition, record 016 |
+| Top setup slack at SS, 709 ps | met | -88.83 ps in sign-off (1,504 endpoints, TNS -31.3 ns), met at TT and FF; -76.93 ps in the flow and -131.77 ps in flat timing of both levels, **open** | sign-off slack, final stage and `make reports`, record 016 |
+| Top hold slack | met | sign-off: met in mode func, -39.56 ps at SS and -49.81 ps at FF in mode shift; flat timing: -10.65 ps at SS and -17.30 ps at FF in mode func, -142.70 ps at SS and -74.29 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 016 |
+| Top slew, capacitance, fanout | Liberty's limits | 33 pins over at SS (20 at FF), worst the partitions' `scan_mode` pins at 3.37 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 016 |
+| Top router violations | none | 4,237 after the supply patch, 4,142 of them over the west halves of `u_port1`'s and `u_port2`'s north pins; 1 routing loop, **open** | top final stage, record 016 |
+| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 016 |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 016 |
+| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL), record 016 |
+| Utilization | 66% partition, 62% top | 64.7% partition, 61.3% of the L at the top (both routed) | `make reports` (layout figures), record 016 |
+| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 016 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 016 |
+| Cells | about 70,000 per partition, 25,000 at the top | 120,269 and 68,437 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 016 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 755.0 ps to every register and SRAM clock pin of both levels and 157.4 ps across levels, **open**; 28.2 ps in each partition; at FF 488.3 ps and 116.9 ps | `make reports` (clock trees), record 016 |
+| Receive and transmit clock trees | 380 ps, 60 ps | 150.0 to 196.4 ps from the partition pin at SS, at most 7.5 ps of skew | `make reports` (clock trees), record 016 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 230.5 ps per bit and 43.0 ps spread at SS, 104.6 ps and 18.0 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 016 |
+| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes, record 016); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV) on record 013's layout, with the same grid, **open** | sign-off ir, records 016 and 013 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 016 |
+| Line and branch coverage | 90% each | partition 99.8% of lines (836 of 838) and 99.2% of branches (367 of 370) | sign-off coverage check, record 016 |
+| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,757), 34 at the top (own two of 11,414); every chain shifts in simulation | floorplan and scan check, `make scan-sim`, record 016 |
 
 ## Using it
 
@@ -120,7 +120,7 @@ named in `tools/README.rst`, OpenROAD, Yosys, Verilator and KLayout, and Python 
 | `make views` | the hand-off views of both levels in `build/views/` |
 | `make reports` | clock trees, flat timing, Gray buses and layout figures across both levels |
 | `make scan-sim` | the scan shift simulation of both levels' routed netlists |
-| `make sim` | every bench run in both simulators |
+| `make sim` | every run of both benches (the top's twelve and the partition's two) in both simulators |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make power-sources` | the supply feed points that sign-off reads for IR drop |
 
