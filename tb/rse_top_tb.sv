@@ -2681,6 +2681,56 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, -1, 0);
     endtask
 
+    // Receive resets on port 0: one while a first-hop job issues, which reads no flit and must
+    // end clean, and one while a middle-hop job waits for its sixth flit, which must end that
+    // job with an error
+    static task restart_receive();
+      job_t job;
+      int kept;
+      int sequence_before;
+      int sequence_after;
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_before);
+
+      // Reset the receive side in the middle of a first-hop job
+      model_job(0, new_job(0, HOP_FIRST, 40));
+      $display("[%0t] restart: receive reset on port 0 in a first-hop job", $time);
+      wait_taken(0, 4, 3000, "of the first-hop job");
+      link_reset(0, 0, 700);
+      wait_ready(0, 2000);
+      wait_idle(6000, "first-hop job across a receive reset");
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_after);
+      $display("  port 0: SEQ_ERRORS %0d -> %0d", sequence_before, sequence_after);
+      if (sequence_after != sequence_before)
+        fail("port 0 counted a sequence error for a first-hop job across a receive reset");
+
+      // Send only the first five flits of a middle-hop job
+      sequence_before = sequence_after;
+      kept = up_queue[0].size() + 5;
+      job = new_job(0, HOP_MIDDLE, 12);
+      job.error_at = 5;
+      model_job(0, job);
+      while (up_queue[0].size() > kept) begin
+        void'(up_queue[0].pop_back());
+        void'(up_queue_index[0].pop_back());
+      end
+      up_enable[0] = 1;
+      $display("[%0t] restart: receive reset on port 0 with a middle-hop job waiting for its sixth flit", $time);
+      wait_taken(0, 5, 3000, "before the receive reset");
+      link_reset(0, 0, 300);
+      wait_ready(0, 2000);
+      wait_idle(6000, "middle-hop job across a receive reset");
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_after);
+      $display("  port 0: SEQ_ERRORS %0d -> %0d", sequence_before, sequence_after);
+      if (sequence_after != sequence_before + 1)
+        fail($sformatf("port 0 counted %0d sequence errors for a middle-hop job ended by a receive reset",
+                       sequence_after - sequence_before));
+
+      // Check the link with a clean middle-hop job
+      model_job(0, new_job(0, HOP_MIDDLE, 8));
+      wait_idle(6000, "middle-hop job after the receive resets");
+      check_counters(0, 0, -1, sequence_after);
+    endtask
+
     static task test_restart();
       restart_transmit();
       restart_core(64);
@@ -2693,6 +2743,8 @@ module rse_top_tb;
         check_counters(p, 0, -1, 0);
         expect_register(p, ADDR_STATUS, 64'hFF_FF02, 64'h08_0C02, "STATUS after the restarts");
       end
+
+      restart_receive();
     endtask
 
     // ------------------------------------------------------------------
