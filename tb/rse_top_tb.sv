@@ -2932,6 +2932,22 @@ module rse_top_tb;
       watch_ready(p, 4 * WORDS_PER_PERIOD, fall_count, rise_count);
     endtask
 
+    // Miss one lane's alignment word while locked, then another lane's in the next period, so
+    // that the search right after the failed check times out
+    static task search_break_twice(input int p, input int first_lane, input int second_lane, output int broken,
+                                   output int fall_count, output int rise_count);
+      wait (up_word_count[p] % WORDS_PER_PERIOD == 20);
+      up_break_align[p][first_lane] = 1;
+      broken = up_word_count[p] + WORDS_PER_PERIOD - 20;
+      fork
+        begin
+          wait (up_word_count[p] >= broken + 20);
+          up_break_align[p][second_lane] = 1;
+        end
+        watch_ready(p, 5 * WORDS_PER_PERIOD, fall_count, rise_count);
+      join
+    endtask
+
     // Lanes up to three words apart, and one lane's alignment word missing in the first
     // period that the search meets, from a receive reset and from a failed check
     static task test_search();
@@ -2996,6 +3012,32 @@ module rse_top_tb;
         model_job(p, new_job(p, HOP_MIDDLE, 24));
       end
       wait_idle(6000, "jobs after the second search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
+
+      // Miss another lane's alignment word in the search after a failed check: only the check counts
+      $display("[%0t] search: after a failed check, another lane's alignment word missing in the next period", $time);
+      for (int p = 0; p < PORTS; p++) read_counter(p, ADDR_ALIGN_ERRORS, align_before[p]);
+      fork
+        search_break_twice(0, missing[0], (missing[0] + 2) % 4, broken[0], fall_count[0], rise_count[0]);
+        search_break_twice(1, missing[1], (missing[1] + 2) % 4, broken[1], fall_count[1], rise_count[1]);
+        search_break_twice(2, missing[2], (missing[2] + 2) % 4, broken[2], fall_count[2], rise_count[2]);
+        search_break_twice(3, missing[3], (missing[3] + 2) % 4, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready fell %0d and rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 fall_count[p] - broken[p], rise_count[p] - broken[p], align_before[p], align_after);
+        if (fall_count[p] < broken[p] || fall_count[p] > broken[p] + 32)
+          fail($sformatf("port %0d dropped ready %0d words after the broken alignment word", p, fall_count[p] - broken[p]));
+        if (rise_count[p] < broken[p] + 2 * WORDS_PER_PERIOD || rise_count[p] > broken[p] + 2 * WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not two periods later", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for a failed check and the time-out after it", p,
+                         align_after - align_before[p]));
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+      end
+      wait_idle(6000, "jobs after the third search");
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
     endtask
 
