@@ -224,6 +224,7 @@ module rse_port_tb;
   int up_credits = 0;
   bit up_ready = 0;
   bit up_break_align [4] = '{default: 0};
+  logic [79:0] up_align_flip [4] = '{default: '0};
   logic [639:0] up_current = '0;
   logic [1:0] up_sync1 = 0;
   logic [1:0] up_sync2 = 0;
@@ -236,8 +237,9 @@ module rse_port_tb;
     position = up_word_count % WORDS_PER_PERIOD;
     if (position == 0) begin
       for (int l = 0; l < 4; l++) begin
-        up_words[l][index] = up_break_align[l] ? 80'd0 : ALIGN_WORD;
+        up_words[l][index] = up_break_align[l] ? 80'd0 : ALIGN_WORD ^ up_align_flip[l];
         up_break_align[l] = 0;
+        up_align_flip[l] = '0;
       end
     end else begin
       slot_word = (position - 1) % 2;
@@ -794,19 +796,31 @@ module rse_port_tb;
   int expected_crc = 0;
   int expected_sequence = 0;
 
-  // One lane's alignment word lost while locked
-  task automatic make_align_error();
+  // Wait for the receive path to drop ready at a failed alignment check, then relock
+  task automatic wait_relock(input string what);
     int waited;
-    $display("[%0t] counters: alignment word lost on lane 2", $time);
-    up_break_align[2] = 1;
     waited = 0;
     while (rx_credit[1] === 1'b1 && waited < 800) begin
       wait_core(1);
       waited++;
     end
-    if (rx_credit[1] === 1'b1) fail("receive path still ready after a lost alignment word");
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path still ready after %s", what));
     wait_link_ready(1500);
     wait_core(40);
+  endtask
+
+  // One lane's alignment word with one bit flipped while locked, which must fail the check
+  task automatic make_align_near_miss(input int lane, input int position);
+    $display("[%0t] counters: alignment word on lane %0d with bit %0d flipped", $time, lane, position);
+    up_align_flip[lane][position] = 1'b1;
+    wait_relock($sformatf("an alignment word with bit %0d flipped on lane %0d", position, lane));
+  endtask
+
+  // One lane's alignment word lost while locked
+  task automatic make_align_error();
+    $display("[%0t] counters: alignment word lost on lane 2", $time);
+    up_break_align[2] = 1;
+    wait_relock("a lost alignment word");
   endtask
 
   // A middle-hop job whose first flit has one element bit flipped
@@ -925,6 +939,13 @@ module rse_port_tb;
     if (values[3] == 0) fail("TX_DROPPED reads 0 after a ready drop in mid-job");
     clear_and_read(3, gap);
     expect_register(ADDR_JOBS_DONE, 64'(jobs), "JOBS_DONE");
+
+    // Alignment words one bit away from the pattern, one lane at a time
+    make_align_near_miss(0, 22);
+    make_align_near_miss(1, 0);
+    make_align_near_miss(2, 47);
+    make_align_near_miss(3, 79);
+    expect_register(ADDR_ALIGN_ERRORS, 64'd4, "ALIGN_ERRORS");
   endtask
 
   // ------------------------------------------------------------------
