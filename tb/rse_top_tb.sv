@@ -2681,6 +2681,56 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, -1, 0);
     endtask
 
+    // Receive resets on port 0: one while a first-hop job issues, which reads no flit and must
+    // end clean, and one while a middle-hop job waits for its sixth flit, which must end that
+    // job with an error
+    static task restart_receive();
+      job_t job;
+      int kept;
+      int sequence_before;
+      int sequence_after;
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_before);
+
+      // Reset the receive side in the middle of a first-hop job
+      model_job(0, new_job(0, HOP_FIRST, 40));
+      $display("[%0t] restart: receive reset on port 0 in a first-hop job", $time);
+      wait_taken(0, 4, 3000, "of the first-hop job");
+      link_reset(0, 0, 700);
+      wait_ready(0, 2000);
+      wait_idle(6000, "first-hop job across a receive reset");
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_after);
+      $display("  port 0: SEQ_ERRORS %0d -> %0d", sequence_before, sequence_after);
+      if (sequence_after != sequence_before)
+        fail("port 0 counted a sequence error for a first-hop job across a receive reset");
+
+      // Send only the first five flits of a middle-hop job
+      sequence_before = sequence_after;
+      kept = up_queue[0].size() + 5;
+      job = new_job(0, HOP_MIDDLE, 12);
+      job.error_at = 5;
+      model_job(0, job);
+      while (up_queue[0].size() > kept) begin
+        void'(up_queue[0].pop_back());
+        void'(up_queue_index[0].pop_back());
+      end
+      up_enable[0] = 1;
+      $display("[%0t] restart: receive reset on port 0 with a middle-hop job waiting for its sixth flit", $time);
+      wait_taken(0, 5, 3000, "before the receive reset");
+      link_reset(0, 0, 300);
+      wait_ready(0, 2000);
+      wait_idle(6000, "middle-hop job across a receive reset");
+      read_counter(0, ADDR_SEQ_ERRORS, sequence_after);
+      $display("  port 0: SEQ_ERRORS %0d -> %0d", sequence_before, sequence_after);
+      if (sequence_after != sequence_before + 1)
+        fail($sformatf("port 0 counted %0d sequence errors for a middle-hop job ended by a receive reset",
+                       sequence_after - sequence_before));
+
+      // Check the link with a clean middle-hop job
+      model_job(0, new_job(0, HOP_MIDDLE, 8));
+      wait_idle(6000, "middle-hop job after the receive resets");
+      check_counters(0, 0, -1, sequence_after);
+    endtask
+
     static task test_restart();
       restart_transmit();
       restart_core(64);
@@ -2693,6 +2743,8 @@ module rse_top_tb;
         check_counters(p, 0, -1, 0);
         expect_register(p, ADDR_STATUS, 64'hFF_FF02, 64'h08_0C02, "STATUS after the restarts");
       end
+
+      restart_receive();
     endtask
 
     // ------------------------------------------------------------------
@@ -2880,6 +2932,22 @@ module rse_top_tb;
       watch_ready(p, 4 * WORDS_PER_PERIOD, fall_count, rise_count);
     endtask
 
+    // Miss one lane's alignment word while locked, then another lane's in the next period, so
+    // that the search right after the failed check times out
+    static task search_break_twice(input int p, input int first_lane, input int second_lane, output int broken,
+                                   output int fall_count, output int rise_count);
+      wait (up_word_count[p] % WORDS_PER_PERIOD == 20);
+      up_break_align[p][first_lane] = 1;
+      broken = up_word_count[p] + WORDS_PER_PERIOD - 20;
+      fork
+        begin
+          wait (up_word_count[p] >= broken + 20);
+          up_break_align[p][second_lane] = 1;
+        end
+        watch_ready(p, 5 * WORDS_PER_PERIOD, fall_count, rise_count);
+      join
+    endtask
+
     // Lanes up to three words apart, and one lane's alignment word missing in the first
     // period that the search meets, from a receive reset and from a failed check
     static task test_search();
@@ -2944,6 +3012,32 @@ module rse_top_tb;
         model_job(p, new_job(p, HOP_MIDDLE, 24));
       end
       wait_idle(6000, "jobs after the second search");
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
+
+      // Miss another lane's alignment word in the search after a failed check: only the check counts
+      $display("[%0t] search: after a failed check, another lane's alignment word missing in the next period", $time);
+      for (int p = 0; p < PORTS; p++) read_counter(p, ADDR_ALIGN_ERRORS, align_before[p]);
+      fork
+        search_break_twice(0, missing[0], (missing[0] + 2) % 4, broken[0], fall_count[0], rise_count[0]);
+        search_break_twice(1, missing[1], (missing[1] + 2) % 4, broken[1], fall_count[1], rise_count[1]);
+        search_break_twice(2, missing[2], (missing[2] + 2) % 4, broken[2], fall_count[2], rise_count[2]);
+        search_break_twice(3, missing[3], (missing[3] + 2) % 4, broken[3], fall_count[3], rise_count[3]);
+      join
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align_after);
+        $display("  port %0d: ready fell %0d and rose %0d words after the broken alignment word, ALIGN_ERRORS %0d -> %0d", p,
+                 fall_count[p] - broken[p], rise_count[p] - broken[p], align_before[p], align_after);
+        if (fall_count[p] < broken[p] || fall_count[p] > broken[p] + 32)
+          fail($sformatf("port %0d dropped ready %0d words after the broken alignment word", p, fall_count[p] - broken[p]));
+        if (rise_count[p] < broken[p] + 2 * WORDS_PER_PERIOD || rise_count[p] > broken[p] + 2 * WORDS_PER_PERIOD + 32)
+          fail($sformatf("port %0d locked %0d words after the broken alignment word, not two periods later", p,
+                         rise_count[p] - broken[p]));
+        if (align_after != align_before[p] + 1)
+          fail($sformatf("port %0d counted %0d alignment errors for a failed check and the time-out after it", p,
+                         align_after - align_before[p]));
+        model_job(p, new_job(p, HOP_MIDDLE, 24));
+      end
+      wait_idle(6000, "jobs after the third search");
       for (int p = 0; p < PORTS; p++) check_counters(p, 0, align_before[p] + 1, 0);
     endtask
 
