@@ -1375,8 +1375,7 @@ module rse_top_tb;
       if (drain_error_jobs[1] + drain_error_jobs[2] != 0) fail("an exact error job was taken as lenient");
 
       // Lost alignment on an idle link counts exactly one error and the link comes back. The
-      // search that follows times out on the lanes still holding their alignment words, and
-      // that time-out must not count a second error.
+      // failed check drops the four words, so the search that follows counts no second error.
       for (int p = 0; p < PORTS; p++) begin
         cfg_read(p, ADDR_ALIGN_ERRORS, count_before);
         before_align[p] = count_before[31:0];
