@@ -207,7 +207,9 @@ Partition (``rse_port``)
      - in
      - 1, 1, 4, 128
      - ``core_clk``
-     - register access
+     - register access; an access that is not taken must be offered again unchanged, and
+       ``cfg_valid`` may fall between offers (the top offers each access for one cycle and
+       learns from ``cfg_ready`` whether it was taken)
    * - ``cfg_ready``
      - out
      - 1
