@@ -131,7 +131,8 @@ synthesized cells. The size check is the only open item: the locked limits now p
 cells, and the partition is listed in ``signoff/pending``. The mutant check keeps four survivors:
 the three of record 015 (the lane buffer's ``write_binary[3]`` and ``read_live``, the prefetch's
 ``read_ptr[1]``) and a new one, bit 22 of the receive lanes' alignment compare held at 0, which no
-run meets with a word one bit away from the alignment word.
+run then met with a word one bit away from the alignment word (see the top's function checks
+below for the check added since).
 
 The top
 -------
@@ -190,8 +191,17 @@ cannot reach from the ports by its reading of the RTL (the deskew's early flit-r
 block-scale reset value, the infinity sign test and a stuck SRAM write enable), and two new ones:
 ``skew_quiet`` held at 0, which makes a search time-out right after a failed check count, and
 ``job_first_hop`` inverted in the issue logic's restart error, which would end a first-hop job at a
-link restart. No run yet makes either case. These survivors and the partition's new one are
-listed in the README as weaknesses of the bench.
+link restart.
+
+Three checks were added for the new survivors, each seen to fail on a copy of the RTL with its
+mutation made by hand and to pass on the real RTL: receive resets during a first-hop and a
+middle-hop job (run ``resets``, phase ``restart``), a search time-out right after a failed check
+(run ``skew``, phase ``search``), and alignment words one bit from the pattern on each lane
+(partition bench, run ``counters``). The function checks were then run again at both levels
+(``--only lock,design,bench,coverage,mutants -j 2``): all pass, and the survivors are now only
+those of earlier records: at the top the deskew's early flit-register load, the block-scale reset
+value, the infinity sign test and the stuck SRAM write enable; in the partition the prefetch's
+``read_ptr[1]`` and the lane buffer's ``read_live``.
 
 .. list-table:: Top before and after
    :header-rows: 1

@@ -67,9 +67,9 @@ partitions' `scan_mode` pins; the static IR drop and lvs, last run on record 013
 top's timing audit, a 'tool:' row, which needs a session of its own with the machine to itself;
 and the top's drc and routing checks, not run on this layout. At both levels: the cell count
 against the plan (the size check), and the throughput goal at port 3 (0.971 against 0.98). The
-mutant checks pass at both levels, but three new mutants survive that no run yet meets: bit 22
-of the receive lanes' alignment compare held at 0 (partition), a search time-out right after a
-failed check counted, and a first-hop job ended at a link restart (top), record 016.
+mutant checks pass at both levels and keep only the survivors of earlier records that the bench
+cannot reach from the ports by its reading of the RTL (two in the partition, four at the top,
+record 016); these readings are not proved.
 
 The top's crowding has one cause that record 015 traces: each partition brings 996 pins out on
 95.5 um of its 220.9 um north edge, under an 11.9 um strip that also holds the buffers' registers
