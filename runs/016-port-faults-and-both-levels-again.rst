@@ -244,11 +244,31 @@ passes at FF and in mode shift. Flat timing misses setup in mode func at SS by 1
 by 10.65 ps at SS and 17.30 ps at FF in mode func, and by 142.70 ps at SS and 74.29 ps at FF in
 mode shift.
 
+The top's layout and logic checks (``--only size,placement,macros,structure,crossings,equiv,
+grid,power,lvs,ir,rtl -j 4``)::
+
+    OPEN  size         1 of 2 items passed, 37 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  placement    4 of 4 items passed, 165 s
+    PASS  crossings    4 of 4 items passed, 272 s
+    PASS  rtl          6 of 6 items passed, 335 s
+    PASS  grid         7 of 7 items passed, 469 s
+    PASS  power        23 of 23 items passed, 940 s
+    PASS  macros       11 of 11 items passed, 974 s
+    OPEN  lvs          6 of 7 items passed, 2213 s
+            fail shorts: 475 shorts: _020945_ to net47374 to net57854, _028200_ to net49578, ...
+
+    OPEN  ir
+            fail drop/VDD: 13.302 % (at most 2), 93.1 mV at rebuffer28514 (608.148, 318.87)
+            fail drop/VSS: 11.362 % (at most 2), 79.5 mV at u_buf2.u_stage_set0_sram3.u_macro (423.512, 242.784)
+    SIGNOFF PARTIAL rse_top (not signed off): 8 passed; open: size, ir, lvs
+
+The static drop is that of record 013's layout within 0.1%, on the same grid.
+
 Not run
 -------
 
-On the top's new layout: sign-off's layout checks (drc, lvs, routing, grid, ir, placement,
-macros), its logic checks (size, structure, crossings, equiv, rtl, gatesim) and its timing audit
+On the top's new layout: sign-off's drc, routing and gatesim checks, and its timing audit
 (clocks, sdc, constrained, exceptions), which needs a session of its own with the machine to
-itself (the 'tool:' rows). The top's IR drop and lvs figures in ``signoff/pending`` stay those of
-record 013. The bench ran one seed.
+itself (the 'tool:' rows). The bench ran one seed.

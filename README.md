@@ -33,9 +33,9 @@ every open item stands in `signoff/pending`.
 The partition `rse_port` passes every sign-off check but one in its full run with `--record`
 (record 016): the size check, since the limits now plan 70,000 cells a partition and the
 partition synthesizes to 120,269. Its verdict is therefore SIGNOFF OPEN, and it is **not signed
-off**. The top `rse_top` is **not signed off**: sign-off's timing checks were run on its new
-layout, and its function checks (lock, design, bench, coverage, mutants) as CI runs them; its
-layout checks and its timing audit were not run on this layout.
+off**. The top `rse_top` is **not signed off**: sign-off's timing, function and most layout and logic
+checks were run on its new layout; its drc, routing and gatesim checks and its timing audit were
+not.
 
 Closed:
 
@@ -48,9 +48,10 @@ Closed:
 * the partition in sign-off: setup and hold in both modes at SS, TT and FF (30 items), electrical,
   drc, lvs, grid, ir, power, routing, crossings, equivalence, rtl, gatesim, bench (twelve runs and
   the partition bench), coverage and mutants; no router violation and no wiring fault;
-* the top in sign-off: hold in mode func and the output budgets at every corner, setup at TT and
-  FF, capacitance; the top's global route ends with 1 overflowed edge, now that port 3's pipeline
-  flops keep their region through the scan swap;
+* the top in sign-off on its new layout: hold in mode func and the output budgets at every
+  corner, setup at TT and FF, capacitance, placement, macros, grid, power, structure, crossings,
+  equivalence and rtl; the top's global route ends with 1 overflowed edge, now that port 3's
+  pipeline flops keep their region through the scan swap;
 * the floorplan and scan check on both placed levels, with the new item that pairs every
   synchronizer first stage with its second; the scan shift simulation and the equivalence of both
   routed netlists; the Gray-bus report and the layout figures of both levels;
@@ -63,8 +64,8 @@ scan hops between the buffers' SRAM write-data registers), and in flat timing (-
 mode func, -142.70 ps at SS in mode shift); `core_clk` at 755.0 ps against 650 ps with 157.4 ps
 of skew across the levels at SS; 4,237 router violations and 1 routing loop, nearly all over the
 west halves of `u_port1`'s and `u_port2`'s north pins; 33 pins over their slew limits, worst the
-partitions' `scan_mode` pins; the static IR drop and lvs, last run on record 013's layout; the
-top's timing audit, a 'tool:' row, which needs a session of its own with the machine to itself;
+partitions' `scan_mode` pins; lvs, which traces 475 shorts from the router's; the static IR
+drop (13.30% on VDD and 11.36% on VSS against 2%); the top's timing audit, a 'tool:' row, which needs a session of its own with the machine to itself;
 and the top's drc and routing checks, not run on this layout. At both levels: the cell count
 against the plan (the size check), and the throughput goal at port 3 (0.971 against 0.98). The
 mutant checks pass at both levels and keep only the survivors of earlier records that the bench
@@ -101,7 +102,7 @@ failing test as their reason (run table, `runs/runs.rst`).
 | `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 755.0 ps to every register and SRAM clock pin of both levels and 157.4 ps across levels, **open**; 28.2 ps in each partition; at FF 488.3 ps and 116.9 ps | `make reports` (clock trees), record 016 |
 | Receive and transmit clock trees | 380 ps, 60 ps | 150.0 to 196.4 ps from the partition pin at SS, at most 7.5 ps of skew | `make reports` (clock trees), record 016 |
 | Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 230.5 ps per bit and 43.0 ps spread at SS, 104.6 ps and 18.0 ps at FF, on the final files of both levels; six buses per port, not ten (the lane buffers have no write-side full check, so no read pointer crosses back) | `make reports` (Gray buses), record 016 |
-| Static IR drop | 1% partition, 2% top | partition within its 1% (sign-off ir passes, record 016); top 13.39% on VDD (93.8 mV) and 11.36% on VSS (79.5 mV) on record 013's layout, with the same grid, **open** | sign-off ir, records 016 and 013 |
+| Static IR drop | 1% partition, 2% top | partition 0.99% (6.9 mV, sign-off ir passes); top 13.30% on VDD (93.1 mV) and 11.36% on VSS (79.5 mV), **open**; a grid study estimates 10.8% and 9.4% for the best grid that still routes | sign-off ir, record 016; study, record 015 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 016 |
 | Line and branch coverage | 90% each | partition 99.8% of lines (836 of 838) and 99.2% of branches (367 of 370) | sign-off coverage check, record 016 |
 | Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,757), 34 at the top (own two of 11,414); every chain shifts in simulation | floorplan and scan check, `make scan-sim`, record 016 |
