@@ -1,4 +1,4 @@
-// Partition testbench of the configuration bus
+// Partition testbench of the configuration bus and the sequence check
 
 `timescale 1ps / 1ps
 
@@ -29,6 +29,7 @@ module rse_port_tb;
   localparam logic [3:0] ADDR_SEQ_ERRORS = 4'h5;
   localparam logic [3:0] ADDR_TX_DROPPED = 4'h6;
   localparam logic [3:0] ADDR_JOBS_DONE = 4'h7;
+  localparam logic [3:0] ADDR_FLITS_ISSUED = 4'h8;
   localparam logic [3:0] ADDR_DESCRIPTOR = 4'hF;
 
   typedef struct packed {
@@ -267,8 +268,13 @@ module rse_port_tb;
   end
 
   // Upstream credit count, kept as a sending engine keeps it
+  int credit_toggles = 0;
+  logic credit_last = 0;
+
   always @(posedge core_clk) begin
     logic [1:0] synced;
+    if (!quiet && rx_credit[0] !== credit_last) credit_toggles++;
+    credit_last = rx_credit[0];
     synced = up_sync1;
     if (synced[1] && !up_sync2[1]) up_credits = CREDITS;
     if (up_sync2[1] && synced[1] && synced[0] != up_sync2[0]) up_credits++;
@@ -379,6 +385,8 @@ module rse_port_tb;
   // Staging words, returned in request order
   // ------------------------------------------------------------------
   stage_word_t stage_queue [$];
+  int stage_return_edge [$];
+  int stage_allowed = -1;
   int stage_due [$];
   bit stage_open = 0;
   int stage_returned = 0;
@@ -388,12 +396,14 @@ module rse_port_tb;
       stage_due.push_back(core_edge + STAGE_LATENCY);
       if (stage_due.size() > PREFETCH) fail($sformatf("%0d staging words requested and not returned", stage_due.size()));
     end
-    if (stage_open && stage_due.size() > 0 && stage_due[0] <= core_edge && stage_queue.size() > 0) begin
+    if (stage_open && stage_due.size() > 0 && stage_due[0] <= core_edge && stage_queue.size() > 0
+        && (stage_allowed < 0 || stage_returned < stage_allowed)) begin
       void'(stage_due.pop_front());
       stage_valid <= 1;
       stage_first <= stage_queue[0].first;
       stage_data <= stage_queue[0].data;
       void'(stage_queue.pop_front());
+      stage_return_edge.push_back(core_edge);
       stage_returned++;
     end else begin
       stage_valid <= 0;
@@ -451,6 +461,8 @@ module rse_port_tb;
   logic [63:0] read_value [int];
   int next_tag = 0;
   int descriptors_taken = 0;
+  int offer_period = 1;
+  int offer_phase = 0;
 
   always @(posedge core_clk) begin
     read_t read;
@@ -477,8 +489,8 @@ module rse_port_tb;
       end
     end
 
-    // Offer the next access
-    if (cfg_queue.size() > 0) begin
+    // Offer the next access, in every cycle or once in every offer_period cycles
+    if (cfg_queue.size() > 0 && core_edge % offer_period == offer_phase) begin
       if (!offered_edge.exists(int'(cfg_queue[0].tag))) offered_edge[int'(cfg_queue[0].tag)] = core_edge + 1;
       cfg_valid <= 1;
       cfg_write <= cfg_queue[0].write;
@@ -619,37 +631,63 @@ module rse_port_tb;
     return job;
   endfunction
 
-  // Queue a job's staging words, its incoming flits and its expected results
-  task automatic plan_job(input job_t job);
+  // The flit that a middle hop sends for each flit it did not issue after ending with an error
+  function automatic logic [639:0] poisoned_flit(input job_t job, input int index);
+    logic [639:0] flit;
+    flit = '0;
+    flit[79:0] = rse_numerics::make_header(job.id, index[15:0], job.user);
+    for (int block = 0; block < 2; block++) begin
+      for (int j = 0; j < 32; j++) flit[80 + 264 * block + 8 * j +: 8] = 8'h7F;
+      flit[80 + 264 * block + 256 +: 8] = 8'hFF;
+    end
+    return rse_numerics::with_crc(flit);
+  endfunction
+
+  // Queue a job's staging words and its expected results, for the flits that it takes. A job
+  // that ends with an error at error_at drains one error word, and a middle hop then sends its
+  // remaining flits poisoned.
+  task automatic expect_job(input job_t job, input logic [639:0] in_flits[$], input int error_at);
     logic [511:0] stage[4];
     logic [31:0] lfsr[16];
     logic [639:0] in_flit;
     logic [639:0] out_flit;
     logic [255:0] drain[4];
+    bit ended;
+    ended = 0;
     for (int l = 0; l < 16; l++) lfsr[l] = rse_numerics::lfsr_seed(job.seed, l);
     for (int index = 0; index < job.length; index++) begin
       for (int g = 0; g < 4; g++) begin
         stage[g] = random_stage();
         stage_queue.push_back('{data: stage[g], first: index == 0 && g == 0});
       end
-      in_flit = '0;
-      if (job.hop != HOP_FIRST) begin
-        in_flit = incoming_flit(job, index);
-        if (index == job.bad_index_at) in_flit = rse_numerics::with_crc({in_flit[639:40], in_flit[39:24] + 16'd1, in_flit[23:0]});
-        if (index == job.crc_error_at) in_flit[80 + 8 * 5 + 2] = ~in_flit[80 + 8 * 5 + 2];
-        up_queue.push_back(in_flit);
-      end
-
-      // A sequence mismatch ends the job with one error word
-      if (index == job.bad_index_at) begin
+      if (index == error_at) begin
         exp_drain.push_back('{data: '0, last: 1, error: 1});
-        break;
+        ended = 1;
       end
+      if (ended) begin
+        if (job.hop == HOP_MIDDLE) exp_tx.push_back('{flit: poisoned_flit(job, index), lenient: job.lenient});
+        continue;
+      end
+      in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
       rse_numerics::reduce_flit(in_flit, stage, job.hop, lfsr, rse_numerics::make_header(job.id, index[15:0], job.user),
                                 out_flit, drain);
       for (int g = 0; g < 4; g++) exp_drain.push_back('{data: drain[g], last: index == job.length - 1 && g == 3, error: 0});
       exp_tx.push_back('{flit: out_flit, lenient: job.lenient});
     end
+  endtask
+
+  // Queue a job's staging words, its incoming flits and its expected results
+  task automatic plan_job(input job_t job);
+    logic [639:0] in_flits[$];
+    logic [639:0] in_flit;
+    for (int index = 0; index < job.length && job.hop != HOP_FIRST; index++) begin
+      in_flit = incoming_flit(job, index);
+      if (index == job.bad_index_at) in_flit = rse_numerics::with_crc({in_flit[639:40], in_flit[39:24] + 16'd1, in_flit[23:0]});
+      if (index == job.crc_error_at) in_flit[80 + 8 * 5 + 2] = ~in_flit[80 + 8 * 5 + 2];
+      in_flits.push_back(in_flit);
+      up_queue.push_back(in_flit);
+    end
+    expect_job(job, in_flits, job.bad_index_at);
   endtask
 
   // ------------------------------------------------------------------
@@ -949,6 +987,153 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // descriptors: a held descriptor write offered once in every few cycles
+  // ------------------------------------------------------------------
+  // Four pending, then a STATUS read and a CONTROL write, then a fifth descriptor write, each
+  // offered once every period cycles with cfg_valid low in between. The read and the write must
+  // be taken by their second offer. The fifth must wait while four are pending and be taken
+  // soon after the first job starts, whichever cycles the offers fall on. Only the first job's
+  // staging words are returned, so that no second job can free a slot, and they are returned
+  // after a delay of 0 or 1 cycles, which sets the first job's start against the offers.
+  task automatic held_round(input int period, input int phase, input int delay);
+    job_t jobs[5];
+    int tags[5];
+    int tag;
+    int status_tag;
+    int base;
+    int first_edge;
+    int start_edge;
+    int limit;
+    int pending;
+    logic [63:0] value;
+    for (int k = 0; k < 5; k++) jobs[k] = new_job(HOP_FIRST, 1);
+    stage_open = 0;
+    for (int k = 0; k < 5; k++) plan_job(jobs[k]);
+    descriptors_taken = 0;
+    for (int k = 0; k < 4; k++) tags[k] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[k]));
+    wait_taken(tags[3], 50, "fourth descriptor write");
+    @(negedge core_clk);
+    offer_period = period;
+    offer_phase = phase;
+    $display("[%0t] descriptors: four pending, accesses offered once every %0d cycles from phase %0d, staging words %0d cycles late",
+             $time, period, phase, delay);
+
+    // Reads and CONTROL writes pass with four pending
+    tag = cfg_push(0, ADDR_STATUS, '0);
+    wait_read(tag, "STATUS", value);
+    if (taken_edge[tag] - offered_edge[tag] > period)
+      fail($sformatf("STATUS read offered every %0d cycles with four pending taken %0d cycles after its first offer", period,
+                     taken_edge[tag] - offered_edge[tag]));
+    if (value[5:3] != 4) fail($sformatf("STATUS[5:3] reads %0d with four pending", value[5:3]));
+    tag = cfg_push(1, ADDR_CONTROL, 128'h1);
+    wait_taken(tag, 20 * period, "CONTROL write with four pending");
+    if (taken_edge[tag] - offered_edge[tag] > period)
+      fail($sformatf("CONTROL write offered every %0d cycles with four pending taken %0d cycles after its first offer", period,
+                     taken_edge[tag] - offered_edge[tag]));
+
+    // The fifth descriptor write waits while no job can start
+    tags[4] = cfg_push(1, ADDR_DESCRIPTOR, descriptor(jobs[4]));
+    status_tag = cfg_push(0, ADDR_STATUS, '0);
+    wait_core(100);
+    if (descriptors_taken > 4) fail($sformatf("fifth descriptor write taken with four pending, offered every %0d cycles", period));
+
+    // Return the staging words; the first job starts once its four words are in
+    repeat (delay) @(posedge core_clk);
+    #(1);
+    base = stage_return_edge.size();
+    stage_allowed = stage_returned + 4;
+    stage_open = 1;
+    while (stage_return_edge.size() < base + 4) @(posedge core_clk);
+    first_edge = stage_return_edge[base];
+    start_edge = stage_return_edge[base + 3];
+    limit = start_edge + period + 12;
+    while (!taken_edge.exists(tags[4]) && core_edge <= limit) @(posedge core_clk);
+    if (!taken_edge.exists(tags[4])) begin
+      fail($sformatf("fifth descriptor write offered every %0d cycles from phase %0d not taken within %0d cycles of the first job's fourth staging word",
+                     period, phase, period + 12));
+    end else begin
+      $display("[%0t] descriptors: fifth write taken at edge %0d, %0d cycles after the fourth staging word", $time,
+               taken_edge[tags[4]], taken_edge[tags[4]] - start_edge);
+      if (taken_edge[tags[4]] <= first_edge) fail("fifth descriptor write taken before the first job could start");
+    end
+    stage_allowed = -1;
+    wait_taken(tags[4], 2000, "fifth descriptor write");
+    wait_read(status_tag, "STATUS", value);
+    if (value[5:3] > 4) fail($sformatf("STATUS[5:3] reads %0d pending descriptors, more than 4", value[5:3]));
+    @(negedge core_clk);
+    offer_period = 1;
+    offer_phase = 0;
+    wait_idle(4000, $sformatf("jobs with offers every %0d cycles", period));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d after every job ended", pending));
+  endtask
+
+  task automatic test_held_offers();
+    logic [63:0] jobs;
+    cfg_read_register(ADDR_JOBS_DONE, jobs);
+    for (int period = 2; period <= 6; period += 2) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        held_round(period, phase, 0);
+        held_round(period, phase, 1);
+      end
+    end
+    expect_register(ADDR_JOBS_DONE, jobs + 64'd60, "JOBS_DONE");
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequence: discards after a sequence error
+  // ------------------------------------------------------------------
+  // Middle-hop jobs X, Y, Z and W of 5, 1, 2 and 2 flits. X#0 is lost and X#2 has one element
+  // bit flipped, so X ends with an error at X#1 and sends its five flits poisoned. X#2 to X#4
+  // still name X and are discarded, and Y, Z and W run clean.
+  task automatic test_sequence();
+    job_t jobs[4];
+    int lengths[4] = '{5, 1, 2, 2};
+    logic [639:0] flits[4][$];
+    logic [639:0] none[$];
+    logic [63:0] counts_before[4];
+    logic [63:0] status;
+    int toggles_before;
+    int sent;
+    cfg_read_register(ADDR_CRC_ERRORS, counts_before[0]);
+    cfg_read_register(ADDR_SEQ_ERRORS, counts_before[1]);
+    cfg_read_register(ADDR_JOBS_DONE, counts_before[2]);
+    cfg_read_register(ADDR_FLITS_ISSUED, counts_before[3]);
+    for (int k = 0; k < 4; k++) begin
+      jobs[k] = new_job(HOP_MIDDLE, lengths[k]);
+      for (int index = 0; index < lengths[k]; index++) flits[k].push_back(incoming_flit(jobs[k], index));
+    end
+    expect_job(jobs[0], none, 0);
+    for (int k = 1; k < 4; k++) expect_job(jobs[k], flits[k], -1);
+    for (int k = 0; k < 4; k++) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
+
+    // Send X#1, X#2 with a flipped element bit, X#3, X#4, then Y, Z and W whole
+    flits[0][2][80 + 8 * 9 + 4] = ~flits[0][2][80 + 8 * 9 + 4];
+    toggles_before = credit_toggles;
+    sent = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int index = (k == 0) ? 1 : 0; index < lengths[k]; index++) begin
+        up_queue.push_back(flits[k][index]);
+        sent++;
+      end
+    end
+    $display("[%0t] sequence: X of 5 flits without X#0 and with a bad CRC on X#2, then Y, Z and W", $time);
+    wait_idle(4000, "jobs after the sequence error");
+
+    // Every flit left the queue with its credit
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] sequence: %0d credits returned for %0d flits, receive queue %0d, upstream holds %0d credits", $time,
+             credit_toggles - toggles_before, sent, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != sent) fail($sformatf("%0d credits returned for %0d flits", credit_toggles - toggles_before, sent));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != CREDITS) fail($sformatf("upstream holds %0d credits once idle", up_credits));
+    expect_register(ADDR_CRC_ERRORS, counts_before[0] + 64'd1, "CRC_ERRORS");
+    expect_register(ADDR_SEQ_ERRORS, counts_before[1] + 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_JOBS_DONE, counts_before[2] + 64'd4, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, counts_before[3] + 64'd5, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
@@ -965,8 +1150,12 @@ module rse_port_tb;
 
     bring_up();
     case (test_name)
-      "descriptors": test_descriptors($test$plusargs("fifth_after_start"));
+      "descriptors": begin
+        test_descriptors($test$plusargs("fifth_after_start"));
+        test_held_offers();
+      end
       "counters": test_counters(gap);
+      "sequence": test_sequence();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -447,6 +447,14 @@ module rse_top_tb;
     return rse_numerics::with_crc(flit);
   endfunction
 
+  // The flit that a middle hop sends for each flit it did not issue after ending with an error
+  function automatic logic [639:0] poisoned_flit(input logic [15:0] job, input int index, input logic [39:0] user);
+    logic [639:0] flit;
+    flit = '0;
+    flit[79:0] = rse_numerics::make_header(job, index[15:0], user);
+    return down_nan_flit(flit);
+  endfunction
+
   task automatic receive_flit(input int p, input logic [639:0] flit, input int edge_word0);
     tx_expect_t front;
     int issue;
@@ -641,6 +649,7 @@ module rse_top_tb;
   // Fill channel drivers
   // ------------------------------------------------------------------
   logic [511:0] fill_queue [PORTS][$];
+  logic [511:0] held_fill [PORTS][$];
   int fill_gap [PORTS] = '{default: 0};
   bit fill_hold [PORTS] = '{default: 0};
 
@@ -692,6 +701,7 @@ module rse_top_tb;
   int drain_stall [PORTS] = '{default: 0};
   bit drain_hold [PORTS] = '{default: 0};
   longint drain_word_time [PORTS][$];
+  longint error_word_time [PORTS] = '{default: 0};
 
   task automatic drain_restart(input int p);
     drain_remaining[p] = 0;
@@ -701,6 +711,7 @@ module rse_top_tb;
     drain_expect_t front;
     logic [15:0] job;
     if (quiet[p]) return;
+    if (last_of_packet && drain_end_flag[p] && drain_error_flag[p]) error_word_time[p] = $time;
     drain_word_time[p].push_back($time);
     drain_words[p]++;
     if (exp_drain[p].size() == 0) begin
@@ -790,6 +801,8 @@ module rse_top_tb;
     int error_at;
     bit lenient;
     int numerics;
+    bit hold_rest;
+    int first_part;
   } job_t;
 
   // Stimulus generators, kept in a class so that they are compiled once
@@ -934,22 +947,30 @@ module rse_top_tb;
   // once instead of inlined at each call
   class bench_sequence;
 
-    // Fill beats of a job: its descriptor, then its staging packets
+    // Fill beats of a job: its descriptor, then its staging packets. A job may keep the packets
+    // after its first flits back, in held_fill, for the run to release.
     static task push_fill(input int p, input job_t job, input logic [511:0] stage_words[$]);
       logic [511:0] header;
       int offset;
       int count;
+      int part_end;
       fill_queue[p].push_back(cfg_write_beat(ADDR_DESCRIPTOR, bench_stimulus::descriptor(job)));
       offset = 0;
       while (offset < stage_words.size()) begin
-        count = stage_words.size() - offset;
+        part_end = (job.hold_rest && offset < 4 * job.first_part) ? 4 * job.first_part : stage_words.size();
+        count = part_end - offset;
         if (count > 256) count = 256;
         header = '0;
         header[3:0] = 4'h1;
         header[11:4] = 8'(count - 1);
         header[16] = (offset == 0);
-        fill_queue[p].push_back(header);
-        for (int k = 0; k < count; k++) fill_queue[p].push_back(stage_words[offset + k]);
+        if (job.hold_rest && offset >= 4 * job.first_part) begin
+          held_fill[p].push_back(header);
+          for (int k = 0; k < count; k++) held_fill[p].push_back(stage_words[offset + k]);
+        end else begin
+          fill_queue[p].push_back(header);
+          for (int k = 0; k < count; k++) fill_queue[p].push_back(stage_words[offset + k]);
+        end
         offset += count;
       end
     endtask
@@ -974,14 +995,23 @@ module rse_top_tb;
           stage[g] = bench_stimulus::stage_for(job, index, g);
           stage_words.push_back(stage[g]);
         end
-        if (ended) continue;
-        in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
         if (job.error_at == index) begin
           word = '{data: '0, last: 1, error: 1, lenient: 0, job: job.id};
           exp_drain[p].push_back(word);
           ended = 1;
+        end
+
+        // A middle hop that ended with an error sends its remaining flits poisoned
+        if (ended) begin
+          if (job.hop == HOP_MIDDLE) begin
+            out_flit = poisoned_flit(job.id, index, job.user);
+            out_flits.push_back(out_flit);
+            sent = '{flit: out_flit, lenient: job.lenient, job: job.id};
+            exp_tx[p].push_back(sent);
+          end
           continue;
         end
+        in_flit = (job.hop == HOP_FIRST) ? '0 : in_flits[index];
         rse_numerics::reduce_flit(in_flit, stage, job.hop, lfsr, rse_numerics::make_header(job.id, index[15:0], job.user),
                                   out_flit, drain);
         for (int g = 0; g < 4; g++) begin
@@ -1029,6 +1059,8 @@ module rse_top_tb;
       job.error_at = -1;
       job.lenient = 0;
       job.numerics = 0;
+      job.hold_rest = 0;
+      job.first_part = 0;
       job_serial[p]++;
       return job;
     endfunction
@@ -1112,6 +1144,7 @@ module rse_top_tb;
         foreach (exp_tx[p][k]) exp_tx[p][k].lenient = 1;
         exp_drain[p].delete();
         fill_queue[p].delete();
+        held_fill[p].delete();
         read_data[p].delete();
         read_addr[p].delete();
         drain_restart(p);
@@ -1979,6 +2012,99 @@ module rse_top_tb;
       if (next) plan_job(p, following, next_flits, out_flits);
     endtask
 
+    // Send a job's flits with each one lost or given a flipped payload bit at random, and plan
+    // it exactly if every flit arrives whole
+    static task model_lossy_job(input int p, input job_t job, input int loss_percent, input int crc_percent,
+                                output int sent, output int corrupted);
+      logic [639:0] flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] flit;
+      int fate [$];
+      int position;
+      sent = 0;
+      corrupted = 0;
+      for (int index = 0; index < job.length; index++) begin
+        flits.push_back(bench_stimulus::incoming_flit(job, index));
+        if ($urandom_range(99) < loss_percent) fate.push_back(1);
+        else if ($urandom_range(99) < crc_percent) fate.push_back(2);
+        else fate.push_back(0);
+      end
+      foreach (flits[index]) begin
+        if (fate[index] == 1) continue;
+        flit = flits[index];
+        if (fate[index] == 2) begin
+          position = $urandom_range(607, 80);
+          flit[position] = ~flit[position];
+          corrupted++;
+        end
+        up_queue[p].push_back(flit);
+        up_queue_index[p].push_back(index);
+        sent++;
+      end
+      job.lenient = (sent != job.length || corrupted != 0);
+      if (verbose) begin
+        $write("  port %0d job %h, %s hop, flits:", p, job.id, (job.hop == HOP_LAST) ? "last" : "middle");
+        foreach (fate[index]) $write(" %s", (fate[index] == 1) ? "lost" : ((fate[index] == 2) ? "crc" : "ok"));
+        $write("\n");
+      end
+      plan_job(p, job, flits, out_flits);
+    endtask
+
+    // Middle- and last-hop jobs of 1 to 8 flits on every port, with flits lost and flits whose
+    // CRC fails at random. The last job is always whole, so that every job before it can end.
+    static task test_lossy();
+      int jobs_per_port;
+      job_t job;
+      int sent;
+      int corrupted;
+      int flits [PORTS];
+      int crc_flits [PORTS];
+      int whole [PORTS];
+      int middle_flits [PORTS];
+      int toggles_before [PORTS];
+      int received_before [PORTS];
+      int count;
+      jobs_per_port = 14;
+      for (int p = 0; p < PORTS; p++) begin
+        flits[p] = 0;
+        crc_flits[p] = 0;
+        whole[p] = 0;
+        middle_flits[p] = 0;
+        toggles_before[p] = toggle_edge[p].size();
+        received_before[p] = down_received[p];
+        for (int k = 0; k < jobs_per_port; k++) begin
+          job = new_job(p, ($urandom_range(3) == 0) ? HOP_LAST : HOP_MIDDLE, 1 + $urandom_range(7));
+          if (k == jobs_per_port - 1) model_lossy_job(p, job, 0, 0, sent, corrupted);
+          else model_lossy_job(p, job, 8, 8, sent, corrupted);
+          flits[p] += sent;
+          crc_flits[p] += corrupted;
+          if (sent == job.length && corrupted == 0) whole[p]++;
+          if (job.hop == HOP_MIDDLE) middle_flits[p] += job.length;
+        end
+        up_enable[p] = 1;
+        $display("  port %0d: %0d jobs, %0d of them whole, %0d flits sent, %0d with a bad CRC", p, jobs_per_port, whole[p],
+                 flits[p], crc_flits[p]);
+      end
+      $display("[%0t] lossy: random lost flits and CRC errors on every port", $time);
+      wait_idle(20000, "jobs with random losses");
+
+      // Every flit left the queue with its credit, and every middle hop sent all of its flits
+      for (int p = 0; p < PORTS; p++) begin
+        $display("  port %0d: %0d credit toggles for %0d flits, %0d of %0d middle-hop flits sent, %0d jobs ended with an error",
+                 p, toggle_edge[p].size() - toggles_before[p], flits[p], down_received[p] - received_before[p],
+                 middle_flits[p], drain_error_jobs[p]);
+        if (toggle_edge[p].size() - toggles_before[p] != flits[p])
+          fail($sformatf("port %0d returned %0d credits for %0d flits", p, toggle_edge[p].size() - toggles_before[p], flits[p]));
+        if (down_received[p] - received_before[p] != middle_flits[p] || down_skipped[p] != 0)
+          fail($sformatf("port %0d sent %0d of the %0d flits of its middle-hop jobs", p,
+                         down_received[p] - received_before[p], middle_flits[p]));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, crc_flits[p], 0, drain_error_jobs[p]);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_per_port), "JOBS_DONE");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
+      end
+    endtask
+
     static task test_sequence();
       job_t none;
       int words_before;
@@ -2262,8 +2388,125 @@ module rse_top_tb;
       end
     endtask
 
-    // Middle-hop jobs J, K and L: J#0 is lost and J#2 fails its CRC, so K takes J#2 as its
-    // flit 0 and then fails its own check on K#0
+    // Middle-hop job M of one flit, held upstream, and first-hop jobs A to D. D's descriptor
+    // write reaches the port with four pending and must be taken once M's flit arrives and M
+    // starts. The release moves by a core cycle from port to port and from try to try, so that
+    // M's start meets the top's offers of D in both phases.
+    static task pending_port(input int p, input int attempt, output bit stuck);
+      job_t job;
+      logic [511:0] descriptors [5];
+      logic [511:0] stage_beats [$];
+      int stage_start [6];
+      int behind;
+      int toggles;
+      int issue_edge;
+      int waited;
+      bit moved;
+      stuck = 0;
+      moved = 0;
+      wait_fill_empty(p);
+      @(negedge core_clk);
+      up_enable[p] = 0;
+      for (int k = 0; k < 5; k++) begin
+        job = new_job(p, (k == 0) ? HOP_MIDDLE : HOP_FIRST, (k == 0) ? 1 : 2);
+        model_job(p, job);
+        descriptors[k] = fill_queue[p].pop_front();
+        stage_start[k] = stage_beats.size();
+        while (fill_queue[p].size() > 0) stage_beats.push_back(fill_queue[p].pop_front());
+      end
+      stage_start[5] = stage_beats.size();
+
+      // Write M, then the descriptors of A to D, then the staging packets of A to D
+      fill_queue[p].push_back(descriptors[0]);
+      for (int i = stage_start[0]; i < stage_start[1]; i++) fill_queue[p].push_back(stage_beats[i]);
+      for (int k = 1; k < 5; k++) fill_queue[p].push_back(descriptors[k]);
+      for (int i = stage_start[1]; i < stage_start[5]; i++) fill_queue[p].push_back(stage_beats[i]);
+      behind = stage_start[5] - stage_start[1];
+
+      // Wait for the fill channel to take D's write and hold the beats behind it
+      waited = 0;
+      while (fill_queue[p].size() > behind && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (fill_queue[p].size() != behind) begin
+        fail($sformatf("port %0d try %0d: the fill channel did not reach D's write, %0d beats left", p, attempt,
+                       fill_queue[p].size()));
+        stuck = 1;
+        return;
+      end
+
+      // Nothing behind D may go in while four are pending
+      repeat (423 + (p + 2 * attempt) % 5) begin
+        @(posedge core_clk);
+        if (fill_queue[p].size() < behind) moved = 1;
+      end
+      if (moved) fail($sformatf("port %0d try %0d: a beat behind D's write was taken with four pending", p, attempt));
+
+      // Release M's flit and time D against M's start
+      toggles = toggle_edge[p].size();
+      up_enable[p] = 1;
+      waited = 0;
+      while (toggle_edge[p].size() == toggles && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (toggle_edge[p].size() == toggles) begin
+        fail($sformatf("port %0d try %0d: M did not take its flit", p, attempt));
+        stuck = 1;
+        return;
+      end
+      issue_edge = toggle_edge[p][toggles];
+      waited = 0;
+      while (fill_queue[p].size() == behind && waited < 64) begin
+        wait_core(1);
+        waited++;
+      end
+      if (fill_queue[p].size() == behind) begin
+        fail($sformatf("port %0d try %0d: D's write not taken within 64 cycles of M's start (edge %0d)", p, attempt,
+                       issue_edge));
+        stuck = 1;
+      end else begin
+        $display("  port %0d try %0d: the beat behind D's write went in %0d cycles after M's start", p, attempt,
+                 core_edges - 1 - issue_edge);
+      end
+    endtask
+
+    static task test_pending();
+      bit stuck [PORTS];
+      bit any_stuck;
+      int jobs [PORTS];
+      for (int p = 0; p < PORTS; p++) jobs[p] = 0;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        $display("[%0t] pending: try %0d, M held upstream, D's write offered with four pending", $time, attempt);
+        fork
+          pending_port(0, attempt, stuck[0]);
+          pending_port(1, attempt, stuck[1]);
+          pending_port(2, attempt, stuck[2]);
+          pending_port(3, attempt, stuck[3]);
+        join
+        any_stuck = 0;
+        for (int p = 0; p < PORTS; p++) if (stuck[p]) any_stuck = 1;
+
+        // A port stuck on D is recovered by a core reset, as in the field
+        if (any_stuck) begin
+          restore_settings();
+          core_reset_all();
+          for (int p = 0; p < PORTS; p++) jobs[p] = 0;
+          continue;
+        end
+        wait_idle(6000, $sformatf("jobs M and A to D, try %0d", attempt));
+        for (int p = 0; p < PORTS; p++) begin
+          jobs[p] += 5;
+          expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs[p]), "JOBS_DONE");
+          expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
+        end
+      end
+      for (int p = 0; p < PORTS; p++) check_counters(p, 0, 0, 0);
+    endtask
+
+    // Middle-hop jobs J, K and L: J#0 is lost and J#2 fails its CRC. J#2 still names J, so it is
+    // discarded with J's other flits, and K and L run clean.
     static task plan_crc_after_error(input int p);
       job_t first_job;
       job_t second_job;
@@ -2271,7 +2514,6 @@ module rse_top_tb;
       logic [639:0] first_flits[$];
       logic [639:0] second_flits[$];
       logic [639:0] third_flits[$];
-      logic [639:0] taken[$];
       logic [639:0] out_flits[$];
       first_job = new_job(p, HOP_MIDDLE, 3);
       second_job = new_job(p, HOP_MIDDLE, 2);
@@ -2298,11 +2540,8 @@ module rse_top_tb;
       end
 
       first_job.error_at = 0;
-      second_job.error_at = 1;
-      taken.push_back(first_flits[2]);
-      taken.push_back(second_flits[1]);
       plan_job(p, first_job, first_flits, out_flits);
-      plan_job(p, second_job, taken, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
       plan_job(p, third_job, third_flits, out_flits);
     endtask
 
@@ -2349,7 +2588,8 @@ module rse_top_tb;
       end
     endtask
 
-    // Send J#4 to J#7 once F has sent 10 flits
+    // Send J#4 to J#7 once F has sent 10 flits. J sends all eight of its flits first, six of
+    // them poisoned.
     static task release_during_first_hop(input int p);
       longint sent_time;
       int sent_before;
@@ -2358,7 +2598,7 @@ module rse_top_tb;
       received_before = down_received[p];
       wait (up_sent[p] >= sent_before + 3);
       sent_time = $time;
-      wait (down_received[p] >= received_before + 2 + 10);
+      wait (down_received[p] >= received_before + 8 + 10);
       $display("[%0t] discards: port %0d sends J#4 to J#7 %0d ns after J#3, while F runs", $time, p, ($time - sent_time) / 1000);
       release_late(p, 4);
     endtask
@@ -2401,8 +2641,8 @@ module rse_top_tb;
         if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
         expect_register(p, ADDR_STATUS, 64'hFF00_0000, 64'h0, "STATUS receive queue");
       end
-      check_counters(0, 1, 0, 2);
-      check_counters(2, 1, 0, 2);
+      check_counters(0, 1, 0, 1);
+      check_counters(2, 1, 0, 1);
       check_counters(1, 0, 0, 1);
       check_counters(3, 0, 0, 1);
       for (int p = 0; p < PORTS; p++) expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
@@ -2906,6 +3146,191 @@ module rse_top_tb;
 
 
     // ------------------------------------------------------------------
+    // The last job on a link after a restart
+    // ------------------------------------------------------------------
+    // One reduce-scatter of four chunks of length flits. Chunk c starts on port (c + shift) % 4
+    // and takes every port in turn, first hop to last, and every port runs its jobs in chunk
+    // order. For chunk 3, the job on port held_port keeps its staging words after its first
+    // held_flits flits back in held_fill and ends with an error at error_at, and its flits that
+    // port lossy_port sends are lenient. The job number of chunk 3 is returned.
+    static task plan_reduce_scatter(input int length, input int shift, input int held_port, input int held_flits,
+                                    input int error_at, input int lossy_port, output logic [15:0] last_id);
+      job_t job;
+      logic [639:0] carried[$];
+      logic [639:0] out_flits[$];
+      logic [31:0] seed_value;
+      logic [39:0] user_value;
+      int port;
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        carried.delete();
+        seed_value = $urandom();
+        user_value = {$urandom(), 8'(chunk)};
+        for (int step = 0; step < 4; step++) begin
+          port = (chunk + shift + step) % PORTS;
+          job = new_job(port, (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE), length);
+          job.id = 16'(16'h0D00 + 16 * ring_round + chunk);
+          job.seed = seed_value ^ step;
+          job.user = user_value;
+          if (chunk == 3 && port == held_port) begin
+            job.hold_rest = 1;
+            job.first_part = held_flits;
+            job.error_at = error_at;
+          end
+          plan_job(port, job, carried, out_flits);
+          if (chunk == 3 && port == lossy_port)
+            foreach (exp_tx[port][k]) if (exp_tx[port][k].job == job.id) exp_tx[port][k].lenient = 1;
+          carried = out_flits;
+        end
+        last_id = 16'(16'h0D00 + 16 * ring_round + chunk);
+      end
+      ring_round++;
+    endtask
+
+    // Flits of a job that port p has sent, as its downstream saw them
+    static function int flits_sent(input int p, input logic [15:0] id, input int from);
+      int count;
+      count = 0;
+      for (int k = from; k < down_taken_job[p].size(); k++) if (down_taken_job[p][k] == id) count++;
+      return count;
+    endfunction
+
+    static task wait_flits_sent(input int p, input logic [15:0] id, input int from, input int count, input int limit_ns);
+      longint deadline;
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (flits_sent(p, id, from) < count && $time < deadline) wait_core(4);
+      if (flits_sent(p, id, from) < count)
+        fail($sformatf("port %0d sent %0d of %0d flits of job %h within %0d ns", p, flits_sent(p, id, from), count, id, limit_ns));
+    endtask
+
+    // Flip one bit on every lane of the next alignment word that port p sends
+    static task flip_next_align(input int p, input int position);
+      wait_align_sent(p);
+      for (int l = 0; l < 4; l++) wire_flip[p][l][position] = 1'b1;
+      @(posedge tx_clk[p]);
+      #(10);
+      for (int l = 0; l < 4; l++) wire_flip[p][l] = '0;
+      $display("[%0t] port %0d alignment word sent with bit %0d flipped on every lane", $time, p, position);
+    endtask
+
+    static task release_held(input int p);
+      $display("[%0t] port %0d staging words released, %0d beats", $time, p, held_fill[p].size());
+      while (held_fill[p].size() > 0) fill_queue[p].push_back(held_fill[p].pop_front());
+    endtask
+
+    // Three reduce-scatters of 11-flit jobs written at once. In the last, port 2 stops after 6
+    // flits of its middle hop of chunk 3 for want of staging words, and then loses its lock on
+    // an alignment word from port 1. The job is the last that either link carries to port 2 or
+    // from it, so no later flit can end it: port 2 must send its flits 6 to 10 poisoned, and
+    // ports 3 and 0 finish their hops of it with NaN blocks.
+    static task test_ringend();
+      logic [15:0] id;
+      int taken_start [PORTS];
+      int errors [PORTS] = '{0, 0, 1, 0};
+      for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
+      $display("[%0t] ringend: three reduce-scatters of 11-flit jobs, all written at once", $time);
+      for (int round = 0; round < 3; round++) begin
+        if (round < 2) plan_reduce_scatter(CREDITS - 1, 2, -1, 0, -1, -1, id);
+        else plan_reduce_scatter(CREDITS - 1, 2, 2, 6, 6, -1, id);
+      end
+      wait_flits_sent(1, id, taken_start[1], CREDITS - 1, 20000);
+      wait_flits_sent(2, id, taken_start[2], 6, 20000);
+      wait_core(100);
+      $display("[%0t] ringend: port 2 has sent 6 flits of job %h and holds the other 5 in its queue", $time, id);
+      flip_next_align(1, 41);
+      wait_core(100);
+      release_held(2);
+      wait_idle(20000, "reduce-scatters across the lost lock");
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, errors[p], errors[p]);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd12, "JOBS_DONE");
+        expect_register(p, ADDR_TX_DROPPED, 64'hFFFF_FFFF, 64'd0, "TX_DROPPED");
+      end
+    endtask
+
+    // The error drain word of a job ended by the wait limit comes 4,096 cycles after its wait began
+    static task check_wait_limit(input int p, input longint release_time, input longint ended_time);
+      int cycles;
+      if (ended_time < release_time) begin
+        fail($sformatf("port %0d sent no error drain word for its waiting job", p));
+        return;
+      end
+      cycles = int'((ended_time - release_time) / core_period);
+      $display("  port %0d: error drain word %0d cycles after its staging words were released", p, cycles);
+      if (cycles < 4096 || cycles > 4096 + 400)
+        fail($sformatf("port %0d ended its waiting job %0d cycles after the release, not 4,096 cycles into its wait", p, cycles));
+    endtask
+
+    // Wait for a port's receive ready to fall, as its lock is lost
+    static task wait_ready_low(input int p, input int limit_ns);
+      longint deadline;
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (rx_credit[p][1] !== 1'b0 && $time < deadline) wait_core(1);
+      if (rx_credit[p][1] !== 1'b0) fail($sformatf("port %0d kept its receive ready for %0d ns", p, limit_ns));
+    endtask
+
+    // Jobs that lose every flit while they wait, each the last job on its link. In the first
+    // round port 2's middle hop of chunk 3 holds all 11 flits in its queue, for want of staging
+    // words, when it loses its lock. In the second an upstream transmit reset drops every flit
+    // of port 2's last hop of chunk 3 from port 1's buffer or from port 2's queue. Both jobs
+    // end through the wait limit once their staging words are in.
+    static task test_ringwait();
+      logic [15:0] id;
+      logic [15:0] previous_id;
+      int taken_start [PORTS];
+      int toggles_start;
+      int last_position;
+      int dropped;
+      longint release_time;
+      for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
+
+      // Lost lock with the whole job queued
+      $display("[%0t] ringwait: lost lock with every flit of port 2's last middle hop in its queue", $time);
+      error_word_time[2] = 0;
+      plan_reduce_scatter(CREDITS - 1, 2, 2, 0, 0, -1, id);
+      previous_id = id - 16'd1;
+      wait_flits_sent(1, id, taken_start[1], CREDITS - 1, 20000);
+      wait_flits_sent(2, previous_id, taken_start[2], CREDITS - 1, 20000);
+      wait_core(100);
+      flip_next_align(1, 63);
+      wait_ready_low(2, 2000);
+      wait_core(50);
+      release_time = $time;
+      release_held(2);
+      wait_idle(20000, "round with the lost lock");
+      check_wait_limit(2, release_time, error_word_time[2]);
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
+      end
+
+      // Transmit reset of port 1 once it has issued every flit of its last middle hop
+      restore_settings();
+      core_reset_all();
+      $display("[%0t] ringwait: transmit reset of port 1 behind the last flit of its last middle hop", $time);
+      for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
+      toggles_start = toggle_edge[1].size();
+      error_word_time[2] = 0;
+      plan_reduce_scatter(CREDITS - 1, 0, 2, 0, 0, 1, id);
+      wait_flits_sent(0, id, taken_start[0], CREDITS - 1, 20000);
+      last_position = -1;
+      for (int k = taken_start[0]; k < down_taken_job[0].size(); k++) if (down_taken_job[0][k] == id) last_position = k - taken_start[0];
+      while (toggle_edge[1].size() - toggles_start <= last_position) wait_core(1);
+      hold_tx_reset(1, 40);
+      wait_ready_low(2, 2000);
+      wait_core(50);
+      release_time = $time;
+      release_held(2);
+      wait_idle(20000, "round with the transmit reset");
+      check_wait_limit(2, release_time, error_word_time[2]);
+      read_counter(1, ADDR_TX_DROPPED, dropped);
+      $display("  port 1: TX_DROPPED %0d, %0d flits of job %h reached port 2", dropped, flits_sent(1, id, taken_start[1]), id);
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // Search with one lane's alignment word missing
     // ------------------------------------------------------------------
     // Watch a port's receive ready and note the upstream word count at its rise and fall
@@ -3051,11 +3476,19 @@ module rse_top_tb;
         "skew": phases.push_back("search");
         "errors": phases.push_back("counters");
         "backpressure": phases.push_back("packets");
-        "config": phases.push_back("descriptors");
-        "sequence": phases.push_back("discards");
+        "config": begin
+          phases.push_back("descriptors");
+          phases.push_back("pending");
+        end
+        "sequence": begin
+          phases.push_back("discards");
+          phases.push_back("lossy");
+        end
         "ring": begin
           phases.push_back("ringlock");
           phases.push_back("ringreset");
+          phases.push_back("ringend");
+          phases.push_back("ringwait");
         end
         "workload", "hops", "numerics", "link": ;
         default: begin
@@ -3088,6 +3521,7 @@ module rse_top_tb;
         down_cut[p] = 0;
         down_flushed[p] = 0;
         down_most_queued[p] = 0;
+        held_fill[p].delete();
       end
     endtask
 
@@ -3116,6 +3550,10 @@ module rse_top_tb;
         "ringlock": test_ringlock();
         "ringreset": test_ringreset();
         "search": test_search();
+        "pending": test_pending();
+        "lossy": test_lossy();
+        "ringend": test_ringend();
+        "ringwait": test_ringwait();
         default: fail($sformatf("unknown phase %s", name));
       endcase
 
