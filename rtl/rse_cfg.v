@@ -112,46 +112,43 @@ module rse_cfg #(
     assign desc_user = desc_head[105:66];
 
     // Track the access being offered
-    // An access that is not taken is offered again unchanged, so one that is
-    // seen and not taken stays known until a take is seen.
+    // An access that is not taken is offered again unchanged, though cfg_valid
+    // may fall between offers, so one that is seen and not taken stays known
+    // until it is taken.
+    wire pin_descriptor = cfg_write && (cfg_addr == ADDR_DESCRIPTOR);
+    wire pin_taken = cfg_valid && cfg_ready;
+    wire pin_held = cfg_valid && !cfg_ready;
     reg  known;
     reg  known_descriptor;
-    wire offer_seen = bus_valid && !bus_ready;
-    wire offer_known = offer_seen || (!taken && known);
-    wire offer_descriptor = offer_seen ? (bus_write && (bus_addr == ADDR_DESCRIPTOR)) : known_descriptor;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             known <= 1'b0;
             known_descriptor <= 1'b0;
-        end else begin
-            known <= offer_known;
-            known_descriptor <= offer_descriptor;
+        end else if (pin_held) begin
+            known <= 1'b1;
+            known_descriptor <= pin_descriptor;
+        end else if (pin_taken) begin
+            known <= 1'b0;
         end
     end
 
-    // Count the descriptor slots that the next cycle may claim
-    // Ready cannot see the access that it meets, so an unknown access counts
-    // as a descriptor. With ready high, the access taken now and an unknown
-    // one behind it are both counted. With ready low, a known access claims
-    // only its own slot, so reads and CONTROL writes pass with four pending.
+    // Decide ready from the access at the pins
+    // Ready is a register, so it is decided a cycle ahead. Looking at the
+    // access at the pins now lets a held access see ready at every offer once
+    // its slot is free; deciding from the registered bus alone made ready
+    // alternate, which an offer pattern of even period never met.
     wire [2:0] desc_held = desc_count + {2'b00, desc_push};
-    reg  [1:0] desc_claims;
-
-    always @(*) begin
-        if (cfg_ready)
-            desc_claims = (offer_known && !offer_descriptor) ? 2'd1 : 2'd2;
-        else if (offer_known)
-            desc_claims = {1'b0, offer_descriptor};
-        else
-            desc_claims = 2'd2;
-    end
+    wire [2:0] desc_slots = desc_held + {2'b00, pin_taken && pin_descriptor};
+    wire       slot_free = (desc_slots < 3'd4);
+    wire       next_known = pin_held || (known && !pin_taken);
+    wire       next_descriptor = pin_held ? pin_descriptor : known_descriptor;
 
     always @(posedge clk) begin
         if (!rst_n)
             cfg_ready <= 1'b0;
         else
-            cfg_ready <= ({1'b0, desc_held} + {2'b00, desc_claims}) <= 4'd4;
+            cfg_ready <= (next_known && !next_descriptor) || slot_free;
     end
 
     // Control register

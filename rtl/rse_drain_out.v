@@ -2,7 +2,7 @@
 
 module rse_drain_out #(
     parameter LANES = 16,
-    parameter TAG_W = 2,
+    parameter TAG_W = 3,
     parameter IDX_W = (LANES == 16) ? 2 : 3
 ) (
     input  wire                clk,
@@ -63,7 +63,7 @@ module rse_drain_out #(
 
     // Place each residual group in its drain word
     wire [PART_W-1:0] part = (WORD_GROUPS > 1) ? r_index[PART_W-1:0] : {PART_W{1'b0}};
-    wire              word_done = r_valid && (part == WORD_GROUPS - 1);
+    wire              word_done = r_valid && !r_tag[2] && (part == WORD_GROUPS - 1);
     wire              job_end = r_tag[1] && (r_index == GROUPS - 1);
 
     always @(posedge clk) begin
@@ -81,7 +81,7 @@ module rse_drain_out #(
     always @(posedge clk) begin
         if (error_word)
             drain_data <= 256'd0;
-        else if (r_valid)
+        else if (r_valid && !r_tag[2])
             drain_data[LANES*16*part +: LANES*16] <= r_data;
     end
 

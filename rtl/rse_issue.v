@@ -3,7 +3,7 @@
 module rse_issue #(
     parameter LANES = 16,
     parameter C = 12,
-    parameter TAG_W = 2,
+    parameter TAG_W = 3,
     parameter IDX_W = (LANES == 16) ? 2 : 3
 ) (
     input  wire                clk,
@@ -76,17 +76,24 @@ module rse_issue #(
     reg [15:0] job_count;
     reg [1:0]  job_hop;
     reg [39:0] job_user;
-    reg [15:0] error_job;
-    reg        error_mode;
+    reg        job_tail;
+    reg [15:0] error_job_0;
+    reg [15:0] error_job_1;
+    reg [1:0]  error_held;
+    reg [15:0] done_job;
+    reg        done_held;
     reg        skip_words;
     reg        error_word_pending;
     reg [IDX_W-1:0] phase;
     reg        cooldown;
     reg        restart_pending;
     reg        rx_up_seen;
+    reg        feed_tail;
+    reg        wait_armed;
+    reg [11:0] wait_count;
 
     // Take the context from the next descriptor when the head word starts a job
-    wire        starting = (pf_count != 5'd0) && pf_first;
+    wire        starting = (pf_count != 5'd0) && pf_first && !job_tail;
     wire [1:0]  context_hop = starting ? desc_hop : job_hop;
     wire [15:0] context_job = starting ? desc_job_id : job_id;
     wire [15:0] context_index = starting ? 16'd0 : job_count;
@@ -111,14 +118,30 @@ module rse_issue #(
     wire        new_first_hop = (desc_hop == 2'd0);
     wire        job_first_hop = (job_hop == 2'd0);
 
-    // Discard what is left of a job that ended with an error
-    // The discard runs in every phase, also while a first-hop job issues. A flit whose CRC
-    // failed has no trusted job number, so it is never taken as the errored job's.
-    wire        head_errored = head_crc_ok && (head_job == error_job);
-    wire        stale_flit = error_mode && head_valid && head_errored;
+    // Discard what is left of jobs that have ended
+    // The last two errored jobs and the last job completed from the queue are held until a
+    // CRC-good flit of no held job reaches the head. A held job's flit is discarded in any
+    // cycle, also while a first-hop job issues, whatever its CRC, unless it is exactly the
+    // flit that a job waits for. A completed job's flit is kept while no descriptor is
+    // pending, because its number may start the next job.
+    wire        names_error = (error_held[0] && (head_job == error_job_0)) || (error_held[1] && (head_job == error_job_1));
+    wire        names_done = done_held && (head_job == done_job);
+    wire        expected_new = desc_valid && head_crc_ok && new_match;
+    wire        expected_job = job_active && !job_tail && head_crc_ok && job_match;
+    wire        stale_flit = head_valid && !expected_new && !expected_job && (names_error || (names_done && desc_valid));
+    wire        held_clear = head_valid && head_crc_ok && !names_error && !names_done;
     wire        idle_phase = (phase == {IDX_W{1'b0}});
     wire        discard_flit = !cooldown && stale_flit;
     wire        discard_word = skip_words && (pf_count != 5'd0) && !pf_first;
+
+    // Wait for flits after a link restart
+    // Flits lost at a restart are lost from the end of what the upstream had sent, so a job
+    // whose flits were all lost would wait for ever if no later flit came. Until the first
+    // flit after the restart reaches the head, a waiting job ends with an error after 4,096
+    // cycles with an empty queue.
+    wire        wait_context = starting ? (desc_valid && (desc_hop != 2'd0)) : (job_active && !job_tail && (job_hop != 2'd0));
+    wire        wait_counting = wait_armed && wait_context && !head_valid;
+    wire        wait_over = wait_counting && (&wait_count);
 
     // Issue rule by hop
     wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
@@ -126,19 +149,27 @@ module rse_issue #(
     wire        job_flit_ok = head_valid && (!head_crc_ok || job_match) && (job_hop[1] || tx_room);
     wire        new_go = desc_valid && (new_first_hop ? tx_room : new_flit_ok);
     wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
-    wire        new_miss = desc_valid && !new_first_hop && head_valid && head_crc_ok && !new_match;
-    wire        job_miss = job_active && !job_first_hop && head_valid && head_crc_ok && !job_match;
-    wire        can_decide = idle_phase && !cooldown && !error_word_pending && issue_enable && !stale_flit;
+    wire        new_miss = desc_valid && !new_first_hop && ((head_valid && head_crc_ok && !new_match) || wait_over);
+    wire        job_miss = job_active && !job_first_hop && ((head_valid && head_crc_ok && !job_match) || wait_over);
+    wire        can_decide = idle_phase && !cooldown && !error_word_pending && issue_enable && !stale_flit && !job_tail;
     wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
     wire        mismatch = can_decide && (starting ? new_miss : job_miss);
+
+    // Send the rest of an errored middle-hop job
+    // Its remaining flits go downstream with both scales 255, so the downstream jobs
+    // complete and carry the error to the last hop instead of waiting for flits that
+    // never come. They take a transmit credit and nothing else.
+    wire        tail_issue = idle_phase && !cooldown && issue_enable && job_tail && tx_room;
+    wire        feeds = issue || tail_issue;
 
     // End the active job at a link restart, as on a sequence error. A restart that comes
     // mid-flit waits for the next decision cycle, which the cooldown keeps free of issue.
     wire        restart_event = rx_lock_lost || (rx_up_seen && !rx_path_up);
     wire        restart_now = restart_pending && idle_phase;
-    wire        restart_error = restart_now && job_active && !job_first_hop;
+    wire        restart_error = restart_now && job_active && !job_tail && !job_first_hop;
     wire        job_error = mismatch || restart_error;
+    wire        error_sends = mismatch ? transmits : !job_hop[1];
 
     // Pop the receive queue, the staging words and the descriptor
     wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
@@ -146,10 +177,10 @@ module rse_issue #(
 
     // Keep the first flit of another job at the head for the next job's check. A
     // flit from the middle of another job can start no job, so it is discarded.
-    wire        mismatch_drop = mismatch && ((head_job == context_job) || (head_index != 16'd0));
+    wire        mismatch_drop = mismatch && head_valid && ((head_job == context_job) || (head_index != 16'd0));
 
     assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
-    assign pf_pop = ((issue || !idle_phase) && word_end) || (mismatch && starting) || discard_word;
+    assign pf_pop = ((issue || (!idle_phase && !feed_tail)) && word_end) || (mismatch && starting) || discard_word;
 
     // Advance the feed phase. Hold off a cycle after each pop, so that the
     // queue head is fresh and rx_credit toggles stay two cycles apart for the
@@ -158,8 +189,11 @@ module rse_issue #(
         if (!rst_n) begin
             phase <= {IDX_W{1'b0}};
             cooldown <= 1'b0;
+            feed_tail <= 1'b0;
         end else begin
-            if (issue || !idle_phase)
+            if (feeds)
+                feed_tail <= tail_issue;
+            if (feeds || !idle_phase)
                 phase <= (feed_group == GROUPS - 1) ? {IDX_W{1'b0}} : feed_group + 1'b1;
             cooldown <= rx_pop || error_word_go || restart_event || (restart_pending && !idle_phase);
         end
@@ -169,9 +203,16 @@ module rse_issue #(
         if (!rst_n) begin
             restart_pending <= 1'b0;
             rx_up_seen <= 1'b0;
+            wait_armed <= 1'b0;
+            wait_count <= 12'd0;
         end else begin
             restart_pending <= restart_event || (restart_pending && !restart_now);
             rx_up_seen <= rx_path_up;
+            wait_armed <= restart_event || restart_pending || (wait_armed && !head_valid);
+            if (wait_counting && !job_error)
+                wait_count <= wait_count + {11'd0, !wait_over};
+            else
+                wait_count <= 12'd0;
         end
     end
 
@@ -182,7 +223,7 @@ module rse_issue #(
     always @(posedge clk) begin
         if (idle_phase) begin
             hold_flit <= head_flit[607:80];
-            hold_crc_ok <= head_crc_ok;
+            hold_crc_ok <= head_crc_ok && !job_tail;
         end
     end
 
@@ -213,7 +254,7 @@ module rse_issue #(
     always @(posedge clk) begin
         if (idle_phase) begin
             grp_elems <= head_flit[80 +: GROUP_W];
-            grp_scale <= head_crc_ok ? head_flit[343:336] : 8'hFF;
+            grp_scale <= (head_crc_ok && !job_tail) ? head_flit[343:336] : 8'hFF;
         end else begin
             grp_elems <= hold_groups[phase*GROUP_W +: GROUP_W];
             grp_scale <= hold_crc_ok ? hold_scale : 8'hFF;
@@ -231,13 +272,17 @@ module rse_issue #(
             grp_last_hop <= 1'b0;
             grp_tag <= {TAG_W{1'b0}};
         end else begin
-            grp_valid <= issue || !idle_phase;
+            grp_valid <= feeds || !idle_phase;
             grp_index <= feed_group;
             grp_reseed <= issue && starting;
             if (issue) begin
                 grp_first_hop <= first_hop;
                 grp_last_hop <= last_hop;
-                grp_tag <= {last_flit, transmits};
+                grp_tag <= {1'b0, last_flit, transmits};
+            end else if (tail_issue) begin
+                grp_first_hop <= 1'b0;
+                grp_last_hop <= 1'b0;
+                grp_tag <= {1'b1, job_last_flit, 1'b1};
             end
         end
     end
@@ -250,19 +295,28 @@ module rse_issue #(
             job_hop <= desc_hop;
             job_user <= desc_user;
         end
-        if (issue)
+        if (issue || tail_issue)
             job_count <= starting ? 16'd1 : job_count_next;
+        else if (mismatch && starting)
+            job_count <= 16'd0;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             job_active <= 1'b0;
+            job_tail <= 1'b0;
             error_word_pending <= 1'b0;
         end else begin
             if (issue)
                 job_active <= !last_flit;
+            else if (tail_issue)
+                job_active <= !job_last_flit;
             else if (job_error)
-                job_active <= 1'b0;
+                job_active <= error_sends;
+            if (tail_issue)
+                job_tail <= !job_last_flit;
+            else if (job_error)
+                job_tail <= error_sends;
             if (job_error)
                 error_word_pending <= 1'b1;
             else if (error_word_go)
@@ -270,23 +324,30 @@ module rse_issue #(
         end
     end
 
-    // Keep the errored job's number until a flit of another job reaches the head
+    // Hold the numbers of the jobs that have ended
     always @(posedge clk) begin
-        if (mismatch)
-            error_job <= context_job;
-        else if (restart_error)
-            error_job <= job_id;
+        if (job_error) begin
+            error_job_0 <= mismatch ? context_job : job_id;
+            error_job_1 <= error_job_0;
+        end
+        if (issue && last_flit && needs_flit)
+            done_job <= context_job;
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            error_mode <= 1'b0;
+            error_held <= 2'b00;
+            done_held <= 1'b0;
             skip_words <= 1'b0;
         end else begin
             if (job_error)
-                error_mode <= 1'b1;
-            else if (head_valid && !head_errored)
-                error_mode <= 1'b0;
+                error_held <= {error_held[0] && !held_clear, 1'b1};
+            else if (held_clear)
+                error_held <= 2'b00;
+            if (issue && last_flit && needs_flit)
+                done_held <= 1'b1;
+            else if (held_clear)
+                done_held <= 1'b0;
             if (job_error)
                 skip_words <= 1'b1;
             else if ((pf_count != 5'd0) && pf_first)
@@ -307,7 +368,7 @@ module rse_issue #(
             drain_reserve <= issue;
             desc_pop <= (issue || mismatch) && starting;
             drain_error_word <= error_word_go;
-            hdr_valid <= issue && transmits;
+            hdr_valid <= (issue && transmits) || tail_issue;
         end
     end
 
@@ -325,7 +386,7 @@ module rse_issue #(
     reg  credit_hold;
     wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
     wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
-    wire tx_take = issue && transmits;
+    wire tx_take = (issue && transmits) || tail_issue;
     wire credit_clear_n = rst_n && tx_open;
 
     wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event && !credit_hold} + {7'd0, tx_restore && !credit_hold};

@@ -54,7 +54,7 @@ module rse_port #(
     localparam C = 12;
     localparam TXB = 8;
     localparam PFQ = 16;
-    localparam TAG_W = 2;
+    localparam TAG_W = 3;
     localparam IDX_W = (LANES == 16) ? 2 : 3;
 
     // Chains are stitched after placement

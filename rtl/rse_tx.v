@@ -2,7 +2,7 @@
 
 module rse_tx #(
     parameter LANES = 16,
-    parameter TAG_W = 2,
+    parameter TAG_W = 3,
     parameter TXB = 8,
     parameter IDX_W = (LANES == 16) ? 2 : 3
 ) (
