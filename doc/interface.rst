@@ -214,9 +214,10 @@ Partition (``rse_port``)
      - out
      - 1
      - ``core_clk``
-     - the access is taken when valid and ready are both 1; 0 for a ``DESCRIPTOR`` write while
-       four descriptors are pending, and for up to two cycles after an access taken near that
-       limit
+     - the access is taken when valid and ready are both 1; decided from the access at the
+       pins, and 0 while the next access could be a fifth pending ``DESCRIPTOR`` write, so a
+       read or ``CONTROL`` write that meets 0 is taken at its next offer and a held
+       ``DESCRIPTOR`` write at its first offer after a job starts
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 64
@@ -270,7 +271,8 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x3
      - ``CRC_ERRORS``
      - read
-     - flits whose CRC failed
+     - CRC-failed flits that leave the receive queue, taken by a job or discarded; a flit
+       emptied from the queue by a link restart is not counted
    * - 0x4
      - ``ALIGN_ERRORS``
      - read
@@ -279,7 +281,8 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x5
      - ``SEQ_ERRORS``
      - read
-     - jobs ended by a sequence mismatch
+     - jobs ended with an error by a sequence mismatch, a link restart or the wait limit
+       after a link restart
    * - 0x6
      - ``TX_DROPPED``
      - read
@@ -292,13 +295,13 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x8
      - ``FLITS_ISSUED``
      - read
-     - flits issued
+     - flits issued, except those that a middle-hop job sends after its error
    * - 0xF
      - ``DESCRIPTOR``
      - write (reads 0)
      - a 128-bit write pushes one descriptor; at most four are pending, and a write offered
-       while four are pending is held with ``cfg_ready`` at 0 until a job starts, while reads
-       and ``CONTROL`` writes are still taken
+       while four are pending is held with ``cfg_ready`` at 0 until a job starts and is then
+       taken at its next offer, while reads and ``CONTROL`` writes are still taken
 
 .. list-table:: Descriptor fields
    :header-rows: 1

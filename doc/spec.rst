@@ -161,14 +161,12 @@ The upstream engine's credit count stays at 0 until it has seen the downstream e
 at 0 and rising again (Transmit buffer).
 
 At a link restart, an active middle- or last-hop job (one whose first flit has issued and whose
-last has not) ends with an error as on a sequence mismatch (Sequence check and errors). A job
-that had not started is checked as usual against the flits that arrive later. A reset of one
-domain (transmit, receive or core) of one engine in a ring therefore needs no core reset
-elsewhere, a ring of four engines finishes its steps, and only the jobs that lost flits or were
-active at a restart end with an error. The one exception is the last job on a link. A job that
-its upstream engine ended early waits for the next flit on that link (Sequence check and
-errors), so if the restart hits the last job that a link carries, the downstream engine's job
-waits until a core reset.
+last has not) ends with an error as on a sequence mismatch, and a wait limit ends a job whose
+flits were all lost (Sequence check and errors). A job that had not started is checked as usual
+against the flits that arrive later. A reset of one domain (transmit, receive or core) of one
+engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
+steps. Only the jobs that lost flits end with an error, at the engine that saw the loss, and the
+engines downstream of it complete them with NaN in place of the lost flits.
 
 Data flow of one port
 ---------------------
@@ -378,28 +376,41 @@ active job's and whose flit index equals the number of flits of the job issued s
 
 On a mismatch, ``SEQ_ERRORS`` counts once and the job ends with an error. The job's remaining
 staging words are discarded up to the next first-word flag, and the partition emits one drain
-word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. The next job starts with the next
-pending descriptor.
+word of zeros with ``drain_end`` = 1 and ``drain_error`` = 1. A middle-hop job then sends its
+remaining flits downstream, from the index that failed to the last, each with the job's header,
+both block scales 0xFF, elements 0x7F and a good CRC. These flits need a transmit credit, a slot
+and downstream ready and nothing else, and ``FLITS_ISSUED`` does not count them. The downstream
+engines take them as ordinary flits, so their jobs complete and carry NaN to the last hop. The
+next job starts with the next pending descriptor once the last of these flits has issued.
 
 The head flit that failed the check is discarded, with its credit returned, if it carries the
 errored job's number or a flit index other than 0. A head flit of another job with index 0 stays
-at the head for the next job's check. After it, every head flit whose CRC passed and that carries
-the errored job's number is discarded with its credit returned, at any hop and in any cycle,
-until another flit reaches the head. The errored job's number is held apart from the active
-job's, so the next job's start does not change it, and a first-hop issue, which reads no flit,
-does not end the discarding.
+at the head for the next job's check.
 
-A flit whose CRC failed keeps its position, because its header cannot be trusted. It is never
-discarded as a flit of the errored job. It ends the discarding, and is taken as the expected
-index of the job that it meets. It issues, uses its staging words and drain credits and returns
-its credit. Both of its incoming scales are replaced by 255, so its outgoing blocks carry scale
-0xFF and elements 0x7F, its residuals are 0x7FC0, and ``CRC_ERRORS`` counts once. The error so
-reaches the last hop.
+The port holds the numbers of the last two jobs that ended with an error and of the last job
+completed from the receive queue. A head flit that names a held errored job is discarded with its
+credit returned, at any hop and in any cycle, whether its CRC passed or failed. A head flit that
+names the completed job is discarded in the same way while a descriptor is pending. A flit that
+is exactly the one a job waits for (the active job's next flit, or flit 0 of the next pending
+descriptor's job, with a good CRC) is never discarded, so a job number may be used again at once.
+The numbers are released when a flit with a good CRC that names none of them reaches the head. A
+first-hop issue, which reads no flit, releases nothing.
 
-A job that is active at a link restart ends there with an error, in the same way. A job that
-waits for a flit that never comes, because its upstream engine ended the job early or lost all of
-it, is ended by the next flit to arrive, or by a link restart while it is active. If neither
-comes, only a core reset ends it.
+A flit whose CRC failed and that names no held job keeps its position, because its header cannot
+be trusted, and is taken as the expected index of the job that it meets. It issues, uses its
+staging words and drain credits and returns its credit. Both of its incoming scales are replaced
+by 255, so its outgoing blocks carry scale 0xFF and elements 0x7F and its residuals are 0x7FC0.
+The error so reaches the last hop. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the
+queue, taken or discarded.
+
+A job that is active at a link restart ends there with an error, in the same way. A link restart
+also starts a wait limit. Until the next data flit reaches the head of the receive queue, a
+middle- or last-hop job that waits for a flit with an empty queue for 4,096 core cycles (2.9 us)
+ends with an error as on a mismatch. The waiting job is the active one, or the next pending one
+once its first staging word is in. The flits lost at a restart are the last that the upstream
+engine sent before it, so the first flit after the restart shows any loss to the sequence check,
+and the limit ends the jobs whose loss no later flit shows. Note that the limit also ends a job
+whose upstream engine takes longer than 2.9 us after a restart to send its next flit.
 
 Stage table
 ~~~~~~~~~~~
@@ -634,10 +645,10 @@ cycle after the write returns 0 unless a new event has been counted in between.
 A ``DESCRIPTOR`` write offered while four descriptors are pending is held, with ``cfg_ready`` at
 0, until a job starts and pops a descriptor, and is then taken. No descriptor is lost or
 overwritten, and each job runs with its own. Reads and ``CONTROL`` writes are taken while four
-are pending. Because ``cfg_ready`` is a register and the partition registers the bus before it
-reads the address, ready may be 0 for up to two cycles after each access taken near the limit,
-while it decides on the access being offered. At the top the configuration beats arrive in order on the fill
-channel, so a held ``DESCRIPTOR`` write holds back every beat behind it.
+are pending. ``cfg_ready`` is a register whose next value is decided from the access at the
+pins, so a held access is taken at its first offer once it can be, whatever the pattern of
+offers. At the top the configuration beats arrive in order on the fill channel, so a held
+``DESCRIPTOR`` write holds back every beat behind it.
 
 With issue disabled (``CONTROL[0]`` = 0) no staging set is read and no job starts. A
 ``DESCRIPTOR`` write with four pending, or a third ``STAGE`` packet, then waits until a core reset
