@@ -2116,10 +2116,13 @@ module rse_top_tb;
       model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
       model_job(1, new_job(1, HOP_MIDDLE, 5));
 
-      // Port 2: lost last flit and nothing after it, so none of its drain words can leave
+      // Port 2: lost last flit and nothing after it, so none of its drain words can leave. Its
+      // flit 0 disarmed the wait limit of the bring-up, so the job neither ends nor sends its
+      // flit 1 poisoned.
       none = new_job(2, HOP_MIDDLE, 1);
       model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
       exp_drain[2].delete();
+      void'(exp_tx[2].pop_back());
       words_before = drain_words[2];
 
       // Port 3: the same loss on a last hop, then another job
