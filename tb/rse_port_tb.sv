@@ -1088,23 +1088,27 @@ module rse_port_tb;
   // still name X and are discarded, and Y, Z and W run clean.
   task automatic test_sequence();
     job_t jobs[4];
-    int lengths[4] = '{5, 1, 2, 2};
-    logic [639:0] flits[4][$];
-    logic [639:0] none[$];
+    int lengths[4];
+    logic [639:0] flits[4][5];
+    logic [639:0] job_flits[$];
     logic [63:0] counts_before[4];
     logic [63:0] status;
     int toggles_before;
     int sent;
+    lengths = '{5, 1, 2, 2};
     cfg_read_register(ADDR_CRC_ERRORS, counts_before[0]);
     cfg_read_register(ADDR_SEQ_ERRORS, counts_before[1]);
     cfg_read_register(ADDR_JOBS_DONE, counts_before[2]);
     cfg_read_register(ADDR_FLITS_ISSUED, counts_before[3]);
     for (int k = 0; k < 4; k++) begin
       jobs[k] = new_job(HOP_MIDDLE, lengths[k]);
-      for (int index = 0; index < lengths[k]; index++) flits[k].push_back(incoming_flit(jobs[k], index));
+      job_flits.delete();
+      for (int index = 0; index < lengths[k]; index++) begin
+        flits[k][index] = incoming_flit(jobs[k], index);
+        job_flits.push_back(flits[k][index]);
+      end
+      expect_job(jobs[k], job_flits, (k == 0) ? 0 : -1);
     end
-    expect_job(jobs[0], none, 0);
-    for (int k = 1; k < 4; k++) expect_job(jobs[k], flits[k], -1);
     for (int k = 0; k < 4; k++) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
 
     // Send X#1, X#2 with a flipped element bit, X#3, X#4, then Y, Z and W whole
@@ -1133,6 +1137,54 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, counts_before[3] + 64'd5, "FLITS_ISSUED");
   endtask
 
+  // Middle-hop jobs P and Q of 2 flits with one job number, and R of 1. A second copy of P#1
+  // follows P#1 while Q's descriptor is pending, so it names the job just completed and is
+  // discarded. Q#0 names that job too but is exactly the flit that Q waits for, so Q runs.
+  task automatic test_reused_number();
+    job_t jobs[3];
+    int lengths[3];
+    logic [639:0] flits[3][2];
+    logic [639:0] job_flits[$];
+    logic [63:0] counts_before[4];
+    logic [63:0] status;
+    int toggles_before;
+    lengths = '{2, 2, 1};
+    cfg_read_register(ADDR_CRC_ERRORS, counts_before[0]);
+    cfg_read_register(ADDR_SEQ_ERRORS, counts_before[1]);
+    cfg_read_register(ADDR_JOBS_DONE, counts_before[2]);
+    cfg_read_register(ADDR_FLITS_ISSUED, counts_before[3]);
+    for (int k = 0; k < 3; k++) begin
+      jobs[k] = new_job(HOP_MIDDLE, lengths[k]);
+      if (k == 1) jobs[k].id = jobs[0].id;
+      job_flits.delete();
+      for (int index = 0; index < lengths[k]; index++) begin
+        flits[k][index] = incoming_flit(jobs[k], index);
+        job_flits.push_back(flits[k][index]);
+      end
+      expect_job(jobs[k], job_flits, -1);
+    end
+    for (int k = 0; k < 3; k++) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
+
+    // Send P#0, P#1, P#1 again, Q#0, Q#1, R#0
+    toggles_before = credit_toggles;
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(flits[0][1]);
+    for (int k = 1; k < 3; k++)
+      for (int index = 0; index < lengths[k]; index++) up_queue.push_back(flits[k][index]);
+    $display("[%0t] sequence: P, a second copy of P#1, then Q with P's job number, then R", $time);
+    wait_idle(4000, "jobs after the copy of P#1");
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] sequence: %0d credits returned for 6 flits, receive queue %0d", $time, credit_toggles - toggles_before,
+             status[31:24]);
+    if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    expect_register(ADDR_CRC_ERRORS, counts_before[0], "CRC_ERRORS");
+    expect_register(ADDR_SEQ_ERRORS, counts_before[1], "SEQ_ERRORS");
+    expect_register(ADDR_JOBS_DONE, counts_before[2] + 64'd3, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, counts_before[3] + 64'd5, "FLITS_ISSUED");
+  endtask
+
   // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
@@ -1155,7 +1207,10 @@ module rse_port_tb;
         test_held_offers();
       end
       "counters": test_counters(gap);
-      "sequence": test_sequence();
+      "sequence": begin
+        test_sequence();
+        test_reused_number();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3240,7 +3240,10 @@ module rse_top_tb;
       wait_core(100);
       $display("[%0t] ringend: port 2 has sent 6 flits of job %h and holds the other 5 in its queue", $time, id);
       flip_next_align(1, 41);
-      wait_core(100);
+
+      // The poisoned flits need no staging word, so they go before the rest of the staging words
+      wait_flits_sent(2, id, taken_start[2], CREDITS - 1, 3000);
+      $display("[%0t] ringend: port 2 has sent all 11 flits of job %h with its staging words still held", $time, id);
       release_held(2);
       wait_idle(20000, "reduce-scatters across the lost lock");
       for (int p = 0; p < PORTS; p++) begin
