@@ -83,12 +83,16 @@ set partition_east_margin 21.6
 # of their groups. The gap is asked at 11 um, which the SRAM grid rounds to
 # just under the 12 um channel limit. At 8 um (9.7 um as placed) global
 # routing ended with 248 gcell edges one track short there.
+# The nets between port 3's group and the pipeline region under the notch
+# pass down the gap between the field and the notch. At 2 um its foot at the
+# notch's south-west corner was the tightest place in global routing (129 to
+# 142% of the tracks), so the field stands 8 um off the notch.
 
 set sram_pin_channel 8.0
 set sram_pair_gap 0.0
 set sram_row_gap 2.0
 set field_partition_gap 11.0
-set field_notch_gap 2.0
+set field_notch_gap 8.0
 set sram_group_gap 8.64
 set min_strip_height 60.0
 set field_blockage [setting FIELD_BLOCKAGE soft]
