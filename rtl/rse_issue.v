@@ -18,6 +18,8 @@ module rse_issue #(
     input  wire                rx_path_up,
     input  wire                rx_locked,
     input  wire                rx_lock_lost,
+    input  wire                rx_flit_taken,
+    input  wire                rx_flit_garbled,
     output reg                 rx_ready,
 
     input  wire [4:0]          pf_count,
@@ -134,11 +136,11 @@ module rse_issue #(
     wire        discard_flit = !cooldown && stale_flit;
     wire        discard_word = skip_words && (pf_count != 5'd0) && !pf_first;
 
-    // Wait for flits after a link restart
-    // Flits lost at a restart are lost from the end of what the upstream had sent, so a job
-    // whose flits were all lost would wait for ever if no later flit came. Until the first
-    // flit after the restart reaches the head, a waiting job ends with an error after 4,096
-    // cycles with an empty queue.
+    // Wait for flits after a loss
+    // Flits lost at a restart, or to a corrupted type field, are lost from the end of what
+    // has arrived, so a job whose last flits were lost would wait for ever if no later flit
+    // came. Until the next flit enters the queue, a waiting job ends with an error after
+    // 4,096 cycles with an empty queue.
     wire        wait_context = starting ? (desc_valid && (desc_hop != 2'd0)) : (job_active && !job_tail && (job_hop != 2'd0));
     wire        wait_counting = wait_armed && wait_context && !head_valid;
     wire        wait_over = wait_counting && (&wait_count);
@@ -208,7 +210,7 @@ module rse_issue #(
         end else begin
             restart_pending <= restart_event || (restart_pending && !restart_now);
             rx_up_seen <= rx_path_up;
-            wait_armed <= restart_event || restart_pending || (wait_armed && !head_valid);
+            wait_armed <= restart_event || restart_pending || rx_flit_garbled || (wait_armed && !rx_flit_taken);
             if (wait_counting && !job_error)
                 wait_count <= wait_count + {11'd0, !wait_over};
             else

@@ -179,6 +179,8 @@ module rse_port #(
     wire [319:0] flit_word0;
     wire         rx_locked;
     wire         rx_lock_lost;
+    wire         rx_flit_taken;
+    wire         rx_flit_garbled;
     wire         align_error;
 
     rse_deskew u_deskew (
@@ -218,7 +220,9 @@ module rse_port #(
         .count      (rxq_count),
         .flush      (rx_lock_lost),
         .ready_in   (rx_ready),
-        .rx_credit  (rx_credit)
+        .rx_credit  (rx_credit),
+        .flit_taken (rx_flit_taken),
+        .flit_garbled(rx_flit_garbled)
     );
 
     // Staging prefetch
@@ -338,6 +342,8 @@ module rse_port #(
         .rx_path_up      (rx_path_rst_n),
         .rx_locked       (rx_locked),
         .rx_lock_lost    (rx_lock_lost),
+        .rx_flit_taken   (rx_flit_taken),
+        .rx_flit_garbled (rx_flit_garbled),
         .rx_ready        (rx_ready),
         .pf_count        (pf_count),
         .pf_word         (pf_word),

@@ -19,7 +19,9 @@ module rse_rx_queue #(
 
     input  wire         flush,
     input  wire         ready_in,
-    output reg  [1:0]   rx_credit
+    output reg  [1:0]   rx_credit,
+    output reg          flit_taken,
+    output reg          flit_garbled
 );
 
     localparam PAYLOAD_BITS = 608;
@@ -210,6 +212,19 @@ module rse_rx_queue #(
     assign head_flit = head_mux;
     assign head_crc_ok = head_ok_mux;
     assign count = fill;
+
+    // Report flits taken and flits lost to a bad type
+    // An idle flit is all zeros, so a dropped flit with any other bit set was a data flit
+    // whose type field the link corrupted.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flit_taken <= 1'b0;
+            flit_garbled <= 1'b0;
+        end else begin
+            flit_taken <= push;
+            flit_garbled <= flit_valid && (flit_data[3:0] != 4'd1) && (|flit_data);
+        end
+    end
 
     // Return credits upstream
     // Ready rises only with an empty queue, because the sender reloads a full set of credits
