@@ -122,9 +122,10 @@ so.
        results downstream.
      - medium
      - The flit keeps its position and is sent with NaN scales, so the error reaches the last
-       hop; its residuals are NaN. It is never discarded as a flit of an errored job.
-     - bench runs ``test=errors`` and ``test=sequence``, phase ``discards`` (a CRC-failed flit
-       after a sequence error ends the discarding and is taken by the next job); model cases
+       hop; its residuals are NaN. It is discarded only when its header names a job that has
+       ended.
+     - bench runs ``test=errors`` and ``test=sequence``, phases ``discards`` and ``lossy``, and
+       the partition bench's run ``sequence``; model cases
    * - S4
      - Flits dropped in a transmit reset make the next engine add later flits to the wrong
        shard, with correct CRCs.
@@ -186,10 +187,12 @@ added these.
    * - P4
      - A job whose last flits were lost waits for ever if no flit of another job arrives.
      - low
-     - A link restart ends the active job with an error. A job that waits for a flit that never
-       comes is ended only by a core reset, and the specification states the limit.
-     - protocol model of the issue pipeline (its ``strict_end`` configuration); bench runs
-       ``test=sequence`` and ``test=ring``, phases ``ringlock`` and ``ringreset``
+     - A link restart ends the active job with an error, a middle-hop job that ends with an
+       error sends its remaining flits with NaN scales, and after a link restart or a flit lost
+       to a corrupted type field a job that waits 4,096 cycles with an empty queue ends with an
+       error. A flit that arrives as an idle flit of zeros is not seen as lost.
+     - protocol models; bench runs ``test=sequence`` and ``test=ring``, phases ``ringlock``,
+       ``ringreset``, ``ringend`` and ``ringwait``
    * - P5
      - The plan counts ten Gray buses per port, four of them the lanes' read pointers, but a lane
        buffer with no write-side full check (R5) has no read pointer to send back.
@@ -208,8 +211,11 @@ added these.
      - A flit whose CRC failed after a sequence error is discarded as a flit of the errored job,
        and the next job runs on the flits of the one after it.
      - high
-     - A CRC-failed flit ends the discarding and is taken by the next job.
-     - bench run ``test=sequence``, phase ``discards``
+     - The last two errored jobs and the last completed job are held, and a flit that names
+       one of them is discarded whatever its CRC, unless it is exactly the flit that a job waits
+       for.
+     - bench run ``test=sequence``, phases ``discards`` and ``lossy``; partition bench run
+       ``sequence``
    * - P8
      - Flits of an errored job that arrive after a first-hop job has started stay in the receive
        queue, and the upstream loses their credits for good.
@@ -269,3 +275,26 @@ added these.
      - medium
      - Each first stage is followed at once by its second stage, bussed or one-bit.
      - floorplan and scan check; ``make scan-sim``
+   * - P16
+     - With three descriptors pending and a ``DESCRIPTOR`` write held, ``cfg_ready`` alternates
+       every cycle, and the top offers a held access once every 2 + 2 x ``PIPE_STAGES`` cycles,
+       so every offer can meet ready at 0 and the port stops.
+     - high
+     - ``cfg_ready`` is decided from the access at the pins, so a held access is taken at its
+       first offer once it can be.
+     - bench run ``test=config``, phase ``pending``; partition bench run ``descriptors``
+       (offers every 2, 4 and 6 cycles)
+   * - P17
+     - After a sequence error a CRC-failed flit of the errored job is taken by the next job, and
+       a first flit of a job that has already completed stays at the head and fails every later
+       job.
+     - high
+     - Discards of held jobs (P7), whatever the CRC.
+     - partition bench run ``sequence``; bench run ``test=sequence``, phase ``lossy``
+   * - P18
+     - A lost lock in a ring's last step ends the middle hop with an error, and the engines
+       downstream wait for its remaining flits until a core reset.
+     - high
+     - The errored middle hop sends its remaining flits with NaN scales, and the wait limit
+       ends a job whose flits were all lost (P4).
+     - bench run ``test=ring``, phases ``ringend`` and ``ringwait``

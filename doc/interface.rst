@@ -282,7 +282,7 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
      - ``SEQ_ERRORS``
      - read
      - jobs ended with an error by a sequence mismatch, a link restart or the wait limit
-       after a link restart
+       after a lost flit
    * - 0x6
      - ``TX_DROPPED``
      - read

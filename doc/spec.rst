@@ -404,13 +404,15 @@ The error so reaches the last hop. ``CRC_ERRORS`` counts every CRC-failed flit t
 queue, taken or discarded.
 
 A job that is active at a link restart ends there with an error, in the same way. A link restart
-also starts a wait limit. Until the next data flit reaches the head of the receive queue, a
-middle- or last-hop job that waits for a flit with an empty queue for 4,096 core cycles (2.9 us)
-ends with an error as on a mismatch. The waiting job is the active one, or the next pending one
-once its first staging word is in. The flits lost at a restart are the last that the upstream
-engine sent before it, so the first flit after the restart shows any loss to the sequence check,
-and the limit ends the jobs whose loss no later flit shows. Note that the limit also ends a job
-whose upstream engine takes longer than 2.9 us after a restart to send its next flit.
+also starts a wait limit, and so does a dropped flit that is not all zeros (a data flit whose
+type field the link corrupted, since an idle flit is all zeros). Until the next data flit enters
+the receive queue, a middle- or last-hop job that waits for a flit with an empty queue for 4,096
+core cycles (2.9 us) ends with an error as on a mismatch. The waiting job is the active one, or
+the next pending one once its first staging word is in. A lost flit is the last that has arrived
+when its loss is seen, so the next flit shows the loss to the sequence check, and the limit ends
+the jobs whose loss no later flit shows. Note that the limit also ends a job whose upstream
+engine takes longer than 2.9 us after such a loss to send its next flit, and that a flit whose
+slot arrives as an idle flit of zeros starts no limit.
 
 Stage table
 ~~~~~~~~~~~
