@@ -218,6 +218,7 @@ proc save_stage {stage} {
 # The top's own flops form chains 32 and 33, both in the core domain.
 set scan_chains {32 33}
 set scan_port_buffer BUFx4_ASAP7_75t_R
+set repeater_spacing 100.0
 set scan_row_band 5.4
 
 # Clock tree
