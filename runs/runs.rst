@@ -415,6 +415,26 @@ fix of each step.
      - 4,237 after the patch stage; 1 loop
      - 68,437
      - 016
+   * - top, strip over the partitions at half its M2, M4 and M6 tracks (not kept)
+     - ``rse_top``
+     - global route
+     - -142.91 (global route stage)
+     - -31,108
+     - +10.19
+     - 7,845 edges at the end, in the strip over ``u_port1`` and ``u_port2``
+     - not run
+     - 68,437
+     - 017
+   * - top, ``scan_mode`` repeaters (commit a6cd764)
+     - ``rse_top``
+     - detailed route, 5 iterations
+     - -124.33 (global route stage)
+     - -26,278
+     - +10.50
+     - 2 edges at the end
+     - 12,931 at the end of a route bounded at 5 iterations, 6,800 of them in the strip
+     - 68,437
+     - 017
 
 .. list-table:: Bench runs
    :header-rows: 1
