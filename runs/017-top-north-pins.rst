@@ -72,8 +72,9 @@ places, at (282.9, 196.1) and (506.6, 191.5) um, among its most crowded areas.
 What was tried at the top
 -------------------------
 
-Global routing with the upper layers held to their own tracks ended exactly as before (9 edges over
-after the 21st round), so no last-resort track is behind the sudden drop of its overflow.
+The global route's overflow falls from 1,561 to 9 edges in its 21st round. Routed again with the
+upper layers held to their own tracks, it ended exactly as before, so no extra track is behind that
+drop.
 
 With half the tracks of M2, M4 and M6 cut from the strip (x 0 to 606.4 um), global routing ended
 with 7,845 gcell edges over, 5,474 of them horizontal edges at the two places (14 tracks on average
@@ -151,22 +152,25 @@ the same construction read at most 179 ps at a repeater input.
    * - detailed route, violations after its 5th and 6th rounds
      - 21,281, 8,198
      - 19,271, 7,692
-   * - left at the end (``-droute_end_iter 5``), and of them in the strip over ``u_port1`` and ``u_port2``
-     - not read
+   * - left at the end (``-droute_end_iter 5``), in the strip over the two ports
+     - 13,302, 7,225
      - 12,931, 6,800
+   * - wiring faults at the end of that route
+     - 47
+     - 26
 
 Setup moved as the top's results do after any small change (records 014 and 015), on one path,
-while the total improved. In the bounded detailed route each round ends with fewer violations
-than the baseline's, and the strip over ``u_port1`` and ``u_port2`` still holds most of them.
+while the total improved. In the bounded detailed route each round ends with fewer violations than
+the baseline's, and the strip over ``u_port1`` and ``u_port2`` still holds most of them.
 
 The shift hold
 --------------
 
 The hold misses in mode shift were not worked on. The shift stage's log of record 016 shows why
-they stay: each of its five repair rounds found 1,149 to 1,196 endpoints and inserted 364 to 1,345
-hold buffers, and each was undone because the router then left about 6,750 violations. The failing
-hops (``u_buf3.drain_wdata``, ``u_buf0.drain_wdata``) lie in the strip and in the region by the
-notch, where global routing's tightest area is.
+they stay: each of its six repair rounds found 1,149 to 1,196 endpoints and inserted 364 to 1,345
+hold buffers, and each was undone because the router then left 6,748 to 6,792 violations. The
+failing hops (``u_buf3.drain_wdata``, ``u_buf0.drain_wdata``) lie in the strip and in the region by
+the notch, where global routing's tightest area is.
 
 Not run
 -------

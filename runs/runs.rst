@@ -432,7 +432,7 @@ fix of each step.
      - -26,278
      - +10.50
      - 2 edges at the end
-     - 12,931 at the end of a route bounded at 5 iterations, 6,800 of them in the strip
+     - 12,931 at the end of a route bounded at 5 iterations (13,302 on the baseline), 6,800 of them in the strip
      - 68,437
      - 017
 
