@@ -177,9 +177,10 @@ module rse_issue #(
     wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
     wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
 
-    // Keep the first flit of another job at the head for the next job's check. A
-    // flit from the middle of another job can start no job, so it is discarded.
-    wire        mismatch_drop = mismatch && head_valid && ((head_job == context_job) || (head_index != 16'd0));
+    // Keep a flit of another job at the head for the next job's check. Dropping one
+    // from the middle of a job would leave that job short of a flit that no later flit
+    // reveals when it is the last job on the link.
+    wire        mismatch_drop = mismatch && head_valid && (head_job == context_job);
 
     assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
     assign pf_pop = ((issue || (!idle_phase && !feed_tail)) && word_end) || (mismatch && starting) || discard_word;
