@@ -229,6 +229,7 @@ module rse_port_tb;
   logic [639:0] up_current = '0;
   logic [1:0] up_sync1 = 0;
   logic [1:0] up_sync2 = 0;
+  int up_sent_edge = 0;
 
   always @(posedge rx_clk[0]) begin
     int index;
@@ -249,6 +250,7 @@ module rse_port_tb;
         if (up_ready && up_credits > 0 && up_queue.size() > 0) begin
           up_current = up_queue.pop_front();
           up_credits--;
+          up_sent_edge = core_edge;
         end
       end
       for (int l = 0; l < 4; l++) up_words[l][index] = up_current[160 * l + 80 * slot_word +: 80];
@@ -269,11 +271,15 @@ module rse_port_tb;
 
   // Upstream credit count, kept as a sending engine keeps it
   int credit_toggles = 0;
+  int last_toggle_edge = 0;
   logic credit_last = 0;
 
   always @(posedge core_clk) begin
     logic [1:0] synced;
-    if (!quiet && rx_credit[0] !== credit_last) credit_toggles++;
+    if (!quiet && rx_credit[0] !== credit_last) begin
+      credit_toggles++;
+      last_toggle_edge = core_edge;
+    end
     credit_last = rx_credit[0];
     synced = up_sync1;
     if (synced[1] && !up_sync2[1]) up_credits = CREDITS;
@@ -418,6 +424,8 @@ module rse_port_tb;
   int drain_grant_due [$];
   int drain_held = 0;
   int drain_words = 0;
+  int error_drains = 0;
+  int error_drain_edge = 0;
 
   always @(posedge core_clk) begin
     int element;
@@ -426,6 +434,10 @@ module rse_port_tb;
       if (drain_valid === 1'b1) begin
         drain_words++;
         drain_held--;
+        if (drain_error === 1'b1) begin
+          error_drains++;
+          error_drain_edge = core_edge;
+        end
         if (drain_held < 0) fail("drain word sent without a drain credit");
         drain_grant_due.push_back(core_edge + DRAIN_LATENCY);
         if (exp_drain.size() == 0) begin
@@ -1186,6 +1198,196 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // sequence: flits lost to a corrupted type field
+  // ------------------------------------------------------------------
+  // The limit counts from the cycle after the dropped flit is reported, a few cycles after the
+  // queue empties, and the error drain word leaves a few cycles after the error, so the word is
+  // allowed up to 16 cycles beyond the limit.
+  localparam int WAIT_LIMIT = 4096;
+  localparam int WAIT_WINDOW = 16;
+  localparam int PAUSE = 5000;
+
+  // Clear the error counters and note the others
+  task automatic start_counts(output logic [63:0] jobs_done, output logic [63:0] flits_issued);
+    cfg_write_register(ADDR_CONTROL, 128'h3);
+    cfg_read_register(ADDR_JOBS_DONE, jobs_done);
+    cfg_read_register(ADDR_FLITS_ISSUED, flits_issued);
+  endtask
+
+  task automatic wait_toggles(input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (credit_toggles < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (credit_toggles < count) fail($sformatf("%s: %0d credits of %0d returned within %0d cycles", what, credit_toggles, count, limit));
+  endtask
+
+  task automatic plan_middle_jobs(input int lengths[$], input int error_at[$], output job_t jobs[$],
+                                  output logic [639:0] flits[$][$]);
+    logic [639:0] job_flits[$];
+    jobs.delete();
+    flits.delete();
+    foreach (lengths[k]) begin
+      jobs.push_back(new_job(HOP_MIDDLE, lengths[k]));
+      job_flits.delete();
+      for (int index = 0; index < lengths[k]; index++) job_flits.push_back(incoming_flit(jobs[k], index));
+      flits.push_back(job_flits);
+      expect_job(jobs[k], job_flits, error_at[k]);
+    end
+    foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
+  endtask
+
+  // Middle-hop jobs A of 3 flits and B of 2. A#2 is the last flit on the link and arrives with
+  // bit 0 flipped, so its type reads 0 and the receiver drops it. A must end through the wait
+  // limit, send A#2 poisoned, and leave B to run once B's flits come.
+  task automatic test_type_loss_last();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [639:0] garbled;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int credits_before;
+    int errors_before;
+    int empty_edge;
+    int cycles;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{3, 2}, '{2, -1}, jobs, flits);
+    toggles_before = credit_toggles;
+    credits_before = up_credits;
+    errors_before = error_drains;
+
+    // Send A#0, A#1 and A#2 with type 0
+    garbled = flits[0][2];
+    garbled[0] = ~garbled[0];
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(garbled);
+    $display("[%0t] sequence: A of 3 flits with type 0 on A#2, the last flit on the link", $time);
+
+    // A's queue empties when A#1 leaves it, and the limit runs from there
+    wait_toggles(toggles_before + 2, 1000, "A#0 and A#1");
+    empty_edge = last_toggle_edge;
+    while (error_drains == errors_before && core_edge < empty_edge + WAIT_LIMIT + 2000) @(posedge core_clk);
+    if (error_drains == errors_before) begin
+      fail($sformatf("job A still waits for A#2 %0d cycles after its queue emptied, with no error drain word",
+                     core_edge - empty_edge));
+    end else begin
+      cycles = error_drain_edge - empty_edge;
+      $display("[%0t] sequence: A's error drain word %0d cycles after A#1 left the queue", $time, cycles);
+      if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
+        fail($sformatf("A's error drain word came %0d cycles after A#1 left the queue, expected %0d to %0d", cycles,
+                       WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
+    end
+
+    // B follows once A has ended
+    foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
+    $display("[%0t] sequence: B of 2 flits", $time);
+    wait_idle(3000, "A and B after the dropped A#2");
+
+    // A#2 never entered the queue, so its credit stays lost until a restart
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] sequence: %0d credits returned for 4 flits, receive queue %0d, upstream holds %0d credits", $time,
+             credit_toggles - toggles_before, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != 4) fail($sformatf("%0d credits returned for 4 flits", credit_toggles - toggles_before));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != credits_before - 1)
+      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
+  endtask
+
+  // Middle-hop job C of 4 flits whose upstream stops for 5,000 cycles after C#1, with no restart
+  // and no dropped data flit since the last flit entered the queue. Every slot of the pause
+  // carries an idle flit of zeros, which starts no limit, so C must complete without an error.
+  task automatic test_pause();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{4}, '{-1}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send C#0 and C#1, pause, then send C#2 and C#3
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    wait_toggles(toggles_before + 2, 1000, "C#0 and C#1");
+    $display("[%0t] sequence: upstream idle for %0d cycles in the middle of C", $time, PAUSE);
+    wait_core(PAUSE);
+    if (error_drains != errors_before) fail($sformatf("C ended with an error while its upstream was idle for %0d cycles", PAUSE));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS after the pause");
+    up_queue.push_back(flits[0][2]);
+    up_queue.push_back(flits[0][3]);
+    wait_idle(3000, "C after the pause");
+    if (error_drains != errors_before) fail("C drained an error word");
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
+  endtask
+
+  // Middle-hop jobs D of 4 flits and E of 2. D#2 arrives with bit 3 flipped (type 9) and D#3
+  // follows, so D must end at the sequence check of D#3 and not through the wait limit. D#3
+  // entering the queue stops the limit, so E may then wait longer than the limit for its flits.
+  task automatic test_type_loss_middle();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [639:0] garbled;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int credits_before;
+    int errors_before;
+    int cycles;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{4, 2}, '{2, -1}, jobs, flits);
+    toggles_before = credit_toggles;
+    credits_before = up_credits;
+    errors_before = error_drains;
+
+    // Send D#0, D#1, D#2 with type 9, and D#3
+    garbled = flits[0][2];
+    garbled[3] = ~garbled[3];
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(garbled);
+    up_queue.push_back(flits[0][3]);
+    $display("[%0t] sequence: D of 4 flits with type 9 on D#2", $time);
+    while (up_queue.size() > 0) @(posedge core_clk);
+    while (error_drains == errors_before && core_edge < up_sent_edge + 400) @(posedge core_clk);
+    if (error_drains == errors_before) begin
+      fail("D sent no error drain word within 400 cycles of D#3");
+    end else begin
+      cycles = error_drain_edge - up_sent_edge;
+      $display("[%0t] sequence: D's error drain word %0d cycles after D#3 went on the link", $time, cycles);
+    end
+
+    // E waits longer than the limit, which D#3 stopped
+    wait_core(PAUSE);
+    if (error_drains != errors_before + 1)
+      fail($sformatf("%0d error drain words while E waited %0d cycles for its flits, expected only D's", error_drains - errors_before,
+                     PAUSE));
+    foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
+    $display("[%0t] sequence: E of 2 flits after %0d idle cycles", $time, PAUSE);
+    wait_idle(3000, "D and E after the dropped D#2");
+    if (credit_toggles - toggles_before != 5) fail($sformatf("%0d credits returned for 5 flits", credit_toggles - toggles_before));
+    if (up_credits != credits_before - 1)
+      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
@@ -1210,6 +1412,9 @@ module rse_port_tb;
       "sequence": begin
         test_sequence();
         test_reused_number();
+        test_type_loss_last();
+        test_pause();
+        test_type_loss_middle();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
