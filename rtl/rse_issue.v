@@ -177,10 +177,12 @@ module rse_issue #(
     wire [IDX_W-1:0] feed_group = idle_phase ? {IDX_W{1'b0}} : phase;
     wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
 
-    // Keep a flit of another job at the head for the next job's check. Dropping one
-    // from the middle of a job would leave that job short of a flit that no later flit
-    // reveals when it is the last job on the link.
-    wire        mismatch_drop = mismatch && head_valid && (head_job == context_job);
+    // Keep the first flit of another job at the head for the next job's check, and any
+    // flit of the next pending job, whose check then fails on it: dropped, it could be the
+    // only flit that shows the loss of that job's first flits. Another flit from the middle
+    // of a job can start no job, so it is discarded.
+    wire        next_job_flit = !starting && desc_valid && (head_job == desc_job_id);
+    wire        mismatch_drop = mismatch && head_valid && ((head_job == context_job) || ((head_index != 16'd0) && !next_job_flit));
 
     assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
     assign pf_pop = ((issue || (!idle_phase && !feed_tail)) && word_end) || (mismatch && starting) || discard_word;
