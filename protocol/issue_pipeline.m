@@ -14,6 +14,7 @@ const
   READY_DROPS: 1;
   FLUSH_BEFORE_READY: true;
   RESTORE_DROPPED: true;
+  SEND_REST: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -40,7 +41,7 @@ type
     hop: Hop;
   end;
 
-  StageKind: enum { Empty, FlitStage, ErrorStage };
+  StageKind: enum { Empty, FlitStage, RestStage, ErrorStage };
   PipeStage: record
     kind: StageKind;
     job: JobNumber;
@@ -85,8 +86,15 @@ var
   active: boolean;
   active_descriptor: Descriptor;
   issued: IssueCount;
+  jobs_ended: JobPosition;
+  sending_rest: boolean;
+  rest_job: JobNumber;
+  last_done: JobNumber;
+
+  -- errored jobs held for discards
+  held: array [0..1] of JobNumber;
+  held_count: 0..2;
   discarding: boolean;
-  discard_job: JobNumber;
 
   -- credits and slots
   tx_credits: 0..C;
@@ -112,6 +120,7 @@ var
   drain_job: JobPosition;
   drain_index: Index;
   sent_floor: Sequence;
+  transmitted: array [JobNumber] of IssueCount;
   end_marker: boolean;
 
 -- Count pipeline stages that hold a transmitting flit
@@ -120,7 +129,9 @@ var n: 0..PIPE;
 begin
   n := 0;
   for s: 0..PIPE-1 do
-    if pipe[s].kind = FlitStage then
+    if pipe[s].kind = RestStage then
+      n := n + 1;
+    elsif pipe[s].kind = FlitStage then
       if pipe[s].transmit then
         n := n + 1;
       end;
@@ -135,7 +146,7 @@ var n: 0..PIPE;
 begin
   n := 0;
   for s: 0..PIPE-1 do
-    if pipe[s].kind != Empty then
+    if pipe[s].kind = FlitStage | pipe[s].kind = ErrorStage then
       n := n + 1;
     end;
   end;
@@ -237,7 +248,8 @@ end;
 -- Last pipeline stage: transmit buffer write and drain word
 procedure retire(stage: PipeStage);
 begin
-  if stage.kind = FlitStage & stage.transmit then
+  if stage.kind = RestStage | (stage.kind = FlitStage & stage.transmit) then
+    transmitted[stage.job] := transmitted[stage.job] + 1;
     if !tx_open | !ready then
       -- Drop the flit and give back its slot, and its credit unless the count waits
       -- after a tx reset.
@@ -260,13 +272,49 @@ begin
     end;
   end;
 
-  if stage.kind != Empty then
+  if stage.kind = FlitStage | stage.kind = ErrorStage then
     if drain_at_top = DCR then
       error "issued flit stalls at the drain output";
     end;
     drain_at_top := drain_at_top + 1;
     check_drain(stage);
   end;
+end;
+
+function is_held(j: JobNumber): boolean;
+begin
+  return (held_count >= 1 & held[0] = j) | (held_count = 2 & held[1] = j);
+end;
+
+-- Discard rules: flits of a held job while discarding, and flits of the job that
+-- last completed while a next descriptor is pending. The flit 0 of the next
+-- pending descriptor is never discarded.
+function discardable(): boolean;
+begin
+  if queue_count = 0 then
+    return false;
+  end;
+  if pending_count > 0 then
+    if queue[0].job = pending[0].job & queue[0].index = 0 then
+      return false;
+    end;
+  end;
+  if discarding & is_held(queue[0].job) then
+    return true;
+  end;
+  return !isundefined(last_done) & queue[0].job = last_done & pending_count > 0;
+end;
+
+procedure hold_job(j: JobNumber);
+begin
+  if held_count = 2 then
+    held[0] := held[1];
+    held[1] := j;
+  else
+    held[held_count] := j;
+    held_count := held_count + 1;
+  end;
+  discarding := true;
 end;
 
 -- Issue decision of one core cycle; the result enters stage 0
@@ -280,15 +328,24 @@ begin
   clear_stage(entering);
   busy := false;
 
-  -- discard flits of the job that ended with an error
+  -- end the discarding at a good flit of no held job
   if discarding & queue_count > 0 then
-    if queue[0].crc_ok & queue[0].job = discard_job then
-      pop_queue();
-      busy := true;
-    else
+    if queue[0].crc_ok & !is_held(queue[0].job) then
       discarding := false;
-      undefine discard_job;
     end;
+  end;
+
+  -- discard by the discard rules
+  if discardable() then
+    if queue[0].crc_ok then
+      if queue[0].job >= jobs_ended then
+        error "flit of a job still to run is discarded";
+      end;
+    else
+      damaged[queue[0].job] := true;
+    end;
+    pop_queue();
+    busy := true;
   end;
 
   -- skip staging words of an ended job
@@ -297,6 +354,26 @@ begin
       pop_prefetch();
       busy := true;
     end;
+  end;
+
+  -- send the rest of a middle-hop job that ended with an error
+  if sending_rest then
+    if ready & tx_credits > 0 & tx_slots > 0 then
+      entering.kind := RestStage;
+      entering.job := rest_job;
+      entering.index := issued;
+      entering.transmit := true;
+      entering.last := issued + 1 = LENGTH;
+      tx_credits := tx_credits - 1;
+      tx_slots := tx_slots - 1;
+      issued := issued + 1;
+      if issued = LENGTH then
+        sending_rest := false;
+        undefine rest_job;
+        issued := 0;
+      end;
+    end;
+    busy := true;
   end;
 
   -- pick the descriptor for this cycle
@@ -331,15 +408,22 @@ begin
           pop_pending();
           pop_prefetch();
         end;
-        discarding := true;
-        discard_job := descriptor.job;
+        hold_job(descriptor.job);
         if queue[0].job = descriptor.job | queue[0].index != 0 then
           pop_queue();
         end;
         drain_credits := drain_credits - 1;
         entering.kind := ErrorStage;
         entering.job := descriptor.job;
-        end_job();
+        jobs_ended := jobs_ended + 1;
+        if descriptor.hop = MiddleHop & SEND_REST then
+          sending_rest := true;
+          rest_job := descriptor.job;
+          active := false;
+          undefine active_descriptor;
+        else
+          end_job();
+        end;
       end;
       busy := true;
     end;
@@ -398,6 +482,8 @@ begin
 
     issued := issued + 1;
     if issued = LENGTH then
+      last_done := descriptor.job;
+      jobs_ended := jobs_ended + 1;
       end_job();
     end;
   end;
@@ -406,7 +492,7 @@ end;
 -- Quiescent end, or the stated limitation: a job that lost flits waits for a flit of another job
 function finished(): boolean;
 begin
-  if pipe_drains() != 0 | tx_buffer_count != 0 then
+  if pipe_drains() != 0 | pipe_transmits() != 0 | tx_buffer_count != 0 | sending_rest then
     return false;
   end;
   if drain_job = JOBS then
@@ -449,8 +535,13 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     active := false;
     undefine active_descriptor;
     issued := 0;
+    sending_rest := false;
+    undefine rest_job;
+    undefine last_done;
+    jobs_ended := 0;
+    undefine held;
+    held_count := 0;
     discarding := false;
-    undefine discard_job;
 
     tx_credits := 0;
     tx_slots := TXB;
@@ -474,6 +565,9 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     drain_job := 0;
     drain_index := 0;
     sent_floor := 0;
+    for j: JobNumber do
+      transmitted[j] := 0;
+    end;
     end_marker := false;
   end;
 end;
@@ -500,6 +594,11 @@ rule "finished"
   finished()
 ==>
 begin
+  for j: JobNumber do
+    if j < drain_job & plan[j] != LastHop & transmitted[j] != LENGTH then
+      error "a job that transmits sent fewer flits than its length";
+    end;
+  end;
   end_marker := !end_marker;
 end;
 
@@ -698,7 +797,10 @@ invariant "rx credits are conserved"
 
 invariant "idle fields are undefined"
   (active | isundefined(active_descriptor.job))
-  & (discarding | isundefined(discard_job))
+  & (sending_rest | isundefined(rest_job))
+  & forall h: 0..1 do
+      h < held_count | isundefined(held[h])
+    end
   & forall s: 0..PIPE-1 do
       pipe[s].kind != Empty | isundefined(pipe[s].job)
     end;

@@ -3,17 +3,20 @@
 MODEL_DIR := build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
+MODEL_LONG_TIMEOUT ?= 1200
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 PIPELINE_MODEL ?= protocol/issue_pipeline.m
 PIPELINE_NAME := $(notdir $(basename $(PIPELINE_MODEL)))
 
-.PHONY: model model-ring-messages model-issue-pipeline model-counterexample
+.PHONY: model model-ring-messages model-issue-pipeline model-cfg-handshake model-counterexample
+.PHONY: model-ring-two-flit
 
-# Build one verifier from a model file: $(1) model, $(2) output stem, $(3) deadlock detection
+# Build one verifier from a model file: $(1) model, $(2) output stem, $(3) deadlock detection,
+# $(4) further checker options
 define model_verifier
 	@mkdir -p $(dir $(2))
-	$(RUMUR) --deadlock-detection $(3) --threads $(MODEL_THREADS) --output $(2).c $(1)
+	$(RUMUR) --deadlock-detection $(3) --threads $(MODEL_THREADS) $(4) --output $(2).c $(1)
 	$(MODEL_CC) -O2 -mcx16 -o $(2) $(2).c -lpthread
 endef
 
@@ -39,6 +42,13 @@ define model_expect
 	@echo "model: error trace in $(1).log"
 endef
 
+# Check the log of a verifier already run for one more expected error: $(1) verifier, $(2) error text
+define model_also
+	@echo "model: expecting also: $(2)"
+	grep -A2 'error trace for' $(1).log | grep -q '$(2)' \
+	  || { echo "model: expected error not found, see $(1).log"; exit 1; }
+endef
+
 $(MODEL_DIR)/ring_messages: protocol/ring_messages.m protocol/model.mk
 	$(call model_verifier,$<,$(abspath $@),stuck)
 
@@ -52,14 +62,82 @@ model-ring-messages: $(MODEL_DIR)/ring_messages
 model-issue-pipeline: $(MODEL_DIR)/$(PIPELINE_NAME)
 	$(call model_pass,$<,$(PIPELINE_NAME))
 
-model: model-ring-messages model-issue-pipeline
+# The core cycle rule is always enabled, so no deadlock check applies.
+$(MODEL_DIR)/cfg_handshake: protocol/cfg_handshake.m protocol/model.mk
+	$(call model_verifier,$(abspath $<),$(abspath $@),off)
+
+model-cfg-handshake: $(MODEL_DIR)/cfg_handshake
+	$(call model_pass,$<,cfg_handshake)
+
+model: model-ring-messages model-issue-pipeline model-cfg-handshake
+
+# Jobs of two flits (C = 3), with a link restart of engine 0 only while it runs a middle or last
+# hop. It runs for about ten minutes, so make model leaves it out.
+$(MODEL_DIR)/variants/ring_two_flit.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
+	  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' \
+	  -e 's/((faults_left > 0 & e = 0) | engine\[e\].restart_due)/((faults_left > 0 \& e = 0 \& engine[e].active \& hop_of(e) != 0) | engine[e].restart_due)/' \
+	  $< > $@
+	grep -q '^  C: 3;' $@
+	grep -q '^  TX_RESET_FAULT: false;' $@
+	grep -q '^  CRC_FAULT: false;' $@
+	grep -q 'engine\[e\].active & hop_of(e) != 0) | engine' $@
+
+$(MODEL_DIR)/variants/ring_two_flit: $(MODEL_DIR)/variants/ring_two_flit.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
+
+model-ring-two-flit: MODEL_TIMEOUT = $(MODEL_LONG_TIMEOUT)
+model-ring-two-flit: $(MODEL_DIR)/variants/ring_two_flit
+	$(call model_pass,$<,ring_messages with jobs of two flits)
 
 # Counterexample variants, each made by one edit that is checked
 $(MODEL_DIR)/counterexample/ring_step_c.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  RING_STEP: C - 1;/  RING_STEP: C;/' -e 's/^  RX_RESETS: 1;/  RX_RESETS: 0;/' $< > $@
+	sed -e 's/^  RING_STEP: C - 1;/  RING_STEP: C;/' -e 's/^  FAULTS: 1;/  FAULTS: 0;/' $< > $@
 	grep -q '^  RING_STEP: C;' $@
-	grep -q '^  RX_RESETS: 0;' $@
+	grep -q '^  FAULTS: 0;' $@
+
+# A middle hop that ends a job with an error sends nothing more
+$(MODEL_DIR)/counterexample/ring_no_rest.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
+	grep -q '^  SEND_REST: false;' $@
+
+# A link restart arms no wait limit
+$(MODEL_DIR)/counterexample/ring_no_wait_limit.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  WAIT_LIMIT: true;/  WAIT_LIMIT: false;/' $< > $@
+	grep -q '^  WAIT_LIMIT: false;' $@
+
+# Open points: a flit lost without a link restart
+$(MODEL_DIR)/counterexample/ring_link_loss.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  LINK_LOSS: false;/  LINK_LOSS: true;/' $< > $@
+	grep -q '^  LINK_LOSS: true;' $@
+
+$(MODEL_DIR)/counterexample/ring_crc_header.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  CRC_HEADER: false;/  CRC_HEADER: true;/' $< > $@
+	grep -q '^  CRC_HEADER: true;' $@
+
+# A middle-hop job that ends with an error sends nothing more
+$(MODEL_DIR)/counterexample/pipeline_no_rest.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
+	grep -q '^  SEND_REST: false;' $@
+
+# Ready decided from the registered bus alone
+$(MODEL_DIR)/counterexample/cfg_registered_bus.m: protocol/cfg_handshake.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  PIN_DECODE: true;/  PIN_DECODE: false;/' $< > $@
+	grep -q '^  PIN_DECODE: false;' $@
+
+# A descriptor write taken at the pins is left out of the slot count
+$(MODEL_DIR)/counterexample/cfg_uncounted.m: protocol/cfg_handshake.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/ + ((taken & offered_descriptor) ? 1 : 0);/;/' $< > $@
+	! grep -q 'offered_descriptor) ? 1' $@
 
 # Ready rises again before the upstream pipeline and transmit buffer are flushed
 $(MODEL_DIR)/counterexample/early_ready.m: protocol/issue_pipeline.m protocol/model.mk
@@ -88,8 +166,33 @@ $(MODEL_DIR)/counterexample/early_ready: $(MODEL_DIR)/counterexample/early_ready
 $(MODEL_DIR)/counterexample/strict_end: $(MODEL_DIR)/counterexample/strict_end.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
-model-counterexample: $(MODEL_DIR)/counterexample/ring_step_c $(MODEL_DIR)/counterexample/early_ready \
-  $(MODEL_DIR)/counterexample/strict_end
+RING_VARIANTS := ring_no_rest ring_no_wait_limit ring_link_loss ring_crc_header
+$(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
+
+$(MODEL_DIR)/counterexample/pipeline_no_rest: $(MODEL_DIR)/counterexample/pipeline_no_rest.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
+
+$(MODEL_DIR)/counterexample/cfg_uncounted: $(MODEL_DIR)/counterexample/cfg_uncounted.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),off)
+
+# Report up to 100 errors, so that every property is seen to fail
+$(MODEL_DIR)/counterexample/cfg_registered_bus: $(MODEL_DIR)/counterexample/cfg_registered_bus.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),off,--max-errors 100)
+
+COUNTEREXAMPLES := ring_step_c early_ready strict_end $(RING_VARIANTS) pipeline_no_rest \
+  cfg_registered_bus cfg_uncounted
+
+model-counterexample: $(addprefix $(MODEL_DIR)/counterexample/,$(COUNTEREXAMPLES))
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_step_c,ring_messages with ring step C,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_rest,ring_messages with no rest sent,deadlock\|lost none of its flits)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_wait_limit,ring_messages with no wait limit,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_link_loss,ring_messages with a flit lost on the link,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_header,ring_messages with a failed CRC in the header,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/early_ready,issue_pipeline with early ready,tx credits are conserved while ready)
 	$(call model_expect,$(MODEL_DIR)/counterexample/strict_end,issue_pipeline with strict end,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_rest,issue_pipeline with no rest sent,sent fewer flits than its length)
+	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_registered_bus,cfg_handshake on the registered bus,a held DESCRIPTOR write meets ready)
+	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,a refused read or CONTROL write meets ready)
+	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,ready falls while a refused access is held)
+	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_uncounted,cfg_handshake with the taken write uncounted,fifth descriptor taken)

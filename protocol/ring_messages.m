@@ -4,14 +4,18 @@ const
   ENGINES: 3;
   C: 2;
   RING_STEP: C - 1;
-  RESET_IN_JOB: false;
   RESET_COVERS_FLUSH: true;
-  STRICT_END: false;
+  SEND_REST: true;
+  WAIT_LIMIT: true;
+  TX_RESET_FAULT: true;
+  CRC_FAULT: true;
+  LINK_LOSS: false;
+  CRC_HEADER: false;
   PFQ: 2;
   DCR: 1;
   DRAIN_WORDS: RING_STEP;
   STEPS: 3;
-  RX_RESETS: 1;
+  FAULTS: 1;
 
 type
   Engine: 0..ENGINES-1;
@@ -22,10 +26,16 @@ type
   Credits: 0..C;
   SetIndex: 0..1;
 
+  -- A CRC-failed flit keeps its true job and index apart from the header that
+  -- the receiver reads.
   Flit: record
     job: Job;
     index: FlitIndex;
     hops: 0..STEPS;
+    poisoned: boolean;
+    crc_ok: boolean;
+    true_job: Job;
+    true_index: FlitIndex;
   end;
 
   StageWord: record
@@ -48,6 +58,7 @@ type
     job: Job;
     index: FlitIndex;
     hops: 0..STEPS;
+    poisoned: boolean;
     last: boolean;
     failed: boolean;
   end;
@@ -65,8 +76,15 @@ type
     step: Step;
     active: boolean;
     issued: FlitCount;
+    sending_rest: boolean;
+    error_due: boolean;
+    wait_armed: boolean;
+    last_done: Job;
+
+    -- errored jobs held for discards
+    held: array [0..1] of Job;
+    held_count: 0..2;
     discarding: boolean;
-    discard_job: Job;
 
     -- pending descriptors
     pending: array [0..1] of Job;
@@ -81,6 +99,13 @@ type
     -- transmit side
     tx_credits: Credits;
     ready_seen: boolean;
+    tx_wait: boolean;
+    low_seen: boolean;
+    restart_due: boolean;
+    leaked: Credits;
+
+    -- checker: jobs of which this engine lost a flit
+    lost: array [Job] of boolean;
 
     -- staging prefetch
     prefetch: array [0..PFQ-1] of StageWord;
@@ -115,13 +140,18 @@ var
   engine: array [Engine] of EngineState;
   wire: array [Engine] of Wire;
   back: array [Engine] of Returns;
-  resets_left: 0..1;
-  aborted: array [Job] of boolean;
+  faults_left: 0..FAULTS;
+  tainted: array [Job] of boolean;
 
 -- Engine e originates job e; at step s it works on job (e - s) mod ENGINES.
 function job_of(e: Engine; s: Step): Job;
 begin
   return (e + ENGINES - s) % ENGINES;
+end;
+
+function step_of(e: Engine; j: Job): 0..ENGINES-1;
+begin
+  return (e + ENGINES - j) % ENGINES;
 end;
 
 function upstream(e: Engine): Engine;
@@ -132,6 +162,11 @@ end;
 function downstream(e: Engine): Engine;
 begin
   return (e + 1) % ENGINES;
+end;
+
+function hop_of(e: Engine): 0..2;
+begin
+  return engine[e].step;
 end;
 
 procedure send_up(e: Engine; event: UpstreamEvent);
@@ -145,6 +180,29 @@ begin
   back[u].count := back[u].count + 1;
 end;
 
+function is_held(e: Engine; j: Job): boolean;
+begin
+  return (engine[e].held_count >= 1 & engine[e].held[0] = j)
+    | (engine[e].held_count = 2 & engine[e].held[1] = j);
+end;
+
+-- A job has ended at an engine once its step is past, or while it sends its rest.
+function ended(e: Engine; j: Job): boolean;
+begin
+  return engine[e].step > step_of(e, j)
+    | (engine[e].step = step_of(e, j) & engine[e].sending_rest);
+end;
+
+-- Discarding ends when a CRC-good flit that names no held job reaches the head.
+procedure settle(e: Engine);
+begin
+  if engine[e].discarding & engine[e].queue_count > 0 then
+    if engine[e].queue[0].crc_ok & !is_held(e, engine[e].queue[0].job) then
+      engine[e].discarding := false;
+    end;
+  end;
+end;
+
 procedure pop_queue(e: Engine);
 begin
   for i: 0..C-2 do
@@ -155,6 +213,7 @@ begin
   engine[e].queue_count := engine[e].queue_count - 1;
   undefine engine[e].queue[engine[e].queue_count];
   send_up(e, Credit);
+  settle(e);
 end;
 
 procedure pop_pending(e: Engine);
@@ -177,6 +236,26 @@ begin
   undefine engine[e].prefetch[engine[e].prefetch_count];
 end;
 
+procedure push_wire(e: Engine; out: Flit);
+begin
+  if wire[e].count = C then
+    error "more than C flits on the link";
+  end;
+  wire[e].flits[wire[e].count] := out;
+  wire[e].count := wire[e].count + 1;
+end;
+
+procedure pop_wire(u: Engine);
+begin
+  for i: 0..C-2 do
+    if i + 1 < wire[u].count then
+      wire[u].flits[i] := wire[u].flits[i + 1];
+    end;
+  end;
+  wire[u].count := wire[u].count - 1;
+  undefine wire[u].flits[wire[u].count];
+end;
+
 -- Drain channel: stream a set out at once, checking data and order
 procedure drain_out(e: Engine; d: SetIndex);
 begin
@@ -192,7 +271,11 @@ begin
             if w.index != engine[e].drained[w.job] then
               error "drain words out of order";
             end;
-            if w.hops != (e + ENGINES - w.job) % ENGINES + 1 then
+            if w.poisoned then
+              if !tainted[w.job] then
+                error "poisoned drain word of a job with no error and no CRC failure";
+              end;
+            elsif w.hops != (e + ENGINES - w.job) % ENGINES + 1 then
               error "drain word reduced by the wrong number of hops";
             end;
             engine[e].drained[w.job] := engine[e].drained[w.job] + 1;
@@ -243,6 +326,128 @@ begin
   engine[e].step := engine[e].step + 1;
 end;
 
+-- The job of this step waits for its next flit: it is active, or its first
+-- staging word and descriptor are in.
+function waiting(e: Engine): boolean;
+begin
+  return engine[e].step < STEPS & hop_of(e) != 0
+    & !engine[e].sending_rest & !engine[e].error_due
+    & (engine[e].active | (engine[e].prefetch_count > 0 & engine[e].prefetch[0].first
+       & engine[e].pending_count > 0));
+end;
+
+function expected_index(e: Engine): FlitIndex;
+begin
+  if engine[e].active then
+    return engine[e].issued;
+  end;
+  return 0;
+end;
+
+-- Discard rules: flits of a held job while discarding, and flits of the job
+-- that last completed while a next descriptor is pending. The flit 0 of the
+-- next pending descriptor is never discarded.
+function discardable(e: Engine): boolean;
+begin
+  if engine[e].queue_count = 0 then
+    return false;
+  end;
+  alias head: engine[e].queue[0] do
+    if engine[e].pending_count > 0 then
+      if head.job = engine[e].pending[0] & head.index = 0 then
+        return false;
+      end;
+    end;
+    if engine[e].discarding & is_held(e, head.job) then
+      return true;
+    end;
+    return !isundefined(engine[e].last_done) & head.job = engine[e].last_done
+      & engine[e].pending_count > 0;
+  end;
+end;
+
+-- The flit that a waiting job expects can no longer come: the upstream engine
+-- has passed it and it is not on the link. This stands for the wait limit
+-- outlasting every delay of a flit that is still on its way.
+function flit_gone(e: Engine): boolean;
+var u: Engine;
+    j: Job;
+    i: FlitIndex;
+begin
+  u := upstream(e);
+  j := job_of(e, engine[e].step);
+  i := expected_index(e);
+  for k: 0..C-1 do
+    if k < wire[u].count then
+      if wire[u].flits[k].job = j then
+        return false;
+      end;
+    end;
+  end;
+  if engine[u].step > step_of(u, j) then
+    return true;
+  end;
+  return engine[u].step = step_of(u, j) & (engine[u].active | engine[u].sending_rest)
+    & engine[u].issued > i;
+end;
+
+-- End the job of this step with an error, as on a sequence mismatch
+procedure end_with_error(e: Engine; pop_head: boolean);
+var job: Job;
+    word: DrainWord;
+begin
+  job := job_of(e, engine[e].step);
+  if !engine[e].lost[job] then
+    error "job ended with an error at an engine that lost none of its flits";
+  end;
+  if !engine[e].active then
+    pop_pending(e);
+    pop_prefetch(e);
+  end;
+
+  -- hold the errored job
+  if engine[e].held_count = 2 then
+    engine[e].held[0] := engine[e].held[1];
+    engine[e].held[1] := job;
+  else
+    engine[e].held[engine[e].held_count] := job;
+    engine[e].held_count := engine[e].held_count + 1;
+  end;
+  engine[e].discarding := true;
+  engine[e].error_due := false;
+  if pop_head then
+    pop_queue(e);
+  end;
+  settle(e);
+
+  -- error drain word
+  engine[e].drain_credits := engine[e].drain_credits - 1;
+  word.job := job;
+  word.index := 0;
+  word.hops := 0;
+  word.poisoned := false;
+  word.failed := true;
+  word.last := true;
+  write_drain(e, word);
+
+  -- a middle hop sends the rest of the job downstream
+  if hop_of(e) = 1 & SEND_REST then
+    engine[e].issued := expected_index(e);
+    engine[e].active := false;
+    engine[e].sending_rest := true;
+    tainted[job] := true;
+  else
+    end_job(e);
+  end;
+end;
+
+function done(e: Engine): boolean;
+begin
+  return engine[e].step = STEPS & engine[e].drain[0].owner = DrainReduce
+    & engine[e].drain[1].owner = DrainReduce & engine[e].drain[0].words = 0
+    & engine[e].drain[1].words = 0;
+end;
+
 function credit_events(e: Engine): 0..C+2;
 var n: 0..C+2;
 begin
@@ -271,37 +476,23 @@ begin
   return n;
 end;
 
-function hop_of(e: Engine): 0..2;
-begin
-  return engine[e].step;
-end;
-
-function done(e: Engine): boolean;
-begin
-  return engine[e].step = STEPS & engine[e].drain[0].owner = DrainReduce
-    & engine[e].drain[1].owner = DrainReduce & engine[e].drain[0].words = 0
-    & engine[e].drain[1].words = 0;
-end;
-
--- An engine may wait for ever on a job that an engine upstream ended with an error.
-function stranded(e: Engine): boolean;
-begin
-  return engine[e].step < STEPS & aborted[job_of(e, engine[e].step)]
-    & engine[e].drain[0].owner = DrainReduce & engine[e].drain[1].owner = DrainReduce;
-end;
-
 startstate
 begin
-  resets_left := RX_RESETS;
+  faults_left := FAULTS;
   for j: Job do
-    aborted[j] := false;
+    tainted[j] := false;
   end;
   for e: Engine do
     engine[e].step := 0;
     engine[e].active := false;
     engine[e].issued := 0;
+    engine[e].sending_rest := false;
+    engine[e].error_due := false;
+    engine[e].wait_armed := false;
+    undefine engine[e].last_done;
+    undefine engine[e].held;
+    engine[e].held_count := 0;
     engine[e].discarding := false;
-    undefine engine[e].discard_job;
     undefine engine[e].pending;
     engine[e].pending_count := 0;
     engine[e].rx := RxUp;
@@ -310,6 +501,13 @@ begin
     engine[e].queue_count := 0;
     engine[e].tx_credits := 0;
     engine[e].ready_seen := false;
+    engine[e].tx_wait := false;
+    engine[e].low_seen := false;
+    engine[e].restart_due := false;
+    engine[e].leaked := 0;
+    for j: Job do
+      engine[e].lost[j] := false;
+    end;
     undefine engine[e].prefetch;
     engine[e].prefetch_count := 0;
     engine[e].drain_credits := 0;
@@ -338,6 +536,8 @@ begin
   end;
 end;
 
+-- The ring is symmetric under rotation, so faults hit engine 0 and its
+-- incoming link only.
 ruleset e: Engine do
 
   -- Fill channel: a descriptor, then its job's staging packet into the next set
@@ -399,21 +599,65 @@ ruleset e: Engine do
   begin
     u := upstream(e);
     if engine[e].rx = RxInReset then
-      aborted[wire[u].flits[0].job] := true;
+      engine[e].lost[wire[u].flits[0].job] := true;
     else
       if engine[e].queue_count = C then
         error "flit arrives at a full receive queue";
       end;
+      if engine[e].queue_count = 0 then
+        engine[e].wait_armed := false;
+      end;
       engine[e].queue[engine[e].queue_count] := wire[u].flits[0];
       engine[e].queue_count := engine[e].queue_count + 1;
+      settle(e);
     end;
-    for i: 0..C-2 do
-      if i + 1 < wire[u].count then
-        wire[u].flits[i] := wire[u].flits[i + 1];
+    pop_wire(u);
+  end;
+
+  -- Link error: a flit arrives with a failed CRC, and with any header if the
+  -- fault may hit the header
+  ruleset seen_job: Job; seen_index: FlitIndex do
+    rule "flit arrives with a failed CRC"
+      CRC_FAULT & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
+      & (CRC_HEADER | (seen_job = wire[upstream(e)].flits[0].job
+                       & seen_index = wire[upstream(e)].flits[0].index))
+    ==>
+    var u: Engine;
+    begin
+      u := upstream(e);
+      faults_left := faults_left - 1;
+      if engine[e].queue_count = C then
+        error "flit arrives at a full receive queue";
       end;
+      if engine[e].queue_count = 0 then
+        engine[e].wait_armed := false;
+      end;
+      alias entry: engine[e].queue[engine[e].queue_count] do
+        entry.job := seen_job;
+        entry.index := seen_index;
+        undefine entry.hops;
+        entry.poisoned := true;
+        entry.crc_ok := false;
+        entry.true_job := wire[u].flits[0].job;
+        entry.true_index := wire[u].flits[0].index;
+      end;
+      engine[e].queue_count := engine[e].queue_count + 1;
+      settle(e);
+      pop_wire(u);
     end;
-    wire[u].count := wire[u].count - 1;
-    undefine wire[u].flits[wire[u].count];
+  end;
+
+  -- Link error: a flit is lost on the link, and its credit with it
+  rule "flit lost on the link"
+    LINK_LOSS & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
+  ==>
+  var u: Engine;
+  begin
+    u := upstream(e);
+    faults_left := faults_left - 1;
+    engine[e].lost[wire[u].flits[0].job] := true;
+    engine[u].leaked := engine[u].leaked + 1;
+    pop_wire(u);
   end;
 
   -- Link: credit and ready events reach the upstream engine
@@ -423,8 +667,9 @@ ruleset e: Engine do
   begin
     switch back[e].events[0]
     case Credit:
-      if !engine[e].ready_seen then
-        -- Toggles that land while ready is low are overwritten by the reload.
+      if !engine[e].ready_seen | engine[e].tx_wait then
+        -- Toggles that land while ready is low, or while the count waits after a
+        -- transmit reset, are overwritten by the reload.
       elsif engine[e].tx_credits = C then
         error "credit returned beyond C";
       else
@@ -434,13 +679,20 @@ ruleset e: Engine do
       if engine[e].ready_seen then
         error "ready rises twice";
       end;
+      if engine[e].tx_wait & !engine[e].low_seen then
+        error "credits reloaded before ready was seen low";
+      end;
       engine[e].ready_seen := true;
       engine[e].tx_credits := C;
+      engine[e].tx_wait := false;
+      engine[e].low_seen := false;
+      engine[e].leaked := 0;
     case ReadyFall:
       if !engine[e].ready_seen then
         error "ready falls twice";
       end;
       engine[e].ready_seen := false;
+      engine[e].low_seen := engine[e].tx_wait;
     end;
     for i: 0..C do
       if i + 1 < back[e].count then
@@ -463,33 +715,41 @@ ruleset e: Engine do
     send_up(e, ReadyRise);
   end;
 
-  -- Link restart (a receive reset or a lost lock), once in the run: the queue is
-  -- emptied with no credit toggles and ready falls
-  rule "rx reset"
-    resets_left > 0 & engine[e].rx = RxUp & engine[e].ready
-    & (RESET_IN_JOB | (engine[e].queue_count = 0 & wire[upstream(e)].count = 0))
+  -- Link restart (a receive reset or a lost lock) in any step: the queue is emptied
+  -- with no credit toggles, ready falls, an active job ends with an error and the
+  -- wait limit is armed
+  rule "link restart"
+    ((faults_left > 0 & e = 0) | engine[e].restart_due) & engine[e].rx = RxUp & engine[e].ready
   ==>
   begin
-    resets_left := 0;
+    if engine[e].restart_due then
+      engine[e].restart_due := false;
+    else
+      faults_left := faults_left - 1;
+    end;
     engine[e].rx := RxInReset;
     engine[e].ready := false;
     for i: 0..C-1 do
       if i < engine[e].queue_count then
-        aborted[engine[e].queue[i].job] := true;
-      end;
-    end;
-    for i: 0..C-1 do
-      if i < wire[upstream(e)].count then
-        aborted[wire[upstream(e)].flits[i].job] := true;
+        if engine[e].queue[i].crc_ok then
+          engine[e].lost[engine[e].queue[i].job] := true;
+        else
+          engine[e].lost[engine[e].queue[i].true_job] := true;
+        end;
       end;
     end;
     undefine engine[e].queue;
     engine[e].queue_count := 0;
     send_up(e, ReadyFall);
+    if engine[e].step < STEPS & hop_of(e) != 0 & engine[e].active then
+      engine[e].lost[job_of(e, engine[e].step)] := true;
+      engine[e].error_due := true;
+    end;
+    engine[e].wait_armed := WAIT_LIMIT;
   end;
 
   -- The reset must outlast the upstream flush, or stale flits land after ready rises.
-  rule "rx reset ends"
+  rule "link restart ends"
     engine[e].rx = RxInReset
     & (!RESET_COVERS_FLUSH
        | (!engine[upstream(e)].ready_seen & ready_events(upstream(e)) = 0
@@ -499,33 +759,47 @@ ruleset e: Engine do
     engine[e].rx := RxUp;
   end;
 
-  -- Receive queue: discard the flits of a job that ended with an error
-  rule "discard flit"
-    engine[e].discarding & engine[e].queue_count > 0
-    & engine[e].queue[0].job = engine[e].discard_job
+  -- Transmit reset: the count clears and waits for ready low and rising again, and
+  -- the downstream engine loses its lock before another flit is sent
+  rule "tx reset"
+    TX_RESET_FAULT & faults_left > 0 & e = 0
   ==>
   begin
-    pop_queue(e);
+    faults_left := faults_left - 1;
+    engine[e].tx_credits := 0;
+    engine[e].tx_wait := true;
+    engine[e].low_seen := !engine[e].ready_seen;
+    engine[downstream(e)].restart_due := true;
   end;
 
-  rule "discard ends"
-    engine[e].discarding & engine[e].queue_count > 0
-    & engine[e].queue[0].job != engine[e].discard_job
+  -- Receive queue: discard by the discard rules, with the credit returned
+  rule "discard flit"
+    discardable(e)
   ==>
   begin
-    engine[e].discarding := false;
-    undefine engine[e].discard_job;
+    alias head: engine[e].queue[0] do
+      if head.crc_ok then
+        if !ended(e, head.job) then
+          error "flit of a job still to run is discarded";
+        end;
+      else
+        engine[e].lost[head.true_job] := true;
+      end;
+    end;
+    pop_queue(e);
   end;
 
   -- Issue one flit by the hop rule
   rule "issue"
-    engine[e].step < STEPS
+    engine[e].step < STEPS & !engine[e].sending_rest & !engine[e].error_due
     & engine[e].prefetch_count > 0 & engine[e].drain_credits > 0
     & (engine[e].active | (engine[e].prefetch[0].first & engine[e].pending_count > 0))
-    & (hop_of(e) = 2 | (engine[e].tx_credits > 0 & engine[e].ready_seen))
-    & (hop_of(e) = 0 | (engine[e].queue_count > 0 & !engine[e].discarding
-       & engine[e].queue[0].job = job_of(e, engine[e].step)
-       & engine[e].queue[0].index = engine[e].issued))
+    & (hop_of(e) = 2 | (engine[e].tx_credits > 0 & engine[e].ready_seen
+       & !engine[downstream(e)].restart_due))
+    & (hop_of(e) = 0 | (engine[e].queue_count > 0 & !discardable(e)
+       & (!engine[e].queue[0].crc_ok
+          | (engine[e].queue[0].job = job_of(e, engine[e].step)
+             & engine[e].queue[0].index = engine[e].issued))))
   ==>
   var job: Job;
       out: Flit;
@@ -551,74 +825,112 @@ ruleset e: Engine do
     end;
     pop_prefetch(e);
 
-    -- take the incoming flit
+    -- take the incoming flit; a CRC-failed one is taken at the expected index
     out.job := job;
     out.index := engine[e].issued;
+    out.crc_ok := true;
+    undefine out.true_job;
+    undefine out.true_index;
     if hop_of(e) = 0 then
       out.hops := 1;
+      out.poisoned := false;
     else
-      out.hops := engine[e].queue[0].hops + 1;
+      alias head: engine[e].queue[0] do
+        if !head.crc_ok then
+          tainted[job] := true;
+          if head.true_job != job | head.true_index != engine[e].issued then
+            engine[e].lost[head.true_job] := true;
+          end;
+        end;
+        out.poisoned := head.poisoned;
+        if head.poisoned then
+          undefine out.hops;
+        else
+          out.hops := head.hops + 1;
+        end;
+      end;
       pop_queue(e);
     end;
 
     -- transmit
     if hop_of(e) != 2 then
       engine[e].tx_credits := engine[e].tx_credits - 1;
-      if wire[e].count = C then
-        error "more than C flits on the link";
-      end;
-      wire[e].flits[wire[e].count] := out;
-      wire[e].count := wire[e].count + 1;
+      push_wire(e, out);
     end;
 
     -- drain word
     engine[e].drain_credits := engine[e].drain_credits - 1;
     word.job := job;
     word.index := out.index;
-    word.hops := out.hops;
+    word.poisoned := out.poisoned;
+    if out.poisoned then
+      undefine word.hops;
+    else
+      word.hops := out.hops;
+    end;
     word.failed := false;
     word.last := engine[e].issued + 1 = RING_STEP;
     write_drain(e, word);
 
     engine[e].issued := engine[e].issued + 1;
     if engine[e].issued = RING_STEP then
+      engine[e].last_done := job;
       end_job(e);
     end;
   end;
 
-  -- Sequence error: end the job, keep a flit of another job for the next one
+  -- Sequence error: end the job, keep a flit of another job with index 0 for the
+  -- next one
   rule "sequence error"
-    engine[e].step < STEPS & hop_of(e) != 0 & engine[e].drain_credits > 0
-    & (engine[e].active | (engine[e].prefetch_count > 0 & engine[e].prefetch[0].first
-       & engine[e].pending_count > 0))
-    & engine[e].queue_count > 0 & !engine[e].discarding
+    waiting(e) & engine[e].drain_credits > 0
+    & engine[e].queue_count > 0 & !discardable(e) & engine[e].queue[0].crc_ok
     & (engine[e].queue[0].job != job_of(e, engine[e].step)
-       | engine[e].queue[0].index != engine[e].issued)
+       | engine[e].queue[0].index != expected_index(e))
   ==>
-  var job: Job;
-      word: DrainWord;
   begin
-    job := job_of(e, engine[e].step);
-    if !aborted[job] then
-      error "sequence error on a job that lost no flit";
+    end_with_error(e, engine[e].queue[0].job = job_of(e, engine[e].step)
+      | engine[e].queue[0].index != 0);
+  end;
+
+  -- Restart error: the job that was active at a link restart ends
+  rule "restart error"
+    engine[e].error_due & engine[e].drain_credits > 0
+  ==>
+  begin
+    end_with_error(e, false);
+  end;
+
+  -- Wait limit: a job that waits with an empty queue after a link restart ends
+  rule "wait limit"
+    engine[e].wait_armed & waiting(e) & engine[e].queue_count = 0
+    & engine[e].drain_credits > 0 & flit_gone(e)
+  ==>
+  begin
+    end_with_error(e, false);
+  end;
+
+  -- A middle hop that ended a job with an error sends its remaining flits,
+  -- poisoned, with transmit credits only
+  rule "send rest"
+    engine[e].sending_rest & engine[e].tx_credits > 0 & engine[e].ready_seen
+    & !engine[downstream(e)].restart_due
+  ==>
+  var out: Flit;
+  begin
+    out.job := job_of(e, engine[e].step);
+    out.index := engine[e].issued;
+    undefine out.hops;
+    out.poisoned := true;
+    out.crc_ok := true;
+    undefine out.true_job;
+    undefine out.true_index;
+    engine[e].tx_credits := engine[e].tx_credits - 1;
+    push_wire(e, out);
+    engine[e].issued := engine[e].issued + 1;
+    if engine[e].issued = RING_STEP then
+      engine[e].sending_rest := false;
+      end_job(e);
     end;
-    if !engine[e].active then
-      pop_pending(e);
-      pop_prefetch(e);
-    end;
-    engine[e].discarding := true;
-    engine[e].discard_job := job;
-    if engine[e].queue[0].job = job | engine[e].queue[0].index != 0 then
-      pop_queue(e);
-    end;
-    engine[e].drain_credits := engine[e].drain_credits - 1;
-    word.job := job;
-    word.index := 0;
-    word.hops := 0;
-    word.failed := true;
-    word.last := true;
-    write_drain(e, word);
-    end_job(e);
   end;
 
   -- Staging words of an ended job are dropped up to the next first word
@@ -631,10 +943,10 @@ ruleset e: Engine do
 
 end;
 
--- Quiescent end: every engine finished, or left waiting on an aborted job
+-- Quiescent end: every engine has finished its steps and every flit is used
 rule "finished"
   forall e: Engine do
-    (done(e) | (!STRICT_END & stranded(e))) & back[e].count = 0
+    done(e) & back[e].count = 0 & wire[e].count = 0 & engine[e].queue_count = 0
   end
 ==>
 begin
@@ -647,9 +959,10 @@ invariant "tx credits never exceed C"
 
 invariant "credits, link and queue hold exactly C"
   forall e: Engine do
-    !engine[e].ready_seen | !engine[downstream(e)].ready | ready_events(e) > 0
+    !engine[e].ready_seen | engine[e].tx_wait | !engine[downstream(e)].ready
+    | ready_events(e) > 0
     | engine[e].tx_credits + wire[e].count + engine[downstream(e)].queue_count
-      + credit_events(e) = C
+      + credit_events(e) + engine[e].leaked = C
   end;
 
 invariant "a staging set is written only while free"
