@@ -1,16 +1,19 @@
 Protocol models
 ===============
 
-The credit loop of the ring, the staging and drain set hand-over and the descriptor binding are checked
-in two Murphi models before their RTL is written. The message model holds a ring of engines and the
-messages between them. The pipeline model holds the issue logic of one port cycle by cycle, with its
-queues, counters and the fixed pipeline behind it. You run both with ``make model`` (outside CI), or one
-of them with ``make model-ring-messages`` or ``make model-issue-pipeline``. The model checker is the
-Debian package rumur, and its generated C is compiled with ``gcc -O2 -mcx16``. A target fails when the
-checker reports an error, when its summary is missing, or when it runs past five minutes.
+The credit loop of the ring, the staging and drain set hand-over, the descriptor binding and the
+handling of link faults are checked in three Murphi models. The message model holds a ring of engines
+and the messages between them. The pipeline model holds the issue logic of one port cycle by cycle, with
+its queues, counters and the fixed pipeline behind it. The handshake model holds the ``cfg_ready``
+register of one port and the top that offers it accesses. You run all three with ``make model``
+(outside CI), or one of them with ``make model-ring-messages``, ``make model-issue-pipeline`` or
+``make model-cfg-handshake``. The model checker is the Debian package rumur, and its generated C is
+compiled with ``gcc -O2 -mcx16``. A target fails when the checker reports an error, when its summary is
+missing, or when it runs past five minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default).
 
-``make model-counterexample`` runs three variants, each made from a model by one edit, and passes only
-when the checker reports the expected error. Output goes to ``build/model/``.
+``make model-counterexample`` runs ten variants, each made from a model by one edit, and passes only
+when the checker reports the expected error. Output goes to ``build/model/`` unless you set
+``MODEL_DIR``.
 
 Message model
 -------------
@@ -30,14 +33,41 @@ The model holds, per engine:
 * two staging sets, owned by the fill side or the reduction side, streamed in order into a prefetch
   queue of two words
 * the pending descriptors, the active job and its issue count
+* the numbers of the last two jobs that ended with an error, whether it discards their flits, and the
+  number of the job that last completed
+* whether a middle-hop job that ended with an error still sends its remaining flits, whether a link
+  restart has still to end the active job, and whether the wait limit is armed
 * the receive queue of C entries and the receive path state (restarting or up) with its ready flag
-* the transmit credit count and the synchronized downstream ready
+* the transmit credit count and the synchronized downstream ready, whether the count waits after a
+  transmit reset, whether ready has been seen low since, and whether the downstream engine has still
+  to lose its lock
 * two drain sets, owned by the reduction side or the drain channel, and the drain credits held
 * the link to the downstream engine (an ordered channel of flits) and the return path to the upstream
   engine (an ordered channel of credit toggles and ready changes)
 
-Every flit carries its job number, its flit index and the number of engines that have reduced it.
-Every staging word carries its job number, its word index and the first-word flag.
+Every flit carries its job number, its flit index, the number of engines that have reduced it, a
+poison flag (both scales 0xFF) and its CRC result. A CRC-failed flit keeps its true job and index apart
+from the header that the receiver reads. Every staging word carries its job number, its word index and
+the first-word flag.
+
+A run holds at most one fault, and it hits engine 0 or its incoming link. The ring is symmetric under
+rotation, so this stands for a fault at any engine. The fault is one of these, in any state:
+
+* a link restart (a lost lock or a receive reset), which empties the queue with no credit toggles, drops
+  the flits still on the link, ends an active middle- or last-hop job with an error and arms the wait
+  limit
+* a transmit reset, which clears the transmit credit count until ready has been seen low and rising
+  again. The downstream engine then loses its lock before the next flit is sent, which stands for the
+  period of zero words.
+* a flit that arrives with a failed CRC, its header read correctly
+
+Two switches add faults that the passing run leaves out (see `Open points`_): ``LINK_LOSS``, a flit
+lost on the link with its credit, and ``CRC_HEADER``, a CRC-failed flit whose header reads as any job
+and index.
+
+The wait limit fires only once the flit that the waiting job expects can no longer come, that is, when
+the upstream engine has passed it and it is not on the link. This stands for 4,096 core cycles
+outlasting every delay of a flit that is still on its way.
 
 Sizes
 ~~~~~
@@ -55,12 +85,18 @@ Drain sets             2           2
 Drain set size         1 word      256 words
 Drain credit pool      1           16
 Jobs per engine        3           any
-rx resets in a run     1           any
+Flits a job            1           1 to 65535
+Faults in a run        1           any
 =====================  ==========  ===================================
 
-At C = 3 (a passing ring step of two flits) the model did not finish in 10 minutes (37.8 million states
-explored, still growing), so it was cut down to C = 2. A job is then a single flit, so the order of the
-flits within a job is not exercised.
+A job of one flit is never active while it waits for a flit, so the one-flit run cannot show a
+restart that cuts a job after its first flit. Jobs of two flits need C = 3, since a ring step holds at
+most C - 1 flits. ``make model-ring-two-flit`` runs that size with one fault, a link restart of engine 0
+while it runs a middle- or last-hop job. It is left out of ``make model`` because it runs for about ten
+minutes. With every kind of fault at any time, the run at C = 3 explored 83 million states in 20
+minutes without finishing, so the transmit reset and the CRC failure are checked with one-flit jobs
+only. With a restart at any time as the only fault, ``make model-ring-two-flit-any`` finds a deadlock
+(see `Open points`_).
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -80,33 +116,73 @@ it. A drain set is written only by the reduction side and streamed only by the d
 
 Data: each issue checks that the staging word at the head of the prefetch queue carries the active job and
 its issue count, that the first-word flag is set exactly on the job's first word, and that the descriptor
-activated by that word is the descriptor of that job. Each drain word is checked for the number of hops
-that reduced it (hop number plus one).
+activated by that word is the descriptor of that job. Each drain word without poison is checked for the
+number of hops that reduced it (hop number plus one).
 
 Order: drain words of a job must leave in index order, a job must not end early without an error, and no
-word of a job may follow its last word. A sequence error on a job that lost no flit is an error.
+word of a job may follow its last word.
 
-Credits: while the link is up and no ready change is in flight, the transmit credits, the flits on the
-link, the flits in the downstream receive queue and the credit toggles on the way back add up to exactly
-C.
+Errors: a job ends with an error only at an engine that lost one of its flits. A flit is lost to an
+engine when its link restart drops it from the queue or the link, when the restart cuts the job while it
+is active, or when a CRC-failed flit is discarded or taken in another flit's place. A drain word that
+carries poison must belong to a job that an engine ended with an error or that took a CRC-failed flit.
+A discarded flit whose CRC passed must belong to a job that the engine has already ended.
 
-Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs
-and its drain sets are empty.
+Credits: while the link is up, no ready change is in flight and the count does not wait after a
+transmit reset, the transmit credits, the flits on the link, the flits in the downstream receive queue
+and the credit toggles on the way back add up to exactly C. A flit lost on the link (``LINK_LOSS``)
+counts with them until the next reload.
+
+Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs,
+its drain sets are empty, and every link, receive queue and return path is empty. No engine may be left
+waiting on a job, so with the order checks every engine downstream of an error completes the job.
 
 Results
 ~~~~~~~
 
-=================================  ==========================  ==========  ===================
-Run                                Configuration               States      Result
-=================================  ==========================  ==========  ===================
-``make model``                     ring step C - 1, one reset  3,461,400   no error, 47 to 49 s
-``make model-counterexample``      ring step C, no reset       1,374,354   deadlock, 20 s
-=================================  ==========================  ==========  ===================
+=====================================  ======================================  ==========  ===================
+Run                                    Configuration                           States      Result
+=====================================  ======================================  ==========  ===================
+``make model``                         one-flit jobs, one fault                4,650,408   no error, 67 s
+``make model-ring-two-flit``           two-flit jobs, a restart in a job       31,112,480  no error, 592 s
+``make model-ring-two-flit-any``       two-flit jobs, a restart at any time    65,639,179  deadlock, 1,152 s
+(open point)
+``ring_step_c`` (counterexample)       ring step C, no fault                   1,396,510   deadlock, 22 s
+``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     3,431,965   deadlock, 43 s
+                                       error
+``ring_no_wait_limit``                 a restart arms no wait limit            3,668,137   deadlock, 41 s
+(counterexample)
+``ring_link_loss`` (open point)        a flit lost on the link                 4,113,363   deadlock, 43 s
+``ring_crc_header`` (open point)       a CRC failure may hit the header        4,770,061   deadlock, 51 s
+=====================================  ======================================  ==========  ===================
 
-Both ran on three threads, so the count of states explored before the deadlock varies a little from
-run to run (1,304,464, 1,374,354 and 1,390,747 were seen). The counterexample is 48 rules long. It ends with every engine at its middle
-hop, its transmit credits at 0 and its downstream receive queue full (two flits), so no engine can issue
-and no credit can return.
+All runs used four threads, on a machine shared with other work, so the times are rough and the count
+of states explored before an error varies a little from run to run.
+
+The ``ring_step_c`` trace is 48 rules long. It ends with every engine at its middle hop, its transmit
+credits at 0 and its downstream receive queue full (two flits), so no engine can issue and no credit
+can return.
+
+The ``ring_no_rest`` trace (57 rules) starts with a transmit reset of engine 0. Engine 1 then loses its
+lock while the flits of its middle-hop and last-hop jobs are on the link, and the wait limit ends both
+jobs. The middle-hop job sends nothing more, so engine 2 waits for ever on the job that engine 1 passed
+on. The ``ring_no_wait_limit`` trace (53 rules) drops the same flits, and engine 1 then waits for ever
+on its middle-hop job, because no later job comes on its link.
+
+The ``ring_link_loss`` trace (54 rules) loses the one flit of job 1, the last job on the link into
+engine 0. In the ``ring_crc_header`` trace (56 rules) the same flit fails its CRC and its header names
+job 2, which engine 0 has just completed, so it is discarded while job 1's descriptor is pending. In
+both, engine 0 then waits for ever on job 1.
+
+The two-flit run was also seen to fail once with ``SEND_REST`` set to false: a deadlock after 24,552,019
+states and 865 s on two threads. Engine 0's restart cut its middle-hop job after its first flit, and
+engine 1 then waited for ever on the second flit.
+
+The ``model-ring-two-flit-any`` trace is 95 rules long. Engine 0 restarts while it runs its first-hop
+job. The restart drops the flits of its middle-hop job 2 and the first flit of its last-hop job 1, which
+is the last job on its link. The second flit of job 1 then reaches the head, which disarms the wait
+limit. It fails the check of job 2 and is discarded at the mismatch, because its index is not 0. Job 2
+ends with an error and sends its rest, and job 1 then waits with an empty queue for ever.
 
 Decisions
 ---------
@@ -148,39 +224,59 @@ Writing and running the model settled the following rules, which the RTL and the
    A descriptor written after its staging packet can deadlock the fill channel: the packet waits for a
    free set, the set frees only when its words are read, and the first flit needs the descriptor.
 
-6. On a sequence error, the head flit that failed the check is discarded if it carries the errored job's
-   number or a flit index other than 0. A head flit of another job with index 0 stays at the head and is
-   checked against the next job. After it, every head flit whose CRC passed and that carries the errored
-   job's number is discarded with its credit returned, in any cycle and at any hop (also while a
-   first-hop job runs), until another flit reaches the head. A CRC-failed flit ends the discarding. If
-   the mismatching flit were always discarded, an upstream engine that ended a job early would make the
-   first flit of its next job fail on this engine too.
+6. On a sequence error the head flit that failed the check is discarded if it carries the errored
+   job's number or a flit index other than 0. A head flit of another job with index 0 stays at the head
+   and is checked against the next job. The numbers of the last two jobs that ended with an error are
+   held. After the error, every head flit that names a held job is discarded with its credit returned,
+   whether its CRC passed or failed, in any cycle and at any hop (also while a first-hop job runs), until
+   a flit whose CRC passed and that names no held job reaches the head. A head flit that names the job
+   that last completed is discarded in the same way while a next descriptor is pending. The flit that
+   the next pending descriptor expects (its job number, index 0) is never discarded, so a job number can
+   be reused at once. A CRC-failed head flit that is not discarded is taken as the expected index of the
+   job that it meets. If the mismatching flit were always discarded, an upstream engine that ended a job
+   early would make the first flit of its next job fail on this engine too.
 
 7. ``rx_credit[0]`` toggles at most once every two core cycles, so that discards of several flits in a
    row are not lost in the upstream synchronizer. The model counts every toggle and assumes none is
    lost.
 
+8. A middle-hop job that ends with an error (a sequence mismatch, a link restart or the wait limit)
+   still sends its remaining flits downstream, from the index that did not issue to the last, with both
+   scales 0xFF. Each takes a transmit credit and needs downstream ready, and the next job starts only
+   after the last of them. The downstream engine then completes the job, and the poison reaches the last
+   hop as NaN. A last-hop job that ends with an error sends nothing. Without this rule the downstream
+   engine waits for a flit that never comes (the ``ring_no_rest`` run).
+
+9. A link restart arms a wait limit of 4,096 core cycles until the next data flit reaches the head of
+   the queue. A middle- or last-hop job that waits that long for its next flit with an empty queue ends
+   with an error as on a mismatch, and the limit applies to each job that waits in turn. This ends a job
+   whose flits a restart dropped when no later job follows on the link (the ``ring_no_wait_limit`` run).
+
 Open points
 -----------
 
-* A link restart in the middle of a job ends that job with an error at the restarted engine. The
-  engine downstream of it then waits for the rest of the job. If a later job follows on the same link,
-  its first flit ends the waiting job with a sequence error. If none follows (the last job that the
-  link carries), only a core reset ends the waiting job. This is a stated limitation of the design.
-  The message model has a switch for this case (``RESET_IN_JOB``), and with ``STRICT_END`` false it
-  accepts an engine left waiting on such a job as a final state. That run was cut because it did not
-  finish in 10 minutes, so the passing run restarts a receive path only while its link and queue are
-  empty. Because a job of the model is a single flit, no job is active at a restart, and the model does
-  not show a job ended by one. The pipeline model covers the waiting job (see `Pipeline model`_).
+* A flit that is lost without a link restart leaves the job waiting if it is the last job that the
+  link carries, because only a restart arms the wait limit. Two faults do this. A flit whose type field
+  is hit is dropped as idle, and its credit is lost until the next restart (``LINK_LOSS``). A CRC-failed
+  flit whose job number is hit may name the job that last completed, or a held job, and is then
+  discarded (``CRC_HEADER``). If a later job follows on the link, its first flit ends the waiting job
+  with a sequence error. If none follows, only a core reset ends it. The passing run leaves both faults
+  out, and ``make model-counterexample`` shows each.
+* A restart that splits the last job on a link can still leave that job waiting (the
+  ``model-ring-two-flit-any`` trace). The flit of that job that arrives after the restart disarms the
+  wait limit and is then discarded at the mismatch of the job before it, so nothing ends the job but a
+  core reset. The wait limit would end it if it were disarmed only by a flit that is taken, or if a
+  mismatching head flit of another job were kept for that job's own check.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
   not settled.
-* Left out of the message model: the four staging words and four drain credits of a flit, CRC
-  failures, tx resets, core resets, the transmit buffer slots, the issue pipeline latency, staging
-  latency, lane deskew, framing and alignment errors (a lost lock is the model's restart). The pipeline
-  model covers CRC failures, tx resets, the transmit buffer slots and the pipeline latency for one
-  port.
+* Left out of the message model: the four staging words and four drain credits of a flit, a core reset
+  (its effect on the links is a receive restart and a transmit reset, but the engine's own jobs are
+  lost), the transmit buffer slots, the issue pipeline latency, staging latency, lane deskew, framing
+  and alignment errors (a lost lock is the model's restart), the error counters, the reuse of a job
+  number (every job of a run has its own) and a wait limit that fires while the awaited flit is still
+  on its way. The pipeline model covers the transmit buffer slots and the pipeline latency for one port.
 
 Pipeline model
 --------------
@@ -195,10 +291,12 @@ The model holds:
 * the receive queue of C entries, each with the flit's job number, flit index and CRC result
 * the prefetch queue of staging words, each with its job number, word index and first-word flag
 * the two pending descriptors (job number and hop), the active descriptor and its issue count
-* the discard state after a sequence error and the number of the job that ended with it
+* the numbers of the last two jobs that ended with an error, whether it discards their flits, the
+  number of the job that last completed, and the job whose remaining flits it still sends
 * the tx credits, the free transmit buffer slots and the drain credits held
 * the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
-  transmitted, whether it is the job's last) or the error drain word of a job
+  transmitted, whether it is the job's last), a remaining flit of a job that ended with an error, or
+  the error drain word of a job
 * the transmit buffer, its open or closed state (tx reset) and the synchronized downstream ready
 * whether the tx credit count waits after a tx reset, whether it has seen ready low since, and whether
   the downstream engine has still to lose its lock
@@ -258,16 +356,20 @@ are marked as damaged.
 
 Order: drain words leave in job order and in index order within a job, a job ends with the drain word
 of its last flit or with one error word, and the transmit buffer sends flits in issue order (with gaps
-for dropped flits). A sequence error is allowed only on a damaged job.
+for dropped flits). A sequence error is allowed only on a damaged job. In every accepted end state, each
+first-hop and middle-hop job that has ended has brought exactly its length in flits to the transmit
+buffer, counting those dropped there. A discarded flit whose CRC passed must belong to a job that has
+ended.
 
 Stalls: a flit that reaches the end of the pipeline finds a free transmit slot and a drain credit,
 because both are reserved at issue. Otherwise the model stops with "issued flit stalls".
 
 Progress: the checker runs with stuttering deadlock detection, because an idle core cycle repeats the
 state. A state from which every rule leads back to the same state is an error unless every job has
-ended, or the stated limitation holds (the job at the head has lost flits, the upstream stream has
-ended and the receive queue is empty). Apart from idle cycles, every rule uses up a bounded supply, so
-every run ends in such a state and the check amounts to deadlock freedom under any fair environment.
+ended, or a job has lost flits without a link restart and nothing follows (the job at the head has lost
+flits, the upstream stream has ended and the receive queue is empty, see `Open points`_). Apart from
+idle cycles, every rule uses up a bounded supply, so every run ends in such a state and the check
+amounts to deadlock freedom under any fair environment.
 A rumur liveness property was tried first. The state space was explored in 109 s, but the liveness
 proof did not finish within the five-minute limit (about 10.7 million of 13.5 million states still
 open), so it was replaced by this check.
@@ -278,35 +380,40 @@ Results
 =================================  ====================================  ==========  ===========================
 Run                                Configuration                         States      Result
 =================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``      as above                              21,066,263  no error, 114 s
-``early_ready`` (counterexample)   ready rises before the flush          54,300      tx credit conservation
-                                                                                     fails, 1 s
-``strict_end`` (counterexample)    a job that lost flits is not an       4,218,960   deadlock, 19 s
+``make model-issue-pipeline``      as above                              29,762,807  no error, 189 s
+``early_ready`` (counterexample)   ready rises before the flush          53,297      tx credit conservation
+                                                                                     fails, under 1 s
+``strict_end`` (counterexample)    a job that lost flits is not an       8,009,277   deadlock, 34 s
                                    accepted end state
-``no_restore`` (bad input)         dropped flits give back no slot or    125,878     slot conservation fails,
-                                   credit                                            ``make model`` exits 2
+``pipeline_no_rest``               a middle-hop job that ends with an    15,596,880  too few flits sent, 72 s
+(counterexample)                   error sends nothing more
+``no_restore`` (bad input)         dropped flits give back no slot or    133,753     slot conservation fails,
+                                   credit                                            ``make`` exits 2
 =================================  ====================================  ==========  ===========================
 
-All runs used three threads, so the count of states explored before an error varies a little from run
+All runs used four threads, so the count of states explored before an error varies a little from run
 to run. You run the bad input with
-``make model PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy with
-``RESTORE_DROPPED`` set to false. The message model passed first, then the pipeline target failed and
-``make`` stopped with exit status 2.
+``make model-issue-pipeline PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy
+with ``RESTORE_DROPPED`` set to false.
 
 The ``early_ready`` trace is seven rules long. A first-hop flit issues, ready falls while the flit is
 in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached the transmit
 buffer. The flit then counts against C on top of the reloaded credits. This is the upstream half of the
 reset fault that the message model found, and it is why the downstream reset must outlast the flush.
 
-The ``strict_end`` trace ends with a middle-hop job whose first flit failed its CRC and whose second
-flit was lost, followed by two first-hop jobs. The middle-hop job waits for a flit that never comes, and
-the first-hop jobs behind it never start. That is the stated limitation.
+The ``strict_end`` trace (21 rules) ends with a last-hop job whose first flit failed its CRC and whose
+second flit was lost, followed by two first-hop jobs. The last-hop job waits for a flit that never
+comes, and the first-hop jobs behind it never start. That is the open point of a flit lost without a
+restart.
 
-The first run stopped with "sequence error on a job that lost no flit". Job 0 (last hop) lost its
-second flit, and the first flit of job 1 arrived with a failed CRC. Job 0 took it as its missing flit,
-and the second flit of job 1 then failed the sequence check of job 1. The design behaves as specified
-(a CRC-failed header is not trusted), so the check in the model was widened: a CRC-failed flit taken
-out of place also damages the job that owns it.
+The ``pipeline_no_rest`` trace (34 rules) runs a middle-hop job between two first-hop jobs. Its first
+flit is lost, its second fails the sequence check, and the job ends with an error having brought none of
+its two flits to the transmit buffer.
+
+A CRC-failed flit taken out of place damages the job that owns it as well as the job that takes it.
+For example, when job 0 (last hop) loses its second flit and the first flit of job 1 fails its CRC, job
+0 takes that flit as its missing one, and the second flit of job 1 then fails the sequence check of
+job 1.
 
 Decisions
 ~~~~~~~~~
@@ -327,14 +434,13 @@ These rules were settled for the issue logic, in addition to those of the messag
    which is in reset or searching, drops them, so the buffer's draining time counts in the minimum
    receive reset.
 4. On a sequence error the job ends with an error, and its remaining staging words are discarded up to
-   the next first-word flag. The discards follow decision 6 of the message model: the failed head if it
-   carries the errored job's number or a flit index other than 0, then every head flit whose CRC passed
-   and that carries that number, with its rx credit returned, until another flit reaches the head. The
-   errored job's number is kept apart from the active job, and a first-hop issue does not end the
+   the next first-word flag. The discards follow decision 6 of the message model. The two held job
+   numbers and the number of the job that last completed are kept apart from the active job, and a
+   first-hop issue does not end the discarding.
+5. A CRC-failed flit that names a held job while the port discards, or the job that last completed
+   while a next descriptor is pending, is discarded like a good one. Any other CRC-failed flit keeps its
+   position and is taken as the expected index of the job that it meets. It does not end the
    discarding.
-5. A CRC-failed flit keeps its position and is taken as the expected index. It is never discarded as a
-   flit of an errored job, because its job number is not trusted. It ends the discarding and is taken by
-   the next job.
 6. The error drain word takes one drain credit and goes through the same fixed pipeline as the drain
    words of the job's issued flits, so the drain output stays in order. A sequence error waits for that
    credit as an issue would.
@@ -342,26 +448,88 @@ These rules were settled for the issue logic, in addition to those of the messag
    drop at the end of the pipeline can be used from the next cycle on.
 8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
    same cycle. No flit issues in that cycle.
-9. A job whose last flits never arrive ends with an error at a link restart of its own engine while it
-   is active, or when the next flit of another job arrives. If neither comes, only a core reset ends the
-   job. This is a stated limitation.
+9. A job whose last flits never arrive ends with an error when the next flit of another job arrives, at
+   a link restart of its own engine while it is active, or at the wait limit after a restart. If a flit
+   is lost without a restart and no later flit comes, only a core reset ends the job (see
+   `Open points`_). The lost flit of this model is such a loss, because the model leaves out the port's
+   own restart.
+10. The remaining flits of a middle-hop job that ended with an error issue at most one a cycle, each
+    with a transmit credit, a transmit slot and downstream ready, and go through the same pipeline as
+    issued flits, so the transmit buffer keeps job order. They take no staging word or drain credit and
+    write no drain word, and one can issue in a cycle that discards a flit or skips a staging word. The
+    next job's first flit waits for the last of them.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The pipeline model leaves out the core reset, the link restart of its own port and the job that it ends
-(the message model has the restart),
-the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
+The pipeline model leaves out the core reset, the link restart of its own port, the job that it ends
+and the wait limit that it arms (the message model has them), the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
 pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
 synchronizers (the message model keeps their order). Staging requests and their latency, the
 requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
 user header are not modelled. Every job has two flits, and a run has at most one lost flit, one CRC
 failure, one tx reset and one drop of ready.
 
+Handshake model
+---------------
+
+``protocol/cfg_handshake.m`` holds the configuration handshake of one port, one core cycle per firing of
+its ``core cycle`` rule. In each cycle the top offers its access or leaves ``cfg_valid`` low, and a job
+may start and pop a descriptor. The clock edge then updates ``cfg_ready``, the bus register, the count
+of pending descriptors and the access that is known to wait.
+
+The model holds ``cfg_ready``, the registered bus (an access taken, refused, or none, and whether it is
+a ``DESCRIPTOR`` write), the pending count (0 to 4), and whether an access is known and is a
+``DESCRIPTOR`` write. The top holds one access (a ``DESCRIPTOR`` write, or a read or ``CONTROL``
+write) until it sees it taken, and offers it again unchanged in any later cycle of its choice. Reads and
+``CONTROL`` writes are one kind because ready treats them alike.
+
+``cfg_ready`` is a register. Its next value looks at the access at the pins in the current cycle. The
+slots are the pending descriptors, plus a ``DESCRIPTOR`` write in the bus register, plus one taken at
+the pins now. A pop counts from the next cycle. An access that is refused becomes known until it is
+taken. For an unknown next access ready is 1 when the slots are below 4, a known ``DESCRIPTOR`` write
+sees ready 1 only when the slots are below 4, and a known read or ``CONTROL`` write sees ready 1 at any
+count.
+
+The checks are:
+
+* no descriptor is pushed while four are pending
+* a refused read or ``CONTROL`` write finds ready at 1 in every later cycle, so its next offer is taken
+* a refused ``DESCRIPTOR`` write finds ready at 1 once the slots have been below 4 for two cycles, so it
+  is taken at its first offer after ready rises, at most two cycles after a pop
+* once a refused access has seen ready at 1, ready stays 1 until the access is taken
+
+All offer patterns and job starts are explored, so these hold for every pattern that the interface
+allows, ``cfg_valid`` falling between offers included. The model leaves out the write data, the read
+data path, the effect of a ``CONTROL`` write and the core reset, and it lets a job start in any cycle
+with a descriptor pending, as if issue were always enabled.
+
+=====================================  ==========================================  ======  ==========================
+Run                                    Configuration                               States  Result
+=====================================  ==========================================  ======  ==========================
+``make model-cfg-handshake``           as above                                    56      no error, under 1 s
+``cfg_registered_bus``                 ready decided from the registered bus       71      all three ready checks
+(counterexample)                       alone                                               fail, under 1 s
+``cfg_uncounted`` (counterexample)     a ``DESCRIPTOR`` write taken at the pins    50      fifth descriptor, under
+                                       is left out of the slots                            1 s
+=====================================  ==========================================  ======  ==========================
+
+``cfg_registered_bus`` counts an unknown access as one descriptor, or two while ready is 1, and sees
+a refused access only in the cycle after its offer. It is run with up to 100 errors reported, so that
+each check is seen to fail. Its shortest trace (six cycles) takes three ``DESCRIPTOR`` writes, drops
+ready at three pending and refuses the fourth although a slot is free. A refused read is refused again
+at its next offer, because ready learns of it one cycle late. In a third trace a refused ``DESCRIPTOR``
+write sees ready at 1 in a cycle without an offer and at 0 in the next, so a top that
+offers only in the cycles at 0 never has it taken.
+
+The ``cfg_uncounted`` trace takes a ``DESCRIPTOR`` write in each of five cycles in a row. Ready stays 1
+after the fourth because the write taken at the pins is not yet counted, and the fifth is pushed with
+four pending.
+
 Testbench cases
 ---------------
 
-The testbench adds these cases from the model.
+Each counterexample gives a testbench case.
 
 =======================  =========================================  ==========================================
 Case                     Stimulus                                   Expected outcome
@@ -393,11 +561,26 @@ Case                     Stimulus                                   Expected out
                                                                     words precedes the alignment word.
 ``seq_error_next_job``   Middle-hop job of 2 flits whose second     The job ends with one drain word with
                          flit is lost, then a job of another        drain_end and drain_error, SEQ_ERRORS
-                         number with its descriptor and staging.    is 1, and the next job completes with
-                                                                    its own first flit.
+                         number with its descriptor and staging.    is 1, the port transmits flit 1 of the
+                                                                    job with scales 0xFF and elements 0x7F
+                                                                    (not counted in FLITS_ISSUED), and the
+                                                                    next job completes with its own first
+                                                                    flit.
 ``lost_last_flit``       As above, with no job after it.            The job stays active (STATUS [2]) and
                                                                     no drain_end leaves until a core reset.
 ``crc_next_to_loss``     Lose the last flit of a job and fail the   The CRC-failed flit is taken as the
                          CRC of the next job's first flit.          missing flit (scales 0xFF), and the
                                                                     next job ends with a sequence error.
+``restart_last_job``     Loop the four ports into a ring. Break     The restarted port ends the job with
+                         the lock of a middle-hop port while it     drain_error (SEQ_ERRORS 1) and sends
+                         runs the last job on its link, after that  its remaining flits with scales 0xFF.
+                         job's first flit has issued.
+                                                                    The ports downstream complete the job
+                                                                    with no error, the last hop drains NaN
+                                                                    for those flits, and every port
+                                                                    finishes its jobs.
+``cfg_offer_pattern``    With four descriptors pending, offer a     The write is taken at its first offer
+                         ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
+                         then let a job start. Repeat with a read.  ready stays 1 until then. The read is
+                                                                    taken at its second offer.
 =======================  =========================================  ==========================================

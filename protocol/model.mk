@@ -91,6 +91,23 @@ model-ring-two-flit: MODEL_TIMEOUT = $(MODEL_LONG_TIMEOUT)
 model-ring-two-flit: $(MODEL_DIR)/variants/ring_two_flit
 	$(call model_pass,$<,ring_messages with jobs of two flits)
 
+# Open point: a restart at any time splits the last job on a link (about 20 minutes)
+$(MODEL_DIR)/counterexample/ring_two_flit_any.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
+	  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' $< > $@
+	grep -q '^  C: 3;' $@
+	grep -q '^  TX_RESET_FAULT: false;' $@
+	grep -q '^  CRC_FAULT: false;' $@
+
+$(MODEL_DIR)/counterexample/ring_two_flit_any: $(MODEL_DIR)/counterexample/ring_two_flit_any.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
+
+.PHONY: model-ring-two-flit-any
+model-ring-two-flit-any: MODEL_TIMEOUT = $(MODEL_LONG_TIMEOUT)
+model-ring-two-flit-any: $(MODEL_DIR)/counterexample/ring_two_flit_any
+	$(call model_expect,$<,ring_messages with jobs of two flits and a restart at any time,deadlock)
+
 # Counterexample variants, each made by one edit that is checked
 $(MODEL_DIR)/counterexample/ring_step_c.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
