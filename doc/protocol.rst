@@ -266,7 +266,9 @@ Open points
   ``model-ring-two-flit-any`` trace). The flit of that job that arrives after the restart disarms the
   wait limit and is then discarded at the mismatch of the job before it, so nothing ends the job but a
   core reset. The wait limit would end it if it were disarmed only by a flit that is taken, or if a
-  mismatching head flit of another job were kept for that job's own check.
+  mismatching head flit of another job were kept for that job's own check. With the second change
+  made in the model (the failed head is discarded only when it carries the errored job's number), the
+  same configuration passes: 65,672,208 states, no error, 1,079 s on four threads.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
