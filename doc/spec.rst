@@ -384,8 +384,9 @@ engines take them as ordinary flits, so their jobs complete and carry NaN to the
 next job starts with the next pending descriptor once the last of these flits has issued.
 
 The head flit that failed the check is discarded, with its credit returned, if it carries the
-errored job's number or a flit index other than 0. A head flit of another job with index 0 stays
-at the head for the next job's check.
+errored job's number. A head flit of another job stays at the head for the next job's check if
+its index is 0 or it names the next pending descriptor's job, whose check then fails on it. Any
+other flit from the middle of a job is discarded.
 
 The port holds the numbers of the last two jobs that ended with an error and of the last job
 completed from the receive queue. A head flit that names a held errored job is discarded with its
@@ -407,7 +408,8 @@ A job that is active at a link restart ends there with an error, in the same way
 also starts a wait limit, and so does a dropped flit that is not all zeros (a data flit whose
 type field the link corrupted, since an idle flit is all zeros). Until the next data flit enters
 the receive queue, a middle- or last-hop job that waits for a flit with an empty queue for 4,096
-core cycles (2.9 us) ends with an error as on a mismatch. The waiting job is the active one, or
+core cycles (2.9 us) ends with an error as on a mismatch. A flit dropped for its type field
+returns no credit, so the upstream engine runs one credit short until the next link restart. The waiting job is the active one, or
 the next pending one once its first staging word is in. A lost flit is the last that has arrived
 when its loss is seen, so the next flit shows the loss to the sequence check, and the limit ends
 the jobs whose loss no later flit shows. Note that the limit also ends a job whose upstream
