@@ -79,8 +79,11 @@ set_dont_touch [get_cells [lmap inst $repeaters {$inst getName}]]
 puts "grt: [llength $repeaters] repeaters on scan_mode"
 
 # Global route
-# The congestion report lists every gcell edge that overflows.
-global_route -congestion_report_file [file join $build_dir grt_congestion.rpt] -verbose
+# The congestion report lists every gcell edge that overflows. A few edges at
+# the notch's west edge, where port 3's nets turn down past the SRAM field,
+# are left over in some placements (12 to 21 of about 6 million), and are left
+# to the detailed router, whose violations the final stage counts.
+global_route -congestion_report_file [file join $build_dir grt_congestion.rpt] -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
