@@ -10,9 +10,11 @@ register of one port and the top that offers it accesses. You run all three with
 ``make model-cfg-handshake``. The model checker is the Debian package rumur, and its generated C is
 compiled with ``gcc -O2 -mcx16``. A target fails when the checker reports an error, when its summary is
 missing, or when it runs past five minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default).
+The message model and the handshake model pass. The pipeline model finds a deadlock after a lost flit
+and a CRC failure, so ``make model`` fails (see `Open points`_).
 
-``make model-counterexample`` runs ten variants, each made from a model by one edit, and passes only
-when the checker reports the expected error. Output goes to ``build/model/`` unless you set
+``make model-counterexample`` runs ten variants, each made from a model by a checked edit, and passes
+only when the checker reports the expected error. Output goes to ``build/model/`` unless you set
 ``MODEL_DIR``.
 
 Message model
@@ -60,14 +62,17 @@ rotation, so this stands for a fault at any engine. The fault is one of these, i
   again. The downstream engine then loses its lock before the next flit is sent, which stands for the
   period of zero words.
 * a flit that arrives with a failed CRC, its header read correctly
+* a flit whose type field is hit (``LINK_LOSS``), which the receiver drops as an idle flit. It returns
+  no credit, so the upstream engine runs one credit short until the next link restart, and it arms the
+  wait limit.
 
-Two switches add faults that the passing run leaves out (see `Open points`_): ``LINK_LOSS``, a flit
-lost on the link with its credit, and ``CRC_HEADER``, a CRC-failed flit whose header reads as any job
-and index.
+The switch ``CRC_HEADER`` adds a fault that the passing run leaves out (see `Open points`_), a
+CRC-failed flit whose header reads as any job and index.
 
-The wait limit fires only once the flit that the waiting job expects can no longer come, that is, when
-the upstream engine has passed it and it is not on the link. This stands for 4,096 core cycles
-outlasting every delay of a flit that is still on its way.
+Any flit that enters the receive queue disarms the wait limit. The limit fires only once the flit that
+the waiting job expects can no longer come, that is, when the upstream engine has passed it and it is
+not on the link. This stands for 4,096 core cycles outlasting every delay of a flit that is still on its
+way.
 
 Sizes
 ~~~~~
@@ -94,9 +99,9 @@ restart that cuts a job after its first flit. Jobs of two flits need C = 3, sinc
 most C - 1 flits. ``make model-ring-two-flit`` runs that size with one fault, a link restart of engine 0
 while it runs a middle- or last-hop job. It is left out of ``make model`` because it runs for about ten
 minutes. With every kind of fault at any time, the run at C = 3 explored 83 million states in 20
-minutes without finishing, so the transmit reset and the CRC failure are checked with one-flit jobs
-only. With a restart at any time as the only fault, ``make model-ring-two-flit-any`` finds a deadlock
-(see `Open points`_).
+minutes without finishing, so the transmit reset, the CRC failure and the lost flit are checked with
+one-flit jobs only. With a restart at any time as the only fault, ``make model-ring-two-flit-any``
+finds a deadlock (see `Open points`_). It runs for about 20 minutes.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -124,14 +129,15 @@ word of a job may follow its last word.
 
 Errors: a job ends with an error only at an engine that lost one of its flits. A flit is lost to an
 engine when its link restart drops it from the queue or the link, when the restart cuts the job while it
-is active, or when a CRC-failed flit is discarded or taken in another flit's place. A drain word that
+is active, when its type field is hit, or when a CRC-failed flit is discarded or taken in another flit's
+place. A drain word that
 carries poison must belong to a job that an engine ended with an error or that took a CRC-failed flit.
 A discarded flit whose CRC passed must belong to a job that the engine has already ended.
 
 Credits: while the link is up, no ready change is in flight and the count does not wait after a
 transmit reset, the transmit credits, the flits on the link, the flits in the downstream receive queue
-and the credit toggles on the way back add up to exactly C. A flit lost on the link (``LINK_LOSS``)
-counts with them until the next reload.
+and the credit toggles on the way back add up to exactly C. A flit lost to its type field counts with
+them until the next reload.
 
 Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs,
 its drain sets are empty, and every link, receive queue and return path is empty. No engine may be left
@@ -143,46 +149,50 @@ Results
 =====================================  ======================================  ==========  ===================
 Run                                    Configuration                           States      Result
 =====================================  ======================================  ==========  ===================
-``make model``                         one-flit jobs, one fault                4,650,408   no error, 67 s
-``make model-ring-two-flit``           two-flit jobs, a restart in a job       31,112,480  no error, 592 s
-``make model-ring-two-flit-any``       two-flit jobs, a restart at any time    65,639,179  deadlock, 1,152 s
+``make model``                         one-flit jobs, one fault                4,818,744   no error, 59 s
+``make model-ring-two-flit``           two-flit jobs, a restart in a job       28,260,000  not finished, see
+                                                                                           below
+``make model-ring-two-flit-any``       two-flit jobs, a restart at any time    65,959,570  deadlock, 1,130 s
 (open point)
-``ring_step_c`` (counterexample)       ring step C, no fault                   1,396,510   deadlock, 22 s
-``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     3,431,965   deadlock, 43 s
+``ring_step_c`` (counterexample)       ring step C, no fault                   1,259,549   deadlock, 20 s
+``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     4,246,347   deadlock, 50 s
                                        error
-``ring_no_wait_limit``                 a restart arms no wait limit            3,668,137   deadlock, 41 s
+``ring_no_wait_limit``                 a restart arms no wait limit            3,795,988   deadlock, 41 s
 (counterexample)
-``ring_link_loss`` (open point)        a flit lost on the link                 4,113,363   deadlock, 43 s
-``ring_crc_header`` (open point)       a CRC failure may hit the header        4,770,061   deadlock, 51 s
+``ring_loss_no_wait``                  a lost flit arms no wait limit          4,629,715   deadlock, 52 s
+(counterexample)
+``ring_crc_header`` (open point)       a CRC failure may hit the header        4,944,629   deadlock, 54 s
 =====================================  ======================================  ==========  ===================
 
 All runs used four threads, on a machine shared with other work, so the times are rough and the count
-of states explored before an error varies a little from run to run.
+of states explored before an error varies a little from run to run. The times are the checker's own.
+Generating and compiling the C adds about 40 s to each, and the two-flit run with a restart at any time
+took 19.5 minutes in all with 8.4 GB resident. The run of ``make model-ring-two-flit`` on the present
+model was stopped by the out-of-memory killer of the shared machine after 524 s, with no error found,
+so that configuration is not proved for the present rules.
 
 The ``ring_step_c`` trace is 48 rules long. It ends with every engine at its middle hop, its transmit
 credits at 0 and its downstream receive queue full (two flits), so no engine can issue and no credit
 can return.
 
-The ``ring_no_rest`` trace (57 rules) starts with a transmit reset of engine 0. Engine 1 then loses its
-lock while the flits of its middle-hop and last-hop jobs are on the link, and the wait limit ends both
-jobs. The middle-hop job sends nothing more, so engine 2 waits for ever on the job that engine 1 passed
-on. The ``ring_no_wait_limit`` trace (53 rules) drops the same flits, and engine 1 then waits for ever
-on its middle-hop job, because no later job comes on its link.
+The ``ring_no_rest`` trace (56 rules) starts with a link restart of engine 0, which drops the flits of
+its middle-hop job 2 and its last-hop job 1 as they arrive. The wait limit ends both jobs. The
+middle-hop job sends nothing more, so engine 1 waits for ever on job 2. The ``ring_no_wait_limit``
+trace (53 rules) starts with a transmit reset of engine 0. Engine 1 then loses its lock while the flits
+of its middle-hop and last-hop jobs are on the link, and waits for ever on its middle-hop job, because
+no later job comes on its link.
 
-The ``ring_link_loss`` trace (54 rules) loses the one flit of job 1, the last job on the link into
-engine 0. In the ``ring_crc_header`` trace (56 rules) the same flit fails its CRC and its header names
-job 2, which engine 0 has just completed, so it is discarded while job 1's descriptor is pending. In
-both, engine 0 then waits for ever on job 1.
-
-The two-flit run was also seen to fail once with ``SEND_REST`` set to false: a deadlock after 24,552,019
-states and 865 s on two threads. Engine 0's restart cut its middle-hop job after its first flit, and
-engine 1 then waited for ever on the second flit.
+The ``ring_loss_no_wait`` trace (54 rules) loses the one flit of job 1, the last job on the link into
+engine 0, to its type field. In the ``ring_crc_header`` trace (56 rules) the same flit fails its CRC
+and its header names job 2, which engine 0 has just completed, so it is discarded while job 1's
+descriptor is pending. In both, engine 0 then waits for ever on job 1.
 
 The ``model-ring-two-flit-any`` trace is 95 rules long. Engine 0 restarts while it runs its first-hop
-job. The restart drops the flits of its middle-hop job 2 and the first flit of its last-hop job 1, which
-is the last job on its link. The second flit of job 1 then reaches the head, which disarms the wait
-limit. It fails the check of job 2 and is discarded at the mismatch, because its index is not 0. Job 2
-ends with an error and sends its rest, and job 1 then waits with an empty queue for ever.
+job. The restart drops both flits of its middle-hop job 2 and the first flit of its last-hop job 1,
+which is the last job on its link, and both descriptors are pending. The second flit of job 1 then
+enters the queue, which disarms the wait limit. It fails the check of job 2, which has not started,
+so the flit is discarded, because it is kept for the next pending job only while the errored job is
+active. Job 2 ends with an error and sends its rest, and job 1 then waits with an empty queue for ever.
 
 Decisions
 ---------
@@ -225,8 +235,10 @@ Writing and running the model settled the following rules, which the RTL and the
    free set, the set frees only when its words are read, and the first flit needs the descriptor.
 
 6. On a sequence error the head flit that failed the check is discarded if it carries the errored
-   job's number or a flit index other than 0. A head flit of another job with index 0 stays at the head
-   and is checked against the next job. The numbers of the last two jobs that ended with an error are
+   job's number. A head flit of another job stays at the head for the next job's check if its index is
+   0, or if the errored job was active and the flit names the next pending descriptor's job. That job's
+   check then fails on the flit and discards it as its own. Any other flit from the middle of a job is
+   discarded. The numbers of the last two jobs that ended with an error are
    held. After the error, every head flit that names a held job is discarded with its credit returned,
    whether its CRC passed or failed, in any cycle and at any hop (also while a first-hop job runs), until
    a flit whose CRC passed and that names no held job reaches the head. A head flit that names the job
@@ -234,7 +246,10 @@ Writing and running the model settled the following rules, which the RTL and the
    the next pending descriptor expects (its job number, index 0) is never discarded, so a job number can
    be reused at once. A CRC-failed head flit that is not discarded is taken as the expected index of the
    job that it meets. If the mismatching flit were always discarded, an upstream engine that ended a job
-   early would make the first flit of its next job fail on this engine too.
+   early would make the first flit of its next job fail on this engine too. Keeping a flit from the
+   middle of the next pending job lets that job see the loss of its first flit when no later flit
+   would show it, because the kept flit has already disarmed the wait limit. This covers only an
+   errored job that was active (see `Open points`_).
 
 7. ``rx_credit[0]`` toggles at most once every two core cycles, so that discards of several flits in a
    row are not lost in the upstream synchronizer. The model counts every toggle and assumes none is
@@ -247,28 +262,33 @@ Writing and running the model settled the following rules, which the RTL and the
    hop as NaN. A last-hop job that ends with an error sends nothing. Without this rule the downstream
    engine waits for a flit that never comes (the ``ring_no_rest`` run).
 
-9. A link restart arms a wait limit of 4,096 core cycles until the next data flit reaches the head of
-   the queue. A middle- or last-hop job that waits that long for its next flit with an empty queue ends
-   with an error as on a mismatch, and the limit applies to each job that waits in turn. This ends a job
-   whose flits a restart dropped when no later job follows on the link (the ``ring_no_wait_limit`` run).
+9. A link restart arms a wait limit of 4,096 core cycles, and so does a dropped flit that is not all
+   zeros (a data flit whose type field the link corrupted). A dropped idle flit is all zeros and arms
+   nothing. The limit lasts until the next data flit enters the receive queue. A middle- or last-hop job
+   that waits that long for its next flit with an empty queue ends with an error as on a mismatch, and
+   the limit applies to each job that waits in turn. This ends a job whose flits were lost when no later
+   job follows on the link (the ``ring_no_wait_limit`` and ``ring_loss_no_wait`` runs). A flit dropped
+   for its type field returns no credit, so the upstream engine runs one credit short until the next
+   link restart.
 
 Open points
 -----------
 
-* A flit that is lost without a link restart leaves the job waiting if it is the last job that the
-  link carries, because only a restart arms the wait limit. Two faults do this. A flit whose type field
-  is hit is dropped as idle, and its credit is lost until the next restart (``LINK_LOSS``). A CRC-failed
-  flit whose job number is hit may name the job that last completed, or a held job, and is then
-  discarded (``CRC_HEADER``). If a later job follows on the link, its first flit ends the waiting job
-  with a sequence error. If none follows, only a core reset ends it. The passing run leaves both faults
-  out, and ``make model-counterexample`` shows each.
-* A restart that splits the last job on a link can still leave that job waiting (the
-  ``model-ring-two-flit-any`` trace). The flit of that job that arrives after the restart disarms the
-  wait limit and is then discarded at the mismatch of the job before it, so nothing ends the job but a
-  core reset. The wait limit would end it if it were disarmed only by a flit that is taken, or if a
-  mismatching head flit of another job were kept for that job's own check. With the second change
-  made in the model (the failed head is discarded only when it carries the errored job's number), the
-  same configuration passes: 65,672,208 states, no error, 1,079 s on four threads.
+* A CRC-failed flit whose job number is hit may name the job that last completed, or a held job, and
+  is then discarded (``CRC_HEADER``). It arms no wait limit, so it leaves its job waiting if that is the
+  last job that the link carries. If a later job follows on the link, its first flit ends the waiting
+  job with a sequence error. If none follows, only a core reset ends it. The passing run leaves this
+  fault out, and ``make model-counterexample`` shows it.
+* A flit that enters the queue after a loss disarms the wait limit even when its CRC failed, and it is
+  then taken in place of the lost flit. When this happens to the last job on a link, the job waits for a
+  flit that has already come, and only a core reset ends it. The pipeline model finds this with a lost
+  flit and a CRC failure in one run (see `Pipeline model`_), so ``make model`` fails. The message model
+  holds one fault a run and cannot show it.
+* A restart that takes every flit of a middle- or last-hop job that has not started, and the first flit
+  of the last job on the link behind it, leaves the last job waiting (the ``model-ring-two-flit-any``
+  trace). Its second flit disarms the wait limit and fails the check of the job before it, which has
+  not started, so the flit is discarded although its job is pending. Only a core reset then ends
+  the last job.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
@@ -295,6 +315,7 @@ The model holds:
 * the two pending descriptors (job number and hop), the active descriptor and its issue count
 * the numbers of the last two jobs that ended with an error, whether it discards their flits, the
   number of the job that last completed, and the job whose remaining flits it still sends
+* whether the wait limit is armed and whether it has run out
 * the tx credits, the free transmit buffer slots and the drain credits held
 * the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
   transmitted, whether it is the job's last), a remaining flit of a job that ended with an error, or
@@ -304,10 +325,13 @@ The model holds:
   the downstream engine has still to lose its lock
 
 The environment writes descriptors in job order, returns staging words in order, delivers upstream
-flits against rx credits (sometimes losing one or failing its CRC), grants drain credits, reads the
+flits against rx credits, grants drain credits, reads the
 transmit buffer, returns tx credits, resets the transmit side once and drops downstream ready once. After
 the tx reset the downstream engine loses its lock (ready falls and its queue is emptied) before the
-transmit side sends another flit, which stands for the zero alignment period. Three
+transmit side sends another flit, which stands for the zero alignment period. An upstream flit may
+fail its CRC or be lost to its type field. A lost flit takes its rx credit for good and arms the wait
+limit, and every flit that enters the queue disarms it. The limit runs out only once the upstream stream
+has passed the flit that the waiting job expects, as in the message model. Three
 jobs of two flits run in each start state, and the 27 start states give every order of first, middle
 and last hops. The upstream stream carries the flits of the middle-hop and last-hop jobs only.
 
@@ -347,7 +371,7 @@ Ownership and conservation, as invariants in every state:
 * while the count waits after a tx reset it is 0, and ready rises only after it has been seen low
 * the drain credit pool at the top, the credits held by the port, the drain words in the pipeline and
   the drain words at the top add up to the pool size
-* the rx credits held upstream and the receive queue add up to C
+* the rx credits held upstream, the receive queue and the credit of a lost flit add up to C
 * an idle descriptor, discard number or pipeline stage holds no value
 
 Data, at every issue: the staging word at the head of the prefetch queue carries the active job and
@@ -368,8 +392,7 @@ because both are reserved at issue. Otherwise the model stops with "issued flit 
 
 Progress: the checker runs with stuttering deadlock detection, because an idle core cycle repeats the
 state. A state from which every rule leads back to the same state is an error unless every job has
-ended, or a job has lost flits without a link restart and nothing follows (the job at the head has lost
-flits, the upstream stream has ended and the receive queue is empty, see `Open points`_). Apart from
+ended. Apart from
 idle cycles, every rule uses up a bounded supply, so every run ends in such a state and the check
 amounts to deadlock freedom under any fair environment.
 A rumur liveness property was tried first. The state space was explored in 109 s, but the liveness
@@ -382,13 +405,15 @@ Results
 =================================  ====================================  ==========  ===========================
 Run                                Configuration                         States      Result
 =================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``      as above                              29,762,807  no error, 189 s
-``early_ready`` (counterexample)   ready rises before the flush          53,297      tx credit conservation
+``make model-issue-pipeline``      as above                              7,890,332   deadlock, 34 s (open point)
+(as above, ``CRC_FAULTS`` 0)       a lost flit, no CRC failure           12,998,377  no error, 63 s
+``early_ready`` (counterexample)   ready rises before the flush          43,225      tx credit conservation
                                                                                      fails, under 1 s
-``strict_end`` (counterexample)    a job that lost flits is not an       8,009,277   deadlock, 34 s
-                                   accepted end state
-``pipeline_no_rest``               a middle-hop job that ends with an    15,596,880  too few flits sent, 72 s
-(counterexample)                   error sends nothing more
+``pipeline_loss_no_wait``          a lost flit arms no wait limit        5,136,398   deadlock, 21 s
+(counterexample)
+``pipeline_no_rest``               a middle-hop job that ends with an    6,282,610   too few flits sent, 31 s
+(counterexample)                   error sends nothing more, no CRC
+                                   failure
 ``no_restore`` (bad input)         dropped flits give back no slot or    133,753     slot conservation fails,
                                    credit                                            ``make`` exits 2
 =================================  ====================================  ==========  ===========================
@@ -396,17 +421,22 @@ Run                                Configuration                         States 
 All runs used four threads, so the count of states explored before an error varies a little from run
 to run. You run the bad input with
 ``make model-issue-pipeline PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy
-with ``RESTORE_DROPPED`` set to false.
+with ``RESTORE_DROPPED`` set to false. The row with ``CRC_FAULTS`` set to 0 was run on a copy of the
+model and has no target.
+
+The ``make model-issue-pipeline`` trace is 21 rules long. It runs a middle-hop job followed by two
+first-hop jobs. Flit 0 of the middle-hop job is lost to its type field, which arms the wait limit, and
+flit 1 arrives with a failed CRC, which disarms it. The job takes flit 1 as its flit 0 and then waits
+with an empty queue for a flit that the upstream engine has already sent, and the first-hop jobs behind
+it never start.
 
 The ``early_ready`` trace is seven rules long. A first-hop flit issues, ready falls while the flit is
 in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached the transmit
 buffer. The flit then counts against C on top of the reloaded credits. This is the upstream half of the
 reset fault that the message model found, and it is why the downstream reset must outlast the flush.
 
-The ``strict_end`` trace (21 rules) ends with a last-hop job whose first flit failed its CRC and whose
-second flit was lost, followed by two first-hop jobs. The last-hop job waits for a flit that never
-comes, and the first-hop jobs behind it never start. That is the open point of a flit lost without a
-restart.
+The ``pipeline_loss_no_wait`` trace (21 rules) runs the same jobs. Flit 0 of the middle-hop job fails
+its CRC and flit 1 is lost, and the job waits for ever on flit 1.
 
 The ``pipeline_no_rest`` trace (34 rules) runs a middle-hop job between two first-hop jobs. Its first
 flit is lost, its second fails the sequence check, and the job ends with an error having brought none of
@@ -451,10 +481,9 @@ These rules were settled for the issue logic, in addition to those of the messag
 8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
    same cycle. No flit issues in that cycle.
 9. A job whose last flits never arrive ends with an error when the next flit of another job arrives, at
-   a link restart of its own engine while it is active, or at the wait limit after a restart. If a flit
-   is lost without a restart and no later flit comes, only a core reset ends the job (see
-   `Open points`_). The lost flit of this model is such a loss, because the model leaves out the port's
-   own restart.
+   a link restart of its own engine while it is active, or at the wait limit after a restart or a flit
+   lost to its type field. The error at the wait limit goes through the same path as a sequence error,
+   with an empty queue and so no flit to discard.
 10. The remaining flits of a middle-hop job that ended with an error issue at most one a cycle, each
     with a transmit credit, a transmit slot and downstream ready, and go through the same pipeline as
     issued flits, so the transmit buffer keeps job order. They take no staging word or drain credit and
@@ -465,7 +494,7 @@ What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
 The pipeline model leaves out the core reset, the link restart of its own port, the job that it ends
-and the wait limit that it arms (the message model has them), the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
+and the wait limit that it arms (the message model has them), the CRC-failed flit whose header is hit, the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
 pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
 synchronizers (the message model keeps their order). Staging requests and their latency, the
 requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
@@ -562,14 +591,16 @@ Case                     Stimulus                                   Expected out
                                                                     low and rises, and a period of zero
                                                                     words precedes the alignment word.
 ``seq_error_next_job``   Middle-hop job of 2 flits whose second     The job ends with one drain word with
-                         flit is lost, then a job of another        drain_end and drain_error, SEQ_ERRORS
+                         flit is lost to a corrupted type field,    drain_end and drain_error, SEQ_ERRORS
                          number with its descriptor and staging.    is 1, the port transmits flit 1 of the
                                                                     job with scales 0xFF and elements 0x7F
                                                                     (not counted in FLITS_ISSUED), and the
                                                                     next job completes with its own first
                                                                     flit.
-``lost_last_flit``       As above, with no job after it.            The job stays active (STATUS [2]) and
-                                                                    no drain_end leaves until a core reset.
+``lost_last_flit``       As above, with no job after it.            The job ends as above after 4,096 core
+                                                                    cycles with an empty queue. The
+                                                                    upstream STATUS shows at most 11 tx
+                                                                    credits until the next link restart.
 ``crc_next_to_loss``     Lose the last flit of a job and fail the   The CRC-failed flit is taken as the
                          CRC of the next job's first flit.          missing flit (scales 0xFF), and the
                                                                     next job ends with a sequence error.
@@ -581,6 +612,16 @@ Case                     Stimulus                                   Expected out
                                                                     with no error, the last hop drains NaN
                                                                     for those flits, and every port
                                                                     finishes its jobs.
+``restart_split_job``    Loop the four ports into a ring with jobs  The middle-hop job ends with a sequence
+                         of 2 flits. Break the lock of a port       error on flit 1 of the last job and
+                         while it runs its first-hop job, so that   discards it. The last job waits with an
+                         both flits of its middle-hop job and flit  empty queue until a core reset (open
+                         0 of the last job on its link are          point).
+                         dropped, with both descriptors pending.
+``loss_then_crc``        Lose flit 0 of a middle-hop job of 2       The job takes flit 1 as flit 0 (scales
+                         flits, the last on its link, to a          0xFF) and stays active (STATUS [2]) until
+                         corrupted type field, and fail the CRC     a core reset (open point).
+                         of its flit 1.
 ``cfg_offer_pattern``    With four descriptors pending, offer a     The write is taken at its first offer
                          ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
                          then let a job start. Repeat with a read.  ready stays 1 until then. The read is

@@ -15,6 +15,8 @@ const
   FLUSH_BEFORE_READY: true;
   RESTORE_DROPPED: true;
   SEND_REST: true;
+  LOSS_ARMS_WAIT: true;
+  KEEP_NEXT_JOB: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -66,6 +68,7 @@ var
   upstream_job: JobPosition;
   upstream_index: Index;
   upstream_credits: 0..C;
+  leaked: 0..LOSSES;
   losses_left: 0..LOSSES;
   crc_faults_left: 0..CRC_FAULTS;
   tx_resets_left: 0..TX_RESETS;
@@ -90,6 +93,10 @@ var
   sending_rest: boolean;
   rest_job: JobNumber;
   last_done: JobNumber;
+
+  -- wait limit
+  wait_armed: boolean;
+  wait_over: boolean;
 
   -- errored jobs held for discards
   held: array [0..1] of JobNumber;
@@ -317,6 +324,35 @@ begin
   discarding := true;
 end;
 
+-- The job that waits for a flit: the active one, or the next pending one once its
+-- first staging word is in. JOBS when none waits.
+function waiting_job(): JobPosition;
+begin
+  if sending_rest then
+    return JOBS;
+  end;
+  if active then
+    if active_descriptor.hop != FirstHop then
+      return active_descriptor.job;
+    end;
+    return JOBS;
+  end;
+  if pending_count > 0 & prefetch_count > 0 then
+    if prefetch[0].first & pending[0].hop != FirstHop then
+      return pending[0].job;
+    end;
+  end;
+  return JOBS;
+end;
+
+function waiting_index(): IssueCount;
+begin
+  if active then
+    return issued;
+  end;
+  return 0;
+end;
+
 -- Issue decision of one core cycle; the result enters stage 0
 procedure decide(var entering: PipeStage);
 var descriptor: Descriptor;
@@ -324,6 +360,7 @@ var descriptor: Descriptor;
     takes_flit: boolean;
     transmits: boolean;
     busy: boolean;
+    keep_next: boolean;
 begin
   clear_stage(entering);
   busy := false;
@@ -392,11 +429,11 @@ begin
     takes_flit := descriptor.hop != FirstHop;
     transmits := descriptor.hop != LastHop;
 
-    -- check the head flit against the job
-    if takes_flit & queue_count = 0 then
+    -- check the head flit against the job; an empty queue fails at the wait limit
+    if takes_flit & queue_count = 0 & !wait_over then
       busy := true;
-    elsif takes_flit & queue[0].crc_ok
-          & (queue[0].job != descriptor.job | queue[0].index != issued) then
+    elsif takes_flit & (queue_count = 0
+          | (queue[0].crc_ok & (queue[0].job != descriptor.job | queue[0].index != issued))) then
       if drain_credits > 0 then
         if !damaged[descriptor.job] then
           error "sequence error on a job that lost no flit";
@@ -409,8 +446,15 @@ begin
           pop_prefetch();
         end;
         hold_job(descriptor.job);
-        if queue[0].job = descriptor.job | queue[0].index != 0 then
-          pop_queue();
+        wait_over := false;
+        if queue_count > 0 then
+          keep_next := KEEP_NEXT_JOB & !activating & pending_count > 0;
+          if keep_next then
+            keep_next := queue[0].job = pending[0].job;
+          end;
+          if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
+            pop_queue();
+          end;
         end;
         drain_credits := drain_credits - 1;
         entering.kind := ErrorStage;
@@ -489,7 +533,7 @@ begin
   end;
 end;
 
--- Quiescent end, or the stated limitation: a job that lost flits waits for a flit of another job
+-- Quiescent end
 function finished(): boolean;
 begin
   if pipe_drains() != 0 | pipe_transmits() != 0 | tx_buffer_count != 0 | sending_rest then
@@ -498,8 +542,7 @@ begin
   if drain_job = JOBS then
     return true;
   end;
-  return upstream_job = JOBS & queue_count = 0 & plan[drain_job] != FirstHop
-    & damaged[drain_job];
+  return false;
 end;
 
 ruleset hop0: Hop; hop1: Hop; hop2: Hop do
@@ -518,6 +561,7 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
       upstream_job := upstream_job + 1;
     end;
     upstream_credits := C;
+    leaked := 0;
     losses_left := LOSSES;
     crc_faults_left := CRC_FAULTS;
     tx_resets_left := TX_RESETS;
@@ -538,6 +582,8 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     sending_rest := false;
     undefine rest_job;
     undefine last_done;
+    wait_armed := false;
+    wait_over := false;
     jobs_ended := 0;
     undefine held;
     held_count := 0;
@@ -644,6 +690,8 @@ ruleset crc_ok: boolean do
     queue[queue_count].crc_ok := crc_ok;
     queue_count := queue_count + 1;
     upstream_credits := upstream_credits - 1;
+    wait_armed := false;
+    wait_over := false;
     if !crc_ok then
       crc_faults_left := crc_faults_left - 1;
     end;
@@ -651,13 +699,30 @@ ruleset crc_ok: boolean do
   end;
 end;
 
+-- A flit whose type field is hit is dropped with its credit, and arms the wait limit
 rule "flit lost upstream"
-  upstream_job < JOBS & losses_left > 0
+  upstream_job < JOBS & upstream_credits > 0 & losses_left > 0
 ==>
 begin
   damaged[upstream_job] := true;
   losses_left := losses_left - 1;
+  upstream_credits := upstream_credits - 1;
+  leaked := leaked + 1;
+  if LOSS_ARMS_WAIT then
+    wait_armed := true;
+  end;
   advance_upstream();
+end;
+
+-- The wait limit runs out only once the flit that the waiting job expects has been
+-- passed by the upstream stream, which stands for 4,096 cycles outlasting any delay.
+rule "wait limit runs out"
+  wait_armed & !wait_over & queue_count = 0 & waiting_job() < JOBS
+  & (upstream_job > waiting_job()
+     | (upstream_job = waiting_job() & upstream_index > waiting_index()))
+==>
+begin
+  wait_over := true;
 end;
 
 -- Drain credits from the top
@@ -793,7 +858,7 @@ invariant "drain credits are conserved"
   drain_pool + drain_credits + pipe_drains() + drain_at_top = DCR;
 
 invariant "rx credits are conserved"
-  upstream_credits + queue_count = C;
+  upstream_credits + queue_count + leaked = C;
 
 invariant "idle fields are undefined"
   (active | isundefined(active_descriptor.job))

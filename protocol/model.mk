@@ -73,15 +73,17 @@ model: model-ring-messages model-issue-pipeline model-cfg-handshake
 
 # Jobs of two flits (C = 3), with a link restart of engine 0 only while it runs a middle or last
 # hop. It runs for about ten minutes, so make model leaves it out.
+TWO_FLIT_EDITS := -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
+  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' -e 's/^  LINK_LOSS: true;/  LINK_LOSS: false;/'
+TWO_FLIT_CHECKS = grep -q '^  C: 3;' $@ && grep -q '^  TX_RESET_FAULT: false;' $@ \
+  && grep -q '^  CRC_FAULT: false;' $@ && grep -q '^  LINK_LOSS: false;' $@
+
 $(MODEL_DIR)/variants/ring_two_flit.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
-	  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' \
+	sed $(TWO_FLIT_EDITS) \
 	  -e 's/((faults_left > 0 & e = 0) | engine\[e\].restart_due)/((faults_left > 0 \& e = 0 \& engine[e].active \& hop_of(e) != 0) | engine[e].restart_due)/' \
 	  $< > $@
-	grep -q '^  C: 3;' $@
-	grep -q '^  TX_RESET_FAULT: false;' $@
-	grep -q '^  CRC_FAULT: false;' $@
+	$(TWO_FLIT_CHECKS)
 	grep -q 'engine\[e\].active & hop_of(e) != 0) | engine' $@
 
 $(MODEL_DIR)/variants/ring_two_flit: $(MODEL_DIR)/variants/ring_two_flit.m
@@ -91,22 +93,19 @@ model-ring-two-flit: MODEL_TIMEOUT = $(MODEL_LONG_TIMEOUT)
 model-ring-two-flit: $(MODEL_DIR)/variants/ring_two_flit
 	$(call model_pass,$<,ring_messages with jobs of two flits)
 
-# Open point: a restart at any time splits the last job on a link (about 20 minutes)
-$(MODEL_DIR)/counterexample/ring_two_flit_any.m: protocol/ring_messages.m protocol/model.mk
+# A restart at any time, which can split the last job on a link (about 20 minutes)
+$(MODEL_DIR)/variants/ring_two_flit_any.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
-	  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' $< > $@
-	grep -q '^  C: 3;' $@
-	grep -q '^  TX_RESET_FAULT: false;' $@
-	grep -q '^  CRC_FAULT: false;' $@
+	sed $(TWO_FLIT_EDITS) $< > $@
+	$(TWO_FLIT_CHECKS)
 
-$(MODEL_DIR)/counterexample/ring_two_flit_any: $(MODEL_DIR)/counterexample/ring_two_flit_any.m
+$(MODEL_DIR)/variants/ring_two_flit_any: $(MODEL_DIR)/variants/ring_two_flit_any.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
 .PHONY: model-ring-two-flit-any
 model-ring-two-flit-any: MODEL_TIMEOUT = $(MODEL_LONG_TIMEOUT)
-model-ring-two-flit-any: $(MODEL_DIR)/counterexample/ring_two_flit_any
-	$(call model_expect,$<,ring_messages with jobs of two flits and a restart at any time,deadlock)
+model-ring-two-flit-any: $(MODEL_DIR)/variants/ring_two_flit_any
+	$(call model_pass,$<,ring_messages with jobs of two flits and a restart at any time)
 
 # Counterexample variants, each made by one edit that is checked
 $(MODEL_DIR)/counterexample/ring_step_c.m: protocol/ring_messages.m protocol/model.mk
@@ -127,22 +126,25 @@ $(MODEL_DIR)/counterexample/ring_no_wait_limit.m: protocol/ring_messages.m proto
 	sed -e 's/^  WAIT_LIMIT: true;/  WAIT_LIMIT: false;/' $< > $@
 	grep -q '^  WAIT_LIMIT: false;' $@
 
-# Open points: a flit lost without a link restart
-$(MODEL_DIR)/counterexample/ring_link_loss.m: protocol/ring_messages.m protocol/model.mk
+# A flit lost to its type field arms no wait limit
+$(MODEL_DIR)/counterexample/ring_loss_no_wait.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  LINK_LOSS: false;/  LINK_LOSS: true;/' $< > $@
-	grep -q '^  LINK_LOSS: true;' $@
+	sed -e 's/^  LOSS_ARMS_WAIT: true;/  LOSS_ARMS_WAIT: false;/' $< > $@
+	grep -q '^  LOSS_ARMS_WAIT: false;' $@
 
+# Open point: a CRC failure that hits the header
 $(MODEL_DIR)/counterexample/ring_crc_header.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
 	sed -e 's/^  CRC_HEADER: false;/  CRC_HEADER: true;/' $< > $@
 	grep -q '^  CRC_HEADER: true;' $@
 
-# A middle-hop job that ends with an error sends nothing more
+# A middle-hop job that ends with an error sends nothing more. The CRC failure is left out, because
+# with it the lost flit's deadlock is found first.
 $(MODEL_DIR)/counterexample/pipeline_no_rest.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
+	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' -e 's/^  CRC_FAULTS: 1;/  CRC_FAULTS: 0;/' $< > $@
 	grep -q '^  SEND_REST: false;' $@
+	grep -q '^  CRC_FAULTS: 0;' $@
 
 # Ready decided from the registered bus alone
 $(MODEL_DIR)/counterexample/cfg_registered_bus.m: protocol/cfg_handshake.m protocol/model.mk
@@ -162,11 +164,11 @@ $(MODEL_DIR)/counterexample/early_ready.m: protocol/issue_pipeline.m protocol/mo
 	sed -e 's/^  FLUSH_BEFORE_READY: true;/  FLUSH_BEFORE_READY: false;/' $< > $@
 	grep -q '^  FLUSH_BEFORE_READY: false;' $@
 
-# A job that lost its last flits is not accepted as an end state
-$(MODEL_DIR)/counterexample/strict_end.m: protocol/issue_pipeline.m protocol/model.mk
+# A flit lost to its type field arms no wait limit
+$(MODEL_DIR)/counterexample/pipeline_loss_no_wait.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^    & damaged\[drain_job\];/    \& false;/' $< > $@
-	grep -q '^    & false;' $@
+	sed -e 's/^  LOSS_ARMS_WAIT: true;/  LOSS_ARMS_WAIT: false;/' $< > $@
+	grep -q '^  LOSS_ARMS_WAIT: false;' $@
 
 # Bad input for make model: dropped flits give back no slot or credit
 $(MODEL_DIR)/variants/no_restore.m: protocol/issue_pipeline.m protocol/model.mk
@@ -180,10 +182,10 @@ $(MODEL_DIR)/counterexample/ring_step_c: $(MODEL_DIR)/counterexample/ring_step_c
 $(MODEL_DIR)/counterexample/early_ready: $(MODEL_DIR)/counterexample/early_ready.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
-$(MODEL_DIR)/counterexample/strict_end: $(MODEL_DIR)/counterexample/strict_end.m
+$(MODEL_DIR)/counterexample/pipeline_loss_no_wait: $(MODEL_DIR)/counterexample/pipeline_loss_no_wait.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
-RING_VARIANTS := ring_no_rest ring_no_wait_limit ring_link_loss ring_crc_header
+RING_VARIANTS := ring_no_rest ring_no_wait_limit ring_loss_no_wait ring_crc_header
 $(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
@@ -197,17 +199,17 @@ $(MODEL_DIR)/counterexample/cfg_uncounted: $(MODEL_DIR)/counterexample/cfg_uncou
 $(MODEL_DIR)/counterexample/cfg_registered_bus: $(MODEL_DIR)/counterexample/cfg_registered_bus.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),off,--max-errors 100)
 
-COUNTEREXAMPLES := ring_step_c early_ready strict_end $(RING_VARIANTS) pipeline_no_rest \
+COUNTEREXAMPLES := ring_step_c early_ready pipeline_loss_no_wait $(RING_VARIANTS) pipeline_no_rest \
   cfg_registered_bus cfg_uncounted
 
 model-counterexample: $(addprefix $(MODEL_DIR)/counterexample/,$(COUNTEREXAMPLES))
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_step_c,ring_messages with ring step C,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_rest,ring_messages with no rest sent,deadlock\|lost none of its flits)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_wait_limit,ring_messages with no wait limit,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_link_loss,ring_messages with a flit lost on the link,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_loss_no_wait,ring_messages with no wait limit after a lost flit,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_header,ring_messages with a failed CRC in the header,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/early_ready,issue_pipeline with early ready,tx credits are conserved while ready)
-	$(call model_expect,$(MODEL_DIR)/counterexample/strict_end,issue_pipeline with strict end,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_loss_no_wait,issue_pipeline with no wait limit after a lost flit,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_rest,issue_pipeline with no rest sent,sent fewer flits than its length)
 	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_registered_bus,cfg_handshake on the registered bus,a held DESCRIPTOR write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,a refused read or CONTROL write meets ready)

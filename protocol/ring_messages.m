@@ -9,7 +9,9 @@ const
   WAIT_LIMIT: true;
   TX_RESET_FAULT: true;
   CRC_FAULT: true;
-  LINK_LOSS: false;
+  LINK_LOSS: true;
+  LOSS_ARMS_WAIT: true;
+  KEEP_NEXT_JOB: true;
   CRC_HEADER: false;
   PFQ: 2;
   DCR: 1;
@@ -604,9 +606,7 @@ ruleset e: Engine do
       if engine[e].queue_count = C then
         error "flit arrives at a full receive queue";
       end;
-      if engine[e].queue_count = 0 then
-        engine[e].wait_armed := false;
-      end;
+      engine[e].wait_armed := false;
       engine[e].queue[engine[e].queue_count] := wire[u].flits[0];
       engine[e].queue_count := engine[e].queue_count + 1;
       settle(e);
@@ -629,9 +629,7 @@ ruleset e: Engine do
       if engine[e].queue_count = C then
         error "flit arrives at a full receive queue";
       end;
-      if engine[e].queue_count = 0 then
-        engine[e].wait_armed := false;
-      end;
+      engine[e].wait_armed := false;
       alias entry: engine[e].queue[engine[e].queue_count] do
         entry.job := seen_job;
         entry.index := seen_index;
@@ -647,8 +645,9 @@ ruleset e: Engine do
     end;
   end;
 
-  -- Link error: a flit is lost on the link, and its credit with it
-  rule "flit lost on the link"
+  -- Link error: a flit whose type field is hit is dropped with its credit, and
+  -- arms the wait limit
+  rule "flit lost to its type field"
     LINK_LOSS & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
   ==>
   var u: Engine;
@@ -657,6 +656,9 @@ ruleset e: Engine do
     faults_left := faults_left - 1;
     engine[e].lost[wire[u].flits[0].job] := true;
     engine[u].leaked := engine[u].leaked + 1;
+    if LOSS_ARMS_WAIT then
+      engine[e].wait_armed := WAIT_LIMIT;
+    end;
     pop_wire(u);
   end;
 
@@ -879,17 +881,22 @@ ruleset e: Engine do
     end;
   end;
 
-  -- Sequence error: end the job, keep a flit of another job with index 0 for the
-  -- next one
+  -- Sequence error: end the job, and keep a flit of another job with index 0, or
+  -- one of the next pending job while a job is active, for that job's check
   rule "sequence error"
     waiting(e) & engine[e].drain_credits > 0
     & engine[e].queue_count > 0 & !discardable(e) & engine[e].queue[0].crc_ok
     & (engine[e].queue[0].job != job_of(e, engine[e].step)
        | engine[e].queue[0].index != expected_index(e))
   ==>
+  var next_job_flit: boolean;
   begin
+    next_job_flit := KEEP_NEXT_JOB & engine[e].active & engine[e].pending_count > 0;
+    if next_job_flit then
+      next_job_flit := engine[e].queue[0].job = engine[e].pending[0];
+    end;
     end_with_error(e, engine[e].queue[0].job = job_of(e, engine[e].step)
-      | engine[e].queue[0].index != 0);
+      | (engine[e].queue[0].index != 0 & !next_job_flit));
   end;
 
   -- Restart error: the job that was active at a link restart ends
@@ -900,7 +907,8 @@ ruleset e: Engine do
     end_with_error(e, false);
   end;
 
-  -- Wait limit: a job that waits with an empty queue after a link restart ends
+  -- Wait limit: a job that waits with an empty queue after a link restart or a
+  -- flit lost to its type field ends
   rule "wait limit"
     engine[e].wait_armed & waiting(e) & engine[e].queue_count = 0
     & engine[e].drain_credits > 0 & flit_gone(e)
