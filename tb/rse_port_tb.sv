@@ -1388,6 +1388,165 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // sequence: a lost lock that splits the last job on the link
+  // ------------------------------------------------------------------
+  // Middle-hop jobs P and J of 3 flits, J the last job on the link. P#0 and P#1 issue, and
+  // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped.
+  // P ends at the restart. J#1 and J#2 come after the relock, and J#1 must fail J's own check,
+  // since it is the only flit that shows the loss of J#0 and it also stops the wait limit. Job K
+  // of 2 flits follows only after a pause longer than the limit, so that it cannot end J.
+  localparam int SPLIT_LIMIT = 600;
+
+  task automatic test_restart_split();
+    job_t jobs[$];
+    job_t later;
+    logic [639:0] flits[$][$];
+    logic [639:0] later_flits[$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int errors_before;
+    int sent_edge;
+    int cycles;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{3, 3}, '{2, 0}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send P#0 and P#1 and let them issue
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    wait_toggles(toggles_before + 2, 1000, "P#0 and P#1");
+    wait_core(20);
+    if (error_drains != errors_before) fail("P ended before the restart");
+
+    // Lose the next alignment word, and put P#2 and J#0 on the link right behind it
+    up_break_align[2] = 1;
+    while (up_break_align[2]) @(posedge rx_clk[0]);
+    up_queue.push_back(flits[0][2]);
+    up_queue.push_back(flits[1][0]);
+    $display("[%0t] sequence: lane 2's alignment word lost with P#2 and J#0 behind it", $time);
+    while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
+    if (up_queue.size() > 0) fail($sformatf("%0d of P#2 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
+    wait_relock("the lost alignment word behind P#1");
+    if (error_drains != errors_before + 1)
+      fail($sformatf("%0d error drain words after the restart, expected 1 for P", error_drains - errors_before));
+    else $display("[%0t] sequence: P ended at the restart", $time);
+
+    // Send J#1 and J#2, the last flits on the link
+    up_queue.push_back(flits[1][1]);
+    up_queue.push_back(flits[1][2]);
+    while (up_queue.size() > 0) @(posedge core_clk);
+    sent_edge = up_sent_edge;
+    $display("[%0t] sequence: J#1 and J#2 sent after the relock", $time);
+    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    if (error_drains < errors_before + 2) begin
+      fail($sformatf("job J still waits for J#0 %0d cycles after J#2 went on the link, with no error drain word",
+                     core_edge - sent_edge));
+    end else begin
+      cycles = error_drain_edge - sent_edge;
+      $display("[%0t] sequence: J's error drain word %0d cycles after J#2 went on the link", $time, cycles);
+      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#2, later than %0d", cycles, SPLIT_LIMIT));
+    end
+
+    // Let the poisoned flits go, then check the queue and the credits
+    wait_idle(2000, "P and J after the split");
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] sequence: %0d credits returned for 4 flits, receive queue %0d, upstream holds %0d credits", $time,
+             credit_toggles - toggles_before, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != 4) fail($sformatf("%0d credits returned for 4 flits", credit_toggles - toggles_before));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != CREDITS) fail($sformatf("upstream holds %0d credits once idle", up_credits));
+    expect_register(ADDR_SEQ_ERRORS, 64'd2, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+
+    // A later job runs clean after a pause longer than the limit
+    wait_core(WAIT_LIMIT + 200);
+    later = new_job(HOP_MIDDLE, 2);
+    for (int index = 0; index < 2; index++) later_flits.push_back(incoming_flit(later, index));
+    expect_job(later, later_flits, -1);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(later));
+    foreach (later_flits[index]) up_queue.push_back(later_flits[index]);
+    $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, WAIT_LIMIT + 200);
+    wait_idle(2000, "K after the split");
+    if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2", error_drains - errors_before));
+    if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd2, "SEQ_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd3, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: a lost lock before the last job's first flit
+  // ------------------------------------------------------------------
+  // Middle-hop jobs P and J of 2 flits, J the last job on the link, both staged. Lane 2's next
+  // alignment word is lost with P#0, P#1 and J#0 right behind it, so P has not started at the
+  // restart and is checked against what comes after. Only J#1 comes. P's check must fail on it
+  // and keep it, so that J's own check fails on it too. J#1 entering the queue stops the wait
+  // limit, so nothing else can end J.
+  task automatic test_restart_unstarted();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int errors_before;
+    int sent_edge;
+    int cycles;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    wait_core(200);
+
+    // Lose the next alignment word, and put P#0, P#1 and J#0 on the link right behind it
+    up_break_align[2] = 1;
+    while (up_break_align[2]) @(posedge rx_clk[0]);
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(flits[1][0]);
+    $display("[%0t] restart: lane 2's alignment word lost with P#0, P#1 and J#0 behind it", $time);
+    while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
+    if (up_queue.size() > 0) fail($sformatf("%0d of P#0, P#1 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
+    wait_relock("the lost alignment word before P#0");
+    if (error_drains != errors_before) fail("P ended at the restart before any of its flits issued");
+
+    // Send J#1, the last flit on the link
+    up_queue.push_back(flits[1][1]);
+    while (up_queue.size() > 0) @(posedge core_clk);
+    sent_edge = up_sent_edge;
+    $display("[%0t] restart: J#1 sent after the relock", $time);
+    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    $display("[%0t] restart: %0d error drain words", $time, error_drains - errors_before);
+    if (error_drains < errors_before + 2) begin
+      fail($sformatf("job %s still waits %0d cycles after J#1 went on the link, with %0d error drain words of 2",
+                     (error_drains == errors_before) ? "P" : "J", core_edge - sent_edge, error_drains - errors_before));
+    end else begin
+      cycles = error_drain_edge - sent_edge;
+      $display("[%0t] restart: J's error drain word %0d cycles after J#1 went on the link", $time, cycles);
+      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#1, later than %0d", cycles, SPLIT_LIMIT));
+    end
+
+    // Let the poisoned flits go, then check the queue and the credits
+    wait_idle(2000, "P and J after the restart");
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] restart: %0d credits returned for 1 flit, receive queue %0d, upstream holds %0d credits", $time,
+             credit_toggles - toggles_before, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != 1) fail($sformatf("%0d credits returned for 1 flit", credit_toggles - toggles_before));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != CREDITS) fail($sformatf("upstream holds %0d credits once idle", up_credits));
+    expect_register(ADDR_SEQ_ERRORS, 64'd2, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
@@ -1415,7 +1574,9 @@ module rse_port_tb;
         test_type_loss_last();
         test_pause();
         test_type_loss_middle();
+        test_restart_split();
       end
+      "restart": test_restart_unstarted();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
