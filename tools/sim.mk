@@ -72,7 +72,7 @@ sim-poppy: $(SIM_BUILD)/files.f
 # Partition bench: rse_port alone, for the configuration bus and the sequence check at its own pins
 SIM_PORT_BUILD := $(SIM_BUILD)/port
 SIM_PORT_TOP := rse_port_tb
-SIM_PORT_RUNS := descriptors counters sequence
+SIM_PORT_RUNS := descriptors counters sequence restart
 SIM_PORT_RTL := $(filter-out rtl/rse_top.v rtl/rse_buffer.v rtl/rse_sram.v rtl/rse_pipe.v rtl/rse_reset_sync.v,$(sort $(wildcard rtl/*.v)))
 SIM_PORT_SOURCES := $(SIM_PORT_RTL) $(SIM_CELL_MODELS) tb/rse_port_tb.sv
 
