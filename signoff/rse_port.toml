@@ -15,7 +15,7 @@ top = "rse_port_tb"
 files = ["tb/rse_port_tb.sv"]
 inc = ["tb"]
 timescale = "1ps/1ps"
-plusargs = ["+test=descriptors", "+test=counters", "+test=sequence"]
+plusargs = ["+test=descriptors", "+test=counters", "+test=sequence", "+test=restart"]
 
 [[mode]]
 name = "func"
