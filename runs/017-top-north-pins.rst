@@ -125,7 +125,7 @@ global route stage read::
 The global route stage now places 15 repeaters at most 100 um apart before it routes: one beside
 each partition pin, chains along the strip, and a trunk past the SRAM field to the port buffer.
 Only the repeaters are legalized (3.8 um of movement in all), and they are kept from later repairs
-(commit a6cd764). Its slew report on the global routes lists no ``scan_mode`` pin, and a study on
+(commit 5593ff9). Its slew report on the global routes lists no ``scan_mode`` pin, and a study on
 the same construction read at most 179 ps at a repeater input.
 
 .. list-table:: Runs on record 016's clock tree database

@@ -425,7 +425,7 @@ fix of each step.
      - not run
      - 68,437
      - 017
-   * - top, ``scan_mode`` repeaters (commit a6cd764)
+   * - top, ``scan_mode`` repeaters (commit 5593ff9)
      - ``rse_top``
      - detailed route, 5 iterations
      - -124.33 (global route stage)
