@@ -297,4 +297,8 @@ added these.
      - high
      - The errored middle hop sends its remaining flits with NaN scales, and the wait limit
        ends a job whose flits were all lost (P4).
-     - bench run ``test=ring``, phases ``ringend`` and ``ringwait``
+     - bench run ``test=ring``, phases ``ringend`` and ``ringwait``; partition bench run
+       ``sequence``. The partition bench's run ``restart`` still fails: a lost lock that takes the
+       flits of a job that has not started and the first flits of the job behind it leaves the
+       second job waiting, and the protocol models find that trace and a lost flit followed by a
+       CRC failure.
