@@ -166,7 +166,10 @@ flits were all lost (Sequence check and errors). A job that had not started is c
 against the flits that arrive later. A reset of one domain (transmit, receive or core) of one
 engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
 steps. Only the jobs that lost flits end with an error, at the engine that saw the loss, and the
-engines downstream of it complete them with NaN in place of the lost flits.
+engines downstream of it complete them with NaN in place of the lost flits. One case is not
+covered. When a restart takes the flits of a job that has not started and the first flits of the
+job behind it, the first job's failed check discards the second job's next flit, and if no later
+flit comes, the second job waits until a core reset.
 
 Data flow of one port
 ---------------------
