@@ -191,8 +191,8 @@ added these.
        error sends its remaining flits with NaN scales, and after a link restart or a flit lost
        to a corrupted type field a job that waits 4,096 cycles with an empty queue ends with an
        error. A flit that arrives as an idle flit of zeros is not seen as lost.
-     - protocol models; bench runs ``test=sequence`` and ``test=ring``, phases ``ringlock``,
-       ``ringreset``, ``ringend`` and ``ringwait``
+     - protocol models; bench runs ``test=sequence`` and ``test=ring``, phases ``held``,
+       ``ringlock``, ``ringreset``, ``ringend`` and ``ringwait``
    * - P5
      - The plan counts ten Gray buses per port, four of them the lanes' read pointers, but a lane
        buffer with no write-side full check (R5) has no read pointer to send back.
@@ -214,8 +214,8 @@ added these.
      - The last two errored jobs and the last completed job are held, and a flit that names
        one of them is discarded whatever its CRC, unless it is exactly the flit that a job waits
        for.
-     - bench run ``test=sequence``, phases ``discards`` and ``lossy``; partition bench run
-       ``sequence``
+     - bench run ``test=sequence``, phases ``discards``, ``lossy`` and ``held``; partition bench
+       run ``sequence``
    * - P8
      - Flits of an errored job that arrive after a first-hop job has started stay in the receive
        queue, and the upstream loses their credits for good.

@@ -21,6 +21,9 @@ module rse_top_tb;
   localparam int HISTORY = 16384;
   localparam int DRIVE_DELAY = 300;
   localparam logic [63:0] ID_VALUE = 64'h5253_4500_0000_0010;
+  // Wait limit in core cycles, and the cycles the drain path may add to it at the pins
+  localparam int WAIT_LIMIT = 4096;
+  localparam int WAIT_WINDOW = 32;
 
   localparam int HOP_FIRST = 0;
   localparam int HOP_MIDDLE = 1;
@@ -2651,6 +2654,197 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
     endtask
 
+    // ------------------------------------------------------------------
+    // Held job numbers and the wait limit of a started job
+    // ------------------------------------------------------------------
+    // Wait up to a number of core cycles for an error drain word on port p later than a time
+    static task wait_error_word(input int p, input longint after, input int limit_cycles, output bit seen);
+      int waited;
+      waited = 0;
+      while (error_word_time[p] <= after && waited < limit_cycles) begin
+        wait_core(1);
+        waited++;
+      end
+      seen = (error_word_time[p] > after);
+    endtask
+
+    // Wait for a number of credit toggles on port p
+    static task wait_toggles(input int p, input int count, input int limit_cycles, input string what);
+      int waited;
+      waited = 0;
+      while (toggle_edge[p].size() < count && waited < limit_cycles) begin
+        wait_core(1);
+        waited++;
+      end
+      if (toggle_edge[p].size() < count) fail($sformatf("port %0d returned no credit for %s within %0d cycles", p, what, limit_cycles));
+    endtask
+
+    // Job A of 3 flits and job B of 2. A#2, the last flit on the link, arrives with bit 0 of its
+    // type field flipped, so the receiver drops it. A has issued A#0 and A#1 and must end
+    // through the wait limit, counted from A#1 leaving the queue. B's flits follow A's end.
+    static task held_type_loss(input int p, input int hop);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] garbled;
+      longint empty_time;
+      int cycles;
+      bit seen;
+      string hop_name;
+      hop_name = (hop == HOP_LAST) ? "last" : "middle";
+      first_job = new_job(p, hop, 3);
+      second_job = new_job(p, hop, 2);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      garbled = first_flits[2];
+      garbled[0] = ~garbled[0];
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(first_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      up_queue[p].push_back(garbled);
+      up_queue_index[p].push_back(2);
+      first_job.error_at = 2;
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      error_word_time[p] = 0;
+      up_enable[p] = 1;
+
+      // Time the wait from the credit of A#1
+      wait_toggles(p, 2, 4000, "A#0 and A#1");
+      if (toggle_edge[p].size() < 2) return;
+      empty_time = core_time[toggle_edge[p][1] % HISTORY];
+      wait_error_word(p, empty_time, WAIT_LIMIT + 2000, seen);
+      if (!seen) begin
+        fail($sformatf("port %0d %s-hop job %h still waits for its lost last flit %0d cycles after its queue emptied",
+                       p, hop_name, first_job.id, WAIT_LIMIT + 2000));
+      end else begin
+        cycles = int'((error_word_time[p] - empty_time) / core_period);
+        $display("[%0t] held: port %0d error drain word of job %h %0d cycles after A#1 left the queue", $time, p,
+                 first_job.id, cycles);
+        if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
+          fail($sformatf("port %0d error drain word %0d cycles after the queue emptied, expected %0d to %0d", p, cycles,
+                         WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
+      end
+
+      // Send B once A has ended
+      foreach (second_flits[index]) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+    endtask
+
+    // Middle-hop job J of 4 flits that loses J#1, then middle-hop job K of 2 with J's number.
+    // J#2 fails J's check and J#3 is discarded as a held job's flit, while K#0 is exactly the
+    // flit that K waits for and must issue.
+    static task held_reused_number(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      first_job = new_job(p, HOP_MIDDLE, 4);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      second_job.id = first_job.id;
+      for (int index = 0; index < 4; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      foreach (first_flits[index]) begin
+        if (index == 1) continue;
+        up_queue[p].push_back(first_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      foreach (second_flits[index]) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      first_job.error_at = 1;
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      $display("[%0t] held: port %0d job %h loses flit 1, then the next job uses %h again", $time, p, first_job.id, first_job.id);
+      up_enable[p] = 1;
+    endtask
+
+    // Middle-hop jobs A and B of 2 flits whose flits never come. A#0 arrives with its type
+    // field corrupted, and A and B end through the wait limit in turn with no flit at the head
+    // between them, so both numbers are held. Middle-hop job K of 3 then loses K#0. K#1 names
+    // neither held job and must fail K's check, K#2 is discarded as K's, and job L of 2 runs.
+    static task held_two_errors(input int p);
+      job_t jobs[4];
+      logic [639:0] flits[4][$];
+      logic [639:0] out_flits[$];
+      logic [639:0] garbled;
+      int lengths [4] = '{2, 2, 3, 2};
+      longint first_time;
+      bit seen;
+      foreach (jobs[k]) begin
+        jobs[k] = new_job(p, HOP_MIDDLE, lengths[k]);
+        for (int index = 0; index < lengths[k]; index++) flits[k].push_back(bench_stimulus::incoming_flit(jobs[k], index));
+      end
+      garbled = flits[0][0];
+      garbled[0] = ~garbled[0];
+      up_queue[p].push_back(garbled);
+      up_queue_index[p].push_back(0);
+      for (int k = 0; k < 3; k++) jobs[k].error_at = 0;
+      foreach (jobs[k]) plan_job(p, jobs[k], flits[k], out_flits);
+      error_word_time[p] = 0;
+      up_enable[p] = 1;
+
+      // Let the wait limit end A and then B
+      wait_error_word(p, 0, 2 * WAIT_LIMIT + 2000, seen);
+      if (!seen) begin
+        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[0].id));
+        return;
+      end
+      first_time = error_word_time[p];
+      wait_error_word(p, first_time, WAIT_LIMIT + 2000, seen);
+      if (!seen) begin
+        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[1].id));
+        return;
+      end
+      $display("[%0t] held: port %0d jobs %h and %h ended through the wait limit %0d cycles apart, sending K#1, K#2 and L", $time,
+               p, jobs[0].id, jobs[1].id, int'((error_word_time[p] - first_time) / core_period));
+
+      // Send K without K#0, then L
+      for (int index = 1; index < 3; index++) begin
+        up_queue[p].push_back(flits[2][index]);
+        up_queue_index[p].push_back(index);
+      end
+      foreach (flits[3][index]) begin
+        up_queue[p].push_back(flits[3][index]);
+        up_queue_index[p].push_back(index);
+      end
+    endtask
+
+    // Port 0 and port 3 lose the last flit of a started middle and last hop to its type field,
+    // port 1 uses an errored job's number again at once, and port 2 holds two errored jobs
+    static task test_held();
+      int toggles [PORTS] = '{4, 5, 4, 4};
+      int sequence_errors [PORTS] = '{1, 1, 3, 1};
+      int jobs_done [PORTS] = '{2, 2, 4, 2};
+      int issued [PORTS] = '{4, 3, 2, 4};
+      $display("[%0t] held: lost last flits of started jobs, a number used again, two held errored jobs", $time);
+      fork
+        held_type_loss(0, HOP_MIDDLE);
+        held_reused_number(1);
+        held_two_errors(2);
+        held_type_loss(3, HOP_LAST);
+      join
+      wait_idle(8000, "jobs after the held numbers");
+
+      // Every flit that entered a queue returned its credit
+      for (int p = 0; p < PORTS; p++) begin
+        $display("  port %0d: %0d credit toggles, %0d expected", p, toggle_edge[p].size(), toggles[p]);
+        if (toggle_edge[p].size() != toggles[p])
+          fail($sformatf("port %0d returned %0d credits for %0d flits", p, toggle_edge[p].size(), toggles[p]));
+        check_counters(p, 0, 0, sequence_errors[p]);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_done[p]), "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(issued[p]), "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
+      end
+    endtask
+
     static task test_packets();
       int lengths [3] = '{12, 9, 12};
       int mix_hops [9] = '{HOP_FIRST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST, HOP_MIDDLE, HOP_LAST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST};
@@ -3489,6 +3683,7 @@ module rse_top_tb;
         "sequence": begin
           phases.push_back("discards");
           phases.push_back("lossy");
+          phases.push_back("held");
         end
         "ring": begin
           phases.push_back("ringlock");
@@ -3560,6 +3755,7 @@ module rse_top_tb;
         "lossy": test_lossy();
         "ringend": test_ringend();
         "ringwait": test_ringwait();
+        "held": test_held();
         default: fail($sformatf("unknown phase %s", name));
       endcase
 
