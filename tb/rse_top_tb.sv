@@ -2817,31 +2817,61 @@ module rse_top_tb;
       end
     endtask
 
-    // Port 0 and port 3 lose the last flit of a started middle and last hop to its type field,
-    // port 1 uses an errored job's number again at once, and port 2 holds two errored jobs
-    static task test_held();
-      int toggles [PORTS] = '{4, 5, 4, 4};
-      int sequence_errors [PORTS] = '{1, 1, 3, 1};
-      int jobs_done [PORTS] = '{2, 2, 4, 2};
-      int issued [PORTS] = '{4, 3, 2, 4};
-      $display("[%0t] held: lost last flits of started jobs, a number used again, two held errored jobs", $time);
-      fork
-        held_type_loss(0, HOP_MIDDLE);
-        held_reused_number(1);
-        held_two_errors(2);
-        held_type_loss(3, HOP_LAST);
-      join
-      wait_idle(8000, "jobs after the held numbers");
+    // Run one held scenario on port p
+    static task held_scenario(input int p, input int scenario);
+      case (scenario)
+        0: held_type_loss(p, HOP_MIDDLE);
+        1: held_reused_number(p);
+        2: held_two_errors(p);
+        default: held_type_loss(p, HOP_LAST);
+      endcase
+    endtask
 
-      // Every flit that entered a queue returned its credit
-      for (int p = 0; p < PORTS; p++) begin
-        $display("  port %0d: %0d credit toggles, %0d expected", p, toggle_edge[p].size(), toggles[p]);
-        if (toggle_edge[p].size() != toggles[p])
-          fail($sformatf("port %0d returned %0d credits for %0d flits", p, toggle_edge[p].size(), toggles[p]));
-        check_counters(p, 0, 0, sequence_errors[p]);
-        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_done[p]), "JOBS_DONE");
-        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(issued[p]), "FLITS_ISSUED");
-        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
+    // Four rounds, in which port p runs scenario (p + round) % 4: a middle hop and a last hop that
+    // lose their last flit to its type field, an errored job's number used again at once, and two
+    // held errored jobs. Each scenario checks its own port's instances, so every scenario must run
+    // on every port. A core reset between rounds clears the held numbers and the counters.
+    static task test_held();
+      string names [4] = '{"middle-hop lost last flit", "number used again", "two held errors", "last-hop lost last flit"};
+      int toggles [4] = '{4, 5, 4, 4};
+      int sequence_errors [4] = '{1, 1, 3, 1};
+      int jobs_done [4] = '{2, 2, 4, 2};
+      int issued [4] = '{4, 3, 2, 4};
+      int scenario [PORTS];
+      longint round_start;
+      $display("[%0t] held: lost last flits of started jobs, a number used again, two held errored jobs", $time);
+      for (int round = 0; round < 4; round++) begin
+        if (round > 0) begin
+          restore_settings();
+          core_reset_all();
+        end
+
+        // Start every port's scenario for this round
+        round_start = $time;
+        for (int p = 0; p < PORTS; p++) begin
+          scenario[p] = (p + round) % 4;
+          $display("[%0t] held: round %0d, port %0d runs %s", $time, round, p, names[scenario[p]]);
+        end
+        fork
+          held_scenario(0, scenario[0]);
+          held_scenario(1, scenario[1]);
+          held_scenario(2, scenario[2]);
+          held_scenario(3, scenario[3]);
+        join
+        wait_idle(8000, $sformatf("jobs after the held numbers in round %0d", round));
+
+        // Every flit that entered a queue returned its credit
+        for (int p = 0; p < PORTS; p++) begin
+          $display("  round %0d port %0d: %0d credit toggles, %0d expected", round, p, toggle_edge[p].size(), toggles[scenario[p]]);
+          if (toggle_edge[p].size() != toggles[scenario[p]])
+            fail($sformatf("round %0d port %0d returned %0d credits for %0d flits", round, p, toggle_edge[p].size(),
+                           toggles[scenario[p]]));
+          check_counters(p, 0, 0, sequence_errors[scenario[p]]);
+          expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_done[scenario[p]]), "JOBS_DONE");
+          expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(issued[scenario[p]]), "FLITS_ISSUED");
+          expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
+        end
+        $display("[%0t] held: round %0d took %0d ns, %0d failures so far", $time, round, ($time - round_start) / 1000, phase_failures);
       end
     endtask
 
