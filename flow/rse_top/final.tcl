@@ -5,6 +5,25 @@ source [file join [file dirname [info script]] settings.tcl]
 read_repair_stage patch
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
+# Route again the nets that the wiring check faults
+# The shift stage's hold buffers can leave dangling stubs by the notch, which
+# the supply patch does not touch.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [route_faulty_nets]
+    if {![llength $nets]} break
+    puts "final: round $round, [llength $nets] nets routed again: [join $nets]"
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -or_seed $round -droute_end_iter $route_iterations
+}
+
 # Fillers and decaps in every gap of the rows, on the supply nets
 # Rows take the implant of the cells beside each gap, so both flavours are
 # listed.
