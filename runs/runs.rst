@@ -436,6 +436,87 @@ fix of each step.
      - 68,437
      - 017
 
+   * - partition, port repairs of commit 555566a
+     - ``rse_port``
+     - final
+     - +14.20 (final stage)
+     - 0
+     - +10.02
+     - none
+     - 0
+     - 120,761
+     - 018
+   * - top on that partition, SRAM field 2 um off the notch
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 19 edges at the end, at x 607 um between y 293 and 305 um
+     - not run
+     - 68,511
+     - 018
+   * - top on that partition, SRAM field 8 um off the notch (commit f0929e4)
+     - ``rse_top``
+     - final
+     - -81.67 (final stage), -166.70 (global route stage)
+     - -19,954
+     - -15.06 (mode func); -83.87 in mode shift (shift stage)
+     - 1 edge at the end
+     - 20 after the patch stage; no loop
+     - 68,511
+     - 018
+   * - partition, final RTL (commit 9757c43)
+     - ``rse_port``
+     - final
+     - +10.13 (final stage)
+     - 0
+     - +10.07
+     - none
+     - 0
+     - 120,675
+     - 018
+   * - top on the final partition, field 8 um off the notch
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -41.75 (clock tree stage)
+     - not read
+     - +15.02 (clock tree stage)
+     - 21 edges at the end, at the notch's west edge
+     - not run
+     - 68,455
+     - 018
+   * - top on the final partition, field 11 um off the notch (not kept)
+     - ``rse_top``
+     - global route, failed (GRT-0116)
+     - -109.73 (clock tree stage, with a 955 ps tree)
+     - not read
+     - +0.77 (clock tree stage)
+     - 12 edges at the end
+     - not run
+     - 68,455
+     - 018
+   * - top on the final partition, edges left to the detailed router (commit 1f51c50)
+     - ``rse_top``
+     - final
+     - -93.30 (final stage), -112.81 (global route stage)
+     - -9,186
+     - +13.57 (mode func); -37.18 in mode shift (shift stage)
+     - 21 edges after the first pass
+     - 2,403 after the patch stage; 13 dead ends and 2 loops
+     - 68,455
+     - 018
+   * - top, final stage routing the faulted nets again (commit 44894f6)
+     - ``rse_top``
+     - final
+     - -151.42 (final stage)
+     - -9,681
+     - +13.57 (mode func); -37.18 in mode shift (shift stage)
+     - 21 edges after the first pass
+     - 1,819; 3 loops
+     - 68,455
+     - 018
+
 .. list-table:: Bench runs
    :header-rows: 1
 
@@ -459,6 +540,11 @@ fix of each step.
      - 0.971
      - 19
      - 016
+   * - repaired held accesses, discards and last step
+     - 20.63
+     - 0.971
+     - 19
+     - 018
 
 RTL freeze
 ----------
@@ -467,4 +553,6 @@ The RTL was frozen at commit 38f5973; the runs of records 007 to 015 used it. Fr
 change needs a reason from a report, a review or a failing test, named in its commit and in a run
 record. The changes of record 016 (commits 552bef9, a450b89, 9498a4e, 8e6adaf, 3dcbd18, 615a70a,
 0b7309e, 790940e and 6b362e9) each have a bench phase or check that failed before them and passes
-after them, listed in that record.
+after them, listed in that record. The changes of record 018 (commits 555566a and 23bc575) each have a bench phase or
+check that failed before them and passes after them; commits 3f01adb and 9757c43 have a protocol
+model's counterexample as their reason, and no bench run fails before them, as that record says.
