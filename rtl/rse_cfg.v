@@ -22,6 +22,8 @@ module rse_cfg #(
     output wire [1:0]   desc_hop,
     output wire [31:0]  desc_seed,
     output wire [39:0]  desc_user,
+    output wire [47:0]  desc_later_job,
+    output wire [2:0]   desc_later_valid,
     input  wire         desc_pop,
 
     input  wire         rx_locked,
@@ -110,6 +112,18 @@ module rse_cfg #(
     assign desc_hop = desc_head[33:32];
     assign desc_seed = desc_head[65:34];
     assign desc_user = desc_head[105:66];
+
+    // Job numbers of the descriptors behind the head
+    genvar later;
+    generate
+        for (later = 1; later < 4; later = later + 1) begin : g_later
+            localparam [1:0] OFFSET = later;
+            wire [1:0] later_ptr = desc_rd_ptr + OFFSET;
+            wire [DESC_W-1:0] later_entry = desc_entry[later_ptr];
+            assign desc_later_job[16*(later-1) +: 16] = later_entry[15:0];
+            assign desc_later_valid[later-1] = (desc_count > {1'b0, OFFSET});
+        end
+    endgenerate
 
     // Track the access being offered
     // An access that is not taken is offered again unchanged, though cfg_valid

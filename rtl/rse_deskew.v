@@ -17,7 +17,8 @@ module rse_deskew #(
     output wire [319:0] flit_word0,
     output reg          locked,
     output reg          lock_lost,
-    output reg          align_error
+    output reg          align_error,
+    output reg          search_flit
 );
 
     reg  [5:0]   slot;
@@ -95,6 +96,32 @@ module rse_deskew #(
                     slot <= slot + 1'b1;
                 end
             end
+        end
+    end
+
+    // Count the data flits dropped after a lost lock
+    // Lane 0 keeps the slot framing of the failed period, so the first word of each slot tells
+    // an idle slot (zero) from a data flit (type 1). These flits are lost, and the issue logic
+    // ends the jobs that they belong to. An alignment word on lane 0 starts the slots afresh.
+    reg  lost_search;
+    reg  lane0_second;
+    wire lane0_drop = (lost_search || lock_lost) && !locked && lane_pop[0] && lane_valid[0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lost_search <= 1'b0;
+            lane0_second <= 1'b0;
+            search_flit <= 1'b0;
+        end else begin
+            search_flit <= lane0_drop && !lane_align[0] && !lane0_second && (|lane_head[79:0]);
+            if (lock_lost)
+                lost_search <= 1'b1;
+            else if (lock_go)
+                lost_search <= 1'b0;
+            if (locked || (lane0_drop && lane_align[0]))
+                lane0_second <= 1'b0;
+            else if (lane0_drop)
+                lane0_second <= ~lane0_second;
         end
     end
 

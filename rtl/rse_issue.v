@@ -18,8 +18,10 @@ module rse_issue #(
     input  wire                rx_path_up,
     input  wire                rx_locked,
     input  wire                rx_lock_lost,
-    input  wire                rx_flit_taken,
-    input  wire                rx_flit_garbled,
+    input  wire [15:0]         rx_last_job,
+    input  wire [15:0]         rx_last_index,
+    input  wire                rx_last_ok,
+    input  wire                rx_search_flit,
     output reg                 rx_ready,
 
     input  wire [4:0]          pf_count,
@@ -33,6 +35,8 @@ module rse_issue #(
     input  wire [1:0]          desc_hop,
     input  wire [31:0]         desc_seed,
     input  wire [39:0]         desc_user,
+    input  wire [47:0]         desc_later_job,
+    input  wire [2:0]          desc_later_valid,
     output reg                 desc_pop,
 
     input  wire [4:0]          drain_credits,
@@ -81,7 +85,10 @@ module rse_issue #(
     reg        job_tail;
     reg [15:0] error_job_0;
     reg [15:0] error_job_1;
+    reg [15:0] error_last_0;
+    reg [15:0] error_last_1;
     reg [1:0]  error_held;
+    reg [1:0]  error_open;
     reg [15:0] done_job;
     reg        done_held;
     reg        skip_words;
@@ -91,14 +98,18 @@ module rse_issue #(
     reg        restart_pending;
     reg        rx_up_seen;
     reg        feed_tail;
-    reg        wait_armed;
-    reg [11:0] wait_count;
+    reg        lost_anchor;
+    reg [15:0] anchor_job;
+    reg [15:0] anchor_index;
+    reg signed [17:0] lost_count;
+    reg        locked_seen;
 
     // Take the context from the next descriptor when the head word starts a job
     wire        starting = (pf_count != 5'd0) && pf_first && !job_tail;
     wire [1:0]  context_hop = starting ? desc_hop : job_hop;
     wire [15:0] context_job = starting ? desc_job_id : job_id;
     wire [15:0] context_index = starting ? 16'd0 : job_count;
+    wire [15:0] context_length = starting ? desc_length : job_length;
     wire [39:0] context_user = starting ? desc_user : job_user;
     wire        first_hop = (context_hop == 2'd0);
     wire        last_hop = context_hop[1];
@@ -115,6 +126,7 @@ module rse_issue #(
     wire [15:0] head_job = head_flit[23:8];
     wire [15:0] head_index = head_flit[39:24];
     wire        head_is_data = (head_type == 4'd1);
+    wire        head_failed = head_valid && (head_crc_ok || !head_is_data);
     wire        new_match = head_is_data && (head_job == desc_job_id) && (head_index == 16'd0);
     wire        job_match = head_is_data && (head_job == job_id) && (head_index == job_count);
     wire        new_first_hop = (desc_hop == 2'd0);
@@ -123,36 +135,45 @@ module rse_issue #(
     // Discard what is left of jobs that have ended
     // The last two errored jobs and the last job completed from the queue are held until a
     // CRC-good flit of no held job reaches the head. A held job's flit is discarded in any
-    // cycle, also while a first-hop job issues, whatever its CRC, unless it is exactly the
-    // flit that a job waits for. A completed job's flit is kept while no descriptor is
-    // pending, because its number may start the next job.
-    wire        names_error = (error_held[0] && (head_job == error_job_0)) || (error_held[1] && (head_job == error_job_1));
+    // cycle, also while a first-hop job issues, unless it is exactly the flit that a job waits
+    // for. A CRC-failed flit names its job by an untrusted header, so it is discarded only
+    // for an errored job that may still send flits, and otherwise taken. A completed job's
+    // flit is kept while no descriptor is pending, because its number may start the next job.
+    wire        names_error_0 = error_held[0] && (head_job == error_job_0);
+    wire        names_error_1 = error_held[1] && (head_job == error_job_1);
+    wire        names_error = names_error_0 || names_error_1;
+    wire        names_open_error = (names_error_0 && error_open[0]) || (names_error_1 && error_open[1]);
     wire        names_done = done_held && (head_job == done_job);
     wire        expected_new = desc_valid && head_crc_ok && new_match;
     wire        expected_job = job_active && !job_tail && head_crc_ok && job_match;
-    wire        stale_flit = head_valid && !expected_new && !expected_job && (names_error || (names_done && desc_valid));
+    wire        stale_flit = head_valid && !expected_new && !expected_job &&
+                             (head_crc_ok ? (names_error || (names_done && desc_valid)) : names_open_error);
     wire        held_clear = head_valid && head_crc_ok && !names_error && !names_done;
     wire        idle_phase = (phase == {IDX_W{1'b0}});
     wire        discard_flit = !cooldown && stale_flit;
     wire        discard_word = skip_words && (pf_count != 5'd0) && !pf_first;
 
-    // Wait for flits after a loss
-    // Flits lost at a restart, or to a corrupted type field, are lost from the end of what
-    // has arrived, so a job whose last flits were lost would wait for ever if no later flit
-    // came. Until the next flit enters the queue, a waiting job ends with an error after
-    // 4,096 cycles with an empty queue.
-    wire        wait_context = starting ? (desc_valid && (desc_hop != 2'd0)) : (job_active && !job_tail && (job_hop != 2'd0));
-    wire        wait_counting = wait_armed && wait_context && !head_valid;
-    wire        wait_over = wait_counting && (&wait_count);
+    // Settle the flits lost at a link restart
+    // The queue's flits are lost up to the last one in, and after a lost lock so are the data
+    // flits that the search dropped. Once locked again, each middle- or last-hop job that comes
+    // to its check ends with an error, unless its own next flit is at the head, up to the job
+    // of the last queued flit and then as far as the dropped flits reach by job lengths.
+    wire        lost_more = !lost_count[17] && (lost_count != 18'sd0);
+    wire        lost_due = rx_locked && (lost_anchor || lost_more);
 
     // Issue rule by hop
+    // A CRC-failed flit is taken in place of the expected one, but not after a restart loss,
+    // which already shows that the expected flit is gone.
     wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
-    wire        new_flit_ok = head_valid && (!head_crc_ok || new_match) && (desc_hop[1] || tx_room);
-    wire        job_flit_ok = head_valid && (!head_crc_ok || job_match) && (job_hop[1] || tx_room);
+    wire        new_exact = head_valid && head_crc_ok && new_match;
+    wire        job_exact = head_valid && head_crc_ok && job_match;
+    wire        crc_take = head_valid && !head_crc_ok && head_is_data && !lost_due;
+    wire        new_flit_ok = (new_exact || crc_take) && (desc_hop[1] || tx_room);
+    wire        job_flit_ok = (job_exact || crc_take) && (job_hop[1] || tx_room);
     wire        new_go = desc_valid && (new_first_hop ? tx_room : new_flit_ok);
     wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
-    wire        new_miss = desc_valid && !new_first_hop && ((head_valid && head_crc_ok && !new_match) || wait_over);
-    wire        job_miss = job_active && !job_first_hop && ((head_valid && head_crc_ok && !job_match) || wait_over);
+    wire        new_miss = desc_valid && !new_first_hop && !new_exact && ((head_failed && !new_match) || lost_due);
+    wire        job_miss = job_active && !job_first_hop && !job_exact && ((head_failed && !job_match) || lost_due);
     wire        can_decide = idle_phase && !cooldown && !error_word_pending && issue_enable && !stale_flit && !job_tail;
     wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
@@ -171,6 +192,8 @@ module rse_issue #(
     wire        restart_now = restart_pending && idle_phase;
     wire        restart_error = restart_now && job_active && !job_tail && !job_first_hop;
     wire        job_error = mismatch || restart_error;
+    wire [15:0] error_job = mismatch ? context_job : job_id;
+    wire [15:0] job_error_length = mismatch ? context_length : job_length;
     wire        error_sends = mismatch ? transmits : !job_hop[1];
 
     // Pop the receive queue, the staging words and the descriptor
@@ -178,11 +201,20 @@ module rse_issue #(
     wire             word_end = ((feed_group % WORD_GROUPS) == WORD_GROUPS - 1);
 
     // Keep the first flit of another job at the head for the next job's check, and any
-    // flit of the next pending job, whose check then fails on it: dropped, it could be the
-    // only flit that shows the loss of that job's first flits. Another flit from the middle
-    // of a job can start no job, so it is discarded.
-    wire        next_job_flit = !starting && desc_valid && (head_job == desc_job_id);
-    wire        mismatch_drop = mismatch && head_valid && ((head_job == context_job) || ((head_index != 16'd0) && !next_job_flit));
+    // flit of a job pending behind this one, whose check then fails on it: dropped, it could
+    // be the only flit that shows the loss of that job's first flits. Another flit from the
+    // middle of a job can start no job, so it is discarded.
+    wire [2:0]  later_hit;
+
+    genvar later;
+    generate
+        for (later = 0; later < 3; later = later + 1) begin : g_later
+            assign later_hit[later] = desc_later_valid[later] && (head_job == desc_later_job[16*later +: 16]);
+        end
+    endgenerate
+
+    wire        names_behind = (|later_hit) || (!starting && desc_valid && (head_job == desc_job_id));
+    wire        mismatch_drop = mismatch && head_failed && ((head_job == context_job) || ((head_index != 16'd0) && !names_behind));
 
     assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
     assign pf_pop = ((issue || (!idle_phase && !feed_tail)) && word_end) || (mismatch && starting) || discard_word;
@@ -208,16 +240,69 @@ module rse_issue #(
         if (!rst_n) begin
             restart_pending <= 1'b0;
             rx_up_seen <= 1'b0;
-            wait_armed <= 1'b0;
-            wait_count <= 12'd0;
         end else begin
             restart_pending <= restart_event || (restart_pending && !restart_now);
             rx_up_seen <= rx_path_up;
-            wait_armed <= restart_event || restart_pending || rx_flit_garbled || (wait_armed && !rx_flit_taken);
-            if (wait_counting && !job_error)
-                wait_count <= wait_count + {11'd0, !wait_over};
-            else
-                wait_count <= 12'd0;
+        end
+    end
+
+    // Track the restart losses
+    // The job that ends takes its share of the dropped flits. During the search the count may
+    // go below zero, as the active job's own flits come first; at the lock it is settled.
+    wire        queue_held = (rxq_count > 4'd1) || ((rxq_count == 4'd1) && !rx_pop);
+    wire        last_names_0 = error_held[0] && (rx_last_job == error_job_0);
+    wire        last_names_1 = error_held[1] && (rx_last_job == error_job_1);
+    wire [15:0] last_error_end = last_names_0 ? error_last_0 : error_last_1;
+    wire [15:0] error_job_end = job_error_length - 16'd1;
+    wire [15:0] error_index = mismatch ? context_index : job_count;
+    wire        error_anchor = lost_anchor && (error_job == anchor_job);
+    wire [16:0] error_share = error_anchor ? {1'b0, error_job_end} - {1'b0, anchor_index} :
+                                             {1'b0, job_error_length} - {1'b0, error_index};
+    wire signed [17:0] count_after_error = lost_count - $signed({1'b0, error_share});
+    wire signed [17:0] count_spent = (!rx_locked || !count_after_error[17]) ? count_after_error : 18'sd0;
+    reg  signed [17:0] lost_count_next;
+    reg                lost_anchor_next;
+
+    always @* begin
+        lost_anchor_next = lost_anchor;
+        lost_count_next = lost_count;
+        if (issue && needs_flit) begin
+            lost_anchor_next = 1'b0;
+            lost_count_next = 18'sd0;
+        end else if (job_error && (error_anchor || !lost_anchor)) begin
+            lost_anchor_next = 1'b0;
+            lost_count_next = count_spent;
+        end
+        if (rx_locked && !locked_seen && lost_count[17])
+            lost_count_next = 18'sd0;
+        if (restart_event && queue_held) begin
+            if (rx_last_ok && (last_names_0 || last_names_1)) begin
+                lost_anchor_next = 1'b0;
+                lost_count_next = (rx_last_index > last_error_end) ? 18'sd0 :
+                                  -$signed({2'b00, last_error_end - rx_last_index});
+            end else if (rx_last_ok && !(done_held && (rx_last_job == done_job))) begin
+                lost_anchor_next = 1'b1;
+                lost_count_next = 18'sd0;
+            end else begin
+                lost_anchor_next = 1'b0;
+                lost_count_next = rx_last_ok ? 18'sd0 : 18'sd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lost_anchor <= 1'b0;
+            lost_count <= 18'sd0;
+            locked_seen <= 1'b0;
+        end else begin
+            lost_anchor <= lost_anchor_next;
+            lost_count <= lost_count_next + {17'd0, rx_search_flit};
+            locked_seen <= rx_locked;
+        end
+        if (restart_event && queue_held) begin
+            anchor_job <= rx_last_job;
+            anchor_index <= rx_last_index;
         end
     end
 
@@ -330,10 +415,22 @@ module rse_issue #(
     end
 
     // Hold the numbers of the jobs that have ended
+    // An errored job may still send flits unless its last one has been seen, it ended on a
+    // flit of a later job, or the restart losses reached its end
+    wire        error_head_own = head_failed && (head_job == context_job);
+    wire        error_open_new = restart_error ? 1'b1 :
+                                 head_failed ? (error_head_own && (head_index < error_job_end)) :
+                                 lost_anchor ? (error_anchor && (count_after_error < 18'sd0)) :
+                                               (count_after_error < 18'sd0);
+    wire        discard_end_0 = discard_flit && names_error_0 && (head_crc_ok || !head_is_data) && (head_index == error_last_0);
+    wire        discard_end_1 = discard_flit && names_error_1 && (head_crc_ok || !head_is_data) && (head_index == error_last_1);
+
     always @(posedge clk) begin
         if (job_error) begin
-            error_job_0 <= mismatch ? context_job : job_id;
+            error_job_0 <= error_job;
             error_job_1 <= error_job_0;
+            error_last_0 <= error_job_end;
+            error_last_1 <= error_last_0;
         end
         if (issue && last_flit && needs_flit)
             done_job <= context_job;
@@ -342,9 +439,14 @@ module rse_issue #(
     always @(posedge clk) begin
         if (!rst_n) begin
             error_held <= 2'b00;
+            error_open <= 2'b00;
             done_held <= 1'b0;
             skip_words <= 1'b0;
         end else begin
+            if (job_error)
+                error_open <= {error_open[0] && !discard_end_0, error_open_new};
+            else
+                error_open <= error_open & ~{discard_end_1, discard_end_0};
             if (job_error)
                 error_held <= {error_held[0] && !held_clear, 1'b1};
             else if (held_clear)

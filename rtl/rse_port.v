@@ -179,8 +179,10 @@ module rse_port #(
     wire [319:0] flit_word0;
     wire         rx_locked;
     wire         rx_lock_lost;
-    wire         rx_flit_taken;
-    wire         rx_flit_garbled;
+    wire         rx_search_flit;
+    wire [15:0]  rx_last_job;
+    wire [15:0]  rx_last_index;
+    wire         rx_last_ok;
     wire         align_error;
 
     rse_deskew u_deskew (
@@ -195,7 +197,8 @@ module rse_port #(
         .flit_word0 (flit_word0),
         .locked     (rx_locked),
         .lock_lost  (rx_lock_lost),
-        .align_error(align_error)
+        .align_error(align_error),
+        .search_flit(rx_search_flit)
     );
 
     // Receive queue
@@ -221,8 +224,9 @@ module rse_port #(
         .flush      (rx_lock_lost),
         .ready_in   (rx_ready),
         .rx_credit  (rx_credit),
-        .flit_taken (rx_flit_taken),
-        .flit_garbled(rx_flit_garbled)
+        .last_job   (rx_last_job),
+        .last_index (rx_last_index),
+        .last_ok    (rx_last_ok)
     );
 
     // Staging prefetch
@@ -253,6 +257,8 @@ module rse_port #(
     wire [1:0]  desc_hop;
     wire [31:0] desc_seed;
     wire [39:0] desc_user;
+    wire [47:0] desc_later_job;
+    wire [2:0]  desc_later_valid;
     wire        desc_pop;
     wire        job_active;
     wire [7:0]  tx_credits;
@@ -282,6 +288,8 @@ module rse_port #(
         .desc_hop     (desc_hop),
         .desc_seed    (desc_seed),
         .desc_user    (desc_user),
+        .desc_later_job(desc_later_job),
+        .desc_later_valid(desc_later_valid),
         .desc_pop     (desc_pop),
         .rx_locked    (rx_locked),
         .down_ready   (tx_credit_sync[1]),
@@ -342,8 +350,10 @@ module rse_port #(
         .rx_path_up      (rx_path_rst_n),
         .rx_locked       (rx_locked),
         .rx_lock_lost    (rx_lock_lost),
-        .rx_flit_taken   (rx_flit_taken),
-        .rx_flit_garbled (rx_flit_garbled),
+        .rx_last_job     (rx_last_job),
+        .rx_last_index   (rx_last_index),
+        .rx_last_ok      (rx_last_ok),
+        .rx_search_flit  (rx_search_flit),
         .rx_ready        (rx_ready),
         .pf_count        (pf_count),
         .pf_word         (pf_word),
@@ -355,6 +365,8 @@ module rse_port #(
         .desc_hop        (desc_hop),
         .desc_seed       (desc_seed),
         .desc_user       (desc_user),
+        .desc_later_job  (desc_later_job),
+        .desc_later_valid(desc_later_valid),
         .desc_pop        (desc_pop),
         .drain_credits   (drain_credits),
         .drain_idle      (drain_idle),

@@ -20,8 +20,9 @@ module rse_rx_queue #(
     input  wire         flush,
     input  wire         ready_in,
     output reg  [1:0]   rx_credit,
-    output reg          flit_taken,
-    output reg          flit_garbled
+    output reg  [15:0]  last_job,
+    output reg  [15:0]  last_index,
+    output reg          last_ok
 );
 
     localparam PAYLOAD_BITS = 608;
@@ -48,10 +49,12 @@ module rse_rx_queue #(
     reg  [31:0]             residue_sum;
     integer                 select_index;
 
-    // Accept data flits while there is room
-    // Idle flits and any other type are dropped here. Credits keep the queue from overflowing,
-    // and a flit beyond them is dropped rather than overwrite the head.
-    wire push = flit_valid && flit_data[3:0] == 4'd1 && fill != C;
+    // Accept every flit that is not idle while there is room
+    // An idle flit is all zeros, so a flit with any bit set used a credit, and one whose type
+    // field is not 1 enters as a lost flit that fails its CRC and the sequence check. Credits
+    // keep the queue from overflowing, and a flit beyond them is dropped rather than overwrite
+    // the head.
+    wire push = flit_valid && (|flit_data) && fill != C;
     wire pop_accept = pop && head_valid;
 
     // Fold word 0 of the four lanes a cycle ahead
@@ -213,17 +216,24 @@ module rse_rx_queue #(
     assign head_crc_ok = head_ok_mux;
     assign count = fill;
 
-    // Report flits taken and flits lost to a bad type
-    // An idle flit is all zeros, so a dropped flit with any other bit set was a data flit
-    // whose type field the link corrupted.
+    // Hold the header of the last flit in
+    // A link restart loses the queued flits, and the last of them tells the issue logic which
+    // jobs lost flits. Its check result follows a cycle later.
+    reg last_data;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
-            flit_taken <= 1'b0;
-            flit_garbled <= 1'b0;
-        end else begin
-            flit_taken <= push;
-            flit_garbled <= flit_valid && (flit_data[3:0] != 4'd1) && (|flit_data);
+        if (push) begin
+            last_job <= flit_data[23:8];
+            last_index <= flit_data[39:24];
+            last_data <= (flit_data[3:0] == 4'd1);
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || push)
+            last_ok <= 1'b0;
+        else if (check_pending)
+            last_ok <= last_data && ~|crc_residue;
     end
 
     // Return credits upstream
