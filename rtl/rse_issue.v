@@ -102,6 +102,9 @@ module rse_issue #(
     reg [15:0] anchor_job;
     reg [15:0] anchor_index;
     reg signed [17:0] lost_count;
+    reg        lost_more_held;
+    reg        lost_restart;
+    reg        capture;
     reg        locked_seen;
 
     // Take the context from the next descriptor when the head word starts a job
@@ -158,8 +161,7 @@ module rse_issue #(
     // flits that the search dropped. Once locked again, each middle- or last-hop job that comes
     // to its check ends with an error, unless its own next flit is at the head, up to the job
     // of the last queued flit and then as far as the dropped flits reach by job lengths.
-    wire        lost_more = !lost_count[17] && (lost_count != 18'sd0);
-    wire        lost_due = rx_locked && (lost_anchor || lost_more);
+    wire        lost_due = rx_locked && (lost_anchor || lost_more_held);
 
     // Issue rule by hop
     // A CRC-failed flit is taken in place of the expected one, but not after a restart loss,
@@ -174,7 +176,7 @@ module rse_issue #(
     wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
     wire        new_miss = desc_valid && !new_first_hop && !new_exact && ((head_failed && !new_match) || lost_due);
     wire        job_miss = job_active && !job_first_hop && !job_exact && ((head_failed && !job_match) || lost_due);
-    wire        can_decide = idle_phase && !cooldown && !error_word_pending && issue_enable && !stale_flit && !job_tail;
+    wire        can_decide = idle_phase && !cooldown && !restart_pending && !error_word_pending && issue_enable && !stale_flit && !job_tail;
     wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
     wire        mismatch = can_decide && (starting ? new_miss : job_miss);
@@ -189,11 +191,11 @@ module rse_issue #(
     // End the active job at a link restart, as on a sequence error. A restart that comes
     // mid-flit waits for the next decision cycle, which the cooldown keeps free of issue.
     wire        restart_event = rx_lock_lost || (rx_up_seen && !rx_path_up);
-    wire        restart_now = restart_pending && idle_phase;
+    wire        restart_now = restart_pending && idle_phase && !lost_restart && !capture;
     wire        restart_error = restart_now && job_active && !job_tail && !job_first_hop;
     wire        job_error = mismatch || restart_error;
-    wire [15:0] error_job = mismatch ? context_job : job_id;
-    wire [15:0] job_error_length = mismatch ? context_length : job_length;
+    wire [15:0] error_job = restart_error ? job_id : context_job;
+    wire [15:0] error_job_end = (restart_error ? job_length : context_length) - 16'd1;
     wire        error_sends = mismatch ? transmits : !job_hop[1];
 
     // Pop the receive queue, the staging words and the descriptor
@@ -247,46 +249,91 @@ module rse_issue #(
     end
 
     // Track the restart losses
-    // The job that ends takes its share of the dropped flits. During the search the count may
-    // go below zero, as the active job's own flits come first; at the lock it is settled.
-    wire        queue_held = (rxq_count > 4'd1) || ((rxq_count == 4'd1) && !rx_pop);
+    // The count runs a cycle behind the decisions, off the head flit's path, and the next
+    // decision comes two cycles later at the earliest. The job that ends takes its share of
+    // the lost flits, worked out in the cycle of its decision. During the search the count may
+    // go below zero, as the active job's own flits come first; at the lock it is settled. A
+    // restart is taken in two steps, the queue's last flit being checked a cycle after the flush.
+    reg         lost_issue;
+    reg         lost_error;
+    reg         lost_error_head;
+    reg         lost_restart_error;
+    reg         lost_error_anchor;
+    reg [16:0]  lost_error_share;
+    reg [3:0]   lost_queue_count;
+    reg         lost_queue_pop;
+    reg         capture_anchor;
+    reg signed [17:0] capture_count;
+
+    wire [15:0] error_length = restart_error ? job_length : context_length;
+    wire [15:0] error_index = restart_error ? job_count : context_index;
+    wire        error_at_anchor = lost_anchor && (error_job == anchor_job);
+    wire [16:0] error_share = error_at_anchor ? {1'b0, error_job_end} - {1'b0, anchor_index} :
+                                                {1'b0, error_length} - {1'b0, error_index};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lost_issue <= 1'b0;
+            lost_error <= 1'b0;
+            lost_restart <= 1'b0;
+        end else begin
+            lost_issue <= issue && needs_flit;
+            lost_error <= job_error;
+            lost_restart <= restart_event;
+        end
+        lost_error_head <= head_failed;
+        lost_restart_error <= restart_error;
+        lost_error_anchor <= error_at_anchor;
+        lost_error_share <= error_share;
+        lost_queue_count <= rxq_count;
+        lost_queue_pop <= rx_pop;
+    end
+
+    // Read the last queued flit after the flush
+    wire        queue_held = (lost_queue_count > 4'd1) || ((lost_queue_count == 4'd1) && !lost_queue_pop);
     wire        last_names_0 = error_held[0] && (rx_last_job == error_job_0);
     wire        last_names_1 = error_held[1] && (rx_last_job == error_job_1);
     wire [15:0] last_error_end = last_names_0 ? error_last_0 : error_last_1;
-    wire [15:0] error_job_end = job_error_length - 16'd1;
-    wire [15:0] error_index = mismatch ? context_index : job_count;
-    wire        error_anchor = lost_anchor && (error_job == anchor_job);
-    wire [16:0] error_share = error_anchor ? {1'b0, error_job_end} - {1'b0, anchor_index} :
-                                             {1'b0, job_error_length} - {1'b0, error_index};
-    wire signed [17:0] count_after_error = lost_count - $signed({1'b0, error_share});
-    wire signed [17:0] count_spent = (!rx_locked || !count_after_error[17]) ? count_after_error : 18'sd0;
+    wire        last_names_done = done_held && (rx_last_job == done_job);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            capture <= 1'b0;
+        else
+            capture <= lost_restart && queue_held;
+        capture_anchor <= rx_last_ok && !last_names_0 && !last_names_1 && !last_names_done;
+        if (rx_last_ok && (last_names_0 || last_names_1))
+            capture_count <= (rx_last_index > last_error_end) ? 18'sd0 : $signed({2'b00, rx_last_index}) - $signed({2'b00, last_error_end});
+        else
+            capture_count <= rx_last_ok ? 18'sd0 : 18'sd1;
+        if (lost_restart && queue_held) begin
+            anchor_job <= rx_last_job;
+            anchor_index <= rx_last_index;
+        end
+    end
+
+    // Step the count
+    wire signed [17:0] count_seen = lost_count + $signed({17'd0, rx_search_flit});
+    wire signed [17:0] count_after_error = count_seen - $signed({1'b0, lost_error_share});
+    wire        lost_consumes = lost_error && (lost_error_anchor || !lost_anchor);
+    wire        lost_open = (!lost_anchor || lost_error_anchor) && count_after_error[17];
     reg  signed [17:0] lost_count_next;
     reg                lost_anchor_next;
 
     always @* begin
         lost_anchor_next = lost_anchor;
-        lost_count_next = lost_count;
-        if (issue && needs_flit) begin
+        lost_count_next = count_seen;
+        if (capture) begin
+            lost_anchor_next = capture_anchor;
+            lost_count_next = capture_count + $signed({17'd0, rx_search_flit});
+        end else if (lost_issue) begin
             lost_anchor_next = 1'b0;
             lost_count_next = 18'sd0;
-        end else if (job_error && (error_anchor || !lost_anchor)) begin
+        end else if (lost_consumes) begin
             lost_anchor_next = 1'b0;
-            lost_count_next = count_spent;
-        end
-        if (rx_locked && !locked_seen && lost_count[17])
+            lost_count_next = (rx_locked && count_after_error[17]) ? 18'sd0 : count_after_error;
+        end else if (rx_locked && !locked_seen && count_seen[17]) begin
             lost_count_next = 18'sd0;
-        if (restart_event && queue_held) begin
-            if (rx_last_ok && (last_names_0 || last_names_1)) begin
-                lost_anchor_next = 1'b0;
-                lost_count_next = (rx_last_index > last_error_end) ? 18'sd0 :
-                                  -$signed({2'b00, last_error_end - rx_last_index});
-            end else if (rx_last_ok && !(done_held && (rx_last_job == done_job))) begin
-                lost_anchor_next = 1'b1;
-                lost_count_next = 18'sd0;
-            end else begin
-                lost_anchor_next = 1'b0;
-                lost_count_next = rx_last_ok ? 18'sd0 : 18'sd1;
-            end
         end
     end
 
@@ -294,15 +341,13 @@ module rse_issue #(
         if (!rst_n) begin
             lost_anchor <= 1'b0;
             lost_count <= 18'sd0;
+            lost_more_held <= 1'b0;
             locked_seen <= 1'b0;
         end else begin
             lost_anchor <= lost_anchor_next;
-            lost_count <= lost_count_next + {17'd0, rx_search_flit};
+            lost_count <= lost_count_next;
+            lost_more_held <= !lost_count_next[17] && (lost_count_next != 18'sd0);
             locked_seen <= rx_locked;
-        end
-        if (restart_event && queue_held) begin
-            anchor_job <= rx_last_job;
-            anchor_index <= rx_last_index;
         end
     end
 
@@ -416,12 +461,11 @@ module rse_issue #(
 
     // Hold the numbers of the jobs that have ended
     // An errored job may still send flits unless its last one has been seen, it ended on a
-    // flit of a later job, or the restart losses reached its end
+    // flit of a later job, or the restart losses reached its end. An error decided without a
+    // failed head flit counts as open until the count behind settles it a cycle later.
     wire        error_head_own = head_failed && (head_job == context_job);
-    wire        error_open_new = restart_error ? 1'b1 :
-                                 head_failed ? (error_head_own && (head_index < error_job_end)) :
-                                 lost_anchor ? (error_anchor && (count_after_error < 18'sd0)) :
-                                               (count_after_error < 18'sd0);
+    wire        error_open_new = restart_error || !head_failed || (error_head_own && (head_index < error_job_end));
+    wire        lost_settles = lost_error && !lost_error_head && !lost_restart_error;
     wire        discard_end_0 = discard_flit && names_error_0 && (head_crc_ok || !head_is_data) && (head_index == error_last_0);
     wire        discard_end_1 = discard_flit && names_error_1 && (head_crc_ok || !head_is_data) && (head_index == error_last_1);
 
@@ -445,6 +489,8 @@ module rse_issue #(
         end else begin
             if (job_error)
                 error_open <= {error_open[0] && !discard_end_0, error_open_new};
+            else if (lost_settles)
+                error_open <= {error_open[1] && !discard_end_1, lost_open && !discard_end_0};
             else
                 error_open <= error_open & ~{discard_end_1, discard_end_0};
             if (job_error)

@@ -218,7 +218,8 @@ module rse_rx_queue #(
 
     // Hold the header of the last flit in
     // A link restart loses the queued flits, and the last of them tells the issue logic which
-    // jobs lost flits. Its check result follows a cycle later.
+    // jobs lost flits. Its check result follows a cycle later. These registers have no reset,
+    // because the issue logic reads them in the cycle after a receive reset has emptied the queue.
     reg last_data;
 
     always @(posedge clk) begin
@@ -230,7 +231,7 @@ module rse_rx_queue #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || push)
+        if (push)
             last_ok <= 1'b0;
         else if (check_pending)
             last_ok <= last_data && ~|crc_residue;
