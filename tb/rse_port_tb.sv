@@ -1200,11 +1200,9 @@ module rse_port_tb;
   // ------------------------------------------------------------------
   // sequence: flits lost to a corrupted type field
   // ------------------------------------------------------------------
-  // The limit counts from the cycle after the dropped flit is reported, a few cycles after the
-  // queue empties, and the error drain word leaves a few cycles after the error, so the word is
-  // allowed up to 16 cycles beyond the limit.
-  localparam int WAIT_LIMIT = 4096;
-  localparam int WAIT_WINDOW = 16;
+  // A lost flit ends its job at the check, so the error drain word must follow the last flit's
+  // slot on the link within LOSS_LATENCY cycles. A pause of PAUSE cycles must end no job.
+  localparam int LOSS_LATENCY = 400;
   localparam int PAUSE = 5000;
 
   // Clear the error counters and note the others
@@ -1239,9 +1237,22 @@ module rse_port_tb;
     foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
   endtask
 
+  // Wait until the upstream has sent every queued flit, then for an error drain word
+  task automatic wait_error_after_send(input int errors_before, input string job, input string flit);
+    while (up_queue.size() > 0) @(posedge core_clk);
+    while (error_drains == errors_before && core_edge < up_sent_edge + LOSS_LATENCY) @(posedge core_clk);
+    if (error_drains == errors_before) begin
+      fail($sformatf("%s sent no error drain word within %0d cycles of %s", job, LOSS_LATENCY, flit));
+    end else begin
+      $display("[%0t] sequence: %s's error drain word %0d cycles after %s went on the link", $time, job,
+               error_drain_edge - up_sent_edge, flit);
+    end
+  endtask
+
   // Middle-hop jobs A of 3 flits and B of 2. A#2 is the last flit on the link and arrives with
-  // bit 0 flipped, so its type reads 0 and the receiver drops it. A must end through the wait
-  // limit, send A#2 poisoned, and leave B to run once B's flits come.
+  // bit 0 flipped, so its type reads 0. It is not all zeros, so it enters the queue as a lost
+  // flit with a failed CRC, fails A's check at once and is discarded with its credit. A sends
+  // A#2 poisoned, and B runs once its flits come.
   task automatic test_type_loss_last();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1252,8 +1263,6 @@ module rse_port_tb;
     int toggles_before;
     int credits_before;
     int errors_before;
-    int empty_edge;
-    int cycles;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{3, 2}, '{2, -1}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1267,44 +1276,30 @@ module rse_port_tb;
     up_queue.push_back(flits[0][1]);
     up_queue.push_back(garbled);
     $display("[%0t] sequence: A of 3 flits with type 0 on A#2, the last flit on the link", $time);
-
-    // A's queue empties when A#1 leaves it, and the limit runs from there
-    wait_toggles(toggles_before + 2, 1000, "A#0 and A#1");
-    empty_edge = last_toggle_edge;
-    while (error_drains == errors_before && core_edge < empty_edge + WAIT_LIMIT + 2000) @(posedge core_clk);
-    if (error_drains == errors_before) begin
-      fail($sformatf("job A still waits for A#2 %0d cycles after its queue emptied, with no error drain word",
-                     core_edge - empty_edge));
-    end else begin
-      cycles = error_drain_edge - empty_edge;
-      $display("[%0t] sequence: A's error drain word %0d cycles after A#1 left the queue", $time, cycles);
-      if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
-        fail($sformatf("A's error drain word came %0d cycles after A#1 left the queue, expected %0d to %0d", cycles,
-                       WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
-    end
+    wait_error_after_send(errors_before, "A", "A#2");
 
     // B follows once A has ended
     foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
     $display("[%0t] sequence: B of 2 flits", $time);
-    wait_idle(3000, "A and B after the dropped A#2");
+    wait_idle(3000, "A and B after the lost A#2");
 
-    // A#2 never entered the queue, so its credit stays lost until a restart
+    // Every flit, the lost A#2 included, returned its credit
     cfg_read_register(ADDR_STATUS, status);
-    $display("[%0t] sequence: %0d credits returned for 4 flits, receive queue %0d, upstream holds %0d credits", $time,
+    $display("[%0t] sequence: %0d credits returned for 5 flits, receive queue %0d, upstream holds %0d credits", $time,
              credit_toggles - toggles_before, status[31:24], up_credits);
-    if (credit_toggles - toggles_before != 4) fail($sformatf("%0d credits returned for 4 flits", credit_toggles - toggles_before));
+    if (credit_toggles - toggles_before != 5) fail($sformatf("%0d credits returned for 5 flits", credit_toggles - toggles_before));
     if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
-    if (up_credits != credits_before - 1)
-      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    if (up_credits != credits_before) fail($sformatf("upstream holds %0d credits once idle, expected %0d", up_credits, credits_before));
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for A", error_drains - errors_before));
     expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
 
   // Middle-hop job C of 4 flits whose upstream stops for 5,000 cycles after C#1, with no restart
-  // and no dropped data flit since the last flit entered the queue. Every slot of the pause
-  // carries an idle flit of zeros, which starts no limit, so C must complete without an error.
+  // and no lost flit. Every slot of the pause carries an idle flit of zeros, and C must complete
+  // without an error.
   task automatic test_pause();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1334,9 +1329,9 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
 
-  // Middle-hop jobs D of 4 flits and E of 2. D#2 arrives with bit 3 flipped (type 9) and D#3
-  // follows, so D must end at the sequence check of D#3 and not through the wait limit. D#3
-  // entering the queue stops the limit, so E may then wait longer than the limit for its flits.
+  // Middle-hop jobs D of 4 flits and E of 2. D#2 arrives with bit 3 flipped (type 9) and enters
+  // the queue as a lost flit, so D ends at its check of D#2. D#3 names D and is discarded. E then
+  // waits 5,000 cycles for its flits, which must end nothing.
   task automatic test_type_loss_middle();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1346,7 +1341,6 @@ module rse_port_tb;
     int toggles_before;
     int credits_before;
     int errors_before;
-    int cycles;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{4, 2}, '{2, -1}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1361,28 +1355,20 @@ module rse_port_tb;
     up_queue.push_back(garbled);
     up_queue.push_back(flits[0][3]);
     $display("[%0t] sequence: D of 4 flits with type 9 on D#2", $time);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    while (error_drains == errors_before && core_edge < up_sent_edge + 400) @(posedge core_clk);
-    if (error_drains == errors_before) begin
-      fail("D sent no error drain word within 400 cycles of D#3");
-    end else begin
-      cycles = error_drain_edge - up_sent_edge;
-      $display("[%0t] sequence: D's error drain word %0d cycles after D#3 went on the link", $time, cycles);
-    end
+    wait_error_after_send(errors_before, "D", "D#3");
 
-    // E waits longer than the limit, which D#3 stopped
+    // Let E wait for its flits
     wait_core(PAUSE);
     if (error_drains != errors_before + 1)
       fail($sformatf("%0d error drain words while E waited %0d cycles for its flits, expected only D's", error_drains - errors_before,
                      PAUSE));
     foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
     $display("[%0t] sequence: E of 2 flits after %0d idle cycles", $time, PAUSE);
-    wait_idle(3000, "D and E after the dropped D#2");
-    if (credit_toggles - toggles_before != 5) fail($sformatf("%0d credits returned for 5 flits", credit_toggles - toggles_before));
-    if (up_credits != credits_before - 1)
-      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    wait_idle(3000, "D and E after the lost D#2");
+    if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
+    if (up_credits != credits_before) fail($sformatf("upstream holds %0d credits once idle, expected %0d", up_credits, credits_before));
     expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
@@ -1391,11 +1377,37 @@ module rse_port_tb;
   // sequence: a lost lock that splits the last job on the link
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 3 flits, J the last job on the link. P#0 and P#1 issue, and
-  // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped.
-  // P ends at the restart. J#1 and J#2 come after the relock, and J#1 must fail J's own check,
-  // since it is the only flit that shows the loss of J#0 and it also stops the wait limit. Job K
-  // of 2 flits follows only after a pause longer than the limit, so that it cannot end J.
+  // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped
+  // while the receiver searches. P ends at the restart. The dropped flits reach J, so J must end
+  // at its own check once the deskew has locked again, and J#1 and J#2, which come after the
+  // relock, are discarded as flits of the errored J. Job K of 2 flits follows after a long pause
+  // and must run clean.
   localparam int SPLIT_LIMIT = 600;
+
+  // Wait for the receive path to drop ready and raise it again, and note the edge of the rise.
+  // The error drain words are also counted 100 cycles after ready falls, while the receiver still
+  // searches for the next alignment word, one period (about 270 cycles) after the lost one.
+  localparam int SEARCH_SAMPLE = 100;
+
+  task automatic wait_ready_again(input string what, output int ready_edge, output int drains_searching);
+    int waited;
+    waited = 0;
+    while (rx_credit[1] === 1'b1 && waited < 800) begin
+      wait_core(1);
+      waited++;
+    end
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path still ready after %s", what));
+    wait_core(SEARCH_SAMPLE);
+    drains_searching = error_drains;
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path ready again within %0d cycles of %s", SEARCH_SAMPLE, what));
+    waited = 0;
+    while (rx_credit[1] !== 1'b1 && waited < 1500) begin
+      wait_core(1);
+      waited++;
+    end
+    ready_edge = core_edge;
+    if (rx_credit[1] !== 1'b1) fail($sformatf("receive path not ready again 1500 cycles after %s", what));
+  endtask
 
   task automatic test_restart_split();
     job_t jobs[$];
@@ -1407,8 +1419,8 @@ module rse_port_tb;
     logic [63:0] status;
     int toggles_before;
     int errors_before;
-    int sent_edge;
-    int cycles;
+    int ready_edge;
+    int drains_searching;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{3, 3}, '{2, 0}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1429,25 +1441,21 @@ module rse_port_tb;
     $display("[%0t] sequence: lane 2's alignment word lost with P#2 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#2 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
-    wait_relock("the lost alignment word behind P#1");
-    if (error_drains != errors_before + 1)
-      fail($sformatf("%0d error drain words after the restart, expected 1 for P", error_drains - errors_before));
+    wait_ready_again("the lost alignment word behind P#1", ready_edge, drains_searching);
+    if (drains_searching != errors_before + 1)
+      fail($sformatf("%0d error drain words while the receiver searched, expected 1 for P", drains_searching - errors_before));
     else $display("[%0t] sequence: P ended at the restart", $time);
+    wait_link_ready(1500);
 
     // Send J#1 and J#2, the last flits on the link
     up_queue.push_back(flits[1][1]);
     up_queue.push_back(flits[1][2]);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    sent_edge = up_sent_edge;
     $display("[%0t] sequence: J#1 and J#2 sent after the relock", $time);
-    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     if (error_drains < errors_before + 2) begin
-      fail($sformatf("job J still waits for J#0 %0d cycles after J#2 went on the link, with no error drain word",
-                     core_edge - sent_edge));
+      fail($sformatf("job J still waits for J#0 %0d cycles after the relock, with no error drain word", core_edge - ready_edge));
     end else begin
-      cycles = error_drain_edge - sent_edge;
-      $display("[%0t] sequence: J's error drain word %0d cycles after J#2 went on the link", $time, cycles);
-      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#2, later than %0d", cycles, SPLIT_LIMIT));
+      $display("[%0t] sequence: J's error drain word %0d cycles after the relock", $time, error_drain_edge - ready_edge);
     end
 
     // Let the poisoned flits go, then check the queue and the credits
@@ -1464,14 +1472,14 @@ module rse_port_tb;
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
 
-    // A later job runs clean after a pause longer than the limit
-    wait_core(WAIT_LIMIT + 200);
+    // A later job runs clean after a long pause
+    wait_core(PAUSE);
     later = new_job(HOP_MIDDLE, 2);
     for (int index = 0; index < 2; index++) later_flits.push_back(incoming_flit(later, index));
     expect_job(later, later_flits, -1);
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(later));
     foreach (later_flits[index]) up_queue.push_back(later_flits[index]);
-    $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, WAIT_LIMIT + 200);
+    $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, PAUSE);
     wait_idle(2000, "K after the split");
     if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2", error_drains - errors_before));
     if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
@@ -1485,9 +1493,10 @@ module rse_port_tb;
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 2 flits, J the last job on the link, both staged. Lane 2's next
   // alignment word is lost with P#0, P#1 and J#0 right behind it, so P has not started at the
-  // restart and is checked against what comes after. Only J#1 comes. P's check must fail on it
-  // and keep it, so that J's own check fails on it too. J#1 entering the queue stops the wait
-  // limit, so nothing else can end J.
+  // restart and nothing may end before the relock. The three flits dropped while the receiver
+  // searched reach P and J, so both must end with an error at their checks once the deskew has
+  // locked again. J#1, the only flit that comes after the relock, is discarded as a flit of the
+  // errored J.
   task automatic test_restart_unstarted();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1496,8 +1505,8 @@ module rse_port_tb;
     logic [63:0] status;
     int toggles_before;
     int errors_before;
-    int sent_edge;
-    int cycles;
+    int ready_edge;
+    int drains_searching;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1513,23 +1522,20 @@ module rse_port_tb;
     $display("[%0t] restart: lane 2's alignment word lost with P#0, P#1 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#0, P#1 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
-    wait_relock("the lost alignment word before P#0");
-    if (error_drains != errors_before) fail("P ended at the restart before any of its flits issued");
+    wait_ready_again("the lost alignment word before P#0", ready_edge, drains_searching);
+    if (drains_searching != errors_before) fail("P ended at the restart before any of its flits issued");
+    wait_link_ready(1500);
 
     // Send J#1, the last flit on the link
     up_queue.push_back(flits[1][1]);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    sent_edge = up_sent_edge;
     $display("[%0t] restart: J#1 sent after the relock", $time);
-    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     $display("[%0t] restart: %0d error drain words", $time, error_drains - errors_before);
     if (error_drains < errors_before + 2) begin
-      fail($sformatf("job %s still waits %0d cycles after J#1 went on the link, with %0d error drain words of 2",
-                     (error_drains == errors_before) ? "P" : "J", core_edge - sent_edge, error_drains - errors_before));
+      fail($sformatf("job %s still waits %0d cycles after the relock, with %0d error drain words of 2",
+                     (error_drains == errors_before) ? "P" : "J", core_edge - ready_edge, error_drains - errors_before));
     end else begin
-      cycles = error_drain_edge - sent_edge;
-      $display("[%0t] restart: J's error drain word %0d cycles after J#1 went on the link", $time, cycles);
-      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#1, later than %0d", cycles, SPLIT_LIMIT));
+      $display("[%0t] restart: J's error drain word %0d cycles after the relock", $time, error_drain_edge - ready_edge);
     end
 
     // Let the poisoned flits go, then check the queue and the credits
@@ -1547,6 +1553,34 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Steps of the sequence and restart runs
+  // ------------------------------------------------------------------
+  // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
+  // the state that a failed step before it leaves behind.
+  string only_step = "";
+  int steps_run = 0;
+
+  task automatic run_step(input string name);
+    int failures_before;
+    if (only_step != "" && only_step != name) return;
+    steps_run++;
+    failures_before = failures;
+    $display("[%0t] step %s", $time, name);
+    case (name)
+      "discards": test_sequence();
+      "reused_number": test_reused_number();
+      "type_loss_last": test_type_loss_last();
+      "pause": test_pause();
+      "type_loss_middle": test_type_loss_middle();
+      "restart_split": test_restart_split();
+      "restart_unstarted": test_restart_unstarted();
+      default: fail($sformatf("unknown step %s", name));
+    endcase
+    if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
+    else $display("[%0t] step %s failed with %0d errors", $time, name, failures - failures_before);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
@@ -1556,6 +1590,7 @@ module rse_port_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     if (!$value$plusargs("read_gap=%d", gap)) gap = 0;
+    if (!$value$plusargs("step=%s", only_step)) only_step = "";
     core_period = $rtoi(period_ns * 1000.0 + 0.5);
     if (core_period < 2) core_period = 709;
     void'($urandom(seed));
@@ -1569,16 +1604,19 @@ module rse_port_tb;
       end
       "counters": test_counters(gap);
       "sequence": begin
-        test_sequence();
-        test_reused_number();
-        test_type_loss_last();
-        test_pause();
-        test_type_loss_middle();
-        test_restart_split();
+        run_step("discards");
+        run_step("reused_number");
+        run_step("type_loss_last");
+        run_step("pause");
+        run_step("type_loss_middle");
+        run_step("restart_split");
       end
-      "restart": test_restart_unstarted();
+      "restart": begin
+        run_step("restart_unstarted");
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (only_step != "" && steps_run == 0) fail($sformatf("run %s has no step %s", test_name, only_step));
 
     // Nothing may be left over
     if (exp_drain.size() != 0) fail($sformatf("%0d expected drain words never drained", exp_drain.size()));
