@@ -1489,6 +1489,167 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // sequence: losses that no later flit shows
+  // ------------------------------------------------------------------
+  // Check that every flit sent returned its credit and that the queue and the upstream are idle
+  task automatic expect_credits_back(input int toggles_before, input int sent, input string what);
+    logic [63:0] status;
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] %s: %0d credits returned for %0d flits, receive queue %0d, upstream holds %0d credits", $time, what,
+             credit_toggles - toggles_before, sent, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != sent) fail($sformatf("%0d credits returned for %0d flits", credit_toggles - toggles_before, sent));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != CREDITS) fail($sformatf("upstream holds %0d credits once idle", up_credits));
+  endtask
+
+  // Middle-hop job A of 3 flits, the last job on the link. A#0 is intact, A#1 arrives with type
+  // 0 and A#2 with one element bit flipped. The lost A#1 fails A's check, and A#2 is discarded,
+  // because its CRC failed and it names A while A may still send flits. Both count as CRC errors.
+  task automatic test_lost_then_crc();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [639:0] lost;
+    logic [639:0] corrupted;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{3}, '{1}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send A#0, A#1 with type 0, and A#2 with a bad CRC
+    lost = flits[0][1];
+    lost[0] = ~lost[0];
+    corrupted = flits[0][2];
+    corrupted[80 + 8 * 17 + 3] = ~corrupted[80 + 8 * 17 + 3];
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(lost);
+    up_queue.push_back(corrupted);
+    $display("[%0t] sequence: A of 3 flits, type 0 on A#1 and a bad CRC on A#2, the last flits on the link", $time);
+    wait_error_after_send(errors_before, "A", "A#2");
+    wait_idle(2000, "A after the lost A#1");
+    expect_credits_back(toggles_before, 3, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for A", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd2, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
+  endtask
+
+  // Middle-hop jobs 4 and 5 of 1 flit, whose numbers differ in bit 8 of the flit. Job 4
+  // completes. Job 5, the last job on the link, is then described and staged, and its only flit
+  // arrives with bit 8 flipped, so its CRC fails and it names job 4. Such a flit is taken by the
+  // job that meets it, so job 5 must complete with both incoming scales taken as 255.
+  task automatic test_crc_names_done();
+    job_t done_job;
+    job_t last_job;
+    logic [639:0] done_flits[$];
+    logic [639:0] last_flits[$];
+    logic [639:0] corrupted;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int waited;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Run job 4
+    done_job = new_job(HOP_MIDDLE, 1);
+    done_job.id = 16'h0004;
+    done_flits.push_back(incoming_flit(done_job, 0));
+    expect_job(done_job, done_flits, -1);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(done_job));
+    up_queue.push_back(done_flits[0]);
+    $display("[%0t] sequence: job 4 of 1 flit", $time);
+    wait_idle(2000, "job 4");
+
+    // Describe and stage job 5, whose residuals must all read as NaN
+    last_job = new_job(HOP_MIDDLE, 1);
+    last_job.id = 16'h0005;
+    corrupted = incoming_flit(last_job, 0);
+    corrupted[8] = ~corrupted[8];
+    last_flits.push_back(corrupted);
+    expect_job(last_job, last_flits, -1);
+    foreach (exp_drain[k])
+      for (int element = 0; element < 16; element++)
+        if (exp_drain[k].data[16 * element +: 16] != 16'h7FC0)
+          fail($sformatf("expected drain word %0d of job 5 holds %h, not 0x7FC0", k, exp_drain[k].data[16 * element +: 16]));
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(last_job));
+    waited = 0;
+    while (stage_queue.size() > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stage_queue.size() > 0) fail($sformatf("%0d staging words of job 5 not requested", stage_queue.size()));
+    wait_core(40);
+
+    // Send job 5's flit with the job number's lowest bit flipped
+    up_queue.push_back(corrupted);
+    $display("[%0t] sequence: job 5 of 1 flit, which arrives with a bad CRC naming job 4", $time);
+    wait_idle(2000, "job 5 after its flit named job 4");
+    expect_credits_back(toggles_before, 2, "sequence");
+    if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+  endtask
+
+  // Twelve middle-hop jobs of 3 flits, each followed by a clean middle-hop job of 1 flit, then a
+  // clean job of 2 flits. Flit 1 of each 3-flit job arrives with one type bit flipped (type 3, 5
+  // or 9), enters the queue as a lost flit and ends its job at the check. Every flit must return
+  // its credit, so that the upstream never runs short, and only the twelve hit jobs may end with
+  // an error.
+  localparam int HIT_JOBS = 12;
+
+  task automatic test_type_loss_credits();
+    job_t job;
+    logic [639:0] job_flits[$];
+    logic [639:0] flit;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int tags[$];
+    int sent;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    sent = 0;
+
+    // Queue the flits and expected results of all 25 jobs
+    for (int k = 0; k <= 2 * HIT_JOBS; k++) begin
+      if (k == 2 * HIT_JOBS) job = new_job(HOP_MIDDLE, 2);
+      else job = new_job(HOP_MIDDLE, (k % 2 == 0) ? 3 : 1);
+      job_flits.delete();
+      for (int index = 0; index < job.length; index++) job_flits.push_back(incoming_flit(job, index));
+      expect_job(job, job_flits, (job.length == 3) ? 1 : -1);
+      foreach (job_flits[index]) begin
+        flit = job_flits[index];
+        if (job.length == 3 && index == 1) flit[1 + (k / 2) % 3] = 1'b1;
+        up_queue.push_back(flit);
+        sent++;
+      end
+      tags.push_back(cfg_push(1, ADDR_DESCRIPTOR, descriptor(job)));
+    end
+    $display("[%0t] sequence: %0d jobs of 3 flits with a type bit flipped on flit 1, each followed by a clean job", $time,
+             HIT_JOBS);
+    wait_idle(8000, "jobs after the lost flits");
+    wait_taken(tags[$], 100, "last descriptor write");
+    expect_credits_back(toggles_before, sent, "sequence");
+    if (error_drains != errors_before + HIT_JOBS)
+      fail($sformatf("%0d error drain words, expected %0d", error_drains - errors_before, HIT_JOBS));
+    expect_register(ADDR_SEQ_ERRORS, 64'(HIT_JOBS), "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'(HIT_JOBS), "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'(2 * HIT_JOBS + 1), "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'(2 * HIT_JOBS + 2), "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // restart: a lost lock before the last job's first flit
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 2 flits, J the last job on the link, both staged. Lane 2's next
@@ -1573,6 +1734,9 @@ module rse_port_tb;
       "pause": test_pause();
       "type_loss_middle": test_type_loss_middle();
       "restart_split": test_restart_split();
+      "lost_then_crc": test_lost_then_crc();
+      "crc_names_done": test_crc_names_done();
+      "type_loss_credits": test_type_loss_credits();
       "restart_unstarted": test_restart_unstarted();
       default: fail($sformatf("unknown step %s", name));
     endcase
@@ -1610,6 +1774,9 @@ module rse_port_tb;
         run_step("pause");
         run_step("type_loss_middle");
         run_step("restart_split");
+        run_step("lost_then_crc");
+        run_step("crc_names_done");
+        run_step("type_loss_credits");
       end
       "restart": begin
         run_step("restart_unstarted");
