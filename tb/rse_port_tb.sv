@@ -1714,6 +1714,124 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // restart: a lost lock with flits of jobs that have not started in the queue
+  // ------------------------------------------------------------------
+  // Wait until the receive queue holds the given number of flits
+  task automatic wait_queue(input int count, input string what);
+    logic [63:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      cfg_read_register(ADDR_STATUS, status);
+      reads++;
+    end while (status[31:24] != count && reads < 200);
+    if (status[31:24] != count) fail($sformatf("receive queue holds %0d flits, expected %0d with %s", status[31:24], count, what));
+  endtask
+
+  // Middle-hop jobs P and J of 2 flits, described and staged with issue disabled. P#0, P#1 and
+  // J#0 wait in the receive queue when the next alignment word arrives broken on every lane, so
+  // the restart empties the queue with no credit. J#1 comes after the relock and waits in the
+  // queue, and issue is then enabled. The restart took flits of both jobs, so both must end with
+  // an error and send their flits poisoned, and J#1 must be discarded with its credit.
+  task automatic test_restart_queued();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    int drains_searching;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    cfg_write_register(ADDR_CONTROL, 128'h0);
+    plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send P#0, P#1 and J#0 to wait in the queue
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(flits[1][0]);
+    $display("[%0t] restart: P and J staged with issue disabled, P#0, P#1 and J#0 sent", $time);
+    wait_queue(3, "P#0, P#1 and J#0 sent");
+
+    // Break the next alignment word on every lane
+    for (int l = 0; l < 4; l++) up_break_align[l] = 1;
+    $display("[%0t] restart: next alignment word broken on every lane", $time);
+    wait_ready_again("alignment words broken on every lane", ready_edge, drains_searching);
+    wait_link_ready(1500);
+    if (credit_toggles != toggles_before)
+      fail($sformatf("%0d credits returned for the flits that the restart emptied", credit_toggles - toggles_before));
+    wait_queue(0, "the queue emptied at the restart");
+
+    // Send J#1, then enable issue with it in the queue
+    up_queue.push_back(flits[1][1]);
+    wait_queue(1, "J#1 sent after the relock");
+    $display("[%0t] restart: J#1 in the queue, issue enabled, %0d error drain words so far", $time, error_drains - errors_before);
+    cfg_write_register(ADDR_CONTROL, 128'h1);
+    wait_idle(2000, "P and J after the restart with their flits queued");
+    expect_credits_back(toggles_before, 1, "restart");
+    if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2 for P and J", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, 64'd2, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: a lost lock on an idle link
+  // ------------------------------------------------------------------
+  // With the link idle and no job pending, the next alignment word arrives broken on every lane.
+  // Middle-hop job M of 2 flits is described and staged 1 us after the relock, and its upstream
+  // sends M#0 and M#1 5 us after that. M lost nothing, so it must complete without an error.
+  task automatic test_restart_idle();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    int drains_searching;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors on the idle link", pending));
+
+    // Break the next alignment word on every lane
+    for (int l = 0; l < 4; l++) up_break_align[l] = 1;
+    $display("[%0t] restart: next alignment word broken on every lane, no job pending", $time);
+    wait_ready_again("alignment words broken on every lane", ready_edge, drains_searching);
+    wait_link_ready(1500);
+
+    // Describe and stage M 1 us after the relock
+    wait_core((1_000_000 + core_period - 1) / core_period);
+    plan_middle_jobs('{2}, '{-1}, jobs, flits);
+    $display("[%0t] restart: M of 2 flits described and staged", $time);
+
+    // Send M#0 and M#1 5 us later
+    wait_core((5_000_000 + core_period - 1) / core_period);
+    if (error_drains != errors_before) fail("M ended with an error while its upstream took 5 us to send its flits");
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS before M's flits");
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    $display("[%0t] restart: M#0 and M#1 sent", $time);
+    wait_idle(2000, "M after the restart on an idle link");
+    expect_credits_back(toggles_before, 2, "restart");
+    if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // Steps of the sequence and restart runs
   // ------------------------------------------------------------------
   // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
@@ -1738,6 +1856,8 @@ module rse_port_tb;
       "crc_names_done": test_crc_names_done();
       "type_loss_credits": test_type_loss_credits();
       "restart_unstarted": test_restart_unstarted();
+      "restart_queued": test_restart_queued();
+      "restart_idle": test_restart_idle();
       default: fail($sformatf("unknown step %s", name));
     endcase
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
@@ -1780,6 +1900,8 @@ module rse_port_tb;
       end
       "restart": begin
         run_step("restart_unstarted");
+        run_step("restart_queued");
+        run_step("restart_idle");
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
