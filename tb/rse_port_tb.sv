@@ -1870,6 +1870,7 @@ module rse_port_tb;
   initial begin
     real period_ns;
     int gap;
+    string steps[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "descriptors";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
@@ -1887,24 +1888,14 @@ module rse_port_tb;
         test_held_offers();
       end
       "counters": test_counters(gap);
-      "sequence": begin
-        run_step("discards");
-        run_step("reused_number");
-        run_step("type_loss_last");
-        run_step("pause");
-        run_step("type_loss_middle");
-        run_step("restart_split");
-        run_step("lost_then_crc");
-        run_step("crc_names_done");
-        run_step("type_loss_credits");
-      end
-      "restart": begin
-        run_step("restart_unstarted");
-        run_step("restart_queued");
-        run_step("restart_idle");
-      end
+      "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
+                            "lost_then_crc", "crc_names_done", "type_loss_credits"};
+      "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Call run_step from one place only, because the simulator copies a task's body into every caller
+    foreach (steps[k]) run_step(steps[k]);
     if (only_step != "" && steps_run == 0) fail($sformatf("run %s has no step %s", test_name, only_step));
 
     // Nothing may be left over
