@@ -1200,11 +1200,9 @@ module rse_port_tb;
   // ------------------------------------------------------------------
   // sequence: flits lost to a corrupted type field
   // ------------------------------------------------------------------
-  // The limit counts from the cycle after the dropped flit is reported, a few cycles after the
-  // queue empties, and the error drain word leaves a few cycles after the error, so the word is
-  // allowed up to 16 cycles beyond the limit.
-  localparam int WAIT_LIMIT = 4096;
-  localparam int WAIT_WINDOW = 16;
+  // A lost flit ends its job at the check, so the error drain word must follow the last flit's
+  // slot on the link within LOSS_LATENCY cycles. A pause of PAUSE cycles must end no job.
+  localparam int LOSS_LATENCY = 400;
   localparam int PAUSE = 5000;
 
   // Clear the error counters and note the others
@@ -1239,9 +1237,22 @@ module rse_port_tb;
     foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
   endtask
 
+  // Wait until the upstream has sent every queued flit, then for an error drain word
+  task automatic wait_error_after_send(input int errors_before, input string job, input string flit);
+    while (up_queue.size() > 0) @(posedge core_clk);
+    while (error_drains == errors_before && core_edge < up_sent_edge + LOSS_LATENCY) @(posedge core_clk);
+    if (error_drains == errors_before) begin
+      fail($sformatf("%s sent no error drain word within %0d cycles of %s", job, LOSS_LATENCY, flit));
+    end else begin
+      $display("[%0t] sequence: %s's error drain word %0d cycles after %s went on the link", $time, job,
+               error_drain_edge - up_sent_edge, flit);
+    end
+  endtask
+
   // Middle-hop jobs A of 3 flits and B of 2. A#2 is the last flit on the link and arrives with
-  // bit 0 flipped, so its type reads 0 and the receiver drops it. A must end through the wait
-  // limit, send A#2 poisoned, and leave B to run once B's flits come.
+  // bit 0 flipped, so its type reads 0. It is not all zeros, so it enters the queue as a lost
+  // flit with a failed CRC, fails A's check at once and is discarded with its credit. A sends
+  // A#2 poisoned, and B runs once its flits come.
   task automatic test_type_loss_last();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1252,8 +1263,6 @@ module rse_port_tb;
     int toggles_before;
     int credits_before;
     int errors_before;
-    int empty_edge;
-    int cycles;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{3, 2}, '{2, -1}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1267,44 +1276,30 @@ module rse_port_tb;
     up_queue.push_back(flits[0][1]);
     up_queue.push_back(garbled);
     $display("[%0t] sequence: A of 3 flits with type 0 on A#2, the last flit on the link", $time);
-
-    // A's queue empties when A#1 leaves it, and the limit runs from there
-    wait_toggles(toggles_before + 2, 1000, "A#0 and A#1");
-    empty_edge = last_toggle_edge;
-    while (error_drains == errors_before && core_edge < empty_edge + WAIT_LIMIT + 2000) @(posedge core_clk);
-    if (error_drains == errors_before) begin
-      fail($sformatf("job A still waits for A#2 %0d cycles after its queue emptied, with no error drain word",
-                     core_edge - empty_edge));
-    end else begin
-      cycles = error_drain_edge - empty_edge;
-      $display("[%0t] sequence: A's error drain word %0d cycles after A#1 left the queue", $time, cycles);
-      if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
-        fail($sformatf("A's error drain word came %0d cycles after A#1 left the queue, expected %0d to %0d", cycles,
-                       WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
-    end
+    wait_error_after_send(errors_before, "A", "A#2");
 
     // B follows once A has ended
     foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
     $display("[%0t] sequence: B of 2 flits", $time);
-    wait_idle(3000, "A and B after the dropped A#2");
+    wait_idle(3000, "A and B after the lost A#2");
 
-    // A#2 never entered the queue, so its credit stays lost until a restart
+    // Every flit, the lost A#2 included, returned its credit
     cfg_read_register(ADDR_STATUS, status);
-    $display("[%0t] sequence: %0d credits returned for 4 flits, receive queue %0d, upstream holds %0d credits", $time,
+    $display("[%0t] sequence: %0d credits returned for 5 flits, receive queue %0d, upstream holds %0d credits", $time,
              credit_toggles - toggles_before, status[31:24], up_credits);
-    if (credit_toggles - toggles_before != 4) fail($sformatf("%0d credits returned for 4 flits", credit_toggles - toggles_before));
+    if (credit_toggles - toggles_before != 5) fail($sformatf("%0d credits returned for 5 flits", credit_toggles - toggles_before));
     if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
-    if (up_credits != credits_before - 1)
-      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    if (up_credits != credits_before) fail($sformatf("upstream holds %0d credits once idle, expected %0d", up_credits, credits_before));
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for A", error_drains - errors_before));
     expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
 
   // Middle-hop job C of 4 flits whose upstream stops for 5,000 cycles after C#1, with no restart
-  // and no dropped data flit since the last flit entered the queue. Every slot of the pause
-  // carries an idle flit of zeros, which starts no limit, so C must complete without an error.
+  // and no lost flit. Every slot of the pause carries an idle flit of zeros, and C must complete
+  // without an error.
   task automatic test_pause();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1334,9 +1329,9 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
 
-  // Middle-hop jobs D of 4 flits and E of 2. D#2 arrives with bit 3 flipped (type 9) and D#3
-  // follows, so D must end at the sequence check of D#3 and not through the wait limit. D#3
-  // entering the queue stops the limit, so E may then wait longer than the limit for its flits.
+  // Middle-hop jobs D of 4 flits and E of 2. D#2 arrives with bit 3 flipped (type 9) and enters
+  // the queue as a lost flit, so D ends at its check of D#2. D#3 names D and is discarded. E then
+  // waits 5,000 cycles for its flits, which must end nothing.
   task automatic test_type_loss_middle();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1346,7 +1341,6 @@ module rse_port_tb;
     int toggles_before;
     int credits_before;
     int errors_before;
-    int cycles;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{4, 2}, '{2, -1}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1361,28 +1355,20 @@ module rse_port_tb;
     up_queue.push_back(garbled);
     up_queue.push_back(flits[0][3]);
     $display("[%0t] sequence: D of 4 flits with type 9 on D#2", $time);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    while (error_drains == errors_before && core_edge < up_sent_edge + 400) @(posedge core_clk);
-    if (error_drains == errors_before) begin
-      fail("D sent no error drain word within 400 cycles of D#3");
-    end else begin
-      cycles = error_drain_edge - up_sent_edge;
-      $display("[%0t] sequence: D's error drain word %0d cycles after D#3 went on the link", $time, cycles);
-    end
+    wait_error_after_send(errors_before, "D", "D#3");
 
-    // E waits longer than the limit, which D#3 stopped
+    // Let E wait for its flits
     wait_core(PAUSE);
     if (error_drains != errors_before + 1)
       fail($sformatf("%0d error drain words while E waited %0d cycles for its flits, expected only D's", error_drains - errors_before,
                      PAUSE));
     foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
     $display("[%0t] sequence: E of 2 flits after %0d idle cycles", $time, PAUSE);
-    wait_idle(3000, "D and E after the dropped D#2");
-    if (credit_toggles - toggles_before != 5) fail($sformatf("%0d credits returned for 5 flits", credit_toggles - toggles_before));
-    if (up_credits != credits_before - 1)
-      fail($sformatf("upstream holds %0d credits, expected %0d with the dropped flit's lost", up_credits, credits_before - 1));
+    wait_idle(3000, "D and E after the lost D#2");
+    if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
+    if (up_credits != credits_before) fail($sformatf("upstream holds %0d credits once idle, expected %0d", up_credits, credits_before));
     expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd4, "FLITS_ISSUED");
   endtask
@@ -1391,11 +1377,37 @@ module rse_port_tb;
   // sequence: a lost lock that splits the last job on the link
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 3 flits, J the last job on the link. P#0 and P#1 issue, and
-  // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped.
-  // P ends at the restart. J#1 and J#2 come after the relock, and J#1 must fail J's own check,
-  // since it is the only flit that shows the loss of J#0 and it also stops the wait limit. Job K
-  // of 2 flits follows only after a pause longer than the limit, so that it cannot end J.
+  // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped
+  // while the receiver searches. P ends at the restart. The dropped flits reach J, so J must end
+  // at its own check once the deskew has locked again, and J#1 and J#2, which come after the
+  // relock, are discarded as flits of the errored J. Job K of 2 flits follows after a long pause
+  // and must run clean.
   localparam int SPLIT_LIMIT = 600;
+
+  // Wait for the receive path to drop ready and raise it again, and note the edge of the rise.
+  // The error drain words are also counted 100 cycles after ready falls, while the receiver still
+  // searches for the next alignment word, one period (about 270 cycles) after the lost one.
+  localparam int SEARCH_SAMPLE = 100;
+
+  task automatic wait_ready_again(input string what, output int ready_edge, output int drains_searching);
+    int waited;
+    waited = 0;
+    while (rx_credit[1] === 1'b1 && waited < 800) begin
+      wait_core(1);
+      waited++;
+    end
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path still ready after %s", what));
+    wait_core(SEARCH_SAMPLE);
+    drains_searching = error_drains;
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path ready again within %0d cycles of %s", SEARCH_SAMPLE, what));
+    waited = 0;
+    while (rx_credit[1] !== 1'b1 && waited < 1500) begin
+      wait_core(1);
+      waited++;
+    end
+    ready_edge = core_edge;
+    if (rx_credit[1] !== 1'b1) fail($sformatf("receive path not ready again 1500 cycles after %s", what));
+  endtask
 
   task automatic test_restart_split();
     job_t jobs[$];
@@ -1407,8 +1419,8 @@ module rse_port_tb;
     logic [63:0] status;
     int toggles_before;
     int errors_before;
-    int sent_edge;
-    int cycles;
+    int ready_edge;
+    int drains_searching;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{3, 3}, '{2, 0}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1429,25 +1441,21 @@ module rse_port_tb;
     $display("[%0t] sequence: lane 2's alignment word lost with P#2 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#2 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
-    wait_relock("the lost alignment word behind P#1");
-    if (error_drains != errors_before + 1)
-      fail($sformatf("%0d error drain words after the restart, expected 1 for P", error_drains - errors_before));
+    wait_ready_again("the lost alignment word behind P#1", ready_edge, drains_searching);
+    if (drains_searching != errors_before + 1)
+      fail($sformatf("%0d error drain words while the receiver searched, expected 1 for P", drains_searching - errors_before));
     else $display("[%0t] sequence: P ended at the restart", $time);
+    wait_link_ready(1500);
 
     // Send J#1 and J#2, the last flits on the link
     up_queue.push_back(flits[1][1]);
     up_queue.push_back(flits[1][2]);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    sent_edge = up_sent_edge;
     $display("[%0t] sequence: J#1 and J#2 sent after the relock", $time);
-    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     if (error_drains < errors_before + 2) begin
-      fail($sformatf("job J still waits for J#0 %0d cycles after J#2 went on the link, with no error drain word",
-                     core_edge - sent_edge));
+      fail($sformatf("job J still waits for J#0 %0d cycles after the relock, with no error drain word", core_edge - ready_edge));
     end else begin
-      cycles = error_drain_edge - sent_edge;
-      $display("[%0t] sequence: J's error drain word %0d cycles after J#2 went on the link", $time, cycles);
-      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#2, later than %0d", cycles, SPLIT_LIMIT));
+      $display("[%0t] sequence: J's error drain word %0d cycles after the relock", $time, error_drain_edge - ready_edge);
     end
 
     // Let the poisoned flits go, then check the queue and the credits
@@ -1464,14 +1472,14 @@ module rse_port_tb;
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
 
-    // A later job runs clean after a pause longer than the limit
-    wait_core(WAIT_LIMIT + 200);
+    // A later job runs clean after a long pause
+    wait_core(PAUSE);
     later = new_job(HOP_MIDDLE, 2);
     for (int index = 0; index < 2; index++) later_flits.push_back(incoming_flit(later, index));
     expect_job(later, later_flits, -1);
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(later));
     foreach (later_flits[index]) up_queue.push_back(later_flits[index]);
-    $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, WAIT_LIMIT + 200);
+    $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, PAUSE);
     wait_idle(2000, "K after the split");
     if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2", error_drains - errors_before));
     if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
@@ -1481,13 +1489,175 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // sequence: losses that no later flit shows
+  // ------------------------------------------------------------------
+  // Check that every flit sent returned its credit and that the queue and the upstream are idle
+  task automatic expect_credits_back(input int toggles_before, input int sent, input string what);
+    logic [63:0] status;
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] %s: %0d credits returned for %0d flits, receive queue %0d, upstream holds %0d credits", $time, what,
+             credit_toggles - toggles_before, sent, status[31:24], up_credits);
+    if (credit_toggles - toggles_before != sent) fail($sformatf("%0d credits returned for %0d flits", credit_toggles - toggles_before, sent));
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits once idle", status[31:24]));
+    if (up_credits != CREDITS) fail($sformatf("upstream holds %0d credits once idle", up_credits));
+  endtask
+
+  // Middle-hop job A of 3 flits, the last job on the link. A#0 is intact, A#1 arrives with type
+  // 0 and A#2 with one element bit flipped. The lost A#1 fails A's check, and A#2 is discarded,
+  // because its CRC failed and it names A while A may still send flits. Both count as CRC errors.
+  task automatic test_lost_then_crc();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [639:0] lost;
+    logic [639:0] corrupted;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{3}, '{1}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send A#0, A#1 with type 0, and A#2 with a bad CRC
+    lost = flits[0][1];
+    lost[0] = ~lost[0];
+    corrupted = flits[0][2];
+    corrupted[80 + 8 * 17 + 3] = ~corrupted[80 + 8 * 17 + 3];
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(lost);
+    up_queue.push_back(corrupted);
+    $display("[%0t] sequence: A of 3 flits, type 0 on A#1 and a bad CRC on A#2, the last flits on the link", $time);
+    wait_error_after_send(errors_before, "A", "A#2");
+    wait_idle(2000, "A after the lost A#1");
+    expect_credits_back(toggles_before, 3, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for A", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd2, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
+  endtask
+
+  // Middle-hop jobs 4 and 5 of 1 flit, whose numbers differ in bit 8 of the flit. Job 4
+  // completes. Job 5, the last job on the link, is then described and staged, and its only flit
+  // arrives with bit 8 flipped, so its CRC fails and it names job 4. Such a flit is taken by the
+  // job that meets it, so job 5 must complete with both incoming scales taken as 255.
+  task automatic test_crc_names_done();
+    job_t done_job;
+    job_t last_job;
+    logic [639:0] done_flits[$];
+    logic [639:0] last_flits[$];
+    logic [639:0] corrupted;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int waited;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Run job 4
+    done_job = new_job(HOP_MIDDLE, 1);
+    done_job.id = 16'h0004;
+    done_flits.push_back(incoming_flit(done_job, 0));
+    expect_job(done_job, done_flits, -1);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(done_job));
+    up_queue.push_back(done_flits[0]);
+    $display("[%0t] sequence: job 4 of 1 flit", $time);
+    wait_idle(2000, "job 4");
+
+    // Describe and stage job 5, whose residuals must all read as NaN
+    last_job = new_job(HOP_MIDDLE, 1);
+    last_job.id = 16'h0005;
+    corrupted = incoming_flit(last_job, 0);
+    corrupted[8] = ~corrupted[8];
+    last_flits.push_back(corrupted);
+    expect_job(last_job, last_flits, -1);
+    foreach (exp_drain[k])
+      for (int element = 0; element < 16; element++)
+        if (exp_drain[k].data[16 * element +: 16] != 16'h7FC0)
+          fail($sformatf("expected drain word %0d of job 5 holds %h, not 0x7FC0", k, exp_drain[k].data[16 * element +: 16]));
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(last_job));
+    waited = 0;
+    while (stage_queue.size() > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stage_queue.size() > 0) fail($sformatf("%0d staging words of job 5 not requested", stage_queue.size()));
+    wait_core(40);
+
+    // Send job 5's flit with the job number's lowest bit flipped
+    up_queue.push_back(corrupted);
+    $display("[%0t] sequence: job 5 of 1 flit, which arrives with a bad CRC naming job 4", $time);
+    wait_idle(2000, "job 5 after its flit named job 4");
+    expect_credits_back(toggles_before, 2, "sequence");
+    if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+  endtask
+
+  // Twelve middle-hop jobs of 3 flits, each followed by a clean middle-hop job of 1 flit, then a
+  // clean job of 2 flits. Flit 1 of each 3-flit job arrives with one type bit flipped (type 3, 5
+  // or 9), enters the queue as a lost flit and ends its job at the check. Every flit must return
+  // its credit, so that the upstream never runs short, and only the twelve hit jobs may end with
+  // an error.
+  localparam int HIT_JOBS = 12;
+
+  task automatic test_type_loss_credits();
+    job_t job;
+    logic [639:0] job_flits[$];
+    logic [639:0] flit;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int tags[$];
+    int sent;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    sent = 0;
+
+    // Queue the flits and expected results of all 25 jobs
+    for (int k = 0; k <= 2 * HIT_JOBS; k++) begin
+      if (k == 2 * HIT_JOBS) job = new_job(HOP_MIDDLE, 2);
+      else job = new_job(HOP_MIDDLE, (k % 2 == 0) ? 3 : 1);
+      job_flits.delete();
+      for (int index = 0; index < job.length; index++) job_flits.push_back(incoming_flit(job, index));
+      expect_job(job, job_flits, (job.length == 3) ? 1 : -1);
+      foreach (job_flits[index]) begin
+        flit = job_flits[index];
+        if (job.length == 3 && index == 1) flit[1 + (k / 2) % 3] = 1'b1;
+        up_queue.push_back(flit);
+        sent++;
+      end
+      tags.push_back(cfg_push(1, ADDR_DESCRIPTOR, descriptor(job)));
+    end
+    $display("[%0t] sequence: %0d jobs of 3 flits with a type bit flipped on flit 1, each followed by a clean job", $time,
+             HIT_JOBS);
+    wait_idle(8000, "jobs after the lost flits");
+    wait_taken(tags[$], 100, "last descriptor write");
+    expect_credits_back(toggles_before, sent, "sequence");
+    if (error_drains != errors_before + HIT_JOBS)
+      fail($sformatf("%0d error drain words, expected %0d", error_drains - errors_before, HIT_JOBS));
+    expect_register(ADDR_SEQ_ERRORS, 64'(HIT_JOBS), "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'(HIT_JOBS), "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'(2 * HIT_JOBS + 1), "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'(2 * HIT_JOBS + 2), "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
   // restart: a lost lock before the last job's first flit
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 2 flits, J the last job on the link, both staged. Lane 2's next
   // alignment word is lost with P#0, P#1 and J#0 right behind it, so P has not started at the
-  // restart and is checked against what comes after. Only J#1 comes. P's check must fail on it
-  // and keep it, so that J's own check fails on it too. J#1 entering the queue stops the wait
-  // limit, so nothing else can end J.
+  // restart and nothing may end before the relock. The three flits dropped while the receiver
+  // searched reach P and J, so both must end with an error at their checks once the deskew has
+  // locked again. J#1, the only flit that comes after the relock, is discarded as a flit of the
+  // errored J.
   task automatic test_restart_unstarted();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -1496,8 +1666,8 @@ module rse_port_tb;
     logic [63:0] status;
     int toggles_before;
     int errors_before;
-    int sent_edge;
-    int cycles;
+    int ready_edge;
+    int drains_searching;
     start_counts(jobs_before, issued_before);
     plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
     toggles_before = credit_toggles;
@@ -1513,23 +1683,20 @@ module rse_port_tb;
     $display("[%0t] restart: lane 2's alignment word lost with P#0, P#1 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#0, P#1 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
-    wait_relock("the lost alignment word before P#0");
-    if (error_drains != errors_before) fail("P ended at the restart before any of its flits issued");
+    wait_ready_again("the lost alignment word before P#0", ready_edge, drains_searching);
+    if (drains_searching != errors_before) fail("P ended at the restart before any of its flits issued");
+    wait_link_ready(1500);
 
     // Send J#1, the last flit on the link
     up_queue.push_back(flits[1][1]);
-    while (up_queue.size() > 0) @(posedge core_clk);
-    sent_edge = up_sent_edge;
     $display("[%0t] restart: J#1 sent after the relock", $time);
-    while (error_drains < errors_before + 2 && core_edge < sent_edge + WAIT_LIMIT + SPLIT_LIMIT) @(posedge core_clk);
+    while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     $display("[%0t] restart: %0d error drain words", $time, error_drains - errors_before);
     if (error_drains < errors_before + 2) begin
-      fail($sformatf("job %s still waits %0d cycles after J#1 went on the link, with %0d error drain words of 2",
-                     (error_drains == errors_before) ? "P" : "J", core_edge - sent_edge, error_drains - errors_before));
+      fail($sformatf("job %s still waits %0d cycles after the relock, with %0d error drain words of 2",
+                     (error_drains == errors_before) ? "P" : "J", core_edge - ready_edge, error_drains - errors_before));
     end else begin
-      cycles = error_drain_edge - sent_edge;
-      $display("[%0t] restart: J's error drain word %0d cycles after J#1 went on the link", $time, cycles);
-      if (cycles > SPLIT_LIMIT) fail($sformatf("J's error drain word came %0d cycles after J#1, later than %0d", cycles, SPLIT_LIMIT));
+      $display("[%0t] restart: J's error drain word %0d cycles after the relock", $time, error_drain_edge - ready_edge);
     end
 
     // Let the poisoned flits go, then check the queue and the credits
@@ -1547,15 +1714,168 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // restart: a lost lock with flits of jobs that have not started in the queue
+  // ------------------------------------------------------------------
+  // Wait until the receive queue holds the given number of flits
+  task automatic wait_queue(input int count, input string what);
+    logic [63:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      cfg_read_register(ADDR_STATUS, status);
+      reads++;
+    end while (status[31:24] != count && reads < 200);
+    if (status[31:24] != count) fail($sformatf("receive queue holds %0d flits, expected %0d with %s", status[31:24], count, what));
+  endtask
+
+  // Middle-hop jobs P and J of 2 flits, described and staged with issue disabled. P#0, P#1 and
+  // J#0 wait in the receive queue when the next alignment word arrives broken on every lane, so
+  // the restart empties the queue with no credit. J#1 comes after the relock and waits in the
+  // queue, and issue is then enabled. The restart took flits of both jobs, so both must end with
+  // an error and send their flits poisoned, and J#1 must be discarded with its credit.
+  task automatic test_restart_queued();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    int drains_searching;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    cfg_write_register(ADDR_CONTROL, 128'h0);
+    plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send P#0, P#1 and J#0 to wait in the queue
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    up_queue.push_back(flits[1][0]);
+    $display("[%0t] restart: P and J staged with issue disabled, P#0, P#1 and J#0 sent", $time);
+    wait_queue(3, "P#0, P#1 and J#0 sent");
+
+    // Break the next alignment word on every lane
+    for (int l = 0; l < 4; l++) up_break_align[l] = 1;
+    $display("[%0t] restart: next alignment word broken on every lane", $time);
+    wait_ready_again("alignment words broken on every lane", ready_edge, drains_searching);
+    wait_link_ready(1500);
+    if (credit_toggles != toggles_before)
+      fail($sformatf("%0d credits returned for the flits that the restart emptied", credit_toggles - toggles_before));
+    wait_queue(0, "the queue emptied at the restart");
+
+    // Send J#1, then enable issue with it in the queue
+    up_queue.push_back(flits[1][1]);
+    wait_queue(1, "J#1 sent after the relock");
+    $display("[%0t] restart: J#1 in the queue, issue enabled, %0d error drain words so far", $time, error_drains - errors_before);
+    cfg_write_register(ADDR_CONTROL, 128'h1);
+    wait_idle(2000, "P and J after the restart with their flits queued");
+    expect_credits_back(toggles_before, 1, "restart");
+    if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2 for P and J", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, 64'd2, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: a lost lock on an idle link
+  // ------------------------------------------------------------------
+  // With the link idle and no job pending, the next alignment word arrives broken on every lane.
+  // Middle-hop job M of 2 flits is described and staged 1 us after the relock, and its upstream
+  // sends M#0 and M#1 5 us after that. M lost nothing, so it must complete without an error.
+  task automatic test_restart_idle();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    int drains_searching;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors on the idle link", pending));
+
+    // Break the next alignment word on every lane
+    for (int l = 0; l < 4; l++) up_break_align[l] = 1;
+    $display("[%0t] restart: next alignment word broken on every lane, no job pending", $time);
+    wait_ready_again("alignment words broken on every lane", ready_edge, drains_searching);
+    wait_link_ready(1500);
+
+    // Describe and stage M 1 us after the relock
+    wait_core((1_000_000 + core_period - 1) / core_period);
+    plan_middle_jobs('{2}, '{-1}, jobs, flits);
+    $display("[%0t] restart: M of 2 flits described and staged", $time);
+
+    // Send M#0 and M#1 5 us later
+    wait_core((5_000_000 + core_period - 1) / core_period);
+    if (error_drains != errors_before) fail("M ended with an error while its upstream took 5 us to send its flits");
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS before M's flits");
+    up_queue.push_back(flits[0][0]);
+    up_queue.push_back(flits[0][1]);
+    $display("[%0t] restart: M#0 and M#1 sent", $time);
+    wait_idle(2000, "M after the restart on an idle link");
+    expect_credits_back(toggles_before, 2, "restart");
+    if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Steps of the sequence and restart runs
+  // ------------------------------------------------------------------
+  // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
+  // the state that a failed step before it leaves behind.
+  string only_step = "";
+  int steps_run = 0;
+
+  task automatic run_step(input string name);
+    int failures_before;
+    if (only_step != "" && only_step != name) return;
+    steps_run++;
+    failures_before = failures;
+    $display("[%0t] step %s", $time, name);
+    case (name)
+      "discards": test_sequence();
+      "reused_number": test_reused_number();
+      "type_loss_last": test_type_loss_last();
+      "pause": test_pause();
+      "type_loss_middle": test_type_loss_middle();
+      "restart_split": test_restart_split();
+      "lost_then_crc": test_lost_then_crc();
+      "crc_names_done": test_crc_names_done();
+      "type_loss_credits": test_type_loss_credits();
+      "restart_unstarted": test_restart_unstarted();
+      "restart_queued": test_restart_queued();
+      "restart_idle": test_restart_idle();
+      default: fail($sformatf("unknown step %s", name));
+    endcase
+    if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
+    else $display("[%0t] step %s failed with %0d errors", $time, name, failures - failures_before);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
     real period_ns;
     int gap;
+    string steps[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "descriptors";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     if (!$value$plusargs("read_gap=%d", gap)) gap = 0;
+    if (!$value$plusargs("step=%s", only_step)) only_step = "";
     core_period = $rtoi(period_ns * 1000.0 + 0.5);
     if (core_period < 2) core_period = 709;
     void'($urandom(seed));
@@ -1568,17 +1888,15 @@ module rse_port_tb;
         test_held_offers();
       end
       "counters": test_counters(gap);
-      "sequence": begin
-        test_sequence();
-        test_reused_number();
-        test_type_loss_last();
-        test_pause();
-        test_type_loss_middle();
-        test_restart_split();
-      end
-      "restart": test_restart_unstarted();
+      "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
+                            "lost_then_crc", "crc_names_done", "type_loss_credits"};
+      "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Call run_step from one place only, because the simulator copies a task's body into every caller
+    foreach (steps[k]) run_step(steps[k]);
+    if (only_step != "" && steps_run == 0) fail($sformatf("run %s has no step %s", test_name, only_step));
 
     // Nothing may be left over
     if (exp_drain.size() != 0) fail($sformatf("%0d expected drain words never drained", exp_drain.size()));
