@@ -3214,6 +3214,153 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Lost lock with jobs that have not started, and a slow upstream after a lost lock
+    // ------------------------------------------------------------------
+    // Wait until the upstream model of port p has sent a number of flits since a count
+    static task wait_sent(input int p, input int from, input int count, input int limit_ns, input string what);
+      longint deadline;
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (up_sent[p] < from + count && $time < deadline) wait_core(4);
+      if (up_sent[p] < from + count)
+        fail($sformatf("port %0d: upstream sent %0d of %0d flits %s within %0d ns", p, up_sent[p] - from, count, what, limit_ns));
+    endtask
+
+    // Break the next alignment word on every lane of port p's link, and wait for the relock
+    static task lose_lock(input int p);
+      for (int l = 0; l < 4; l++) up_break_align[p][l] = 1;
+      wait_ready_low(p, 1000);
+      wait_ready(p, 1000);
+      $display("[%0t] port %0d lost its lock on a broken alignment word and locked again", $time, p);
+    endtask
+
+    // Middle-hop jobs P and J of 2 flits, described and staged with issue off. P#0, P#1 and J#0
+    // wait in the receive queue when the port loses its lock, and J#1 comes after the relock.
+    static task lost_queue_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      int sent_before;
+      first_job = new_job(p, HOP_MIDDLE, 2);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 2; index++) begin
+        first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+        second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      end
+
+      // Both jobs lost flits at the restart, so each sends its two flits poisoned
+      first_job.error_at = 0;
+      second_job.error_at = 0;
+
+      // Describe and stage both jobs with issue off
+      cfg_write(p, ADDR_CONTROL, 128'h0);
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      wait_fill_empty(p);
+
+      // Queue P#0, P#1 and J#0
+      sent_before = up_sent[p];
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(first_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      up_queue[p].push_back(second_flits[0]);
+      up_queue_index[p].push_back(0);
+      up_enable[p] = 1;
+      wait_sent(p, sent_before, 3, 2000, "of P and J");
+      wait_core(40);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0300_0010, "STATUS with P#0, P#1 and J#0 queued");
+
+      // Lose the lock, then send J#1 and turn issue on
+      lose_lock(p);
+      sent_before = up_sent[p];
+      up_queue[p].push_back(second_flits[1]);
+      up_queue_index[p].push_back(1);
+      wait_sent(p, sent_before, 1, 2000, "after the relock");
+      wait_core(40);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0100_0010, "STATUS with J#1 queued after the relock");
+      $display("[%0t] lostqueue: port %0d turns issue on with jobs %h and %h pending", $time, p, first_job.id, second_job.id);
+      cfg_write(p, ADDR_CONTROL, 128'h1);
+    endtask
+
+    // Run P and J on every port. Both must end with an error, and J#1 must return its credit.
+    static task test_lostqueue();
+      int count;
+      $display("[%0t] lostqueue: lost lock with flits of two waiting jobs queued, on every port", $time);
+      fork
+        lost_queue_port(0);
+        lost_queue_port(1);
+        lost_queue_port(2);
+        lost_queue_port(3);
+      join
+      wait_idle(6000, "jobs P and J after the lost lock");
+
+      // The planned error drain words and poisoned flits are checked as they come
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 1) fail($sformatf("port %0d returned %0d credits for J#1, the one flit that left its queue", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 2);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // Lose the lock on an idle link, describe middle-hop job M of 2 flits 1 us later, and send
+    // its flits 5 us after its staging words are in
+    static task slow_upstream_port(input int p);
+      job_t job;
+      int words_before;
+      lose_lock(p);
+      #(1_000_000);
+
+      // Describe and stage M, holding its flits upstream
+      job = new_job(p, HOP_MIDDLE, 2);
+      model_job(p, job);
+      wait_fill_empty(p);
+      words_before = drain_words[p];
+      $display("[%0t] slowupstream: port %0d job %h staged, its flits follow in 5 us", $time, p, job.id);
+      #(5_000_000);
+
+      // M still waits, with nothing drained
+      check_counters(p, 0, 1, 0);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0000_0008, "STATUS with M pending before its flits");
+      if (drain_words[p] != words_before)
+        fail($sformatf("port %0d drained %0d words of job %h before its flits came", p, drain_words[p] - words_before, job.id));
+      $display("[%0t] slowupstream: port %0d sends M#0 and M#1", $time, p);
+      up_enable[p] = 1;
+    endtask
+
+    // Run M on every port. M lost nothing at the restart and must complete without an error.
+    static task test_slowupstream();
+      int count;
+      $display("[%0t] slowupstream: idle link restart on every port, then a job whose flits come 5 us after its staging",
+               $time);
+      fork
+        slow_upstream_port(0);
+        slow_upstream_port(1);
+        slow_upstream_port(2);
+        slow_upstream_port(3);
+      join
+      wait_idle(4000, "jobs M after the slow upstream");
+
+      // M's drain words and flit are checked as they come
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for the 2 flits of M", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // Restarts in the ring
     // ------------------------------------------------------------------
     // One ring step on every port, as plan_ring_steps, with the jobs that cross the link from
@@ -3702,7 +3849,11 @@ module rse_top_tb;
     static task plan_phases(input string test, output string phases[$]);
       phases = '{test};
       case (test)
-        "resets": phases.push_back("restart");
+        "resets": begin
+          phases.push_back("restart");
+          phases.push_back("lostqueue");
+          phases.push_back("slowupstream");
+        end
         "skew": phases.push_back("search");
         "errors": phases.push_back("counters");
         "backpressure": phases.push_back("packets");
@@ -3778,6 +3929,8 @@ module rse_top_tb;
         "packets": test_packets();
         "counters": test_counters();
         "restart": test_restart();
+        "lostqueue": test_lostqueue();
+        "slowupstream": test_slowupstream();
         "ringlock": test_ringlock();
         "ringreset": test_ringreset();
         "search": test_search();
