@@ -21,9 +21,10 @@ module rse_top_tb;
   localparam int HISTORY = 16384;
   localparam int DRIVE_DELAY = 300;
   localparam logic [63:0] ID_VALUE = 64'h5253_4500_0000_0010;
-  // Wait limit in core cycles, and the cycles the drain path may add to it at the pins
-  localparam int WAIT_LIMIT = 4096;
-  localparam int WAIT_WINDOW = 32;
+  // Most core cycles to the error drain word at the pins: from the credit of the flit before a
+  // lost flit, and from the release of the staging words of a job whose flits a restart took
+  localparam int LOST_END_CYCLES = 64;
+  localparam int RELEASE_END_CYCLES = 128;
 
   localparam int HOP_FIRST = 0;
   localparam int HOP_MIDDLE = 1;
@@ -2119,9 +2120,9 @@ module rse_top_tb;
       model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
       model_job(1, new_job(1, HOP_MIDDLE, 5));
 
-      // Port 2: lost last flit and nothing after it, so none of its drain words can leave. Its
-      // flit 0 disarmed the wait limit of the bring-up, so the job neither ends nor sends its
-      // flit 1 poisoned.
+      // Port 2: lost last flit and nothing after it, so none of its drain words can leave. No
+      // restart took a flit and no later flit shows the loss, so the job neither ends nor sends
+      // its flit 1 poisoned.
       none = new_job(2, HOP_MIDDLE, 1);
       model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
       exp_drain[2].delete();
@@ -2655,7 +2656,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Held job numbers and the wait limit of a started job
+    // Held job numbers and lost flits
     // ------------------------------------------------------------------
     // Wait up to a number of core cycles for an error drain word on port p later than a time
     static task wait_error_word(input int p, input longint after, input int limit_cycles, output bit seen);
@@ -2680,8 +2681,9 @@ module rse_top_tb;
     endtask
 
     // Job A of 3 flits and job B of 2. A#2, the last flit on the link, arrives with bit 0 of its
-    // type field flipped, so the receiver drops it. A has issued A#0 and A#1 and must end
-    // through the wait limit, counted from A#1 leaving the queue. B's flits follow A's end.
+    // type field flipped, so it enters the queue as a lost flit. A has issued A#0 and A#1, fails
+    // its check on the lost flit at once and discards it as its own flit, with its credit. B's
+    // flits follow A's end.
     static task held_type_loss(input int p, input int hop);
       job_t first_job;
       job_t second_job;
@@ -2712,22 +2714,23 @@ module rse_top_tb;
       error_word_time[p] = 0;
       up_enable[p] = 1;
 
-      // Time the wait from the credit of A#1
+      // Time the end from the credit of A#1, and wait for the lost flit's own credit
       wait_toggles(p, 2, 4000, "A#0 and A#1");
       if (toggle_edge[p].size() < 2) return;
       empty_time = core_time[toggle_edge[p][1] % HISTORY];
-      wait_error_word(p, empty_time, WAIT_LIMIT + 2000, seen);
+      wait_error_word(p, empty_time, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d %s-hop job %h still waits for its lost last flit %0d cycles after its queue emptied",
-                       p, hop_name, first_job.id, WAIT_LIMIT + 2000));
+        fail($sformatf("port %0d %s-hop job %h still waits 2000 cycles after A#1 left the queue, with its lost flit 2 behind",
+                       p, hop_name, first_job.id));
       end else begin
         cycles = int'((error_word_time[p] - empty_time) / core_period);
         $display("[%0t] held: port %0d error drain word of job %h %0d cycles after A#1 left the queue", $time, p,
                  first_job.id, cycles);
-        if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
-          fail($sformatf("port %0d error drain word %0d cycles after the queue emptied, expected %0d to %0d", p, cycles,
-                         WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
+        if (cycles > LOST_END_CYCLES)
+          fail($sformatf("port %0d error drain word %0d cycles after A#1 left the queue, more than %0d", p, cycles,
+                         LOST_END_CYCLES));
       end
+      wait_toggles(p, 3, 200, "the lost flit A#2");
 
       // Send B once A has ended
       foreach (second_flits[index]) begin
@@ -2766,10 +2769,11 @@ module rse_top_tb;
       up_enable[p] = 1;
     endtask
 
-    // Middle-hop jobs A and B of 2 flits whose flits never come. A#0 arrives with its type
-    // field corrupted, and A and B end through the wait limit in turn with no flit at the head
-    // between them, so both numbers are held. Middle-hop job K of 3 then loses K#0. K#1 names
-    // neither held job and must fail K's check, K#2 is discarded as K's, and job L of 2 runs.
+    // Middle-hop jobs A and B of 2 flits, of which only B#0 comes, with its type field
+    // corrupted. A and B both fail their checks on it, since it names B, which is pending behind
+    // A, so both numbers are held with no good flit at the head between them. Middle-hop job K
+    // of 3 then loses K#0. K#1 names neither held job and must fail K's check, K#2 is discarded
+    // as K's, and job L of 2 runs.
     static task held_two_errors(input int p);
       job_t jobs[4];
       logic [639:0] flits[4][$];
@@ -2782,7 +2786,7 @@ module rse_top_tb;
         jobs[k] = new_job(p, HOP_MIDDLE, lengths[k]);
         for (int index = 0; index < lengths[k]; index++) flits[k].push_back(bench_stimulus::incoming_flit(jobs[k], index));
       end
-      garbled = flits[0][0];
+      garbled = flits[1][0];
       garbled[0] = ~garbled[0];
       up_queue[p].push_back(garbled);
       up_queue_index[p].push_back(0);
@@ -2791,19 +2795,19 @@ module rse_top_tb;
       error_word_time[p] = 0;
       up_enable[p] = 1;
 
-      // Let the wait limit end A and then B
-      wait_error_word(p, 0, 2 * WAIT_LIMIT + 2000, seen);
+      // Let the lost flit end A and then B
+      wait_error_word(p, 0, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[0].id));
+        fail($sformatf("port %0d job %h did not end on the lost flit B#0", p, jobs[0].id));
         return;
       end
       first_time = error_word_time[p];
-      wait_error_word(p, first_time, WAIT_LIMIT + 2000, seen);
+      wait_error_word(p, first_time, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[1].id));
+        fail($sformatf("port %0d job %h did not end on the lost flit B#0", p, jobs[1].id));
         return;
       end
-      $display("[%0t] held: port %0d jobs %h and %h ended through the wait limit %0d cycles apart, sending K#1, K#2 and L", $time,
+      $display("[%0t] held: port %0d jobs %h and %h ended on the lost flit B#0 %0d cycles apart, sending K#1, K#2 and L", $time,
                p, jobs[0].id, jobs[1].id, int'((error_word_time[p] - first_time) / core_period));
 
       // Send K without K#0, then L
@@ -2833,7 +2837,8 @@ module rse_top_tb;
     // on every port. A core reset between rounds clears the held numbers and the counters.
     static task test_held();
       string names [4] = '{"middle-hop lost last flit", "number used again", "two held errors", "last-hop lost last flit"};
-      int toggles [4] = '{4, 5, 4, 4};
+      int toggles [4] = '{5, 5, 5, 5};
+      int crc_errors [4] = '{1, 0, 1, 1};
       int sequence_errors [4] = '{1, 1, 3, 1};
       int jobs_done [4] = '{2, 2, 4, 2};
       int issued [4] = '{4, 3, 2, 4};
@@ -2866,7 +2871,7 @@ module rse_top_tb;
           if (toggle_edge[p].size() != toggles[scenario[p]])
             fail($sformatf("round %0d port %0d returned %0d credits for %0d flits", round, p, toggle_edge[p].size(),
                            toggles[scenario[p]]));
-          check_counters(p, 0, 0, sequence_errors[scenario[p]]);
+          check_counters(p, crc_errors[scenario[p]], 0, sequence_errors[scenario[p]]);
           expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_done[scenario[p]]), "JOBS_DONE");
           expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(issued[scenario[p]]), "FLITS_ISSUED");
           expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
@@ -3624,17 +3629,18 @@ module rse_top_tb;
       end
     endtask
 
-    // The error drain word of a job ended by the wait limit comes 4,096 cycles after its wait began
-    static task check_wait_limit(input int p, input longint release_time, input longint ended_time);
+    // A job whose flits a restart took ends at its check, as soon as its first staging word is in
+    static task check_restart_end(input int p, input longint release_time, input longint ended_time);
       int cycles;
       if (ended_time < release_time) begin
-        fail($sformatf("port %0d sent no error drain word for its waiting job", p));
+        fail($sformatf("port %0d sent no error drain word for the job whose flits its lost lock took", p));
         return;
       end
       cycles = int'((ended_time - release_time) / core_period);
       $display("  port %0d: error drain word %0d cycles after its staging words were released", p, cycles);
-      if (cycles < 4096 || cycles > 4096 + 400)
-        fail($sformatf("port %0d ended its waiting job %0d cycles after the release, not 4,096 cycles into its wait", p, cycles));
+      if (cycles > RELEASE_END_CYCLES)
+        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release, more than %0d",
+                       p, cycles, RELEASE_END_CYCLES));
     endtask
 
     // Wait for a port's receive ready to fall, as its lock is lost
@@ -3648,8 +3654,9 @@ module rse_top_tb;
     // Jobs that lose every flit while they wait, each the last job on its link. In the first
     // round port 2's middle hop of chunk 3 holds all 11 flits in its queue, for want of staging
     // words, when it loses its lock. In the second an upstream transmit reset drops every flit
-    // of port 2's last hop of chunk 3 from port 1's buffer or from port 2's queue. Both jobs
-    // end through the wait limit once their staging words are in.
+    // of port 2's last hop of chunk 3 from port 1's buffer or from port 2's queue. The last flit
+    // that port 2's queue held names the job in both, so the job ends with an error as soon as
+    // its first staging word is in.
     static task test_ringwait();
       logic [15:0] id;
       logic [15:0] previous_id;
@@ -3674,7 +3681,7 @@ module rse_top_tb;
       release_time = $time;
       release_held(2);
       wait_idle(20000, "round with the lost lock");
-      check_wait_limit(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, error_word_time[2]);
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -3698,9 +3705,13 @@ module rse_top_tb;
       release_time = $time;
       release_held(2);
       wait_idle(20000, "round with the transmit reset");
-      check_wait_limit(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, error_word_time[2]);
       read_counter(1, ADDR_TX_DROPPED, dropped);
       $display("  port 1: TX_DROPPED %0d, %0d flits of job %h reached port 2", dropped, flits_sent(1, id, taken_start[1]), id);
+
+      // Flits dropped upstream alone would not show the loss to port 2
+      if (flits_sent(1, id, taken_start[1]) == 0)
+        fail($sformatf("no flit of job %h reached port 2 before the transmit reset of port 1", id));
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
