@@ -22,9 +22,8 @@ module rse_top_tb;
   localparam int DRIVE_DELAY = 300;
   localparam logic [63:0] ID_VALUE = 64'h5253_4500_0000_0010;
   // Most core cycles to the error drain word at the pins: from the credit of the flit before a
-  // lost flit, and from the release of the staging words of a job whose flits a restart took
-  localparam int LOST_END_CYCLES = 64;
-  localparam int RELEASE_END_CYCLES = 128;
+  // lost flit, and from the staging words and the relock of a job whose flits a restart took
+  localparam int ERROR_WORD_CYCLES = 64;
 
   localparam int HOP_FIRST = 0;
   localparam int HOP_MIDDLE = 1;
@@ -2726,9 +2725,9 @@ module rse_top_tb;
         cycles = int'((error_word_time[p] - empty_time) / core_period);
         $display("[%0t] held: port %0d error drain word of job %h %0d cycles after A#1 left the queue", $time, p,
                  first_job.id, cycles);
-        if (cycles > LOST_END_CYCLES)
+        if (cycles > ERROR_WORD_CYCLES)
           fail($sformatf("port %0d error drain word %0d cycles after A#1 left the queue, more than %0d", p, cycles,
-                         LOST_END_CYCLES));
+                         ERROR_WORD_CYCLES));
       end
       wait_toggles(p, 3, 200, "the lost flit A#2");
 
@@ -3629,18 +3628,24 @@ module rse_top_tb;
       end
     endtask
 
-    // A job whose flits a restart took ends at its check, as soon as its first staging word is in
-    static task check_restart_end(input int p, input longint release_time, input longint ended_time);
+    // A job whose flits a restart took ends at its check once the port has locked again, as soon
+    // as its first staging word is in. The staging words are released during the search, so the
+    // later of the release and the relock starts the count.
+    static task check_restart_end(input int p, input longint release_time, input longint relock_time,
+                                  input longint ended_time);
       int cycles;
+      longint start;
       if (ended_time < release_time) begin
         fail($sformatf("port %0d sent no error drain word for the job whose flits its lost lock took", p));
         return;
       end
-      cycles = int'((ended_time - release_time) / core_period);
-      $display("  port %0d: error drain word %0d cycles after its staging words were released", p, cycles);
-      if (cycles > RELEASE_END_CYCLES)
-        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release, more than %0d",
-                       p, cycles, RELEASE_END_CYCLES));
+      start = (relock_time > release_time) ? relock_time : release_time;
+      cycles = int'((ended_time - start) / core_period);
+      $display("  port %0d: error drain word %0d cycles after its staging words were released and it locked again (%0d ns after the release)",
+               p, cycles, (ended_time - release_time) / 1000);
+      if (cycles > ERROR_WORD_CYCLES)
+        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release and the relock, more than %0d",
+                       p, cycles, ERROR_WORD_CYCLES));
     endtask
 
     // Wait for a port's receive ready to fall, as its lock is lost
@@ -3665,6 +3670,7 @@ module rse_top_tb;
       int last_position;
       int dropped;
       longint release_time;
+      longint relock_time;
       for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
 
       // Lost lock with the whole job queued
@@ -3680,8 +3686,10 @@ module rse_top_tb;
       wait_core(50);
       release_time = $time;
       release_held(2);
+      wait_ready(2, 2000);
+      relock_time = $time;
       wait_idle(20000, "round with the lost lock");
-      check_restart_end(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, error_word_time[2]);
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -3704,8 +3712,10 @@ module rse_top_tb;
       wait_core(50);
       release_time = $time;
       release_held(2);
+      wait_ready(2, 2000);
+      relock_time = $time;
       wait_idle(20000, "round with the transmit reset");
-      check_restart_end(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, error_word_time[2]);
       read_counter(1, ADDR_TX_DROPPED, dropped);
       $display("  port 1: TX_DROPPED %0d, %0d flits of job %h reached port 2", dropped, flits_sent(1, id, taken_start[1]), id);
 
