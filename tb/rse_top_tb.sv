@@ -21,9 +21,9 @@ module rse_top_tb;
   localparam int HISTORY = 16384;
   localparam int DRIVE_DELAY = 300;
   localparam logic [63:0] ID_VALUE = 64'h5253_4500_0000_0010;
-  // Wait limit in core cycles, and the cycles the drain path may add to it at the pins
-  localparam int WAIT_LIMIT = 4096;
-  localparam int WAIT_WINDOW = 32;
+  // Most core cycles to the error drain word at the pins: from the credit of the flit before a
+  // lost flit, and from the staging words and the relock of a job whose flits a restart took
+  localparam int ERROR_WORD_CYCLES = 64;
 
   localparam int HOP_FIRST = 0;
   localparam int HOP_MIDDLE = 1;
@@ -2119,9 +2119,9 @@ module rse_top_tb;
       model_lost_last(1, new_job(1, HOP_MIDDLE, 2), 1, new_job(1, HOP_MIDDLE, 4), 1);
       model_job(1, new_job(1, HOP_MIDDLE, 5));
 
-      // Port 2: lost last flit and nothing after it, so none of its drain words can leave. Its
-      // flit 0 disarmed the wait limit of the bring-up, so the job neither ends nor sends its
-      // flit 1 poisoned.
+      // Port 2: lost last flit and nothing after it, so none of its drain words can leave. No
+      // restart took a flit and no later flit shows the loss, so the job neither ends nor sends
+      // its flit 1 poisoned.
       none = new_job(2, HOP_MIDDLE, 1);
       model_lost_last(2, new_job(2, HOP_MIDDLE, 2), 0, none, 0);
       exp_drain[2].delete();
@@ -2655,7 +2655,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Held job numbers and the wait limit of a started job
+    // Held job numbers and lost flits
     // ------------------------------------------------------------------
     // Wait up to a number of core cycles for an error drain word on port p later than a time
     static task wait_error_word(input int p, input longint after, input int limit_cycles, output bit seen);
@@ -2680,8 +2680,9 @@ module rse_top_tb;
     endtask
 
     // Job A of 3 flits and job B of 2. A#2, the last flit on the link, arrives with bit 0 of its
-    // type field flipped, so the receiver drops it. A has issued A#0 and A#1 and must end
-    // through the wait limit, counted from A#1 leaving the queue. B's flits follow A's end.
+    // type field flipped, so it enters the queue as a lost flit. A has issued A#0 and A#1, fails
+    // its check on the lost flit at once and discards it as its own flit, with its credit. B's
+    // flits follow A's end.
     static task held_type_loss(input int p, input int hop);
       job_t first_job;
       job_t second_job;
@@ -2712,22 +2713,23 @@ module rse_top_tb;
       error_word_time[p] = 0;
       up_enable[p] = 1;
 
-      // Time the wait from the credit of A#1
+      // Time the end from the credit of A#1, and wait for the lost flit's own credit
       wait_toggles(p, 2, 4000, "A#0 and A#1");
       if (toggle_edge[p].size() < 2) return;
       empty_time = core_time[toggle_edge[p][1] % HISTORY];
-      wait_error_word(p, empty_time, WAIT_LIMIT + 2000, seen);
+      wait_error_word(p, empty_time, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d %s-hop job %h still waits for its lost last flit %0d cycles after its queue emptied",
-                       p, hop_name, first_job.id, WAIT_LIMIT + 2000));
+        fail($sformatf("port %0d %s-hop job %h still waits 2000 cycles after A#1 left the queue, with its lost flit 2 behind",
+                       p, hop_name, first_job.id));
       end else begin
         cycles = int'((error_word_time[p] - empty_time) / core_period);
         $display("[%0t] held: port %0d error drain word of job %h %0d cycles after A#1 left the queue", $time, p,
                  first_job.id, cycles);
-        if (cycles < WAIT_LIMIT || cycles > WAIT_LIMIT + WAIT_WINDOW)
-          fail($sformatf("port %0d error drain word %0d cycles after the queue emptied, expected %0d to %0d", p, cycles,
-                         WAIT_LIMIT, WAIT_LIMIT + WAIT_WINDOW));
+        if (cycles > ERROR_WORD_CYCLES)
+          fail($sformatf("port %0d error drain word %0d cycles after A#1 left the queue, more than %0d", p, cycles,
+                         ERROR_WORD_CYCLES));
       end
+      wait_toggles(p, 3, 200, "the lost flit A#2");
 
       // Send B once A has ended
       foreach (second_flits[index]) begin
@@ -2766,10 +2768,11 @@ module rse_top_tb;
       up_enable[p] = 1;
     endtask
 
-    // Middle-hop jobs A and B of 2 flits whose flits never come. A#0 arrives with its type
-    // field corrupted, and A and B end through the wait limit in turn with no flit at the head
-    // between them, so both numbers are held. Middle-hop job K of 3 then loses K#0. K#1 names
-    // neither held job and must fail K's check, K#2 is discarded as K's, and job L of 2 runs.
+    // Middle-hop jobs A and B of 2 flits, of which only B#0 comes, with its type field
+    // corrupted. A and B both fail their checks on it, since it names B, which is pending behind
+    // A, so both numbers are held with no good flit at the head between them. Middle-hop job K
+    // of 3 then loses K#0. K#1 names neither held job and must fail K's check, K#2 is discarded
+    // as K's, and job L of 2 runs.
     static task held_two_errors(input int p);
       job_t jobs[4];
       logic [639:0] flits[4][$];
@@ -2782,7 +2785,7 @@ module rse_top_tb;
         jobs[k] = new_job(p, HOP_MIDDLE, lengths[k]);
         for (int index = 0; index < lengths[k]; index++) flits[k].push_back(bench_stimulus::incoming_flit(jobs[k], index));
       end
-      garbled = flits[0][0];
+      garbled = flits[1][0];
       garbled[0] = ~garbled[0];
       up_queue[p].push_back(garbled);
       up_queue_index[p].push_back(0);
@@ -2791,19 +2794,19 @@ module rse_top_tb;
       error_word_time[p] = 0;
       up_enable[p] = 1;
 
-      // Let the wait limit end A and then B
-      wait_error_word(p, 0, 2 * WAIT_LIMIT + 2000, seen);
+      // Let the lost flit end A and then B
+      wait_error_word(p, 0, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[0].id));
+        fail($sformatf("port %0d job %h did not end on the lost flit B#0", p, jobs[0].id));
         return;
       end
       first_time = error_word_time[p];
-      wait_error_word(p, first_time, WAIT_LIMIT + 2000, seen);
+      wait_error_word(p, first_time, 2000, seen);
       if (!seen) begin
-        fail($sformatf("port %0d job %h, whose flits never came, did not end through the wait limit", p, jobs[1].id));
+        fail($sformatf("port %0d job %h did not end on the lost flit B#0", p, jobs[1].id));
         return;
       end
-      $display("[%0t] held: port %0d jobs %h and %h ended through the wait limit %0d cycles apart, sending K#1, K#2 and L", $time,
+      $display("[%0t] held: port %0d jobs %h and %h ended on the lost flit B#0 %0d cycles apart, sending K#1, K#2 and L", $time,
                p, jobs[0].id, jobs[1].id, int'((error_word_time[p] - first_time) / core_period));
 
       // Send K without K#0, then L
@@ -2833,7 +2836,8 @@ module rse_top_tb;
     // on every port. A core reset between rounds clears the held numbers and the counters.
     static task test_held();
       string names [4] = '{"middle-hop lost last flit", "number used again", "two held errors", "last-hop lost last flit"};
-      int toggles [4] = '{4, 5, 4, 4};
+      int toggles [4] = '{5, 5, 5, 5};
+      int crc_errors [4] = '{1, 0, 1, 1};
       int sequence_errors [4] = '{1, 1, 3, 1};
       int jobs_done [4] = '{2, 2, 4, 2};
       int issued [4] = '{4, 3, 2, 4};
@@ -2866,7 +2870,7 @@ module rse_top_tb;
           if (toggle_edge[p].size() != toggles[scenario[p]])
             fail($sformatf("round %0d port %0d returned %0d credits for %0d flits", round, p, toggle_edge[p].size(),
                            toggles[scenario[p]]));
-          check_counters(p, 0, 0, sequence_errors[scenario[p]]);
+          check_counters(p, crc_errors[scenario[p]], 0, sequence_errors[scenario[p]]);
           expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'(jobs_done[scenario[p]]), "JOBS_DONE");
           expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'(issued[scenario[p]]), "FLITS_ISSUED");
           expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending and receive queue");
@@ -3214,6 +3218,153 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Lost lock with jobs that have not started, and a slow upstream after a lost lock
+    // ------------------------------------------------------------------
+    // Wait until the upstream model of port p has sent a number of flits since a count
+    static task wait_sent(input int p, input int from, input int count, input int limit_ns, input string what);
+      longint deadline;
+      deadline = $time + longint'(limit_ns) * 1000;
+      while (up_sent[p] < from + count && $time < deadline) wait_core(4);
+      if (up_sent[p] < from + count)
+        fail($sformatf("port %0d: upstream sent %0d of %0d flits %s within %0d ns", p, up_sent[p] - from, count, what, limit_ns));
+    endtask
+
+    // Break the next alignment word on every lane of port p's link, and wait for the relock
+    static task lose_lock(input int p);
+      for (int l = 0; l < 4; l++) up_break_align[p][l] = 1;
+      wait_ready_low(p, 1000);
+      wait_ready(p, 1000);
+      $display("[%0t] port %0d lost its lock on a broken alignment word and locked again", $time, p);
+    endtask
+
+    // Middle-hop jobs P and J of 2 flits, described and staged with issue off. P#0, P#1 and J#0
+    // wait in the receive queue when the port loses its lock, and J#1 comes after the relock.
+    static task lost_queue_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      int sent_before;
+      first_job = new_job(p, HOP_MIDDLE, 2);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 2; index++) begin
+        first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+        second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      end
+
+      // Both jobs lost flits at the restart, so each sends its two flits poisoned
+      first_job.error_at = 0;
+      second_job.error_at = 0;
+
+      // Describe and stage both jobs with issue off
+      cfg_write(p, ADDR_CONTROL, 128'h0);
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      wait_fill_empty(p);
+
+      // Queue P#0, P#1 and J#0
+      sent_before = up_sent[p];
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(first_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      up_queue[p].push_back(second_flits[0]);
+      up_queue_index[p].push_back(0);
+      up_enable[p] = 1;
+      wait_sent(p, sent_before, 3, 2000, "of P and J");
+      wait_core(40);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0300_0010, "STATUS with P#0, P#1 and J#0 queued");
+
+      // Lose the lock, then send J#1 and turn issue on
+      lose_lock(p);
+      sent_before = up_sent[p];
+      up_queue[p].push_back(second_flits[1]);
+      up_queue_index[p].push_back(1);
+      wait_sent(p, sent_before, 1, 2000, "after the relock");
+      wait_core(40);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0100_0010, "STATUS with J#1 queued after the relock");
+      $display("[%0t] lostqueue: port %0d turns issue on with jobs %h and %h pending", $time, p, first_job.id, second_job.id);
+      cfg_write(p, ADDR_CONTROL, 128'h1);
+    endtask
+
+    // Run P and J on every port. Both must end with an error, and J#1 must return its credit.
+    static task test_lostqueue();
+      int count;
+      $display("[%0t] lostqueue: lost lock with flits of two waiting jobs queued, on every port", $time);
+      fork
+        lost_queue_port(0);
+        lost_queue_port(1);
+        lost_queue_port(2);
+        lost_queue_port(3);
+      join
+      wait_idle(6000, "jobs P and J after the lost lock");
+
+      // The planned error drain words and poisoned flits are checked as they come
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 1) fail($sformatf("port %0d returned %0d credits for J#1, the one flit that left its queue", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 2);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // Lose the lock on an idle link, describe middle-hop job M of 2 flits 1 us later, and send
+    // its flits 5 us after its staging words are in
+    static task slow_upstream_port(input int p);
+      job_t job;
+      int words_before;
+      lose_lock(p);
+      #(1_000_000);
+
+      // Describe and stage M, holding its flits upstream
+      job = new_job(p, HOP_MIDDLE, 2);
+      model_job(p, job);
+      wait_fill_empty(p);
+      words_before = drain_words[p];
+      $display("[%0t] slowupstream: port %0d job %h staged, its flits follow in 5 us", $time, p, job.id);
+      #(5_000_000);
+
+      // M still waits, with nothing drained
+      check_counters(p, 0, 1, 0);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0000_0008, "STATUS with M pending before its flits");
+      if (drain_words[p] != words_before)
+        fail($sformatf("port %0d drained %0d words of job %h before its flits came", p, drain_words[p] - words_before, job.id));
+      $display("[%0t] slowupstream: port %0d sends M#0 and M#1", $time, p);
+      up_enable[p] = 1;
+    endtask
+
+    // Run M on every port. M lost nothing at the restart and must complete without an error.
+    static task test_slowupstream();
+      int count;
+      $display("[%0t] slowupstream: idle link restart on every port, then a job whose flits come 5 us after its staging",
+               $time);
+      fork
+        slow_upstream_port(0);
+        slow_upstream_port(1);
+        slow_upstream_port(2);
+        slow_upstream_port(3);
+      join
+      wait_idle(4000, "jobs M after the slow upstream");
+
+      // M's drain words and flit are checked as they come
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for the 2 flits of M", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // Restarts in the ring
     // ------------------------------------------------------------------
     // One ring step on every port, as plan_ring_steps, with the jobs that cross the link from
@@ -3477,17 +3628,24 @@ module rse_top_tb;
       end
     endtask
 
-    // The error drain word of a job ended by the wait limit comes 4,096 cycles after its wait began
-    static task check_wait_limit(input int p, input longint release_time, input longint ended_time);
+    // A job whose flits a restart took ends at its check once the port has locked again, as soon
+    // as its first staging word is in. The staging words are released during the search, so the
+    // later of the release and the relock starts the count.
+    static task check_restart_end(input int p, input longint release_time, input longint relock_time,
+                                  input longint ended_time);
       int cycles;
+      longint start;
       if (ended_time < release_time) begin
-        fail($sformatf("port %0d sent no error drain word for its waiting job", p));
+        fail($sformatf("port %0d sent no error drain word for the job whose flits its lost lock took", p));
         return;
       end
-      cycles = int'((ended_time - release_time) / core_period);
-      $display("  port %0d: error drain word %0d cycles after its staging words were released", p, cycles);
-      if (cycles < 4096 || cycles > 4096 + 400)
-        fail($sformatf("port %0d ended its waiting job %0d cycles after the release, not 4,096 cycles into its wait", p, cycles));
+      start = (relock_time > release_time) ? relock_time : release_time;
+      cycles = int'((ended_time - start) / core_period);
+      $display("  port %0d: error drain word %0d cycles after its staging words were released and it locked again (%0d ns after the release)",
+               p, cycles, (ended_time - release_time) / 1000);
+      if (cycles > ERROR_WORD_CYCLES)
+        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release and the relock, more than %0d",
+                       p, cycles, ERROR_WORD_CYCLES));
     endtask
 
     // Wait for a port's receive ready to fall, as its lock is lost
@@ -3501,8 +3659,9 @@ module rse_top_tb;
     // Jobs that lose every flit while they wait, each the last job on its link. In the first
     // round port 2's middle hop of chunk 3 holds all 11 flits in its queue, for want of staging
     // words, when it loses its lock. In the second an upstream transmit reset drops every flit
-    // of port 2's last hop of chunk 3 from port 1's buffer or from port 2's queue. Both jobs
-    // end through the wait limit once their staging words are in.
+    // of port 2's last hop of chunk 3 from port 1's buffer or from port 2's queue. The last flit
+    // that port 2's queue held names the job in both, so the job ends with an error as soon as
+    // its first staging word is in.
     static task test_ringwait();
       logic [15:0] id;
       logic [15:0] previous_id;
@@ -3511,6 +3670,7 @@ module rse_top_tb;
       int last_position;
       int dropped;
       longint release_time;
+      longint relock_time;
       for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
 
       // Lost lock with the whole job queued
@@ -3526,8 +3686,10 @@ module rse_top_tb;
       wait_core(50);
       release_time = $time;
       release_held(2);
+      wait_ready(2, 2000);
+      relock_time = $time;
       wait_idle(20000, "round with the lost lock");
-      check_wait_limit(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, error_word_time[2]);
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -3550,10 +3712,16 @@ module rse_top_tb;
       wait_core(50);
       release_time = $time;
       release_held(2);
+      wait_ready(2, 2000);
+      relock_time = $time;
       wait_idle(20000, "round with the transmit reset");
-      check_wait_limit(2, release_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, error_word_time[2]);
       read_counter(1, ADDR_TX_DROPPED, dropped);
       $display("  port 1: TX_DROPPED %0d, %0d flits of job %h reached port 2", dropped, flits_sent(1, id, taken_start[1]), id);
+
+      // Flits dropped upstream alone would not show the loss to port 2
+      if (flits_sent(1, id, taken_start[1]) == 0)
+        fail($sformatf("no flit of job %h reached port 2 before the transmit reset of port 1", id));
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -3702,7 +3870,11 @@ module rse_top_tb;
     static task plan_phases(input string test, output string phases[$]);
       phases = '{test};
       case (test)
-        "resets": phases.push_back("restart");
+        "resets": begin
+          phases.push_back("restart");
+          phases.push_back("lostqueue");
+          phases.push_back("slowupstream");
+        end
         "skew": phases.push_back("search");
         "errors": phases.push_back("counters");
         "backpressure": phases.push_back("packets");
@@ -3778,6 +3950,8 @@ module rse_top_tb;
         "packets": test_packets();
         "counters": test_counters();
         "restart": test_restart();
+        "lostqueue": test_lostqueue();
+        "slowupstream": test_slowupstream();
         "ringlock": test_ringlock();
         "ringreset": test_ringreset();
         "search": test_search();
