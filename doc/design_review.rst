@@ -188,11 +188,15 @@ added these.
      - A job whose last flits were lost waits for ever if no flit of another job arrives.
      - low
      - A link restart ends the active job with an error, a middle-hop job that ends with an
-       error sends its remaining flits with NaN scales, and after a link restart or a flit lost
-       to a corrupted type field a job that waits 4,096 cycles with an empty queue ends with an
-       error. A flit that arrives as an idle flit of zeros is not seen as lost.
-     - protocol models; bench runs ``test=sequence`` and ``test=ring``, phases ``held``,
-       ``ringlock``, ``ringreset``, ``ringend`` and ``ringwait``
+       error sends its remaining flits with NaN scales, a flit lost to a corrupted type field
+       enters the queue as a lost flit and fails the check of the job that meets it, and after a
+       restart the jobs that the queued flits and the flits dropped in the search belong to end
+       at their check. The flits that an upstream engine drops at its own transmit or core reset,
+       and those on the link during a receive reset, are not seen, and a job that lost only such
+       flits and is the last on its link still waits (open).
+     - protocol models; bench runs ``test=sequence``, ``test=ring`` and ``test=resets``, phases
+       ``held``, ``ringlock``, ``ringreset``, ``ringend``, ``ringwait`` and ``lostqueue``;
+       partition bench runs ``sequence`` and ``restart``
    * - P5
      - The plan counts ten Gray buses per port, four of them the lanes' read pointers, but a lane
        buffer with no write-side full check (R5) has no read pointer to send back.
@@ -289,16 +293,45 @@ added these.
        a first flit of a job that has already completed stays at the head and fails every later
        job.
      - high
-     - Discards of held jobs (P7), whatever the CRC.
+     - Discards of held jobs (P7): a CRC-good flit of a held job is discarded, a CRC-failed one
+       only while its errored job may still send flits (P19).
      - partition bench run ``sequence``; bench run ``test=sequence``, phase ``lossy``
    * - P18
      - A lost lock in a ring's last step ends the middle hop with an error, and the engines
        downstream wait for its remaining flits until a core reset.
      - high
-     - The errored middle hop sends its remaining flits with NaN scales, and the wait limit
-       ends a job whose flits were all lost (P4).
+     - The errored middle hop sends its remaining flits with NaN scales, and the jobs whose flits
+       a restart took end at their check (P19).
      - bench run ``test=ring``, phases ``ringend`` and ``ringwait``; partition bench run
-       ``sequence``. The partition bench's run ``restart`` still fails: a lost lock that takes the
-       flits of a job that has not started and the first flits of the job behind it leaves the
-       second job waiting, and the protocol models find that trace and a lost flit followed by a
-       CRC failure.
+       ``restart``
+   * - P19
+     - A restart that takes the flits of a job that has not started and the first flits of the
+       job behind it leaves the second job waiting: the first job's failed check discards the
+       second job's next flit. A CRC-failed flit that names a held job by its untrusted header
+       is discarded, and a job whose only flit it was waits until a core reset. A lost flit
+       followed by a CRC-failed one is taken in the lost flit's place, and the job then waits
+       for a flit that has already come.
+     - high
+     - A failed head flit stays for the job of any pending descriptor behind the failing job. A
+       CRC-failed flit is discarded only for a held errored job that may still send flits, and
+       is taken when it names the completed job. A lost flit fails the check of the job that
+       meets it. After a restart, the jobs up to the one named by the last queued flit, and those
+       that the flits dropped in the search reach, end with an error at their check unless their
+       own next flit is at the head.
+     - partition bench runs ``restart`` (steps ``restart_queued``, ``restart_unstarted``,
+       ``restart_split``) and ``sequence`` (steps ``lost_then_crc``, ``crc_names_done``); bench
+       run ``test=resets``, phase ``lostqueue``, on every port; protocol models
+   * - P20
+     - The wait limit of 4,096 cycles, armed at every link restart, ends a job whose flits all
+       come when its upstream engine takes longer than 2.9 us to send them.
+     - high
+     - No time limit: a job ends with an error only for a loss that the port saw.
+     - partition bench run ``restart``, step ``restart_idle``; bench run ``test=resets``, phase
+       ``slowupstream``, on every port
+   * - P21
+     - A flit dropped for its type field returns no credit, so the upstream engine runs a credit
+       short, and after twelve such flits it holds none.
+     - medium
+     - The lost flit enters the queue and returns its credit when it leaves.
+     - partition bench run ``sequence``, steps ``type_loss_credits``, ``type_loss_last`` and
+       ``type_loss_middle``; bench run ``test=sequence``, phase ``held``

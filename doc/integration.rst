@@ -35,9 +35,10 @@ Resets
 Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles with the clock running, and each
 ``pN_rx_rst_n`` and ``pN_tx_rst_n`` for at least 32 cycles of its own clock. The resets can be
 applied in any order and alone. A reset of one domain of one engine needs no reset elsewhere in
-the ring (specification, Link restart). One case is still open: when a lost lock takes the flits of
-a job that has not started and the first flits of the job behind it, and no later flit comes, the
-second job waits until a core reset. A receive or core reset, or a lost lock, restarts the link to the upstream
+the ring (specification, Link restart). One case is still open: the flits that an upstream engine
+drops at its own transmit or core reset, and those on the link during a receive reset, are not seen
+by the receiver, so a job that lost only such flits, was not active at the restart and is the last
+on its link waits until a core reset. A receive or core reset, or a lost lock, restarts the link to the upstream
 engine through the ready bit of the credit return. The upstream engine must therefore stop while
 ready is 0, ignore credit toggles then, and reload ``C`` = 12 credits when ready rises. After a
 transmit or core reset the port sends a whole alignment period of zero words, so a downstream

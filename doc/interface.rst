@@ -271,8 +271,9 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x3
      - ``CRC_ERRORS``
      - read
-     - CRC-failed flits that leave the receive queue, taken by a job or discarded; a flit
-       emptied from the queue by a link restart is not counted
+     - CRC-failed flits that leave the receive queue, taken by a job or discarded, lost flits
+       (type field not 1) included; a flit emptied from the queue by a link restart is not
+       counted
    * - 0x4
      - ``ALIGN_ERRORS``
      - read
@@ -281,8 +282,8 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x5
      - ``SEQ_ERRORS``
      - read
-     - jobs ended with an error by a sequence mismatch, a link restart or the wait limit
-       after a lost flit
+     - jobs ended with an error by a sequence mismatch (a lost flit included) or by the flits
+       lost at a link restart
    * - 0x6
      - ``TX_DROPPED``
      - read

@@ -160,16 +160,20 @@ whole alignment period of zero words (Link framing), so the downstream engine lo
 The upstream engine's credit count stays at 0 until it has seen the downstream engine's ready
 at 0 and rising again (Transmit buffer).
 
-At a link restart, an active middle- or last-hop job (one whose first flit has issued and whose
-last has not) ends with an error as on a sequence mismatch, and a wait limit ends a job whose
-flits were all lost (Sequence check and errors). A job that had not started is checked as usual
-against the flits that arrive later. A reset of one domain (transmit, receive or core) of one
-engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
-steps. Only the jobs that lost flits end with an error, at the engine that saw the loss, and the
-engines downstream of it complete them with NaN in place of the lost flits. One case is not
-covered. When a restart takes the flits of a job that has not started and the first flits of the
-job behind it, the first job's failed check discards the second job's next flit, and if no later
-flit comes, the second job waits until a core reset.
+At a link restart the flits held in the receive queue are lost, and after a lost lock so are the
+data flits that the receiver drops while it searches for the next alignment word. The receiver
+counts the latter on lane 0, which keeps the slot framing of the failed period: a slot whose first
+word is not zero carries a data flit, since an idle slot is all zeros. The jobs that lost flits end
+with an error (Sequence check and errors), and every other job goes on, however long its upstream
+engine takes to send its flits. A reset of one domain (transmit, receive or core) of one engine in
+a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its steps. Only
+the jobs that lost flits end with an error, at the engine that saw the loss, and the engines
+downstream of it complete them with NaN in place of the lost flits.
+
+Two losses are not seen by the receiver: the flits that the upstream engine drops at its own
+transmit or core reset (counted in its ``TX_DROPPED``), and the flits on the link during a receive
+reset. A job that lost only such flits, and was not active at the restart, ends when a later flit
+on the link shows the loss. If no later flit comes on that link, the job waits until a core reset.
 
 Data flow of one port
 ---------------------
@@ -185,7 +189,8 @@ A flit is 640 bits. Bit 0 is the least significant bit.
    * - Bits
      - Field
    * - [3:0]
-     - type: 1 is a data flit, any other value is an idle flit and is dropped by the receiver
+     - type: 1 is a data flit; a flit of all zeros is an idle flit, which the receiver drops; any
+       other flit is a lost flit (Sequence check and errors)
    * - [7:4]
      - 0
    * - [23:8]
@@ -234,7 +239,7 @@ heads must be alignment words, which are popped, and the period restarts. If the
 receiver has lost its lock. It counts an alignment error, restarts the link (Link restart) and
 returns to search mode. The four words that failed are dropped, because the leading lane
 already holds the locked skew and would overrun its buffer while the other lanes wait for their
-next alignment word. Only data flits enter the receive queue.
+next alignment word. Every flit that is not all zeros enters the receive queue.
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +301,8 @@ period.
 Receive queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive queue checks the CRC of each data flit and holds up to ``C`` flits. A credit returns
+The receive queue takes every flit that is not all zeros, checks its CRC and holds up to ``C``
+flits. A credit returns
 upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the queue, issued or
 discarded. The flits emptied at a link restart return no toggle. ``C`` is sized for the credit
 round trip at line rate, one flit every 3010 ps.
@@ -387,37 +393,46 @@ engines take them as ordinary flits, so their jobs complete and carry NaN to the
 next job starts with the next pending descriptor once the last of these flits has issued.
 
 The head flit that failed the check is discarded, with its credit returned, if it carries the
-errored job's number. A head flit of another job stays at the head for the next job's check if
-its index is 0 or it names the next pending descriptor's job, whose check then fails on it. Any
+errored job's number. A head flit of another job stays at the head if its index is 0 or it names
+the job of a pending descriptor behind the errored job, whose check then fails on it in turn. Any
 other flit from the middle of a job is discarded.
 
+A flit that is not all zeros and whose type field is not 1 is a lost flit, a data flit whose type
+field the link corrupted. It enters the receive queue, fails its CRC, and fails the check of the
+job that meets it as a flit of the wrong index does. It is never taken, and it returns its credit
+when it leaves the queue.
+
 The port holds the numbers of the last two jobs that ended with an error and of the last job
-completed from the receive queue. A head flit that names a held errored job is discarded with its
-credit returned, at any hop and in any cycle, whether its CRC passed or failed. A head flit that
-names the completed job is discarded in the same way while a descriptor is pending. A flit that
-is exactly the one a job waits for (the active job's next flit, or flit 0 of the next pending
-descriptor's job, with a good CRC) is never discarded, so a job number may be used again at once.
-The numbers are released when a flit with a good CRC that names none of them reaches the head. A
-first-hop issue, which reads no flit, releases nothing.
+completed from the receive queue. A head flit with a good CRC that names a held errored job is
+discarded with its credit returned, at any hop and in any cycle. One that names the completed job
+is discarded in the same way while a descriptor is pending. A flit that is exactly the one a job
+waits for (the active job's next flit, or flit 0 of the next pending descriptor's job, with a good
+CRC) is never discarded, so a job number may be used again at once. The numbers are released when
+a flit with a good CRC that names none of them reaches the head. A first-hop issue, which reads no
+flit, releases nothing.
 
-A flit whose CRC failed and that names no held job keeps its position, because its header cannot
-be trusted, and is taken as the expected index of the job that it meets. It issues, uses its
-staging words and drain credits and returns its credit. Both of its incoming scales are replaced
-by 255, so its outgoing blocks carry scale 0xFF and elements 0x7F and its residuals are 0x7FC0.
-The error so reaches the last hop. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the
-queue, taken or discarded.
+A flit whose CRC failed keeps its position, because its header cannot be trusted, and is taken as
+the expected index of the job that it meets. It issues, uses its staging words and drain credits
+and returns its credit. Both of its incoming scales are replaced by 255, so its outgoing blocks
+carry scale 0xFF and elements 0x7F and its residuals are 0x7FC0. The error so reaches the last
+hop. A CRC-failed or lost flit is discarded instead when it names a held errored job that may
+still send flits. A job may not once a flit with its last index has been seen, once it has ended
+on a flit of a later job (flits arrive in order), or once the restart losses below reach its last
+flit. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the queue, taken or discarded, lost
+flits included.
 
-A job that is active at a link restart ends there with an error, in the same way. A link restart
-also starts a wait limit, and so does a dropped flit that is not all zeros (a data flit whose
-type field the link corrupted, since an idle flit is all zeros). Until the next data flit enters
-the receive queue, a middle- or last-hop job that waits for a flit with an empty queue for 4,096
-core cycles (2.9 us) ends with an error as on a mismatch. A flit dropped for its type field
-returns no credit, so the upstream engine runs one credit short until the next link restart. The waiting job is the active one, or
-the next pending one once its first staging word is in. A lost flit is the last that has arrived
-when its loss is seen, so the next flit shows the loss to the sequence check, and the limit ends
-the jobs whose loss no later flit shows. Note that the limit also ends a job whose upstream
-engine takes longer than 2.9 us after such a loss to send its next flit, and that a flit whose
-slot arrives as an idle flit of zeros starts no limit.
+A job that is active at a link restart ends there with an error, in the same way. Once the deskew
+has locked again, a middle- or last-hop job that comes to its check ends with an error without
+reading a flit, unless exactly its expected flit, with a good CRC, is at the head. A job comes to
+its check when it is active and its next flit is due, or when it is the next pending job and its
+first staging word is in. This goes on up to and including the job named by the last flit that
+the queue held, and then for as many jobs as the dropped flits counted in the search reach, in job
+order from the flit after that last one, by the jobs' lengths. When the last queued flit names a
+held errored job, the counted flits first make up the rest of that job. When it names the
+completed job, or its CRC failed, the counted flits start at the next job's check (with one more
+for a CRC-failed flit). A job that finds its expected flit at the head issues, and the losses of
+the restart are then settled. No time limit applies: a job whose flits were not lost waits for
+them as long as its upstream engine takes.
 
 Stage table
 ~~~~~~~~~~~
