@@ -10,13 +10,16 @@ const
   LENGTH: 2;
   LOSSES: 1;
   CRC_FAULTS: 1;
+  UNSEEN_DROPS: 0;
+  DROP_RUN: 3;
   TX_RESETS: 1;
-  READY_DROPS: 1;
+  READY_DROPS: 0;
   FLUSH_BEFORE_READY: true;
   RESTORE_DROPPED: true;
   SEND_REST: true;
-  LOSS_ARMS_WAIT: true;
-  KEEP_NEXT_JOB: true;
+  LOST_FLIT_QUEUED: true;
+  KEEP_ANY_PENDING: true;
+  DROP_SHOWN: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -30,6 +33,7 @@ type
     job: JobNumber;
     index: Index;
     crc_ok: boolean;
+    lost: boolean;
   end;
 
   StageWord: record
@@ -68,9 +72,9 @@ var
   upstream_job: JobPosition;
   upstream_index: Index;
   upstream_credits: 0..C;
-  leaked: 0..LOSSES;
   losses_left: 0..LOSSES;
   crc_faults_left: 0..CRC_FAULTS;
+  drops_left: 0..UNSEEN_DROPS;
   tx_resets_left: 0..TX_RESETS;
   ready_drops_left: 0..READY_DROPS;
   damaged: array [JobNumber] of boolean;
@@ -94,12 +98,9 @@ var
   rest_job: JobNumber;
   last_done: JobNumber;
 
-  -- wait limit
-  wait_armed: boolean;
-  wait_over: boolean;
-
-  -- errored jobs held for discards
+  -- errored jobs held for discards, and whether each may still send flits
   held: array [0..1] of JobNumber;
+  may_send: array [0..1] of boolean;
   held_count: 0..2;
   discarding: boolean;
 
@@ -213,18 +214,23 @@ begin
   issued := 0;
 end;
 
--- Move the upstream stream to its next flit, skipping first-hop jobs
-procedure advance_upstream();
+-- Move a position of the upstream stream to its next flit, skipping first-hop jobs
+procedure advance(var job: JobPosition; var index: Index);
 begin
-  if upstream_index = LENGTH - 1 then
-    upstream_index := 0;
-    upstream_job := upstream_job + 1;
-    while upstream_job < JOBS & plan[upstream_job] = FirstHop do
-      upstream_job := upstream_job + 1;
+  if index = LENGTH - 1 then
+    index := 0;
+    job := job + 1;
+    while job < JOBS & plan[job] = FirstHop do
+      job := job + 1;
     end;
   else
-    upstream_index := upstream_index + 1;
+    index := index + 1;
   end;
+end;
+
+procedure advance_upstream();
+begin
+  advance(upstream_job, upstream_index);
 end;
 
 -- Check the drain stream for job order, index order and its end
@@ -293,64 +299,58 @@ begin
   return (held_count >= 1 & held[0] = j) | (held_count = 2 & held[1] = j);
 end;
 
--- Discard rules: flits of a held job while discarding, and flits of the job that
--- last completed while a next descriptor is pending. The flit 0 of the next
--- pending descriptor is never discarded.
+function held_may_send(j: JobNumber): boolean;
+begin
+  return (held_count >= 1 & held[0] = j & may_send[0])
+    | (held_count = 2 & held[1] = j & may_send[1]);
+end;
+
+-- Discard rules: flits of a held errored job while discarding (a CRC-failed or lost
+-- one only while that job may still send), and good flits of the job that last
+-- completed while a next descriptor is pending. The good flit 0 of the next pending
+-- descriptor is kept.
 function discardable(): boolean;
 begin
   if queue_count = 0 then
     return false;
   end;
   if pending_count > 0 then
-    if queue[0].job = pending[0].job & queue[0].index = 0 then
+    if queue[0].crc_ok & queue[0].job = pending[0].job & queue[0].index = 0 then
       return false;
     end;
   end;
   if discarding & is_held(queue[0].job) then
-    return true;
+    return queue[0].crc_ok | held_may_send(queue[0].job);
   end;
-  return !isundefined(last_done) & queue[0].job = last_done & pending_count > 0;
+  return !isundefined(last_done) & queue[0].job = last_done & pending_count > 0
+    & queue[0].crc_ok;
 end;
 
-procedure hold_job(j: JobNumber);
+procedure hold_job(j: JobNumber; sends: boolean);
 begin
   if held_count = 2 then
     held[0] := held[1];
+    may_send[0] := may_send[1];
     held[1] := j;
+    may_send[1] := sends;
   else
     held[held_count] := j;
+    may_send[held_count] := sends;
     held_count := held_count + 1;
   end;
   discarding := true;
 end;
 
--- The job that waits for a flit: the active one, or the next pending one once its
--- first staging word is in. JOBS when none waits.
-function waiting_job(): JobPosition;
+-- A held errored job has sent its last flit
+procedure sent_last(j: JobNumber);
 begin
-  if sending_rest then
-    return JOBS;
-  end;
-  if active then
-    if active_descriptor.hop != FirstHop then
-      return active_descriptor.job;
-    end;
-    return JOBS;
-  end;
-  if pending_count > 0 & prefetch_count > 0 then
-    if prefetch[0].first & pending[0].hop != FirstHop then
-      return pending[0].job;
+  for h: 0..1 do
+    if h < held_count then
+      if held[h] = j then
+        may_send[h] := false;
+      end;
     end;
   end;
-  return JOBS;
-end;
-
-function waiting_index(): IssueCount;
-begin
-  if active then
-    return issued;
-  end;
-  return 0;
 end;
 
 -- Issue decision of one core cycle; the result enters stage 0
@@ -377,6 +377,9 @@ begin
     if queue[0].crc_ok then
       if queue[0].job >= jobs_ended then
         error "flit of a job still to run is discarded";
+      end;
+      if queue[0].index = LENGTH - 1 then
+        sent_last(queue[0].job);
       end;
     else
       damaged[queue[0].job] := true;
@@ -429,10 +432,11 @@ begin
     takes_flit := descriptor.hop != FirstHop;
     transmits := descriptor.hop != LastHop;
 
-    -- check the head flit against the job; an empty queue fails at the wait limit
-    if takes_flit & queue_count = 0 & !wait_over then
+    -- check the head flit against the job: a lost flit, or a good flit that is not
+    -- the expected one, fails it
+    if takes_flit & queue_count = 0 then
       busy := true;
-    elsif takes_flit & (queue_count = 0
+    elsif takes_flit & (queue[0].lost
           | (queue[0].crc_ok & (queue[0].job != descriptor.job | queue[0].index != issued))) then
       if drain_credits > 0 then
         if !damaged[descriptor.job] then
@@ -445,16 +449,22 @@ begin
           pop_pending();
           pop_prefetch();
         end;
-        hold_job(descriptor.job);
-        wait_over := false;
-        if queue_count > 0 then
-          keep_next := KEEP_NEXT_JOB & !activating & pending_count > 0;
-          if keep_next then
-            keep_next := queue[0].job = pending[0].job;
+
+        -- keep a flit of a pending job behind the failing one for its own check
+        keep_next := false;
+        for p: 0..1 do
+          if p < pending_count then
+            if queue[0].job = pending[p].job & (KEEP_ANY_PENDING | (!activating & p = 0)) then
+              keep_next := true;
+            end;
           end;
-          if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
-            pop_queue();
-          end;
+        end;
+
+        -- a good flit of another job, or the job's own last flit, shows its end
+        hold_job(descriptor.job,
+          queue[0].lost | (queue[0].job = descriptor.job & queue[0].index != LENGTH - 1));
+        if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
+          pop_queue();
         end;
         drain_credits := drain_credits - 1;
         entering.kind := ErrorStage;
@@ -561,9 +571,9 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
       upstream_job := upstream_job + 1;
     end;
     upstream_credits := C;
-    leaked := 0;
     losses_left := LOSSES;
     crc_faults_left := CRC_FAULTS;
+    drops_left := UNSEEN_DROPS;
     tx_resets_left := TX_RESETS;
     ready_drops_left := READY_DROPS;
     for j: JobNumber do
@@ -582,10 +592,9 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     sending_rest := false;
     undefine rest_job;
     undefine last_done;
-    wait_armed := false;
-    wait_over := false;
     jobs_ended := 0;
     undefine held;
+    undefine may_send;
     held_count := 0;
     discarding := false;
 
@@ -688,10 +697,9 @@ ruleset crc_ok: boolean do
     queue[queue_count].job := upstream_job;
     queue[queue_count].index := upstream_index;
     queue[queue_count].crc_ok := crc_ok;
+    queue[queue_count].lost := false;
     queue_count := queue_count + 1;
     upstream_credits := upstream_credits - 1;
-    wait_armed := false;
-    wait_over := false;
     if !crc_ok then
       crc_faults_left := crc_faults_left - 1;
     end;
@@ -699,30 +707,61 @@ ruleset crc_ok: boolean do
   end;
 end;
 
--- A flit whose type field is hit is dropped with its credit, and arms the wait limit
-rule "flit lost upstream"
+-- A flit whose type field is hit enters the queue as a lost flit, its header read
+-- correctly
+rule "flit arrives with its type field hit"
   upstream_job < JOBS & upstream_credits > 0 & losses_left > 0
 ==>
 begin
   damaged[upstream_job] := true;
   losses_left := losses_left - 1;
   upstream_credits := upstream_credits - 1;
-  leaked := leaked + 1;
-  if LOSS_ARMS_WAIT then
-    wait_armed := true;
+  if LOST_FLIT_QUEUED then
+    if queue_count = C then
+      error "flit arrives at a full receive queue";
+    end;
+    queue[queue_count].job := upstream_job;
+    queue[queue_count].index := upstream_index;
+    queue[queue_count].crc_ok := false;
+    queue[queue_count].lost := true;
+    queue_count := queue_count + 1;
   end;
   advance_upstream();
 end;
 
--- The wait limit runs out only once the flit that the waiting job expects has been
--- passed by the upstream stream, which stands for 4,096 cycles outlasting any delay.
-rule "wait limit runs out"
-  wait_armed & !wait_over & queue_count = 0 & waiting_job() < JOBS
-  & (upstream_job > waiting_job()
-     | (upstream_job = waiting_job() & upstream_index > waiting_index()))
-==>
+-- Flits that the upstream engine drops at its own transmit reset never reach the link,
+-- and their credits go back upstream. Only a later flit shows their loss, so with
+-- DROP_SHOWN a later flit follows, and its job's descriptor is written already.
+function drop_allowed(run: 1..DROP_RUN): boolean;
+var job: JobPosition;
+    index: Index;
 begin
-  wait_over := true;
+  job := upstream_job;
+  index := upstream_index;
+  for k: 1..DROP_RUN do
+    if k <= run then
+      if job = JOBS then
+        return false;
+      end;
+      advance(job, index);
+    end;
+  end;
+  return !DROP_SHOWN | (job < JOBS & descriptors_written > job);
+end;
+
+ruleset run: 1..DROP_RUN do
+  rule "flits dropped upstream"
+    drops_left > 0 & drop_allowed(run)
+  ==>
+  begin
+    drops_left := drops_left - 1;
+    for k: 1..DROP_RUN do
+      if k <= run then
+        damaged[upstream_job] := true;
+        advance_upstream();
+      end;
+    end;
+  end;
 end;
 
 -- Drain credits from the top
@@ -858,13 +897,13 @@ invariant "drain credits are conserved"
   drain_pool + drain_credits + pipe_drains() + drain_at_top = DCR;
 
 invariant "rx credits are conserved"
-  upstream_credits + queue_count + leaked = C;
+  upstream_credits + queue_count = C;
 
 invariant "idle fields are undefined"
   (active | isundefined(active_descriptor.job))
   & (sending_rest | isundefined(rest_job))
   & forall h: 0..1 do
-      h < held_count | isundefined(held[h])
+      h < held_count | (isundefined(held[h]) & isundefined(may_send[h]))
     end
   & forall s: 0..PIPE-1 do
       pipe[s].kind != Empty | isundefined(pipe[s].job)

@@ -9,8 +9,8 @@ MODEL_CC ?= gcc
 PIPELINE_MODEL ?= protocol/issue_pipeline.m
 PIPELINE_NAME := $(notdir $(basename $(PIPELINE_MODEL)))
 
-.PHONY: model model-ring-messages model-issue-pipeline model-cfg-handshake model-counterexample
-.PHONY: model-ring-two-flit
+.PHONY: model model-ring-messages model-issue-pipeline model-issue-pipeline-drops
+.PHONY: model-cfg-handshake model-counterexample model-ring-two-flit
 
 # Build one verifier from a model file: $(1) model, $(2) output stem, $(3) deadlock detection,
 # $(4) further checker options
@@ -62,6 +62,22 @@ model-ring-messages: $(MODEL_DIR)/ring_messages
 model-issue-pipeline: $(MODEL_DIR)/$(PIPELINE_NAME)
 	$(call model_pass,$<,$(PIPELINE_NAME))
 
+# Flits dropped upstream, each run followed by a later flit, with no CRC failure, which
+# would be taken in the place of a dropped flit
+DROP_EDITS := -e 's/^  UNSEEN_DROPS: 0;/  UNSEEN_DROPS: 1;/' -e 's/^  CRC_FAULTS: 1;/  CRC_FAULTS: 0;/'
+DROP_CHECKS = grep -q '^  UNSEEN_DROPS: 1;' $@ && grep -q '^  CRC_FAULTS: 0;' $@
+
+$(MODEL_DIR)/variants/pipeline_drops.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed $(DROP_EDITS) $< > $@
+	$(DROP_CHECKS)
+
+$(MODEL_DIR)/variants/pipeline_drops: $(MODEL_DIR)/variants/pipeline_drops.m
+	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
+
+model-issue-pipeline-drops: $(MODEL_DIR)/variants/pipeline_drops
+	$(call model_pass,$<,issue_pipeline with flits dropped upstream)
+
 # The core cycle rule is always enabled, so no deadlock check applies.
 $(MODEL_DIR)/cfg_handshake: protocol/cfg_handshake.m protocol/model.mk
 	$(call model_verifier,$(abspath $<),$(abspath $@),off)
@@ -69,7 +85,7 @@ $(MODEL_DIR)/cfg_handshake: protocol/cfg_handshake.m protocol/model.mk
 model-cfg-handshake: $(MODEL_DIR)/cfg_handshake
 	$(call model_pass,$<,cfg_handshake)
 
-model: model-ring-messages model-issue-pipeline model-cfg-handshake
+model: model-ring-messages model-issue-pipeline model-issue-pipeline-drops model-cfg-handshake
 
 # Jobs of two flits (C = 3), with a link restart of engine 0 only while it runs a middle or last
 # hop. It runs for about ten minutes, so make model leaves it out.
@@ -81,10 +97,10 @@ TWO_FLIT_CHECKS = grep -q '^  C: 3;' $@ && grep -q '^  TX_RESET_FAULT: false;' $
 $(MODEL_DIR)/variants/ring_two_flit.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
 	sed $(TWO_FLIT_EDITS) \
-	  -e 's/((faults_left > 0 & e = 0) | engine\[e\].restart_due)/((faults_left > 0 \& e = 0 \& engine[e].active \& hop_of(e) != 0) | engine[e].restart_due)/' \
+	  -e 's/((faults_left > 0 & e = 0) | (engine/((faults_left > 0 \& e = 0 \& engine[e].active \& hop_of(e) != 0) | (engine/' \
 	  $< > $@
 	$(TWO_FLIT_CHECKS)
-	grep -q 'engine\[e\].active & hop_of(e) != 0) | engine' $@
+	grep -q 'engine\[e\].active & hop_of(e) != 0) | (engine' $@
 
 $(MODEL_DIR)/variants/ring_two_flit: $(MODEL_DIR)/variants/ring_two_flit.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
@@ -120,31 +136,56 @@ $(MODEL_DIR)/counterexample/ring_no_rest.m: protocol/ring_messages.m protocol/mo
 	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
 	grep -q '^  SEND_REST: false;' $@
 
-# A link restart arms no wait limit
-$(MODEL_DIR)/counterexample/ring_no_wait_limit.m: protocol/ring_messages.m protocol/model.mk
+# A restart counts no flit dropped before the relock, as a receive reset does
+$(MODEL_DIR)/counterexample/ring_no_count.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  WAIT_LIMIT: true;/  WAIT_LIMIT: false;/' $< > $@
-	grep -q '^  WAIT_LIMIT: false;' $@
+	sed -e 's/^  COUNT_IN_FLIGHT: true;/  COUNT_IN_FLIGHT: false;/' $< > $@
+	grep -q '^  COUNT_IN_FLIGHT: false;' $@
 
-# A flit lost to its type field arms no wait limit
-$(MODEL_DIR)/counterexample/ring_loss_no_wait.m: protocol/ring_messages.m protocol/model.mk
+# A restart ends no job for the flits that the queue held
+$(MODEL_DIR)/counterexample/ring_no_queue_reach.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  LOSS_ARMS_WAIT: true;/  LOSS_ARMS_WAIT: false;/' $< > $@
-	grep -q '^  LOSS_ARMS_WAIT: false;' $@
+	sed -e 's/^  QUEUE_REACH: true;/  QUEUE_REACH: false;/' $< > $@
+	grep -q '^  QUEUE_REACH: false;' $@
 
-# Open point: a CRC failure that hits the header
-$(MODEL_DIR)/counterexample/ring_crc_header.m: protocol/ring_messages.m protocol/model.mk
+# A CRC-failed flit that names the job that last completed is discarded
+$(MODEL_DIR)/counterexample/ring_crc_done_discarded.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  CRC_HEADER: false;/  CRC_HEADER: true;/' $< > $@
-	grep -q '^  CRC_HEADER: true;' $@
+	sed -e 's/^  TAKE_CRC_DONE: true;/  TAKE_CRC_DONE: false;/' $< > $@
+	grep -q '^  TAKE_CRC_DONE: false;' $@
 
-# A middle-hop job that ends with an error sends nothing more. The CRC failure is left out, because
-# with it the lost flit's deadlock is found first.
+# Open point: a transmit reset drops the flits in the upstream transmit buffer
+$(MODEL_DIR)/counterexample/ring_tx_drop.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  TX_DROPS: false;/  TX_DROPS: true;/' $< > $@
+	grep -q '^  TX_DROPS: true;' $@
+
+# A middle-hop job that ends with an error sends nothing more
 $(MODEL_DIR)/counterexample/pipeline_no_rest.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' -e 's/^  CRC_FAULTS: 1;/  CRC_FAULTS: 0;/' $< > $@
+	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
 	grep -q '^  SEND_REST: false;' $@
-	grep -q '^  CRC_FAULTS: 0;' $@
+
+# A lost flit is dropped at the queue input, and its credit never returns
+$(MODEL_DIR)/counterexample/pipeline_lost_dropped.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  LOST_FLIT_QUEUED: true;/  LOST_FLIT_QUEUED: false;/' $< > $@
+	grep -q '^  LOST_FLIT_QUEUED: false;' $@
+
+# A failed check keeps a flit only for the next descriptor, and only while the failing
+# job is active
+$(MODEL_DIR)/counterexample/pipeline_keep_next.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed $(DROP_EDITS) -e 's/^  KEEP_ANY_PENDING: true;/  KEEP_ANY_PENDING: false;/' $< > $@
+	$(DROP_CHECKS)
+	grep -q '^  KEEP_ANY_PENDING: false;' $@
+
+# Open point: flits dropped upstream with no later flit on the link
+$(MODEL_DIR)/counterexample/pipeline_drop_last.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed $(DROP_EDITS) -e 's/^  DROP_BEFORE_LAST: true;/  DROP_BEFORE_LAST: false;/' $< > $@
+	$(DROP_CHECKS)
+	grep -q '^  DROP_BEFORE_LAST: false;' $@
 
 # Ready decided from the registered bus alone
 $(MODEL_DIR)/counterexample/cfg_registered_bus.m: protocol/cfg_handshake.m protocol/model.mk
@@ -164,12 +205,6 @@ $(MODEL_DIR)/counterexample/early_ready.m: protocol/issue_pipeline.m protocol/mo
 	sed -e 's/^  FLUSH_BEFORE_READY: true;/  FLUSH_BEFORE_READY: false;/' $< > $@
 	grep -q '^  FLUSH_BEFORE_READY: false;' $@
 
-# A flit lost to its type field arms no wait limit
-$(MODEL_DIR)/counterexample/pipeline_loss_no_wait.m: protocol/issue_pipeline.m protocol/model.mk
-	@mkdir -p $(dir $@)
-	sed -e 's/^  LOSS_ARMS_WAIT: true;/  LOSS_ARMS_WAIT: false;/' $< > $@
-	grep -q '^  LOSS_ARMS_WAIT: false;' $@
-
 # Bad input for make model: dropped flits give back no slot or credit
 $(MODEL_DIR)/variants/no_restore.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -182,14 +217,12 @@ $(MODEL_DIR)/counterexample/ring_step_c: $(MODEL_DIR)/counterexample/ring_step_c
 $(MODEL_DIR)/counterexample/early_ready: $(MODEL_DIR)/counterexample/early_ready.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
-$(MODEL_DIR)/counterexample/pipeline_loss_no_wait: $(MODEL_DIR)/counterexample/pipeline_loss_no_wait.m
-	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
-
-RING_VARIANTS := ring_no_rest ring_no_wait_limit ring_loss_no_wait ring_crc_header
+RING_VARIANTS := ring_no_rest ring_no_count ring_no_queue_reach ring_crc_done_discarded ring_tx_drop
 $(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
-$(MODEL_DIR)/counterexample/pipeline_no_rest: $(MODEL_DIR)/counterexample/pipeline_no_rest.m
+PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_keep_next pipeline_drop_last
+$(addprefix $(MODEL_DIR)/counterexample/,$(PIPELINE_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
 $(MODEL_DIR)/counterexample/cfg_uncounted: $(MODEL_DIR)/counterexample/cfg_uncounted.m
@@ -199,18 +232,21 @@ $(MODEL_DIR)/counterexample/cfg_uncounted: $(MODEL_DIR)/counterexample/cfg_uncou
 $(MODEL_DIR)/counterexample/cfg_registered_bus: $(MODEL_DIR)/counterexample/cfg_registered_bus.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),off,--max-errors 100)
 
-COUNTEREXAMPLES := ring_step_c early_ready pipeline_loss_no_wait $(RING_VARIANTS) pipeline_no_rest \
+COUNTEREXAMPLES := ring_step_c early_ready $(RING_VARIANTS) $(PIPELINE_VARIANTS) \
   cfg_registered_bus cfg_uncounted
 
 model-counterexample: $(addprefix $(MODEL_DIR)/counterexample/,$(COUNTEREXAMPLES))
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_step_c,ring_messages with ring step C,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_rest,ring_messages with no rest sent,deadlock\|lost none of its flits)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_wait_limit,ring_messages with no wait limit,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_loss_no_wait,ring_messages with no wait limit after a lost flit,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_header,ring_messages with a failed CRC in the header,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_count,ring_messages with no count of flits dropped in flight,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_queue_reach,ring_messages with no losses from the queue,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_done_discarded,ring_messages with a CRC-failed flit of the completed job discarded,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_tx_drop,ring_messages with transmit buffer drops (open point),deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/early_ready,issue_pipeline with early ready,tx credits are conserved while ready)
-	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_loss_no_wait,issue_pipeline with no wait limit after a lost flit,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_rest,issue_pipeline with no rest sent,sent fewer flits than its length)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_lost_dropped,issue_pipeline with lost flits dropped,rx credits are conserved)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_keep_next,issue_pipeline keeping a flit for the next descriptor only,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_drop_last,issue_pipeline with the last flits dropped upstream (open point),deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_registered_bus,cfg_handshake on the registered bus,a held DESCRIPTOR write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,a refused read or CONTROL write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,ready falls while a refused access is held)

@@ -6,13 +6,15 @@ const
   RING_STEP: C - 1;
   RESET_COVERS_FLUSH: true;
   SEND_REST: true;
-  WAIT_LIMIT: true;
   TX_RESET_FAULT: true;
+  TX_DROPS: false;
   CRC_FAULT: true;
+  CRC_HEADER: true;
   LINK_LOSS: true;
-  LOSS_ARMS_WAIT: true;
-  KEEP_NEXT_JOB: true;
-  CRC_HEADER: false;
+  QUEUE_REACH: true;
+  COUNT_IN_FLIGHT: true;
+  KEEP_ANY_PENDING: true;
+  TAKE_CRC_DONE: true;
   PFQ: 2;
   DCR: 1;
   DRAIN_WORDS: RING_STEP;
@@ -29,13 +31,14 @@ type
   SetIndex: 0..1;
 
   -- A CRC-failed flit keeps its true job and index apart from the header that
-  -- the receiver reads.
+  -- the receiver reads. A lost flit (type field hit) fails its CRC too.
   Flit: record
     job: Job;
     index: FlitIndex;
     hops: 0..STEPS;
     poisoned: boolean;
     crc_ok: boolean;
+    lost: boolean;
     true_job: Job;
     true_index: FlitIndex;
   end;
@@ -80,13 +83,21 @@ type
     issued: FlitCount;
     sending_rest: boolean;
     error_due: boolean;
-    wait_armed: boolean;
     last_done: Job;
 
-    -- errored jobs held for discards
+    -- errored jobs held for discards, and whether each may still send flits
     held: array [0..1] of Job;
+    may_send: array [0..1] of boolean;
     held_count: 0..2;
     discarding: boolean;
+
+    -- last flit in, and the last flit known lost at a link restart
+    last_in_job: Job;
+    last_in_index: FlitIndex;
+    reach_valid: boolean;
+    reach_step: Step;
+    reach_index: FlitIndex;
+    counting: boolean;
 
     -- pending descriptors
     pending: array [0..1] of Job;
@@ -104,7 +115,6 @@ type
     tx_wait: boolean;
     low_seen: boolean;
     restart_due: boolean;
-    leaked: Credits;
 
     -- checker: jobs of which this engine lost a flit
     lost: array [Job] of boolean;
@@ -186,6 +196,68 @@ function is_held(e: Engine; j: Job): boolean;
 begin
   return (engine[e].held_count >= 1 & engine[e].held[0] = j)
     | (engine[e].held_count = 2 & engine[e].held[1] = j);
+end;
+
+function held_may_send(e: Engine; j: Job): boolean;
+begin
+  return (engine[e].held_count >= 1 & engine[e].held[0] = j & engine[e].may_send[0])
+    | (engine[e].held_count = 2 & engine[e].held[1] = j & engine[e].may_send[1]);
+end;
+
+-- A held errored job has sent its last flit
+procedure sent_last(e: Engine; j: Job);
+begin
+  for h: 0..1 do
+    if h < engine[e].held_count then
+      if engine[e].held[h] = j then
+        engine[e].may_send[h] := false;
+      end;
+    end;
+  end;
+end;
+
+-- The restart losses take the last flit of job j
+function reach_covers(e: Engine; j: Job): boolean;
+begin
+  return engine[e].reach_valid
+    & (step_of(e, j) < engine[e].reach_step
+       | (step_of(e, j) = engine[e].reach_step & engine[e].reach_index = RING_STEP - 1));
+end;
+
+procedure covered_by_reach(e: Engine);
+begin
+  for h: 0..1 do
+    if h < engine[e].held_count then
+      if reach_covers(e, engine[e].held[h]) then
+        engine[e].may_send[h] := false;
+      end;
+    end;
+  end;
+end;
+
+procedure clear_reach(e: Engine);
+begin
+  engine[e].reach_valid := false;
+  engine[e].counting := false;
+  undefine engine[e].reach_step;
+  undefine engine[e].reach_index;
+end;
+
+-- Count one flit dropped after a lost lock, in job order by the jobs' lengths. Flits
+-- come in order, so the count lands on the true flit.
+procedure count_in_flight(e: Engine; dropped: Flit);
+begin
+  if engine[e].reach_index + 1 < RING_STEP then
+    engine[e].reach_index := engine[e].reach_index + 1;
+  else
+    engine[e].reach_step := engine[e].reach_step + 1;
+    engine[e].reach_index := 0;
+  end;
+  engine[e].reach_valid := true;
+  if engine[e].reach_step != step_of(e, dropped.job) | engine[e].reach_index != dropped.index then
+    error "in-flight count reaches another flit than the one dropped";
+  end;
+  covered_by_reach(e);
 end;
 
 -- A job has ended at an engine once its step is past, or while it sends its rest.
@@ -326,6 +398,11 @@ begin
   engine[e].active := false;
   engine[e].issued := 0;
   engine[e].step := engine[e].step + 1;
+  if engine[e].reach_valid & !engine[e].counting then
+    if engine[e].step > engine[e].reach_step then
+      clear_reach(e);
+    end;
+  end;
 end;
 
 -- The job of this step waits for its next flit: it is active, or its first
@@ -346,9 +423,9 @@ begin
   return 0;
 end;
 
--- Discard rules: flits of a held job while discarding, and flits of the job
--- that last completed while a next descriptor is pending. The flit 0 of the
--- next pending descriptor is never discarded.
+-- Discard rules: flits of a held errored job while discarding (a CRC-failed one only
+-- while that job may still send), and good flits of the job that last completed while
+-- a next descriptor is pending. The good flit 0 of the next pending descriptor is kept.
 function discardable(e: Engine): boolean;
 begin
   if engine[e].queue_count = 0 then
@@ -356,45 +433,37 @@ begin
   end;
   alias head: engine[e].queue[0] do
     if engine[e].pending_count > 0 then
-      if head.job = engine[e].pending[0] & head.index = 0 then
+      if head.crc_ok & head.job = engine[e].pending[0] & head.index = 0 then
         return false;
       end;
     end;
     if engine[e].discarding & is_held(e, head.job) then
-      return true;
+      return head.crc_ok | held_may_send(e, head.job);
     end;
-    return !isundefined(engine[e].last_done) & head.job = engine[e].last_done
-      & engine[e].pending_count > 0;
+    if !isundefined(engine[e].last_done) & head.job = engine[e].last_done
+       & engine[e].pending_count > 0 then
+      return head.crc_ok | (!TAKE_CRC_DONE & !head.lost);
+    end;
+    return false;
   end;
 end;
 
--- The flit that a waiting job expects can no longer come: the upstream engine
--- has passed it and it is not on the link. This stands for the wait limit
--- outlasting every delay of a flit that is still on its way.
-function flit_gone(e: Engine): boolean;
-var u: Engine;
-    j: Job;
-    i: FlitIndex;
+-- Exactly the flit that the waiting job expects, with a good CRC
+function exact_at_head(e: Engine): boolean;
 begin
-  u := upstream(e);
-  j := job_of(e, engine[e].step);
-  i := expected_index(e);
-  for k: 0..C-1 do
-    if k < wire[u].count then
-      if wire[u].flits[k].job = j then
-        return false;
-      end;
-    end;
-  end;
-  if engine[u].step > step_of(u, j) then
-    return true;
-  end;
-  return engine[u].step = step_of(u, j) & (engine[u].active | engine[u].sending_rest)
-    & engine[u].issued > i;
+  return engine[e].queue_count > 0 & engine[e].queue[0].crc_ok
+    & engine[e].queue[0].job = job_of(e, engine[e].step)
+    & engine[e].queue[0].index = expected_index(e);
+end;
+
+-- The job of this step is within the losses of a link restart
+function reached(e: Engine): boolean;
+begin
+  return engine[e].reach_valid & engine[e].step <= engine[e].reach_step;
 end;
 
 -- End the job of this step with an error, as on a sequence mismatch
-procedure end_with_error(e: Engine; pop_head: boolean);
+procedure end_with_error(e: Engine; pop_head: boolean; may_send: boolean);
 var job: Job;
     word: DrainWord;
 begin
@@ -410,9 +479,12 @@ begin
   -- hold the errored job
   if engine[e].held_count = 2 then
     engine[e].held[0] := engine[e].held[1];
+    engine[e].may_send[0] := engine[e].may_send[1];
     engine[e].held[1] := job;
+    engine[e].may_send[1] := may_send & !reach_covers(e, job);
   else
     engine[e].held[engine[e].held_count] := job;
+    engine[e].may_send[engine[e].held_count] := may_send & !reach_covers(e, job);
     engine[e].held_count := engine[e].held_count + 1;
   end;
   engine[e].discarding := true;
@@ -490,11 +562,14 @@ begin
     engine[e].issued := 0;
     engine[e].sending_rest := false;
     engine[e].error_due := false;
-    engine[e].wait_armed := false;
     undefine engine[e].last_done;
     undefine engine[e].held;
+    undefine engine[e].may_send;
     engine[e].held_count := 0;
     engine[e].discarding := false;
+    undefine engine[e].last_in_job;
+    undefine engine[e].last_in_index;
+    clear_reach(e);
     undefine engine[e].pending;
     engine[e].pending_count := 0;
     engine[e].rx := RxUp;
@@ -506,7 +581,6 @@ begin
     engine[e].tx_wait := false;
     engine[e].low_seen := false;
     engine[e].restart_due := false;
-    engine[e].leaked := 0;
     for j: Job do
       engine[e].lost[j] := false;
     end;
@@ -602,13 +676,17 @@ ruleset e: Engine do
     u := upstream(e);
     if engine[e].rx = RxInReset then
       engine[e].lost[wire[u].flits[0].job] := true;
+      if engine[e].counting then
+        count_in_flight(e, wire[u].flits[0]);
+      end;
     else
       if engine[e].queue_count = C then
         error "flit arrives at a full receive queue";
       end;
-      engine[e].wait_armed := false;
       engine[e].queue[engine[e].queue_count] := wire[u].flits[0];
       engine[e].queue_count := engine[e].queue_count + 1;
+      engine[e].last_in_job := wire[u].flits[0].job;
+      engine[e].last_in_index := wire[u].flits[0].index;
       settle(e);
     end;
     pop_wire(u);
@@ -629,24 +707,26 @@ ruleset e: Engine do
       if engine[e].queue_count = C then
         error "flit arrives at a full receive queue";
       end;
-      engine[e].wait_armed := false;
       alias entry: engine[e].queue[engine[e].queue_count] do
         entry.job := seen_job;
         entry.index := seen_index;
         undefine entry.hops;
         entry.poisoned := true;
         entry.crc_ok := false;
+        entry.lost := false;
         entry.true_job := wire[u].flits[0].job;
         entry.true_index := wire[u].flits[0].index;
       end;
       engine[e].queue_count := engine[e].queue_count + 1;
+      engine[e].last_in_job := seen_job;
+      engine[e].last_in_index := seen_index;
       settle(e);
       pop_wire(u);
     end;
   end;
 
-  -- Link error: a flit whose type field is hit is dropped with its credit, and
-  -- arms the wait limit
+  -- Link error: a flit whose type field is hit enters the queue as a lost flit, its
+  -- header read correctly
   rule "flit lost to its type field"
     LINK_LOSS & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
   ==>
@@ -654,11 +734,23 @@ ruleset e: Engine do
   begin
     u := upstream(e);
     faults_left := faults_left - 1;
-    engine[e].lost[wire[u].flits[0].job] := true;
-    engine[u].leaked := engine[u].leaked + 1;
-    if LOSS_ARMS_WAIT then
-      engine[e].wait_armed := WAIT_LIMIT;
+    if engine[e].queue_count = C then
+      error "flit arrives at a full receive queue";
     end;
+    engine[e].lost[wire[u].flits[0].job] := true;
+    alias entry: engine[e].queue[engine[e].queue_count] do
+      entry := wire[u].flits[0];
+      undefine entry.hops;
+      undefine entry.poisoned;
+      entry.crc_ok := false;
+      entry.lost := true;
+      entry.true_job := wire[u].flits[0].job;
+      entry.true_index := wire[u].flits[0].index;
+    end;
+    engine[e].queue_count := engine[e].queue_count + 1;
+    engine[e].last_in_job := wire[u].flits[0].job;
+    engine[e].last_in_index := wire[u].flits[0].index;
+    settle(e);
     pop_wire(u);
   end;
 
@@ -688,7 +780,6 @@ ruleset e: Engine do
       engine[e].tx_credits := C;
       engine[e].tx_wait := false;
       engine[e].low_seen := false;
-      engine[e].leaked := 0;
     case ReadyFall:
       if !engine[e].ready_seen then
         error "ready falls twice";
@@ -717,11 +808,15 @@ ruleset e: Engine do
     send_up(e, ReadyRise);
   end;
 
-  -- Link restart (a receive reset or a lost lock) in any step: the queue is emptied
-  -- with no credit toggles, ready falls, an active job ends with an error and the
-  -- wait limit is armed
+  -- Link restart (a lost lock) in any step: the queue is emptied with no credit
+  -- toggles, ready falls and an active job ends with an error. The restart losses
+  -- reach up to the last flit in when the queue held flits, and the flits dropped
+  -- before the relock are counted on from there. A restart after a transmit reset
+  -- waits for the flits that left the transmit buffer, which arrive ahead of the
+  -- zero words.
   rule "link restart"
-    ((faults_left > 0 & e = 0) | engine[e].restart_due) & engine[e].rx = RxUp & engine[e].ready
+    ((faults_left > 0 & e = 0) | (engine[e].restart_due & wire[upstream(e)].count = 0))
+    & engine[e].rx = RxUp & engine[e].ready
   ==>
   begin
     if engine[e].restart_due then
@@ -740,6 +835,19 @@ ruleset e: Engine do
         end;
       end;
     end;
+
+    -- take the last flit in as the start of the losses
+    if isundefined(engine[e].last_in_job) then
+      engine[e].reach_step := 0;
+      engine[e].reach_index := RING_STEP - 1;
+    else
+      engine[e].reach_step := step_of(e, engine[e].last_in_job);
+      engine[e].reach_index := engine[e].last_in_index;
+    end;
+    engine[e].reach_valid := QUEUE_REACH & engine[e].queue_count > 0;
+    engine[e].counting := COUNT_IN_FLIGHT;
+    covered_by_reach(e);
+
     undefine engine[e].queue;
     engine[e].queue_count := 0;
     send_up(e, ReadyFall);
@@ -747,7 +855,6 @@ ruleset e: Engine do
       engine[e].lost[job_of(e, engine[e].step)] := true;
       engine[e].error_due := true;
     end;
-    engine[e].wait_armed := WAIT_LIMIT;
   end;
 
   -- The reset must outlast the upstream flush, or stale flits land after ready rises.
@@ -759,19 +866,38 @@ ruleset e: Engine do
   ==>
   begin
     engine[e].rx := RxUp;
+    engine[e].counting := false;
+    if !reached(e) then
+      clear_reach(e);
+    end;
   end;
 
   -- Transmit reset: the count clears and waits for ready low and rising again, and
-  -- the downstream engine loses its lock before another flit is sent
-  rule "tx reset"
-    TX_RESET_FAULT & faults_left > 0 & e = 0
-  ==>
-  begin
-    faults_left := faults_left - 1;
-    engine[e].tx_credits := 0;
-    engine[e].tx_wait := true;
-    engine[e].low_seen := !engine[e].ready_seen;
-    engine[downstream(e)].restart_due := true;
+  -- the downstream engine loses its lock before another flit is sent. With TX_DROPS
+  -- the flits still in the transmit buffer (the last ones on the link) are dropped,
+  -- which the downstream engine cannot count.
+  ruleset dropped: 0..C do
+    rule "tx reset"
+      TX_RESET_FAULT & faults_left > 0 & e = 0 & (dropped = 0 | (TX_DROPS & dropped <= wire[e].count))
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      engine[e].tx_credits := 0;
+      engine[e].tx_wait := true;
+      engine[e].low_seen := !engine[e].ready_seen;
+      engine[downstream(e)].restart_due := true;
+      for i: 0..C-1 do
+        if i + dropped >= wire[e].count & i < wire[e].count then
+          engine[downstream(e)].lost[wire[e].flits[i].job] := true;
+        end;
+      end;
+      for i: 1..C do
+        if i <= dropped then
+          wire[e].count := wire[e].count - 1;
+          undefine wire[e].flits[wire[e].count];
+        end;
+      end;
+    end;
   end;
 
   -- Receive queue: discard by the discard rules, with the credit returned
@@ -783,6 +909,9 @@ ruleset e: Engine do
       if head.crc_ok then
         if !ended(e, head.job) then
           error "flit of a job still to run is discarded";
+        end;
+        if head.index = RING_STEP - 1 then
+          sent_last(e, head.job);
         end;
       else
         engine[e].lost[head.true_job] := true;
@@ -799,6 +928,7 @@ ruleset e: Engine do
     & (hop_of(e) = 2 | (engine[e].tx_credits > 0 & engine[e].ready_seen
        & !engine[downstream(e)].restart_due))
     & (hop_of(e) = 0 | (engine[e].queue_count > 0 & !discardable(e)
+       & !engine[e].queue[0].lost & (!reached(e) | exact_at_head(e))
        & (!engine[e].queue[0].crc_ok
           | (engine[e].queue[0].job = job_of(e, engine[e].step)
              & engine[e].queue[0].index = engine[e].issued))))
@@ -831,6 +961,7 @@ ruleset e: Engine do
     out.job := job;
     out.index := engine[e].issued;
     out.crc_ok := true;
+    out.lost := false;
     undefine out.true_job;
     undefine out.true_index;
     if hop_of(e) = 0 then
@@ -852,6 +983,11 @@ ruleset e: Engine do
         end;
       end;
       pop_queue(e);
+
+      -- an exact flit after a restart shows that the losses are behind it
+      if engine[e].reach_valid & !engine[e].counting then
+        clear_reach(e);
+      end;
     end;
 
     -- transmit
@@ -881,22 +1017,39 @@ ruleset e: Engine do
     end;
   end;
 
-  -- Sequence error: end the job, and keep a flit of another job with index 0, or
-  -- one of the next pending job while a job is active, for that job's check
+  -- Sequence error on a good flit that is not the expected one, or on a lost flit.
+  -- The flit is discarded if it names the failing job. A flit of another job stays
+  -- for the next check if its index is 0 or it names a pending job behind the
+  -- failing one.
   rule "sequence error"
-    waiting(e) & engine[e].drain_credits > 0
-    & engine[e].queue_count > 0 & !discardable(e) & engine[e].queue[0].crc_ok
-    & (engine[e].queue[0].job != job_of(e, engine[e].step)
-       | engine[e].queue[0].index != expected_index(e))
+    waiting(e) & engine[e].drain_credits > 0 & !reached(e)
+    & engine[e].queue_count > 0 & !discardable(e)
+    & (engine[e].queue[0].lost
+       | (engine[e].queue[0].crc_ok
+          & (engine[e].queue[0].job != job_of(e, engine[e].step)
+             | engine[e].queue[0].index != expected_index(e))))
   ==>
-  var next_job_flit: boolean;
+  var job: Job;
+      names_pending: boolean;
+      first_behind: 0..2;
+      may_send: boolean;
   begin
-    next_job_flit := KEEP_NEXT_JOB & engine[e].active & engine[e].pending_count > 0;
-    if next_job_flit then
-      next_job_flit := engine[e].queue[0].job = engine[e].pending[0];
+    job := job_of(e, engine[e].step);
+    first_behind := engine[e].active ? 0 : 1;
+    names_pending := false;
+    alias head: engine[e].queue[0] do
+      for p: 0..1 do
+        if p >= first_behind & p < engine[e].pending_count then
+          if head.job = engine[e].pending[p] & (KEEP_ANY_PENDING | engine[e].active) then
+            names_pending := true;
+          end;
+        end;
+      end;
+
+      -- a good flit of another job, or the job's own last flit, shows its end
+      may_send := head.lost | (head.job = job & head.index != RING_STEP - 1);
+      end_with_error(e, head.job = job | (head.index != 0 & !names_pending), may_send);
     end;
-    end_with_error(e, engine[e].queue[0].job = job_of(e, engine[e].step)
-      | (engine[e].queue[0].index != 0 & !next_job_flit));
   end;
 
   -- Restart error: the job that was active at a link restart ends
@@ -904,17 +1057,24 @@ ruleset e: Engine do
     engine[e].error_due & engine[e].drain_credits > 0
   ==>
   begin
-    end_with_error(e, false);
+    end_with_error(e, false, true);
   end;
 
-  -- Wait limit: a job that waits with an empty queue after a link restart or a
-  -- flit lost to its type field ends
-  rule "wait limit"
-    engine[e].wait_armed & waiting(e) & engine[e].queue_count = 0
-    & engine[e].drain_credits > 0 & flit_gone(e)
+  -- Restart losses: after the relock, a job within them ends at its check without
+  -- reading a flit, unless its exact flit is at the head
+  rule "restart loss"
+    reached(e) & engine[e].rx = RxUp & waiting(e) & engine[e].drain_credits > 0
+    & !exact_at_head(e)
   ==>
+  var may_send: boolean;
   begin
-    end_with_error(e, false);
+    may_send := true;
+    if engine[e].queue_count > 0 then
+      if engine[e].queue[0].crc_ok & engine[e].queue[0].job != job_of(e, engine[e].step) then
+        may_send := false;
+      end;
+    end;
+    end_with_error(e, false, may_send);
   end;
 
   -- A middle hop that ended a job with an error sends its remaining flits,
@@ -930,6 +1090,7 @@ ruleset e: Engine do
     undefine out.hops;
     out.poisoned := true;
     out.crc_ok := true;
+    out.lost := false;
     undefine out.true_job;
     undefine out.true_index;
     engine[e].tx_credits := engine[e].tx_credits - 1;
@@ -970,7 +1131,7 @@ invariant "credits, link and queue hold exactly C"
     !engine[e].ready_seen | engine[e].tx_wait | !engine[downstream(e)].ready
     | ready_events(e) > 0
     | engine[e].tx_credits + wire[e].count + engine[downstream(e)].queue_count
-      + credit_events(e) + engine[e].leaked = C
+      + credit_events(e) = C
   end;
 
 invariant "a staging set is written only while free"
