@@ -510,6 +510,9 @@ begin
 
     -- take the incoming flit
     if takes_flit then
+      if queue[0].lost then
+        error "lost flit taken";
+      end;
       if queue[0].job != descriptor.job | queue[0].index != issued then
         if queue[0].crc_ok then
           error "flit issued against another job's position";

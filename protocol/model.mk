@@ -183,9 +183,9 @@ $(MODEL_DIR)/counterexample/pipeline_keep_next.m: protocol/issue_pipeline.m prot
 # Open point: flits dropped upstream with no later flit on the link
 $(MODEL_DIR)/counterexample/pipeline_drop_last.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed $(DROP_EDITS) -e 's/^  DROP_BEFORE_LAST: true;/  DROP_BEFORE_LAST: false;/' $< > $@
+	sed $(DROP_EDITS) -e 's/^  DROP_SHOWN: true;/  DROP_SHOWN: false;/' $< > $@
 	$(DROP_CHECKS)
-	grep -q '^  DROP_BEFORE_LAST: false;' $@
+	grep -q '^  DROP_SHOWN: false;' $@
 
 # Ready decided from the registered bus alone
 $(MODEL_DIR)/counterexample/cfg_registered_bus.m: protocol/cfg_handshake.m protocol/model.mk
