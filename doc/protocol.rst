@@ -5,15 +5,16 @@ The credit loop of the ring, the staging and drain set hand-over, the descriptor
 handling of link faults are checked in three Murphi models. The message model holds a ring of engines
 and the messages between them. The pipeline model holds the issue logic of one port cycle by cycle, with
 its queues, counters and the fixed pipeline behind it. The handshake model holds the ``cfg_ready``
-register of one port and the top that offers it accesses. You run all three with ``make model``
-(outside CI), or one of them with ``make model-ring-messages``, ``make model-issue-pipeline`` or
-``make model-cfg-handshake``. The model checker is the Debian package rumur, and its generated C is
-compiled with ``gcc -O2 -mcx16``. A target fails when the checker reports an error, when its summary is
-missing, or when it runs past five minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default).
-The message model and the handshake model pass. The pipeline model finds a deadlock after a lost flit
-and a CRC failure, so ``make model`` fails (see `Open points`_).
+register of one port and the top that offers it accesses.
 
-``make model-counterexample`` runs ten variants, each made from a model by a checked edit, and passes
+You run them with ``make model`` (outside CI), which runs the message model, the pipeline model in two
+configurations and the handshake model. You run one of them with ``make model-ring-messages``,
+``make model-issue-pipeline``, ``make model-issue-pipeline-drops`` or ``make model-cfg-handshake``. The
+model checker is the Debian package rumur, and its generated C is compiled with ``gcc -O2 -mcx16``. A
+target fails when the checker reports an error, when its summary is missing, or when it runs past five
+minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default). Every run of ``make model`` passes.
+
+``make model-counterexample`` runs thirteen variants, each made from a model by a checked edit, and passes
 only when the checker reports the expected error. Output goes to ``build/model/`` unless you set
 ``MODEL_DIR``.
 
@@ -35,10 +36,12 @@ The model holds, per engine:
 * two staging sets, owned by the fill side or the reduction side, streamed in order into a prefetch
   queue of two words
 * the pending descriptors, the active job and its issue count
-* the numbers of the last two jobs that ended with an error, whether it discards their flits, and the
-  number of the job that last completed
-* whether a middle-hop job that ended with an error still sends its remaining flits, whether a link
-  restart has still to end the active job, and whether the wait limit is armed
+* the numbers of the last two jobs that ended with an error with, for each, whether it may still send
+  flits, whether the engine discards their flits, and the number of the job that last completed
+* whether a middle-hop job that ended with an error still sends its remaining flits, and whether a link
+  restart has still to end the active job
+* the header of the last flit that entered the receive queue, and the last flit known to be lost at a
+  link restart
 * the receive queue of C entries and the receive path state (restarting or up) with its ready flag
 * the transmit credit count and the synchronized downstream ready, whether the count waits after a
   transmit reset, whether ready has been seen low since, and whether the downstream engine has still
@@ -48,31 +51,35 @@ The model holds, per engine:
   engine (an ordered channel of credit toggles and ready changes)
 
 Every flit carries its job number, its flit index, the number of engines that have reduced it, a
-poison flag (both scales 0xFF) and its CRC result. A CRC-failed flit keeps its true job and index apart
-from the header that the receiver reads. Every staging word carries its job number, its word index and
-the first-word flag.
+poison flag (both scales 0xFF), its CRC result and whether it is a lost flit. A CRC-failed flit keeps
+its true job and index apart from the header that the receiver reads. Every staging word carries its
+job number, its word index and the first-word flag.
 
 A run holds at most one fault, and it hits engine 0 or its incoming link. The ring is symmetric under
 rotation, so this stands for a fault at any engine. The fault is one of these, in any state:
 
-* a link restart (a lost lock or a receive reset), which empties the queue with no credit toggles, drops
-  the flits still on the link, ends an active middle- or last-hop job with an error and arms the wait
-  limit
+* a lost lock, which empties the queue with no credit toggles, drops the flits still on the link until
+  the relock and counts them, and ends an active middle- or last-hop job with an error
 * a transmit reset, which clears the transmit credit count until ready has been seen low and rising
   again. The downstream engine then loses its lock before the next flit is sent, which stands for the
-  period of zero words.
-* a flit that arrives with a failed CRC, its header read correctly
-* a flit whose type field is hit (``LINK_LOSS``), which the receiver drops as an idle flit. It returns
-  no credit, so the upstream engine runs one credit short until the next link restart, and it arms the
-  wait limit.
+  period of zero words. The flits that left the transmit buffer before the reset arrive ahead of the
+  zero words, and the buffer is empty at the reset.
+* a flit that arrives with a failed CRC, its header read as any job and index
+* a flit whose type field is hit (``LINK_LOSS``), which enters the queue as a lost flit with its header
+  read correctly
 
-The switch ``CRC_HEADER`` adds a fault that the passing run leaves out (see `Open points`_), a
-CRC-failed flit whose header reads as any job and index.
+Restart losses
+~~~~~~~~~~~~~~
 
-Any flit that enters the receive queue disarms the wait limit. The limit fires only once the flit that
-the waiting job expects can no longer come, that is, when the upstream engine has passed it and it is
-not on the link. This stands for 4,096 core cycles outlasting every delay of a flit that is still on its
-way.
+The model ends the jobs that lost flits at a lost lock by the rule of the specification (Link
+restart). Flits come in order, and no flit is lost on the link without entering the queue except at a
+restart. The restart takes the flits in the queue, and the receiver counts the data flits that it drops
+until the relock. Starting from the last flit that entered the queue, the model steps on by one flit
+for each counted flit, in job order by the jobs' lengths, and checks that each step lands on the flit
+that was really dropped. After the relock, each job up to the one that holds the last lost flit ends
+with an error at its check unless exactly its expected flit with a good CRC is at the head. When no
+flit was dropped in flight, only the jobs of the queued flits end, and when the queue was empty as
+well, none does. A job that finds its expected flit issues, and the restart losses are then behind it.
 
 Sizes
 ~~~~~
@@ -94,14 +101,15 @@ Flits a job            1           1 to 65535
 Faults in a run        1           any
 =====================  ==========  ===================================
 
-A job of one flit is never active while it waits for a flit, so the one-flit run cannot show a
-restart that cuts a job after its first flit. Jobs of two flits need C = 3, since a ring step holds at
-most C - 1 flits. ``make model-ring-two-flit`` runs that size with one fault, a link restart of engine 0
-while it runs a middle- or last-hop job. It is left out of ``make model`` because it runs for about ten
-minutes. With every kind of fault at any time, the run at C = 3 explored 83 million states in 20
-minutes without finishing, so the transmit reset, the CRC failure and the lost flit are checked with
-one-flit jobs only. With a restart at any time as the only fault, ``make model-ring-two-flit-any``
-finds a deadlock (see `Open points`_). It runs for about 20 minutes.
+A job of one flit is never active while it waits for a flit, so the one-flit run cannot show a restart
+that cuts a job after its first flit. Jobs of two flits need C = 3, since a ring step holds at most
+C - 1 flits. At that size the only fault is a lost lock of engine 0. ``make model-ring-two-flit`` lets
+it happen only while engine 0 runs a middle- or last-hop job, and ``make model-ring-two-flit-any`` lets
+it happen at any time, so that it can take the flits of a job that has not started and split the last
+job on a link. Both are left out of ``make model`` because they run for longer than five minutes, and
+they have a limit of 20 minutes each (``MODEL_LONG_TIMEOUT``). ``make model-ring-two-flit-any`` does
+not finish within that limit. At 1,200 s it had explored about 53.9 million states, with about a
+million still queued, and found no error, so that configuration is not proved.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -115,6 +123,7 @@ A message that a state does not expect is an error:
 * a staging word for a full prefetch queue, a drain word for a set that the reduction side does not own,
   or a drain word without a reserved slot
 * a drain set handed over with a reserved slot still open
+* a count of flits dropped in flight that reaches another flit than the one dropped
 
 Ownership: a staging set is written only while it is free, and read only while the reduction side owns
 it. A drain set is written only by the reduction side and streamed only by the drain channel.
@@ -128,16 +137,16 @@ Order: drain words of a job must leave in index order, a job must not end early 
 word of a job may follow its last word.
 
 Errors: a job ends with an error only at an engine that lost one of its flits. A flit is lost to an
-engine when its link restart drops it from the queue or the link, when the restart cuts the job while it
-is active, when its type field is hit, or when a CRC-failed flit is discarded or taken in another flit's
-place. A drain word that
-carries poison must belong to a job that an engine ended with an error or that took a CRC-failed flit.
-A discarded flit whose CRC passed must belong to a job that the engine has already ended.
+engine when a restart takes it from the queue or the link, when the restart cuts the job while it is
+active, when its type field is hit, or when a CRC-failed flit is discarded or taken in another flit's
+place. A drain word that carries poison must belong to a job that an engine ended with an error or that
+took a CRC-failed flit. A discarded flit whose CRC passed must belong to a job that the engine has
+already ended.
 
 Credits: while the link is up, no ready change is in flight and the count does not wait after a
 transmit reset, the transmit credits, the flits on the link, the flits in the downstream receive queue
-and the credit toggles on the way back add up to exactly C. A flit lost to its type field counts with
-them until the next reload.
+and the credit toggles on the way back add up to exactly C. A lost flit holds its credit until it leaves
+the queue like any other flit.
 
 Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs,
 its drain sets are empty, and every link, receive queue and return path is empty. No engine may be left
@@ -149,50 +158,50 @@ Results
 =====================================  ======================================  ==========  ===================
 Run                                    Configuration                           States      Result
 =====================================  ======================================  ==========  ===================
-``make model``                         one-flit jobs, one fault                4,818,744   no error, 59 s
-``make model-ring-two-flit``           two-flit jobs, a restart in a job       28,260,000  not finished, see
-                                                                                           below
-``make model-ring-two-flit-any``       two-flit jobs, a restart at any time    65,959,570  deadlock, 1,130 s
-(open point)
-``ring_step_c`` (counterexample)       ring step C, no fault                   1,259,549   deadlock, 20 s
-``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     4,246,347   deadlock, 50 s
+``make model-ring-messages``           one-flit jobs, one fault                5,299,416   no error, 85 s
+``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     50,882,048  no error, 1,157 s
+``make model-ring-two-flit-any``       two-flit jobs, a lost lock at any time  53,940,000  time-out, 1,200 s
+``ring_step_c`` (counterexample)       ring step C, no fault                   1,371,370   deadlock, 23 s
+``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     1,459,065   deadlock, 20 s
                                        error
-``ring_no_wait_limit``                 a restart arms no wait limit            3,795,988   deadlock, 41 s
-(counterexample)
-``ring_loss_no_wait``                  a lost flit arms no wait limit          4,629,715   deadlock, 52 s
-(counterexample)
-``ring_crc_header`` (open point)       a CRC failure may hit the header        4,944,629   deadlock, 54 s
+``ring_no_count`` (counterexample)     the flits dropped before the relock     1,354,446   deadlock, 18 s
+                                       are not counted
+``ring_no_queue_reach``                the jobs of the queued flits do not     4,152,772   deadlock, 66 s
+(counterexample)                       end at a restart
+``ring_crc_done_discarded``            a CRC-failed flit that names the        5,286,557   deadlock, 82 s
+(counterexample)                       completed job is discarded
+``ring_tx_drop`` (open point)          a transmit reset drops the flits in     3,497,858   deadlock, 52 s
+                                       the transmit buffer
 =====================================  ======================================  ==========  ===================
 
-All runs used four threads, on a machine shared with other work, so the times are rough and the count
+All runs used three threads on a machine shared with other work, so the times are rough, and the count
 of states explored before an error varies a little from run to run. The times are the checker's own.
-Generating and compiling the C adds about 40 s to each, and the two-flit run with a restart at any time
-took 19.5 minutes in all with 8.4 GB resident. The run of ``make model-ring-two-flit`` on the present
-model was stopped by the out-of-memory killer of the shared machine after 524 s, with no error found,
-so that configuration is not proved for the present rules.
+Generating and compiling the C adds about 40 s to each. The two-flit run with a restart in a job
+finishes close to its limit.
 
-The ``ring_step_c`` trace is 48 rules long. It ends with every engine at its middle hop, its transmit
-credits at 0 and its downstream receive queue full (two flits), so no engine can issue and no credit
-can return.
+The ``ring_step_c`` trace ends with every engine at its middle hop, its transmit credits at 0 and its
+downstream receive queue full (two flits), so no engine can issue and no credit can return.
 
-The ``ring_no_rest`` trace (56 rules) starts with a link restart of engine 0, which drops the flits of
-its middle-hop job 2 and its last-hop job 1 as they arrive. The wait limit ends both jobs. The
-middle-hop job sends nothing more, so engine 1 waits for ever on job 2. The ``ring_no_wait_limit``
-trace (53 rules) starts with a transmit reset of engine 0. Engine 1 then loses its lock while the flits
-of its middle-hop and last-hop jobs are on the link, and waits for ever on its middle-hop job, because
-no later job comes on its link.
+The ``ring_no_rest`` and ``ring_no_count`` traces start alike. Engine 0 resets its transmit side while
+its first ready rise is still on the way, and engine 1 loses its lock at once. Engine 0 then takes that
+rise and sends the flits of jobs 0 and 2, which reach engine 1 before its relock and are dropped. In
+the ``ring_no_rest`` trace engine 1 counts them, so the restart losses end its middle-hop job 0 and its
+last-hop job 2 with an error. Job 0 sends nothing more, and engine 2 waits for ever on it. In the
+``ring_no_count`` trace nothing counts the dropped flits, and engine 1 waits for ever on job 0. A
+receive reset of engine 1 behaves the same way, because the receiver in reset counts nothing (see `Open
+points`_).
 
-The ``ring_loss_no_wait`` trace (54 rules) loses the one flit of job 1, the last job on the link into
-engine 0, to its type field. In the ``ring_crc_header`` trace (56 rules) the same flit fails its CRC
-and its header names job 2, which engine 0 has just completed, so it is discarded while job 1's
-descriptor is pending. In both, engine 0 then waits for ever on job 1.
+In the ``ring_no_queue_reach`` trace engine 0 loses its lock while its queue holds the flits of its
+middle-hop job 2 and its last-hop job 1, neither of which has started. No later flit comes on its link,
+so it waits for ever on job 2.
 
-The ``model-ring-two-flit-any`` trace is 95 rules long. Engine 0 restarts while it runs its first-hop
-job. The restart drops both flits of its middle-hop job 2 and the first flit of its last-hop job 1,
-which is the last job on its link, and both descriptors are pending. The second flit of job 1 then
-enters the queue, which disarms the wait limit. It fails the check of job 2, which has not started,
-so the flit is discarded, because it is kept for the next pending job only while the errored job is
-active. Job 2 ends with an error and sends its rest, and job 1 then waits with an empty queue for ever.
+In the ``ring_crc_done_discarded`` trace the one flit of job 1, the last job on the link into engine 0,
+fails its CRC and its header names job 2, which engine 0 has just completed. The flit is discarded while
+job 1's descriptor is pending, and engine 0 waits for ever on job 1.
+
+In the ``ring_tx_drop`` trace the transmit reset of engine 0 drops the two flits in its transmit buffer,
+which are the last on the link into engine 1. Engine 1 loses its lock with an empty queue and counts no
+flit, so it waits for ever on the jobs of those flits.
 
 Decisions
 ---------
@@ -206,17 +215,16 @@ Writing and running the model settled the following rules, which the RTL and the
    the limit.
 
 2. An rx reset must last until the upstream engine has seen ready fall and every flit that it issued
-   before then has arrived (and been dropped). The first run of the model broke this: an engine raised
-   ready, was reset, and left reset before its upstream had seen either change. The upstream then took
-   the first rise (credits C), issued one flit, took the fall, and took the second rise, reloading C credits
-   while its flit was still on the link. That is C + 1 flits against C queue entries. The minimum rx reset
-   length of 32 rx cycles (48 ns) must therefore be checked against the upstream flush. The fault is
-   closed by two rules together. The upstream engine drops every flit that reaches its transmit buffer
-   while its synchronized downstream ready is 0, and gives back the flit's credit and slot. The minimum
-   receive reset of 32 receive cycles (48 ns) is longer than the upstream pipeline flush (15 core
-   cycles, about 10.6 ns) plus the draining of its 8-flit transmit buffer (about 24 ns at line rate), so
-   every flit that left the upstream engine before the restart arrives during the reset and is dropped.
-   The pipeline model checks the upstream half of this rule (see `Pipeline model`_).
+   before then has arrived (and been dropped). Otherwise an engine can raise ready, be reset and leave
+   reset before its upstream has seen either change. The upstream then takes the first rise (credits
+   C), issues one flit, takes the fall, and takes the second rise, reloading C credits while its flit
+   is still on the link, so C + 1 flits meet C queue entries. Two rules together prevent this. The
+   upstream engine drops every flit that reaches its transmit buffer while its synchronized downstream
+   ready is 0, and gives back the flit's credit and slot. The minimum receive reset of 32 receive cycles
+   (48 ns) is longer than the upstream pipeline flush (15 core cycles, about 10.6 ns) plus the draining
+   of its 8-flit transmit buffer (about 24 ns at line rate), so every flit that left the upstream engine
+   before the restart arrives during the reset and is dropped. The pipeline model checks the upstream
+   half of this rule (see `Pipeline model`_).
 
 3. A credit toggle that reaches the upstream engine while its synchronized ready is 0 is ignored. The
    reload to C on the next rising edge of ready replaces it. A lost lock restarts the link in the same
@@ -234,61 +242,73 @@ Writing and running the model settled the following rules, which the RTL and the
    A descriptor written after its staging packet can deadlock the fill channel: the packet waits for a
    free set, the set frees only when its words are read, and the first flit needs the descriptor.
 
-6. On a sequence error the head flit that failed the check is discarded if it carries the errored
-   job's number. A head flit of another job stays at the head for the next job's check if its index is
-   0, or if the errored job was active and the flit names the next pending descriptor's job. That job's
-   check then fails on the flit and discards it as its own. Any other flit from the middle of a job is
-   discarded. The numbers of the last two jobs that ended with an error are
-   held. After the error, every head flit that names a held job is discarded with its credit returned,
-   whether its CRC passed or failed, in any cycle and at any hop (also while a first-hop job runs), until
-   a flit whose CRC passed and that names no held job reaches the head. A head flit that names the job
-   that last completed is discarded in the same way while a next descriptor is pending. The flit that
-   the next pending descriptor expects (its job number, index 0) is never discarded, so a job number can
-   be reused at once. A CRC-failed head flit that is not discarded is taken as the expected index of the
-   job that it meets. If the mismatching flit were always discarded, an upstream engine that ended a job
-   early would make the first flit of its next job fail on this engine too. Keeping a flit from the
-   middle of the next pending job lets that job see the loss of its first flit when no later flit
-   would show it, because the kept flit has already disarmed the wait limit. This covers only an
-   errored job that was active (see `Open points`_).
+6. On a sequence error the head flit that failed the check is discarded, with its credit returned, if
+   it names the job whose check failed. It stays at the head if its index is 0, or if it names the job
+   of any pending descriptor behind the failing job, whether or not the failing job had started. Each
+   such job's check then fails on it in turn, and it is discarded as the flit of the job that it names.
+   Any other flit from the middle of a job is discarded. If the mismatching flit were always
+   discarded, an upstream engine that ended a job early would make the first flit of its next job fail
+   on this engine too. Keeping a flit from the middle of a pending job lets that job see the loss of
+   its first flit when no later flit would show it (the ``pipeline_keep_next`` run).
+
+   The numbers of the last two jobs that ended with an error are held, and so is the number of the job
+   that last completed. A head flit that names a held errored job is discarded with its credit returned,
+   in any cycle and at any hop (also while a first-hop job runs), always if its CRC passed, and if its
+   CRC failed or it is a lost flit only while that job may still send flits. A job may still send flits
+   unless the flit that ended it, or a later discarded flit naming it, had a good CRC and carried the
+   job's last index, or it ended on a good flit of another job, or the restart losses took its last
+   flit. A head flit with a good CRC that names the completed job is discarded while a descriptor is
+   pending. A CRC-failed flit that names it is taken as the expected flit of the job that meets it,
+   because its header cannot be trusted (the ``ring_crc_done_discarded`` run). The numbers are held
+   until a flit with a good CRC that names none of them reaches the head. The flit that the next
+   pending descriptor expects (its job number, index 0, good CRC) is never discarded, so a job number
+   can be reused at once. A CRC-failed head flit that is not discarded is taken as the expected index
+   of the job that it meets.
 
 7. ``rx_credit[0]`` toggles at most once every two core cycles, so that discards of several flits in a
    row are not lost in the upstream synchronizer. The model counts every toggle and assumes none is
    lost.
 
-8. A middle-hop job that ends with an error (a sequence mismatch, a link restart or the wait limit)
-   still sends its remaining flits downstream, from the index that did not issue to the last, with both
+8. A middle-hop job that ends with an error (a sequence mismatch, a lost flit or a link restart) still
+   sends its remaining flits downstream, from the index that did not issue to the last, with both
    scales 0xFF. Each takes a transmit credit and needs downstream ready, and the next job starts only
    after the last of them. The downstream engine then completes the job, and the poison reaches the last
    hop as NaN. A last-hop job that ends with an error sends nothing. Without this rule the downstream
    engine waits for a flit that never comes (the ``ring_no_rest`` run).
 
-9. A link restart arms a wait limit of 4,096 core cycles, and so does a dropped flit that is not all
-   zeros (a data flit whose type field the link corrupted). A dropped idle flit is all zeros and arms
-   nothing. The limit lasts until the next data flit enters the receive queue. A middle- or last-hop job
-   that waits that long for its next flit with an empty queue ends with an error as on a mismatch, and
-   the limit applies to each job that waits in turn. This ends a job whose flits were lost when no later
-   job follows on the link (the ``ring_no_wait_limit`` and ``ring_loss_no_wait`` runs). A flit dropped
-   for its type field returns no credit, so the upstream engine runs one credit short until the next
-   link restart.
+9. Every flit that is not all zeros enters the receive queue. A flit whose type field is not 1 enters
+   as a lost flit, fails its CRC and is never taken. At the head it fails the check of the middle- or
+   last-hop job that meets it as a good flit that is not the expected one does, and decision 6 applies
+   to it by its header. It returns its credit when it leaves the queue, so a bit error in the type field
+   costs the job that it hits and no credit (the ``pipeline_lost_dropped`` run). A lost flit is the last
+   that has arrived when it is seen, so a job that loses a flit always meets it.
+
+10. A link restart ends the jobs that lost flits to it by the rule in `Restart losses`_, after the
+    relock. The receiver counts the data flits that it drops after a lost lock, on lane 0, as every
+    flit slot whose first word is not zero. Without the count, a restart that takes the flits of the
+    last jobs on a link while they are on the wire leaves those jobs waiting (the ``ring_no_count``
+    run), and without the jobs of the queued flits a restart that takes them from the queue does the
+    same (the ``ring_no_queue_reach`` run). Nothing bounds the time an upstream engine may take to send
+    a job's flits, so a job that lost no flit never ends with an error because of a restart, however
+    late its flits come.
 
 Open points
 -----------
 
-* A CRC-failed flit whose job number is hit may name the job that last completed, or a held job, and
-  is then discarded (``CRC_HEADER``). It arms no wait limit, so it leaves its job waiting if that is the
-  last job that the link carries. If a later job follows on the link, its first flit ends the waiting
-  job with a sequence error. If none follows, only a core reset ends it. The passing run leaves this
-  fault out, and ``make model-counterexample`` shows it.
-* A flit that enters the queue after a loss disarms the wait limit even when its CRC failed, and it is
-  then taken in place of the lost flit. When this happens to the last job on a link, the job waits for a
-  flit that has already come, and only a core reset ends it. The pipeline model finds this with a lost
-  flit and a CRC failure in one run (see `Pipeline model`_), so ``make model`` fails. The message model
-  holds one fault a run and cannot show it.
-* A restart that takes every flit of a middle- or last-hop job that has not started, and the first flit
-  of the last job on the link behind it, leaves the last job waiting (the ``model-ring-two-flit-any``
-  trace). Its second flit disarms the wait limit and fails the check of the job before it, which has
-  not started, so the flit is discarded although its job is pending. Only a core reset then ends
-  the last job.
+* Flits that the upstream engine drops at its own transmit or core reset (``TX_DROPPED``) never reach
+  the link, and the flits on the link during this port's own receive reset are dropped while the
+  receiver cannot count them. A job that lost only such flits and was not active at the restart ends
+  when a later flit on the link shows the loss. If no later flit comes, it waits until a core reset (the
+  ``ring_tx_drop`` and ``pipeline_drop_last`` runs, and the ``ring_no_count`` run for the receive
+  reset). The later flit shows the loss only if its job's descriptor is pending when it reaches the
+  head, and only if its CRC passed. A CRC-failed flit is taken in the place of the first dropped flit,
+  and the job then waits for a flit that has already been dropped. The passing run with these drops
+  (``make model-issue-pipeline-drops``) therefore writes the descriptor of the job of the next flit
+  before the drop and has no CRC failure.
+* A CRC failure that hits the job number of a flit that follows a loss can make the flit name a held
+  errored job that may still send flits, and the flit is then discarded. If it was the flit of the last
+  job on the link, that job waits until a core reset. The message model has one fault a run and the
+  pipeline model reads the header of a CRC-failed flit correctly, so neither shows this.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
@@ -297,8 +317,8 @@ Open points
   (its effect on the links is a receive restart and a transmit reset, but the engine's own jobs are
   lost), the transmit buffer slots, the issue pipeline latency, staging latency, lane deskew, framing
   and alignment errors (a lost lock is the model's restart), the error counters, the reuse of a job
-  number (every job of a run has its own) and a wait limit that fires while the awaited flit is still
-  on its way. The pipeline model covers the transmit buffer slots and the pipeline latency for one port.
+  number (every job of a run has its own) and a restart that follows a CRC failure. The pipeline model
+  covers the transmit buffer slots and the pipeline latency for one port.
 
 Pipeline model
 --------------
@@ -310,12 +330,13 @@ the drain output. Every other rule is the environment, which fires in any order 
 
 The model holds:
 
-* the receive queue of C entries, each with the flit's job number, flit index and CRC result
+* the receive queue of C entries, each with the flit's job number, flit index, CRC result and whether
+  it is a lost flit
 * the prefetch queue of staging words, each with its job number, word index and first-word flag
 * the two pending descriptors (job number and hop), the active descriptor and its issue count
-* the numbers of the last two jobs that ended with an error, whether it discards their flits, the
-  number of the job that last completed, and the job whose remaining flits it still sends
-* whether the wait limit is armed and whether it has run out
+* the numbers of the last two jobs that ended with an error with, for each, whether it may still send
+  flits, whether it discards their flits, the number of the job that last completed, and the job whose
+  remaining flits it still sends
 * the tx credits, the free transmit buffer slots and the drain credits held
 * the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
   transmitted, whether it is the job's last), a remaining flit of a job that ended with an error, or
@@ -325,15 +346,18 @@ The model holds:
   the downstream engine has still to lose its lock
 
 The environment writes descriptors in job order, returns staging words in order, delivers upstream
-flits against rx credits, grants drain credits, reads the
-transmit buffer, returns tx credits, resets the transmit side once and drops downstream ready once. After
-the tx reset the downstream engine loses its lock (ready falls and its queue is emptied) before the
-transmit side sends another flit, which stands for the zero alignment period. An upstream flit may
-fail its CRC or be lost to its type field. A lost flit takes its rx credit for good and arms the wait
-limit, and every flit that enters the queue disarms it. The limit runs out only once the upstream stream
-has passed the flit that the waiting job expects, as in the message model. Three
-jobs of two flits run in each start state, and the 27 start states give every order of first, middle
-and last hops. The upstream stream carries the flits of the middle-hop and last-hop jobs only.
+flits against rx credits, grants drain credits, reads the transmit buffer, returns tx credits and resets
+the transmit side once. After the tx reset the downstream engine loses its lock (ready falls and its
+queue is emptied) before the transmit side sends another flit, which stands for the zero alignment
+period. An upstream flit may fail its CRC or enter the queue as a lost flit. Three jobs of two flits run
+in each start state, and the 27 start states give every order of first, middle and last hops. The
+upstream stream carries the flits of the middle-hop and last-hop jobs only.
+
+``make model-issue-pipeline-drops`` runs a copy with ``UNSEEN_DROPS`` set to 1 and ``CRC_FAULTS`` set
+to 0. In it the upstream engine may drop a run of one to three consecutive flits that this port never
+sees. A later flit always follows the run, and its job's descriptor is written already (see `Open
+points`_). The port's own restart is left out of this run, so it shows how the later flit ends the jobs
+that lost flits.
 
 Sizes
 ~~~~~
@@ -353,11 +377,13 @@ Flits a job                    2             1 to 65535
 Lost flits a run               at most 1     any
 CRC failures a run             at most 1     any
 tx resets a run                at most 1     any
-Ready drops a run              at most 1     any
+Runs of unseen drops           0 (1 in the   any
+                               drops run)
 =============================  ============  ===================================
 
 One staging word and one drain credit stand for the four of each that a flit takes, because the port
-takes and gives them four at a time.
+takes and gives them four at a time. A drop of downstream ready on its own is left out, because the
+state space then grows past five minutes. The tx reset still drops ready once.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -371,14 +397,14 @@ Ownership and conservation, as invariants in every state:
 * while the count waits after a tx reset it is 0, and ready rises only after it has been seen low
 * the drain credit pool at the top, the credits held by the port, the drain words in the pipeline and
   the drain words at the top add up to the pool size
-* the rx credits held upstream, the receive queue and the credit of a lost flit add up to C
+* the rx credits held upstream and the receive queue add up to C
 * an idle descriptor, discard number or pipeline stage holds no value
 
 Data, at every issue: the staging word at the head of the prefetch queue carries the active job and
 its issue count, the first-word flag is set exactly on the job's first word, the descriptor activated
 by that word is the one written for its job, and a head flit whose CRC passed carries the same job and
-index. A CRC-failed flit is taken at the expected index, and when it really belongs elsewhere both jobs
-are marked as damaged.
+index. A lost flit is never taken. A CRC-failed flit is taken at the expected index, and when it really
+belongs elsewhere both jobs are marked as damaged.
 
 Order: drain words leave in job order and in index order within a job, a job ends with the drain word
 of its last flit or with one error word, and the transmit buffer sends flits in issue order (with gaps
@@ -392,60 +418,55 @@ because both are reserved at issue. Otherwise the model stops with "issued flit 
 
 Progress: the checker runs with stuttering deadlock detection, because an idle core cycle repeats the
 state. A state from which every rule leads back to the same state is an error unless every job has
-ended. Apart from
-idle cycles, every rule uses up a bounded supply, so every run ends in such a state and the check
-amounts to deadlock freedom under any fair environment.
-A rumur liveness property was tried first. The state space was explored in 109 s, but the liveness
-proof did not finish within the five-minute limit (about 10.7 million of 13.5 million states still
-open), so it was replaced by this check.
+ended. Apart from idle cycles, every rule uses up a bounded supply, so every run ends in such a state
+and the check amounts to deadlock freedom under any fair environment. A rumur liveness property does
+not finish within the five-minute limit at this size, so the model uses this check instead.
 
 Results
 ~~~~~~~
 
-=================================  ====================================  ==========  ===========================
-Run                                Configuration                         States      Result
-=================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``      as above                              7,890,332   deadlock, 34 s (open point)
-(as above, ``CRC_FAULTS`` 0)       a lost flit, no CRC failure           12,998,377  no error, 63 s
-``early_ready`` (counterexample)   ready rises before the flush          43,225      tx credit conservation
-                                                                                     fails, under 1 s
-``pipeline_loss_no_wait``          a lost flit arms no wait limit        5,136,398   deadlock, 21 s
-(counterexample)
-``pipeline_no_rest``               a middle-hop job that ends with an    6,282,610   too few flits sent, 31 s
-(counterexample)                   error sends nothing more, no CRC
-                                   failure
-``no_restore`` (bad input)         dropped flits give back no slot or    133,753     slot conservation fails,
-                                   credit                                            ``make`` exits 2
-=================================  ====================================  ==========  ===========================
+====================================  ====================================  ==========  ===========================
+Run                                   Configuration                         States      Result
+====================================  ====================================  ==========  ===========================
+``make model-issue-pipeline``         as above                              16,625,286  no error, 107 s
+``make model-issue-pipeline-drops``   unseen drops, no CRC failure          22,438,760  no error, 144 s
+``early_ready`` (counterexample)      ready rises before the flush          44,251      tx credit conservation
+                                                                                        fails, under 1 s
+``pipeline_no_rest``                  a middle-hop job that ends with an    4,163,412   too few flits sent, 27 s
+(counterexample)                      error sends nothing more
+``pipeline_lost_dropped``             a lost flit is dropped at the queue   36          rx credit conservation
+(counterexample)                      input and returns no credit                       fails, under 1 s
+``pipeline_keep_next``                unseen drops, a flit kept only for    4,280,847   deadlock, 24 s
+(counterexample)                      the next descriptor of an active job
+``pipeline_drop_last`` (open point)   unseen drops with no later flit       216,791     deadlock, 1 s
+``no_restore`` (bad input)            dropped flits give back no slot or    55,306      slot conservation fails,
+                                      credit                                            ``make`` exits 2
+====================================  ====================================  ==========  ===========================
 
-All runs used four threads, so the count of states explored before an error varies a little from run
-to run. You run the bad input with
+All runs used three threads. You run the bad input with
 ``make model-issue-pipeline PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy
-with ``RESTORE_DROPPED`` set to false. The row with ``CRC_FAULTS`` set to 0 was run on a copy of the
-model and has no target.
+with ``RESTORE_DROPPED`` set to false.
 
-The ``make model-issue-pipeline`` trace is 21 rules long. It runs a middle-hop job followed by two
-first-hop jobs. Flit 0 of the middle-hop job is lost to its type field, which arms the wait limit, and
-flit 1 arrives with a failed CRC, which disarms it. The job takes flit 1 as its flit 0 and then waits
-with an empty queue for a flit that the upstream engine has already sent, and the first-hop jobs behind
-it never start.
+The ``early_ready`` trace is eight rules long. A first-hop flit issues, a tx reset drops ready while
+the flit is in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached
+the transmit buffer. The flit then counts against C on top of the reloaded credits. This is the
+upstream half of the reset fault that the message model found, and it is why the downstream reset must
+outlast the flush.
 
-The ``early_ready`` trace is seven rules long. A first-hop flit issues, ready falls while the flit is
-in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached the transmit
-buffer. The flit then counts against C on top of the reloaded credits. This is the upstream half of the
-reset fault that the message model found, and it is why the downstream reset must outlast the flush.
+The ``pipeline_no_rest`` trace (33 rules) runs a middle-hop job between two first-hop jobs. Its flit 0
+arrives as a lost flit and fails its check, and the job ends with an error having brought none of its
+two flits to the transmit buffer.
 
-The ``pipeline_loss_no_wait`` trace (21 rules) runs the same jobs. Flit 0 of the middle-hop job fails
-its CRC and flit 1 is lost, and the job waits for ever on flit 1.
+In the ``pipeline_lost_dropped`` trace (one rule) the lost flit takes its rx credit and never enters the
+queue, so the credit is gone at once.
 
-The ``pipeline_no_rest`` trace (34 rules) runs a middle-hop job between two first-hop jobs. Its first
-flit is lost, its second fails the sequence check, and the job ends with an error having brought none of
-its two flits to the transmit buffer.
+The ``pipeline_keep_next`` trace (20 rules) runs last-hop job 0 and middle-hop job 1, both pending. The
+upstream engine drops flits 0 and 1 of job 0 and flit 0 of job 1, and flit 1 of job 1 arrives. Job 0
+has not started, so its failed check discards the flit, and job 1 then waits for ever.
 
-A CRC-failed flit taken out of place damages the job that owns it as well as the job that takes it.
-For example, when job 0 (last hop) loses its second flit and the first flit of job 1 fails its CRC, job
-0 takes that flit as its missing one, and the second flit of job 1 then fails the sequence check of
-job 1.
+In the ``pipeline_drop_last`` trace (10 rules) the upstream engine drops both flits of middle-hop job 0,
+the only job on the link. No later flit comes, so job 0 waits for ever and the two first-hop jobs
+behind it never start.
 
 Decisions
 ~~~~~~~~~
@@ -467,12 +488,10 @@ These rules were settled for the issue logic, in addition to those of the messag
    receive reset.
 4. On a sequence error the job ends with an error, and its remaining staging words are discarded up to
    the next first-word flag. The discards follow decision 6 of the message model. The two held job
-   numbers and the number of the job that last completed are kept apart from the active job, and a
-   first-hop issue does not end the discarding.
-5. A CRC-failed flit that names a held job while the port discards, or the job that last completed
-   while a next descriptor is pending, is discarded like a good one. Any other CRC-failed flit keeps its
-   position and is taken as the expected index of the job that it meets. It does not end the
-   discarding.
+   numbers, with whether each may still send flits, and the number of the job that last completed are
+   kept apart from the active job, and a first-hop issue does not end the discarding.
+5. A lost flit at the head fails the check of the middle- or last-hop job that meets it, in the same
+   cycle as a mismatching good flit would, and is discarded or kept by its header. It is never taken.
 6. The error drain word takes one drain credit and goes through the same fixed pipeline as the drain
    words of the job's issued flits, so the drain output stays in order. A sequence error waits for that
    credit as an issue would.
@@ -480,10 +499,9 @@ These rules were settled for the issue logic, in addition to those of the messag
    drop at the end of the pipeline can be used from the next cycle on.
 8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
    same cycle. No flit issues in that cycle.
-9. A job whose last flits never arrive ends with an error when the next flit of another job arrives, at
-   a link restart of its own engine while it is active, or at the wait limit after a restart or a flit
-   lost to its type field. The error at the wait limit goes through the same path as a sequence error,
-   with an empty queue and so no flit to discard.
+9. A job whose flits never arrive ends with an error when a later flit (another job's, or a lost
+   flit) reaches the head, or at a link restart by the restart losses. The error without a flit at the
+   restart goes through the same path as a sequence error, with no flit to discard.
 10. The remaining flits of a middle-hop job that ended with an error issue at most one a cycle, each
     with a transmit credit, a transmit slot and downstream ready, and go through the same pipeline as
     issued flits, so the transmit buffer keeps job order. They take no staging word or drain credit and
@@ -493,13 +511,14 @@ These rules were settled for the issue logic, in addition to those of the messag
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The pipeline model leaves out the core reset, the link restart of its own port, the job that it ends
-and the wait limit that it arms (the message model has them), the CRC-failed flit whose header is hit, the issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
-pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
-synchronizers (the message model keeps their order). Staging requests and their latency, the
-requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
-user header are not modelled. Every job has two flits, and a run has at most one lost flit, one CRC
-failure, one tx reset and one drop of ready.
+The pipeline model leaves out the core reset, the link restart of its own port and the jobs that it
+ends (the message model has them), a drop of downstream ready other than the one at the tx reset, the
+CRC-failed flit whose header is hit, the issue enable bit, configuration reads, the header FIFO, the
+four groups of a flit, and the real pipeline depth. Ready, credit toggles and the transmit read pointer
+act at once, without their synchronizers (the message model keeps their order). Staging requests and
+their latency, the requested-word limit of the prefetch queue, alignment words, the counters, the data
+values, seeds and user header are not modelled. Every job has two flits, and a run has at most one lost
+flit, one CRC failure, one tx reset and, in the drops run, one run of unseen drops.
 
 Handshake model
 ---------------
@@ -590,38 +609,50 @@ Case                     Stimulus                                   Expected out
                                                                     tx credits are 0 until ready has been
                                                                     low and rises, and a period of zero
                                                                     words precedes the alignment word.
-``seq_error_next_job``   Middle-hop job of 2 flits whose second     The job ends with one drain word with
-                         flit is lost to a corrupted type field,    drain_end and drain_error, SEQ_ERRORS
-                         number with its descriptor and staging.    is 1, the port transmits flit 1 of the
-                                                                    job with scales 0xFF and elements 0x7F
-                                                                    (not counted in FLITS_ISSUED), and the
-                                                                    next job completes with its own first
-                                                                    flit.
-``lost_last_flit``       As above, with no job after it.            The job ends as above after 4,096 core
-                                                                    cycles with an empty queue. The
-                                                                    upstream STATUS shows at most 11 tx
-                                                                    credits until the next link restart.
-``crc_next_to_loss``     Lose the last flit of a job and fail the   The CRC-failed flit is taken as the
-                         CRC of the next job's first flit.          missing flit (scales 0xFF), and the
-                                                                    next job ends with a sequence error.
+``seq_error_next_job``   A middle-hop job of 2 flits whose second   The lost flit fails the job's check and
+                         flit arrives with its type field hit,      is discarded with its credit. The job
+                         followed by the next job.                  ends with one drain word with drain_end
+                                                                    and drain_error, SEQ_ERRORS and
+                                                                    CRC_ERRORS are 1, the port transmits
+                                                                    flit 1 of the job with scales 0xFF and
+                                                                    elements 0x7F (not counted in
+                                                                    FLITS_ISSUED), and the next job
+                                                                    completes with its own first flit.
+``crc_next_to_loss``     Hit the type field of the last flit of a   The lost flit ends the job with an error.
+                         job and fail the CRC of the next job's     The CRC-failed flit is taken as the next
+                         first flit.                                job's flit 0 (scales 0xFF), and that job
+                                                                    completes with NaN.
+``lost_then_crc``        The last job A, middle hop, 3 flits. A#0   A#0 issues, the lost A#1 fails A's check,
+                         is intact, A#1 has its type field hit and  and A#2 is discarded. SEQ_ERRORS is 1,
+                         A#2 fails its CRC.                         CRC_ERRORS is 2, and every credit
+                                                                    returns.
+``crc_names_done``       Job 4, middle hop, 1 flit, completes. Job  Job 5 takes the flit with scales 255 and
+                         5, middle hop, 1 flit, the last on the     completes (JOBS_DONE 2, no error drain
+                         link, gets its flit with bit 8 flipped,    word, CRC_ERRORS 1), and its residuals
+                         so that its CRC fails and it names job 4.  are 0x7FC0.
+``type_loss_credits``    Twelve middle-hop jobs of 3 flits whose    Every credit returns, exactly the twelve
+                         flit 1 has its type turned into 3, 5 or    hit jobs end with an error (SEQ_ERRORS
+                         9, each followed by a clean job of 1       12), and the clean jobs complete.
+                         flit, then a clean job of 2 flits.
 ``restart_last_job``     Loop the four ports into a ring. Break     The restarted port ends the job with
                          the lock of a middle-hop port while it     drain_error (SEQ_ERRORS 1) and sends
                          runs the last job on its link, after that  its remaining flits with scales 0xFF.
-                         job's first flit has issued.
-                                                                    The ports downstream complete the job
+                         job's first flit has issued.               The ports downstream complete the job
                                                                     with no error, the last hop drains NaN
                                                                     for those flits, and every port
                                                                     finishes its jobs.
-``restart_split_job``    Loop the four ports into a ring with jobs  The middle-hop job ends with a sequence
-                         of 2 flits. Break the lock of a port       error on flit 1 of the last job and
-                         while it runs its first-hop job, so that   discards it. The last job waits with an
-                         both flits of its middle-hop job and flit  empty queue until a core reset (open
-                         0 of the last job on its link are          point).
-                         dropped, with both descriptors pending.
-``loss_then_crc``        Lose flit 0 of a middle-hop job of 2       The job takes flit 1 as flit 0 (scales
-                         flits, the last on its link, to a          0xFF) and stays active (STATUS [2]) until
-                         corrupted type field, and fail the CRC     a core reset (open point).
-                         of its flit 1.
+``restart_queued``       Middle-hop jobs P and J of 2 flits are     P and J both end with an error (two
+                         staged with issue disabled. P#0, P#1 and   error drain words, JOBS_DONE 2,
+                         J#0 wait in the queue when an alignment    SEQ_ERRORS 2) and each sends 2 flits
+                         word breaks on every lane. J#1 comes       with scales 0xFF. J#1 returns its credit,
+                         after the relock, and issue is then        and STATUS shows no descriptor pending.
+                         enabled. Run it on every port of the top
+                         too.
+``restart_idle``         Break the lock on an idle link with no     M completes with no error (SEQ_ERRORS 0).
+                         job pending. Stage a middle-hop job M of
+                         2 flits 1 us after the relock and send
+                         its flits 5 us later. Run it on every
+                         port of the top too.
 ``cfg_offer_pattern``    With four descriptors pending, offer a     The write is taken at its first offer
                          ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
                          then let a job start. Repeat with a read.  ready stays 1 until then. The read is
