@@ -516,6 +516,66 @@ fix of each step.
      - 1,819; 3 loops
      - 68,455
      - 018
+   * - partition, restart losses counted in the cycle of the decision (commit 76d20ed, not kept)
+     - ``rse_port``
+     - final
+     - -447.13 (ECO stage), from the receive queue's head pointer to the lost-flit count
+     - -224,266
+     - +1.73
+     - none
+     - 0
+     - 117,960
+     - 019
+   * - partition, restart losses a cycle behind the decision (commit a45810b)
+     - ``rse_port``
+     - final
+     - +12.99 (final stage)
+     - 0
+     - +10.03
+     - none
+     - 0
+     - 120,868
+     - 019
+   * - top on that partition (commit a45810b)
+     - ``rse_top``
+     - final
+     - -89.70 (final stage), -83.34 (global route stage)
+     - -43,448
+     - +2.84 (mode func); -62.20 in mode shift (shift stage)
+     - 21 edges after the first pass
+     - 9,652 after the patch stage (the router stopped after 6 rounds at 11,809); 3 loops
+     - 68,467
+     - 019
+   * - partition, M4 and M6 kept free in a 10 um band along the north edge (not kept)
+     - ``rse_port``
+     - detailed route
+     - -17.59 (global route stage)
+     - not read
+     - not read
+     - none
+     - 18,140 after 5 rounds, 17,385 of them in the band
+     - 120,868
+     - 019
+   * - partition, M6 alone kept free in that band (not kept)
+     - ``rse_port``
+     - final
+     - +9.71 (final stage)
+     - 0
+     - +10.00
+     - none
+     - 0
+     - 120,868
+     - 019
+   * - top on the partition with the M6 band (not kept)
+     - ``rse_top``
+     - detailed route
+     - -611.81 (global route stage), with a clock tree of 977.8 ps and depth 30
+     - -521,089
+     - -29.27 (global route stage)
+     - 200 edges in the last pass, 21 left
+     - 67,243 when the router stopped after 8 rounds
+     - 68,410
+     - 019
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -545,6 +605,11 @@ fix of each step.
      - 0.971
      - 19
      - 018
+   * - lost flits and restart losses, no wait limit
+     - 20.63
+     - 0.971
+     - 19
+     - 019
 
 RTL freeze
 ----------
@@ -555,4 +620,6 @@ record. The changes of record 016 (commits 552bef9, a450b89, 9498a4e, 8e6adaf, 3
 0b7309e, 790940e and 6b362e9) each have a bench phase or check that failed before them and passes
 after them, listed in that record. The changes of record 018 (commits 555566a and 23bc575) each have a bench phase or
 check that failed before them and passes after them; commits 3f01adb and 9757c43 have a protocol
-model's counterexample as their reason, and no bench run fails before them, as that record says.
+model's counterexample as their reason, and no bench run fails before them, as that record says. The changes of record 019
+(commits 76d20ed and a45810b) each have bench steps and phases that failed before them and pass
+after them, listed in that record.

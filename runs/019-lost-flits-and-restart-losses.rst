@@ -1,0 +1,170 @@
+Lost flits, restart losses without a wait limit, and both levels again
+======================================================================
+
+All runs of this record were made on one machine of the usual kind (15 processors, 47 GB), from
+empty build folders, at the commits named below.
+
+Three faults remained in the error handling at the ports. A job whose lost flits no later flit
+showed waited until a core reset. The wait limit of 4,096 cycles, armed at every link restart,
+ended jobs whose flits all came when their upstream engine was slower than 2.9 us. A flit dropped
+for its type field returned no credit. The rules that the repairs leave are stated once, in the
+specification (Link restart, Receive queue and credits, Sequence check and errors, Flit format),
+the interface chapter (``CRC_ERRORS``, ``SEQ_ERRORS``) and the protocol chapter.
+
+The repairs
+-----------
+
+Commit 76d20ed holds the repairs, and commit a45810b moves their bookkeeping off the critical path
+with the same behaviour (below).
+
+* The receive queue takes every flit that is not all zeros. One whose type field is not 1 is a
+  lost flit: it fails its CRC and the check of the job that meets it, is never taken, and returns
+  its credit when it leaves.
+* The wait limit is gone. At a restart the queue's last flit in names the last job that lost
+  flits, and after a lost lock the deskew counts the data flit slots that it drops on lane 0 before
+  the next alignment word. Once locked again, each middle- or last-hop job that comes to its check
+  ends with an error unless its own next flit is at the head, up to the job of the last queued flit
+  and then as far as the counted flits reach by job lengths.
+* A failed head flit is kept for the job of any pending descriptor behind the failing job, also
+  when that job had not started. The configuration block exports the job numbers of the three
+  descriptors behind the head.
+* A CRC-failed flit is discarded for a held errored job only while that job may still send flits,
+  and taken when it names the completed job.
+
+Each repair has a failing test
+------------------------------
+
+The partition bench runs each step of runs ``sequence`` and ``restart`` alone with ``+step=NAME``.
+Before is the RTL of commit 55dbcbc, after the RTL of 76d20ed, and again at a45810b, both
+simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and step or phase
+     - Before
+     - After
+   * - a restart takes P's flits and J#0 before P starts; J#1 comes later
+     - partition bench ``restart``, step ``restart_queued``; top ``resets``, phase ``lostqueue``
+       on every port
+     - ``1 error drain words, expected 2 for P and J``; at the top ``jobs P and J after the lost
+       lock did not finish within 6000 ns``, ``JOBS_DONE`` 1
+     - pass: two error drain words, ``JOBS_DONE`` 2, J#1's credit returned
+   * - lost flit, then a CRC-failed flit of the same job
+     - partition bench ``sequence``, step ``lost_then_crc``
+     - ``A sent no error drain word within 400 cycles of A#2``
+     - pass: A ends at the lost flit, A#2 is discarded, ``CRC_ERRORS`` 2
+   * - the only flit of job 5 fails its CRC and names the completed job 4
+     - partition bench ``sequence``, step ``crc_names_done``
+     - ``job 5 after its flit named job 4 did not finish within 2000 cycles``
+     - pass: job 5 completes with NaN
+   * - restart on an idle link, job described later, its flits sent 5 us after that
+     - partition bench ``restart``, step ``restart_idle``; top ``resets``, phase
+       ``slowupstream`` on every port
+     - ``M ended with an error while its upstream took 5 us to send its flits``; at the top an
+       error drain word about 4,100 cycles after staging and ``SEQ_ERRORS`` 1
+     - pass: M completes, ``SEQ_ERRORS`` 0
+   * - twelve jobs lose flit 1 to a hit type field
+     - partition bench ``sequence``, step ``type_loss_credits``
+     - ``34 credits returned for 50 flits``, the upstream left with none
+     - pass: every credit returns, ``SEQ_ERRORS`` 12, the clean jobs complete
+   * - restart that takes the flits of a job that has not started and J#0 behind it
+     - partition bench ``restart``, step ``restart_unstarted``
+     - ``job J still waits 600 cycles after the relock, with 1 error drain words of 2``
+     - pass
+
+The older tests that relied on the wait limit or on the credit that a type-dropped flit kept were
+brought to the new rules: the partition bench's steps ``type_loss_last``, ``type_loss_middle`` and
+``restart_split``, and the top's phases ``ringwait`` (the error drain word now within 64 cycles of
+the later of the staging release and the relock, 6 cycles after it in this run) and ``held``. The
+time bounds of 64, 400 and 600 cycles are the benches' own margins. The flits that the receiver
+counts in its search are covered by the partition bench's ``restart_split`` alone; at the top
+that count is zero in every phase.
+
+At commit a45810b both benches pass in full in the compiled simulator (the top's twelve runs and
+the partition's four), with 20.63 G elements/s at port 3 (ratio 0.971), 19 cycles from flit
+register to transmit buffer and 2 cycles of receive latency, as before.
+
+The protocol models
+-------------------
+
+Both models follow the new rules and ``make model`` passes at three threads (message model
+5,299,416 states in 85 s, pipeline model 16,625,286 states in 107 s, a second pipeline run with
+runs of flits dropped upstream that a later flit shows 22,438,760 states in 144 s). Before, the
+pipeline model ended in a deadlock. ``make model-counterexample`` passes: its 13 variants each
+give their expected error, among them a model with no in-flight count, one with no losses taken
+from the queued flits, one that keeps a failed flit only for the next descriptor, one that drops a
+lost flit with no credit, and the two open points below. The two-flit ring run passes (50,882,048
+states in 1,157 s, against its limit of 1,200 s). The run with a restart at any time
+(``model-ring-two-flit-any``) reached its time-out of 20 minutes at about 53.9 million states with
+no error, so that configuration is not proved.
+
+Closing the partition's timing
+------------------------------
+
+The first form of the repair updated the lost-flit count in the cycle of the decision on the head
+flit, and the search count read lane 0's word straight from the elastic buffer head::
+
+    [INFO LPN-0116] The worst path runs from u_rx_queue.read_select\[6\]$_SDFFE_PP0P_/CLK to u_issue.lost_count\[17\]$_SDFF_PP0_/D, with slack -459.045.
+    worst slack max -447.13
+
+and the crossing of the buffer entries into ``u_deskew.search_flit`` missed its 500 ps budget by
+36.36 ps. In commit a45810b each job's share of the lost flits is worked out from registers in the
+cycle of its decision and taken off the count a cycle later (the next decision comes two cycles
+later at the earliest), a restart reads the queue's last flit a cycle after the flush and ends the
+active job only after that, and the search count reads lane 0's word from the flit word register.
+The crossing waiver of the elastic buffer entries names the search registers. The partition's
+final stage then read::
+
+    worst slack max 12.99
+    worst slack min 10.03
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top's strip and a band on the partition's north edge
+---------------------------------------------------------
+
+The top's detailed route on that partition stopped after six rounds::
+
+    [WARNING DRT-9910] 11809 violations are left after 5 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (9393 to 8664 in 16 passes).
+
+Of them, 7,040 lie at x 450 to 600 um and y 175 to 225 um, in the strip between the partition row
+and the SRAM field over ``u_port2``'s staging pins, and 1,095 at the foot of the notch, the places
+that record 017 traced. Record 017 proposed a band along the partition's north edge kept free of
+the partition's own M4 and M6 wires and left open in its abstract. It was tried on this partition,
+with a routing obstruction from the global route stage on and the abstract's obstruction cut back:
+
+* With M4 and M6 both held, the partition's own route stopped after five rounds with 18,140
+  violations, 17,385 of them in the band, where the staging queue's horizontal wires have only M2
+  left.
+* With M6 alone, the partition routed clean (+9.71 ps, +10.00 ps). The top built on it placed
+  differently: its clock tree came out 977.8 ps deep at 30 levels (against 700.1 ps and 18 levels
+  on the partition without the band), the global route stage read -611.81 ps, and the detailed route
+  stopped with 67,243 violations (``67243 violations are left after 8 rounds; this layout does not
+  close``).
+
+Neither was kept. The band needs a top whose placement and clock tree hold still when the
+partition's abstract changes, and this session had no room for that.
+
+The final layouts
+-----------------
+
+Both levels were built from commit a45810b (flow and RTL; later commits change only documents,
+tests, models and sign-off files) in one build folder. The partition synthesized to 120,868 cells
+and its final stage read +12.99 ps of setup and +10.03 ps of hold, with no router violation and
+no wiring fault.
+
+The top's flow::
+
+    [WARNING GRT-9014] 21 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+    [WARNING DRT-9910] 11809 violations are left after 5 rounds; this call does not close the route.
+    shift: 18 wiring faults
+    final: round 3, 5 nets routed again: net6684 net6779 net6856 net8527 net8571
+    final: wiring faults by kind: Loop 3
+    [INFO DRT-0199]   Number of violations = 9652.
+    worst slack max -89.70
+    worst slack min 2.84
+
+The clock tree stage built a tree of 700.1 ps (18 levels), the ECO stage read -89.64 ps and
++2.71 ps, and the shift stage -62.20 ps of hold in mode shift. The top synthesized to 68,467 cells.
