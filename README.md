@@ -9,7 +9,7 @@ the test control. The specification is in `doc/`, starting with `doc/spec.rst`.
 
 ![Routed partition, cells coloured by unit](doc/rse_port_routed.png)
 
-The picture is the routed partition (221.3 x 185.0 um), drawn by `scripts/placement_picture.py`
+The picture is the routed partition (221.5 x 185.0 um), drawn by `scripts/placement_picture.py`
 from `build/rse_port/final.def`: receive lanes (dark blue) along the south-west edge beside
 their pins, the receive queue and deskew (light blue) above them, the sixteen reduction lanes
 (red) across the middle, the transmit side (orange) in the south-east above its pins, the staging
@@ -18,7 +18,7 @@ prefetch queue (green) under the north pins, issue and configuration (purple), a
 `build/rse_top/final.def`, is `doc/rse_top_routed.png`: the four partitions (light blue) along the
 south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch and 8 um from it, the
 buffers' logic (green and grey) above the SRAM field, and port 3's pipeline (orange) in its region
-under the notch (record 018).
+under the notch (record 019).
 
 ## Status
 
