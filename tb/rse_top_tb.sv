@@ -3239,6 +3239,8 @@ module rse_top_tb;
 
     // Middle-hop jobs P and J of 2 flits, described and staged with issue off. P#0, P#1 and J#0
     // wait in the receive queue when the port loses its lock, and J#1 comes after the relock.
+    // Both numbers have bit 15 and bits 11 to 4 set, so that every bit of the last queued flit's
+    // job number that is 1 must reach the logic that settles the losses at J.
     static task lost_queue_port(input int p);
       job_t first_job;
       job_t second_job;
@@ -3248,6 +3250,8 @@ module rse_top_tb;
       int sent_before;
       first_job = new_job(p, HOP_MIDDLE, 2);
       second_job = new_job(p, HOP_MIDDLE, 2);
+      first_job.id |= 16'h8FF0;
+      second_job.id |= 16'h8FF0;
       for (int index = 0; index < 2; index++) begin
         first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
         second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
@@ -3288,7 +3292,26 @@ module rse_top_tb;
       cfg_write(p, ADDR_CONTROL, 128'h1);
     endtask
 
+    // Describe clean middle-hop job K once P and J have ended, and send its flits 1 us after its
+    // staging words are in. The losses were settled at J, so K must wait for them.
+    static task lost_queue_clean(input int p);
+      job_t job;
+      int words_before;
+      job = new_job(p, HOP_MIDDLE, 2);
+      up_enable[p] = 0;
+      model_job(p, job);
+      wait_fill_empty(p);
+      words_before = drain_words[p];
+      $display("[%0t] lostqueue: port %0d job %h staged after P and J, its flits follow in 1 us", $time, p, job.id);
+      #(1_000_000);
+      if (drain_words[p] != words_before)
+        fail($sformatf("port %0d drained %0d words of job %h before its flits came", p, drain_words[p] - words_before, job.id));
+      expect_register(p, ADDR_STATUS, 64'h3C, 64'h08, "STATUS with K pending before its flits");
+      up_enable[p] = 1;
+    endtask
+
     // Run P and J on every port. Both must end with an error, and J#1 must return its credit.
+    // Clean job K follows them and must complete.
     static task test_lostqueue();
       int count;
       $display("[%0t] lostqueue: lost lock with flits of two waiting jobs queued, on every port", $time);
@@ -3310,6 +3333,22 @@ module rse_top_tb;
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+
+      // Run K on every port
+      fork
+        lost_queue_clean(0);
+        lost_queue_clean(1);
+        lost_queue_clean(2);
+        lost_queue_clean(3);
+      join
+      wait_idle(4000, "jobs K after P and J");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        if (count != 3) fail($sformatf("port %0d returned %0d credits for J#1 and the 2 flits of K", p, count));
+        check_counters(p, 0, 1, 2);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
       end
     endtask
 
