@@ -3218,7 +3218,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Lost lock with jobs that have not started, and a slow upstream after a lost lock
+    // Lost locks with queued flits, and a slow upstream after a lost lock
     // ------------------------------------------------------------------
     // Wait until the upstream model of port p has sent a number of flits since a count
     static task wait_sent(input int p, input int from, input int count, input int limit_ns, input string what);
@@ -3349,6 +3349,84 @@ module rse_top_tb;
         check_counters(p, 0, 1, 2);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+      end
+    endtask
+
+    // Middle-hop jobs P and K of 2 flits, described and staged with issue off. P#0 and P#1 wait
+    // in the receive queue, P#1 with bit 14 of its job number flipped, so that its CRC fails and
+    // it names no pending job. The port then loses its lock, and K's flits come 2 us after the
+    // relock.
+    static task lost_crc_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] damaged;
+      int sent_before;
+      first_job = new_job(p, HOP_MIDDLE, 2);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 2; index++) begin
+        first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+        second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      end
+      first_job.error_at = 0;
+
+      // Describe and stage both jobs with issue off
+      cfg_write(p, ADDR_CONTROL, 128'h0);
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      wait_fill_empty(p);
+
+      // Queue P#0 and the damaged P#1
+      damaged = first_flits[1];
+      damaged[22] = ~damaged[22];
+      sent_before = up_sent[p];
+      up_queue[p].push_back(first_flits[0]);
+      up_queue_index[p].push_back(0);
+      up_queue[p].push_back(damaged);
+      up_queue_index[p].push_back(1);
+      up_enable[p] = 1;
+      wait_sent(p, sent_before, 2, 2000, "of P");
+      wait_core(40);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0200_0010, "STATUS with P#0 and P#1 queued");
+
+      // Lose the lock and turn issue on
+      lose_lock(p);
+      cfg_write(p, ADDR_CONTROL, 128'h1);
+      #(2_000_000);
+
+      // K still waits, with P ended
+      expect_register(p, ADDR_SEQ_ERRORS, 64'hFFFF_FFFF, 64'd1, "SEQ_ERRORS before K's flits");
+      expect_register(p, ADDR_STATUS, 64'h3C, 64'h08, "STATUS with K pending before its flits");
+      $display("[%0t] lostcrc: port %0d sends the flits of job %h", $time, p, second_job.id);
+      foreach (second_flits[index]) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+    endtask
+
+    // Run P and K on every port. The restart took a flit whose CRC failed, so its header names no
+    // job: the loss is settled at P's check, and K must complete.
+    static task test_lostcrc();
+      int count;
+      $display("[%0t] lostcrc: lost lock with a CRC-failed flit last in the queue, on every port", $time);
+      fork
+        lost_crc_port(0);
+        lost_crc_port(1);
+        lost_crc_port(2);
+        lost_crc_port(3);
+      join
+      wait_idle(4000, "jobs P and K after the lost lock");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for the 2 flits of K", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 1);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
       end
     endtask
 
@@ -3912,6 +3990,7 @@ module rse_top_tb;
         "resets": begin
           phases.push_back("restart");
           phases.push_back("lostqueue");
+          phases.push_back("lostcrc");
           phases.push_back("slowupstream");
         end
         "skew": phases.push_back("search");
@@ -3990,6 +4069,7 @@ module rse_top_tb;
         "counters": test_counters();
         "restart": test_restart();
         "lostqueue": test_lostqueue();
+        "lostcrc": test_lostcrc();
         "slowupstream": test_slowupstream();
         "ringlock": test_ringlock();
         "ringreset": test_ringreset();
