@@ -705,6 +705,7 @@ module rse_top_tb;
   bit drain_hold [PORTS] = '{default: 0};
   longint drain_word_time [PORTS][$];
   longint error_word_time [PORTS] = '{default: 0};
+  int error_words [PORTS] = '{default: 0};
 
   task automatic drain_restart(input int p);
     drain_remaining[p] = 0;
@@ -714,7 +715,10 @@ module rse_top_tb;
     drain_expect_t front;
     logic [15:0] job;
     if (quiet[p]) return;
-    if (last_of_packet && drain_end_flag[p] && drain_error_flag[p]) error_word_time[p] = $time;
+    if (last_of_packet && drain_end_flag[p] && drain_error_flag[p]) begin
+      error_word_time[p] = $time;
+      error_words[p]++;
+    end
     drain_word_time[p].push_back($time);
     drain_words[p]++;
     if (exp_drain[p].size() == 0) begin
@@ -3218,7 +3222,7 @@ module rse_top_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Lost locks with queued flits, and a slow upstream after a lost lock
+    // Lost locks with queued or dropped flits, and a slow upstream after a lost lock
     // ------------------------------------------------------------------
     // Wait until the upstream model of port p has sent a number of flits since a count
     static task wait_sent(input int p, input int from, input int count, input int limit_ns, input string what);
@@ -3426,6 +3430,115 @@ module rse_top_tb;
         check_counters(p, 0, 1, 1);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // Middle-hop jobs P of 3 flits and J of 2, described and staged. P#0 and P#1 issue, and the
+    // next alignment word then arrives broken on every lane with P#2, J#0 and J#1 right behind
+    // it, the last flits on the link. The receiver drops all three while it searches, so P ends
+    // at the restart and J at its check once the deskew has locked again. Clean job K is
+    // described after that, and its flits come 1 us after its staging words.
+    static task lost_search_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      job_t third_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      int errors_before;
+      int waited;
+      longint relock_time;
+      first_job = new_job(p, HOP_MIDDLE, 3);
+      second_job = new_job(p, HOP_MIDDLE, 2);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
+      first_job.error_at = 2;
+      second_job.error_at = 0;
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      errors_before = error_words[p];
+
+      // Send P#0 and P#1 and let them issue
+      for (int index = 0; index < 2; index++) begin
+        up_queue[p].push_back(first_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      up_enable[p] = 1;
+      wait_toggles(p, 2, 4000, "P#0 and P#1");
+      wait_core(20);
+      if (error_words[p] != errors_before) fail($sformatf("port %0d ended job %h before the restart", p, first_job.id));
+
+      // Break the next alignment word on every lane, and send P#2, J#0 and J#1 in the slots after it
+      for (int l = 0; l < 4; l++) up_break_align[p][l] = 1;
+      while (up_break_align[p][0]) @(negedge rx_clk_gen[p][0]);
+      up_queue[p].push_back(first_flits[2]);
+      up_queue_index[p].push_back(2);
+      foreach (second_flits[index]) begin
+        up_queue[p].push_back(second_flits[index]);
+        up_queue_index[p].push_back(index);
+      end
+      while (up_queue[p].size() > 0 && up_ready[p]) @(posedge core_clk);
+      if (up_queue[p].size() > 0)
+        fail($sformatf("port %0d: %0d of P#2, J#0 and J#1 still unsent when ready fell", p, up_queue[p].size()));
+      wait_ready_low(p, 1000);
+      wait_core(100);
+      if (error_words[p] != errors_before + 1)
+        fail($sformatf("port %0d sent %0d error drain words while it searched, expected 1 for job %h", p,
+                       error_words[p] - errors_before, first_job.id));
+      wait_ready(p, 1000);
+      relock_time = $time;
+      $display("[%0t] lostsearch: port %0d locked again after dropping P#2, J#0 and J#1", $time, p);
+
+      // J ends at its check, with no flit to come
+      waited = 0;
+      while (error_words[p] < errors_before + 2 && waited < 1000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (error_words[p] < errors_before + 2) begin
+        fail($sformatf("port %0d job %h still waits %0d cycles after the relock, with its flits dropped in the search",
+                       p, second_job.id, waited));
+      end else begin
+        waited = int'((error_word_time[p] - relock_time) / core_period);
+        $display("[%0t] lostsearch: port %0d error drain word of job %h %0d cycles after the relock", $time, p,
+                 second_job.id, waited);
+        if (waited > ERROR_WORD_CYCLES)
+          fail($sformatf("port %0d ended job %h %0d cycles after the relock, more than %0d", p, second_job.id, waited,
+                         ERROR_WORD_CYCLES));
+      end
+
+      // Describe K and hold its flits for 1 us
+      third_job = new_job(p, HOP_MIDDLE, 2);
+      up_enable[p] = 0;
+      model_job(p, third_job);
+      wait_fill_empty(p);
+      #(1_000_000);
+      expect_register(p, ADDR_STATUS, 64'h3C, 64'h08, "STATUS with K pending before its flits");
+      up_enable[p] = 1;
+    endtask
+
+    // Run P, J and K on every port. P and J lost flits in the search and must end with an error,
+    // and K must complete.
+    static task test_lostsearch();
+      int count;
+      $display("[%0t] lostsearch: lost lock with the last flits on the link behind the broken alignment word, on every port",
+               $time);
+      fork
+        lost_search_port(0);
+        lost_search_port(1);
+        lost_search_port(2);
+        lost_search_port(3);
+      join
+      wait_idle(4000, "jobs P, J and K after the lost lock");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 4) fail($sformatf("port %0d returned %0d credits for P#0, P#1 and the 2 flits of K", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 1, 2);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd4, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
       end
     endtask
@@ -3991,6 +4104,7 @@ module rse_top_tb;
           phases.push_back("restart");
           phases.push_back("lostqueue");
           phases.push_back("lostcrc");
+          phases.push_back("lostsearch");
           phases.push_back("slowupstream");
         end
         "skew": phases.push_back("search");
@@ -4070,6 +4184,7 @@ module rse_top_tb;
         "restart": test_restart();
         "lostqueue": test_lostqueue();
         "lostcrc": test_lostcrc();
+        "lostsearch": test_lostsearch();
         "slowupstream": test_slowupstream();
         "ringlock": test_ringlock();
         "ringreset": test_ringreset();
