@@ -1599,6 +1599,70 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
   endtask
 
+  // Middle-hop jobs E of 3 flits and N of 1, described and staged. E#0 and E#2 never come, so E
+  // fails its check on E#1 and discards it. E may still send E#2, so E stays held and open. N#0
+  // then arrives with one element bit flipped. Its CRC fails and it names N, not E, so N must take
+  // it with both scales 255 and complete, and it must not be discarded as a flit of E.
+  task automatic test_crc_names_other();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    job_t last_job;
+    logic [639:0] last_flits[$];
+    logic [639:0] corrupted;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int drains_before;
+    int pending;
+    int waited;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Describe and stage E, then N, whose residuals must all read as NaN
+    plan_middle_jobs('{3}, '{0}, jobs, flits);
+    last_job = new_job(HOP_MIDDLE, 1);
+    corrupted = incoming_flit(last_job, 0);
+    corrupted[80 + 8 * 23 + 5] = ~corrupted[80 + 8 * 23 + 5];
+    last_flits.push_back(corrupted);
+    drains_before = exp_drain.size();
+    expect_job(last_job, last_flits, -1);
+    for (int k = drains_before; k < exp_drain.size(); k++)
+      for (int element = 0; element < 16; element++)
+        if (exp_drain[k].data[16 * element +: 16] != 16'h7FC0)
+          fail($sformatf("expected drain word %0d of N holds %h, not 0x7FC0", k - drains_before, exp_drain[k].data[16 * element +: 16]));
+    if (exp_tx[$].flit[343:336] != 8'hFF || exp_tx[$].flit[607:600] != 8'hFF)
+      fail($sformatf("expected flit of N has scales %h %h, not FF FF", exp_tx[$].flit[343:336], exp_tx[$].flit[607:600]));
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(last_job));
+
+    // Send E#1 alone and let it end E
+    up_queue.push_back(flits[0][1]);
+    $display("[%0t] sequence: E of 3 flits without E#0 and E#2, N of 1 flit described behind it", $time);
+    wait_error_after_send(errors_before, "E", "E#1");
+    wait_toggles(toggles_before + 1, 400, "E#1 discarded");
+    waited = 0;
+    while (stage_queue.size() > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stage_queue.size() > 0) fail($sformatf("%0d staging words of N not requested", stage_queue.size()));
+    wait_core(40);
+
+    // Send N#0 with a bad CRC while E is held and may still send E#2
+    up_queue.push_back(corrupted);
+    $display("[%0t] sequence: N#0 with a bad CRC, E held with E#2 still to come", $time);
+    wait_idle(2000, "N after its CRC-failed flit");
+    expect_credits_back(toggles_before, 2, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for E", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd1, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
+  endtask
+
   // Twelve middle-hop jobs of 3 flits, each followed by a clean middle-hop job of 1 flit, then a
   // clean job of 2 flits. Flit 1 of each 3-flit job arrives with one type bit flipped (type 3, 5
   // or 9), enters the queue as a lost flit and ends its job at the check. Every flit must return
@@ -1854,6 +1918,7 @@ module rse_port_tb;
       "restart_split": test_restart_split();
       "lost_then_crc": test_lost_then_crc();
       "crc_names_done": test_crc_names_done();
+      "crc_names_other": test_crc_names_other();
       "type_loss_credits": test_type_loss_credits();
       "restart_unstarted": test_restart_unstarted();
       "restart_queued": test_restart_queued();
@@ -1889,7 +1954,7 @@ module rse_port_tb;
       end
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
-                            "lost_then_crc", "crc_names_done", "type_loss_credits"};
+                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits"};
       "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
