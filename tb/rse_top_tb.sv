@@ -2883,6 +2883,83 @@ module rse_top_tb;
       end
     endtask
 
+    // Middle-hop jobs E of 3 flits and N of 1, described and staged. E#0 and E#2 never come, so E
+    // fails its check on E#1 and discards it. E may still send E#2, so E stays held and open. N#0
+    // then arrives with one element bit flipped. Its CRC fails and it names N, not E, so N must
+    // take it with both scales 255 and complete, and it must not be discarded as a flit of E.
+    static task held_crc_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] corrupted;
+      bit seen;
+      first_job = new_job(p, HOP_MIDDLE, 3);
+      second_job = new_job(p, HOP_MIDDLE, 1);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      corrupted = bench_stimulus::incoming_flit(second_job, 0);
+      corrupted[80 + 8 * 23 + 5] = ~corrupted[80 + 8 * 23 + 5];
+      second_flits.push_back(corrupted);
+      first_job.error_at = 0;
+
+      // Describe and stage E and N, and check that N's results are all NaN
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      if (out_flits[0][343:336] != 8'hFF || out_flits[0][607:600] != 8'hFF)
+        fail($sformatf("port %0d expected flit of job %h has scales %h %h, not FF FF", p, second_job.id,
+                       out_flits[0][343:336], out_flits[0][607:600]));
+      foreach (exp_drain[p][k]) begin
+        if (exp_drain[p][k].job != second_job.id) continue;
+        for (int element = 0; element < 16; element++)
+          if (exp_drain[p][k].data[16 * element +: 16] != 16'h7FC0)
+            fail($sformatf("port %0d expected drain word of job %h holds %h, not 0x7FC0", p, second_job.id,
+                           exp_drain[p][k].data[16 * element +: 16]));
+      end
+      wait_fill_empty(p);
+
+      // Send E#1 alone and let it end E
+      up_queue[p].push_back(first_flits[1]);
+      up_queue_index[p].push_back(1);
+      error_word_time[p] = 0;
+      up_enable[p] = 1;
+      wait_error_word(p, 0, 2000, seen);
+      if (!seen) begin
+        fail($sformatf("port %0d job %h did not end on E#1", p, first_job.id));
+        return;
+      end
+      wait_toggles(p, 1, 400, "E#1");
+      wait_core(200);
+
+      // Send N#0 with a bad CRC while E is held and may still send E#2
+      $display("[%0t] heldcrc: port %0d job %h ended on E#1, sending job %h's flit with a bad CRC", $time, p,
+               first_job.id, second_job.id);
+      up_queue[p].push_back(corrupted);
+      up_queue_index[p].push_back(0);
+    endtask
+
+    static task test_heldcrc();
+      int count;
+      $display("[%0t] heldcrc: CRC-failed flit of a new job while an errored job is held and open, on every port", $time);
+      fork
+        held_crc_port(0);
+        held_crc_port(1);
+        held_crc_port(2);
+        held_crc_port(3);
+      join
+      wait_idle(4000, "jobs N after their CRC-failed flits");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for E#1 and N#0", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 1, 0, 1);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd1, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
     static task test_packets();
       int lengths [3] = '{12, 9, 12};
       int mix_hops [9] = '{HOP_FIRST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST, HOP_MIDDLE, HOP_LAST, HOP_FIRST, HOP_MIDDLE, HOP_FIRST};
@@ -4118,6 +4195,7 @@ module rse_top_tb;
           phases.push_back("discards");
           phases.push_back("lossy");
           phases.push_back("held");
+          phases.push_back("heldcrc");
         end
         "ring": begin
           phases.push_back("ringlock");
@@ -4194,6 +4272,7 @@ module rse_top_tb;
         "ringend": test_ringend();
         "ringwait": test_ringwait();
         "held": test_held();
+        "heldcrc": test_heldcrc();
         default: fail($sformatf("unknown phase %s", name));
       endcase
 
