@@ -319,8 +319,9 @@ added these.
        that the flits dropped in the search reach, end with an error at their check unless their
        own next flit is at the head.
      - partition bench runs ``restart`` (steps ``restart_queued``, ``restart_unstarted``,
-       ``restart_split``) and ``sequence`` (steps ``lost_then_crc``, ``crc_names_done``); bench
-       run ``test=resets``, phase ``lostqueue``, on every port; protocol models
+       ``restart_split``) and ``sequence`` (steps ``lost_then_crc``, ``crc_names_done``,
+       ``crc_names_other``); bench run ``test=resets``, phases ``lostqueue``, ``lostcrc`` and
+       ``lostsearch``, and ``test=sequence``, phase ``heldcrc``, on every port; protocol models
    * - P20
      - The wait limit of 4,096 cycles, armed at every link restart, ends a job whose flits all
        come when its upstream engine takes longer than 2.9 us to send them.

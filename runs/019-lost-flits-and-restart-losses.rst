@@ -168,3 +168,92 @@ The top's flow::
 
 The clock tree stage built a tree of 700.1 ps (18 levels), the ECO stage read -89.64 ps and
 +2.71 ps, and the shift stage -62.20 ps of hold in mode shift. The top synthesized to 68,467 cells.
+
+Sign-off
+--------
+
+A whole run of the partition with ``--record`` (from 00:22) was stopped by the machine's memory
+limit after about 20 minutes, while the top's sign-off subsets ran beside it: the out-of-memory
+killer ended its main process. Its lines before that stand::
+
+    OPEN  size         1 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  equiv        5 of 5 items passed, 167 s
+    PASS  grid         7 of 7 items passed, 213 s
+    PASS  crossings    6 of 6 items passed, 290 s
+    PASS  lvs          7 of 7 items passed, 510 s
+
+The other checks of the partition were run again with ``--only``, each set in its own folder::
+
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  parasitics   3 of 3 items passed, 1560 s
+    PASS  electrical   13 of 13 items passed, 1560 s
+    PASS  corners      11 of 11 items passed, 1566 s
+    PASS  slack        30 of 30 items passed, 1568 s
+    PASS  rtl          6 of 6 items passed, 1800 s
+@PORT_MORE@
+
+The worst slack across the partition's modes and corners is +18.8 ps of setup and +8.7 ps of
+hold. @PORT_TEXT@ The timing audit (clocks, sdc, constrained, exceptions) was not run on this
+layout, and ``runs/signoff.csv`` keeps record 016's row, since no whole run with ``--record``
+ended.
+
+The top's checks on its final layout, in subsets::
+
+    OPEN  size         1 of 2 items passed, 43 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  placement    4 of 4 items passed, 165 s
+    PASS  rtl          6 of 6 items passed, 261 s
+    PASS  grid         7 of 7 items passed, 772 s
+    PASS  crossings    4 of 4 items passed, 1402 s
+    PASS  macros       11 of 11 items passed, 1410 s
+    PASS  parasitics   3 of 3 items passed, 1635 s
+    OPEN  electrical   7 of 13 items passed, 1636 s
+        fail slew/func/SS: 5 pins over; worst scan_mode_repeater171453/A 0.4797 ns (at most 0.32), u_port2/stage_data[422] 0.3656 ns (at most 0.3199)
+    FAIL  slack        32 of 37 items passed, 1638 s
+        fail pending/output_setup/*: nothing fails under the pending row rse_top:slack:output_setup/*: remove the row
+        fail setup/func/SS: -0.12316 ns (at least 0), p1_drain_ready to u_buf1.out_ready_q[7]$_DFF_P_/D; 3011 of 33292 endpoints miss, by 126.9 ns in all
+        fail hold/shift/SS: -0.06158 ns (at least 0), u_buf1.drain_out_data[48]$_DFFE_PP_/QN to u_buf1.g_out_queue[1].word[0][24]$_DFFE_PP_/SI; 163 of 50987 endpoints miss, by 2.871 ns in all
+    PASS  corners      11 of 11 items passed, 1640 s
+    PASS  power        23 of 23 items passed, 1377 s
+
+The output budget and the hold in mode func now pass, and their rows left ``signoff/pending``, so
+the slack check reads open. The worst setup path is an input (``p1_drain_ready``) whose budget
+counts from a clock pin and whose wire holds six hold buffers. The top's function checks, on the
+final tests::
+
+    PASS  bench        36 of 36 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 197 s
+    PASS  mutants      2 of 2 items passed, 871 s
+
+Coverage is 99.84% of lines and 99.29% of branches; 27 of 30 mutants and 19 of 20 in control logic
+are caught. The first run of this check, before the top bench's phases ``lostcrc`` and
+``lostsearch``, the third job of ``lostqueue`` and the phase ``heldcrc``, failed at 23 of 30: its
+new survivors were the search count's set (``lost_search`` in ``u_port0``), the trust of the last
+queued flit (``capture_anchor`` in ``u_port1``), bit 7 of the last queued flit's job number in
+``u_port2`` and the reset value of ``lost_issue``. Each of the first three was seen to fail its new
+phase on a copy of the RTL with the mutation, and all four are caught by run ``resets`` in the
+second run (the fourth was not looked into further). The
+second run left one new survivor in control logic, ``names_error_0`` stuck at 1 in
+``names_open_error``, which the partition bench's step ``crc_names_other`` and the top's phase
+``heldcrc`` now catch on a mutated copy. The same mutation of the other held slot
+(``names_error_1``) has no test. The survivors left are those of earlier records.
+
+A run of the top's routing, lvs and drc checks on this layout was stopped by the memory limit after
+about 50 minutes (its main process held 23 GB). @TOP_MORE@ The top's ir, lvs, routing and gatesim
+checks and its timing audit were not run on this layout. The own reports on the final files: the
+floorplan and scan check passes on both levels, the scan shift simulation passes every chain of
+both levels, the Gray buses pass (209.1 ps a bit and 37.5 ps of spread at SS), the layout figures
+pass (65.1% and 61.4%, 98 channels, the widest 11.61 um), and ``core_clk`` reaches 730.6 ps with
+130.5 ps of skew at SS. Flat timing of both levels reads -157.37 ps of setup at SS in mode func,
+misses hold there by 1.33 ps at SS and 9.54 ps at FF, and in mode shift by 132.50 ps at SS and
+66.88 ps at FF.
+
+Not run
+-------
+
+The partition's timing audit; the top's ir, lvs, routing, gatesim and clocks checks and its timing
+audit; an ECO for the top's setup and shift hold. The protocol model run with a restart at any
+time in two-flit jobs timed out undecided.
