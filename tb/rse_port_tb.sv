@@ -1663,6 +1663,41 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
   endtask
 
+  // Middle-hop jobs P, Q and R of 2 flits, described and staged with issue disabled. Only R#1
+  // arrives, so P fails its check on it. R is two places behind P, so R#1 must stay at the head
+  // for Q, whose check fails on it too, and then for R, which discards it as its own flit. The
+  // job numbers carry bit 9, so the match against the third pending descriptor uses every bit.
+  task automatic test_kept_for_third();
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    cfg_write_register(ADDR_CONTROL, 128'h0);
+    plan_middle_jobs('{2, 2, 2}, '{0, 0, 0}, jobs, flits);
+    if (!jobs[2].id[9]) fail($sformatf("job number %h of R has bit 9 clear", jobs[2].id));
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Send R#1 alone, then enable issue with it in the queue
+    up_queue.push_back(flits[2][1]);
+    wait_queue(1, "R#1 sent");
+    $display("[%0t] sequence: P, Q and R of 2 flits pending, only R#1 queued, issue enabled", $time);
+    cfg_write_register(ADDR_CONTROL, 128'h1);
+    wait_idle(3000, "P, Q and R after R#1 alone");
+    expect_credits_back(toggles_before, 1, "sequence");
+    if (error_drains != errors_before + 3) fail($sformatf("%0d error drain words, expected 3 for P, Q and R", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, 64'd3, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd3, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before, "FLITS_ISSUED");
+  endtask
+
   // Twelve middle-hop jobs of 3 flits, each followed by a clean middle-hop job of 1 flit, then a
   // clean job of 2 flits. Flit 1 of each 3-flit job arrives with one type bit flipped (type 3, 5
   // or 9), enters the queue as a lost flit and ends its job at the check. Every flit must return
@@ -1920,6 +1955,7 @@ module rse_port_tb;
       "crc_names_done": test_crc_names_done();
       "crc_names_other": test_crc_names_other();
       "type_loss_credits": test_type_loss_credits();
+      "kept_for_third": test_kept_for_third();
       "restart_unstarted": test_restart_unstarted();
       "restart_queued": test_restart_queued();
       "restart_idle": test_restart_idle();
@@ -1954,7 +1990,7 @@ module rse_port_tb;
       end
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
-                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits"};
+                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "kept_for_third"};
       "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
