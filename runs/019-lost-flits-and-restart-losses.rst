@@ -192,10 +192,31 @@ The other checks of the partition were run again with ``--only``, each set in it
     PASS  corners      11 of 11 items passed, 1566 s
     PASS  slack        30 of 30 items passed, 1568 s
     PASS  rtl          6 of 6 items passed, 1800 s
-@PORT_MORE@
+    PASS  power        8 of 8 items passed, 4616 s
+    figures: power_mw=63.099
+    PASS  ir           2 of 2 items passed, 4094 s
+    PASS  gatesim      24 of 24 items passed, 4216 s
+    PASS  routing      6 of 6 items passed, 2239 s
+    PASS  bench        21 of 21 items passed, 574 s
+    PASS  coverage     3 of 3 items passed, 616 s
+    PASS  mutants      2 of 2 items passed, 2045 s
+@PORT_DRC_LINE@
 
 The worst slack across the partition's modes and corners is +18.8 ps of setup and +8.7 ps of
-hold. @PORT_TEXT@ The timing audit (clocks, sdc, constrained, exceptions) was not run on this
+hold. The IR drop is 0.69% on VDD and 0.73% on VSS. Coverage is 99.79% of lines and 99.31% of
+branches, and the mutant check caught 28 of 30 (17 of 20 in control logic). The survivors are the
+prefetch's ``read_ptr[1]`` of record 015, bit 9 of the third pending descriptor's job number in the
+keep rule, which the bench's later step ``kept_for_third`` catches on a mutated copy (that step
+was added after this run), and three in the restart-loss bookkeeping with no test: ``!last_names_1``
+stuck at 1 in ``capture_anchor``, ``lost_queue_pop`` stuck at 0 and ``locked_seen`` stuck at 0. The
+first needs a leftover of the older held errored job to be the last flit queued at a lost lock, so
+the newer job must have ended without a flit of its own while the older one still sent. A bench
+step that queued such leftovers after the newer job's failing flit ended a clean job with an error;
+its input breaks the link's order (the older job's flits came after the newer job's), which
+releases the older job's number, so the step was not kept. The second shows only for a CRC-failed
+flit that leaves the queue in the very cycle of the flush, which the bench cannot time from the
+pins. The third changes no output by a reading of the RTL, since no locked cycle after the first
+can make the count negative. The timing audit (clocks, sdc, constrained, exceptions) was not run on this
 layout, and ``runs/signoff.csv`` keeps record 016's row, since no whole run with ``--record``
 ended.
 
@@ -242,8 +263,10 @@ second run left one new survivor in control logic, ``names_error_0`` stuck at 1 
 (``names_error_1``) has no test. The survivors left are those of earlier records.
 
 A run of the top's routing, lvs and drc checks on this layout was stopped by the memory limit after
-about 50 minutes (its main process held 23 GB). @TOP_MORE@ The top's ir, lvs, routing and gatesim
-checks and its timing audit were not run on this layout. The own reports on the final files: the
+about 50 minutes (its main process held 23 GB). A run of its drc check alone was stopped by hand
+when its main process held 13.7 GB, to keep the partition's runs from the memory limit, and its
+clocks check, run beside its power check, was stopped by hand after an hour. So the top's drc, ir,
+lvs, routing, gatesim and clocks checks and its timing audit have no result on this layout. The own reports on the final files: the
 floorplan and scan check passes on both levels, the scan shift simulation passes every chain of
 both levels, the Gray buses pass (209.1 ps a bit and 37.5 ps of spread at SS), the layout figures
 pass (65.1% and 61.4%, 98 channels, the widest 11.61 um), and ``core_clk`` reaches 730.6 ps with
@@ -254,6 +277,6 @@ misses hold there by 1.33 ps at SS and 9.54 ps at FF, and in mode shift by 132.5
 Not run
 -------
 
-The partition's timing audit; the top's ir, lvs, routing, gatesim and clocks checks and its timing
+The partition's timing audit; the top's drc, ir, lvs, routing, gatesim and clocks checks and its timing
 audit; an ECO for the top's setup and shift hold. The protocol model run with a restart at any
 time in two-flit jobs timed out undecided.

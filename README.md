@@ -22,99 +22,115 @@ under the notch (record 019).
 
 ## Status
 
-Both levels were built again from commit 44894f6 for the port faults of record 018: a
-`DESCRIPTOR` write held with four pending that the top never delivered, discards after a sequence
-error that lost clean jobs and stopped the queue, and jobs that waited for ever after a lost lock or
-a reset in a ring's last step. Each repair has a bench phase or check that fails on the RTL before
-it and passes after it, but commits 3f01adb and 9757c43, whose reason is a protocol model's
-counterexample, and the specification, the interface chapter and the protocol chapter
-state the rules that they leave (record 018). Later commits change only the documents and
-`signoff/pending`. All figures below come from that build unless a row
-names another record. The run records are in `runs/`, and every open item stands in
-`signoff/pending`.
+Both levels were built again from commit a45810b for the error handling of record 019: a
+restart's lost flits are now told from what the port saw (the queue's last flit and the data
+flits dropped in the search) rather than by a wait limit, a flit whose type field the link
+corrupted enters the queue as a lost flit and returns its credit, a failed head flit is kept for
+any pending job behind, and a CRC-failed flit is discarded only for an errored job that may still
+send flits. Each repair has a bench step or phase that fails on the RTL before it and passes after
+it, and the specification, the interface chapter and the protocol chapter state the rules that
+they leave (record 019). Later commits change only tests, models, documents and sign-off files.
+All figures below come from that build unless a row names another record. The run records are in
+`runs/`, and every open item stands in `signoff/pending`.
 
-The partition `rse_port` is **not signed off**. On its new layout, the sign-off checks that were run
-pass but the size check (the limits plan 70,000 cells and the partition synthesizes to 120,675):
-lock, design, bench (twelve runs and the partition bench's three), coverage, mutants, drc, gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing, power, IR drop, electrical and the 30 slack items. A whole run with `--record` was stopped by the machine's memory limit after 40
-minutes, so the timing audit (clocks, sdc, constrained, exceptions) was not run on this layout, and
-`runs/signoff.csv` keeps record 016's figures; record 016's whole run passed the audit on the layout
-before.
+The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was run passes but the size
+check (the limits plan 70,000 cells and the partition synthesizes to 120,868): lock, design, bench
+(21 of 21 items, the partition bench's four runs among them), coverage, mutants, gatesim,
+structure, crossings, equivalence, rtl, placement, grid, lvs, routing, power, IR drop, parasitics,
+corners, electrical and the 30 slack items@PORT_DRC@. A whole run with `--record` was stopped by the
+machine's memory limit, so these ran as subsets, the timing audit (clocks, sdc, constrained,
+exceptions) was not run on this layout, and `runs/signoff.csv` keeps record 016's figures.
 
-The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so
-do placement, macros, grid, power, structure, crossings, equivalence and rtl on its layout before the
-final stage routed six nets again. Setup, hold in both modes, one output budget, slew, the router's
-violations and the clock tree stay open (below). A run of its lvs, ir and routing checks on this layout was stopped by the machine's memory limit, so their figures stay those of record 016. Its drc and gatesim checks and its timing
-audit (a 'tool:' row, about 6 h a mode) were not run.
+The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
+placement, macros, grid, power, structure, crossings, equivalence, rtl, parasitics and corners on
+its final layout. Setup at SS, hold in mode shift, slew, the router's violations and the clock tree
+stay open (below). Runs of its routing, lvs and drc checks on this layout were stopped by the
+machine's memory limit or by hand to keep the partition's runs from it, its clocks check was
+stopped by hand after an hour, and its ir and gatesim checks and its timing audit (a 'tool:' row,
+about 6 h a mode) were not run, so those items stay as records 016 and 018 left them.
 
 Closed:
 
-* the three port faults of record 018, each with a failing test that now passes: the partition
-  bench (`tb/rse_port_tb.sv`, runs `descriptors`, `counters` and `sequence`) and the top
-  bench's phases (`config` `pending`, `sequence` `lossy` and `held`, `ring` `ringend` and
-  `ringwait`), twelve top runs in both simulators;
-* a middle-hop job that ends with an error sends its remaining flits with NaN scales, and a wait
-  limit of 4,096 cycles after a link restart or a flit lost to its type field ends a job whose
-  flits do not come, so a ring finishes its steps after a lost lock, a link error or a reset of one
-  domain of one engine, but for the case listed below;
-* the partition's sign-off timing (30 slack items, setup +20.5 ps and hold +8.5 ps, electrical),
-  power (62.9 mW), IR drop (0.95%), gatesim, lvs, equivalence and the other checks named above, with
-  no router violation and no wiring fault;
-* the top's hold in flat timing of both levels in mode func, now met (+28.42 ps at SS, +2.59 ps at
-  FF), and its scan chains and scan shift simulation;
-* the top's global routing, which failed with the partition's repairs at the foot of the gap between
-  the SRAM field and the notch, now that the field stands 8 um off the notch; the top's `scan_mode`
-  net, now buffered to each partition pin (record 017);
-* the protocol models' message and handshake models (`make model`, outside CI).
+* the three faults of record 019, each with a failing test that now passes: the partition bench
+  (`tb/rse_port_tb.sv`, runs `descriptors`, `counters`, `sequence` and `restart`, which is back
+  among sign-off's partition benches) and the top bench's phases (`resets` `lostqueue`,
+  `lostcrc`, `lostsearch` and `slowupstream`, `ring` `ringwait`, `sequence` `held` and
+  `heldcrc`); the top's twelve runs and the partition's four pass in sign-off's bench check, and
+  the changed runs were also run in the other simulator;
+* no time limit ends a job: a job whose flits were not lost waits for them as long as its upstream
+  engine takes, and the jobs whose flits a restart took in the queue or in the search end at their
+  check, so a ring finishes its steps after a lost lock, a link error or a reset of one domain of
+  one engine, but for the case listed below;
+* the protocol models (`make model` passes, and `make model-counterexample` shows each new rule's
+  need);
+* the partition's layout: +12.99 ps setup and +10.03 ps hold in its final stage, no router
+  violation and no wiring fault; sign-off timing (30 slack items, setup +18.8 ps and hold +8.7 ps), electrical, power (63.1 mW), IR drop (0.73%), gatesim, lvs, routing, equivalence and the other checks named above;
+* the top's function checks (bench, coverage, mutants), its placement, macros, grid, power,
+  structure, crossings, equivalence and rtl checks, its hold in mode func in sign-off, its output
+  budgets, and its scan chains and scan shift simulation.
 
 Open:
 
-* the partition bench's run `restart`, which fails: a lost lock that takes the flits of a job that
-  has not started and the first flits of the job behind it leaves the second job waiting until a
-  core reset; the protocol models find this trace and a second one (a lost flit followed by a
-  CRC-failed flit in the last job), so `make model` and `make sim` fail; a flit dropped for its type
-  field returns no credit, so the upstream engine runs one credit short until the next link restart;
-* at the top: setup at SS (sign-off and flat timing), hold in mode shift (about -37 ps, on scan
-  hops between the buffers' registers) and 1.03 ps in mode func at FF, one output budget (0.74 ps),
-  28 pins over their slew limits, 1,819 router violations and 3 routing loops, `core_clk` insertion
-  and skew, the static IR drop (13.30% on VDD in record 016, not measured again) and the timing audit;
+* the case that the receiver cannot see: the flits that an upstream engine drops at its own
+  transmit or core reset, and those on the link during a receive reset. A job that lost only such
+  flits, was not active at the restart and is the last on its link waits until a core reset. The
+  later flit that shows such a loss shows it only if its job's descriptor is pending when it reaches
+  the head and its CRC passed, and a CRC failure that hits the job number of a flit after a loss
+  can make it name a held errored job and be discarded (protocol chapter, Open points);
+* the protocol model run with a restart at any time in two-flit jobs (`make model-ring-two-flit-any`)
+  reached its 20-minute time-out with no error, so that configuration is not proved;
+* at the top: setup at SS (sign-off and flat timing), hold in mode shift, 5 pins over their slew
+  limits, 9,652 router violations and 3 routing loops (the router stopped after six rounds, in the strip between the partition row and the SRAM field over `u_port2`'s staging pins), `core_clk` insertion and skew, the static IR drop and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
   3 (0.971 against 0.98).
 
-The top's mutant check passes and keeps four survivors of earlier records that the bench cannot
-reach from the ports by its reading of the RTL; these readings are not proved. The partition's mutant check passes (29 of 30, 19 of 20 in control logic) and keeps one new survivor: the wait limit's counter held on while a flit is at the head (`wait_counting` with `!head_valid` stuck at 1). No bench run meets it, since it needs a job that waits 4,096 cycles after a loss with a flit at the head that it cannot issue, and no test for it was written in this session.
+The top's mutant check catches 27 of 30 mutants and 19 of 20 in control logic; its four survivors
+are those of earlier records, which the bench cannot reach from the ports by its reading of the
+RTL (these readings are not proved). The same mutation as one caught this round on the newest held
+errored job, made on the other held slot (`names_error_1` in `names_open_error`), has no test.
+The partition's mutant check passes (28 of 30, and 17 of 20 in control logic). Its survivors are
+the prefetch's `read_ptr[1]` of record 015, the job number of the third pending descriptor in the
+keep rule (bit 9), which the partition bench's step `kept_for_third` now catches on a mutated copy
+(added after that run), and three in the restart-loss bookkeeping that have no test: the trust of a
+last queued flit that names the older held errored job (`!last_names_1` stuck at 1, which needs that
+job's leftover to be the last flit queued at a lost lock after the newer job ended without a flit of
+its own), the head's pop in the cycle of the flush (`lost_queue_pop` stuck at 0, which only a
+CRC-failed flit leaving the queue in that very cycle shows, and which the bench cannot time from the
+pins), and `locked_seen` stuck at 0, which by reading the RTL changes no output, since no locked
+cycle after the first can make the count negative.
 
-No ECO or patch script was retired by this build. The partition's ECO stage buffered its clock
-select inverter, and found no `scan_mode` load beyond 60 um to buffer; the top's supply patch acted
-on it. All run in the flow and in CI.
+No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
+patch and faulted-net routing run in the flow and in CI. A band kept free of the partition's own
+M6 wires along its north edge, tried for the top's strip, was not kept (record 019).
 
-RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016 and 018, each
-have a failing test or, for commits 3f01adb and 9757c43, a protocol model's counterexample as their
-reason (run table, `runs/runs.rst`).
+RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018 and 019,
+each have a failing test or, for commits 3f01adb and 9757c43, a protocol model's counterexample as
+their reason (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+20.5 ps setup, +8.5 ps hold in sign-off); +10.13 ps and +10.07 ps in the final stage | sign-off slack of the partition, record 018 |
-| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 018 |
-| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 018 |
-| Top setup slack at SS, 709 ps | met | -157.39 ps in sign-off at SS (45 endpoints, TNS -1.64 ns) and -4.90 ps at TT (1 endpoint), met at FF; -151.42 ps in the final stage and -151.51 ps in flat timing of both levels (TNS -22.9 ns), **open** | sign-off slack, final stage and `make reports`, record 018 |
-| Top output budgets | met | -0.74 ps at SS on one output (`p2_fill_ready`), **open** | sign-off slack, record 018 |
-| Top hold slack | met | sign-off: -1.03 ps at FF in mode func (3 endpoints), -36.68 ps at SS and -31.24 ps at FF in mode shift; flat timing: +28.42 ps at SS and +2.59 ps at FF in mode func, -37.09 ps at SS and -30.62 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 018 |
-| Top slew, capacitance, fanout | Liberty's limits | 28 pins over at SS (21 at FF), worst a staging read register at 0.863 ns and `u_port2/stage_data[197]` at 0.842 ns against 0.32 ns; the `scan_mode` pins are no longer over; capacitance met, **open** | sign-off electrical, record 018 |
-| Top router violations | none | 1,819 after the supply patch and a second route of the faulted nets, 906 of them in the strip over the partitions' north pins; 3 routing loops, **open** | top final stage, record 018 |
-| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 018 |
-| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 018 |
-| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL), record 018 |
-| Utilization | 66% partition, 62% top | 64.5% partition, 61.3% of the L at the top (both routed) | `make reports` (layout figures), record 018 |
-| Channels | at most 12 um | 11.61 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 018 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 018 |
-| Cells | about 70,000 per partition, 25,000 at the top | 120,675 and 68,455 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 018 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 752.5 ps to every register and SRAM clock pin of both levels and 148.5 ps across levels, **open**; 30.4 ps in each partition; at FF 486.7 ps and 111.9 ps | `make reports` (clock trees), record 018 |
-| Receive and transmit clock trees | 380 ps, 60 ps | at most 193.2 ps from the partition pin at SS, at most 9.1 ps of skew | `make reports` (clock trees), record 018 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 229.6 ps per bit and 41.2 ps spread at SS, 108.5 ps and 18.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 018 |
-| Static IR drop | 1% partition, 2% top | partition 0.95% (6.6 mV on VSS, 0.90% on VDD, sign-off ir passes); top 13.30% on VDD and 11.36% on VSS on record 016's layout, not measured again, **open** | sign-off ir, record 018 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 018 |
-| Line and branch coverage | 90% each | top run 99.83% of lines (1,188 of 1,190) and 99.42% of branches (515 of 518); partition 99.77% of lines (869 of 871) and 99.23% of branches (386 of 389) | sign-off coverage check, record 018 |
-| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,779), 34 at the top; every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 018 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+18.8 ps setup, +8.7 ps hold in sign-off); +12.99 ps and +10.03 ps in the final stage | sign-off slack of the partition, record 019 |
+| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 019 |
+| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 019 |
+| Top setup slack at SS, 709 ps | met | -123.16 ps in sign-off at SS (3,011 endpoints, TNS -126.9 ns), worst an input path from `p1_drain_ready`; -89.70 ps in the final stage (TNS -43.4 ns) and -157.37 ps in flat timing of both levels (TNS -217.3 ns), **open** | sign-off slack, final stage and `make reports`, record 019 |
+| Top output budgets | met | met | sign-off slack, record 019 |
+| Top hold slack | met | sign-off: met in mode func, -61.58 ps at SS and -65.97 ps at FF in mode shift; flat timing: -1.33 ps at SS and -9.54 ps at FF in mode func, -132.50 ps at SS and -66.88 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 019 |
+| Top slew, capacitance, fanout | Liberty's limits | 5 pins over at SS (2 at TT and FF), worst a `scan_mode` repeater input at 0.480 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 019 |
+| Top router violations | none | 9,652 after the supply patch, most of them in the strip over `u_port2`'s staging pins; 3 routing loops, **open** | top final stage, record 019 |
+| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 019 |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 019 |
+| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL), record 019 |
+| Utilization | 66% partition, 62% top | 65.1% partition, 61.4% of the L at the top (both routed) | `make reports` (layout figures), record 019 |
+| Channels | at most 12 um | 11.61 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 019 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 019 |
+| Cells | about 70,000 per partition, 25,000 at the top | 120,868 and 68,467 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 019 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 730.6 ps to every register and SRAM clock pin of both levels and 130.5 ps across levels, **open**; 38.3 ps in each partition | `make reports` (clock trees), record 019 |
+| Receive and transmit clock trees | 380 ps, 60 ps | at most 195.2 ps from the partition pin at SS, at most 6.7 ps of skew | `make reports` (clock trees), record 019 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 209.1 ps per bit and 37.5 ps spread at SS, 95.0 ps and 12.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 019 |
+| Static IR drop | 1% partition, 2% top | partition 0.73% on VSS and 0.69% on VDD (sign-off ir passes); top 13.30% on VDD and 11.36% on VSS on record 016's layout, not measured again, **open** | sign-off ir, record 019 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 019 |
+| Line and branch coverage | 90% each | top run 99.84% of lines and 99.29% of branches; partition 99.79% of lines and 99.31% of branches | sign-off coverage check, record 019 |
+| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,832), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 019 |
 
 ## Using it
 
@@ -130,8 +146,8 @@ named in `tools/README.rst`, OpenROAD, Yosys, Verilator and KLayout, and Python 
 | `make views` | the hand-off views of both levels in `build/views/` |
 | `make reports` | clock trees, flat timing, Gray buses and layout figures across both levels |
 | `make scan-sim` | the scan shift simulation of both levels' routed netlists |
-| `make sim` | every run of both benches (the top's twelve and the partition's four) in both simulators; the partition's run `restart` fails (record 018) |
-| `make model` | the three Murphi protocol models (outside CI); it fails on the pipeline model's deadlock (record 018) |
+| `make sim` | every run of both benches (the top's twelve and the partition's four) in both simulators |
+| `make model` | the three Murphi protocol models (outside CI); `make model-counterexample` runs the variants that show each rule's need |
 | `make power-sources` | the supply feed points that sign-off reads for IR drop |
 
 Make `build/` a link to a folder of your own before a long run; CI starts from an empty tree.
