@@ -200,7 +200,6 @@ The other checks of the partition were run again with ``--only``, each set in it
     PASS  bench        21 of 21 items passed, 574 s
     PASS  coverage     3 of 3 items passed, 616 s
     PASS  mutants      2 of 2 items passed, 2045 s
-@PORT_DRC_LINE@
 
 The worst slack across the partition's modes and corners is +18.8 ps of setup and +8.7 ps of
 hold. The IR drop is 0.69% on VDD and 0.73% on VSS. Coverage is 99.79% of lines and 99.31% of
@@ -216,7 +215,10 @@ its input breaks the link's order (the older job's flits came after the newer jo
 releases the older job's number, so the step was not kept. The second shows only for a CRC-failed
 flit that leaves the queue in the very cycle of the flush, which the bench cannot time from the
 pins. The third changes no output by a reading of the RTL, since no locked cycle after the first
-can make the count negative. The timing audit (clocks, sdc, constrained, exceptions) was not run on this
+can make the count negative.
+
+The partition's drc check ran last, alone, after its routing check, and was still running when this
+record was written, so it has no result on this layout (it passed on record 018's). The timing audit (clocks, sdc, constrained, exceptions) was not run on this
 layout, and ``runs/signoff.csv`` keeps record 016's row, since no whole run with ``--record``
 ended.
 

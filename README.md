@@ -37,7 +37,7 @@ The partition `rse_port` is **not signed off**. On its new layout every sign-off
 check (the limits plan 70,000 cells and the partition synthesizes to 120,868): lock, design, bench
 (21 of 21 items, the partition bench's four runs among them), coverage, mutants, gatesim,
 structure, crossings, equivalence, rtl, placement, grid, lvs, routing, power, IR drop, parasitics,
-corners, electrical and the 30 slack items@PORT_DRC@. A whole run with `--record` was stopped by the
+corners, electrical and the 30 slack items. Its drc check (about an hour on its own) was still running when this state was landed, and has no result on this layout. A whole run with `--record` was stopped by the
 machine's memory limit, so these ran as subsets, the timing audit (clocks, sdc, constrained,
 exceptions) was not run on this layout, and `runs/signoff.csv` keeps record 016's figures.
 
