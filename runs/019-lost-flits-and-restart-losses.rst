@@ -217,6 +217,14 @@ flit that leaves the queue in the very cycle of the flush, which the bench canno
 pins. The third changes no output by a reading of the RTL, since no locked cycle after the first
 can make the count negative.
 
+On the final partition bench, with the step ``kept_for_third``, the same checks read::
+
+    PASS  bench        21 of 21 items passed, 885 s
+    PASS  coverage     3 of 3 items passed, 913 s
+    PASS  mutants      2 of 2 items passed, 1408 s
+
+29 of 30 mutants are caught; the keep rule's survivor is gone, and the other four stay.
+
 The partition's drc check ran last, alone, after its routing check, and was still running when this
 record was written, so it has no result on this layout (it passed on record 018's). The timing audit (clocks, sdc, constrained, exceptions) was not run on this
 layout, and ``runs/signoff.csv`` keeps record 016's row, since no whole run with ``--record``

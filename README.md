@@ -88,10 +88,8 @@ The top's mutant check catches 27 of 30 mutants and 19 of 20 in control logic; i
 are those of earlier records, which the bench cannot reach from the ports by its reading of the
 RTL (these readings are not proved). The same mutation as one caught this round on the newest held
 errored job, made on the other held slot (`names_error_1` in `names_open_error`), has no test.
-The partition's mutant check passes (28 of 30, and 17 of 20 in control logic). Its survivors are
-the prefetch's `read_ptr[1]` of record 015, the job number of the third pending descriptor in the
-keep rule (bit 9), which the partition bench's step `kept_for_third` now catches on a mutated copy
-(added after that run), and three in the restart-loss bookkeeping that have no test: the trust of a
+The partition's mutant check passes (29 of 30, and 17 of 20 in control logic). Its survivors are
+the prefetch's `read_ptr[1]` of record 015 and three in the restart-loss bookkeeping that have no test: the trust of a
 last queued flit that names the older held errored job (`!last_names_1` stuck at 1, which needs that
 job's leftover to be the last flit queued at a lost lock after the newer job ended without a flit of
 its own), the head's pop in the cycle of the flush (`lost_queue_pop` stuck at 0, which only a
