@@ -17,8 +17,7 @@ module rse_deskew #(
     output wire [319:0] flit_word0,
     output reg          locked,
     output reg          lock_lost,
-    output reg          align_error,
-    output reg          search_flit
+    output reg          align_error
 );
 
     reg  [5:0]   slot;
@@ -99,46 +98,12 @@ module rse_deskew #(
         end
     end
 
-    // Count the data flits dropped after a lost lock
-    // Lane 0 keeps the slot framing of the failed period, so the first word of each slot tells
-    // an idle slot (zero) from a data flit (type 1). These flits are lost, and the issue logic
-    // ends the jobs that they belong to. An alignment word on lane 0 starts the slots afresh.
-    // The word goes through the flit word register, so that no buffer entry reaches the count.
-    reg  lost_search;
-    reg  lane0_second;
-    reg  search_pop;
-    wire lane0_drop = (lost_search || lock_lost) && !locked && lane_pop[0] && lane_valid[0];
-    wire search_load = lane0_drop && !lane_align[0] && !lane0_second;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            lost_search <= 1'b0;
-            lane0_second <= 1'b0;
-            search_pop <= 1'b0;
-            search_flit <= 1'b0;
-        end else begin
-            search_pop <= search_load;
-            search_flit <= search_pop && (|first_words[79:0]);
-            if (lock_lost)
-                lost_search <= 1'b1;
-            else if (lock_go)
-                lost_search <= 1'b0;
-            if (locked || (lane0_drop && lane_align[0]))
-                lane0_second <= 1'b0;
-            else if (lane0_drop)
-                lane0_second <= ~lane0_second;
-        end
-    end
-
     // Assemble the flit
     // Lane L carries flit bits 160L upwards, its first word below its second.
-    wire word0_load = locked && !align_due && all_valid && !second_word;
-
     always @(posedge clk) begin
-        if (word0_load || search_load)
-            first_words[79:0] <= lane_head[79:0];
-        if (word0_load)
-            first_words[319:80] <= lane_head[319:80];
+        if (locked && !align_due && all_valid && !second_word) begin
+            first_words <= lane_head;
+        end
     end
 
     // Word 0 of every lane, held from its pop until the next flit's

@@ -18,10 +18,11 @@ module rse_issue #(
     input  wire                rx_path_up,
     input  wire                rx_locked,
     input  wire                rx_lock_lost,
-    input  wire [15:0]         rx_last_job,
-    input  wire [15:0]         rx_last_index,
-    input  wire                rx_last_ok,
-    input  wire                rx_search_flit,
+    input  wire                rx_entered,
+    input  wire                rx_marker,
+    input  wire [15:0]         rx_marker_job,
+    input  wire [15:0]         rx_marker_index,
+    input  wire                rx_marker_named,
     output reg                 rx_ready,
 
     input  wire [4:0]          pf_count,
@@ -49,9 +50,11 @@ module rse_issue #(
     input  wire                tx_ready_sync,
     input  wire                tx_toggle_sync,
     input  wire                tx_restore,
+    input  wire                record_rst_n,
     output reg  [7:0]          tx_credits,
     output reg                 hdr_valid,
     output reg  [79:0]         hdr_data,
+    output reg                 marker_valid,
 
     output reg                 grp_valid,
     output reg  [IDX_W-1:0]    grp_index,
@@ -87,6 +90,8 @@ module rse_issue #(
     reg [15:0] error_job_1;
     reg [15:0] error_last_0;
     reg [15:0] error_last_1;
+    reg [15:0] error_next_0;
+    reg [15:0] error_next_1;
     reg [1:0]  error_held;
     reg [1:0]  error_open;
     reg [15:0] done_job;
@@ -101,11 +106,12 @@ module rse_issue #(
     reg        lost_anchor;
     reg [15:0] anchor_job;
     reg [15:0] anchor_index;
-    reg signed [17:0] lost_count;
-    reg        lost_more_held;
     reg        lost_restart;
-    reg        capture;
-    reg        locked_seen;
+    reg        rx_context;
+    reg        capture_pending;
+    reg        lost_error;
+    reg        tx_ready_seen;
+    wire       capture;
 
     // Take the context from the next descriptor when the head word starts a job
     wire        starting = (pf_count != 5'd0) && pf_first && !job_tail;
@@ -139,9 +145,11 @@ module rse_issue #(
     // The last two errored jobs and the last job completed from the queue are held until a
     // CRC-good flit of no held job reaches the head. A held job's flit is discarded in any
     // cycle, also while a first-hop job issues, unless it is exactly the flit that a job waits
-    // for. A CRC-failed flit names its job by an untrusted header, so it is discarded only
-    // for an errored job that may still send flits, and otherwise taken. A completed job's
-    // flit is kept while no descriptor is pending, because its number may start the next job.
+    // for. The header of a CRC-failed flit is trusted only where it names exactly the flit that
+    // a job waits for. Flits arrive in job order, so any other such flit is taken as the next
+    // flit of the older errored job that may still send flits, and otherwise by the job that
+    // meets it. A completed job's flit is kept while no descriptor is pending, because its
+    // number may start the next job.
     wire        names_error_0 = error_held[0] && (head_job == error_job_0);
     wire        names_error_1 = error_held[1] && (head_job == error_job_1);
     wire        names_error = names_error_0 || names_error_1;
@@ -149,24 +157,27 @@ module rse_issue #(
     wire        names_done = done_held && (head_job == done_job);
     wire        expected_new = desc_valid && head_crc_ok && new_match;
     wire        expected_job = job_active && !job_tail && head_crc_ok && job_match;
+    wire        head_trusted = head_crc_ok || !head_is_data;
+    wire        crc_expected = (desc_valid && new_match) || (job_active && !job_tail && job_match);
+    wire        crc_for_open = |(error_open & error_held) && !crc_expected;
     wire        stale_flit = head_valid && !expected_new && !expected_job &&
-                             (head_crc_ok ? (names_error || (names_done && desc_valid)) : names_open_error);
+                             (head_crc_ok ? (names_error || (names_done && desc_valid)) :
+                              head_is_data ? crc_for_open : names_open_error);
     wire        held_clear = head_valid && head_crc_ok && !names_error && !names_done;
     wire        idle_phase = (phase == {IDX_W{1'b0}});
-    wire        discard_flit = !cooldown && stale_flit;
+    wire        discard_flit = !cooldown && !lost_error && !capture && stale_flit;
     wire        discard_word = skip_words && (pf_count != 5'd0) && !pf_first;
 
     // Settle the flits lost at a link restart
-    // The queue's flits are lost up to the last one in, and after a lost lock so are the data
-    // flits that the search dropped. Once locked again, each middle- or last-hop job that comes
-    // to its check ends with an error, unless its own next flit is at the head, up to the job
-    // of the last queued flit and then as far as the dropped flits reach by job lengths.
-    wire        lost_due = rx_locked && (lost_anchor || lost_more_held);
+    // The upstream's restart marker names the last flit that it sent before the restart. Each
+    // middle- or last-hop job that comes to its check ends with an error, unless its own next
+    // flit is at the head, up to the job of that flit.
+    wire        lost_due = rx_locked && lost_anchor;
 
     // Issue rule by hop
     // A CRC-failed flit is taken in place of the expected one, but not after a restart loss,
     // which already shows that the expected flit is gone.
-    wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
+    wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync && tx_ready_seen;
     wire        new_exact = head_valid && head_crc_ok && new_match;
     wire        job_exact = head_valid && head_crc_ok && job_match;
     wire        crc_take = head_valid && !head_crc_ok && head_is_data && !lost_due;
@@ -176,7 +187,7 @@ module rse_issue #(
     wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
     wire        new_miss = desc_valid && !new_first_hop && !new_exact && ((head_failed && !new_match) || lost_due);
     wire        job_miss = job_active && !job_first_hop && !job_exact && ((head_failed && !job_match) || lost_due);
-    wire        can_decide = idle_phase && !cooldown && !restart_pending && !error_word_pending && issue_enable && !stale_flit && !job_tail;
+    wire        can_decide = idle_phase && !cooldown && !restart_pending && !capture && !error_word_pending && issue_enable && !stale_flit && !job_tail;
     wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
     wire        mismatch = can_decide && (starting ? new_miss : job_miss);
@@ -249,27 +260,18 @@ module rse_issue #(
     end
 
     // Track the restart losses
-    // The count runs a cycle behind the decisions, off the head flit's path, and the next
-    // decision comes two cycles later at the earliest. The job that ends takes its share of
-    // the lost flits, worked out in the cycle of its decision. During the search the count may
-    // go below zero, as the active job's own flits come first; at the lock it is settled. A
-    // restart is taken in two steps, the queue's last flit being checked a cycle after the flush.
+    // The bookkeeping runs a cycle behind the decisions, off the head flit's path, and the next
+    // decision comes two cycles later at the earliest. A job that ends at the marker's job may
+    // still send the flits after the one that the marker names; a job before it sends no more.
     reg         lost_issue;
-    reg         lost_error;
     reg         lost_error_head;
     reg         lost_restart_error;
     reg         lost_error_anchor;
-    reg [16:0]  lost_error_share;
-    reg [3:0]   lost_queue_count;
-    reg         lost_queue_pop;
-    reg         capture_anchor;
-    reg signed [17:0] capture_count;
+    reg         lost_anchor_more;
+    reg [15:0]  lost_anchor_next;
 
-    wire [15:0] error_length = restart_error ? job_length : context_length;
     wire [15:0] error_index = restart_error ? job_count : context_index;
     wire        error_at_anchor = lost_anchor && (error_job == anchor_job);
-    wire [16:0] error_share = error_at_anchor ? {1'b0, error_job_end} - {1'b0, anchor_index} :
-                                                {1'b0, error_length} - {1'b0, error_index};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -284,70 +286,51 @@ module rse_issue #(
         lost_error_head <= head_failed;
         lost_restart_error <= restart_error;
         lost_error_anchor <= error_at_anchor;
-        lost_error_share <= error_share;
-        lost_queue_count <= rxq_count;
-        lost_queue_pop <= rx_pop;
+        lost_anchor_more <= (anchor_index < error_job_end);
+        lost_anchor_next <= anchor_index + 16'd1;
     end
 
-    // Read the last queued flit after the flush
-    wire        queue_held = (lost_queue_count > 4'd1) || ((lost_queue_count == 4'd1) && !lost_queue_pop);
-    wire        last_names_0 = error_held[0] && (rx_last_job == error_job_0);
-    wire        last_names_1 = error_held[1] && (rx_last_job == error_job_1);
-    wire [15:0] last_error_end = last_names_0 ? error_last_0 : error_last_1;
-    wire        last_names_done = done_held && (rx_last_job == done_job);
+    // Take the restart marker
+    // A marker is used once a flit has entered the queue since the core reset, because until
+    // then it names a flit of jobs that this port no longer holds. It waits a cycle after a
+    // sequence error, whose bookkeeping it would otherwise meet.
+    wire [2:0]  marker_later;
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            capture <= 1'b0;
-        else
-            capture <= lost_restart && queue_held;
-        capture_anchor <= rx_last_ok && !last_names_0 && !last_names_1 && !last_names_done;
-        if (rx_last_ok && (last_names_0 || last_names_1))
-            capture_count <= (rx_last_index > last_error_end) ? 18'sd0 : $signed({2'b00, rx_last_index}) - $signed({2'b00, last_error_end});
-        else
-            capture_count <= rx_last_ok ? 18'sd0 : 18'sd1;
-        if (lost_restart && queue_held) begin
-            anchor_job <= rx_last_job;
-            anchor_index <= rx_last_index;
+    generate
+        for (later = 0; later < 3; later = later + 1) begin : g_marker_later
+            assign marker_later[later] = desc_later_valid[later] && (rx_marker_job == desc_later_job[16*later +: 16]);
         end
-    end
+    endgenerate
 
-    // Step the count
-    wire signed [17:0] count_seen = lost_count + $signed({17'd0, rx_search_flit});
-    wire signed [17:0] count_after_error = count_seen - $signed({1'b0, lost_error_share});
-    wire        lost_consumes = lost_error && (lost_error_anchor || !lost_anchor);
-    wire        lost_open = (!lost_anchor || lost_error_anchor) && count_after_error[17];
-    reg  signed [17:0] lost_count_next;
-    reg                lost_anchor_next;
-
-    always @* begin
-        lost_anchor_next = lost_anchor;
-        lost_count_next = count_seen;
-        if (capture) begin
-            lost_anchor_next = capture_anchor;
-            lost_count_next = capture_count + $signed({17'd0, rx_search_flit});
-        end else if (lost_issue) begin
-            lost_anchor_next = 1'b0;
-            lost_count_next = 18'sd0;
-        end else if (lost_consumes) begin
-            lost_anchor_next = 1'b0;
-            lost_count_next = (rx_locked && count_after_error[17]) ? 18'sd0 : count_after_error;
-        end else if (rx_locked && !locked_seen && count_seen[17]) begin
-            lost_count_next = 18'sd0;
-        end
-    end
+    assign      capture = capture_pending && !lost_error;
+    wire        marker_error_0 = error_held[0] && (rx_marker_job == error_job_0);
+    wire        marker_error_1 = error_held[1] && (rx_marker_job == error_job_1) && !marker_error_0;
+    wire        marker_done = done_held && (rx_marker_job == done_job);
+    wire        marker_pending = (|marker_later) || (desc_valid && (rx_marker_job == desc_job_id));
+    wire        marker_anchor = capture && !marker_error_0 && !marker_error_1 && !marker_done && marker_pending;
+    wire        marker_closes = capture && !marker_error_0 && !marker_error_1 && (marker_done || marker_pending);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lost_anchor <= 1'b0;
-            lost_count <= 18'sd0;
-            lost_more_held <= 1'b0;
-            locked_seen <= 1'b0;
+            rx_context <= 1'b0;
+            capture_pending <= 1'b0;
         end else begin
-            lost_anchor <= lost_anchor_next;
-            lost_count <= lost_count_next;
-            lost_more_held <= !lost_count_next[17] && (lost_count_next != 18'sd0);
-            locked_seen <= rx_locked;
+            if (rx_entered)
+                rx_context <= 1'b1;
+            capture_pending <= (capture_pending && !capture) || (rx_marker && rx_marker_named && rx_context);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            lost_anchor <= 1'b0;
+        else if (marker_anchor)
+            lost_anchor <= 1'b1;
+        else if (lost_issue || (lost_error && lost_error_anchor))
+            lost_anchor <= 1'b0;
+        if (marker_anchor) begin
+            anchor_job <= rx_marker_job;
+            anchor_index <= rx_marker_index;
         end
     end
 
@@ -460,14 +443,24 @@ module rse_issue #(
     end
 
     // Hold the numbers of the jobs that have ended
-    // An errored job may still send flits unless its last one has been seen, it ended on a
-    // flit of a later job, or the restart losses reached its end. An error decided without a
-    // failed head flit counts as open until the count behind settles it a cycle later.
+    // An errored job may still send flits from its next index on, unless its last one has been
+    // seen, it ended on a flit of a later job, or the restart losses reached its end. An error
+    // decided by the restart losses counts as open until the bookkeeping settles it a cycle later.
     wire        error_head_own = head_failed && (head_job == context_job);
     wire        error_open_new = restart_error || !head_failed || (error_head_own && (head_index < error_job_end));
+    wire [15:0] error_next_new = error_head_own ? head_index + 16'd1 : error_index;
     wire        lost_settles = lost_error && !lost_error_head && !lost_restart_error;
-    wire        discard_end_0 = discard_flit && names_error_0 && (head_crc_ok || !head_is_data) && (head_index == error_last_0);
-    wire        discard_end_1 = discard_flit && names_error_1 && (head_crc_ok || !head_is_data) && (head_index == error_last_1);
+
+    // Move a held job's next index past a discarded flit
+    wire        discard_0 = discard_flit && (head_trusted ? names_error_0 : !error_open[1]);
+    wire        discard_1 = discard_flit && (head_trusted ? (names_error_1 && !names_error_0) : error_open[1]);
+    wire [15:0] discard_index_0 = head_trusted ? head_index : error_next_0;
+    wire [15:0] discard_index_1 = head_trusted ? head_index : error_next_1;
+    wire        discard_end_0 = discard_0 && (discard_index_0 >= error_last_0);
+    wire        discard_end_1 = discard_1 && (discard_index_1 >= error_last_1);
+    wire [15:0] next_0 = discard_0 ? discard_index_0 + 16'd1 : error_next_0;
+    wire [15:0] next_1 = discard_1 ? discard_index_1 + 16'd1 : error_next_1;
+    wire [1:0]  open_kept = error_open & ~{discard_end_1, discard_end_0} & {2{!held_clear}};
 
     always @(posedge clk) begin
         if (job_error) begin
@@ -475,6 +468,18 @@ module rse_issue #(
             error_job_1 <= error_job_0;
             error_last_0 <= error_job_end;
             error_last_1 <= error_last_0;
+            error_next_0 <= error_next_new;
+            error_next_1 <= next_0;
+        end else if (lost_settles) begin
+            error_next_0 <= lost_error_anchor ? lost_anchor_next : next_0;
+            error_next_1 <= next_1;
+        end else if (capture && marker_error_0) begin
+            error_next_0 <= rx_marker_index + 16'd1;
+        end else if (capture && marker_error_1) begin
+            error_next_1 <= rx_marker_index + 16'd1;
+        end else begin
+            error_next_0 <= next_0;
+            error_next_1 <= next_1;
         end
         if (issue && last_flit && needs_flit)
             done_job <= context_job;
@@ -488,11 +493,17 @@ module rse_issue #(
             skip_words <= 1'b0;
         end else begin
             if (job_error)
-                error_open <= {error_open[0] && !discard_end_0, error_open_new};
+                error_open <= {open_kept[0], error_open_new};
             else if (lost_settles)
-                error_open <= {error_open[1] && !discard_end_1, lost_open && !discard_end_0};
+                error_open <= {open_kept[1], open_kept[0] && lost_error_anchor && lost_anchor_more};
+            else if (capture && marker_error_0)
+                error_open <= {1'b0, rx_marker_index < error_last_0};
+            else if (capture && marker_error_1)
+                error_open <= {rx_marker_index < error_last_1, error_open[0]};
+            else if (marker_closes)
+                error_open <= 2'b00;
             else
-                error_open <= error_open & ~{discard_end_1, discard_end_0};
+                error_open <= open_kept;
             if (job_error)
                 error_held <= {error_held[0] && !held_clear, 1'b1};
             else if (held_clear)
@@ -508,6 +519,25 @@ module rse_issue #(
         end
     end
 
+    // Record the last transmitting flit for the restart marker
+    // The record outlives a core reset or a transmit reset alone, because the marker that
+    // follows the reset must name the flits that the reset dropped.
+    reg [15:0] sent_job;
+    reg [15:0] sent_index;
+    reg        sent_named;
+    wire       tx_take = (issue && transmits) || tail_issue;
+
+    always @(posedge clk) begin
+        if (tx_take) begin
+            sent_job <= context_job;
+            sent_index <= context_index;
+        end
+        if (!record_rst_n)
+            sent_named <= 1'b0;
+        else if (tx_take)
+            sent_named <= 1'b1;
+    end
+
     // Reserve drain credits, pop the descriptor and write the outgoing header.
     // The descriptor pops a cycle late; the next decision waits at least that
     // long after an issue or a sequence error.
@@ -517,16 +547,22 @@ module rse_issue #(
             desc_pop <= 1'b0;
             drain_error_word <= 1'b0;
             hdr_valid <= 1'b0;
+            marker_valid <= 1'b0;
         end else begin
             drain_reserve <= issue;
             desc_pop <= (issue || mismatch) && starting;
             drain_error_word <= error_word_go;
-            hdr_valid <= (issue && transmits) || tail_issue;
+            hdr_valid <= tx_take;
+            marker_valid <= marker_go;
         end
     end
 
+    // The marker goes out in the cycle after a ready rise, in which no flit issues
     always @(posedge clk) begin
-        hdr_data <= {context_user, context_index, context_job, 4'h0, 4'h1};
+        if (marker_go)
+            hdr_data <= {39'd0, sent_named, sent_index, sent_job, 4'h0, 4'h2};
+        else
+            hdr_data <= {context_user, context_index, context_job, 4'h0, 4'h1};
     end
 
     // Count downstream credits; reload on the rising edge of downstream ready
@@ -534,13 +570,12 @@ module rse_issue #(
     // restores, until ready has been seen low and rises again. The credit synchronizer is not
     // reset, so a downstream that has not yet restarted still shows ready, and taking that as
     // a rise would count flits against a queue that is not empty.
-    reg  tx_ready_seen;
     reg  tx_toggle_seen;
     reg  credit_hold;
     wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
     wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
-    wire tx_take = (issue && transmits) || tail_issue;
     wire credit_clear_n = rst_n && tx_open;
+    wire marker_go = credit_clear_n && tx_ready_rise;
 
     wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event && !credit_hold} + {7'd0, tx_restore && !credit_hold};
     wire [7:0] credits_spent = credits_gained - 8'd1;

@@ -132,6 +132,22 @@ module rse_port #(
         .q    (tx_side_rst_n)
     );
 
+    // Clear the transmit record only when core and transmit resets meet
+    // Either reset alone drops flits that the next restart marker must name.
+    wire tx_core_rst_n;
+    reg  record_rst_n;
+
+    rse_sync #(.WIDTH(1)) u_tx_reset_core_sync (
+        .clk  (core_ck),
+        .rst_n(1'b1),
+        .d    (tx_rst_n),
+        .q    (tx_core_rst_n)
+    );
+
+    always @(posedge core_ck) begin
+        record_rst_n <= core_rst_q_n || tx_core_rst_n;
+    end
+
     // Receive path in the core domain clears with either reset
     reg rx_path_rst_n;
 
@@ -179,10 +195,11 @@ module rse_port #(
     wire [319:0] flit_word0;
     wire         rx_locked;
     wire         rx_lock_lost;
-    wire         rx_search_flit;
-    wire [15:0]  rx_last_job;
-    wire [15:0]  rx_last_index;
-    wire         rx_last_ok;
+    wire         rx_entered;
+    wire         rx_marker;
+    wire [15:0]  rx_marker_job;
+    wire [15:0]  rx_marker_index;
+    wire         rx_marker_named;
     wire         align_error;
 
     rse_deskew u_deskew (
@@ -197,8 +214,7 @@ module rse_port #(
         .flit_word0 (flit_word0),
         .locked     (rx_locked),
         .lock_lost  (rx_lock_lost),
-        .align_error(align_error),
-        .search_flit(rx_search_flit)
+        .align_error(align_error)
     );
 
     // Receive queue
@@ -224,9 +240,11 @@ module rse_port #(
         .flush      (rx_lock_lost),
         .ready_in   (rx_ready),
         .rx_credit  (rx_credit),
-        .last_job   (rx_last_job),
-        .last_index (rx_last_index),
-        .last_ok    (rx_last_ok)
+        .entered    (rx_entered),
+        .marker     (rx_marker),
+        .marker_job (rx_marker_job),
+        .marker_index(rx_marker_index),
+        .marker_named(rx_marker_named)
     );
 
     // Staging prefetch
@@ -322,6 +340,7 @@ module rse_port #(
     wire                tx_open;
     wire                hdr_valid;
     wire [79:0]         hdr_data;
+    wire                marker_valid;
     wire                grp_valid;
     wire [IDX_W-1:0]    grp_index;
     wire [LANES*8-1:0]  grp_elems;
@@ -350,10 +369,11 @@ module rse_port #(
         .rx_path_up      (rx_path_rst_n),
         .rx_locked       (rx_locked),
         .rx_lock_lost    (rx_lock_lost),
-        .rx_last_job     (rx_last_job),
-        .rx_last_index   (rx_last_index),
-        .rx_last_ok      (rx_last_ok),
-        .rx_search_flit  (rx_search_flit),
+        .rx_entered      (rx_entered),
+        .rx_marker       (rx_marker),
+        .rx_marker_job   (rx_marker_job),
+        .rx_marker_index (rx_marker_index),
+        .rx_marker_named (rx_marker_named),
         .rx_ready        (rx_ready),
         .pf_count        (pf_count),
         .pf_word         (pf_word),
@@ -377,9 +397,11 @@ module rse_port #(
         .tx_ready_sync   (tx_credit_sync[1]),
         .tx_toggle_sync  (tx_credit_sync[0]),
         .tx_restore      (tx_restore),
+        .record_rst_n    (record_rst_n),
         .tx_credits      (tx_credits),
         .hdr_valid       (hdr_valid),
         .hdr_data        (hdr_data),
+        .marker_valid    (marker_valid),
         .grp_valid       (grp_valid),
         .grp_index       (grp_index),
         .grp_elems       (grp_elems),
@@ -472,6 +494,7 @@ module rse_port #(
         .scan_en   (scan_en),
         .hdr_valid (hdr_valid),
         .hdr_data  (hdr_data),
+        .marker_valid(marker_valid),
         .q_valid   (q_valid),
         .q_index   (q_index),
         .q_elems   (q_elems),

@@ -20,9 +20,11 @@ module rse_rx_queue #(
     input  wire         flush,
     input  wire         ready_in,
     output reg  [1:0]   rx_credit,
-    output reg  [15:0]  last_job,
-    output reg  [15:0]  last_index,
-    output reg          last_ok
+    output reg          entered,
+    output reg          marker,
+    output reg  [15:0]  marker_job,
+    output reg  [15:0]  marker_index,
+    output reg          marker_named
 );
 
     localparam PAYLOAD_BITS = 608;
@@ -50,10 +52,9 @@ module rse_rx_queue #(
     integer                 select_index;
 
     // Accept every flit that is not idle while there is room
-    // An idle flit is all zeros, so a flit with any bit set used a credit, and one whose type
-    // field is not 1 enters as a lost flit that fails its CRC and the sequence check. Credits
-    // keep the queue from overflowing, and a flit beyond them is dropped rather than overwrite
-    // the head.
+    // A flit is classified a cycle later, once its CRC is known, and one that is not a data
+    // flit leaves the queue again. Credits keep the queue from overflowing, and a flit beyond
+    // them is dropped rather than overwrite the head.
     wire push = flit_valid && (|flit_data) && fill != C;
     wire pop_accept = pop && head_valid;
 
@@ -138,6 +139,50 @@ module rse_rx_queue #(
 
     assign crc_residue = residue_sum;
 
+    // Note what the classification needs at the entry
+    reg  [3:0]  entry_type;
+    reg  [3:0]  entry_lanes;
+    reg         entry_code_ok;
+    reg  [15:0] entry_job;
+    reg  [15:0] entry_index;
+    reg         entry_named;
+
+    always @(posedge clk) begin
+        if (push) begin
+            entry_type <= flit_data[3:0];
+            entry_lanes <= {|flit_data[639:480], |flit_data[479:320], |flit_data[319:160], |flit_data[159:0]};
+            entry_code_ok <= (flit_data[111:80] == (word0_crc[31:0] ^ word0_crc[63:32]));
+            entry_job <= flit_data[23:8];
+            entry_index <= flit_data[39:24];
+            entry_named <= flit_data[40];
+        end
+    end
+
+    // Classify the flit by its own bits
+    // A data flit hit only in its type field passes its CRC with type 1 put back, and its header
+    // can be trusted. A flit whose bits all lie in one lane and whose CRC fails is an idle slot
+    // hit on the link, or a lane slip, and used no credit. A restart marker lies in lane 0 and
+    // carries the CRC of its first word in place of elements.
+    wire [31:0] type_crc;
+
+    rse_crc32 #(
+        .DATA_BITS(PAYLOAD_BITS),
+        .FIRST_BIT(0),
+        .LAST_BIT (3),
+        .WITH_INIT(0)
+    ) u_type_crc (
+        .data({{PAYLOAD_BITS-4{1'b0}}, entry_type ^ 4'd1}),
+        .crc (type_crc)
+    );
+
+    wire crc_good = ~|crc_residue;
+    wire type_good = ~|(crc_residue ^ type_crc);
+    wire entry_data_type = (entry_type == 4'd1);
+    wire one_lane = ~|(entry_lanes & (entry_lanes - 4'd1));
+    wire entry_keep = entry_data_type ? (crc_good || !one_lane) : type_good;
+    wire entry_marker = (entry_type == 4'd2) && (entry_lanes == 4'b0001) && entry_code_ok;
+    wire remove = check_pending && !entry_keep;
+
     // Record the check result one cycle after the entry
     always @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -151,7 +196,7 @@ module rse_rx_queue #(
 
     always @(posedge clk) begin
         if (check_pending) begin
-            crc_ok_bits[check_index] <= ~|crc_residue;
+            crc_ok_bits[check_index] <= crc_good && entry_data_type;
         end
     end
 
@@ -189,12 +234,14 @@ module rse_rx_queue #(
         end else begin
             if (push) begin
                 write_index <= (write_index == C - 1) ? 4'd0 : write_index + 1'b1;
+            end else if (remove) begin
+                write_index <= check_index;
             end
             if (pop_accept) begin
                 read_select <= {read_select[C-2:0], read_select[C-1]};
             end
-            fill <= fill + push - pop_accept;
-            checked <= checked + check_pending - pop_accept;
+            fill <= fill + push - pop_accept - remove;
+            checked <= checked + (check_pending && entry_keep) - pop_accept;
         end
     end
 
@@ -216,25 +263,23 @@ module rse_rx_queue #(
     assign head_crc_ok = head_ok_mux;
     assign count = fill;
 
-    // Hold the header of the last flit in
-    // A link restart loses the queued flits, and the last of them tells the issue logic which
-    // jobs lost flits. Its check result follows a cycle later. These registers have no reset,
-    // because the issue logic reads them in the cycle after a receive reset has emptied the queue.
-    reg last_data;
-
+    // Report kept flits and restart markers
     always @(posedge clk) begin
-        if (push) begin
-            last_job <= flit_data[23:8];
-            last_index <= flit_data[39:24];
-            last_data <= (flit_data[3:0] == 4'd1);
+        if (!rst_n || flush) begin
+            entered <= 1'b0;
+            marker <= 1'b0;
+        end else begin
+            entered <= check_pending && entry_keep;
+            marker <= remove && entry_marker;
         end
     end
 
     always @(posedge clk) begin
-        if (push)
-            last_ok <= 1'b0;
-        else if (check_pending)
-            last_ok <= last_data && ~|crc_residue;
+        if (remove && entry_marker) begin
+            marker_job <= entry_job;
+            marker_index <= entry_index;
+            marker_named <= entry_named;
+        end
     end
 
     // Return credits upstream

@@ -12,6 +12,7 @@ module rse_tx #(
 
     input  wire               hdr_valid,
     input  wire [79:0]        hdr_data,
+    input  wire               marker_valid,
 
     input  wire               q_valid,
     input  wire [IDX_W-1:0]   q_index,
@@ -178,10 +179,31 @@ module rse_tx #(
 
     wire [639:0] flit = {crc_joined, body, header};
 
+    // Hold the restart marker until the write port is free
+    // The marker's CRC takes the place of the first elements, so that every set bit of it lies
+    // in lane 0. A receiver then takes a marker that the link hit for a stray flit.
+    reg  [111:0] marker_word;
+    reg          marker_pending;
+    wire         marker_write = marker_pending && !write_pending;
+
+    always @(posedge core_clk) begin
+        if (marker_valid)
+            marker_word <= {header_crc, hdr_data};
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            marker_pending <= 1'b0;
+        else
+            marker_pending <= marker_valid || (marker_pending && write_pending);
+    end
+
+    wire [639:0] buffer_word = write_pending ? flit : {528'd0, marker_word};
+
     // Transmit buffer
     // A flit that meets a downstream that is not ready is kept out of the buffer, so that
     // every flit counted as dropped is one that is never sent.
-    wire                write_accept = write_pending && down_ready;
+    wire                write_accept = (write_pending || marker_write) && down_ready;
     wire                write_full;
     wire                write_open;
     wire [PTR_BITS-1:0] write_level;
@@ -199,7 +221,7 @@ module rse_tx #(
         .wr_clk         (core_clk),
         .wr_rst_n       (core_rst_n),
         .wr_en          (write_accept),
-        .wr_data        (flit),
+        .wr_data        (buffer_word),
         .wr_full        (write_full),
         .wr_open        (write_open),
         .wr_level       (write_level),
