@@ -96,6 +96,5 @@ from = ["g_rx[*].u_rx_lane.u_buffer.g_entry[*].entry_data"]
 to = ["u_deskew.first_words", "u_deskew.flit_data",
       "g_rx[*].u_rx_lane.u_buffer.read_binary", "g_rx[*].u_rx_lane.u_buffer.read_gray",
       "u_deskew.locked", "u_deskew.lock_lost", "u_deskew.align_error", "u_deskew.skew_quiet",
-      "u_deskew.slot", "u_deskew.second_word", "u_deskew.wait_cycles",
-      "u_deskew.lost_search", "u_deskew.lane0_second", "u_deskew.search_pop"]
-reason = "elastic buffer entries, each a word and the alignment flag compared as it was captured, read through the head multiplexer only while the synchronized write pointer shows the head valid, so an entry is stable for two core clocks before the flit word registers take the word or the deskew's pop, lock and search registers (the count of dropped flits among them) take the flag"
+      "u_deskew.slot", "u_deskew.second_word", "u_deskew.wait_cycles"]
+reason = "elastic buffer entries, each a word and the alignment flag compared as it was captured, read through the head multiplexer only while the synchronized write pointer shows the head valid, so an entry is stable for two core clocks before the flit word registers take the word or the deskew's pop, lock and search registers take the flag"
