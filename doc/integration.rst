@@ -35,14 +35,16 @@ Resets
 Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles with the clock running, and each
 ``pN_rx_rst_n`` and ``pN_tx_rst_n`` for at least 32 cycles of its own clock. The resets can be
 applied in any order and alone. A reset of one domain of one engine needs no reset elsewhere in
-the ring (specification, Link restart). One case is still open: the flits that an upstream engine
-drops at its own transmit or core reset, and those on the link during a receive reset, are not seen
-by the receiver, so a job that lost only such flits, was not active at the restart and is the last
-on its link waits until a core reset. A receive or core reset, or a lost lock, restarts the link to the upstream
+the ring (specification, Link restart). A receive or core reset, or a lost lock, restarts the link to the upstream
 engine through the ready bit of the credit return. The upstream engine must therefore stop while
-ready is 0, ignore credit toggles then, and reload ``C`` = 12 credits when ready rises. After a
+ready is 0, ignore credit toggles then, reload ``C`` = 12 credits when ready rises, and send a
+restart marker that names its last transmitting flit ahead of any other flit. After a
 transmit or core reset the port sends a whole alignment period of zero words, so a downstream
-engine built as the specification's receiver loses its lock and restarts the link.
+engine built as the specification's receiver loses its lock and restarts the link. Asserting
+``pN_tx_rst_n`` together with ``core_rst_n`` clears the port's record of its last transmitting
+flit, as at power-on. A downstream job whose flits those resets dropped, and that is the last on
+its link, then waits until its own engine's core reset, so in mid-traffic release one of the two
+resets before asserting the other.
 
 Link and credits
 ----------------

@@ -271,9 +271,9 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x3
      - ``CRC_ERRORS``
      - read
-     - CRC-failed flits that leave the receive queue, taken by a job or discarded, lost flits
-       (type field not 1) included; a flit emptied from the queue by a link restart is not
-       counted
+     - CRC-failed and lost flits that leave the receive queue, taken by a job or discarded; a
+       flit emptied from the queue by a link restart and a flit that is not a data flit
+       (specification, Receive queue and credits) are not counted
    * - 0x4
      - ``ALIGN_ERRORS``
      - read
@@ -283,12 +283,13 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
      - ``SEQ_ERRORS``
      - read
      - jobs ended with an error by a sequence mismatch (a lost flit included) or by the flits
-       lost at a link restart
+       lost at a link restart, which the upstream engine's restart marker shows
    * - 0x6
      - ``TX_DROPPED``
      - read
      - flits dropped at the transmit buffer while it is closed or ``tx_credit[1]`` is 0, flits
-       flushed from it by a transmit reset, and a flit cut by the reset after its first word
+       flushed from it by a transmit reset, and a flit cut by the reset after its first word;
+       restart markers are not counted
    * - 0x7
      - ``JOBS_DONE``
      - read

@@ -105,7 +105,8 @@ other side leave reset.
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
      - all core logic: queues, counters, descriptors, the transmit credit count, the prefetch
-       queue; the top's buffers
+       queue; the top's buffers. The record of the last transmitting flit (Link restart) is
+       cleared only when ``tx_rst_n`` is asserted at the same time
      - every FIFO closes; both bits of ``rx_credit`` are 0; ``fill_ready`` and ``drain_valid``
        are 0; the transmit lanes restart the link (Link framing)
    * - ``rx_rst_n``
@@ -160,20 +161,48 @@ whole alignment period of zero words (Link framing), so the downstream engine lo
 The upstream engine's credit count stays at 0 until it has seen the downstream engine's ready
 at 0 and rising again (Transmit buffer).
 
-At a link restart the flits held in the receive queue are lost, and after a lost lock so are the
-data flits that the receiver drops while it searches for the next alignment word. The receiver
-counts the latter on lane 0, which keeps the slot framing of the failed period: a slot whose first
-word is not zero carries a data flit, since an idle slot is all zeros. The jobs that lost flits end
-with an error (Sequence check and errors), and every other job goes on, however long its upstream
-engine takes to send its flits. A reset of one domain (transmit, receive or core) of one engine in
-a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its steps. Only
-the jobs that lost flits end with an error, at the engine that saw the loss, and the engines
-downstream of it complete them with NaN in place of the lost flits.
+At a link restart the flits held in the receive queue are lost, and so are the flits on the link
+until the receiver has locked again and the flits that the upstream engine drops at its transmit
+buffer or at its own transmit or core reset. Only the upstream engine knows the last flit that it
+sent, so after every rising edge of its synchronized ``tx_credit[1]`` its transmitter sends a
+restart marker ahead of every later flit. The marker names the last transmitting flit that the
+engine issued, whether it was sent or dropped: a flit of a first- or middle-hop job, or a remaining
+flit of an errored middle-hop job. It takes no transmit credit, is not counted in ``FLITS_ISSUED`` or
+``TX_DROPPED``, and holds a transmit buffer slot while it waits there. A marker that meets a closed
+buffer or a downstream ready of 0 is not sent. The engine keeps the record of that flit through a
+core reset or a transmit reset alone, and clears it only when both are asserted together, as at
+power-on.
 
-Two losses are not seen by the receiver: the flits that the upstream engine drops at its own
-transmit or core reset (counted in its ``TX_DROPPED``), and the flits on the link during a receive
-reset. A job that lost only such flits, and was not active at the restart, ends when a later flit
-on the link shows the loss. If no later flit comes on that link, the job waits until a core reset.
+.. list-table:: Restart marker
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - type, 2
+   * - [23:8]
+     - job number of the last transmitting flit issued
+   * - [39:24]
+     - its flit index
+   * - [40]
+     - 1 when a flit is named, 0 when none has been issued since the record was cleared
+   * - [111:80]
+     - CRC-32 of the 608-bit payload whose bits [79:0] are those of the marker and whose other bits
+       are zero
+   * - all others
+     - 0, so every set bit of a marker lies in lane 0
+
+The receiver takes the marker out of its queue without a credit (Receive queue and credits). It uses
+a marker that names a flit once a flit has entered its receive queue since its own core reset.
+Before that the marker names a flit of jobs that the port no longer holds. A marker that the link
+hits fails its own CRC and is dropped like a stray flit, and the losses of that restart are then
+shown only by a later flit of a job that lost flits. The same holds after a core and a transmit
+reset of the upstream engine asserted together, whose marker names no flit. The jobs that lost flits
+end with an error (Sequence check and errors), and every other job goes on, however long its
+upstream engine takes to send its flits. A reset of one domain (transmit, receive or core) of one
+engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
+steps. Only the jobs that lost flits end with an error, at the engine that saw the loss, and the
+engines downstream of it complete them with NaN in place of the lost flits.
 
 Data flow of one port
 ---------------------
@@ -189,8 +218,9 @@ A flit is 640 bits. Bit 0 is the least significant bit.
    * - Bits
      - Field
    * - [3:0]
-     - type: 1 is a data flit; a flit of all zeros is an idle flit, which the receiver drops; any
-       other flit is a lost flit (Sequence check and errors)
+     - type: 1 is a data flit and 2 a restart marker (Link restart); a flit of all zeros is an
+       idle flit, which the receiver drops. The receiver tells the other kinds apart by all of a
+       flit's bits (Receive queue and credits)
    * - [7:4]
      - 0
    * - [23:8]
@@ -239,7 +269,8 @@ heads must be alignment words, which are popped, and the period restarts. If the
 receiver has lost its lock. It counts an alignment error, restarts the link (Link restart) and
 returns to search mode. The four words that failed are dropped, because the leading lane
 already holds the locked skew and would overrun its buffer while the other lanes wait for their
-next alignment word. Every flit that is not all zeros enters the receive queue.
+next alignment word. Every flit that is not all zeros enters the receive queue, which then keeps
+only the data flits (Receive queue and credits).
 
 Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,11 +332,38 @@ period.
 Receive queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive queue takes every flit that is not all zeros, checks its CRC and holds up to ``C``
-flits. A credit returns
-upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the queue, issued or
-discarded. The flits emptied at a link restart return no toggle. ``C`` is sized for the credit
-round trip at line rate, one flit every 3010 ps.
+The receive queue takes every flit that is not all zeros and holds up to ``C`` flits. One core
+cycle after a flit enters, its CRC is known and the flit is classified by its own bits, with lane
+*L* holding bits [160\ *L* +: 160].
+
+.. list-table:: Classes of a received flit
+   :header-rows: 1
+
+   * - Class
+     - Test
+     - Handling
+   * - data flit
+     - type 1, CRC passes
+     - kept
+   * - lost flit
+     - type not 1, CRC passes once type 1 is put in its place
+     - kept; its header is valid (Sequence check and errors)
+   * - CRC-failed flit
+     - type 1, CRC fails, set bits in more than one lane
+     - kept; its header is not trusted (Sequence check and errors)
+   * - not a data flit
+     - any other flit that is not all zeros
+     - taken out of the queue again with no credit toggle and no effect on any job
+
+A data flit hit only in its type field is a lost flit. A bit error in an idle slot leaves set bits
+in one lane, and so do the words of a slot in which one lane has slipped by a word after an idle
+slot, and neither used a credit. A restart marker is in the last class too, and one that passes its
+own CRC is handed to the issue logic. A flit that meets a full queue is dropped rather than
+overwrite the head, which the credits prevent.
+
+A credit returns upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the
+queue from its head, issued or discarded. The flits emptied at a link restart return no toggle.
+``C`` is sized for the credit round trip at line rate, one flit every 3010 ps.
 
 .. list-table:: Credit round trip
    :header-rows: 1
@@ -397,10 +455,9 @@ errored job's number. A head flit of another job stays at the head if its index 
 the job of a pending descriptor behind the errored job, whose check then fails on it in turn. Any
 other flit from the middle of a job is discarded.
 
-A flit that is not all zeros and whose type field is not 1 is a lost flit, a data flit whose type
-field the link corrupted. It enters the receive queue, fails its CRC, and fails the check of the
-job that meets it as a flit of the wrong index does. It is never taken, and it returns its credit
-when it leaves the queue.
+A lost flit (Receive queue and credits) fails the check of the job that meets it as a good flit
+of another index does, and the rules above apply to it by its header. It is never taken, and it
+returns its credit when it leaves the queue.
 
 The port holds the numbers of the last two jobs that ended with an error and of the last job
 completed from the receive queue. A head flit with a good CRC that names a held errored job is
@@ -411,28 +468,37 @@ CRC) is never discarded, so a job number may be used again at once. The numbers 
 a flit with a good CRC that names none of them reaches the head. A first-hop issue, which reads no
 flit, releases nothing.
 
-A flit whose CRC failed keeps its position, because its header cannot be trusted, and is taken as
+An errored job may still send flits from the index after the last one seen of it, unless that was
+its last index, it ended on a flit of a later job (flits arrive in order), or the restart losses
+below reach its last flit. A lost flit that names a held errored job that may still send flits is
+discarded as that job's flit.
+
+A CRC-failed flit keeps its position, because its header cannot be trusted. While a held errored job
+may still send flits, a CRC-failed flit at the head is discarded as that job's next flit, the older
+job's first, unless its header names exactly the flit that a job waits for. Otherwise it is taken as
 the expected index of the job that it meets. It issues, uses its staging words and drain credits
 and returns its credit. Both of its incoming scales are replaced by 255, so its outgoing blocks
 carry scale 0xFF and elements 0x7F and its residuals are 0x7FC0. The error so reaches the last
-hop. A CRC-failed or lost flit is discarded instead when it names a held errored job that may
-still send flits. A job may not once a flit with its last index has been seen, once it has ended
-on a flit of a later job (flits arrive in order), or once the restart losses below reach its last
-flit. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the queue, taken or discarded, lost
+hop. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the queue, taken or discarded, lost
 flits included.
 
-A job that is active at a link restart ends there with an error, in the same way. Once the deskew
-has locked again, a middle- or last-hop job that comes to its check ends with an error without
-reading a flit, unless exactly its expected flit, with a good CRC, is at the head. A job comes to
-its check when it is active and its next flit is due, or when it is the next pending job and its
-first staging word is in. This goes on up to and including the job named by the last flit that
-the queue held, and then for as many jobs as the dropped flits counted in the search reach, in job
-order from the flit after that last one, by the jobs' lengths. When the last queued flit names a
-held errored job, the counted flits first make up the rest of that job. When it names the
-completed job, or its CRC failed, the counted flits start at the next job's check (with one more
-for a CRC-failed flit). A job that finds its expected flit at the head issues, and the losses of
-the restart are then settled. No time limit applies: a job whose flits were not lost waits for
-them as long as its upstream engine takes.
+A job that is active at a link restart ends there with an error, in the same way, and may still
+send flits from its next index until the restart marker settles it. The marker names the last flit
+that the upstream engine sent or dropped before the restart, of job M with index *m*:
+
+* If M is a held errored job, that job may still send flits only after index *m*, and the older held
+  errored job, if M is the newer one, sends no more.
+* If M is the completed job, no held errored job sends more.
+* If M is the job of a pending descriptor, no held errored job sends more. From then on, a middle- or
+  last-hop job that comes to its check ends with an error without reading a flit, unless exactly its
+  expected flit, with a good CRC, is at the head. This goes on up to and including job M, which may
+  still send flits after index *m*.
+* A marker that names any other job is ignored.
+
+A job comes to its check when it is active and its next flit is due, or when it is the next pending
+job and its first staging word is in. A job that finds its expected flit at the head issues, and the
+losses of the restart are then settled. No time limit applies: a job whose flits were not lost waits
+for them as long as its upstream engine takes.
 
 Stage table
 ~~~~~~~~~~~
