@@ -528,14 +528,15 @@ module rse_issue #(
     wire       tx_take = (issue && transmits) || tail_issue;
 
     always @(posedge clk) begin
-        if (tx_take) begin
+        if (!record_rst_n) begin
+            sent_job <= 16'd0;
+            sent_index <= 16'd0;
+            sent_named <= 1'b0;
+        end else if (tx_take) begin
             sent_job <= context_job;
             sent_index <= context_index;
-        end
-        if (!record_rst_n)
-            sent_named <= 1'b0;
-        else if (tx_take)
             sent_named <= 1'b1;
+        end
     end
 
     // Reserve drain credits, pop the descriptor and write the outgoing header.
