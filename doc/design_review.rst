@@ -313,11 +313,11 @@ added these.
        for a flit that has already come.
      - high
      - A failed head flit stays for the job of any pending descriptor behind the failing job. A
-       CRC-failed flit is discarded only for a held errored job that may still send flits, and
-       is taken when it names the completed job. A lost flit fails the check of the job that
-       meets it. After a restart, the jobs up to the one named by the last queued flit, and those
-       that the flits dropped in the search reach, end with an error at their check unless their
-       own next flit is at the head.
+       CRC-failed flit is discarded only as the next flit of a held errored job that may still
+       send flits (P23), and is taken when it names the completed job. A lost flit fails the
+       check of the job that meets it. After a restart, the jobs up to the one named by the
+       upstream engine's restart marker end with an error at their check unless their own next
+       flit is at the head (P23).
      - partition bench runs ``restart`` (steps ``restart_queued``, ``restart_unstarted``,
        ``restart_split``) and ``sequence`` (steps ``lost_then_crc``, ``crc_names_done``,
        ``crc_names_other``); bench run ``test=resets``, phases ``lostqueue``, ``lostcrc`` and
@@ -336,3 +336,28 @@ added these.
      - The lost flit enters the queue and returns its credit when it leaves.
      - partition bench run ``sequence``, steps ``type_loss_credits``, ``type_loss_last`` and
        ``type_loss_middle``; bench run ``test=sequence``, phase ``held``
+   * - P22
+     - A bit error in an idle slot, or a slot whose lane 0 slipped by a word, enters the queue as a
+       lost flit with a header of zeros or element bits. Trusted by that header it stays at the
+       head, fails every later job's check and returns a credit that was never spent, so one bit
+       error ends intact jobs and stops the port.
+     - high
+     - A flit is kept only as a data flit, a lost flit that passes its CRC with type 1 put back, or
+       a CRC-failed flit with set bits in more than one lane. Every other flit leaves the queue
+       again with no credit and no effect on any job.
+     - partition bench steps ``idle_bit_error`` and ``lane0_slip``; bench run ``test=resets``,
+       phase ``idlebit``, on every port
+   * - P23
+     - The flits that an upstream engine drops at its transmit buffer or its own reset, and those
+       on the link during a receive reset, are not seen by the receiver, so a job that lost only
+       such flits and is the last on its link waits until a core reset. A CRC failure in the job
+       number of the flit after a loss can make it name an open errored job, and it is then
+       discarded.
+     - high
+     - After every ready rise the upstream engine sends a restart marker naming its last
+       transmitting flit, and the jobs up to it end at their check. A CRC-failed flit's header is
+       read only to see that it names exactly the flit that a job waits for; otherwise it counts
+       as the next flit of the older errored job that may still send flits.
+     - partition bench steps ``tx_reset_drop``, ``rx_reset_drop``, ``lock_drop`` and
+       ``crc_job_after_loss``; bench run ``test=resets``, phases ``txdrop`` and ``rxdrop``, on every
+       port; protocol models
