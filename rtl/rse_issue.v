@@ -112,6 +112,7 @@ module rse_issue #(
     reg        lost_error;
     reg        tx_ready_seen;
     wire       capture;
+    wire       marker_go;
 
     // Take the context from the next descriptor when the head word starts a job
     wire        starting = (pf_count != 5'd0) && pf_first && !job_tail;
@@ -576,7 +577,7 @@ module rse_issue #(
     wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
     wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
     wire credit_clear_n = rst_n && tx_open;
-    wire marker_go = credit_clear_n && tx_ready_rise;
+    assign marker_go = credit_clear_n && tx_ready_rise;
 
     wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event && !credit_hold} + {7'd0, tx_restore && !credit_hold};
     wire [7:0] credits_spent = credits_gained - 8'd1;
