@@ -192,9 +192,10 @@ power-on.
    * - all others
      - 0, so every set bit of a marker lies in lane 0
 
-The receiver takes the marker out of its queue without a credit (Receive queue and credits). It uses
-a marker that names a flit once a flit has entered its receive queue since its own core reset.
-Before that the marker names a flit of jobs that the port no longer holds. A marker that the link
+The receiver takes the marker out of its queue without a credit (Receive queue and credits). The
+first marker after its own core reset names a flit of jobs that the port no longer holds, so the
+receiver does not use it, nor a later marker that names the same flit before a flit has entered its
+receive queue. A marker that the link
 hits fails its own CRC and is dropped like a stray flit, and the losses of that restart are then
 shown only by a later flit of a job that lost flits. The same holds after a core and a transmit
 reset of the upstream engine asserted together, whose marker names no flit. The jobs that lost flits

@@ -292,9 +292,10 @@ module rse_issue #(
     end
 
     // Take the restart marker
-    // A marker is used once a flit has entered the queue since the core reset, because until
-    // then it names a flit of jobs that this port no longer holds. It waits a cycle after a
-    // sequence error, whose bookkeeping it would otherwise meet.
+    // The first marker after the core reset names a flit of jobs that this port no longer holds,
+    // and so does any later one that names the same flit before a flit has entered the queue.
+    // Those are not used. A marker waits a cycle after a sequence error, whose bookkeeping it
+    // would otherwise meet.
     wire [2:0]  marker_later;
 
     generate
@@ -311,14 +312,34 @@ module rse_issue #(
     wire        marker_anchor = capture && !marker_error_0 && !marker_error_1 && !marker_done && marker_pending;
     wire        marker_closes = capture && !marker_error_0 && !marker_error_1 && (marker_done || marker_pending);
 
+    reg  [15:0] reset_marker_job;
+    reg  [15:0] reset_marker_index;
+    reg         reset_marker_named;
+    reg         reset_marker_seen;
+    wire        marker_new = reset_marker_seen && ((rx_marker_job != reset_marker_job) ||
+                                                   (rx_marker_index != reset_marker_index) ||
+                                                   (rx_marker_named != reset_marker_named));
+    wire        marker_used = rx_marker && rx_marker_named && (rx_context || marker_new);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             rx_context <= 1'b0;
+            reset_marker_seen <= 1'b0;
             capture_pending <= 1'b0;
         end else begin
-            if (rx_entered)
+            if (rx_entered || marker_used)
                 rx_context <= 1'b1;
-            capture_pending <= (capture_pending && !capture) || (rx_marker && rx_marker_named && rx_context);
+            if (rx_marker)
+                reset_marker_seen <= 1'b1;
+            capture_pending <= (capture_pending && !capture) || marker_used;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rx_marker && !reset_marker_seen) begin
+            reset_marker_job <= rx_marker_job;
+            reset_marker_index <= rx_marker_index;
+            reset_marker_named <= rx_marker_named;
         end
     end
 
