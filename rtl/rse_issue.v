@@ -113,6 +113,7 @@ module rse_issue #(
     reg        tx_ready_seen;
     wire       capture;
     wire       marker_go;
+    wire       credit_clear_n;
 
     // Take the context from the next descriptor when the head word starts a job
     wire        starting = (pf_count != 5'd0) && pf_first && !job_tail;
@@ -178,7 +179,7 @@ module rse_issue #(
     // Issue rule by hop
     // A CRC-failed flit is taken in place of the expected one, but not after a restart loss,
     // which already shows that the expected flit is gone.
-    wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync && tx_ready_seen;
+    wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
     wire        new_exact = head_valid && head_crc_ok && new_match;
     wire        job_exact = head_valid && head_crc_ok && job_match;
     wire        crc_take = head_valid && !head_crc_ok && head_is_data && !lost_due;
@@ -576,14 +577,29 @@ module rse_issue #(
             desc_pop <= (issue || mismatch) && starting;
             drain_error_word <= error_word_go;
             hdr_valid <= tx_take;
-            marker_valid <= marker_go;
+            marker_valid <= marker_send;
         end
     end
 
-    // The marker goes out in the cycle after a ready rise, in which no flit issues
+    // Hold the marker from the ready rise until a cycle with no flit header
+    // It names the record as it stood before the rise, and reaches the transmit buffer long
+    // before any flit issued after the rise.
+    reg        marker_wait;
+    reg [32:0] marker_hold;
+    wire       marker_send = marker_wait && !tx_take;
+
     always @(posedge clk) begin
+        if (!credit_clear_n)
+            marker_wait <= 1'b0;
+        else
+            marker_wait <= marker_go || (marker_wait && tx_take);
         if (marker_go)
-            hdr_data <= {39'd0, sent_named, sent_index, sent_job, 4'h0, 4'h2};
+            marker_hold <= {sent_named, sent_index, sent_job};
+    end
+
+    always @(posedge clk) begin
+        if (marker_send)
+            hdr_data <= {39'd0, marker_hold, 4'h0, 4'h2};
         else
             hdr_data <= {context_user, context_index, context_job, 4'h0, 4'h1};
     end
@@ -597,7 +613,7 @@ module rse_issue #(
     reg  credit_hold;
     wire tx_ready_rise = tx_ready_sync && !tx_ready_seen;
     wire tx_toggle_event = tx_toggle_sync ^ tx_toggle_seen;
-    wire credit_clear_n = rst_n && tx_open;
+    assign credit_clear_n = rst_n && tx_open;
     assign marker_go = credit_clear_n && tx_ready_rise;
 
     wire [7:0] credits_gained = tx_credits + {7'd0, tx_toggle_event && !credit_hold} + {7'd0, tx_restore && !credit_hold};
