@@ -490,11 +490,10 @@ that the upstream engine sent or dropped before the restart, of job M with index
 * If M is a held errored job, that job may still send flits only after index *m*, and the older held
   errored job, if M is the newer one, sends no more.
 * If M is the completed job, no held errored job sends more.
-* If M is the job of a pending descriptor, no held errored job sends more. From then on, a middle- or
-  last-hop job that comes to its check ends with an error without reading a flit, unless exactly its
-  expected flit, with a good CRC, is at the head. This goes on up to and including job M, which may
-  still send flits after index *m*.
-* A marker that names any other job is ignored.
+* If M is any other job, no held errored job sends more. From then on, a middle- or last-hop job that
+  comes to its check ends with an error without reading a flit, unless exactly its expected flit,
+  with a good CRC, is at the head. This goes on up to and including job M, which may still send
+  flits after index *m*, also when M's descriptor is written only after the marker has come.
 
 A job comes to its check when it is active and its next flit is due, or when it is the next pending
 job and its first staging word is in. A job that finds its expected flit at the head issues, and the

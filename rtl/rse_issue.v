@@ -297,21 +297,12 @@ module rse_issue #(
     // and so does any later one that names the same flit before a flit has entered the queue.
     // Those are not used. A marker waits a cycle after a sequence error, whose bookkeeping it
     // would otherwise meet.
-    wire [2:0]  marker_later;
-
-    generate
-        for (later = 0; later < 3; later = later + 1) begin : g_marker_later
-            assign marker_later[later] = desc_later_valid[later] && (rx_marker_job == desc_later_job[16*later +: 16]);
-        end
-    endgenerate
-
     assign      capture = capture_pending && !lost_error;
     wire        marker_error_0 = error_held[0] && (rx_marker_job == error_job_0);
     wire        marker_error_1 = error_held[1] && (rx_marker_job == error_job_1) && !marker_error_0;
     wire        marker_done = done_held && (rx_marker_job == done_job);
-    wire        marker_pending = (|marker_later) || (desc_valid && (rx_marker_job == desc_job_id));
-    wire        marker_anchor = capture && !marker_error_0 && !marker_error_1 && !marker_done && marker_pending;
-    wire        marker_closes = capture && !marker_error_0 && !marker_error_1 && (marker_done || marker_pending);
+    wire        marker_anchor = capture && !marker_error_0 && !marker_error_1 && !marker_done;
+    wire        marker_closes = capture && !marker_error_0 && !marker_error_1;
 
     reg  [15:0] reset_marker_job;
     reg  [15:0] reset_marker_index;
