@@ -253,6 +253,31 @@ module rse_top_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Restart markers
+  // ------------------------------------------------------------------
+  // Name the last transmitting flit by {index, job}, with bit 40 set when there is one. The CRC
+  // covers a payload of the marker's bits [79:0] alone and sits at [111:80], in lane 0.
+  function automatic logic [639:0] restart_marker(input bit named, input logic [31:0] name);
+    logic [639:0] marker;
+    marker = '0;
+    marker[3:0] = 4'h2;
+    if (named) begin
+      marker[39:8] = name;
+      marker[40] = 1'b1;
+    end
+    marker[111:80] = rse_numerics::flit_crc(marker);
+    return marker;
+  endfunction
+
+  function automatic bit is_valid_marker(input logic [639:0] flit);
+    logic [639:0] payload;
+    payload = '0;
+    payload[79:0] = flit[79:0];
+    if (flit[3:0] !== 4'h2 || flit[7:4] !== 4'h0 || flit[79:41] !== '0 || flit[639:112] !== '0) return 0;
+    return flit[111:80] === rse_numerics::flit_crc(payload);
+  endfunction
+
+  // ------------------------------------------------------------------
   // Upstream link models
   // ------------------------------------------------------------------
   logic [639:0] up_queue [PORTS][$];
@@ -271,6 +296,16 @@ module rse_top_tb;
   int up_spacing [PORTS] = '{default: 0};
   int up_idle_slots [PORTS] = '{default: 0};
   int up_flit_job_index [PORTS][$];
+  logic [31:0] up_queue_name [PORTS][$];
+  logic [31:0] up_named [PORTS] = '{default: 0};
+  bit up_named_valid [PORTS] = '{default: 0};
+  bit up_marker_due [PORTS] = '{default: 0};
+  int up_markers [PORTS] = '{default: 0};
+  bit up_restarting [PORTS] = '{default: 0};
+  int up_blank_words [PORTS] = '{default: 0};
+  logic [639:0] up_stray [PORTS] = '{default: '0};
+  bit up_word_marker [PORTS][RING] = '{default: '{default: 0}};
+  longint up_marker_time [PORTS] = '{default: 0};
 
   // Receive latency bookkeeping, by DATA flit number since the last restart
   longint capture_time [PORTS][$];
@@ -286,7 +321,13 @@ module rse_top_tb;
       index = up_word_count[p] % RING;
       position = up_word_count[p] % WORDS_PER_PERIOD;
       up_word_seq[p][index] = -1;
-      if (position == 0) begin
+      up_word_marker[p][index] = 0;
+      if (up_blank_words[p] > 0) begin
+        // Zero words after a transmit reset of the upstream engine
+        for (int l = 0; l < 4; l++) up_words[p][l][index] = '0;
+        current = '0;
+        up_blank_words[p]--;
+      end else if (position == 0) begin
         for (int l = 0; l < 4; l++) begin
           up_words[p][l][index] = up_break_align[p][l] ? 80'd0 : ALIGN_WORD;
           up_break_align[p][l] = 0;
@@ -296,19 +337,31 @@ module rse_top_tb;
         if (slot_word == 0) begin
           current = '0;
           up_idle_slots[p]++;
-          if (up_enable[p] && up_ready[p] && up_credits[p] > 0 && up_queue[p].size() > 0
+          if (up_marker_due[p] && up_ready[p]) begin
+            // The restart marker goes first after a rise of ready, and needs no credit
+            current = restart_marker(up_named_valid[p], up_named[p]);
+            up_marker_due[p] = 0;
+            up_markers[p]++;
+          end else if (up_enable[p] && up_ready[p] && up_credits[p] > 0 && up_queue[p].size() > 0
               && up_idle_slots[p] > up_spacing[p]) begin
             up_idle_slots[p] = 0;
             current = up_queue[p].pop_front();
             up_flit_job_index[p].push_back(up_queue_index[p].pop_front());
+            up_named[p] = up_queue_name[p].pop_front();
+            up_named_valid[p] = 1;
             up_credits[p]--;
             capture_time[p].push_back(0);
             capture_lanes[p].push_back(0);
             up_sent[p]++;
+          end else if (up_stray[p] !== '0) begin
+            // A bit error on the link in an idle slot
+            current = up_stray[p];
+            up_stray[p] = '0;
           end
         end
         for (int l = 0; l < 4; l++) up_words[p][l][index] = current[160 * l + 80 * slot_word +: 80];
         if (slot_word == 1 && current[3:0] == 4'h1) up_word_seq[p][index] = capture_time[p].size() - 1;
+        if (slot_word == 1 && current[3:0] == 4'h2) up_word_marker[p][index] = 1;
       end
       up_word_count[p]++;
     end
@@ -324,6 +377,7 @@ module rse_top_tb;
         index = count - LEAD - up_skew[p][l];
         if (index >= 0) begin
           word = up_words[p][l][index % RING];
+          if (l == 0 && up_word_marker[p][index % RING]) up_marker_time[p] = edge_time + DRIVE_DELAY;
           if (up_word_seq[p][index % RING] >= 0 && up_word_seq[p][index % RING] < capture_time[p].size()) begin
             if (capture_time[p][up_word_seq[p][index % RING]] < edge_time + LINK_HIGH)
               capture_time[p][up_word_seq[p][index % RING]] = edge_time + LINK_HIGH;
@@ -337,10 +391,25 @@ module rse_top_tb;
     end
   end
 
+  // Queue a flit for the upstream model. The marker names a flit by the header that its sender
+  // gave it, which a flit damaged on the link no longer carries.
+  task automatic upstream_push(input int p, input logic [639:0] flit, input int index);
+    up_queue[p].push_back(flit);
+    up_queue_index[p].push_back(index);
+    up_queue_name[p].push_back(flit[39:8]);
+  endtask
+
+  task automatic upstream_push_damaged(input int p, input logic [639:0] flit, input int index,
+                                       input logic [639:0] sent);
+    upstream_push(p, flit, index);
+    up_queue_name[p][up_queue_name[p].size() - 1] = sent[39:8];
+  endtask
+
   // Clear the upstream's own state after a reset that ends the link
   task automatic upstream_flush(input int p);
     up_queue[p].delete();
     up_queue_index[p].delete();
+    up_queue_name[p].delete();
     up_flit_job_index[p].delete();
     capture_time[p].delete();
     capture_lanes[p].delete();
@@ -380,9 +449,15 @@ module rse_top_tb;
       credit_seen[p] = rx_credit[p];
 
       // Upstream credit count: synchronized toggles and ready, as the sending engine keeps it
+      // After its own transmit reset it counts no toggle until ready has risen again
       synced = up_sync1[p];
-      if (synced[1] && !up_sync2[p][1]) up_credits[p] = CREDITS;
-      if (up_sync2[p][1] && synced[0] != up_sync2[p][0]) up_credits[p]++;
+      if (synced[1] && !up_sync2[p][1]) begin
+        up_credits[p] = CREDITS;
+        up_restarting[p] = 0;
+        up_marker_due[p] = 1;
+      end
+      if (!synced[1]) up_marker_due[p] = 0;
+      if (up_sync2[p][1] && synced[0] != up_sync2[p][0] && !up_restarting[p]) up_credits[p]++;
       up_sync2[p] = synced;
       up_sync1[p] = rx_credit[p];
       up_ready[p] = synced[1];
@@ -425,6 +500,99 @@ module rse_top_tb;
   int tx_edges [PORTS] = '{default: 0};
   longint tx_time [PORTS][HISTORY] = '{default: '{default: 0}};
   bit check_flit_latency [PORTS] = '{default: 0};
+  bit down_marker_due [PORTS] = '{default: 0};
+  longint down_rise_time [PORTS] = '{default: 0};
+  int down_markers [PORTS] = '{default: 0};
+  longint down_marker_time [PORTS] = '{default: 0};
+  logic [31:0] down_last_name [PORTS] = '{default: 0};
+  bit down_last_valid [PORTS] = '{default: 0};
+  logic [31:0] down_passed [PORTS][$];
+  bit down_sent_since_joint [PORTS] = '{default: 0};
+  bit down_after_joint [PORTS] = '{default: 0};
+
+  // Every rise of the ready that a port sees asks for one restart marker from it
+  for (genvar p = 0; p < PORTS; p++) begin : g_ready_edges
+    always @(posedge tx_credit_pin[p][1]) begin
+      down_marker_due[p] = 1;
+      down_rise_time[p] = $time;
+    end
+    always @(negedge tx_credit_pin[p][1]) down_marker_due[p] = 0;
+  end
+
+  // Flits that the port may name in its next marker: the last one taken and those given up
+  // since. Until the marker after a reset of its core and transmit side together, the port
+  // names nothing, and the flits from before that reset are not noted.
+  task automatic down_note_taken(input int p, input logic [639:0] flit);
+    if (down_after_joint[p]) return;
+    down_last_name[p] = flit[39:8];
+    down_last_valid[p] = 1;
+    down_passed[p].delete();
+    down_sent_since_joint[p] = 1;
+  endtask
+
+  task automatic down_skip(input int p);
+    tx_expect_t entry;
+    entry = exp_tx[p].pop_front();
+    down_skipped[p]++;
+    if (!down_after_joint[p]) down_passed[p].push_back(entry.flit[39:8]);
+  endtask
+
+  task automatic down_joint_reset(input int p);
+    down_after_joint[p] = 1;
+    down_last_valid[p] = 0;
+    down_passed[p].delete();
+    down_sent_since_joint[p] = 0;
+  endtask
+
+  // Check a restart marker against the flits that the port sent or was expected to send
+  task automatic receive_marker(input int p, input logic [639:0] flit);
+    logic [31:0] name;
+    int found;
+    down_markers[p]++;
+    down_marker_time[p] = $time;
+    if (!is_valid_marker(flit)) begin
+      fail($sformatf("port %0d sent a malformed restart marker: lane 0 words %h %h", p, flit[79:0], flit[159:80]));
+      return;
+    end
+    if (!down_marker_due[p]) fail($sformatf("port %0d sent a restart marker with no rise of its downstream ready before it", p));
+    down_marker_due[p] = 0;
+    name = flit[39:8];
+    if (verbose) $display("[%0t] port %0d restart marker, bit 40 %b, job %h flit %0d", $time, p, flit[40], name[15:0], name[31:16]);
+
+    // The first marker after the core and transmit resets together names nothing
+    if (down_after_joint[p]) begin
+      if (flit[40]) fail($sformatf("port %0d restart marker after its core and transmit resets names job %h flit %0d", p,
+                                   name[15:0], name[31:16]));
+      down_after_joint[p] = 0;
+      return;
+    end
+    if (!flit[40]) begin
+      if (down_sent_since_joint[p])
+        fail($sformatf("port %0d restart marker names no flit, but it has sent flits since its core and transmit resets", p));
+      return;
+    end
+
+    // Otherwise it names the last flit taken, one given up since, or one still expected that was dropped
+    if (down_last_valid[p] && down_last_name[p] == name) return;
+    foreach (down_passed[p][k]) if (down_passed[p][k] == name) return;
+    found = -1;
+    for (int k = 0; k < exp_tx[p].size(); k++) begin
+      if (!exp_tx[p][k].lenient) break;
+      if (exp_tx[p][k].flit[39:8] == name) begin
+        found = k;
+        break;
+      end
+    end
+    if (found >= 0) begin
+      repeat (found + 1) down_skip(p);
+      return;
+    end
+    if (down_last_valid[p])
+      fail($sformatf("port %0d restart marker names job %h flit %0d, but its last flit taken was job %h flit %0d and none was dropped since",
+                     p, name[15:0], name[31:16], down_last_name[p][15:0], down_last_name[p][31:16]));
+    else
+      fail($sformatf("port %0d restart marker names job %h flit %0d, which it never sent", p, name[15:0], name[31:16]));
+  endtask
 
   // Empty the receive queue at a lost lock, with no credit for the flits it held
   task automatic down_flush(input int p);
@@ -466,7 +634,16 @@ module rse_top_tb;
     bit crc_ok;
     bit cut;
 
-    // Take data flits only, and accept no other non-zero slot
+    // Take restart markers apart, then data flits only, and accept no other non-zero slot
+    if (flit[3:0] === 4'h2) begin
+      receive_marker(p, flit);
+      return;
+    end
+    if (flit[3:0] === 4'h1 && down_marker_due[p]) begin
+      fail($sformatf("port %0d sent flit %h %0d ns after its downstream ready rose, before a restart marker", p,
+                     flit[39:8], ($time - down_rise_time[p]) / 1000));
+      down_marker_due[p] = 0;
+    end
     if (flit[3:0] !== 4'h1) begin
       if (flit !== '0) fail($sformatf("port %0d misframed flit slot taken by its downstream: words %h %h on lane 0", p,
                                       flit[79:0], flit[159:80]));
@@ -495,12 +672,10 @@ module rse_top_tb;
       if (!exp_tx[p][k].lenient) break;
     end
     if (found >= 0) begin
-      repeat (found) begin
-        void'(exp_tx[p].pop_front());
-        down_skipped[p]++;
-      end
+      repeat (found) down_skip(p);
       front = exp_tx[p].pop_front();
       down_taken_job[p].push_back(front.job);
+      down_note_taken(p, front.flit);
       if (cut) begin
         down_skipped[p]++;
         down_cut[p]++;
@@ -1047,8 +1222,7 @@ module rse_top_tb;
         if (index == job.bad_index_at || index == job.bad_id_at) flit = rse_numerics::with_crc(flit);
         foreach (job.crc_error_at[k]) if (job.crc_error_at[k] == index) flit[90 + 7 * index] = ~flit[90 + 7 * index];
         in_flits.push_back(flit);
-        up_queue[p].push_back(flit);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, flit, index);
       end
       plan_job(p, job, in_flits, out_flits);
     endtask
@@ -1132,10 +1306,7 @@ module rse_top_tb;
         fail($sformatf("%s did not finish within %0d ns", what, limit_ns));
       end
       for (int p = 0; p < PORTS; p++) begin
-        while (exp_tx[p].size() > 0 && exp_tx[p][0].lenient) begin
-          void'(exp_tx[p].pop_front());
-          down_skipped[p]++;
-        end
+        while (exp_tx[p].size() > 0 && exp_tx[p][0].lenient) down_skip(p);
       end
     endtask
 
@@ -1199,10 +1370,7 @@ module rse_top_tb;
     // Drop the flits still expected from before a core reset. Once the downstream has locked
     // again none of them can arrive, so each counts as not sent.
     static task forget_old_flits();
-      for (int p = 0; p < PORTS; p++) begin
-        down_skipped[p] += exp_tx[p].size();
-        exp_tx[p].delete();
-      end
+      for (int p = 0; p < PORTS; p++) while (exp_tx[p].size() > 0) down_skip(p);
     endtask
 
     // Reset every domain, then bring the links up
@@ -1214,6 +1382,7 @@ module rse_top_tb;
         rx_rst_n[p] = 0;
         tx_rst_n[p] = 0;
         tx_credit_gen[p] = 2'b00;
+        down_joint_reset(p);
       end
       #(LINK_PERIOD * 40);
       wait_core(80);
@@ -1731,6 +1900,7 @@ module rse_top_tb;
         tx_rst_n[p] = 0;
         quiet[p] = 1;
         fill_valid[p] = 0;
+        down_joint_reset(p);
       end
       clear_scoreboard();
       start = $time;
@@ -1997,12 +2167,10 @@ module rse_top_tb;
       if (next) for (int index = 0; index < following.length; index++) next_flits.push_back(bench_stimulus::incoming_flit(following, index));
       if (next && crc_on_next) next_flits[0][90] = ~next_flits[0][90];
       for (int index = 0; index < lossy.length - 1; index++) begin
-        up_queue[p].push_back(lossy_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, lossy_flits[index], index);
       end
       foreach (next_flits[index]) begin
-        up_queue[p].push_back(next_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, next_flits[index], index);
       end
 
       // A flit whose CRC failed is taken as the missing one, so the next job misses its first flit
@@ -2044,8 +2212,7 @@ module rse_top_tb;
           flit[position] = ~flit[position];
           corrupted++;
         end
-        up_queue[p].push_back(flit);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, flit, index);
         sent++;
       end
       job.lenient = (sent != job.length || corrupted != 0);
@@ -2536,17 +2703,13 @@ module rse_top_tb;
       first_flits[2][90] = ~first_flits[2][90];
 
       // Send J#1, J#2, K#0, K#1, L#0, L#1
-      up_queue[p].push_back(first_flits[1]);
-      up_queue[p].push_back(first_flits[2]);
-      up_queue_index[p].push_back(1);
-      up_queue_index[p].push_back(2);
+      upstream_push(p, first_flits[1], 1);
+      upstream_push(p, first_flits[2], 2);
       for (int index = 0; index < 2; index++) begin
-        up_queue[p].push_back(second_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, second_flits[index], index);
       end
       for (int index = 0; index < 2; index++) begin
-        up_queue[p].push_back(third_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, third_flits[index], index);
       end
 
       first_job.error_at = 0;
@@ -2573,8 +2736,7 @@ module rse_top_tb;
       foreach (errored_flits[index]) begin
         if (index == 2) continue;
         if (index < 4) begin
-          up_queue[p].push_back(errored_flits[index]);
-          up_queue_index[p].push_back(index);
+          upstream_push(p, errored_flits[index], index);
         end else begin
           late_flits[p].push_back(errored_flits[index]);
           late_index[p].push_back(index);
@@ -2593,8 +2755,7 @@ module rse_top_tb;
     // Move held flits to the upstream queue
     static task release_late(input int p, input int count);
       repeat (count) begin
-        up_queue[p].push_back(late_flits[p].pop_front());
-        up_queue_index[p].push_back(late_index[p].pop_front());
+        upstream_push(p, late_flits[p].pop_front(), late_index[p].pop_front());
       end
     endtask
 
@@ -2672,6 +2833,34 @@ module rse_top_tb;
       seen = (error_word_time[p] > after);
     endtask
 
+    // Wait for a job whose flits a restart took to end with an error, once port p has locked
+    // again and its upstream's marker, which names the losses, has reached the pins
+    static task wait_marker_end(input int p, input int errors_expected, input longint relock_time, input int limit_cycles,
+                                input logic [15:0] id, input string what);
+      int waited;
+      longint start;
+      waited = 0;
+      while (error_words[p] < errors_expected && waited < limit_cycles) begin
+        wait_core(1);
+        waited++;
+      end
+      if (error_words[p] < errors_expected) begin
+        fail($sformatf("port %0d job %h still waits %0d cycles after the relock, with its flits lost", p, id, waited));
+        return;
+      end
+      if (up_marker_time[p] < relock_time) begin
+        fail($sformatf("port %0d ended job %h with no restart marker from its upstream after the relock", p, id));
+        return;
+      end
+      start = up_marker_time[p];
+      waited = int'((error_word_time[p] - start) / core_period);
+      $display("[%0t] %s: port %0d error drain word of job %h %0d cycles after the marker, which came %0d ns after the relock",
+               $time, what, p, id, waited, (start - relock_time) / 1000);
+      if (waited > ERROR_WORD_CYCLES)
+        fail($sformatf("port %0d ended job %h %0d cycles after the marker reached its pins, more than %0d", p, id, waited,
+                       ERROR_WORD_CYCLES));
+    endtask
+
     // Wait for a number of credit toggles on port p
     static task wait_toggles(input int p, input int count, input int limit_cycles, input string what);
       int waited;
@@ -2706,11 +2895,9 @@ module rse_top_tb;
       garbled = first_flits[2];
       garbled[0] = ~garbled[0];
       for (int index = 0; index < 2; index++) begin
-        up_queue[p].push_back(first_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, first_flits[index], index);
       end
-      up_queue[p].push_back(garbled);
-      up_queue_index[p].push_back(2);
+      upstream_push(p, garbled, 2);
       first_job.error_at = 2;
       plan_job(p, first_job, first_flits, out_flits);
       plan_job(p, second_job, second_flits, out_flits);
@@ -2737,8 +2924,7 @@ module rse_top_tb;
 
       // Send B once A has ended
       foreach (second_flits[index]) begin
-        up_queue[p].push_back(second_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, second_flits[index], index);
       end
     endtask
 
@@ -2758,12 +2944,10 @@ module rse_top_tb;
       for (int index = 0; index < 2; index++) second_flits.push_back(bench_stimulus::incoming_flit(second_job, index));
       foreach (first_flits[index]) begin
         if (index == 1) continue;
-        up_queue[p].push_back(first_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, first_flits[index], index);
       end
       foreach (second_flits[index]) begin
-        up_queue[p].push_back(second_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, second_flits[index], index);
       end
       first_job.error_at = 1;
       plan_job(p, first_job, first_flits, out_flits);
@@ -2791,8 +2975,7 @@ module rse_top_tb;
       end
       garbled = flits[1][0];
       garbled[0] = ~garbled[0];
-      up_queue[p].push_back(garbled);
-      up_queue_index[p].push_back(0);
+      upstream_push(p, garbled, 0);
       for (int k = 0; k < 3; k++) jobs[k].error_at = 0;
       foreach (jobs[k]) plan_job(p, jobs[k], flits[k], out_flits);
       error_word_time[p] = 0;
@@ -2815,12 +2998,10 @@ module rse_top_tb;
 
       // Send K without K#0, then L
       for (int index = 1; index < 3; index++) begin
-        up_queue[p].push_back(flits[2][index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, flits[2][index], index);
       end
       foreach (flits[3][index]) begin
-        up_queue[p].push_back(flits[3][index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, flits[3][index], index);
       end
     endtask
 
@@ -2919,8 +3100,7 @@ module rse_top_tb;
       wait_fill_empty(p);
 
       // Send E#1 alone and let it end E
-      up_queue[p].push_back(first_flits[1]);
-      up_queue_index[p].push_back(1);
+      upstream_push(p, first_flits[1], 1);
       error_word_time[p] = 0;
       up_enable[p] = 1;
       wait_error_word(p, 0, 2000, seen);
@@ -2934,8 +3114,7 @@ module rse_top_tb;
       // Send N#0 with a bad CRC while E is held and may still send E#2
       $display("[%0t] heldcrc: port %0d job %h ended on E#1, sending job %h's flit with a bad CRC", $time, p,
                first_job.id, second_job.id);
-      up_queue[p].push_back(corrupted);
-      up_queue_index[p].push_back(0);
+      upstream_push(p, corrupted, 0);
     endtask
 
     static task test_heldcrc();
@@ -2956,6 +3135,51 @@ module rse_top_tb;
         check_counters(p, 1, 0, 1);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd1, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // One idle slot with bit 17 of lane 2's first word flipped, then middle-hop jobs A, B and C
+    // of 2 flits. The slot has its only set bit in one lane and fails its CRC, so it is no data
+    // flit: it must leave the queue at once with no credit, no count and no effect on A.
+    static task idle_bit_port(input int p);
+      logic [639:0] stray;
+      int waited;
+      stray = '0;
+      stray[160 * 2 + 17] = 1'b1;
+      up_stray[p] = stray;
+      waited = 0;
+      while (up_stray[p] !== '0 && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (up_stray[p] !== '0) fail($sformatf("port %0d upstream found no idle slot for the damaged one in %0d cycles", p, waited));
+      wait_core(40);
+      $display("[%0t] idlebit: port %0d took an idle slot with one bit flipped", $time, p);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS after the damaged idle slot");
+      expect_register(p, ADDR_CRC_ERRORS, 64'hFFFF_FFFF, 64'h0, "CRC_ERRORS after the damaged idle slot");
+      for (int k = 0; k < 3; k++) model_job(p, new_job(p, HOP_MIDDLE, 2));
+      up_enable[p] = 1;
+    endtask
+
+    static task test_idlebit();
+      int count;
+      $display("[%0t] idlebit: one bit error in an idle slot, then three clean jobs, on every port", $time);
+      fork
+        idle_bit_port(0);
+        idle_bit_port(1);
+        idle_bit_port(2);
+        idle_bit_port(3);
+      join
+      wait_idle(4000, "jobs A, B and C after the damaged idle slot");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 6) fail($sformatf("port %0d returned %0d credits for the 6 flits of A, B and C", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd6, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
       end
     endtask
@@ -3263,6 +3487,7 @@ module rse_top_tb;
       while (up_queue[0].size() > kept) begin
         void'(up_queue[0].pop_back());
         void'(up_queue_index[0].pop_back());
+        void'(up_queue_name[0].pop_back());
       end
       up_enable[0] = 1;
       $display("[%0t] restart: receive reset on port 0 with a middle-hop job waiting for its sixth flit", $time);
@@ -3351,11 +3576,9 @@ module rse_top_tb;
       // Queue P#0, P#1 and J#0
       sent_before = up_sent[p];
       for (int index = 0; index < 2; index++) begin
-        up_queue[p].push_back(first_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, first_flits[index], index);
       end
-      up_queue[p].push_back(second_flits[0]);
-      up_queue_index[p].push_back(0);
+      upstream_push(p, second_flits[0], 0);
       up_enable[p] = 1;
       wait_sent(p, sent_before, 3, 2000, "of P and J");
       wait_core(40);
@@ -3364,8 +3587,7 @@ module rse_top_tb;
       // Lose the lock, then send J#1 and turn issue on
       lose_lock(p);
       sent_before = up_sent[p];
-      up_queue[p].push_back(second_flits[1]);
-      up_queue_index[p].push_back(1);
+      upstream_push(p, second_flits[1], 1);
       wait_sent(p, sent_before, 1, 2000, "after the relock");
       wait_core(40);
       expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0100_0010, "STATUS with J#1 queued after the relock");
@@ -3463,10 +3685,8 @@ module rse_top_tb;
       damaged = first_flits[1];
       damaged[22] = ~damaged[22];
       sent_before = up_sent[p];
-      up_queue[p].push_back(first_flits[0]);
-      up_queue_index[p].push_back(0);
-      up_queue[p].push_back(damaged);
-      up_queue_index[p].push_back(1);
+      upstream_push(p, first_flits[0], 0);
+      upstream_push_damaged(p, damaged, 1, first_flits[1]);
       up_enable[p] = 1;
       wait_sent(p, sent_before, 2, 2000, "of P");
       wait_core(40);
@@ -3482,8 +3702,7 @@ module rse_top_tb;
       expect_register(p, ADDR_STATUS, 64'h3C, 64'h08, "STATUS with K pending before its flits");
       $display("[%0t] lostcrc: port %0d sends the flits of job %h", $time, p, second_job.id);
       foreach (second_flits[index]) begin
-        up_queue[p].push_back(second_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, second_flits[index], index);
       end
     endtask
 
@@ -3538,8 +3757,7 @@ module rse_top_tb;
 
       // Send P#0 and P#1 and let them issue
       for (int index = 0; index < 2; index++) begin
-        up_queue[p].push_back(first_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, first_flits[index], index);
       end
       up_enable[p] = 1;
       wait_toggles(p, 2, 4000, "P#0 and P#1");
@@ -3549,11 +3767,9 @@ module rse_top_tb;
       // Break the next alignment word on every lane, and send P#2, J#0 and J#1 in the slots after it
       for (int l = 0; l < 4; l++) up_break_align[p][l] = 1;
       while (up_break_align[p][0]) @(negedge rx_clk_gen[p][0]);
-      up_queue[p].push_back(first_flits[2]);
-      up_queue_index[p].push_back(2);
+      upstream_push(p, first_flits[2], 2);
       foreach (second_flits[index]) begin
-        up_queue[p].push_back(second_flits[index]);
-        up_queue_index[p].push_back(index);
+        upstream_push(p, second_flits[index], index);
       end
       while (up_queue[p].size() > 0 && up_ready[p]) @(posedge core_clk);
       if (up_queue[p].size() > 0)
@@ -3567,23 +3783,8 @@ module rse_top_tb;
       relock_time = $time;
       $display("[%0t] lostsearch: port %0d locked again after dropping P#2, J#0 and J#1", $time, p);
 
-      // J ends at its check, with no flit to come
-      waited = 0;
-      while (error_words[p] < errors_before + 2 && waited < 1000) begin
-        wait_core(1);
-        waited++;
-      end
-      if (error_words[p] < errors_before + 2) begin
-        fail($sformatf("port %0d job %h still waits %0d cycles after the relock, with its flits dropped in the search",
-                       p, second_job.id, waited));
-      end else begin
-        waited = int'((error_word_time[p] - relock_time) / core_period);
-        $display("[%0t] lostsearch: port %0d error drain word of job %h %0d cycles after the relock", $time, p,
-                 second_job.id, waited);
-        if (waited > ERROR_WORD_CYCLES)
-          fail($sformatf("port %0d ended job %h %0d cycles after the relock, more than %0d", p, second_job.id, waited,
-                         ERROR_WORD_CYCLES));
-      end
+      // J ends at its check once the marker names J#1, with no flit to come
+      wait_marker_end(p, errors_before + 2, relock_time, 1000, second_job.id, "lostsearch");
 
       // Describe K and hold its flits for 1 us
       third_job = new_job(p, HOP_MIDDLE, 2);
@@ -3669,6 +3870,140 @@ module rse_top_tb;
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
       end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Flits lost before they reach the receive queue
+    // ------------------------------------------------------------------
+    // Issue the next flits queued for port p's upstream into its transmit buffer and drop them
+    // there, as a transmit reset of the upstream engine does. Its transmitter then sends zero
+    // words for more than a whole period, with the reset's own, and ends them at the old
+    // alignment slot, so that every later phase keeps the framing.
+    static task upstream_transmit_reset(input int p, input int count);
+      int words;
+      @(posedge rx_clk_gen[p][0]);
+      #(1);
+      repeat (count) begin
+        void'(up_queue[p].pop_front());
+        void'(up_queue_index[p].pop_front());
+        up_named[p] = up_queue_name[p].pop_front();
+        up_named_valid[p] = 1;
+      end
+      up_credits[p] = 0;
+      up_restarting[p] = 1;
+      words = (WORDS_PER_PERIOD - up_word_count[p] % WORDS_PER_PERIOD) % WORDS_PER_PERIOD;
+      while (words < WORDS_PER_PERIOD + 32) words += WORDS_PER_PERIOD;
+      up_blank_words[p] = words;
+    endtask
+
+    // Run clean middle-hop job A of 2 flits, so that the port has kept a flit since its core
+    // reset and will use a marker, then describe and stage middle-hop job J of 2 flits, whose
+    // flits are planned poisoned
+    static task drop_setup(input int p, output job_t lost_job, output logic [639:0] lost_flits[$]);
+      logic [639:0] out_flits[$];
+      model_job(p, new_job(p, HOP_MIDDLE, 2));
+      up_enable[p] = 1;
+      wait_toggles(p, 2, 4000, "A#0 and A#1");
+      wait_fill_empty(p);
+      up_enable[p] = 0;
+      lost_job = new_job(p, HOP_MIDDLE, 2);
+      lost_flits.delete();
+      for (int index = 0; index < 2; index++) lost_flits.push_back(bench_stimulus::incoming_flit(lost_job, index));
+      lost_job.error_at = 0;
+      plan_job(p, lost_job, lost_flits, out_flits);
+      wait_fill_empty(p);
+      wait_core(100);
+      expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0000_0008, "STATUS with J pending");
+    endtask
+
+    // Check what A, J and clean job K left on every port once idle
+    static task drop_results(input int align);
+      int count;
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits, %0d markers sent", p, count, up_credits[p],
+                 up_markers[p]);
+        if (count != 4) fail($sformatf("port %0d returned %0d credits for the 2 flits of A and the 2 of K", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, align, 1);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd4, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
+    // The upstream issues J#0 and J#1 and drops both at its own transmit reset. The port sees
+    // zero words, loses its lock and locks again, and the upstream's marker then names J#1, so J
+    // must end with an error and send both flits poisoned. Clean job K follows.
+    static task tx_drop_port(input int p);
+      job_t lost_job;
+      logic [639:0] lost_flits[$];
+      longint relock_time;
+      int errors_before;
+      drop_setup(p, lost_job, lost_flits);
+      errors_before = error_words[p];
+      foreach (lost_flits[index]) upstream_push(p, lost_flits[index], index);
+      upstream_transmit_reset(p, 2);
+      $display("[%0t] txdrop: port %0d upstream dropped J#0 and J#1 of job %h at its transmit reset", $time, p, lost_job.id);
+      wait_ready_low(p, 2000);
+      wait_ready(p, 2000);
+      relock_time = $time;
+      wait_marker_end(p, errors_before + 1, relock_time, 4000, lost_job.id, "txdrop");
+      model_job(p, new_job(p, HOP_MIDDLE, 2));
+      up_enable[p] = 1;
+    endtask
+
+    static task test_txdrop();
+      $display("[%0t] txdrop: flits of a waiting job dropped at the upstream's transmit reset, on every port", $time);
+      fork
+        tx_drop_port(0);
+        tx_drop_port(1);
+        tx_drop_port(2);
+        tx_drop_port(3);
+      join
+      wait_idle(4000, "jobs J and K after the upstream transmit reset");
+      drop_results(1);
+    endtask
+
+    // The port's receive reset, of the minimum length, begins as the upstream issues J#0, so
+    // that J#0 and J#1 reach the link while the receive path is in reset. After the relock the
+    // upstream's marker names J#1, so J must end with an error. Clean job K follows.
+    static task rx_drop_port(input int p);
+      job_t lost_job;
+      logic [639:0] lost_flits[$];
+      longint relock_time;
+      int errors_before;
+      int sent_before;
+      drop_setup(p, lost_job, lost_flits);
+      errors_before = error_words[p];
+      sent_before = up_sent[p];
+      foreach (lost_flits[index]) upstream_push(p, lost_flits[index], index);
+      up_enable[p] = 1;
+      wait (up_sent[p] > sent_before);
+      rx_rst_n[p] = 0;
+      repeat (32) @(posedge rx_clk_gen[p][0]);
+      rx_rst_n[p] = 1;
+      $display("[%0t] rxdrop: port %0d receive reset over J#0 and J#1 of job %h, %0d of them sent", $time, p, lost_job.id,
+               up_sent[p] - sent_before);
+      if (up_sent[p] != sent_before + 2)
+        fail($sformatf("port %0d upstream sent %0d of J's 2 flits before the receive reset dropped ready", p,
+                       up_sent[p] - sent_before));
+      wait_ready(p, 2000);
+      relock_time = $time;
+      wait_marker_end(p, errors_before + 1, relock_time, 4000, lost_job.id, "rxdrop");
+      model_job(p, new_job(p, HOP_MIDDLE, 2));
+    endtask
+
+    static task test_rxdrop();
+      $display("[%0t] rxdrop: flits of a waiting job on the link during a receive reset, on every port", $time);
+      fork
+        rx_drop_port(0);
+        rx_drop_port(1);
+        rx_drop_port(2);
+        rx_drop_port(3);
+      join
+      wait_idle(4000, "jobs J and K after the receive reset");
+      drop_results(-1);
     endtask
 
     // ------------------------------------------------------------------
@@ -3833,13 +4168,15 @@ module rse_top_tb;
     // ------------------------------------------------------------------
     // The last job on a link after a restart
     // ------------------------------------------------------------------
-    // One reduce-scatter of four chunks of length flits. Chunk c starts on port (c + shift) % 4
-    // and takes every port in turn, first hop to last, and every port runs its jobs in chunk
-    // order. For chunk 3, the job on port held_port keeps its staging words after its first
-    // held_flits flits back in held_fill and ends with an error at error_at, and its flits that
-    // port lossy_port sends are lenient. The job number of chunk 3 is returned.
-    static task plan_reduce_scatter(input int length, input int shift, input int held_port, input int held_flits,
-                                    input int error_at, input int lossy_port, output logic [15:0] last_id);
+    // One reduce-scatter of four chunks, the first three of length flits and the last of
+    // last_length. Chunk c starts on port (c + shift) % 4 and takes every port in turn, first
+    // hop to last, and every port runs its jobs in chunk order. For chunk 3, the job on port
+    // held_port ends with an error at error_at and, unless held_flits is negative, keeps its
+    // staging words after its first held_flits flits back in held_fill. Its flits that port
+    // lossy_port sends are lenient. The job number of chunk 3 is returned.
+    static task plan_reduce_scatter(input int length, input int last_length, input int shift, input int held_port,
+                                    input int held_flits, input int error_at, input int lossy_port,
+                                    output logic [15:0] last_id);
       job_t job;
       logic [639:0] carried[$];
       logic [639:0] out_flits[$];
@@ -3852,12 +4189,13 @@ module rse_top_tb;
         user_value = {$urandom(), 8'(chunk)};
         for (int step = 0; step < 4; step++) begin
           port = (chunk + shift + step) % PORTS;
-          job = new_job(port, (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE), length);
+          job = new_job(port, (step == 0) ? HOP_FIRST : ((step == 3) ? HOP_LAST : HOP_MIDDLE),
+                        (chunk == 3) ? last_length : length);
           job.id = 16'(16'h0D00 + 16 * ring_round + chunk);
           job.seed = seed_value ^ step;
           job.user = user_value;
           if (chunk == 3 && port == held_port) begin
-            job.hold_rest = 1;
+            job.hold_rest = (held_flits >= 0);
             job.first_part = held_flits;
             job.error_at = error_at;
           end
@@ -3914,8 +4252,8 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
       $display("[%0t] ringend: three reduce-scatters of 11-flit jobs, all written at once", $time);
       for (int round = 0; round < 3; round++) begin
-        if (round < 2) plan_reduce_scatter(CREDITS - 1, 2, -1, 0, -1, -1, id);
-        else plan_reduce_scatter(CREDITS - 1, 2, 2, 6, 6, -1, id);
+        if (round < 2) plan_reduce_scatter(CREDITS - 1, CREDITS - 1, 2, -1, 0, -1, -1, id);
+        else plan_reduce_scatter(CREDITS - 1, CREDITS - 1, 2, 2, 6, 6, -1, id);
       end
       wait_flits_sent(1, id, taken_start[1], CREDITS - 1, 20000);
       wait_flits_sent(2, id, taken_start[2], 6, 20000);
@@ -3935,11 +4273,12 @@ module rse_top_tb;
       end
     endtask
 
-    // A job whose flits a restart took ends at its check once the port has locked again, as soon
-    // as its first staging word is in. The staging words are released during the search, so the
-    // later of the release and the relock starts the count.
+    // A job whose flits a restart took ends at its check once the port has locked again and the
+    // upstream's restart marker has named the losses, as soon as its first staging word is in.
+    // The staging words are released during the search, so the latest of the release, the relock
+    // and the marker's arrival starts the count.
     static task check_restart_end(input int p, input longint release_time, input longint relock_time,
-                                  input longint ended_time);
+                                  input longint marker_time, input longint ended_time);
       int cycles;
       longint start;
       if (ended_time < release_time) begin
@@ -3947,11 +4286,12 @@ module rse_top_tb;
         return;
       end
       start = (relock_time > release_time) ? relock_time : release_time;
+      if (marker_time > start) start = marker_time;
       cycles = int'((ended_time - start) / core_period);
-      $display("  port %0d: error drain word %0d cycles after its staging words were released and it locked again (%0d ns after the release)",
-               p, cycles, (ended_time - release_time) / 1000);
+      $display("  port %0d: error drain word %0d cycles after its staging words, its relock and the marker (%0d ns after the release, marker %0d ns after the relock)",
+               p, cycles, (ended_time - release_time) / 1000, (marker_time - relock_time) / 1000);
       if (cycles > ERROR_WORD_CYCLES)
-        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release and the relock, more than %0d",
+        fail($sformatf("port %0d ended the job whose flits its lost lock took %0d cycles after the release, the relock and the marker, more than %0d",
                        p, cycles, ERROR_WORD_CYCLES));
     endtask
 
@@ -3983,7 +4323,7 @@ module rse_top_tb;
       // Lost lock with the whole job queued
       $display("[%0t] ringwait: lost lock with every flit of port 2's last middle hop in its queue", $time);
       error_word_time[2] = 0;
-      plan_reduce_scatter(CREDITS - 1, 2, 2, 0, 0, -1, id);
+      plan_reduce_scatter(CREDITS - 1, CREDITS - 1, 2, 2, 0, 0, -1, id);
       previous_id = id - 16'd1;
       wait_flits_sent(1, id, taken_start[1], CREDITS - 1, 20000);
       wait_flits_sent(2, previous_id, taken_start[2], CREDITS - 1, 20000);
@@ -3996,7 +4336,7 @@ module rse_top_tb;
       wait_ready(2, 2000);
       relock_time = $time;
       wait_idle(20000, "round with the lost lock");
-      check_restart_end(2, release_time, relock_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, down_marker_time[1], error_word_time[2]);
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -4009,7 +4349,7 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
       toggles_start = toggle_edge[1].size();
       error_word_time[2] = 0;
-      plan_reduce_scatter(CREDITS - 1, 0, 2, 0, 0, 1, id);
+      plan_reduce_scatter(CREDITS - 1, CREDITS - 1, 0, 2, 0, 0, 1, id);
       wait_flits_sent(0, id, taken_start[0], CREDITS - 1, 20000);
       last_position = -1;
       for (int k = taken_start[0]; k < down_taken_job[0].size(); k++) if (down_taken_job[0][k] == id) last_position = k - taken_start[0];
@@ -4022,13 +4362,66 @@ module rse_top_tb;
       wait_ready(2, 2000);
       relock_time = $time;
       wait_idle(20000, "round with the transmit reset");
-      check_restart_end(2, release_time, relock_time, error_word_time[2]);
+      check_restart_end(2, release_time, relock_time, down_marker_time[1], error_word_time[2]);
       read_counter(1, ADDR_TX_DROPPED, dropped);
       $display("  port 1: TX_DROPPED %0d, %0d flits of job %h reached port 2", dropped, flits_sent(1, id, taken_start[1]), id);
 
-      // Flits dropped upstream alone would not show the loss to port 2
+      // Some of the job's flits must have reached port 2's queue, which its lost lock empties
       if (flits_sent(1, id, taken_start[1]) == 0)
         fail($sformatf("no flit of job %h reached port 2 before the transmit reset of port 1", id));
+      for (int p = 0; p < PORTS; p++) begin
+        check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
+      end
+    endtask
+
+    // One reduce-scatter whose chunk 3 has 2 flits. Port 1's middle hop of chunk 3 is the last
+    // job on the link to port 2, and port 1's transmit reset begins as that job's second flit
+    // issues, so both flits are dropped before they leave port 1's transmit buffer and port 2
+    // sees neither. Port 1's own marker, once port 2 has locked again, must end port 2's last
+    // hop of chunk 3 with an error, and every other job completes.
+    static task test_ringdrop();
+      logic [15:0] id;
+      int taken_start [PORTS];
+      int toggles_start;
+      int first_position;
+      int last_position;
+      int dropped;
+      longint relock_time;
+      for (int p = 0; p < PORTS; p++) taken_start[p] = down_taken_job[p].size();
+      toggles_start = toggle_edge[1].size();
+      error_word_time[2] = 0;
+      $display("[%0t] ringdrop: transmit reset of port 1 as it issues the last job on its link, of 2 flits", $time);
+      plan_reduce_scatter(CREDITS - 1, 2, 0, 2, -1, 0, 1, id);
+
+      // Find the job's flits among those that port 0 sent, and wait for port 1 to issue the second
+      wait_flits_sent(0, id, taken_start[0], 2, 20000);
+      first_position = -1;
+      last_position = -1;
+      for (int k = taken_start[0]; k < down_taken_job[0].size(); k++) begin
+        if (down_taken_job[0][k] != id) continue;
+        if (first_position < 0) first_position = k - taken_start[0];
+        last_position = k - taken_start[0];
+      end
+      while (toggle_edge[1].size() - toggles_start <= last_position) wait_core(1);
+      $display("[%0t] ringdrop: port 1 issued the flits of job %h %0d cycles apart", $time, id,
+               toggle_edge[1][toggles_start + last_position] - toggle_edge[1][toggles_start + first_position]);
+      hold_tx_reset(1, 32);
+      wait_ready_low(2, 2000);
+      wait_ready(2, 2000);
+      relock_time = $time;
+      wait_idle(20000, "reduce-scatter across the transmit reset");
+      check_restart_end(2, relock_time, relock_time, down_marker_time[1], error_word_time[2]);
+
+      // Neither flit reached port 2, and both are counted as dropped
+      read_counter(1, ADDR_TX_DROPPED, dropped);
+      $display("  port 1: TX_DROPPED %0d, %0d flits not seen downstream, %0d flits of job %h reached port 2", dropped,
+               down_skipped[1], flits_sent(1, id, taken_start[1]), id);
+      if (flits_sent(1, id, taken_start[1]) != 0)
+        fail($sformatf("port 1 sent %0d flits of job %h to port 2 across its transmit reset", flits_sent(1, id, taken_start[1]), id));
+      if (dropped != 2 || down_skipped[1] != 2)
+        fail($sformatf("port 1 counted %0d dropped flits and %0d were not seen, for the 2 flits of job %h", dropped,
+                       down_skipped[1], id));
       for (int p = 0; p < PORTS; p++) begin
         check_counters(p, 0, (p == 2) ? 1 : 0, (p == 2) ? 1 : 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd4, "JOBS_DONE");
@@ -4183,6 +4576,8 @@ module rse_top_tb;
           phases.push_back("lostcrc");
           phases.push_back("lostsearch");
           phases.push_back("slowupstream");
+          phases.push_back("txdrop");
+          phases.push_back("rxdrop");
         end
         "skew": phases.push_back("search");
         "errors": phases.push_back("counters");
@@ -4196,12 +4591,14 @@ module rse_top_tb;
           phases.push_back("lossy");
           phases.push_back("held");
           phases.push_back("heldcrc");
+          phases.push_back("idlebit");
         end
         "ring": begin
           phases.push_back("ringlock");
           phases.push_back("ringreset");
           phases.push_back("ringend");
           phases.push_back("ringwait");
+          phases.push_back("ringdrop");
         end
         "workload", "hops", "numerics", "link": ;
         default: begin
@@ -4273,14 +4670,21 @@ module rse_top_tb;
         "ringwait": test_ringwait();
         "held": test_held();
         "heldcrc": test_heldcrc();
+        "idlebit": test_idlebit();
+        "txdrop": test_txdrop();
+        "rxdrop": test_rxdrop();
+        "ringdrop": test_ringdrop();
         default: fail($sformatf("unknown phase %s", name));
       endcase
 
-      // Nothing may be left over
+      // Nothing may be left over, and every rise of ready has had its marker
       wait_idle(2000, $sformatf("phase %s", name));
       for (int p = 0; p < PORTS; p++) begin
         if (exp_tx[p].size() != 0) fail($sformatf("port %0d: %0d expected flits never sent", p, exp_tx[p].size()));
         if (exp_drain[p].size() != 0) fail($sformatf("port %0d: %0d expected drain words never drained", p, exp_drain[p].size()));
+        if (down_marker_due[p] && $time - down_rise_time[p] > 2_000_000)
+          fail($sformatf("port %0d sent no restart marker in the %0d ns since its downstream ready rose", p,
+                         ($time - down_rise_time[p]) / 1000));
       end
       $display("[%0t] phase %s ended, %0d failures, %0d in all", $time, name, phase_failures, failures);
     endtask
