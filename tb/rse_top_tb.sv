@@ -510,13 +510,13 @@ module rse_top_tb;
   bit down_sent_since_joint [PORTS] = '{default: 0};
   bit down_after_joint [PORTS] = '{default: 0};
 
-  // Every rise of the ready that a port sees asks for one restart marker from it
+  // Every rise of the ready that a port sees asks for a restart marker from it. A fall does not
+  // cancel it, because a marker written before the fall still leaves the transmit buffer.
   for (genvar p = 0; p < PORTS; p++) begin : g_ready_edges
     always @(posedge tx_credit_pin[p][1]) begin
       down_marker_due[p] = 1;
       down_rise_time[p] = $time;
     end
-    always @(negedge tx_credit_pin[p][1]) down_marker_due[p] = 0;
   end
 
   // Flits that the port may name in its next marker: the last one taken and those given up
@@ -1340,8 +1340,9 @@ module rse_top_tb;
 
     // Wait until every link has restarted in both directions. After a transmit or core reset a
     // port sends a whole alignment period of zero words first, so its downstream locks about
-    // 191 ns after the release and only then shows ready and lets the port load its credits.
-    // A downstream whose ready the run holds low is waited for up to its lock.
+    // 191 ns after the release and only then shows ready, which lets the port load its credits
+    // and send its restart marker. A downstream whose ready the run holds low is waited for up
+    // to its lock.
     static task wait_links_up(input int locks_before [PORTS], input int limit_ns, input string what);
       longint deadline;
       bit waiting;
@@ -1351,7 +1352,7 @@ module rse_top_tb;
         waiting = 0;
         for (int p = 0; p < PORTS; p++) begin
           if (rx_credit[p][1] !== 1'b1 || down_locks[p] == locks_before[p] || !down_locked[p]) waiting = 1;
-          if (!down_ready_hold[p] && !downstream_ready(p)) waiting = 1;
+          if (!down_ready_hold[p] && (!downstream_ready(p) || down_marker_due[p])) waiting = 1;
         end
       end while (waiting && $time < deadline);
       for (int p = 0; p < PORTS; p++) begin
@@ -1361,9 +1362,11 @@ module rse_top_tb;
           fail($sformatf("port %0d downstream did not lock again within %0d ns of the %s", p, limit_ns, what));
         else if (!down_ready_hold[p] && !downstream_ready(p))
           fail($sformatf("port %0d downstream not ready within %0d ns of the %s", p, limit_ns, what));
+        else if (!down_ready_hold[p] && down_marker_due[p])
+          fail($sformatf("port %0d sent no restart marker within %0d ns of the %s", p, limit_ns, what));
       end
 
-      // Let the ready rise load the port's transmit credits
+      // Let the ready rise load the port's transmit credits, and the marker's transmit slot come back
       wait_core(CREDIT_LOAD_CYCLES);
     endtask
 
@@ -3142,9 +3145,15 @@ module rse_top_tb;
     // One idle slot with bit 17 of lane 2's first word flipped, then middle-hop jobs A, B and C
     // of 2 flits. The slot has its only set bit in one lane and fails its CRC, so it is no data
     // flit: it must leave the queue at once with no credit, no count and no effect on A.
-    static task idle_bit_port(input int p);
+    // The first search after the core reset can time out and count an alignment error, when an
+    // alignment word comes while the four lane buffers open one after another, so the count is
+    // taken before the damaged slot and must not change.
+    static task idle_bit_port(input int p, output int align);
       logic [639:0] stray;
       int waited;
+      read_counter(p, ADDR_ALIGN_ERRORS, align);
+      if (align != 0) $display("  port %0d ALIGN_ERRORS = %0d after the core reset", p, align);
+      check_counters(p, 0, align, 0);
       stray = '0;
       stray[160 * 2 + 17] = 1'b1;
       up_stray[p] = stray;
@@ -3164,12 +3173,13 @@ module rse_top_tb;
 
     static task test_idlebit();
       int count;
+      int align [PORTS];
       $display("[%0t] idlebit: one bit error in an idle slot, then three clean jobs, on every port", $time);
       fork
-        idle_bit_port(0);
-        idle_bit_port(1);
-        idle_bit_port(2);
-        idle_bit_port(3);
+        idle_bit_port(0, align[0]);
+        idle_bit_port(1, align[1]);
+        idle_bit_port(2, align[2]);
+        idle_bit_port(3, align[3]);
       join
       wait_idle(4000, "jobs A, B and C after the damaged idle slot");
       for (int p = 0; p < PORTS; p++) begin
@@ -3177,7 +3187,7 @@ module rse_top_tb;
         $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
         if (count != 6) fail($sformatf("port %0d returned %0d credits for the 6 flits of A, B and C", p, count));
         if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
-        check_counters(p, 0, 0, 0);
+        check_counters(p, 0, align[p], 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd6, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
@@ -3978,6 +3988,10 @@ module rse_top_tb;
       errors_before = error_words[p];
       sent_before = up_sent[p];
       foreach (lost_flits[index]) upstream_push(p, lost_flits[index], index);
+
+      // Release J early in a period, so that no alignment word parts its two flits, and start the
+      // reset as J#0 issues
+      wait (up_word_count[p] % WORDS_PER_PERIOD == 8);
       up_enable[p] = 1;
       wait (up_sent[p] > sent_before);
       rx_rst_n[p] = 0;
