@@ -4590,6 +4590,7 @@ module rse_top_tb;
           phases.push_back("lostcrc");
           phases.push_back("lostsearch");
           phases.push_back("slowupstream");
+          phases.push_back("idlebit");
           phases.push_back("txdrop");
           phases.push_back("rxdrop");
         end
@@ -4605,7 +4606,6 @@ module rse_top_tb;
           phases.push_back("lossy");
           phases.push_back("held");
           phases.push_back("heldcrc");
-          phases.push_back("idlebit");
         end
         "ring": begin
           phases.push_back("ringlock");
