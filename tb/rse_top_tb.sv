@@ -1370,6 +1370,21 @@ module rse_top_tb;
       wait_core(CREDIT_LOAD_CYCLES);
     endtask
 
+    // The first search after a reset can time out once, and count an alignment error, when an
+    // alignment word comes while the four lane buffers open one after another. Allow that one
+    // and clear the port's counters, so that the phase counts only its own events.
+    static task clear_search_timeout(input string what);
+      int align;
+      for (int p = 0; p < PORTS; p++) begin
+        read_counter(p, ADDR_ALIGN_ERRORS, align);
+        if (align > 1) fail($sformatf("port %0d counted %0d alignment errors in the search after the %s", p, align, what));
+        if (align == 1) begin
+          $display("  port %0d search timed out once after the %s", p, what);
+          cfg_write(p, ADDR_CONTROL, 128'h3);
+        end
+      end
+    endtask
+
     // Drop the flits still expected from before a core reset. Once the downstream has locked
     // again none of them can arrive, so each counts as not sent.
     static task forget_old_flits();
@@ -1409,6 +1424,7 @@ module rse_top_tb;
         toggle_edge[p].delete();
         credit_seen[p] = rx_credit[p];
       end
+      clear_search_timeout("bring-up");
       $display("[%0t] links up", $time);
     endtask
 
@@ -1887,6 +1903,9 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
+      end
+      clear_search_timeout("core reset");
+      for (int p = 0; p < PORTS; p++) begin
         model_job(p, new_job(p, HOP_MIDDLE, 8));
         up_enable[p] = 1;
       end
@@ -1931,6 +1950,9 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
+      end
+      clear_search_timeout("resets");
+      for (int p = 0; p < PORTS; p++) begin
         job = new_job(p, (p == 2) ? HOP_FIRST : HOP_MIDDLE, 8);
         model_job(p, job);
         up_enable[p] = 1;
@@ -1987,6 +2009,9 @@ module rse_top_tb;
       for (int p = 0; p < PORTS; p++) begin
         quiet[p] = 0;
         drain_restart(p);
+      end
+      clear_search_timeout("core reset");
+      for (int p = 0; p < PORTS; p++) begin
         toggle_edge[p].delete();
         credit_seen[p] = rx_credit[p];
       end
@@ -3145,15 +3170,10 @@ module rse_top_tb;
     // One idle slot with bit 17 of lane 2's first word flipped, then middle-hop jobs A, B and C
     // of 2 flits. The slot has its only set bit in one lane and fails its CRC, so it is no data
     // flit: it must leave the queue at once with no credit, no count and no effect on A.
-    // The first search after the core reset can time out and count an alignment error, when an
-    // alignment word comes while the four lane buffers open one after another, so the count is
-    // taken before the damaged slot and must not change.
-    static task idle_bit_port(input int p, output int align);
+    static task idle_bit_port(input int p);
       logic [639:0] stray;
       int waited;
-      read_counter(p, ADDR_ALIGN_ERRORS, align);
-      if (align != 0) $display("  port %0d ALIGN_ERRORS = %0d after the core reset", p, align);
-      check_counters(p, 0, align, 0);
+      check_counters(p, 0, 0, 0);
       stray = '0;
       stray[160 * 2 + 17] = 1'b1;
       up_stray[p] = stray;
@@ -3173,13 +3193,12 @@ module rse_top_tb;
 
     static task test_idlebit();
       int count;
-      int align [PORTS];
       $display("[%0t] idlebit: one bit error in an idle slot, then three clean jobs, on every port", $time);
       fork
-        idle_bit_port(0, align[0]);
-        idle_bit_port(1, align[1]);
-        idle_bit_port(2, align[2]);
-        idle_bit_port(3, align[3]);
+        idle_bit_port(0);
+        idle_bit_port(1);
+        idle_bit_port(2);
+        idle_bit_port(3);
       join
       wait_idle(4000, "jobs A, B and C after the damaged idle slot");
       for (int p = 0; p < PORTS; p++) begin
@@ -3187,7 +3206,7 @@ module rse_top_tb;
         $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
         if (count != 6) fail($sformatf("port %0d returned %0d credits for the 6 flits of A, B and C", p, count));
         if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
-        check_counters(p, 0, align[p], 0);
+        check_counters(p, 0, 0, 0);
         expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd3, "JOBS_DONE");
         expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd6, "FLITS_ISSUED");
         expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
