@@ -21,6 +21,7 @@ module rse_port_tb;
 
   localparam int HOP_FIRST = 0;
   localparam int HOP_MIDDLE = 1;
+  localparam int HOP_LAST = 2;
 
   localparam logic [3:0] ADDR_CONTROL = 4'h1;
   localparam logic [3:0] ADDR_STATUS = 4'h2;
@@ -60,6 +61,13 @@ module rse_port_tb;
     logic [511:0] data;
     logic         first;
   } stage_word_t;
+
+  typedef struct packed {
+    logic [639:0] flit;
+    logic [15:0]  job;
+    logic [15:0]  index;
+    logic         drop;
+  } up_flit_t;
 
   typedef struct {
     int hop;
@@ -217,44 +225,164 @@ module rse_port_tb;
   always @(negedge core_clk) core_edge++;
 
   // ------------------------------------------------------------------
+  // Restart marker
+  // ------------------------------------------------------------------
+  function automatic logic [639:0] restart_marker(input bit named, input logic [15:0] job, input logic [15:0] index);
+    logic [639:0] marker;
+    marker = '0;
+    marker[3:0] = 4'h2;
+    if (named) begin
+      marker[23:8] = job;
+      marker[39:24] = index;
+      marker[40] = 1'b1;
+    end
+    marker[111:80] = rse_numerics::flit_crc(marker);
+    return marker;
+  endfunction
+
+  function automatic bit valid_marker(input logic [639:0] flit);
+    logic [639:0] payload;
+    payload = '0;
+    payload[79:0] = flit[79:0];
+    return flit[3:0] == 4'h2 && flit[7:4] == 4'h0 && flit[79:41] == '0 && flit[639:112] == '0
+           && flit[111:80] == rse_numerics::flit_crc(payload);
+  endfunction
+
+  // ------------------------------------------------------------------
   // Upstream link: alignment words, then two words of a flit per slot
   // ------------------------------------------------------------------
-  logic [639:0] up_queue [$];
+  up_flit_t up_queue [$];
   logic [79:0] up_words [4][RING] = '{default: '{default: 0}};
   int up_word_count = 0;
+  int up_period_start = 0;
+  int up_zero_words = 0;
   int up_credits = 0;
   bit up_ready = 0;
+  bit up_wait_low = 0;
   bit up_break_align [4] = '{default: 0};
   logic [79:0] up_align_flip [4] = '{default: '0};
   logic [639:0] up_current = '0;
+  logic [639:0] up_idle_error = '0;
   logic [1:0] up_sync1 = 0;
   logic [1:0] up_sync2 = 0;
   int up_sent_edge = 0;
+  int up_sent = 0;
+  int up_dropped = 0;
+  int up_sent_offset [int];
+  int up_periods = 0;
+
+  // The last data flit issued, sent or dropped, which the next restart marker names
+  bit up_named = 0;
+  logic [15:0] up_last_job = '0;
+  logic [15:0] up_last_index = '0;
+  bit up_marker_due = 0;
+  int up_markers = 0;
+  logic [639:0] up_last_marker = '0;
+
+  // Lane 0 one word late, from the slot of data flit up_slip_from until the search after the next
+  // alignment slot
+  int up_slip_from = -1;
+  bit up_slip = 0;
+  int up_slip_left = -1;
+  logic [79:0] up_lane0_previous = '0;
+
+  task automatic up_send(input logic [639:0] flit);
+    up_queue.push_back('{flit: flit, job: flit[23:8], index: flit[39:24], drop: 1'b0});
+  endtask
+
+  // A flit whose header the link corrupts after the upstream issued it as job's flit index
+  task automatic up_send_hit(input logic [639:0] flit, input logic [15:0] job, input logic [15:0] index);
+    up_queue.push_back('{flit: flit, job: job, index: index, drop: 1'b0});
+  endtask
+
+  // A flit that the upstream issues and then drops at its own transmit buffer
+  task automatic up_send_dropped(input logic [639:0] flit);
+    up_queue.push_back('{flit: flit, job: flit[23:8], index: flit[39:24], drop: 1'b1});
+  endtask
+
+  // Transmit reset of the upstream: zero words for the reset and one whole period, then a new
+  // period. Its credits stay at 0 until it has seen ready low and rising again.
+  task automatic up_transmit_reset();
+    up_zero_words = 32 + WORDS_PER_PERIOD;
+    up_credits = 0;
+    up_wait_low = 1;
+  endtask
 
   always @(posedge rx_clk[0]) begin
     int index;
     int position;
     int slot_word;
+    logic [79:0] word [4];
+    logic [79:0] late;
+    up_flit_t entry;
     index = up_word_count % RING;
-    position = up_word_count % WORDS_PER_PERIOD;
-    if (position == 0) begin
-      for (int l = 0; l < 4; l++) begin
-        up_words[l][index] = up_break_align[l] ? 80'd0 : ALIGN_WORD ^ up_align_flip[l];
-        up_break_align[l] = 0;
-        up_align_flip[l] = '0;
-      end
+    if (up_zero_words > 0) begin
+      up_zero_words--;
+      if (up_zero_words == 0) up_period_start = up_word_count + 1;
+      up_current = '0;
+      up_marker_due = 0;
+      for (int l = 0; l < 4; l++) word[l] = 80'd0;
     end else begin
-      slot_word = (position - 1) % 2;
-      if (slot_word == 0) begin
-        up_current = '0;
-        if (up_ready && up_credits > 0 && up_queue.size() > 0) begin
-          up_current = up_queue.pop_front();
-          up_credits--;
-          up_sent_edge = core_edge;
+      position = (up_word_count - up_period_start) % WORDS_PER_PERIOD;
+      if (position == 0) begin
+        for (int l = 0; l < 4; l++) begin
+          word[l] = up_break_align[l] ? 80'd0 : ALIGN_WORD ^ up_align_flip[l];
+          up_break_align[l] = 0;
+          up_align_flip[l] = '0;
         end
+        up_periods++;
+        if (up_slip && up_slip_left < 0) up_slip_left = WORDS_PER_PERIOD / 2;
+      end else begin
+        slot_word = (position - 1) % 2;
+        if (slot_word == 0) begin
+          up_current = '0;
+          if (up_marker_due) begin
+            up_marker_due = 0;
+            if (up_ready) begin
+              up_current = restart_marker(up_named, up_last_job, up_last_index);
+              up_last_marker = up_current;
+              up_markers++;
+              $display("[%0t] upstream restart marker, job %h flit %0d named %b", $time, up_last_job, up_last_index, up_named);
+            end
+          end else if (up_ready && up_credits > 0 && up_queue.size() > 0) begin
+            entry = up_queue.pop_front();
+            up_named = 1;
+            up_last_job = entry.job;
+            up_last_index = entry.index;
+            if (entry.drop) begin
+              up_dropped++;
+            end else begin
+              up_current = entry.flit;
+              up_credits--;
+              up_sent++;
+              up_sent_edge = core_edge;
+              up_sent_offset[up_sent] = up_word_count - up_period_start;
+              if (up_sent == up_slip_from) up_slip = 1;
+            end
+          end else if (up_idle_error != '0) begin
+            up_current = up_idle_error;
+            up_idle_error = '0;
+          end
+        end
+        for (int l = 0; l < 4; l++) word[l] = up_current[160 * l + 80 * slot_word +: 80];
       end
-      for (int l = 0; l < 4; l++) up_words[l][index] = up_current[160 * l + 80 * slot_word +: 80];
     end
+
+    // Delay lane 0 by one word while it slips, and drop the delayed word when the slip ends
+    if (up_slip && up_slip_left == 0) begin
+      up_slip = 0;
+      up_slip_left = -1;
+      up_slip_from = -1;
+    end
+    if (up_slip) begin
+      late = up_lane0_previous;
+      up_lane0_previous = word[0];
+      word[0] = late;
+      if (up_slip_left > 0) up_slip_left--;
+    end else begin
+      up_lane0_previous = word[0];
+    end
+    for (int l = 0; l < 4; l++) up_words[l][index] = word[l];
     up_word_count++;
   end
 
@@ -274,17 +402,25 @@ module rse_port_tb;
   int last_toggle_edge = 0;
   logic credit_last = 0;
 
+  // Toggles count while ready is high, because a receive or core reset may clear bit 0 with no flit
   always @(posedge core_clk) begin
     logic [1:0] synced;
-    if (!quiet && rx_credit[0] !== credit_last) begin
+    if (!quiet && rx_credit[1] === 1'b1 && rx_credit[0] !== credit_last) begin
       credit_toggles++;
       last_toggle_edge = core_edge;
     end
     credit_last = rx_credit[0];
     synced = up_sync1;
-    if (synced[1] && !up_sync2[1]) up_credits = CREDITS;
-    if (up_sync2[1] && synced[1] && synced[0] != up_sync2[0]) up_credits++;
-    if (up_credits > CREDITS) fail($sformatf("receive path returned more than %0d credits", CREDITS));
+    if (!synced[1]) up_wait_low = 0;
+    if (synced[1] && !up_sync2[1]) begin
+      up_credits = CREDITS;
+      up_marker_due = 1;
+    end
+    if (!up_wait_low && up_sync2[1] && synced[1] && synced[0] != up_sync2[0]) up_credits++;
+    if (up_credits > CREDITS) begin
+      fail($sformatf("receive path returned more than %0d credits", CREDITS));
+      up_credits = CREDITS;
+    end
     up_sync2 = synced;
     up_sync1 = quiet ? 2'b00 : {rx_credit[1] === 1'b1, rx_credit[0] === 1'b1};
     up_ready = synced[1];
@@ -296,6 +432,8 @@ module rse_port_tb;
   tx_expect_t exp_tx [$];
   bit down_locked = 0;
   bit down_hold = 0;
+  bit down_withhold = 0;
+  bit down_restart = 0;
   int down_position = 0;
   logic [79:0] down_word0 [4];
   int down_received = 0;
@@ -303,15 +441,86 @@ module rse_port_tb;
   int tx_edge = 0;
   int down_credit_due [$];
 
+  // The last transmitting flit that the port issued, received here or named by a marker
+  bit down_named = 0;
+  logic [15:0] down_last_job = '0;
+  logic [15:0] down_last_index = '0;
+  bit down_marker_due = 0;
+  bit down_exact = 0;
+  int down_markers = 0;
+  logic [639:0] down_last_marker = '0;
+
+  // Check the first flit after a rise of ready. It names the last flit received, or a flit that
+  // the port dropped after it, and the flit after the marker must then follow the named one.
+  task automatic receive_marker(input logic [639:0] flit);
+    int found;
+    down_markers++;
+    down_last_marker = flit;
+    if (!down_marker_due) fail($sformatf("restart marker %h with no rise of downstream ready before it", flit[79:0]));
+    down_marker_due = 0;
+    if (!valid_marker(flit)) begin
+      fail($sformatf("restart marker not valid: bits [111:0] %h", flit[111:0]));
+      return;
+    end
+    if (!down_named) begin
+      if (flit[40]) fail($sformatf("restart marker names job %h flit %0d before the port issued any transmitting flit",
+                                   flit[23:8], flit[39:24]));
+      else $display("[%0t] restart marker naming no flit", $time);
+      return;
+    end
+    if (!flit[40]) begin
+      fail($sformatf("restart marker names no flit, expected job %h flit %0d", down_last_job, down_last_index));
+      return;
+    end
+    down_exact = 1;
+    if (flit[23:8] == down_last_job && flit[39:24] == down_last_index) begin
+      $display("[%0t] restart marker naming job %h flit %0d, the last flit received", $time, flit[23:8], flit[39:24]);
+      return;
+    end
+    found = -1;
+    foreach (exp_tx[k]) begin
+      if (!exp_tx[k].lenient) break;
+      if (exp_tx[k].flit[23:8] == flit[23:8] && exp_tx[k].flit[39:24] == flit[39:24]) begin
+        found = k;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("restart marker names job %h flit %0d, expected job %h flit %0d or a flit dropped after it",
+                     flit[23:8], flit[39:24], down_last_job, down_last_index));
+      return;
+    end
+    repeat (found + 1) void'(exp_tx.pop_front());
+    down_last_job = flit[23:8];
+    down_last_index = flit[39:24];
+    $display("[%0t] restart marker naming job %h flit %0d, dropped by the port with %0d flits before it", $time,
+             flit[23:8], flit[39:24], found);
+  endtask
+
   task automatic receive_flit(input logic [639:0] flit);
     int bit_index;
     if (flit == '0) return;
+    if (flit[3:0] == 4'h2) begin
+      receive_marker(flit);
+      return;
+    end
+    if (down_marker_due) begin
+      fail($sformatf("first flit after downstream ready rose is not a restart marker, header %h", flit[79:0]));
+      down_marker_due = 0;
+    end
     if (flit[3:0] != 4'h1) begin
-      fail($sformatf("transmitted flit of type %h that is not an idle flit of zeros", flit[3:0]));
+      fail($sformatf("transmitted flit of type %h that is neither a data flit nor a restart marker", flit[3:0]));
+      return;
+    end
+
+    // A flit cut by a reset of the port is expected only while its link restarts
+    if (flit[639:608] != rse_numerics::flit_crc(flit) && down_restart) begin
+      $display("[%0t] transmitted flit cut by the reset, header %h", $time, flit[79:0]);
       return;
     end
     if (flit[639:608] != rse_numerics::flit_crc(flit)) fail($sformatf("transmitted flit with a bad CRC-32, header %h", flit[79:0]));
-    while (exp_tx.size() > 0 && exp_tx[0].lenient && exp_tx[0].flit != flit) void'(exp_tx.pop_front());
+    while (!down_exact && exp_tx.size() > 0 && exp_tx[0].lenient && exp_tx[0].flit != flit) void'(exp_tx.pop_front());
+    down_exact = 0;
     if (exp_tx.size() == 0) begin
       fail($sformatf("unexpected transmitted flit, header %h", flit[79:0]));
     end else if (exp_tx[0].flit != flit) begin
@@ -326,6 +535,9 @@ module rse_port_tb;
       void'(exp_tx.pop_front());
     end
     down_received++;
+    down_named = 1;
+    down_last_job = flit[23:8];
+    down_last_index = flit[39:24];
 
     // A receiver that is not ready drops the flit and owes no credit for it
     if (tx_credit[1]) begin
@@ -351,6 +563,7 @@ module rse_port_tb;
       if (all_align) begin
         down_locked = 1;
         down_position = 0;
+        down_restart = 0;
         $display("[%0t] downstream receiver locked", $time);
       end
     end else begin
@@ -358,7 +571,8 @@ module rse_port_tb;
       if (down_position == WORDS_PER_PERIOD) begin
         down_position = 0;
         if (!all_align) begin
-          fail("transmit alignment word missing at the end of a period");
+          if (down_restart) $display("[%0t] downstream receiver lost its lock at the port's link restart", $time);
+          else fail("transmit alignment word missing at the end of a period");
           down_locked = 0;
         end
       end else if (down_position % 2 == 1) begin
@@ -380,7 +594,8 @@ module rse_port_tb;
     end else if (!tx_credit[1] && down_locked && !down_hold) begin
       tx_credit[1] <= 1;
       down_outstanding = 0;
-    end else if (tx_credit[1] && down_credit_due.size() > 0 && down_credit_due[0] <= tx_edge) begin
+      down_marker_due = 1;
+    end else if (tx_credit[1] && !down_withhold && down_credit_due.size() > 0 && down_credit_due[0] <= tx_edge) begin
       void'(down_credit_due.pop_front());
       tx_credit[0] <= ~tx_credit[0];
       down_outstanding--;
@@ -684,7 +899,7 @@ module rse_port_tb;
       rse_numerics::reduce_flit(in_flit, stage, job.hop, lfsr, rse_numerics::make_header(job.id, index[15:0], job.user),
                                 out_flit, drain);
       for (int g = 0; g < 4; g++) exp_drain.push_back('{data: drain[g], last: index == job.length - 1 && g == 3, error: 0});
-      exp_tx.push_back('{flit: out_flit, lenient: job.lenient});
+      if (job.hop != HOP_LAST) exp_tx.push_back('{flit: out_flit, lenient: job.lenient});
     end
   endtask
 
@@ -697,7 +912,7 @@ module rse_port_tb;
       if (index == job.bad_index_at) in_flit = rse_numerics::with_crc({in_flit[639:40], in_flit[39:24] + 16'd1, in_flit[23:0]});
       if (index == job.crc_error_at) in_flit[80 + 8 * 5 + 2] = ~in_flit[80 + 8 * 5 + 2];
       in_flits.push_back(in_flit);
-      up_queue.push_back(in_flit);
+      up_send(in_flit);
     end
     expect_job(job, in_flits, job.bad_index_at);
   endtask
@@ -745,6 +960,8 @@ module rse_port_tb;
     core_rst_n = 0;
     rx_rst_n = 0;
     tx_rst_n = 0;
+    up_named = 0;
+    down_named = 0;
     wait_core(100);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -898,10 +1115,21 @@ module rse_port_tb;
   endtask
 
   // A first-hop job with the downstream ready low for a while in its middle
+  // The marker after the rise names the last flit issued, and no counter takes it
   task automatic make_transmit_drop();
     job_t job;
     int words_before;
+    int received;
+    int markers_before;
+    logic [63:0] issued_before;
+    logic [63:0] dropped_before;
+    logic [63:0] issued;
+    logic [63:0] dropped;
     $display("[%0t] counters: first-hop job with downstream ready low after its first drain word", $time);
+    cfg_read_register(ADDR_FLITS_ISSUED, issued_before);
+    cfg_read_register(ADDR_TX_DROPPED, dropped_before);
+    received = down_received;
+    markers_before = down_markers;
     job = new_job(HOP_FIRST, 10);
     job.lenient = 1;
     words_before = drain_words;
@@ -912,6 +1140,15 @@ module rse_port_tb;
     wait_core(80);
     down_hold = 0;
     wait_idle(4000, "first-hop job with a ready drop");
+    received = down_received - received;
+    cfg_read_register(ADDR_FLITS_ISSUED, issued);
+    cfg_read_register(ADDR_TX_DROPPED, dropped);
+    $display("[%0t] counters: %0d of 10 flits received, %0d markers, FLITS_ISSUED +%0d, TX_DROPPED +%0d", $time, received,
+             down_markers - markers_before, issued - issued_before, dropped - dropped_before);
+    if (down_markers != markers_before + 1) fail($sformatf("%0d restart markers after one rise of ready", down_markers - markers_before));
+    if (issued - issued_before != 64'd10) fail($sformatf("FLITS_ISSUED grew by %0d for 10 flits", issued - issued_before));
+    if (dropped - dropped_before != 64'(10 - received))
+      fail($sformatf("TX_DROPPED grew by %0d with %0d of 10 flits received", dropped - dropped_before, received));
   endtask
 
   task automatic read_counters(output logic [63:0] values[4]);
@@ -1129,7 +1366,7 @@ module rse_port_tb;
     sent = 0;
     for (int k = 0; k < 4; k++) begin
       for (int index = (k == 0) ? 1 : 0; index < lengths[k]; index++) begin
-        up_queue.push_back(flits[k][index]);
+        up_send(flits[k][index]);
         sent++;
       end
     end
@@ -1179,11 +1416,11 @@ module rse_port_tb;
 
     // Send P#0, P#1, P#1 again, Q#0, Q#1, R#0
     toggles_before = credit_toggles;
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
-    up_queue.push_back(flits[0][1]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
+    up_send(flits[0][1]);
     for (int k = 1; k < 3; k++)
-      for (int index = 0; index < lengths[k]; index++) up_queue.push_back(flits[k][index]);
+      for (int index = 0; index < lengths[k]; index++) up_send(flits[k][index]);
     $display("[%0t] sequence: P, a second copy of P#1, then Q with P's job number, then R", $time);
     wait_idle(4000, "jobs after the copy of P#1");
     cfg_read_register(ADDR_STATUS, status);
@@ -1272,14 +1509,14 @@ module rse_port_tb;
     // Send A#0, A#1 and A#2 with type 0
     garbled = flits[0][2];
     garbled[0] = ~garbled[0];
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
-    up_queue.push_back(garbled);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
+    up_send(garbled);
     $display("[%0t] sequence: A of 3 flits with type 0 on A#2, the last flit on the link", $time);
     wait_error_after_send(errors_before, "A", "A#2");
 
     // B follows once A has ended
-    foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
+    foreach (flits[1][index]) up_send(flits[1][index]);
     $display("[%0t] sequence: B of 2 flits", $time);
     wait_idle(3000, "A and B after the lost A#2");
 
@@ -1313,15 +1550,15 @@ module rse_port_tb;
     errors_before = error_drains;
 
     // Send C#0 and C#1, pause, then send C#2 and C#3
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
     wait_toggles(toggles_before + 2, 1000, "C#0 and C#1");
     $display("[%0t] sequence: upstream idle for %0d cycles in the middle of C", $time, PAUSE);
     wait_core(PAUSE);
     if (error_drains != errors_before) fail($sformatf("C ended with an error while its upstream was idle for %0d cycles", PAUSE));
     expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS after the pause");
-    up_queue.push_back(flits[0][2]);
-    up_queue.push_back(flits[0][3]);
+    up_send(flits[0][2]);
+    up_send(flits[0][3]);
     wait_idle(3000, "C after the pause");
     if (error_drains != errors_before) fail("C drained an error word");
     expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
@@ -1350,10 +1587,10 @@ module rse_port_tb;
     // Send D#0, D#1, D#2 with type 9, and D#3
     garbled = flits[0][2];
     garbled[3] = ~garbled[3];
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
-    up_queue.push_back(garbled);
-    up_queue.push_back(flits[0][3]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
+    up_send(garbled);
+    up_send(flits[0][3]);
     $display("[%0t] sequence: D of 4 flits with type 9 on D#2", $time);
     wait_error_after_send(errors_before, "D", "D#3");
 
@@ -1362,7 +1599,7 @@ module rse_port_tb;
     if (error_drains != errors_before + 1)
       fail($sformatf("%0d error drain words while E waited %0d cycles for its flits, expected only D's", error_drains - errors_before,
                      PAUSE));
-    foreach (flits[1][index]) up_queue.push_back(flits[1][index]);
+    foreach (flits[1][index]) up_send(flits[1][index]);
     $display("[%0t] sequence: E of 2 flits after %0d idle cycles", $time, PAUSE);
     wait_idle(3000, "D and E after the lost D#2");
     if (credit_toggles - toggles_before != 6) fail($sformatf("%0d credits returned for 6 flits", credit_toggles - toggles_before));
@@ -1427,8 +1664,8 @@ module rse_port_tb;
     errors_before = error_drains;
 
     // Send P#0 and P#1 and let them issue
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
     wait_toggles(toggles_before + 2, 1000, "P#0 and P#1");
     wait_core(20);
     if (error_drains != errors_before) fail("P ended before the restart");
@@ -1436,8 +1673,8 @@ module rse_port_tb;
     // Lose the next alignment word, and put P#2 and J#0 on the link right behind it
     up_break_align[2] = 1;
     while (up_break_align[2]) @(posedge rx_clk[0]);
-    up_queue.push_back(flits[0][2]);
-    up_queue.push_back(flits[1][0]);
+    up_send(flits[0][2]);
+    up_send(flits[1][0]);
     $display("[%0t] sequence: lane 2's alignment word lost with P#2 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#2 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
@@ -1448,8 +1685,8 @@ module rse_port_tb;
     wait_link_ready(1500);
 
     // Send J#1 and J#2, the last flits on the link
-    up_queue.push_back(flits[1][1]);
-    up_queue.push_back(flits[1][2]);
+    up_send(flits[1][1]);
+    up_send(flits[1][2]);
     $display("[%0t] sequence: J#1 and J#2 sent after the relock", $time);
     while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     if (error_drains < errors_before + 2) begin
@@ -1478,7 +1715,7 @@ module rse_port_tb;
     for (int index = 0; index < 2; index++) later_flits.push_back(incoming_flit(later, index));
     expect_job(later, later_flits, -1);
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(later));
-    foreach (later_flits[index]) up_queue.push_back(later_flits[index]);
+    foreach (later_flits[index]) up_send(later_flits[index]);
     $display("[%0t] sequence: K of 2 flits after %0d idle cycles", $time, PAUSE);
     wait_idle(2000, "K after the split");
     if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2", error_drains - errors_before));
@@ -1524,9 +1761,9 @@ module rse_port_tb;
     lost[0] = ~lost[0];
     corrupted = flits[0][2];
     corrupted[80 + 8 * 17 + 3] = ~corrupted[80 + 8 * 17 + 3];
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(lost);
-    up_queue.push_back(corrupted);
+    up_send(flits[0][0]);
+    up_send(lost);
+    up_send(corrupted);
     $display("[%0t] sequence: A of 3 flits, type 0 on A#1 and a bad CRC on A#2, the last flits on the link", $time);
     wait_error_after_send(errors_before, "A", "A#2");
     wait_idle(2000, "A after the lost A#1");
@@ -1563,7 +1800,7 @@ module rse_port_tb;
     done_flits.push_back(incoming_flit(done_job, 0));
     expect_job(done_job, done_flits, -1);
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(done_job));
-    up_queue.push_back(done_flits[0]);
+    up_send(done_flits[0]);
     $display("[%0t] sequence: job 4 of 1 flit", $time);
     wait_idle(2000, "job 4");
 
@@ -1588,7 +1825,7 @@ module rse_port_tb;
     wait_core(40);
 
     // Send job 5's flit with the job number's lowest bit flipped
-    up_queue.push_back(corrupted);
+    up_send_hit(corrupted, last_job.id, 16'd0);
     $display("[%0t] sequence: job 5 of 1 flit, which arrives with a bad CRC naming job 4", $time);
     wait_idle(2000, "job 5 after its flit named job 4");
     expect_credits_back(toggles_before, 2, "sequence");
@@ -1637,7 +1874,7 @@ module rse_port_tb;
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(last_job));
 
     // Send E#1 alone and let it end E
-    up_queue.push_back(flits[0][1]);
+    up_send(flits[0][1]);
     $display("[%0t] sequence: E of 3 flits without E#0 and E#2, N of 1 flit described behind it", $time);
     wait_error_after_send(errors_before, "E", "E#1");
     wait_toggles(toggles_before + 1, 400, "E#1 discarded");
@@ -1650,7 +1887,7 @@ module rse_port_tb;
     wait_core(40);
 
     // Send N#0 with a bad CRC while E is held and may still send E#2
-    up_queue.push_back(corrupted);
+    up_send(corrupted);
     $display("[%0t] sequence: N#0 with a bad CRC, E held with E#2 still to come", $time);
     wait_idle(2000, "N after its CRC-failed flit");
     expect_credits_back(toggles_before, 2, "sequence");
@@ -1683,7 +1920,7 @@ module rse_port_tb;
     errors_before = error_drains;
 
     // Send R#1 alone, then enable issue with it in the queue
-    up_queue.push_back(flits[2][1]);
+    up_send(flits[2][1]);
     wait_queue(1, "R#1 sent");
     $display("[%0t] sequence: P, Q and R of 2 flits pending, only R#1 queued, issue enabled", $time);
     cfg_write_register(ADDR_CONTROL, 128'h1);
@@ -1730,7 +1967,7 @@ module rse_port_tb;
       foreach (job_flits[index]) begin
         flit = job_flits[index];
         if (job.length == 3 && index == 1) flit[1 + (k / 2) % 3] = 1'b1;
-        up_queue.push_back(flit);
+        up_send(flit);
         sent++;
       end
       tags.push_back(cfg_push(1, ADDR_DESCRIPTOR, descriptor(job)));
@@ -1776,9 +2013,9 @@ module rse_port_tb;
     // Lose the next alignment word, and put P#0, P#1 and J#0 on the link right behind it
     up_break_align[2] = 1;
     while (up_break_align[2]) @(posedge rx_clk[0]);
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
-    up_queue.push_back(flits[1][0]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
+    up_send(flits[1][0]);
     $display("[%0t] restart: lane 2's alignment word lost with P#0, P#1 and J#0 behind it", $time);
     while (up_queue.size() > 0 && rx_credit[1] === 1'b1) @(posedge core_clk);
     if (up_queue.size() > 0) fail($sformatf("%0d of P#0, P#1 and J#0 still unsent when the receive path dropped ready", up_queue.size()));
@@ -1787,7 +2024,7 @@ module rse_port_tb;
     wait_link_ready(1500);
 
     // Send J#1, the last flit on the link
-    up_queue.push_back(flits[1][1]);
+    up_send(flits[1][1]);
     $display("[%0t] restart: J#1 sent after the relock", $time);
     while (error_drains < errors_before + 2 && core_edge < ready_edge + SPLIT_LIMIT) @(posedge core_clk);
     $display("[%0t] restart: %0d error drain words", $time, error_drains - errors_before);
@@ -1849,9 +2086,9 @@ module rse_port_tb;
     errors_before = error_drains;
 
     // Send P#0, P#1 and J#0 to wait in the queue
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
-    up_queue.push_back(flits[1][0]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
+    up_send(flits[1][0]);
     $display("[%0t] restart: P and J staged with issue disabled, P#0, P#1 and J#0 sent", $time);
     wait_queue(3, "P#0, P#1 and J#0 sent");
 
@@ -1865,7 +2102,7 @@ module rse_port_tb;
     wait_queue(0, "the queue emptied at the restart");
 
     // Send J#1, then enable issue with it in the queue
-    up_queue.push_back(flits[1][1]);
+    up_send(flits[1][1]);
     wait_queue(1, "J#1 sent after the relock");
     $display("[%0t] restart: J#1 in the queue, issue enabled, %0d error drain words so far", $time, error_drains - errors_before);
     cfg_write_register(ADDR_CONTROL, 128'h1);
@@ -1918,8 +2155,8 @@ module rse_port_tb;
     wait_core((5_000_000 + core_period - 1) / core_period);
     if (error_drains != errors_before) fail("M ended with an error while its upstream took 5 us to send its flits");
     expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS before M's flits");
-    up_queue.push_back(flits[0][0]);
-    up_queue.push_back(flits[0][1]);
+    up_send(flits[0][0]);
+    up_send(flits[0][1]);
     $display("[%0t] restart: M#0 and M#1 sent", $time);
     wait_idle(2000, "M after the restart on an idle link");
     expect_credits_back(toggles_before, 2, "restart");
@@ -1928,6 +2165,456 @@ module rse_port_tb;
     expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
     expect_register(ADDR_JOBS_DONE, jobs_before + 64'd1, "JOBS_DONE");
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd2, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequence: a bit error in an idle slot
+  // ------------------------------------------------------------------
+  // With the link idle and no job pending, one idle slot arrives with a single bit set. All its set
+  // bits lie in one lane and its CRC fails, so it is not a data flit: it must leave the queue with
+  // no credit, no counter and no effect on a job. Middle-hop jobs A, B and C of 2 flits then run
+  // clean.
+  task automatic idle_error_round(input int flit_bit, input string where);
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int errors_before;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors on the idle link", pending));
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Put the bit into the next idle slot and let it pass the queue
+    up_idle_error = '0;
+    up_idle_error[flit_bit] = 1'b1;
+    $display("[%0t] sequence: idle slot with %s set, no job pending", $time, where);
+    while (up_idle_error != '0) @(posedge rx_clk[0]);
+    wait_core(60);
+    cfg_read_register(ADDR_STATUS, status);
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits after the idle slot with %s set", status[31:24], where));
+    if (credit_toggles != toggles_before) fail($sformatf("%0d credits returned for the idle slot with %s set", credit_toggles - toggles_before, where));
+
+    // Run A, B and C
+    plan_middle_jobs('{2, 2, 2}, '{-1, -1, -1}, jobs, flits);
+    for (int k = 0; k < 3; k++)
+      foreach (flits[k][index]) up_send(flits[k][index]);
+    $display("[%0t] sequence: A, B and C of 2 flits", $time);
+    wait_idle(3000, $sformatf("A, B and C after the idle slot with %s set", where));
+    expect_credits_back(toggles_before, 6, "sequence");
+    if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd3, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd6, "FLITS_ISSUED");
+  endtask
+
+  // Bit 17 of lane 2's first word, then bit 0 of lane 0, which reads as type 1
+  task automatic test_idle_bit_error();
+    idle_error_round(160 * 2 + 17, "bit 17 of lane 2's word");
+    idle_error_round(0, "bit 0 of lane 0's word");
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequence: a CRC failure in the job number of the flit after a loss
+  // ------------------------------------------------------------------
+  // Middle-hop jobs E of 4 flits and F of 2, F the last job on the link. E#1 arrives with bit 2
+  // flipped (type 5). Its header is trusted, so E ends at E#1 and may still send from E#2, and E#2
+  // and E#3 are discarded as E's flits. In the first round F#0 arrives with its job number changed
+  // to E's. Its CRC fails, so its header is not read, and since E may send no more, F must take it
+  // with both scales 255 and complete. In the second round E#2 arrives with its job number changed
+  // to F's instead. It must be discarded as E's next flit, not taken by F.
+  task automatic crc_after_loss_round(input bit hit_second);
+    job_t first;
+    job_t last;
+    logic [639:0] first_flits[$];
+    logic [639:0] last_flits[$];
+    logic [639:0] sent[$];
+    logic [639:0] lost;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Plan E and F with the flits as F takes them
+    first = new_job(HOP_MIDDLE, 4);
+    last = new_job(HOP_MIDDLE, 2);
+    for (int index = 0; index < 4; index++) first_flits.push_back(incoming_flit(first, index));
+    for (int index = 0; index < 2; index++) last_flits.push_back(incoming_flit(last, index));
+    foreach (first_flits[index]) sent.push_back(first_flits[index]);
+    lost = first_flits[1];
+    lost[2] = ~lost[2];
+    sent[1] = lost;
+    if (hit_second) begin
+      sent[2][23:8] = last.id;
+    end else begin
+      last_flits[0][23:8] = first.id;
+    end
+    expect_job(first, first_flits, 1);
+    expect_job(last, last_flits, -1);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(first));
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(last));
+
+    // Send E with the lost E#1, then F
+    foreach (sent[index]) up_send_hit(sent[index], first.id, 16'(index));
+    up_send_hit(last_flits[0], last.id, 16'd0);
+    up_send(last_flits[1]);
+    if (hit_second) $display("[%0t] sequence: E of 4 flits, type 5 on E#1 and E#2 naming F with a bad CRC, then F of 2 flits", $time);
+    else $display("[%0t] sequence: E of 4 flits with type 5 on E#1, then F of 2 flits whose F#0 names E with a bad CRC", $time);
+    wait_idle(3000, "E and F after the lost E#1");
+    expect_credits_back(toggles_before, 6, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for E", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd2, "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd3, "FLITS_ISSUED");
+  endtask
+
+  task automatic test_crc_job_after_loss();
+    crc_after_loss_round(0);
+    crc_after_loss_round(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: the last job's flits lost where no later flit shows it
+  // ------------------------------------------------------------------
+  // Middle-hop job J of 2 flits, the last on the link, is described and staged, and J#0 and J#1
+  // are lost: dropped at the upstream's transmit reset, sent into the port's receive reset, or
+  // dropped by the upstream at a lost lock. The upstream's marker after the relock names J#1, so J
+  // must end with an error within MARKER_LIMIT cycles of the relock and send both flits poisoned.
+  // The port uses a marker only once a flit has entered its receive queue since its core reset, so
+  // a clean job of 1 flit runs first.
+  localparam int MARKER_LIMIT = 600;
+  localparam int LOST_TRANSMIT_RESET = 0;
+  localparam int LOST_RECEIVE_RESET = 1;
+  localparam int LOST_LOCK = 2;
+
+  // Wait for the receive path's ready to be low and then high again, and note the edge of the rise
+  task automatic wait_ready_cycle(input string what, output int ready_edge);
+    int waited;
+    waited = 0;
+    while (rx_credit[1] === 1'b1 && waited < 800) begin
+      wait_core(1);
+      waited++;
+    end
+    if (rx_credit[1] === 1'b1) fail($sformatf("receive path still ready 800 cycles after %s", what));
+    waited = 0;
+    while (rx_credit[1] !== 1'b1 && waited < 1500) begin
+      wait_core(1);
+      waited++;
+    end
+    ready_edge = core_edge;
+    if (rx_credit[1] !== 1'b1) fail($sformatf("receive path not ready again 1500 cycles after %s", what));
+  endtask
+
+  // Wait for the upstream's marker after a rise of ready, and check the flit that it names
+  task automatic expect_up_marker(input int markers_before, input logic [15:0] job, input int index);
+    int waited;
+    waited = 0;
+    while (up_markers == markers_before && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    if (up_markers == markers_before) begin
+      fail("upstream sent no restart marker within 200 cycles of the rise of ready");
+    end else if (!up_last_marker[40] || up_last_marker[23:8] != job || up_last_marker[39:24] != 16'(index)) begin
+      fail($sformatf("upstream restart marker names job %h flit %0d (named %b), expected job %h flit %0d",
+                     up_last_marker[23:8], up_last_marker[39:24], up_last_marker[40], job, index));
+    end
+  endtask
+
+  task automatic test_lost_last_job(input int kind);
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    string what;
+    int toggles_before;
+    int errors_before;
+    int markers_before;
+    int sent_before;
+    int ready_edge;
+    int waited;
+    start_counts(jobs_before, issued_before);
+
+    // Run a clean job of 1 flit
+    plan_middle_jobs('{1}, '{-1}, jobs, flits);
+    up_send(flits[0][0]);
+    wait_idle(2000, "the clean job before J");
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    markers_before = up_markers;
+
+    // Describe and stage J
+    plan_middle_jobs('{2}, '{0}, jobs, flits);
+    waited = 0;
+    while (stage_queue.size() > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stage_queue.size() > 0) fail($sformatf("%0d staging words of J not requested", stage_queue.size()));
+    wait_core(40);
+
+    // Lose J#0 and J#1
+    case (kind)
+      LOST_TRANSMIT_RESET: begin
+        what = "the upstream's transmit reset";
+        up_send_dropped(flits[0][0]);
+        up_send_dropped(flits[0][1]);
+        while (up_queue.size() > 0) @(posedge rx_clk[0]);
+        up_transmit_reset();
+        $display("[%0t] restart: upstream issued J#0 and J#1, and its transmit reset dropped both", $time);
+      end
+      LOST_RECEIVE_RESET: begin
+        what = "the receive reset";
+        sent_before = up_sent;
+        up_send(flits[0][0]);
+        up_send(flits[0][1]);
+        while (up_sent == sent_before) @(posedge rx_clk[0]);
+        rx_rst_n = 0;
+        $display("[%0t] restart: receive reset of 32 cycles from J#0's slot", $time);
+        #(32 * (LINK_HIGH + LINK_LOW));
+        if (up_sent != sent_before + 2) fail($sformatf("%0d of J#0 and J#1 sent during the receive reset", up_sent - sent_before));
+        rx_rst_n = 1;
+      end
+      default: begin
+        what = "alignment words broken on every lane";
+        for (int l = 0; l < 4; l++) up_break_align[l] = 1;
+        while (up_break_align[0]) @(posedge rx_clk[0]);
+        up_send_dropped(flits[0][0]);
+        up_send_dropped(flits[0][1]);
+        $display("[%0t] restart: alignment word broken on every lane as the upstream issues J#0 and J#1 and drops both", $time);
+      end
+    endcase
+    wait_ready_cycle(what, ready_edge);
+    expect_up_marker(markers_before, jobs[0].id, 1);
+
+    // J ends at its check once the marker is in
+    while (error_drains == errors_before && core_edge < ready_edge + MARKER_LIMIT) @(posedge core_clk);
+    if (error_drains == errors_before) begin
+      fail($sformatf("job J still waits %0d cycles after the relock, with no error drain word", core_edge - ready_edge));
+    end else begin
+      $display("[%0t] restart: J's error drain word %0d cycles after the relock", $time, error_drain_edge - ready_edge);
+    end
+    wait_idle(2000, $sformatf("J after %s", what));
+    expect_credits_back(toggles_before, 0, "restart");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for J", error_drains - errors_before));
+    cfg_read_register(ADDR_STATUS, status);
+    if (status[2] != 1'b0 || status[5:3] != 0) fail($sformatf("STATUS shows job active %b and %0d pending once idle", status[2], status[5:3]));
+    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
+    if (kind != LOST_RECEIVE_RESET) expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: lane 0 one word late
+  // ------------------------------------------------------------------
+  // Last-hop job A of 40 flits and last-hop jobs B, C and D of 2 flits are described and staged
+  // before A's flits come, which start in the first slot of a period. From A#37 on, lane 0
+  // arrives one word late, so A#37 to A#39 each carry the last lane-0 word of the flit before them
+  // as their header word. Where that word's type field reads 1, the flit is a CRC-failed data flit
+  // that A takes with both scales 255; otherwise it is not a data flit and is removed with no
+  // credit. The idle slot after A#39 then holds one lane-0 word and is removed too. The next
+  // alignment check fails, lane 0 is put back while the receiver searches, and B, C and D are sent
+  // 1 us after the relock and must complete without an error. A ends with an error at the restart
+  // unless it took all three.
+  localparam int SLIP_LENGTH = 40;
+  localparam int SLIP_AT = 37;
+
+  // Bit k of taken sets the type field that A#(37 + k) reads to 1, from A#(36 + k) bits [83:80]
+  task automatic slip_round(input bit [2:0] taken);
+    job_t first;
+    job_t later[3];
+    logic [639:0] flits[$];
+    logic [639:0] taken_flits[$];
+    logic [639:0] later_flits[3][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int count;
+    int error_at;
+    int base;
+    int periods;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    int pending;
+    count = 0;
+    for (int k = 0; k < 3; k++) if (taken[k]) count++;
+    error_at = (count == 3) ? -1 : SLIP_AT + count;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Plan A with the flits as it takes them, then B, C and D
+    first = new_job(HOP_LAST, SLIP_LENGTH);
+    for (int index = 0; index < SLIP_LENGTH; index++) flits.push_back(incoming_flit(first, index));
+    for (int k = 0; k < 3; k++) begin
+      flits[SLIP_AT - 1 + k][83:80] = taken[k] ? 4'h1 : 4'h6;
+      flits[SLIP_AT - 1 + k] = rse_numerics::with_crc(flits[SLIP_AT - 1 + k]);
+    end
+    foreach (flits[index]) taken_flits.push_back(flits[index]);
+    for (int k = 0; k < count; k++) taken_flits[SLIP_AT + k][600] = ~taken_flits[SLIP_AT + k][600];
+    expect_job(first, taken_flits, error_at);
+    for (int k = 0; k < 3; k++) begin
+      later[k] = new_job(HOP_LAST, 2);
+      for (int index = 0; index < 2; index++) later_flits[k].push_back(incoming_flit(later[k], index));
+      expect_job(later[k], later_flits[k], -1);
+    end
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(first));
+    for (int k = 0; k < 3; k++) cfg_write_register(ADDR_DESCRIPTOR, descriptor(later[k]));
+    wait_core(100);
+
+    // Send A from the first slot of a period, with lane 0 late from A#37
+    periods = up_periods;
+    while (up_periods == periods) @(negedge rx_clk[0]);
+    base = up_sent;
+    up_slip_from = base + SLIP_AT + 1;
+    foreach (flits[index]) up_send(flits[index]);
+    $display("[%0t] restart: A of %0d flits, lane 0 one word late from A#%0d, type 1 read by %b", $time, SLIP_LENGTH,
+             SLIP_AT, taken);
+    wait_ready_cycle("lane 0 one word late", ready_edge);
+    for (int index = SLIP_AT - 1; index < SLIP_LENGTH - 1; index++)
+      if (up_sent_offset[base + index + 2] != up_sent_offset[base + index + 1] + 2)
+        fail($sformatf("A#%0d and A#%0d not in consecutive slots", index, index + 1));
+    if ((up_sent_offset[base + SLIP_AT + 1] / WORDS_PER_PERIOD) != (up_sent_offset[base + SLIP_LENGTH] / WORDS_PER_PERIOD))
+      fail("A#37 and A#39 not in one period");
+
+    // Send B, C and D 1 us after the relock
+    wait_core((1_000_000 + core_period - 1) / core_period);
+    for (int k = 0; k < 3; k++)
+      foreach (later_flits[k][index]) up_send(later_flits[k][index]);
+    $display("[%0t] restart: B, C and D of 2 flits sent 1 us after the relock", $time);
+    wait_idle(3000, "B, C and D after lane 0 slipped");
+    expect_credits_back(toggles_before, SLIP_AT + count + 6, "restart");
+    if (error_drains != errors_before + ((count == 3) ? 0 : 1))
+      fail($sformatf("%0d error drain words, expected %0d for A", error_drains - errors_before, (count == 3) ? 0 : 1));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_register(ADDR_SEQ_ERRORS, (count == 3) ? 64'd0 : 64'd1, "SEQ_ERRORS");
+    expect_register(ADDR_CRC_ERRORS, 64'(count), "CRC_ERRORS");
+    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd4, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'(SLIP_AT + count + 6), "FLITS_ISSUED");
+  endtask
+
+  task automatic test_lane0_slip();
+    slip_round(3'b000);
+    slip_round(3'b101);
+    slip_round(3'b111);
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: a core reset of the port alone
+  // ------------------------------------------------------------------
+  // Core reset of the port alone, at its minimum length of 64 cycles. The bench forgets the
+  // staging words, drain credits and expected results that the reset voids, then grants the
+  // drain pool and enables issue again.
+  task automatic reset_core_alone();
+    if (cfg_queue.size() != 0 || read_queue.size() != 0) fail("register accesses outstanding at the core reset");
+    @(negedge core_clk);
+    core_rst_n = 0;
+    down_restart = 1;
+    stage_open = 0;
+    wait_core(64);
+    stage_queue.delete();
+    stage_due.delete();
+    exp_drain.delete();
+    drain_grant_due.delete();
+    drain_held = 0;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    stage_open = 1;
+    wait_core(4);
+    for (int k = 0; k < DRAIN_POOL; k++) drain_grant_due.push_back(core_edge + k);
+    cfg_write_register(ADDR_CONTROL, 128'h1);
+  endtask
+
+  // First-hop job F of 16 flits, with the downstream holding back its credits, so the port issues
+  // exactly F#0 to F#11 on its 12 credits. Once 8 have arrived, a core reset drops the others in
+  // the port's pipeline and transmit buffer. The port's transmitter restarts its link, the
+  // downstream receiver loses its lock and drops ready, and after the relock the port's marker
+  // must name F#11 from the record that a core reset alone keeps. The marker takes no credit and
+  // no counter, and middle-hop job K of 2 flits then runs clean.
+  task automatic test_core_reset_marker();
+    job_t job;
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int received_before;
+    int markers_before;
+    int waited;
+    start_counts(jobs_before, issued_before);
+    cfg_read_register(ADDR_STATUS, status);
+    if (status[15:8] != CREDITS) fail($sformatf("port holds %0d transmit credits before F, expected %0d", status[15:8], CREDITS));
+    received_before = down_received;
+    markers_before = down_markers;
+
+    // Start F with the credits held back
+    down_withhold = 1;
+    job = new_job(HOP_FIRST, 16);
+    job.lenient = 1;
+    plan_job(job);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    $display("[%0t] restart: first-hop F of 16 flits, downstream credits held back", $time);
+    waited = 0;
+    while (down_received < received_before + 8 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (down_received < received_before + 8) fail($sformatf("%0d flits of F received, expected 8", down_received - received_before));
+
+    // Reset the core, and let the downstream relock
+    $display("[%0t] restart: core reset of the port alone with 8 flits of F received", $time);
+    reset_core_alone();
+    down_withhold = 0;
+    waited = 0;
+    while (down_markers == markers_before && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (down_markers == markers_before) begin
+      fail("port sent no restart marker within 3000 cycles of its core reset");
+    end else if (!down_last_marker[40] || down_last_marker[23:8] != job.id || down_last_marker[39:24] != 16'd11) begin
+      fail($sformatf("restart marker after the core reset names job %h flit %0d (named %b), expected F#11 (job %h)",
+                     down_last_marker[23:8], down_last_marker[39:24], down_last_marker[40], job.id));
+    end else begin
+      $display("[%0t] restart: marker after the core reset names F#11, with %0d flits of F received", $time,
+               down_received - received_before);
+    end
+    exp_tx.delete();
+    wait_link_ready(1500);
+    wait_core(40);
+    cfg_read_register(ADDR_STATUS, status);
+    $display("[%0t] restart: %0d transmit credits and %0d free transmit slots after the marker", $time, status[15:8], status[23:16]);
+    if (status[15:8] != CREDITS) fail($sformatf("port holds %0d transmit credits after the marker, expected %0d", status[15:8], CREDITS));
+    expect_register(ADDR_FLITS_ISSUED, 64'd0, "FLITS_ISSUED");
+    expect_register(ADDR_TX_DROPPED, 64'd0, "TX_DROPPED");
+    expect_register(ADDR_JOBS_DONE, 64'd0, "JOBS_DONE");
+
+    // Run K
+    start_counts(jobs_before, issued_before);
+    plan_middle_jobs('{2}, '{-1}, jobs, flits);
+    foreach (flits[0][index]) up_send(flits[0][index]);
+    $display("[%0t] restart: K of 2 flits after the core reset", $time);
+    wait_idle(2000, "K after the core reset");
+    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
+    expect_register(ADDR_JOBS_DONE, 64'd1, "JOBS_DONE");
+    expect_register(ADDR_FLITS_ISSUED, 64'd2, "FLITS_ISSUED");
   endtask
 
   // ------------------------------------------------------------------
@@ -1959,6 +2646,13 @@ module rse_port_tb;
       "restart_unstarted": test_restart_unstarted();
       "restart_queued": test_restart_queued();
       "restart_idle": test_restart_idle();
+      "idle_bit_error": test_idle_bit_error();
+      "crc_job_after_loss": test_crc_job_after_loss();
+      "tx_reset_drop": test_lost_last_job(LOST_TRANSMIT_RESET);
+      "rx_reset_drop": test_lost_last_job(LOST_RECEIVE_RESET);
+      "lock_drop": test_lost_last_job(LOST_LOCK);
+      "lane0_slip": test_lane0_slip();
+      "core_reset_marker": test_core_reset_marker();
       default: fail($sformatf("unknown step %s", name));
     endcase
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
@@ -1990,8 +2684,10 @@ module rse_port_tb;
       end
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
-                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "kept_for_third"};
-      "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle"};
+                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "kept_for_third",
+                            "idle_bit_error", "crc_job_after_loss"};
+      "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle", "tx_reset_drop", "rx_reset_drop", "lock_drop",
+                           "lane0_slip", "core_reset_marker"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
