@@ -2440,7 +2440,8 @@ module rse_port_tb;
     job_t later[3];
     logic [639:0] flits[$];
     logic [639:0] taken_flits[$];
-    logic [639:0] later_flits[3][$];
+    logic [639:0] later_flits[3][2];
+    logic [639:0] job_flits[$];
     logic [63:0] jobs_before;
     logic [63:0] issued_before;
     logic [63:0] status;
@@ -2471,8 +2472,12 @@ module rse_port_tb;
     expect_job(first, taken_flits, error_at);
     for (int k = 0; k < 3; k++) begin
       later[k] = new_job(HOP_LAST, 2);
-      for (int index = 0; index < 2; index++) later_flits[k].push_back(incoming_flit(later[k], index));
-      expect_job(later[k], later_flits[k], -1);
+      job_flits.delete();
+      for (int index = 0; index < 2; index++) begin
+        later_flits[k][index] = incoming_flit(later[k], index);
+        job_flits.push_back(later_flits[k][index]);
+      end
+      expect_job(later[k], job_flits, -1);
     end
     cfg_write_register(ADDR_DESCRIPTOR, descriptor(first));
     for (int k = 0; k < 3; k++) cfg_write_register(ADDR_DESCRIPTOR, descriptor(later[k]));
@@ -2496,7 +2501,7 @@ module rse_port_tb;
     // Send B, C and D 1 us after the relock
     wait_core((1_000_000 + core_period - 1) / core_period);
     for (int k = 0; k < 3; k++)
-      foreach (later_flits[k][index]) up_send(later_flits[k][index]);
+      for (int index = 0; index < 2; index++) up_send(later_flits[k][index]);
     $display("[%0t] restart: B, C and D of 2 flits sent 1 us after the relock", $time);
     wait_idle(3000, "B, C and D after lane 0 slipped");
     expect_credits_back(toggles_before, SLIP_AT + count + 6, "restart");
