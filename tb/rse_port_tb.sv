@@ -267,7 +267,6 @@ module rse_port_tb;
   logic [1:0] up_sync2 = 0;
   int up_sent_edge = 0;
   int up_sent = 0;
-  int up_dropped = 0;
   int up_sent_offset [int];
   int up_periods = 0;
 
@@ -349,9 +348,7 @@ module rse_port_tb;
             up_named = 1;
             up_last_job = entry.job;
             up_last_index = entry.index;
-            if (entry.drop) begin
-              up_dropped++;
-            end else begin
+            if (!entry.drop) begin
               up_current = entry.flit;
               up_credits--;
               up_sent++;
@@ -1114,8 +1111,8 @@ module rse_port_tb;
     wait_idle(3000, "sequence error job");
   endtask
 
-  // A first-hop job with the downstream ready low for a while in its middle
-  // The marker after the rise names the last flit issued, and no counter takes it
+  // A first-hop job with the downstream ready low for a while in its middle. The marker after the
+  // rise must name the last flit issued, and no counter may take it.
   task automatic make_transmit_drop();
     job_t job;
     int words_before;
@@ -1615,8 +1612,8 @@ module rse_port_tb;
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 3 flits, J the last job on the link. P#0 and P#1 issue, and
   // lane 2's next alignment word is lost with P#2 and J#0 right behind it, so both are dropped
-  // while the receiver searches. P ends at the restart. The dropped flits reach J, so J must end
-  // at its own check once the deskew has locked again, and J#1 and J#2, which come after the
+  // while the receiver searches. P ends at the restart. The upstream's marker names J#0, so J must
+  // end at its own check once the deskew has locked again, and J#1 and J#2, which come after the
   // relock, are discarded as flits of the errored J. Job K of 2 flits follows after a long pause
   // and must run clean.
   localparam int SPLIT_LIMIT = 600;
@@ -1990,10 +1987,11 @@ module rse_port_tb;
   // ------------------------------------------------------------------
   // Middle-hop jobs P and J of 2 flits, J the last job on the link, both staged. Lane 2's next
   // alignment word is lost with P#0, P#1 and J#0 right behind it, so P has not started at the
-  // restart and nothing may end before the relock. The three flits dropped while the receiver
-  // searched reach P and J, so both must end with an error at their checks once the deskew has
-  // locked again. J#1, the only flit that comes after the relock, is discarded as a flit of the
-  // errored J.
+  // restart and nothing may end before the relock. The upstream's marker names J#0, so P and J
+  // must both end with an error at their checks once the deskew has locked again, and J#1, the
+  // only flit that comes after the relock, is discarded as a flit of the errored J. Where the port
+  // has kept no flit since its core reset, it ignores the marker, and J#1 then ends both jobs in
+  // the same way.
   task automatic test_restart_unstarted();
     job_t jobs[$];
     logic [639:0] flits[$][$];
@@ -2067,7 +2065,7 @@ module rse_port_tb;
   // Middle-hop jobs P and J of 2 flits, described and staged with issue disabled. P#0, P#1 and
   // J#0 wait in the receive queue when the next alignment word arrives broken on every lane, so
   // the restart empties the queue with no credit. J#1 comes after the relock and waits in the
-  // queue, and issue is then enabled. The restart took flits of both jobs, so both must end with
+  // queue, and issue is then enabled. The upstream's marker names J#0, so both jobs must end with
   // an error and send their flits poisoned, and J#1 must be discarded with its credit.
   task automatic test_restart_queued();
     job_t jobs[$];
