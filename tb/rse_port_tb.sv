@@ -1446,6 +1446,18 @@ module rse_port_tb;
     cfg_read_register(ADDR_FLITS_ISSUED, flits_issued);
   endtask
 
+  // Check SEQ_ERRORS, CRC_ERRORS, JOBS_DONE and FLITS_ISSUED at the end of a step
+  task automatic expect_counts(input logic [63:0] sequence_errors, input logic [63:0] crc_errors, input logic [63:0] jobs_done,
+                               input logic [63:0] flits_issued);
+    logic [3:0] addresses[4];
+    logic [63:0] values[4];
+    string names[4];
+    addresses = '{ADDR_SEQ_ERRORS, ADDR_CRC_ERRORS, ADDR_JOBS_DONE, ADDR_FLITS_ISSUED};
+    values = '{sequence_errors, crc_errors, jobs_done, flits_issued};
+    names = '{"SEQ_ERRORS", "CRC_ERRORS", "JOBS_DONE", "FLITS_ISSUED"};
+    for (int k = 0; k < 4; k++) expect_register(addresses[k], values[k], names[k]);
+  endtask
+
   task automatic wait_toggles(input int count, input int limit, input string what);
     int waited;
     waited = 0;
@@ -2205,16 +2217,16 @@ module rse_port_tb;
     wait_idle(3000, $sformatf("A, B and C after the idle slot with %s set", where));
     expect_credits_back(toggles_before, 6, "sequence");
     if (error_drains != errors_before) fail($sformatf("%0d error drain words, expected none", error_drains - errors_before));
-    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
-    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd3, "JOBS_DONE");
-    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd6, "FLITS_ISSUED");
+    expect_counts(0, 0, jobs_before + 64'd3, issued_before + 64'd6);
   endtask
 
   // Bit 17 of lane 2's first word, then bit 0 of lane 0, which reads as type 1
   task automatic test_idle_bit_error();
-    idle_error_round(160 * 2 + 17, "bit 17 of lane 2's word");
-    idle_error_round(0, "bit 0 of lane 0's word");
+    int bits[2];
+    string names[2];
+    bits = '{160 * 2 + 17, 0};
+    names = '{"bit 17 of lane 2's word", "bit 0 of lane 0's word"};
+    for (int round = 0; round < 2; round++) idle_error_round(bits[round], names[round]);
   endtask
 
   // ------------------------------------------------------------------
@@ -2272,15 +2284,11 @@ module rse_port_tb;
     if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for E", error_drains - errors_before));
     read_status(pending);
     if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
-    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd2, "CRC_ERRORS");
-    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
-    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd3, "FLITS_ISSUED");
+    expect_counts(1, 2, jobs_before + 64'd2, issued_before + 64'd3);
   endtask
 
   task automatic test_crc_job_after_loss();
-    crc_after_loss_round(0);
-    crc_after_loss_round(1);
+    for (int round = 0; round < 2; round++) crc_after_loss_round(round == 1);
   endtask
 
   // ------------------------------------------------------------------
@@ -2410,11 +2418,8 @@ module rse_port_tb;
     if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for J", error_drains - errors_before));
     cfg_read_register(ADDR_STATUS, status);
     if (status[2] != 1'b0 || status[5:3] != 0) fail($sformatf("STATUS shows job active %b and %0d pending once idle", status[2], status[5:3]));
-    expect_register(ADDR_SEQ_ERRORS, 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'd0, "CRC_ERRORS");
     if (kind != LOST_RECEIVE_RESET) expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
-    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd2, "JOBS_DONE");
-    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'd1, "FLITS_ISSUED");
+    expect_counts(1, 0, jobs_before + 64'd2, issued_before + 64'd1);
   endtask
 
   // ------------------------------------------------------------------
@@ -2507,16 +2512,13 @@ module rse_port_tb;
       fail($sformatf("%0d error drain words, expected %0d for A", error_drains - errors_before, (count == 3) ? 0 : 1));
     read_status(pending);
     if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
-    expect_register(ADDR_SEQ_ERRORS, (count == 3) ? 64'd0 : 64'd1, "SEQ_ERRORS");
-    expect_register(ADDR_CRC_ERRORS, 64'(count), "CRC_ERRORS");
-    expect_register(ADDR_JOBS_DONE, jobs_before + 64'd4, "JOBS_DONE");
-    expect_register(ADDR_FLITS_ISSUED, issued_before + 64'(SLIP_AT + count + 6), "FLITS_ISSUED");
+    expect_counts((count == 3) ? 64'd0 : 64'd1, 64'(count), jobs_before + 64'd4, issued_before + 64'(SLIP_AT + count + 6));
   endtask
 
   task automatic test_lane0_slip();
-    slip_round(3'b000);
-    slip_round(3'b101);
-    slip_round(3'b111);
+    bit [2:0] patterns[3];
+    patterns = '{3'b000, 3'b101, 3'b111};
+    for (int round = 0; round < 3; round++) slip_round(patterns[round]);
   endtask
 
   // ------------------------------------------------------------------
@@ -2605,19 +2607,15 @@ module rse_port_tb;
     cfg_read_register(ADDR_STATUS, status);
     $display("[%0t] restart: %0d transmit credits and %0d free transmit slots after the marker", $time, status[15:8], status[23:16]);
     if (status[15:8] != CREDITS) fail($sformatf("port holds %0d transmit credits after the marker, expected %0d", status[15:8], CREDITS));
-    expect_register(ADDR_FLITS_ISSUED, 64'd0, "FLITS_ISSUED");
     expect_register(ADDR_TX_DROPPED, 64'd0, "TX_DROPPED");
-    expect_register(ADDR_JOBS_DONE, 64'd0, "JOBS_DONE");
+    expect_counts(0, 0, 0, 0);
 
     // Run K
-    start_counts(jobs_before, issued_before);
     plan_middle_jobs('{2}, '{-1}, jobs, flits);
     foreach (flits[0][index]) up_send(flits[0][index]);
     $display("[%0t] restart: K of 2 flits after the core reset", $time);
     wait_idle(2000, "K after the core reset");
-    expect_register(ADDR_SEQ_ERRORS, 64'd0, "SEQ_ERRORS");
-    expect_register(ADDR_JOBS_DONE, 64'd1, "JOBS_DONE");
-    expect_register(ADDR_FLITS_ISSUED, 64'd2, "FLITS_ISSUED");
+    expect_counts(0, 0, 1, 2);
   endtask
 
   // ------------------------------------------------------------------
@@ -2651,9 +2649,8 @@ module rse_port_tb;
       "restart_idle": test_restart_idle();
       "idle_bit_error": test_idle_bit_error();
       "crc_job_after_loss": test_crc_job_after_loss();
-      "tx_reset_drop": test_lost_last_job(LOST_TRANSMIT_RESET);
-      "rx_reset_drop": test_lost_last_job(LOST_RECEIVE_RESET);
-      "lock_drop": test_lost_last_job(LOST_LOCK);
+      "tx_reset_drop", "rx_reset_drop", "lock_drop":
+        test_lost_last_job((name == "tx_reset_drop") ? LOST_TRANSMIT_RESET : (name == "rx_reset_drop") ? LOST_RECEIVE_RESET : LOST_LOCK);
       "lane0_slip": test_lane0_slip();
       "core_reset_marker": test_core_reset_marker();
       default: fail($sformatf("unknown step %s", name));
