@@ -7,14 +7,17 @@ const
   RESET_COVERS_FLUSH: true;
   SEND_REST: true;
   TX_RESET_FAULT: true;
-  TX_DROPS: false;
+  TX_DROPS: true;
   CRC_FAULT: true;
-  CRC_HEADER: true;
+  CRC_HEADER_READ: false;
   LINK_LOSS: true;
-  QUEUE_REACH: true;
-  COUNT_IN_FLIGHT: true;
+  STRAY_FAULT: true;
+  STRAY_KEPT: false;
+  MARKER: true;
+  MARKER_BEFORE_KEPT: true;
+  MARKER_FOR_DUE: true;
+  MARKER_AHEAD: true;
   KEEP_ANY_PENDING: true;
-  TAKE_CRC_DONE: true;
   PFQ: 2;
   DCR: 1;
   DRAIN_WORDS: RING_STEP;
@@ -30,15 +33,19 @@ type
   Credits: 0..C;
   SetIndex: 0..1;
 
-  -- A CRC-failed flit keeps its true job and index apart from the header that
-  -- the receiver reads. A lost flit (type field hit) fails its CRC too.
+  -- A CRC-failed flit keeps its true job and index apart from its header, which
+  -- the receiver never reads. A lost flit (type field hit) has a trusted header.
+  -- A restart marker names the last transmitting flit that its sender issued.
   Flit: record
+    marker: boolean;
+    named: boolean;
     job: Job;
     index: FlitIndex;
     hops: 0..STEPS;
     poisoned: boolean;
     crc_ok: boolean;
     lost: boolean;
+    stray: boolean;
     true_job: Job;
     true_index: FlitIndex;
   end;
@@ -83,21 +90,26 @@ type
     issued: FlitCount;
     sending_rest: boolean;
     error_due: boolean;
+    due_next: FlitCount;
     last_done: Job;
 
-    -- errored jobs held for discards, and whether each may still send flits
+    -- errored jobs held for discards, and the next index that each may still send
+    -- (RING_STEP when it sends no more)
     held: array [0..1] of Job;
-    may_send: array [0..1] of boolean;
+    held_next: array [0..1] of FlitCount;
     held_count: 0..2;
     discarding: boolean;
 
-    -- last flit in, and the last flit known lost at a link restart
-    last_in_job: Job;
-    last_in_index: FlitIndex;
-    reach_valid: boolean;
-    reach_step: Step;
-    reach_index: FlitIndex;
-    counting: boolean;
+    -- losses that a restart marker shows, up to and including its job
+    loss_valid: boolean;
+    loss_step: Step;
+    loss_index: FlitIndex;
+
+    -- last transmitting flit issued, and whether a flit has entered the queue
+    sent_valid: boolean;
+    sent_job: Job;
+    sent_index: FlitIndex;
+    kept: boolean;
 
     -- pending descriptors
     pending: array [0..1] of Job;
@@ -138,9 +150,10 @@ type
     drain_done: array [Job] of boolean;
   end;
 
+  -- The link holds up to C data flits and one restart marker.
   Wire: record
-    flits: array [0..C-1] of Flit;
-    count: 0..C;
+    flits: array [0..C] of Flit;
+    count: 0..C+1;
   end;
 
   Returns: record
@@ -200,64 +213,55 @@ end;
 
 function held_may_send(e: Engine; j: Job): boolean;
 begin
-  return (engine[e].held_count >= 1 & engine[e].held[0] = j & engine[e].may_send[0])
-    | (engine[e].held_count = 2 & engine[e].held[1] = j & engine[e].may_send[1]);
+  return (engine[e].held_count >= 1 & engine[e].held[0] = j
+          & engine[e].held_next[0] < RING_STEP)
+    | (engine[e].held_count = 2 & engine[e].held[1] = j
+       & engine[e].held_next[1] < RING_STEP);
 end;
 
--- A held errored job has sent its last flit
-procedure sent_last(e: Engine; j: Job);
+-- The held errored job that takes a CRC-failed flit: the older one that may still
+-- send, else the newer one
+function crc_owner(e: Engine): 0..2;
+begin
+  if !engine[e].discarding then
+    return 2;
+  end;
+  for h: 0..1 do
+    if h < engine[e].held_count then
+      if engine[e].held_next[h] < RING_STEP then
+        return h;
+      end;
+    end;
+  end;
+  return 2;
+end;
+
+procedure stop_held(e: Engine);
+begin
+  for h: 0..1 do
+    if h < engine[e].held_count then
+      engine[e].held_next[h] := RING_STEP;
+    end;
+  end;
+end;
+
+-- A trusted flit of a held errored job sets its next index
+procedure held_seen(e: Engine; j: Job; index: FlitIndex);
 begin
   for h: 0..1 do
     if h < engine[e].held_count then
       if engine[e].held[h] = j then
-        engine[e].may_send[h] := false;
+        engine[e].held_next[h] := index + 1;
       end;
     end;
   end;
 end;
 
--- The restart losses take the last flit of job j
-function reach_covers(e: Engine; j: Job): boolean;
+procedure clear_losses(e: Engine);
 begin
-  return engine[e].reach_valid
-    & (step_of(e, j) < engine[e].reach_step
-       | (step_of(e, j) = engine[e].reach_step & engine[e].reach_index = RING_STEP - 1));
-end;
-
-procedure covered_by_reach(e: Engine);
-begin
-  for h: 0..1 do
-    if h < engine[e].held_count then
-      if reach_covers(e, engine[e].held[h]) then
-        engine[e].may_send[h] := false;
-      end;
-    end;
-  end;
-end;
-
-procedure clear_reach(e: Engine);
-begin
-  engine[e].reach_valid := false;
-  engine[e].counting := false;
-  undefine engine[e].reach_step;
-  undefine engine[e].reach_index;
-end;
-
--- Count one flit dropped after a lost lock, in job order by the jobs' lengths. Flits
--- come in order, so the count lands on the true flit.
-procedure count_in_flight(e: Engine; dropped: Flit);
-begin
-  if engine[e].reach_index + 1 < RING_STEP then
-    engine[e].reach_index := engine[e].reach_index + 1;
-  else
-    engine[e].reach_step := engine[e].reach_step + 1;
-    engine[e].reach_index := 0;
-  end;
-  engine[e].reach_valid := true;
-  if engine[e].reach_step != step_of(e, dropped.job) | engine[e].reach_index != dropped.index then
-    error "in-flight count reaches another flit than the one dropped";
-  end;
-  covered_by_reach(e);
+  engine[e].loss_valid := false;
+  undefine engine[e].loss_step;
+  undefine engine[e].loss_index;
 end;
 
 -- A job has ended at an engine once its step is past, or while it sends its rest.
@@ -267,18 +271,28 @@ begin
     | (engine[e].step = step_of(e, j) & engine[e].sending_rest);
 end;
 
--- Discarding ends when a CRC-good flit that names no held job reaches the head.
+function trusted(f: Flit): boolean;
+begin
+  return f.crc_ok | f.lost;
+end;
+
+-- Discarding ends when a trusted flit that names no held job reaches the head.
+-- Flits come in order, so no held job sends more after it.
 procedure settle(e: Engine);
 begin
   if engine[e].discarding & engine[e].queue_count > 0 then
-    if engine[e].queue[0].crc_ok & !is_held(e, engine[e].queue[0].job) then
+    if trusted(engine[e].queue[0]) & !is_held(e, engine[e].queue[0].job) then
       engine[e].discarding := false;
+      stop_held(e);
     end;
   end;
 end;
 
 procedure pop_queue(e: Engine);
 begin
+  if engine[e].queue[0].stray then
+    error "stray flit returns a credit";
+  end;
   for i: 0..C-2 do
     if i + 1 < engine[e].queue_count then
       engine[e].queue[i] := engine[e].queue[i + 1];
@@ -310,9 +324,23 @@ begin
   undefine engine[e].prefetch[engine[e].prefetch_count];
 end;
 
+function data_on_wire(e: Engine): 0..C+1;
+var n: 0..C+1;
+begin
+  n := 0;
+  for i: 0..C do
+    if i < wire[e].count then
+      if !wire[e].flits[i].marker then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 procedure push_wire(e: Engine; out: Flit);
 begin
-  if wire[e].count = C then
+  if wire[e].count = C + 1 | (!out.marker & data_on_wire(e) = C) then
     error "more than C flits on the link";
   end;
   wire[e].flits[wire[e].count] := out;
@@ -321,7 +349,7 @@ end;
 
 procedure pop_wire(u: Engine);
 begin
-  for i: 0..C-2 do
+  for i: 0..C-1 do
     if i + 1 < wire[u].count then
       wire[u].flits[i] := wire[u].flits[i + 1];
     end;
@@ -330,6 +358,31 @@ begin
   undefine wire[u].flits[wire[u].count];
 end;
 
+-- Record the last transmitting flit issued, for the next restart marker
+procedure record_sent(e: Engine; job: Job; index: FlitIndex);
+begin
+  engine[e].sent_valid := true;
+  engine[e].sent_job := job;
+  engine[e].sent_index := index;
+end;
+
+-- Send a restart marker after a ready rise. One that would reach a downstream engine
+-- still to lose its lock after a transmit reset is left out, because the marker of
+-- the next rise names the same flit.
+procedure send_marker(e: Engine);
+var out: Flit;
+begin
+  undefine out;
+  out.marker := true;
+  out.named := engine[e].sent_valid;
+  if engine[e].sent_valid then
+    out.job := engine[e].sent_job;
+    out.index := engine[e].sent_index;
+  end;
+  if MARKER & !engine[downstream(e)].restart_due then
+    push_wire(e, out);
+  end;
+end;
 -- Drain channel: stream a set out at once, checking data and order
 procedure drain_out(e: Engine; d: SetIndex);
 begin
@@ -398,9 +451,9 @@ begin
   engine[e].active := false;
   engine[e].issued := 0;
   engine[e].step := engine[e].step + 1;
-  if engine[e].reach_valid & !engine[e].counting then
-    if engine[e].step > engine[e].reach_step then
-      clear_reach(e);
+  if engine[e].loss_valid then
+    if engine[e].step > engine[e].loss_step then
+      clear_losses(e);
     end;
   end;
 end;
@@ -423,26 +476,30 @@ begin
   return 0;
 end;
 
--- Discard rules: flits of a held errored job while discarding (a CRC-failed one only
--- while that job may still send), and good flits of the job that last completed while
--- a next descriptor is pending. The good flit 0 of the next pending descriptor is kept.
+-- Discard rules: a trusted flit of a held errored job while discarding, and one of
+-- the job that last completed while a next descriptor is pending. The good flit 0 of
+-- the next pending descriptor is kept. A CRC-failed flit goes to a held errored job
+-- that may still send, and its header is not read.
 function discardable(e: Engine): boolean;
 begin
   if engine[e].queue_count = 0 then
     return false;
   end;
   alias head: engine[e].queue[0] do
+    if !trusted(head) & !CRC_HEADER_READ then
+      return crc_owner(e) < 2;
+    end;
     if engine[e].pending_count > 0 then
       if head.crc_ok & head.job = engine[e].pending[0] & head.index = 0 then
         return false;
       end;
     end;
     if engine[e].discarding & is_held(e, head.job) then
-      return head.crc_ok | held_may_send(e, head.job);
+      return trusted(head) | held_may_send(e, head.job);
     end;
     if !isundefined(engine[e].last_done) & head.job = engine[e].last_done
        & engine[e].pending_count > 0 then
-      return head.crc_ok | (!TAKE_CRC_DONE & !head.lost);
+      return true;
     end;
     return false;
   end;
@@ -456,14 +513,14 @@ begin
     & engine[e].queue[0].index = expected_index(e);
 end;
 
--- The job of this step is within the losses of a link restart
+-- The job of this step is within the losses that a marker shows
 function reached(e: Engine): boolean;
 begin
-  return engine[e].reach_valid & engine[e].step <= engine[e].reach_step;
+  return engine[e].loss_valid & engine[e].step <= engine[e].loss_step;
 end;
 
 -- End the job of this step with an error, as on a sequence mismatch
-procedure end_with_error(e: Engine; pop_head: boolean; may_send: boolean);
+procedure end_with_error(e: Engine; pop_head: boolean; next_index: FlitCount);
 var job: Job;
     word: DrainWord;
 begin
@@ -479,16 +536,17 @@ begin
   -- hold the errored job
   if engine[e].held_count = 2 then
     engine[e].held[0] := engine[e].held[1];
-    engine[e].may_send[0] := engine[e].may_send[1];
+    engine[e].held_next[0] := engine[e].held_next[1];
     engine[e].held[1] := job;
-    engine[e].may_send[1] := may_send & !reach_covers(e, job);
+    engine[e].held_next[1] := next_index;
   else
     engine[e].held[engine[e].held_count] := job;
-    engine[e].may_send[engine[e].held_count] := may_send & !reach_covers(e, job);
+    engine[e].held_next[engine[e].held_count] := next_index;
     engine[e].held_count := engine[e].held_count + 1;
   end;
   engine[e].discarding := true;
   engine[e].error_due := false;
+  undefine engine[e].due_next;
   if pop_head then
     pop_queue(e);
   end;
@@ -512,6 +570,59 @@ begin
     tainted[job] := true;
   else
     end_job(e);
+  end;
+end;
+
+-- Use a restart marker that names job M, index m, by the marker rules. A job after
+-- the held and completed ones is pending or still to be described, and the losses
+-- reach up to it either way.
+procedure use_marker(e: Engine; m: Flit);
+var named_pending: boolean;
+    named_step: 0..ENGINES-1;
+begin
+  if !m.named | (!engine[e].kept & !MARKER_BEFORE_KEPT) then
+    return;
+  end;
+  named_pending := false;
+  for p: 0..1 do
+    if p < engine[e].pending_count then
+      if engine[e].pending[p] = m.job then
+        named_pending := true;
+      end;
+    end;
+  end;
+  named_step := step_of(e, m.job);
+
+  if engine[e].discarding & is_held(e, m.job) then
+    for h: 0..1 do
+      if h < engine[e].held_count then
+        if engine[e].held[h] = m.job then
+          if engine[e].held_next[h] > m.index + 1 then
+            error "marker names a flit ahead of one already seen";
+          end;
+          engine[e].held_next[h] := m.index + 1;
+        elsif h = 0 then
+          engine[e].held_next[0] := RING_STEP;
+        end;
+      end;
+    end;
+  elsif engine[e].error_due & m.job = job_of(e, engine[e].step) then
+    if MARKER_FOR_DUE then
+      stop_held(e);
+      engine[e].due_next := m.index + 1;
+    end;
+  elsif !isundefined(engine[e].last_done) & m.job = engine[e].last_done then
+    stop_held(e);
+  elsif named_step > engine[e].step
+        | (named_step = engine[e].step & !engine[e].active & !engine[e].sending_rest) then
+    if named_pending | MARKER_AHEAD then
+      stop_held(e);
+      engine[e].loss_valid := true;
+      engine[e].loss_step := named_step;
+      engine[e].loss_index := m.index;
+    end;
+  else
+    error "marker names a job that this engine has passed";
   end;
 end;
 
@@ -562,14 +673,17 @@ begin
     engine[e].issued := 0;
     engine[e].sending_rest := false;
     engine[e].error_due := false;
+    undefine engine[e].due_next;
     undefine engine[e].last_done;
     undefine engine[e].held;
-    undefine engine[e].may_send;
+    undefine engine[e].held_next;
     engine[e].held_count := 0;
     engine[e].discarding := false;
-    undefine engine[e].last_in_job;
-    undefine engine[e].last_in_index;
-    clear_reach(e);
+    clear_losses(e);
+    engine[e].sent_valid := false;
+    undefine engine[e].sent_job;
+    undefine engine[e].sent_index;
+    engine[e].kept := false;
     undefine engine[e].pending;
     engine[e].pending_count := 0;
     engine[e].rx := RxUp;
@@ -667,38 +781,41 @@ ruleset e: Engine do
     engine[e].drain_credits := engine[e].drain_credits + 1;
   end;
 
-  -- Link: flit arrives at the downstream engine
+  -- Link: a flit or marker arrives at the downstream engine. A receive path in reset
+  -- or searching drops both.
   rule "flit arrives"
     wire[upstream(e)].count > 0
   ==>
   var u: Engine;
   begin
     u := upstream(e);
-    if engine[e].rx = RxInReset then
-      engine[e].lost[wire[u].flits[0].job] := true;
-      if engine[e].counting then
-        count_in_flight(e, wire[u].flits[0]);
+    alias arriving: wire[u].flits[0] do
+      if engine[e].rx = RxInReset then
+        if !arriving.marker then
+          engine[e].lost[arriving.job] := true;
+        end;
+      elsif arriving.marker then
+        use_marker(e, arriving);
+      else
+        if engine[e].queue_count = C then
+          error "flit arrives at a full receive queue";
+        end;
+        engine[e].queue[engine[e].queue_count] := arriving;
+        engine[e].queue_count := engine[e].queue_count + 1;
+        engine[e].kept := true;
+        settle(e);
       end;
-    else
-      if engine[e].queue_count = C then
-        error "flit arrives at a full receive queue";
-      end;
-      engine[e].queue[engine[e].queue_count] := wire[u].flits[0];
-      engine[e].queue_count := engine[e].queue_count + 1;
-      engine[e].last_in_job := wire[u].flits[0].job;
-      engine[e].last_in_index := wire[u].flits[0].index;
-      settle(e);
     end;
     pop_wire(u);
   end;
 
-  -- Link error: a flit arrives with a failed CRC, and with any header if the
-  -- fault may hit the header
+  -- Link error: a data flit arrives with a failed CRC. Its header is never read, so
+  -- it is left undefined unless the variant reads it.
   ruleset seen_job: Job; seen_index: FlitIndex do
     rule "flit arrives with a failed CRC"
       CRC_FAULT & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
-      & (CRC_HEADER | (seen_job = wire[upstream(e)].flits[0].job
-                       & seen_index = wire[upstream(e)].flits[0].index))
+      & !wire[upstream(e)].flits[0].marker
+      & (CRC_HEADER_READ | (seen_job = 0 & seen_index = 0))
     ==>
     var u: Engine;
     begin
@@ -708,27 +825,31 @@ ruleset e: Engine do
         error "flit arrives at a full receive queue";
       end;
       alias entry: engine[e].queue[engine[e].queue_count] do
-        entry.job := seen_job;
-        entry.index := seen_index;
-        undefine entry.hops;
+        undefine entry;
+        entry.marker := false;
+        if CRC_HEADER_READ then
+          entry.job := seen_job;
+          entry.index := seen_index;
+        end;
         entry.poisoned := true;
         entry.crc_ok := false;
         entry.lost := false;
+        entry.stray := false;
         entry.true_job := wire[u].flits[0].job;
         entry.true_index := wire[u].flits[0].index;
       end;
       engine[e].queue_count := engine[e].queue_count + 1;
-      engine[e].last_in_job := seen_job;
-      engine[e].last_in_index := seen_index;
+      engine[e].kept := true;
       settle(e);
       pop_wire(u);
     end;
   end;
 
-  -- Link error: a flit whose type field is hit enters the queue as a lost flit, its
-  -- header read correctly
+  -- Link error: a data flit whose type field is hit enters the queue as a lost flit,
+  -- its header trusted
   rule "flit lost to its type field"
     LINK_LOSS & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
+    & !wire[upstream(e)].flits[0].marker
   ==>
   var u: Engine;
   begin
@@ -748,10 +869,38 @@ ruleset e: Engine do
       entry.true_index := wire[u].flits[0].index;
     end;
     engine[e].queue_count := engine[e].queue_count + 1;
-    engine[e].last_in_job := wire[u].flits[0].job;
-    engine[e].last_in_index := wire[u].flits[0].index;
+    engine[e].kept := true;
     settle(e);
     pop_wire(u);
+  end;
+
+  -- Link error: a bit error in an idle slot. The receiver removes the stray flit
+  -- without a credit. The variant keeps it as a lost flit with any header.
+  ruleset stray_job: Job; stray_index: FlitIndex do
+    rule "stray flit in an idle slot"
+      STRAY_FAULT & faults_left > 0 & e = 0 & engine[e].rx = RxUp
+      & (STRAY_KEPT | (stray_job = 0 & stray_index = 0))
+    ==>
+    begin
+      faults_left := faults_left - 1;
+      if STRAY_KEPT then
+        if engine[e].queue_count = C then
+          error "flit arrives at a full receive queue";
+        end;
+        alias entry: engine[e].queue[engine[e].queue_count] do
+          undefine entry;
+          entry.marker := false;
+          entry.job := stray_job;
+          entry.index := stray_index;
+          entry.crc_ok := false;
+          entry.lost := true;
+          entry.stray := true;
+        end;
+        engine[e].queue_count := engine[e].queue_count + 1;
+        engine[e].kept := true;
+        settle(e);
+      end;
+    end;
   end;
 
   -- Link: credit and ready events reach the upstream engine
@@ -780,6 +929,7 @@ ruleset e: Engine do
       engine[e].tx_credits := C;
       engine[e].tx_wait := false;
       engine[e].low_seen := false;
+      send_marker(e);
     case ReadyFall:
       if !engine[e].ready_seen then
         error "ready falls twice";
@@ -808,12 +958,10 @@ ruleset e: Engine do
     send_up(e, ReadyRise);
   end;
 
-  -- Link restart (a lost lock) in any step: the queue is emptied with no credit
-  -- toggles, ready falls and an active job ends with an error. The restart losses
-  -- reach up to the last flit in when the queue held flits, and the flits dropped
-  -- before the relock are counted on from there. A restart after a transmit reset
-  -- waits for the flits that left the transmit buffer, which arrive ahead of the
-  -- zero words.
+  -- Link restart (a lost lock or a receive reset) in any step: the queue is emptied
+  -- with no credit toggles, ready falls and an active job ends with an error. A
+  -- restart after a transmit reset waits for the flits that left the transmit
+  -- buffer, which arrive ahead of the zero words.
   rule "link restart"
     ((faults_left > 0 & e = 0) | (engine[e].restart_due & wire[upstream(e)].count = 0))
     & engine[e].rx = RxUp & engine[e].ready
@@ -828,32 +976,18 @@ ruleset e: Engine do
     engine[e].ready := false;
     for i: 0..C-1 do
       if i < engine[e].queue_count then
-        if engine[e].queue[i].crc_ok then
-          engine[e].lost[engine[e].queue[i].job] := true;
-        else
+        if !engine[e].queue[i].stray then
           engine[e].lost[engine[e].queue[i].true_job] := true;
         end;
       end;
     end;
-
-    -- take the last flit in as the start of the losses
-    if isundefined(engine[e].last_in_job) then
-      engine[e].reach_step := 0;
-      engine[e].reach_index := RING_STEP - 1;
-    else
-      engine[e].reach_step := step_of(e, engine[e].last_in_job);
-      engine[e].reach_index := engine[e].last_in_index;
-    end;
-    engine[e].reach_valid := QUEUE_REACH & engine[e].queue_count > 0;
-    engine[e].counting := COUNT_IN_FLIGHT;
-    covered_by_reach(e);
-
     undefine engine[e].queue;
     engine[e].queue_count := 0;
     send_up(e, ReadyFall);
-    if engine[e].step < STEPS & hop_of(e) != 0 & engine[e].active then
+    if engine[e].step < STEPS & hop_of(e) != 0 & engine[e].active & !engine[e].error_due then
       engine[e].lost[job_of(e, engine[e].step)] := true;
       engine[e].error_due := true;
+      engine[e].due_next := engine[e].issued;
     end;
   end;
 
@@ -866,17 +1000,12 @@ ruleset e: Engine do
   ==>
   begin
     engine[e].rx := RxUp;
-    engine[e].counting := false;
-    if !reached(e) then
-      clear_reach(e);
-    end;
   end;
 
   -- Transmit reset: the count clears and waits for ready low and rising again, and
-  -- the downstream engine loses its lock before another flit is sent. With TX_DROPS
-  -- the flits still in the transmit buffer (the last ones on the link) are dropped,
-  -- which the downstream engine cannot count.
-  ruleset dropped: 0..C do
+  -- the downstream engine loses its lock before another flit is sent. The flits and
+  -- the marker still in the transmit buffer (the last ones on the link) are dropped.
+  ruleset dropped: 0..C+1 do
     rule "tx reset"
       TX_RESET_FAULT & faults_left > 0 & e = 0 & (dropped = 0 | (TX_DROPS & dropped <= wire[e].count))
     ==>
@@ -886,12 +1015,14 @@ ruleset e: Engine do
       engine[e].tx_wait := true;
       engine[e].low_seen := !engine[e].ready_seen;
       engine[downstream(e)].restart_due := true;
-      for i: 0..C-1 do
+      for i: 0..C do
         if i + dropped >= wire[e].count & i < wire[e].count then
-          engine[downstream(e)].lost[wire[e].flits[i].job] := true;
+          if !wire[e].flits[i].marker then
+            engine[downstream(e)].lost[wire[e].flits[i].job] := true;
+          end;
         end;
       end;
-      for i: 1..C do
+      for i: 1..C+1 do
         if i <= dropped then
           wire[e].count := wire[e].count - 1;
           undefine wire[e].flits[wire[e].count];
@@ -904,17 +1035,26 @@ ruleset e: Engine do
   rule "discard flit"
     discardable(e)
   ==>
+  var owner: 0..2;
   begin
     alias head: engine[e].queue[0] do
-      if head.crc_ok then
-        if !ended(e, head.job) then
+      if trusted(head) then
+        if head.crc_ok & !ended(e, head.job) then
           error "flit of a job still to run is discarded";
         end;
-        if head.index = RING_STEP - 1 then
-          sent_last(e, head.job);
+        if engine[e].discarding then
+          held_seen(e, head.job, head.index);
         end;
-      else
+      elsif CRC_HEADER_READ then
         engine[e].lost[head.true_job] := true;
+      else
+        -- count the flit as the next one of the held job that may still send
+        owner := crc_owner(e);
+        if head.true_job != engine[e].held[owner]
+           | head.true_index != engine[e].held_next[owner] then
+          engine[e].lost[head.true_job] := true;
+        end;
+        engine[e].held_next[owner] := engine[e].held_next[owner] + 1;
       end;
     end;
     pop_queue(e);
@@ -958,12 +1098,15 @@ ruleset e: Engine do
     pop_prefetch(e);
 
     -- take the incoming flit; a CRC-failed one is taken at the expected index
+    undefine out;
+    out.marker := false;
     out.job := job;
     out.index := engine[e].issued;
     out.crc_ok := true;
     out.lost := false;
-    undefine out.true_job;
-    undefine out.true_index;
+    out.stray := false;
+    out.true_job := job;
+    out.true_index := engine[e].issued;
     if hop_of(e) = 0 then
       out.hops := 1;
       out.poisoned := false;
@@ -984,9 +1127,9 @@ ruleset e: Engine do
       end;
       pop_queue(e);
 
-      -- an exact flit after a restart shows that the losses are behind it
-      if engine[e].reach_valid & !engine[e].counting then
-        clear_reach(e);
+      -- an exact flit after a marker shows that the losses are behind it
+      if engine[e].loss_valid then
+        clear_losses(e);
       end;
     end;
 
@@ -994,6 +1137,7 @@ ruleset e: Engine do
     if hop_of(e) != 2 then
       engine[e].tx_credits := engine[e].tx_credits - 1;
       push_wire(e, out);
+      record_sent(e, job, out.index);
     end;
 
     -- drain word
@@ -1012,7 +1156,9 @@ ruleset e: Engine do
 
     engine[e].issued := engine[e].issued + 1;
     if engine[e].issued = RING_STEP then
-      engine[e].last_done := job;
+      if hop_of(e) != 0 then
+        engine[e].last_done := job;
+      end;
       end_job(e);
     end;
   end;
@@ -1032,7 +1178,7 @@ ruleset e: Engine do
   var job: Job;
       names_pending: boolean;
       first_behind: 0..2;
-      may_send: boolean;
+      next_index: FlitCount;
   begin
     job := job_of(e, engine[e].step);
     first_behind := engine[e].active ? 0 : 1;
@@ -1046,35 +1192,39 @@ ruleset e: Engine do
         end;
       end;
 
-      -- a good flit of another job, or the job's own last flit, shows its end
-      may_send := head.lost | (head.job = job & head.index != RING_STEP - 1);
-      end_with_error(e, head.job = job | (head.index != 0 & !names_pending), may_send);
+      -- a trusted flit of the job sets its next index, one of another job shows its end
+      if head.job = job then
+        next_index := head.index + 1;
+      else
+        next_index := RING_STEP;
+      end;
+      end_with_error(e, head.job = job | (head.index != 0 & !names_pending), next_index);
     end;
   end;
 
-  -- Restart error: the job that was active at a link restart ends
+  -- Restart error: the job that was active at a link restart ends, and may still send
+  -- from its next index unless a marker has settled it
   rule "restart error"
     engine[e].error_due & engine[e].drain_credits > 0
   ==>
   begin
-    end_with_error(e, false, true);
+    end_with_error(e, false, engine[e].due_next);
   end;
 
-  -- Restart losses: after the relock, a job within them ends at its check without
-  -- reading a flit, unless its exact flit is at the head
-  rule "restart loss"
+  -- Marker losses: a job up to the marker's ends at its check without reading a flit,
+  -- unless its exact flit is at the head
+  rule "marker loss"
     reached(e) & engine[e].rx = RxUp & waiting(e) & engine[e].drain_credits > 0
-    & !exact_at_head(e)
+    & !exact_at_head(e) & !discardable(e)
   ==>
-  var may_send: boolean;
+  var next_index: FlitCount;
   begin
-    may_send := true;
-    if engine[e].queue_count > 0 then
-      if engine[e].queue[0].crc_ok & engine[e].queue[0].job != job_of(e, engine[e].step) then
-        may_send := false;
-      end;
+    if engine[e].step = engine[e].loss_step then
+      next_index := engine[e].loss_index + 1;
+    else
+      next_index := RING_STEP;
     end;
-    end_with_error(e, false, may_send);
+    end_with_error(e, false, next_index);
   end;
 
   -- A middle hop that ended a job with an error sends its remaining flits,
@@ -1085,16 +1235,19 @@ ruleset e: Engine do
   ==>
   var out: Flit;
   begin
+    undefine out;
+    out.marker := false;
     out.job := job_of(e, engine[e].step);
     out.index := engine[e].issued;
-    undefine out.hops;
     out.poisoned := true;
     out.crc_ok := true;
     out.lost := false;
-    undefine out.true_job;
-    undefine out.true_index;
+    out.stray := false;
+    out.true_job := out.job;
+    out.true_index := out.index;
     engine[e].tx_credits := engine[e].tx_credits - 1;
     push_wire(e, out);
+    record_sent(e, out.job, out.index);
     engine[e].issued := engine[e].issued + 1;
     if engine[e].issued = RING_STEP then
       engine[e].sending_rest := false;
@@ -1130,7 +1283,7 @@ invariant "credits, link and queue hold exactly C"
   forall e: Engine do
     !engine[e].ready_seen | engine[e].tx_wait | !engine[downstream(e)].ready
     | ready_events(e) > 0
-    | engine[e].tx_credits + wire[e].count + engine[downstream(e)].queue_count
+    | engine[e].tx_credits + data_on_wire(e) + engine[downstream(e)].queue_count
       + credit_events(e) = C
   end;
 
