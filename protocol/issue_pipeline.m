@@ -10,7 +10,7 @@ const
   LENGTH: 2;
   LOSSES: 1;
   CRC_FAULTS: 1;
-  UNSEEN_DROPS: 0;
+  RESTARTS: 0;
   DROP_RUN: 3;
   TX_RESETS: 1;
   READY_DROPS: 0;
@@ -19,7 +19,8 @@ const
   SEND_REST: true;
   LOST_FLIT_QUEUED: true;
   KEEP_ANY_PENDING: true;
-  DROP_SHOWN: true;
+  MARKER: true;
+  MARKER_FOR_DUE: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -29,6 +30,7 @@ type
   Sequence: 0..JOBS*LENGTH;
   Hop: enum { FirstHop, MiddleHop, LastHop };
 
+  -- The port never reads the header of a CRC-failed entry; the checker does.
   RxEntry: record
     job: JobNumber;
     index: Index;
@@ -74,7 +76,7 @@ var
   upstream_credits: 0..C;
   losses_left: 0..LOSSES;
   crc_faults_left: 0..CRC_FAULTS;
-  drops_left: 0..UNSEEN_DROPS;
+  restarts_left: 0..RESTARTS;
   tx_resets_left: 0..TX_RESETS;
   ready_drops_left: 0..READY_DROPS;
   damaged: array [JobNumber] of boolean;
@@ -98,11 +100,24 @@ var
   rest_job: JobNumber;
   last_done: JobNumber;
 
-  -- errored jobs held for discards, and whether each may still send flits
+  -- errored jobs held for discards, and the next index that each may still send
+  -- (LENGTH when it sends no more)
   held: array [0..1] of JobNumber;
-  may_send: array [0..1] of boolean;
+  held_next: array [0..1] of IssueCount;
   held_count: 0..2;
   discarding: boolean;
+
+  -- link restart of this port: the error of the job active at it, the marker on its
+  -- way, and the losses that the marker shows up to and including its job
+  error_due: boolean;
+  due_next: IssueCount;
+  marker_due: boolean;
+  sent_valid: boolean;
+  sent_job: JobNumber;
+  sent_index: Index;
+  loss_valid: boolean;
+  loss_job: JobNumber;
+  loss_index: Index;
 
   -- credits and slots
   tx_credits: 0..C;
@@ -228,8 +243,12 @@ begin
   end;
 end;
 
+-- The upstream engine issues its next flit, which its next marker names
 procedure advance_upstream();
 begin
+  sent_valid := true;
+  sent_job := upstream_job;
+  sent_index := upstream_index;
   advance(upstream_job, upstream_index);
 end;
 
@@ -299,20 +318,43 @@ begin
   return (held_count >= 1 & held[0] = j) | (held_count = 2 & held[1] = j);
 end;
 
-function held_may_send(j: JobNumber): boolean;
+-- The held errored job that takes a CRC-failed flit: the older one that may still
+-- send, else the newer one
+function crc_owner(): 0..2;
 begin
-  return (held_count >= 1 & held[0] = j & may_send[0])
-    | (held_count = 2 & held[1] = j & may_send[1]);
+  if !discarding then
+    return 2;
+  end;
+  for h: 0..1 do
+    if h < held_count then
+      if held_next[h] < LENGTH then
+        return h;
+      end;
+    end;
+  end;
+  return 2;
 end;
 
--- Discard rules: flits of a held errored job while discarding (a CRC-failed or lost
--- one only while that job may still send), and good flits of the job that last
--- completed while a next descriptor is pending. The good flit 0 of the next pending
--- descriptor is kept.
+procedure stop_held();
+begin
+  for h: 0..1 do
+    if h < held_count then
+      held_next[h] := LENGTH;
+    end;
+  end;
+end;
+
+-- Discard rules: a trusted flit (good CRC or lost) of a held errored job while
+-- discarding, and one of the job that last completed while a next descriptor is
+-- pending. The good flit 0 of the next pending descriptor is kept. A CRC-failed flit
+-- goes to a held errored job that may still send, and its header is not read.
 function discardable(): boolean;
 begin
   if queue_count = 0 then
     return false;
+  end;
+  if !queue[0].crc_ok & !queue[0].lost then
+    return crc_owner() < 2;
   end;
   if pending_count > 0 then
     if queue[0].crc_ok & queue[0].job = pending[0].job & queue[0].index = 0 then
@@ -320,36 +362,69 @@ begin
     end;
   end;
   if discarding & is_held(queue[0].job) then
-    return queue[0].crc_ok | held_may_send(queue[0].job);
+    return true;
   end;
-  return !isundefined(last_done) & queue[0].job = last_done & pending_count > 0
-    & queue[0].crc_ok;
+  return !isundefined(last_done) & queue[0].job = last_done & pending_count > 0;
 end;
 
-procedure hold_job(j: JobNumber; sends: boolean);
+procedure hold_job(j: JobNumber; next_index: IssueCount);
 begin
   if held_count = 2 then
     held[0] := held[1];
-    may_send[0] := may_send[1];
+    held_next[0] := held_next[1];
     held[1] := j;
-    may_send[1] := sends;
+    held_next[1] := next_index;
   else
     held[held_count] := j;
-    may_send[held_count] := sends;
+    held_next[held_count] := next_index;
     held_count := held_count + 1;
   end;
   discarding := true;
 end;
 
--- A held errored job has sent its last flit
-procedure sent_last(j: JobNumber);
+-- A trusted flit of a held errored job sets its next index
+procedure held_seen(j: JobNumber; index: Index);
 begin
   for h: 0..1 do
     if h < held_count then
       if held[h] = j then
-        may_send[h] := false;
+        held_next[h] := index + 1;
       end;
     end;
+  end;
+end;
+
+procedure clear_losses();
+begin
+  loss_valid := false;
+  undefine loss_job;
+  undefine loss_index;
+end;
+
+-- End the job of the cycle with an error: one error drain word, and a middle hop
+-- sends the rest of the job
+procedure end_with_error(var entering: PipeStage; descriptor: Descriptor; next_index: IssueCount);
+begin
+  if !damaged[descriptor.job] then
+    error "sequence error on a job that lost no flit";
+  end;
+  hold_job(descriptor.job, next_index);
+  drain_credits := drain_credits - 1;
+  entering.kind := ErrorStage;
+  entering.job := descriptor.job;
+  jobs_ended := jobs_ended + 1;
+  if loss_valid then
+    if descriptor.job >= loss_job then
+      clear_losses();
+    end;
+  end;
+  if descriptor.hop = MiddleHop & SEND_REST then
+    sending_rest := true;
+    rest_job := descriptor.job;
+    active := false;
+    undefine active_descriptor;
+  else
+    end_job();
   end;
 end;
 
@@ -361,28 +436,36 @@ var descriptor: Descriptor;
     transmits: boolean;
     busy: boolean;
     keep_next: boolean;
+    owner: 0..2;
+    next_index: IssueCount;
 begin
   clear_stage(entering);
   busy := false;
 
-  -- end the discarding at a good flit of no held job
+  -- end the discarding at a trusted flit of no held job
   if discarding & queue_count > 0 then
-    if queue[0].crc_ok & !is_held(queue[0].job) then
+    if (queue[0].crc_ok | queue[0].lost) & !is_held(queue[0].job) then
       discarding := false;
+      stop_held();
     end;
   end;
 
   -- discard by the discard rules
   if discardable() then
-    if queue[0].crc_ok then
-      if queue[0].job >= jobs_ended then
+    if queue[0].crc_ok | queue[0].lost then
+      if queue[0].crc_ok & queue[0].job >= jobs_ended then
         error "flit of a job still to run is discarded";
       end;
-      if queue[0].index = LENGTH - 1 then
-        sent_last(queue[0].job);
+      if discarding then
+        held_seen(queue[0].job, queue[0].index);
       end;
     else
-      damaged[queue[0].job] := true;
+      -- count the flit as the next one of the held job that may still send
+      owner := crc_owner();
+      if queue[0].job != held[owner] | queue[0].index != held_next[owner] then
+        damaged[queue[0].job] := true;
+      end;
+      held_next[owner] := held_next[owner] + 1;
     end;
     pop_queue();
     busy := true;
@@ -416,6 +499,16 @@ begin
     busy := true;
   end;
 
+  -- end the job that was active at a link restart
+  if !busy & error_due then
+    if drain_credits > 0 then
+      end_with_error(entering, active_descriptor, due_next);
+      error_due := false;
+      undefine due_next;
+    end;
+    busy := true;
+  end;
+
   -- pick the descriptor for this cycle
   activating := false;
   if busy then
@@ -432,16 +525,35 @@ begin
     takes_flit := descriptor.hop != FirstHop;
     transmits := descriptor.hop != LastHop;
 
+    -- within the marker's losses a job ends without reading a flit unless its exact
+    -- flit is at the head
+    if takes_flit & loss_valid & descriptor.job <= loss_job
+       & !(queue_count > 0 & queue[0].crc_ok & queue[0].job = descriptor.job
+           & queue[0].index = issued) then
+      if drain_credits > 0 then
+        if activating then
+          if prefetch[0].job != descriptor.job then
+            error "descriptor bound to another job's first word";
+          end;
+          pop_pending();
+          pop_prefetch();
+        end;
+        if descriptor.job = loss_job then
+          next_index := loss_index + 1;
+        else
+          next_index := LENGTH;
+        end;
+        end_with_error(entering, descriptor, next_index);
+      end;
+      busy := true;
+
     -- check the head flit against the job: a lost flit, or a good flit that is not
     -- the expected one, fails it
-    if takes_flit & queue_count = 0 then
+    elsif takes_flit & queue_count = 0 then
       busy := true;
     elsif takes_flit & (queue[0].lost
           | (queue[0].crc_ok & (queue[0].job != descriptor.job | queue[0].index != issued))) then
       if drain_credits > 0 then
-        if !damaged[descriptor.job] then
-          error "sequence error on a job that lost no flit";
-        end;
         if activating then
           if prefetch[0].job != descriptor.job then
             error "descriptor bound to another job's first word";
@@ -460,24 +572,16 @@ begin
           end;
         end;
 
-        -- a good flit of another job, or the job's own last flit, shows its end
-        hold_job(descriptor.job,
-          queue[0].lost | (queue[0].job = descriptor.job & queue[0].index != LENGTH - 1));
+        -- a trusted flit of the job sets its next index, one of another job shows its end
+        if queue[0].job = descriptor.job then
+          next_index := queue[0].index + 1;
+        else
+          next_index := LENGTH;
+        end;
         if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
           pop_queue();
         end;
-        drain_credits := drain_credits - 1;
-        entering.kind := ErrorStage;
-        entering.job := descriptor.job;
-        jobs_ended := jobs_ended + 1;
-        if descriptor.hop = MiddleHop & SEND_REST then
-          sending_rest := true;
-          rest_job := descriptor.job;
-          active := false;
-          undefine active_descriptor;
-        else
-          end_job();
-        end;
+        end_with_error(entering, descriptor, next_index);
       end;
       busy := true;
     end;
@@ -522,6 +626,9 @@ begin
         damaged[queue[0].job] := true;
       end;
       pop_queue();
+      if loss_valid then
+        clear_losses();
+      end;
     end;
 
     -- reserve credits and slot
@@ -539,7 +646,9 @@ begin
 
     issued := issued + 1;
     if issued = LENGTH then
-      last_done := descriptor.job;
+      if takes_flit then
+        last_done := descriptor.job;
+      end;
       jobs_ended := jobs_ended + 1;
       end_job();
     end;
@@ -576,7 +685,7 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     upstream_credits := C;
     losses_left := LOSSES;
     crc_faults_left := CRC_FAULTS;
-    drops_left := UNSEEN_DROPS;
+    restarts_left := RESTARTS;
     tx_resets_left := TX_RESETS;
     ready_drops_left := READY_DROPS;
     for j: JobNumber do
@@ -597,9 +706,16 @@ ruleset hop0: Hop; hop1: Hop; hop2: Hop do
     undefine last_done;
     jobs_ended := 0;
     undefine held;
-    undefine may_send;
+    undefine held_next;
     held_count := 0;
     discarding := false;
+    error_due := false;
+    undefine due_next;
+    marker_due := false;
+    sent_valid := false;
+    undefine sent_job;
+    undefine sent_index;
+    clear_losses();
 
     tx_credits := 0;
     tx_slots := TXB;
@@ -691,7 +807,7 @@ end;
 -- Upstream flits against rx credits
 ruleset crc_ok: boolean do
   rule "flit arrives"
-    upstream_job < JOBS & upstream_credits > 0 & (crc_ok | crc_faults_left > 0)
+    upstream_job < JOBS & upstream_credits > 0 & !marker_due & (crc_ok | crc_faults_left > 0)
   ==>
   begin
     if queue_count = C then
@@ -710,10 +826,9 @@ ruleset crc_ok: boolean do
   end;
 end;
 
--- A flit whose type field is hit enters the queue as a lost flit, its header read
--- correctly
+-- A flit whose type field is hit enters the queue as a lost flit, its header trusted
 rule "flit arrives with its type field hit"
-  upstream_job < JOBS & upstream_credits > 0 & losses_left > 0
+  upstream_job < JOBS & upstream_credits > 0 & !marker_due & losses_left > 0
 ==>
 begin
   damaged[upstream_job] := true;
@@ -732,37 +847,75 @@ begin
   advance_upstream();
 end;
 
--- Flits that the upstream engine drops at its own transmit reset never reach the link,
--- and their credits go back upstream. Only a later flit shows their loss, so with
--- DROP_SHOWN a later flit follows, and its job's descriptor is written already.
-function drop_allowed(run: 1..DROP_RUN): boolean;
-var job: JobPosition;
-    index: Index;
-begin
-  job := upstream_job;
-  index := upstream_index;
-  for k: 1..DROP_RUN do
-    if k <= run then
-      if job = JOBS then
-        return false;
-      end;
-      advance(job, index);
-    end;
-  end;
-  return !DROP_SHOWN | (job < JOBS & descriptors_written > job);
-end;
-
-ruleset run: 1..DROP_RUN do
-  rule "flits dropped upstream"
-    drops_left > 0 & drop_allowed(run)
+-- Link restart of this port (a lost lock after the upstream transmit reset, or a
+-- receive reset): the upstream engine drops a run of flits, the queue is emptied with
+-- no credits, the upstream count reloads to C at the ready rise, and an active middle
+-- or last hop ends with an error. The marker then comes ahead of every later flit.
+ruleset run: 0..DROP_RUN do
+  rule "link restart"
+    restarts_left > 0 & !marker_due
   ==>
   begin
-    drops_left := drops_left - 1;
+    restarts_left := restarts_left - 1;
     for k: 1..DROP_RUN do
-      if k <= run then
+      if k <= run & upstream_job < JOBS then
         damaged[upstream_job] := true;
         advance_upstream();
       end;
+    end;
+    for i: 0..C-1 do
+      if i < queue_count then
+        damaged[queue[i].job] := true;
+      end;
+    end;
+    undefine queue;
+    queue_count := 0;
+    upstream_credits := C;
+    if active & active_descriptor.hop != FirstHop then
+      damaged[active_descriptor.job] := true;
+      error_due := true;
+      due_next := issued;
+    end;
+    marker_due := true;
+  end;
+end;
+
+-- The restart marker names the last flit that the upstream engine issued. A job after
+-- the held and completed ones is pending or still to be described, and the losses
+-- reach up to it either way.
+rule "marker arrives"
+  marker_due
+==>
+begin
+  marker_due := false;
+  if MARKER & sent_valid then
+    if discarding & is_held(sent_job) then
+      for h: 0..1 do
+        if h < held_count then
+          if held[h] = sent_job then
+            if held_next[h] > sent_index + 1 then
+              error "marker names a flit ahead of one already seen";
+            end;
+            held_next[h] := sent_index + 1;
+          elsif h = 0 then
+            held_next[0] := LENGTH;
+          end;
+        end;
+      end;
+    elsif error_due & sent_job = active_descriptor.job then
+      if MARKER_FOR_DUE then
+        stop_held();
+        due_next := sent_index + 1;
+      end;
+    elsif !isundefined(last_done) & sent_job = last_done then
+      stop_held();
+    elsif sent_job >= jobs_ended & !(active & sent_job = active_descriptor.job) then
+      stop_held();
+      loss_valid := true;
+      loss_job := sent_job;
+      loss_index := sent_index;
+    else
+      error "marker names a job that the port has passed";
     end;
   end;
 end;
@@ -905,8 +1058,10 @@ invariant "rx credits are conserved"
 invariant "idle fields are undefined"
   (active | isundefined(active_descriptor.job))
   & (sending_rest | isundefined(rest_job))
+  & (error_due | isundefined(due_next))
+  & (loss_valid | (isundefined(loss_job) & isundefined(loss_index)))
   & forall h: 0..1 do
-      h < held_count | (isundefined(held[h]) & isundefined(may_send[h]))
+      h < held_count | (isundefined(held[h]) & isundefined(held_next[h]))
     end
   & forall s: 0..PIPE-1 do
       pipe[s].kind != Empty | isundefined(pipe[s].job)

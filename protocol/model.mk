@@ -62,10 +62,9 @@ model-ring-messages: $(MODEL_DIR)/ring_messages
 model-issue-pipeline: $(MODEL_DIR)/$(PIPELINE_NAME)
 	$(call model_pass,$<,$(PIPELINE_NAME))
 
-# Flits dropped upstream, each run followed by a later flit, with no CRC failure, which
-# would be taken in the place of a dropped flit
-DROP_EDITS := -e 's/^  UNSEEN_DROPS: 0;/  UNSEEN_DROPS: 1;/' -e 's/^  CRC_FAULTS: 1;/  CRC_FAULTS: 0;/'
-DROP_CHECKS = grep -q '^  UNSEEN_DROPS: 1;' $@ && grep -q '^  CRC_FAULTS: 0;' $@
+# A link restart of the port, with a run of flits dropped upstream and the marker after it
+DROP_EDITS := -e 's/^  RESTARTS: 0;/  RESTARTS: 1;/'
+DROP_CHECKS = grep -q '^  RESTARTS: 1;' $@
 
 $(MODEL_DIR)/variants/pipeline_drops.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -136,29 +135,35 @@ $(MODEL_DIR)/counterexample/ring_no_rest.m: protocol/ring_messages.m protocol/mo
 	sed -e 's/^  SEND_REST: true;/  SEND_REST: false;/' $< > $@
 	grep -q '^  SEND_REST: false;' $@
 
-# A restart counts no flit dropped before the relock, as a receive reset does
-$(MODEL_DIR)/counterexample/ring_no_count.m: protocol/ring_messages.m protocol/model.mk
+# No restart marker is sent
+$(MODEL_DIR)/counterexample/ring_no_marker.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  COUNT_IN_FLIGHT: true;/  COUNT_IN_FLIGHT: false;/' $< > $@
-	grep -q '^  COUNT_IN_FLIGHT: false;' $@
+	sed -e 's/^  MARKER: true;/  MARKER: false;/' $< > $@
+	grep -q '^  MARKER: false;' $@
 
-# A restart ends no job for the flits that the queue held
-$(MODEL_DIR)/counterexample/ring_no_queue_reach.m: protocol/ring_messages.m protocol/model.mk
+# A marker that names a job with no descriptor written yet is ignored
+$(MODEL_DIR)/counterexample/ring_marker_unknown.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  QUEUE_REACH: true;/  QUEUE_REACH: false;/' $< > $@
-	grep -q '^  QUEUE_REACH: false;' $@
+	sed -e 's/^  MARKER_AHEAD: true;/  MARKER_AHEAD: false;/' $< > $@
+	grep -q '^  MARKER_AHEAD: false;' $@
 
-# A CRC-failed flit that names the job that last completed is discarded
-$(MODEL_DIR)/counterexample/ring_crc_done_discarded.m: protocol/ring_messages.m protocol/model.mk
+# A marker is ignored until a flit has entered the receive queue
+$(MODEL_DIR)/counterexample/ring_marker_unkept.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  TAKE_CRC_DONE: true;/  TAKE_CRC_DONE: false;/' $< > $@
-	grep -q '^  TAKE_CRC_DONE: false;' $@
+	sed -e 's/^  MARKER_BEFORE_KEPT: true;/  MARKER_BEFORE_KEPT: false;/' $< > $@
+	grep -q '^  MARKER_BEFORE_KEPT: false;' $@
 
-# Open point: a transmit reset drops the flits in the upstream transmit buffer
-$(MODEL_DIR)/counterexample/ring_tx_drop.m: protocol/ring_messages.m protocol/model.mk
+# A stray flit from an idle slot is kept as a lost flit, its header trusted
+$(MODEL_DIR)/counterexample/ring_stray_kept.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed -e 's/^  TX_DROPS: false;/  TX_DROPS: true;/' $< > $@
-	grep -q '^  TX_DROPS: true;' $@
+	sed -e 's/^  STRAY_KEPT: false;/  STRAY_KEPT: true;/' $< > $@
+	grep -q '^  STRAY_KEPT: true;' $@
+
+# A CRC-failed flit is discarded by its header, which may name any job and index
+$(MODEL_DIR)/counterexample/ring_crc_header.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  CRC_HEADER_READ: false;/  CRC_HEADER_READ: true;/' $< > $@
+	grep -q '^  CRC_HEADER_READ: true;' $@
 
 # A middle-hop job that ends with an error sends nothing more
 $(MODEL_DIR)/counterexample/pipeline_no_rest.m: protocol/issue_pipeline.m protocol/model.mk
@@ -180,12 +185,20 @@ $(MODEL_DIR)/counterexample/pipeline_keep_next.m: protocol/issue_pipeline.m prot
 	$(DROP_CHECKS)
 	grep -q '^  KEEP_ANY_PENDING: false;' $@
 
-# Open point: flits dropped upstream with no later flit on the link
-$(MODEL_DIR)/counterexample/pipeline_drop_last.m: protocol/issue_pipeline.m protocol/model.mk
+# A marker that names the job whose restart error still waits for a drain credit is
+# ignored
+$(MODEL_DIR)/counterexample/pipeline_marker_due.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
-	sed $(DROP_EDITS) -e 's/^  DROP_SHOWN: true;/  DROP_SHOWN: false;/' $< > $@
+	sed $(DROP_EDITS) -e 's/^  MARKER_FOR_DUE: true;/  MARKER_FOR_DUE: false;/' $< > $@
 	$(DROP_CHECKS)
-	grep -q '^  DROP_SHOWN: false;' $@
+	grep -q '^  MARKER_FOR_DUE: false;' $@
+
+# A link restart with flits dropped upstream and no marker
+$(MODEL_DIR)/counterexample/pipeline_no_marker.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed $(DROP_EDITS) -e 's/^  MARKER: true;/  MARKER: false;/' $< > $@
+	$(DROP_CHECKS)
+	grep -q '^  MARKER: false;' $@
 
 # Ready decided from the registered bus alone
 $(MODEL_DIR)/counterexample/cfg_registered_bus.m: protocol/cfg_handshake.m protocol/model.mk
@@ -217,11 +230,13 @@ $(MODEL_DIR)/counterexample/ring_step_c: $(MODEL_DIR)/counterexample/ring_step_c
 $(MODEL_DIR)/counterexample/early_ready: $(MODEL_DIR)/counterexample/early_ready.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
-RING_VARIANTS := ring_no_rest ring_no_count ring_no_queue_reach ring_crc_done_discarded ring_tx_drop
+RING_VARIANTS := ring_no_rest ring_no_marker ring_marker_unknown ring_marker_unkept ring_stray_kept \
+  ring_crc_header
 $(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
-PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_keep_next pipeline_drop_last
+PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_keep_next pipeline_no_marker \
+  pipeline_marker_due
 $(addprefix $(MODEL_DIR)/counterexample/,$(PIPELINE_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 

@@ -15,7 +15,6 @@ const
   STRAY_KEPT: false;
   MARKER: true;
   MARKER_BEFORE_KEPT: true;
-  MARKER_FOR_DUE: true;
   MARKER_AHEAD: true;
   KEEP_ANY_PENDING: true;
   PFQ: 2;
@@ -607,10 +606,8 @@ begin
       end;
     end;
   elsif engine[e].error_due & m.job = job_of(e, engine[e].step) then
-    if MARKER_FOR_DUE then
-      stop_held(e);
-      engine[e].due_next := m.index + 1;
-    end;
+    stop_held(e);
+    engine[e].due_next := m.index + 1;
   elsif !isundefined(engine[e].last_done) & m.job = engine[e].last_done then
     stop_held(e);
   elsif named_step > engine[e].step
@@ -878,7 +875,7 @@ ruleset e: Engine do
   -- without a credit. The variant keeps it as a lost flit with any header.
   ruleset stray_job: Job; stray_index: FlitIndex do
     rule "stray flit in an idle slot"
-      STRAY_FAULT & faults_left > 0 & e = 0 & engine[e].rx = RxUp
+      STRAY_FAULT & faults_left > 0 & e = 0 & engine[e].rx = RxUp & engine[e].ready
       & (STRAY_KEPT | (stray_job = 0 & stray_index = 0))
     ==>
     begin
