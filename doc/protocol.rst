@@ -36,50 +36,71 @@ The model holds, per engine:
 * two staging sets, owned by the fill side or the reduction side, streamed in order into a prefetch
   queue of two words
 * the pending descriptors, the active job and its issue count
-* the numbers of the last two jobs that ended with an error with, for each, whether it may still send
-  flits, whether the engine discards their flits, and the number of the job that last completed
+* the numbers of the last two jobs that ended with an error with, for each, the next flit index that it
+  may still send, whether the engine discards their flits, and the number of the job that last
+  completed from the receive queue
 * whether a middle-hop job that ended with an error still sends its remaining flits, and whether a link
-  restart has still to end the active job
-* the header of the last flit that entered the receive queue, and the last flit known to be lost at a
-  link restart
+  restart has still to end the active job, with the index from which that job may still send
+* the last transmitting flit that the engine issued, which its next restart marker names, whether a
+  flit has entered its receive queue, and the losses that a marker has shown (a job and an index)
 * the receive queue of C entries and the receive path state (restarting or up) with its ready flag
 * the transmit credit count and the synchronized downstream ready, whether the count waits after a
   transmit reset, whether ready has been seen low since, and whether the downstream engine has still
   to lose its lock
 * two drain sets, owned by the reduction side or the drain channel, and the drain credits held
-* the link to the downstream engine (an ordered channel of flits) and the return path to the upstream
-  engine (an ordered channel of credit toggles and ready changes)
+* the link to the downstream engine (an ordered channel of up to C flits and one restart marker) and
+  the return path to the upstream engine (an ordered channel of credit toggles and ready changes)
 
 Every flit carries its job number, its flit index, the number of engines that have reduced it, a
 poison flag (both scales 0xFF), its CRC result and whether it is a lost flit. A CRC-failed flit keeps
-its true job and index apart from the header that the receiver reads. Every staging word carries its
+its true job and index for the checks alone, because the receiver never reads its header. A restart
+marker carries the job and index of the flit that it names, or none. Every staging word carries its
 job number, its word index and the first-word flag.
 
 A run holds at most one fault, and it hits engine 0 or its incoming link. The ring is symmetric under
 rotation, so this stands for a fault at any engine. The fault is one of these, in any state:
 
-* a lost lock, which empties the queue with no credit toggles, drops the flits still on the link until
-  the relock and counts them, and ends an active middle- or last-hop job with an error
+* a lost lock or a receive reset, which empties the queue with no credit toggles, drops the flits and
+  the marker still on the link until the relock, and ends an active middle- or last-hop job with an
+  error
 * a transmit reset, which clears the transmit credit count until ready has been seen low and rising
-  again. The downstream engine then loses its lock before the next flit is sent, which stands for the
-  period of zero words. The flits that left the transmit buffer before the reset arrive ahead of the
-  zero words, and the buffer is empty at the reset.
-* a flit that arrives with a failed CRC, its header read as any job and index
-* a flit whose type field is hit (``LINK_LOSS``), which enters the queue as a lost flit with its header
-  read correctly
+  again, and drops any number of the last entries on the link (``TX_DROPS``), which stand for the
+  transmit buffer. The downstream engine then loses its lock before the next flit is sent, which
+  stands for the period of zero words. The flits that left the transmit buffer before the reset
+  arrive ahead of the zero words.
+* a data flit that arrives with a failed CRC
+* a data flit whose type field is hit (``LINK_LOSS``), which enters the queue as a lost flit with a
+  trusted header
+* a bit error in an idle slot (``STRAY_FAULT``), which gives a stray flit that is not a data flit
 
 Restart losses
 ~~~~~~~~~~~~~~
 
-The model ends the jobs that lost flits at a lost lock by the rule of the specification (Link
-restart). Flits come in order, and no flit is lost on the link without entering the queue except at a
-restart. The restart takes the flits in the queue, and the receiver counts the data flits that it drops
-until the relock. Starting from the last flit that entered the queue, the model steps on by one flit
-for each counted flit, in job order by the jobs' lengths, and checks that each step lands on the flit
-that was really dropped. After the relock, each job up to the one that holds the last lost flit ends
-with an error at its check unless exactly its expected flit with a good CRC is at the head. When no
-flit was dropped in flight, only the jobs of the queued flits end, and when the queue was empty as
-well, none does. A job that finds its expected flit issues, and the restart losses are then behind it.
+Every ready rise reaches the upstream engine as a reload of its transmit credits, and the engine then
+sends a restart marker ahead of every later flit. The marker names the last transmitting flit that the
+engine issued, or none, takes no credit, and is removed by the receiver as every slot that is not a
+data flit is. A marker that arrives while the receive path restarts is dropped with the flits. The
+model leaves out the marker of a rise that the upstream engine takes while its downstream engine has
+still to lose its lock after a transmit reset, because the marker of the next rise names the same
+flit.
+
+Flits come in order, and the queue is empty when a marker arrives after a restart, so every flit up to
+the named one that the engine has not seen was lost. The engine uses a marker that names job M, index
+m, as follows (decision 10):
+
+* If M is a held errored job, M may still send from index m + 1 on, and sends no more if m is its last
+  index. If M is the newer of the two, the older one sends no more.
+* If M is the job that was active at the restart and whose error still waits for a drain credit, M
+  ends with the same rule once the error is taken.
+* If M is the job that last completed from the queue, no held errored job sends more.
+* If M comes after these, whether its descriptor is pending or not written yet, no held errored job
+  sends more, and every middle- or last-hop job up to and including M ends with an error at its check
+  without reading a flit, unless exactly its expected flit with a good CRC is at the head. M may then
+  still send from index m + 1 on. A job that finds its expected flit issues, and the losses are then
+  behind it.
+
+A marker that names none is ignored, and the model reports a marker that names a job that the engine
+has already passed in any other way, which no run has reached.
 
 Sizes
 ~~~~~
@@ -123,7 +144,9 @@ A message that a state does not expect is an error:
 * a staging word for a full prefetch queue, a drain word for a set that the reduction side does not own,
   or a drain word without a reserved slot
 * a drain set handed over with a reserved slot still open
-* a count of flits dropped in flight that reaches another flit than the one dropped
+* a stray flit that leaves the receive queue and returns a credit
+* a marker that names a flit ahead of one of the same held job already seen, or a job that the engine
+  has passed
 
 Ownership: a staging set is written only while it is free, and read only while the reduction side owns
 it. A drain set is written only by the reduction side and streamed only by the drain channel.
@@ -136,17 +159,17 @@ number of hops that reduced it (hop number plus one).
 Order: drain words of a job must leave in index order, a job must not end early without an error, and no
 word of a job may follow its last word.
 
-Errors: a job ends with an error only at an engine that lost one of its flits. A flit is lost to an
-engine when a restart takes it from the queue or the link, when the restart cuts the job while it is
-active, when its type field is hit, or when a CRC-failed flit is discarded or taken in another flit's
-place. A drain word that carries poison must belong to a job that an engine ended with an error or that
+Errors: no job ends with an error at an engine that lost none of its flits. A flit is lost to an
+engine when a restart takes it from the queue or the link, when a transmit reset drops it, when the
+restart cuts the job while it is active, when its type field is hit, or when a CRC-failed flit is
+discarded or taken in another flit's place. A stray flit costs no job anything. A drain word that carries poison must belong to a job that an engine ended with an error or that
 took a CRC-failed flit. A discarded flit whose CRC passed must belong to a job that the engine has
 already ended.
 
 Credits: while the link is up, no ready change is in flight and the count does not wait after a
-transmit reset, the transmit credits, the flits on the link, the flits in the downstream receive queue
-and the credit toggles on the way back add up to exactly C. A lost flit holds its credit until it leaves
-the queue like any other flit.
+transmit reset, the transmit credits, the data flits on the link, the flits in the downstream receive
+queue and the credit toggles on the way back add up to exactly C. A lost flit holds its credit until it
+leaves the queue like any other flit, and a marker or a stray flit holds none.
 
 Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs,
 its drain sets are empty, and every link, receive queue and return path is empty. No engine may be left

@@ -20,7 +20,6 @@ const
   LOST_FLIT_QUEUED: true;
   KEEP_ANY_PENDING: true;
   MARKER: true;
-  MARKER_FOR_DUE: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -903,10 +902,8 @@ begin
         end;
       end;
     elsif error_due & sent_job = active_descriptor.job then
-      if MARKER_FOR_DUE then
-        stop_held();
-        due_next := sent_index + 1;
-      end;
+      stop_held();
+      due_next := sent_index + 1;
     elsif !isundefined(last_done) & sent_job = last_done then
       stop_held();
     elsif sent_job >= jobs_ended & !(active & sent_job = active_descriptor.job) then

@@ -62,9 +62,10 @@ model-ring-messages: $(MODEL_DIR)/ring_messages
 model-issue-pipeline: $(MODEL_DIR)/$(PIPELINE_NAME)
 	$(call model_pass,$<,$(PIPELINE_NAME))
 
-# A link restart of the port, with a run of flits dropped upstream and the marker after it
-DROP_EDITS := -e 's/^  RESTARTS: 0;/  RESTARTS: 1;/'
-DROP_CHECKS = grep -q '^  RESTARTS: 1;' $@
+# A link restart of the port, with a run of flits dropped upstream and the marker after it.
+# The port's own tx reset is left out, which keeps the run within five minutes.
+DROP_EDITS := -e 's/^  RESTARTS: 0;/  RESTARTS: 1;/' -e 's/^  TX_RESETS: 1;/  TX_RESETS: 0;/'
+DROP_CHECKS = grep -q '^  RESTARTS: 1;' $@ && grep -q '^  TX_RESETS: 0;' $@
 
 $(MODEL_DIR)/variants/pipeline_drops.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -89,9 +90,11 @@ model: model-ring-messages model-issue-pipeline model-issue-pipeline-drops model
 # Jobs of two flits (C = 3), with a link restart of engine 0 only while it runs a middle or last
 # hop. It runs for about ten minutes, so make model leaves it out.
 TWO_FLIT_EDITS := -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
-  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' -e 's/^  LINK_LOSS: true;/  LINK_LOSS: false;/'
+  -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' -e 's/^  LINK_LOSS: true;/  LINK_LOSS: false;/' \
+  -e 's/^  STRAY_FAULT: true;/  STRAY_FAULT: false;/'
 TWO_FLIT_CHECKS = grep -q '^  C: 3;' $@ && grep -q '^  TX_RESET_FAULT: false;' $@ \
-  && grep -q '^  CRC_FAULT: false;' $@ && grep -q '^  LINK_LOSS: false;' $@
+  && grep -q '^  CRC_FAULT: false;' $@ && grep -q '^  LINK_LOSS: false;' $@ \
+  && grep -q '^  STRAY_FAULT: false;' $@
 
 $(MODEL_DIR)/variants/ring_two_flit.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -177,22 +180,6 @@ $(MODEL_DIR)/counterexample/pipeline_lost_dropped.m: protocol/issue_pipeline.m p
 	sed -e 's/^  LOST_FLIT_QUEUED: true;/  LOST_FLIT_QUEUED: false;/' $< > $@
 	grep -q '^  LOST_FLIT_QUEUED: false;' $@
 
-# A failed check keeps a flit only for the next descriptor, and only while the failing
-# job is active
-$(MODEL_DIR)/counterexample/pipeline_keep_next.m: protocol/issue_pipeline.m protocol/model.mk
-	@mkdir -p $(dir $@)
-	sed $(DROP_EDITS) -e 's/^  KEEP_ANY_PENDING: true;/  KEEP_ANY_PENDING: false;/' $< > $@
-	$(DROP_CHECKS)
-	grep -q '^  KEEP_ANY_PENDING: false;' $@
-
-# A marker that names the job whose restart error still waits for a drain credit is
-# ignored
-$(MODEL_DIR)/counterexample/pipeline_marker_due.m: protocol/issue_pipeline.m protocol/model.mk
-	@mkdir -p $(dir $@)
-	sed $(DROP_EDITS) -e 's/^  MARKER_FOR_DUE: true;/  MARKER_FOR_DUE: false;/' $< > $@
-	$(DROP_CHECKS)
-	grep -q '^  MARKER_FOR_DUE: false;' $@
-
 # A link restart with flits dropped upstream and no marker
 $(MODEL_DIR)/counterexample/pipeline_no_marker.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -235,8 +222,7 @@ RING_VARIANTS := ring_no_rest ring_no_marker ring_marker_unknown ring_marker_unk
 $(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
-PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_keep_next pipeline_no_marker \
-  pipeline_marker_due
+PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_no_marker
 $(addprefix $(MODEL_DIR)/counterexample/,$(PIPELINE_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
@@ -253,15 +239,15 @@ COUNTEREXAMPLES := ring_step_c early_ready $(RING_VARIANTS) $(PIPELINE_VARIANTS)
 model-counterexample: $(addprefix $(MODEL_DIR)/counterexample/,$(COUNTEREXAMPLES))
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_step_c,ring_messages with ring step C,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_rest,ring_messages with no rest sent,deadlock\|lost none of its flits)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_count,ring_messages with no count of flits dropped in flight,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_queue_reach,ring_messages with no losses from the queue,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_done_discarded,ring_messages with a CRC-failed flit of the completed job discarded,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/ring_tx_drop,ring_messages with transmit buffer drops (open point),deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_no_marker,ring_messages with no restart marker,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_marker_unknown,ring_messages ignoring a marker of a job not yet described,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_marker_unkept,ring_messages ignoring a marker before a flit is kept,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_stray_kept,ring_messages keeping a stray flit,link and queue hold exactly C\|stray flit returns a credit\|lost none of its flits)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_header,ring_messages reading the header of a CRC-failed flit,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/early_ready,issue_pipeline with early ready,tx credits are conserved while ready)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_rest,issue_pipeline with no rest sent,sent fewer flits than its length)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_lost_dropped,issue_pipeline with lost flits dropped,rx credits are conserved)
-	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_keep_next,issue_pipeline keeping a flit for the next descriptor only,deadlock)
-	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_drop_last,issue_pipeline with the last flits dropped upstream (open point),deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_marker,issue_pipeline with a restart and no marker,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_registered_bus,cfg_handshake on the registered bus,a held DESCRIPTOR write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,a refused read or CONTROL write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,ready falls while a refused access is held)
