@@ -123,14 +123,15 @@ Faults in a run        1           any
 =====================  ==========  ===================================
 
 A job of one flit is never active while it waits for a flit, so the one-flit run cannot show a restart
-that cuts a job after its first flit. Jobs of two flits need C = 3, since a ring step holds at most
-C - 1 flits. At that size the only fault is a lost lock of engine 0. ``make model-ring-two-flit`` lets
-it happen only while engine 0 runs a middle- or last-hop job, and ``make model-ring-two-flit-any`` lets
-it happen at any time, so that it can take the flits of a job that has not started and split the last
-job on a link. Both are left out of ``make model`` because they run for longer than five minutes, and
-they have a limit of 20 minutes each (``MODEL_LONG_TIMEOUT``). ``make model-ring-two-flit-any`` does
-not finish within that limit. At 1,200 s it had explored about 53.9 million states, with about a
-million still queued, and found no error, so that configuration is not proved.
+that cuts a job after its first flit. Every flit index is 0 in it, so a held job's next index and the
+marker's index only tell whether the job may still send. Jobs of two flits need C = 3, since a ring
+step holds at most C - 1 flits. At that size the only fault is a lost lock of engine 0. ``make
+model-ring-two-flit`` lets it happen only while engine 0 runs a middle- or last-hop job, and ``make
+model-ring-two-flit-any`` lets it happen at any time, so that it can take the flits of a job that has
+not started and split the last job on a link. Both are left out of ``make model`` because they run for
+longer than five minutes, and they have a limit of 20 minutes each (``MODEL_LONG_TIMEOUT``). Neither
+has been run with the restart marker, so the marker's index is checked only by the pipeline model,
+whose jobs have two flits.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -271,22 +272,29 @@ Writing and running the model settled the following rules, which the RTL and the
    such job's check then fails on it in turn, and it is discarded as the flit of the job that it names.
    Any other flit from the middle of a job is discarded. If the mismatching flit were always
    discarded, an upstream engine that ended a job early would make the first flit of its next job fail
-   on this engine too. Keeping a flit from the middle of a pending job lets that job see the loss of
-   its first flit when no later flit would show it (the ``pipeline_keep_next`` run).
+   on this engine too. Keeping a flit from the middle of a pending job let that job see the loss of its
+   first flit when no later flit would show it. Since the restart marker shows such losses, no run
+   fails any more with the flit kept only for the next descriptor (``KEEP_ANY_PENDING`` false), and the
+   rule is kept because it costs nothing.
 
    The numbers of the last two jobs that ended with an error are held, and so is the number of the job
-   that last completed. A head flit that names a held errored job is discarded with its credit returned,
-   in any cycle and at any hop (also while a first-hop job runs), always if its CRC passed, and if its
-   CRC failed or it is a lost flit only while that job may still send flits. A job may still send flits
-   unless the flit that ended it, or a later discarded flit naming it, had a good CRC and carried the
-   job's last index, or it ended on a good flit of another job, or the restart losses took its last
-   flit. A head flit with a good CRC that names the completed job is discarded while a descriptor is
-   pending. A CRC-failed flit that names it is taken as the expected flit of the job that meets it,
-   because its header cannot be trusted (the ``ring_crc_done_discarded`` run). The numbers are held
-   until a flit with a good CRC that names none of them reaches the head. The flit that the next
-   pending descriptor expects (its job number, index 0, good CRC) is never discarded, so a job number
-   can be reused at once. A CRC-failed head flit that is not discarded is taken as the expected index
-   of the job that it meets.
+   that last completed from the receive queue. For each held job the port keeps the next index that it
+   may still send, or none. A trusted head flit (a good CRC, or a lost flit) that names a held errored
+   job is discarded with its credit returned, in any cycle and at any hop (also while a first-hop job
+   runs), and sets that job's next index to its own index + 1, so the job sends no more after its last
+   index. One that names the completed job is discarded in the same way while a descriptor is pending.
+   The flit that the next pending descriptor expects (its job number, index 0, good CRC) is never
+   discarded, so a job number can be reused at once. The numbers are held until a trusted flit that
+   names none of them reaches the head, and since flits come in order, neither held job sends more
+   after that.
+
+   The header of a CRC-failed flit is never read. At the head it is discarded, with its credit
+   returned, as the next flit of the older held errored job that may still send flits, or of the newer
+   one if only that one may, and that job's next index advances by one. Otherwise it is taken as the
+   expected flit of the job that meets it. A job that ended on a trusted flit of its own (index h) may
+   still send from h + 1 on, and one that ended on a trusted flit of another job sends no more. Read
+   headers would let a corrupted job number name a held or completed job, and the flit of a job that
+   still waits would then be discarded (the ``ring_crc_header`` run).
 
 7. ``rx_credit[0]`` toggles at most once every two core cycles, so that discards of several flits in a
    row are not lost in the upstream synchronizer. The model counts every toggle and assumes none is
@@ -299,39 +307,54 @@ Writing and running the model settled the following rules, which the RTL and the
    hop as NaN. A last-hop job that ends with an error sends nothing. Without this rule the downstream
    engine waits for a flit that never comes (the ``ring_no_rest`` run).
 
-9. Every flit that is not all zeros enters the receive queue. A flit whose type field is not 1 enters
-   as a lost flit, fails its CRC and is never taken. At the head it fails the check of the middle- or
-   last-hop job that meets it as a good flit that is not the expected one does, and decision 6 applies
-   to it by its header. It returns its credit when it leaves the queue, so a bit error in the type field
-   costs the job that it hits and no credit (the ``pipeline_lost_dropped`` run). A lost flit is the last
-   that has arrived when it is seen, so a job that loses a flit always meets it.
+9. Every flit slot that is not all zeros is classified from its own bits one core cycle after it
+   enters the receive queue (Receive queue and credits). A data flit and a CRC-failed data flit stay. A
+   lost flit, a data flit hit only in its type field, stays with its header trusted and is never taken.
+   At the head it fails the check of the middle- or last-hop job that meets it as a good flit that is
+   not the expected one does, and decision 6 applies to it by its header. It returns its credit when it
+   leaves the queue, so a bit error in the type field costs the job that it hits and no credit (the
+   ``pipeline_lost_dropped`` run). Every other slot, a restart marker included, is removed again before
+   it reaches the head, returns no credit and affects no job. A bit error in an idle slot therefore
+   costs nothing. If such a stray flit were kept as a lost flit, it would hold a queue entry that no
+   credit covers and fail the check of a job that lost nothing (the ``ring_stray_kept`` run).
 
-10. A link restart ends the jobs that lost flits to it by the rule in `Restart losses`_, after the
-    relock. The receiver counts the data flits that it drops after a lost lock, on lane 0, as every
-    flit slot whose first word is not zero. Without the count, a restart that takes the flits of the
-    last jobs on a link while they are on the wire leaves those jobs waiting (the ``ring_no_count``
-    run), and without the jobs of the queued flits a restart that takes them from the queue does the
-    same (the ``ring_no_queue_reach`` run). Nothing bounds the time an upstream engine may take to send
-    a job's flits, so a job that lost no flit never ends with an error because of a restart, however
-    late its flits come.
+10. A link restart ends the jobs that lost flits to it by the restart marker (`Restart losses`_). The
+    marker shows every loss that no later flit shows: the flits that the upstream engine drops at its
+    transmit reset, the flits on the link during a receive reset or the search after a lost lock, and
+    the flits in the queue. Without it, a restart that takes the flits of the last jobs on a link leaves
+    those jobs waiting (the ``ring_no_marker`` and ``pipeline_no_marker`` runs). The model uses the
+    marker in two cases that the specification's rule (Link restart) leaves out:
+
+    * A marker that names a job after the held and completed ones starts the losses up to that job
+      whether or not its descriptor is pending. Flits of a job can be lost before its descriptor is
+      written, and a marker ignored then leaves that job waiting (the ``ring_marker_unknown`` run).
+    * A marker is used before any flit has entered the queue when the first marker after the port's
+      own core reset named no flit. At power-on every flit that a marker names was issued after the
+      reset, and the first flits on a link can be lost before one of them is kept (the
+      ``ring_marker_unkept`` run). The model has no core reset alone, so it does not check the
+      condition for a marker that names a flit issued before such a reset.
+
+    A marker that names the job that was active at the restart, while that job's error still waits for
+    a drain credit, sets the index from which the job may still send. No run fails without this case,
+    because the CRC-failed flit that it would misplace is followed by another flit of its job at the
+    sizes checked (see `Open points`_).
+
+    Nothing bounds the time an upstream engine may take to send a job's flits, so a job that lost no
+    flit never ends with an error because of a restart, however late its flits come.
 
 Open points
 -----------
 
-* Flits that the upstream engine drops at its own transmit or core reset (``TX_DROPPED``) never reach
-  the link, and the flits on the link during this port's own receive reset are dropped while the
-  receiver cannot count them. A job that lost only such flits and was not active at the restart ends
-  when a later flit on the link shows the loss. If no later flit comes, it waits until a core reset (the
-  ``ring_tx_drop`` and ``pipeline_drop_last`` runs, and the ``ring_no_count`` run for the receive
-  reset). The later flit shows the loss only if its job's descriptor is pending when it reaches the
-  head, and only if its CRC passed. A CRC-failed flit is taken in the place of the first dropped flit,
-  and the job then waits for a flit that has already been dropped. The passing run with these drops
-  (``make model-issue-pipeline-drops``) therefore writes the descriptor of the job of the next flit
-  before the drop and has no CRC failure.
-* A CRC failure that hits the job number of a flit that follows a loss can make the flit name a held
-  errored job that may still send flits, and the flit is then discarded. If it was the flit of the last
-  job on the link, that job waits until a core reset. The message model has one fault a run and the
-  pipeline model reads the header of a CRC-failed flit correctly, so neither shows this.
+* A marker hit by a bit error fails its CRC and is removed like a stray flit, so the losses that it
+  would show are not seen until the marker of a later restart. A job that lost only flits that no later
+  flit shows waits until then, or until a core reset. The models send every marker intact.
+* The port uses a marker before a flit has entered its queue only when the first marker after its own
+  core reset named no flit (decision 10). After a core reset of this port alone, the upstream engine's
+  record names a flit issued before the reset, and such a marker is ignored until a flit is kept. The
+  message model has no core reset alone, so this is argued and not checked.
+* A marker that names the job whose restart error still waits for a drain credit is needed only when
+  the next flit after it fails its CRC and is the last flit of the last job on the link. The message
+  model has one fault a run and the pipeline model has jobs of two flits, so neither reaches that case.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
@@ -339,9 +362,11 @@ Open points
 * Left out of the message model: the four staging words and four drain credits of a flit, a core reset
   (its effect on the links is a receive restart and a transmit reset, but the engine's own jobs are
   lost), the transmit buffer slots, the issue pipeline latency, staging latency, lane deskew, framing
-  and alignment errors (a lost lock is the model's restart), the error counters, the reuse of a job
-  number (every job of a run has its own) and a restart that follows a CRC failure. The pipeline model
-  covers the transmit buffer slots and the pipeline latency for one port.
+  and alignment errors (a lost lock is the model's restart), the slip of lane 0 that removes a data
+  flit without a credit just before the lock is lost, the marker's CRC, the error counters, the reuse of
+  a job number (every job of a run has its own) and a second fault in a run, such as a CRC failure
+  after a restart. The pipeline model covers the transmit buffer slots, the pipeline latency and a
+  restart with a CRC failure for one port.
 
 Pipeline model
 --------------
@@ -354,12 +379,14 @@ the drain output. Every other rule is the environment, which fires in any order 
 The model holds:
 
 * the receive queue of C entries, each with the flit's job number, flit index, CRC result and whether
-  it is a lost flit
+  it is a lost flit (the port never reads the header of a CRC-failed entry, and only the checks do)
 * the prefetch queue of staging words, each with its job number, word index and first-word flag
 * the two pending descriptors (job number and hop), the active descriptor and its issue count
-* the numbers of the last two jobs that ended with an error with, for each, whether it may still send
-  flits, whether it discards their flits, the number of the job that last completed, and the job whose
-  remaining flits it still sends
+* the numbers of the last two jobs that ended with an error with, for each, the next index that it may
+  still send, whether it discards their flits, the number of the job that last completed from the
+  queue, and the job whose remaining flits it still sends
+* whether the job that was active at a link restart has still to end with an error, and from which
+  index it may then still send, the marker on its way, and the losses that a marker has shown
 * the tx credits, the free transmit buffer slots and the drain credits held
 * the pipeline after issue as a shift register, each stage empty, a flit (job, index, whether it is
   transmitted, whether it is the job's last), a remaining flit of a job that ended with an error, or
@@ -376,11 +403,14 @@ period. An upstream flit may fail its CRC or enter the queue as a lost flit. Thr
 in each start state, and the 27 start states give every order of first, middle and last hops. The
 upstream stream carries the flits of the middle-hop and last-hop jobs only.
 
-``make model-issue-pipeline-drops`` runs a copy with ``UNSEEN_DROPS`` set to 1 and ``CRC_FAULTS`` set
-to 0. In it the upstream engine may drop a run of one to three consecutive flits that this port never
-sees. A later flit always follows the run, and its job's descriptor is written already (see `Open
-points`_). The port's own restart is left out of this run, so it shows how the later flit ends the jobs
-that lost flits.
+``make model-issue-pipeline-drops`` runs a copy with ``RESTARTS`` set to 1 and ``TX_RESETS`` set to 0.
+In it the port's link restarts once, in any cycle, as after a transmit reset upstream or a receive
+reset here. The upstream engine drops a run of up to three consecutive flits that this port never
+sees, the queue is emptied with no credits, the upstream credit count is reloaded to C, and an active
+middle- or last-hop job ends with an error. The marker then arrives ahead of every later flit and names
+the last flit that the upstream engine issued. No later flit need follow, the descriptor of the next
+job may be unwritten, and one flit may still fail its CRC or be lost. The port's own tx reset is left
+out of this run to keep it within five minutes, and the main run covers it.
 
 Sizes
 ~~~~~
@@ -399,9 +429,11 @@ Jobs a run                     3             any
 Flits a job                    2             1 to 65535
 Lost flits a run               at most 1     any
 CRC failures a run             at most 1     any
-tx resets a run                at most 1     any
-Runs of unseen drops           0 (1 in the   any
+tx resets a run                1 (0 in the   any
                                drops run)
+Link restarts a run            0 (1 in the   any
+                               drops run)
+Flits dropped at a restart     up to 3       any
 =============================  ============  ===================================
 
 One staging word and one drain credit stand for the four of each that a flit takes, because the port
@@ -421,19 +453,21 @@ Ownership and conservation, as invariants in every state:
 * the drain credit pool at the top, the credits held by the port, the drain words in the pipeline and
   the drain words at the top add up to the pool size
 * the rx credits held upstream and the receive queue add up to C
-* an idle descriptor, discard number or pipeline stage holds no value
+* an idle descriptor, discard number, restart error, marker loss or pipeline stage holds no value
 
 Data, at every issue: the staging word at the head of the prefetch queue carries the active job and
 its issue count, the first-word flag is set exactly on the job's first word, the descriptor activated
 by that word is the one written for its job, and a head flit whose CRC passed carries the same job and
-index. A lost flit is never taken. A CRC-failed flit is taken at the expected index, and when it really
-belongs elsewhere both jobs are marked as damaged.
+index. A lost flit is never taken. A CRC-failed flit is taken at the expected index, or discarded as the
+next flit of a held errored job, and when it really belongs elsewhere the jobs concerned are marked as
+damaged. A marker must not name a job that the port has passed in any other way than as a held or
+completed job, nor a flit ahead of one of the same held job already seen.
 
 Order: drain words leave in job order and in index order within a job, a job ends with the drain word
 of its last flit or with one error word, and the transmit buffer sends flits in issue order (with gaps
-for dropped flits). A sequence error is allowed only on a damaged job. In every accepted end state, each
-first-hop and middle-hop job that has ended has brought exactly its length in flits to the transmit
-buffer, counting those dropped there. A discarded flit whose CRC passed must belong to a job that has
+for dropped flits). A sequence error, a restart error or a marker loss is allowed only on a damaged
+job. In every accepted end state, each first-hop and middle-hop job that has ended has brought exactly
+its length in flits to the transmit buffer, counting those dropped there. A discarded flit whose CRC passed must belong to a job that has
 ended.
 
 Stalls: a flit that reaches the end of the pipeline finds a free transmit slot and a drain credit,
@@ -451,24 +485,30 @@ Results
 ====================================  ====================================  ==========  ===========================
 Run                                   Configuration                         States      Result
 ====================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``         as above                              16,625,286  no error, 107 s
-``make model-issue-pipeline-drops``   unseen drops, no CRC failure          22,438,760  no error, 144 s
-``early_ready`` (counterexample)      ready rises before the flush          44,251      tx credit conservation
+``make model-issue-pipeline``         as above                              13,812,988  no error, 77 s
+``make model-issue-pipeline-drops``   a link restart with drops, no tx      17,792,821  no error, 104 s
+                                      reset
+``early_ready`` (counterexample)      ready rises before the flush          45,982      tx credit conservation
                                                                                         fails, under 1 s
-``pipeline_no_rest``                  a middle-hop job that ends with an    4,163,412   too few flits sent, 27 s
+``pipeline_no_rest``                  a middle-hop job that ends with an    6,883,741   too few flits sent, 37 s
 (counterexample)                      error sends nothing more
 ``pipeline_lost_dropped``             a lost flit is dropped at the queue   36          rx credit conservation
 (counterexample)                      input and returns no credit                       fails, under 1 s
-``pipeline_keep_next``                unseen drops, a flit kept only for    4,280,847   deadlock, 24 s
-(counterexample)                      the next descriptor of an active job
-``pipeline_drop_last`` (open point)   unseen drops with no later flit       216,791     deadlock, 1 s
-``no_restore`` (bad input)            dropped flits give back no slot or    55,306      slot conservation fails,
+``pipeline_no_marker``                a link restart with drops and no      199,675     deadlock, 1 s
+(counterexample)                      marker
+``no_restore`` (bad input)            dropped flits give back no slot or    NO_RESTORE_STATES   slot conservation fails,
                                       credit                                            ``make`` exits 2
 ====================================  ====================================  ==========  ===========================
 
-All runs used three threads. You run the bad input with
+All runs used four threads. You run the bad input with
 ``make model-issue-pipeline PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy
 with ``RESTORE_DROPPED`` set to false.
+
+Two earlier variants pass under the marker and are no longer run. ``pipeline_keep_next`` (a flit kept
+only for the next descriptor of an active job) passes the drops run with the same 17,792,821 states,
+and ``pipeline_drop_last`` (drops with no later flit) is now part of the drops run. A variant that
+ignores a marker naming the job whose restart error is still due also passes, with 19,203,701 states in
+106 s (see `Open points`_).
 
 The ``early_ready`` trace is eight rules long. A first-hop flit issues, a tx reset drops ready while
 the flit is in the pipeline, and ready rises again (credits reloaded to C) before the flit has reached
@@ -476,20 +516,14 @@ the transmit buffer. The flit then counts against C on top of the reloaded credi
 upstream half of the reset fault that the message model found, and it is why the downstream reset must
 outlast the flush.
 
-The ``pipeline_no_rest`` trace (33 rules) runs a middle-hop job between two first-hop jobs. Its flit 0
-arrives as a lost flit and fails its check, and the job ends with an error having brought none of its
-two flits to the transmit buffer.
+The ``pipeline_no_rest`` trace (PNR_RULES rules) runs a middle-hop job between two first-hop jobs. Its
+flit 0 arrives as a lost flit and fails its check, and the job ends with an error having brought none of
+its two flits to the transmit buffer.
 
 In the ``pipeline_lost_dropped`` trace (one rule) the lost flit takes its rx credit and never enters the
 queue, so the credit is gone at once.
 
-The ``pipeline_keep_next`` trace (20 rules) runs last-hop job 0 and middle-hop job 1, both pending. The
-upstream engine drops flits 0 and 1 of job 0 and flit 0 of job 1, and flit 1 of job 1 arrives. Job 0
-has not started, so its failed check discards the flit, and job 1 then waits for ever.
-
-In the ``pipeline_drop_last`` trace (10 rules) the upstream engine drops both flits of middle-hop job 0,
-the only job on the link. No later flit comes, so job 0 waits for ever and the two first-hop jobs
-behind it never start.
+PNM_TRACE
 
 Decisions
 ~~~~~~~~~
@@ -511,8 +545,9 @@ These rules were settled for the issue logic, in addition to those of the messag
    receive reset.
 4. On a sequence error the job ends with an error, and its remaining staging words are discarded up to
    the next first-word flag. The discards follow decision 6 of the message model. The two held job
-   numbers, with whether each may still send flits, and the number of the job that last completed are
-   kept apart from the active job, and a first-hop issue does not end the discarding.
+   numbers, with the next index that each may still send, and the number of the job that last
+   completed from the queue are kept apart from the active job, and a first-hop issue does not end the
+   discarding.
 5. A lost flit at the head fails the check of the middle- or last-hop job that meets it, in the same
    cycle as a mismatching good flit would, and is discarded or kept by its header. It is never taken.
 6. The error drain word takes one drain credit and goes through the same fixed pipeline as the drain
@@ -523,8 +558,12 @@ These rules were settled for the issue logic, in addition to those of the messag
 8. Discarding a flit of an errored job and skipping a staging word of an ended job can happen in the
    same cycle. No flit issues in that cycle.
 9. A job whose flits never arrive ends with an error when a later flit (another job's, or a lost
-   flit) reaches the head, or at a link restart by the restart losses. The error without a flit at the
-   restart goes through the same path as a sequence error, with no flit to discard.
+   flit) reaches the head, or by the losses that a restart marker shows. A job within those losses ends
+   at its check, in the cycle in which it would check the head flit, without reading a flit. That error
+   and the error of the job that was active at the restart go through the same path as a sequence
+   error, with no flit to discard. The marker takes effect when it is classified, and it never waits at
+   the head, because the queue is empty after the restart and the marker comes ahead of every later
+   flit.
 10. The remaining flits of a middle-hop job that ended with an error issue at most one a cycle, each
     with a transmit credit, a transmit slot and downstream ready, and go through the same pipeline as
     issued flits, so the transmit buffer keeps job order. They take no staging word or drain credit and
@@ -534,14 +573,14 @@ These rules were settled for the issue logic, in addition to those of the messag
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The pipeline model leaves out the core reset, the link restart of its own port and the jobs that it
-ends (the message model has them), a drop of downstream ready other than the one at the tx reset, the
-CRC-failed flit whose header is hit, the issue enable bit, configuration reads, the header FIFO, the
-four groups of a flit, and the real pipeline depth. Ready, credit toggles and the transmit read pointer
-act at once, without their synchronizers (the message model keeps their order). Staging requests and
-their latency, the requested-word limit of the prefetch queue, alignment words, the counters, the data
-values, seeds and user header are not modelled. Every job has two flits, and a run has at most one lost
-flit, one CRC failure, one tx reset and, in the drops run, one run of unseen drops.
+The pipeline model leaves out the core reset, stray flits (which never reach the issue logic), the
+time from a restart to its marker, a drop of downstream ready other than the one at the tx reset, the
+issue enable bit, configuration reads, the header FIFO, the four groups of a flit, and the real
+pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
+synchronizers (the message model keeps their order). Staging requests and their latency, the
+requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
+user header are not modelled. Every job has two flits, and a run has at most one lost flit, one CRC
+failure, and one tx reset or, in the drops run, one link restart.
 
 Handshake model
 ---------------
