@@ -90,8 +90,8 @@ m, as follows (decision 10):
 
 * If M is a held errored job, M may still send from index m + 1 on, and sends no more if m is its last
   index. If M is the newer of the two, the older one sends no more.
-* If M is the job that was active at the restart and whose error still waits for a drain credit, M
-  ends with the same rule once the error is taken.
+* If M is the job that was active at the restart and whose error still waits for a drain credit, no
+  held errored job sends more, and M may still send from index m + 1 on once its error is taken.
 * If M is the job that last completed from the queue, no held errored job sends more.
 * If M comes after these, whether its descriptor is pending or not written yet, no held errored job
   sends more, and every middle- or last-hop job up to and including M ends with an error at its check
@@ -160,12 +160,12 @@ number of hops that reduced it (hop number plus one).
 Order: drain words of a job must leave in index order, a job must not end early without an error, and no
 word of a job may follow its last word.
 
-Errors: no job ends with an error at an engine that lost none of its flits. A flit is lost to an
-engine when a restart takes it from the queue or the link, when a transmit reset drops it, when the
-restart cuts the job while it is active, when its type field is hit, or when a CRC-failed flit is
-discarded or taken in another flit's place. A stray flit costs no job anything. A drain word that carries poison must belong to a job that an engine ended with an error or that
-took a CRC-failed flit. A discarded flit whose CRC passed must belong to a job that the engine has
-already ended.
+Errors: no job ends with an error at an engine that lost none of its flits. A flit is lost to an engine
+when a restart takes it from the queue or the link, when a transmit reset drops it, when the restart
+cuts the job while it is active, when its type field is hit, or when a CRC-failed flit is discarded or
+taken in another flit's place. A stray flit costs no job anything. A drain word that carries poison
+must belong to a job that an engine ended with an error or that took a CRC-failed flit. A discarded
+flit whose CRC passed must belong to a job that the engine has already ended.
 
 Credits: while the link is up, no ready change is in flight and the count does not wait after a
 transmit reset, the transmit credits, the data flits on the link, the flits in the downstream receive
@@ -182,50 +182,67 @@ Results
 =====================================  ======================================  ==========  ===================
 Run                                    Configuration                           States      Result
 =====================================  ======================================  ==========  ===================
-``make model-ring-messages``           one-flit jobs, one fault                5,299,416   no error, 85 s
-``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     50,882,048  no error, 1,157 s
-``make model-ring-two-flit-any``       two-flit jobs, a lost lock at any time  53,940,000  time-out, 1,200 s
-``ring_step_c`` (counterexample)       ring step C, no fault                   1,371,370   deadlock, 23 s
-``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     1,459,065   deadlock, 20 s
+``make model-ring-messages``           one-flit jobs, one fault                10,144,008  no error, 163 s
+``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     not run     not run with the
+                                                                                           marker
+``make model-ring-two-flit-any``       two-flit jobs, a lost lock at any time  not run     not run with the
+                                                                                           marker
+``ring_step_c`` (counterexample)       ring step C, no fault                   3,613,900   deadlock, 62 s
+``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     9,785,577   deadlock, 145 s
                                        error
-``ring_no_count`` (counterexample)     the flits dropped before the relock     1,354,446   deadlock, 18 s
-                                       are not counted
-``ring_no_queue_reach``                the jobs of the queued flits do not     4,152,772   deadlock, 66 s
-(counterexample)                       end at a restart
-``ring_crc_done_discarded``            a CRC-failed flit that names the        5,286,557   deadlock, 82 s
-(counterexample)                       completed job is discarded
-``ring_tx_drop`` (open point)          a transmit reset drops the flits in     3,497,858   deadlock, 52 s
-                                       the transmit buffer
+``ring_no_marker`` (counterexample)    no restart marker                       4,360,515   deadlock, 58 s
+``ring_marker_unknown``                a marker that names a job whose         10,403,068  deadlock, 157 s
+(counterexample)                       descriptor is not written is ignored
+``ring_marker_unkept``                 a marker is ignored until a flit has    9,924,771   deadlock, 146 s
+(counterexample)                       entered the queue
+``ring_stray_kept`` (counterexample)   a stray flit is kept as a lost flit     660         credit count fails,
+                                       with any header                                     under 1 s
+``ring_crc_header`` (counterexample)   a CRC-failed flit is discarded by its   10,245,595  deadlock, 153 s
+                                       header, read as any job and index
 =====================================  ======================================  ==========  ===================
 
-All runs used three threads on a machine shared with other work, so the times are rough, and the count
-of states explored before an error varies a little from run to run. The times are the checker's own.
-Generating and compiling the C adds about 40 s to each. The two-flit run with a restart in a job
-finishes close to its limit.
+All runs used four threads (``MODEL_THREADS=4``) on a machine shared with other work, so the times are
+rough, and the count of states explored before an error varies a little from run to run. The times are
+the checker's own. Generating and compiling the C adds about 50 s to each. The two-flit runs were last
+made under the restart-loss rule that the marker replaces, and they are not repeated here.
+
+Four earlier variants are gone with their mechanism. ``ring_no_count`` (no count of the flits dropped
+in the search) and ``ring_no_queue_reach`` (no losses for the queued flits) stood for parts of the
+restart-loss rule, which the marker replaces, and ``ring_no_marker`` shows both losses now.
+``ring_crc_done_discarded`` (a CRC-failed flit that names the completed job discarded) gives way to
+``ring_crc_header``, because no header of a CRC-failed flit is read any more. ``ring_tx_drop`` (a
+transmit reset that drops the flits in the transmit buffer) was an open point and is now part of every
+run (``TX_DROPS``). A variant that ignores a marker naming the job whose restart error is still due
+found no error and explored exactly as many states as the model did at that point (10,168,200, before
+a stray flit was limited to a link with ready up), so the case never arises with one fault.
 
 The ``ring_step_c`` trace ends with every engine at its middle hop, its transmit credits at 0 and its
 downstream receive queue full (two flits), so no engine can issue and no credit can return.
 
-The ``ring_no_rest`` and ``ring_no_count`` traces start alike. Engine 0 resets its transmit side while
-its first ready rise is still on the way, and engine 1 loses its lock at once. Engine 0 then takes that
-rise and sends the flits of jobs 0 and 2, which reach engine 1 before its relock and are dropped. In
-the ``ring_no_rest`` trace engine 1 counts them, so the restart losses end its middle-hop job 0 and its
-last-hop job 2 with an error. Job 0 sends nothing more, and engine 2 waits for ever on it. In the
-``ring_no_count`` trace nothing counts the dropped flits, and engine 1 waits for ever on job 0. A
-receive reset of engine 1 behaves the same way, because the receiver in reset counts nothing (see `Open
-points`_).
+The ``ring_no_rest`` and ``ring_marker_unkept`` traces start alike. Engine 0 issues the flits of its
+first-hop job 0 and its middle-hop job 2, and its transmit reset drops both with the marker in front of
+them. Engine 1 loses its lock, and the marker of the next rise names job 2's flit. In the
+``ring_no_rest`` trace the marker losses end engine 1's middle-hop job 0 and its last-hop job 2 with an
+error. Job 0 sends nothing more, and engine 2 waits for ever on it. In the ``ring_marker_unkept`` trace
+no flit has reached engine 1 before the reset, so it ignores the marker and waits for ever on job 0.
 
-In the ``ring_no_queue_reach`` trace engine 0 loses its lock while its queue holds the flits of its
-middle-hop job 2 and its last-hop job 1, neither of which has started. No later flit comes on its link,
-so it waits for ever on job 2.
+In the ``ring_no_marker`` trace engine 0 resets its transmit side while its first ready rise is still on
+the way, and engine 1 loses its lock at once. Engine 0 then takes that rise and issues the flits of jobs
+0 and 2, which reach engine 1 before its relock and are dropped. Nothing shows the loss, and engine 1
+waits for ever on job 0. A receive reset of engine 1 behaves the same way.
 
-In the ``ring_crc_done_discarded`` trace the one flit of job 1, the last job on the link into engine 0,
-fails its CRC and its header names job 2, which engine 0 has just completed. The flit is discarded while
-job 1's descriptor is pending, and engine 0 waits for ever on job 1.
+In the ``ring_marker_unknown`` trace engine 0 loses its lock while its queue holds the flit of its
+middle-hop job 2, and the flit of its last-hop job 1 reaches it during the restart and is dropped. The
+marker of the next rise names job 1, whose descriptor engine 0 has not written yet, so the marker is
+ignored and engine 0 waits for ever on job 2.
 
-In the ``ring_tx_drop`` trace the transmit reset of engine 0 drops the two flits in its transmit buffer,
-which are the last on the link into engine 1. Engine 1 loses its lock with an empty queue and counts no
-flit, so it waits for ever on the jobs of those flits.
+In the ``ring_stray_kept`` trace a stray flit arrives at engine 0 just after its ready has risen, and
+engine 0 keeps it. Its queue then holds an entry that no credit covers, and the credits, the link and
+the queue add up to C + 1.
+
+In the ``ring_crc_header`` trace the one flit of job 1, the last job on the link into engine 0, fails
+its CRC, and its header as read names job 2, which engine 0 has just completed. Read as trusted, it is
+discarded while job 1's descriptor is pending, and engine 0 waits for ever on job 1.
 
 Decisions
 ---------
@@ -274,8 +291,8 @@ Writing and running the model settled the following rules, which the RTL and the
    discarded, an upstream engine that ended a job early would make the first flit of its next job fail
    on this engine too. Keeping a flit from the middle of a pending job let that job see the loss of its
    first flit when no later flit would show it. Since the restart marker shows such losses, no run
-   fails any more with the flit kept only for the next descriptor (``KEEP_ANY_PENDING`` false), and the
-   rule is kept because it costs nothing.
+   fails any more with the flit kept only for the next descriptor (``KEEP_ANY_PENDING`` false). The
+   rule stays as it is.
 
    The numbers of the last two jobs that ended with an error are held, and so is the number of the job
    that last completed from the receive queue. For each held job the port keeps the next index that it
@@ -316,7 +333,8 @@ Writing and running the model settled the following rules, which the RTL and the
    ``pipeline_lost_dropped`` run). Every other slot, a restart marker included, is removed again before
    it reaches the head, returns no credit and affects no job. A bit error in an idle slot therefore
    costs nothing. If such a stray flit were kept as a lost flit, it would hold a queue entry that no
-   credit covers and fail the check of a job that lost nothing (the ``ring_stray_kept`` run).
+   credit covers (the ``ring_stray_kept`` run), and at the head it could fail the check of a job that
+   lost nothing.
 
 10. A link restart ends the jobs that lost flits to it by the restart marker (`Restart losses`_). The
     marker shows every loss that no later flit shows: the flits that the upstream engine drops at its
@@ -488,13 +506,13 @@ Run                                   Configuration                         Stat
 ``make model-issue-pipeline``         as above                              13,812,988  no error, 77 s
 ``make model-issue-pipeline-drops``   a link restart with drops, no tx      17,792,821  no error, 104 s
                                       reset
-``early_ready`` (counterexample)      ready rises before the flush          45,982      tx credit conservation
+``early_ready`` (counterexample)      ready rises before the flush          45,234      tx credit conservation
                                                                                         fails, under 1 s
-``pipeline_no_rest``                  a middle-hop job that ends with an    6,883,741   too few flits sent, 37 s
+``pipeline_no_rest``                  a middle-hop job that ends with an    6,854,138   too few flits sent, 33 s
 (counterexample)                      error sends nothing more
 ``pipeline_lost_dropped``             a lost flit is dropped at the queue   36          rx credit conservation
 (counterexample)                      input and returns no credit                       fails, under 1 s
-``pipeline_no_marker``                a link restart with drops and no      199,675     deadlock, 1 s
+``pipeline_no_marker``                a link restart with drops and no      209,898     deadlock, 1 s
 (counterexample)                      marker
 ``no_restore`` (bad input)            dropped flits give back no slot or    NO_RESTORE_STATES   slot conservation fails,
                                       credit                                            ``make`` exits 2
@@ -516,14 +534,16 @@ the transmit buffer. The flit then counts against C on top of the reloaded credi
 upstream half of the reset fault that the message model found, and it is why the downstream reset must
 outlast the flush.
 
-The ``pipeline_no_rest`` trace (PNR_RULES rules) runs a middle-hop job between two first-hop jobs. Its
-flit 0 arrives as a lost flit and fails its check, and the job ends with an error having brought none of
-its two flits to the transmit buffer.
+The ``pipeline_no_rest`` trace (34 rules) runs middle-hop jobs 0 and 2 around a first-hop job. Flit 0
+of job 2 arrives as a lost flit and fails its check, and the job ends with an error having brought none
+of its two flits to the transmit buffer.
 
 In the ``pipeline_lost_dropped`` trace (one rule) the lost flit takes its rx credit and never enters the
 queue, so the credit is gone at once.
 
-PNM_TRACE
+In the ``pipeline_no_marker`` trace (nine rules) the link restarts while the upstream engine drops
+both flits of middle-hop job 0, the only job on the link. Nothing shows the loss, so job 0 waits for
+ever and the two first-hop jobs behind it never start.
 
 Decisions
 ~~~~~~~~~
@@ -715,6 +735,45 @@ Case                     Stimulus                                   Expected out
                          2 flits 1 us after the relock and send
                          its flits 5 us later. Run it on every
                          port of the top too.
+``stray_idle_slot``      Link up and idle, no job. Flip bit 17 of   A, B and C complete with no error
+                         lane 2's word in one idle slot, then send  (SEQ_ERRORS 0, no error drain word,
+                         three middle-hop jobs A, B and C of 2      JOBS_DONE 3). The stray flit returns no
+                         flits each, intact.                        credit (6 toggles for 6 flits), and STATUS
+                                                                    shows rxq 0 at the end.
+``lane_slip``            Last-hop job A of 40 flits, then last-hop  Only A ends with an error, or A completes
+                         B, C and D of 2 flits, all described and   with CRC-failed flits taken. B, C and D
+                         staged first. After A's first 37 flits,    complete with no error.
+                         lane 0 arrives one word late. Send B, C
+                         and D intact, after the marker, 1 us
+                         after the relock. Run it on every seed.
+``tx_reset_drop``        Link up and idle. Middle-hop job J of 2    The port loses its lock and relocks, and
+                         flits, the last on the link, described     the marker names J#1. J ends with an error
+                         and staged. Reset the upstream transmit    within a few us: one error drain word,
+                         side while J#0 and J#1 wait in its         SEQ_ERRORS 1, and both its flits sent
+                         transmit buffer.                           downstream with scales 0xFF.
+``rx_reset_drop``        As ``tx_reset_drop``, but assert the       After the relock the marker names J#1, and
+                         port's ``rx_rst_n`` for its minimum        J ends with an error as in
+                         length (32 receive cycles) as the          ``tx_reset_drop``.
+                         upstream issues J#0, so that both flits
+                         reach the link during the reset.
+``lock_loss_drop``       As ``tx_reset_drop``, but break one        After the relock and the ready rise the
+                         alignment word on every lane as the        marker names J#1, and J ends with an error
+                         upstream issues J's two flits, so that     as in ``tx_reset_drop``.
+                         the upstream sees ready fall and drops
+                         both at its transmit buffer.
+``marker_undescribed``   As ``tx_reset_drop``, but write J's        J ends with an error at its check without
+                         descriptor and staging data only after     reading a flit, and the port then takes
+                         the marker has arrived.                    the next job's flits as usual.
+``marker_first_flit``    After a core reset of both ports, reset    The marker names J#0 and is used although
+                         the upstream transmit side while the       no flit has entered the queue. J ends with
+                         first flit of middle-hop job J (1 flit)    an error (SEQ_ERRORS 1).
+                         is in its transmit buffer, before any
+                         flit has reached the port.
+``crc_after_loss``       Middle-hop jobs J of 2 flits and K of 1    J ends with an error and sends no more, so
+                         flit, the last on the link. J#1 arrives    K takes the CRC-failed flit with scales
+                         with its type field hit, and K#0 arrives   255 and completes (SEQ_ERRORS 1,
+                         with a bit of its job number flipped so    CRC_ERRORS 2, no error drain word for K).
+                         that its CRC fails and it names J.
 ``cfg_offer_pattern``    With four descriptors pending, offer a     The write is taken at its first offer
                          ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
                          then let a job start. Repeat with a read.  ready stays 1 until then. The read is
