@@ -129,9 +129,8 @@ step holds at most C - 1 flits. At that size the only fault is a lost lock of en
 model-ring-two-flit`` lets it happen only while engine 0 runs a middle- or last-hop job, and ``make
 model-ring-two-flit-any`` lets it happen at any time, so that it can take the flits of a job that has
 not started and split the last job on a link. Both are left out of ``make model`` because they run for
-longer than five minutes, and they have a limit of 20 minutes each (``MODEL_LONG_TIMEOUT``). Neither
-has been run with the restart marker, so the marker's index is checked only by the pipeline model,
-whose jobs have two flits.
+longer than five minutes, and they have a limit of 20 minutes each (``MODEL_LONG_TIMEOUT``). In them
+the marker names flit 0 or flit 1 of a job, so its index matters.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -183,8 +182,7 @@ Results
 Run                                    Configuration                           States      Result
 =====================================  ======================================  ==========  ===================
 ``make model-ring-messages``           one-flit jobs, one fault                10,144,008  no error, 163 s
-``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     not run     not run with the
-                                                                                           marker
+``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     42,287,504  no error, 892 s
 ``make model-ring-two-flit-any``       two-flit jobs, a lost lock at any time  not run     not run with the
                                                                                            marker
 ``ring_step_c`` (counterexample)       ring step C, no fault                   3,613,900   deadlock, 62 s
@@ -203,8 +201,10 @@ Run                                    Configuration                           S
 
 All runs used four threads (``MODEL_THREADS=4``) on a machine shared with other work, so the times are
 rough, and the count of states explored before an error varies a little from run to run. The times are
-the checker's own. Generating and compiling the C adds about 50 s to each. The two-flit runs were last
-made under the restart-loss rule that the marker replaces, and they are not repeated here.
+the checker's own. Generating and compiling the C adds about 50 s to each. ``make
+model-ring-two-flit-any`` has not been run with the marker. Under the restart-loss rule it did not
+finish within its 20 minutes (about 53.9 million states at 1,200 s, with no error), so that
+configuration is not proved.
 
 Four earlier variants are gone with their mechanism. ``ring_no_count`` (no count of the flits dropped
 in the search) and ``ring_no_queue_reach`` (no losses for the queued flits) stood for parts of the
@@ -514,7 +514,7 @@ Run                                   Configuration                         Stat
 (counterexample)                      input and returns no credit                       fails, under 1 s
 ``pipeline_no_marker``                a link restart with drops and no      209,898     deadlock, 1 s
 (counterexample)                      marker
-``no_restore`` (bad input)            dropped flits give back no slot or    NO_RESTORE_STATES   slot conservation fails,
+``no_restore`` (bad input)            dropped flits give back no slot or    49,324      slot conservation fails,
                                       credit                                            ``make`` exits 2
 ====================================  ====================================  ==========  ===========================
 

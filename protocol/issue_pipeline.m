@@ -29,7 +29,7 @@ type
   Sequence: 0..JOBS*LENGTH;
   Hop: enum { FirstHop, MiddleHop, LastHop };
 
-  -- The port never reads the header of a CRC-failed entry; the checker does.
+  -- The port never reads the header of a CRC-failed entry, and only the checks do.
   RxEntry: record
     job: JobNumber;
     index: Index;
