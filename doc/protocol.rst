@@ -296,19 +296,24 @@ Writing and running the model settled the following rules, which the RTL and the
 
    The numbers of the last two jobs that ended with an error are held, and so is the number of the job
    that last completed from the receive queue. For each held job the port keeps the next index that it
-   may still send, or none. A trusted head flit (a good CRC, or a lost flit) that names a held errored
-   job is discarded with its credit returned, in any cycle and at any hop (also while a first-hop job
-   runs), and sets that job's next index to its own index + 1, so the job sends no more after its last
-   index. One that names the completed job is discarded in the same way while a descriptor is pending.
-   The flit that the next pending descriptor expects (its job number, index 0, good CRC) is never
-   discarded, so a job number can be reused at once. The numbers are held until a trusted flit that
-   names none of them reaches the head, and since flits come in order, neither held job sends more
-   after that.
+   may still send, or none. A head flit with a good CRC that names a held errored job is discarded with
+   its credit returned, in any cycle and at any hop (also while a first-hop job runs), and sets that
+   job's next index to its own index + 1, so the job sends no more after its last index. A lost flit,
+   whose header is trusted too, is discarded in the same way while the job that it names may still send
+   flits. A head flit with a good CRC that names the completed job is discarded in the same way while a
+   descriptor is pending. The flit that the next pending descriptor expects (its job number, index 0,
+   good CRC) is never discarded, so a job number can be reused at once. The numbers are held until a
+   flit with a good CRC that names none of them reaches the head, and since flits come in order,
+   neither held job sends more after that. The model reuses no job number, so it does not tell these
+   forms apart from the discard of every trusted flit that names a held or completed job.
 
-   The header of a CRC-failed flit is never read. At the head it is discarded, with its credit
-   returned, as the next flit of the older held errored job that may still send flits, or of the newer
-   one if only that one may, and that job's next index advances by one. Otherwise it is taken as the
-   expected flit of the job that meets it. A job that ended on a trusted flit of its own (index h) may
+   The header of a CRC-failed flit is read only to see whether it names exactly the flit that a job
+   waits for, and such a flit is taken by that job. Any other CRC-failed flit at the head is discarded,
+   with its credit returned, as the next flit of the older held errored job that may still send flits,
+   or of the newer one if only that one may, and that job's next index advances by one. Otherwise it is
+   taken as the expected flit of the job that meets it. The model reads no header of a CRC-failed flit,
+   which differs from this only where a bit error turns a flit's header into exactly that of another
+   flit that a job waits for. A job that ended on a trusted flit of its own (index h) may
    still send from h + 1 on, and one that ended on a trusted flit of another job sends no more. Read
    headers would let a corrupted job number name a held or completed job, and the flit of a job that
    still waits would then be discarded (the ``ring_crc_header`` run).
@@ -340,17 +345,17 @@ Writing and running the model settled the following rules, which the RTL and the
     marker shows every loss that no later flit shows: the flits that the upstream engine drops at its
     transmit reset, the flits on the link during a receive reset or the search after a lost lock, and
     the flits in the queue. Without it, a restart that takes the flits of the last jobs on a link leaves
-    those jobs waiting (the ``ring_no_marker`` and ``pipeline_no_marker`` runs). The model uses the
-    marker in two cases that the specification's rule (Link restart) leaves out:
+    those jobs waiting (the ``ring_no_marker`` and ``pipeline_no_marker`` runs). Two parts of the rule
+    come from the model:
 
     * A marker that names a job after the held and completed ones starts the losses up to that job
       whether or not its descriptor is pending. Flits of a job can be lost before its descriptor is
       written, and a marker ignored then leaves that job waiting (the ``ring_marker_unknown`` run).
-    * A marker is used before any flit has entered the queue when the first marker after the port's
-      own core reset named no flit. At power-on every flit that a marker names was issued after the
-      reset, and the first flits on a link can be lost before one of them is kept (the
-      ``ring_marker_unkept`` run). The model has no core reset alone, so it does not check the
-      condition for a marker that names a flit issued before such a reset.
+    * A marker is used before any flit has entered the queue, unless it is the first marker after the
+      port's own core reset or names the same flit as that one. The first flits on a link can be lost
+      before one of them is kept (the ``ring_marker_unkept`` run, in which markers wait for a kept
+      flit). The model lets the first marker after a reset of every engine name no flit and has no
+      core reset alone, so it does not check the marker that names a flit issued before such a reset.
 
     A marker that names the job that was active at the restart, while that job's error still waits for
     a drain credit, sets the index from which the job may still send. No run fails without this case,
