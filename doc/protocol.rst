@@ -371,13 +371,14 @@ Open points
 * A marker hit by a bit error fails its CRC and is removed like a stray flit, so the losses that it
   would show are not seen until the marker of a later restart. A job that lost only flits that no later
   flit shows waits until then, or until a core reset. The models send every marker intact.
-* The port uses a marker before a flit has entered its queue only when the first marker after its own
-  core reset named no flit (decision 10). After a core reset of this port alone, the upstream engine's
-  record names a flit issued before the reset, and such a marker is ignored until a flit is kept. The
-  message model has no core reset alone, so this is argued and not checked.
-* A marker that names the job whose restart error still waits for a drain credit is needed only when
-  the next flit after it fails its CRC and is the last flit of the last job on the link. The message
-  model has one fault a run and the pipeline model has jobs of two flits, so neither reaches that case.
+* The port never uses the first marker after its own core reset, nor, until a flit has entered its
+  queue, a later one that names the same flit (decision 10). After a core reset of this port alone, the
+  upstream engine's record names a flit issued before the reset, which such a marker names. The message
+  model has no core reset alone, so this is argued and not checked.
+* The RTL holds the job that was active at the restart as an errored job from the restart on, while
+  its error drain word may still wait for a drain credit, so the model's case of a marker that names
+  such a job is the RTL's held case. The model needs it only when the next flit after the marker fails
+  its CRC and is the last flit of the last job on the link, which neither model reaches.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
