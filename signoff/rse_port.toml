@@ -10,9 +10,7 @@ synth = "build/rse_port/synth.v"
 def = "build/rse_port/final.def"
 gds = "build/rse_port/final.gds"
 
-# The partition bench's run restart is left out here: it fails on the RTL
-# (record 018), and the coverage and mutant checks need every run to pass.
-# make sim runs it.
+# The partition bench's four runs, beside the top bench
 [[extra_bench]]
 top = "rse_port_tb"
 files = ["tb/rse_port_tb.sv"]

@@ -1,0 +1,94 @@
+Stray flits, restart markers, and both levels again
+===================================================
+
+All runs of this record were made on one machine of the usual kind (15 processors, 47 GB), from
+empty build folders, at the commits named below.
+
+Two faults remained in the error handling at the ports. A flit that was never a data flit (an idle
+slot hit by one bit error, or the words of a slot in which lane 0 slipped by a word) entered the
+receive queue as a lost flit, and its header of zeros or element bits was trusted: it stayed at the
+head, failed the check of every later job and returned a credit that the upstream engine had never
+spent, so one bit error ended intact jobs and could stop a port. And a job whose flits the upstream
+engine dropped at its transmit buffer or at its own reset, or whose flits were on the link during a
+receive reset, waited until a core reset when no later flit showed the loss. A CRC failure in the job
+number of the flit after a loss could also make that flit name an open errored job and be discarded.
+The rules that the repairs leave are stated once, in the specification (Flit format, Link restart,
+Receive queue and credits, Sequence check and errors), the interface chapter (``CRC_ERRORS``,
+``SEQ_ERRORS``, ``TX_DROPPED``), the integration notes (Resets) and the protocol chapter.
+
+The repairs
+-----------
+
+* The receive queue classifies each flit one cycle after it enters, from its own bits (commit
+  b9780a9). A flit whose type is not 1 stays as a lost flit only when its CRC passes with type 1
+  put back, and its header is then trusted. A type-1 flit whose CRC fails stays as a CRC-failed
+  flit only when its set bits span more than one lane. Every other flit leaves the queue again,
+  with no credit toggle and no effect on any job.
+* After every ready rise the transmitter sends a restart marker ahead of every later flit, with
+  no credit (b9780a9, 0ca3ab3). It names the last transmitting flit that the port issued, sent
+  or dropped, and carries the CRC of its header in lane 0, so a marker that the link hits is
+  removed like a stray flit. The record survives a core or a transmit reset alone and is cleared
+  when both are asserted together (76835ef). The marker waits for a cycle with no flit header, so
+  that the flit latency is unchanged (0ca3ab3).
+* The receiver ends the jobs up to the marker's flit at their check (b9780a9). It does not use the
+  first marker after its own core reset, nor a later one that names the same flit before a flit
+  has been kept (db97a7a), and it takes the losses up to the marker's job whether or not that job's
+  descriptor is pending yet (d0ef8dc, from the message model's ``ring_marker_unknown`` trace). The
+  last flit queued at the restart and the deskew's count of flits dropped in the search, which the
+  marker replaces, are removed.
+* The header of a CRC-failed flit is read only to see whether it names exactly the flit that a job
+  waits for. Any other CRC-failed flit is taken as the next flit of the older errored job that may
+  still send flits, whose next index the port now keeps, and otherwise by the job that meets it
+  (b9780a9).
+
+Each repair has a failing test
+------------------------------
+
+Before is the RTL of commit a45810b, after the RTL of commit d0ef8dc. With the committed benches
+every new step and phase fails on a45810b, most of them because that RTL sends no marker and takes
+the upstream's marker for a lost flit. To show each fault on its own, each bench was also run in an
+uncommitted copy that sends no markers, on a45810b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Step or phase
+     - Before (bench without markers, a45810b)
+     - After
+   * - one bit error in an idle slot (bit 17 of lane 2's word 0, and bit 0 of lane 0)
+     - partition ``sequence``, step ``idle_bit_error``; top ``resets``, phase ``idlebit`` on every
+       port
+     - ``receive queue holds 1 flits after the idle slot with bit 17 of lane 2's word set``; at the
+       top the stray slot is kept (rxq 1) and job A ends with an error
+     - pass: A, B and C complete, 6 toggles for 6 flits
+   * - lane 0 one word late after 37 flits of A; B, C and D sent after the relock
+     - partition ``restart``, step ``lane0_slip`` (three type patterns)
+     - ``drain word 149 ... end 1 error 1`` (B ends with an error) and ``receive path returned more
+       than 12 credits``
+     - pass at seeds 1 to 12: only A ends
+   * - the upstream's transmit reset drops J#0 and J#1 in its buffer
+     - partition ``restart``, step ``tx_reset_drop``; top ``resets``, phase ``txdrop`` on every port
+     - ``job J still waits 600 cycles after the relock, with no error drain word``; at the top
+       ``port 0 job 1001 still waits 4000 cycles after the relock, with its flits lost``
+     - pass: J's error drain word 26 cycles after the relock
+   * - J's flits on the link during the port's receive reset
+     - partition ``restart``, step ``rx_reset_drop``; top ``resets``, phase ``rxdrop``
+     - as for ``tx_reset_drop``
+     - pass
+   * - a lost lock while J's flits are in the upstream's pipeline
+     - partition ``restart``, step ``lock_drop``
+     - as for ``tx_reset_drop``
+     - pass
+   * - a ring port's transmit reset drops the flits of the last job on its link
+     - top ``ring``, phase ``ringdrop``
+     - port 2's last hop never ends (``JOBS_DONE reads 3, expected 4``)
+     - pass
+   * - E's flit 2 fails its CRC after E ended on its lost flit 1
+     - partition ``sequence``, step ``crc_job_after_loss``, second variant
+     - ``drain word 18 element 0: 7fc0 ..., expected c160``
+     - pass
+   * - the port's own record of its last flit across its core reset
+     - partition ``restart``, step ``core_reset_marker``
+     - ``port sent no restart marker within 3000 cycles of its core reset``
+     - pass: the marker names F#11
