@@ -345,8 +345,8 @@ added these.
      - A flit is kept only as a data flit, a lost flit that passes its CRC with type 1 put back, or
        a CRC-failed flit with set bits in more than one lane. Every other flit leaves the queue
        again with no credit and no effect on any job.
-     - partition bench steps ``idle_bit_error`` and ``lane0_slip``; bench run ``test=resets``,
-       phase ``idlebit``, on every port
+     - partition bench runs ``sequence`` (step ``idle_bit_error``) and ``restart`` (step
+       ``lane0_slip``); bench run ``test=resets``, phase ``idlebit``, on every port
    * - P23
      - The flits that an upstream engine drops at its transmit buffer or its own reset, and those
        on the link during a receive reset, are not seen by the receiver, so a job that lost only
@@ -358,6 +358,8 @@ added these.
        transmitting flit, and the jobs up to it end at their check. A CRC-failed flit's header is
        read only to see that it names exactly the flit that a job waits for; otherwise it counts
        as the next flit of the older errored job that may still send flits.
-     - partition bench steps ``tx_reset_drop``, ``rx_reset_drop``, ``lock_drop`` and
-       ``crc_job_after_loss``; bench run ``test=resets``, phases ``txdrop`` and ``rxdrop``, on every
-       port; protocol models
+     - partition bench runs ``restart`` (steps ``tx_reset_drop``, ``rx_reset_drop``, ``lock_drop``
+       and ``core_reset_marker``) and ``sequence`` (step ``crc_job_after_loss``); bench runs
+       ``test=resets``, phases ``txdrop`` and ``rxdrop``, and ``test=ring``, phase ``ringdrop``, on
+       every port; protocol models (``ring_no_marker``, ``ring_marker_unknown``,
+       ``ring_marker_unkept``, ``ring_crc_header``, ``pipeline_no_marker``)
