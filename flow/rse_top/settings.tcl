@@ -230,7 +230,12 @@ set scan_row_band 5.4
 set clock_layers M4-M7
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 60
+
+# The tree builder keeps back 70 to 95 ps of its skew limit for what legalizing and routing add.
+# With 60 ps it found no balanced tree in some placements and built one of 25 levels, 960 ps at
+# the top's registers (record 020), so the top's own tree takes 105 ps of the 120 ps allowed
+# across levels. The clock report measures the skew that the layout reaches.
+set clock_max_skew 105
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set partition_delay_buffer BUFx4f_ASAP7_75t_L
