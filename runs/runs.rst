@@ -576,6 +576,38 @@ fix of each step.
      - 67,243 when the router stopped after 8 rounds
      - 68,410
      - 019
+   * - partition, stray flits and restart markers (commit d0ef8dc)
+     - ``rse_port``
+     - final
+     - +4.83 (final stage)
+     - 0
+     - +10.05
+     - none
+     - 0
+     - 121,743
+     - 020
+   * - top on that partition, clock tree skew limit 60 ps (not kept)
+     - ``rse_top``
+     - ECO (stopped)
+     - -284.89 (global route stage), with a clock tree of 956.5 ps and depth 25; -178.04 at the
+       ECO stage's start
+     - -287,702
+     - +0.77 (global route stage)
+     - 19 edges in the last pass
+     - 3,713 when the router stopped after 11 rounds
+     - 68,509
+     - 020
+   * - top on that partition, clock tree skew limit 105 ps
+     - ``rse_top``
+     - final
+     - -94.26 (final stage), -272.45 (global route stage), with a clock tree of 730.1 ps and depth
+       20
+     - -7,028
+     - +0.89 (mode func); -42.57 in mode shift (shift stage)
+     - 24 edges in the last pass
+     - 3,962 after the final stage (the router stopped after 8 rounds at 5,468); 0 loops
+     - 68,509
+     - 020
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -610,6 +642,11 @@ fix of each step.
      - 0.971
      - 19
      - 019
+   * - stray flits and restart markers
+     - 20.63
+     - 0.971
+     - 19 (``test=skew``; the bound from ``test=numerics`` is 20)
+     - 020
 
 RTL freeze
 ----------
@@ -622,4 +659,8 @@ after them, listed in that record. The changes of record 018 (commits 555566a an
 check that failed before them and passes after them; commits 3f01adb and 9757c43 have a protocol
 model's counterexample as their reason, and no bench run fails before them, as that record says. The changes of record 019
 (commits 76d20ed and a45810b) each have bench steps and phases that failed before them and pass
-after them, listed in that record.
+after them, listed in that record. The changes of record 020 (commits b9780a9 and 76835ef) have bench steps
+and phases that fail before them and pass after them, listed in that record; commits db97a7a and
+d0ef8dc have the protocol models' counterexamples ``ring_marker_unkept`` and
+``ring_marker_unknown`` as their reason, and commits bf2d576 and 0ca3ab3 a simulator's warning
+and a reading of the marker's timing (that record says which).

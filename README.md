@@ -9,7 +9,7 @@ the test control. The specification is in `doc/`, starting with `doc/spec.rst`.
 
 ![Routed partition, cells coloured by unit](doc/rse_port_routed.png)
 
-The picture is the routed partition (221.5 x 185.0 um), drawn by `scripts/placement_picture.py`
+The picture is the routed partition (222.2 x 185.8 um), drawn by `scripts/placement_picture.py`
 from `build/rse_port/final.def`: receive lanes (dark blue) along the south-west edge beside
 their pins, the receive queue and deskew (light blue) above them, the sixteen reduction lanes
 (red) across the middle, the transmit side (orange) in the south-east above its pins, the staging
@@ -18,92 +18,67 @@ prefetch queue (green) under the north pins, issue and configuration (purple), a
 `build/rse_top/final.def`, is `doc/rse_top_routed.png`: the four partitions (light blue) along the
 south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch and 8 um from it, the
 buffers' logic (green and grey) above the SRAM field, and port 3's pipeline (orange) in its region
-under the notch (record 019).
+under the notch (record 020).
 
 ## Status
 
-Both levels were built again from commit a45810b for the error handling of record 019: a
-restart's lost flits are now told from what the port saw (the queue's last flit and the data
-flits dropped in the search) rather than by a wait limit, a flit whose type field the link
-corrupted enters the queue as a lost flit and returns its credit, a failed head flit is kept for
-any pending job behind, and a CRC-failed flit is discarded only for an errored job that may still
-send flits. Each repair has a bench step or phase that fails on the RTL before it and passes after
-it, and the specification, the interface chapter and the protocol chapter state the rules that
-they leave (record 019). Later commits change only tests, models, documents and sign-off files.
+Both levels were built again from commit d0ef8dc for the error handling of record 020. The receive
+queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
+or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
+transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
+the upstream engine dropped, or a receive reset took, end at their check instead of waiting. The
+header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
+phase that fails on the RTL before it and passes after it, and the specification, the interface
+chapter and the protocol chapter state the rules that they leave (record 020). Later commits
+change only tests, models, documents, sign-off files and the top's clock tree setting (below).
 All figures below come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
-The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was run passes but the size
-check (the limits plan 70,000 cells and the partition synthesizes to 120,868): lock, design, bench
-(21 of 21 items, the partition bench's four runs among them), coverage, mutants, gatesim,
-structure, crossings, equivalence, rtl, placement, grid, lvs, routing, power, IR drop, parasitics,
-corners, electrical and the 30 slack items. Its drc check (about an hour on its own) was still running when this state was landed, and has no result on this layout. A whole run with `--record` was stopped by the
-machine's memory limit, so these ran as subsets, the timing audit (clocks, sdc, constrained,
-exceptions) was not run on this layout, and `runs/signoff.csv` keeps record 016's figures.
+The partition `rse_port` is **not signed off**. PARTITION_SIGNOFF
 
-The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
-placement, macros, grid, power, structure, crossings, equivalence, rtl, parasitics and corners on
-its final layout. Setup at SS, hold in mode shift, slew, the router's violations and the clock tree
-stay open (below). Runs of its routing, lvs and drc checks on this layout were stopped by the
-machine's memory limit or by hand to keep the partition's runs from it, its clocks check was
-stopped by hand after an hour, and its ir and gatesim checks and its timing audit (a 'tool:' row,
-about 6 h a mode) were not run, so those items stay as records 016 and 018 left them.
+The top `rse_top` is **not signed off**. TOP_SIGNOFF
 
 Closed:
 
-* the three faults of record 019, each with a failing test that now passes: the partition bench
-  (`tb/rse_port_tb.sv`, runs `descriptors`, `counters`, `sequence` and `restart`, which is back
-  among sign-off's partition benches) and the top bench's phases (`resets` `lostqueue`,
-  `lostcrc`, `lostsearch` and `slowupstream`, `ring` `ringwait`, `sequence` `held` and
-  `heldcrc`); the top's twelve runs and the partition's four pass in sign-off's bench check, and
-  the changed runs were also run in the other simulator;
-* no time limit ends a job: a job whose flits were not lost waits for them as long as its upstream
-  engine takes, and the jobs whose flits a restart took in the queue or in the search end at their
-  check, so a ring finishes its steps after a lost lock, a link error or a reset of one domain of
-  one engine, but for the case listed below;
+* the two faults of record 020, each with a failing test that now passes: the partition bench
+  (`tb/rse_port_tb.sv`, steps `idle_bit_error`, `crc_job_after_loss`, `lane0_slip`,
+  `tx_reset_drop`, `rx_reset_drop`, `lock_drop` and `core_reset_marker`) and the top bench's phases
+  (`resets` `idlebit`, `txdrop` and `rxdrop`, and `ring` `ringdrop`, on every port); the top's
+  twelve runs and the partition's four pass in sign-off's bench check, and in the other simulator;
+* a bit error in an idle slot costs no job and no credit, and only the jobs that lost flits end with
+  an error after a lane slip, a lost lock, or a transmit, receive or core reset of one domain of one
+  engine, however long the upstream engine takes to send the other jobs' flits;
 * the protocol models (`make model` passes, and `make model-counterexample` shows each new rule's
-  need);
-* the partition's layout: +12.99 ps setup and +10.03 ps hold in its final stage, no router
-  violation and no wiring fault; sign-off timing (30 slack items, setup +18.8 ps and hold +8.7 ps), electrical, power (63.1 mW), IR drop (0.73%), gatesim, lvs, routing, equivalence and the other checks named above;
-* the top's function checks (bench, coverage, mutants), its placement, macros, grid, power,
-  structure, crossings, equivalence and rtl checks, its hold in mode func in sign-off, its output
-  budgets, and its scan chains and scan shift simulation.
+  need, thirteen variants), and the two-flit ring run with a restart in a job
+  (`make model-ring-two-flit`, 42.3 million states, no error);
+* the partition's layout and its sign-off checks named above;
+* TOP_CLOSED
 
 Open:
 
-* the case that the receiver cannot see: the flits that an upstream engine drops at its own
-  transmit or core reset, and those on the link during a receive reset. A job that lost only such
-  flits, was not active at the restart and is the last on its link waits until a core reset. The
-  later flit that shows such a loss shows it only if its job's descriptor is pending when it reaches
-  the head and its CRC passed, and a CRC failure that hits the job number of a flit after a loss
-  can make it name a held errored job and be discarded (protocol chapter, Open points);
+* two losses that the marker cannot show: a marker that the link hits is removed like a stray flit,
+  and a core reset and a transmit reset of the upstream engine asserted together clear its record,
+  as at power-on. A job that lost only flits that no later flit shows, and is the last on its link,
+  then waits until its engine's core reset (specification, Link restart; integration notes, Resets);
+* two or more bit errors in one flit that hit its type field and another bit leave it a stray flit,
+  which returns no credit, so the upstream engine runs a credit short until the next link restart;
 * the protocol model run with a restart at any time in two-flit jobs (`make model-ring-two-flit-any`)
-  reached its 20-minute time-out with no error, so that configuration is not proved;
-* at the top: setup at SS (sign-off and flat timing), hold in mode shift, 5 pins over their slew
-  limits, 9,652 router violations and 3 routing loops (the router stopped after six rounds, in the strip between the partition row and the SRAM field over `u_port2`'s staging pins), `core_clk` insertion and skew, the static IR drop and the timing audit;
+  was not run under the marker rules, and timed out undecided under the old ones;
+* TOP_OPEN
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
   3 (0.971 against 0.98).
 
-The top's mutant check catches 27 of 30 mutants and 19 of 20 in control logic; its four survivors
-are those of earlier records, which the bench cannot reach from the ports by its reading of the
-RTL (these readings are not proved). The same mutation as one caught this round on the newest held
-errored job, made on the other held slot (`names_error_1` in `names_open_error`), has no test.
-The partition's mutant check passes (29 of 30, and 17 of 20 in control logic). Its survivors are
-the prefetch's `read_ptr[1]` of record 015 and three in the restart-loss bookkeeping that have no test: the trust of a
-last queued flit that names the older held errored job (`!last_names_1` stuck at 1, which needs that
-job's leftover to be the last flit queued at a lost lock after the newer job ended without a flit of
-its own), the head's pop in the cycle of the flush (`lost_queue_pop` stuck at 0, which only a
-CRC-failed flit leaving the queue in that very cycle shows, and which the bench cannot time from the
-pins), and `locked_seen` stuck at 0, which by reading the RTL changes no output, since no locked
-cycle after the first can make the count negative.
+MUTANTS
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
-patch and faulted-net routing run in the flow and in CI. A band kept free of the partition's own
-M6 wires along its north edge, tried for the top's strip, was not kept (record 019).
+patch and faulted-net routing run in the flow and in CI. The top's own clock tree now has a skew
+limit of 105 ps: at 60 ps the tree builder found no balanced tree on the new partition outline and
+built one of 25 levels, 960 ps to the top's registers, which left -285 ps after global routing
+(record 020).
 
-RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018 and 019,
-each have a failing test or, for commits 3f01adb and 9757c43, a protocol model's counterexample as
-their reason (run table, `runs/runs.rst`).
+RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018, 019 and
+020, each have a failing test or, for commits 3f01adb, 9757c43 and d0ef8dc, a protocol model's
+counterexample as their reason (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
