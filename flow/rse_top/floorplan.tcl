@@ -151,6 +151,11 @@ if {$group_x(0) < 0} {
     error "floorplan: the SRAM field does not fit west of the notch"
 }
 set field_y0 [grid_ceil [expr {$partition_top + $field_partition_gap}] $sram_step]
+
+# Keep the channel over the partition row within its limit
+if {$field_y0 - $partition_top > $channel_limit + 1e-6} {
+    set field_y0 [expr {$field_y0 - $sram_step}]
+}
 set row_y [list $field_y0 [grid_ceil [expr {$field_y0 + $sram_height + $sram_row_gap}] $sram_step]]
 set field_y1 [expr {[lindex $row_y 1] + $sram_height}]
 if {$field_y1 > $die_height - $min_strip_height} {

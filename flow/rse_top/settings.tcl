@@ -80,9 +80,10 @@ set partition_east_margin 21.6
 # The strip between the partition row and the field is the only way for
 # horizontal wires over the partitions, and carries the nets from groups 1
 # and 2 to the north pins of u_port1 and u_port2, which lie up to 200 um east
-# of their groups. The gap is asked at 11 um, which the SRAM grid rounds to
-# just under the 12 um channel limit. At 8 um (9.7 um as placed) global
-# routing ended with 248 gcell edges one track short there.
+# of their groups. The gap is asked at 11 um and rounded up to the SRAM grid,
+# or down by one grid step where that would pass the 12 um channel limit (on
+# the partition outline of record 020 it came to 12.96 um). At 8 um (9.7 um
+# as placed) global routing ended with 248 gcell edges one track short there.
 # The nets between port 3's group and the pipeline region under the notch
 # pass down the gap between the field and the notch. At 2 um its foot at the
 # notch's south-west corner was the tightest place in global routing (129 to
@@ -92,6 +93,7 @@ set sram_pin_channel 8.0
 set sram_pair_gap 0.0
 set sram_row_gap 2.0
 set field_partition_gap 11.0
+set channel_limit 12.0
 set field_notch_gap 8.0
 set sram_group_gap 8.64
 set min_strip_height 60.0
