@@ -3167,6 +3167,73 @@ module rse_top_tb;
       end
     endtask
 
+    // Middle-hop jobs E of 3 flits and N of 1, as in heldcrc, but N#0 comes with bit 0 of its
+    // type field flipped. Its CRC passes with type 1 put back, so it is a lost flit whose header
+    // names N, not the open job E. It must fail N's check, and must not be discarded as E#2.
+    static task held_type_port(input int p);
+      job_t first_job;
+      job_t second_job;
+      logic [639:0] first_flits[$];
+      logic [639:0] second_flits[$];
+      logic [639:0] out_flits[$];
+      logic [639:0] garbled;
+      bit seen;
+      first_job = new_job(p, HOP_MIDDLE, 3);
+      second_job = new_job(p, HOP_MIDDLE, 1);
+      for (int index = 0; index < 3; index++) first_flits.push_back(bench_stimulus::incoming_flit(first_job, index));
+      second_flits.push_back(bench_stimulus::incoming_flit(second_job, 0));
+      garbled = second_flits[0];
+      garbled[0] = ~garbled[0];
+      first_job.error_at = 0;
+      second_job.error_at = 0;
+
+      // Describe and stage E and N
+      plan_job(p, first_job, first_flits, out_flits);
+      plan_job(p, second_job, second_flits, out_flits);
+      wait_fill_empty(p);
+
+      // Send E#1 alone and let it end E
+      upstream_push(p, first_flits[1], 1);
+      error_word_time[p] = 0;
+      up_enable[p] = 1;
+      wait_error_word(p, 0, 2000, seen);
+      if (!seen) begin
+        fail($sformatf("port %0d job %h did not end on E#1", p, first_job.id));
+        return;
+      end
+      wait_toggles(p, 1, 400, "E#1");
+      wait_core(200);
+
+      // Send the lost flit N#0 while E is held and may still send E#2
+      $display("[%0t] heldtype: port %0d job %h ended on E#1, sending job %h's flit with its type field hit", $time, p,
+               first_job.id, second_job.id);
+      upstream_push_damaged(p, garbled, 0, second_flits[0]);
+      wait_error_word(p, error_word_time[p], 2000, seen);
+      if (!seen) fail($sformatf("port %0d job %h did not end on its lost flit", p, second_job.id));
+    endtask
+
+    static task test_heldtype();
+      int count;
+      $display("[%0t] heldtype: lost flit of a new job while an errored job is held and open, on every port", $time);
+      fork
+        held_type_port(0);
+        held_type_port(1);
+        held_type_port(2);
+        held_type_port(3);
+      join
+      wait_idle(4000, "jobs N after their lost flits");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for E#1 and N#0", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 1, 0, 2);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd2, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd0, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
     // One idle slot with bit 17 of lane 2's first word flipped, then middle-hop jobs A, B and C
     // of 2 flits. The slot has its only set bit in one lane and fails its CRC, so it is no data
     // flit: it must leave the queue at once with no credit, no count and no effect on A.
@@ -4039,6 +4106,102 @@ module rse_top_tb;
       drop_results(-1);
     endtask
 
+    // Run clean middle-hop job A of 2 flits, so that the port uses the next marker, then let the
+    // upstream issue both flits of middle-hop job M and drop them at its transmit reset before
+    // M is described. The marker after the relock names M#1, so the losses reach up to M.
+    static task reset_loss_port(input int p, output logic [15:0] lost_id);
+      job_t lost_job;
+      longint relock_time;
+      int waited;
+      model_job(p, new_job(p, HOP_MIDDLE, 2));
+      up_enable[p] = 1;
+      wait_toggles(p, 2, 4000, "A#0 and A#1");
+      wait_fill_empty(p);
+      up_enable[p] = 0;
+      lost_job = new_job(p, HOP_MIDDLE, 2);
+      lost_id = lost_job.id;
+      for (int index = 0; index < 2; index++) upstream_push(p, bench_stimulus::incoming_flit(lost_job, index), index);
+      upstream_transmit_reset(p, 2);
+      $display("[%0t] resetloss: port %0d upstream dropped M#0 and M#1 of job %h, which has no descriptor", $time, p,
+               lost_job.id);
+      wait_ready_low(p, 2000);
+      wait_ready(p, 2000);
+      relock_time = $time;
+
+      // Wait for the marker, then give the port time to take it
+      waited = 0;
+      while (up_marker_time[p] < relock_time && waited < 2000) begin
+        wait_core(1);
+        waited++;
+      end
+      if (up_marker_time[p] < relock_time) fail($sformatf("port %0d upstream sent no marker after the relock", p));
+      wait_core(200);
+    endtask
+
+    // Describe clean middle-hop job K after the core reset and send its flits 1 us after its
+    // staging words are in. The reset cleared the losses that the marker set, so K must wait
+    // for its flits and complete.
+    static task reset_loss_clean(input int p);
+      job_t job;
+      int words_before;
+      job = new_job(p, HOP_MIDDLE, 2);
+      up_enable[p] = 0;
+      model_job(p, job);
+      wait_fill_empty(p);
+      words_before = drain_words[p];
+      $display("[%0t] resetloss: port %0d job %h staged after the core reset, its flits follow in 1 us", $time, p, job.id);
+      #(1_000_000);
+      if (drain_words[p] != words_before)
+        fail($sformatf("port %0d drained %0d words of job %h before its flits came", p, drain_words[p] - words_before, job.id));
+      expect_register(p, ADDR_STATUS, 64'h3C, 64'h08, "STATUS with K pending before its flits");
+      up_enable[p] = 1;
+    endtask
+
+    // Set losses up to a job with no descriptor on every port, reset the core, and run K
+    static task test_resetloss();
+      logic [15:0] lost_id [PORTS];
+      int count;
+      $display("[%0t] resetloss: losses up to an undescribed job, then a core reset, on every port", $time);
+      fork
+        reset_loss_port(0, lost_id[0]);
+        reset_loss_port(1, lost_id[1]);
+        reset_loss_port(2, lost_id[2]);
+        reset_loss_port(3, lost_id[3]);
+      join
+      wait_idle(4000, "jobs A before the core reset");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, %0d markers sent, losses up to job %h", p, count, up_markers[p], lost_id[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for the 2 flits of A", p, count));
+        check_counters(p, 0, 1, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+
+      // Reset the core with the losses still open
+      restore_settings();
+      core_reset_all();
+
+      // Run K on every port
+      fork
+        reset_loss_clean(0);
+        reset_loss_clean(1);
+        reset_loss_clean(2);
+        reset_loss_clean(3);
+      join
+      wait_idle(4000, "jobs K after the core reset");
+      for (int p = 0; p < PORTS; p++) begin
+        count = toggle_edge[p].size();
+        $display("  port %0d: %0d credit toggles, upstream holds %0d credits", p, count, up_credits[p]);
+        if (count != 2) fail($sformatf("port %0d returned %0d credits for the 2 flits of K", p, count));
+        if (up_credits[p] != CREDITS) fail($sformatf("port %0d upstream holds %0d credits once idle", p, up_credits[p]));
+        check_counters(p, 0, 0, 0);
+        expect_register(p, ADDR_JOBS_DONE, 64'hFFFF_FFFF, 64'd1, "JOBS_DONE");
+        expect_register(p, ADDR_FLITS_ISSUED, 64'hFFFF_FFFF, 64'd2, "FLITS_ISSUED");
+        expect_register(p, ADDR_STATUS, 64'hFF00_003C, 64'h0, "STATUS pending, active and receive queue");
+      end
+    endtask
+
     // ------------------------------------------------------------------
     // Restarts in the ring
     // ------------------------------------------------------------------
@@ -4612,6 +4775,7 @@ module rse_top_tb;
           phases.push_back("idlebit");
           phases.push_back("txdrop");
           phases.push_back("rxdrop");
+          phases.push_back("resetloss");
         end
         "skew": phases.push_back("search");
         "errors": phases.push_back("counters");
@@ -4625,6 +4789,7 @@ module rse_top_tb;
           phases.push_back("lossy");
           phases.push_back("held");
           phases.push_back("heldcrc");
+          phases.push_back("heldtype");
         end
         "ring": begin
           phases.push_back("ringlock");
@@ -4703,9 +4868,11 @@ module rse_top_tb;
         "ringwait": test_ringwait();
         "held": test_held();
         "heldcrc": test_heldcrc();
+        "heldtype": test_heldtype();
         "idlebit": test_idlebit();
         "txdrop": test_txdrop();
         "rxdrop": test_rxdrop();
+        "resetloss": test_resetloss();
         "ringdrop": test_ringdrop();
         default: fail($sformatf("unknown phase %s", name));
       endcase
