@@ -92,3 +92,54 @@ uncommitted copy that sends no markers, on a45810b:
      - partition ``restart``, step ``core_reset_marker``
      - ``port sent no restart marker within 3000 cycles of its core reset``
      - pass: the marker names F#11
+
+The step ``crc_job_after_loss`` has two variants. The first, in which F#0 fails its CRC in its job
+number after E's last flit has been seen, passes on a45810b too, since that RTL already takes the
+flit once E may send no more, so it shows no fault of its own. The top bench's phase ``resetloss``
+(a core reset after a marker set losses for a job not yet described) and ``heldtype`` (a lost flit
+of a new job while an errored job may still send flits) were added for two mutants that survived
+sign-off's first mutant check (below). Both benches model the marker at both ends of the link: the
+upstream models send it after every rise of ``rx_credit[1]``, and the downstream models check that
+the port sends one after every rise of ``tx_credit[1]``, naming its last transmitting flit.
+
+The top bench now accepts one search time-out after each reset: if an alignment word arrives while
+the four lane buffers reopen one by one, only some lanes hold it, and the search times out once and
+counts it in ``ALIGN_ERRORS``, which the specification allows (Elastic buffer depth). It was seen in
+Poppy's ``sequence`` run, phase ``held``, on port 3, and happens on the RTL of a45810b too.
+
+The partition bench's Verilator build takes about 24 minutes against 9.5 before, since its new
+steps grew the generated code from 19.7 MB to 25.0 MB.
+
+Protocol models
+---------------
+
+The message and pipeline models follow the new rules, with a bit error in an idle slot and a
+transmit reset that drops the flits in the transmit buffer among their faults. ``make model``
+passes (4 threads):
+
+.. code-block:: text
+
+   model: ring_messages with ring step C - 1
+       10144008 states, 72574408 rules fired in 163s.
+   model: issue_pipeline
+       13812988 states, 68631106 rules fired in 77s.
+   model: issue_pipeline with flits dropped upstream
+       17792821 states, 86617901 rules fired in 104s.
+   model: cfg_handshake
+       56 states, 260 rules fired in 0s.
+
+``make model-counterexample`` gives each of its thirteen variants its expected error, among them
+``ring_no_marker``, ``ring_marker_unknown`` (a marker that names a job whose descriptor is not yet
+written is ignored), ``ring_marker_unkept`` (no marker is used until a flit has been kept),
+``ring_stray_kept`` and ``ring_crc_header``. The variants whose mechanism is gone
+(``ring_no_count``, ``ring_no_queue_reach``, ``ring_crc_done_discarded``, ``ring_tx_drop``,
+``pipeline_drop_last``, ``pipeline_keep_next``) were removed. ``make model-ring-two-flit`` passes
+(42,287,504 states in 892 s). ``make model-ring-two-flit-any`` was not run. The first two
+variants' traces led to commits d0ef8dc and db97a7a.
+
+Commit bf2d576 moves a declaration ahead of its first use, which synthesis and Poppy warned of.
+Commit 0ca3ab3 takes back a hold of one cycle on every transmitting issue after a ready rise that
+b9780a9 had added to keep the marker's header apart from a flit's; the marker now waits for a
+cycle without a flit header instead. No bench figure moved with it: ``test=skew`` gives a flit
+latency bound of 19 cycles and ``test=numerics`` one of 20 before and after, the latter since the
+markers shift the link slots of that run.
