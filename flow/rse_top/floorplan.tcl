@@ -104,21 +104,29 @@ if {[llength $partitions] != 4 || [llength $srams] != 48} {
 
 # Place the partitions in a row along the south edge
 
-set partition_top [expr {$partition_south_margin + $partition_height}]
+# Raise the row by whole rows where the SRAM grid's rounding of the field above
+# would pass the channel limit, since the field's grid step is eight rows
+set partition_y $partition_south_margin
+set field_rise [expr {[grid_ceil [expr {$partition_y + $partition_height + $field_partition_gap}] $sram_step] \
+    - $partition_y - $partition_height - $channel_limit}]
+if {$field_rise > 1e-6} {
+    set partition_y [expr {$partition_y + $row_height * ceil($field_rise / $row_height - 1e-6)}]
+}
+set partition_top [expr {$partition_y + $partition_height}]
 foreach inst $partitions {
     set name [$inst getName]
     if {![regexp {^u_port([0-3])$} $name -> port]} {
         error "floorplan: partition instance $name does not name its port"
     }
     set x [grid_ceil [expr {$port * ($partition_width + $partition_channel)}] $partition_step]
-    place_macro -macro_name $name -location [list $x $partition_south_margin] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     set partition_x($port) $x
 }
 if {$partition_x(3) + $partition_width > $die_width || $partition_x(3) < $notch_x0} {
     error "floorplan: u_port3 does not fit under the notch"
 }
-puts "floorplan: partitions [format %.2f $partition_width] x [format %.2f $partition_height] um, u_port3 at x [format %.2f $partition_x(3)]"
+puts "floorplan: partitions [format %.2f $partition_width] x [format %.2f $partition_height] um at y [format %.2f $partition_y], u_port3 at x [format %.2f $partition_x(3)]"
 
 # Place the SRAM field west of the notch
 # Each column of a group row starts on the site grid. Even columns are
@@ -151,11 +159,6 @@ if {$group_x(0) < 0} {
     error "floorplan: the SRAM field does not fit west of the notch"
 }
 set field_y0 [grid_ceil [expr {$partition_top + $field_partition_gap}] $sram_step]
-
-# Keep the channel over the partition row within its limit
-if {$field_y0 - $partition_top > $channel_limit + 1e-6} {
-    set field_y0 [expr {$field_y0 - $sram_step}]
-}
 set row_y [list $field_y0 [grid_ceil [expr {$field_y0 + $sram_height + $sram_row_gap}] $sram_step]]
 set field_y1 [expr {[lindex $row_y 1] + $sram_height}]
 if {$field_y1 > $die_height - $min_strip_height} {
@@ -233,7 +236,7 @@ trim_rows [list $notch_x0 [expr {$notch_y0 - $row_height}] $die_width $die_heigh
 # there. The channels are left to wires.
 
 for {set port 0} {$port < 3} {incr port} {
-    trim_rows [list [expr {$partition_x($port) + $partition_width}] $partition_south_margin \
+    trim_rows [list [expr {$partition_x($port) + $partition_width}] $partition_y \
         $partition_x([expr {$port + 1}]) $partition_top]
 }
 

@@ -60,9 +60,9 @@ set notch_width_share 0.35
 set notch_height_share 0.45
 
 # Floorplan: partition row
-# The partition row sits 16 rows above the south edge. The strip under it
-# holds the link port buffers and gives the link pins room to turn into the
-# partition pins.
+# The partition row sits at least 16 rows above the south edge. The strip
+# under it holds the link port buffers and gives the link pins room to turn
+# into the partition pins.
 
 set partition_master rse_port
 set partition_south_margin [expr {16 * 0.270}]
@@ -81,9 +81,10 @@ set partition_east_margin 21.6
 # horizontal wires over the partitions, and carries the nets from groups 1
 # and 2 to the north pins of u_port1 and u_port2, which lie up to 200 um east
 # of their groups. The gap is asked at 11 um and rounded up to the SRAM grid,
-# or down by one grid step where that would pass the 12 um channel limit (on
-# the partition outline of record 020 it came to 12.96 um). At 8 um (9.7 um
-# as placed) global routing ended with 248 gcell edges one track short there.
+# and the partition row rises by whole rows where that would pass the 12 um
+# channel limit (on the partition outline of record 020 it came to 12.96 um).
+# At 8 um (9.7 um as placed), and at 10.8 um with the field a grid step lower
+# (record 020), global routing ended with hundreds of gcell edges short there.
 # The nets between port 3's group and the pipeline region under the notch
 # pass down the gap between the field and the notch. At 2 um its foot at the
 # notch's south-west corner was the tightest place in global routing (129 to
