@@ -277,6 +277,7 @@ module rse_port_tb;
   bit up_marker_due = 0;
   int up_markers = 0;
   logic [639:0] up_last_marker = '0;
+  int up_marker_edge = 0;
 
   // Lane 0 one word late, from the slot of data flit up_slip_from until the search after the next
   // alignment slot
@@ -340,6 +341,7 @@ module rse_port_tb;
             if (up_ready) begin
               up_current = restart_marker(up_named, up_last_job, up_last_index);
               up_last_marker = up_current;
+              up_marker_edge = core_edge;
               up_markers++;
               $display("[%0t] upstream restart marker, job %h flit %0d named %b", $time, up_last_job, up_last_index, up_named);
             end
@@ -2291,6 +2293,55 @@ module rse_port_tb;
     for (int round = 0; round < 2; round++) crc_after_loss_round(round == 1);
   endtask
 
+  // Middle-hop jobs G of 3 flits, H of 2 and F of 2, F the last job on the link. G#1 and H#0
+  // arrive with bit 2 flipped (type 5), so G ends at G#1 and may still send G#2, and H ends at H#0
+  // and may still send H#1, with both held. G#2 and H#1 then arrive with their job numbers changed
+  // to F's, and F#0 with its job number changed to G's. None of the three names the flit that a
+  // job waits for, and their CRCs fail, so G#2 must be discarded as the next flit of the older G
+  // and H#1 as that of H. F#0 then finds no held job that may send more, so F must take it with
+  // both scales 255 and complete.
+  task automatic test_crc_older_held();
+    job_t jobs[3];
+    logic [639:0] flits[3][$];
+    logic [639:0] sent[$];
+    logic [15:0] named[$];
+    logic [15:0] indices[$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Plan G, H and F with the flits as F takes them
+    jobs = '{new_job(HOP_MIDDLE, 3), new_job(HOP_MIDDLE, 2), new_job(HOP_MIDDLE, 2)};
+    foreach (jobs[k]) for (int index = 0; index < jobs[k].length; index++) flits[k].push_back(incoming_flit(jobs[k], index));
+    flits[2][0][23:8] = jobs[0].id;
+    expect_job(jobs[0], flits[0], 1);
+    expect_job(jobs[1], flits[1], 0);
+    expect_job(jobs[2], flits[2], -1);
+    foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
+
+    // Send G#0, G#1 with type 5, H#0 with type 5, G#2 and H#1 naming F, then F
+    sent = '{flits[0][0], flits[0][1], flits[1][0], flits[0][2], flits[1][1], flits[2][0], flits[2][1]};
+    named = '{jobs[0].id, jobs[0].id, jobs[1].id, jobs[0].id, jobs[1].id, jobs[2].id, jobs[2].id};
+    indices = '{16'd0, 16'd1, 16'd0, 16'd2, 16'd1, 16'd0, 16'd1};
+    sent[1][2] = ~sent[1][2];
+    sent[2][2] = ~sent[2][2];
+    sent[3][23:8] = jobs[2].id;
+    sent[4][23:8] = jobs[2].id;
+    foreach (sent[k]) up_send_hit(sent[k], named[k], indices[k]);
+    $display("[%0t] sequence: G and H held after lost flits, G#2 and H#1 naming F and F#0 naming G with bad CRCs", $time);
+    wait_idle(3000, "G, H and F");
+    expect_credits_back(toggles_before, 7, "sequence");
+    if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2 for G and H", error_drains - errors_before));
+    read_status(pending);
+    if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
+    expect_counts(2, 5, jobs_before + 64'd3, issued_before + 64'd3);
+  endtask
+
   // ------------------------------------------------------------------
   // restart: the last job's flits lost where no later flit shows it
   // ------------------------------------------------------------------
@@ -2619,6 +2670,183 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // restart: losses that the marker sets before the checks
+  // ------------------------------------------------------------------
+  // Wait until every staging word planned so far has been requested
+  task automatic wait_staged(input string what);
+    int waited;
+    waited = 0;
+    while (stage_queue.size() > 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (stage_queue.size() > 0) fail($sformatf("%0d staging words of %s not requested", stage_queue.size(), what));
+    wait_core(40);
+  endtask
+
+  // The upstream issues the given flits and its transmit reset drops them all. Its marker after
+  // the relock must name the last of them.
+  task automatic drop_at_transmit_reset(input logic [639:0] lost[$], input string what, output int ready_edge);
+    int markers_before;
+    markers_before = up_markers;
+    foreach (lost[k]) up_send_dropped(lost[k]);
+    while (up_queue.size() > 0) @(posedge rx_clk[0]);
+    up_transmit_reset();
+    $display("[%0t] restart: upstream issued %s, and its transmit reset dropped them", $time, what);
+    wait_ready_cycle(what, ready_edge);
+    expect_up_marker(markers_before, lost[$][23:8], int'(lost[$][39:24]));
+  endtask
+
+  // Wait for the given number of error drain words
+  task automatic wait_error_drains(input int count, input int from_edge, input string what);
+    while (error_drains < count && core_edge < from_edge + MARKER_LIMIT) @(posedge core_clk);
+    if (error_drains < count) fail($sformatf("%s: still waiting %0d cycles after the reference edge, with %0d error drain words missing",
+                                             what, core_edge - from_edge, count - error_drains));
+    else $display("[%0t] restart: %s ended, last error drain word %0d cycles after the reference edge", $time, what,
+                  error_drain_edge - from_edge);
+  endtask
+
+  // Middle-hop jobs P and J of 2 flits, J the last on the link, described and staged. The
+  // upstream issues all four flits and its transmit reset drops them, so its marker names J#1. P
+  // must end at its check and J at its own check after P. In the second round issue is disabled
+  // until 200 cycles after the relock, so that the losses wait for both checks.
+  task automatic lost_jobs_round(input bit late_check);
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    start_counts(jobs_before, issued_before);
+    if (late_check) cfg_write_register(ADDR_CONTROL, 128'h0);
+    plan_middle_jobs('{2, 2}, '{0, 0}, jobs, flits);
+    wait_staged("P and J");
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    drop_at_transmit_reset('{flits[0][0], flits[0][1], flits[1][0], flits[1][1]}, "P#0, P#1, J#0 and J#1", ready_edge);
+
+    // Enable issue well after the marker
+    if (late_check) begin
+      wait_core(200);
+      if (error_drains != errors_before) fail("a job ended while issue was disabled");
+      cfg_write_register(ADDR_CONTROL, 128'h1);
+      ready_edge = core_edge;
+      $display("[%0t] restart: issue enabled 200 cycles after the relock", $time);
+    end
+    wait_error_drains(errors_before + 2, ready_edge, "P and J");
+    wait_idle(2000, "P and J after the upstream's transmit reset");
+    expect_credits_back(toggles_before, 0, "restart");
+    if (error_drains != errors_before + 2) fail($sformatf("%0d error drain words, expected 2 for P and J", error_drains - errors_before));
+    expect_register(ADDR_ALIGN_ERRORS, 64'd1, "ALIGN_ERRORS");
+    expect_counts(2, 0, jobs_before + 64'd2, issued_before);
+  endtask
+
+  task automatic test_lost_jobs();
+    for (int round = 0; round < 2; round++) lost_jobs_round(round == 1);
+  endtask
+
+  // Middle-hop jobs X, M and N of 1 flit, described and staged with issue disabled. The upstream
+  // issues X#0 and M#0 and drops them at a transmit reset, so its marker names M#0, then issues N#0
+  // and drops it at a second transmit reset, so its next marker names N#0. Issue is enabled offset
+  // cycles after the upstream sent that marker, and X, M and N must all end with an error. At an
+  // offset of 11, X's sequence error falls in the cycle in which the port takes that marker, which
+  // must then wait a cycle and still be used. The rounds run offsets 8 to 14, to keep that cycle
+  // covered if the lane phases move.
+  localparam int MARKER_OFFSET_FIRST = 8;
+  localparam int MARKER_OFFSETS = 7;
+
+  task automatic marker_offset_round(input int offset);
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    start_counts(jobs_before, issued_before);
+    cfg_write_register(ADDR_CONTROL, 128'h0);
+    plan_middle_jobs('{1, 1, 1}, '{0, 0, 0}, jobs, flits);
+    wait_staged("X, M and N");
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    drop_at_transmit_reset('{flits[0][0], flits[1][0]}, "X#0 and M#0", ready_edge);
+    wait_core(100);
+    drop_at_transmit_reset('{flits[2][0]}, "N#0", ready_edge);
+
+    // Enable issue at the offset from the marker
+    while (core_edge < up_marker_edge + offset) @(posedge core_clk);
+    void'(cfg_push(1, ADDR_CONTROL, 128'h1));
+    $display("[%0t] restart: issue enabled %0d cycles after the upstream sent the marker naming N#0", $time,
+             core_edge - up_marker_edge);
+    wait_error_drains(errors_before + 3, core_edge, "X, M and N");
+    wait_idle(2000, "X, M and N after two transmit resets");
+    expect_credits_back(toggles_before, 0, "restart");
+    if (error_drains != errors_before + 3) fail($sformatf("%0d error drain words, expected 3 for X, M and N", error_drains - errors_before));
+    expect_register(ADDR_ALIGN_ERRORS, 64'd2, "ALIGN_ERRORS");
+    expect_counts(3, 0, jobs_before + 64'd3, issued_before);
+  endtask
+
+  task automatic test_marker_offsets();
+    for (int offset = MARKER_OFFSET_FIRST; offset < MARKER_OFFSET_FIRST + MARKER_OFFSETS; offset++) marker_offset_round(offset);
+  endtask
+
+  // ------------------------------------------------------------------
+  // restart: the first job after a reset of every domain
+  // ------------------------------------------------------------------
+  // Reset every domain of the port together, and the upstream's record of its last flit with it,
+  // as at power-on. The bench forgets the staging words and drain credits that the reset voids.
+  task automatic reset_all();
+    if (cfg_queue.size() != 0 || read_queue.size() != 0) fail("register accesses outstanding at the reset");
+    quiet = 1;
+    stage_open = 0;
+    wait_core(4);
+    stage_queue.delete();
+    stage_due.delete();
+    exp_drain.delete();
+    exp_tx.delete();
+    drain_grant_due.delete();
+    drain_held = 0;
+    bring_up();
+  endtask
+
+  // After a reset of every domain the upstream's first marker names no flit, which reads as job 0
+  // flit 0 with bit 40 clear. Middle-hop job 0 of 1 flit is then described and staged, and the
+  // upstream issues job 0's only flit and drops it at its transmit reset, before any flit has
+  // entered the port's queue. The next marker names job 0 flit 0 with bit 40 set, so it differs
+  // from the first one, and job 0 must end with an error.
+  task automatic test_reset_first_job();
+    job_t job;
+    logic [639:0] flits[$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int markers_before;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    markers_before = up_markers;
+    reset_all();
+    wait_core(200);
+    if (up_markers == markers_before || up_last_marker[40] || up_last_marker[39:8] != '0)
+      fail($sformatf("first upstream marker after the reset: %0d sent, bits [40:8] %h, expected one naming no flit",
+                     up_markers - markers_before, up_last_marker[40:8]));
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    job = new_job(HOP_MIDDLE, 1);
+    job.id = 16'h0000;
+    flits.push_back(incoming_flit(job, 0));
+    expect_job(job, flits, 0);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    wait_staged("job 0");
+    drop_at_transmit_reset(flits, "job 0 flit 0", ready_edge);
+    wait_error_drains(errors_before + 1, ready_edge, "job 0");
+    wait_idle(2000, "job 0 after the upstream's transmit reset");
+    expect_credits_back(toggles_before, 0, "restart");
+    expect_counts(1, 0, jobs_before + 64'd1, issued_before);
+  endtask
+
+  // ------------------------------------------------------------------
   // Steps of the sequence and restart runs
   // ------------------------------------------------------------------
   // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
@@ -2649,10 +2877,14 @@ module rse_port_tb;
       "restart_idle": test_restart_idle();
       "idle_bit_error": test_idle_bit_error();
       "crc_job_after_loss": test_crc_job_after_loss();
+      "crc_older_held": test_crc_older_held();
       "tx_reset_drop", "rx_reset_drop", "lock_drop":
         test_lost_last_job((name == "tx_reset_drop") ? LOST_TRANSMIT_RESET : (name == "rx_reset_drop") ? LOST_RECEIVE_RESET : LOST_LOCK);
       "lane0_slip": test_lane0_slip();
       "core_reset_marker": test_core_reset_marker();
+      "lost_jobs": test_lost_jobs();
+      "marker_offsets": test_marker_offsets();
+      "reset_first_job": test_reset_first_job();
       default: fail($sformatf("unknown step %s", name));
     endcase
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
@@ -2685,9 +2917,9 @@ module rse_port_tb;
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
                             "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "kept_for_third",
-                            "idle_bit_error", "crc_job_after_loss"};
+                            "idle_bit_error", "crc_job_after_loss", "crc_older_held"};
       "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle", "tx_reset_drop", "rx_reset_drop", "lock_drop",
-                           "lane0_slip", "core_reset_marker"};
+                           "lane0_slip", "core_reset_marker", "lost_jobs", "marker_offsets", "reset_first_job"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
