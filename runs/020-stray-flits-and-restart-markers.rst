@@ -143,3 +143,98 @@ b9780a9 had added to keep the marker's header apart from a flit's; the marker no
 cycle without a flit header instead. No bench figure moved with it: ``test=skew`` gives a flit
 latency bound of 19 cycles and ``test=numerics`` one of 20 before and after, the latter since the
 markers shift the link slots of that run.
+
+Both levels again
+-----------------
+
+The partition was laid out from commit d0ef8dc: 121,743 cells, a die of 222.21 x 185.76 um (the
+floorplan sizes it from the cell area), +4.83 ps setup and +10.05 ps hold in the final stage, no
+router violation and no wiring fault. Its outline moved by 0.70 x 0.76 um, and the top was laid out
+four times on it, all from empty top folders on the same partition build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Clock tree (SS, to the top's registers)
+     - Global route
+     - Detailed route and after
+   * - as the flow stood (tree skew limit 60 ps)
+     - 956.5 ps, 25 levels, 757 buffers
+     - -284.89 ps, TNS -287.7 ns, 19 edges over
+     - 3,713 violations after 11 rounds; -178.04 ps at the ECO stage's start; stopped
+   * - tree skew limit 105 ps
+     - 730.1 ps, 20 levels
+     - -272.45 ps, TNS -27.6 ns, 24 edges over
+     - final -94.26 ps, TNS -7.0 ns, 3,962 violations, no wiring fault; not kept, since the
+       channel between ``u_port0`` and the SRAM field came to 12.96 um against 12 um
+   * - field one grid step lower (channel 10.80 um)
+     - 757.1 ps, 17 levels
+     - -625.54 ps, TNS -335.6 ns, 1,082 edges over
+     - stopped at detailed route (234,388 violations after two rounds)
+   * - partition row 4 rows higher (channel 11.88 um, commit df0d7af)
+     - 770.5 ps, 18 levels
+     - -149.12 ps, TNS -62.2 ns
+     - final -140.24 ps, TNS -48.4 ns, hold +11.56 ps, 6,543 violations and 4 loops; kept
+
+With a limit of 60 ps the tree builder reported that it kept back 95 ps for what legalizing and
+routing add to a tree with skew on purpose, more than the limit, and advised a limit of about 105
+ps; in the earlier builds of this record it kept back 73 ps. The tree it built was 7 levels deeper
+than in those builds, and the partitions took delay buffers to follow it. The top's own tree now
+takes a limit of 105 ps (commit acbb912), within the 120 ps allowed across
+levels.
+
+The SRAM field's gap over the partition row is asked at 11 um and rounded up to the SRAM grid of
+2.16 um (eight rows). On the old outline that gave 11.56 um, on the new one 12.96 um, which the
+layout figures report failed. Lowering the field a step narrowed the strip to 10.80 um, and global
+routing ended 1,082 gcell edges short in it. The partition row now rises by whole rows instead,
+here 4 rows (1.08 um), so the channel is 11.88 um. The partitions' signal pins are all on M5, so
+the rise moves no pin off its track.
+
+Of the 6,543 violations of the kept top, 5,433 lie at y 190 to 205 um, in the strip, 5,376 of them
+at x 450 to 600 um over ``u_port2``'s staging pins, as in records 017 and 019. The kinds are
+end-of-line keep-out 2,836, shorts 1,580, end-of-line spacing 1,167, cut spacing 512 and metal
+spacing 319. The top's setup misses lie in the buffers' drain and configuration paths, which the
+repairs of this record do not touch.
+
+Sign-off
+--------
+
+The checks ran as subsets, one or two beside each other, since a whole run of either level does not
+fit the machine's memory.
+
+Partition, final layout of commit d0ef8dc (``drc`` and ``routing`` also passed on the layout of
+commit 0ca3ab3)::
+
+    OPEN  size         1 of 2 items passed, 24 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 127 s
+    PASS  equiv        5 of 5 items passed, 206 s
+    PASS  crossings    6 of 6 items passed, 293 s
+    PASS  lvs          7 of 7 items passed, 410 s
+    PASS  routing      6 of 6 items passed, 941 s
+    PASS  rtl          6 of 6 items passed, 1342 s
+    PASS  drc          3 of 3 items passed, 1497 s
+    PASS  electrical   13 of 13 items passed, 719 s
+    PASS  parasitics   3 of 3 items passed, 719 s
+    PASS  slack        30 of 30 items passed, 723 s
+    PASS  corners      11 of 11 items passed, 723 s
+    PASS  gatesim      24 of 24 items passed, 1520 s
+    PASS  power        8 of 8 items passed, 1578 s
+    PASS  ir           2 of 2 items passed, 2015 s
+
+Setup +8.07 ps and hold +8.78 ps at the signed-off corners, power 64.35 mW on ``test=workload`` at
+TT, IR drop 0.817% on VDD and 0.850% on VSS. The size item reads ``1.2128e+05 cells (at most
+1.05e+05), buffers and ties aside; 70000 planned``.
+
+Top, final layout of commit df0d7af::
+
+    OPEN  size         1 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  placement    4 of 4 items passed, 119 s
+    PASS  rtl          6 of 6 items passed, 128 s
+    PASS  crossings    4 of 4 items passed, 209 s
+    PASS  grid         7 of 7 items passed, 379 s
+    PASS  macros       11 of 11 items passed, 416 s

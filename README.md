@@ -34,9 +34,19 @@ change only tests, models, documents, sign-off files and the top's clock tree se
 All figures below come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
-The partition `rse_port` is **not signed off**. PARTITION_SIGNOFF
+The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was
+run passes but the size check (the limits plan 70,000 cells and the partition synthesizes to
+121,743): lock, design, bench (21 of 21 items, the partition bench's four runs among them),
+coverage, mutants, gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
+drc, parasitics, corners, electrical, the 30 slack items (setup +8.1 ps and hold +8.8 ps), power
+(64.35 mW) and IR drop (0.85%). The drc check, which had no result on
+record 019's layout, passes. The checks ran as subsets, since a whole run does not
+fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) PORT_AUDIT, and
+`runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
 
-The top `rse_top` is **not signed off**. TOP_SIGNOFF
+The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
+placement, macros, grid, structure, crossings, equivalence and rtl on its final layout. Setup at SS,
+hold in mode shift, the router's violations and the clock tree stay open (below). TOP_SIGNOFF_REST
 
 Closed:
 
@@ -52,7 +62,9 @@ Closed:
   need, thirteen variants), and the two-flit ring run with a restart in a job
   (`make model-ring-two-flit`, 42.3 million states, no error);
 * the partition's layout and its sign-off checks named above;
-* TOP_CLOSED
+* the top's function checks (bench, coverage, mutants), its placement, macros, grid, structure,
+  crossings, equivalence and rtl checks, its scan chains and scan shift simulation, its Gray buses,
+  and its channels (11.88 um, below the 12 um limit, with the partition row raised by 4 rows).
 
 Open:
 
@@ -64,7 +76,10 @@ Open:
   which returns no credit, so the upstream engine runs a credit short until the next link restart;
 * the protocol model run with a restart at any time in two-flit jobs (`make model-ring-two-flit-any`)
   was not run under the marker rules, and timed out undecided under the old ones;
-* TOP_OPEN
+* at the top: setup at SS (sign-off and flat timing), hold in mode shift, 6,543 router violations
+  and 4 routing loops (the router stopped after seven rounds; 5,433 of the violations lie in the
+  strip between the partition row and the SRAM field, most over `u_port2`'s staging pins), `core_clk`
+  insertion and skew, TOP_OPEN_REST and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
   3 (0.971 against 0.98).
 
