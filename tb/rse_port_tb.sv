@@ -2302,7 +2302,10 @@ module rse_port_tb;
   // both scales 255 and complete.
   task automatic test_crc_older_held();
     job_t jobs[3];
-    logic [639:0] flits[3][$];
+    logic [639:0] flits_g[$];
+    logic [639:0] flits_h[$];
+    logic [639:0] flits_f[$];
+    logic [639:0] flit;
     logic [639:0] sent[$];
     logic [15:0] named[$];
     logic [15:0] indices[$];
@@ -2316,22 +2319,40 @@ module rse_port_tb;
     errors_before = error_drains;
 
     // Plan G, H and F with the flits as F takes them
-    jobs = '{new_job(HOP_MIDDLE, 3), new_job(HOP_MIDDLE, 2), new_job(HOP_MIDDLE, 2)};
-    foreach (jobs[k]) for (int index = 0; index < jobs[k].length; index++) flits[k].push_back(incoming_flit(jobs[k], index));
-    flits[2][0][23:8] = jobs[0].id;
-    expect_job(jobs[0], flits[0], 1);
-    expect_job(jobs[1], flits[1], 0);
-    expect_job(jobs[2], flits[2], -1);
+    // Each job and each changed flit is set in a statement of its own, since Verilator left the
+    // later jobs of an assignment pattern of calls empty.
+    jobs[0] = new_job(HOP_MIDDLE, 3);
+    jobs[1] = new_job(HOP_MIDDLE, 2);
+    jobs[2] = new_job(HOP_MIDDLE, 2);
+    for (int index = 0; index < jobs[0].length; index++) flits_g.push_back(incoming_flit(jobs[0], index));
+    for (int index = 0; index < jobs[1].length; index++) flits_h.push_back(incoming_flit(jobs[1], index));
+    flit = incoming_flit(jobs[2], 0);
+    flit[23:8] = jobs[0].id;
+    flits_f.push_back(flit);
+    flits_f.push_back(incoming_flit(jobs[2], 1));
+    expect_job(jobs[0], flits_g, 1);
+    expect_job(jobs[1], flits_h, 0);
+    expect_job(jobs[2], flits_f, -1);
     foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
 
     // Send G#0, G#1 with type 5, H#0 with type 5, G#2 and H#1 naming F, then F
-    sent = '{flits[0][0], flits[0][1], flits[1][0], flits[0][2], flits[1][1], flits[2][0], flits[2][1]};
+    sent.push_back(flits_g[0]);
+    flit = flits_g[1];
+    flit[2] = ~flit[2];
+    sent.push_back(flit);
+    flit = flits_h[0];
+    flit[2] = ~flit[2];
+    sent.push_back(flit);
+    flit = flits_g[2];
+    flit[23:8] = jobs[2].id;
+    sent.push_back(flit);
+    flit = flits_h[1];
+    flit[23:8] = jobs[2].id;
+    sent.push_back(flit);
+    sent.push_back(flits_f[0]);
+    sent.push_back(flits_f[1]);
     named = '{jobs[0].id, jobs[0].id, jobs[1].id, jobs[0].id, jobs[1].id, jobs[2].id, jobs[2].id};
     indices = '{16'd0, 16'd1, 16'd0, 16'd2, 16'd1, 16'd0, 16'd1};
-    sent[1][2] = ~sent[1][2];
-    sent[2][2] = ~sent[2][2];
-    sent[3][23:8] = jobs[2].id;
-    sent[4][23:8] = jobs[2].id;
     foreach (sent[k]) up_send_hit(sent[k], named[k], indices[k]);
     $display("[%0t] sequence: G and H held after lost flits, G#2 and H#1 naming F and F#0 naming G with bad CRCs", $time);
     wait_idle(3000, "G, H and F");
