@@ -238,3 +238,31 @@ Top, final layout of commit df0d7af::
     PASS  crossings    4 of 4 items passed, 209 s
     PASS  grid         7 of 7 items passed, 379 s
     PASS  macros       11 of 11 items passed, 416 s
+    PASS  parasitics   3 of 3 items passed, 939 s
+    OPEN  electrical   7 of 13 items passed, 940 s
+    OPEN  slack        32 of 36 items passed, 942 s
+    PASS  corners      11 of 11 items passed, 942 s
+    PASS  power        23 of 23 items passed, 489 s
+    OPEN  ir           0 of 2 items passed, 2347 s
+    OPEN  lvs          6 of 7 items passed, 1570 s
+
+Setup misses by 150.56 ps at SS (``u_port2/drain_valid`` to ``u_buf2.drain_valid_q``, 2,664 of
+33,292 endpoints, 93.05 ns in all); hold is met in mode func and missed in mode shift by 40.44 ps
+at SS, 46.22 ps at TT and 51.08 ps at FF; the output budgets are met. Eleven pins are over their
+slew limits at SS, the worst ``u_port2/stage_data[164]`` at 0.433 ns against 0.32 ns. Power is
+538.2 mW on the workload at TT, and the static drop is 11.111% on VDD and 11.536% on VSS against
+2% (record 016's layout read 13.302% and 11.362%). lvs traces 408 shorts between signal nets, where
+the router leaves 1,580 shorts. The bench (36 of 36), coverage (99.54% of lines, 98.79% of
+branches) and mutant checks pass on RTL commit d0ef8dc; the mutant check caught 26 of 30 and 17 of
+20 in control logic before the phases ``resetloss`` and ``heldtype``, and 26 of 30 and 19 of 20
+after them. The top's gatesim, drc and clocks checks and its timing audit were not run on this
+layout.
+
+The own reports on the final files of both levels: the floorplan and scan check passes on both
+levels (the longest chain of the partition holds 12,914 flops against 13,000), the scan shift
+simulation passes every chain of both levels, the Gray buses pass (194.1 ps a bit and 29.1 ps of
+spread at SS, 90.6 ps and 15.4 ps at FF), the layout figures pass (65.7% and 61.2%, 98 channels,
+the widest 11.88 um), and ``core_clk`` reaches 776.5 ps with 160.6 ps of skew across levels at SS
+(open; 29.8 ps in each partition). Flat timing of both levels reads -155.79 ps of setup at SS in
+mode func (TNS -217.6 ns), misses hold there by 3.38 ps at SS and 24.52 ps at FF, and in mode shift
+by 147.27 ps at SS and 85.46 ps at FF.

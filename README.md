@@ -46,7 +46,10 @@ fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions
 
 The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
 placement, macros, grid, structure, crossings, equivalence and rtl on its final layout. Setup at SS,
-hold in mode shift, the router's violations and the clock tree stay open (below). TOP_SIGNOFF_REST
+hold in mode shift, the router's violations and the clock tree stay open (below). Power passes (23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs
+check traces 408 shorts (the other 6 items pass), its routing check TOP_ROUTING, and its
+gatesim, drc, clocks checks and its timing audit (a 'tool:' row, about 6 h a mode) were not run on
+this layout.
 
 Closed:
 
@@ -79,11 +82,20 @@ Open:
 * at the top: setup at SS (sign-off and flat timing), hold in mode shift, 6,543 router violations
   and 4 routing loops (the router stopped after seven rounds; 5,433 of the violations lie in the
   strip between the partition row and the SRAM field, most over `u_port2`'s staging pins), `core_clk`
-  insertion and skew, TOP_OPEN_REST and the timing audit;
+  insertion and skew, 11 pins over their slew limits, the 408 shorts that lvs traces, the static IR
+  drop and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
   3 (0.971 against 0.98).
 
-MUTANTS
+The top's mutant check catches 26 of 30 mutants and 19 of 20 in control logic. Of its five
+survivors, three lie in logic that this record does not change (the deskew's flit register load,
+the block scale's pair flag and the lane's infinity sign), which the bench does not reach from the
+ports by its reading of the RTL, and two change no output by reading the RTL: the reset value of `lost_issue`, which can
+only clear a loss that the reset has already cleared, and a staging SRAM's write enable stuck at 1,
+which rewrites each word before it is read again (these readings are not proved). Two survivors of
+the first draw, on the restart losses at a core reset and on a lost flit of a new job while an
+errored job is open, got phases (`resets` `resetloss`, `sequence` `heldtype`) and are caught now.
+PORT_MUTANTS
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
 patch and faulted-net routing run in the flow and in CI. The top's own clock tree now has a skew
@@ -97,28 +109,28 @@ counterexample as their reason (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+18.8 ps setup, +8.7 ps hold in sign-off); +12.99 ps and +10.03 ps in the final stage | sign-off slack of the partition, record 019 |
-| Partition router violations, wiring faults | none | 0 and 0 | partition final stage, record 019 |
-| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 019 |
-| Top setup slack at SS, 709 ps | met | -123.16 ps in sign-off at SS (3,011 endpoints, TNS -126.9 ns), worst an input path from `p1_drain_ready`; -89.70 ps in the final stage (TNS -43.4 ns) and -157.37 ps in flat timing of both levels (TNS -217.3 ns), **open** | sign-off slack, final stage and `make reports`, record 019 |
-| Top output budgets | met | met | sign-off slack, record 019 |
-| Top hold slack | met | sign-off: met in mode func, -61.58 ps at SS and -65.97 ps at FF in mode shift; flat timing: -1.33 ps at SS and -9.54 ps at FF in mode func, -132.50 ps at SS and -66.88 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 019 |
-| Top slew, capacitance, fanout | Liberty's limits | 5 pins over at SS (2 at TT and FF), worst a `scan_mode` repeater input at 0.480 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 019 |
-| Top router violations | none | 9,652 after the supply patch, most of them in the strip over `u_port2`'s staging pins; 3 routing loops, **open** | top final stage, record 019 |
-| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 019 |
-| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 019 |
-| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound) | bench `test=skew`, `test=numerics` (RTL), record 019 |
-| Utilization | 66% partition, 62% top | 65.1% partition, 61.4% of the L at the top (both routed) | `make reports` (layout figures), record 019 |
-| Channels | at most 12 um | 11.61 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 019 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 019 |
-| Cells | about 70,000 per partition, 25,000 at the top | 120,868 and 68,467 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 019 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 730.6 ps to every register and SRAM clock pin of both levels and 130.5 ps across levels, **open**; 38.3 ps in each partition | `make reports` (clock trees), record 019 |
-| Receive and transmit clock trees | 380 ps, 60 ps | at most 195.2 ps from the partition pin at SS, at most 6.7 ps of skew | `make reports` (clock trees), record 019 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 209.1 ps per bit and 37.5 ps spread at SS, 95.0 ps and 12.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 019 |
-| Static IR drop | 1% partition, 2% top | partition 0.73% on VSS and 0.69% on VDD (sign-off ir passes); top 13.30% on VDD and 11.36% on VSS on record 016's layout, not measured again, **open** | sign-off ir, record 019 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 019 |
-| Line and branch coverage | 90% each | top run 99.84% of lines and 99.29% of branches; partition 99.79% of lines and 99.31% of branches | sign-off coverage check, record 019 |
-| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,832), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 019 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+8.1 ps setup, +8.8 ps hold in sign-off); +4.83 ps and +10.05 ps in the final stage | sign-off slack of the partition, record 020 |
+| Partition router violations, wiring faults | none | 0 and 0; sign-off drc and routing pass | partition final stage and sign-off, record 020 |
+| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 020 |
+| Top setup slack at SS, 709 ps | met | -150.56 ps in sign-off at SS (2,664 endpoints, TNS -93.05 ns), worst an input path from `u_port2/drain_valid`; -140.24 ps in the final stage (TNS -48.4 ns) and -155.79 ps in flat timing of both levels (TNS -217.6 ns), **open** | sign-off slack, final stage and `make reports`, record 020 |
+| Top hold slack | met | sign-off: met in mode func, -40.44 ps at SS and -51.08 ps at FF in mode shift; flat timing: -3.38 ps at SS and -24.52 ps at FF in mode func, -147.27 ps at SS and -85.46 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 020 |
+| Top output budgets | met | met at every corner of both modes | sign-off slack, record 020 |
+| Top slew, capacitance, fanout | Liberty's limits | 11 pins over at SS (6 at FF), worst `u_port2/stage_data[164]` at 0.433 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 020 |
+| Top router violations | none | 6,543 after the supply patch, 5,433 of them in the strip over the partition row, most over `u_port2`'s staging pins; 4 routing loops, **open** | top final stage, record 020 |
+| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 020 |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 020 |
+| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound from `test=skew`; `test=numerics` bounds it at 20) | bench (RTL), record 020 |
+| Utilization | 66% partition, 62% top | 65.7% partition, 61.2% of the L at the top (both routed) | `make reports` (layout figures), record 020 |
+| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 020 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 020 |
+| Cells | about 70,000 per partition, 25,000 at the top | 121,743 and 68,509 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 020 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 776.5 ps to every register and SRAM clock pin of both levels and 160.6 ps across levels, **open**; 29.8 ps in each partition | `make reports` (clock trees), record 020 |
+| Receive and transmit clock trees | 380 ps, 60 ps | at most 200.6 ps from the partition pin at SS, at most 8.2 ps of skew | `make reports` (clock trees), record 020 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 194.1 ps per bit and 29.1 ps spread at SS, 90.6 ps and 15.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 020 |
+| Static IR drop | 1% partition, 2% top | partition 0.82% on VDD and 0.85% on VSS (sign-off ir passes); top 11.11% on VDD and 11.54% on VSS, **open** | sign-off ir, record 020 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 020 |
+| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition PORT_COVERAGE | sign-off coverage check, record 020 |
+| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,914), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 020 |
 
 ## Using it
 
