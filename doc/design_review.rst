@@ -190,10 +190,9 @@ added these.
      - A link restart ends the active job with an error, a middle-hop job that ends with an
        error sends its remaining flits with NaN scales, a flit lost to a corrupted type field
        enters the queue as a lost flit and fails the check of the job that meets it, and after a
-       restart the jobs that the queued flits and the flits dropped in the search belong to end
-       at their check. The flits that an upstream engine drops at its own transmit or core reset,
-       and those on the link during a receive reset, are not seen, and a job that lost only such
-       flits and is the last on its link still waits (open).
+       restart the jobs up to the flit that the upstream engine's restart marker names end at
+       their check (P23). A marker that the link hits, and a core and a transmit reset of the
+       upstream engine asserted together, still leave such a job waiting (open).
      - protocol models; bench runs ``test=sequence``, ``test=ring`` and ``test=resets``, phases
        ``held``, ``ringlock``, ``ringreset``, ``ringend``, ``ringwait`` and ``lostqueue``;
        partition bench runs ``sequence`` and ``restart``

@@ -22,7 +22,9 @@ under the notch (record 020).
 
 ## Status
 
-Both levels were built again from commit d0ef8dc for the error handling of record 020. The receive
+Both levels were built again for the error handling of record 020, the partition from commit
+d0ef8dc and the top from commit df0d7af, which adds the top's clock tree and floorplan settings
+below to the RTL of d0ef8dc. The receive
 queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
 or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
 transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
@@ -30,7 +32,7 @@ the upstream engine dropped, or a receive reset took, end at their check instead
 header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
 phase that fails on the RTL before it and passes after it, and the specification, the interface
 chapter and the protocol chapter state the rules that they leave (record 020). Later commits
-change only tests, models, documents, sign-off files and the top's clock tree setting (below).
+change only tests, documents and sign-off files.
 All figures below come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
@@ -98,10 +100,12 @@ errored job is open, got phases (`resets` `resetloss`, `sequence` `heldtype`) an
 PORT_MUTANTS
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
-patch and faulted-net routing run in the flow and in CI. The top's own clock tree now has a skew
-limit of 105 ps: at 60 ps the tree builder found no balanced tree on the new partition outline and
-built one of 25 levels, 960 ps to the top's registers, which left -285 ps after global routing
-(record 020).
+patch and faulted-net routing run in the flow and in CI. Two top settings changed with the
+partition's new outline (record 020). The top's own clock tree now has a skew limit of 105 ps: at
+60 ps the tree builder found no balanced tree and built one of 25 levels, 956.5 ps to the top's
+registers, which left -284.89 ps after global routing. And the partition row now rises by whole
+rows where the SRAM grid would round the channel over it past 12 um (4 rows, to 11.88 um, here);
+lowering the field a grid step instead left global routing 1,082 gcell edges short.
 
 RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018, 019 and
 020, each have a failing test or, for commits 3f01adb, 9757c43 and d0ef8dc, a protocol model's
