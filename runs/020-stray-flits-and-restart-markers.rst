@@ -266,3 +266,24 @@ the widest 11.88 um), and ``core_clk`` reaches 776.5 ps with 160.6 ps of skew ac
 (open; 29.8 ps in each partition). Flat timing of both levels reads -155.79 ps of setup at SS in
 mode func (TNS -217.6 ns), misses hold there by 3.38 ps at SS and 24.52 ps at FF, and in mode shift
 by 147.27 ps at SS and 85.46 ps at FF.
+
+Mutants
+-------
+
+The partition's first mutant check of this record, on the bench before the steps below, caught 28
+of 30 (one more proved equivalent) and 18 of 20 in control logic. Its survivors were the prefetch's
+``read_ptr[1]`` of record 015, ``!capture`` stuck at 0 in ``capture_pending`` (a marker lost when it
+comes in the cycle after a sequence error), ``reset_marker_named`` stuck at 1 (a marker naming job 0
+index 0 taken for the first marker after the reset) and ``issue`` stuck at 1 in ``lost_issue`` (the
+losses cleared a cycle after they are set). Steps ``marker_offsets``, ``reset_first_job`` and
+``lost_jobs`` were written for them, and each failed on a copy of the RTL with its mutation
+(``X, M and N still wait 600 cycles``, ``job 0 still wait 600 cycles``, ``P and J still wait 600
+cycles``) and passes on the RTL. Step ``crc_older_held`` covers the discard of a CRC-failed flit as
+the older held job's next flit, which no test reached (its hand-made mutation fails it with
+``SEQ_ERRORS reads 3, expected 2``). It first failed in sign-off's coverage and mutant builds,
+though it passed in Poppy: Verilator left the second and third jobs of the assignment pattern
+``'{new_job(...), new_job(...), new_job(...)}`` empty, so their flits went out with headers of
+zeros and were taken out of the queue as stray flits. The jobs are now set one by one, and the step
+passes in both simulators. A marker that names the older of two held errored jobs has no test: by
+reading the rules no upstream engine sends one, since the newer job can only have ended on evidence
+sent after the older job's flits. PORT_MUT_RESULT
