@@ -286,4 +286,11 @@ though it passed in Poppy: Verilator left the second and third jobs of the assig
 zeros and were taken out of the queue as stray flits. The jobs are now set one by one, and the step
 passes in both simulators. A marker that names the older of two held errored jobs has no test: by
 reading the rules no upstream engine sends one, since the newer job can only have ended on evidence
-sent after the older job's flits. PORT_MUT_RESULT
+sent after the older job's flits.
+
+Sign-off's coverage and mutant checks of the partition on the final bench were started at 19:37 and
+had no result when this state was landed: four Verilator builds of the partition bench ran side by
+side for more than 30 minutes. The coverage figures above (99.39% and 98.66%) and the first mutant
+figures come from the bench before the four steps. The partition's timing audit (clocks, sdc,
+constrained, exceptions, ``-j 2``) ran for 2.5 hours beside the other checks and had no result, and
+the top's routing check ran for an hour after its lvs check and had none.

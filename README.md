@@ -24,32 +24,30 @@ under the notch (record 020).
 
 Both levels were built again for the error handling of record 020, the partition from commit
 d0ef8dc and the top from commit df0d7af, which adds the top's clock tree and floorplan settings
-below to the RTL of d0ef8dc. The receive
-queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
+below to the RTL of d0ef8dc. The receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
 or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
 transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
 the upstream engine dropped, or a receive reset took, end at their check instead of waiting. The
 header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
 phase that fails on the RTL before it and passes after it, and the specification, the interface
 chapter and the protocol chapter state the rules that they leave (record 020). Later commits
-change only tests, documents and sign-off files.
-All figures below come from that build unless a row names another record. The run records are in
+change only tests, documents and sign-off files. All figures below come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
 The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was
 run passes but the size check (the limits plan 70,000 cells and the partition synthesizes to
-121,743): lock, design, bench (21 of 21 items, the partition bench's four runs among them),
-coverage, mutants, gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
+121,743): lock, design, bench (21 of 21 items, the top bench's twelve runs), coverage and mutants (which also
+run the partition bench's four runs), gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
 drc, parasitics, corners, electrical, the 30 slack items (setup +8.1 ps and hold +8.8 ps), power
-(64.35 mW) and IR drop (0.85%). The drc check, which had no result on
-record 019's layout, passes. The checks ran as subsets, since a whole run does not
-fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) PORT_AUDIT, and
+(64.35 mW) and IR drop (0.85%). The drc check, which had no result on record 019's layout,
+passes. The checks ran as subsets, since a whole run does not fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) was run and had no result when this
+state was landed after 2.5 hours, and
 `runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
 
 The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
 placement, macros, grid, structure, crossings, equivalence and rtl on its final layout. Setup at SS,
-hold in mode shift, the router's violations and the clock tree stay open (below). Power passes (23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs
-check traces 408 shorts (the other 6 items pass), its routing check TOP_ROUTING, and its
+hold in mode shift, the router's violations and the clock tree stay open (below). Power passes
+(23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs check traces 408 shorts (the other 6 items pass), its routing check had no result when this state was landed after an hour, and its
 gatesim, drc, clocks checks and its timing audit (a 'tool:' row, about 6 h a mode) were not run on
 this layout.
 
@@ -59,7 +57,8 @@ Closed:
   (`tb/rse_port_tb.sv`, steps `idle_bit_error`, `crc_job_after_loss`, `lane0_slip`,
   `tx_reset_drop`, `rx_reset_drop`, `lock_drop` and `core_reset_marker`) and the top bench's phases
   (`resets` `idlebit`, `txdrop` and `rxdrop`, and `ring` `ringdrop`, on every port); the top's
-  twelve runs and the partition's four pass in sign-off's bench check, and in the other simulator;
+  twelve runs pass in sign-off's bench check and the partition's four in its coverage and mutant
+  checks, and all sixteen in the other simulator;
 * a bit error in an idle slot costs no job and no credit, and only the jobs that lost flits end with
   an error after a lane slip, a lost lock, or a transmit, receive or core reset of one domain of one
   engine, however long the upstream engine takes to send the other jobs' flits;
@@ -92,12 +91,18 @@ Open:
 The top's mutant check catches 26 of 30 mutants and 19 of 20 in control logic. Of its five
 survivors, three lie in logic that this record does not change (the deskew's flit register load,
 the block scale's pair flag and the lane's infinity sign), which the bench does not reach from the
-ports by its reading of the RTL, and two change no output by reading the RTL: the reset value of `lost_issue`, which can
-only clear a loss that the reset has already cleared, and a staging SRAM's write enable stuck at 1,
+ports by its reading of the RTL, and two change no output by reading the RTL: the reset value of
+`lost_issue`, which can only clear a loss that the reset has already cleared, and a staging SRAM's write enable stuck at 1,
 which rewrites each word before it is read again (these readings are not proved). Two survivors of
 the first draw, on the restart losses at a core reset and on a lost flit of a new job while an
 errored job is open, got phases (`resets` `resetloss`, `sequence` `heldtype`) and are caught now.
-PORT_MUTANTS
+The partition's mutant check caught 28 of 30 mutants (one more proved equivalent) and 18 of 20 in
+control logic, and its coverage check passed (99.39% of lines, 98.66% of branches), on the bench
+before the steps `lost_jobs`, `marker_offsets`, `reset_first_job` and `crc_older_held`. Those steps
+were written for three of its four survivors and for lines that no test reached, and each fails on
+a copy of the RTL with its mutation (record 020). The check on the final bench was started and had
+no result when this state was landed, so the survivors' removal is shown by those copies only. The
+fourth survivor is the prefetch's `read_ptr[1]` of record 015.
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
 patch and faulted-net routing run in the flow and in CI. Two top settings changed with the
@@ -133,7 +138,7 @@ counterexample as their reason (run table, `runs/runs.rst`).
 | Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 194.1 ps per bit and 29.1 ps spread at SS, 90.6 ps and 15.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 020 |
 | Static IR drop | 1% partition, 2% top | partition 0.82% on VDD and 0.85% on VSS (sign-off ir passes); top 11.11% on VDD and 11.54% on VSS, **open** | sign-off ir, record 020 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 020 |
-| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition PORT_COVERAGE | sign-off coverage check, record 020 |
+| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition 99.39% and 98.66% (on the bench before its last four steps) | sign-off coverage check, record 020 |
 | Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,914), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 020 |
 
 ## Using it
