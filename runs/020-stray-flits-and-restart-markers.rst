@@ -105,7 +105,7 @@ the port sends one after every rise of ``tx_credit[1]``, naming its last transmi
 The top bench now accepts one search time-out after each reset: if an alignment word arrives while
 the four lane buffers reopen one by one, only some lanes hold it, and the search times out once and
 counts it in ``ALIGN_ERRORS``, which the specification allows (Elastic buffer depth). It was seen in
-Poppy's ``sequence`` run, phase ``held``, on port 3, and happens on the RTL of a45810b too.
+the four-state simulator's ``sequence`` run, phase ``held``, on port 3, and happens on the RTL of a45810b too.
 
 The partition bench's Verilator build takes about 24 minutes against 9.5 before, since its new
 steps grew the generated code from 19.7 MB to 25.0 MB.
@@ -137,7 +137,7 @@ written is ignored), ``ring_marker_unkept`` (no marker is used until a flit has 
 (42,287,504 states in 892 s). ``make model-ring-two-flit-any`` was not run. The first two
 variants' traces led to commits d0ef8dc and db97a7a.
 
-Commit bf2d576 moves a declaration ahead of its first use, which synthesis and Poppy warned of.
+Commit bf2d576 moves a declaration ahead of its first use, which synthesis and the four-state simulator warned of.
 Commit 0ca3ab3 takes back a hold of one cycle on every transmitting issue after a ready rise that
 b9780a9 had added to keep the marker's header apart from a flit's; the marker now waits for a
 cycle without a flit header instead. No bench figure moved with it: ``test=skew`` gives a flit
@@ -281,7 +281,7 @@ losses cleared a cycle after they are set). Steps ``marker_offsets``, ``reset_fi
 cycles``) and passes on the RTL. Step ``crc_older_held`` covers the discard of a CRC-failed flit as
 the older held job's next flit, which no test reached (its hand-made mutation fails it with
 ``SEQ_ERRORS reads 3, expected 2``). It first failed in sign-off's coverage and mutant builds,
-though it passed in Poppy: Verilator left the second and third jobs of the assignment pattern
+though it passed in the four-state simulator: Verilator left the second and third jobs of the assignment pattern
 ``'{new_job(...), new_job(...), new_job(...)}`` empty, so their flits went out with headers of
 zeros and were taken out of the queue as stray flits. The jobs are now set one by one, and the step
 passes in both simulators. A marker that names the older of two held errored jobs has no test: by
