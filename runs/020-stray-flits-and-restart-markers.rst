@@ -290,7 +290,9 @@ sent after the older job's flits.
 
 Sign-off's coverage and mutant checks of the partition on the final bench were started at 19:37 and
 had no result when this state was landed: four Verilator builds of the partition bench ran side by
-side for more than 30 minutes. The coverage figures above (99.39% and 98.66%) and the first mutant
+side for 35 minutes, and then all sixteen runs (the top bench's twelve and the partition bench's
+four) passed in the coverage check's two builds (``BENCH PASS`` in each log, 20:13 to 20:14), but
+the coverage figures and the mutant runs had not come when the runs were stopped. The coverage figures above (99.39% and 98.66%) and the first mutant
 figures come from the bench before the four steps. The partition's timing audit (clocks, sdc,
 constrained, exceptions, ``-j 2``) ran for 2.5 hours beside the other checks and had no result, and
 the top's routing check ran for an hour after its lvs check and had none.

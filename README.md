@@ -100,8 +100,9 @@ The partition's mutant check caught 28 of 30 mutants (one more proved equivalent
 control logic, and its coverage check passed (99.39% of lines, 98.66% of branches), on the bench
 before the steps `lost_jobs`, `marker_offsets`, `reset_first_job` and `crc_older_held`. Those steps
 were written for three of its four survivors and for lines that no test reached, and each fails on
-a copy of the RTL with its mutation (record 020). The check on the final bench was started and had
-no result when this state was landed, so the survivors' removal is shown by those copies only. The
+a copy of the RTL with its mutation (record 020). The checks on the final bench were started, and
+all sixteen runs passed in the coverage check's builds, but neither check had given its result when
+this state was landed, so the survivors' removal is shown by those copies only. The
 fourth survivor is the prefetch's `read_ptr[1]` of record 015.
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
