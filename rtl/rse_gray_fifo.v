@@ -240,19 +240,39 @@ module rse_gray_fifo #(
 
     // Check that a buffer with no full check is never overrun
     // The check reads the other side's pointer across the clocks, so it is an
-    // assertion for simulation only.
+    // assertion for simulation only. It judges only once each side has come
+    // out of a reset: until then its flags and pointers hold their start
+    // state, which a random start makes arbitrary. The flags that record the
+    // resets start at 0 and feed only the assertion, so synthesis drops them.
     generate
         if (!FULL_CHECK) begin : g_overrun_check
             wire [PTR_BITS-1:0] unread = write_binary - read_binary;
+            reg                 read_reset_seen = 1'b0;
+            reg                 read_reset_done = 1'b0;
+
+            always @(posedge rd_clk) begin
+                read_reset_seen <= read_reset_seen | ~rd_rst_n;
+                read_reset_done <= read_reset_done | (read_reset_seen & rd_rst_n);
+            end
 
             if (WR_NEGEDGE) begin : g_falling
+                reg write_reset_seen = 1'b0;
+                reg write_reset_done = 1'b0;
+
                 always @(negedge wr_clk) begin
-                    if (write_accept && write_engaged && read_ready)
+                    write_reset_seen <= write_reset_seen | ~wr_rst_n;
+                    write_reset_done <= write_reset_done | (write_reset_seen & wr_rst_n);
+                    if (write_reset_done && read_reset_done && write_accept && write_engaged && read_ready)
                         assert (unread < DEPTH) else $error("rse_gray_fifo: a word was written over an unread entry");
                 end
             end else begin : g_rising
+                reg write_reset_seen = 1'b0;
+                reg write_reset_done = 1'b0;
+
                 always @(posedge wr_clk) begin
-                    if (write_accept && write_engaged && read_ready)
+                    write_reset_seen <= write_reset_seen | ~wr_rst_n;
+                    write_reset_done <= write_reset_done | (write_reset_seen & wr_rst_n);
+                    if (write_reset_done && read_reset_done && write_accept && write_engaged && read_ready)
                         assert (unread < DEPTH) else $error("rse_gray_fifo: a word was written over an unread entry");
                 end
             end
