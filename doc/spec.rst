@@ -89,7 +89,9 @@ asynchronous reset. ``core_rst_n`` enters the top on the north edge, is synchron
 two flops, and is pipelined by two more flops (and the port 3 pipeline stages) to the
 partitions, which register it once more. ``pN_rx_rst_n`` (one pin for the four receive lanes) and
 ``pN_tx_rst_n`` pass through the top to their partition, which synchronizes each of them with one
-two-flop chain for every domain that it clears.
+two-flop chain for every domain that it clears. Until a reset has reached them, registers hold
+their power-up state, so no output is defined before each reset has been applied once with its
+clock running.
 
 Every Gray-pointer FIFO (``rse_gray_fifo``) resets as one unit. Each side's reset is synchronized
 into the other side, both pointers clear, and neither side takes a word until it has seen the
@@ -311,7 +313,8 @@ receive cycles late, and would report 8 of 8 at three words of skew and drop a w
 is therefore 8 words deep with no full check. With no full check, no read pointer crosses back
 into a lane's clock, so a port has six Gray pointer buses, not the ten first counted: the four
 lanes' write pointers and the transmit buffer's write and read pointers. Skew beyond three
-words is an alignment error.
+words is an alignment error. In simulation an assertion in the buffer fails when a word is
+written over an unread entry, once both of the buffer's sides have left a reset.
 
 Each lane compares its word with the alignment word in ``rx_clk`` as the word is captured, and
 stores the one-bit result with the word in the buffer entry. The core reads the flag through the
