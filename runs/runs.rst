@@ -608,6 +608,26 @@ fix of each step.
      - 3,962 after the final stage (the router stopped after 8 rounds at 5,468); 0 loops
      - 68,509
      - 020
+   * - partition, overrun assertion after reset (commit e402f6a; netlist as record 020's)
+     - ``rse_port``
+     - final
+     - +4.83 (final stage)
+     - 0
+     - +10.05
+     - 8 edges in the last pass
+     - 0
+     - 121,743
+     - 021
+   * - top on that partition (commit e402f6a)
+     - ``rse_top``
+     - final
+     - -140.24 (final stage), -149.12 (global route stage)
+     - -48,434
+     - +11.56 (mode func); -51.17 in mode shift (shift stage)
+     - 13 edges in the last pass
+     - 6,543 after the final stage (the router stopped after 7 rounds at 7,562); 4 loops
+     - 68,509
+     - 021
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -647,6 +667,11 @@ fix of each step.
      - 0.971
      - 19 (``test=skew``; the bound from ``test=numerics`` is 20)
      - 020
+   * - overrun assertion after reset (sign-off bench check)
+     - 20.63
+     - 0.971
+     - 19
+     - 021
 
 RTL freeze
 ----------
@@ -663,4 +688,6 @@ after them, listed in that record. The changes of record 020 (commits b9780a9 an
 and phases that fail before them and pass after them, listed in that record; commits db97a7a and
 d0ef8dc have the protocol models' counterexamples ``ring_marker_unkept`` and
 ``ring_marker_unknown`` as their reason, and commits bf2d576 and 0ca3ab3 a simulator's warning
-and a reading of the marker's timing (that record says which).
+and a reading of the marker's timing (that record says which). The change of record 021
+(commit e402f6a) touches only an assertion and the flags that it reads; its reason is sign-off's
+gatesim check on the top, which failed before it from random start states and passes after it.

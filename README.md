@@ -22,34 +22,44 @@ under the notch (record 020).
 
 ## Status
 
-Both levels were built again for the error handling of record 020, the partition from commit
-d0ef8dc and the top from commit df0d7af, which adds the top's clock tree and floorplan settings
-below to the RTL of d0ef8dc. The receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
+Both levels were last built at commit e402f6a (record 021). Its one RTL change is to the receive
+lane buffer's overrun assertion, which now judges a buffer only once both of its sides have left a
+reset, so that sign-off's gatesim check of the top passes from random start states. Synthesis drops
+the flags that the assertion reads, so the netlists, the layouts and their figures are those of
+record 020 (the partition from commit d0ef8dc, the top from commit df0d7af, which adds the top's
+clock tree and floorplan settings below), and the sign-off checks of record 020 that this README
+names were run on that same layout. The error handling of record 020 stands: the receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
 or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
 transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
 the upstream engine dropped, or a receive reset took, end at their check instead of waiting. The
 header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
 phase that fails on the RTL before it and passes after it, and the specification, the interface
-chapter and the protocol chapter state the rules that they leave (record 020). Later commits
-change only tests, documents and sign-off files. All figures below come from that build unless a row names another record. The run records are in
+chapter and the protocol chapter state the rules that they leave (record 020). Commits after
+e402f6a change only documents, the router tries in `tools/` and sign-off files. All figures below
+come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
 The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was
 run passes but the size check (the limits plan 70,000 cells and the partition synthesizes to
-121,743): lock, design, bench (21 of 21 items, the top bench's twelve runs), coverage and mutants (which also
-run the partition bench's four runs), gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
+121,743): lock, design, bench (21 of 21 items, the top bench's twelve runs), coverage (99.40% of
+lines, 98.88% of branches) and mutants (29 of 30, and 20 of 20 in control logic), which also run
+the partition bench's four runs, on the final bench (record 021), gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
 drc, parasitics, corners, electrical, the 30 slack items (setup +8.1 ps and hold +8.8 ps), power
 (64.35 mW) and IR drop (0.85%). The drc check, which had no result on record 019's layout,
 passes. The checks ran as subsets, since a whole run does not fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) was run and had no result when this
 state was landed after 2.5 hours, and
 `runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
 
-The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass, and so do
-placement, macros, grid, structure, crossings, equivalence and rtl on its final layout. Setup at SS,
+The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass on the
+RTL of e402f6a, and so does gatesim (24 of 24 items: the top bench's twelve runs on the synthesized
+and the final netlist, from three random start states and from all ones; record 021). Placement,
+macros, grid, structure, crossings, equivalence and rtl pass on its final layout. Setup at SS,
 hold in mode shift, the router's violations and the clock tree stay open (below). Power passes
-(23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs check traces 408 shorts (the other 6 items pass), its routing check had no result when this state was landed after an hour, and its
-gatesim, drc, clocks checks and its timing audit (a 'tool:' row, about 6 h a mode) were not run on
-this layout.
+(23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs check traces 408 shorts (the other 6 items pass), its drc check fails 9 of its 12 items
+with 1,390 markers on the 1,007 windows that it reads (record 021; 1,230 of them in the strip over
+`u_port2`'s staging pins and 78 at the notch's south-west corner, where the router's violations
+lie), its routing check had no result when record 020's state was landed after an hour, and its
+clocks check and its timing audit (a 'tool:' row, about 6 h a mode) were not run on this layout.
 
 Closed:
 
@@ -66,6 +76,10 @@ Closed:
   need, thirteen variants), and the two-flit ring run with a restart in a job
   (`make model-ring-two-flit`, 42.3 million states, no error);
 * the partition's layout and its sign-off checks named above;
+* the top's gatesim check from random start states (record 021): the receive lane buffer's overrun
+  assertion fired before the synchronized resets had reached the buffer, and now judges only once
+  both of its sides have left a reset;
+* the partition's coverage and mutant checks on the final bench (record 021);
 * the top's function checks (bench, coverage, mutants), its placement, macros, grid, structure,
   crossings, equivalence and rtl checks, its scan chains and scan shift simulation, its Gray buses,
   and its channels (11.88 um, below the 12 um limit, with the partition row raised by 4 rows).
@@ -82,7 +96,9 @@ Open:
   was not run under the marker rules, and timed out undecided under the old ones;
 * at the top: setup at SS (sign-off and flat timing), hold in mode shift, 6,543 router violations
   and 4 routing loops (the router stopped after seven rounds; 5,433 of the violations lie in the
-  strip between the partition row and the SRAM field, most over `u_port2`'s staging pins), `core_clk`
+  strip between the partition row and the SRAM field, most over `u_port2`'s staging pins; three
+tries on the routed database did not close it, record 021), the drc check's 1,390 markers in 9
+rules at the same places, `core_clk`
   insertion and skew, 11 pins over their slew limits, the 408 shorts that lvs traces, the static IR
   drop and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
@@ -96,14 +112,11 @@ ports by its reading of the RTL, and two change no output by reading the RTL: th
 which rewrites each word before it is read again (these readings are not proved). Two survivors of
 the first draw, on the restart losses at a core reset and on a lost flit of a new job while an
 errored job is open, got phases (`resets` `resetloss`, `sequence` `heldtype`) and are caught now.
-The partition's mutant check caught 28 of 30 mutants (one more proved equivalent) and 18 of 20 in
-control logic, and its coverage check passed (99.39% of lines, 98.66% of branches), on the bench
-before the steps `lost_jobs`, `marker_offsets`, `reset_first_job` and `crc_older_held`. Those steps
-were written for three of its four survivors and for lines that no test reached, and each fails on
-a copy of the RTL with its mutation (record 020). The checks on the final bench were started, and
-all sixteen runs passed in the coverage check's builds, but neither check had given its result when
-this state was landed, so the survivors' removal is shown by those copies only. The
-fourth survivor is the prefetch's `read_ptr[1]` of record 015.
+The partition's mutant check on the final bench catches 29 of 30 mutants (one more proved
+equivalent) and 20 of 20 in control logic, and its coverage check passes (99.40% of lines, 98.88% of
+branches; record 021). The steps `lost_jobs`, `marker_offsets` and `reset_first_job`, written in
+record 020 for three survivors of the bench before them, catch those mutants now. The one survivor
+is the prefetch's `read_ptr[1]` of record 015.
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
 patch and faulted-net routing run in the flow and in CI. Two top settings changed with the
@@ -126,7 +139,8 @@ counterexample as their reason (run table, `runs/runs.rst`).
 | Top hold slack | met | sign-off: met in mode func, -40.44 ps at SS and -51.08 ps at FF in mode shift; flat timing: -3.38 ps at SS and -24.52 ps at FF in mode func, -147.27 ps at SS and -85.46 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 020 |
 | Top output budgets | met | met at every corner of both modes | sign-off slack, record 020 |
 | Top slew, capacitance, fanout | Liberty's limits | 11 pins over at SS (6 at FF), worst `u_port2/stage_data[164]` at 0.433 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 020 |
-| Top router violations | none | 6,543 after the supply patch, 5,433 of them in the strip over the partition row, most over `u_port2`'s staging pins; 4 routing loops, **open** | top final stage, record 020 |
+| Top router violations | none | 6,543 after the supply patch, 5,433 of them in the strip over the partition row, most over `u_port2`'s staging pins; 4 routing loops, **open** | top final stage, records 020 and 021 |
+| Top design rules | none | 1,390 markers in 9 rules (M4.S.2 872, M6.S.2 196, M5.S.2 106, V5.S.1-2-3 106, V6.S.1-2-3 48, V4.S.1-2-3 46, M7.S.2 12, M2.S.6 2, M3.S.6 2) on 1,007 of 5,035 windows, **open** | sign-off drc, record 021 |
 | Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 020 |
 | Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 020 |
 | Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound from `test=skew`; `test=numerics` bounds it at 20) | bench (RTL), record 020 |
@@ -139,14 +153,16 @@ counterexample as their reason (run table, `runs/runs.rst`).
 | Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 194.1 ps per bit and 29.1 ps spread at SS, 90.6 ps and 15.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 020 |
 | Static IR drop | 1% partition, 2% top | partition 0.82% on VDD and 0.85% on VSS (sign-off ir passes); top 11.11% on VDD and 11.54% on VSS, **open** | sign-off ir, record 020 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 020 |
-| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition 99.39% and 98.66% (on the bench before its last four steps) | sign-off coverage check, record 020 |
+| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition 99.40% and 98.88% | sign-off coverage check, record 021 |
 | Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,914), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 020 |
 
 ## Using it
 
 The test command, which CI runs, is `make ci`. It needs the machine's installed tools: the
 sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools
-named in `tools/README.rst`, OpenROAD, Yosys, Verilator and KLayout, and Python 3 with pytest.
+named in `tools/README.rst`, OpenROAD, Yosys, Verilator and KLayout, and Python 3 with pytest. A
+level is signed off only when `signoff run` on its configuration ends with SIGNOFF PASS; items
+that fail and stand in `signoff/pending` end a run with SIGNOFF OPEN.
 
 | Command | What it does |
 |---|---|
