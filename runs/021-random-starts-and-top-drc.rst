@@ -147,8 +147,10 @@ stopped after 50 of its windows, since it would have taken over five hours)::
 Of the 82 elsewhere, 66 lie at x 500 to 535 um and y 210 to 225 um, at the SRAM field's south
 edge just north of the first place, 13 in the strip over ``u_port1`` and ``u_port3``, and 3 beside
 the notch. The markers are therefore the router's violations at the two places that records 017,
-019 and 020 traced, as the GDS holds them; the V6 markers lie among them, and whether any of them
-is a supply via of the grid was not traced. The item stands in the pending list as
+019 and 020 traced, as the GDS holds them; the V6 markers lie among them. Although the check's
+hint names the grid's via arrays, none of the 48 V6 markers lies within 1.8 um of the centre of any
+of the 5,132 supply vias between M6 and M7 in the final DEF (the arrays are 0.544 by 0.288 um), so
+they are signal vias of the router. The item stands in the pending list as
 ``rse_top:drc:*`` with these figures.
 
 Router tries on the routed top
