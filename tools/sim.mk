@@ -17,9 +17,9 @@ SIM_CELL_MODELS := \
 SIM_SOURCES := $(sort $(wildcard rtl/*.v)) tb/fakeram_256x128.v $(SIM_CELL_MODELS) tb/rse_top_tb.sv
 SIM_HEADERS := $(wildcard tb/*.svh)
 
-.PHONY: sim sim-verilator sim-poppy sim-xcheck sim-port-verilator sim-port-poppy
+.PHONY: sim sim-verilator sim-poppy sim-xcheck sim-port-verilator sim-port-poppy sim-random
 
-sim: sim-verilator sim-poppy sim-port-verilator sim-port-poppy
+sim: sim-verilator sim-poppy sim-port-verilator sim-port-poppy sim-random
 
 # Run each test of a Verilator build and print its result and time
 # $(call verilator_runs,BINARY,LOG_FOLDER,RUNS)
@@ -100,6 +100,37 @@ sim-xcheck: $(SIM_BUILD)/files.f
 	  +test=xcheck $(SIM_PERIOD) > $(SIM_BUILD)/poppy/xcheck.log 2>&1; \
 	status=$$?; tail -5 $(SIM_BUILD)/poppy/xcheck.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(SIM_BUILD)/poppy/xcheck.log
+
+# Top bench from random start states
+# Every register and memory of rse_top starts from random values (seeds
+# SIM_RANDOM_SEEDS), as sign-off's gatesim check starts the netlists; the
+# RTL's assertions must hold from there. SIM_RANDOM_FILES names another file
+# list, such as one with a changed copy of a module, to see the check fail.
+SIM_RANDOM_SEEDS ?= 1 2 3
+SIM_RANDOM_FILES ?= $(SIM_BUILD)/files.f
+SIM_RANDOM_BUILD ?= $(SIM_BUILD)/random
+
+.PHONY: sim-random
+sim-random: $(SIM_BUILD)/files.f
+	@mkdir -p $(SIM_RANDOM_BUILD)
+	@failed=""; \
+	for seed in $(SIM_RANDOM_SEEDS); do \
+	  for run in $(SIM_RUNS); do \
+	    log=$(SIM_RANDOM_BUILD)/$$run.seed$$seed.log; \
+	    poppy sim -f $(SIM_RANDOM_FILES) -nospecify --timescale 1ns/1ps --top $(SIM_TOP) --seed $$seed \
+	      --two-state=random:$$seed --two-state-module rse_top \
+	      --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_RANDOM_BUILD)/cache \
+	      +test=$$run $(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q '^ERROR' $$log; then \
+	      echo "random start $$seed, $$run: FAIL (exit $$status; $$(grep -m1 -A1 '^ERROR' $$log | tr -s ' \n' ' '))"; \
+	      failed="$$failed $$run/$$seed"; \
+	    else \
+	      echo "random start $$seed, $$run: BENCH PASS"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Scan shift simulation of each level
 # The netlists default to the routed ones. For a placed level, name
