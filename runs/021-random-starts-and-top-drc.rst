@@ -30,8 +30,10 @@ assertion, that its reset was asserted and then released; the check judges only 
 have done so. Synthesis drops the flags: the partition's synthesized netlist is the same file as
 before the change, byte for byte, and so are both layouts (below).
 
-* The 36 runs from random starts 1 to 3 pass, and the sixteen runs of both benches from zeros pass
-  in the other simulator.
+* The 36 runs from random starts 1 to 3 pass (``make sim-random``, which runs them in the other
+  simulator), and the sixteen runs of both benches from zeros pass there too. With the buffer's RTL
+  of commit 60e2145 in its file list, ``make sim-random`` fails at random start 2 of
+  ``test=workload`` with the assertion at 753 ps.
 * With the reader's pop held at 0 in a copy of ``rse_rx_lane``, the assertion fails at 137.7 ns,
   after reset, on lane 0 of every port (``test=workload``, random start 2), so the check still
   sees an overrun.

@@ -172,7 +172,8 @@ that fail and stand in `signoff/pending` end a run with SIGNOFF OPEN.
 | `make views` | the hand-off views of both levels in `build/views/` |
 | `make reports` | clock trees, flat timing, Gray buses and layout figures across both levels |
 | `make scan-sim` | the scan shift simulation of both levels' routed netlists |
-| `make sim` | every run of both benches (the top's twelve and the partition's four) in both simulators |
+| `make sim` | every run of both benches (the top's twelve and the partition's four) in both simulators, and `make sim-random` |
+| `make sim-random` | the top bench's twelve runs in the four-state simulator from three random start states of `rse_top` (3 minutes) |
 | `make model` | the three Murphi protocol models (outside CI); `make model-counterexample` runs the variants that show each rule's need |
 | `make power-sources` | the supply feed points that sign-off reads for IR drop |
 
