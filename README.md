@@ -27,15 +27,17 @@ lane buffer's overrun assertion, which now judges a buffer only once both of its
 reset, so that sign-off's gatesim check of the top passes from random start states. Synthesis drops
 the flags that the assertion reads, so the netlists, the layouts and their figures are those of
 record 020 (the partition from commit d0ef8dc, the top from commit df0d7af, which adds the top's
-clock tree and floorplan settings below), and the sign-off checks of record 020 that this README
-names were run on that same layout. The error handling of record 020 stands: the receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
+clock tree and floorplan settings below). The sign-off checks of record 020 that this README names
+were run on record 020's build of the same netlists and settings, whose stage figures this build
+repeats exactly; those of record 021 on this build. The error handling of record 020 stands: the receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
 or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
 transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
 the upstream engine dropped, or a receive reset took, end at their check instead of waiting. The
 header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
 phase that fails on the RTL before it and passes after it, and the specification, the interface
 chapter and the protocol chapter state the rules that they leave (record 020). Commits after
-e402f6a change only documents, the router tries in `tools/` and sign-off files. All figures below
+e402f6a change only documents, the random-start bench target (`make sim-random`), the router
+tries in `tools/` and sign-off files. All figures below
 come from that build unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
@@ -46,8 +48,8 @@ lines, 98.88% of branches) and mutants (29 of 30, and 20 of 20 in control logic)
 the partition bench's four runs, on the final bench (record 021), gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
 drc, parasitics, corners, electrical, the 30 slack items (setup +8.1 ps and hold +8.8 ps), power
 (64.35 mW) and IR drop (0.85%). The drc check, which had no result on record 019's layout,
-passes. The checks ran as subsets, since a whole run does not fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) was run and had no result when this
-state was landed after 2.5 hours, and
+passes. The checks ran as subsets, since a whole run does not fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) was run on record 020's build and had no
+result when that state was landed after 2.5 hours, and
 `runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
 
 The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass on the
