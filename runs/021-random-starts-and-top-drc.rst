@@ -3,7 +3,8 @@ Random start states at the top, and the top's drc
 
 All runs of this record were made on one machine of the usual kind (15 processors, 47 GB), from
 an empty build folder. Both levels were built at commit e402f6a; the later commits of this record
-change only documents, the router tries in ``tools/`` and sign-off files.
+change only documents, the random-start bench target (``make sim-random``), the router tries in
+``tools/`` and sign-off files.
 
 Sign-off's gatesim check on the top's synthesized netlist
 ---------------------------------------------------------
@@ -28,7 +29,7 @@ later in any run, and the runs that started from zeros (sign-off's bench check) 
 Commit e402f6a has each side of the buffer record, in two flags that start at 0 and feed only the
 assertion, that its reset was asserted and then released; the check judges only once both sides
 have done so. Synthesis drops the flags: the partition's synthesized netlist is the same file as
-before the change, byte for byte, and so are both layouts (below).
+before the change, byte for byte, and both layouts repeat record 020's stage figures (below).
 
 * The 36 runs from random starts 1 to 3 pass (``make sim-random``, which runs them in the other
   simulator), and the sixteen runs of both benches from zeros pass there too. With the buffer's RTL
@@ -60,10 +61,14 @@ rtl,equiv``)::
     PASS  equiv        5 of 5 items passed, 91 s
     PASS  rtl          6 of 6 items passed, 1129 s
 
-In the rtl check 458 of 124,304 compare points rest on 20,000 random cycles, as its note says. Coverage reads 99.40% of lines and 98.88% of branches. The mutant check catches 29
+In the rtl check 458 of 124,304 compare points rest on 20,000 random cycles, as its note says.
+Coverage reads 99.40% of lines and 98.88% of branches. The mutant check catches 29
 of 30 (one more proved equivalent) and 20 of 20 in control logic; the one survivor is the
-prefetch's ``read_ptr[1]`` stuck at 0 of record 015. The three survivors of record 020 for which
-the steps ``lost_jobs``, ``marker_offsets`` and ``reset_first_job`` were written are caught now.
+prefetch's ``read_ptr[1]`` stuck at 0 of record 015. The draw holds the three other survivors of
+record 020's first check, and the partition bench's run ``restart``, whose steps
+``marker_offsets``, ``reset_first_job`` and ``lost_jobs`` were written for them, catches all three
+(``mutants.csv``: numbers 29, ``!capture`` stuck at 0 in ``capture_pending``; 102,
+``reset_marker_named`` stuck at 1; 104, ``issue`` stuck at 1 in ``lost_issue``).
 
 The layouts
 -----------
