@@ -191,8 +191,10 @@ added these.
        error sends its remaining flits with NaN scales, a flit lost to a corrupted type field
        enters the queue as a lost flit and fails the check of the job that meets it, and after a
        restart the jobs up to the flit that the upstream engine's restart marker names end at
-       their check (P23). A marker that the link hits, and a core and a transmit reset of the
-       upstream engine asserted together, still leave such a job waiting (open).
+       their check (P23). A marker hit by one bit error is corrected (P24), and the record that it
+       names outlives a core and a transmit reset together (P25). A marker hit by two or more bit
+       errors, and a reset of all three domains of the upstream engine together, still leave such
+       a job waiting (open).
      - protocol models; bench runs ``test=sequence``, ``test=ring`` and ``test=resets``, phases
        ``held``, ``ringlock``, ``ringreset``, ``ringend``, ``ringwait`` and ``lostqueue``;
        partition bench runs ``sequence`` and ``restart``
@@ -341,9 +343,10 @@ added these.
        head, fails every later job's check and returns a credit that was never spent, so one bit
        error ends intact jobs and stops the port.
      - high
-     - A flit is kept only as a data flit, a lost flit that passes its CRC with type 1 put back, or
-       a CRC-failed flit with set bits in more than one lane. Every other flit leaves the queue
-       again with no credit and no effect on any job.
+     - A flit with set bits in one lane is kept only as a data flit or a lost flit that passes its
+       CRC with type 1 put back. Every other such flit leaves the queue again with no credit and no
+       effect on any job. A flit with set bits in more than one lane used a credit and is kept
+       (P26), unless it is a restart marker.
      - partition bench runs ``sequence`` (step ``idle_bit_error``) and ``restart`` (step
        ``lane0_slip``); bench run ``test=resets``, phase ``idlebit``, on every port
    * - P23
@@ -362,3 +365,30 @@ added these.
        ``test=resets``, phases ``txdrop`` and ``rxdrop``, and ``test=ring``, phase ``ringdrop``, on
        every port; protocol models (``ring_no_marker``, ``ring_marker_unknown``,
        ``ring_marker_unkept``, ``ring_crc_header``, ``pipeline_no_marker``)
+   * - P24
+     - A restart marker hit by one bit error fails its own CRC and is dropped, so the losses of that
+       restart stay unknown, and a job whose flits the restart took and that is the last on its
+       link waits until a core reset.
+     - high
+     - The receiver corrects one bit error anywhere in a marker from the syndrome of its code; a
+       hit in another lane leaves the code good. Every double error is detected, never corrected
+       to another marker.
+     - partition bench run ``restart``, step ``marker_hit`` (bit 9, a type bit, bit 40, a code
+       bit and a bit in lane 1)
+   * - P25
+     - A core and a transmit reset of the upstream engine asserted together clear its record of
+       the last transmitting flit, so its marker names no flit and the downstream's last job waits
+       until a core reset.
+     - high
+     - The record is cleared only when the core, transmit and receive resets are asserted
+       together, as at power-on. That case is still open for a job that is the last on its link.
+     - partition bench run ``restart``, step ``core_transmit_marker``
+   * - P26
+     - A data flit hit in its type field and in one more bit is removed as not a data flit, with
+       no credit, so each such hit leaks a credit and twelve stop the link.
+     - high
+     - Such a flit, with set bits in more than one lane, is kept as a damaged flit. Its header is
+       not trusted, it is never taken, the job that meets it ends with an error, and it returns
+       its credit when it leaves.
+     - partition bench runs ``sequence``, step ``damaged_credits``, and ``restart``, step
+       ``lane0_slip``

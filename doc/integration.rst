@@ -34,17 +34,18 @@ Resets
 
 Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles with the clock running, and each
 ``pN_rx_rst_n`` and ``pN_tx_rst_n`` for at least 32 cycles of its own clock. The resets can be
-applied in any order and alone. A reset of one domain of one engine needs no reset elsewhere in
-the ring (specification, Link restart). A receive or core reset, or a lost lock, restarts the link to the upstream
+applied in any order, alone or together. A reset of one or two domains of one engine needs no
+reset elsewhere in the ring (specification, Link restart). A receive or core reset, or a lost lock, restarts the link to the upstream
 engine through the ready bit of the credit return. The upstream engine must therefore stop while
 ready is 0, ignore credit toggles then, reload ``C`` = 12 credits when ready rises, and send a
 restart marker that names its last transmitting flit ahead of any other flit. After a
 transmit or core reset the port sends a whole alignment period of zero words, so a downstream
-engine built as the specification's receiver loses its lock and restarts the link. Asserting
-``pN_tx_rst_n`` together with ``core_rst_n`` clears the port's record of its last transmitting
-flit, as at power-on. A downstream job whose flits those resets dropped, and that is the last on
-its link, then waits until its own engine's core reset, so in mid-traffic release one of the two
-resets before asserting the other.
+engine built as the specification's receiver loses its lock and restarts the link. The port keeps
+its record of its last transmitting flit through every reset but one of all three of its domains
+together (``core_rst_n``, ``pN_rx_rst_n`` and ``pN_tx_rst_n``), which clears it as at power-on. A
+downstream job whose flits that reset dropped, and that is the last on its link, then waits until
+its own engine's core reset, so in mid-traffic release one of the three resets before asserting
+the last of them.
 
 Link and credits
 ----------------

@@ -271,7 +271,7 @@ of ``CONTROL[1]`` = 1 returns 0 unless a new event has been counted in between.
    * - 0x3
      - ``CRC_ERRORS``
      - read
-     - CRC-failed and lost flits that leave the receive queue, taken by a job or discarded; a
+     - CRC-failed, lost and damaged flits that leave the receive queue, taken by a job or discarded; a
        flit emptied from the queue by a link restart and a flit that is not a data flit
        (specification, Receive queue and credits) are not counted
    * - 0x4

@@ -171,9 +171,9 @@ restart marker ahead of every later flit. The marker names the last transmitting
 engine issued, whether it was sent or dropped: a flit of a first- or middle-hop job, or a remaining
 flit of an errored middle-hop job. It takes no transmit credit, is not counted in ``FLITS_ISSUED`` or
 ``TX_DROPPED``, and holds a transmit buffer slot while it waits there. A marker that meets a closed
-buffer or a downstream ready of 0 is not sent. The engine keeps the record of that flit through a
-core reset or a transmit reset alone, and clears it only when both are asserted together, as at
-power-on.
+buffer or a downstream ready of 0 is not sent. The engine keeps the record of that flit through
+any reset of one or two of its domains, and clears it only when its core, transmit and receive
+resets are asserted together, as at power-on.
 
 .. list-table:: Restart marker
    :header-rows: 1
@@ -197,13 +197,14 @@ power-on.
 The receiver takes the marker out of its queue without a credit (Receive queue and credits). The
 first marker after its own core reset names a flit of jobs that the port no longer holds, so the
 receiver does not use it, nor a later marker that names the same flit before a flit has entered its
-receive queue. A marker that the link
-hits fails its own CRC and is dropped like a stray flit, and the losses of that restart are then
-shown only by a later flit of a job that lost flits. The same holds after a core and a transmit
-reset of the upstream engine asserted together, whose marker names no flit. The jobs that lost flits
-end with an error (Sequence check and errors), and every other job goes on, however long its
-upstream engine takes to send its flits. A reset of one domain (transmit, receive or core) of one
-engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
+receive queue. The receiver corrects one bit error anywhere in a marker: each single error in
+its bits [111:0] gives its code a syndrome of its own, and an error in another lane leaves the code
+good. A marker hit by two or more bit errors fails its code and is dropped like a stray flit, and
+the losses of that restart are then shown only by a later flit of a job that lost flits. The same
+holds after a reset of every domain of the upstream engine, whose marker names no flit. The jobs
+that lost flits end with an error (Sequence check and errors), and every other job goes on, however long its
+upstream engine takes to send its flits. A reset of one or two domains (transmit, receive or core)
+of one engine in a ring therefore needs no core reset elsewhere, and a ring of four engines finishes its
 steps. Only the jobs that lost flits end with an error, at the engine that saw the loss, and the
 engines downstream of it complete them with NaN in place of the lost flits.
 
@@ -355,14 +356,22 @@ cycle after a flit enters, its CRC is known and the flit is classified by its ow
    * - CRC-failed flit
      - type 1, CRC fails, set bits in more than one lane
      - kept; its header is not trusted (Sequence check and errors)
+   * - damaged flit
+     - type not 1, CRC fails also with type 1 in its place, set bits in more than one lane, not a
+       restart marker
+     - kept; its header is not trusted and it is never taken (Sequence check and errors)
    * - not a data flit
-     - any other flit that is not all zeros
+     - any other flit that is not all zeros, and a restart marker
      - taken out of the queue again with no credit toggle and no effect on any job
 
-A data flit hit only in its type field is a lost flit. A bit error in an idle slot leaves set bits
-in one lane, and so do the words of a slot in which one lane has slipped by a word after an idle
-slot, and neither used a credit. A restart marker is in the last class too, and one that passes its
-own CRC is handed to the issue logic. A flit that meets a full queue is dropped rather than
+A data flit hit only in its type field is a lost flit, and one hit in its type field and elsewhere
+is a damaged flit. A flit with set bits in more than one lane used a credit, so every such flit but
+a marker is kept. A bit error in an idle slot leaves set bits in one lane, and so do the words of a
+slot in which one lane has slipped by a word after an idle slot, and neither used a credit. A
+restart marker has type 2, lies in lane 0 and carries in bits [111:80] the CRC of its first word
+(Link restart). A flit in lane 0 whose code is good or has the syndrome of one bit error, and whose
+type is then 2, is a marker, and so is one with type 2 and a good code whose other lanes hold set
+bits. The marker, with that one error corrected, is handed to the issue logic. A flit that meets a full queue is dropped rather than
 overwrite the head, which the credits prevent.
 
 A credit returns upstream on ``rx_credit[0]``, which toggles once for every flit that leaves the
@@ -463,6 +472,11 @@ A lost flit (Receive queue and credits) fails the check of the job that meets it
 of another index does, and the rules above apply to it by its header. It is never taken, and it
 returns its credit when it leaves the queue.
 
+A damaged flit fails the check of the middle- or last-hop job that meets it, whatever its header
+reads, and is discarded with its credit returned as that job's expected flit. The errored job may
+then still send flits from the next index, unless that was its last. Within the losses of a link
+restart (below) a job ends without reading it, and it stays at the head for the job after them.
+
 The port holds the numbers of the last two jobs that ended with an error and of the last job
 completed from the receive queue. A head flit with a good CRC that names a held errored job is
 discarded with its credit returned, at any hop and in any cycle. One that names the completed job
@@ -478,13 +492,13 @@ below reach its last flit. A lost flit that names a held errored job that may st
 discarded as that job's flit.
 
 A CRC-failed flit keeps its position, because its header cannot be trusted. While a held errored job
-may still send flits, a CRC-failed flit at the head is discarded as that job's next flit, the older
+may still send flits, a CRC-failed or damaged flit at the head is discarded as that job's next flit, the older
 job's first, unless its header names exactly the flit that a job waits for. Otherwise it is taken as
 the expected index of the job that it meets. It issues, uses its staging words and drain credits
 and returns its credit. Both of its incoming scales are replaced by 255, so its outgoing blocks
 carry scale 0xFF and elements 0x7F and its residuals are 0x7FC0. The error so reaches the last
-hop. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the queue, taken or discarded, lost
-flits included.
+hop. ``CRC_ERRORS`` counts every CRC-failed flit that leaves the queue, taken or discarded, lost and
+damaged flits included.
 
 A job that is active at a link restart ends there with an error, in the same way, and may still
 send flits from its next index until the restart marker settles it. The marker names the last flit

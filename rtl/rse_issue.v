@@ -13,6 +13,10 @@ module rse_issue #(
     input  wire                head_valid,
     input  wire [607:0]        head_flit,
     input  wire                head_crc_ok,
+    input  wire                head_lost,
+    input  wire                head_damaged,
+    input  wire                head_trusted,
+    input  wire                head_checked,
     output wire                rx_pop,
     input  wire [3:0]          rxq_count,
     input  wire                rx_path_up,
@@ -137,9 +141,12 @@ module rse_issue #(
     wire [15:0] head_job = head_flit[23:8];
     wire [15:0] head_index = head_flit[39:24];
     wire        head_is_data = (head_type == 4'd1);
-    wire        head_failed = head_valid && (head_crc_ok || !head_is_data);
-    wire        new_match = head_is_data && (head_job == desc_job_id) && (head_index == 16'd0);
-    wire        job_match = head_is_data && (head_job == job_id) && (head_index == job_count);
+    wire        head_failed = head_valid && head_trusted;
+    wire        head_read = head_valid && head_checked;
+    wire        head_names_new = (head_job == desc_job_id);
+    wire        head_names_job = (head_job == job_id);
+    wire        new_match = head_is_data && head_names_new && (head_index == 16'd0);
+    wire        job_match = head_is_data && head_names_job && (head_index == job_count);
     wire        new_first_hop = (desc_hop == 2'd0);
     wire        job_first_hop = (job_hop == 2'd0);
 
@@ -159,12 +166,11 @@ module rse_issue #(
     wire        names_done = done_held && (head_job == done_job);
     wire        expected_new = desc_valid && head_crc_ok && new_match;
     wire        expected_job = job_active && !job_tail && head_crc_ok && job_match;
-    wire        head_trusted = head_crc_ok || !head_is_data;
     wire        crc_expected = (desc_valid && new_match) || (job_active && !job_tail && job_match);
     wire        crc_for_open = |(error_open & error_held) && !crc_expected;
     wire        stale_flit = head_valid && !expected_new && !expected_job &&
                              (head_crc_ok ? (names_error || (names_done && desc_valid)) :
-                              head_is_data ? crc_for_open : names_open_error);
+                              head_lost ? names_open_error : crc_for_open);
     wire        held_clear = head_valid && head_crc_ok && !names_error && !names_done;
     wire        idle_phase = (phase == {IDX_W{1'b0}});
     wire        discard_flit = !cooldown && !lost_error && !capture && stale_flit;
@@ -178,7 +184,9 @@ module rse_issue #(
 
     // Issue rule by hop
     // A CRC-failed flit is taken in place of the expected one, but not after a restart loss,
-    // which already shows that the expected flit is gone.
+    // which already shows that the expected flit is gone. A damaged flit, whose type field is hit
+    // too, is never taken, so the job that meets it ends with an error and discards it as its
+    // own flit. Within the restart losses it stays, like a CRC-failed flit, for the job after them.
     wire        tx_room = (tx_credits != 8'd0) && (tx_slots != 4'd0) && tx_ready_sync;
     wire        new_exact = head_valid && head_crc_ok && new_match;
     wire        job_exact = head_valid && head_crc_ok && job_match;
@@ -187,8 +195,8 @@ module rse_issue #(
     wire        job_flit_ok = (job_exact || crc_take) && (job_hop[1] || tx_room);
     wire        new_go = desc_valid && (new_first_hop ? tx_room : new_flit_ok);
     wire        job_go = job_active && (job_first_hop ? tx_room : job_flit_ok);
-    wire        new_miss = desc_valid && !new_first_hop && !new_exact && ((head_failed && !new_match) || lost_due);
-    wire        job_miss = job_active && !job_first_hop && !job_exact && ((head_failed && !job_match) || lost_due);
+    wire        new_miss = desc_valid && !new_first_hop && !new_exact && ((head_read && !new_match) || lost_due);
+    wire        job_miss = job_active && !job_first_hop && !job_exact && ((head_read && !job_match) || lost_due);
     wire        can_decide = idle_phase && !cooldown && !restart_pending && !capture && !error_word_pending && issue_enable && !stale_flit && !job_tail;
     wire        words_ready = (pf_count >= 5'd4) && (drain_credits >= 5'd4);
     wire        issue = can_decide && words_ready && (starting ? new_go : job_go);
@@ -228,8 +236,12 @@ module rse_issue #(
         end
     endgenerate
 
-    wire        names_behind = (|later_hit) || (!starting && desc_valid && (head_job == desc_job_id));
-    wire        mismatch_drop = mismatch && head_failed && ((head_job == context_job) || ((head_index != 16'd0) && !names_behind));
+    // Compare the head with both jobs and select late, since starting comes from the staging queue
+    wire        names_context = starting ? head_names_new : head_names_job;
+    wire        names_behind = (|later_hit) || (!starting && desc_valid && head_names_new);
+    wire        damaged_own = head_valid && head_damaged && !lost_due;
+    wire        mismatch_drop = mismatch && (damaged_own ||
+                                (head_failed && (names_context || ((head_index != 16'd0) && !names_behind))));
 
     assign rx_pop = (issue && needs_flit) || mismatch_drop || discard_flit;
     assign pf_pop = ((issue || (!idle_phase && !feed_tail)) && word_end) || (mismatch && starting) || discard_word;
@@ -285,7 +297,7 @@ module rse_issue #(
             lost_error <= job_error;
             lost_restart <= restart_event;
         end
-        lost_error_head <= head_failed;
+        lost_error_head <= head_failed || damaged_own;
         lost_restart_error <= restart_error;
         lost_error_anchor <= error_at_anchor;
         lost_anchor_more <= (anchor_index < error_job_end);
@@ -458,11 +470,16 @@ module rse_issue #(
 
     // Hold the numbers of the jobs that have ended
     // An errored job may still send flits from its next index on, unless its last one has been
-    // seen, it ended on a flit of a later job, or the restart losses reached its end. An error
+    // seen, it ended on a flit of a later job, or the restart losses reached its end. A damaged
+    // flit that ends a job is taken as that job's expected flit. An error
     // decided by the restart losses counts as open until the bookkeeping settles it a cycle later.
-    wire        error_head_own = head_failed && (head_job == context_job);
-    wire        error_open_new = restart_error || !head_failed || (error_head_own && (head_index < error_job_end));
-    wire [15:0] error_next_new = error_head_own ? head_index + 16'd1 : error_index;
+    wire        error_head_own = head_failed && names_context;
+    wire        error_damaged = damaged_own && !restart_error;
+    wire [15:0] context_next = starting ? 16'd1 : job_count_next;
+    wire        error_open_new = restart_error || (error_damaged ? !last_flit :
+                                                   (!head_failed || (error_head_own && (head_index < error_job_end))));
+    wire [15:0] error_next_new = error_damaged ? context_next :
+                                 error_head_own ? head_index + 16'd1 : error_index;
     wire        lost_settles = lost_error && !lost_error_head && !lost_restart_error;
 
     // Move a held job's next index past a discarded flit
@@ -534,8 +551,8 @@ module rse_issue #(
     end
 
     // Record the last transmitting flit for the restart marker
-    // The record outlives a core reset or a transmit reset alone, because the marker that
-    // follows the reset must name the flits that the reset dropped.
+    // The record outlives any reset but one of every domain, because the marker that follows
+    // the reset must name the flits that the reset dropped.
     reg [15:0] sent_job;
     reg [15:0] sent_index;
     reg        sent_named;

@@ -132,8 +132,8 @@ module rse_port #(
         .q    (tx_side_rst_n)
     );
 
-    // Clear the transmit record only when core and transmit resets meet
-    // Either reset alone drops flits that the next restart marker must name.
+    // Clear the transmit record only when every domain is in reset, as at power-on
+    // Any other reset drops flits that the next restart marker must name.
     wire tx_core_rst_n;
     reg  record_rst_n;
 
@@ -145,7 +145,7 @@ module rse_port #(
     );
 
     always @(posedge core_ck) begin
-        record_rst_n <= core_rst_q_n || tx_core_rst_n;
+        record_rst_n <= core_rst_q_n || tx_core_rst_n || rx_core_rst_n;
     end
 
     // Receive path in the core domain clears with either reset
@@ -221,6 +221,10 @@ module rse_port #(
     wire         head_valid;
     wire [607:0] head_flit;
     wire         head_crc_ok;
+    wire         head_lost;
+    wire         head_damaged;
+    wire         head_trusted;
+    wire         head_checked;
     wire         rx_pop;
     wire [3:0]   rxq_count;
     wire         rx_ready;
@@ -235,6 +239,10 @@ module rse_port #(
         .head_valid (head_valid),
         .head_flit  (head_flit),
         .head_crc_ok(head_crc_ok),
+        .head_lost  (head_lost),
+        .head_damaged(head_damaged),
+        .head_trusted(head_trusted),
+        .head_checked(head_checked),
         .pop        (rx_pop),
         .count      (rxq_count),
         .flush      (rx_lock_lost),
@@ -364,6 +372,10 @@ module rse_port #(
         .head_valid      (head_valid),
         .head_flit       (head_flit),
         .head_crc_ok     (head_crc_ok),
+        .head_lost       (head_lost),
+        .head_damaged    (head_damaged),
+        .head_trusted    (head_trusted),
+        .head_checked    (head_checked),
         .rx_pop          (rx_pop),
         .rxq_count       (rxq_count),
         .rx_path_up      (rx_path_rst_n),

@@ -14,6 +14,10 @@ module rse_rx_queue #(
     output wire         head_valid,
     output wire [607:0] head_flit,
     output wire         head_crc_ok,
+    output wire         head_lost,
+    output wire         head_damaged,
+    output wire         head_trusted,
+    output wire         head_checked,
     input  wire         pop,
     output wire [3:0]   count,
 
@@ -39,6 +43,10 @@ module rse_rx_queue #(
     reg  [3:0]  check_index;
     reg  [32*SLICES-1:0] crc_partial;
     reg  [C-1:0]   crc_ok_bits;
+    reg  [C-1:0]   lost_bits;
+    reg  [C-1:0]   damaged_bits;
+    reg  [C-1:0]   trusted_bits;
+    reg  [C-1:0]   checked_bits;
 
     wire [32*SLICES-1:0] slice_crc;
     wire [32*WORD0_SLICES-1:0] word0_slice_crc;
@@ -48,6 +56,10 @@ module rse_rx_queue #(
     wire [31:0] crc_residue;
     reg  [PAYLOAD_BITS-1:0] head_mux;
     reg                     head_ok_mux;
+    reg                     head_lost_mux;
+    reg                     head_damaged_mux;
+    reg                     head_trusted_mux;
+    reg                     head_checked_mux;
     reg  [31:0]             residue_sum;
     integer                 select_index;
 
@@ -142,7 +154,7 @@ module rse_rx_queue #(
     // Note what the classification needs at the entry
     reg  [3:0]  entry_type;
     reg  [3:0]  entry_lanes;
-    reg         entry_code_ok;
+    reg  [31:0] entry_code_diff;
     reg  [15:0] entry_job;
     reg  [15:0] entry_index;
     reg         entry_named;
@@ -151,7 +163,7 @@ module rse_rx_queue #(
         if (push) begin
             entry_type <= flit_data[3:0];
             entry_lanes <= {|flit_data[639:480], |flit_data[479:320], |flit_data[319:160], |flit_data[159:0]};
-            entry_code_ok <= (flit_data[111:80] == (word0_crc[31:0] ^ word0_crc[63:32]));
+            entry_code_diff <= flit_data[111:80] ^ word0_crc[31:0] ^ word0_crc[63:32];
             entry_job <= flit_data[23:8];
             entry_index <= flit_data[39:24];
             entry_named <= flit_data[40];
@@ -160,9 +172,11 @@ module rse_rx_queue #(
 
     // Classify the flit by its own bits
     // A data flit hit only in its type field passes its CRC with type 1 put back, and its header
-    // can be trusted. A flit whose bits all lie in one lane and whose CRC fails is an idle slot
-    // hit on the link, or a lane slip, and used no credit. A restart marker lies in lane 0 and
-    // carries the CRC of its first word in place of elements.
+    // can be trusted. Any other flit with set bits in more than one lane is a data flit that used
+    // a credit, and one that fails its CRC keeps its place with its header untrusted. A flit whose
+    // bits all lie in one lane and whose CRC fails is an idle slot hit on the link, or a lane slip,
+    // and used no credit. A restart marker lies in lane 0 and carries the CRC of its first word in
+    // place of elements.
     wire [31:0] type_crc;
 
     rse_crc32 #(
@@ -179,9 +193,40 @@ module rse_rx_queue #(
     wire type_good = ~|(crc_residue ^ type_crc);
     wire entry_data_type = (entry_type == 4'd1);
     wire one_lane = ~|(entry_lanes & (entry_lanes - 4'd1));
-    wire entry_keep = entry_data_type ? (crc_good || !one_lane) : type_good;
-    wire entry_marker = (entry_type == 4'd2) && (entry_lanes == 4'b0001) && entry_code_ok;
+    wire code_good = ~|entry_code_diff;
+    wire marker_spill = (entry_type == 4'd2) && entry_lanes[0] && code_good;
+    wire entry_keep = (entry_data_type ? crc_good : type_good) || (!one_lane && !marker_spill);
     wire remove = check_pending && !entry_keep;
+
+    // Correct one bit error in a restart marker
+    // The marker is the only record of the flits lost at a restart, so a single hit in its first
+    // word or its code is mended from the code's syndrome. A hit in another lane leaves the code
+    // good. Every bit of the first word has its own syndrome, and none has a single set bit.
+    wire [79:0] marker_flip;
+
+    genvar position;
+    generate
+        for (position = 0; position < 80; position = position + 1) begin : g_syndrome
+            wire [31:0] syndrome;
+
+            rse_crc32 #(
+                .DATA_BITS(PAYLOAD_BITS),
+                .FIRST_BIT(position),
+                .LAST_BIT (position),
+                .WITH_INIT(0)
+            ) u_crc (
+                .data({PAYLOAD_BITS{1'b1}}),
+                .crc (syndrome)
+            );
+
+            assign marker_flip[position] = (entry_code_diff == syndrome);
+        end
+    endgenerate
+
+    wire        code_single = !code_good && ~|(entry_code_diff & (entry_code_diff - 32'd1));
+    wire        marker_single = (|marker_flip || code_single) && (entry_lanes == 4'b0001);
+    wire [3:0]  marker_type = entry_type ^ marker_flip[3:0];
+    wire        entry_marker = entry_lanes[0] && (marker_type == 4'd2) && (code_good || marker_single);
 
     // Record the check result one cycle after the entry
     always @(posedge clk) begin
@@ -197,6 +242,10 @@ module rse_rx_queue #(
     always @(posedge clk) begin
         if (check_pending) begin
             crc_ok_bits[check_index] <= crc_good && entry_data_type;
+            lost_bits[check_index] <= type_good && !entry_data_type;
+            damaged_bits[check_index] <= !type_good && !entry_data_type;
+            trusted_bits[check_index] <= entry_data_type ? crc_good : type_good;
+            checked_bits[check_index] <= !entry_data_type || crc_good;
         end
     end
 
@@ -251,9 +300,17 @@ module rse_rx_queue #(
     always @* begin
         head_mux = {PAYLOAD_BITS{1'b0}};
         head_ok_mux = 1'b0;
+        head_lost_mux = 1'b0;
+        head_damaged_mux = 1'b0;
+        head_trusted_mux = 1'b0;
+        head_checked_mux = 1'b0;
         for (select_index = 0; select_index < C; select_index = select_index + 1) begin
             head_mux = head_mux | ({PAYLOAD_BITS{read_select[select_index]}} & storage[select_index*PAYLOAD_BITS +: PAYLOAD_BITS]);
             head_ok_mux = head_ok_mux | (read_select[select_index] & crc_ok_bits[select_index]);
+            head_lost_mux = head_lost_mux | (read_select[select_index] & lost_bits[select_index]);
+            head_damaged_mux = head_damaged_mux | (read_select[select_index] & damaged_bits[select_index]);
+            head_trusted_mux = head_trusted_mux | (read_select[select_index] & trusted_bits[select_index]);
+            head_checked_mux = head_checked_mux | (read_select[select_index] & checked_bits[select_index]);
         end
     end
 
@@ -261,6 +318,10 @@ module rse_rx_queue #(
     assign head_valid = checked != 4'd0;
     assign head_flit = head_mux;
     assign head_crc_ok = head_ok_mux;
+    assign head_lost = head_lost_mux;
+    assign head_damaged = head_damaged_mux;
+    assign head_trusted = head_trusted_mux;
+    assign head_checked = head_checked_mux;
     assign count = fill;
 
     // Report kept flits and restart markers
@@ -276,9 +337,9 @@ module rse_rx_queue #(
 
     always @(posedge clk) begin
         if (remove && entry_marker) begin
-            marker_job <= entry_job;
-            marker_index <= entry_index;
-            marker_named <= entry_named;
+            marker_job <= entry_job ^ marker_flip[23:8];
+            marker_index <= entry_index ^ marker_flip[39:24];
+            marker_named <= entry_named ^ marker_flip[40];
         end
     end
 

@@ -279,6 +279,9 @@ module rse_port_tb;
   logic [639:0] up_last_marker = '0;
   int up_marker_edge = 0;
 
+  // Bit that the link flips in the next restart marker, or -1; up_last_marker keeps the marker as sent
+  int up_marker_hit = -1;
+
   // Lane 0 one word late, from the slot of data flit up_slip_from until the search after the next
   // alignment slot
   int up_slip_from = -1;
@@ -339,11 +342,16 @@ module rse_port_tb;
           if (up_marker_due) begin
             up_marker_due = 0;
             if (up_ready) begin
-              up_current = restart_marker(up_named, up_last_job, up_last_index);
-              up_last_marker = up_current;
+              up_last_marker = restart_marker(up_named, up_last_job, up_last_index);
+              up_current = up_last_marker;
               up_marker_edge = core_edge;
               up_markers++;
               $display("[%0t] upstream restart marker, job %h flit %0d named %b", $time, up_last_job, up_last_index, up_named);
+              if (up_marker_hit >= 0) begin
+                up_current[up_marker_hit] = ~up_current[up_marker_hit];
+                $display("[%0t] upstream restart marker hit on the link in bit %0d", $time, up_marker_hit);
+                up_marker_hit = -1;
+              end
             end
           end else if (up_ready && up_credits > 0 && up_queue.size() > 0) begin
             entry = up_queue.pop_front();
@@ -446,8 +454,14 @@ module rse_port_tb;
   logic [15:0] down_last_index = '0;
   bit down_marker_due = 0;
   bit down_exact = 0;
+  int down_ready_rises = 0;
   int down_markers = 0;
   logic [639:0] down_last_marker = '0;
+
+  // Forget the record only while every domain of the port is in reset, as at power-on
+  always @(posedge core_clk) begin
+    if (!core_rst_n && !rx_rst_n && !tx_rst_n) down_named = 0;
+  end
 
   // Check the first flit after a rise of ready. It names the last flit received, or a flit that
   // the port dropped after it, and the flit after the marker must then follow the named one.
@@ -594,6 +608,7 @@ module rse_port_tb;
       tx_credit[1] <= 1;
       down_outstanding = 0;
       down_marker_due = 1;
+      down_ready_rises++;
     end else if (tx_credit[1] && !down_withhold && down_credit_due.size() > 0 && down_credit_due[0] <= tx_edge) begin
       void'(down_credit_due.pop_front());
       tx_credit[0] <= ~tx_credit[0];
@@ -960,7 +975,6 @@ module rse_port_tb;
     rx_rst_n = 0;
     tx_rst_n = 0;
     up_named = 0;
-    down_named = 0;
     wait_core(100);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -1996,6 +2010,91 @@ module rse_port_tb;
     expect_register(ADDR_FLITS_ISSUED, issued_before + 64'(2 * HIT_JOBS + 2), "FLITS_ISSUED");
   endtask
 
+  // The same twelve jobs, but flit 1 of each 3-flit job arrives with two bits flipped, one in its
+  // type field (type 3, 5 or 9) and one element bit of block 0. Its CRC fails also with type 1 put
+  // back and its set bits lie in every lane, so it is a damaged data flit whose header is not
+  // trusted. It must stay in the queue, end its job at the check and leave with its credit. First an
+  // idle slot with one bit set in lane 1 must leave no trace, and a job of 3 flits whose flit 1 is
+  // hit in its type field alone must end as it does with a lost flit.
+  task automatic test_damaged_credits();
+    job_t job;
+    job_t jobs[$];
+    logic [639:0] flits[$][$];
+    logic [639:0] job_flits[$];
+    logic [639:0] flit;
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int errors_before;
+    int tags[$];
+    int sent;
+    int element_bit;
+    int pending;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+
+    // Set bit 45 of lane 1 in an idle slot
+    up_idle_error = '0;
+    up_idle_error[160 + 45] = 1'b1;
+    $display("[%0t] sequence: idle slot with bit 45 of lane 1 set", $time);
+    while (up_idle_error != '0) @(posedge rx_clk[0]);
+    wait_core(60);
+    cfg_read_register(ADDR_STATUS, status);
+    if (status[31:24] != 0) fail($sformatf("receive queue holds %0d flits after the idle slot with a bit of lane 1 set", status[31:24]));
+    if (credit_toggles != toggles_before) fail($sformatf("%0d credits returned for the idle slot with a bit of lane 1 set", credit_toggles - toggles_before));
+
+    // Run a job of 3 flits with type 5 on flit 1, then a clean job of 1 flit
+    plan_middle_jobs('{3, 1}, '{1, -1}, jobs, flits);
+    flit = flits[0][1];
+    flit[2] = ~flit[2];
+    up_send(flits[0][0]);
+    up_send(flit);
+    up_send(flits[0][2]);
+    up_send(flits[1][0]);
+    $display("[%0t] sequence: job of 3 flits with type 5 on flit 1, then a clean job of 1 flit", $time);
+    wait_idle(3000, "jobs after the type hit alone");
+    expect_credits_back(toggles_before, 4, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for the type hit alone", error_drains - errors_before));
+    expect_counts(1, 1, jobs_before + 64'd2, issued_before + 64'd2);
+
+    // Queue the flits and expected results of all 25 jobs
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    sent = 0;
+    for (int k = 0; k <= 2 * HIT_JOBS; k++) begin
+      if (k == 2 * HIT_JOBS) job = new_job(HOP_MIDDLE, 2);
+      else job = new_job(HOP_MIDDLE, (k % 2 == 0) ? 3 : 1);
+      job_flits.delete();
+      for (int index = 0; index < job.length; index++) job_flits.push_back(incoming_flit(job, index));
+      expect_job(job, job_flits, (job.length == 3) ? 1 : -1);
+      foreach (job_flits[index]) begin
+        flit = job_flits[index];
+        if (job.length == 3 && index == 1) begin
+          element_bit = 80 + (97 * (k / 2) + 5) % 256;
+          flit[1 + (k / 2) % 3] = 1'b1;
+          flit[element_bit] = ~flit[element_bit];
+        end
+        up_send(flit);
+        sent++;
+      end
+      tags.push_back(cfg_push(1, ADDR_DESCRIPTOR, descriptor(job)));
+    end
+    $display("[%0t] sequence: %0d jobs of 3 flits with a type bit and an element bit flipped on flit 1, each followed by a clean job",
+             $time, HIT_JOBS);
+    wait_idle(8000, "jobs after the damaged flits");
+    wait_taken(tags[$], 100, "last descriptor write");
+    expect_credits_back(toggles_before, sent, "sequence");
+    if (error_drains != errors_before + HIT_JOBS)
+      fail($sformatf("%0d error drain words, expected %0d", error_drains - errors_before, HIT_JOBS));
+    cfg_read_register(ADDR_STATUS, status);
+    pending = int'(status[5:3]);
+    if (status[2] != 1'b0 || pending != 0) fail($sformatf("STATUS shows job active %b and %0d pending once idle", status[2], pending));
+    expect_counts(64'(HIT_JOBS), 64'(HIT_JOBS), jobs_before + 64'(2 * HIT_JOBS + 1), issued_before + 64'(2 * HIT_JOBS + 2));
+  endtask
+
   // ------------------------------------------------------------------
   // restart: a lost lock before the last job's first flit
   // ------------------------------------------------------------------
@@ -2501,11 +2600,12 @@ module rse_port_tb;
   // before A's flits come, which start in the first slot of a period. From A#37 on, lane 0
   // arrives one word late, so A#37 to A#39 each carry the last lane-0 word of the flit before them
   // as their header word. Where that word's type field reads 1, the flit is a CRC-failed data flit
-  // that A takes with both scales 255; otherwise it is not a data flit and is removed with no
-  // credit. The idle slot after A#39 then holds one lane-0 word and is removed too. The next
+  // that A takes with both scales 255; otherwise it is a damaged flit, which ends A at its check.
+  // Every flit after that is discarded as A's next flit, and all three return their credits. The
+  // idle slot after A#39 then holds one lane-0 word and is removed with no credit. The next
   // alignment check fails, lane 0 is put back while the receiver searches, and B, C and D are sent
-  // 1 us after the relock and must complete without an error. A ends with an error at the restart
-  // unless it took all three.
+  // 1 us after the relock and must complete without an error. A ends with an error unless it took
+  // all three.
   localparam int SLIP_LENGTH = 40;
   localparam int SLIP_AT = 37;
 
@@ -2520,7 +2620,7 @@ module rse_port_tb;
     logic [63:0] jobs_before;
     logic [63:0] issued_before;
     logic [63:0] status;
-    int count;
+    int taken_count;
     int error_at;
     int base;
     int periods;
@@ -2528,9 +2628,9 @@ module rse_port_tb;
     int errors_before;
     int ready_edge;
     int pending;
-    count = 0;
-    for (int k = 0; k < 3; k++) if (taken[k]) count++;
-    error_at = (count == 3) ? -1 : SLIP_AT + count;
+    taken_count = 0;
+    while (taken_count < 3 && taken[taken_count]) taken_count++;
+    error_at = (taken_count == 3) ? -1 : SLIP_AT + taken_count;
     start_counts(jobs_before, issued_before);
     toggles_before = credit_toggles;
     errors_before = error_drains;
@@ -2543,7 +2643,7 @@ module rse_port_tb;
       flits[SLIP_AT - 1 + k] = rse_numerics::with_crc(flits[SLIP_AT - 1 + k]);
     end
     foreach (flits[index]) taken_flits.push_back(flits[index]);
-    for (int k = 0; k < count; k++) taken_flits[SLIP_AT + k][600] = ~taken_flits[SLIP_AT + k][600];
+    for (int k = 0; k < taken_count; k++) taken_flits[SLIP_AT + k][600] = ~taken_flits[SLIP_AT + k][600];
     expect_job(first, taken_flits, error_at);
     for (int k = 0; k < 3; k++) begin
       later[k] = new_job(HOP_LAST, 2);
@@ -2579,12 +2679,12 @@ module rse_port_tb;
       for (int index = 0; index < 2; index++) up_send(later_flits[k][index]);
     $display("[%0t] restart: B, C and D of 2 flits sent 1 us after the relock", $time);
     wait_idle(3000, "B, C and D after lane 0 slipped");
-    expect_credits_back(toggles_before, SLIP_AT + count + 6, "restart");
-    if (error_drains != errors_before + ((count == 3) ? 0 : 1))
-      fail($sformatf("%0d error drain words, expected %0d for A", error_drains - errors_before, (count == 3) ? 0 : 1));
+    expect_credits_back(toggles_before, SLIP_LENGTH + 6, "restart");
+    if (error_drains != errors_before + ((taken_count == 3) ? 0 : 1))
+      fail($sformatf("%0d error drain words, expected %0d for A", error_drains - errors_before, (taken_count == 3) ? 0 : 1));
     read_status(pending);
     if (pending != 0) fail($sformatf("STATUS[5:3] reads %0d pending descriptors once idle", pending));
-    expect_counts((count == 3) ? 64'd0 : 64'd1, 64'(count), jobs_before + 64'd4, issued_before + 64'(SLIP_AT + count + 6));
+    expect_counts((taken_count == 3) ? 64'd0 : 64'd1, 64'd3, jobs_before + 64'd4, issued_before + 64'(SLIP_AT + taken_count + 6));
   endtask
 
   task automatic test_lane0_slip();
@@ -2594,15 +2694,20 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // restart: a core reset of the port alone
+  // restart: a core reset of the port, alone or with its transmit reset
   // ------------------------------------------------------------------
-  // Core reset of the port alone, at its minimum length of 64 cycles. The bench forgets the
+  // Core reset of the port at its minimum length of 64 cycles, and with_transmit asserts the
+  // transmit reset in the same cycle for its minimum of 32 tx_clk cycles, which ends a few
+  // tx_clk cycles after the core reset. The receive reset stays high. The bench forgets the
   // staging words, drain credits and expected results that the reset voids, then grants the
   // drain pool and enables issue again.
-  task automatic reset_core_alone();
+  task automatic reset_core(input bit with_transmit);
+    int transmit_start;
     if (cfg_queue.size() != 0 || read_queue.size() != 0) fail("register accesses outstanding at the core reset");
     @(negedge core_clk);
     core_rst_n = 0;
+    if (with_transmit) tx_rst_n = 0;
+    transmit_start = tx_edge;
     down_restart = 1;
     stage_open = 0;
     wait_core(64);
@@ -2614,32 +2719,44 @@ module rse_port_tb;
     @(negedge core_clk);
     core_rst_n = 1;
     stage_open = 1;
+    if (with_transmit) begin
+      while (tx_edge < transmit_start + 32) @(posedge tx_clk);
+      @(negedge tx_clk);
+      tx_rst_n = 1;
+      $display("[%0t] restart: transmit reset released %0d tx_clk cycles after it was asserted", $time, tx_edge - transmit_start);
+    end
     wait_core(4);
     for (int k = 0; k < DRAIN_POOL; k++) drain_grant_due.push_back(core_edge + k);
     cfg_write_register(ADDR_CONTROL, 128'h1);
   endtask
 
   // First-hop job F of 16 flits, with the downstream holding back its credits, so the port issues
-  // exactly F#0 to F#11 on its 12 credits. Once 8 have arrived, a core reset drops the others in
-  // the port's pipeline and transmit buffer. The port's transmitter restarts its link, the
-  // downstream receiver loses its lock and drops ready, and after the relock the port's marker
-  // must name F#11 from the record that a core reset alone keeps. The marker takes no credit and
-  // no counter, and middle-hop job K of 2 flits then runs clean.
-  task automatic test_core_reset_marker();
+  // exactly F#0 to F#11 on its 12 credits. Once 8 have arrived, a core reset, alone or with the
+  // transmit reset, drops the others in the port's pipeline and transmit buffer. The port's
+  // transmitter restarts its link, the downstream receiver loses its lock and drops ready, and
+  // after the relock the port's marker must name F#11 from the record, which only a reset of every
+  // domain clears. The marker takes no credit and no counter, and middle-hop job K of 2 flits then
+  // runs clean.
+  task automatic test_core_reset_marker(input bit with_transmit);
     job_t job;
     job_t jobs[$];
     logic [639:0] flits[$][$];
     logic [63:0] jobs_before;
     logic [63:0] issued_before;
     logic [63:0] status;
+    logic [63:0] dropped;
+    string what;
     int received_before;
     int markers_before;
+    int rises_before;
     int waited;
+    what = with_transmit ? "core and transmit reset" : "core reset";
     start_counts(jobs_before, issued_before);
     cfg_read_register(ADDR_STATUS, status);
     if (status[15:8] != CREDITS) fail($sformatf("port holds %0d transmit credits before F, expected %0d", status[15:8], CREDITS));
     received_before = down_received;
     markers_before = down_markers;
+    rises_before = down_ready_rises;
 
     // Start F with the credits held back
     down_withhold = 1;
@@ -2656,21 +2773,24 @@ module rse_port_tb;
     if (down_received < received_before + 8) fail($sformatf("%0d flits of F received, expected 8", down_received - received_before));
 
     // Reset the core, and let the downstream relock
-    $display("[%0t] restart: core reset of the port alone with 8 flits of F received", $time);
-    reset_core_alone();
+    if (with_transmit) $display("[%0t] restart: core and transmit resets of the port together with 8 flits of F received", $time);
+    else $display("[%0t] restart: core reset of the port alone with 8 flits of F received", $time);
+    reset_core(with_transmit);
     down_withhold = 0;
     waited = 0;
     while (down_markers == markers_before && waited < 3000) begin
       @(posedge core_clk);
       waited++;
     end
+    if (down_ready_rises != rises_before + 1)
+      fail($sformatf("downstream ready rose %0d times after the %s, expected once", down_ready_rises - rises_before, what));
     if (down_markers == markers_before) begin
-      fail("port sent no restart marker within 3000 cycles of its core reset");
+      fail($sformatf("port sent no restart marker within 3000 cycles of its %s", what));
     end else if (!down_last_marker[40] || down_last_marker[23:8] != job.id || down_last_marker[39:24] != 16'd11) begin
-      fail($sformatf("restart marker after the core reset names job %h flit %0d (named %b), expected F#11 (job %h)",
+      fail($sformatf("restart marker after the %s names job %h flit %0d (named %b), expected F#11 (job %h)", what,
                      down_last_marker[23:8], down_last_marker[39:24], down_last_marker[40], job.id));
     end else begin
-      $display("[%0t] restart: marker after the core reset names F#11, with %0d flits of F received", $time,
+      $display("[%0t] restart: marker after the %s names F#11, with %0d flits of F received", $time, what,
                down_received - received_before);
     end
     exp_tx.delete();
@@ -2679,14 +2799,22 @@ module rse_port_tb;
     cfg_read_register(ADDR_STATUS, status);
     $display("[%0t] restart: %0d transmit credits and %0d free transmit slots after the marker", $time, status[15:8], status[23:16]);
     if (status[15:8] != CREDITS) fail($sformatf("port holds %0d transmit credits after the marker, expected %0d", status[15:8], CREDITS));
-    expect_register(ADDR_TX_DROPPED, 64'd0, "TX_DROPPED");
+
+    // Report TX_DROPPED only after both resets, because the core reset clears it while the
+    // transmit reset flushes the buffer, and the marker naming F#11 already shows the drop
+    if (with_transmit) begin
+      cfg_read_register(ADDR_TX_DROPPED, dropped);
+      $display("[%0t]   TX_DROPPED = %0d", $time, dropped);
+    end else begin
+      expect_register(ADDR_TX_DROPPED, 64'd0, "TX_DROPPED");
+    end
     expect_counts(0, 0, 0, 0);
 
     // Run K
     plan_middle_jobs('{2}, '{-1}, jobs, flits);
     foreach (flits[0][index]) up_send(flits[0][index]);
-    $display("[%0t] restart: K of 2 flits after the core reset", $time);
-    wait_idle(2000, "K after the core reset");
+    $display("[%0t] restart: K of 2 flits after the %s", $time, what);
+    wait_idle(2000, $sformatf("K after the %s", what));
     expect_counts(0, 0, 1, 2);
   endtask
 
@@ -2868,6 +2996,57 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // restart: a restart marker hit by one bit error
+  // ------------------------------------------------------------------
+  // After a reset of every domain, middle-hop job 1 of 2 flits, the last on the link, is described
+  // and staged. The upstream issues J#0 and J#1 and drops both at its transmit reset, and its marker
+  // naming J#1 reaches the port with one bit flipped. The receiver corrects one bit error anywhere in
+  // a marker, so J must end with an error as it does after an intact marker.
+  task automatic marker_hit_round(input int flit_bit, input string where);
+    job_t job;
+    logic [639:0] flits[$];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    logic [63:0] status;
+    int toggles_before;
+    int errors_before;
+    int ready_edge;
+    reset_all();
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    job = new_job(HOP_MIDDLE, 2);
+    job.id = 16'h0001;
+    for (int index = 0; index < 2; index++) flits.push_back(incoming_flit(job, index));
+    expect_job(job, flits, 0);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    wait_staged("J");
+
+    // Lose J#0 and J#1, and flip one bit of the marker that names J#1
+    up_marker_hit = flit_bit;
+    $display("[%0t] restart: marker naming J#1 to arrive with %s flipped", $time, where);
+    drop_at_transmit_reset(flits, "J#0 and J#1", ready_edge);
+    wait_error_drains(errors_before + 1, ready_edge, $sformatf("J after a marker with %s flipped", where));
+    wait_idle(2000, $sformatf("J after a marker with %s flipped", where));
+    expect_credits_back(toggles_before, 0, "restart");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for J", error_drains - errors_before));
+    cfg_read_register(ADDR_STATUS, status);
+    if (status[2] != 1'b0 || status[5:3] != 0)
+      fail($sformatf("STATUS shows job active %b and %0d pending after a marker with %s flipped", status[2], status[5:3], where));
+    expect_counts(1, 0, jobs_before + 64'd1, issued_before);
+  endtask
+
+  // Bit 1 of the job number, which reads as job 3, a type bit, the named bit, a bit of the code
+  // and a bit of lane 1
+  task automatic test_marker_hit();
+    int bits[5];
+    string names[5];
+    bits = '{9, 1, 40, 80 + 13, 200};
+    names = '{"bit 9 (job 3)", "bit 1 (type 0)", "bit 40 (no flit named)", "bit 93 (code)", "bit 200 (lane 1)"};
+    for (int round = 0; round < 5; round++) marker_hit_round(bits[round], names[round]);
+  endtask
+
+  // ------------------------------------------------------------------
   // Steps of the sequence and restart runs
   // ------------------------------------------------------------------
   // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
@@ -2892,6 +3071,7 @@ module rse_port_tb;
       "crc_names_done": test_crc_names_done();
       "crc_names_other": test_crc_names_other();
       "type_loss_credits": test_type_loss_credits();
+      "damaged_credits": test_damaged_credits();
       "kept_for_third": test_kept_for_third();
       "restart_unstarted": test_restart_unstarted();
       "restart_queued": test_restart_queued();
@@ -2902,10 +3082,12 @@ module rse_port_tb;
       "tx_reset_drop", "rx_reset_drop", "lock_drop":
         test_lost_last_job((name == "tx_reset_drop") ? LOST_TRANSMIT_RESET : (name == "rx_reset_drop") ? LOST_RECEIVE_RESET : LOST_LOCK);
       "lane0_slip": test_lane0_slip();
-      "core_reset_marker": test_core_reset_marker();
+      "core_reset_marker": test_core_reset_marker(0);
+      "core_transmit_marker": test_core_reset_marker(1);
       "lost_jobs": test_lost_jobs();
       "marker_offsets": test_marker_offsets();
       "reset_first_job": test_reset_first_job();
+      "marker_hit": test_marker_hit();
       default: fail($sformatf("unknown step %s", name));
     endcase
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
@@ -2937,10 +3119,11 @@ module rse_port_tb;
       end
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
-                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "kept_for_third",
-                            "idle_bit_error", "crc_job_after_loss", "crc_older_held"};
+                            "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "damaged_credits",
+                            "kept_for_third", "idle_bit_error", "crc_job_after_loss", "crc_older_held"};
       "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle", "tx_reset_drop", "rx_reset_drop", "lock_drop",
-                           "lane0_slip", "core_reset_marker", "lost_jobs", "marker_offsets", "reset_first_job"};
+                           "lane0_slip", "core_reset_marker", "core_transmit_marker", "lost_jobs", "marker_offsets",
+                           "reset_first_job", "marker_hit"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
