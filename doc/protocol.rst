@@ -12,10 +12,11 @@ configurations and the handshake model. You run one of them with ``make model-ri
 ``make model-issue-pipeline``, ``make model-issue-pipeline-drops`` or ``make model-cfg-handshake``. The
 model checker is the Debian package rumur, and its generated C is compiled with ``gcc -O2 -mcx16``. A
 target fails when the checker reports an error, when its summary is missing, or when it runs past five
-minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default). Every run of ``make model`` passes.
+minutes. ``MODEL_THREADS`` sets the checker's threads (4 by default). Every run of ``make model``
+passes.
 
-``make model-counterexample`` runs thirteen variants, each made from a model by a checked edit, and passes
-only when the checker reports the expected error. Output goes to ``build/model/`` unless you set
+``make model-counterexample`` runs seventeen variants, each made from a model by a checked edit, and
+passes only when the checker reports the expected error. Output goes to ``build/model/`` unless you set
 ``MODEL_DIR``.
 
 Message model
@@ -52,8 +53,9 @@ The model holds, per engine:
   the return path to the upstream engine (an ordered channel of credit toggles and ready changes)
 
 Every flit carries its job number, its flit index, the number of engines that have reduced it, a
-poison flag (both scales 0xFF), its CRC result and whether it is a lost flit. A CRC-failed flit keeps
-its true job and index for the checks alone, because the receiver never reads its header. A restart
+poison flag (both scales 0xFF), its CRC result and whether it is a lost or a damaged flit. A
+CRC-failed or damaged flit keeps its true job and index for the checks alone, because the receiver
+never reads its header. A restart
 marker carries the job and index of the flit that it names, or none. Every staging word carries its
 job number, its word index and the first-word flag.
 
@@ -67,11 +69,18 @@ rotation, so this stands for a fault at any engine. The fault is one of these, i
   again, and drops any number of the last entries on the link (``TX_DROPS``), which stand for the
   transmit buffer. The downstream engine then loses its lock before the next flit is sent, which
   stands for the period of zero words. The flits that left the transmit buffer before the reset
-  arrive ahead of the zero words.
+  arrive ahead of the zero words. The engine keeps its record of the last transmitting flit
+  (``RECORD_KEPT``).
 * a data flit that arrives with a failed CRC
 * a data flit whose type field is hit (``LINK_LOSS``), which enters the queue as a lost flit with a
   trusted header
+* a data flit whose type field and another bit are hit (``DAMAGE_FAULT``), which enters the queue as a
+  damaged flit. Its header is not read, it holds its credit, and it is never taken.
 * a bit error in an idle slot (``STRAY_FAULT``), which gives a stray flit that is not a data flit
+
+Apart from that fault, every restart marker into engine 0 may arrive with one bit hit. The receiver
+corrects it, so it acts as an intact marker and adds no state. A marker hit by two or more bit errors is
+not modelled.
 
 Restart losses
 ~~~~~~~~~~~~~~
@@ -92,15 +101,23 @@ m, as follows (decision 10):
   index. If M is the newer of the two, the older one sends no more.
 * If M is the job that was active at the restart and whose error still waits for a drain credit, no
   held errored job sends more, and M may still send from index m + 1 on once its error is taken.
-* If M is the job that last completed from the queue, no held errored job sends more.
+* If M is the job that last completed from the queue, no held errored job sends more, and neither
+  does a job whose restart error still waits.
 * If M comes after these, whether its descriptor is pending or not written yet, no held errored job
-  sends more, and every middle- or last-hop job up to and including M ends with an error at its check
-  without reading a flit, unless exactly its expected flit with a good CRC is at the head. M may then
-  still send from index m + 1 on. A job that finds its expected flit issues, and the losses are then
-  behind it.
+  sends more, a job whose restart error still waits included, and every middle- or last-hop job up to
+  and including M ends with an error at its check without reading a flit, unless exactly its expected
+  flit with a good CRC is at the head. M may then still send from index m + 1 on. A job that finds its
+  expected flit issues, and the losses are then behind it.
 
 A marker that names none is ignored, and the model reports a marker that names a job that the engine
-has already passed in any other way, which no run has reached.
+has already passed in any other way, which no run has reached. A job within these losses does not
+read a damaged flit at the head, which stays there for the first job after the losses.
+
+The RTL holds the job whose restart error still waits as an errored job from the restart on, so a
+marker that stops the held jobs stops that job too, and both models now do the same. Before, a job
+whose error waited for a drain credit when the marker came could still send flits after a marker
+that named a later job, and the pipeline model's drops run reached a deadlock that way, which the RTL
+cannot reach, because it takes the restart error long before the marker comes.
 
 Sizes
 ~~~~~
@@ -161,15 +178,16 @@ word of a job may follow its last word.
 
 Errors: no job ends with an error at an engine that lost none of its flits. A flit is lost to an engine
 when a restart takes it from the queue or the link, when a transmit reset drops it, when the restart
-cuts the job while it is active, when its type field is hit, or when a CRC-failed flit is discarded or
-taken in another flit's place. A stray flit costs no job anything. A drain word that carries poison
-must belong to a job that an engine ended with an error or that took a CRC-failed flit. A discarded
-flit whose CRC passed must belong to a job that the engine has already ended.
+cuts the job while it is active, when its type field is hit (a lost or damaged flit), or when a
+CRC-failed flit is discarded or taken in another flit's place. A stray flit costs no job anything. A
+drain word that carries poison must belong to a job that an engine ended with an error or that took a
+CRC-failed flit. A discarded flit whose CRC passed must belong to a job that the engine has already
+ended.
 
 Credits: while the link is up, no ready change is in flight and the count does not wait after a
 transmit reset, the transmit credits, the data flits on the link, the flits in the downstream receive
-queue and the credit toggles on the way back add up to exactly C. A lost flit holds its credit until it
-leaves the queue like any other flit, and a marker or a stray flit holds none.
+queue and the credit toggles on the way back add up to exactly C. A lost or damaged flit holds its
+credit until it leaves the queue like any other flit, and a marker or a stray flit holds none.
 
 Deadlock: a state in which no rule can fire is an error unless every engine has finished its three jobs,
 its drain sets are empty, and every link, receive queue and return path is empty. No engine may be left
@@ -181,22 +199,26 @@ Results
 =====================================  ======================================  ==========  ===================
 Run                                    Configuration                           States      Result
 =====================================  ======================================  ==========  ===================
-``make model-ring-messages``           one-flit jobs, one fault                10,144,008  no error, 163 s
-``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     42,287,504  no error, 892 s
+``make model-ring-messages``           one-flit jobs, one fault                10,302,552  no error, 168 s
+``make model-ring-two-flit``           two-flit jobs, a lost lock in a job     41,045,984  no error, 957 s
 ``make model-ring-two-flit-any``       two-flit jobs, a lost lock at any time  not run     not run with the
                                                                                            marker
-``ring_step_c`` (counterexample)       ring step C, no fault                   3,613,900   deadlock, 62 s
-``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     9,785,577   deadlock, 145 s
+``ring_step_c`` (counterexample)       ring step C, no fault                   3,594,952   deadlock, 66 s
+``ring_no_rest`` (counterexample)      a middle hop sends nothing after an     9,788,150   deadlock, 151 s
                                        error
-``ring_no_marker`` (counterexample)    no restart marker                       4,360,515   deadlock, 58 s
-``ring_marker_unknown``                a marker that names a job whose         10,403,068  deadlock, 157 s
+``ring_no_marker`` (counterexample)    no restart marker                       3,227,996   deadlock, 42 s
+``ring_marker_unknown``                a marker that names a job whose         10,524,403  deadlock, 165 s
 (counterexample)                       descriptor is not written is ignored
-``ring_marker_unkept``                 a marker is ignored until a flit has    9,924,771   deadlock, 146 s
+``ring_marker_unkept``                 a marker is ignored until a flit has    9,855,771   deadlock, 156 s
 (counterexample)                       entered the queue
-``ring_stray_kept`` (counterexample)   a stray flit is kept as a lost flit     660         credit count fails,
+``ring_stray_kept`` (counterexample)   a stray flit is kept as a lost flit     445         credit count fails,
                                        with any header                                     under 1 s
-``ring_crc_header`` (counterexample)   a CRC-failed flit is discarded by its   10,245,595  deadlock, 153 s
+``ring_crc_header`` (counterexample)   a CRC-failed flit is discarded by its   8,581,962   deadlock, 132 s
                                        header, read as any job and index
+``ring_marker_hit`` (counterexample)   a marker hit by one bit error is        10,416,622  deadlock, 166 s
+                                       dropped like a stray flit
+``ring_record_cleared``                a transmit reset clears the record of   10,032,179  deadlock, 167 s
+(counterexample)                       the last transmitting flit
 =====================================  ======================================  ==========  ===================
 
 All runs used four threads (``MODEL_THREADS=4``) on a machine shared with other work, so the times are
@@ -219,22 +241,24 @@ a stray flit was limited to a link with ready up), so the case never arises with
 The ``ring_step_c`` trace ends with every engine at its middle hop, its transmit credits at 0 and its
 downstream receive queue full (two flits), so no engine can issue and no credit can return.
 
-The ``ring_no_rest`` and ``ring_marker_unkept`` traces start alike. Engine 0 issues the flits of its
-first-hop job 0 and its middle-hop job 2, and its transmit reset drops both with the marker in front of
-them. Engine 1 loses its lock, and the marker of the next rise names job 2's flit. In the
-``ring_no_rest`` trace the marker losses end engine 1's middle-hop job 0 and its last-hop job 2 with an
-error. Job 0 sends nothing more, and engine 2 waits for ever on it. In the ``ring_marker_unkept`` trace
-no flit has reached engine 1 before the reset, so it ignores the marker and waits for ever on job 0.
+In the ``ring_no_rest`` trace the flit of job 2 reaches engine 0, its middle hop, with its type field
+hit. The lost flit ends job 2 there with an error, engine 0 sends nothing more of it, and engine 1
+waits for ever on job 2 at its last hop.
+
+In the ``ring_marker_unkept`` trace engine 0 loses its lock before any flit has reached it. The flits of
+its middle-hop job 2 and its last-hop job 1 arrive from engine 2 during the restart and are dropped.
+The marker of the next rise names job 1, but no flit has entered engine 0's queue, so engine 0 ignores
+the marker and waits for ever on job 2.
 
 In the ``ring_no_marker`` trace engine 0 resets its transmit side while its first ready rise is still on
 the way, and engine 1 loses its lock at once. Engine 0 then takes that rise and issues the flits of jobs
 0 and 2, which reach engine 1 before its relock and are dropped. Nothing shows the loss, and engine 1
 waits for ever on job 0. A receive reset of engine 1 behaves the same way.
 
-In the ``ring_marker_unknown`` trace engine 0 loses its lock while its queue holds the flit of its
-middle-hop job 2, and the flit of its last-hop job 1 reaches it during the restart and is dropped. The
-marker of the next rise names job 1, whose descriptor engine 0 has not written yet, so the marker is
-ignored and engine 0 waits for ever on job 2.
+In the ``ring_marker_unknown`` trace engine 0 loses its lock after its middle-hop job 2 has completed,
+and the flit of its last-hop job 1 reaches it during the restart and is dropped. The marker of the next
+rise names job 1, whose descriptor engine 0 has not written yet, so the marker is ignored and engine 0
+waits for ever on job 1.
 
 In the ``ring_stray_kept`` trace a stray flit arrives at engine 0 just after its ready has risen, and
 engine 0 keeps it. Its queue then holds an entry that no credit covers, and the credits, the link and
@@ -243,6 +267,16 @@ the queue add up to C + 1.
 In the ``ring_crc_header`` trace the one flit of job 1, the last job on the link into engine 0, fails
 its CRC, and its header as read names job 2, which engine 0 has just completed. Read as trusted, it is
 discarded while job 1's descriptor is pending, and engine 0 waits for ever on job 1.
+
+In the ``ring_marker_hit`` trace engine 0 loses its lock at its last hop, with the descriptor of job 1
+pending, and the flit of job 1 reaches it during the restart and is dropped. The marker of the next rise
+names job 1 but arrives with one bit hit, and the variant drops it. Nothing else shows the loss, and
+engine 0 waits for ever on job 1.
+
+In the ``ring_record_cleared`` trace engine 0 resets its transmit side while the flit of its middle-hop
+job 2 is the last one on its link, and the reset drops it. The variant clears the record with it, so
+the marker that follows engine 1's relock names no flit and is ignored. Engine 1 waits for ever on job
+2 at its last hop.
 
 Decisions
 ---------
@@ -335,11 +369,17 @@ Writing and running the model settled the following rules, which the RTL and the
    At the head it fails the check of the middle- or last-hop job that meets it as a good flit that is
    not the expected one does, and decision 6 applies to it by its header. It returns its credit when it
    leaves the queue, so a bit error in the type field costs the job that it hits and no credit (the
-   ``pipeline_lost_dropped`` run). Every other slot, a restart marker included, is removed again before
-   it reaches the head, returns no credit and affects no job. A bit error in an idle slot therefore
-   costs nothing. If such a stray flit were kept as a lost flit, it would hold a queue entry that no
-   credit covers (the ``ring_stray_kept`` run), and at the head it could fail the check of a job that
-   lost nothing.
+   ``pipeline_lost_dropped`` run). A damaged flit, a data flit hit in its type field and elsewhere with
+   set bits in more than one lane, stays with its header untrusted and is never taken. At the head it
+   is discarded as the next flit of a held errored job that may still send, as a CRC-failed flit is.
+   Otherwise it fails the check of the middle- or last-hop job that meets it and is discarded as that
+   job's expected flit, so the job may still send from the next index. It returns its credit when it
+   leaves the queue. Removed at entry, as it was before this class, it would take one credit for every
+   hit (the ``pipeline_damaged_dropped`` run). Every other slot, a restart marker included, is removed
+   again before it reaches the head, returns no credit and affects no job. A bit error in an idle slot
+   therefore costs nothing. If such a stray flit were kept as a lost flit, it would hold a queue entry
+   that no credit covers (the ``ring_stray_kept`` run), and at the head it could fail the check of a job
+   that lost nothing.
 
 10. A link restart ends the jobs that lost flits to it by the restart marker (`Restart losses`_). The
     marker shows every loss that no later flit shows: the flits that the upstream engine drops at its
@@ -365,20 +405,35 @@ Writing and running the model settled the following rules, which the RTL and the
     Nothing bounds the time an upstream engine may take to send a job's flits, so a job that lost no
     flit never ends with an error because of a restart, however late its flits come.
 
+    A marker hit by one bit error is corrected and acts as an intact marker. If it were dropped like a
+    stray flit, the losses that it shows would stay unseen (the ``ring_marker_hit`` and
+    ``pipeline_marker_hit`` runs).
+
+11. The upstream engine keeps its record of the last transmitting flit through every reset of one or
+    two of its domains, core and transmit together included, and clears it only when its core,
+    transmit and receive resets are asserted together. A transmit reset that cleared the record would
+    send a marker that names no flit after dropping the last flits of a job, and the downstream engine
+    would wait for ever (the ``ring_record_cleared`` run). The models have no core reset, so the record
+    is checked through the transmit reset alone, which drops the same flits on the link.
+
 Open points
 -----------
 
-* A marker hit by a bit error fails its CRC and is removed like a stray flit, so the losses that it
-  would show are not seen until the marker of a later restart. A job that lost only flits that no later
-  flit shows waits until then, or until a core reset. The models send every marker intact.
+* A marker hit by two or more bit errors fails its code and is removed like a stray flit, so the losses
+  that it would show are not seen until the marker of a later restart. A job that lost only flits that
+  no later flit shows waits until then, or until a core reset. The models leave such a marker out. A
+  marker hit twice, once in its type field and once outside lane 0, and an idle slot hit in two lanes,
+  have set bits in more than one lane and a type other than 1 and 2, so the receiver keeps them as
+  damaged flits although they used no credit. Such an entry is the one that the ``ring_stray_kept`` run
+  shows. The models leave these double errors out.
 * The port never uses the first marker after its own core reset, nor, until a flit has entered its
   queue, a later one that names the same flit (decision 10). After a core reset of this port alone, the
   upstream engine's record names a flit issued before the reset, which such a marker names. The message
   model has no core reset alone, so this is argued and not checked.
-* The RTL holds the job that was active at the restart as an errored job from the restart on, while
-  its error drain word may still wait for a drain credit, so the model's case of a marker that names
-  such a job is the RTL's held case. The model needs it only when the next flit after the marker fails
-  its CRC and is the last flit of the last job on the link, which neither model reaches.
+* The RTL holds the job that was active at the restart as an errored job from the restart on, while its
+  error drain word may still wait for a drain credit, so the model's case of a marker that names such a
+  job is the RTL's held case. The model needs it only when the next flit after the marker fails its CRC
+  and is the last flit of the last job on the link, which neither model reaches.
 * Drain credits are reserved against the current drain set. When a set is handed over early at
   ``drain_end`` while the port still holds credits reserved in it, those credits have no slot. The model
   cannot show this because its drain set holds exactly one job. The rule for leftover reservations is
@@ -386,11 +441,11 @@ Open points
 * Left out of the message model: the four staging words and four drain credits of a flit, a core reset
   (its effect on the links is a receive restart and a transmit reset, but the engine's own jobs are
   lost), the transmit buffer slots, the issue pipeline latency, staging latency, lane deskew, framing
-  and alignment errors (a lost lock is the model's restart), the slip of lane 0 that removes a data
-  flit without a credit just before the lock is lost, the marker's CRC, the error counters, the reuse of
-  a job number (every job of a run has its own) and a second fault in a run, such as a CRC failure
-  after a restart. The pipeline model covers the transmit buffer slots, the pipeline latency and a
-  restart with a CRC failure for one port.
+  and alignment errors (a lost lock is the model's restart), the slip of lane 0 just before the lock is
+  lost (a data flit that it hits is kept as a CRC-failed or damaged flit), the marker's code (a marker
+  hit once acts as an intact one), the error counters, the reuse of a job number (every job of a run has
+  its own) and a second fault in a run, such as a CRC failure after a restart. The pipeline model covers
+  the transmit buffer slots, the pipeline latency and a restart with a CRC failure for one port.
 
 Pipeline model
 --------------
@@ -403,7 +458,8 @@ the drain output. Every other rule is the environment, which fires in any order 
 The model holds:
 
 * the receive queue of C entries, each with the flit's job number, flit index, CRC result and whether
-  it is a lost flit (the port never reads the header of a CRC-failed entry, and only the checks do)
+  it is a lost or a damaged flit (the port never reads the header of a CRC-failed or damaged entry,
+  and only the checks do)
 * the prefetch queue of staging words, each with its job number, word index and first-word flag
 * the two pending descriptors (job number and hop), the active descriptor and its issue count
 * the numbers of the last two jobs that ended with an error with, for each, the next index that it may
@@ -419,22 +475,23 @@ The model holds:
 * whether the tx credit count waits after a tx reset, whether it has seen ready low since, and whether
   the downstream engine has still to lose its lock
 
-The environment writes descriptors in job order, returns staging words in order, delivers upstream
-flits against rx credits, grants drain credits, reads the transmit buffer, returns tx credits and resets
-the transmit side once. After the tx reset the downstream engine loses its lock (ready falls and its
-queue is emptied) before the transmit side sends another flit, which stands for the zero alignment
-period. An upstream flit may fail its CRC or enter the queue as a lost flit. Three jobs of two flits run
-in each start state, and the 27 start states give every order of first, middle and last hops. The
+The environment writes descriptors in job order, returns staging words in order, delivers upstream flits
+against rx credits, grants drain credits, reads the transmit buffer, returns tx credits and resets the
+transmit side once. After the tx reset the downstream engine loses its lock (ready falls and its queue
+is emptied) before the transmit side sends another flit, which stands for the zero alignment period. An
+upstream flit may fail its CRC, or enter the queue as a lost or a damaged flit. Three jobs of two flits
+run in each start state, and the 27 start states give every order of first, middle and last hops. The
 upstream stream carries the flits of the middle-hop and last-hop jobs only.
 
 ``make model-issue-pipeline-drops`` runs a copy with ``RESTARTS`` set to 1 and ``TX_RESETS`` set to 0.
-In it the port's link restarts once, in any cycle, as after a transmit reset upstream or a receive
-reset here. The upstream engine drops a run of up to three consecutive flits that this port never
-sees, the queue is emptied with no credits, the upstream credit count is reloaded to C, and an active
-middle- or last-hop job ends with an error. The marker then arrives ahead of every later flit and names
-the last flit that the upstream engine issued. No later flit need follow, the descriptor of the next
-job may be unwritten, and one flit may still fail its CRC or be lost. The port's own tx reset is left
-out of this run to keep it within five minutes, and the main run covers it.
+In it the port's link restarts once, in any cycle, as after a transmit reset upstream or a receive reset
+here. The upstream engine drops a run of up to three consecutive flits that this port never sees, the
+queue is emptied with no credits, the upstream credit count is reloaded to C, and an active middle- or
+last-hop job ends with an error. The marker then arrives ahead of every later flit and names the last
+flit that the upstream engine issued, and it may arrive with one bit hit. No later flit need follow, the
+descriptor of the next job may be unwritten, one flit may still fail its CRC, and one may be lost or
+damaged. The port's own tx reset is left out of this run to keep it within five minutes, and the main
+run covers it.
 
 Sizes
 ~~~~~
@@ -451,7 +508,7 @@ Drain credit pool              2             16
 Pipeline from issue to buffer  3 stages      15 cycles
 Jobs a run                     3             any
 Flits a job                    2             1 to 65535
-Lost flits a run               at most 1     any
+Lost or damaged flits a run    at most 1     any
 CRC failures a run             at most 1     any
 tx resets a run                1 (0 in the   any
                                drops run)
@@ -479,20 +536,20 @@ Ownership and conservation, as invariants in every state:
 * the rx credits held upstream and the receive queue add up to C
 * an idle descriptor, discard number, restart error, marker loss or pipeline stage holds no value
 
-Data, at every issue: the staging word at the head of the prefetch queue carries the active job and
-its issue count, the first-word flag is set exactly on the job's first word, the descriptor activated
-by that word is the one written for its job, and a head flit whose CRC passed carries the same job and
-index. A lost flit is never taken. A CRC-failed flit is taken at the expected index, or discarded as the
-next flit of a held errored job, and when it really belongs elsewhere the jobs concerned are marked as
-damaged. A marker must not name a job that the port has passed in any other way than as a held or
-completed job, nor a flit ahead of one of the same held job already seen.
+Data, at every issue: the staging word at the head of the prefetch queue carries the active job and its
+issue count, the first-word flag is set exactly on the job's first word, the descriptor activated by
+that word is the one written for its job, and a head flit whose CRC passed carries the same job and
+index. A lost or damaged flit is never taken. A CRC-failed flit is taken at the expected index, or
+discarded as the next flit of a held errored job, and when it really belongs elsewhere the jobs
+concerned are marked as damaged. A marker must not name a job that the port has passed in any other way
+than as a held or completed job, nor a flit ahead of one of the same held job already seen.
 
 Order: drain words leave in job order and in index order within a job, a job ends with the drain word
 of its last flit or with one error word, and the transmit buffer sends flits in issue order (with gaps
 for dropped flits). A sequence error, a restart error or a marker loss is allowed only on a damaged
 job. In every accepted end state, each first-hop and middle-hop job that has ended has brought exactly
-its length in flits to the transmit buffer, counting those dropped there. A discarded flit whose CRC passed must belong to a job that has
-ended.
+its length in flits to the transmit buffer, counting those dropped there. A discarded flit whose CRC
+passed must belong to a job that has ended.
 
 Stalls: a flit that reaches the end of the pipeline finds a free transmit slot and a drain credit,
 because both are reserved at issue. Otherwise the model stops with "issued flit stalls".
@@ -509,20 +566,31 @@ Results
 ====================================  ====================================  ==========  ===========================
 Run                                   Configuration                         States      Result
 ====================================  ====================================  ==========  ===========================
-``make model-issue-pipeline``         as above                              13,812,988  no error, 77 s
-``make model-issue-pipeline-drops``   a link restart with drops, no tx      17,792,821  no error, 104 s
+``make model-issue-pipeline``         as above                              15,467,758  no error, 87 s
+``make model-issue-pipeline-drops``   a link restart with drops, no tx      17,648,041  no error, 111 s
                                       reset
-``early_ready`` (counterexample)      ready rises before the flush          45,234      tx credit conservation
+``early_ready`` (counterexample)      ready rises before the flush          64,222      tx credit conservation
                                                                                         fails, under 1 s
-``pipeline_no_rest``                  a middle-hop job that ends with an    6,854,138   too few flits sent, 33 s
+``pipeline_no_rest``                  a middle-hop job that ends with an    8,182,181   too few flits sent, 44 s
 (counterexample)                      error sends nothing more
 ``pipeline_lost_dropped``             a lost flit is dropped at the queue   36          rx credit conservation
 (counterexample)                      input and returns no credit                       fails, under 1 s
-``pipeline_no_marker``                a link restart with drops and no      209,898     deadlock, 1 s
+``pipeline_damaged_dropped``          a damaged flit is dropped at the      37          rx credit conservation
+(counterexample)                      queue input and returns no credit                 fails, under 1 s
+``pipeline_no_marker``                a link restart with drops and no      240,767     deadlock, 1 s
 (counterexample)                      marker
-``no_restore`` (bad input)            dropped flits give back no slot or    49,324      slot conservation fails,
+``pipeline_marker_hit``               a link restart with drops and a       388,844     deadlock, 1 s
+(counterexample)                      marker hit once, dropped
+``no_restore`` (bad input)            dropped flits give back no slot or    83,955      slot conservation fails,
                                       credit                                            ``make`` exits 2
 ====================================  ====================================  ==========  ===========================
+
+A damaged flit is not read within the losses of a restart (``DAMAGED_READ_IN_LOSSES`` false). Read
+there, as the first form of the RTL did, it made the drops run fail with a deadlock of 20 rules: the
+marker names flit 1, the last flit of last-hop job 0, whose flits the restart took. Flit 0 of last-hop
+job 1 then arrives damaged and flit 1 of job 1 with a failed CRC. Job 0 meets the damaged flit at its
+check, ends with an error and discards it as its own flit 0, so it may still send flit 1. The CRC-failed
+flit is then discarded as that flit 1, and job 1 waits for ever for its flit 0.
 
 All runs used four threads. You run the bad input with
 ``make model-issue-pipeline PIPELINE_MODEL=build/model/variants/no_restore.m``, which makes the copy
@@ -540,16 +608,18 @@ the transmit buffer. The flit then counts against C on top of the reloaded credi
 upstream half of the reset fault that the message model found, and it is why the downstream reset must
 outlast the flush.
 
-The ``pipeline_no_rest`` trace (34 rules) runs middle-hop jobs 0 and 2 around a first-hop job. Flit 0
-of job 2 arrives as a lost flit and fails its check, and the job ends with an error having brought none
-of its two flits to the transmit buffer.
+The ``pipeline_no_rest`` trace (33 rules) runs middle-hop job 1 between two first-hop jobs. Flit 0 of
+job 1 arrives as a lost flit and fails its check, and the job ends with an error having brought none of
+its two flits to the transmit buffer.
 
 In the ``pipeline_lost_dropped`` trace (one rule) the lost flit takes its rx credit and never enters the
-queue, so the credit is gone at once.
+queue, so the credit is gone at once. The ``pipeline_damaged_dropped`` trace (one rule) does the same
+with a damaged flit.
 
 In the ``pipeline_no_marker`` trace (nine rules) the link restarts while the upstream engine drops
 both flits of middle-hop job 0, the only job on the link. Nothing shows the loss, so job 0 waits for
-ever and the two first-hop jobs behind it never start.
+ever and the two first-hop jobs behind it never start. The ``pipeline_marker_hit`` trace (nine rules)
+is the same, with the marker sent and hit by one bit error, and dropped.
 
 Decisions
 ~~~~~~~~~
@@ -576,6 +646,8 @@ These rules were settled for the issue logic, in addition to those of the messag
    discarding.
 5. A lost flit at the head fails the check of the middle- or last-hop job that meets it, in the same
    cycle as a mismatching good flit would, and is discarded or kept by its header. It is never taken.
+   A damaged flit fails the check in the same cycle and is always discarded, as the job's expected
+   flit.
 6. The error drain word takes one drain credit and goes through the same fixed pipeline as the drain
    words of the job's issued flits, so the drain output stays in order. A sequence error waits for that
    credit as an issue would.
@@ -585,7 +657,8 @@ These rules were settled for the issue logic, in addition to those of the messag
    same cycle. No flit issues in that cycle.
 9. A job whose flits never arrive ends with an error when a later flit (another job's, or a lost
    flit) reaches the head, or by the losses that a restart marker shows. A job within those losses ends
-   at its check, in the cycle in which it would check the head flit, without reading a flit. That error
+   at its check, in the cycle in which it would check the head flit, without reading a flit unless a
+   damaged flit is at the head (`Open points`_). That error
    and the error of the job that was active at the restart go through the same path as a sequence
    error, with no flit to discard. The marker takes effect when it is classified, and it never waits at
    the head, because the queue is empty after the restart and the marker comes ahead of every later
@@ -605,8 +678,9 @@ issue enable bit, configuration reads, the header FIFO, the four groups of a fli
 pipeline depth. Ready, credit toggles and the transmit read pointer act at once, without their
 synchronizers (the message model keeps their order). Staging requests and their latency, the
 requested-word limit of the prefetch queue, alignment words, the counters, the data values, seeds and
-user header are not modelled. Every job has two flits, and a run has at most one lost flit, one CRC
-failure, and one tx reset or, in the drops run, one link restart.
+user header are not modelled, and neither are the port's own record of its last transmitting flit and
+its marker. Every job has two flits, and a run has at most one lost or damaged flit, one CRC failure,
+and one tx reset or, in the drops run, one link restart.
 
 Handshake model
 ---------------
@@ -669,119 +743,143 @@ Testbench cases
 
 Each counterexample gives a testbench case.
 
-=======================  =========================================  ==========================================
-Case                     Stimulus                                   Expected outcome
-=======================  =========================================  ==========================================
-``ring_step_limit``      Loop the four ports into a ring. Give      The ring completes every job with no
-                         every port a first-hop job of 11 flits,    error. Run again with 12-flit first-hop
-                         then a middle-hop job and a last-hop job,  jobs: after 2,000 core cycles every port
-                         each of 11 flits, in ring order.           shows 0 tx credits and 12 flits in its
-                                                                    receive queue (STATUS), and no middle-hop
-                                                                    drain word has left.
-``rx_reset_flush``       On a middle-hop port with a full           No receive queue holds more than 12
-                         transmit buffer upstream, assert           flits, the upstream STATUS never shows
-                         ``rx_rst_n`` for the minimum length,       more than 12 tx credits, and the job on
-                         release it, then run a further job.        the reset port ends with drain_error.
-``link_start``           After core reset, hold ``tx_credit[1]``    No flit issues while ready is low.
-                         low for 100 cycles with issue enabled      STATUS shows 12 tx credits after the
-                         and a first-hop job pending, then raise    rise, and the job completes.
-                         it.
-``ready_drop_flush``     On a first-hop port in mid-job, hold       No flit issues while ready is low.
-                         ``tx_credit[1]`` low for 64 core cycles    ``TX_DROPPED`` counts the flits that
-                         while flits are in the pipeline, then      reached the buffer, STATUS shows 8 free
-                         raise it.                                  tx slots and then 12 tx credits after
-                                                                    the rise, and the job goes on.
-``tx_reset_mid_job``     Assert ``tx_rst_n`` for its minimum        Flits held in the buffer and flits that
-                         length while the transmit buffer holds     reach it in reset are counted in
-                         flits, with ready high.                    ``TX_DROPPED``. Free slots return to 8,
-                                                                    tx credits are 0 until ready has been
-                                                                    low and rises, and a period of zero
-                                                                    words precedes the alignment word.
-``seq_error_next_job``   A middle-hop job of 2 flits whose second   The lost flit fails the job's check and
-                         flit arrives with its type field hit,      is discarded with its credit. The job
-                         followed by the next job.                  ends with one drain word with drain_end
-                                                                    and drain_error, SEQ_ERRORS and
-                                                                    CRC_ERRORS are 1, the port transmits
-                                                                    flit 1 of the job with scales 0xFF and
-                                                                    elements 0x7F (not counted in
-                                                                    FLITS_ISSUED), and the next job
-                                                                    completes with its own first flit.
-``crc_next_to_loss``     Hit the type field of the last flit of a   The lost flit ends the job with an error.
-                         job and fail the CRC of the next job's     The CRC-failed flit is taken as the next
-                         first flit.                                job's flit 0 (scales 0xFF), and that job
-                                                                    completes with NaN.
-``lost_then_crc``        The last job A, middle hop, 3 flits. A#0   A#0 issues, the lost A#1 fails A's check,
-                         is intact, A#1 has its type field hit and  and A#2 is discarded. SEQ_ERRORS is 1,
-                         A#2 fails its CRC.                         CRC_ERRORS is 2, and every credit
-                                                                    returns.
-``crc_names_done``       Job 4, middle hop, 1 flit, completes. Job  Job 5 takes the flit with scales 255 and
-                         5, middle hop, 1 flit, the last on the     completes (JOBS_DONE 2, no error drain
-                         link, gets its flit with bit 8 flipped,    word, CRC_ERRORS 1), and its residuals
-                         so that its CRC fails and it names job 4.  are 0x7FC0.
-``type_loss_credits``    Twelve middle-hop jobs of 3 flits whose    Every credit returns, exactly the twelve
-                         flit 1 has its type turned into 3, 5 or    hit jobs end with an error (SEQ_ERRORS
-                         9, each followed by a clean job of 1       12), and the clean jobs complete.
-                         flit, then a clean job of 2 flits.
-``restart_last_job``     Loop the four ports into a ring. Break     The restarted port ends the job with
-                         the lock of a middle-hop port while it     drain_error (SEQ_ERRORS 1) and sends
-                         runs the last job on its link, after that  its remaining flits with scales 0xFF.
-                         job's first flit has issued.               The ports downstream complete the job
-                                                                    with no error, the last hop drains NaN
-                                                                    for those flits, and every port
-                                                                    finishes its jobs.
-``restart_queued``       Middle-hop jobs P and J of 2 flits are     P and J both end with an error (two
-                         staged with issue disabled. P#0, P#1 and   error drain words, JOBS_DONE 2,
-                         J#0 wait in the queue when an alignment    SEQ_ERRORS 2) and each sends 2 flits
-                         word breaks on every lane. J#1 comes       with scales 0xFF. J#1 returns its credit,
-                         after the relock, and issue is then        and STATUS shows no descriptor pending.
-                         enabled. Run it on every port of the top
-                         too.
-``restart_idle``         Break the lock on an idle link with no     M completes with no error (SEQ_ERRORS 0).
-                         job pending. Stage a middle-hop job M of
-                         2 flits 1 us after the relock and send
-                         its flits 5 us later. Run it on every
-                         port of the top too.
-``stray_idle_slot``      Link up and idle, no job. Flip bit 17 of   A, B and C complete with no error
-                         lane 2's word in one idle slot, then send  (SEQ_ERRORS 0, no error drain word,
-                         three middle-hop jobs A, B and C of 2      JOBS_DONE 3). The stray flit returns no
-                         flits each, intact.                        credit (6 toggles for 6 flits), and STATUS
-                                                                    shows rxq 0 at the end.
-``lane_slip``            Last-hop job A of 40 flits, then last-hop  Only A ends with an error, or A completes
-                         B, C and D of 2 flits, all described and   with CRC-failed flits taken. B, C and D
-                         staged first. After A's first 37 flits,    complete with no error.
-                         lane 0 arrives one word late. Send B, C
-                         and D intact, after the marker, 1 us
-                         after the relock. Run it on every seed.
-``tx_reset_drop``        Link up and idle. Middle-hop job J of 2    The port loses its lock and relocks, and
-                         flits, the last on the link, described     the marker names J#1. J ends with an error
-                         and staged. Reset the upstream transmit    within a few us: one error drain word,
-                         side while J#0 and J#1 wait in its         SEQ_ERRORS 1, and both its flits sent
-                         transmit buffer.                           downstream with scales 0xFF.
-``rx_reset_drop``        As ``tx_reset_drop``, but assert the       After the relock the marker names J#1, and
-                         port's ``rx_rst_n`` for its minimum        J ends with an error as in
-                         length (32 receive cycles) as the          ``tx_reset_drop``.
-                         upstream issues J#0, so that both flits
-                         reach the link during the reset.
-``lock_loss_drop``       As ``tx_reset_drop``, but break one        After the relock and the ready rise the
-                         alignment word on every lane as the        marker names J#1, and J ends with an error
-                         upstream issues J's two flits, so that     as in ``tx_reset_drop``.
-                         the upstream sees ready fall and drops
-                         both at its transmit buffer.
-``marker_undescribed``   As ``tx_reset_drop``, but write J's        J ends with an error at its check without
-                         descriptor and staging data only after     reading a flit, and the port then takes
-                         the marker has arrived.                    the next job's flits as usual.
-``marker_first_flit``    After a core reset of both ports, reset    The marker names J#0 and is used although
-                         the upstream transmit side while the       no flit has entered the queue. J ends with
-                         first flit of middle-hop job J (1 flit)    an error (SEQ_ERRORS 1).
-                         is in its transmit buffer, before any
-                         flit has reached the port.
-``crc_after_loss``       Middle-hop jobs J of 2 flits and K of 1    J ends with an error and sends no more, so
-                         flit, the last on the link. J#1 arrives    K takes the CRC-failed flit with scales
-                         with its type field hit, and K#0 arrives   255 and completes (SEQ_ERRORS 1,
-                         with a bit of its job number flipped so    CRC_ERRORS 2, no error drain word for K).
-                         that its CRC fails and it names J.
-``cfg_offer_pattern``    With four descriptors pending, offer a     The write is taken at its first offer
-                         ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
-                         then let a job start. Repeat with a read.  ready stays 1 until then. The read is
-                                                                    taken at its second offer.
-=======================  =========================================  ==========================================
+========================  =========================================  ==========================================
+Case                      Stimulus                                   Expected outcome
+========================  =========================================  ==========================================
+``ring_step_limit``       Loop the four ports into a ring. Give      The ring completes every job with no
+                          every port a first-hop job of 11 flits,    error. Run again with 12-flit first-hop
+                          then a middle-hop job and a last-hop job,  jobs: after 2,000 core cycles every port
+                          each of 11 flits, in ring order.           shows 0 tx credits and 12 flits in its
+                                                                     receive queue (STATUS), and no middle-hop
+                                                                     drain word has left.
+``rx_reset_flush``        On a middle-hop port with a full           No receive queue holds more than 12
+                          transmit buffer upstream, assert           flits, the upstream STATUS never shows
+                          ``rx_rst_n`` for the minimum length,       more than 12 tx credits, and the job on
+                          release it, then run a further job.        the reset port ends with drain_error.
+``link_start``            After core reset, hold ``tx_credit[1]``    No flit issues while ready is low.
+                          low for 100 cycles with issue enabled      STATUS shows 12 tx credits after the
+                          and a first-hop job pending, then raise    rise, and the job completes.
+                          it.
+``ready_drop_flush``      On a first-hop port in mid-job, hold       No flit issues while ready is low.
+                          ``tx_credit[1]`` low for 64 core cycles    ``TX_DROPPED`` counts the flits that
+                          while flits are in the pipeline, then      reached the buffer, STATUS shows 8 free
+                          raise it.                                  tx slots and then 12 tx credits after
+                                                                     the rise, and the job goes on.
+``tx_reset_mid_job``      Assert ``tx_rst_n`` for its minimum        Flits held in the buffer and flits that
+                          length while the transmit buffer holds     reach it in reset are counted in
+                          flits, with ready high.                    ``TX_DROPPED``. Free slots return to 8,
+                                                                     tx credits are 0 until ready has been
+                                                                     low and rises, and a period of zero
+                                                                     words precedes the alignment word.
+``seq_error_next_job``    A middle-hop job of 2 flits whose second   The lost flit fails the job's check and
+                          flit arrives with its type field hit,      is discarded with its credit. The job
+                          followed by the next job.                  ends with one drain word with drain_end
+                                                                     and drain_error, SEQ_ERRORS and
+                                                                     CRC_ERRORS are 1, the port transmits
+                                                                     flit 1 of the job with scales 0xFF and
+                                                                     elements 0x7F (not counted in
+                                                                     FLITS_ISSUED), and the next job
+                                                                     completes with its own first flit.
+``crc_next_to_loss``      Hit the type field of the last flit of a   The lost flit ends the job with an error.
+                          job and fail the CRC of the next job's     The CRC-failed flit is taken as the next
+                          first flit.                                job's flit 0 (scales 0xFF), and that job
+                                                                     completes with NaN.
+``lost_then_crc``         The last job A, middle hop, 3 flits. A#0   A#0 issues, the lost A#1 fails A's check,
+                          is intact, A#1 has its type field hit and  and A#2 is discarded. SEQ_ERRORS is 1,
+                          A#2 fails its CRC.                         CRC_ERRORS is 2, and every credit
+                                                                     returns.
+``crc_names_done``        Job 4, middle hop, 1 flit, completes. Job  Job 5 takes the flit with scales 255 and
+                          5, middle hop, 1 flit, the last on the     completes (JOBS_DONE 2, no error drain
+                          link, gets its flit with bit 8 flipped,    word, CRC_ERRORS 1), and its residuals
+                          so that its CRC fails and it names job 4.  are 0x7FC0.
+``type_loss_credits``     Twelve middle-hop jobs of 3 flits whose    Every credit returns, exactly the twelve
+                          flit 1 has its type turned into 3, 5 or    hit jobs end with an error (SEQ_ERRORS
+                          9, each followed by a clean job of 1       12), and the clean jobs complete.
+                          flit, then a clean job of 2 flits.
+``restart_last_job``      Loop the four ports into a ring. Break     The restarted port ends the job with
+                          the lock of a middle-hop port while it     drain_error (SEQ_ERRORS 1) and sends
+                          runs the last job on its link, after that  its remaining flits with scales 0xFF.
+                          job's first flit has issued.               The ports downstream complete the job
+                                                                     with no error, the last hop drains NaN
+                                                                     for those flits, and every port
+                                                                     finishes its jobs.
+``restart_queued``        Middle-hop jobs P and J of 2 flits are     P and J both end with an error (two
+                          staged with issue disabled. P#0, P#1 and   error drain words, JOBS_DONE 2,
+                          J#0 wait in the queue when an alignment    SEQ_ERRORS 2) and each sends 2 flits
+                          word breaks on every lane. J#1 comes       with scales 0xFF. J#1 returns its credit,
+                          after the relock, and issue is then        and STATUS shows no descriptor pending.
+                          enabled. Run it on every port of the top
+                          too.
+``restart_idle``          Break the lock on an idle link with no     M completes with no error (SEQ_ERRORS 0).
+                          job pending. Stage a middle-hop job M of
+                          2 flits 1 us after the relock and send
+                          its flits 5 us later. Run it on every
+                          port of the top too.
+``stray_idle_slot``       Link up and idle, no job. Flip bit 17 of   A, B and C complete with no error
+                          lane 2's word in one idle slot, then send  (SEQ_ERRORS 0, no error drain word,
+                          three middle-hop jobs A, B and C of 2      JOBS_DONE 3). The stray flit returns no
+                          flits each, intact.                        credit (6 toggles for 6 flits), and STATUS
+                                                                     shows rxq 0 at the end.
+``lane_slip``             Last-hop job A of 40 flits, then last-hop  Only A ends with an error, or A completes
+                          B, C and D of 2 flits, all described and   with CRC-failed flits taken. B, C and D
+                          staged first. After A's first 37 flits,    complete with no error.
+                          lane 0 arrives one word late. Send B, C
+                          and D intact, after the marker, 1 us
+                          after the relock. Run it on every seed.
+``tx_reset_drop``         Link up and idle. Middle-hop job J of 2    The port loses its lock and relocks, and
+                          flits, the last on the link, described     the marker names J#1. J ends with an error
+                          and staged. Reset the upstream transmit    within a few us: one error drain word,
+                          side while J#0 and J#1 wait in its         SEQ_ERRORS 1, and both its flits sent
+                          transmit buffer.                           downstream with scales 0xFF.
+``rx_reset_drop``         As ``tx_reset_drop``, but assert the       After the relock the marker names J#1, and
+                          port's ``rx_rst_n`` for its minimum        J ends with an error as in
+                          length (32 receive cycles) as the          ``tx_reset_drop``.
+                          upstream issues J#0, so that both flits
+                          reach the link during the reset.
+``lock_loss_drop``        As ``tx_reset_drop``, but break one        After the relock and the ready rise the
+                          alignment word on every lane as the        marker names J#1, and J ends with an error
+                          upstream issues J's two flits, so that     as in ``tx_reset_drop``.
+                          the upstream sees ready fall and drops
+                          both at its transmit buffer.
+``marker_undescribed``    As ``tx_reset_drop``, but write J's        J ends with an error at its check without
+                          descriptor and staging data only after     reading a flit, and the port then takes
+                          the marker has arrived.                    the next job's flits as usual.
+``marker_first_flit``     After a core reset of both ports, reset    The marker names J#0 and is used although
+                          the upstream transmit side while the       no flit has entered the queue. J ends with
+                          first flit of middle-hop job J (1 flit)    an error (SEQ_ERRORS 1).
+                          is in its transmit buffer, before any
+                          flit has reached the port.
+``crc_after_loss``        Middle-hop jobs J of 2 flits and K of 1    J ends with an error and sends no more, so
+                          flit, the last on the link. J#1 arrives    K takes the CRC-failed flit with scales
+                          with its type field hit, and K#0 arrives   255 and completes (SEQ_ERRORS 1,
+                          with a bit of its job number flipped so    CRC_ERRORS 2, no error drain word for K).
+                          that its CRC fails and it names J.
+``damaged_credits``       An idle slot with bit 45 of lane 1 set.    The idle slot returns no credit and
+                          A middle-hop job of 3 flits whose flit 1   leaves the queue empty. The type hit
+                          has type 5, then a clean job of 1 flit.    alone ends its job as a lost flit does.
+                          Then twelve middle-hop jobs of 3 flits     Every credit returns, exactly the twelve
+                          whose flit 1 has a type bit (type 3, 5 or  hit jobs end with an error (SEQ_ERRORS
+                          9) and an element bit flipped, each        and CRC_ERRORS 12), the clean jobs
+                          followed by a clean job of 1 flit, then a  complete, and STATUS shows no job
+                          clean job of 2 flits.                      active or pending.
+``damaged_in_losses``     Middle-hop jobs J and K of 1 flit, K the   J and K both end with an error (two
+                          last on the link, staged with issue        error drain words, SEQ_ERRORS 2), every
+                          disabled. Reset the upstream transmit      credit returns, and STATUS shows no job
+                          side while J's flit waits in its transmit  active or pending. Not yet in the
+                          buffer, let K's flit arrive after the      testbench.
+                          marker with its type field and an element
+                          bit hit, then enable issue.
+``marker_hit``            As ``tx_reset_drop``, with J the only      J ends with an error as after an intact
+                          job after a reset of every domain, and     marker (SEQ_ERRORS 1), and STATUS shows
+                          one bit of the marker flipped: bit 9, 1,   no job active or pending.
+                          40, 93 or 200, one per round.
+``core_transmit_marker``  First-hop job F of 16 flits with the       The marker after the relock names F#11,
+                          downstream holding its credits, so F#0 to  downstream ready rises once, and a
+                          F#11 issue. Once 8 have arrived, assert    middle-hop job of 2 flits then runs
+                          the port's core and transmit resets        clean.
+                          together at their minimum lengths.
+``cfg_offer_pattern``     With four descriptors pending, offer a     The write is taken at its first offer
+                          ``DESCRIPTOR`` write every other cycle,    at least two cycles after the pop, and
+                          then let a job start. Repeat with a read.  ready stays 1 until then. The read is
+                                                                     taken at its second offer.
+========================  =========================================  ==========================================

@@ -18,8 +18,11 @@ const
   RESTORE_DROPPED: true;
   SEND_REST: true;
   LOST_FLIT_QUEUED: true;
+  DAMAGED_FLIT_QUEUED: true;
+  DAMAGED_READ_IN_LOSSES: false;
   KEEP_ANY_PENDING: true;
   MARKER: true;
+  MARKER_CORRECTED: true;
 
 type
   JobNumber: 0..JOBS-1;
@@ -29,12 +32,14 @@ type
   Sequence: 0..JOBS*LENGTH;
   Hop: enum { FirstHop, MiddleHop, LastHop };
 
-  -- The port never reads the header of a CRC-failed entry, and only the checks do.
+  -- The port never reads the header of a CRC-failed or damaged entry, and only the
+  -- checks do.
   RxEntry: record
     job: JobNumber;
     index: Index;
     crc_ok: boolean;
     lost: boolean;
+    damaged: boolean;
   end;
 
   StageWord: record
@@ -345,8 +350,9 @@ end;
 
 -- Discard rules: a trusted flit (good CRC or lost) of a held errored job while
 -- discarding, and one of the job that last completed while a next descriptor is
--- pending. The good flit 0 of the next pending descriptor is kept. A CRC-failed flit
--- goes to a held errored job that may still send, and its header is not read.
+-- pending. The good flit 0 of the next pending descriptor is kept. A CRC-failed or
+-- damaged flit goes to a held errored job that may still send, and its header is not
+-- read.
 function discardable(): boolean;
 begin
   if queue_count = 0 then
@@ -390,6 +396,16 @@ begin
         held_next[h] := index + 1;
       end;
     end;
+  end;
+end;
+
+-- The job whose restart error is still due is held in the port from the restart on,
+-- so a marker that stops the held jobs stops it too.
+procedure stop_restarted();
+begin
+  stop_held();
+  if error_due then
+    due_next := LENGTH;
   end;
 end;
 
@@ -537,7 +553,11 @@ begin
           pop_pending();
           pop_prefetch();
         end;
-        if descriptor.job = loss_job then
+        -- a damaged flit at the head is discarded as the job's expected flit
+        if DAMAGED_READ_IN_LOSSES & queue_count > 0 & queue[0].damaged then
+          pop_queue();
+          next_index := issued + 1;
+        elsif descriptor.job = loss_job then
           next_index := loss_index + 1;
         else
           next_index := LENGTH;
@@ -546,11 +566,11 @@ begin
       end;
       busy := true;
 
-    -- check the head flit against the job: a lost flit, or a good flit that is not
-    -- the expected one, fails it
+    -- check the head flit against the job: a lost or damaged flit, or a good flit that
+    -- is not the expected one, fails it
     elsif takes_flit & queue_count = 0 then
       busy := true;
-    elsif takes_flit & (queue[0].lost
+    elsif takes_flit & (queue[0].lost | queue[0].damaged
           | (queue[0].crc_ok & (queue[0].job != descriptor.job | queue[0].index != issued))) then
       if drain_credits > 0 then
         if activating then
@@ -571,14 +591,20 @@ begin
           end;
         end;
 
-        -- a trusted flit of the job sets its next index, one of another job shows its end
-        if queue[0].job = descriptor.job then
-          next_index := queue[0].index + 1;
-        else
-          next_index := LENGTH;
-        end;
-        if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
+        -- a damaged flit is the job's expected flit, a trusted flit of the job sets its
+        -- next index, and one of another job shows its end
+        if queue[0].damaged then
+          next_index := issued + 1;
           pop_queue();
+        else
+          if queue[0].job = descriptor.job then
+            next_index := queue[0].index + 1;
+          else
+            next_index := LENGTH;
+          end;
+          if queue[0].job = descriptor.job | (queue[0].index != 0 & !keep_next) then
+            pop_queue();
+          end;
         end;
         end_with_error(entering, descriptor, next_index);
       end;
@@ -615,6 +641,9 @@ begin
     if takes_flit then
       if queue[0].lost then
         error "lost flit taken";
+      end;
+      if queue[0].damaged then
+        error "damaged flit taken";
       end;
       if queue[0].job != descriptor.job | queue[0].index != issued then
         if queue[0].crc_ok then
@@ -816,6 +845,7 @@ ruleset crc_ok: boolean do
     queue[queue_count].index := upstream_index;
     queue[queue_count].crc_ok := crc_ok;
     queue[queue_count].lost := false;
+    queue[queue_count].damaged := false;
     queue_count := queue_count + 1;
     upstream_credits := upstream_credits - 1;
     if !crc_ok then
@@ -841,6 +871,30 @@ begin
     queue[queue_count].index := upstream_index;
     queue[queue_count].crc_ok := false;
     queue[queue_count].lost := true;
+    queue[queue_count].damaged := false;
+    queue_count := queue_count + 1;
+  end;
+  advance_upstream();
+end;
+
+-- A flit whose type field and another bit are hit enters the queue as a damaged flit,
+-- its header not trusted. It shares the budget of type field hits with lost flits.
+rule "flit arrives with its type field and another bit hit"
+  upstream_job < JOBS & upstream_credits > 0 & !marker_due & losses_left > 0
+==>
+begin
+  damaged[upstream_job] := true;
+  losses_left := losses_left - 1;
+  upstream_credits := upstream_credits - 1;
+  if DAMAGED_FLIT_QUEUED then
+    if queue_count = C then
+      error "flit arrives at a full receive queue";
+    end;
+    queue[queue_count].job := upstream_job;
+    queue[queue_count].index := upstream_index;
+    queue[queue_count].crc_ok := false;
+    queue[queue_count].lost := false;
+    queue[queue_count].damaged := true;
     queue_count := queue_count + 1;
   end;
   advance_upstream();
@@ -881,38 +935,41 @@ end;
 
 -- The restart marker names the last flit that the upstream engine issued. A job after
 -- the held and completed ones is pending or still to be described, and the losses
--- reach up to it either way.
-rule "marker arrives"
-  marker_due
-==>
-begin
-  marker_due := false;
-  if MARKER & sent_valid then
-    if discarding & is_held(sent_job) then
-      for h: 0..1 do
-        if h < held_count then
-          if held[h] = sent_job then
-            if held_next[h] > sent_index + 1 then
-              error "marker names a flit ahead of one already seen";
+-- reach up to it either way. A marker hit by one bit error is corrected and acts as an
+-- intact one, and the variant drops it like a stray flit.
+ruleset hit: boolean do
+  rule "marker arrives"
+    marker_due
+  ==>
+  begin
+    marker_due := false;
+    if MARKER & sent_valid & (MARKER_CORRECTED | !hit) then
+      if discarding & is_held(sent_job) then
+        for h: 0..1 do
+          if h < held_count then
+            if held[h] = sent_job then
+              if held_next[h] > sent_index + 1 then
+                error "marker names a flit ahead of one already seen";
+              end;
+              held_next[h] := sent_index + 1;
+            elsif h = 0 then
+              held_next[0] := LENGTH;
             end;
-            held_next[h] := sent_index + 1;
-          elsif h = 0 then
-            held_next[0] := LENGTH;
           end;
         end;
+      elsif error_due & sent_job = active_descriptor.job then
+        stop_held();
+        due_next := sent_index + 1;
+      elsif !isundefined(last_done) & sent_job = last_done then
+        stop_restarted();
+      elsif sent_job >= jobs_ended & !(active & sent_job = active_descriptor.job) then
+        stop_restarted();
+        loss_valid := true;
+        loss_job := sent_job;
+        loss_index := sent_index;
+      else
+        error "marker names a job that the port has passed";
       end;
-    elsif error_due & sent_job = active_descriptor.job then
-      stop_held();
-      due_next := sent_index + 1;
-    elsif !isundefined(last_done) & sent_job = last_done then
-      stop_held();
-    elsif sent_job >= jobs_ended & !(active & sent_job = active_descriptor.job) then
-      stop_held();
-      loss_valid := true;
-      loss_job := sent_job;
-      loss_index := sent_index;
-    else
-      error "marker names a job that the port has passed";
     end;
   end;
 end;

@@ -91,10 +91,10 @@ model: model-ring-messages model-issue-pipeline model-issue-pipeline-drops model
 # hop. It runs for about ten minutes, so make model leaves it out.
 TWO_FLIT_EDITS := -e 's/^  C: 2;/  C: 3;/' -e 's/^  TX_RESET_FAULT: true;/  TX_RESET_FAULT: false;/' \
   -e 's/^  CRC_FAULT: true;/  CRC_FAULT: false;/' -e 's/^  LINK_LOSS: true;/  LINK_LOSS: false;/' \
-  -e 's/^  STRAY_FAULT: true;/  STRAY_FAULT: false;/'
+  -e 's/^  DAMAGE_FAULT: true;/  DAMAGE_FAULT: false;/' -e 's/^  STRAY_FAULT: true;/  STRAY_FAULT: false;/'
 TWO_FLIT_CHECKS = grep -q '^  C: 3;' $@ && grep -q '^  TX_RESET_FAULT: false;' $@ \
   && grep -q '^  CRC_FAULT: false;' $@ && grep -q '^  LINK_LOSS: false;' $@ \
-  && grep -q '^  STRAY_FAULT: false;' $@
+  && grep -q '^  DAMAGE_FAULT: false;' $@ && grep -q '^  STRAY_FAULT: false;' $@
 
 $(MODEL_DIR)/variants/ring_two_flit.m: protocol/ring_messages.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -168,6 +168,18 @@ $(MODEL_DIR)/counterexample/ring_crc_header.m: protocol/ring_messages.m protocol
 	sed -e 's/^  CRC_HEADER_READ: false;/  CRC_HEADER_READ: true;/' $< > $@
 	grep -q '^  CRC_HEADER_READ: true;' $@
 
+# A restart marker hit by one bit error is dropped like a stray flit
+$(MODEL_DIR)/counterexample/ring_marker_hit.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  MARKER_CORRECTED: true;/  MARKER_CORRECTED: false;/' $< > $@
+	grep -q '^  MARKER_CORRECTED: false;' $@
+
+# A transmit reset clears the record of the last transmitting flit
+$(MODEL_DIR)/counterexample/ring_record_cleared.m: protocol/ring_messages.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  RECORD_KEPT: true;/  RECORD_KEPT: false;/' $< > $@
+	grep -q '^  RECORD_KEPT: false;' $@
+
 # A middle-hop job that ends with an error sends nothing more
 $(MODEL_DIR)/counterexample/pipeline_no_rest.m: protocol/issue_pipeline.m protocol/model.mk
 	@mkdir -p $(dir $@)
@@ -179,6 +191,19 @@ $(MODEL_DIR)/counterexample/pipeline_lost_dropped.m: protocol/issue_pipeline.m p
 	@mkdir -p $(dir $@)
 	sed -e 's/^  LOST_FLIT_QUEUED: true;/  LOST_FLIT_QUEUED: false;/' $< > $@
 	grep -q '^  LOST_FLIT_QUEUED: false;' $@
+
+# A damaged flit is dropped at the queue input, and its credit never returns
+$(MODEL_DIR)/counterexample/pipeline_damaged_dropped.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  DAMAGED_FLIT_QUEUED: true;/  DAMAGED_FLIT_QUEUED: false;/' $< > $@
+	grep -q '^  DAMAGED_FLIT_QUEUED: false;' $@
+
+# A link restart with flits dropped upstream and a marker hit by one bit error dropped
+$(MODEL_DIR)/counterexample/pipeline_marker_hit.m: protocol/issue_pipeline.m protocol/model.mk
+	@mkdir -p $(dir $@)
+	sed $(DROP_EDITS) -e 's/^  MARKER_CORRECTED: true;/  MARKER_CORRECTED: false;/' $< > $@
+	$(DROP_CHECKS)
+	grep -q '^  MARKER_CORRECTED: false;' $@
 
 # A link restart with flits dropped upstream and no marker
 $(MODEL_DIR)/counterexample/pipeline_no_marker.m: protocol/issue_pipeline.m protocol/model.mk
@@ -218,11 +243,12 @@ $(MODEL_DIR)/counterexample/early_ready: $(MODEL_DIR)/counterexample/early_ready
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
 RING_VARIANTS := ring_no_rest ring_no_marker ring_marker_unknown ring_marker_unkept ring_stray_kept \
-  ring_crc_header
+  ring_crc_header ring_marker_hit ring_record_cleared
 $(addprefix $(MODEL_DIR)/counterexample/,$(RING_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuck)
 
-PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_no_marker
+PIPELINE_VARIANTS := pipeline_no_rest pipeline_lost_dropped pipeline_damaged_dropped pipeline_no_marker \
+  pipeline_marker_hit
 $(addprefix $(MODEL_DIR)/counterexample/,$(PIPELINE_VARIANTS)): %: %.m
 	$(call model_verifier,$(abspath $<),$(abspath $@),stuttering)
 
@@ -244,10 +270,14 @@ model-counterexample: $(addprefix $(MODEL_DIR)/counterexample/,$(COUNTEREXAMPLES
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_marker_unkept,ring_messages ignoring a marker before a flit is kept,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_stray_kept,ring_messages keeping a stray flit,link and queue hold exactly C\|stray flit returns a credit\|lost none of its flits)
 	$(call model_expect,$(MODEL_DIR)/counterexample/ring_crc_header,ring_messages reading the header of a CRC-failed flit,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_marker_hit,ring_messages dropping a marker hit once,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/ring_record_cleared,ring_messages clearing the record at a transmit reset,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/early_ready,issue_pipeline with early ready,tx credits are conserved while ready)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_rest,issue_pipeline with no rest sent,sent fewer flits than its length)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_lost_dropped,issue_pipeline with lost flits dropped,rx credits are conserved)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_damaged_dropped,issue_pipeline with damaged flits dropped,rx credits are conserved)
 	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_no_marker,issue_pipeline with a restart and no marker,deadlock)
+	$(call model_expect,$(MODEL_DIR)/counterexample/pipeline_marker_hit,issue_pipeline dropping a marker hit once,deadlock)
 	$(call model_expect,$(MODEL_DIR)/counterexample/cfg_registered_bus,cfg_handshake on the registered bus,a held DESCRIPTOR write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,a refused read or CONTROL write meets ready)
 	$(call model_also,$(MODEL_DIR)/counterexample/cfg_registered_bus,ready falls while a refused access is held)

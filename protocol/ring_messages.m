@@ -11,9 +11,12 @@ const
   CRC_FAULT: true;
   CRC_HEADER_READ: false;
   LINK_LOSS: true;
+  DAMAGE_FAULT: true;
   STRAY_FAULT: true;
   STRAY_KEPT: false;
   MARKER: true;
+  MARKER_CORRECTED: true;
+  RECORD_KEPT: true;
   MARKER_BEFORE_KEPT: true;
   MARKER_AHEAD: true;
   KEEP_ANY_PENDING: true;
@@ -32,8 +35,9 @@ type
   Credits: 0..C;
   SetIndex: 0..1;
 
-  -- A CRC-failed flit keeps its true job and index apart from its header, which
-  -- the receiver never reads. A lost flit (type field hit) has a trusted header.
+  -- A CRC-failed or damaged flit keeps its true job and index apart from its header,
+  -- which the receiver never reads. A lost flit (type field hit) has a trusted header,
+  -- and a damaged flit (type field and another bit hit) is never taken.
   -- A restart marker names the last transmitting flit that its sender issued.
   Flit: record
     marker: boolean;
@@ -44,6 +48,7 @@ type
     poisoned: boolean;
     crc_ok: boolean;
     lost: boolean;
+    damaged: boolean;
     stray: boolean;
     true_job: Job;
     true_index: FlitIndex;
@@ -253,6 +258,16 @@ begin
         engine[e].held_next[h] := index + 1;
       end;
     end;
+  end;
+end;
+
+-- The job whose restart error is still due is held in the port from the restart on,
+-- so a marker that stops the held jobs stops it too.
+procedure stop_restarted(e: Engine);
+begin
+  stop_held(e);
+  if engine[e].error_due then
+    engine[e].due_next := RING_STEP;
   end;
 end;
 
@@ -477,15 +492,15 @@ end;
 
 -- Discard rules: a trusted flit of a held errored job while discarding, and one of
 -- the job that last completed while a next descriptor is pending. The good flit 0 of
--- the next pending descriptor is kept. A CRC-failed flit goes to a held errored job
--- that may still send, and its header is not read.
+-- the next pending descriptor is kept. A CRC-failed or damaged flit goes to a held
+-- errored job that may still send, and its header is not read.
 function discardable(e: Engine): boolean;
 begin
   if engine[e].queue_count = 0 then
     return false;
   end;
   alias head: engine[e].queue[0] do
-    if !trusted(head) & !CRC_HEADER_READ then
+    if !trusted(head) & (!CRC_HEADER_READ | head.damaged) then
       return crc_owner(e) < 2;
     end;
     if engine[e].pending_count > 0 then
@@ -609,11 +624,11 @@ begin
     stop_held(e);
     engine[e].due_next := m.index + 1;
   elsif !isundefined(engine[e].last_done) & m.job = engine[e].last_done then
-    stop_held(e);
+    stop_restarted(e);
   elsif named_step > engine[e].step
         | (named_step = engine[e].step & !engine[e].active & !engine[e].sending_rest) then
     if named_pending | MARKER_AHEAD then
-      stop_held(e);
+      stop_restarted(e);
       engine[e].loss_valid := true;
       engine[e].loss_step := named_step;
       engine[e].loss_index := m.index;
@@ -831,6 +846,7 @@ ruleset e: Engine do
         entry.poisoned := true;
         entry.crc_ok := false;
         entry.lost := false;
+        entry.damaged := false;
         entry.stray := false;
         entry.true_job := wire[u].flits[0].job;
         entry.true_index := wire[u].flits[0].index;
@@ -871,6 +887,50 @@ ruleset e: Engine do
     pop_wire(u);
   end;
 
+  -- Link error: a data flit whose type field and another bit are hit enters the queue
+  -- as a damaged flit. It used a credit, its header is not read, and it is never taken.
+  rule "flit arrives with its type field and another bit hit"
+    DAMAGE_FAULT & faults_left > 0 & e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
+    & !wire[upstream(e)].flits[0].marker
+  ==>
+  var u: Engine;
+  begin
+    u := upstream(e);
+    faults_left := faults_left - 1;
+    if engine[e].queue_count = C then
+      error "flit arrives at a full receive queue";
+    end;
+    engine[e].lost[wire[u].flits[0].job] := true;
+    alias entry: engine[e].queue[engine[e].queue_count] do
+      undefine entry;
+      entry.marker := false;
+      entry.crc_ok := false;
+      entry.lost := false;
+      entry.damaged := true;
+      entry.stray := false;
+      entry.true_job := wire[u].flits[0].job;
+      entry.true_index := wire[u].flits[0].index;
+    end;
+    engine[e].queue_count := engine[e].queue_count + 1;
+    engine[e].kept := true;
+    settle(e);
+    pop_wire(u);
+  end;
+
+  -- Link error: a restart marker with one bit hit. The receiver corrects it, so it acts
+  -- as an intact marker. Every marker into engine 0 may be hit. The variant drops it
+  -- like a stray flit.
+  rule "marker arrives with one bit hit"
+    e = 0 & wire[upstream(e)].count > 0 & engine[e].rx = RxUp
+    & wire[upstream(e)].flits[0].marker
+  ==>
+  begin
+    if MARKER_CORRECTED then
+      use_marker(e, wire[upstream(e)].flits[0]);
+    end;
+    pop_wire(upstream(e));
+  end;
+
   -- Link error: a bit error in an idle slot. The receiver removes the stray flit
   -- without a credit. The variant keeps it as a lost flit with any header.
   ruleset stray_job: Job; stray_index: FlitIndex do
@@ -891,6 +951,7 @@ ruleset e: Engine do
           entry.index := stray_index;
           entry.crc_ok := false;
           entry.lost := true;
+          entry.damaged := false;
           entry.stray := true;
         end;
         engine[e].queue_count := engine[e].queue_count + 1;
@@ -1012,6 +1073,15 @@ ruleset e: Engine do
       engine[e].tx_wait := true;
       engine[e].low_seen := !engine[e].ready_seen;
       engine[downstream(e)].restart_due := true;
+
+      -- The record of the last transmitting flit is kept for the next marker. The
+      -- variant clears it, as a core and transmit reset together once did.
+      if !RECORD_KEPT then
+        engine[e].sent_valid := false;
+        undefine engine[e].sent_job;
+        undefine engine[e].sent_index;
+      end;
+
       for i: 0..C do
         if i + dropped >= wire[e].count & i < wire[e].count then
           if !wire[e].flits[i].marker then
@@ -1042,7 +1112,7 @@ ruleset e: Engine do
         if engine[e].discarding then
           held_seen(e, head.job, head.index);
         end;
-      elsif CRC_HEADER_READ then
+      elsif CRC_HEADER_READ & !head.damaged then
         engine[e].lost[head.true_job] := true;
       else
         -- count the flit as the next one of the held job that may still send
@@ -1065,7 +1135,8 @@ ruleset e: Engine do
     & (hop_of(e) = 2 | (engine[e].tx_credits > 0 & engine[e].ready_seen
        & !engine[downstream(e)].restart_due))
     & (hop_of(e) = 0 | (engine[e].queue_count > 0 & !discardable(e)
-       & !engine[e].queue[0].lost & (!reached(e) | exact_at_head(e))
+       & !engine[e].queue[0].lost & !engine[e].queue[0].damaged
+       & (!reached(e) | exact_at_head(e))
        & (!engine[e].queue[0].crc_ok
           | (engine[e].queue[0].job = job_of(e, engine[e].step)
              & engine[e].queue[0].index = engine[e].issued))))
@@ -1101,6 +1172,7 @@ ruleset e: Engine do
     out.index := engine[e].issued;
     out.crc_ok := true;
     out.lost := false;
+    out.damaged := false;
     out.stray := false;
     out.true_job := job;
     out.true_index := engine[e].issued;
@@ -1199,6 +1271,18 @@ ruleset e: Engine do
     end;
   end;
 
+  -- A damaged flit fails the check of the job that meets it, whatever its header, and
+  -- is discarded as that job's expected flit. Within a marker's losses the job ends
+  -- without reading it, and it stays for the job after them.
+  rule "damaged flit at the check"
+    waiting(e) & engine[e].drain_credits > 0
+    & engine[e].queue_count > 0 & engine[e].queue[0].damaged & !discardable(e)
+    & !(reached(e) & engine[e].rx = RxUp)
+  ==>
+  begin
+    end_with_error(e, true, expected_index(e) + 1);
+  end;
+
   -- Restart error: the job that was active at a link restart ends, and may still send
   -- from its next index unless a marker has settled it
   rule "restart error"
@@ -1239,6 +1323,7 @@ ruleset e: Engine do
     out.poisoned := true;
     out.crc_ok := true;
     out.lost := false;
+    out.damaged := false;
     out.stray := false;
     out.true_job := out.job;
     out.true_index := out.index;
