@@ -22,6 +22,9 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: %d cells, %.0f um2, die %.2f x %.2f um" [llength [$block getInsts]] $cell_area $die_width $die_height]

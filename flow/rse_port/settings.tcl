@@ -58,6 +58,12 @@ set target_utilization 0.66
 set growth 1.29
 set aspect 1.2
 set core_margin 1.08
+
+# Hold the outline that the netlist of record 020 gave
+# The top's floorplan and its SRAM grid are built around the partition's
+# outline, so a few more cells would otherwise move every macro of the top.
+# The core still ends under 66%.
+set core_size {220.05 183.60}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_vertical M5
