@@ -628,6 +628,67 @@ fix of each step.
      - 6,543 after the final stage (the router stopped after 7 rounds at 7,562); 4 loops
      - 68,509
      - 021
+   * - partition, marker correction, kept record and damaged flits, first form, outline from the
+       area
+     - ``rse_port``
+     - final
+     - -9.31 (final stage)
+     - -389.6 (ECO stage's start)
+     - +10.07
+     - none
+     - 0
+     - 121,894
+     - 022
+   * - top on that partition (stopped)
+     - ``rse_top``
+     - final
+     - -225.81 (final stage), -390.74 (global route stage)
+     - not read
+     - +9.20
+     - 10,520 after global routing
+     - 119,323 after the final stage (130,064 when the router stopped)
+     - 68,483
+     - 022
+   * - partition, outline held, type compare replaced by the queue's damaged bit
+     - ``rse_port``
+     - final
+     - -4.70 (final stage)
+     - -9.0
+     - +10.06
+     - none
+     - 0
+     - 122,263
+     - 022
+   * - top on that partition (stopped in the shift stage)
+     - ``rse_top``
+     - shift
+     - -449.58 (ECO stage)
+     - not read
+     - -16.71 (ECO stage)
+     - 23,481 after global routing
+     - 460,793 at the ECO stage
+     - 68,483
+     - 022
+   * - partition, RTL of commit 3d7568d (three forms between, listed in the record)
+     - ``rse_port``
+     - final
+     - +5.44 (final stage)
+     - 0
+     - +10.08
+     - none
+     - 0
+     - 122,240
+     - 022
+   * - top on that partition
+     - ``rse_top``
+     - final
+     - -198.81 (final stage), -259.76 (global route stage)
+     - -20,175
+     - +5.58 (mode func); -113.51 in mode shift (shift stage)
+     - 11 edges after global routing
+     - 3,003 after the final stage (the router stopped after 9 rounds at 4,488); 2 loops
+     - 68,483
+     - 022
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -672,6 +733,11 @@ fix of each step.
      - 0.971
      - 19
      - 021
+   * - marker correction, kept record and damaged flits
+     - 20.63
+     - 0.971
+     - 19
+     - 022
 
 RTL freeze
 ----------
@@ -691,3 +757,7 @@ d0ef8dc have the protocol models' counterexamples ``ring_marker_unkept`` and
 and a reading of the marker's timing (that record says which). The change of record 021
 (commit e402f6a) touches only an assertion and the flags that it reads; its reason is sign-off's
 gatesim check on the top, which failed before it from random start states and passes after it.
+The change of record 022 (commit 3d7568d) has three partition bench steps that fail before it and
+pass after it (``marker_hit``, ``core_transmit_marker``, ``damaged_credits``); its rule that a job
+within a restart's losses does not read a damaged flit has the pipeline model's drops run, which
+deadlocks otherwise, as its reason.

@@ -18,145 +18,117 @@ prefetch queue (green) under the north pins, issue and configuration (purple), a
 `build/rse_top/final.def`, is `doc/rse_top_routed.png`: the four partitions (light blue) along the
 south edge, the 48 SRAMs (yellow) in mirrored pairs west of the notch and 8 um from it, the
 buffers' logic (green and grey) above the SRAM field, and port 3's pipeline (orange) in its region
-under the notch (record 020).
+under the notch (record 022).
 
 ## Status
 
-Both levels were last built at commit e402f6a (record 021). Its one RTL change is to the receive
-lane buffer's overrun assertion, which now judges a buffer only once both of its sides have left a
-reset, so that sign-off's gatesim check of the top passes from random start states. Synthesis drops
-the flags that the assertion reads, so the netlists, the layouts and their figures are those of
-record 020 (the partition from commit d0ef8dc, the top from commit df0d7af, which adds the top's
-clock tree and floorplan settings below). The sign-off checks of record 020 that this README names
-were run on record 020's build of the same netlists and settings, whose stage figures this build
-repeats exactly; those of record 021 on this build. The error handling of record 020 stands: the receive queue now tells a data flit from a stray one by the flit's own bits, so a bit error in an idle slot
-or a slip of lane 0 no longer ends intact jobs or stops a port, and after every ready rise the
-transmitter sends a restart marker that names its last transmitting flit, so the jobs whose flits
-the upstream engine dropped, or a receive reset took, end at their check instead of waiting. The
-header of a CRC-failed flit is no longer trusted to discard it. Each repair has a bench step or
-phase that fails on the RTL before it and passes after it, and the specification, the interface
-chapter and the protocol chapter state the rules that they leave (record 020). Commits after
-e402f6a change only documents, the random-start bench target (`make sim-random`), the router
-tries in `tools/` and sign-off files. All figures below
-come from that build unless a row names another record. The run records are in
+Both levels were last built at commit 6a5201f (record 022), from the RTL and bench of commit
+3d7568d. That RTL mends three error cases at the ports: a restart marker hit by one bit error is
+corrected from the syndrome of its code, the record of the last transmitting flit that the marker
+names now outlives a core and a transmit reset asserted together, and a data flit hit in its type
+field and in one more bit is kept as a damaged flit, which returns its credit and ends the job that
+meets it with an error. Each has a partition bench step that fails on the RTL before it and passes
+after it (`marker_hit`, `core_transmit_marker`, `damaged_credits`), and the specification, the
+interface chapter, the integration notes, the protocol chapter and the design review state the
+rules. Commits after 6a5201f change only documents, run records and sign-off files. All figures
+below come from the build of record 022 unless a row names another record. The run records are in
 `runs/`, and every open item stands in `signoff/pending`.
 
-The partition `rse_port` is **not signed off**. On its new layout every sign-off check that was
-run passes but the size check (the limits plan 70,000 cells and the partition synthesizes to
-121,743): lock, design, bench (21 of 21 items, the top bench's twelve runs), coverage (99.40% of
-lines, 98.88% of branches) and mutants (29 of 30, and 20 of 20 in control logic), which also run
-the partition bench's four runs, on the final bench (record 021), gatesim, structure, crossings, equivalence, rtl, placement, grid, lvs, routing,
-drc, parasitics, corners, electrical, the 30 slack items (setup +8.1 ps and hold +8.8 ps), power
-(64.35 mW) and IR drop (0.85%). The drc check, which had no result on record 019's layout,
-passes. The checks ran as subsets, since a whole run does not fit the machine's memory. The timing audit (clocks, sdc, constrained, exceptions) was run on record 020's build and had no
-result when that state was landed after 2.5 hours, and
-`runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
+The partition `rse_port` is **not signed off**. On its new layout (122,240 cells, final stage +5.44
+ps setup and +10.08 ps hold, no router violation) every sign-off check that was run passes but the
+size check (the limits plan 70,000 cells): lock, design, structure, crossings,
+equivalence, rtl, placement, grid, routing, lvs, drc (88 of 437 windows), parasitics, corners,
+electrical, the 30 slack items (setup +9.9 ps, hold +8.9 ps), power (63.77 mW) and IR drop (0.88%).
+The checks ran as subsets, since a whole run does not fit the machine's memory. Its bench,
+coverage, mutant and gatesim checks on the bench of commit 3d7568d had not finished when this state
+landed (the bench's four runs pass in both simulators outside sign-off, record 022). The timing audit
+(clocks, sdc, constrained, exceptions) was not run on this layout, and `runs/signoff.csv` keeps
+record 016's figures, which this layout has moved (no run with `--record`).
 
-The top `rse_top` is **not signed off**. Its function checks (bench, coverage, mutants) pass on the
-RTL of e402f6a, and so does gatesim (24 of 24 items: the top bench's twelve runs on the synthesized
-and the final netlist, from three random start states and from all ones; record 021). Placement,
-macros, grid, structure, crossings, equivalence and rtl pass on its final layout. Setup at SS,
-hold in mode shift, the router's violations and the clock tree stay open (below). Power passes
-(23 items, 538.2 mW), its ir check finds 11.11% and 11.54% against 2%, its lvs check traces 408 shorts (the other 6 items pass), its drc check fails 9 of its 12 items
-with 1,390 markers on the 1,007 windows that it reads (record 021; 1,230 of them in the strip over
-`u_port2`'s staging pins and 78 at the notch's south-west corner, where the router's violations
-lie), its routing check had no result when record 020's state was landed after an hour, and its
-clocks check and its timing audit (a 'tool:' row, about 6 h a mode) were not run on this layout.
+The top `rse_top` is **not signed off**. Its new layout routes with 3,003 router violations and 2
+routing loops after the final stage, against 6,543 and 4 in record 020's layout, in the same two
+places (the strip over `u_port2`'s staging pins and the notch's south-west corner), and misses setup
+by 198.81 ps in the final stage (TNS -20.2 ns), against -140.24 ps (TNS -48.4 ns) in record 020's.
+On this layout sign-off's lock, design, bench (36 of 36 items), coverage, mutants, gatesim (24 of
+24), structure, crossings, equivalence, rtl, placement, macros, grid, corners and power checks pass.
+Its slack check fails (setup -209.13 ps at SS and -11.05 ps at TT in mode func, hold -131.53 ps at SS
+in mode shift) and so does its electrical check (15 pins over their slew limits at SS). Its ir and
+clocks checks had not finished when this state landed; `make reports` reads 770.1 ps of `core_clk`
+insertion and 167.4 ps of skew across the levels. The routing, lvs and drc checks and the timing audit were not run on this layout;
+record 021's drc check of record 020's layout found 1,390 markers at the same two places. Record
+020's top layout (commit df0d7af, built again at e402f6a in record 021) is the last one with the
+smaller setup miss; its partition is of the RTL before 3d7568d.
 
 Closed:
 
-* the two faults of record 020, each with a failing test that now passes: the partition bench
-  (`tb/rse_port_tb.sv`, steps `idle_bit_error`, `crc_job_after_loss`, `lane0_slip`,
-  `tx_reset_drop`, `rx_reset_drop`, `lock_drop` and `core_reset_marker`) and the top bench's phases
-  (`resets` `idlebit`, `txdrop` and `rxdrop`, and `ring` `ringdrop`, on every port); the top's
-  twelve runs pass in sign-off's bench check and the partition's four in its coverage and mutant
-  checks, and all sixteen in the other simulator;
-* a bit error in an idle slot costs no job and no credit, and only the jobs that lost flits end with
-  an error after a lane slip, a lost lock, or a transmit, receive or core reset of one domain of one
-  engine, however long the upstream engine takes to send the other jobs' flits;
-* the protocol models (`make model` passes, and `make model-counterexample` shows each new rule's
-  need, thirteen variants), and the two-flit ring run with a restart in a job
-  (`make model-ring-two-flit`, 42.3 million states, no error);
+* the three error cases above, each with a partition bench step that fails before 3d7568d and
+  passes on it in both simulators; the top bench's twelve runs pass unchanged (workload 20.63 G
+  elements/s at port 3, flit latency 19 cycles);
+* a reset of one or two domains of the upstream engine, together or alone, in mid-traffic, ends only
+  the jobs that lost flits, and a marker hit by one bit error acts as an intact one;
+* the protocol models (`make model` passes, and `make model-counterexample` shows each rule's need,
+  seventeen variants with the four new ones for these rules);
 * the partition's layout and its sign-off checks named above;
-* the top's gatesim check from random start states (record 021): the receive lane buffer's overrun
-  assertion fired before the synchronized resets had reached the buffer, and now judges only once
-  both of its sides have left a reset;
-* the partition's coverage and mutant checks on the final bench (record 021);
-* the top's function checks (bench, coverage, mutants), its placement, macros, grid, structure,
-  crossings, equivalence and rtl checks, its scan chains and scan shift simulation, its Gray buses,
-  and its channels (11.88 um, below the 12 um limit, with the partition row raised by 4 rows).
+* the top's checks named above.
 
 Open:
 
-* two losses that the marker cannot show: a marker that the link hits is removed like a stray flit,
-  and a core reset and a transmit reset of the upstream engine asserted together clear its record,
-  as at power-on. A job that lost only flits that no later flit shows, and is the last on its link,
-  then waits until its engine's core reset (specification, Link restart; integration notes, Resets);
-* two or more bit errors in one flit that hit its type field and another bit leave it a stray flit,
-  which returns no credit, so the upstream engine runs a credit short until the next link restart;
+* losses that no marker shows: a marker hit by two or more bit errors is removed like a stray flit,
+  and a reset of all three domains of the upstream engine together clears its record as at
+  power-on. A job that lost only flits that no later flit shows, and is the last on its link, then
+  waits until its engine's core reset (specification, Link restart; integration notes, Resets);
+* some double errors in a flit that used no credit are kept as damaged flits and return a credit
+  that was never spent (a marker hit in its type field and in another lane, an idle slot hit in two
+  lanes), so the upstream engine holds one credit too many until the next link restart;
 * the protocol model run with a restart at any time in two-flit jobs (`make model-ring-two-flit-any`)
   was not run under the marker rules, and timed out undecided under the old ones;
-* at the top: setup at SS (sign-off and flat timing), hold in mode shift, 6,543 router violations
-  and 4 routing loops (the router stopped after seven rounds; 5,433 of the violations lie in the
-  strip between the partition row and the SRAM field, most over `u_port2`'s staging pins; three
-tries on the routed database did not close it, record 021), the drc check's 1,390 markers in 9
-rules at the same places, `core_clk`
-  insertion and skew, 11 pins over their slew limits, the 408 shorts that lvs traces, the static IR
-  drop and the timing audit;
+* at the top: setup at SS, hold in mode shift, 3,003 router violations and 2 routing loops (the router
+  stopped after nine rounds at 4,488), `core_clk` insertion and skew, 15 pins over their slew limits, the static IR drop (not measured on
+  this layout; 11.11% and 11.54% on record 020's), the design rules, lvs and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
   3 (0.971 against 0.98).
 
-The top's mutant check catches 26 of 30 mutants and 19 of 20 in control logic. Of its five
-survivors, three lie in logic that this record does not change (the deskew's flit register load,
-the block scale's pair flag and the lane's infinity sign), which the bench does not reach from the
-ports by its reading of the RTL, and two change no output by reading the RTL: the reset value of
-`lost_issue`, which can only clear a loss that the reset has already cleared, and a staging SRAM's write enable stuck at 1,
-which rewrites each word before it is read again (these readings are not proved). Two survivors of
-the first draw, on the restart losses at a core reset and on a lost flit of a new job while an
-errored job is open, got phases (`resets` `resetloss`, `sequence` `heldtype`) and are caught now.
-The partition's mutant check on the final bench catches 29 of 30 mutants (one more proved
-equivalent) and 20 of 20 in control logic, and its coverage check passes (99.40% of lines, 98.88% of
-branches; record 021). The steps `lost_jobs`, `marker_offsets` and `reset_first_job`, written in
-record 020 for three survivors of the bench before them, catch those mutants now. The one survivor
-is the prefetch's `read_ptr[1]` of record 015.
+The top's mutant check passes both items. Its survivors are the five of record 021 and one new one
+in control logic: the receive queue's head lost-flit multiplexer with
+each term inverted, which the top bench does not reach. The partition bench catches that mutant
+(run by hand on a copy of `rse_rx_queue.v`: the sequence run fails in steps `crc_job_after_loss` and
+`crc_older_held`, and the restart run fails too). The partition's own mutant and coverage checks did
+not finish on this bench when this state landed.
 
 No ECO or patch script was retired by this build. The partition's ECO stage and the top's supply
-patch and faulted-net routing run in the flow and in CI. Two top settings changed with the
-partition's new outline (record 020). The top's own clock tree now has a skew limit of 105 ps: at
-60 ps the tree builder found no balanced tree and built one of 25 levels, 956.5 ps to the top's
-registers, which left -284.89 ps after global routing. And the partition row now rises by whole
-rows where the SRAM grid would round the channel over it past 12 um (4 rows, to 11.88 um, here);
-lowering the field a grid step instead left global routing 1,082 gcell edges short.
+patch and faulted-net routing run in the flow and in CI. The router tries of record 021 stay in
+`tools/route_tries.tcl`, outside the build and CI, and run on the routed top of commit e402f6a.
 
-RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018, 019 and
-020, each have a failing test or, for commits 3f01adb, 9757c43 and d0ef8dc, a protocol model's
+RTL freeze was declared at commit 38f5973. The RTL changes after it, in records 016, 018, 019,
+020, 021 and 022, each have a failing test or check or, for commits 3f01adb, 9757c43 and d0ef8dc
+and for the damaged-flit rule within a restart's losses in 3d7568d, a protocol model's
 counterexample as their reason (run table, `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+8.1 ps setup, +8.8 ps hold in sign-off); +4.83 ps and +10.05 ps in the final stage | sign-off slack of the partition, record 020 |
-| Partition router violations, wiring faults | none | 0 and 0; sign-off drc and routing pass | partition final stage and sign-off, record 020 |
-| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 020 |
-| Top setup slack at SS, 709 ps | met | -150.56 ps in sign-off at SS (2,664 endpoints, TNS -93.05 ns), worst an input path from `u_port2/drain_valid`; -140.24 ps in the final stage (TNS -48.4 ns) and -155.79 ps in flat timing of both levels (TNS -217.6 ns), **open** | sign-off slack, final stage and `make reports`, record 020 |
-| Top hold slack | met | sign-off: met in mode func, -40.44 ps at SS and -51.08 ps at FF in mode shift; flat timing: -3.38 ps at SS and -24.52 ps at FF in mode func, -147.27 ps at SS and -85.46 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 020 |
-| Top output budgets | met | met at every corner of both modes | sign-off slack, record 020 |
-| Top slew, capacitance, fanout | Liberty's limits | 11 pins over at SS (6 at FF), worst `u_port2/stage_data[164]` at 0.433 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 020 |
-| Top router violations | none | 6,543 after the supply patch, 5,433 of them in the strip over the partition row, most over `u_port2`'s staging pins; 4 routing loops, **open** | top final stage, records 020 and 021 |
-| Top design rules | none | 1,390 markers in 9 rules (M4.S.2 872, M6.S.2 196, M5.S.2 106, V5.S.1-2-3 106, V6.S.1-2-3 48, V4.S.1-2-3 46, M7.S.2 12, M2.S.6 2, M3.S.6 2) on 1,007 of 5,035 windows, **open** | sign-off drc, record 021 |
-| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, record 020 |
-| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), record 020 |
-| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound from `test=skew`; `test=numerics` bounds it at 20) | bench (RTL), record 020 |
-| Utilization | 66% partition, 62% top | 65.7% partition, 61.2% of the L at the top (both routed) | `make reports` (layout figures), record 020 |
-| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 020 |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 020 |
-| Cells | about 70,000 per partition, 25,000 at the top | 121,743 and 68,509 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 020 |
-| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 776.5 ps to every register and SRAM clock pin of both levels and 160.6 ps across levels, **open**; 29.8 ps in each partition | `make reports` (clock trees), record 020 |
-| Receive and transmit clock trees | 380 ps, 60 ps | at most 200.6 ps from the partition pin at SS, at most 8.2 ps of skew | `make reports` (clock trees), record 020 |
-| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 194.1 ps per bit and 29.1 ps spread at SS, 90.6 ps and 15.4 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 020 |
-| Static IR drop | 1% partition, 2% top | partition 0.82% on VDD and 0.85% on VSS (sign-off ir passes); top 11.11% on VDD and 11.54% on VSS, **open** | sign-off ir, record 020 |
-| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 020 |
-| Line and branch coverage | 90% each | top run 99.54% of lines and 98.79% of branches; partition 99.40% and 98.88% | sign-off coverage check, record 021 |
-| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,914), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check, record 020 |
+| Partition setup and hold, SS to FF, both modes | met | all 30 slack items pass (+9.9 ps setup, +8.9 ps hold in sign-off); +5.44 ps and +10.08 ps in the final stage | sign-off slack of the partition, record 022 |
+| Partition router violations, wiring faults | none | 0 and 0; sign-off drc and routing pass | partition final stage and sign-off, record 022 |
+| Partition slew, capacitance, fanout | Liberty's limits | met, 13 of 13 items | sign-off electrical of the partition, record 022 |
+| Top setup slack at SS, 709 ps | met | -209.13 ps in sign-off at SS (2,498 endpoints, TNS -48.58 ns) and -11.05 ps at TT (1 endpoint), worst in `u_buf2`'s drain paths; -198.81 ps in the final stage (TNS -20.2 ns) and in flat timing of both levels (TNS -157.5 ns), **open** | sign-off slack, final stage and `make reports`, record 022 |
+| Top hold slack | met | sign-off: met in mode func, -131.53 ps at SS and -130.58 ps at FF in mode shift; flat timing: -23.50 ps at SS and -33.33 ps at FF in mode func, -148.92 ps at SS and -111.53 ps at FF in mode shift, **open** | sign-off slack and `make reports`, record 022 |
+| Top output budgets | met | met at every corner of both modes | sign-off slack, record 022 |
+| Top slew, capacitance, fanout | Liberty's limits | 15 pins over at SS (4 at FF), worst `rebuffer65897/A` at 0.667 ns and `u_port2/stage_data[11]` at 0.592 ns against 0.32 ns; capacitance met, **open** | sign-off electrical, record 022 |
+| Top router violations | none | 3,003 after the supply patch, 1,651 of them in the strip over the partition row (1,642 over `u_port2`'s staging pins) and 1,330 at and north of the notch's south-west corner; 2 routing loops, **open** | top final stage, record 022 |
+| Top design rules | none | not run on this layout; 1,390 markers in 9 rules on 1,007 of 5,035 windows of record 020's layout, at the places of the router's violations, **open** | sign-off drc, record 021 |
+| Throughput, lowest port, against 21.25 G elements/s | at least 0.98 | 0.971 (20.63 G elements/s at port 3, 20.83 at ports 0 to 2), **open** | bench `test=workload`, records 020 and 022 |
+| Receive latency, pins to flit register | at most 8 cycles | 2 cycles from the first `core_clk` edge after the last word's capture; at most 5 cycles (3.5 ns) from the pins by the specification's receive budget | bench `test=skew`, `test=numerics` (RTL), records 020 and 022 |
+| Flit latency, flit register to transmit buffer | at most 20 cycles | 19 cycles (upper bound from `test=skew`; `test=numerics` bounds it at 20) | bench (RTL), records 020 and 022 |
+| Utilization | 66% partition, 62% top | 65.2% partition, 61.3% of the L at the top (both routed) | `make reports` (layout figures), record 022 |
+| Channels | at most 12 um | 11.88 um (between `u_port0` and the SRAM field), 98 channels | `make reports` (layout figures), record 022 |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | `make reports` (layout figures), record 022 |
+| Cells | about 70,000 per partition, 25,000 at the top | 122,240 and 68,483 synthesized, **over**; the size check allows 105,000 and 37,500 | synthesis and sign-off size, record 022 |
+| `core_clk` insertion and skew | 650 ps, 60 ps in a partition, 120 ps across levels | at SS 770.1 ps to every register and SRAM clock pin of both levels and 167.4 ps across levels, **open**; 37.5 ps in each partition | `make reports` (clock trees), record 022 |
+| Receive and transmit clock trees | 380 ps, 60 ps | at most 194.5 ps from the partition pin at SS, at most 7.5 ps of skew | `make reports` (clock trees), record 022 |
+| Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 217.8 ps per bit and 45.4 ps spread at SS, 98.8 ps and 20.1 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 022 |
+| Static IR drop | 1% partition, 2% top | partition 0.88% (sign-off ir passes, record 022); top not measured on this layout (sign-off ir had not finished), 11.11% on VDD and 11.54% on VSS on record 020's, **open** | sign-off ir, records 022 and 020 |
+| Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), record 022 |
+| Line and branch coverage | 90% each | top: sign-off coverage passes (record 022); partition 99.40% and 98.88% on the bench before 3d7568d (record 021), not finished on this bench | sign-off coverage check, records 022 and 021 |
+| Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,941), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`) | floorplan and scan check and `make scan-sim`, record 022 |
 
 ## Using it
 
