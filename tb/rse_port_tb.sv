@@ -2463,6 +2463,60 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // sequence: a discard that runs out of staging words
+  // ------------------------------------------------------------------
+  // Middle-hop job S of 1 flit, whose only flit arrives with index 1, and first-hop job T of 2
+  // flits. S's staging words are returned one at a time, so the discard after S's error stops
+  // with the prefetch queue empty after one, two and three of them. Every job before S used four
+  // words a flit, so the queue's read pointer rests at 1, 2 and 3 mod 4 while nothing is popped,
+  // and T must then reduce its own staging words.
+  localparam int STARVED_HOLD = 24;
+
+  task automatic test_starved_discard();
+    job_t jobs[2];
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int returned;
+    int waited;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    if (stage_queue.size() != 0) fail($sformatf("%0d staging words left before S", stage_queue.size()));
+    stage_allowed = stage_returned + 1;
+    jobs[0] = new_job(HOP_MIDDLE, 1);
+    jobs[0].bad_index_at = 0;
+    jobs[1] = new_job(HOP_FIRST, 2);
+    plan_job(jobs[0]);
+    plan_job(jobs[1]);
+    foreach (jobs[k]) cfg_write_register(ADDR_DESCRIPTOR, descriptor(jobs[k]));
+    $display("[%0t] sequence: S of 1 flit with index 1 on S#0, then first-hop T, one staging word of S returned", $time);
+
+    // Hold the discard after one, two and three of S's words
+    wait_error_after_send(errors_before, "S", "S#0");
+    for (int words = 1; words <= 3; words++) begin
+      wait_core(STARVED_HOLD);
+      returned = stage_returned;
+      stage_allowed = returned + 1;
+      waited = 0;
+      while (stage_returned == returned && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (stage_returned == returned) fail($sformatf("staging word %0d of S not requested", words));
+      $display("[%0t] sequence: discard held %0d cycles with %0d of S's staging words in, then one more returned", $time,
+               STARVED_HOLD, words);
+    end
+    wait_core(STARVED_HOLD);
+    stage_allowed = -1;
+    wait_idle(3000, "S and T after the held discard");
+    expect_credits_back(toggles_before, 1, "sequence");
+    if (error_drains != errors_before + 1) fail($sformatf("%0d error drain words, expected 1 for S", error_drains - errors_before));
+    expect_counts(1, 0, jobs_before + 64'd2, issued_before + 64'd2);
+  endtask
+
+  // ------------------------------------------------------------------
   // restart: the last job's flits lost where no later flit shows it
   // ------------------------------------------------------------------
   // Middle-hop job J of 2 flits, the last on the link, is described and staged, and J#0 and J#1
@@ -3047,6 +3101,126 @@ module rse_port_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // restart: each single bit error in a marker's first word
+  // ------------------------------------------------------------------
+  // The receiver uses a marker whenever one arrives, so each round puts one into an idle slot of
+  // the running link instead of restarting it. Two last-hop jobs of 1 flit are described and staged
+  // at a time. In each round the marker naming the waiting job's flit 0 arrives with one bit of
+  // [79:0] flipped, which must be corrected and end that job with an error. A marker naming the
+  // next job's flit 0 then arrives with the same bit and bit 110 of its code flipped, which must be
+  // dropped, so the next job must not end within MARKER_WINDOW cycles. The window must be longer
+  // than the slowest correction, since a double error taken as a marker would end its job just as
+  // fast. The rounds run every bit of the first word, and the last job is ended by an intact
+  // marker.
+  localparam int MARKER_FIRST_WORD = 80;
+  localparam int MARKER_CODE_BIT = 110;
+  localparam int MARKER_WINDOW = 32;
+
+  job_t marker_waiting [$];
+  int marker_jobs = 0;
+
+  // Put a flit into the next idle slot of the upstream and note the core edge after it
+  task automatic send_in_idle_slot(input logic [639:0] flit, output int sent_edge);
+    up_idle_error = flit;
+    while (up_idle_error != '0) @(posedge rx_clk[0]);
+    sent_edge = core_edge;
+  endtask
+
+  task automatic describe_marker_job();
+    job_t job;
+    logic [639:0] no_flits[$];
+    job = new_job(HOP_LAST, 1);
+    expect_job(job, no_flits, 0);
+    cfg_write_register(ADDR_DESCRIPTOR, descriptor(job));
+    marker_waiting.push_back(job);
+    marker_jobs++;
+  endtask
+
+  // Send a marker naming flit 0 of the job and wait for an error drain word
+  task automatic end_with_marker(input logic [639:0] marker, input int errors_before, output int latency);
+    int sent_edge;
+    send_in_idle_slot(marker, sent_edge);
+    while (error_drains == errors_before && core_edge < sent_edge + MARKER_LIMIT) @(posedge core_clk);
+    latency = (error_drains == errors_before) ? -1 : error_drain_edge - sent_edge;
+  endtask
+
+  task automatic marker_bit_round(input int position, input bit more, inout int slowest);
+    logic [639:0] marker;
+    logic [639:0] hit;
+    int errors_before;
+    int sent_edge;
+    int latency;
+    while (marker_waiting.size() < 2) describe_marker_job();
+    errors_before = error_drains;
+
+    // Send the single error, which must end the waiting job
+    marker = restart_marker(1, marker_waiting[0].id, 16'd0);
+    hit = marker;
+    hit[position] = ~hit[position];
+    end_with_marker(hit, errors_before, latency);
+    if (latency < 0) begin
+      fail($sformatf("marker with bit %0d flipped not corrected: job %h still waits %0d cycles after it", position,
+                     marker_waiting[0].id, MARKER_LIMIT));
+
+      // End the job with the intact marker, so that the next round starts clean
+      end_with_marker(marker, errors_before, latency);
+    end else if (latency > slowest) begin
+      slowest = latency;
+    end
+    void'(marker_waiting.pop_front());
+    errors_before = error_drains;
+
+    // Send the double error, which must end nothing
+    hit = restart_marker(1, marker_waiting[0].id, 16'd0);
+    hit[position] = ~hit[position];
+    hit[MARKER_CODE_BIT] = ~hit[MARKER_CODE_BIT];
+    send_in_idle_slot(hit, sent_edge);
+    if (more) describe_marker_job();
+    while (error_drains == errors_before && core_edge < sent_edge + MARKER_WINDOW) @(posedge core_clk);
+    if (error_drains != errors_before) begin
+      fail($sformatf("marker with bits %0d and %0d flipped taken as a marker: job %h ended %0d cycles after it", position,
+                     MARKER_CODE_BIT, marker_waiting[0].id, error_drain_edge - sent_edge));
+      void'(marker_waiting.pop_front());
+    end
+  endtask
+
+  task automatic test_marker_bits();
+    logic [63:0] jobs_before;
+    logic [63:0] issued_before;
+    int toggles_before;
+    int errors_before;
+    int start_edge;
+    int slowest;
+    int latency;
+    start_counts(jobs_before, issued_before);
+    toggles_before = credit_toggles;
+    errors_before = error_drains;
+    start_edge = core_edge;
+    slowest = 0;
+    marker_waiting.delete();
+    marker_jobs = 0;
+    $display("[%0t] restart: markers naming last-hop jobs of 1 flit, each bit of [79:0] flipped in turn", $time);
+    for (int position = 0; position < MARKER_FIRST_WORD; position++)
+      marker_bit_round(position, position + 1 < MARKER_FIRST_WORD, slowest);
+
+    // End the last job with the intact marker
+    if (marker_waiting.size() > 0) begin
+      end_with_marker(restart_marker(1, marker_waiting[0].id, 16'd0), error_drains, latency);
+      if (latency < 0) fail($sformatf("intact marker did not end job %h within %0d cycles", marker_waiting[0].id, MARKER_LIMIT));
+    end
+    marker_waiting.delete();
+    wait_idle(2000, "the jobs ended by markers");
+    $display("[%0t] restart: %0d bits and %0d jobs in %0d cycles, at most %0d cycles from a corrected marker to its job's error drain word",
+             $time, MARKER_FIRST_WORD, marker_jobs, core_edge - start_edge, slowest);
+    if (slowest >= MARKER_WINDOW)
+      fail($sformatf("a corrected marker took %0d cycles to end its job, not less than the window of %0d", slowest, MARKER_WINDOW));
+    expect_credits_back(toggles_before, 0, "restart");
+    if (error_drains != errors_before + marker_jobs)
+      fail($sformatf("%0d error drain words for %0d jobs", error_drains - errors_before, marker_jobs));
+    expect_counts(64'(marker_jobs), 0, jobs_before + 64'(marker_jobs), issued_before);
+  endtask
+
+  // ------------------------------------------------------------------
   // Steps of the sequence and restart runs
   // ------------------------------------------------------------------
   // +step=NAME runs that step alone after the bring-up, so that a step can be judged without
@@ -3079,6 +3253,7 @@ module rse_port_tb;
       "idle_bit_error": test_idle_bit_error();
       "crc_job_after_loss": test_crc_job_after_loss();
       "crc_older_held": test_crc_older_held();
+      "starved_discard": test_starved_discard();
       "tx_reset_drop", "rx_reset_drop", "lock_drop":
         test_lost_last_job((name == "tx_reset_drop") ? LOST_TRANSMIT_RESET : (name == "rx_reset_drop") ? LOST_RECEIVE_RESET : LOST_LOCK);
       "lane0_slip": test_lane0_slip();
@@ -3088,6 +3263,7 @@ module rse_port_tb;
       "marker_offsets": test_marker_offsets();
       "reset_first_job": test_reset_first_job();
       "marker_hit": test_marker_hit();
+      "marker_bits": test_marker_bits();
       default: fail($sformatf("unknown step %s", name));
     endcase
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
@@ -3120,10 +3296,10 @@ module rse_port_tb;
       "counters": test_counters(gap);
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
                             "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "damaged_credits",
-                            "kept_for_third", "idle_bit_error", "crc_job_after_loss", "crc_older_held"};
+                            "kept_for_third", "idle_bit_error", "crc_job_after_loss", "crc_older_held", "starved_discard"};
       "restart": steps = '{"restart_unstarted", "restart_queued", "restart_idle", "tx_reset_drop", "rx_reset_drop", "lock_drop",
                            "lane0_slip", "core_reset_marker", "core_transmit_marker", "lost_jobs", "marker_offsets",
-                           "reset_first_job", "marker_hit"};
+                           "reset_first_job", "marker_hit", "marker_bits"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
