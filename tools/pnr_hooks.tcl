@@ -6,7 +6,7 @@ proc route_faulty_nets {} {
     check_wiring -verbose
     set text [sta::redirect_string_end]
     set nets {}
-    foreach {line name} [regexp -all -inline -line {^[A-Z][a-z ]+ (\S+) M[0-9]} $text] {
+    foreach {line name} [regexp -all -inline -line {^[A-Z][A-Za-z]* (\S+) M[0-9]} $text] {
         lappend nets $name
     }
     return [lsort -unique $nets]
