@@ -57,9 +57,12 @@ def main():
             failures += 1
 
     # Router violations and wiring faults
-    # Loops alone, each a second path between points of one net, pass where
-    # the open items list them; any other fault fails. The kinds come from
-    # the stage's own line, and a fault count without it fails.
+    # Loops (a second path between points of one net) and dead ends (a wire
+    # that ends short of any pin, with the net still joined) leave every net
+    # connected, so each passes where the open items list its kind. Any other
+    # fault, an open among them, fails. The kinds come from the stage's own
+    # line, and a fault count without it fails.
+    shape_kinds = {"Loop": "routing:wiring/loops", "DeadEnd": "routing:wiring/deadends"}
     wiring = int(figures["wiring"])
     kinds = {}
     found = re.findall(r"^[a-z]+: wiring faults by kind:(.*)$", text, re.MULTILINE)
@@ -70,17 +73,22 @@ def main():
                 print(f"layout gate: {args.level}: unreadable wiring fault kind '{part}' in {args.log}")
                 return 1
             kinds[match.group(1)] = int(match.group(2))
-    rows = listed(args.level, "routing:wiring/loops", keys)
     if not wiring:
         print(f"layout gate: {args.level}: no wiring faults")
     elif not found or sum(kinds.values()) != wiring:
         print(f"layout gate: {args.level}: {wiring} wiring faults, not told by kind in {args.log}")
         failures += 1
-    elif set(kinds) == {"Loop"} and rows:
-        print(f"layout gate: {args.level}: {wiring} wiring faults, all loops, listed as {rows[0]}")
     else:
-        print(f"layout gate: {args.level}: {wiring} wiring faults ({found[-1].strip()}), not listed as loops alone in {args.pending}")
-        failures += 1
+        for kind, count in sorted(kinds.items()):
+            rows = listed(args.level, shape_kinds[kind], keys) if kind in shape_kinds else []
+            if kind not in shape_kinds:
+                print(f"layout gate: {args.level}: {count} wiring faults of kind {kind}, which break a net")
+                failures += 1
+            elif rows:
+                print(f"layout gate: {args.level}: {count} wiring faults of kind {kind}, listed as {rows[0]}")
+            else:
+                print(f"layout gate: {args.level}: {count} wiring faults of kind {kind}, not listed in {args.pending}")
+                failures += 1
     if args.drc:
         try:
             with open(args.drc) as report:
