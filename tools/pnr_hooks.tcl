@@ -12,6 +12,20 @@ proc route_faulty_nets {} {
     return [lsort -unique $nets]
 }
 
+# Nets with a wiring fault other than a loop (opens, dead ends)
+proc route_broken_nets {} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach {line kind name} [regexp -all -inline -line {^([A-Z][A-Za-z]*) (\S+) M[0-9]} $text] {
+        if {$kind ne "Loop"} {
+            lappend nets $name
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # Count of wiring faults
 proc route_wiring_faults {} {
     return [check_wiring]
