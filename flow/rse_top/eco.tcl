@@ -16,9 +16,14 @@ report_tns
 route_repair_timing $setup_margin $hold_margin $rules [list -droute_end_iter $route_iterations]
 
 # Route again the nets that the wiring check faults
+# Rounds after the first leave loops alone, as in the final stage.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 3} {incr round} {
-    set nets [route_faulty_nets]
+for {set round 1} {$round <= 6} {incr round} {
+    if {$round == 1} {
+        set nets [route_faulty_nets]
+    } else {
+        set nets [route_broken_nets]
+    }
     if {![llength $nets]} break
     puts "eco: round $round, [llength $nets] nets routed again: [join $nets]"
     global_route -start_incremental

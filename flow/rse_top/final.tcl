@@ -7,10 +7,16 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # Route again the nets that the wiring check faults
 # The shift stage's hold buffers can leave dangling stubs by the notch, which
-# the supply patch does not touch.
+# the supply patch does not touch. A loop may stay through every round, and
+# each route of it left dead ends on a neighbour (record 023), so rounds after
+# the first take only the nets with opens or dead ends.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 3} {incr round} {
-    set nets [route_faulty_nets]
+for {set round 1} {$round <= 6} {incr round} {
+    if {$round == 1} {
+        set nets [route_faulty_nets]
+    } else {
+        set nets [route_broken_nets]
+    }
     if {![llength $nets]} break
     puts "final: round $round, [llength $nets] nets routed again: [join $nets]"
     global_route -start_incremental
