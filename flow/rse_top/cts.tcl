@@ -94,10 +94,27 @@ dict for {name old_net} $sram_clock_net {
         }
     }
     set feed [[$best findITerm A] getNet]
+    set parent ""
     foreach iterm [$feed getITerms] {
         if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-            set feed [[[$iterm getInst] findITerm A] getNet]
+            set parent [$iterm getInst]
+            set feed [[$parent findITerm A] getNet]
         }
+    }
+
+    # Copy the leaf's parent beside it for the SRAM
+    # Hung straight on the parent's input net, the SRAM's wire loaded a trunk
+    # net of the tree, which then reached its other leaves up to 35 ps late
+    # once routed. The copy takes that wire, and the trunk sees one more pin.
+    if {$parent ne ""} {
+        set copy [odb::dbInst_create $block [$parent getMaster] "${name}_clock_copy"]
+        lassign [$parent getLocation] copy_x copy_y
+        $copy setLocation $copy_x $copy_y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "${name}_clock_copy"]
+        $feed setSigType CLOCK
+        [$copy findITerm Y] connect $feed
     }
     set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock"]
     $buffer setLocation $pin_x $pin_y
