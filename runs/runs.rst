@@ -689,6 +689,56 @@ fix of each step.
      - 3,003 after the final stage (the router stopped after 9 rounds at 4,488); 2 loops
      - 68,483
      - 022
+   * - top of record 022 built again from commit 638e3c3 (CI's failure)
+     - ``rse_top``
+     - final
+     - -198.81 (final stage)
+     - -20,175
+     - +5.58
+     - 10 edges after global routing
+     - 3,003 after the final stage; Loop 2 and DeadEnd 9 (the layout gate failed)
+     - 68,483
+     - 023
+   * - the same, final stage with dead ends routed again and loops left after the first round
+     - ``rse_top``
+     - final
+     - -198.59 (final stage)
+     - -20,312
+     - +5.60
+     - as above
+     - 2,515 after the final stage; Loop 2
+     - 68,483
+     - 023
+   * - top with each port's staging registers held over its partition's staging pins
+     - ``rse_top``
+     - cts (stopped)
+     - -256.62 (clock tree stage), -745.6 (global placement)
+     - not read
+     - +0.79
+     - not run
+     - not run
+     - 68,483
+     - 023
+   * - the same with the registers' QN inverters held beside them
+     - ``rse_top``
+     - grt (stopped)
+     - -179.51 (global route stage), -124.38 (clock tree stage)
+     - -202,697
+     - -78.54
+     - 349 edges after global routing
+     - not run
+     - 68,483
+     - 023
+   * - top with a copy of the leaf's parent buffer for each SRAM's clock (commit a6c067e)
+     - ``rse_top``
+     - final
+     - -74.90 (final stage), -133.68 (global route stage)
+     - -13,915
+     - +8.45 (mode func); -77.92 in mode shift (shift stage)
+     - 1 edge after global routing
+     - 6,594 after the final stage (the router stopped after 8 rounds at 7,684); 4 loops
+     - 68,483
+     - 023
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -760,4 +810,5 @@ gatesim check on the top, which failed before it from random start states and pa
 The change of record 022 (commit 3d7568d) has three partition bench steps that fail before it and
 pass after it (``marker_hit``, ``core_transmit_marker``, ``damaged_credits``); its rule that a job
 within a restart's losses does not read a damaged flit has the pipeline model's drops run, which
-deadlocks otherwise, as its reason.
+deadlocks otherwise, as its reason. Record 023 changes no RTL; it adds two partition bench steps
+for two surviving mutants.
