@@ -3227,60 +3227,97 @@ module rse_port_tb;
   // the state that a failed step before it leaves behind.
   string only_step = "";
   int steps_run = 0;
+  bit fifth_after_start = 0;
+  int read_gap = 0;
+
+  // Each step runs in a process of its own, which run_step starts by name. The simulator copies
+  // a task's body into every caller and builds each process as one function, and a single process
+  // that called every step took the compiler hours.
+  event step_start;
+  string step_name = "";
+  bit step_taken = 0;
+  int steps_ended = 0;
 
   task automatic run_step(input string name);
     int failures_before;
+    int ended_before;
     if (only_step != "" && only_step != name) return;
     steps_run++;
     failures_before = failures;
+    ended_before = steps_ended;
     $display("[%0t] step %s", $time, name);
-    case (name)
-      "discards": test_sequence();
-      "reused_number": test_reused_number();
-      "type_loss_last": test_type_loss_last();
-      "pause": test_pause();
-      "type_loss_middle": test_type_loss_middle();
-      "restart_split": test_restart_split();
-      "lost_then_crc": test_lost_then_crc();
-      "crc_names_done": test_crc_names_done();
-      "crc_names_other": test_crc_names_other();
-      "type_loss_credits": test_type_loss_credits();
-      "damaged_credits": test_damaged_credits();
-      "kept_for_third": test_kept_for_third();
-      "restart_unstarted": test_restart_unstarted();
-      "restart_queued": test_restart_queued();
-      "restart_idle": test_restart_idle();
-      "idle_bit_error": test_idle_bit_error();
-      "crc_job_after_loss": test_crc_job_after_loss();
-      "crc_older_held": test_crc_older_held();
-      "starved_discard": test_starved_discard();
-      "tx_reset_drop", "rx_reset_drop", "lock_drop":
-        test_lost_last_job((name == "tx_reset_drop") ? LOST_TRANSMIT_RESET : (name == "rx_reset_drop") ? LOST_RECEIVE_RESET : LOST_LOCK);
-      "lane0_slip": test_lane0_slip();
-      "core_reset_marker": test_core_reset_marker(0);
-      "core_transmit_marker": test_core_reset_marker(1);
-      "lost_jobs": test_lost_jobs();
-      "marker_offsets": test_marker_offsets();
-      "reset_first_job": test_reset_first_job();
-      "marker_hit": test_marker_hit();
-      "marker_bits": test_marker_bits();
-      default: fail($sformatf("unknown step %s", name));
-    endcase
+    step_name = name;
+    step_taken = 0;
+    -> step_start;
+    wait (steps_ended != ended_before);
     if (failures == failures_before) $display("[%0t] step %s passed", $time, name);
     else $display("[%0t] step %s failed with %0d errors", $time, name, failures - failures_before);
   endtask
+
+  `define PORT_STEP(NAME, CALL) \
+    initial forever begin \
+      @(step_start); \
+      if (step_name == NAME) begin \
+        step_taken = 1; \
+        CALL; \
+        steps_ended++; \
+      end \
+    end
+
+  `PORT_STEP("descriptors", test_descriptors(fifth_after_start))
+  `PORT_STEP("held_offers", test_held_offers())
+  `PORT_STEP("counters", test_counters(read_gap))
+  `PORT_STEP("discards", test_sequence())
+  `PORT_STEP("reused_number", test_reused_number())
+  `PORT_STEP("type_loss_last", test_type_loss_last())
+  `PORT_STEP("pause", test_pause())
+  `PORT_STEP("type_loss_middle", test_type_loss_middle())
+  `PORT_STEP("restart_split", test_restart_split())
+  `PORT_STEP("lost_then_crc", test_lost_then_crc())
+  `PORT_STEP("crc_names_done", test_crc_names_done())
+  `PORT_STEP("crc_names_other", test_crc_names_other())
+  `PORT_STEP("type_loss_credits", test_type_loss_credits())
+  `PORT_STEP("damaged_credits", test_damaged_credits())
+  `PORT_STEP("kept_for_third", test_kept_for_third())
+  `PORT_STEP("restart_unstarted", test_restart_unstarted())
+  `PORT_STEP("restart_queued", test_restart_queued())
+  `PORT_STEP("restart_idle", test_restart_idle())
+  `PORT_STEP("idle_bit_error", test_idle_bit_error())
+  `PORT_STEP("crc_job_after_loss", test_crc_job_after_loss())
+  `PORT_STEP("crc_older_held", test_crc_older_held())
+  `PORT_STEP("starved_discard", test_starved_discard())
+  `PORT_STEP("tx_reset_drop", test_lost_last_job(LOST_TRANSMIT_RESET))
+  `PORT_STEP("rx_reset_drop", test_lost_last_job(LOST_RECEIVE_RESET))
+  `PORT_STEP("lock_drop", test_lost_last_job(LOST_LOCK))
+  `PORT_STEP("lane0_slip", test_lane0_slip())
+  `PORT_STEP("core_reset_marker", test_core_reset_marker(0))
+  `PORT_STEP("core_transmit_marker", test_core_reset_marker(1))
+  `PORT_STEP("lost_jobs", test_lost_jobs())
+  `PORT_STEP("marker_offsets", test_marker_offsets())
+  `PORT_STEP("reset_first_job", test_reset_first_job())
+  `PORT_STEP("marker_hit", test_marker_hit())
+  `PORT_STEP("marker_bits", test_marker_bits())
+
+  // Fail a step that no process takes
+  initial forever begin
+    @(step_start);
+    #1;
+    if (!step_taken) begin
+      fail($sformatf("unknown step %s", step_name));
+      steps_ended++;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
   initial begin
     real period_ns;
-    int gap;
     string steps[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "descriptors";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
-    if (!$value$plusargs("read_gap=%d", gap)) gap = 0;
+    if (!$value$plusargs("read_gap=%d", read_gap)) read_gap = 0;
     if (!$value$plusargs("step=%s", only_step)) only_step = "";
     core_period = $rtoi(period_ns * 1000.0 + 0.5);
     if (core_period < 2) core_period = 709;
@@ -3290,10 +3327,10 @@ module rse_port_tb;
     bring_up();
     case (test_name)
       "descriptors": begin
-        test_descriptors($test$plusargs("fifth_after_start"));
-        test_held_offers();
+        fifth_after_start = $test$plusargs("fifth_after_start");
+        steps = '{"descriptors", "held_offers"};
       end
-      "counters": test_counters(gap);
+      "counters": steps = '{"counters"};
       "sequence": steps = '{"discards", "reused_number", "type_loss_last", "pause", "type_loss_middle", "restart_split",
                             "lost_then_crc", "crc_names_done", "crc_names_other", "type_loss_credits", "damaged_credits",
                             "kept_for_third", "idle_bit_error", "crc_job_after_loss", "crc_older_held", "starved_discard"};
@@ -3303,7 +3340,6 @@ module rse_port_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // Call run_step from one place only, because the simulator copies a task's body into every caller
     foreach (steps[k]) run_step(steps[k]);
     if (only_step != "" && steps_run == 0) fail($sformatf("run %s has no step %s", test_name, only_step));
 
