@@ -739,6 +739,26 @@ fix of each step.
      - 6,594 after the final stage (the router stopped after 8 rounds at 7,684); 4 loops
      - 68,483
      - 023
+   * - CI run of commit 098db22, both levels from an empty build folder (86 minutes)
+     - ``rse_port``
+     - final
+     - +5.44
+     - 0
+     - +10.08
+     - none
+     - 0
+     - 122,240
+     - 024
+   * - CI run of commit 098db22, as above
+     - ``rse_top``
+     - final
+     - -74.90
+     - -13,915
+     - +8.45 (mode func)
+     - 1 edge after global routing
+     - 6,594; 4 loops
+     - 68,483
+     - 024
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -810,5 +830,5 @@ gatesim check on the top, which failed before it from random start states and pa
 The change of record 022 (commit 3d7568d) has three partition bench steps that fail before it and
 pass after it (``marker_hit``, ``core_transmit_marker``, ``damaged_credits``); its rule that a job
 within a restart's losses does not read a damaged flit has the pipeline model's drops run, which
-deadlocks otherwise, as its reason. Record 023 changes no RTL; it adds two partition bench steps
+deadlocks otherwise, as its reason. Records 023 and 024 change no RTL; record 023 adds two partition bench steps
 for two surviving mutants.

@@ -28,7 +28,8 @@ is the router hook that lists faulted nets, and its ECO stage, run again with it
 partition, routes the same one net and ends with no fault. The top's layout is new: its clock tree
 stage now gives each SRAM's clock wire a copy of the buffer above the nearest leaf, where the SRAMs
 used to hang on trunk nets of the balanced tree. All figures below come from the builds of record
-023 unless a row names another record. The run records are in `runs/`, and every open item stands
+023 unless a row names another record; the CI run of commit 098db22 (record 024) rebuilt both
+layouts with the same figures. The run records are in `runs/`, and every open item stands
 in `signoff/pending`.
 
 The RTL of 3d7568d mends three error cases at the ports: a restart marker hit by one bit error is
@@ -45,12 +46,13 @@ size check (the limits plan 70,000 cells): lock, design, structure, crossings, e
 placement, grid, routing, lvs, drc (88 of 437 windows), parasitics, corners, electrical, the 30
 slack items (setup +9.9 ps, hold +8.9 ps), power (63.77 mW) and IR drop (0.88%), all in record 022,
 and gatesim (24 of 24 items) in record 023. The checks ran as subsets, since a whole run does not
-fit the machine's memory. Its bench, coverage and mutant checks passed in the CI run of commit
-638e3c3, on the bench before the two steps of commit 474d1c5 (bench 21 of 21 items, 99.3% of
-lines, 98.2% of branches, mutants 80.0% with two survivors, which those two steps now fail). They
-have not run on the bench with those steps; its four runs pass in the four-state simulator. The
-timing audit (clocks, sdc, constrained, exceptions) was not run on this layout, and
-`runs/signoff.csv` keeps record 016's figures, which this layout has moved (no run with `--record`).
+fit the machine's memory. Its bench, coverage and mutant checks pass on the current bench in the CI
+run of commit 098db22 (record 024): bench 21 of 21 items, 99.40% of lines and 98.90% of branches,
+and mutants 30 of 30 and 20 of 20 in control logic, none surviving. Sign-off notes that the design's
+own bench (the top bench, through `u_port0`) catches 80.0% and 85.0% of them alone, which is what a
+release counts, against the 85% and 70% bars. The timing audit (clocks, sdc, constrained,
+exceptions) was not run on this layout, and `runs/signoff.csv` keeps record 016's figures, which
+this layout has moved (no run with `--record`).
 
 The top `rse_top` is **not signed off**. Its layout misses setup by 74.90 ps in the final stage
 (TNS -13.9 ns) and routes with 6,594 router violations and 4 routing loops, against -198.81 ps and
@@ -58,8 +60,8 @@ The top `rse_top` is **not signed off**. Its layout misses setup by 74.90 ps in 
 On this layout sign-off's structure, crossings, grid, power, placement, macros, parasitics and
 corners checks pass. Its slack check fails (setup -93.36 ps at SS in mode func, hold -87.90 ps at SS
 and -95.59 ps at FF in mode shift) and so does its electrical check (8 pins over their slew limits
-at SS). Its IR drop is 11.15% on VDD and 11.26% on VSS (sign-off ir, against 2%), and its equiv, rtl and gatesim (24 of 24) checks pass; its clocks check had not finished when this state landed, and `make reports` reads 755.3 ps of `core_clk` insertion and 134.8 ps of skew across the levels at SS. Its lock, design, bench, coverage and mutant checks passed in the CI run of commit
-638e3c3, whose RTL and bench at the top are those of this build. The routing, lvs and drc checks
+at SS). Its IR drop is 11.15% on VDD and 11.26% on VSS (sign-off ir, against 2%), and its equiv, rtl and gatesim (24 of 24) checks pass; its clocks check had not finished when this state landed, and `make reports` reads 755.3 ps of `core_clk` insertion and 134.8 ps of skew across the levels at SS. Its design, bench, coverage and mutant checks pass in the CI run of commit
+098db22 (bench 36 of 36 items, 99.47% of lines, 98.63% of branches, mutants 26 of 30 and 18 of 20). The routing, lvs and drc checks
 and the timing audit were not run on this layout; record 021's drc check of record 020's layout
 found 1,390 markers at the same places.
 
@@ -76,6 +78,9 @@ Closed:
   mutants that survived the CI run of 638e3c3;
 * the top's checks named above, and CI's layout gate, which failed the CI run of 638e3c3 on nine
   dead ends and now passes listed loops and dead ends alone (the final stage leaves no dead end);
+* CI's time: the partition bench now runs each step in a process of its own, so that it builds in
+  8 minutes where one process took the compiler hours and stopped a CI run at its time limit, and
+  `.ci/run` on commit 098db22 passed in 86 minutes from an empty build folder (record 024);
 
 Open:
 
@@ -92,7 +97,11 @@ Open:
   router stopped after eight rounds at 7,684), `core_clk` insertion and skew, 8 pins over their
   slew limits, the static IR drop (11.15% and 11.26%), the design rules, lvs and the timing audit;
 * at both levels, the cell count against the plan (the size check) and the throughput goal at port
-  3 (0.971 against 0.98).
+  3 (0.971 against 0.98);
+* at a release, which counts only the design's own bench, the top bench catches 80.0% of the
+  partition's mutants against the 85% bar (record 024);
+* sign-off's gatesim check of the partition on the bench of commit 098db22 (it passed on record
+  022's bench).
 
 The top's mutant check passes both items. Its survivors are the five of record 021 and one in
 control logic that record 022 added: the receive queue's head lost-flit multiplexer with each term
@@ -104,7 +113,7 @@ No ECO or patch script was retired by this build. The partition's ECO stage and 
 patch and faulted-net routing run in the flow and in CI. The router tries of record 021 stay in
 `tools/route_tries.tcl`, outside the build and CI, and run on the routed top of commit e402f6a.
 
-RTL freeze was declared at commit 38f5973. Record 023 changes no RTL. The RTL changes after it, in
+RTL freeze was declared at commit 38f5973. Records 023 and 024 change no RTL. The RTL changes after it, in
 records 016, 018, 019, 020, 021 and 022, each have a failing test or check or, for commits 3f01adb, 9757c43 and d0ef8dc
 and for the damaged-flit rule within a restart's losses in 3d7568d, a protocol model's
 counterexample as their reason (run table, `runs/runs.rst`).
@@ -132,7 +141,7 @@ counterexample as their reason (run table, `runs/runs.rst`).
 | Gray buses, launch to first synchronizer | 500 ps per bit, 100 ps spread | at most 217.8 ps per bit and 45.4 ps spread at SS, 98.8 ps and 20.1 ps at FF, on the final files of both levels; six buses per port | `make reports` (Gray buses), record 022 |
 | Static IR drop | 1% partition, 2% top | partition 0.88% (sign-off ir passes, record 022); top 11.15% on VDD and 11.26% on VSS (sign-off ir), **open** | sign-off ir, records 022 and 023 |
 | Routing layers | M1 to M6 partition, M1 to M7 top | M1 to M6 in the partition, M1 to M7 at the top | `make reports` (layout figures), partition record 022, top record 023 |
-| Line and branch coverage | 90% each | top: sign-off coverage passes (record 022, and the CI run of 638e3c3); partition 99.3% and 98.2% in the CI run of 638e3c3, on the bench before commit 474d1c5 | sign-off coverage check, records 022 and 023 |
+| Line and branch coverage | 90% each | top 99.47% and 98.63%, partition 99.40% and 98.90% (99.3% and 98.2% by the top bench alone); sign-off coverage passes at both levels | sign-off coverage check, CI run of 098db22, record 024 |
 | Scan chains | one domain each, falling-edge first, each first stage followed by its second | 8 in the partition (longest 12,941), 34 at the top (longest 11,414); every chain of both levels shifts in simulation (`make scan-sim`; the top's 34 chains again on this layout) | floorplan and scan check and `make scan-sim`, records 022 and 023 |
 
 ## Using it
@@ -145,7 +154,7 @@ that fail and stand in `signoff/pending` end a run with SIGNOFF OPEN.
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests; sign-off of the sources, bench, coverage and mutants at both levels, beside the flow of both levels to GDS with its slack, router and wiring gates, the floorplan and scan check, the equivalence of the routed netlists and the early sign-off of both placed levels, each beside the later stages (137 minutes on 15 processors in record 012, most of it the top's routing) |
+| `make ci` | model tests; sign-off of the sources, bench, coverage and mutants at both levels, beside the flow of both levels to GDS with its slack, router and wiring gates, the floorplan and scan check, the equivalence of the routed netlists and the early sign-off of both placed levels, each beside the later stages (86 minutes on 15 processors in the run of record 024, most of it the top's routing) |
 | `make signoff` | both levels from a clean checkout to GDS, a full `signoff run` of the partition and then the top, and the project's own checks (scan shift simulation, equivalence, clock, flat timing, Gray-bus and layout reports) |
 | `make port-final`, `make top-final` | the flow of one level to its routed, filled layout, netlist, SPEF and GDS |
 | `make views` | the hand-off views of both levels in `build/views/` |
